@@ -1,0 +1,23 @@
+// ============================================================================
+// dpd_slope_table.v: 32x46 single-port slope table
+// ============================================================================
+
+module dpd_slope_table (
+  input  wire        clk,
+  input  wire        en,
+  input  wire        wr,
+  input  wire [4:0]  addr,
+  input  wire [45:0] wr_data,
+  output wire [45:0] rd_data
+);
+
+  fakeram_32x46 u_macro (
+    .clk     (clk),
+    .ce_in   (en),
+    .we_in   (wr),
+    .addr_in (addr),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+endmodule

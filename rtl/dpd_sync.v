@@ -1,0 +1,29 @@
+// ============================================================================
+// dpd_sync.v: two-stage level synchronizer
+// ============================================================================
+
+module dpd_sync #(
+  parameter integer RESET_VALUE = 0
+) (
+  input  wire clk,
+  input  wire rst_n,
+  input  wire d,
+  output wire q
+);
+
+  reg stage1_q;
+  reg stage2_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_q <= RESET_VALUE[0];
+      stage2_q <= RESET_VALUE[0];
+    end else begin
+      stage1_q <= d;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign q = stage2_q;
+
+endmodule
