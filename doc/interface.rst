@@ -1,0 +1,247 @@
+.. ===========================================================================
+.. interface.rst: ports, registers and their observable behaviour
+.. ===========================================================================
+
+=======================
+DPD Adapter Interface
+=======================
+
+1 Ports
+=======
+
+The ports are listed in the following table. The prefixes are fixed, because
+the port budgets match on them.
+
+=====================  =====  ====  ==========  ==========  =====================
+Port                   Dir    Bits  Edge        Clock       Budget
+=====================  =====  ====  ==========  ==========  =====================
+``cap_valid``          in     1     west        clk_core    input 270 ps
+``cap_data``           in     64    west        clk_core    input 270 ps
+``coef_valid``         out    1     west        clk_core    output 270 ps
+``coef_beat``          out    3     west        clk_core    output 270 ps
+``coef_data``          out    144   west        clk_core    output 270 ps
+``coef_commit``        out    1     west        clk_core    output 270 ps
+``tdd_tx_strobe``      in     1     south       clk_core    input 370 ps
+``tdd_rx_strobe``      in     1     south       clk_core    input 370 ps
+``temp_code``          in     12    south       clk_core    input 370 ps
+``hclk``               in     1     south       clock
+``hresetn``            in     1     south       clk_fabric  input 1.25 ns
+``hsel``               in     1     south       clk_fabric  input 1.25 ns
+``haddr``              in     12    south       clk_fabric  input 1.25 ns
+``htrans``             in     2     south       clk_fabric  input 1.25 ns
+``hwrite``             in     1     south       clk_fabric  input 1.25 ns
+``hsize``              in     3     south       clk_fabric  input 1.25 ns
+``hburst``             in     3     south       clk_fabric  input 1.25 ns
+``hprot``              in     4     south       clk_fabric  input 1.25 ns
+``hwdata``             in     32    south       clk_fabric  input 1.25 ns
+``hready``             in     1     south       clk_fabric  input 1.25 ns
+``hreadyout``          out    1     south       clk_fabric  output 1.25 ns
+``hresp``              out    1     south       clk_fabric  output 1.25 ns
+``hrdata``             out    32    south       clk_fabric  output 1.25 ns
+``irq``                out    1     south       clk_fabric  output 1.25 ns
+``clk_core``           in     1     south       clock
+``rst_core_n``         in     1     south       asynchronous
+``scan_en``            in     1     south       both        shift mode only
+``scan_mode``          in     1     south       both        shift mode only
+``scan_in``            in     24    south       both        shift mode only
+``scan_out``           out    24    south       both        shift mode only
+=====================  =====  ====  ==========  ==========  =====================
+
+Every ``clk_core`` input and output passes exactly one register between the
+port and the logic, so the port budgets bind only that register. The west pin
+order, from the north end, is ``coef_commit``, ``coef_valid``, ``coef_beat[2]``
+to ``coef_beat[0]``, ``coef_data[143]`` to ``coef_data[0]``, ``cap_valid`` and
+``cap_data[63]`` to ``cap_data[0]``, at a uniform pitch. The south edge carries
+the register bus in the middle, slot timing to the west of it, and the test,
+clock and reset pins to the east.
+
+1.1 Capture Beat
+----------------
+
+One beat carries one sample pair, as listed in the following table.
+
+=========  ==============================
+Bits       Field
+=========  ==============================
+15:0       Reference I, Q1.15
+31:16      Reference Q
+47:32      Observation I
+63:48      Observation Q
+=========  ==============================
+
+``cap_valid`` is high in one cycle of three at 491.52 MS/s. The port has no
+back-pressure. A beat is taken only while a capture is running.
+
+1.2 Coefficient Beat
+--------------------
+
+A set is eight beats on consecutive cycles. Beat b carries coefficients 4b to
+4b + 3, coefficient 4b + q in ``coef_data[36q + 35 : 36q]`` with its I in the
+low 18 bits and its Q in the high 18 bits. ``coef_commit`` is high for one
+cycle right after beat 7, with ``coef_valid`` low, and tells the neighbor to
+swap to the new set. A set is sent after each processed half, each restart and
+each drift step. The predistorter applies the order shifts b_k of the
+configuration to its basis, as the adapter does.
+
+2 Register Bus
+==============
+
+The slave takes 32-bit word transfers. A transfer is taken in the address
+phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. IDLE and BUSY
+transfers get a zero-wait OKAY. A taken transfer is answered as listed in the
+following table.
+
+=====================================  ======================================
+Condition                              Response
+=====================================  ======================================
+``hsize`` other than 2 (word)          ERROR, two cycles
+``haddr[1:0]`` other than 0            ERROR, two cycles
+Core in reset, as seen by the slave    ERROR, two cycles
+Otherwise                              ``hreadyout`` low until the core
+                                       answers, then OKAY
+=====================================  ======================================
+
+An ERROR response is one cycle with ``hresp`` high and ``hreadyout`` low,
+followed by one cycle with both high. ``hburst`` and ``hprot`` are not used.
+A transfer that the slave passes to the core crosses in a four-phase request
+and acknowledge handshake, so it takes about 10 fabric cycles. The address,
+data and direction holding registers are loaded only while the handshake is
+idle. If the core enters reset while a transfer waits, the slave ends that
+transfer with an ERROR. The slave's address-phase and response registers take
+``hresetn`` as a synchronous reset, so a transfer in the first cycle after
+``hresetn`` is released is taken.
+
+``irq`` is a level on ``clk_fabric``. It is high while a sticky STATUS flag is
+set whose enable in CTRL is set.
+
+3 Registers
+===========
+
+The registers are listed in the following table. Addresses are byte
+addresses. A read of an unlisted address returns 0 and a write to it is
+ignored, both with OKAY.
+
+==============  ===============  ======  ======================================
+Address         Name             Access  Reset
+==============  ===============  ======  ======================================
+0x000           ID               RO      0xD9DA_0108
+0x004           CTRL             RW      0
+0x008           CONFIG           RW      0x01F9_6428 (s = 8, b = 2, 4, 6, U = 505)
+0x00C           P0               RW      0x1000 (p0 = 16.0)
+0x010           CMD              RW      0
+0x014           STATUS           RO/W1C  0
+0x018           UPDATE_COUNT     RO      0
+0x01C           OVERRUN_COUNT    RO      0
+0x020           TURNAROUND       RO      0
+0x024           ALPHA_NEG_COUNT  RO      0
+0x028           COMMIT_COUNT     RO      0
+0x02C           TEMP_REF         RW      0
+0x030           CAP_INDEX        RW      0
+0x034           CAP_DATA_LO      RW      0
+0x038           CAP_DATA_HI      RW      0
+0x100 + 8j      COEF_I[j]        RO      0
+0x104 + 8j      COEF_Q[j]        RO      0
+0x200 + 8j      SLOPE_I[j]       RW      not reset
+0x204 + 8j      SLOPE_Q[j]       RW      not reset
+==============  ===============  ======  ======================================
+
+The fields are listed in the following table. Unlisted bits read 0.
+
+===============  =======  ===================================================
+Register         Bits     Field
+===============  =======  ===================================================
+ID               31:16    0xD9DA
+                 15:8     Version, 0x01
+                 7:0      L, the number of lanes (8)
+CTRL             0        ENABLE: the engine may take full halves
+                 1        AUTO_ARM: re-arm the capture after each capture
+                 2        DRIFT_AUTO: ``tdd_rx_strobe`` requests a drift step
+                 3        IRQ_COMMIT: commit flag drives ``irq``
+                 4        IRQ_ERROR: overrun and negative-alpha flags drive ``irq``
+CONFIG           3:0      S, the forgetting shift s (clamped to 4 to 12)
+                 6:4      B3
+                 10:8     B5
+                 14:12    B7
+                 24:16    UPDATES, updates per half (0 or over 505 means 505)
+P0               15:0     P0, initial diagonal of Q in units of 2^-8
+CMD              0        RESTART (write 1 to request)
+                 1        ARM (write 1 to arm a capture)
+                 2        DRIFT (write 1 to request a drift step)
+STATUS           0        INITIALIZED: a restart has finished since reset
+                 1        BUSY: a half is in hand, or a restart or drift step runs
+                 2        RESTART_PENDING
+                 3        DRIFT_PENDING
+                 4        ARMED
+                 5        HALF0_FULL
+                 6        HALF1_FULL
+                 7        CAPTURING
+                 16       ALPHA_NEGATIVE (sticky, write 1 to clear)
+                 17       OVERRUN (sticky, write 1 to clear)
+                 18       COMMIT (sticky, write 1 to clear)
+UPDATE_COUNT     31:0     Finished updates, wraps
+OVERRUN_COUNT    15:0     Missed captures, saturates
+TURNAROUND       7:0      Cycles from the last pass-one read to the first
+                          pass-two read of the last update
+ALPHA_NEG_COUNT  15:0     Updates with negative alpha, saturates
+COMMIT_COUNT     15:0     Coefficient sets sent, wraps
+TEMP_REF         11:0     T_ref, the temperature code of the fitted data
+CAP_INDEX        9:8      Capture bank: 0 reference half 0, 1 reference
+                          half 1, 2 observation half 0, 3 observation half 1
+                 7:0      Word address
+CAP_DATA_LO      31:0     Low half of the bank word
+CAP_DATA_HI      31:0     High half of the bank word
+COEF_I[j]        31:0     I of w_j, sign-extended from 18 bits
+COEF_Q[j]        31:0     Q of w_j, sign-extended from 18 bits
+SLOPE_I[j]       31:0     I slope of term j, sign-extended from 23 bits
+SLOPE_Q[j]       31:0     Q slope of term j, sign-extended from 23 bits
+===============  =======  ===================================================
+
+CMD reads back the requests that are still pending. Pairs of words are
+accessed low word first, as listed in the following table.
+
+==============  ===========================================================
+Access          Effect
+==============  ===========================================================
+Read COEF_I     Returns I of w_j and latches Q of the same w_j
+Read COEF_Q     Returns the latched Q
+Read CAP_LO     Reads the bank word, returns bits 31:0, latches bits 63:32
+Read CAP_HI     Returns the latched bits 63:32
+Write CAP_LO    Holds bits 31:0
+Write CAP_HI    Writes the held low half and this high half to the word
+Read SLOPE_I    Reads entry j, returns I, latches Q
+Read SLOPE_Q    Returns the latched Q
+Write SLOPE_I   Holds I
+Write SLOPE_Q   Writes the held I and this Q to entry j
+==============  ===========================================================
+
+4 Requests That Meet
+====================
+
+Where two requests can meet on one register or resource, the outcome is
+listed in the following table.
+
+====================================  =========================================
+Requests                              Outcome
+====================================  =========================================
+CONFIG write and the engine taking    CONFIG is sampled when a half is taken;
+a half                                a write that completes before that cycle
+                                      applies to the half, a later one to the
+                                      next half. The order is otherwise free.
+P0 write and a restart                P0 is sampled when the restart starts.
+Bus access and engine or writer on    The engine and the writer win; the bus
+a capture bank                        access waits and then completes.
+Bus access and drift step on the      The drift step wins; the bus access
+slope table                           waits and then completes.
+Coefficient read and coefficient      The low-word read returns I and latches
+update                                Q in one cycle, so a pair is never
+                                      mixed. Words of different coefficients
+                                      may come from different updates; the
+                                      commit counter shows a new set.
+RESTART and DRIFT both pending        The restart runs first.
+RESTART while a restart is pending    One restart.
+DRIFT while a drift is pending        One drift step.
+ARM while armed                       No effect.
+TEMP_REF write and a half taken or    The engine's load wins when both fall
+a drift step                          in one cycle.
+Sticky flag set and W1C in one cycle  The flag stays set.
+====================================  =========================================

@@ -1,0 +1,544 @@
+.. ===========================================================================
+.. specification.rst: DPD adapter specification and implementation plan
+.. ===========================================================================
+
+=================================
+DPD Adapter Block Specification
+=================================
+
+1 Design
+========
+
+The DPD adapter fits the coefficients of the transmit predistorter of one
+transmit chain. It captures time-aligned reference and observation samples from
+the DFE neighbor, fits a 32-term memory polynomial to them by exponentially
+weighted recursive least squares (RLS), and writes the coefficients back to the
+neighbor over a 144-bit bus. In receive gaps the coefficients are moved by
+stored per-term slopes scaled by the change of the temperature code. The chip
+carries eight copies, one per transmit chain.
+
+The block is hardened flat as one level named ``dpd_adapter`` with 13 SRAM
+macros. It is closed at 1474.56 MHz (678.168 ps) at the SS corner (0.63 V,
+100 C), with hold also checked at FF. The ports, the registers and what is
+seen at them are specified in the interface description (``interface.rst``).
+
+1.1 Algorithm
+-------------
+
+The fit uses the indirect-learning form. The basis is built from the
+observation samples x, which the neighbor delivers already scaled to the
+reference level, and the desired response is the reference sample d. Update n
+computes the following.
+
+1. The basis vector phi(n) of 32 terms 2^(b_k) x(n-m) |x(n-m)|^(k-1), for the
+   orders k = 1, 3, 5, 7 and the taps m = 0 to 7. The shifts b_3, b_5 and b_7
+   are register fields from 0 to 7, and b_1 = 0.
+2. Pass one: the product vector g = Q phi and the quadratic form
+   alpha = Re(phi^H g).
+3. The a priori error e = d - w^H phi.
+4. The gain inverse v = 1 / (2^s - 1 + alpha).
+5. Pass two: Q <= (1 + 2^-s) (Q - v g g^H), and the coefficient update
+   w <= w + v g conj(e).
+
+The stored covariance Q is 2^s P, where P is the inverse correlation matrix of
+the usual form with the forgetting factor lambda = 1 - 2^-s. The steady-state
+size of Q then does not depend on s, so one binary point serves s = 4 to 12,
+and 2^s lambda = 2^s - 1 appears in the denominator. The per-order shift b_k
+keeps the higher-order terms and their coefficients inside their formats at
+normal backoff. The predistorter applies the same shifts.
+
+2 Clocks, Resets and Modes
+==========================
+
+The block has two clocks, asynchronous to each other, listed in the following
+table.
+
+=============  ==========  ===========  ============  ============  =========
+Clock          Port        Period       Setup unc.    Hold unc.     Domain
+=============  ==========  ===========  ============  ============  =========
+``clk_core``   clk_core    678.168 ps   20 ps         8 ps          engine
+``clk_fabric`` hclk        2.5 ns       75 ps         8 ps          bus slave
+=============  ==========  ===========  ============  ============  =========
+
+``rst_core_n`` is asserted asynchronously and passes a two-stage reset
+synchronizer (``dpd_reset_sync``) in both directions. Every register behind it
+takes the synchronized reset synchronously, because the kit's scan flops have
+no asynchronous clear, so the clocks must run during reset. ``hresetn`` is
+released synchronously to ``hclk`` by the bus and is used directly as a
+synchronous reset by the register-bus slave. Pipeline data registers carry no
+reset, and their valid bits do.
+
+Each reset must be held for at least 24 ns, which is 36 core cycles and 10
+fabric cycles. That covers the two synchronizer stages of the other domain's
+view of the reset state, the four-phase handshake and the longest pipeline
+that must drain.
+
+A reset of one domain alone has the effects listed in the following table.
+
+==============  =============================================================
+Reset           Effect
+==============  =============================================================
+Core alone      Stops any update, capture, drift step and coefficient
+                transfer, clears every core register to its reset value and
+                leaves the covariance undefined until a restart command.
+                While the core is in reset the register bus completes every
+                transfer with an ERROR response, ``coef_valid`` and
+                ``coef_commit`` stay low, and capture beats are ignored.
+Fabric alone    Clears the bus slave and its half of the crossing. The core
+                carries on. The core side accepts no new request until it has
+                seen the request level low, so a request that the fabric side
+                ended with an ERROR is never carried out later.
+==============  =============================================================
+
+The block has two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are 0.
+In ``shift`` the tester drives both clock ports at 10 ns from one source, so
+the two clocks keep their names, run at 10 ns and are timed as synchronous,
+with ``scan_en`` = 1 and ``scan_mode`` = 1. Each reset synchronizer passes its
+port straight through while ``scan_mode`` is 1.
+
+3 Number Formats and Arithmetic
+===============================
+
+3.1 Narrowing
+-------------
+
+Every narrowing rounds to nearest with ties away from zero and saturates to
+the symmetric range. For an integer x, a right shift sh and a width n:
+
+* ``rnd(x, sh)`` is x for sh = 0, and otherwise
+  ``(x + 2^(sh-1) - [x < 0]) >> sh`` with an arithmetic (floor) shift.
+* ``sat(x, n)`` clamps x to the range -(2^(n-1) - 1) to 2^(n-1) - 1.
+  The value -2^(n-1) is never produced.
+* ``rs(x, sh, n)`` is ``sat(rnd(x, sh), n)``.
+
+Both steps are odd-symmetric, so ``rs(-x) = -rs(x)``. Pass two computes
+v (g[r] conj(g[c])) for every entry, so Q stays exactly Hermitian and its
+diagonal stays real. An asymmetric step would leave a difference between
+Q[r][c] and conj(Q[c][r]) that no later update removes and that grows by
+1 + 2^-s each update.
+
+3.2 Formats
+-----------
+
+The formats are listed in the following table. Qm.f means m integer bits
+including the sign and f fraction bits. Complex values carry I in the low half
+of a word and Q in the high half.
+
+=================  ======  ========  =======================================
+Quantity           Bits    Format    Notes
+=================  ======  ========  =======================================
+x, d (samples)     16      Q1.15     I and Q, from the capture beats
+phi (basis term)   18      Q1.17     scaled by 2^(b_k)
+w (coefficient)    18      Q3.15     identity set: w_0 = 1.0
+Q (covariance)     32      Q12.20    initial value p0 I, p0 = P0 / 256
+q (multiplier)     18      Q12.6     rs(Q, 14, 18)
+g (product)        18      Q10.8     narrowed from the 42-bit sum
+alpha              26      Q18.8     negative values are taken as 0
+D (denominator)    26      Q18.8     unsigned
+y (v mantissa)     18      UQ1.17    unsigned, 0.5 to 1.0
+e (error)          18      Q3.15
+k (gain)           18      Q2.16     k_j = v g_j
+slope              23      Q-4.27    per temperature code, in units of w
+=================  ======  ========  =======================================
+
+3.3 Basis
+---------
+
+For each observation sample x = (x_i, x_q), with xe = 4x in Q1.17:
+
+===========  ================================================================
+Step         Definition
+===========  ================================================================
+a1           ``rs(x_i^2 + x_q^2, 13, 18)``, the squared magnitude in Q1.17
+a2           ``rs(a1 * a1, 17, 18)``
+a3           ``rs(a2 * a1, 17, 18)``
+u1           xe
+u3           ``rs(xe * a1, 17 - b_3, 18)`` for I and Q
+u5           ``rs(xe * a2, 17 - b_5, 18)``
+u7           ``rs(xe * a3, 17 - b_7, 18)``
+===========  ================================================================
+
+Term index j = 8q + m holds order 2q + 1 at tap m, so
+phi[8q + m](n) = u_(2q+1) of the observation sample taken m samples before
+sample n.
+
+3.4 Update
+----------
+
+All sums are exact. Their order does not change the result, and the widths
+given are large enough that no sum wraps. The update runs the following steps
+in this order.
+
+=====  =======================================================================
+Step   Definition
+=====  =======================================================================
+1      ``q[r][c] = rs(Q[r][c], 14, 18)`` for I and Q.
+2      ``G[r] = sum over c of q[r][c] * phi[c]`` (complex, 42 bits);
+       ``g[r] = rs(G[r], 15, 18)`` for I and Q.
+3      ``A = sum over r of (phi_i[r] g_i[r] + phi_q[r] g_q[r])`` (42 bits);
+       ``alpha = rs(A, 17, 26)``. If alpha < 0, alpha is taken as 0, the
+       negative-alpha counter counts and a sticky status flag is set.
+4      ``S = sum over j of conj(w[j]) * phi[j]`` (42 bits);
+       ``e = rs(d * 2^17 - S, 17, 18)`` for I and Q, with w from before this
+       update.
+5      ``D = (2^s - 1) * 2^8 + alpha``; p is the position of its leading one
+       (11 to 25).
+6      Mantissa ``m = min(D * 2^(17 - p), 2^18 - 1)`` for p <= 17, else
+       ``min(rnd(D, p - 17), 2^18 - 1)``.
+7      Seed ``y = SEED[(m >> 11) & 63]`` with
+       ``SEED[i] = (floor(2^25 / (129 + 2i)) + 1) >> 1``.
+8      Two Newton steps, each ``t = rnd(m * y, 17)``, ``e2 = 2^18 - t``,
+       ``y = min(rnd(y * e2, 17), 2^18 - 1)``.
+9      ``vshift = p - 8``, so that v = y 2^-17 2^-vshift.
+10     ``M = max over r of max(|g_i[r]|, |g_q[r]|)``; eg is the bit length of
+       M (0 for M = 0); ``hshift = max(0, 2 eg - 16)``;
+       ``T = max(0, 13 + vshift - hshift)``.
+11     For every entry: ``h = g[r] * conj(g[c])`` (37 bits), so
+       ``h_i = g_i[r] g_i[c] + g_q[r] g_q[c]`` and
+       ``h_q = g_q[r] g_i[c] - g_i[r] g_q[c]``; ``hn = rs(h, hshift, 18)``;
+       ``u = rnd(y * hn, T)``; ``f = (Q - u) + rnd(Q - u, s)``; the rescale
+       ``z = f * 2^k`` for k >= 0, else ``rnd(f, -k)``;
+       ``Q[r][c] = sat(z, 32)``.
+12     ``k_j = rs(g_j * y, 9 + vshift, 18)`` for I and Q;
+       ``c_j = k_j * conj(e)`` (37 bits);
+       ``w_j = sat(w_j + rnd(c_j, 16), 18)``.
+=====  =======================================================================
+
+The rescale k is s - s_q, where s_q is the value of s at which Q is stored.
+A restart sets s_q to the s in force, and every update sets s_q to its own s,
+so only the first update with a new s rescales Q by 2^(s_new - s_old). Where
+13 + vshift - hshift is negative, which needs a saturated g and s = 4, T is
+taken as 0 and the downdate is smaller than exact. Both halves of a pair are
+treated alike, so Q stays Hermitian.
+
+The reciprocal's relative error after two Newton steps is below 2^-16 over the
+whole seed range. A positive definite Q never gives a negative alpha, so the
+negative-alpha flag marks a covariance that has lost its definiteness.
+
+3.5 Restart and Drift
+---------------------
+
+A restart writes ``Q[r][c] = P0 * 2^12`` on the diagonal (imaginary part 0)
+and 0 elsewhere, sets w to the identity set (w_0 = 2^15, every other
+coefficient 0) and sets s_q to the s in force.
+
+A drift step reads the temperature code T_now once, forms
+``dT = T_now - T_ref`` (13 bits), moves every coefficient by
+``w_j = sat(w_j + rnd(slope_j * dT, 12), 18)`` for I and Q, and sets
+T_ref to T_now. The slope table holds I in bits 22:0 and Q in bits 45:23 of
+entry j.
+
+4 Operation
+===========
+
+4.1 Capture
+-----------
+
+One capture beat carries one sample pair, and ``cap_valid`` is high in one
+cycle of three. A capture fills one half, which is 512 consecutive beats, into
+the reference and observation banks of that half. Two samples share one bank
+word: sample 2w in bits 31:0 of word w and sample 2w + 1 in bits 63:32, each
+with I in its low 16 bits.
+
+A capture is armed by the ARM command, and with AUTO_ARM set it re-arms
+itself after each capture. An armed capture starts at the first
+``tdd_tx_strobe`` at which the next half is free, and its first sample is the
+first beat after the strobe cycle. The temperature code in the strobe cycle is
+stored with the half as its capture temperature. A strobe that finds the next
+half still full counts one missed capture in the overrun counter, sets the
+sticky overrun flag, and leaves the capture armed. Beats outside a capture are
+ignored. Halves are filled and processed in turn, starting with half 0 after a
+core reset.
+
+4.2 Updates
+-----------
+
+The engine takes a full half when ENABLE is set, a restart has been done since
+the core reset (INITIALIZED), and no restart or drift step is pending. It
+samples CONFIG (s, b_3, b_5, b_7 and UPDATES) at that moment, loads T_ref with
+the half's capture temperature, primes the tap line with samples 0 to 6, and
+then runs U updates, where U is UPDATES (0 and values above 505 are taken as
+505, and s outside 4 to 12 is clamped). Update i uses the observation samples
+i + 7 down to i and the reference sample i + 7. When the last update's
+coefficient update is done, the half is released and a coefficient set is
+sent.
+
+A pending restart blocks the launch of the next update and starts after the
+last pass-two write of the update in flight. It takes 128 cycles, sends a
+coefficient set, and the half in hand then goes on with its next sample. A
+drift request, from the DRIFT command or from ``tdd_rx_strobe`` with
+DRIFT_AUTO set, waits until the half in hand is finished, so that no later
+update on samples taken at the old temperature undoes it. It then runs before
+the next half is taken and sends a coefficient set. When both are pending the
+restart runs first. The longest wait is one update interval for a restart and
+the rest of the half in hand (at most 505 updates) for a drift step.
+
+The a priori error of an update is formed during its pass one from the
+coefficients in force at that time, so an update after a restart or a drift
+step always uses the new w.
+
+4.3 Coefficient Bus
+-------------------
+
+A coefficient set is eight beats on eight consecutive cycles with
+``coef_valid`` high and ``coef_beat`` counting 0 to 7. Beat b carries
+coefficients 4b to 4b + 3, coefficient 4b + q in bits 36q + 35 to 36q, each
+with the 18-bit I in its low half. ``coef_commit`` is a one-cycle pulse in the
+cycle after beat 7, and the commit counter counts it.
+
+5 Units and Pipeline
+====================
+
+5.1 Units
+---------
+
+The RTL has one module per file. The units are listed in the following table.
+
+=======================  =========================================================
+Module                   Function
+=======================  =========================================================
+``dpd_adapter``          Top level, port registers, reset synchronizers
+``dpd_capture``          Capture writer, ping-pong control, bank reads and bus access
+``dpd_basis``            Powers of the new observation sample, eight-tap line
+``dpd_lane``             Bank port, complex multiply-accumulate, quadratic-form term,
+                         pass-two read-modify-write (eight copies)
+``dpd_gain``             A priori error, alpha sum, reciprocal, product vector
+                         store, broadcast register, gain vector k
+``dpd_reciprocal``       Seed table and two Newton steps
+``dpd_coefficients``     w registers, coefficient update, drift step, coefficient bus
+``dpd_sequencer``        Update schedule, bank addressing, restart and drift control
+``dpd_registers``        Register file and core half of the crossing
+``dpd_ahb_slave``        AHB-Lite slave and fabric half of the crossing
+Wrappers                 ``dpd_covariance_bank``, ``dpd_capture_bank``,
+                         ``dpd_slope_table``, ``dpd_clock_gate``, ``dpd_sync``,
+                         ``dpd_reset_sync``
+=======================  =========================================================
+
+5.2 Covariance Mapping and Passes
+---------------------------------
+
+Entry Q[r][c] lives in bank r mod 8 at address 32 (r div 8) + c, with I in
+bits 31:0 and Q in bits 63:32. Lane l serves bank l and takes row 8j + l in
+row group j. A pass walks the row groups j = 0 to 3, each over the columns
+c = 0 to 31, so every lane reads one entry a cycle, and one 36-bit broadcast
+operand feeds all lanes in the same cycle: phi[c] in pass one and conj(g[c])
+in pass two. A lane takes phi[r] for its own rows off the broadcast and keeps
+g[r] from its accumulator. Each lane has six 18 by 18 multipliers. In pass one
+four form q phi and two form the quadratic-form term once a row. In pass two
+four form g[r] conj(g[c]) and two scale it by y. A pass-two entry is written
+three cycles after it is read, so no address is read and written in the same
+cycle.
+
+The turnaround from the last pass-one read (cycle 0) to the first pass-two
+read is planned in the following table, against the limit of 28 cycles.
+
+=========  =====================================================================
+Cycles     Step
+=========  =====================================================================
+1 to 2     Bank data registered, top 18 bits rounded
+3 to 5     Complex product in two stages, accumulate, G[r] complete
+6 to 8     g narrowed, quadratic-form term in two stages
+9 to 11    Lane terms registered at the gain unit, alpha sum of eight lanes
+           and earlier groups, D formed
+12 to 13   Normalize, seed lookup
+14 to 21   Two Newton steps, each two multiplies of two stages
+22 to 23   vshift, hshift and T formed, y registered in every lane
+24 to 25  First pass-two product, first pass-two read issued at 25
+=========  =====================================================================
+
+The pass-two reads run from cycle 25 to 152 and the writes from 28 to 155,
+and the next update's pass-one reads start at 153. The update interval is then
+128 + 25 + 128 = 281 cycles against the limit of 2048 / 8 + 52 = 308. The next
+pass one may start right after the last pass-two read, because each entry is
+rewritten about 125 cycles before it is read again. The coefficient update
+runs in the gain unit and the coefficient store during pass two, and the next
+a priori error during the next pass one.
+
+5.3 Unit Interfaces
+-------------------
+
+Every signal below is in the core domain and is driven from a register unless
+marked combinational. A pulse is high for one cycle. Widths follow the names.
+
+The sequencer drives the schedule to the lanes and the gain unit, listed in
+the following table. One slot is one bank read in every lane.
+
+=========================  ======  ===============================================
+Signal                     Width   Meaning
+=========================  ======  ===============================================
+``seq_p1_valid``           1       A pass-one slot (read Q[8j+l][c])
+``seq_p2_valid``           1       A pass-two slot (read, then write 3 cycles later)
+``seq_init_valid``         1       A restart slot (write Q[8j+l][c] = P0 I entry)
+``seq_group``              2       Row group j of the slot
+``seq_col``                5       Column c of the slot
+``seq_last``               1       Last slot of the pass
+``seq_s``                  4       s of the update that owns the slot
+``seq_rescale``            5       Signed k of that update, -8 to 8
+``seq_p0``                 16      P0, with restart slots
+``seq_launch``             1       Pulse with the first pass-one slot of an update
+``seq_ref``                32      Reference sample d of the update, with seq_launch
+``seq_lane_enable``        1       Clock enable of the lanes (any slot within 8 cycles)
+=========================  ======  ===============================================
+
+The lanes and the gain unit exchange the signals in the following table.
+
+=========================  ======  ===============================================
+Signal                     Width   Meaning
+=========================  ======  ===============================================
+``bcast_q``                36      Broadcast operand, from one register in the
+                                   gain unit; holds the operand of the slot of
+                                   cycle t during cycle t + 2
+``lane_row_valid``         1       From lane 0: a row of every lane is complete
+``lane_g[l]``              36      g[8j+l] of lane l, with lane_row_valid
+``lane_alpha[l]``          37      Quadratic-form term of that row
+``v_valid``                1       Pulse: the fields below are those of the
+                                   update in flight until the next pulse
+``v_mant``                 18      y
+``v_tshift``               5       T
+``v_hshift``               5       hshift
+=========================  ======  ===============================================
+
+The sequencer, basis and capture unit exchange the signals in the following
+table.
+
+=========================  ======  ===============================================
+Signal                     Width   Meaning
+=========================  ======  ===============================================
+``cap_rd_en``              1       Read sample pair ``cap_rd_index`` of half
+                                   ``cap_rd_half``
+``cap_rd_half``            1
+``cap_rd_index``           9
+``cap_rd_ref``             32      Reference sample, two cycles after cap_rd_en
+``cap_rd_obs``             32      Observation sample, two cycles after cap_rd_en
+``cap_half_full``          2       Half h holds a capture not yet released
+``cap_half_temp[h]``       12      Capture temperature of half h
+``cap_release``            1       Pulse: release half ``cap_release_half``
+``basis_load``             1       Pulse: compute the terms of ``basis_sample``
+``basis_sample``           32      Observation sample
+``basis_ready``            1       Terms of the last loaded sample are ready
+``basis_shift``            1       Pulse: shift the new terms into tap 0
+``basis_b3/b5/b7``         3       Order shifts of the half in hand
+``phi_index``              5       From the gain unit
+``phi_data``               36      phi[phi_index], combinational
+=========================  ======  ===============================================
+
+The gain unit, the coefficient store and the sequencer exchange the signals in
+the following table.
+
+=========================  ======  ===============================================
+Signal                     Width   Meaning
+=========================  ======  ===============================================
+``w_rd_index``             5       Coefficient read by the gain unit
+``w_rd_data``              36      w[w_rd_index], one cycle later
+``upd_valid``              1       Coefficient update of ``upd_index``
+``upd_index``              5
+``upd_k``                  36      k_j
+``upd_e``                  36      e of the update
+``upd_done``               1       Pulse: the update's 32 coefficients are written
+``coef_restart``           1       Pulse: w to the identity set
+``drift_start``            1       Pulse: run a drift step
+``drift_done``             1       Pulse: drift step finished, T_ref advanced
+``tref_load``              1       Pulse: T_ref from ``tref_value``
+``tref_value``             12
+``send_set``               1       Pulse: send the current w as a set
+``send_busy``              1       A set is being sent
+``alpha_negative``         1       Pulse from the gain unit
+=========================  ======  ===============================================
+
+The sequencer reports to the register file ``update_done`` (a pulse per
+finished update), ``turnaround`` (8 bits, of the last update), ``busy``,
+``initialized``, ``restart_pending`` and ``drift_pending``, and takes the
+configuration fields and the command pulses from it.
+
+6 Memories
+==========
+
+The 13 macros are listed in the following table. Each sits behind its
+wrapper, and the project writes its own behavioral model of each.
+
+==================  ========================  ===================================
+Instances           Macro                     Use
+==================  ========================  ===================================
+8 covariance banks  ``fakeregfile_128x64``    128 entries of 32-bit I and Q;
+                    (1R1W)                    read and write every cycle in pass two
+4 capture banks     ``fakeram_256x64``        Reference half 0, reference half 1,
+                    (single port)             observation half 0, observation half 1
+1 slope table       ``fakeram_32x46``         One 23-bit I and Q slope per term
+==================  ========================  ===================================
+
+The capture writer fills one half while the engine reads the other, so a bank
+never sees both in one cycle. A register-bus access of a capture bank or of
+the slope table waits while the engine, the writer or the drift step holds the
+port. A covariance entry is never read and written at the same address in one
+cycle. The macro models are typical-only views, so every timing figure that
+involves them is an estimate.
+
+7 Floorplan
+===========
+
+The die is a rectangle of 1.4 to 1 with the west edge long, sized for 64%
+utilization of cells and macros. The first outline is 134 um wide and 188 um
+tall. It is resized once from the measured area before RTL freeze and then
+fixed. Every region edge is derived by query from the macros' LEF sizes plus a
+halo of 1 um. The data flow runs from the west edge through the capture column
+to a central spine, out to two lane columns, and back through the north band
+to the west edge. The regions are listed in the following table for the first
+outline, with x from the west edge and y from the south edge.
+
+=======================  =========  ==========  ===============================================
+Region                   x (um)     y (um)      Contents
+=======================  =========  ==========  ===============================================
+West port column         0 to 4     0 to 188    cap and coef port registers in pin order
+Capture channel          4 to 11    0 to 188    capture packing and bank port logic
+Capture column           11 to 28   8 to 180    four capture banks, R0, pins west
+Bank column A            29 to 38   25 to 163   covariance banks 0 to 3, MY, pins east
+Lanes 0 to 3             38 to 74   25 to 163   one lane facing each bank
+Spine                    74 to 88   25 to 163   basis, gain unit, sequencer
+Lanes 4 to 7             88 to 124  25 to 163   one lane facing each bank
+Bank column B            124 to 134 25 to 163   covariance banks 4 to 7, R0, pins west
+North band               29 to 134  163 to 188  coefficient store, slope table
+South band               29 to 134  0 to 25     register bus slave, registers, south ports
+=======================  =========  ==========  ===============================================
+
+Each lane's bank-port, pipeline and accumulator registers are placed by script
+as bit-ordered columns facing its bank's data pins, and the west port
+registers in pin order, before global placement. A check holds each of them
+within 1 um of its site after detailed placement and repair. The broadcast
+operand and v leave the spine from one register each and reach every lane in
+one cycle over at most 50 um.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps over the core and the
+macros, whose supply pins are M4 stripes, and M7 straps as the block's supply
+pins. Signals route on M1 to M7, and M8 and M9 are left to the chip's grid.
+The clk_core tree is built for the flops, and the macro clock pins are tapped
+from it early by a designed offset, which serves the 218 ps macro read and the
+50 ps hold at the macro inputs.
+
+8 Test
+======
+
+Every flop is swapped for its scan twin after the floorplan, and 24 chains are
+stitched by location after a first global placement, with lengths within 2% of
+each other. A chain that changes clock domain does so once, through a lockup
+latch. Each clock gate is an ICG cell with its test enable on ``scan_en``. The
+scan ports exist in the RTL with the outputs tied low, so the RTL and the
+netlist have the same ports.
+
+9 Budgets
+=========
+
+The main budgets are listed in the following table.
+
+=======================  ==========================================================
+Item                     Budget
+=======================  ==========================================================
+Cells                    85,000 placed, about 11,000 um2 (estimate)
+Utilization              64% of the core, cells and macros
+SLVT share               at most 25% of cells
+Clock period             678.168 ps, 20 ps setup uncertainty, 5% OCV
+Macro power              1.5 mW per covariance bank, 1.8 mW per capture bank,
+                         0.5 mW for the slope table
+Static IR drop           under 3% per rail
+Update interval          2048 / 8 + 52 = 308 cycles at most
+Turnaround               28 cycles at most
+=======================  ==========================================================
