@@ -1,0 +1,84 @@
+.. ===========================================================================
+.. design_review.rst: review findings on the plan and their coverage
+.. ===========================================================================
+
+===============
+Design Review
+===============
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below came with a
+worked failing case, and the plan was changed as the fix says. The findings
+are listed in the following table with the test or run that covers each.
+
+====  ========  ==========================================  ====================================  ======================================
+No.   Severity  Failing case                                Fix                                   Covered by
+====  ========  ==========================================  ====================================  ======================================
+1     High      With an unscaled Q1.17 basis the order-7    Per-order shift b_k in CONFIG         ``model/check_model.py`` (fit at -3
+                coefficient of a normal fit is 22.5 at a    scales each basis order; the          and -6 dBFS, no coefficient
+                -6 dBFS peak, far past the Q3.15 limit of   predistorter applies the same         saturation); bench runs with
+                4, and the covariance spread gives g a 28%  shifts.                               nonzero b_k (``basic``, ``workload``)
+                error.
+2     High      P scales with 2^-s, so one binary point     The banks store Q = 2^s P and the     ``model/check_model.py`` against a
+                fails over s = 4 to 12; at s = 12 P[0][0]   denominator is 2^s - 1 + alpha.       floating-point fit at s = 4, 8, 12;
+                rounds to 0.                                                                      bench ``alternate_s``
+3     Medium    A drift step applied while a half is        A drift request waits for the end     Bench ``drift`` (receive-gap strobe
+                still being processed decays under the      of the half in hand, T_ref is the     in mid-capture), against the model
+                updates that follow, and the next update    code at that capture's start, and
+                uses an error from before the step.         the error is formed after the step.
+4     Medium    At L = 4 lane l served banks l and l + 4,   At L = 4 lane l serves the adjacent   No run: L = 8 was chosen from the
+                83 um apart, so the pass-two loop crosses   banks 2l and 2l + 1.                  first synthesis, so the L = 4
+                the die twice.                                                                    mapping is not built
+5     High      Saturation to -2^31 is not odd-symmetric,   Every narrowing saturates to          Bench ``saturation`` (s = 4, low
+                so a saturated pair Q[r][c], Q[c][r]        plus or minus (2^(n-1) - 1); the      drive) against the model, whose
+                differs by one LSB and grows by 1 + 2^-s    model checks Hermitian symmetry       symmetry check runs after every
+                each update.                                after every update.                   update; a negative test in
+                                                                                                  ``model/check_model.py``
+6     High      A write to s between updates reached the    Each update's s travels with its      Bench ``alternate_s`` (s = 4 and 12
+                last entries of the previous update, so     entries, and the first update with    on consecutive updates) against the
+                twelve entry pairs differ by 6.2%.          a new s rescales Q by                 model
+                                                            2^(s_new - s_old).
+7     High      A restart taken at the end of update n      A pending restart blocks the next     Bench ``restart_mid`` against the
+                meets update n + 1, whose pass one          launch and runs after the last        model, one expected branch for each
+                already read the old Q.                     pass-two write in flight; the         possible number of updates before
+                                                            longest wait is stated.               the restart
+8     Medium    With a two-stage synchronizer on hresetn,   The slave's address-phase and         Bench ``fabric_reset`` and
+                a transfer in the first two cycles after    response registers take hresetn       ``core_reset``: an access in the
+                release is lost with an OKAY response.      directly; only the reset state        first cycle after each reset
+                                                            seen by the core is synchronized.
+9     High      The plan allowed 0.085 um2 a cell, but      The estimate is 11,000 um2 with       First synthesis (runs/ table) and
+                its flops and multipliers alone take        scan flops and 10% for buffers,       the utilization check on the placed
+                6,672 um2 at L = 8.                         the outline 134 x 188 um, resized     design
+                                                            from the measured area at freeze.
+10    Medium    The bank columns were drawn 8 um wide for   Region edges are derived by query     The floorplan check in CI (macro
+                an 8.36 um macro, so column B ends outside  from each macro's LEF size plus a     legality, halo, orientation)
+                the die.                                    1 um halo.
+11    Medium    At L = 4 the outline is under 170 um tall   At L = 4 and under 180 um, the        No run: L = 8 was chosen
+                and two columns of two capture banks do     capture banks form two columns of
+                not fit.                                    two facing a 14 um pin channel.
+12    Medium    The 9 um strip west of the capture column   Rows under 14 um beside a macro get   The tap rule of the early sign-off
+                has rows beside a macro that the stock tap  taps by script.                       run in CI and the placement check
+                insertion leaves without taps.                                                    of the full run
+====  ========  ==========================================  ====================================  ======================================
+
+2 Suspected Cases
+=================
+
+The reviewers also named the following cases without a worked failure. Each
+was taken into the specification as a rule, and each has a test.
+
+* The first seven updates of a half could use taps left from an earlier half.
+  The tap line is primed from each half (bench ``basic``, ``workload``).
+* A coefficient read spans several updates. The low-word read latches the
+  high word, and a commit counter shows a changed set (bench ``registers``).
+* A bus write to the slope table could meet a drift read. Bus accesses wait
+  for the port (bench ``drift``).
+* A drift step could apply a temperature change twice. Every step advances
+  T_ref (bench ``drift``, TEMP_REF read back).
+* The clock insertion delay could eat into the 270 ps coefficient output
+  budget. The budgets count from the mean clock arrival, so only the port
+  registers' spread about that mean binds, and the sign-off clock check
+  reports it.
