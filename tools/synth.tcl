@@ -1,0 +1,103 @@
+# ============================================================================
+# synth.tcl: gatesyn synthesis of the block, SS corner
+# ============================================================================
+
+# The make include passes every input and output by environment variable.
+foreach name {SYNTH_TOP SYNTH_RTL SYNTH_SDC SYNTH_LIBS SYNTH_LEFS SYNTH_DONT_USE
+              SYNTH_THREADS SYNTH_NETLIST SYNTH_REPORTS SYNTH_STAGES} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts stderr "synth.tcl: $name is not set"
+    exit 1
+  }
+}
+
+set top     $::env(SYNTH_TOP)
+set reports $::env(SYNTH_REPORTS)
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The first file sets the units (ps, fF), and the macros come last.
+foreach library $::env(SYNTH_LIBS) {
+  read_liberty $library
+}
+
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+
+set_dont_use $::env(SYNTH_DONT_USE)
+set_thread_count $::env(SYNTH_THREADS)
+
+# The leakier flavours cost more area by this share, to hold the SLVT count.
+if {[info exists ::env(SYNTH_LEAK_PRICE)] && $::env(SYNTH_LEAK_PRICE) ne ""} {
+  set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+}
+
+# ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+
+# Registers keep their names and polarity, so that sign-off and equivalence
+# pair them with the RTL, and constant or equal registers are not merged.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_rtl -top $top {*}$::env(SYNTH_RTL)
+link_design $top
+
+# Clock gates of the wrappers, kept also where always enabled
+set clock_gates [get_cells -quiet *u_icg]
+if {[llength $clock_gates]} {
+  set_dont_touch $clock_gates
+}
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+synthesize -stages $::env(SYNTH_STAGES)
+
+write_netlist $::env(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_results              > $reports/results.txt
+report_cell_usage           > $reports/cell_usage.txt
+report_design_area          > $reports/area.txt
+report_checks -path_count 20 > $reports/checks.txt
+report_estimate             > $reports/estimate.txt
+report_self_check           > $reports/self_check.txt
+
+# Threshold share, from each cell's name suffix
+set counts [dict create R 0 L 0 SL 0 other 0]
+set total 0
+foreach cell [get_cells *] {
+  set reference [get_property $cell ref_name]
+  if {[get_property $cell is_macro]} {
+    continue
+  }
+  incr total
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $reference -> flavour]} {
+    dict incr counts $flavour
+  } else {
+    dict incr counts other
+  }
+}
+
+set summary [open $reports/threshold.txt w]
+puts $summary [format "%-8s %8s %7s" flavour cells share]
+foreach flavour {R L SL other} {
+  set count [dict get $counts $flavour]
+  set share [expr {$total ? 100.0 * $count / $total : 0.0}]
+  puts $summary [format "%-8s %8d %6.1f%%" $flavour $count $share]
+}
+puts $summary [format "%-8s %8d" total $total]
+close $summary

@@ -1,0 +1,178 @@
+# ============================================================================
+# tools.mk: tool commands, kit files and stage recipes
+# ============================================================================
+
+SYNTH  := gatesyn
+PNR    := laypnr
+SIM    := poppy
+EQUIV  := eqcheck
+
+THREADS ?= 4
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# Threshold flavours. The first gives every flop, and the last (SLVT) is held
+# to a quarter of the cells by its leakage price in synthesis.
+VT_FLAVOURS    := LVT RVT SLVT
+VT_SUFFIX_LVT  := L
+VT_SUFFIX_RVT  := R
+VT_SUFFIX_SLVT := SL
+
+# Standard cells of one corner (SS, TT or FF)
+kit_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+
+MACRO_NAMES := fakeregfile_128x64 fakeram_256x64 fakeram_32x46
+
+# The macros have one typical view, which serves every corner.
+MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(LEF_DIR)/$(macro).lef)
+
+SLOW_LIB_FILES    := $(strip $(call kit_libs,SS) $(MACRO_LIBS))
+TYPICAL_LIB_FILES := $(strip $(call kit_libs,TT) $(MACRO_LIBS))
+FAST_LIB_FILES    := $(strip $(call kit_libs,FF) $(MACRO_LIBS))
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+SC_LEF   := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(VT_SUFFIX_$(vt))_1x_220121a.lef)
+SC_GDS   := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_SUFFIX_$(vt))_220121a.gds)
+
+SETRC_FILE := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# The platform's bar on the smallest cells, then every flop without a scan
+# twin (Q output, set and reset, falling edge), latches, scan flops and clock
+# gates, which only the layout scripts place, and flops of the other flavours.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* \
+                  DFFASRHQNx1* DFFLQN* DHL* DLL* \
+                  $(foreach vt,$(wordlist 2,9,$(VT_FLAVOURS)),DFF*_ASAP7_75t_$(VT_SUFFIX_$(vt)))
+
+# Physical cells that carry no logic
+PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
+
+# Share by which a leakier flavour of a cell counts as larger in synthesis
+SYNTH_LEAK_PRICE ?= 0.04
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_SETTINGS = $(SYNTH) $(SLOW_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE)
+
+# $(1) top, $(2) RTL files, $(3) SDC, $(4) netlist, $(5) report folder,
+# $(6) stage folder for equivalence hints, $(7) log
+define run_synthesis
+	@mkdir -p $(dir $(4)) $(5) $(dir $(7))
+	@rm -rf $(6)
+	SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' \
+	SYNTH_LIBS='$(SLOW_LIB_FILES)' SYNTH_LEFS='$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)' \
+	SYNTH_DONT_USE='$(DONT_USE_CELLS)' SYNTH_THREADS='$(THREADS)' \
+	SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' \
+	SYNTH_NETLIST='$(4)' SYNTH_REPORTS='$(5)' SYNTH_STAGES='$(6)' \
+	$(SYNTH) tools/synth.tcl > $(7) 2>&1 || { tail -n 30 $(7); exit 1; }
+	@cat $(5)/results.txt $(5)/threshold.txt
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+LAYOUT_SETTINGS = $(PNR) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE_CELLS)
+
+# Kit and design variables that every layout script reads
+LAYOUT_ENV = DESIGN_NAME='$(DESIGN)' RESULTS_DIR='$(RESULTS)' \
+  PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' \
+  MACRO_LEFS='$(MACRO_LEFS)' SC_GDS='$(SC_GDS)' \
+  LIB_FILES='$(SLOW_LIB_FILES)' TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
+  FAST_LIB_FILES='$(FAST_LIB_FILES)' SETRC_FILE='$(SETRC_FILE)' \
+  RCX_RULES='$(RCX_RULES)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  NETLIST='$(RESULTS)/1_synth.v' SDC_FILE='$(RESULTS)/1_synth.sdc' \
+  SHIFT_SDC_FILE='$(SHIFT_SDC)' \
+  SDC_SCAN_FREE=1 THREADS='$(THREADS)'
+
+# $(1) stage, $(2) script, $(3) input checkpoint, $(4) output checkpoint,
+# $(5) further variables
+define run_layout
+	@mkdir -p $(REPORTS)/$(1) $(LOGS) $(dir $(4))
+	$(LAYOUT_ENV) STAGE='$(1)' STAGE_INPUT='$(3)' STAGE_OUTPUT='$(4)' \
+	REPORTS_DIR='$(REPORTS)/$(1)' $(5) \
+	$(PNR) -exit -no_splash -threads $(THREADS) $(2) > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -n 40 $(LOGS)/$(1).log; exit 1; }
+	@test -s $(4) || { echo "$(2) wrote no $(4)"; exit 1; }
+endef
+
+# $(1) database, $(2) DEF
+define write_def
+	@mkdir -p $(LOGS)
+	DATABASE='$(1)' DEF_OUTPUT='$(2)' LIB_FILES='$(SLOW_LIB_FILES)' \
+	$(PNR) -exit -no_splash tools/write_def.tcl > $(LOGS)/$(notdir $(2)).log 2>&1 \
+	  || { tail -n 20 $(LOGS)/$(notdir $(2)).log; exit 1; }
+endef
+
+# $(1) database, $(2) netlist without physical cells
+define write_netlist
+	@mkdir -p $(LOGS)
+	DATABASE='$(1)' NETLIST_OUTPUT='$(2)' PHYSICAL_CELLS='$(PHYSICAL_CELLS)' \
+	LIB_FILES='$(SLOW_LIB_FILES)' \
+	$(PNR) -exit -no_splash tools/write_netlist.tcl > $(LOGS)/$(notdir $(2)).log 2>&1 \
+	  || { tail -n 20 $(LOGS)/$(notdir $(2)).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# $(1) top, $(2) run folder. Each line of runs.txt holds one run's sources
+# and plusargs; a run passes when the simulator exits 0 and the bench prints
+# BENCH PASS.
+define run_bench
+	@mkdir -p $(2)
+	@python3 tools/bench_runs.py design.json > $(2)/runs.txt
+	@index=0; status=0; \
+	while read -r arguments; do \
+	  index=$$((index + 1)); log=$(2)/run$$index.log; \
+	  echo "bench run $$index of $(2)/runs.txt"; \
+	  if $(SIM) sim $$arguments --top $(1) --seed $$index > $$log 2>&1 \
+	     && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "  passed"; \
+	  else \
+	    echo "  failed, see $$log"; tail -n 10 $$log; status=1; \
+	  fi; \
+	done < $(2)/runs.txt; \
+	test $$index -gt 0 || { echo "design.json names no bench run"; status=1; }; \
+	exit $$status
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with every input copied one folder below.
+#
+# $(1) netlist, $(2) RTL files, $(3) synthesis stage folder, $(4) work folder
+define run_equivalence
+	@rm -rf $(4)
+	@mkdir -p $(4)/inputs
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
+	  --remove-port scan_out --findings $(4)/inputs/reference.found \
+	  -o $(4)/inputs/reference.v $(2) > $(4)/reference.log 2>&1 \
+	  || { tail -n 20 $(4)/reference.log; exit 1; }
+	python3 tools/strip_outputs.py $(1) $(4)/inputs/netlist.v $(DESIGN) scan_out
+	cp -r $(3) $(4)/inputs/stages
+	python3 tools/equivalence_job.py --top $(DESIGN) \
+	  --libs '$(SLOW_LIB_FILES)' \
+	  --clocks 'clk_core hclk' --threads $(THREADS) > $(4)/job.yaml
+	cd $$(realpath $(4)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -n 3 $(4)/run.log; \
+	  test $$status -eq 0 || { echo "equivalence: exit $$status, which is no proof"; exit 1; }
+endef
