@@ -17,9 +17,10 @@ def main():
     sources = design["files"] + [f"macros/{name}.v" for name in design["macros"]]
     sources += ["macros/ICGx1_ASAP7_75t_R.v"] + bench["files"]
     includes = [f"+incdir+{folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
+    timescale = ["--timescale", bench.get("timescale") or "1ns/1ps"]
 
     for plusargs in bench["plusargs"] or [""]:
-        print(" ".join(sources + includes + [plusargs, f"+period_ns={period}"]).strip())
+        print(" ".join(sources + includes + timescale + [plusargs, f"+period_ns={period}"]).strip())
 
 
 if __name__ == "__main__":

@@ -136,7 +136,7 @@ endef
 # BENCH PASS.
 define run_bench
 	@mkdir -p $(2)
-	@python3 tools/bench_runs.py design.json > $(2)/runs.txt
+	@python3 tools/bench_runs.py $(DESIGN_JSON) > $(2)/runs.txt
 	@index=0; status=0; \
 	while read -r arguments; do \
 	  index=$$((index + 1)); log=$(2)/run$$index.log; \
@@ -148,7 +148,7 @@ define run_bench
 	    echo "  failed, see $$log"; tail -n 10 $$log; status=1; \
 	  fi; \
 	done < $(2)/runs.txt; \
-	test $$index -gt 0 || { echo "design.json names no bench run"; status=1; }; \
+	test $$index -gt 0 || { echo "$(DESIGN_JSON) names no bench run"; status=1; }; \
 	exit $$status
 endef
 
@@ -173,6 +173,6 @@ define run_equivalence
 	  --libs '$(SLOW_LIB_FILES)' \
 	  --clocks 'clk_core hclk' --threads $(THREADS) > $(4)/job.yaml
 	cd $$(realpath $(4)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
-	  status=$$?; tail -n 3 $(4)/run.log; \
+	  status=$$?; tail -n 3 run.log; \
 	  test $$status -eq 0 || { echo "equivalence: exit $$status, which is no proof"; exit 1; }
 endef
