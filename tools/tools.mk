@@ -99,6 +99,9 @@ LAYOUT_ENV = DESIGN_NAME='$(DESIGN)' RESULTS_DIR='$(RESULTS)' \
   SHIFT_SDC_FILE='$(SHIFT_SDC)' \
   SDC_SCAN_FREE=1 THREADS='$(THREADS)'
 
+# A Tcl script of the project's checks in the layout tool
+LAYOUT_SCRIPT = $(LAYOUT_ENV) $(PNR) -exit -no_splash
+
 # $(1) stage, $(2) script, $(3) input checkpoint, $(4) output checkpoint,
 # $(5) further variables
 define run_layout
