@@ -19,7 +19,7 @@ set_clock_uncertainty -hold  8  [get_clocks clk_fabric]
 # ----------------------------------------------------------------------------
 
 # The layout flow sets SDC_SCAN_FREE to 1, so that it repairs hold on the shift
-# paths. Every timing report of this mode holds both test inputs at 0.
+# paths. Sign-off holds both test inputs at 0 in this mode.
 if {![info exists ::env(SDC_SCAN_FREE)] || !$::env(SDC_SCAN_FREE)} {
   # Scan shift is off in functional mode
   set_case_analysis 0 [get_ports scan_en]
