@@ -1,0 +1,262 @@
+# ============================================================================
+# Makefile: build, layout, sign-off and hand-off of dpd_adapter
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN  := dpd_adapter
+RESULTS := build/$(DESIGN)
+REPORTS := $(RESULTS)/reports
+LOGS    := $(RESULTS)/logs
+STAMPS  := build/stamps
+
+DESIGN_JSON    := design.json
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+FUNC_SDC       := constraints/func.sdc
+SHIFT_SDC      := constraints/shift.sdc
+
+design_value = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); \
+  print(" ".join(value) if isinstance(value, list) else value)')
+
+RTL_FILES := $(call design_value,["files"])
+
+.PHONY: all synth floorplan place cts route eco finish views flow signoff \
+        sim equiv early ci ci-signoff ci-checks checks clean FORCE
+
+all: flow
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on the stamps of its inputs, never on the files. A stamp
+# holds the file's hash and is rewritten only when the hash changes, so a
+# touched or rebuilt file with the same content reruns nothing after it.
+stamp = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d ' ' -f 1 > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+# Settings of a stage (tool, libraries, barred cells), stamped the same way
+$(STAMPS)/settings/%: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' '$(SETTINGS_$*)' > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SETTINGS_synth = $(SYNTH_SETTINGS)
+
+synth: $(RESULTS)/1_synth.v
+
+$(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
+    $(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl) $(STAMPS)/settings/synth
+	$(call run_synthesis,$(DESIGN),$(RTL_FILES),$(FUNC_SDC),$(RESULTS)/1_synth.v,$(REPORTS)/synth,$(RESULTS)/synth_stages,$(LOGS)/synth.log)
+	cp $(FUNC_SDC) $(RESULTS)/1_synth.sdc
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+#
+# Each stage is one script, flow/STAGE.tcl, which the layout tool runs from
+# the repository root. It reads the checkpoint of the stage before and writes
+# its own, and finds every path in its environment:
+#
+#   STAGE            floorplan, place, cts, route, eco, finish or views
+#   STAGE_INPUT      checkpoint to read
+#   STAGE_OUTPUT     checkpoint to write
+#   RESULTS_DIR      build/dpd_adapter
+#   REPORTS_DIR      build/dpd_adapter/reports/STAGE
+#   DESIGN_NAME      dpd_adapter
+#   SDC_FILE         build/dpd_adapter/1_synth.sdc, the functional constraints
+#   SDC_SCAN_FREE    1, so that SDC_FILE leaves scan_en and scan_mode free and
+#                    the stages repair hold on the shift paths too
+#   SHIFT_SDC_FILE   constraints/shift.sdc
+#   PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SC_GDS LIB_FILES (slow)
+#   TYPICAL_LIB_FILES FAST_LIB_FILES SETRC_FILE RCX_RULES DONT_USE_CELLS
+#   THREADS
+#
+# The checkpoints are the following:
+#
+#   floorplan  1_synth.v      -> 2_floorplan.odb
+#   place      2_floorplan.odb -> 3_place.odb
+#   cts        3_place.odb    -> 4_cts.odb
+#   route      4_cts.odb      -> 5_route.odb (global and detailed routing)
+#   eco        5_route.odb    -> 6_eco.odb
+#   finish     6_eco.odb      -> 7_final.odb, and FINAL_DEF, FINAL_GDS,
+#                                FINAL_NETLIST, FINAL_SPEF (7_final.*)
+#   views      7_final.odb    -> VIEW_LEF, VIEW_LIB for VIEW_CORNER (SS, then
+#                                FF, one session each), read with VIEW_SDC,
+#                                which is SDC_FILE without its drivers
+#
+# A stage reruns when the content of its input checkpoint, its script, the
+# shared scripts under flow/ (every file there that is no stage script), the
+# constraints or the kit settings change. A stage fails unless its script
+# exits 0 and writes STAGE_OUTPUT.
+
+LAYOUT_STAGES  := floorplan place cts route eco finish views
+STAGE_SCRIPTS  := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl)
+FLOW_SHARED    := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*))
+SETTINGS_layout = $(LAYOUT_SETTINGS)
+
+layout_inputs = $(call stamp,$(1) flow/$(2).tcl $(FLOW_SHARED) $(RESULTS)/1_synth.sdc $(SHIFT_SDC)) \
+                $(STAMPS)/settings/layout
+
+# $(1) stage, $(2) input checkpoint, $(3) output checkpoint
+define layout_stage
+$(1): $(3)
+
+$(3): $$(call layout_inputs,$(2),$(1))
+	$$(call run_layout,$(1),flow/$(1).tcl,$(2),$(3))
+endef
+
+$(eval $(call layout_stage,floorplan,$(RESULTS)/1_synth.v,$(RESULTS)/2_floorplan.odb))
+$(eval $(call layout_stage,place,$(RESULTS)/2_floorplan.odb,$(RESULTS)/3_place.odb))
+$(eval $(call layout_stage,cts,$(RESULTS)/3_place.odb,$(RESULTS)/4_cts.odb))
+$(eval $(call layout_stage,route,$(RESULTS)/4_cts.odb,$(RESULTS)/5_route.odb))
+$(eval $(call layout_stage,eco,$(RESULTS)/5_route.odb,$(RESULTS)/6_eco.odb))
+
+FINAL := $(RESULTS)/7_final
+FINAL_ENV := FINAL_DEF='$(FINAL).def' FINAL_GDS='$(FINAL).gds' \
+             FINAL_NETLIST='$(FINAL).v' FINAL_SPEF='$(FINAL).spef'
+
+finish: $(FINAL).odb
+
+$(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(FINAL).spef &: \
+    $(call layout_inputs,$(RESULTS)/6_eco.odb,finish)
+	$(call run_layout,finish,flow/finish.tcl,$(RESULTS)/6_eco.odb,$(FINAL).odb,$(FINAL_ENV))
+	@for file in $(FINAL).def $(FINAL).gds $(FINAL).v $(FINAL).spef; do \
+	  test -s $$file || { echo "flow/finish.tcl wrote no $$file"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS    := $(RESULTS)/views
+VIEW_SDC := $(VIEWS)/$(DESIGN)_view.sdc
+
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
+       $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+
+# Timing views are written without the port drivers, which would otherwise be
+# counted into every arc of the block.
+$(VIEW_SDC): $(call stamp,$(RESULTS)/1_synth.sdc)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(RESULTS)/1_synth.sdc > $@
+
+$(VIEWS)/$(DESIGN)_func.sdc: $(call stamp,$(FUNC_SDC))
+	@mkdir -p $(@D)
+	cp $(FUNC_SDC) $@
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(call stamp,$(SHIFT_SDC))
+	@mkdir -p $(@D)
+	cp $(SHIFT_SDC) $@
+
+VIEW_INPUTS = $(call layout_inputs,$(FINAL).odb,views) $(call stamp,$(VIEW_SDC))
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib &: $(VIEW_INPUTS)
+	$(call run_layout,views_ss,flow/views.tcl,$(FINAL).odb,$(VIEWS)/$(DESIGN)_ss.lib, \
+	  VIEW_CORNER=SS VIEW_SDC='$(VIEW_SDC)' VIEW_LIB='$(VIEWS)/$(DESIGN)_ss.lib' \
+	  VIEW_LEF='$(VIEWS)/$(DESIGN).lef' VIEW_LIB_FILES='$(SLOW_LIB_FILES)')
+	@test -s $(VIEWS)/$(DESIGN).lef || { echo "flow/views.tcl wrote no LEF"; exit 1; }
+
+$(VIEWS)/$(DESIGN)_ff.lib: $(VIEW_INPUTS)
+	$(call run_layout,views_ff,flow/views.tcl,$(FINAL).odb,$@, \
+	  VIEW_CORNER=FF VIEW_SDC='$(VIEW_SDC)' VIEW_LIB='$@' VIEW_LIB_FILES='$(FAST_LIB_FILES)')
+
+# ----------------------------------------------------------------------------
+# Flow, sign-off and project checks
+# ----------------------------------------------------------------------------
+
+flow: route
+
+# Every script under checks/ is a project check, run from the repository root:
+# Python with python3, shell with bash, Tcl in the layout tool. One that exits
+# other than 0 fails. Those named checks/ci_* need only the flow through
+# routing and run in CI as well.
+CHECK_SCRIPTS    = $(sort $(wildcard checks/*.py checks/*.sh checks/*.tcl))
+CI_CHECK_SCRIPTS = $(filter checks/ci_%,$(CHECK_SCRIPTS))
+
+# $(1) scripts
+define run_checks
+	@test -n "$(strip $(1))" || { echo "no project check scripts under checks/"; exit 1; }
+	@status=0; \
+	for script in $(1); do \
+	  case $$script in \
+	    *.py)  command="python3 $$script" ;; \
+	    *.sh)  command="bash $$script" ;; \
+	    *.tcl) command="$(LAYOUT_SCRIPT) $$script" ;; \
+	  esac; \
+	  if eval "$$command"; then echo "PASS $$script"; else echo "FAIL $$script"; status=1; fi; \
+	done; \
+	exit $$status
+endef
+
+checks:
+	$(call run_checks,$(CHECK_SCRIPTS))
+
+signoff: finish views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Simulation, equivalence and early constraint checks
+# ----------------------------------------------------------------------------
+
+BENCH_TOP := $(call design_value,["bench"]["top"])
+
+sim:
+	$(call run_bench,$(BENCH_TOP),build/sim)
+
+# The last netlist of the flow, written from the routed database
+EQUIV_NETLIST ?= $(RESULTS)/5_route.v
+EQUIV_DIR     ?= build/equiv
+
+$(RESULTS)/5_route.v: $(call stamp,$(RESULTS)/5_route.odb)
+	$(call write_netlist,$(RESULTS)/5_route.odb,$@)
+
+equiv: $(EQUIV_NETLIST) $(RESULTS)/1_synth.v
+	$(call run_equivalence,$(EQUIV_NETLIST),$(RTL_FILES),$(RESULTS)/synth_stages,$(EQUIV_DIR))
+
+$(RESULTS)/3_place.def: $(call stamp,$(RESULTS)/3_place.odb)
+	$(call write_def,$(RESULTS)/3_place.odb,$@)
+
+early: $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_SIGNOFF_CHECKS := lock,design,bench
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/ci
+
+ci-checks: flow
+	$(call run_checks,$(CI_CHECK_SCRIPTS))
+
+# Every part runs, and CI fails if any of them fails.
+ci:
+	@status=0; \
+	for goal in ci-signoff flow early equiv ci-checks; do \
+	  $(MAKE) --no-print-directory $$goal || { echo "ci: $$goal failed"; status=1; }; \
+	done; \
+	exit $$status
+
+clean:
+	rm -rf $(RESULTS) $(STAMPS) $(EQUIV_DIR) build/sim

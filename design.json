@@ -1,0 +1,82 @@
+{
+  "top": "dpd_adapter",
+  "files": [
+    "rtl/dpd_sync.v",
+    "rtl/dpd_reset_sync.v",
+    "rtl/dpd_clock_gate.v",
+    "rtl/dpd_covariance_bank.v",
+    "rtl/dpd_capture_bank.v",
+    "rtl/dpd_slope_table.v",
+    "rtl/dpd_ahb_slave.v",
+    "rtl/dpd_registers.v",
+    "rtl/dpd_capture.v",
+    "rtl/dpd_basis.v",
+    "rtl/dpd_lane.v",
+    "rtl/dpd_reciprocal.v",
+    "rtl/dpd_gain.v",
+    "rtl/dpd_coefficients.v",
+    "rtl/dpd_sequencer.v",
+    "rtl/dpd_adapter.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.678168,
+      "target_ns": 0.678168
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "dpd_adapter_tb",
+    "files": [
+      "tb/dpd_adapter_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dpd_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "update_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
