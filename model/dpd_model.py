@@ -388,13 +388,6 @@ def coefficient_beats(coefficients):
 # Adapter
 # ----------------------------------------------------------------------------
 
-def beat_fields(beat):
-    """Reference and observation samples of one capture beat."""
-    reference = (signed(beat, 16), signed(beat >> 16, 16))
-    observation = (signed(beat >> 32, 16), signed(beat >> 48, 16))
-    return reference, observation
-
-
 class HalfInHand:
     def __init__(self, index, s, shifts, updates):
         self.index = index
