@@ -310,6 +310,39 @@ def check_saturation_symmetry():
 
 
 # ----------------------------------------------------------------------------
+# Reciprocal
+# ----------------------------------------------------------------------------
+
+def reciprocal_error():
+    worst = 0.0
+    for mantissa in range(1 << 17, 1 << 18):
+        y = model.step8_newton(mantissa, model.step7_seed(mantissa))
+        worst = max(worst, abs(y * mantissa / 2.0 ** 34 - 1.0))
+    return worst
+
+
+def check_reciprocal():
+    worst = reciprocal_error()
+    passed = worst < 2.0 ** -16
+    print(f"\nReciprocal over every mantissa: largest relative error {worst:.3e} "
+          f"against 2^-16 = {2.0 ** -16:.3e}: {'pass' if passed else 'FAIL'}")
+    failures = [] if passed else ["reciprocal error"]
+
+    # Deliberate fault: one seed for the whole range must miss the bound.
+    seeds = model.SEED
+    model.SEED = [seeds[32]] * 64
+    try:
+        flat = reciprocal_error()
+    finally:
+        model.SEED = seeds
+    print(f"one seed for the whole range: largest relative error {flat:.3e}, "
+          f"{'missed as required' if flat >= 2.0 ** -16 else 'NOT MISSED'}")
+    if flat < 2.0 ** -16:
+        failures.append("a flat seed table passed the reciprocal check")
+    return failures
+
+
+# ----------------------------------------------------------------------------
 # Alternating s
 # ----------------------------------------------------------------------------
 
@@ -354,6 +387,7 @@ def main():
     failures += check_tracking(results)
     failures += check_coefficient_range(results)
     failures += check_saturation_symmetry()
+    failures += check_reciprocal()
     failures += check_alternating_shift()
 
     print()
