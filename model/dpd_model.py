@@ -478,6 +478,7 @@ class Adapter:
             return MAX_UPDATES
         return updates
 
+    # A restart inside a half takes the half's sampled s as the s in force.
     def shift_in_force(self):
         if self.in_hand is not None:
             return self.in_hand.s
