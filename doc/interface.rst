@@ -196,7 +196,9 @@ SLOPE_I[j]       31:0     I slope of term j, sign-extended from 23 bits
 SLOPE_Q[j]       31:0     Q slope of term j, sign-extended from 23 bits
 ===============  =======  ===================================================
 
-CMD reads back the requests that are still pending. Pairs of words are
+CMD reads back RESTART_PENDING, ARMED and DRIFT_PENDING in bits 0, 1 and 2.
+A high-word read without a low-word read before it returns the last latched
+value (0 after reset). Pairs of words are
 accessed low word first, as listed in the following table.
 
 ==============  ===========================================================

@@ -129,7 +129,8 @@ Quantity           Bits    Format    Notes
 =================  ======  ========  =======================================
 x, d (samples)     16      Q1.15     I and Q, from the capture beats
 phi (basis term)   18      Q1.17     scaled by 2^(b_k)
-w (coefficient)    18      Q3.15     identity set: w_0 = 1.0
+w (coefficient)    18      Q3.15     rs(wa, 8, 18), as used and sent
+wa (accumulator)   26      Q3.23     held per coefficient
 Q (covariance)     32      Q12.20    initial value p0 I, p0 = P0 / 256
 q (multiplier)     18      Q12.6     rs(Q, 14, 18)
 g (product)        18      Q10.8     narrowed from the 42-bit sum
@@ -152,7 +153,7 @@ Step         Definition
 a1           ``rs(x_i^2 + x_q^2, 13, 18)``, the squared magnitude in Q1.17
 a2           ``rs(a1 * a1, 17, 18)``
 a3           ``rs(a2 * a1, 17, 18)``
-u1           xe
+u1           ``sat(xe, 18)``
 u3           ``rs(xe * a1, 17 - b_3, 18)`` for I and Q
 u5           ``rs(xe * a2, 17 - b_5, 18)``
 u7           ``rs(xe * a3, 17 - b_7, 18)``
@@ -201,7 +202,7 @@ Step   Definition
        ``Q[r][c] = sat(z, 32)``.
 12     ``k_j = rs(g_j * y, 9 + vshift, 18)`` for I and Q;
        ``c_j = k_j * conj(e)`` (37 bits);
-       ``w_j = sat(w_j + rnd(c_j, 16), 18)``.
+       ``wa_j = sat(wa_j + rnd(c_j, 8), 26)`` and ``w_j = rs(wa_j, 8, 18)``.
 =====  =======================================================================
 
 The rescale k is s - s_q, where s_q is the value of s at which Q is stored.
@@ -211,6 +212,10 @@ so only the first update with a new s rescales Q by 2^(s_new - s_old). Where
 taken as 0 and the downdate is smaller than exact. Both halves of a pair are
 treated alike, so Q stays Hermitian.
 
+The coefficients are accumulated with eight fraction bits more than they are
+used with, because at s = 12 most increments of a converged fit are smaller
+than half an LSB of Q3.15 and would be lost.
+
 The reciprocal's relative error after two Newton steps is below 2^-16 over the
 whole seed range. A positive definite Q never gives a negative alpha, so the
 negative-alpha flag marks a covariance that has lost its definiteness.
@@ -219,13 +224,14 @@ negative-alpha flag marks a covariance that has lost its definiteness.
 ---------------------
 
 A restart writes ``Q[r][c] = P0 * 2^12`` on the diagonal (imaginary part 0)
-and 0 elsewhere, sets w to the identity set (w_0 = 2^15, every other
-coefficient 0) and sets s_q to the s in force.
+and 0 elsewhere, sets w to the identity set (wa_0 = 2^23, every other
+coefficient 0) and sets s_q to the s in force. The s in force is the s of the
+half in hand, or CONFIG.S (clamped) when no half is in hand.
 
 A drift step reads the temperature code T_now once, forms
 ``dT = T_now - T_ref`` (13 bits), moves every coefficient by
-``w_j = sat(w_j + rnd(slope_j * dT, 12), 18)`` for I and Q, and sets
-T_ref to T_now. The slope table holds I in bits 22:0 and Q in bits 45:23 of
+``wa_j = sat(wa_j + rnd(slope_j * dT, 4), 26)`` for I and Q, and sets
+T_ref to T_now. A drift step needs neither ENABLE nor INITIALIZED. The slope table holds I in bits 22:0 and Q in bits 45:23 of
 entry j.
 
 4 Operation
@@ -247,8 +253,9 @@ first beat after the strobe cycle. The temperature code in the strobe cycle is
 stored with the half as its capture temperature. A strobe that finds the next
 half still full counts one missed capture in the overrun counter, sets the
 sticky overrun flag, and leaves the capture armed. Beats outside a capture are
-ignored. Halves are filled and processed in turn, starting with half 0 after a
-core reset.
+ignored, and so is a ``tdd_tx_strobe`` while a capture runs. Halves are filled
+and processed in turn, starting with half 0 after a core reset. ARMED clears
+when a capture starts, unless AUTO_ARM is set.
 
 4.2 Updates
 -----------
@@ -272,6 +279,17 @@ update on samples taken at the old temperature undoes it. It then runs before
 the next half is taken and sends a coefficient set. When both are pending the
 restart runs first. The longest wait is one update interval for a restart and
 the rest of the half in hand (at most 505 updates) for a drift step.
+
+UPDATE_COUNT counts an update when its coefficient update is written. If a
+restart is requested during the last update of a half, the half's set is
+sent first and the restart's set after it. INITIALIZED is set when the
+restart's writes are done, before its set is sent.
+
+The first update with a new s forms g, alpha and v from Q at the old scale and
+rescales only its result, so that one update's gain is off by up to
+2^(s_new - s_old). The factor 1 + 2^-s with the denominator 2^s - 1 + alpha
+makes the effective forgetting factor 1 / (1 + 2^-s), which is within 0.4% of
+1 - 2^-s at s = 4.
 
 The a priori error of an update is formed during its pass one from the
 coefficients in force at that time, so an update after a restart or a drift

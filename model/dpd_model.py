@@ -126,7 +126,7 @@ def basis_terms(sample, shifts):
     a2 = rs(a1 * a1, 17, 18)
     a3 = rs(a2 * a1, 17, 18)
 
-    u1 = (xe_i, xe_q)
+    u1 = (sat(xe_i, 18), sat(xe_q, 18))
     u3 = (rs(xe_i * a1, 17 - b_3, 18), rs(xe_q * a1, 17 - b_3, 18))
     u5 = (rs(xe_i * a2, 17 - b_5, 18), rs(xe_q * a2, 17 - b_5, 18))
     u7 = (rs(xe_i * a3, 17 - b_7, 18), rs(xe_q * a3, 17 - b_7, 18))
@@ -270,8 +270,8 @@ def step11_downdate(covariance, g, y, hshift, shift_t, s, k):
     return saturated
 
 
-def step12_coefficient_update(w, g, y, vshift, e):
-    """Writes w in place and returns the number of saturated coefficients."""
+def step12_coefficient_update(accumulators, g, y, vshift, e):
+    """Writes the accumulators wa in place and returns the saturations."""
     e_i, e_q = e
     saturated = 0
     for j in range(TERMS):
@@ -282,12 +282,17 @@ def step12_coefficient_update(w, g, y, vshift, e):
         c_q = k_q * e_i - k_i * e_q
         require_width(c_i, 37, "c_i")
         require_width(c_q, 37, "c_q")
-        w_i, w_q = w[j]
-        sum_i = w_i + rnd(c_i, 16)
-        sum_q = w_q + rnd(c_q, 16)
-        saturated += saturates(sum_i, 18) + saturates(sum_q, 18)
-        w[j] = (sat(sum_i, 18), sat(sum_q, 18))
+        wa_i, wa_q = accumulators[j]
+        sum_i = wa_i + rnd(c_i, 8)
+        sum_q = wa_q + rnd(c_q, 8)
+        saturated += saturates(sum_i, 26) + saturates(sum_q, 26)
+        accumulators[j] = (sat(sum_i, 26), sat(sum_q, 26))
     return saturated
+
+
+def coefficient_values(accumulators):
+    """w = rs(wa, 8, 18), the coefficients as used and sent."""
+    return [(rs(wa_i, 8, 18), rs(wa_q, 8, 18)) for wa_i, wa_q in accumulators]
 
 
 def check_hermitian(covariance):
@@ -310,14 +315,14 @@ class UpdateResult:
         self.g = None
 
 
-def update(covariance, w, phi, d, s, k):
-    """One update, steps 1 to 12, on Q and w in place."""
+def update(covariance, accumulators, phi, d, s, k):
+    """One update, steps 1 to 12, on Q and wa in place."""
     result = UpdateResult()
 
     operands = step1_multiplier_operands(covariance)
     g = step2_product_vector(operands, phi)
     alpha, result.alpha_negative = step3_quadratic_form(phi, g)
-    e = step4_a_priori_error(w, phi, d)
+    e = step4_a_priori_error(coefficient_values(accumulators), phi, d)
 
     denominator, position = step5_denominator(s, alpha)
     mantissa = step6_mantissa(denominator, position)
@@ -327,7 +332,7 @@ def update(covariance, w, phi, d, s, k):
     hshift, shift_t = step10_downdate_shifts(g, vshift)
 
     result.saturated_entries = step11_downdate(covariance, g, y, hshift, shift_t, s, k)
-    result.saturated_coefficients = step12_coefficient_update(w, g, y, vshift, e)
+    result.saturated_coefficients = step12_coefficient_update(accumulators, g, y, vshift, e)
     result.error = e
     result.g = g
 
@@ -348,18 +353,22 @@ def identity_coefficients():
     return [(1 << 15, 0)] + [(0, 0)] * (TERMS - 1)
 
 
-def drift_step(w, slopes, delta):
-    """Moves w in place by the slopes times dT and returns saturations."""
+def identity_accumulators():
+    return [(1 << 23, 0)] + [(0, 0)] * (TERMS - 1)
+
+
+def drift_step(accumulators, slopes, delta):
+    """Moves wa in place by the slopes times dT and returns saturations."""
     require_width(delta, 13, "dT")
     saturated = 0
     for j in range(TERMS):
         slope_i = signed(slopes[j], 23)
         slope_q = signed(slopes[j] >> 23, 23)
-        w_i, w_q = w[j]
-        sum_i = w_i + rnd(slope_i * delta, 12)
-        sum_q = w_q + rnd(slope_q * delta, 12)
-        saturated += saturates(sum_i, 18) + saturates(sum_q, 18)
-        w[j] = (sat(sum_i, 18), sat(sum_q, 18))
+        wa_i, wa_q = accumulators[j]
+        sum_i = wa_i + rnd(slope_i * delta, 4)
+        sum_q = wa_q + rnd(slope_q * delta, 4)
+        saturated += saturates(sum_i, 26) + saturates(sum_q, 26)
+        accumulators[j] = (sat(sum_i, 26), sat(sum_q, 26))
     return saturated
 
 
@@ -455,9 +464,13 @@ class Adapter:
 
         self.covariance = None
         self.stored_shift = None
-        self.coefficients = [(0, 0)] * TERMS
+        self.accumulators = [(0, 0)] * TERMS
         self.sets = []
         self.statistics = Statistics()
+
+    @property
+    def coefficients(self):
+        return coefficient_values(self.accumulators)
 
     def snapshot(self):
         return copy.deepcopy(self)
@@ -645,7 +658,7 @@ class Adapter:
     def run_restart(self):
         self.restart_pending = False
         self.covariance = restart_covariance(self.p0)
-        self.coefficients = identity_coefficients()
+        self.accumulators = identity_accumulators()
         self.stored_shift = self.shift_in_force()
         self.initialized = True
         self.statistics.restarts += 1
@@ -654,9 +667,9 @@ class Adapter:
     def run_drift(self):
         self.drift_pending = False
         delta = self.temp_code - self.temperature_reference
-        self.coefficients = list(self.coefficients)
+        self.accumulators = list(self.accumulators)
         self.statistics.saturated_coefficients += drift_step(
-            self.coefficients, self.slope_table, delta)
+            self.accumulators, self.slope_table, delta)
         self.temperature_reference = self.temp_code
         self.statistics.drift_steps += 1
         self.send_set()
@@ -692,8 +705,8 @@ class Adapter:
         d = self.sample(half.index, newest)
         k = half.s - self.stored_shift
 
-        self.coefficients = list(self.coefficients)
-        result = update(self.covariance, self.coefficients, phi, d, half.s, k)
+        self.accumulators = list(self.accumulators)
+        result = update(self.covariance, self.accumulators, phi, d, half.s, k)
         self.stored_shift = half.s
 
         statistics = self.statistics
