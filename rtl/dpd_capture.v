@@ -105,7 +105,7 @@ module dpd_capture (
       write_use_q[1] <= take_beat && beat_q[0] &&  capture_half_q;
 
       if (start_capture) begin
-        armed_q <= 1'b0;
+        armed_q <= ctrl_auto_arm;
       end else if (last_beat) begin
         armed_q <= armed_q || cmd_arm || ctrl_auto_arm;
       end else if (cmd_arm) begin
