@@ -1,0 +1,608 @@
+// ============================================================================
+// dpd_gain.v: a priori error, alpha sum, reciprocal and gain vector
+// ============================================================================
+
+module dpd_gain (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  // Schedule
+  input  wire         seq_p1_valid,
+  input  wire         seq_p2_valid,
+  input  wire [1:0]   seq_group,
+  input  wire [4:0]   seq_col,
+  input  wire         seq_last,
+  input  wire [3:0]   seq_s,
+  input  wire         seq_launch,
+  input  wire [31:0]  seq_ref,
+
+  // Lanes
+  output reg  [35:0]  bcast_q,
+  input  wire         lane_row_valid,
+  input  wire [287:0] lane_g,
+  input  wire [295:0] lane_alpha,
+  output wire         v_valid,
+  output wire [17:0]  v_mant,
+  output wire [4:0]   v_tshift,
+  output wire [4:0]   v_hshift,
+
+  // Basis
+  output wire [4:0]   phi_index,
+  input  wire [35:0]  phi_data,
+
+  // Coefficient store
+  output wire [4:0]   w_rd_index,
+  input  wire [35:0]  w_rd_data,
+  output wire         upd_valid,
+  output wire [4:0]   upd_index,
+  output wire [35:0]  upd_k,
+  output wire [35:0]  upd_e,
+  output wire         alpha_negative
+);
+
+  // --------------------------------------------------------------------------
+  // Functions
+  // --------------------------------------------------------------------------
+
+  function [42:0] carry_save_sum;
+    input [42:0] first;
+    input [42:0] second;
+    input [42:0] third;
+    begin
+      carry_save_sum = first ^ second ^ third;
+    end
+  endfunction
+
+  function [42:0] carry_save_carry;
+    input [42:0] first;
+    input [42:0] second;
+    input [42:0] third;
+    reg   [42:0] majority;
+    begin
+      majority         = (first & second) | (first & third) | (second & third);
+      carry_save_carry = {majority[41:0], 1'b0};
+    end
+  endfunction
+
+  function [42:0] widen_alpha;
+    input [36:0] term;
+    begin
+      widen_alpha = {{6{term[36]}}, term};
+    end
+  endfunction
+
+  function [17:0] magnitude;
+    input [17:0] value;
+    begin
+      magnitude = value[17] ? 18'd0 - value : value;
+    end
+  endfunction
+
+  function [17:0] saturate_18;
+    input signed [36:0] value;
+    begin
+      if (value > 37'sd131071) begin
+        saturate_18 = 18'h1FFFF;
+      end else if (value < -37'sd131071) begin
+        saturate_18 = 18'h20001;
+      end else begin
+        saturate_18 = value[17:0];
+      end
+    end
+  endfunction
+
+  // The accumulator holds d 2^17 - S + 2^16, so rnd(., 17) needs only the
+  // step down by one on a negative tie.
+  function [24:0] error_round;
+    input [41:0] accumulator;
+    reg          negative;
+    reg          tie;
+    begin
+      negative    = accumulator[41] | ~|accumulator[40:16];
+      tie         = ~|accumulator[16:0];
+      error_round = accumulator[41:17] - {24'd0, negative & tie};
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Slot pipeline
+  // --------------------------------------------------------------------------
+
+  reg       p1_slot_q;
+  reg       p2_slot_q;
+  reg       p1_operand_q;
+  reg [1:0] slot_group_q;
+  reg [4:0] slot_col_q;
+  reg       slot_last_q;
+  reg [1:0] operand_group_q;
+  reg       operand_last_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      p1_slot_q    <= 1'b0;
+      p2_slot_q    <= 1'b0;
+      p1_operand_q <= 1'b0;
+    end else begin
+      p1_slot_q    <= seq_p1_valid;
+      p2_slot_q    <= seq_p2_valid;
+      p1_operand_q <= p1_slot_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    slot_group_q    <= seq_group;
+    slot_col_q      <= seq_col;
+    slot_last_q     <= seq_last;
+    operand_group_q <= slot_group_q;
+    operand_last_q  <= slot_last_q;
+  end
+
+  assign phi_index  = slot_col_q;
+  assign w_rd_index = slot_col_q;
+
+  // Launch, taken a cycle late; the first product reaches the error sum five
+  // cycles after the first slot.
+  reg        launch_q;
+  reg [31:0] reference_q;
+  reg [12:0] forget_ones_q;
+  reg [12:0] forget_ones;
+  integer    ones_index;
+
+  always @(*) begin
+    for (ones_index = 0; ones_index < 13; ones_index = ones_index + 1) begin
+      forget_ones[ones_index] = ones_index < seq_s;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      launch_q <= 1'b0;
+    end else begin
+      launch_q <= seq_launch;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (seq_launch) begin
+      reference_q   <= seq_ref;
+      forget_ones_q <= forget_ones;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Row acceptance
+  // --------------------------------------------------------------------------
+
+  reg       rows_open_q;
+  reg [1:0] row_count_q;
+
+  wire       row_accept = lane_row_valid & rows_open_q;
+  wire       row_last   = row_accept & (row_count_q == 2'd3);
+  wire [3:0] row_write  = {4{row_accept}} & (4'd1 << row_count_q);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rows_open_q <= 1'b0;
+      row_count_q <= 2'd0;
+    end else if (seq_launch) begin
+      rows_open_q <= 1'b1;
+      row_count_q <= 2'd0;
+    end else if (row_accept) begin
+      rows_open_q <= ~row_last;
+      row_count_q <= row_count_q + 2'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Product vector store
+  // --------------------------------------------------------------------------
+
+  // One clock gate per row group, so the 1152 store bits need no load mux
+  wire [1151:0] g_vector;
+
+  genvar group;
+  generate
+    for (group = 0; group < 4; group = group + 1) begin : row_group
+      wire        row_clk;
+      reg [287:0] row_q;
+
+      dpd_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (row_write[group]),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      always @(posedge row_clk) begin
+        row_q <= lane_g;
+      end
+
+      assign g_vector[288 * group +: 288] = row_q;
+    end
+  endgenerate
+
+  // Read port, shared by the broadcast and the magnitude scan
+  reg        scan_active_q;
+  reg [4:0]  scan_index_q;
+  reg [35:0] g_read_q;
+
+  wire [4:0] g_read_index = scan_active_q ? scan_index_q : seq_col;
+
+  always @(posedge clk) begin
+    g_read_q <= g_vector[36 * g_read_index +: 36];
+  end
+
+  // --------------------------------------------------------------------------
+  // Broadcast
+  // --------------------------------------------------------------------------
+
+  wire [17:0] g_read_conj = 18'd0 - g_read_q[35:18];
+
+  always @(posedge clk) begin
+    bcast_q <= p2_slot_q ? {g_read_conj, g_read_q[17:0]} : phi_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Block exponent
+  // --------------------------------------------------------------------------
+
+  reg        scan_data_q;
+  reg [17:0] magnitude_q;
+  reg [4:0]  hshift_q;
+  reg [4:0]  tshift_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      scan_active_q <= 1'b0;
+      scan_data_q   <= 1'b0;
+    end else begin
+      scan_data_q <= scan_active_q;
+      if (row_accept) begin
+        scan_active_q <= 1'b1;
+      end else if (scan_index_q[2:0] == 3'd7) begin
+        scan_active_q <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (row_accept) begin
+      scan_index_q <= {row_count_q, 3'd0};
+    end else begin
+      scan_index_q <= scan_index_q + 5'd1;
+    end
+
+    if (launch_q) begin
+      magnitude_q <= 18'd0;
+    end else if (scan_data_q) begin
+      magnitude_q <= magnitude_q | magnitude(g_read_q[17:0]) | magnitude(g_read_q[35:18]);
+    end
+  end
+
+  // eg, the bit length of M
+  reg [4:0] exponent;
+  integer   bit_index;
+
+  always @(*) begin
+    exponent = 5'd0;
+    for (bit_index = 0; bit_index < 18; bit_index = bit_index + 1) begin
+      if (magnitude_q[bit_index]) begin
+        exponent = bit_index[4:0] + 5'd1;
+      end
+    end
+  end
+
+  wire [5:0] exponent_twice = {exponent, 1'b0};
+  wire [5:0] hshift_raw     = exponent_twice - 6'd16;
+  wire [4:0] vshift;
+  wire [5:0] tshift_raw     = 6'd13 + {1'b0, vshift} - {1'b0, hshift_q};
+
+  always @(posedge clk) begin
+    hshift_q <= hshift_raw[5] ? 5'd0 : hshift_raw[4:0];
+    tshift_q <= tshift_raw[5] ? 5'd0 : tshift_raw[4:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Alpha sum
+  // --------------------------------------------------------------------------
+
+  reg [295:0] alpha_in_q;
+  reg [42:0]  csa_sum_q;
+  reg [42:0]  csa_carry_q;
+  reg [42:0]  alpha_acc_q;
+  reg         x_negative_q;
+  reg [1:0]   alpha_valid_q;
+  reg [1:0]   alpha_last_q;
+  reg         recip_start_q;
+  reg         alpha_negative_q;
+
+  always @(posedge clk) begin
+    alpha_in_q <= lane_alpha;
+  end
+
+  // Eight lane terms and the sum of the earlier row groups, 9 to 2
+  wire [42:0] term_0 = widen_alpha(alpha_in_q[0   +: 37]);
+  wire [42:0] term_1 = widen_alpha(alpha_in_q[37  +: 37]);
+  wire [42:0] term_2 = widen_alpha(alpha_in_q[74  +: 37]);
+  wire [42:0] term_3 = widen_alpha(alpha_in_q[111 +: 37]);
+  wire [42:0] term_4 = widen_alpha(alpha_in_q[148 +: 37]);
+  wire [42:0] term_5 = widen_alpha(alpha_in_q[185 +: 37]);
+  wire [42:0] term_6 = widen_alpha(alpha_in_q[222 +: 37]);
+  wire [42:0] term_7 = widen_alpha(alpha_in_q[259 +: 37]);
+
+  wire [42:0] level1_sum_a   = carry_save_sum  (term_0, term_1, term_2);
+  wire [42:0] level1_carry_a = carry_save_carry(term_0, term_1, term_2);
+  wire [42:0] level1_sum_b   = carry_save_sum  (term_3, term_4, term_5);
+  wire [42:0] level1_carry_b = carry_save_carry(term_3, term_4, term_5);
+  wire [42:0] level1_sum_c   = carry_save_sum  (term_6, term_7, alpha_acc_q);
+  wire [42:0] level1_carry_c = carry_save_carry(term_6, term_7, alpha_acc_q);
+
+  wire [42:0] level2_sum_a   = carry_save_sum  (level1_sum_a, level1_carry_a, level1_sum_b);
+  wire [42:0] level2_carry_a = carry_save_carry(level1_sum_a, level1_carry_a, level1_sum_b);
+  wire [42:0] level2_sum_b   = carry_save_sum  (level1_carry_b, level1_sum_c, level1_carry_c);
+  wire [42:0] level2_carry_b = carry_save_carry(level1_carry_b, level1_sum_c, level1_carry_c);
+
+  wire [42:0] level3_sum     = carry_save_sum  (level2_sum_a, level2_carry_a, level2_sum_b);
+  wire [42:0] level3_carry   = carry_save_carry(level2_sum_a, level2_carry_a, level2_sum_b);
+
+  wire [42:0] level4_sum     = carry_save_sum  (level3_sum, level3_carry, level2_carry_b);
+  wire [42:0] level4_carry   = carry_save_carry(level3_sum, level3_carry, level2_carry_b);
+
+  always @(posedge clk) begin
+    csa_sum_q   <= level4_sum;
+    csa_carry_q <= level4_carry;
+  end
+
+  // (2^s - 1) 2^8, the denominator without alpha, and -(2^s - 1) 2^25
+  wire [25:0] base         = {5'd0, forget_ones_q, 8'd0};
+  wire [42:0] negated_base = {5'b11111, ~forget_ones_q[12:1], 1'b1, 25'd0};
+
+  // The accumulator starts at (2^s - 1) 2^25 + 2^16 and so ends at Y, with
+  // D = Y >> 17 wherever X = A + 2^16 is not negative.
+  wire [42:0] x_value = csa_sum_q + csa_carry_q + negated_base;
+
+  always @(posedge clk) begin
+    if (launch_q) begin
+      alpha_acc_q <= {base, 17'h10000};
+    end else if (alpha_valid_q[1]) begin
+      alpha_acc_q  <= csa_sum_q + csa_carry_q;
+      x_negative_q <= x_value[42];
+    end
+  end
+
+  wire alpha_at_base = alpha_acc_q == {base, 17'd0};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      alpha_valid_q    <= 2'd0;
+      alpha_last_q     <= 2'd0;
+      recip_start_q    <= 1'b0;
+      alpha_negative_q <= 1'b0;
+    end else begin
+      alpha_valid_q    <= {alpha_valid_q[0], row_accept};
+      alpha_last_q     <= {alpha_last_q[0], row_last};
+      recip_start_q    <= alpha_last_q[1];
+      alpha_negative_q <= recip_start_q & (x_negative_q | alpha_at_base);
+    end
+  end
+
+  assign alpha_negative = alpha_negative_q;
+
+  // --------------------------------------------------------------------------
+  // Reciprocal
+  // --------------------------------------------------------------------------
+
+  wire [25:0] denominator = x_negative_q ? base : alpha_acc_q[42:17];
+  wire        recip_valid;
+  wire [17:0] recip_mantissa;
+
+  dpd_reciprocal u_reciprocal (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (recip_start_q),
+    .denominator  (denominator),
+    .vshift       (vshift),
+    .result_valid (recip_valid),
+    .mantissa     (recip_mantissa)
+  );
+
+  reg        v_valid_q;
+  reg [17:0] v_mant_q;
+  reg [4:0]  v_tshift_q;
+  reg [4:0]  v_hshift_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      v_valid_q <= 1'b0;
+    end else begin
+      v_valid_q <= recip_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (recip_valid) begin
+      v_mant_q   <= recip_mantissa;
+      v_tshift_q <= tshift_q;
+      v_hshift_q <= hshift_q;
+    end
+  end
+
+  assign v_valid  = v_valid_q;
+  assign v_mant   = v_mant_q;
+  assign v_tshift = v_tshift_q;
+  assign v_hshift = v_hshift_q;
+
+  // --------------------------------------------------------------------------
+  // Multiplier for the error sum and the gain vector
+  // --------------------------------------------------------------------------
+
+  // Kinds: 0 error I, 1 error Q, 2 gain I, 3 gain Q
+  reg [3:0]         operand_kind_q;
+  reg [3:0]         partial_kind_q;
+  reg [3:0]         product_kind_q;
+  reg [3:0]         round_kind_q;
+  reg               operand_tail_q;
+  reg               partial_tail_q;
+  reg               product_tail_q;
+  reg [4:0]         operand_index_q;
+  reg [4:0]         partial_index_q;
+  reg [4:0]         product_index_q;
+  reg [4:0]         round_index_q;
+  reg signed [18:0] multiplicand_q;
+  reg signed [17:0] multiplier_q;
+  reg signed [27:0] low_q;
+  reg signed [27:0] high_q;
+  reg signed [36:0] product_q;
+  reg        [17:0] hold_q;
+  reg               hold_pending_q;
+
+  // Error terms: -w_i phi_i, -w_q phi_q into I, then -w_i phi_q, w_q phi_i into Q
+  wire signed [18:0] w_i = {w_rd_data[17], w_rd_data[17:0]};
+  wire signed [18:0] w_q = {w_rd_data[35], w_rd_data[35:18]};
+  wire signed [18:0] error_multiplicand = operand_group_q == 2'd3 ? w_q
+                                        : operand_group_q == 2'd1 ? 19'sd0 - w_q
+                                        : 19'sd0 - w_i;
+  wire        [17:0] error_multiplier   = operand_group_q[0] ^ operand_group_q[1] ? bcast_q[35:18] : bcast_q[17:0];
+
+  // Gain terms: g[j] is taken whole on even j in row group 0 and odd j in
+  // row group 1, I first and Q on the next cycle.
+  wire take_gain = p2_slot_q & ((slot_group_q == 2'd0 & ~slot_col_q[0]) | (slot_group_q == 2'd1 & slot_col_q[0]));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      operand_kind_q <= 4'd0;
+      partial_kind_q <= 4'd0;
+      product_kind_q <= 4'd0;
+      round_kind_q   <= 4'd0;
+      hold_pending_q <= 1'b0;
+    end else begin
+      hold_pending_q <= take_gain;
+      partial_kind_q <= operand_kind_q;
+      product_kind_q <= partial_kind_q;
+      round_kind_q   <= product_kind_q;
+      if (p1_operand_q) begin
+        operand_kind_q <= {2'b00, operand_group_q[1], ~operand_group_q[1]};
+      end else if (take_gain) begin
+        operand_kind_q <= 4'b0100;
+      end else if (hold_pending_q) begin
+        operand_kind_q <= 4'b1000;
+      end else begin
+        operand_kind_q <= 4'd0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (p1_operand_q) begin
+      multiplicand_q <= error_multiplicand;
+      multiplier_q   <= error_multiplier;
+      operand_tail_q <= operand_last_q;
+    end else if (take_gain) begin
+      multiplicand_q  <= {1'b0, v_mant_q};
+      multiplier_q    <= g_read_q[17:0];
+      hold_q          <= g_read_q[35:18];
+      operand_index_q <= slot_col_q;
+    end else if (hold_pending_q) begin
+      multiplier_q <= hold_q;
+    end
+
+    low_q           <= multiplicand_q * $signed({1'b0, multiplier_q[8:0]});
+    high_q          <= multiplicand_q * $signed(multiplier_q[17:9]);
+    partial_tail_q  <= operand_tail_q;
+    partial_index_q <= operand_index_q;
+
+    product_q       <= {{9{low_q[27]}}, low_q} + {high_q, 9'd0};
+    product_tail_q  <= partial_tail_q;
+    product_index_q <= partial_index_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // A priori error
+  // --------------------------------------------------------------------------
+
+  reg [41:0] error_real_q;
+  reg [41:0] error_imag_q;
+  reg        error_stage_q;
+  reg [35:0] error_q;
+
+  always @(posedge clk) begin
+    if (launch_q) begin
+      error_real_q <= {{9{reference_q[15]}}, reference_q[15:0], 17'h10000};
+      error_imag_q <= {{9{reference_q[31]}}, reference_q[31:16], 17'h10000};
+    end else begin
+      if (product_kind_q[0]) begin
+        error_real_q <= error_real_q + {{5{product_q[36]}}, product_q};
+      end
+      if (product_kind_q[1]) begin
+        error_imag_q <= error_imag_q + {{5{product_q[36]}}, product_q};
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      error_stage_q <= 1'b0;
+    end else begin
+      error_stage_q <= product_kind_q[1] & product_tail_q;
+    end
+  end
+
+  wire [24:0] error_real = error_round(error_real_q);
+  wire [24:0] error_imag = error_round(error_imag_q);
+
+  always @(posedge clk) begin
+    if (error_stage_q) begin
+      error_q <= {saturate_18({{12{error_imag[24]}}, error_imag}),
+                  saturate_18({{12{error_real[24]}}, error_real})};
+    end
+  end
+
+  assign upd_e = error_q;
+
+  // --------------------------------------------------------------------------
+  // Gain vector
+  // --------------------------------------------------------------------------
+
+  // k_j = rs(g_j y, 9 + vshift, 18); g_j y takes the sign of g_j, as y > 0.
+  reg [4:0]         gain_shift_q;
+  reg [25:0]        round_mask_q;
+  reg signed [36:0] rounded_q;
+  reg        [17:0] gain_i_q;
+  reg               update_valid_q;
+  reg [4:0]         update_index_q;
+  reg [35:0]        update_gain_q;
+
+  always @(posedge clk) begin
+    gain_shift_q  <= vshift + 5'd9;
+    round_mask_q  <= (26'd1 << (vshift + 5'd8)) - 26'd1;
+    rounded_q     <= product_q + $signed({11'd0, round_mask_q}) + $signed({36'd0, ~product_q[36]});
+    round_index_q <= product_index_q;
+  end
+
+  wire signed [36:0] gain_shifted = rounded_q >>> gain_shift_q;
+  wire        [17:0] gain_value   = saturate_18(gain_shifted);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid_q <= 1'b0;
+    end else begin
+      update_valid_q <= round_kind_q[3];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (round_kind_q[2]) begin
+      gain_i_q <= gain_value;
+    end
+    if (round_kind_q[3]) begin
+      update_gain_q  <= {gain_value, gain_i_q};
+      update_index_q <= round_index_q;
+    end
+  end
+
+  assign upd_valid = update_valid_q;
+  assign upd_index = update_index_q;
+  assign upd_k     = update_gain_q;
+
+endmodule
