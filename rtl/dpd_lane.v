@@ -202,7 +202,7 @@ module dpd_lane #(
   reg [13:1] stage_p2_q;
   reg [13:1] stage_init_q;
   reg [6:0]  stage_address_q [1:13];
-  reg [3:0]  stage_s_q       [1:12];
+  reg [3:0]  stage_s_q       [1:12];  // 12 - s, from 0 to 8
   reg [4:0]  stage_rescale_q [1:13];  // k + 8, from 0 to 16
 
   integer stage;
@@ -221,7 +221,7 @@ module dpd_lane #(
 
   always @(posedge gated_clk) begin
     stage_address_q[1] <= {seq_group, seq_col};
-    stage_s_q[1]       <= seq_s;
+    stage_s_q[1]       <= 4'd12 - seq_s;
     stage_rescale_q[1] <= seq_rescale + 5'd8;
     for (stage = 2; stage <= 13; stage = stage + 1) begin
       stage_address_q[stage] <= stage_address_q[stage - 1];
@@ -615,7 +615,7 @@ module dpd_lane #(
 
   // f = floor((D 2^12 + D 2^(12-s) + 2^11 - [D < 0] 2^(12-s)) / 2^12). The
   // bias fills only the low twelve bits, where it leaves a single carry.
-  wire [3:0]  forget_shift = 4'd12 - stage_s_q[12];
+  wire [3:0]  forget_shift = stage_s_q[12];
   wire [11:0] forget_step  = 12'd1 << forget_shift;
 
   wire [11:0] forget_real_bias = 12'h800 - (pipe_difference_real_q[36] ? forget_step : 12'd0);
