@@ -106,16 +106,22 @@ module dpd_basis (
 
   always @(*) begin
     case (issue)
-      OP_SQUARE: begin first = x_i;  second = x_i; end
-      OP_A1:     begin first = x_q;  second = x_q; end
-      OP_A2:     begin first = a1_q; second = a1_q; end
-      OP_U3_I:   begin first = xe_i; second = a1_q; end
-      OP_U3_Q:   begin first = xe_q; second = a1_q; end
-      OP_A3:     begin first = a2_q; second = a1_q; end
-      OP_U5_I:   begin first = xe_i; second = a2_q; end
-      OP_U5_Q:   begin first = xe_q; second = a2_q; end
-      OP_U7_I:   begin first = xe_i; second = a3_q; end
-      default:   begin first = xe_q; second = a3_q; end
+      OP_SQUARE:                 first = x_i;
+      OP_A1:                     first = x_q;
+      OP_A2:                     first = a1_q;
+      OP_A3:                     first = a2_q;
+      OP_U3_I, OP_U5_I, OP_U7_I: first = xe_i;
+      default:                   first = xe_q;
+    endcase
+  end
+
+  always @(*) begin
+    case (issue)
+      OP_SQUARE:                 second = x_i;
+      OP_A1:                     second = x_q;
+      OP_U5_I, OP_U5_Q:          second = a2_q;
+      OP_U7_I, OP_U7_Q:          second = a3_q;
+      default:                   second = a1_q;
     endcase
   end
 
