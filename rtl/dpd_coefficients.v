@@ -1,0 +1,631 @@
+// ============================================================================
+// dpd_coefficients.v: coefficient store, update, drift step and set bus
+// ============================================================================
+
+module dpd_coefficients (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  // Coefficient reads for the a priori error
+  input  wire [4:0]   w_rd_index,
+  output wire [35:0]  w_rd_data,
+
+  // Coefficient update
+  input  wire         upd_valid,
+  input  wire [4:0]   upd_index,
+  input  wire [35:0]  upd_k,
+  input  wire [35:0]  upd_e,
+  output wire         upd_done,
+
+  // Restart, drift step and temperature reference
+  input  wire         coef_restart,
+  input  wire         drift_start,
+  output wire         drift_done,
+  input  wire [11:0]  temp_code,
+  input  wire         tref_load,
+  input  wire [11:0]  tref_value,
+
+  // Coefficient set
+  input  wire         send_set,
+  output wire         send_busy,
+  output wire         set_valid,
+  output wire [2:0]   set_beat,
+  output wire [143:0] set_data,
+  output wire         set_commit,
+
+  // Register file
+  input  wire         coef_bus_req,
+  input  wire [4:0]   coef_bus_index,
+  output wire         coef_bus_ack,
+  output wire [35:0]  coef_bus_rdata,
+  input  wire         slope_bus_req,
+  input  wire         slope_bus_write,
+  input  wire [4:0]   slope_bus_index,
+  input  wire [45:0]  slope_bus_wdata,
+  output wire         slope_bus_ack,
+  output wire [45:0]  slope_bus_rdata,
+  input  wire         tref_write,
+  input  wire [11:0]  tref_write_value,
+  output wire [11:0]  tref
+);
+
+  // --------------------------------------------------------------------------
+  // Narrowing
+  // --------------------------------------------------------------------------
+
+  // rnd(c, 8) of a 37-bit product sum, as the upper bits plus a carry
+  function [31:0] round_update;
+    input [36:0] value;
+    reg          carry;
+    begin
+      carry        = value[7] && (!value[36] || (|value[6:0]));
+      round_update = {{3{value[36]}}, value[36:8]} + {31'd0, carry};
+    end
+  endfunction
+
+  // rnd(p, 4) of a slope product, whose magnitude is below 2^34
+  function [31:0] round_drift;
+    input [36:0] value;
+    reg          carry;
+    begin
+      carry       = value[3] && (!value[36] || (|value[2:0]));
+      round_drift = value[35:4] + {31'd0, carry};
+    end
+  endfunction
+
+  // sat(x, 26) of a 33-bit sum
+  function [25:0] saturate;
+    input [32:0] value;
+    begin
+      if (!value[32] && (value[31:25] != 7'd0)) begin
+        saturate = 26'h1FFFFFF;
+      end else if (value[32] && ((value[31:25] != 7'h7F) || (value[24:0] == 25'd0))) begin
+        saturate = 26'h2000001;
+      end else begin
+        saturate = value[25:0];
+      end
+    end
+  endfunction
+
+  // rs(wa, 8, 18), the coefficient as used and sent
+  function [17:0] narrow;
+    input [25:0] value;
+    reg          carry;
+    begin
+      carry = value[7] && (!value[25] || (|value[6:0]));
+      if (value[25:8] == 18'h1FFFF) begin
+        narrow = 18'h1FFFF;
+      end else if (value[25:8] == 18'h20000) begin
+        narrow = 18'h20001;
+      end else begin
+        narrow = value[25:8] + {17'd0, carry};
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  wire [51:0] wa [0:31];
+
+  reg         operand_valid_q;
+  reg         operand_second_q;
+  reg         operand_drift_q;
+  reg [4:0]   operand_index_q;
+  reg [17:0]  x1_q;
+  reg [17:0]  x2_q;
+  reg [9:0]   y1_q;
+  reg [9:0]   y2_q;
+  reg [9:0]   y3_q;
+  reg [9:0]   y4_q;
+
+  reg         partial_valid_q;
+  reg         partial_second_q;
+  reg         partial_drift_q;
+  reg [4:0]   partial_index_q;
+  reg [27:0]  p1_q;
+  reg [27:0]  p2_q;
+  reg [27:0]  p3_q;
+  reg [27:0]  p4_q;
+
+  reg         sum_valid_q;
+  reg         sum_drift_q;
+  reg [4:0]   sum_index_q;
+  reg [36:0]  sum_i_q;
+  reg [36:0]  sum_q_q;
+
+  reg         modify_valid_q;
+  reg         modify_drift_q;
+  reg [4:0]   modify_index_q;
+  reg [31:0]  delta_i_q;
+  reg [31:0]  delta_q_q;
+  reg [51:0]  wa_old_q;
+  reg [35:0]  w_rd_data_q;
+
+  reg [4:0]   update_count_q;
+  reg         update_done_q;
+
+  reg         drift_busy_q;
+  reg         drift_begin_q;
+  reg         drift_reading_q;
+  reg         drift_phase_q;
+  reg [4:0]   drift_read_index_q;
+  reg         slope_valid_q;
+  reg [4:0]   slope_index_q;
+  reg [11:0]  temp_now_q;
+  reg [12:0]  temp_delta_q;
+  reg         drift_done_q;
+  reg [11:0]  tref_q;
+
+  reg         send_active_q;
+  reg         send_pending_q;
+  reg [2:0]   send_count_q;
+  reg         send_busy_q;
+  reg         set_valid_q;
+  reg [2:0]   set_beat_q;
+  reg [143:0] set_data_q;
+  reg         set_commit_q;
+
+  reg         coef_pending_q;
+  reg         coef_wait_low_q;
+  reg         coef_ack_q;
+  reg [35:0]  coef_rdata_q;
+
+  reg         slope_pending_q;
+  reg         slope_issued_q;
+  reg         slope_wait_low_q;
+  reg         slope_ack_q;
+  reg         slope_write_q;
+  reg [4:0]   slope_bus_index_q;
+  reg [45:0]  slope_wdata_q;
+  reg [45:0]  slope_rdata_q;
+
+  // --------------------------------------------------------------------------
+  // Operands
+  // --------------------------------------------------------------------------
+
+  // One product sum takes two cycles, I then Q, on four 18 x 10 multipliers.
+  // The update takes k_i, k_q on x against the 9-bit digits of e_i, e_q on y
+  // and swaps x for Q. The drift step takes dT on x against the 9-bit digits
+  // of the I slope, then of the Q slope. The gain unit therefore leaves at
+  // least one cycle between two upd_valid pulses.
+  wire [45:0] slope_rd_data;
+  wire [22:0] slope_i = slope_rd_data[22:0];
+  wire [22:0] slope_q = slope_rd_data[45:23];
+  wire [17:0] delta_x = {{5{temp_delta_q[12]}}, temp_delta_q};
+
+  wire load_update = upd_valid && !coef_restart;
+  wire load_drift  = slope_valid_q;
+  wire load_second = operand_valid_q && !operand_second_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      operand_valid_q  <= 1'b0;
+      operand_second_q <= 1'b0;
+      operand_drift_q  <= 1'b0;
+    end else if (load_second) begin
+      operand_valid_q  <= operand_drift_q || !coef_restart;
+      operand_second_q <= 1'b1;
+    end else begin
+      operand_valid_q  <= load_update || load_drift;
+      operand_second_q <= 1'b0;
+      operand_drift_q  <= load_drift;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (load_second && operand_drift_q) begin
+      y1_q <= {1'b0, slope_q[8:0]};
+      y2_q <= {1'b0, slope_q[17:9]};
+      y3_q <= {{5{slope_q[22]}}, slope_q[22:18]};
+    end else if (load_second) begin
+      x1_q <= x2_q;
+      x2_q <= x1_q;
+    end else if (load_drift) begin
+      operand_index_q <= slope_index_q;
+      x1_q            <= delta_x;
+      x2_q            <= delta_x;
+      y1_q            <= {1'b0, slope_i[8:0]};
+      y2_q            <= {1'b0, slope_i[17:9]};
+      y3_q            <= {{5{slope_i[22]}}, slope_i[22:18]};
+      y4_q            <= 10'd0;
+    end else if (load_update) begin
+      operand_index_q <= upd_index;
+      x1_q            <= upd_k[17:0];
+      x2_q            <= upd_k[35:18];
+      y1_q            <= {1'b0, upd_e[8:0]};
+      y2_q            <= {upd_e[17], upd_e[17:9]};
+      y3_q            <= {1'b0, upd_e[26:18]};
+      y4_q            <= {upd_e[35], upd_e[35:27]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Partial products
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      partial_valid_q <= 1'b0;
+    end else begin
+      partial_valid_q <= operand_valid_q && (operand_drift_q || !coef_restart);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (operand_valid_q) begin
+      partial_second_q <= operand_second_q;
+      partial_drift_q  <= operand_drift_q;
+      partial_index_q  <= operand_index_q;
+      p1_q             <= $signed(x1_q) * $signed(y1_q);
+      p2_q             <= $signed(x1_q) * $signed(y2_q);
+      p3_q             <= $signed(x2_q) * $signed(y3_q);
+      p4_q             <= $signed(x2_q) * $signed(y4_q);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sums: c = k conj(e), or slope times dT
+  // --------------------------------------------------------------------------
+
+  wire [36:0] p1_wide = {{9{p1_q[27]}}, p1_q};
+  wire [36:0] p2_wide = {{9{p2_q[27]}}, p2_q};
+  wire [36:0] p3_wide = {{9{p3_q[27]}}, p3_q};
+  wire [36:0] p4_wide = {{9{p4_q[27]}}, p4_q};
+
+  // c_i = k_i e_i + k_q e_q, c_q = k_q e_i - k_i e_q; every result fits 37
+  // bits, so the sums may wrap in between
+  wire [36:0] low_pair  = p1_wide + (p2_wide << 9);
+  wire [36:0] high_pair = partial_drift_q ? (p3_wide << 18) : p3_wide + (p4_wide << 9);
+  wire [36:0] sum       = (partial_second_q && !partial_drift_q) ? low_pair - high_pair
+                                                                 : low_pair + high_pair;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid_q <= 1'b0;
+    end else begin
+      sum_valid_q <= partial_valid_q && partial_second_q && (partial_drift_q || !coef_restart);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (partial_valid_q && !partial_second_q) begin
+      sum_i_q <= sum;
+    end
+    if (partial_valid_q && partial_second_q) begin
+      sum_q_q     <= sum;
+      sum_drift_q <= partial_drift_q;
+      sum_index_q <= partial_index_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rounding and coefficient read
+  // --------------------------------------------------------------------------
+
+  // The update and the drift step take the read port from the gain unit,
+  // whose error reads never fall inside either of them
+  wire [4:0]  read_index = sum_valid_q ? sum_index_q : w_rd_index;
+  wire [51:0] read_entry = wa[read_index];
+
+  always @(posedge clk) begin
+    w_rd_data_q <= {narrow(read_entry[51:26]), narrow(read_entry[25:0])};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      modify_valid_q <= 1'b0;
+    end else begin
+      modify_valid_q <= sum_valid_q && (sum_drift_q || !coef_restart);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sum_valid_q) begin
+      modify_drift_q <= sum_drift_q;
+      modify_index_q <= sum_index_q;
+      wa_old_q       <= read_entry;
+      delta_i_q      <= sum_drift_q ? round_drift(sum_i_q) : round_update(sum_i_q);
+      delta_q_q      <= sum_drift_q ? round_drift(sum_q_q) : round_update(sum_q_q);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Coefficient accumulators
+  // --------------------------------------------------------------------------
+
+  wire [32:0] new_sum_i = {{7{wa_old_q[25]}}, wa_old_q[25:0]}  + {delta_i_q[31], delta_i_q};
+  wire [32:0] new_sum_q = {{7{wa_old_q[51]}}, wa_old_q[51:26]} + {delta_q_q[31], delta_q_q};
+  wire        write_wa  = modify_valid_q && (modify_drift_q || !coef_restart);
+
+  // Each entry sits behind its own clock gate, which opens for a write, a
+  // restart and a reset, so the entries need no hold or clear logic
+  wire        clear_wa    = !rst_n || coef_restart;
+  wire [51:0] write_value = clear_wa ? 52'd0 : {saturate(new_sum_q), saturate(new_sum_i)};
+  wire [51:0] first_value = clear_wa ? {28'd0, rst_n, 23'd0} : write_value;
+
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < 32; slot = slot + 1) begin : gen_entry
+      wire       entry_clk;
+      reg [51:0] entry_q;
+
+      dpd_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (clear_wa || (write_wa && (modify_index_q == slot))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry_q <= (slot == 0) ? first_value : write_value;
+      end
+
+      assign wa[slot] = entry_q;
+    end
+  endgenerate
+
+  // --------------------------------------------------------------------------
+  // Update and drift completion
+  // --------------------------------------------------------------------------
+
+  wire write_update = write_wa && !modify_drift_q;
+  wire write_drift  = write_wa &&  modify_drift_q;
+  wire drift_last   = write_drift && (&modify_index_q);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      update_count_q <= 5'd0;
+      update_done_q  <= 1'b0;
+      drift_done_q   <= 1'b0;
+    end else begin
+      update_done_q <= write_update && (&update_count_q);
+      drift_done_q  <= drift_last;
+
+      if (coef_restart) begin
+        update_count_q <= 5'd0;
+      end else if (write_update) begin
+        update_count_q <= update_count_q + 5'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Drift step control
+  // --------------------------------------------------------------------------
+
+  wire drift_accept = drift_start && !drift_busy_q;
+  wire drift_read   = drift_reading_q && !drift_phase_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      drift_busy_q       <= 1'b0;
+      drift_begin_q      <= 1'b0;
+      drift_reading_q    <= 1'b0;
+      drift_phase_q      <= 1'b0;
+      drift_read_index_q <= 5'd0;
+      slope_valid_q      <= 1'b0;
+    end else begin
+      drift_begin_q <= drift_accept;
+      slope_valid_q <= drift_read;
+
+      if (drift_accept) begin
+        drift_busy_q <= 1'b1;
+      end else if (drift_done_q) begin
+        drift_busy_q <= 1'b0;
+      end
+
+      if (drift_accept) begin
+        drift_reading_q    <= 1'b1;
+        drift_phase_q      <= 1'b0;
+        drift_read_index_q <= 5'd0;
+      end else if (drift_reading_q) begin
+        drift_phase_q <= !drift_phase_q;
+        if (drift_phase_q) begin
+          drift_reading_q    <= !(&drift_read_index_q);
+          drift_read_index_q <= drift_read_index_q + 5'd1;
+        end
+      end
+    end
+  end
+
+  // Temperature now and its change
+  always @(posedge clk) begin
+    if (drift_accept) begin
+      temp_now_q <= temp_code;
+    end
+    if (drift_begin_q) begin
+      temp_delta_q <= {1'b0, temp_now_q} - {1'b0, tref_q};
+    end
+    if (drift_read) begin
+      slope_index_q <= drift_read_index_q;
+    end
+  end
+
+  // The engine's loads win over a bus write in the same cycle
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tref_q <= 12'd0;
+    end else if (tref_load) begin
+      tref_q <= tref_value;
+    end else if (drift_last) begin
+      tref_q <= temp_now_q;
+    end else if (tref_write) begin
+      tref_q <= tref_write_value;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Set words, shared by the set bus and the register file
+  // --------------------------------------------------------------------------
+
+  wire [2:0]  word_index = send_active_q ? send_count_q : coef_bus_index[4:2];
+  wire [51:0] lane0      = wa[{word_index, 2'd0}];
+  wire [51:0] lane1      = wa[{word_index, 2'd1}];
+  wire [51:0] lane2      = wa[{word_index, 2'd2}];
+  wire [51:0] lane3      = wa[{word_index, 2'd3}];
+
+  wire [143:0] set_word = {narrow(lane3[51:26]), narrow(lane3[25:0]),
+                           narrow(lane2[51:26]), narrow(lane2[25:0]),
+                           narrow(lane1[51:26]), narrow(lane1[25:0]),
+                           narrow(lane0[51:26]), narrow(lane0[25:0])};
+
+  // --------------------------------------------------------------------------
+  // Coefficient set
+  // --------------------------------------------------------------------------
+
+  wire send_start = (send_set || send_pending_q) && !send_busy_q;
+  wire send_last  = send_active_q && (&send_count_q);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      send_active_q  <= 1'b0;
+      send_pending_q <= 1'b0;
+      send_count_q   <= 3'd0;
+      send_busy_q    <= 1'b0;
+      set_valid_q    <= 1'b0;
+      set_commit_q   <= 1'b0;
+    end else begin
+      set_valid_q  <= send_active_q;
+      set_commit_q <= set_valid_q && (&set_beat_q);
+
+      if (send_start) begin
+        send_pending_q <= 1'b0;
+      end else if (send_set) begin
+        send_pending_q <= 1'b1;
+      end
+
+      if (send_start) begin
+        send_busy_q <= 1'b1;
+      end else if (set_commit_q) begin
+        send_busy_q <= 1'b0;
+      end
+
+      if (send_start) begin
+        send_active_q <= 1'b1;
+        send_count_q  <= 3'd0;
+      end else if (send_active_q) begin
+        send_active_q <= !send_last;
+        send_count_q  <= send_count_q + 3'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (send_active_q) begin
+      set_beat_q <= send_count_q;
+      set_data_q <= set_word;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Coefficient readback
+  // --------------------------------------------------------------------------
+
+  // A readback waits while a set is sent, and is taken again only after
+  // coef_bus_req has been seen low
+  wire coef_accept = coef_bus_req && !coef_pending_q && !coef_wait_low_q;
+  wire coef_issue  = coef_pending_q && !send_active_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      coef_pending_q  <= 1'b0;
+      coef_wait_low_q <= 1'b0;
+      coef_ack_q      <= 1'b0;
+    end else begin
+      coef_ack_q <= coef_issue;
+
+      if (coef_accept) begin
+        coef_pending_q <= 1'b1;
+      end else if (coef_issue) begin
+        coef_pending_q <= 1'b0;
+      end
+
+      if (coef_issue) begin
+        coef_wait_low_q <= 1'b1;
+      end else if (!coef_bus_req) begin
+        coef_wait_low_q <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (coef_issue) begin
+      coef_rdata_q <= set_word[36 * coef_bus_index[1:0] +: 36];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slope table port
+  // --------------------------------------------------------------------------
+
+  // The drift step holds the port from its first read to its last
+  wire slope_accept = slope_bus_req && !slope_pending_q && !slope_issued_q && !slope_wait_low_q;
+  wire slope_issue  = slope_pending_q && !drift_reading_q;
+
+  dpd_slope_table u_slope (
+    .clk     (clk),
+    .en      (drift_read || slope_issue),
+    .wr      (slope_issue && slope_write_q),
+    .addr    (drift_reading_q ? drift_read_index_q : slope_bus_index_q),
+    .wr_data (slope_wdata_q),
+    .rd_data (slope_rd_data)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slope_pending_q  <= 1'b0;
+      slope_issued_q   <= 1'b0;
+      slope_wait_low_q <= 1'b0;
+      slope_ack_q      <= 1'b0;
+    end else begin
+      slope_issued_q <= slope_issue;
+      slope_ack_q    <= slope_issued_q;
+
+      if (slope_accept) begin
+        slope_pending_q <= 1'b1;
+      end else if (slope_issue) begin
+        slope_pending_q <= 1'b0;
+      end
+
+      if (slope_issued_q) begin
+        slope_wait_low_q <= 1'b1;
+      end else if (!slope_bus_req) begin
+        slope_wait_low_q <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (slope_accept) begin
+      slope_write_q     <= slope_bus_write;
+      slope_bus_index_q <= slope_bus_index;
+      slope_wdata_q     <= slope_bus_wdata;
+    end
+    if (slope_issued_q && !slope_write_q) begin
+      slope_rdata_q <= slope_rd_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+
+  assign w_rd_data       = w_rd_data_q;
+  assign upd_done        = update_done_q;
+  assign drift_done      = drift_done_q;
+  assign send_busy       = send_busy_q;
+  assign set_valid       = set_valid_q;
+  assign set_beat        = set_beat_q;
+  assign set_data        = set_data_q;
+  assign set_commit      = set_commit_q;
+  assign coef_bus_ack    = coef_ack_q;
+  assign coef_bus_rdata  = coef_rdata_q;
+  assign slope_bus_ack   = slope_ack_q;
+  assign slope_bus_rdata = slope_rdata_q;
+  assign tref            = tref_q;
+
+endmodule
