@@ -50,6 +50,7 @@ module dpd_capture (
   reg        next_half_q;
   reg        capture_half_q;
   reg [8:0]  beat_q;
+  reg        odd_beat_q;
   reg        overrun_q;
   reg [1:0]  half_full_q;
   reg [11:0] half_temp0_q;
@@ -88,6 +89,7 @@ module dpd_capture (
 
   wire take_beat       = capturing_q && cap_valid;
   wire last_beat       = take_beat && (&beat_q);
+  wire writer_next     = cap_valid && odd_beat_q;
   wire last_write      = (|write_use_q) && (&write_addr_q);
 
   always @(posedge clk) begin
@@ -97,12 +99,13 @@ module dpd_capture (
       next_half_q    <= 1'b0;
       capture_half_q <= 1'b0;
       beat_q         <= 9'd0;
+      odd_beat_q     <= 1'b0;
       overrun_q      <= 1'b0;
       write_use_q    <= 2'b00;
     end else begin
       overrun_q      <= missed_capture;
-      write_use_q[0] <= take_beat && beat_q[0] && !capture_half_q;
-      write_use_q[1] <= take_beat && beat_q[0] &&  capture_half_q;
+      write_use_q[0] <= writer_next && !capture_half_q;
+      write_use_q[1] <= writer_next &&  capture_half_q;
 
       if (start_capture) begin
         armed_q <= ctrl_auto_arm;
@@ -117,9 +120,11 @@ module dpd_capture (
         capture_half_q <= next_half_q;
         next_half_q    <= !next_half_q;
         beat_q         <= 9'd0;
+        odd_beat_q     <= 1'b0;
       end else if (take_beat) begin
         capturing_q <= !(&beat_q);
         beat_q      <= beat_q + 9'd1;
+        odd_beat_q  <= !beat_q[0];
       end
     end
   end
@@ -159,7 +164,6 @@ module dpd_capture (
   // the register bus in any other cycle, so each bank's data pins come
   // straight from a register and need no select. The bus address and data
   // are taken while the request is high, so the register file holds them.
-  wire writer_next   = take_beat && beat_q[0];
   wire bus_slot_next = bus_pending_q && !writer_next;
 
   always @(posedge clk) begin

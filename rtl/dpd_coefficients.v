@@ -144,6 +144,11 @@ module dpd_coefficients (
   reg [51:0]  wa_old_q;
   reg [35:0]  w_rd_data_q;
 
+  reg         write_valid_q;
+  reg         write_drift_q;
+  reg [4:0]   write_index_q;
+  reg [51:0]  write_wa_q;
+
   reg [4:0]   update_count_q;
   reg         update_done_q;
 
@@ -338,13 +343,30 @@ module dpd_coefficients (
 
   wire [32:0] new_sum_i = {{7{wa_old_q[25]}}, wa_old_q[25:0]}  + {delta_i_q[31], delta_i_q};
   wire [32:0] new_sum_q = {{7{wa_old_q[51]}}, wa_old_q[51:26]} + {delta_q_q[31], delta_q_q};
-  wire        write_wa  = modify_valid_q && (modify_drift_q || !coef_restart);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= modify_valid_q && (modify_drift_q || !coef_restart);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (modify_valid_q) begin
+      write_drift_q <= modify_drift_q;
+      write_index_q <= modify_index_q;
+      write_wa_q    <= {saturate(new_sum_q), saturate(new_sum_i)};
+    end
+  end
+
+  wire write_wa = write_valid_q && (write_drift_q || !coef_restart);
 
   // Each entry sits behind its own clock gate, which opens for a write, a
   // restart and a reset, so the entries need no hold or clear logic
   wire        clear_wa    = !rst_n || coef_restart;
-  wire [51:0] write_value = clear_wa ? 52'd0 : {saturate(new_sum_q), saturate(new_sum_i)};
-  wire [51:0] first_value = clear_wa ? {28'd0, rst_n, 23'd0} : write_value;
+  wire [51:0] write_value = clear_wa ? 52'd0 : write_wa_q;
+  wire [51:0] first_value = clear_wa ? {28'd0, rst_n, 23'd0} : write_wa_q;
 
   genvar slot;
 
@@ -355,7 +377,7 @@ module dpd_coefficients (
 
       dpd_clock_gate u_gate (
         .clk         (clk),
-        .enable      (clear_wa || (write_wa && (modify_index_q == slot))),
+        .enable      (clear_wa || (write_wa && (write_index_q == slot))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -372,9 +394,9 @@ module dpd_coefficients (
   // Update and drift completion
   // --------------------------------------------------------------------------
 
-  wire write_update = write_wa && !modify_drift_q;
-  wire write_drift  = write_wa &&  modify_drift_q;
-  wire drift_last   = write_drift && (&modify_index_q);
+  wire write_update = write_wa && !write_drift_q;
+  wire write_drift  = write_wa &&  write_drift_q;
+  wire drift_last   = write_drift && (&write_index_q);
 
   always @(posedge clk) begin
     if (!rst_n) begin
