@@ -398,6 +398,8 @@ module dpd_registers #(
       cap_low_hold_q   <= 32'd0;
       cap_high_latch_q <= 32'd0;
       coef_q_latch_q   <= 18'd0;
+      slope_i_hold_q   <= 23'd0;
+      slope_q_latch_q  <= 23'd0;
     end else begin
       if (write_registers && access_word == WORD_CAP_DATA_LO) begin
         cap_low_hold_q <= access_wdata_q;
@@ -408,16 +410,12 @@ module dpd_registers #(
       if (coef_bus_req_q && coef_bus_ack) begin
         coef_q_latch_q <= coef_bus_rdata[35:18];
       end
-    end
-  end
-
-  // The slope pair registers are not reset, as the table behind them
-  always @(posedge clk) begin
-    if (exec_write && page_slope && !access_pair_high) begin
-      slope_i_hold_q <= access_wdata_q[22:0];
-    end
-    if (slope_bus_req_q && slope_bus_ack && !access_write_q) begin
-      slope_q_latch_q <= slope_bus_rdata[45:23];
+      if (exec_write && page_slope && !access_pair_high) begin
+        slope_i_hold_q <= access_wdata_q[22:0];
+      end
+      if (slope_bus_req_q && slope_bus_ack && !access_write_q) begin
+        slope_q_latch_q <= slope_bus_rdata[45:23];
+      end
     end
   end
 
