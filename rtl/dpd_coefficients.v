@@ -509,9 +509,11 @@ module dpd_coefficients (
       send_count_q   <= 3'd0;
       send_busy_q    <= 1'b0;
       set_valid_q    <= 1'b0;
+      set_beat_q     <= 3'd0;
       set_commit_q   <= 1'b0;
     end else begin
       set_valid_q  <= send_active_q;
+      set_beat_q   <= send_count_q;
       set_commit_q <= set_valid_q && (&set_beat_q);
 
       if (send_start) begin
@@ -538,7 +540,6 @@ module dpd_coefficients (
 
   always @(posedge clk) begin
     if (send_active_q) begin
-      set_beat_q <= send_count_q;
       set_data_q <= set_word;
     end
   end
