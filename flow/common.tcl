@@ -1,0 +1,241 @@
+# ==============================================================================
+# common.tcl: settings and helpers shared by the layout stages
+# ==============================================================================
+
+# Every path and kit file comes from the environment that make sets up.
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc env_needed {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "the layout scripts need $name in the environment"
+  }
+  return $::env($name)
+}
+
+# ------------------------------------------------------------------------------
+# Paths
+# ------------------------------------------------------------------------------
+
+set design          [env_or DESIGN_NAME dpd_adapter]
+set flow_dir        [file dirname [file normalize [info script]]]
+set platform_dir    [env_needed PLATFORM_DIR]
+set results_dir     [env_needed RESULTS_DIR]
+set reports_dir     [env_or REPORTS_DIR $results_dir/reports]
+set sdc_file        [env_needed SDC_FILE]
+
+file mkdir $results_dir $reports_dir
+set_thread_count [env_or THREADS 4]
+
+# ------------------------------------------------------------------------------
+# Kit cells
+# ------------------------------------------------------------------------------
+
+set site_name       asap7sc7p5t
+set tap_master      TAPCELL_ASAP7_75t_R
+set lockup_master   DLLx1_ASAP7_75t_R
+set clock_buffers   {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set fill_cells      {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+                     DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+                     DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# Repairs keep to RVT and LVT, so that the SLVT share stays where synthesis
+# left it.
+set repair_dont_use {*_ASAP7_75t_SL}
+
+proc read_views {} {
+  define_corners slow fast
+  foreach file [env_needed LIB_FILES] {
+    read_liberty -corner slow $file
+  }
+  foreach file [env_needed FAST_LIB_FILES] {
+    read_liberty -corner fast $file
+  }
+  read_lef [env_needed TECH_LEF]
+  foreach file [concat [env_needed SC_LEF] [env_needed MACRO_LEFS]] {
+    read_lef $file
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Timing setup
+# ------------------------------------------------------------------------------
+
+proc read_constraints {} {
+  global sdc_file repair_dont_use
+  read_sdc $sdc_file
+  source [env_needed SETRC_FILE]
+  set_dont_use [concat [env_needed DONT_USE_CELLS] $repair_dont_use]
+}
+
+# Stage checkpoints; behind the tree the constraints count port budgets from
+# the clock's mean arrival.
+proc load_stage {{tree_built 0}} {
+  read_views
+  read_db [env_needed STAGE_INPUT]
+  set ::clock_tree_built $tree_built
+  read_constraints
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Signals stay on M2 to M7, because M1 holds the cells' pins and rails and
+# M8 and M9 belong to the chip's grid.
+proc set_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+}
+
+proc save_stage {} {
+  write_db [env_needed STAGE_OUTPUT]
+}
+
+# ------------------------------------------------------------------------------
+# Netlist queries
+# ------------------------------------------------------------------------------
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc micron {value} {
+  return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+# Instance name as written in the RTL, without the netlist's escapes
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# Register name without the suffix that synthesis gives a flop
+proc register_name {inst} {
+  regsub {\$_[A-Za-z0-9_]+$} [plain_name $inst] {} name
+  regsub {_reg(\[\d+\])?$} $name {\1} name
+  return $name
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && [$master getType] eq "CORE"
+                && ![string match ICG* [$master getName]]
+                && ![string match DLL* [$master getName]]}]
+}
+
+proc registers {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[is_register $inst]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [macros] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [plain_name $inst] $inst]
+    }
+  }
+  set sorted {}
+  foreach pair [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
+# Covariance bank of a lane, from the lane's generate index
+proc covariance_bank {lane} {
+  foreach inst [macros_of fakeregfile_128x64] {
+    if {[string first "lane\[$lane\]." [plain_name $inst]] == 0} {
+      return $inst
+    }
+  }
+  error "no covariance bank for lane $lane"
+}
+
+proc is_signal {iterm} {
+  return [expr {[$iterm getSigType] ni {POWER GROUND}}]
+}
+
+proc is_buffer_or_inverter {master} {
+  return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+# Clock port behind a register's clock pin, through clock gates, buffers and
+# inverters; an odd count of inverters marks the falling edge
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return "[[lindex $bterms 0] getName][expr {$inverted ? {~} : {}}]"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    if {![is_buffer_or_inverter [$driver getMaster]]} {
+      break
+    }
+    if {[string match INV* $master_name]} {
+      set inverted [expr {!$inverted}]
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  error "no clock port found for [plain_name $inst]"
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+proc report_stage {name} {
+  global reports_dir
+  set file $reports_dir/$name.rpt
+  report_worst_slack -max -digits 1 > $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -digits 1 >> $file
+  report_design_area >> $file
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $file
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  puts [format "stage %s: setup %.1f ps, hold %.1f ps, tns %.1f ps" $name \
+          [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+          [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}

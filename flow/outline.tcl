@@ -1,0 +1,73 @@
+# ==============================================================================
+# outline.tcl: die outline sized from the netlist's cell area
+# ==============================================================================
+
+# Pinned outline in rows and sites, set once at RTL freeze. While it is empty
+# the outline follows the netlist, so every synthesis resizes the die.
+set pinned_outline {}
+
+set target_utilization  0.64
+set repair_allowance    1.10
+set aspect_ratio        1.4
+set core_margin         1.08
+
+# ------------------------------------------------------------------------------
+# Measured areas
+# ------------------------------------------------------------------------------
+
+# Every flop is counted at the area of its scan twin, which it becomes after
+# the floorplan.
+proc scan_twin_area {master} {
+  set name [$master getName]
+  if {[regsub {^DFFHQN(x\d+)_} $name {SDFH\1_} twin_name]} {
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL"} {
+      error "no scan twin $twin_name for $name"
+    }
+    set master $twin
+  }
+  return [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+}
+
+set cell_area   0.0
+set macro_area  0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+  } else {
+    set cell_area [expr {$cell_area + [scan_twin_area $master]}]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Core and die
+# ------------------------------------------------------------------------------
+
+# Core area at the target, then the die width W from
+# (W - 2m) (a W - 2m) = core area, with a the aspect ratio and m the margin.
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width  [micron [$site getWidth]]
+set row_height  [micron [$site getHeight]]
+
+set core_area   [expr {($cell_area * $repair_allowance + $macro_area) / $target_utilization}]
+set a           $aspect_ratio
+set m           $core_margin
+set b           [expr {2.0 * $m * (1.0 + $a)}]
+set c           [expr {4.0 * $m * $m - $core_area}]
+set die_width   [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set core_sites  [expr {round(($die_width - 2.0 * $m) / $site_width)}]
+set core_rows   [expr {round(($a * $die_width - 2.0 * $m) / $row_height)}]
+
+if {[llength $pinned_outline] == 2} {
+  lassign $pinned_outline core_rows core_sites
+}
+
+puts [format "outline: cells %.1f um2 (scan area), macros %.1f um2" $cell_area $macro_area]
+puts [format "outline: core %d rows x %d sites, die %.3f x %.3f um" $core_rows $core_sites \
+        [expr {$core_sites * $site_width + 2.0 * $m}] [expr {$core_rows * $row_height + 2.0 * $m}]]
