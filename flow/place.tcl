@@ -1,0 +1,354 @@
+# ==============================================================================
+# place.tcl: scan flops, slice registers, placement and scan chains
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage
+set_layers
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+
+# The kit's scan flop has QN only, as the plain flop does, so each register
+# keeps its polarity and the chains invert at every stage.
+proc scan_twin {master_name} {
+  if {![regsub {^DFFHQN(x\d+)_} $master_name {SDFH\1_} twin_name]} {
+    error "no scan twin for $master_name"
+  }
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL"} {
+    error "no master $twin_name"
+  }
+  return $twin
+}
+
+set scan_enable [[block] findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  error "no scan_en net"
+}
+
+set swapped 0
+foreach inst [registers] {
+  set name [$inst getName]
+  set twin [scan_twin [[$inst getMaster] getName]]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [is_signal $iterm]} {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create [block] $twin $name]
+  dict for {pin net} $nets {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+global_connect
+puts "place: $swapped flops swapped for scan flops"
+
+# ------------------------------------------------------------------------------
+# Free sites
+# ------------------------------------------------------------------------------
+
+set row_step    [[lindex [[block] getRows] 0] getSpacing]
+set row_pitch   [[[lindex [[block] getRows] 0] getSite] getHeight]
+set row_segments [dict create]
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+
+set occupied [dict create]
+proc occupy {x0 x1 y} {
+  global occupied
+  dict lappend occupied $y [list $x0 $x1]
+}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  occupy [$box xMin] [$box xMax] [$box yMin]
+}
+
+proc is_free {x0 x1 y} {
+  global occupied
+  if {![dict exists $occupied $y]} {
+    return 1
+  }
+  foreach span [dict get $occupied $y] {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nearest free place for a cell of the given width: rows by distance from y,
+# then sites from x in the given direction, within reach
+proc free_site {x y width direction {reach 4.0}} {
+  global row_segments row_step row_pitch
+  set rows [lsort -integer [dict keys $row_segments]]
+  set first [lindex $rows 0]
+  set centre [expr {$first + round(double($y - $first) / $row_pitch) * $row_pitch}]
+  set reach_sites [expr {int([dbu $reach] / $row_step)}]
+  for {set ring 0} {$ring <= 8} {incr ring} {
+    foreach row_y [list [expr {$centre - $ring * $row_pitch}] [expr {$centre + $ring * $row_pitch}]] {
+      if {![dict exists $row_segments $row_y]} {
+        continue
+      }
+      foreach segment [dict get $row_segments $row_y] {
+        lassign $segment left right orient
+        set start [expr {$left + round(double($x - $left) / $row_step) * $row_step}]
+        for {set step 0} {$step <= $reach_sites} {incr step} {
+          set x0 [expr {$start + $direction * $step * $row_step}]
+          set x1 [expr {$x0 + $width}]
+          if {$x0 >= $left && $x1 <= $right && [is_free $x0 $x1 $row_y]} {
+            return [list $x0 $row_y $orient]
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# ------------------------------------------------------------------------------
+# Slice registers
+# ------------------------------------------------------------------------------
+
+set slice_registers {}
+
+proc place_register {inst x y direction} {
+  global slice_registers
+  set width [[$inst getMaster] getWidth]
+  set site [free_site $x $y $width $direction]
+  if {$site eq ""} {
+    error "no free site near [micron $x] [micron $y] for [plain_name $inst]"
+  }
+  lassign $site x0 y0 orient
+  $inst setOrient $orient
+  $inst setLocation $x0 $y0
+  $inst setPlacementStatus FIRM
+  odb::dbDoubleProperty_create $inst slice_site_x [micron $x0]
+  odb::dbDoubleProperty_create $inst slice_site_y [micron $y0]
+  occupy $x0 [expr {$x0 + $width}] $y0
+  lappend slice_registers $inst
+}
+
+# Bus name and bit of a register
+proc register_bit {inst} {
+  set name [register_name $inst]
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+    return [list $bus $bit]
+  }
+  return [list $name 0]
+}
+
+# Macro pin that a register bit feeds or is fed from, through at most two
+# buffers or inverters
+proc linked_macro_pin {inst macro} {
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [is_signal $iterm]} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $macro} {
+          return $iterm
+        }
+        if {$other eq $inst || ![is_buffer_or_inverter [$other getMaster]]} {
+          continue
+        }
+        foreach item [$other getITerms] {
+          if {[$item getNet] ne "NULL" && [$item getNet] ne $net && [is_signal $item]} {
+            lappend next [$item getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+# The spine lies midway between the two bank columns' pin faces.
+set halo          1.0
+set spine_width   14.0
+set spine_centre  [expr {([[[covariance_bank 0] getBBox] xMax] + [[[covariance_bank 4] getBBox] xMin]) / 2}]
+
+proc place_lane {lane bank} {
+  global halo spine_width spine_centre row_pitch
+  set lane_prefix [string map {.u_bank.u_macro .} [plain_name $bank]]
+  set box [$bank getBBox]
+
+  # Facing side of the bank: its pins, then the lane towards the spine
+  if {[$bank getOrient] eq "MY"} {
+    set direction 1
+    set pin_edge [$box xMax]
+    set lane_end [expr {$spine_centre - [dbu [expr {$spine_width / 2.0}]]}]
+  } else {
+    set direction -1
+    set pin_edge [$box xMin]
+    set lane_end [expr {$spine_centre + [dbu [expr {$spine_width / 2.0}]]}]
+  }
+
+  set port_bits {}
+  set column_buses [dict create]
+  foreach inst [registers] {
+    set name [plain_name $inst]
+    if {[string first $lane_prefix $name] != 0} {
+      continue
+    }
+    lassign [register_bit $inst] bus bit
+    set leaf [lindex [split $bus .] end]
+    if {[string match bank_*_q $leaf]} {
+      set pin [linked_macro_pin $inst $bank]
+      if {$pin ne ""} {
+        lappend port_bits [list $inst $pin]
+        continue
+      }
+    } elseif {![string match pipe_*_q $leaf] && ![string match acc_*_q $leaf]} {
+      continue
+    }
+    dict lappend column_buses $bus [list $bit $inst]
+  }
+
+  # Bank-port registers face their own pins
+  set port_x [expr {$pin_edge + $direction * [dbu [expr {$halo + 0.2}]]}]
+  foreach pair $port_bits {
+    lassign $pair inst pin
+    set pin_box [$pin getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $row_pitch / 2}]
+    set x $port_x
+    if {$direction < 0} {
+      set x [expr {$port_x - [[$inst getMaster] getWidth]}]
+    }
+    place_register $inst $x $pin_y $direction
+  }
+
+  # Pipeline and accumulator buses, bit-ordered, one column at a time from
+  # the bank towards the spine; pipeline buses ahead of accumulators, and a
+  # bus longer than the bank continues in the next column
+  set rows_per_column [expr {([$box yMax] - [$box yMin]) / $row_pitch}]
+  set columns {}
+  set column {}
+  set order {}
+  foreach kind {bank_ pipe_ acc_} {
+    foreach bus [lsort -dictionary [dict keys $column_buses]] {
+      if {[string match $kind* [lindex [split $bus .] end]]} {
+        lappend order $bus
+      }
+    }
+  }
+  foreach bus $order {
+    set bits {}
+    foreach pair [lsort -integer -index 0 [dict get $column_buses $bus]] {
+      lappend bits [lindex $pair 1]
+    }
+    if {[llength $column] + [llength $bits] > $rows_per_column && $column ne ""} {
+      lappend columns $column
+      set column {}
+    }
+    while {[llength $bits] > $rows_per_column} {
+      lappend columns [lrange $bits 0 [expr {$rows_per_column - 1}]]
+      set bits [lrange $bits $rows_per_column end]
+    }
+    lappend column {*}$bits
+  }
+  if {$column ne ""} {
+    lappend columns $column
+  }
+  if {$columns eq ""} {
+    return [llength $port_bits]
+  }
+
+  set first_x [expr {$port_x + $direction * [dbu 4.0]}]
+  set column_pitch [expr {($lane_end - $first_x) / double([llength $columns])}]
+  set placed [llength $port_bits]
+  set index 0
+  foreach column $columns {
+    set x [expr {round($first_x + $index * $column_pitch)}]
+    set spread [expr {double($rows_per_column) / [llength $column]}]
+    set position 0
+    foreach inst $column {
+      set y [expr {[$box yMin] + int($position * $spread) * $row_pitch}]
+      place_register $inst $x $y $direction
+      incr position
+      incr placed
+    }
+    incr index
+  }
+  return $placed
+}
+
+for {set lane 0} {$lane < 8} {incr lane} {
+  set count [place_lane $lane [covariance_bank $lane]]
+  puts "place: lane $lane, $count slice registers"
+}
+
+# West port registers in pin order at the west edge
+set core_left [[[block] getCoreArea] xMin]
+set west_count 0
+foreach inst [registers] {
+  lassign [register_bit $inst] bus bit
+  if {![regexp {^(cap_valid|cap_data|coef_valid|coef_beat|coef_data|coef_commit)_q$} $bus -> port]} {
+    continue
+  }
+  if {[regexp {_(data|beat)$} $port]} {
+    set port "$port\[$bit\]"
+  }
+  set bterm [[block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port for [plain_name $inst]"
+  }
+  set pin_box [$bterm getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $row_pitch / 2}]
+  place_register $inst $core_left $pin_y 1
+  incr west_count
+}
+puts "place: $west_count west port registers"
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+set place_density 0.70
+
+global_placement -timing_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+source $flow_dir/scan.tcl
+
+# ------------------------------------------------------------------------------
+# Port buffers and electrical repair
+# ------------------------------------------------------------------------------
+
+buffer_ports
+
+# Sizing would move the slice registers off their sites.
+foreach inst $slice_registers {
+  $inst setDoNotTouch 1
+}
+
+estimate_parasitics -placement
+set_max_fanout 24 [current_design]
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+report_stage 3_place
+save_stage
