@@ -1,0 +1,51 @@
+# ==============================================================================
+# route.tcl: global route, repair on its wires, detailed route
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 1
+set_layers
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+global_route -congestion_report_file $reports_dir/5_route_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage 5_global_route
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+set setup_margin  5.0
+set hold_margin   5.0
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/5_route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage 5_global_route_repaired
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+set route_arguments [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
+detailed_route -output_drc $reports_dir/5_route_drc_covered.rpt {*}$route_arguments
+
+# The M4 covers over the register files' edges guided the router to their
+# pins; without them a second pass checks the wires and mends what it finds.
+foreach obstruction [[block] getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M4"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+detailed_route -output_drc $reports_dir/5_route_drc.rpt {*}$route_arguments
+
+save_stage
