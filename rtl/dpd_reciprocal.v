@@ -12,7 +12,10 @@ module dpd_reciprocal (
   output wire [17:0] mantissa
 );
 
-  // Seed table
+  // --------------------------------------------------------------------------
+  // Functions and seed table
+  // --------------------------------------------------------------------------
+
   function [17:0] seed_value;
     input integer index;
     integer       quotient;
@@ -33,16 +36,56 @@ module dpd_reciprocal (
     end
   endfunction
 
-  wire [17:0] seed_table [0:63];
+  // Radix-4 Booth digits {two, one, negative} of an unsigned 18-bit value
+  function automatic [29:0] booth_digits;
+    input [17:0] value;
+    reg   [20:0] padded;
+    integer      digit;
+    begin
+      padded = {2'b00, value, 1'b0};
+      for (digit = 0; digit < 10; digit = digit + 1) begin
+        booth_digits[3 * digit]     = padded[2 * digit + 2];
+        booth_digits[3 * digit + 1] = padded[2 * digit + 1] ^ padded[2 * digit];
+        booth_digits[3 * digit + 2] = (padded[2 * digit + 2] & ~padded[2 * digit + 1] & ~padded[2 * digit])
+                                    | (~padded[2 * digit + 2] & padded[2 * digit + 1] & padded[2 * digit]);
+      end
+    end
+  endfunction
+
+  function [34:0] carry_save_sum;
+    input [34:0] first;
+    input [34:0] second;
+    input [34:0] third;
+    begin
+      carry_save_sum = first ^ second ^ third;
+    end
+  endfunction
+
+  function [34:0] carry_save_carry;
+    input [34:0] first;
+    input [34:0] second;
+    input [34:0] third;
+    reg   [34:0] majority;
+    begin
+      majority         = (first & second) | (first & third) | (second & third);
+      carry_save_carry = {majority[33:0], 1'b0};
+    end
+  endfunction
+
+  // The table holds the seeds as Booth digits.
+  wire [29:0] seed_table [0:63];
 
   genvar entry;
   generate
     for (entry = 0; entry < 64; entry = entry + 1) begin : seed_rom
-      assign seed_table[entry] = seed_value(entry);
+      assign seed_table[entry] = booth_digits(seed_value(entry));
     end
   endgenerate
 
-  // Control
+  // --------------------------------------------------------------------------
+  // Normalize and seed
+  // --------------------------------------------------------------------------
+
   reg       seed_valid_q;
   reg [7:0] newton_valid_q;
 
@@ -99,52 +142,113 @@ module dpd_reciprocal (
   end
 
   // Mantissa rounding and seed index
-  wire [17:0] upper      = normalized_q[18:1];
-  wire        round_up   = normalized_q[0] & ~&upper;
-  wire [18:0] negated_m  = {1'b1, ~upper} + {18'd0, ~round_up};
-  wire [5:0]  seed_index = upper[16:11] + {5'd0, round_up & (&upper[10:0])};
+  wire [17:0] upper            = normalized_q[18:1];
+  wire        round_up         = normalized_q[0] & ~&upper;
+  wire [17:0] rounded_mantissa = upper + {17'd0, round_up};
+  wire [5:0]  seed_index       = upper[16:11] + {5'd0, round_up & (&upper[10:0])};
 
+  // --------------------------------------------------------------------------
   // Newton multiplier
-  reg signed [18:0] operand_a_q;
-  reg        [17:0] operand_b_q;
-  reg signed [18:0] negated_m_q;
-  reg        [17:0] estimate_q;
-  reg signed [27:0] low_q;
-  reg signed [27:0] high_q;
+  // --------------------------------------------------------------------------
 
-  // The first product of a step is taken from -m with 2^16 - 1 added, so its
-  // bits 34:17 are e2 = 2^18 - t as they stand. The second adds 2^16 to
-  // round y.
-  wire               y_step   = newton_valid_q[2] | newton_valid_q[6];
-  wire signed [27:0] rounding = y_step ? 28'sd65536 : 28'sd65535;
+  // Each step multiplies a fresh value by the Booth digits of one known
+  // before: m y0, e2 y0, y1 m, e2 y1. A product that forms e2 is taken with
+  // negated digits and 2^16 - 1 added, so its bits 34:17 are e2 = 2^18 - t
+  // as they stand. A product that forms y adds 2^16.
+  localparam [29:0] NEGATE = {10{3'b001}};
+
+  reg [17:0] mantissa_q;
+  reg [17:0] estimate_q;
+  reg [29:0] seed_digits_q;
+  reg [17:0] multiplicand_q;
+  reg [29:0] digits_q;
+
+  wire y_step = newton_valid_q[2] | newton_valid_q[6];
+
+  // Ten Booth rows, their increments and the rounding, in 35 bits, since
+  // only bits 34:17 are kept
+  reg [34:0] row [0:11];
+  reg [34:0] selected;
+  integer    digit;
+
+  always @(*) begin
+    row[10] = 35'd0;
+    for (digit = 0; digit < 10; digit = digit + 1) begin
+      if (digits_q[3 * digit + 1]) begin
+        selected = {17'd0, multiplicand_q};
+      end else if (digits_q[3 * digit + 2]) begin
+        selected = {16'd0, multiplicand_q, 1'b0};
+      end else begin
+        selected = 35'd0;
+      end
+      row[digit] = (selected ^ {35{digits_q[3 * digit]}}) << (2 * digit);
+      row[10]    = row[10] | ({34'd0, digits_q[3 * digit]} << (2 * digit));
+    end
+    row[11] = y_step ? 35'd65536 : 35'd65535;
+  end
+
+  // Twelve rows to three in four levels of full adders
+  wire [34:0] level1_sum_a   = carry_save_sum  (row[0], row[1], row[2]);
+  wire [34:0] level1_carry_a = carry_save_carry(row[0], row[1], row[2]);
+  wire [34:0] level1_sum_b   = carry_save_sum  (row[3], row[4], row[5]);
+  wire [34:0] level1_carry_b = carry_save_carry(row[3], row[4], row[5]);
+  wire [34:0] level1_sum_c   = carry_save_sum  (row[6], row[7], row[8]);
+  wire [34:0] level1_carry_c = carry_save_carry(row[6], row[7], row[8]);
+  wire [34:0] level1_sum_d   = carry_save_sum  (row[9], row[10], row[11]);
+  wire [34:0] level1_carry_d = carry_save_carry(row[9], row[10], row[11]);
+
+  wire [34:0] level2_sum_a   = carry_save_sum  (level1_sum_a, level1_carry_a, level1_sum_b);
+  wire [34:0] level2_carry_a = carry_save_carry(level1_sum_a, level1_carry_a, level1_sum_b);
+  wire [34:0] level2_sum_b   = carry_save_sum  (level1_carry_b, level1_sum_c, level1_carry_c);
+  wire [34:0] level2_carry_b = carry_save_carry(level1_carry_b, level1_sum_c, level1_carry_c);
+
+  wire [34:0] level3_sum_a   = carry_save_sum  (level2_sum_a, level2_carry_a, level2_sum_b);
+  wire [34:0] level3_carry_a = carry_save_carry(level2_sum_a, level2_carry_a, level2_sum_b);
+  wire [34:0] level3_sum_b   = carry_save_sum  (level2_carry_b, level1_sum_d, level1_carry_d);
+  wire [34:0] level3_carry_b = carry_save_carry(level2_carry_b, level1_sum_d, level1_carry_d);
+
+  wire [34:0] level4_sum     = carry_save_sum  (level3_sum_a, level3_carry_a, level3_sum_b);
+  wire [34:0] level4_carry   = carry_save_carry(level3_sum_a, level3_carry_a, level3_sum_b);
+
+  reg [34:0] partial_sum_q;
+  reg [34:0] partial_carry_q;
+  reg [34:0] partial_third_q;
 
   always @(posedge clk) begin
-    low_q  <= operand_a_q * $signed({1'b0, operand_b_q[8:0]}) + rounding;
-    high_q <= operand_a_q * $signed({1'b0, operand_b_q[17:9]});
+    partial_sum_q   <= level4_sum;
+    partial_carry_q <= level4_carry;
+    partial_third_q <= level3_carry_b;
   end
 
   // Every mantissa keeps e2 and y below 2^18, so the step results need no
   // clamp.
-  wire signed [36:0] newton_sum    = {{9{low_q[27]}}, low_q} + {high_q, 9'd0};
-  wire        [17:0] newton_result = newton_sum[34:17];
+  wire [34:0] final_sum     = carry_save_sum  (partial_sum_q, partial_carry_q, partial_third_q);
+  wire [34:0] final_carry   = carry_save_carry(partial_sum_q, partial_carry_q, partial_third_q);
+  wire [34:0] newton_sum    = final_sum + final_carry;
+  wire [17:0] newton_result = newton_sum[34:17];
 
   always @(posedge clk) begin
     if (seed_valid_q) begin
-      negated_m_q <= $signed(negated_m);
-      operand_a_q <= $signed(negated_m);
-      operand_b_q <= seed_table[seed_index];
-      estimate_q  <= seed_table[seed_index];
+      mantissa_q     <= rounded_mantissa;
+      multiplicand_q <= rounded_mantissa;
+      seed_digits_q  <= seed_table[seed_index];
+      digits_q       <= seed_table[seed_index] ^ NEGATE;
     end
 
-    if (newton_valid_q[1] | newton_valid_q[5]) begin
-      operand_a_q <= $signed({1'b0, estimate_q});
-      operand_b_q <= newton_result;
+    if (newton_valid_q[1]) begin
+      multiplicand_q <= newton_result;
+      digits_q       <= seed_digits_q;
     end
 
     if (newton_valid_q[3]) begin
-      operand_a_q <= negated_m_q;
-      operand_b_q <= newton_result;
-      estimate_q  <= newton_result;
+      multiplicand_q <= newton_result;
+      estimate_q     <= newton_result;
+      digits_q       <= booth_digits(mantissa_q) ^ NEGATE;
+    end
+
+    if (newton_valid_q[5]) begin
+      multiplicand_q <= newton_result;
+      digits_q       <= booth_digits(estimate_q);
     end
   end
 
