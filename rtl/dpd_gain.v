@@ -45,23 +45,59 @@ module dpd_gain (
   // Functions
   // --------------------------------------------------------------------------
 
-  function [42:0] carry_save_sum;
+  function [42:0] csa_sum_43;
     input [42:0] first;
     input [42:0] second;
     input [42:0] third;
     begin
-      carry_save_sum = first ^ second ^ third;
+      csa_sum_43 = first ^ second ^ third;
     end
   endfunction
 
-  function [42:0] carry_save_carry;
+  function [42:0] csa_carry_43;
     input [42:0] first;
     input [42:0] second;
     input [42:0] third;
     reg   [42:0] majority;
     begin
-      majority         = (first & second) | (first & third) | (second & third);
-      carry_save_carry = {majority[41:0], 1'b0};
+      majority     = (first & second) | (first & third) | (second & third);
+      csa_carry_43 = {majority[41:0], 1'b0};
+    end
+  endfunction
+
+  function [36:0] csa_sum_37;
+    input [36:0] first;
+    input [36:0] second;
+    input [36:0] third;
+    begin
+      csa_sum_37 = first ^ second ^ third;
+    end
+  endfunction
+
+  function [36:0] csa_carry_37;
+    input [36:0] first;
+    input [36:0] second;
+    input [36:0] third;
+    reg   [36:0] majority;
+    begin
+      majority     = (first & second) | (first & third) | (second & third);
+      csa_carry_37 = {majority[35:0], 1'b0};
+    end
+  endfunction
+
+  // Radix-4 Booth digits {two, one, negative} of a signed 18-bit value
+  function automatic [26:0] booth_digits;
+    input [17:0] value;
+    reg   [18:0] padded;
+    integer      digit;
+    begin
+      padded = {value, 1'b0};
+      for (digit = 0; digit < 9; digit = digit + 1) begin
+        booth_digits[3 * digit]     = padded[2 * digit + 2];
+        booth_digits[3 * digit + 1] = padded[2 * digit + 1] ^ padded[2 * digit];
+        booth_digits[3 * digit + 2] = (padded[2 * digit + 2] & ~padded[2 * digit + 1] & ~padded[2 * digit])
+                                    | (~padded[2 * digit + 2] & padded[2 * digit + 1] & padded[2 * digit]);
+      end
     end
   endfunction
 
@@ -331,27 +367,27 @@ module dpd_gain (
   wire [42:0] term_6 = widen_alpha(alpha_in_q[222 +: 37]);
   wire [42:0] term_7 = widen_alpha(alpha_in_q[259 +: 37]);
 
-  wire [42:0] level1_sum_a   = carry_save_sum  (term_0, term_1, term_2);
-  wire [42:0] level1_carry_a = carry_save_carry(term_0, term_1, term_2);
-  wire [42:0] level1_sum_b   = carry_save_sum  (term_3, term_4, term_5);
-  wire [42:0] level1_carry_b = carry_save_carry(term_3, term_4, term_5);
-  wire [42:0] level1_sum_c   = carry_save_sum  (term_6, term_7, alpha_acc_q);
-  wire [42:0] level1_carry_c = carry_save_carry(term_6, term_7, alpha_acc_q);
+  wire [42:0] alpha_level1_sum_a   = csa_sum_43  (term_0, term_1, term_2);
+  wire [42:0] alpha_level1_carry_a = csa_carry_43(term_0, term_1, term_2);
+  wire [42:0] alpha_level1_sum_b   = csa_sum_43  (term_3, term_4, term_5);
+  wire [42:0] alpha_level1_carry_b = csa_carry_43(term_3, term_4, term_5);
+  wire [42:0] alpha_level1_sum_c   = csa_sum_43  (term_6, term_7, alpha_acc_q);
+  wire [42:0] alpha_level1_carry_c = csa_carry_43(term_6, term_7, alpha_acc_q);
 
-  wire [42:0] level2_sum_a   = carry_save_sum  (level1_sum_a, level1_carry_a, level1_sum_b);
-  wire [42:0] level2_carry_a = carry_save_carry(level1_sum_a, level1_carry_a, level1_sum_b);
-  wire [42:0] level2_sum_b   = carry_save_sum  (level1_carry_b, level1_sum_c, level1_carry_c);
-  wire [42:0] level2_carry_b = carry_save_carry(level1_carry_b, level1_sum_c, level1_carry_c);
+  wire [42:0] alpha_level2_sum_a   = csa_sum_43  (alpha_level1_sum_a, alpha_level1_carry_a, alpha_level1_sum_b);
+  wire [42:0] alpha_level2_carry_a = csa_carry_43(alpha_level1_sum_a, alpha_level1_carry_a, alpha_level1_sum_b);
+  wire [42:0] alpha_level2_sum_b   = csa_sum_43  (alpha_level1_carry_b, alpha_level1_sum_c, alpha_level1_carry_c);
+  wire [42:0] alpha_level2_carry_b = csa_carry_43(alpha_level1_carry_b, alpha_level1_sum_c, alpha_level1_carry_c);
 
-  wire [42:0] level3_sum     = carry_save_sum  (level2_sum_a, level2_carry_a, level2_sum_b);
-  wire [42:0] level3_carry   = carry_save_carry(level2_sum_a, level2_carry_a, level2_sum_b);
+  wire [42:0] alpha_level3_sum     = csa_sum_43  (alpha_level2_sum_a, alpha_level2_carry_a, alpha_level2_sum_b);
+  wire [42:0] alpha_level3_carry   = csa_carry_43(alpha_level2_sum_a, alpha_level2_carry_a, alpha_level2_sum_b);
 
-  wire [42:0] level4_sum     = carry_save_sum  (level3_sum, level3_carry, level2_carry_b);
-  wire [42:0] level4_carry   = carry_save_carry(level3_sum, level3_carry, level2_carry_b);
+  wire [42:0] alpha_level4_sum     = csa_sum_43  (alpha_level3_sum, alpha_level3_carry, alpha_level2_carry_b);
+  wire [42:0] alpha_level4_carry   = csa_carry_43(alpha_level3_sum, alpha_level3_carry, alpha_level2_carry_b);
 
   always @(posedge clk) begin
-    csa_sum_q   <= level4_sum;
-    csa_carry_q <= level4_carry;
+    csa_sum_q   <= alpha_level4_sum;
+    csa_carry_q <= alpha_level4_carry;
   end
 
   // (2^s - 1) 2^8, the denominator without alpha, and -(2^s - 1) 2^25
@@ -437,36 +473,36 @@ module dpd_gain (
   // Multiplier for the error sum and the gain vector
   // --------------------------------------------------------------------------
 
+  // Each product takes a multiplicand and the Booth digits of the other
+  // operand, which are negated where the product enters with a minus.
+  localparam [26:0] NEGATE = {9{3'b001}};
+
   // Kinds: 0 error I, 1 error Q, 2 gain I, 3 gain Q
-  reg [3:0]         operand_kind_q;
-  reg [3:0]         partial_kind_q;
-  reg [3:0]         product_kind_q;
-  reg [3:0]         round_kind_q;
-  reg               operand_tail_q;
-  reg               partial_tail_q;
-  reg               product_tail_q;
-  reg [4:0]         operand_index_q;
-  reg [4:0]         partial_index_q;
-  reg [4:0]         product_index_q;
-  reg [4:0]         round_index_q;
-  reg signed [18:0] multiplicand_q;
-  reg signed [17:0] multiplier_q;
-  reg signed [27:0] low_q;
-  reg signed [27:0] high_q;
-  reg signed [36:0] product_q;
-  reg        [17:0] hold_q;
-  reg               hold_pending_q;
+  reg [3:0]  operand_kind_q;
+  reg [3:0]  partial_kind_q;
+  reg [3:0]  product_kind_q;
+  reg        operand_tail_q;
+  reg        partial_tail_q;
+  reg        product_tail_q;
+  reg [4:0]  operand_index_q;
+  reg [4:0]  partial_index_q;
+  reg [4:0]  product_index_q;
+  reg [18:0] multiplicand_q;
+  reg [26:0] digits_q;
+  reg        round_q;
+  reg        round_down_q;
+  reg [17:0] hold_q;
+  reg        hold_pending_q;
+  reg [25:0] round_mask_q;
 
   // Error terms: -w_i phi_i, -w_q phi_q into I, then -w_i phi_q, w_q phi_i into Q
-  wire signed [18:0] w_i = {w_rd_data[17], w_rd_data[17:0]};
-  wire signed [18:0] w_q = {w_rd_data[35], w_rd_data[35:18]};
-  wire signed [18:0] error_multiplicand = operand_group_q == 2'd3 ? w_q
-                                        : operand_group_q == 2'd1 ? 19'sd0 - w_q
-                                        : 19'sd0 - w_i;
-  wire        [17:0] error_multiplier   = operand_group_q[0] ^ operand_group_q[1] ? bcast_q[35:18] : bcast_q[17:0];
+  wire [18:0] error_multiplicand = operand_group_q[0] ? {w_rd_data[35], w_rd_data[35:18]}
+                                                      : {w_rd_data[17], w_rd_data[17:0]};
+  wire [17:0] error_phi          = operand_group_q[0] ^ operand_group_q[1] ? bcast_q[35:18] : bcast_q[17:0];
+  wire [26:0] error_digits       = booth_digits(error_phi) ^ (operand_group_q == 2'd3 ? 27'd0 : NEGATE);
 
   // Gain terms: g[j] is taken whole on even j in row group 0 and odd j in
-  // row group 1, I first and Q on the next cycle.
+  // row group 1, I first and Q on the next cycle. y is the multiplicand.
   wire take_gain = p2_slot_q & ((slot_group_q == 2'd0 & ~slot_col_q[0]) | (slot_group_q == 2'd1 & slot_col_q[0]));
 
   always @(posedge clk) begin
@@ -474,13 +510,11 @@ module dpd_gain (
       operand_kind_q <= 4'd0;
       partial_kind_q <= 4'd0;
       product_kind_q <= 4'd0;
-      round_kind_q   <= 4'd0;
       hold_pending_q <= 1'b0;
     end else begin
       hold_pending_q <= take_gain;
       partial_kind_q <= operand_kind_q;
       product_kind_q <= partial_kind_q;
-      round_kind_q   <= product_kind_q;
       if (p1_operand_q) begin
         operand_kind_q <= {2'b00, operand_group_q[1], ~operand_group_q[1]};
       end else if (take_gain) begin
@@ -496,23 +530,91 @@ module dpd_gain (
   always @(posedge clk) begin
     if (p1_operand_q) begin
       multiplicand_q <= error_multiplicand;
-      multiplier_q   <= error_multiplier;
+      digits_q       <= error_digits;
+      round_q        <= 1'b0;
       operand_tail_q <= operand_last_q;
     end else if (take_gain) begin
       multiplicand_q  <= {1'b0, v_mant_q};
-      multiplier_q    <= g_read_q[17:0];
+      digits_q        <= booth_digits(g_read_q[17:0]);
+      round_q         <= 1'b1;
+      round_down_q    <= g_read_q[17];
       hold_q          <= g_read_q[35:18];
       operand_index_q <= slot_col_q;
     end else if (hold_pending_q) begin
-      multiplier_q <= hold_q;
+      digits_q     <= booth_digits(hold_q);
+      round_down_q <= hold_q[17];
     end
+  end
 
-    low_q           <= multiplicand_q * $signed({1'b0, multiplier_q[8:0]});
-    high_q          <= multiplicand_q * $signed(multiplier_q[17:9]);
+  // Nine Booth rows, their increments and, for k, the rounding of
+  // rnd(., 9 + vshift): 2^(8 + vshift), less one if g is negative
+  reg [36:0] row [0:10];
+  reg [36:0] selected;
+  integer    digit;
+
+  always @(*) begin
+    row[9] = 37'd0;
+    for (digit = 0; digit < 9; digit = digit + 1) begin
+      if (digits_q[3 * digit + 1]) begin
+        selected = {{18{multiplicand_q[18]}}, multiplicand_q};
+      end else if (digits_q[3 * digit + 2]) begin
+        selected = {{17{multiplicand_q[18]}}, multiplicand_q, 1'b0};
+      end else begin
+        selected = 37'd0;
+      end
+      row[digit] = (selected ^ {37{digits_q[3 * digit]}}) << (2 * digit);
+      row[9]     = row[9] | ({36'd0, digits_q[3 * digit]} << (2 * digit));
+    end
+    if (!round_q) begin
+      row[10] = 37'd0;
+    end else if (round_down_q) begin
+      row[10] = {11'd0, round_mask_q};
+    end else begin
+      row[10] = {11'd0, ~round_mask_q & {round_mask_q[24:0], 1'b1}};
+    end
+  end
+
+  // Eleven rows to three in four levels of full adders
+  wire [36:0] row_level1_sum_a   = csa_sum_37  (row[0], row[1], row[2]);
+  wire [36:0] row_level1_carry_a = csa_carry_37(row[0], row[1], row[2]);
+  wire [36:0] row_level1_sum_b   = csa_sum_37  (row[3], row[4], row[5]);
+  wire [36:0] row_level1_carry_b = csa_carry_37(row[3], row[4], row[5]);
+  wire [36:0] row_level1_sum_c   = csa_sum_37  (row[6], row[7], row[8]);
+  wire [36:0] row_level1_carry_c = csa_carry_37(row[6], row[7], row[8]);
+
+  wire [36:0] row_level2_sum_a   = csa_sum_37  (row_level1_sum_a, row_level1_carry_a, row_level1_sum_b);
+  wire [36:0] row_level2_carry_a = csa_carry_37(row_level1_sum_a, row_level1_carry_a, row_level1_sum_b);
+  wire [36:0] row_level2_sum_b   = csa_sum_37  (row_level1_carry_b, row_level1_sum_c, row_level1_carry_c);
+  wire [36:0] row_level2_carry_b = csa_carry_37(row_level1_carry_b, row_level1_sum_c, row_level1_carry_c);
+
+  wire [36:0] row_level3_sum_a   = csa_sum_37  (row_level2_sum_a, row_level2_carry_a, row_level2_sum_b);
+  wire [36:0] row_level3_carry_a = csa_carry_37(row_level2_sum_a, row_level2_carry_a, row_level2_sum_b);
+  wire [36:0] row_level3_sum_b   = csa_sum_37  (row_level2_carry_b, row[9], row[10]);
+  wire [36:0] row_level3_carry_b = csa_carry_37(row_level2_carry_b, row[9], row[10]);
+
+  wire [36:0] row_level4_sum_a   = csa_sum_37  (row_level3_sum_a, row_level3_carry_a, row_level3_sum_b);
+  wire [36:0] row_level4_carry_a = csa_carry_37(row_level3_sum_a, row_level3_carry_a, row_level3_sum_b);
+
+  reg [36:0] partial_sum_q;
+  reg [36:0] partial_carry_q;
+  reg [36:0] partial_third_q;
+
+  always @(posedge clk) begin
+    partial_sum_q   <= row_level4_sum_a;
+    partial_carry_q <= row_level4_carry_a;
+    partial_third_q <= row_level3_carry_b;
     partial_tail_q  <= operand_tail_q;
     partial_index_q <= operand_index_q;
+  end
 
-    product_q       <= {{9{low_q[27]}}, low_q} + {high_q, 9'd0};
+  // Product, rounded for k
+  wire [36:0] final_sum   = csa_sum_37  (partial_sum_q, partial_carry_q, partial_third_q);
+  wire [36:0] final_carry = csa_carry_37(partial_sum_q, partial_carry_q, partial_third_q);
+
+  reg [36:0] product_q;
+
+  always @(posedge clk) begin
+    product_q       <= final_sum + final_carry;
     product_tail_q  <= partial_tail_q;
     product_index_q <= partial_index_q;
   end
@@ -565,39 +667,35 @@ module dpd_gain (
   // --------------------------------------------------------------------------
 
   // k_j = rs(g_j y, 9 + vshift, 18); g_j y takes the sign of g_j, as y > 0.
-  reg [4:0]         gain_shift_q;
-  reg [25:0]        round_mask_q;
-  reg signed [36:0] rounded_q;
-  reg        [17:0] gain_i_q;
-  reg               update_valid_q;
-  reg [4:0]         update_index_q;
-  reg [35:0]        update_gain_q;
+  reg [4:0]  gain_shift_q;
+  reg [17:0] gain_i_q;
+  reg        update_valid_q;
+  reg [4:0]  update_index_q;
+  reg [35:0] update_gain_q;
 
   always @(posedge clk) begin
-    gain_shift_q  <= vshift + 5'd9;
-    round_mask_q  <= (26'd1 << (vshift + 5'd8)) - 26'd1;
-    rounded_q     <= product_q + $signed({11'd0, round_mask_q}) + $signed({36'd0, ~product_q[36]});
-    round_index_q <= product_index_q;
+    gain_shift_q <= vshift + 5'd9;
+    round_mask_q <= (26'd1 << (vshift + 5'd8)) - 26'd1;
   end
 
-  wire signed [36:0] gain_shifted = rounded_q >>> gain_shift_q;
+  wire signed [36:0] gain_shifted = $signed(product_q) >>> gain_shift_q;
   wire        [17:0] gain_value   = saturate_18(gain_shifted);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       update_valid_q <= 1'b0;
     end else begin
-      update_valid_q <= round_kind_q[3];
+      update_valid_q <= product_kind_q[3];
     end
   end
 
   always @(posedge clk) begin
-    if (round_kind_q[2]) begin
+    if (product_kind_q[2]) begin
       gain_i_q <= gain_value;
     end
-    if (round_kind_q[3]) begin
+    if (product_kind_q[3]) begin
       update_gain_q  <= {gain_value, gain_i_q};
-      update_index_q <= round_index_q;
+      update_index_q <= product_index_q;
     end
   end
 
