@@ -30,6 +30,42 @@ module dpd_basis (
   localparam [3:0] OP_U7_I    = 4'd9;
   localparam [3:0] OP_U7_Q    = 4'd10;
 
+  function [35:0] csa_sum;
+    input [35:0] first;
+    input [35:0] second;
+    input [35:0] third;
+    begin
+      csa_sum = first ^ second ^ third;
+    end
+  endfunction
+
+  function [35:0] csa_carry;
+    input [35:0] first;
+    input [35:0] second;
+    input [35:0] third;
+    reg   [35:0] majority;
+    begin
+      majority  = (first & second) | (first & third) | (second & third);
+      csa_carry = {majority[34:0], 1'b0};
+    end
+  endfunction
+
+  // Radix-4 Booth digits {two, one, negative} of a signed 18-bit value
+  function automatic [26:0] booth_digits;
+    input [17:0] value;
+    reg   [18:0] padded;
+    integer      digit;
+    begin
+      padded = {value, 1'b0};
+      for (digit = 0; digit < 9; digit = digit + 1) begin
+        booth_digits[3 * digit]     = padded[2 * digit + 2];
+        booth_digits[3 * digit + 1] = padded[2 * digit + 1] ^ padded[2 * digit];
+        booth_digits[3 * digit + 2] = (padded[2 * digit + 2] & ~padded[2 * digit + 1] & ~padded[2 * digit])
+                                    | (~padded[2 * digit + 2] & padded[2 * digit + 1] & padded[2 * digit]);
+      end
+    end
+  endfunction
+
   function [17:0] saturate_18;
     input signed [35:0] value;
     begin
@@ -47,8 +83,9 @@ module dpd_basis (
   // Schedule
   // --------------------------------------------------------------------------
 
-  // Each product is ready five cycles after issue, so the products that
-  // need a1, a2 or a3 wait for it.
+  // Each term is ready four cycles after its product is issued, so the
+  // products that need a1, a2 or a3 wait for it. x_i^2 + 2^12 enters the
+  // product for a1 as its rounding row.
   reg [4:0]  step_q;
   reg [31:0] sample_q;
   reg        ready_q;
@@ -57,15 +94,15 @@ module dpd_basis (
   always @(*) begin
     case (step_q)
       5'd1:    issue = OP_SQUARE;
-      5'd2:    issue = OP_A1;
+      5'd3:    issue = OP_A1;
       5'd7:    issue = OP_A2;
       5'd8:    issue = OP_U3_I;
       5'd9:    issue = OP_U3_Q;
-      5'd12:   issue = OP_A3;
-      5'd13:   issue = OP_U5_I;
-      5'd14:   issue = OP_U5_Q;
-      5'd17:   issue = OP_U7_I;
-      5'd18:   issue = OP_U7_Q;
+      5'd11:   issue = OP_A3;
+      5'd12:   issue = OP_U5_I;
+      5'd13:   issue = OP_U5_Q;
+      5'd15:   issue = OP_U7_I;
+      5'd16:   issue = OP_U7_Q;
       default: issue = OP_NONE;
     endcase
   end
@@ -75,7 +112,7 @@ module dpd_basis (
       step_q <= 5'd0;
     end else if (basis_load) begin
       step_q <= 5'd1;
-    end else if (step_q == 5'd18) begin
+    end else if (step_q == 5'd16) begin
       step_q <= 5'd0;
     end else if (step_q != 5'd0) begin
       step_q <= step_q + 5'd1;
@@ -125,49 +162,11 @@ module dpd_basis (
     endcase
   end
 
-  reg [3:0]         operand_op_q;
-  reg [3:0]         partial_op_q;
-  reg [3:0]         product_op_q;
-  reg [3:0]         round_op_q;
-  reg signed [17:0] multiplicand_q;
-  reg signed [17:0] multiplier_q;
-  reg signed [27:0] low_q;
-  reg signed [26:0] high_q;
-  reg signed [35:0] product_q;
-  reg signed [35:0] rounded_q;
-
-  // A new load drops the products of the sample before it.
-  always @(posedge clk) begin
-    if (!rst_n || basis_load) begin
-      operand_op_q <= OP_NONE;
-      partial_op_q <= OP_NONE;
-      product_op_q <= OP_NONE;
-      round_op_q   <= OP_NONE;
-    end else begin
-      operand_op_q <= issue;
-      partial_op_q <= operand_op_q;
-      product_op_q <= partial_op_q;
-      round_op_q   <= product_op_q;
-    end
-  end
-
-  always @(posedge clk) begin
-    multiplicand_q <= first;
-    multiplier_q   <= second;
-    low_q          <= multiplicand_q * $signed({1'b0, multiplier_q[8:0]});
-    high_q         <= multiplicand_q * $signed(multiplier_q[17:9]);
-    product_q      <= {{8{low_q[27]}}, low_q} + {high_q, 9'd0};
-  end
-
-  // --------------------------------------------------------------------------
-  // Rounding and saturation
-  // --------------------------------------------------------------------------
-
-  // Order shift and rounding constants, set up a stage ahead
+  // Order shift of the product being issued
   reg [2:0] order_shift;
 
   always @(*) begin
-    case (partial_op_q)
+    case (issue)
       OP_U3_I, OP_U3_Q: order_shift = basis_b3;
       OP_U5_I, OP_U5_Q: order_shift = basis_b5;
       OP_U7_I, OP_U7_Q: order_shift = basis_b7;
@@ -175,32 +174,116 @@ module dpd_basis (
     endcase
   end
 
-  reg [16:0] round_mask_q;
-  reg [2:0]  order_shift_product_q;
-  reg [2:0]  narrow_shift_q;
+  // Rounding: 2^(16 - b), less one where the product is negative, 2^12 for
+  // x_i^2 and x_i^2 + 2^12 for a1
+  wire [16:0] half_lsb      = 17'h10000 >> order_shift;
+  wire        round_down    = first[17] & (issue != OP_SQUARE) & (issue != OP_A1);
+  wire [16:0] round_operand = issue == OP_SQUARE ? 17'h01000
+                            : round_down         ? half_lsb - 17'd1
+                            : half_lsb;
 
+  reg [3:0]  operand_op_q;
+  reg [3:0]  partial_op_q;
+  reg [3:0]  product_op_q;
+  reg [17:0] multiplicand_q;
+  reg [26:0] digits_q;
+  reg [16:0] round_operand_q;
+  reg [2:0]  partial_shift_q;
+  reg [2:0]  product_shift_q;
+  reg [35:0] product_q;
+
+  // A new load drops the products of the sample before it.
   always @(posedge clk) begin
-    order_shift_product_q <= order_shift;
-    if (partial_op_q == OP_SQUARE) begin
-      round_mask_q <= 17'h00FFF;
+    if (!rst_n || basis_load) begin
+      operand_op_q <= OP_NONE;
+      partial_op_q <= OP_NONE;
+      product_op_q <= OP_NONE;
     end else begin
-      round_mask_q <= 17'h0FFFF >> order_shift;
+      operand_op_q <= issue;
+      partial_op_q <= operand_op_q;
+      product_op_q <= partial_op_q;
     end
   end
 
-  // Half an LSB less one, plus one unless the product is negative. The
-  // rounding register keeps x_i^2 + 2^12 for the next product.
-  wire               sum_squares = product_op_q == OP_A1;
-  wire signed [35:0] round_add   = sum_squares ? rounded_q : $signed({19'd0, round_mask_q});
-  wire signed [35:0] round_carry = $signed({35'd0, ~sum_squares & ~product_q[35]});
-
   always @(posedge clk) begin
-    rounded_q      <= product_q + round_add + round_carry;
-    narrow_shift_q <= sum_squares ? 3'd3 : 3'd7 - order_shift_product_q;
+    multiplicand_q  <= first;
+    digits_q        <= booth_digits(second);
+    round_operand_q <= round_operand;
+    partial_shift_q <= issue == OP_A1 ? 3'd3 : 3'd7 - order_shift;
   end
 
-  // Shift of 10 + narrow_shift, 13 for a1
-  wire signed [35:0] narrowed = rounded_q >>> (5'd10 + {2'd0, narrow_shift_q});
+  // Nine Booth rows, their increments and the rounding row
+  reg [35:0] row [0:10];
+  reg [35:0] selected;
+  integer    digit;
+
+  always @(*) begin
+    row[9] = 36'd0;
+    for (digit = 0; digit < 9; digit = digit + 1) begin
+      if (digits_q[3 * digit + 1]) begin
+        selected = {{18{multiplicand_q[17]}}, multiplicand_q};
+      end else if (digits_q[3 * digit + 2]) begin
+        selected = {{17{multiplicand_q[17]}}, multiplicand_q, 1'b0};
+      end else begin
+        selected = 36'd0;
+      end
+      row[digit] = (selected ^ {36{digits_q[3 * digit]}}) << (2 * digit);
+      row[9]     = row[9] | ({35'd0, digits_q[3 * digit]} << (2 * digit));
+    end
+    row[10] = operand_op_q == OP_A1 ? product_q : {19'd0, round_operand_q};
+  end
+
+  // Eleven rows to three in four levels of full adders
+  wire [35:0] level1_sum_a   = csa_sum  (row[0], row[1], row[2]);
+  wire [35:0] level1_carry_a = csa_carry(row[0], row[1], row[2]);
+  wire [35:0] level1_sum_b   = csa_sum  (row[3], row[4], row[5]);
+  wire [35:0] level1_carry_b = csa_carry(row[3], row[4], row[5]);
+  wire [35:0] level1_sum_c   = csa_sum  (row[6], row[7], row[8]);
+  wire [35:0] level1_carry_c = csa_carry(row[6], row[7], row[8]);
+
+  wire [35:0] level2_sum_a   = csa_sum  (level1_sum_a, level1_carry_a, level1_sum_b);
+  wire [35:0] level2_carry_a = csa_carry(level1_sum_a, level1_carry_a, level1_sum_b);
+  wire [35:0] level2_sum_b   = csa_sum  (level1_carry_b, level1_sum_c, level1_carry_c);
+  wire [35:0] level2_carry_b = csa_carry(level1_carry_b, level1_sum_c, level1_carry_c);
+
+  wire [35:0] level3_sum_a   = csa_sum  (level2_sum_a, level2_carry_a, level2_sum_b);
+  wire [35:0] level3_carry_a = csa_carry(level2_sum_a, level2_carry_a, level2_sum_b);
+  wire [35:0] level3_sum_b   = csa_sum  (level2_carry_b, row[9], row[10]);
+  wire [35:0] level3_carry_b = csa_carry(level2_carry_b, row[9], row[10]);
+
+  wire [35:0] level4_sum     = csa_sum  (level3_sum_a, level3_carry_a, level3_sum_b);
+  wire [35:0] level4_carry   = csa_carry(level3_sum_a, level3_carry_a, level3_sum_b);
+
+  reg [35:0] partial_sum_q;
+  reg [35:0] partial_carry_q;
+  reg [35:0] partial_third_q;
+
+  always @(posedge clk) begin
+    partial_sum_q   <= level4_sum;
+    partial_carry_q <= level4_carry;
+    partial_third_q <= level3_carry_b;
+    product_shift_q <= partial_shift_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Rounding and saturation
+  // --------------------------------------------------------------------------
+
+  // The rounded product, then a shift of 10 + product_shift, 13 for a1
+  wire [35:0] final_sum   = csa_sum  (partial_sum_q, partial_carry_q, partial_third_q);
+  wire [35:0] final_carry = csa_carry(partial_sum_q, partial_carry_q, partial_third_q);
+
+  always @(posedge clk) begin
+    product_q <= final_sum + final_carry;
+  end
+
+  reg [2:0] narrow_shift_q;
+
+  always @(posedge clk) begin
+    narrow_shift_q <= product_shift_q;
+  end
+
+  wire signed [35:0] narrowed = $signed(product_q) >>> (5'd10 + {2'd0, narrow_shift_q});
   wire        [17:0] term     = saturate_18(narrowed);
 
   reg [35:0] u3_q;
@@ -208,7 +291,7 @@ module dpd_basis (
   reg [35:0] u7_q;
 
   always @(posedge clk) begin
-    case (round_op_q)
+    case (product_op_q)
       OP_A1:   a1_q        <= term;
       OP_A2:   a2_q        <= term;
       OP_A3:   a3_q        <= term;
@@ -225,7 +308,7 @@ module dpd_basis (
   always @(posedge clk) begin
     if (!rst_n || basis_load) begin
       ready_q <= 1'b0;
-    end else if (round_op_q == OP_U7_Q) begin
+    end else if (product_op_q == OP_U7_Q) begin
       ready_q <= 1'b1;
     end
   end
