@@ -29,9 +29,10 @@ No.   Severity  Failing case                                Fix                 
                 still being processed decays under the      of the half in hand, T_ref is the     in mid-capture), against the model
                 updates that follow, and the next update    code at that capture's start, and
                 uses an error from before the step.         the error is formed after the step.
-4     Medium    At L = 4 lane l served banks l and l + 4,   At L = 4 lane l serves the adjacent   No run: L = 8 was chosen from the
-                83 um apart, so the pass-two loop crosses   banks 2l and 2l + 1.                  first synthesis, so the L = 4
-                the die twice.                                                                    mapping is not built
+4     Medium    At L = 4 lane l served banks l and l + 4,   At L = 4 lane l serves the adjacent   L = 4 was chosen from the first
+                83 um apart, so the pass-two loop crosses   banks 2l and 2l + 1.                  synthesis; the model's L = 4 row
+                the die twice.                                                                    order, every bench run, and the
+                                                                                                  slice check of the full layout
 5     High      Saturation to -2^31 is not odd-symmetric,   Every narrowing saturates to          Bench ``saturation`` (s = 4, low
                 so a saturated pair Q[r][c], Q[c][r]        plus or minus (2^(n-1) - 1); the      drive) against the model, whose
                 differs by one LSB and grows by 1 + 2^-s    model checks Hermitian symmetry       symmetry check runs after every
@@ -56,9 +57,9 @@ No.   Severity  Failing case                                Fix                 
 10    Medium    The bank columns were drawn 8 um wide for   Region edges are derived by query     The floorplan check in CI (macro
                 an 8.36 um macro, so column B ends outside  from each macro's LEF size plus a     legality, halo, orientation)
                 the die.                                    1 um halo.
-11    Medium    At L = 4 the outline is under 170 um tall   At L = 4 and under 180 um, the        No run: L = 8 was chosen
-                and two columns of two capture banks do     capture banks form two columns of
-                not fit.                                    two facing a 14 um pin channel.
+11    Medium    At L = 4 the outline is under 170 um tall   At L = 4 and under 180 um, the        The floorplan check in CI, which
+                and two columns of two capture banks do     capture banks form two columns of     holds the outline and the capture
+                not fit.                                    two facing a 14 um pin channel.       column to this rule
 12    Medium    The 9 um strip west of the capture column   Rows under 14 um beside a macro get   The tap rule of the early sign-off
                 has rows beside a macro that the stock tap  taps by script.                       run in CI and the placement check
                 insertion leaves without taps.                                                    of the full run

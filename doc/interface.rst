@@ -124,7 +124,7 @@ ignored, both with OKAY.
 ==============  ===============  ======  ======================================
 Address         Name             Access  Reset
 ==============  ===============  ======  ======================================
-0x000           ID               RO      0xD9DA_0108
+0x000           ID               RO      0xD9DA_0104
 0x004           CTRL             RW      0
 0x008           CONFIG           RW      0x01F9_6428 (s = 8, b = 2, 4, 6, U = 505)
 0x00C           P0               RW      0x1000 (p0 = 16.0)
@@ -152,7 +152,7 @@ Register         Bits     Field
 ===============  =======  ===================================================
 ID               31:16    0xD9DA
                  15:8     Version, 0x01
-                 7:0      L, the number of lanes (8)
+                 7:0      L, the number of lanes (4)
 CTRL             0        ENABLE: the engine may take full halves
                  1        AUTO_ARM: re-arm the capture after each capture
                  2        DRIFT_AUTO: ``tdd_rx_strobe`` requests a drift step

@@ -335,16 +335,31 @@ Wrappers                 ``dpd_covariance_bank``, ``dpd_capture_bank``,
 5.2 Covariance Mapping and Passes
 ---------------------------------
 
+The number of lanes L is the sizing parameter ``LANES``, 4 or 8, and the
+design is built with L = 4. The first synthesis at L = 8 gave 128,500 cells
+and 18,400 um2 of standard cells, against the 85,000 placed cells of the
+budget and the 110,000 synthesized cells that the sign-off machine fits. Each
+lane came to 12,300 cells, so four lanes take about a third off the block and
+double the pass time, which the update interval still allows.
+
 Entry Q[r][c] lives in bank r mod 8 at address 32 (r div 8) + c, with I in
-bits 31:0 and Q in bits 63:32. Lane l serves bank l and takes row 8j + l in
-row group j. A pass walks the row groups j = 0 to 3, each over the columns
-c = 0 to 31, so every lane reads one entry a cycle, and one 36-bit broadcast
-operand feeds all lanes in the same cycle: phi[c] in pass one and conj(g[c])
-in pass two. A lane takes phi[r] for its own rows off the broadcast and keeps
-g[r] from its accumulator. Each lane has six 18 by 18 multipliers. In pass one
-four form q phi and two form the quadratic-form term once a row. In pass two
-four form g[r] conj(g[c]) and two scale it by y. A pass-two entry is written
-three cycles after it is read, so no address is read and written in the same
+bits 31:0 and Q in bits 63:32. At L = 4 lane l serves the adjacent banks 2l
+and 2l + 1, which sit in one column, and takes row 8 (j div 2) + 2l + (j mod 2)
+in row group j, at address 32 (j div 2) + c. At L = 8 lane l serves bank l and
+takes row 8j + l at address 32j + c. A pass walks the 32 / L row groups, each
+over the columns c = 0 to 31, so every lane reads one entry a cycle, and one
+36-bit broadcast operand feeds all lanes in the same cycle: phi[c] in pass one
+and conj(g[c]) in pass two. A lane takes phi[r] for its own rows off the
+broadcast and keeps g[r] from its accumulator. Each lane has six 18 by 18
+multipliers. In pass one four form q phi and two form the quadratic-form term
+once a row. In pass two four form g[r] conj(g[c]) and two scale it by y.
+
+A sequencer slot in cycle t is read from its bank in cycle t + 1 in pass one.
+In pass two the read is issued in cycle t + 9, so that the entry meets its
+downdate at the subtractor without a 64-bit delay line, and the entry is
+written in cycle t + 14, five cycles after its read, because the subtraction,
+the forgetting step, the rescale and the saturation take two stages between
+the bank's two port registers. No address is read and written in the same
 cycle.
 
 The turnaround from the last pass-one read (cycle 0) to the first pass-two
@@ -354,23 +369,25 @@ read is planned in the following table, against the limit of 28 cycles.
 Cycles     Step
 =========  =====================================================================
 1 to 2     Bank data registered, top 18 bits rounded
-3 to 5     Complex product in two stages, accumulate, G[r] complete
-6 to 8     g narrowed, quadratic-form term in two stages
-9 to 11    Lane terms registered at the gain unit, alpha sum of eight lanes
-           and earlier groups, D formed
-12 to 13   Normalize, seed lookup
-14 to 21   Two Newton steps, each two multiplies of two stages
-22 to 23   vshift, hshift and T formed, y registered in every lane
-24 to 25  First pass-two product, first pass-two read issued at 25
+3 to 8     Complex product in two stages, accumulate, g narrowed,
+           quadratic-form term in two stages
+9          Lane terms registered at the gain unit
+10 to 12   Alpha sum of the lanes and the earlier groups, D formed
+13 to 14   Normalize, seed lookup
+15 to 22   Two Newton steps, each two multiplies of two stages
+23 to 24   vshift, hshift and T formed, y registered in every lane
+19         First pass-two slot (h products start, y needed from cycle 25)
+28         First pass-two read
 =========  =====================================================================
 
-The pass-two reads run from cycle 25 to 152 and the writes from 28 to 155,
-and the next update's pass-one reads start at 153. The update interval is then
-128 + 25 + 128 = 281 cycles against the limit of 2048 / 8 + 52 = 308. The next
-pass one may start right after the last pass-two read, because each entry is
-rewritten about 125 cycles before it is read again. The coefficient update
-runs in the gain unit and the coefficient store during pass two, and the next
-a priori error during the next pass one.
+The first pass-two slot is issued 20 cycles after the last pass-one slot, and
+the gain unit's pipeline has a fixed length, so v always reaches the lanes in
+time. At L = 4 a pass is 256 slots, and the next update's first pass-one slot
+follows the last pass-two slot after 9 cycles, so the update interval is
+256 + 20 + 256 + 9 = 541 cycles against the limit of 2048 / 4 + 52 = 564.
+Each entry is rewritten about 245 cycles before pass one reads it again. The
+coefficient update runs in the gain unit and the coefficient store during
+pass two, and the next a priori error during the next pass one.
 
 5.3 Unit Interfaces
 -------------------
@@ -387,7 +404,7 @@ Signal                     Width   Meaning
 ``seq_p1_valid``           1       A pass-one slot (read Q[8j+l][c])
 ``seq_p2_valid``           1       A pass-two slot (read, then write 3 cycles later)
 ``seq_init_valid``         1       A restart slot (write Q[8j+l][c] = P0 I entry)
-``seq_group``              2       Row group j of the slot
+``seq_group``              3       Row group j of the slot (0 to 32 / L - 1)
 ``seq_col``                5       Column c of the slot
 ``seq_last``               1       Last slot of the pass
 ``seq_s``                  4       s of the update that owns the slot
@@ -407,7 +424,7 @@ Signal                     Width   Meaning
                                    gain unit; holds the operand of the slot of
                                    cycle t during cycle t + 2
 ``lane_row_valid``         1       From lane 0: a row of every lane is complete
-``lane_g[l]``              36      g[8j+l] of lane l, with lane_row_valid
+``lane_g[l]``              36      g of the row of lane l, with lane_row_valid
 ``lane_alpha[l]``          37      Quadratic-form term of that row
 ``v_valid``                1       Pulse: the fields below are those of the
                                    update in flight until the next pulse
@@ -510,16 +527,17 @@ West port column         0 to 4     0 to 188    cap and coef port registers in p
 Capture channel          4 to 11    0 to 188    capture packing and bank port logic
 Capture column           11 to 28   8 to 180    four capture banks, R0, pins west
 Bank column A            29 to 38   25 to 163   covariance banks 0 to 3, MY, pins east
-Lanes 0 to 3             38 to 74   25 to 163   one lane facing each bank
+Lanes 0 and 1            38 to 74   25 to 163   each lane facing its two banks
 Spine                    74 to 88   25 to 163   basis, gain unit, sequencer
-Lanes 4 to 7             88 to 124  25 to 163   one lane facing each bank
+Lanes 2 and 3            88 to 124  25 to 163   each lane facing its two banks
 Bank column B            124 to 134 25 to 163   covariance banks 4 to 7, R0, pins west
 North band               29 to 134  163 to 188  coefficient store, slope table
 South band               29 to 134  0 to 25     register bus slave, registers, south ports
 =======================  =========  ==========  ===============================================
 
 Each lane's bank-port, pipeline and accumulator registers are placed by script
-as bit-ordered columns facing its bank's data pins, and the west port
+as bit-ordered columns facing its banks' data pins, a lane spanning its two
+banks, and the west port
 registers in pin order, before global placement. A check holds each of them
 within 1 um of its site after detailed placement and repair. The broadcast
 operand and v leave the spine from one register each and reach every lane in
@@ -550,13 +568,13 @@ The main budgets are listed in the following table.
 =======================  ==========================================================
 Item                     Budget
 =======================  ==========================================================
-Cells                    85,000 placed, about 11,000 um2 (estimate)
+Cells                    85,000 placed at L = 4, about 11,500 um2 (estimate)
 Utilization              64% of the core, cells and macros
 SLVT share               at most 25% of cells
 Clock period             678.168 ps, 20 ps setup uncertainty, 5% OCV
 Macro power              1.5 mW per covariance bank, 1.8 mW per capture bank,
                          0.5 mW for the slope table
 Static IR drop           under 3% per rail
-Update interval          2048 / 8 + 52 = 308 cycles at most
+Update interval          2048 / 4 + 52 = 564 cycles at most
 Turnaround               28 cycles at most
 =======================  ==========================================================
