@@ -43,10 +43,8 @@ module dpd_basis (
     input [35:0] first;
     input [35:0] second;
     input [35:0] third;
-    reg   [35:0] majority;
     begin
-      majority  = (first & second) | (first & third) | (second & third);
-      csa_carry = {majority[34:0], 1'b0};
+      csa_carry = ((first & second) | (first & third) | (second & third)) << 1;
     end
   endfunction
 

@@ -58,10 +58,8 @@ module dpd_gain (
     input [42:0] first;
     input [42:0] second;
     input [42:0] third;
-    reg   [42:0] majority;
     begin
-      majority     = (first & second) | (first & third) | (second & third);
-      csa_carry_43 = {majority[41:0], 1'b0};
+      csa_carry_43 = ((first & second) | (first & third) | (second & third)) << 1;
     end
   endfunction
 
@@ -78,10 +76,8 @@ module dpd_gain (
     input [36:0] first;
     input [36:0] second;
     input [36:0] third;
-    reg   [36:0] majority;
     begin
-      majority     = (first & second) | (first & third) | (second & third);
-      csa_carry_37 = {majority[35:0], 1'b0};
+      csa_carry_37 = ((first & second) | (first & third) | (second & third)) << 1;
     end
   endfunction
 
@@ -396,7 +392,10 @@ module dpd_gain (
 
   // The accumulator starts at (2^s - 1) 2^25 + 2^16 and so ends at Y, with
   // D = Y >> 17 wherever X = A + 2^16 is not negative.
+  // Only the sign of X is needed
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [42:0] x_value = csa_sum_q + csa_carry_q + negated_base;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always @(posedge clk) begin
     if (launch_q) begin

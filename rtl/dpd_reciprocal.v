@@ -16,6 +16,7 @@ module dpd_reciprocal (
   // Functions and seed table
   // --------------------------------------------------------------------------
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function [17:0] seed_value;
     input integer index;
     integer       quotient;
@@ -35,6 +36,7 @@ module dpd_reciprocal (
       align_at = widened[18:0];
     end
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Radix-4 Booth digits {two, one, negative} of an unsigned 18-bit value
   function automatic [29:0] booth_digits;
@@ -65,10 +67,8 @@ module dpd_reciprocal (
     input [34:0] first;
     input [34:0] second;
     input [34:0] third;
-    reg   [34:0] majority;
     begin
-      majority         = (first & second) | (first & third) | (second & third);
-      carry_save_carry = {majority[33:0], 1'b0};
+      carry_save_carry = ((first & second) | (first & third) | (second & third)) << 1;
     end
   endfunction
 
@@ -224,7 +224,9 @@ module dpd_reciprocal (
   // clamp.
   wire [34:0] final_sum     = carry_save_sum  (partial_sum_q, partial_carry_q, partial_third_q);
   wire [34:0] final_carry   = carry_save_carry(partial_sum_q, partial_carry_q, partial_third_q);
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [34:0] newton_sum    = final_sum + final_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
   wire [17:0] newton_result = newton_sum[34:17];
 
   always @(posedge clk) begin
