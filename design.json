@@ -46,6 +46,10 @@
   "bench": {
     "top": "dpd_adapter_tb",
     "files": [
+      "tb/dpd_ahb_master.sv",
+      "tb/dpd_ahb_checker.sv",
+      "tb/dpd_capture_driver.sv",
+      "tb/dpd_coef_monitor.sv",
       "tb/dpd_adapter_tb.sv"
     ],
     "inc": [],
@@ -53,8 +57,18 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=basic",
+      "+test=alternate_s",
+      "+test=saturation",
+      "+test=drift",
+      "+test=restart_mid",
+      "+test=workload",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

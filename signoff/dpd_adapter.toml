@@ -47,3 +47,46 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after the floorplan, and the RTL ties the scan outputs low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Functional mode, register bus to core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.req_q", "u_ahb_slave.fabric_ready_q"]
+reason = "request level of the four-phase handshake and the fabric reset state, each into a two-stage synchronizer of the core"
+
+# Functional mode, core to register bus
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.ack_q", "u_registers.core_ready_q", "u_registers.irq_q"]
+reason = "acknowledge level of the handshake, the core reset state and the interrupt level, each into a two-stage synchronizer of the bus slave"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.hold_write_q", "u_ahb_slave.hold_addr_q", "u_ahb_slave.hold_wdata_q", "u_registers.rdata_q"]
+reason = "holding registers, loaded only while the handshake is idle and read only after the request or acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "asynchronous core reset, asserted and released through the two-stage reset synchronizer"
+
+# In shift the reset synchronizer passes rst_core_n straight to the core.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["shift"]
+reason = "the tester drives rst_core_n in step with both clocks while scan_mode bypasses the reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
