@@ -2,7 +2,9 @@
 // dpd_gain.v: a priori error, alpha sum, reciprocal and gain vector
 // ============================================================================
 
-module dpd_gain (
+module dpd_gain #(
+  parameter integer LANES = 4
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
@@ -10,9 +12,8 @@ module dpd_gain (
   // Schedule
   input  wire         seq_p1_valid,
   input  wire         seq_p2_valid,
-  input  wire [1:0]   seq_group,
+  input  wire [2:0]   seq_group,
   input  wire [4:0]   seq_col,
-  input  wire         seq_last,
   input  wire [3:0]   seq_s,
   input  wire         seq_launch,
   input  wire [31:0]  seq_ref,
@@ -20,8 +21,8 @@ module dpd_gain (
   // Lanes
   output reg  [35:0]  bcast_q,
   input  wire         lane_row_valid,
-  input  wire [287:0] lane_g,
-  input  wire [295:0] lane_alpha,
+  input  wire [36 * LANES - 1:0] lane_g,
+  input  wire [37 * LANES - 1:0] lane_alpha,
   output wire         v_valid,
   output wire [17:0]  v_mant,
   output wire [4:0]   v_tshift,
@@ -41,9 +42,30 @@ module dpd_gain (
   output wire         alpha_negative
 );
 
+  // Row groups of a pass
+  localparam integer GROUPS       = 32 / LANES;
+  localparam integer GROUP_LIMIT  = GROUPS - 1;
+  localparam integer LANE_LIMIT   = LANES - 1;
+  localparam [2:0]   LAST_GROUP   = GROUP_LIMIT[2:0];
+  localparam [2:0]   LAST_LANE    = LANE_LIMIT[2:0];
+
   // --------------------------------------------------------------------------
   // Functions
   // --------------------------------------------------------------------------
+
+  // Row of lane l in row group j: 8 (j div 2) + 2l + (j mod 2) at four lanes,
+  // 8j + l at eight
+  function [4:0] row_of;
+    input [2:0] group;
+    input [2:0] lane;
+    begin
+      if (LANES == 4) begin
+        row_of = {group[2:1], lane[1:0], group[0]};
+      end else begin
+        row_of = {group[1:0], lane};
+      end
+    end
+  endfunction
 
   function [42:0] csa_sum_43;
     input [42:0] first;
@@ -144,11 +166,10 @@ module dpd_gain (
   reg       p1_slot_q;
   reg       p2_slot_q;
   reg       p1_operand_q;
-  reg [1:0] slot_group_q;
+  reg [2:0] slot_group_q;
   reg [4:0] slot_col_q;
-  reg       slot_last_q;
-  reg [1:0] operand_group_q;
-  reg       operand_last_q;
+  reg [2:0] operand_group_q;
+  reg       operand_tail_next_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -163,11 +184,10 @@ module dpd_gain (
   end
 
   always @(posedge clk) begin
-    slot_group_q    <= seq_group;
-    slot_col_q      <= seq_col;
-    slot_last_q     <= seq_last;
-    operand_group_q <= slot_group_q;
-    operand_last_q  <= slot_last_q;
+    slot_group_q        <= seq_group;
+    slot_col_q          <= seq_col;
+    operand_group_q     <= slot_group_q;
+    operand_tail_next_q <= slot_group_q == 3'd3 && slot_col_q == 5'd31;
   end
 
   assign phi_index  = slot_col_q;
@@ -207,22 +227,22 @@ module dpd_gain (
   // --------------------------------------------------------------------------
 
   reg       rows_open_q;
-  reg [1:0] row_count_q;
+  reg [2:0] row_count_q;
 
-  wire       row_accept = lane_row_valid & rows_open_q;
-  wire       row_last   = row_accept & (row_count_q == 2'd3);
-  wire [3:0] row_write  = {4{row_accept}} & (4'd1 << row_count_q);
+  wire              row_accept = lane_row_valid & rows_open_q;
+  wire              row_last   = row_accept & (row_count_q == LAST_GROUP);
+  wire [GROUPS-1:0] row_write  = {GROUPS{row_accept}} & ({{(GROUPS - 1){1'b0}}, 1'b1} << row_count_q);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       rows_open_q <= 1'b0;
-      row_count_q <= 2'd0;
+      row_count_q <= 3'd0;
     end else if (seq_launch) begin
       rows_open_q <= 1'b1;
-      row_count_q <= 2'd0;
+      row_count_q <= 3'd0;
     end else if (row_accept) begin
       rows_open_q <= ~row_last;
-      row_count_q <= row_count_q + 2'd1;
+      row_count_q <= row_count_q + 3'd1;
     end
   end
 
@@ -234,10 +254,10 @@ module dpd_gain (
   wire [1151:0] g_vector;
 
   genvar group;
+  genvar lane;
   generate
-    for (group = 0; group < 4; group = group + 1) begin : row_group
-      wire        row_clk;
-      reg [287:0] row_q;
+    for (group = 0; group < GROUPS; group = group + 1) begin : row_group
+      wire row_clk;
 
       dpd_clock_gate u_gate (
         .clk         (clk),
@@ -246,20 +266,25 @@ module dpd_gain (
         .gated_clk   (row_clk)
       );
 
-      always @(posedge row_clk) begin
-        row_q <= lane_g;
-      end
+      for (lane = 0; lane < LANES; lane = lane + 1) begin : entry
+        reg [35:0] g_q;
 
-      assign g_vector[288 * group +: 288] = row_q;
+        always @(posedge row_clk) begin
+          g_q <= lane_g[36 * lane +: 36];
+        end
+
+        assign g_vector[36 * row_of(group, lane) +: 36] = g_q;
+      end
     end
   endgenerate
 
   // Read port, shared by the broadcast and the magnitude scan
   reg        scan_active_q;
-  reg [4:0]  scan_index_q;
+  reg [2:0]  scan_group_q;
+  reg [2:0]  scan_lane_q;
   reg [35:0] g_read_q;
 
-  wire [4:0] g_read_index = scan_active_q ? scan_index_q : seq_col;
+  wire [4:0] g_read_index = scan_active_q ? row_of(scan_group_q, scan_lane_q) : seq_col;
 
   always @(posedge clk) begin
     g_read_q <= g_vector[36 * g_read_index +: 36];
@@ -292,7 +317,7 @@ module dpd_gain (
       scan_data_q <= scan_active_q;
       if (row_accept) begin
         scan_active_q <= 1'b1;
-      end else if (scan_index_q[2:0] == 3'd7) begin
+      end else if (scan_lane_q == LAST_LANE) begin
         scan_active_q <= 1'b0;
       end
     end
@@ -300,9 +325,10 @@ module dpd_gain (
 
   always @(posedge clk) begin
     if (row_accept) begin
-      scan_index_q <= {row_count_q, 3'd0};
+      scan_group_q <= row_count_q;
+      scan_lane_q  <= 3'd0;
     end else begin
-      scan_index_q <= scan_index_q + 5'd1;
+      scan_lane_q  <= scan_lane_q + 3'd1;
     end
 
     if (launch_q) begin
@@ -339,7 +365,7 @@ module dpd_gain (
   // Alpha sum
   // --------------------------------------------------------------------------
 
-  reg [295:0] alpha_in_q;
+  reg [37 * LANES - 1:0] alpha_in_q;
   reg [42:0]  csa_sum_q;
   reg [42:0]  csa_carry_q;
   reg [42:0]  alpha_acc_q;
@@ -353,22 +379,25 @@ module dpd_gain (
     alpha_in_q <= lane_alpha;
   end
 
-  // Eight lane terms and the sum of the earlier row groups, 9 to 2
-  wire [42:0] term_0 = widen_alpha(alpha_in_q[0   +: 37]);
-  wire [42:0] term_1 = widen_alpha(alpha_in_q[37  +: 37]);
-  wire [42:0] term_2 = widen_alpha(alpha_in_q[74  +: 37]);
-  wire [42:0] term_3 = widen_alpha(alpha_in_q[111 +: 37]);
-  wire [42:0] term_4 = widen_alpha(alpha_in_q[148 +: 37]);
-  wire [42:0] term_5 = widen_alpha(alpha_in_q[185 +: 37]);
-  wire [42:0] term_6 = widen_alpha(alpha_in_q[222 +: 37]);
-  wire [42:0] term_7 = widen_alpha(alpha_in_q[259 +: 37]);
+  // The lane terms and the sum of the earlier row groups, up to 9 to 2
+  wire [42:0] term [0:7];
 
-  wire [42:0] alpha_level1_sum_a   = csa_sum_43  (term_0, term_1, term_2);
-  wire [42:0] alpha_level1_carry_a = csa_carry_43(term_0, term_1, term_2);
-  wire [42:0] alpha_level1_sum_b   = csa_sum_43  (term_3, term_4, term_5);
-  wire [42:0] alpha_level1_carry_b = csa_carry_43(term_3, term_4, term_5);
-  wire [42:0] alpha_level1_sum_c   = csa_sum_43  (term_6, term_7, alpha_acc_q);
-  wire [42:0] alpha_level1_carry_c = csa_carry_43(term_6, term_7, alpha_acc_q);
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : alpha_term
+      if (lane < LANES) begin : used
+        assign term[lane] = widen_alpha(alpha_in_q[37 * lane +: 37]);
+      end else begin : unused
+        assign term[lane] = 43'd0;
+      end
+    end
+  endgenerate
+
+  wire [42:0] alpha_level1_sum_a   = csa_sum_43  (term[0], term[1], term[2]);
+  wire [42:0] alpha_level1_carry_a = csa_carry_43(term[0], term[1], term[2]);
+  wire [42:0] alpha_level1_sum_b   = csa_sum_43  (term[3], term[4], term[5]);
+  wire [42:0] alpha_level1_carry_b = csa_carry_43(term[3], term[4], term[5]);
+  wire [42:0] alpha_level1_sum_c   = csa_sum_43  (term[6], term[7], alpha_acc_q);
+  wire [42:0] alpha_level1_carry_c = csa_carry_43(term[6], term[7], alpha_acc_q);
 
   wire [42:0] alpha_level2_sum_a   = csa_sum_43  (alpha_level1_sum_a, alpha_level1_carry_a, alpha_level1_sum_b);
   wire [42:0] alpha_level2_carry_a = csa_carry_43(alpha_level1_sum_a, alpha_level1_carry_a, alpha_level1_sum_b);
@@ -494,15 +523,18 @@ module dpd_gain (
   reg        hold_pending_q;
   reg [25:0] round_mask_q;
 
-  // Error terms: -w_i phi_i, -w_q phi_q into I, then -w_i phi_q, w_q phi_i into Q
+  // Error terms in row groups 0 to 3 of pass one: -w_i phi_i, -w_q phi_q
+  // into I, then -w_i phi_q, w_q phi_i into Q
   wire [18:0] error_multiplicand = operand_group_q[0] ? {w_rd_data[35], w_rd_data[35:18]}
                                                       : {w_rd_data[17], w_rd_data[17:0]};
   wire [17:0] error_phi          = operand_group_q[0] ^ operand_group_q[1] ? bcast_q[35:18] : bcast_q[17:0];
-  wire [26:0] error_digits       = booth_digits(error_phi) ^ (operand_group_q == 2'd3 ? 27'd0 : NEGATE);
+  wire [26:0] error_digits       = booth_digits(error_phi) ^ (operand_group_q[1:0] == 2'd3 ? 27'd0 : NEGATE);
+  wire        error_operand      = p1_operand_q & ~operand_group_q[2];
 
-  // Gain terms: g[j] is taken whole on even j in row group 0 and odd j in
-  // row group 1, I first and Q on the next cycle. y is the multiplicand.
-  wire take_gain = p2_slot_q & ((slot_group_q == 2'd0 & ~slot_col_q[0]) | (slot_group_q == 2'd1 & slot_col_q[0]));
+  // Gain terms: g[j] is taken whole on even j in row group 1 of pass two and
+  // odd j in row group 2, I first and Q on the next cycle, with y as the
+  // multiplicand. Row group 0 runs before v is out.
+  wire take_gain = p2_slot_q & ((slot_group_q == 3'd1 & ~slot_col_q[0]) | (slot_group_q == 3'd2 & slot_col_q[0]));
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -514,7 +546,7 @@ module dpd_gain (
       hold_pending_q <= take_gain;
       partial_kind_q <= operand_kind_q;
       product_kind_q <= partial_kind_q;
-      if (p1_operand_q) begin
+      if (error_operand) begin
         operand_kind_q <= {2'b00, operand_group_q[1], ~operand_group_q[1]};
       end else if (take_gain) begin
         operand_kind_q <= 4'b0100;
@@ -527,11 +559,11 @@ module dpd_gain (
   end
 
   always @(posedge clk) begin
-    if (p1_operand_q) begin
+    if (error_operand) begin
       multiplicand_q <= error_multiplicand;
       digits_q       <= error_digits;
       round_q        <= 1'b0;
-      operand_tail_q <= operand_last_q;
+      operand_tail_q <= operand_tail_next_q;
     end else if (take_gain) begin
       multiplicand_q  <= {1'b0, v_mant_q};
       digits_q        <= booth_digits(g_read_q[17:0]);
