@@ -39,9 +39,13 @@ set site_name       asap7sc7p5t
 set tap_master      TAPCELL_ASAP7_75t_R
 set lockup_master   DLLx1_ASAP7_75t_R
 set clock_buffers   {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set fill_cells      {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
-                     DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-                     DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Each threshold flavour needs fill of its own implant.
+set fill_cells      {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # Repairs keep to RVT and LVT, so that the SLVT share stays where synthesis
 # left it.
@@ -219,6 +223,16 @@ proc clock_source {inst} {
     }
   }
   error "no clock port found for [plain_name $inst]"
+}
+
+# Routed parasitics into the timer at both corners, through a SPEF in the
+# stage's report folder
+proc read_extraction {name} {
+  global reports_dir
+  extract_parasitics -ext_model_file [env_needed RCX_RULES]
+  write_spef $reports_dir/$name.spef
+  read_spef -corner slow $reports_dir/$name.spef
+  read_spef -corner fast $reports_dir/$name.spef
 }
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,42 @@
+# ==============================================================================
+# eco.tcl: incremental repair of the routed layout
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 1
+set_layers
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Misses on the routed wires
+# ------------------------------------------------------------------------------
+
+read_extraction before
+report_stage 6_eco_before
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# The routes are planned again so that the repairs can be timed on them; the
+# detailed route then keeps every wire that no change touched.
+set setup_margin  0.0
+set hold_margin   2.0
+
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+detailed_route -output_drc $reports_dir/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -verbose 1
+
+read_extraction after
+report_stage 6_eco_after
+save_stage
