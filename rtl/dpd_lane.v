@@ -3,7 +3,8 @@
 // ============================================================================
 
 module dpd_lane #(
-  parameter integer LANE = 0
+  parameter integer LANES = 4,
+  parameter integer LANE  = 0
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -12,7 +13,11 @@ module dpd_lane #(
   input  wire        seq_p1_valid,
   input  wire        seq_p2_valid,
   input  wire        seq_init_valid,
-  input  wire [1:0]  seq_group,
+  input  wire        seq_p2_cancel,
+  // The top bit of the row group is always 0 at eight lanes
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [2:0]  seq_group,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  wire [4:0]  seq_col,
   input  wire [3:0]  seq_s,
   input  wire [4:0]  seq_rescale,
@@ -27,7 +32,10 @@ module dpd_lane #(
   output wire [36:0] lane_alpha
 );
 
-  localparam [2:0] LANE_INDEX = LANE[2:0];
+  localparam [2:0]   LANE_INDEX = LANE[2:0];
+  localparam integer BANKS      = (LANES == 4) ? 2 : 1;
+  localparam integer GROUPS     = 32 / LANES;
+  localparam integer GROUP_BITS = (LANES == 4) ? 3 : 2;
 
   // Sign corrections of the Booth rows, modulo 2^42
   localparam [41:0] TWO_PRODUCT_CONSTANT = 42'h3F555580000;
@@ -163,7 +171,46 @@ module dpd_lane #(
   endfunction
 
   // ==========================================================================
-  // Clock gate and bank
+  // Row mapping
+  // ==========================================================================
+
+  // A slot is {row group j, column c}. At four lanes the lane's row in group
+  // j is 8 (j div 2) + 2l + (j mod 2), in bank 2l + (j mod 2) at address
+  // 32 (j div 2) + c; at eight lanes it is 8j + l, at address 32j + c.
+  function [4:0] row_of;
+    input [2:0] group;
+    begin
+      if (LANES == 4) begin
+        row_of = {group[2:1], LANE_INDEX[1:0], group[0]};
+      end else begin
+        row_of = {group[1:0], LANE_INDEX};
+      end
+    end
+  endfunction
+
+  function [6:0] address_of;
+    input [7:0] slot;
+    begin
+      if (LANES == 4) begin
+        address_of = {slot[7:6], slot[4:0]};
+      end else begin
+        address_of = slot[6:0];
+      end
+    end
+  endfunction
+
+  // One-hot bank of a slot within the lane: j mod 2 at four lanes
+  localparam [BANKS-1:0] FIRST_BANK = 1;
+
+  function [BANKS-1:0] bank_of;
+    input odd_group;
+    begin
+      bank_of = FIRST_BANK << (odd_group & (LANES == 4));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Clock gate and banks
   // ==========================================================================
 
   wire gated_clk;
@@ -175,33 +222,72 @@ module dpd_lane #(
     .gated_clk   (gated_clk)
   );
 
-  reg         bank_rd_en_q;
-  reg  [6:0]  bank_rd_addr_q;
-  reg  [63:0] bank_rd_data_q;
-  reg         bank_wr_en_q;
-  reg  [6:0]  bank_wr_addr_q;
-  reg  [63:0] bank_wr_data_q;
-  wire [63:0] bank_rd_data;
+  // One enable per bank; the addresses and the write data are shared, and
+  // the read data is selected in front of its register.
+  reg  [BANKS-1:0] bank_rd_en_q;
+  reg  [6:0]       bank_rd_addr_q;
+  reg  [63:0]      bank_rd_data_q;
+  reg  [BANKS-1:0] bank_wr_en_q;
+  reg  [6:0]       bank_wr_addr_q;
+  reg  [63:0]      bank_wr_data_q;
+  wire [63:0]      bank_rd_word;
 
-  dpd_covariance_bank u_bank (
-    .clk     (clk),
-    .rd_en   (bank_rd_en_q),
-    .rd_addr (bank_rd_addr_q),
-    .rd_data (bank_rd_data),
-    .wr_en   (bank_wr_en_q),
-    .wr_addr (bank_wr_addr_q),
-    .wr_data (bank_wr_data_q)
-  );
+  generate
+    if (LANES == 4) begin : banks
+      wire [63:0] bank0_rd_data;
+      wire [63:0] bank1_rd_data;
+      reg         bank_rd_select_q;
+
+      dpd_covariance_bank u_bank0 (
+        .clk     (clk),
+        .rd_en   (bank_rd_en_q[0]),
+        .rd_addr (bank_rd_addr_q),
+        .rd_data (bank0_rd_data),
+        .wr_en   (bank_wr_en_q[0]),
+        .wr_addr (bank_wr_addr_q),
+        .wr_data (bank_wr_data_q)
+      );
+
+      dpd_covariance_bank u_bank1 (
+        .clk     (clk),
+        .rd_en   (bank_rd_en_q[1]),
+        .rd_addr (bank_rd_addr_q),
+        .rd_data (bank1_rd_data),
+        .wr_en   (bank_wr_en_q[1]),
+        .wr_addr (bank_wr_addr_q),
+        .wr_data (bank_wr_data_q)
+      );
+
+      always @(posedge gated_clk) begin
+        bank_rd_select_q <= bank_rd_en_q[1];
+      end
+
+      assign bank_rd_word = bank_rd_select_q ? bank1_rd_data : bank0_rd_data;
+    end else if (LANES == 8) begin : banks
+      dpd_covariance_bank u_bank0 (
+        .clk     (clk),
+        .rd_en   (bank_rd_en_q[0]),
+        .rd_addr (bank_rd_addr_q),
+        .rd_data (bank_rd_word),
+        .wr_en   (bank_wr_en_q[0]),
+        .wr_addr (bank_wr_addr_q),
+        .wr_data (bank_wr_data_q)
+      );
+    end else begin : banks
+      $error("dpd_lane: LANES must be 4 or 8");
+    end
+  endgenerate
 
   // ==========================================================================
   // Slot stages
   // ==========================================================================
 
-  // Stage k holds the slot of cycle t during cycle t + k.
+  // Stage k holds the slot of cycle t during cycle t + k. A cancel drops the
+  // pass-two slots in flight, none of which has reached the bank yet.
   reg [9:1]  stage_p1_q;
   reg [13:1] stage_p2_q;
   reg [13:1] stage_init_q;
-  reg [6:0]  stage_address_q [1:13];
+  reg [7:0]  stage_address_q [1:13];
   reg [3:0]  stage_s_q       [1:12];  // 12 - s, from 0 to 8
   reg [4:0]  stage_rescale_q [1:13];  // k + 8, from 0 to 16
 
@@ -214,8 +300,12 @@ module dpd_lane #(
       stage_init_q <= 13'd0;
     end else begin
       stage_p1_q   <= {stage_p1_q[8:1], seq_p1_valid};
-      stage_p2_q   <= {stage_p2_q[12:1], seq_p2_valid};
       stage_init_q <= {stage_init_q[12:1], seq_init_valid};
+      if (seq_p2_cancel) begin
+        stage_p2_q <= 13'd0;
+      end else begin
+        stage_p2_q <= {stage_p2_q[12:1], seq_p2_valid};
+      end
     end
   end
 
@@ -233,8 +323,8 @@ module dpd_lane #(
   end
 
   // Column tests
-  wire own_column_3 = stage_address_q[3][4:0] == {stage_address_q[3][6:5], LANE_INDEX};
-  wire diagonal_13  = stage_address_q[13][4:0] == {stage_address_q[13][6:5], LANE_INDEX};
+  wire own_column_4 = stage_address_q[4][4:0] == row_of(stage_address_q[4][7:5]);
+  wire diagonal_13  = stage_address_q[13][4:0] == row_of(stage_address_q[13][7:5]);
   wire first_column = stage_address_q[5][4:0] == 5'd0;
   wire row_end_6    = stage_p1_q[6] & (stage_address_q[6][4:0] == 5'd31);
   wire row_end_9    = stage_p1_q[9] & (stage_address_q[9][4:0] == 5'd31);
@@ -243,7 +333,9 @@ module dpd_lane #(
   // Update scale and restart value
   // ==========================================================================
 
-  // y is kept as Booth digits of its 18-bit pattern plus a top row for bit 17
+  // y is kept as Booth digits of its 18-bit pattern plus a top row for bit 17.
+  // hshift is first used in stage 6 of a pass-two slot, so v_valid must come
+  // by stage 5 of the first one; the sequencer cancels the pass otherwise.
   reg [26:0] v_digits_q;
   reg        v_top_q;
   reg [4:0]  v_tshift_q;
@@ -273,24 +365,24 @@ module dpd_lane #(
 
   // A pass-one slot reads in the next cycle, a pass-two slot eight cycles
   // later, so that its entry reaches the subtractor with its product.
+  wire [7:0] read_slot   = seq_p1_valid ? {seq_group, seq_col} : stage_address_q[8];
+  wire       read_valid  = seq_p1_valid | stage_p2_q[8];
+  wire       write_valid = stage_p2_q[13] | stage_init_q[13];
+
   always @(posedge gated_clk) begin
     if (!rst_n) begin
-      bank_rd_en_q <= 1'b0;
-      bank_wr_en_q <= 1'b0;
+      bank_rd_en_q <= {BANKS{1'b0}};
+      bank_wr_en_q <= {BANKS{1'b0}};
     end else begin
-      bank_rd_en_q <= seq_p1_valid | stage_p2_q[8];
-      bank_wr_en_q <= stage_p2_q[13] | stage_init_q[13];
+      bank_rd_en_q <= {BANKS{read_valid}} & bank_of(read_slot[5]);
+      bank_wr_en_q <= {BANKS{write_valid}} & bank_of(stage_address_q[13][5]);
     end
   end
 
   always @(posedge gated_clk) begin
-    if (seq_p1_valid) begin
-      bank_rd_addr_q <= {seq_group, seq_col};
-    end else begin
-      bank_rd_addr_q <= stage_address_q[8];
-    end
-    bank_rd_data_q <= bank_rd_data;
-    bank_wr_addr_q <= stage_address_q[13];
+    bank_rd_addr_q <= address_of(read_slot);
+    bank_rd_data_q <= bank_rd_word;
+    bank_wr_addr_q <= address_of(stage_address_q[13]);
   end
 
   // ==========================================================================
@@ -303,7 +395,7 @@ module dpd_lane #(
   reg  [53:0] pipe_operand_q;
   reg  [35:0] pipe_entry_q;
   reg  [53:0] pipe_phi_row_q;
-  reg  [35:0] pipe_row_g_q [0:3];
+  reg  [35:0] pipe_row_g_q [0:GROUPS-1];
 
   wire [17:0] entry_real   = narrow_entry(bank_rd_data_q[31:0]);
   wire [17:0] entry_imag   = narrow_entry(bank_rd_data_q[63:32]);
@@ -315,10 +407,16 @@ module dpd_lane #(
     if (stage_p1_q[3]) begin
       pipe_entry_q <= {entry_imag, entry_real};
     end else begin
-      pipe_entry_q <= pipe_row_g_q[stage_address_q[3][6:5]];
+      pipe_entry_q <= pipe_row_g_q[stage_address_q[3][5 +: GROUP_BITS]];
     end
-    if (stage_p1_q[3] & own_column_3) begin
-      pipe_phi_row_q <= bcast_digits;
+  end
+
+  // phi[r] is taken from the coded operand in stage 4. At four lanes lane 0
+  // meets its row of group 1 in column 1, so a stage-3 load would replace
+  // phi[0] one cycle before the row end of group 0 uses it.
+  always @(posedge gated_clk) begin
+    if (stage_p1_q[4] & own_column_4) begin
+      pipe_phi_row_q <= pipe_operand_q;
     end
   end
 
@@ -409,7 +507,7 @@ module dpd_lane #(
 
   always @(posedge gated_clk) begin
     if (row_end_6) begin
-      pipe_row_g_q[stage_address_q[6][6:5]] <= {g_imag, g_real};
+      pipe_row_g_q[stage_address_q[6][5 +: GROUP_BITS]] <= {g_imag, g_real};
     end
   end
 
