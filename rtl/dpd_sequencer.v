@@ -2,7 +2,9 @@
 // dpd_sequencer.v: update schedule, restart and drift control
 // ============================================================================
 
-module dpd_sequencer (
+module dpd_sequencer #(
+  parameter integer LANES = 4
+) (
   input  wire        clk,
   input  wire        rst_n,
 
@@ -49,7 +51,8 @@ module dpd_sequencer (
   output wire        seq_p1_valid,
   output wire        seq_p2_valid,
   output wire        seq_init_valid,
-  output wire [1:0]  seq_group,
+  output wire        seq_p2_cancel,
+  output wire [2:0]  seq_group,
   output wire [4:0]  seq_col,
   output wire        seq_last,
   output wire [3:0]  seq_s,
@@ -71,13 +74,29 @@ module dpd_sequencer (
   output wire        send_set
 );
 
-  // Earliest first pass-two slot after the last pass-one slot
-  localparam [7:0] TURNAROUND_MIN = 8'd25;
+  // Slots of a pass, one per entry of a lane's rows
+  localparam integer SLOTS     = 1024 / LANES;
+  localparam integer SLOT_BITS = (LANES == 4) ? 8 : 7;
 
-  // A lane reads a pass-two entry eight cycles after a pass-one entry of the
-  // same slot time, so a pass one may start only that many cycles after the
-  // last pass-two slot, or the two reads would meet at the bank.
-  localparam [3:0] PASS2_READ_DELAY = 4'd8;
+  localparam integer SLOT_LIMIT = SLOTS - 1;
+  localparam integer SLOT_AHEAD = SLOTS - 2;
+
+  localparam [SLOT_BITS-1:0] FIRST_SLOT       = {SLOT_BITS{1'b0}};
+  localparam [SLOT_BITS-1:0] LAST_SLOT        = SLOT_LIMIT[SLOT_BITS-1:0];
+  localparam [SLOT_BITS-1:0] BEFORE_LAST_SLOT = SLOT_AHEAD[SLOT_BITS-1:0];
+
+  // First pass-two slot after the last pass-one slot
+  localparam [4:0] PASS2_OFFSET = 5'd20;
+
+  // A lane reads an entry one cycle after its pass-one slot and nine cycles
+  // after its pass-two slot, so the next pass one starts nine cycles after
+  // the last pass-two slot, or the two reads would meet at the bank.
+  localparam integer PASS2_READ_DELAY = 9;
+  localparam [3:0]   PASS1_GAP        = 4'd9;
+
+  // A lane first uses v (hshift) in stage 6 of a pass-two slot, so v_valid
+  // must have come by the cycle of slot 5 of the pass.
+  localparam [SLOT_BITS-1:0] V_LAST_SLOT = 5;
 
   // Cycles from a lane's last slot until its pipeline is empty
   localparam [4:0] LANE_DEPTH = 5'd16;
@@ -95,6 +114,7 @@ module dpd_sequencer (
   localparam [2:0] SLOT_TURN  = 3'd3;
   localparam [2:0] SLOT_PASS2 = 3'd4;
   localparam [2:0] SLOT_INIT  = 3'd5;
+  localparam [2:0] SLOT_STALL = 3'd6;
 
   // Sample fetch states
   localparam [1:0] FETCH_IDLE  = 2'd0;
@@ -127,21 +147,26 @@ module dpd_sequencer (
   // State
   // ==========================================================================
 
-  reg [2:0]  slot_state_q;
-  reg [6:0]  slot_index_q;
-  reg [1:0]  lead_count_q;
-  reg        lead_init_q;
-  reg [7:0]  turn_count_q;
-  reg        v_seen_q;
-  reg [3:0]  holdoff_q;
-  reg [4:0]  drain_q;
-  reg        lane_enable_q;
-  reg        p1_valid_q;
-  reg        p2_valid_q;
-  reg        init_valid_q;
-  reg        last_q;
-  reg        launch_q;
-  reg [7:0]  turnaround_q;
+  reg [2:0]           slot_state_q;
+  reg [SLOT_BITS-1:0] slot_index_q;
+  reg [1:0]           lead_count_q;
+  reg                 lead_init_q;
+  reg [4:0]           turn_count_q;
+  reg                 v_seen_q;
+  reg [3:0]           holdoff_q;
+  reg [4:0]           drain_q;
+  reg                 lane_enable_q;
+  reg                 p1_valid_q;
+  reg                 p2_valid_q;
+  reg                 p2_cancel_q;
+  reg                 init_valid_q;
+  reg                 last_q;
+  reg                 launch_q;
+
+  reg                        p1_read_last_q;
+  reg [PASS2_READ_DELAY:1]   p2_first_q;
+  reg [7:0]                  read_gap_q;
+  reg [7:0]                  turnaround_q;
 
   reg [1:0]  half_full_q;
   reg        half_active_q;
@@ -203,6 +228,7 @@ module dpd_sequencer (
   // The taps are in use from the launch until the turnaround ends
   wire taps_busy       = (slot_state_q == SLOT_PASS1)
                        | (slot_state_q == SLOT_TURN)
+                       | (slot_state_q == SLOT_STALL)
                        | ((slot_state_q == SLOT_LEAD) & ~lead_init_q);
 
   wire restart_go      = restart_pending_q & ~restart_active & ~drift_active & lanes_drained;
@@ -223,7 +249,8 @@ module dpd_sequencer (
   wire last_fetch      = fetch_index_q == updates_q + 9'd6;
   wire shift_allowed   = ~taps_busy & ((fetch_index_q < {5'd0, PRIME_SAMPLES}) | ~taps_ahead_q);
 
-  wire turn_done       = (v_seen_q | v_valid) & (turn_count_q >= TURNAROUND_MIN - 8'd1);
+  wire v_ready         = v_seen_q | v_valid;
+  wire v_missed        = (slot_state_q == SLOT_PASS2) & (slot_index_q == V_LAST_SLOT) & ~v_ready;
 
   // ==========================================================================
   // Slot generator
@@ -231,24 +258,29 @@ module dpd_sequencer (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      slot_state_q  <= SLOT_IDLE;
-      slot_index_q  <= 7'd0;
-      lead_count_q  <= 2'd0;
-      lead_init_q   <= 1'b0;
-      turn_count_q  <= 8'd0;
-      v_seen_q      <= 1'b0;
-      holdoff_q     <= 4'd0;
-      p1_valid_q    <= 1'b0;
-      p2_valid_q    <= 1'b0;
-      init_valid_q  <= 1'b0;
-      last_q        <= 1'b0;
-      launch_q      <= 1'b0;
-      turnaround_q  <= 8'd0;
+      slot_state_q <= SLOT_IDLE;
+      slot_index_q <= FIRST_SLOT;
+      lead_count_q <= 2'd0;
+      lead_init_q  <= 1'b0;
+      turn_count_q <= 5'd0;
+      v_seen_q     <= 1'b0;
+      holdoff_q    <= 4'd0;
+      p1_valid_q   <= 1'b0;
+      p2_valid_q   <= 1'b0;
+      p2_cancel_q  <= 1'b0;
+      init_valid_q <= 1'b0;
+      last_q       <= 1'b0;
+      launch_q     <= 1'b0;
     end else begin
-      launch_q <= 1'b0;
+      launch_q    <= 1'b0;
+      p2_cancel_q <= 1'b0;
 
       if (holdoff_q != 4'd0) begin
         holdoff_q <= holdoff_q - 4'd1;
+      end
+
+      if (v_valid) begin
+        v_seen_q <= 1'b1;
       end
 
       case (slot_state_q)
@@ -263,7 +295,7 @@ module dpd_sequencer (
             lead_init_q  <= 1'b0;
           end else if (launch_go) begin
             slot_state_q <= SLOT_PASS1;
-            slot_index_q <= 7'd0;
+            slot_index_q <= FIRST_SLOT;
             p1_valid_q   <= 1'b1;
             launch_q     <= 1'b1;
           end
@@ -274,66 +306,74 @@ module dpd_sequencer (
             lead_count_q <= lead_count_q - 2'd1;
           end else if (lead_init_q) begin
             slot_state_q <= SLOT_INIT;
-            slot_index_q <= 7'd0;
+            slot_index_q <= FIRST_SLOT;
             init_valid_q <= 1'b1;
           end else begin
             slot_state_q <= SLOT_PASS1;
-            slot_index_q <= 7'd0;
+            slot_index_q <= FIRST_SLOT;
             p1_valid_q   <= 1'b1;
             launch_q     <= 1'b1;
           end
         end
 
+        // v of this update comes after its last pass-one slot
         SLOT_PASS1: begin
-          if (slot_index_q == 7'd127) begin
+          if (slot_index_q == LAST_SLOT) begin
             slot_state_q <= SLOT_TURN;
             p1_valid_q   <= 1'b0;
             last_q       <= 1'b0;
-            turn_count_q <= 8'd1;
+            turn_count_q <= 5'd1;
             v_seen_q     <= 1'b0;
           end else begin
-            slot_index_q <= slot_index_q + 7'd1;
-            last_q       <= slot_index_q == 7'd126;
+            slot_index_q <= slot_index_q + 1'b1;
+            last_q       <= slot_index_q == BEFORE_LAST_SLOT;
           end
         end
 
-        // The first pass-two slot comes TURNAROUND_MIN cycles after the last
-        // pass-one slot, or the cycle after v_valid if that is later.
         SLOT_TURN: begin
-          if (v_valid) begin
-            v_seen_q <= 1'b1;
-          end
-          if (turn_count_q != 8'hFF) begin
-            turn_count_q <= turn_count_q + 8'd1;
-          end
-          if (turn_done) begin
+          turn_count_q <= turn_count_q + 5'd1;
+          if (turn_count_q == PASS2_OFFSET - 5'd1) begin
             slot_state_q <= SLOT_PASS2;
-            slot_index_q <= 7'd0;
+            slot_index_q <= FIRST_SLOT;
             p2_valid_q   <= 1'b1;
-            turnaround_q <= (turn_count_q == 8'hFF) ? 8'hFF : turn_count_q + 8'd1;
           end
         end
 
+        // Where v has not come by the time the first slot needs it, the
+        // slots issued so far are cancelled and the pass starts again once
+        // v is there; the turnaround grows by the wait.
         SLOT_PASS2: begin
-          holdoff_q <= PASS2_READ_DELAY - 4'd1;
-          if (slot_index_q == 7'd127) begin
+          holdoff_q <= PASS1_GAP - 4'd2;
+          if (v_missed) begin
+            slot_state_q <= SLOT_STALL;
+            p2_valid_q   <= 1'b0;
+            p2_cancel_q  <= 1'b1;
+          end else if (slot_index_q == LAST_SLOT) begin
             slot_state_q <= SLOT_IDLE;
             p2_valid_q   <= 1'b0;
             last_q       <= 1'b0;
           end else begin
-            slot_index_q <= slot_index_q + 7'd1;
-            last_q       <= slot_index_q == 7'd126;
+            slot_index_q <= slot_index_q + 1'b1;
+            last_q       <= slot_index_q == BEFORE_LAST_SLOT;
+          end
+        end
+
+        SLOT_STALL: begin
+          if (v_ready) begin
+            slot_state_q <= SLOT_PASS2;
+            slot_index_q <= FIRST_SLOT;
+            p2_valid_q   <= 1'b1;
           end
         end
 
         SLOT_INIT: begin
-          if (slot_index_q == 7'd127) begin
+          if (slot_index_q == LAST_SLOT) begin
             slot_state_q <= SLOT_IDLE;
             init_valid_q <= 1'b0;
             last_q       <= 1'b0;
           end else begin
-            slot_index_q <= slot_index_q + 7'd1;
-            last_q       <= slot_index_q == 7'd126;
+            slot_index_q <= slot_index_q + 1'b1;
+            last_q       <= slot_index_q == BEFORE_LAST_SLOT;
           end
         end
 
@@ -341,6 +381,32 @@ module dpd_sequencer (
           slot_state_q <= SLOT_IDLE;
         end
       endcase
+    end
+  end
+
+  // Turnaround: cycles from the last pass-one read to the first pass-two
+  // read, with the lane's read delays, so a cancelled pass is not counted.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      p1_read_last_q <= 1'b0;
+      p2_first_q     <= {PASS2_READ_DELAY{1'b0}};
+      read_gap_q     <= 8'd0;
+      turnaround_q   <= 8'd0;
+    end else begin
+      p1_read_last_q <= p1_valid_q & last_q;
+      if (p2_cancel_q) begin
+        p2_first_q <= {PASS2_READ_DELAY{1'b0}};
+      end else begin
+        p2_first_q <= {p2_first_q[PASS2_READ_DELAY-1:1], p2_valid_q & (slot_index_q == FIRST_SLOT)};
+      end
+      if (p1_read_last_q) begin
+        read_gap_q <= 8'd1;
+      end else if (read_gap_q != 8'hFF) begin
+        read_gap_q <= read_gap_q + 8'd1;
+      end
+      if (p2_first_q[PASS2_READ_DELAY]) begin
+        turnaround_q <= read_gap_q;
+      end
     end
   end
 
@@ -642,6 +708,17 @@ module dpd_sequencer (
   // Outputs
   // ==========================================================================
 
+  generate
+    if (LANES == 4) begin : group_select
+      assign seq_group = slot_index_q[7:5];
+    end else if (LANES == 8) begin : group_select
+      assign seq_group = {1'b0, slot_index_q[6:5]};
+    end else begin : group_select
+      $error("dpd_sequencer: LANES must be 4 or 8");
+    end
+  endgenerate
+
+
   assign update_done      = update_done_q;
   assign turnaround       = turnaround_q;
   assign busy             = half_active_q | restart_active | drift_active;
@@ -665,7 +742,7 @@ module dpd_sequencer (
   assign seq_p1_valid     = p1_valid_q;
   assign seq_p2_valid     = p2_valid_q;
   assign seq_init_valid   = init_valid_q;
-  assign seq_group        = slot_index_q[6:5];
+  assign seq_p2_cancel    = p2_cancel_q;
   assign seq_col          = slot_index_q[4:0];
   assign seq_last         = last_q;
   assign seq_s            = seq_s_q;
