@@ -271,7 +271,7 @@ coefficient update is done, the half is released and a coefficient set is
 sent.
 
 A pending restart blocks the launch of the next update and starts after the
-last pass-two write of the update in flight. It takes 128 cycles, sends a
+last pass-two write of the update in flight. It takes 1024 / L slots, sends a
 coefficient set, and the half in hand then goes on with its next sample. A
 drift request, from the DRIFT command or from ``tdd_rx_strobe`` with
 DRIFT_AUTO set, waits until the half in hand is finished, so that no later
@@ -319,7 +319,7 @@ Module                   Function
 ``dpd_capture``          Capture writer, ping-pong control, bank reads and bus access
 ``dpd_basis``            Powers of the new observation sample, eight-tap line
 ``dpd_lane``             Bank port, complex multiply-accumulate, quadratic-form term,
-                         pass-two read-modify-write (eight copies)
+                         pass-two read-modify-write (L copies)
 ``dpd_gain``             A priori error, alpha sum, reciprocal, product vector
                          store, broadcast register, gain vector k
 ``dpd_reciprocal``       Seed table and two Newton steps
@@ -384,7 +384,8 @@ The first pass-two slot is issued 20 cycles after the last pass-one slot, and
 the gain unit's pipeline has a fixed length, so v always reaches the lanes in
 time. At L = 4 a pass is 256 slots, and the next update's first pass-one slot
 follows the last pass-two slot after 9 cycles, so the update interval is
-256 + 20 + 256 + 9 = 541 cycles against the limit of 2048 / 4 + 52 = 564.
+255 + 20 + 255 + 9 = 539 cycles against the limit of 2048 / 4 + 52 = 564,
+counting from the first pass-one slot of one update to that of the next.
 Each entry is rewritten about 245 cycles before pass one reads it again. The
 coefficient update runs in the gain unit and the coefficient store during
 pass two, and the next a priori error during the next pass one.
@@ -401,9 +402,12 @@ the following table. One slot is one bank read in every lane.
 =========================  ======  ===============================================
 Signal                     Width   Meaning
 =========================  ======  ===============================================
-``seq_p1_valid``           1       A pass-one slot (read Q[8j+l][c])
-``seq_p2_valid``           1       A pass-two slot (read, then write 3 cycles later)
-``seq_init_valid``         1       A restart slot (write Q[8j+l][c] = P0 I entry)
+``seq_p1_valid``           1       A pass-one slot (read the lane's entry of row
+                                   group j, column c, in cycle t + 1)
+``seq_p2_valid``           1       A pass-two slot (read in t + 9, write in t + 14)
+``seq_p2_cancel``          1       Pulse: the last six pass-two slots are void,
+                                   because v came late; pass two starts again
+``seq_init_valid``         1       A restart slot (write the P0 I entry)
 ``seq_group``              3       Row group j of the slot (0 to 32 / L - 1)
 ``seq_col``                5       Column c of the slot
 ``seq_last``               1       Last slot of the pass
@@ -423,11 +427,14 @@ Signal                     Width   Meaning
 ``bcast_q``                36      Broadcast operand, from one register in the
                                    gain unit; holds the operand of the slot of
                                    cycle t during cycle t + 2
-``lane_row_valid``         1       From lane 0: a row of every lane is complete
+``lane_row_valid``         1       From lane 0: a row of every lane is complete,
+                                   once per row group, 10 cycles after the
+                                   group's last pass-one slot
 ``lane_g[l]``              36      g of the row of lane l, with lane_row_valid
 ``lane_alpha[l]``          37      Quadratic-form term of that row
 ``v_valid``                1       Pulse: the fields below are those of the
-                                   update in flight until the next pulse
+                                   update in flight until the next pulse; due
+                                   by 25 cycles after the last pass-one slot
 ``v_mant``                 18      y
 ``v_tshift``               5       T
 ``v_hshift``               5       hshift
