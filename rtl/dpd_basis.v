@@ -30,6 +30,8 @@ module dpd_basis (
   localparam [3:0] OP_U7_I    = 4'd9;
   localparam [3:0] OP_U7_Q    = 4'd10;
 
+  localparam [35:0] SIGN_ROWS = sign_constant(9);
+
   function [35:0] csa_sum;
     input [35:0] first;
     input [35:0] second;
@@ -45,6 +47,19 @@ module dpd_basis (
     input [35:0] third;
     begin
       csa_carry = ((first & second) | (first & third) | (second & third)) << 1;
+    end
+  endfunction
+
+  // -sum of 2^(18 + 2i) over the Booth rows, which stands for their sign
+  // extensions once each row's sign bit is inverted
+  function [35:0] sign_constant;
+    input integer rows;
+    integer       index;
+    begin
+      sign_constant = 36'd0;
+      for (index = 0; index < rows; index = index + 1) begin
+        sign_constant = sign_constant - (36'd1 << (18 + 2 * index));
+      end
     end
   endfunction
 
@@ -210,22 +225,24 @@ module dpd_basis (
     partial_shift_q <= issue == OP_A1 ? 3'd3 : 3'd7 - order_shift;
   end
 
-  // Nine Booth rows, their increments and the rounding row
+  // Nine Booth rows of 19 bits with the sign bit inverted, their increments
+  // with the sign constant, and the rounding row
   reg [35:0] row [0:10];
-  reg [35:0] selected;
+  reg [18:0] selected;
   integer    digit;
 
   always @(*) begin
-    row[9] = 36'd0;
+    row[9] = SIGN_ROWS;
     for (digit = 0; digit < 9; digit = digit + 1) begin
       if (digits_q[3 * digit + 1]) begin
-        selected = {{18{multiplicand_q[17]}}, multiplicand_q};
+        selected = {multiplicand_q[17], multiplicand_q};
       end else if (digits_q[3 * digit + 2]) begin
-        selected = {{17{multiplicand_q[17]}}, multiplicand_q, 1'b0};
+        selected = {multiplicand_q, 1'b0};
       end else begin
-        selected = 36'd0;
+        selected = 19'd0;
       end
-      row[digit] = (selected ^ {36{digits_q[3 * digit]}}) << (2 * digit);
+      selected   = selected ^ {19{digits_q[3 * digit]}};
+      row[digit] = {17'd0, ~selected[18], selected[17:0]} << (2 * digit);
       row[9]     = row[9] | ({35'd0, digits_q[3 * digit]} << (2 * digit));
     end
     row[10] = operand_op_q == OP_A1 ? product_q : {19'd0, round_operand_q};

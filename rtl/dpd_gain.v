@@ -103,6 +103,19 @@ module dpd_gain #(
     end
   endfunction
 
+  // -sum of 2^(19 + 2i) over the Booth rows, which stands for their sign
+  // extensions once each row's sign bit is inverted
+  function [36:0] sign_constant;
+    input integer rows;
+    integer       index;
+    begin
+      sign_constant = 37'd0;
+      for (index = 0; index < rows; index = index + 1) begin
+        sign_constant = sign_constant - (37'd1 << (19 + 2 * index));
+      end
+    end
+  endfunction
+
   // Radix-4 Booth digits {two, one, negative} of a signed 18-bit value
   function automatic [26:0] booth_digits;
     input [17:0] value;
@@ -237,7 +250,7 @@ module dpd_gain #(
     if (!rst_n) begin
       rows_open_q <= 1'b0;
       row_count_q <= 3'd0;
-    end else if (seq_launch) begin
+    end else if (launch_q) begin
       rows_open_q <= 1'b1;
       row_count_q <= 3'd0;
     end else if (row_accept) begin
@@ -503,7 +516,8 @@ module dpd_gain #(
 
   // Each product takes a multiplicand and the Booth digits of the other
   // operand, which are negated where the product enters with a minus.
-  localparam [26:0] NEGATE = {9{3'b001}};
+  localparam [26:0] NEGATE    = {9{3'b001}};
+  localparam [36:0] SIGN_ROWS = sign_constant(9);
 
   // Kinds: 0 error I, 1 error Q, 2 gain I, 3 gain Q
   reg [3:0]  operand_kind_q;
@@ -577,23 +591,25 @@ module dpd_gain #(
     end
   end
 
-  // Nine Booth rows, their increments and, for k, the rounding of
-  // rnd(., 9 + vshift): 2^(8 + vshift), less one if g is negative
+  // Nine Booth rows of 20 bits with the sign bit inverted, their increments
+  // with the sign constant, and for k the rounding of rnd(., 9 + vshift):
+  // 2^(8 + vshift), less one if g is negative
   reg [36:0] row [0:10];
-  reg [36:0] selected;
+  reg [19:0] selected;
   integer    digit;
 
   always @(*) begin
-    row[9] = 37'd0;
+    row[9] = SIGN_ROWS;
     for (digit = 0; digit < 9; digit = digit + 1) begin
       if (digits_q[3 * digit + 1]) begin
-        selected = {{18{multiplicand_q[18]}}, multiplicand_q};
+        selected = {multiplicand_q[18], multiplicand_q};
       end else if (digits_q[3 * digit + 2]) begin
-        selected = {{17{multiplicand_q[18]}}, multiplicand_q, 1'b0};
+        selected = {multiplicand_q, 1'b0};
       end else begin
-        selected = 37'd0;
+        selected = 20'd0;
       end
-      row[digit] = (selected ^ {37{digits_q[3 * digit]}}) << (2 * digit);
+      selected   = selected ^ {20{digits_q[3 * digit]}};
+      row[digit] = {17'd0, ~selected[19], selected[18:0]} << (2 * digit);
       row[9]     = row[9] | ({36'd0, digits_q[3 * digit]} << (2 * digit));
     end
     if (!round_q) begin

@@ -38,6 +38,19 @@ module dpd_reciprocal (
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // -sum of 2^(19 + 2i) over the Booth rows, which stands for their sign
+  // extensions once each row's sign bit is inverted
+  function [34:0] sign_constant;
+    input integer rows;
+    integer       index;
+    begin
+      sign_constant = 35'd0;
+      for (index = 0; index < rows; index = index + 1) begin
+        sign_constant = sign_constant - (35'd1 << (19 + 2 * index));
+      end
+    end
+  endfunction
+
   // Radix-4 Booth digits {two, one, negative} of an unsigned 18-bit value
   function automatic [29:0] booth_digits;
     input [17:0] value;
@@ -155,7 +168,8 @@ module dpd_reciprocal (
   // before: m y0, e2 y0, y1 m, e2 y1. A product that forms e2 is taken with
   // negated digits and 2^16 - 1 added, so its bits 34:17 are e2 = 2^18 - t
   // as they stand. A product that forms y adds 2^16.
-  localparam [29:0] NEGATE = {10{3'b001}};
+  localparam [29:0] NEGATE    = {10{3'b001}};
+  localparam [34:0] SIGN_ROWS = sign_constant(10);
 
   reg [17:0] mantissa_q;
   reg [17:0] estimate_q;
@@ -165,23 +179,24 @@ module dpd_reciprocal (
 
   wire y_step = newton_valid_q[2] | newton_valid_q[6];
 
-  // Ten Booth rows, their increments and the rounding, in 35 bits, since
-  // only bits 34:17 are kept
+  // Ten Booth rows of 20 bits with the sign bit inverted, their increments
+  // with the sign constant, and the rounding, in 35 bits, since only bits
+  // 34:17 are kept
   reg [34:0] row [0:11];
-  reg [34:0] selected;
+  reg [18:0] selected;
   integer    digit;
 
   always @(*) begin
-    row[10] = 35'd0;
+    row[10] = SIGN_ROWS;
     for (digit = 0; digit < 10; digit = digit + 1) begin
       if (digits_q[3 * digit + 1]) begin
-        selected = {17'd0, multiplicand_q};
+        selected = {1'b0, multiplicand_q};
       end else if (digits_q[3 * digit + 2]) begin
-        selected = {16'd0, multiplicand_q, 1'b0};
+        selected = {multiplicand_q, 1'b0};
       end else begin
-        selected = 35'd0;
+        selected = 19'd0;
       end
-      row[digit] = (selected ^ {35{digits_q[3 * digit]}}) << (2 * digit);
+      row[digit] = {15'd0, ~digits_q[3 * digit], selected ^ {19{digits_q[3 * digit]}}} << (2 * digit);
       row[10]    = row[10] | ({34'd0, digits_q[3 * digit]} << (2 * digit));
     end
     row[11] = y_step ? 35'd65536 : 35'd65535;
