@@ -168,14 +168,33 @@ proc macros_of {master} {
   return $sorted
 }
 
-# Covariance bank of a lane, from the lane's generate index
-proc covariance_bank {lane} {
+# Covariance banks in bank order: by the lane's generate index, then by name
+# within the lane, which holds one bank at eight lanes and two at four
+proc covariance_banks {} {
+  set found {}
   foreach inst [macros_of fakeregfile_128x64] {
-    if {[string first "lane\[$lane\]." [plain_name $inst]] == 0} {
-      return $inst
-    }
+    lappend found [list [lane_of $inst] [plain_name $inst] $inst]
   }
-  error "no covariance bank for lane $lane"
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -dictionary -index 1 $found]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc lane_of {inst} {
+  if {![regexp {^lane\[(\d+)\]\.} [plain_name $inst] -> lane]} {
+    error "[plain_name $inst] lies outside the lanes"
+  }
+  return $lane
+}
+
+# Instance path of a lane, from one of its banks
+proc lane_prefix {bank} {
+  if {![regexp {^(lane\[\d+\]\.[^.]+\.)} [plain_name $bank] -> prefix]} {
+    error "no lane instance above [plain_name $bank]"
+  }
+  return $prefix
 }
 
 proc is_signal {iterm} {
@@ -246,8 +265,8 @@ proc report_stage {name} {
   report_worst_slack -min -digits 1 >> $file
   report_tns -digits 1 >> $file
   report_design_area >> $file
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $file
-  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $file
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $file
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   puts [format "stage %s: setup %.1f ps, hold %.1f ps, tns %.1f ps" $name \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \

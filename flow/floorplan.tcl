@@ -88,7 +88,7 @@ proc place_macro {inst x y orient {x_mode nearest} {y_mode nearest}} {
 }
 
 set capture_banks     [macros_of fakeram_256x64]
-set covariance_banks  [macros_of fakeregfile_128x64]
+set covariance_banks  [covariance_banks]
 set slope_tables      [macros_of fakeram_32x46]
 if {[llength $capture_banks] != 4 || [llength $covariance_banks] != 8 || [llength $slope_tables] != 1} {
   error "floorplan expects 4 capture banks, 8 covariance banks and 1 slope table"
@@ -109,8 +109,9 @@ foreach inst $capture_banks {
   set snap_mode up
 }
 
-# Bank column A mirrored, so its pins face east to lanes 0 to 3, and bank
-# column B flush with the east edge, pins west to lanes 4 to 7
+# Banks 0 to 3 in column A, mirrored so that their pins face east to their
+# lanes, and banks 4 to 7 in column B, flush with the east edge, pins west.
+# At four lanes each lane's two banks are neighbours in one column.
 lassign [master_size [lindex $covariance_banks 0]] bank_width bank_height
 set column_a_x     [expr {$capture_x + $capture_width + 2.0 * $halo}]
 set column_b_x     [expr {$core_right - $bank_width}]
@@ -118,9 +119,10 @@ set bank_stack     [expr {4 * $bank_height + 3 * 2.0 * $halo}]
 set bank_y         [expr {($core_bottom + $core_top - $bank_stack) / 2.0}]
 set snap_mode nearest
 for {set row 0} {$row < 4} {incr row} {
-  place_macro [covariance_bank $row] $column_a_x $bank_y MY up $snap_mode
-  place_macro [covariance_bank [expr {$row + 4}]] $column_b_x $bank_y R0 down $snap_mode
-  set bank_y [expr {[micron [[[covariance_bank $row] getBBox] yMax]] + 2.0 * $halo}]
+  set bank_a [lindex $covariance_banks $row]
+  place_macro $bank_a $column_a_x $bank_y MY up $snap_mode
+  place_macro [lindex $covariance_banks [expr {$row + 4}]] $column_b_x $bank_y R0 down $snap_mode
+  set bank_y [expr {[micron [[$bank_a getBBox] yMax]] + 2.0 * $halo}]
   set snap_mode up
 }
 

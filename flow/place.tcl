@@ -149,26 +149,35 @@ proc register_bit {inst} {
   return [list $name 0]
 }
 
-# Macro pin that a register bit feeds or is fed from, through at most two
-# buffers or inverters
-proc linked_macro_pin {inst macro} {
+# Pins of the given macros that a register bit feeds or is fed from, through
+# at most two small cells (buffers, inverters, the read-data select at four
+# lanes); nets of more than eight pins are not followed.
+proc linked_macro_pins {inst banks} {
+  set found {}
+  set seen [list $inst]
   set frontier {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [is_signal $iterm]} {
+    if {[$iterm getNet] ne "NULL" && [is_signal $iterm] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
       lappend frontier [$iterm getNet]
     }
   }
-  for {set depth 0} {$depth < 3} {incr depth} {
+  for {set depth 0} {$depth < 3 && $frontier ne ""} {incr depth} {
     set next {}
     foreach net $frontier {
+      if {[llength [$net getITerms]] > 8} {
+        continue
+      }
       foreach iterm [$net getITerms] {
         set other [$iterm getInst]
-        if {$other eq $macro} {
-          return $iterm
-        }
-        if {$other eq $inst || ![is_buffer_or_inverter [$other getMaster]]} {
+        if {$other in $banks} {
+          lappend found $iterm
           continue
         }
+        set master [$other getMaster]
+        if {$other in $seen || [$master isBlock] || [$master isSequential] || [llength [$master getMTerms]] > 7} {
+          continue
+        }
+        lappend seen $other
         foreach item [$other getITerms] {
           if {[$item getNet] ne "NULL" && [$item getNet] ne $net && [is_signal $item]} {
             lappend next [$item getNet]
@@ -178,21 +187,24 @@ proc linked_macro_pin {inst macro} {
     }
     set frontier $next
   }
-  return ""
+  return $found
 }
 
 # The spine lies midway between the two bank columns' pin faces.
 set halo          1.0
 set spine_width   14.0
-set spine_centre  [expr {([[[covariance_bank 0] getBBox] xMax] + [[[covariance_bank 4] getBBox] xMin]) / 2}]
+set banks         [covariance_banks]
+set spine_centre  [expr {([[[lindex $banks 0] getBBox] xMax] + [[[lindex $banks 4] getBBox] xMin]) / 2}]
 
-proc place_lane {lane bank} {
+proc place_lane {banks} {
   global halo spine_width spine_centre row_pitch
-  set lane_prefix [string map {.u_bank.u_macro .} [plain_name $bank]]
-  set box [$bank getBBox]
+  set lane_prefix [lane_prefix [lindex $banks 0]]
+  set bottom [tcl::mathfunc::min {*}[lmap bank $banks { [$bank getBBox] yMin }]]
+  set top [tcl::mathfunc::max {*}[lmap bank $banks { [$bank getBBox] yMax }]]
+  set box [[lindex $banks 0] getBBox]
 
-  # Facing side of the bank: its pins, then the lane towards the spine
-  if {[$bank getOrient] eq "MY"} {
+  # Facing side of the banks: their pins, then the lane towards the spine
+  if {[[lindex $banks 0] getOrient] eq "MY"} {
     set direction 1
     set pin_edge [$box xMax]
     set lane_end [expr {$spine_centre - [dbu [expr {$spine_width / 2.0}]]}]
@@ -212,9 +224,9 @@ proc place_lane {lane bank} {
     lassign [register_bit $inst] bus bit
     set leaf [lindex [split $bus .] end]
     if {[string match bank_*_q $leaf]} {
-      set pin [linked_macro_pin $inst $bank]
-      if {$pin ne ""} {
-        lappend port_bits [list $inst $pin]
+      set pins [linked_macro_pins $inst $banks]
+      if {$pins ne ""} {
+        lappend port_bits [list $inst $pins]
         continue
       }
     } elseif {![string match pipe_*_q $leaf] && ![string match acc_*_q $leaf]} {
@@ -223,23 +235,27 @@ proc place_lane {lane bank} {
     dict lappend column_buses $bus [list $bit $inst]
   }
 
-  # Bank-port registers face their own pins
+  # Bank-port registers face their pins, midway where a bit has a pin on
+  # each of two banks
   set port_x [expr {$pin_edge + $direction * [dbu [expr {$halo + 0.2}]]}]
   foreach pair $port_bits {
-    lassign $pair inst pin
-    set pin_box [$pin getBBox]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $row_pitch / 2}]
+    lassign $pair inst pins
+    set pin_y 0
+    foreach pin $pins {
+      set pin_box [$pin getBBox]
+      set pin_y [expr {$pin_y + ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [llength $pins]}]
+    }
     set x $port_x
     if {$direction < 0} {
       set x [expr {$port_x - [[$inst getMaster] getWidth]}]
     }
-    place_register $inst $x $pin_y $direction
+    place_register $inst $x [expr {round($pin_y - $row_pitch / 2)}] $direction
   }
 
   # Pipeline and accumulator buses, bit-ordered, one column at a time from
-  # the bank towards the spine; pipeline buses ahead of accumulators, and a
-  # bus longer than the bank continues in the next column
-  set rows_per_column [expr {([$box yMax] - [$box yMin]) / $row_pitch}]
+  # the banks towards the spine; pipeline buses ahead of accumulators, and a
+  # bus longer than the lane continues in the next column
+  set rows_per_column [expr {($top - $bottom) / $row_pitch}]
   set columns {}
   set column {}
   set order {}
@@ -281,7 +297,7 @@ proc place_lane {lane bank} {
     set spread [expr {double($rows_per_column) / [llength $column]}]
     set position 0
     foreach inst $column {
-      set y [expr {[$box yMin] + int($position * $spread) * $row_pitch}]
+      set y [expr {$bottom + int($position * $spread) * $row_pitch}]
       place_register $inst $x $y $direction
       incr position
       incr placed
@@ -291,9 +307,13 @@ proc place_lane {lane bank} {
   return $placed
 }
 
-for {set lane 0} {$lane < 8} {incr lane} {
-  set count [place_lane $lane [covariance_bank $lane]]
-  puts "place: lane $lane, $count slice registers"
+set lanes [dict create]
+foreach bank $banks {
+  dict lappend lanes [lane_of $bank] $bank
+}
+dict for {lane lane_banks} $lanes {
+  set count [place_lane $lane_banks]
+  puts "place: lane $lane, [llength $lane_banks] banks, $count slice registers"
 }
 
 # West port registers in pin order at the west edge
