@@ -41,31 +41,47 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Early taps for the macro clocks
+# Macro clock branch
 # ------------------------------------------------------------------------------
 
-# The macros are clocked 60 ps ahead of the flops' mean arrival. That covers
-# their 50 ps input hold and the 8 ps hold uncertainty without delay cells,
-# and the bank read (218 ps) gains the same time.
-set macro_offset      60.0
-set tap_buffer        BUFx4f_ASAP7_75t_R
-set tap_buffer_delay  18.0
+# The macros get a balanced tree of their own from one root buffer, and the
+# root is hung on the core tree where the macros then arrive 60 ps ahead of
+# the flops' mean. That covers their 50 ps input hold and the 8 ps hold
+# uncertainty without delay cells, and the bank read (218 ps) gains the same.
+set macro_offset  60.0
+set tap_reach     60.0
+set tap_tolerance 8.0
+set wire_delay    0.4
 
 proc rise_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-set arrivals {}
-foreach inst [registers] {
-  if {[clock_source $inst] ne "clk_core"} {
-    continue
-  }
-  lappend arrivals [rise_arrival [get_pins -of_objects [get_cells [$inst getName]] -filter "name==CLK"]]
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
-set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-set target [expr {$mean_arrival - $macro_offset - $tap_buffer_delay}]
 
-# Tap candidates: outputs of the ungated clk_core tree's buffers
+proc flop_mean_arrival {} {
+  set arrivals {}
+  foreach inst [registers] {
+    if {[clock_source $inst] eq "clk_core"} {
+      lappend arrivals [rise_arrival [get_pins [$inst getName]/CLK]]
+    }
+  }
+  return [mean $arrivals]
+}
+
+proc macro_mean_arrival {} {
+  global macro_clock_pins
+  set arrivals {}
+  foreach iterm $macro_clock_pins {
+    lappend arrivals [rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  }
+  return [mean $arrivals]
+}
+
+# Tap candidates: every pin on the ungated clk_core tree, each with its
+# arrival and place, so that the root joins a net where it already runs
 set candidates {}
 set frontier [list $core_clock_net]
 while {$frontier ne ""} {
@@ -73,13 +89,16 @@ while {$frontier ne ""} {
   foreach net $frontier {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![is_buffer_or_inverter [$inst getMaster]]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend candidates [list $net [rise_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
+                            [$inst getLocation]]
+      if {![is_buffer_or_inverter [$inst getMaster]]} {
         continue
       }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
-          lappend candidates [list [$output getNet] [rise_arrival $pin] [$inst getLocation]]
           lappend next [$output getNet]
         }
       }
@@ -88,94 +107,87 @@ while {$frontier ne ""} {
   set frontier $next
 }
 
-# Each macro's clock buffer hangs on the tap that brings it nearest the
-# target; wire to the buffer is reckoned at 0.4 ps/um ahead and then timed.
-set tap_master    [[ord::get_db] findMaster $tap_buffer]
-set wire_delay    0.4
-set tap_tolerance 10.0
-set macro_nets [dict create]
+# Root buffer at the middle of the macro clock pins, first on the earliest
+# tap within reach
+set xs {}
+set ys {}
 foreach iterm $macro_clock_pins {
-  dict lappend macro_nets [$iterm getInst] $iterm
+  set box [$iterm getBBox]
+  lappend xs [$box xMin]
+  lappend ys [$box yMin]
 }
-
-proc macro_arrival {macro pins} {
-  set pin [get_pins [$macro getName]/[[[lindex $pins 0] getMTerm] getName]]
-  return [rise_arrival $pin]
+set root_x [expr {round([mean $xs])}]
+set root_y [expr {round([mean $ys])}]
+set nearby {}
+foreach candidate $candidates {
+  lassign $candidate net arrival location
+  set distance [micron [expr {abs([lindex $location 0] - $root_x) + abs([lindex $location 1] - $root_y)}]]
+  if {$distance <= $tap_reach} {
+    lappend nearby [list [expr {$arrival + $wire_delay * $distance}] $net]
+  }
 }
-
-set index 0
-dict for {macro pins} $macro_nets {
-  set pin_box [[lindex $pins 0] getBBox]
-  set pin_x [$pin_box xMin]
-  set pin_y [$pin_box yMin]
-  set ranked {}
-  foreach candidate $candidates {
-    lassign $candidate net arrival location
-    set distance [micron [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]]
-    lappend ranked [list [expr {$arrival + $wire_delay * $distance}] $net]
-  }
-  if {$ranked eq ""} {
-    error "no clock tap for [plain_name $macro]"
-  }
-
-  set buffer [odb::dbInst_create [block] $tap_master "clock_macro_tap_$index"]
-  set net [odb::dbNet_create [block] "clock_macro_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  set macro_box [$macro getBBox]
-  if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
-    set buffer_x [expr {[$macro_box xMin] - [dbu 1.5] - [$tap_master getWidth]}]
-  } else {
-    set buffer_x [expr {[$macro_box xMax] + [dbu 1.5]}]
-  }
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
-  global_connect
-
-  # Each timed try corrects the reckoning of the taps still to try.
-  set best_tap ""
-  set best_miss 1e30
-  set correction 0.0
-  for {set attempt 0} {$attempt < 8 && $ranked ne ""} {incr attempt} {
-    set ranked [lsort -real -index 0 [lmap entry $ranked {
-      lassign $entry predicted net
-      list [expr {abs($predicted + $correction - $target)}] $predicted $net
-    }]]
-    lassign [lindex $ranked 0] cost predicted tap
-    set ranked [lmap entry [lrange $ranked 1 end] { lrange $entry 1 2 }]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tap
-    estimate_parasitics -placement
-    set arrival [macro_arrival $macro $pins]
-    set miss [expr {abs($arrival - ($mean_arrival - $macro_offset))}]
-    if {$miss < $best_miss} {
-      set best_miss $miss
-      set best_tap $tap
-    }
-    if {$miss <= $tap_tolerance} {
-      break
-    }
-    set correction [expr {$arrival - $tap_buffer_delay - $predicted}]
-  }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $best_tap
-  incr index
+if {$nearby eq ""} {
+  error "no clk_core tree pin within $tap_reach um of the macro clock root"
 }
+set nearby [lsort -real -index 0 $nearby]
+
+set root [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $clock_buffers end]] clock_macro_root]
+set macro_net [odb::dbNet_create [block] clock_macro]
+$macro_net setSigType CLOCK
+[$root findITerm Y] connect $macro_net
+foreach iterm $macro_clock_pins {
+  $iterm connect $macro_net
+}
+[$root findITerm A] connect [lindex $nearby 0 1]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+global_connect
+detailed_placement
+
+clock_tree_synthesis -clk_nets clock_macro -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -sink_clustering_enable {*}$cts_arguments
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Then the root moves to the tap whose arrival brings the macros to the
+# target; wire to the root is reckoned at 0.4 ps/um, and each timed try
+# corrects the reckoning of the next.
+set target [expr {[flop_mean_arrival] - $macro_offset}]
+set best_tap [lindex $nearby 0 1]
+set best_miss [expr {abs([macro_mean_arrival] - $target)}]
+set correction [expr {[rise_arrival [get_pins clock_macro_root/A]] - [lindex $nearby 0 0]}]
+set wanted [expr {[rise_arrival [get_pins clock_macro_root/A]] + $target - [macro_mean_arrival]}]
+for {set attempt 0} {$attempt < 8 && $best_miss > $tap_tolerance && [llength $nearby] > 1} {incr attempt} {
+  set nearby [lrange $nearby 1 end]
+  set nearby [lsort -real -index 2 [lmap entry $nearby {
+    list [lindex $entry 0] [lindex $entry 1] [expr {abs([lindex $entry 0] + $correction - $wanted)}]
+  }]]
+  lassign [lindex $nearby 0] predicted tap
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $tap
+  estimate_parasitics -placement
+  set miss [expr {[macro_mean_arrival] - $target}]
+  if {abs($miss) < $best_miss} {
+    set best_miss [expr {abs($miss)}]
+    set best_tap $tap
+  }
+  set correction [expr {[rise_arrival [get_pins clock_macro_root/A]] - $predicted}]
+  set wanted [expr {[rise_arrival [get_pins clock_macro_root/A]] - $miss}]
+}
+[$root findITerm A] disconnect
+[$root findITerm A] connect $best_tap
 detailed_placement
 estimate_parasitics -placement
+set mean_arrival [flop_mean_arrival]
 
 set report [open $reports_dir/macro_clock.rpt w]
 puts $report [format "flop mean arrival %.1f ps, macro target %.1f ps" $mean_arrival \
                 [expr {$mean_arrival - $macro_offset}]]
-dict for {macro pins} $macro_nets {
-  foreach iterm $pins {
-    set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
-    puts $report [format "%-40s %8.1f ps  offset %6.1f ps" [plain_name $macro]/[[$iterm getMTerm] getName] \
-                    [rise_arrival $pin] [expr {$mean_arrival - [rise_arrival $pin]}]]
-  }
+foreach iterm $macro_clock_pins {
+  set macro [$iterm getInst]
+  set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+  puts $report [format "%-40s %8.1f ps  offset %6.1f ps" [plain_name $macro]/[[$iterm getMTerm] getName] \
+                  [rise_arrival $pin] [expr {$mean_arrival - [rise_arrival $pin]}]]
 }
 close $report
 
