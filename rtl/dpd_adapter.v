@@ -2,7 +2,9 @@
 // dpd_adapter.v: DPD adapter top level with port registers
 // ============================================================================
 
-module dpd_adapter (
+module dpd_adapter #(
+  parameter integer LANES = 4
+) (
   input  wire         cap_valid,
   input  wire [63:0]  cap_data,
   output wire         coef_valid,
@@ -38,8 +40,6 @@ module dpd_adapter (
   /* verilator lint_on UNUSEDSIGNAL */
   output wire [23:0]  scan_out
 );
-
-  localparam integer LANES = 8;
 
   // ==========================================================================
   // Core reset
@@ -333,9 +333,13 @@ module dpd_adapter (
   wire         seq_p1_valid;
   wire         seq_p2_valid;
   wire         seq_init_valid;
-  wire [1:0]   seq_group;
+  wire         seq_p2_cancel;
+  wire [2:0]   seq_group;
   wire [4:0]   seq_col;
+  // No unit takes the last-slot flag of the pass at four or eight lanes
+  /* verilator lint_off UNUSEDSIGNAL */
   wire         seq_last;
+  /* verilator lint_on UNUSEDSIGNAL */
   wire [3:0]   seq_s;
   wire [4:0]   seq_rescale;
   wire [15:0]  seq_p0;
@@ -357,7 +361,9 @@ module dpd_adapter (
   wire [11:0]  tref_value;
   wire         send_set;
 
-  dpd_sequencer u_sequencer (
+  dpd_sequencer #(
+    .LANES (LANES)
+  ) u_sequencer (
     .clk              (clk_core),
     .rst_n            (rst_n),
     .ctrl_enable      (ctrl_enable),
@@ -396,6 +402,7 @@ module dpd_adapter (
     .seq_p1_valid     (seq_p1_valid),
     .seq_p2_valid     (seq_p2_valid),
     .seq_init_valid   (seq_init_valid),
+    .seq_p2_cancel    (seq_p2_cancel),
     .seq_group        (seq_group),
     .seq_col          (seq_col),
     .seq_last         (seq_last),
@@ -420,9 +427,9 @@ module dpd_adapter (
   // Lanes
   // ==========================================================================
 
-  wire [35:0]      bcast_q;
-  wire [36*LANES-1:0] lane_g;
-  wire [37*LANES-1:0] lane_alpha;
+  wire [35:0]          bcast_q;
+  wire [36*LANES-1:0]  lane_g;
+  wire [37*LANES-1:0]  lane_alpha;
 
   // Every lane reports its rows alike, so lane 0 stands for all of them
   /* verilator lint_off UNUSEDSIGNAL */
@@ -432,9 +439,10 @@ module dpd_adapter (
   genvar l;
 
   generate
-    for (l = 0; l < 8; l = l + 1) begin : lane
+    for (l = 0; l < LANES; l = l + 1) begin : lane
       dpd_lane #(
-        .LANE (l)
+        .LANES (LANES),
+        .LANE  (l)
       ) u_lane (
         .clk             (clk_core),
         .rst_n           (rst_n),
@@ -443,6 +451,7 @@ module dpd_adapter (
         .seq_p1_valid    (seq_p1_valid),
         .seq_p2_valid    (seq_p2_valid),
         .seq_init_valid  (seq_init_valid),
+        .seq_p2_cancel   (seq_p2_cancel),
         .seq_group       (seq_group),
         .seq_col         (seq_col),
         .seq_s           (seq_s),
@@ -471,7 +480,9 @@ module dpd_adapter (
   wire [35:0]  upd_k;
   wire [35:0]  upd_e;
 
-  dpd_gain u_gain (
+  dpd_gain #(
+    .LANES (LANES)
+  ) u_gain (
     .clk            (clk_core),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -479,7 +490,6 @@ module dpd_adapter (
     .seq_p2_valid   (seq_p2_valid),
     .seq_group      (seq_group),
     .seq_col        (seq_col),
-    .seq_last       (seq_last),
     .seq_s          (seq_s),
     .seq_launch     (seq_launch),
     .seq_ref        (seq_ref),
