@@ -94,26 +94,38 @@ if {[llength $capture_banks] != 4 || [llength $covariance_banks] != 8 || [llengt
   error "floorplan expects 4 capture banks, 8 covariance banks and 1 slope table"
 }
 
-# Capture column, pins west
+# Capture column, pins west. Where four banks do not fit the core's height,
+# they form two columns of two that face each other across a pin channel.
 lassign [master_size [lindex $capture_banks 0]] capture_width capture_height
 set capture_x      [expr {$west_strip + $halo}]
 set capture_stack  [expr {4 * $capture_height + 3 * $capture_gap}]
-set capture_y      [expr {($core_bottom + $core_top - $capture_stack) / 2.0}]
-if {$capture_y < $core_bottom} {
-  error "the capture column needs [format %.1f $capture_stack] um of core height"
+set pin_channel    14.0
+if {$capture_stack + 2.0 * $halo <= $core_top - $core_bottom} {
+  set capture_columns [list [list $capture_x R0 $capture_banks]]
+} else {
+  set capture_stack  [expr {2 * $capture_height + $capture_gap}]
+  set east_x         [expr {$capture_x + $capture_width + $pin_channel}]
+  set capture_columns [list [list $capture_x MY [lrange $capture_banks 0 1]] \
+                            [list $east_x R0 [lrange $capture_banks 2 3]]]
 }
-set snap_mode nearest
-foreach inst $capture_banks {
-  place_macro $inst $capture_x $capture_y R0 nearest $snap_mode
-  set capture_y [expr {[micron [[$inst getBBox] yMax]] + $capture_gap}]
-  set snap_mode up
+foreach column $capture_columns {
+  lassign $column x orient banks
+  set y [expr {($core_bottom + $core_top - $capture_stack) / 2.0}]
+  set x_mode [expr {$orient eq "MY" ? "nearest" : "up"}]
+  set y_mode nearest
+  foreach inst $banks {
+    place_macro $inst $x $y $orient $x_mode $y_mode
+    set y [expr {[micron [[$inst getBBox] yMax]] + $capture_gap}]
+    set y_mode up
+  }
 }
+set capture_east [micron [[[lindex $capture_banks end] getBBox] xMax]]
 
 # Banks 0 to 3 in column A, mirrored so that their pins face east to their
 # lanes, and banks 4 to 7 in column B, flush with the east edge, pins west.
 # At four lanes each lane's two banks are neighbours in one column.
 lassign [master_size [lindex $covariance_banks 0]] bank_width bank_height
-set column_a_x     [expr {$capture_x + $capture_width + 2.0 * $halo}]
+set column_a_x     [expr {$capture_east + 2.0 * $halo}]
 set column_b_x     [expr {$core_right - $bank_width}]
 set bank_stack     [expr {4 * $bank_height + 3 * 2.0 * $halo}]
 set bank_y         [expr {($core_bottom + $core_top - $bank_stack) / 2.0}]
