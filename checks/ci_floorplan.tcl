@@ -11,6 +11,7 @@ set utilization_margin  2.0
 set aspect_target       1.4
 set aspect_margin       0.01
 set halo                1.0
+set pin_channel         14.0
 set chain_count         24
 set chain_spread        0.02
 set top_signal_layer    M7
@@ -156,7 +157,37 @@ proc pin_face {inst} {
   return [expr {$west < $east ? "west" : "east"}]
 }
 
+# Capture banks in one column, or in two across a pin channel of 14 um
+set capture_x {}
+set capture_west_edge 0
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend capture_x [[$inst getBBox] xMin]
+  }
+}
+set capture_x [lsort -integer -unique $capture_x]
+if {[llength $capture_x] == 2} {
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64" && [[$inst getBBox] xMin] == [lindex $capture_x 0]} {
+      set capture_west_edge [[$inst getBBox] xMax]
+    }
+  }
+  set channel [um [expr {[lindex $capture_x 1] - $capture_west_edge}]]
+  if {$channel < $pin_channel} {
+    fail "the capture banks' pin channel is $channel um, under $pin_channel um"
+  }
+} elseif {[llength $capture_x] != 1} {
+  fail "the capture banks stand in [llength $capture_x] columns"
+}
+
+set macro_failures $failures
 set column_a_x {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend column_a_x [[$inst getBBox] xMin]
+  }
+}
+set column_a_x [lindex [lsort -integer $column_a_x] 0]
 foreach inst $macros {
   set name [plain $inst]
   set master [[$inst getMaster] getName]
@@ -164,14 +195,19 @@ foreach inst $macros {
   set face [pin_face $inst]
   set box [$inst getBBox]
   switch $master {
-    fakeram_256x64 -
+    fakeram_256x64 {
+      # One column with pins west, or two that face across a pin channel
+      set wanted {R0 west}
+      if {[$box xMin] < [lindex [lsort -integer $capture_x] end]} {
+        set wanted {MY east}
+      }
+    }
     fakeram_32x46 {
       set wanted {R0 west}
     }
     fakeregfile_128x64 {
-      # Column A holds the western banks, whose pins face east
-      set mid_x [expr {([$die xMin] + [$die xMax]) / 2}]
-      set wanted [expr {[$box xMin] < $mid_x ? {MY east} : {R0 west}}]
+      # Column A, the western one, faces east to its lanes
+      set wanted [expr {[$box xMin] == $column_a_x ? {MY east} : {R0 west}}]
     }
     default {
       set wanted {R0 west}
@@ -227,7 +263,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$intruders == 0} {
+if {$failures == $macro_failures} {
   pass "13 macros: orientation, pin faces, grid and $halo um keep-outs"
 }
 
