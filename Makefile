@@ -218,9 +218,10 @@ signoff: finish views
 # ----------------------------------------------------------------------------
 
 BENCH_TOP := $(call design_value,["bench"]["top"])
+SIM_DIR   ?= build/sim
 
 sim:
-	$(call run_bench,$(BENCH_TOP),build/sim)
+	$(call run_bench,$(BENCH_TOP),$(SIM_DIR))
 
 # The last netlist of the flow, written from the routed database
 EQUIV_NETLIST ?= $(RESULTS)/5_route.v
@@ -259,4 +260,4 @@ ci:
 	exit $$status
 
 clean:
-	rm -rf $(RESULTS) $(STAMPS) $(EQUIV_DIR) build/sim
+	rm -rf $(RESULTS) $(STAMPS) $(EQUIV_DIR) $(SIM_DIR)
