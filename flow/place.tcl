@@ -356,12 +356,10 @@ source $flow_dir/scan.tcl
 # Port buffers and electrical repair
 # ------------------------------------------------------------------------------
 
+# The slice registers stay FIRM and are not marked dont_touch, which would
+# bar hold buffers and port buffers at their pins; the scan flops are barred
+# from resizing, so nothing moves them off their sites.
 buffer_ports
-
-# Sizing would move the slice registers off their sites.
-foreach inst $slice_registers {
-  $inst setDoNotTouch 1
-}
 
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
