@@ -18,14 +18,10 @@ set_clock_uncertainty -hold  8  [get_clocks clk_fabric]
 # Test inputs
 # ----------------------------------------------------------------------------
 
-# The layout flow sets SDC_SCAN_FREE to 1, so that it repairs hold on the shift
-# paths. Sign-off holds both test inputs at 0 in this mode.
-if {![info exists ::env(SDC_SCAN_FREE)] || !$::env(SDC_SCAN_FREE)} {
-  # Scan shift is off in functional mode
-  set_case_analysis 0 [get_ports scan_en]
-  # Reset synchronizers are not bypassed in functional mode
-  set_case_analysis 0 [get_ports scan_mode]
-}
+# Scan shift is off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+# Reset synchronizers are not bypassed in functional mode
+set_case_analysis 0 [get_ports scan_mode]
 
 # ----------------------------------------------------------------------------
 # Variation
@@ -85,6 +81,10 @@ set_output_delay {*}$core_clock -min 0   [get_ports {scan_out[*]}]
 # ----------------------------------------------------------------------------
 # Core reset
 # ----------------------------------------------------------------------------
+
+# The zero input delay only gives the bound below a start, since a timer
+# traces no path from an input without one.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 
 # rst_core_n is asynchronous and reaches only the first stage of its reset
 # synchronizer, so its delay is bounded to one core cycle and not held.
