@@ -79,9 +79,8 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 #   RESULTS_DIR      build/dpd_adapter
 #   REPORTS_DIR      build/dpd_adapter/reports/STAGE
 #   DESIGN_NAME      dpd_adapter
+#   NETLIST          build/dpd_adapter/1_synth.v
 #   SDC_FILE         build/dpd_adapter/1_synth.sdc, the functional constraints
-#   SDC_SCAN_FREE    1, so that SDC_FILE leaves scan_en and scan_mode free and
-#                    the stages repair hold on the shift paths too
 #   SHIFT_SDC_FILE   constraints/shift.sdc
 #   PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS SC_GDS LIB_FILES (slow)
 #   TYPICAL_LIB_FILES FAST_LIB_FILES SETRC_FILE RCX_RULES DONT_USE_CELLS
@@ -89,16 +88,21 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 #
 # The checkpoints are the following:
 #
-#   floorplan  1_synth.v      -> 2_floorplan.odb
-#   place      2_floorplan.odb -> 3_place.odb
-#   cts        3_place.odb    -> 4_cts.odb
-#   route      4_cts.odb      -> 5_route.odb (global and detailed routing)
-#   eco        5_route.odb    -> 6_eco.odb
-#   finish     6_eco.odb      -> 7_final.odb, and FINAL_DEF, FINAL_GDS,
-#                                FINAL_NETLIST, FINAL_SPEF (7_final.*)
-#   views      7_final.odb    -> VIEW_LEF, VIEW_LIB for VIEW_CORNER (SS, then
-#                                FF, one session each), read with VIEW_SDC,
-#                                which is SDC_FILE without its drivers
+#   floorplan  1_synth.v        -> 2_floorplan.odb
+#   place      2_floorplan.odb  -> 3_place.odb
+#   cts        3_place.odb      -> 4_cts.odb
+#   route      4_cts.odb        -> 5_route.odb (global and detailed routing)
+#   eco        5_route.odb      -> 6_eco.odb
+#   finish     6_eco.odb        -> 7_final.odb, and FINAL_DEF, FINAL_GDS,
+#                                  FINAL_NETLIST, FINAL_SPEF (7_final.*)
+#   views      7_final.odb      -> VIEW_LEF and VIEW_LIB, one session for each
+#                                  VIEW_CORNER (SS with VIEW_LIB_FILES slow,
+#                                  then FF), read with VIEW_SDC, which is
+#                                  SDC_FILE without its drivers
+#
+# SDC_FILE holds scan_en and scan_mode at 0. The kit's scan flops keep a hold
+# check on SI that does not depend on SE, so the stages still repair hold on
+# the chains.
 #
 # A stage reruns when the content of its input checkpoint, its script, the
 # shared scripts under flow/ (every file there that is no stage script), the
