@@ -49,7 +49,7 @@ estimate_parasitics -placement
 # the flops' mean. That covers their 50 ps input hold and the 8 ps hold
 # uncertainty without delay cells, and the bank read (218 ps) gains the same.
 set macro_offset  60.0
-set tap_reach     60.0
+set tap_reach     80.0
 set tap_tolerance 8.0
 set wire_delay    0.4
 
@@ -61,14 +61,16 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc flop_mean_arrival {} {
-  set arrivals {}
-  foreach inst [registers] {
-    if {[clock_source $inst] eq "clk_core"} {
-      lappend arrivals [rise_arrival [get_pins [$inst getName]/CLK]]
-    }
+set core_clock_pins {}
+foreach inst [registers] {
+  if {[clock_source $inst] eq "clk_core"} {
+    lappend core_clock_pins [get_pins [$inst getName]/CLK]
   }
-  return [mean $arrivals]
+}
+
+proc flop_mean_arrival {} {
+  global core_clock_pins
+  return [mean [lmap pin $core_clock_pins { rise_arrival $pin }]]
 }
 
 proc macro_mean_arrival {} {
@@ -157,7 +159,7 @@ set best_tap [lindex $nearby 0 1]
 set best_miss [expr {abs([macro_mean_arrival] - $target)}]
 set correction [expr {[rise_arrival [get_pins clock_macro_root/A]] - [lindex $nearby 0 0]}]
 set wanted [expr {[rise_arrival [get_pins clock_macro_root/A]] + $target - [macro_mean_arrival]}]
-for {set attempt 0} {$attempt < 8 && $best_miss > $tap_tolerance && [llength $nearby] > 1} {incr attempt} {
+for {set attempt 0} {$attempt < 16 && $best_miss > $tap_tolerance && [llength $nearby] > 1} {incr attempt} {
   set nearby [lrange $nearby 1 end]
   set nearby [lsort -real -index 2 [lmap entry $nearby {
     list [lindex $entry 0] [lindex $entry 1] [expr {abs([lindex $entry 0] + $correction - $wanted)}]
@@ -166,7 +168,9 @@ for {set attempt 0} {$attempt < 8 && $best_miss > $tap_tolerance && [llength $ne
   [$root findITerm A] disconnect
   [$root findITerm A] connect $tap
   estimate_parasitics -placement
+  set target [expr {[flop_mean_arrival] - $macro_offset}]
   set miss [expr {[macro_mean_arrival] - $target}]
+  puts [format "cts: macro root on %s, macros %.1f ps from the target" [$tap getName] $miss]
   if {abs($miss) < $best_miss} {
     set best_miss [expr {abs($miss)}]
     set best_tap $tap
