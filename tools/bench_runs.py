@@ -4,6 +4,7 @@
 # ============================================================================
 """Prints one line per run of design.json's bench: sources, then plusargs."""
 
+import glob
 import json
 import sys
 
@@ -15,7 +16,7 @@ def main():
     period = design["clocks"][0]["period_ns"]
 
     sources = design["files"] + [f"macros/{name}.v" for name in design["macros"]]
-    sources += ["macros/ICGx1_ASAP7_75t_R.v"] + bench["files"]
+    sources += sorted(glob.glob("macros/*_ASAP7_75t_R.v")) + bench["files"]
     includes = [f"+incdir+{folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
     timescale = ["--timescale", bench.get("timescale") or "1ns/1ps"]
 
