@@ -9,8 +9,9 @@ module dpd_reset_sync (
   output wire rst_out_n
 );
 
-  reg stage1_q;
-  reg stage2_q;
+  reg  stage1_q;
+  reg  stage2_q;
+  wire scan_mode_n;
 
   // Both edges pass the two stages, because every register behind this
   // synchronizer takes its reset synchronously and the clock runs in reset.
@@ -19,6 +20,19 @@ module dpd_reset_sync (
     stage2_q <= stage1_q;
   end
 
-  assign rst_out_n = scan_mode ? rst_in_n : stage2_q;
+  // Bypass mux from kit cells, so that synthesis adds no consensus term
+  // through which the raw reset would reach the registers in functional mode
+  INVx1_ASAP7_75t_R u_scan_mode_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_in_n),
+    .B1 (scan_mode_n),
+    .B2 (stage2_q),
+    .Y  (rst_out_n)
+  );
 
 endmodule
