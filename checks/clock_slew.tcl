@@ -125,9 +125,7 @@ set failures 0
 dict for {mode sdc} $modes {
   dict for {corner libraries} $corners {
     set report $report_dir/${mode}_$corner.txt
-    # Sign-off holds the test inputs by case analysis, which the layout's
-    # own reading of the constraints leaves free.
-    set result [exec env -u SDC_SCAN_FREE CLOCK_SLEW_MODE=$mode CLOCK_SLEW_CORNER=$corner \
+    set result [exec env CLOCK_SLEW_MODE=$mode CLOCK_SLEW_CORNER=$corner \
                   CLOCK_SLEW_DB=$database CLOCK_SLEW_REPORT=$report \
                   [info nameofexecutable] -exit [info script] 2>@ stderr]
     if {![regexp -line {^result (\S+) (\S+) (\d+) ([\d.]+) (\S+)$} $result -> - - count worst pin]} {

@@ -32,6 +32,7 @@ set core_top    [micron [$core yMax]]
 # Macro placement
 # ------------------------------------------------------------------------------
 
+# West strip: the port register column and the capture channel
 set halo            1.0
 set capture_gap     1.0
 set west_strip      11.0
@@ -191,21 +192,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # The stock insertion leaves rows beside a macro that are narrower than
 # 14 um without taps, the strip west of the capture column among them. Every
 # place in a row must lie within the tap distance of a tap.
-proc taps_in {row_box} {
-  global tap_master
-  set found {}
-  foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] getName] ne $tap_master} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box yMin] == [$row_box yMin] && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax]} {
-      lappend found [$box xMin]
-    }
-  }
-  return [lsort -integer $found]
-}
-
 proc add_tap {row x} {
   global tap_master scripted_taps
   set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $tap_master] "TAP_SCRIPTED_$scripted_taps"]
@@ -215,23 +201,38 @@ proc add_tap {row x} {
   incr scripted_taps
 }
 
+set taps_by_row [dict create]
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    set box [$inst getBBox]
+    dict lappend taps_by_row [$box yMin] [$box xMin]
+  }
+}
+
 set tap_width       [[[ord::get_db] findMaster $tap_master] getWidth]
 set tap_reach       [dbu $tap_distance]
 set scripted_taps   0
 foreach row [[block] getRows] {
   set box [$row getBBox]
   set site_step [$row getSpacing]
-  set taps [taps_in $box]
+  set taps {}
+  if {[dict exists $taps_by_row [$box yMin]]} {
+    foreach x [dict get $taps_by_row [$box yMin]] {
+      if {$x >= [$box xMin] && $x + $tap_width <= [$box xMax]} {
+        lappend taps $x
+      }
+    }
+  }
   if {$taps eq ""} {
     add_tap $row [$box xMin]
     add_tap $row [expr {[$box xMax] - $tap_width}]
-    set taps [taps_in $box]
+    set taps [list [$box xMin] [expr {[$box xMax] - $tap_width}]]
   }
+  set taps [lsort -integer $taps]
   set previous [lindex $taps 0]
   foreach x [lrange $taps 1 end] {
     if {$x - $previous > 2 * $tap_reach} {
-      set middle [expr {[$box xMin] + (($previous + $x) / 2 - [$box xMin]) / $site_step * $site_step}]
-      add_tap $row $middle
+      add_tap $row [expr {[$box xMin] + (($previous + $x) / 2 - [$box xMin]) / $site_step * $site_step}]
     }
     set previous $x
   }
