@@ -56,6 +56,7 @@ puts "place: $swapped flops swapped for scan flops"
 
 set row_step    [[lindex [[block] getRows] 0] getSpacing]
 set row_pitch   [[[lindex [[block] getRows] 0] getSite] getHeight]
+set first_row_y [[[lindex [[block] getRows] 0] getBBox] yMin]
 set row_segments [dict create]
 foreach row [[block] getRows] {
   set box [$row getBBox]
@@ -91,10 +92,8 @@ proc is_free {x0 x1 y} {
 # Nearest free place for a cell of the given width: rows by distance from y,
 # then sites from x in the given direction, within reach
 proc free_site {x y width direction {reach 4.0}} {
-  global row_segments row_step row_pitch
-  set rows [lsort -integer [dict keys $row_segments]]
-  set first [lindex $rows 0]
-  set centre [expr {$first + round(double($y - $first) / $row_pitch) * $row_pitch}]
+  global row_segments row_step row_pitch first_row_y
+  set centre [expr {$first_row_y + round(double($y - $first_row_y) / $row_pitch) * $row_pitch}]
   set reach_sites [expr {int([dbu $reach] / $row_step)}]
   for {set ring 0} {$ring <= 8} {incr ring} {
     foreach row_y [list [expr {$centre - $ring * $row_pitch}] [expr {$centre + $ring * $row_pitch}]] {
@@ -121,10 +120,7 @@ proc free_site {x y width direction {reach 4.0}} {
 # Slice registers
 # ------------------------------------------------------------------------------
 
-set slice_registers {}
-
 proc place_register {inst x y direction} {
-  global slice_registers
   set width [[$inst getMaster] getWidth]
   set site [free_site $x $y $width $direction]
   if {$site eq ""} {
@@ -137,7 +133,6 @@ proc place_register {inst x y direction} {
   odb::dbDoubleProperty_create $inst slice_site_x [micron $x0]
   odb::dbDoubleProperty_create $inst slice_site_y [micron $y0]
   occupy $x0 [expr {$x0 + $width}] $y0
-  lappend slice_registers $inst
 }
 
 # Bus name and bit of a register
@@ -361,6 +356,7 @@ source $flow_dir/scan.tcl
 # from resizing, so nothing moves them off their sites.
 buffer_ports
 
+# Buffer trees for scan_en and the other wide nets
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 repair_design
