@@ -5,7 +5,7 @@
 import copy
 
 TERMS       = 32
-LANES       = 8
+LANES       = 4
 HALF_LENGTH = 512
 TAP_COUNT   = 8
 MAX_UPDATES = HALF_LENGTH - TAP_COUNT + 1
