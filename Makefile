@@ -257,11 +257,16 @@ ci-checks: flow
 
 # Every part runs, and CI fails if any of them fails.
 ci:
-	@status=0; \
+	@passed=0; failed=0; \
 	for goal in ci-signoff flow early equiv ci-checks; do \
-	  $(MAKE) --no-print-directory $$goal || { echo "ci: $$goal failed"; status=1; }; \
+	  if $(MAKE) --no-print-directory $$goal; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: $$goal failed"; failed=$$((failed + 1)); \
+	  fi; \
 	done; \
-	exit $$status
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(RESULTS) $(STAMPS) $(EQUIV_DIR) $(SIM_DIR)
