@@ -181,13 +181,14 @@ if {[llength $capture_x] == 2} {
 }
 
 set macro_failures $failures
-set column_a_x {}
+set bank_centres {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    lappend column_a_x [[$inst getBBox] xMin]
+    set box [$inst getBBox]
+    lappend bank_centres [expr {([$box xMin] + [$box xMax]) / 2}]
   }
 }
-set column_a_x [lindex [lsort -integer $column_a_x] 0]
+set bank_middle [expr {([tcl::mathfunc::min {*}$bank_centres] + [tcl::mathfunc::max {*}$bank_centres]) / 2}]
 foreach inst $macros {
   set name [plain $inst]
   set master [[$inst getMaster] getName]
@@ -207,7 +208,8 @@ foreach inst $macros {
     }
     fakeregfile_128x64 {
       # Column A, the western one, faces east to its lanes
-      set wanted [expr {[$box xMin] == $column_a_x ? {MY east} : {R0 west}}]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set wanted [expr {$centre < $bank_middle ? {MY east} : {R0 west}}]
     }
     default {
       set wanted {R0 west}
@@ -401,6 +403,26 @@ proc is_scan_flop {inst} {
   return [expr {[[$inst getMaster] isSequential] && [$inst findITerm SI] ne "NULL"}]
 }
 
+# A cell of one input and one output: a buffer or an inverter
+proc is_repeater {master} {
+  if {[$master isSequential] || [$master isBlock]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
 # Where the chain goes on from a net: scan inputs, lockup latches and scan
 # output ports, also behind buffers and inverters that repair put in
 proc chain_steps {net {depth 0}} {
@@ -416,7 +438,7 @@ proc chain_steps {net {depth 0}} {
       lappend steps [list flop $inst]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend steps [list latch $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 12} {
+    } elseif {[is_repeater [$inst getMaster]] && $depth < 12} {
       set output [output_net $inst]
       if {$output ne "NULL"} {
         lappend steps {*}[chain_steps $output [expr {$depth + 1}]]

@@ -201,8 +201,25 @@ proc is_signal {iterm} {
   return [expr {[$iterm getSigType] ni {POWER GROUND}}]
 }
 
+# A cell of one input and one output, which in the kit is a buffer or an
+# inverter of some kind (BUF, INV, CKINVDC, HB)
 proc is_buffer_or_inverter {master} {
-  return [regexp {^(BUF|INV|HB)} [$master getName]]
+  if {[$master isSequential] || [$master isBlock]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
 }
 
 # Clock port behind a register's clock pin, through clock gates, buffers and
@@ -232,7 +249,7 @@ proc clock_source {inst} {
     if {![is_buffer_or_inverter [$driver getMaster]]} {
       break
     }
-    if {[string match INV* $master_name]} {
+    if {[string match *INV* $master_name]} {
       set inverted [expr {!$inverted}]
     }
     foreach iterm [$driver getITerms] {
