@@ -49,6 +49,12 @@ SC_GDS   := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_
 SETRC_FILE := $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 
+# Behavioral cell models, RVT only, so a netlist for simulation names every
+# cell by its RVT twin
+CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_, \
+                 INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v AO_RVT_TT_201020.v \
+                 OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+
 # The platform's bar on the smallest cells, then every flop without a scan
 # twin (Q output, set and reset, falling edge), latches, scan flops and clock
 # gates, which only the layout scripts place, and flops of the other flavours.
@@ -152,6 +158,30 @@ define run_bench
 	done < $(2)/runs.txt; \
 	test $$index -gt 0 || { echo "$(DESIGN_JSON) names no bench run"; status=1; }; \
 	exit $$status
+endef
+
+# Runs of the project checks, four-state from X, each ended after
+# CHECK_SIM_SECONDS. The macros run on the project's own models, and RTL runs
+# also take the project's models of the kit cells that the RTL instantiates.
+CHECK_SIM_SECONDS ?= 1200
+MACRO_MODELS      := $(foreach macro,$(MACRO_NAMES),macros/$(macro).v)
+
+# $(1) top, $(2) sources and options, $(3) log, $(4) plusargs
+define run_check_simulation
+	@mkdir -p $(dir $(3))
+	timeout $(CHECK_SIM_SECONDS) $(SIM) sim $(2) --top $(1) --timescale 1ns/1ps $(4) > $(3) 2>&1 \
+	  || { tail -n 20 $(3); echo "$(1): the simulator failed or ran past $(CHECK_SIM_SECONDS) s, see $(3)"; exit 1; }
+endef
+
+# $(1) top, $(2) bench files, $(3) log, $(4) plusargs
+define run_rtl_check
+	$(call run_check_simulation,$(1),$(RTL_FILES) $(MACRO_MODELS) $(sort $(wildcard macros/*_ASAP7_75t_R.v)) $(2),$(3),$(4))
+endef
+
+# The kit's cell models carry zero delays, so their specify blocks are left out.
+# $(1) top, $(2) netlist and bench files, $(3) log, $(4) plusargs
+define run_netlist_check
+	$(call run_check_simulation,$(1),-nospecify $(CELL_MODELS) $(MACRO_MODELS) $(2),$(3),$(4))
 endef
 
 # ----------------------------------------------------------------------------
