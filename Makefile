@@ -26,7 +26,7 @@ design_value = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN
 RTL_FILES := $(call design_value,["files"])
 
 .PHONY: all synth floorplan place cts route eco finish views flow signoff \
-        sim equiv early ci ci-signoff ci-checks checks clean FORCE
+        sim equiv early ci ci-signoff ci-checks checks scan-shift clean FORCE
 
 all: flow
 
@@ -210,6 +210,15 @@ endef
 
 checks:
 	$(call run_checks,$(CHECK_SCRIPTS))
+
+# Simulation behind a check. checks/scan_shift.py writes into SCAN_SHIFT_DIR
+# a copy of the final netlist with every cell under its RVT name and the
+# shift patterns, then runs scan-shift.
+SCAN_SHIFT_DIR    ?= build/checks/scan_shift
+SCAN_SHIFT_CYCLES ?= 1000
+
+scan-shift:
+	$(call run_netlist_check,scan_shift_tb,$(SCAN_SHIFT_DIR)/netlist.v tests/scan_shift_tb.sv,$(SCAN_SHIFT_DIR)/simulation.log,+cycles=$(SCAN_SHIFT_CYCLES) +patterns=$(SCAN_SHIFT_DIR)/patterns.txt)
 
 signoff: finish views
 	@status=0; \
