@@ -26,7 +26,7 @@ design_value = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN
 RTL_FILES := $(call design_value,["files"])
 
 .PHONY: all synth floorplan place cts route eco finish views flow signoff \
-        sim equiv early ci ci-signoff ci-checks checks scan-shift clean FORCE
+        sim equiv early ci ci-signoff ci-checks checks scan-shift xcheck clean FORCE
 
 all: flow
 
@@ -211,14 +211,19 @@ endef
 checks:
 	$(call run_checks,$(CHECK_SCRIPTS))
 
-# Simulation behind a check. checks/scan_shift.py writes into SCAN_SHIFT_DIR
-# a copy of the final netlist with every cell under its RVT name and the
-# shift patterns, then runs scan-shift.
+# Simulations behind two checks. checks/scan_shift.py writes into
+# SCAN_SHIFT_DIR a copy of the final netlist with every cell under its RVT
+# name and the shift patterns, then runs scan-shift. checks/xcheck.py runs
+# xcheck and reads its log.
 SCAN_SHIFT_DIR    ?= build/checks/scan_shift
 SCAN_SHIFT_CYCLES ?= 1000
+XCHECK_DIR        ?= build/checks/xcheck
 
 scan-shift:
 	$(call run_netlist_check,scan_shift_tb,$(SCAN_SHIFT_DIR)/netlist.v tests/scan_shift_tb.sv,$(SCAN_SHIFT_DIR)/simulation.log,+cycles=$(SCAN_SHIFT_CYCLES) +patterns=$(SCAN_SHIFT_DIR)/patterns.txt)
+
+xcheck:
+	$(call run_rtl_check,xcheck_tb,tests/xcheck_tb.sv,$(XCHECK_DIR)/simulation.log,)
 
 signoff: finish views
 	@status=0; \
