@@ -229,9 +229,12 @@ def main():
         polarity = "inverted" if linked_inverted else "not inverted"
         measured = measure(bits_in, bits_out)
         if measured is None:
-            unknown = sum(1 for bit in bits_out[linked - 1:] if bit not in "01")
-            fail(f"chain {chain} is broken: no shift of the input reaches scan_out[{chain}] "
-                 f"({unknown} unknown outputs after {linked} shifts)")
+            expected = bits_in if not linked_inverted else bits_in.translate(str.maketrans("01", "10"))
+            window = bits_out[linked - 1:]
+            unknown = sum(1 for bit in window if bit not in "01")
+            wrong = sum(1 for bit, want in zip(window, expected) if bit in "01" and bit != want)
+            fail(f"chain {chain} is broken: no shift of the input reaches scan_out[{chain}]; after {linked} "
+                 f"shifts {unknown} of {len(window)} outputs are unknown and {wrong} wrong")
             continue
         length, inverted = measured
         lengths.append(length)
