@@ -1,0 +1,196 @@
+# ==============================================================================
+# clock_report.tcl: clk_core insertion, skew, port registers and macro offset
+# ==============================================================================
+
+# Run as given, the script times each corner of the final layout in a session
+# of its own and judges the figures that the sessions print.
+
+set port_spread_limit 30.0
+set macro_offset      60.0
+set time_limit        1800
+set corners [dict create slow LIB_FILES fast FAST_LIB_FILES]
+set sdc [expr {[info exists ::env(FUNC_SDC_FILE)] ? $::env(FUNC_SDC_FILE) : "constraints/func.sdc"}]
+
+# Port registers of the top, by their RTL names
+set port_registers {cap_valid_q cap_data_q coef_valid_q coef_beat_q coef_data_q coef_commit_q
+                    tdd_tx_strobe_q tdd_rx_strobe_q temp_code_q}
+
+# ------------------------------------------------------------------------------
+# One corner
+# ------------------------------------------------------------------------------
+
+proc plain {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc register_name {inst} {
+  regsub {\$_[A-Za-z0-9_]+$} [plain $inst] {} name
+  regsub {\[\d+\]$} $name {} name
+  return $name
+}
+
+# Clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    if {[$driver findITerm $input] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm $input] getNet]
+  }
+  return "unknown"
+}
+
+# Midway between the early and the late arrival of the rising edge, in ps
+proc arrival {inst pin} {
+  set timer_pin [get_pins [$inst getName]/$pin]
+  return [expr {([get_property $timer_pin arrival_min_rise] + [get_property $timer_pin arrival_max_rise]) / 2.0}]
+}
+
+if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
+  set corner $::env(CLOCK_REPORT_CORNER)
+  set database $::env(CLOCK_REPORT_DB)
+  set spef [file rootname $database].spef
+  foreach file [list $database $spef $sdc] {
+    if {![file exists $file]} {
+      error "no $file"
+    }
+  }
+  foreach file $::env([dict get $corners $corner]) {
+    read_liberty $file
+  }
+  read_lef $::env(TECH_LEF)
+  foreach file [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
+    read_lef $file
+  }
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+
+  # Flops on clk_core, then the port registers and the macro clock pins
+  set block [ord::get_db_block]
+  set flops {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[regexp {^(clk|rclk|wclk)$} [[$iterm getMTerm] getName]] && [clock_root $iterm] eq "clk_core"} {
+          lappend macros [list [plain $inst]/[[$iterm getMTerm] getName] [arrival $inst [[$iterm getMTerm] getName]]]
+        }
+      }
+      continue
+    }
+    set name [$master getName]
+    if {![$master isSequential] || [string match ICG* $name] || [string match DLL* $name]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [clock_root $clock_pin] ne "clk_core"} {
+      continue
+    }
+    lappend flops [list [plain $inst] [register_name $inst] [arrival $inst CLK]]
+  }
+  if {$flops eq ""} {
+    error "no flops on clk_core in $database"
+  }
+
+  set arrivals [lmap flop $flops { lindex $flop 2 }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set sorted [lsort -real -index 2 $flops]
+  puts [format "result insertion %s %d %.2f %.2f %.2f %s %s" $corner [llength $flops] $mean \
+          [lindex $sorted 0 2] [lindex $sorted end 2] [lindex $sorted 0 0] [lindex $sorted end 0]]
+
+  set report [open $::env(CLOCK_REPORT_FILE) w]
+  puts $report [format "%-60s %10s %10s" "port register" "arrival" "from mean"]
+  set ports {}
+  foreach flop $sorted {
+    lassign $flop name base time
+    if {$base in $::port_registers} {
+      lappend ports [list $name $base [expr {$time - $mean}]]
+      puts $report [format "%-60s %10.2f %10.2f" $name $time [expr {$time - $mean}]]
+    }
+  }
+  foreach base $::port_registers {
+    if {[lsearch -exact -index 1 $ports $base] < 0} {
+      error "no port register $base on clk_core in $database"
+    }
+  }
+  set ports [lsort -real -index 2 $ports]
+  puts [format "result ports %s %d %.2f %.2f %s %s" $corner [llength $ports] \
+          [lindex $ports 0 2] [lindex $ports end 2] [lindex $ports 0 0] [lindex $ports end 0]]
+
+  puts $report [format "\n%-60s %10s %10s" "macro clock pin" "arrival" "offset"]
+  set offsets {}
+  foreach macro [lsort -index 0 $macros] {
+    lassign $macro pin time
+    lappend offsets [expr {$mean - $time}]
+    puts $report [format "%-60s %10.2f %10.2f" $pin $time [expr {$mean - $time}]]
+  }
+  close $report
+  if {$offsets eq ""} {
+    error "no macro clock pins on clk_core in $database"
+  }
+  puts [format "result macros %s %d %.2f %.2f %.2f" $corner [llength $offsets] \
+          [expr {[tcl::mathop::+ {*}$offsets] / double([llength $offsets])}] \
+          [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Every corner
+# ------------------------------------------------------------------------------
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(RESULTS_DIR)/7_final.odb"}]
+set report_dir $::env(RESULTS_DIR)/reports/clock_report
+file mkdir $report_dir
+puts "check: $database"
+
+set failures 0
+dict for {corner libraries} $corners {
+  set report $report_dir/$corner.txt
+  set result [exec timeout $time_limit env CLOCK_REPORT_CORNER=$corner CLOCK_REPORT_DB=$database \
+                CLOCK_REPORT_FILE=$report [info nameofexecutable] -exit [info script] 2>@ stderr]
+  if {![regexp -line {^result insertion \S+ (\d+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $result -> count mean low high low_pin high_pin]
+      || ![regexp -line {^result ports \S+ (\d+) (\S+) (\S+) (\S+) (\S+)$} $result -> ports early late early_pin late_pin]
+      || ![regexp -line {^result macros \S+ (\d+) (\S+) (\S+) (\S+)$} $result -> macros offset least most]} {
+    error "no clock figures at $corner"
+  }
+
+  puts [format "%s: clk_core insertion at %d flops: mean %.1f ps, min %.1f ps, max %.1f ps, skew %.1f ps" \
+          $corner $count $mean $low $high [expr {$high - $low}]]
+  puts [format "%s: earliest %s, latest %s" $corner $low_pin $high_pin]
+  puts [format "%s: macro clock %.1f ps ahead of the flop mean at %d pins (%.1f to %.1f ps), designed %.0f ps" \
+          $corner $offset $macros $least $most $macro_offset]
+
+  set spread [expr {max(abs($early), abs($late))}]
+  set line [format "%s: %d port registers from %+.1f to %+.1f ps about the mean (%s, %s)" \
+              $corner $ports $early $late $early_pin $late_pin]
+  if {$spread > $port_spread_limit} {
+    puts [format "FAIL: %s, %.1f ps off, over the %.0f ps limit (%s)" $line $spread $port_spread_limit $report]
+    incr failures
+  } else {
+    puts [format "pass: %s, within %.0f ps" $line $port_spread_limit]
+  }
+}
+
+if {$failures > 0} {
+  puts "clock_report: $failures corners with port registers off the mean"
+  exit 1
+}
+puts "clock_report: port registers within $port_spread_limit ps of the mean at every corner"
