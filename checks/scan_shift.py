@@ -15,8 +15,9 @@ CHECKED_BITS = 256
 MINIMUM_BITS = 32
 TIME_LIMIT   = 1800
 
-NETLIST = os.environ.get("CHECK_NETLIST", "build/dpd_adapter/7_final.v")
-WORK    = os.environ.get("CHECK_WORK", "build/checks/scan_shift")
+RESULTS = os.environ.get("RESULTS", "build/dpd_adapter")
+NETLIST = os.environ.get("CHECK_NETLIST", f"{RESULTS}/7_final.v")
+WORK    = os.environ.get("SCAN_SHIFT_DIR", "build/checks/scan_shift")
 
 failures = []
 

@@ -11,7 +11,7 @@ import sys
 OUTPUTS    = ["coef_valid", "coef_commit", "coef_beat", "hreadyout", "hresp", "irq", "scan_out"]
 TIME_LIMIT = 1200
 
-WORK = os.environ.get("CHECK_WORK", "build/checks/xcheck")
+WORK = os.environ.get("XCHECK_DIR", "build/checks/xcheck")
 
 failures = []
 
