@@ -1,0 +1,182 @@
+// ============================================================================
+// dpd_capture_driver.sv: capture beats, slot strobes and temperature code
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dpd_capture_driver (
+  input  logic        clk_core,
+  output logic        cap_valid,
+  output logic [63:0] cap_data,
+  output logic        tdd_tx_strobe,
+  output logic        tdd_rx_strobe,
+  output logic [11:0] temp_code
+);
+
+  localparam int  BEATS_DEPTH = 16384;
+  localparam int  QUEUE_DEPTH = 8;
+  localparam int  HALF_BEATS  = 512;
+  localparam real DRIVE_DELAY = 0.05;
+
+  localparam int SOURCE_FILE    = 0;
+  localparam int SOURCE_PATTERN = 1;
+  localparam int SOURCE_NONE    = 2;
+
+  logic [63:0] beats [BEATS_DEPTH];
+
+  // Pending halves
+  logic [11:0] request_temp   [QUEUE_DEPTH];
+  int          request_source [QUEUE_DEPTH];
+  int          request_base   [QUEUE_DEPTH];
+  int          request_head;
+  int          request_tail;
+
+  // Half in progress
+  int          active_source;
+  int          active_base;
+  int          beat_index;
+  bit          active;
+  bit          rx_due;
+  bit          temp_due;
+  logic [11:0] temp_next;
+  bit          junk_beats;
+  int          phase;
+  int          halves_done;
+  int          error_count;
+
+  initial begin
+    request_head  = 0;
+    request_tail  = 0;
+    active_source = SOURCE_NONE;
+    active_base   = 0;
+    beat_index    = 0;
+    active        = 1'b0;
+    rx_due        = 1'b0;
+    temp_due      = 1'b0;
+    temp_next     = 12'h000;
+    junk_beats    = 1'b1;
+    phase         = 0;
+    halves_done   = 0;
+    error_count   = 0;
+    cap_valid     = 1'b0;
+    cap_data      = 64'h0;
+    tdd_tx_strobe = 1'b0;
+    tdd_rx_strobe = 1'b0;
+    temp_code     = 12'h000;
+  end
+
+  // Pattern beats
+  // A fixed mix of the seed and the beat number, so that the expected bank
+  // contents can be formed again from the same two numbers.
+  function automatic logic [63:0] pattern_beat(input int seed, input int index);
+    logic [63:0] mix;
+    mix = {32'(seed), 32'(index)} * 64'h9E37_79B9_7F4A_7C15;
+    mix = mix ^ (mix >> 29);
+    mix = mix * 64'hBF58_476D_1CE4_E5B9;
+    mix = mix ^ (mix >> 32);
+    return mix;
+  endfunction
+
+  function automatic logic [63:0] beat_value(input int source, input int base, input int index);
+    if (source == SOURCE_FILE) begin
+      return beats[base + index];
+    end
+    return pattern_beat(base, index);
+  endfunction
+
+  task automatic load_beats(input string file_name);
+    for (int i = 0; i < BEATS_DEPTH; i++) begin
+      beats[i] = 64'h0;
+    end
+    $readmemh(file_name, beats);
+  endtask
+
+  // Requests from the scenario
+  task automatic request_half(input logic [11:0] temp, input int source, input int base);
+    if (request_tail - request_head >= QUEUE_DEPTH) begin
+      error_count = error_count + 1;
+      $display("CHECK FAILED at %0.3f ns [capture driver]: more than %0d halves queued", $realtime, QUEUE_DEPTH);
+      return;
+    end
+    request_temp[request_tail % QUEUE_DEPTH]   = temp;
+    request_source[request_tail % QUEUE_DEPTH] = source;
+    request_base[request_tail % QUEUE_DEPTH]   = base;
+    request_tail = request_tail + 1;
+  endtask
+
+  task automatic request_rx_strobe();
+    rx_due = 1'b1;
+  endtask
+
+  task automatic set_temp(input logic [11:0] temp);
+    temp_next = temp;
+    temp_due  = 1'b1;
+  endtask
+
+  function automatic bit idle();
+    return !active && request_head == request_tail;
+  endfunction
+
+  task automatic wait_idle();
+    while (!idle()) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Beat cadence
+  // A beat slot comes every third cycle. A strobe is placed in the cycle
+  // just before a slot, so the half's first beat follows it directly. Slots
+  // outside a half carry random beats, which the block must ignore. Every
+  // output changes DRIVE_DELAY after the rising edge.
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      #(DRIVE_DELAY);
+      phase = (phase == 2) ? 0 : phase + 1;
+
+      tdd_tx_strobe = 1'b0;
+      tdd_rx_strobe = 1'b0;
+      cap_valid     = 1'b0;
+      cap_data      = {$urandom, $urandom};
+
+      if (rx_due) begin
+        tdd_rx_strobe = 1'b1;
+        rx_due        = 1'b0;
+      end
+
+      if (temp_due) begin
+        temp_code = temp_next;
+        temp_due  = 1'b0;
+      end
+
+      if (phase == 0) begin
+        if (active) begin
+          cap_valid  = 1'b1;
+          cap_data   = beat_value(active_source, active_base, beat_index);
+          beat_index = beat_index + 1;
+          if (beat_index == HALF_BEATS) begin
+            active      = 1'b0;
+            halves_done = halves_done + 1;
+          end
+        end else if (junk_beats) begin
+          cap_valid = 1'b1;
+        end
+      end
+
+      if (phase == 2 && !active && request_head != request_tail) begin
+        tdd_tx_strobe = 1'b1;
+        temp_code     = request_temp[request_head % QUEUE_DEPTH];
+        active_source = request_source[request_head % QUEUE_DEPTH];
+        active_base   = request_base[request_head % QUEUE_DEPTH];
+        request_head  = request_head + 1;
+        beat_index    = 0;
+        if (active_source == SOURCE_NONE) begin
+          halves_done = halves_done + 1;
+        end else begin
+          active = 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
