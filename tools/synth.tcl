@@ -61,7 +61,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Build
 # ----------------------------------------------------------------------------
 
-synthesize -stages $::env(SYNTH_STAGES)
+synthesize -effort high -stages $::env(SYNTH_STAGES)
 
 write_netlist $::env(SYNTH_NETLIST)
 
