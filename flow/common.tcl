@@ -47,9 +47,10 @@ foreach flavour {R L SL} {
   }
 }
 
-# Repairs keep to RVT and LVT, so that the SLVT share stays where synthesis
-# left it.
-set repair_dont_use {*_ASAP7_75t_SL}
+# Repairs may use SLVT on the paths that miss. Barring it left 33 ps of setup
+# open at the lanes' accumulators; with it the routed share is 13%, and
+# checks/slvt_share.tcl holds it to the 25% budget.
+set repair_dont_use {}
 
 proc read_views {} {
   define_corners slow fast

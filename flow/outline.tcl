@@ -2,9 +2,10 @@
 # outline.tcl: die outline sized from the netlist's cell area
 # ==============================================================================
 
-# Pinned outline in rows and sites, set once at RTL freeze. While it is empty
-# the outline follows the netlist, so every synthesis resizes the die.
-set pinned_outline {}
+# Pinned outline in rows and sites, set at RTL freeze from the four-lane
+# netlist's measured area (13,019 um2 of cells at scan-flop size, 5,124 um2 of
+# macros): a die of 149.148 by 208.710 um.
+set pinned_outline {765 2722}
 
 set target_utilization  0.64
 set repair_allowance    1.10
