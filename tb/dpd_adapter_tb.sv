@@ -44,6 +44,7 @@ module dpd_adapter_tb;
 
   localparam logic [31:0] STATUS_INITIALIZED = 32'h0000_0001;
   localparam logic [31:0] STATUS_BUSY        = 32'h0000_0002;
+  localparam logic [31:0] STATUS_DRIFT_PEND  = 32'h0000_0008;
   localparam logic [31:0] STATUS_ARMED       = 32'h0000_0010;
   localparam logic [31:0] STATUS_HALF0_FULL  = 32'h0000_0020;
   localparam logic [31:0] STATUS_HALF1_FULL  = 32'h0000_0040;
@@ -1099,36 +1100,40 @@ module dpd_adapter_tb;
   endtask
 
   task automatic check_capture_and_overrun(input int seed_a, input int seed_b);
-    bit ok;
-    int words [4];
-    words = '{0, 1, 77, 255};
+    int words [5];
+    words = '{0, 1, 77, 200, 255};
 
-    reg_write(ADDR_CTRL, CTRL_IRQ_ERROR);
+    reg_write(ADDR_CTRL, CTRL_IRQ_ERROR | CTRL_AUTO_ARM);
     reg_write(ADDR_CMD, CMD_ARM);
     reg_check(ADDR_STATUS, STATUS_ARMED, 32'hFFFF_FFFF, "STATUS after ARM");
-    reg_check(ADDR_CMD, CMD_ARM, 32'hFFFF_FFFF, "CMD with ARM pending");
+    reg_check(ADDR_CMD, CMD_ARM, 32'hFFFF_FFFF, "CMD with ARMED");
 
-    // Half 0
+    // Half 0, with a strobe in mid-capture that must be ignored
     u_capture.request_half(12'h321, SOURCE_PATTERN, seed_a);
     while (u_capture.beat_index < 40 || !u_capture.active) begin
       @(posedge clk_core);
     end
-    reg_check(ADDR_STATUS, STATUS_CAPTURING, 32'hFFFF_FFFF, "STATUS while capturing half 0");
-    reg_check(ADDR_CMD, 32'h0, 32'hFFFF_FFFF, "CMD once the capture started");
+    reg_check(ADDR_STATUS, STATUS_CAPTURING | STATUS_ARMED, 32'hFFFF_FFFF, "STATUS while capturing half 0");
+    reg_write(ADDR_CMD, CMD_ARM);
+    reg_check(ADDR_CMD, CMD_ARM, 32'hFFFF_FFFF, "CMD while capturing with AUTO_ARM");
+    while (u_capture.beat_index < 300) begin
+      @(posedge clk_core);
+    end
+    u_capture.request_tx_strobe(12'h3AA);
     u_capture.wait_idle();
     core_cycles(12);
-    reg_check(ADDR_STATUS, STATUS_HALF0_FULL, 32'hFFFF_FFFF, "STATUS after half 0");
+    reg_check(ADDR_STATUS, STATUS_HALF0_FULL | STATUS_ARMED, 32'hFFFF_FFFF, "STATUS after half 0");
     foreach (words[i]) begin
       cap_check(0, words[i], pattern_word(seed_a, words[i], 1'b0), "reference half 0");
       cap_check(2, words[i], pattern_word(seed_a, words[i], 1'b1), "observation half 0");
     end
 
     // Half 1
-    reg_write(ADDR_CMD, CMD_ARM);
     u_capture.request_half(12'h322, SOURCE_PATTERN, seed_b);
     u_capture.wait_idle();
     core_cycles(12);
-    reg_check(ADDR_STATUS, STATUS_HALF0_FULL | STATUS_HALF1_FULL, 32'hFFFF_FFFF, "STATUS after half 1");
+    reg_check(ADDR_STATUS, STATUS_HALF0_FULL | STATUS_HALF1_FULL | STATUS_ARMED, 32'hFFFF_FFFF,
+              "STATUS after half 1");
     foreach (words[i]) begin
       cap_check(1, words[i], pattern_word(seed_b, words[i], 1'b0), "reference half 1");
       cap_check(3, words[i], pattern_word(seed_b, words[i], 1'b1), "observation half 1");
@@ -1139,7 +1144,6 @@ module dpd_adapter_tb;
     end
 
     // Strobes that find both halves full
-    reg_write(ADDR_CMD, CMD_ARM);
     u_capture.request_half(12'h323, SOURCE_NONE, 0);
     u_capture.wait_idle();
     core_cycles(12);
@@ -1183,6 +1187,7 @@ module dpd_adapter_tb;
     reg_check(ADDR_COMMIT_COUNT, 32'h3, 32'hFFFF_FFFF, "COMMIT_COUNT after a restart and two halves");
     reg_check(ADDR_STATUS, STATUS_INITIALIZED | STATUS_ARMED | STATUS_COMMIT, STATUS_NO_ALPHA,
               "STATUS after the halves");
+    reg_check(ADDR_TEMP_REF, 32'h322, 32'hFFFF_FFFF, "TEMP_REF from the capture temperature of half 1");
     reg_read(ADDR_TURNAROUND, data);
     if (data == 0 || data > 28) begin
       fail($sformatf("TURNAROUND reads %0d, expected 1 to 28", data));
@@ -1371,6 +1376,9 @@ module dpd_adapter_tb;
     logic [31:0] data;
     int          marked_words [4];
 
+    // The slope table carries no reset and must keep its contents
+    write_slopes();
+
     // Mid-capture
     marked_words = '{110, 128, 200, 255};
     foreach (marked_words[i]) begin
@@ -1455,16 +1463,49 @@ module dpd_adapter_tb;
       fail("a set appeared before any restart");
     end
     reg_write(ADDR_CMD, CMD_RESTART);
-    wait_sets(base + 2, SET_LIMIT, ok);
+    wait_sets(base + 1, SET_LIMIT, ok);
     if (!ok) begin
       return;
     end
     check_set_identity(base, "set after RESTART");
-    reg_poll(ADDR_STATUS, 32'h0, STATUS_BUSY, "engine idle after the half", ok);
+
+    // Two drift requests while the half is in hand give one step after it
+    // The step runs at the capture temperature, so dT is 0 and the set must
+    // equal the half's own.
+    reg_poll_at_least(ADDR_UPDATE_COUNT, 1, "first update of the half", ok);
+    reg_write(ADDR_CMD, CMD_DRIFT);
+    reg_write(ADDR_CMD, CMD_DRIFT);
+    reg_check(ADDR_CMD, CMD_DRIFT, 32'hFFFF_FFFF, "CMD with a drift step pending");
+    reg_check(ADDR_STATUS, STATUS_INITIALIZED | STATUS_BUSY | STATUS_DRIFT_PEND | STATUS_HALF0_FULL | STATUS_COMMIT,
+              STATUS_NO_ALPHA, "STATUS with a half in hand and a drift step pending");
+    wait_sets(base + 2, SET_LIMIT, ok);
+    if (!ok) begin
+      return;
+    end
+    reg_check(ADDR_UPDATE_COUNT, 32'h4, 32'hFFFF_FFFF, "UPDATE_COUNT once the first set after the drift request is sent");
+    wait_sets(base + 3, SET_LIMIT, ok);
+    if (!ok) begin
+      return;
+    end
+    for (int term = 0; term < 32; term++) begin
+      if (u_monitor.coefficient(base + 2, term) !== u_monitor.coefficient(base + 1, term)) begin
+        fail($sformatf("drift step at the capture temperature changed term %0d from 0x%09h to 0x%09h", term,
+                       u_monitor.coefficient(base + 1, term), u_monitor.coefficient(base + 2, term)));
+      end
+    end
+    core_cycles(600);
+    if (u_monitor.sets_received != base + 3) begin
+      fail("two drift requests gave more than one drift step");
+    end
+    reg_poll(ADDR_STATUS, 32'h0, STATUS_BUSY, "engine idle after the half and the drift step", ok);
     reg_check(ADDR_UPDATE_COUNT, 32'h4, 32'hFFFF_FFFF, "UPDATE_COUNT after one half of four updates");
-    reg_check(ADDR_COMMIT_COUNT, 32'h2, 32'hFFFF_FFFF, "COMMIT_COUNT after a restart and a half");
-    reg_check(ADDR_STATUS, STATUS_INITIALIZED | STATUS_COMMIT, STATUS_NO_ALPHA, "STATUS after the half");
-    check_coef_readback(base + 1, 0, 7, "after the half");
+    reg_check(ADDR_COMMIT_COUNT, 32'h3, 32'hFFFF_FFFF, "COMMIT_COUNT after a restart, a half and a drift step");
+    reg_check(ADDR_STATUS, STATUS_INITIALIZED | STATUS_COMMIT, STATUS_NO_ALPHA, "STATUS after the drift step");
+    reg_check(ADDR_CMD, 32'h0, 32'hFFFF_FFFF, "CMD after the drift step");
+    reg_check(ADDR_TEMP_REF, 32'h0CC, 32'hFFFF_FFFF, "TEMP_REF after the half and the drift step");
+    check_coef_readback(base + 2, 0, 7, "after the drift step");
+    reg_check(slope_i_addr(30), 32'(slope_value(30, 1'b0)), 32'hFFFF_FFFF, "SLOPE_I[30] kept through core resets");
+    reg_check(slope_q_addr(30), 32'(slope_value(30, 1'b1)), 32'hFFFF_FFFF, "SLOPE_Q[30] kept through core resets");
 
     // Mid coefficient transfer
     base = u_monitor.sets_received;

@@ -37,6 +37,8 @@ module dpd_capture_driver (
   int          beat_index;
   bit          active;
   bit          rx_due;
+  bit          tx_due;
+  logic [11:0] tx_temp;
   bit          temp_due;
   logic [11:0] temp_next;
   bit          junk_beats;
@@ -52,6 +54,8 @@ module dpd_capture_driver (
     beat_index    = 0;
     active        = 1'b0;
     rx_due        = 1'b0;
+    tx_due        = 1'b0;
+    tx_temp       = 12'h000;
     temp_due      = 1'b0;
     temp_next     = 12'h000;
     junk_beats    = 1'b1;
@@ -108,6 +112,12 @@ module dpd_capture_driver (
     rx_due = 1'b1;
   endtask
 
+  // A lone strobe between beat slots, outside the half sequence
+  task automatic request_tx_strobe(input logic [11:0] temp);
+    tx_temp = temp;
+    tx_due  = 1'b1;
+  endtask
+
   task automatic set_temp(input logic [11:0] temp);
     temp_next = temp;
     temp_due  = 1'b1;
@@ -147,6 +157,12 @@ module dpd_capture_driver (
       if (temp_due) begin
         temp_code = temp_next;
         temp_due  = 1'b0;
+      end
+
+      if (tx_due && phase == 1) begin
+        tdd_tx_strobe = 1'b1;
+        temp_code     = tx_temp;
+        tx_due        = 1'b0;
       end
 
       if (phase == 0) begin
