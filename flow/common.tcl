@@ -72,9 +72,23 @@ proc read_views {} {
 
 proc read_constraints {} {
   global sdc_file repair_dont_use
+  set_mode func
   read_sdc $sdc_file
   source [env_needed SETRC_FILE]
   set_dont_use [concat [env_needed DONT_USE_CELLS] $repair_dont_use]
+}
+
+# Behind the tree every repair also sees scan shift. Both clocks then run
+# from one tester source, so the crossings between them carry hold checks
+# that functional mode lacks; without this mode 45 of them missed hold by up
+# to 160 ps at sign-off.
+proc add_shift_mode {} {
+  read_sdc -mode shift [env_needed SHIFT_SDC_FILE]
+  define_scene shift_slow -mode shift -liberty [env_needed LIB_FILES]
+  define_scene shift_fast -mode shift -liberty [env_needed FAST_LIB_FILES]
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
 }
 
 # Stage checkpoints; behind the tree the constraints count port budgets from
@@ -86,6 +100,7 @@ proc load_stage {{tree_built 0}} {
   read_constraints
   if {$tree_built} {
     set_propagated_clock [all_clocks]
+    add_shift_mode
   }
 }
 
@@ -268,8 +283,8 @@ proc read_extraction {name} {
   global reports_dir
   extract_parasitics -ext_model_file [env_needed RCX_RULES]
   write_spef $reports_dir/$name.spef
-  read_spef -corner slow $reports_dir/$name.spef
-  read_spef -corner fast $reports_dir/$name.spef
+  # One set of extraction rules serves every corner and both modes' scenes
+  read_spef $reports_dir/$name.spef
 }
 
 # ------------------------------------------------------------------------------

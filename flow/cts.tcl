@@ -204,6 +204,7 @@ close $report
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+add_shift_mode
 estimate_parasitics -placement
 
 set setup_margin  10.0

@@ -37,12 +37,11 @@ write_verilog -remove_cells $physical_cells [env_needed FINAL_NETLIST]
 # Parasitics and timing
 # ------------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so the slow and fast corners share
-# one SPEF.
+# The kit has one set of extraction rules, so every corner of both modes
+# shares one SPEF.
 extract_parasitics -ext_model_file [env_needed RCX_RULES]
 write_spef [env_needed FINAL_SPEF]
-read_spef -corner slow [env_needed FINAL_SPEF]
-read_spef -corner fast [env_needed FINAL_SPEF]
+read_spef [env_needed FINAL_SPEF]
 report_stage 7_final
 
 # ------------------------------------------------------------------------------
