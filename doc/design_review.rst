@@ -2,9 +2,9 @@
 .. design_review.rst: review findings on the plan and their coverage
 .. ===========================================================================
 
-===============
+=============
 Design Review
-===============
+=============
 
 1 Findings
 ==========

@@ -2,9 +2,9 @@
 .. integration.rst: notes for placing the block on the radio-unit chip
 .. ===========================================================================
 
-=========================
+=======================
 DPD Adapter Integration
-=========================
+=======================
 
 1 Hand-off Views
 ================

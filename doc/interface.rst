@@ -2,9 +2,9 @@
 .. interface.rst: ports, registers and their observable behaviour
 .. ===========================================================================
 
-=======================
+=====================
 DPD Adapter Interface
-=======================
+=====================
 
 1 Ports
 =======
@@ -12,40 +12,40 @@ DPD Adapter Interface
 The ports are listed in the following table. The prefixes are fixed, because
 the port budgets match on them.
 
-=====================  =====  ====  ==========  ==========  =====================
-Port                   Dir    Bits  Edge        Clock       Budget
-=====================  =====  ====  ==========  ==========  =====================
-``cap_valid``          in     1     west        clk_core    input 270 ps
-``cap_data``           in     64    west        clk_core    input 270 ps
-``coef_valid``         out    1     west        clk_core    output 270 ps
-``coef_beat``          out    3     west        clk_core    output 270 ps
-``coef_data``          out    144   west        clk_core    output 270 ps
-``coef_commit``        out    1     west        clk_core    output 270 ps
-``tdd_tx_strobe``      in     1     south       clk_core    input 370 ps
-``tdd_rx_strobe``      in     1     south       clk_core    input 370 ps
-``temp_code``          in     12    south       clk_core    input 370 ps
-``hclk``               in     1     south       clock
-``hresetn``            in     1     south       clk_fabric  input 1.25 ns
-``hsel``               in     1     south       clk_fabric  input 1.25 ns
-``haddr``              in     12    south       clk_fabric  input 1.25 ns
-``htrans``             in     2     south       clk_fabric  input 1.25 ns
-``hwrite``             in     1     south       clk_fabric  input 1.25 ns
-``hsize``              in     3     south       clk_fabric  input 1.25 ns
-``hburst``             in     3     south       clk_fabric  input 1.25 ns
-``hprot``              in     4     south       clk_fabric  input 1.25 ns
-``hwdata``             in     32    south       clk_fabric  input 1.25 ns
-``hready``             in     1     south       clk_fabric  input 1.25 ns
-``hreadyout``          out    1     south       clk_fabric  output 1.25 ns
-``hresp``              out    1     south       clk_fabric  output 1.25 ns
-``hrdata``             out    32    south       clk_fabric  output 1.25 ns
-``irq``                out    1     south       clk_fabric  output 1.25 ns
-``clk_core``           in     1     south       clock
-``rst_core_n``         in     1     south       asynchronous
-``scan_en``            in     1     south       both        shift mode only
-``scan_mode``          in     1     south       both        shift mode only
-``scan_in``            in     24    south       both        shift mode only
-``scan_out``           out    24    south       both        shift mode only
-=====================  =====  ====  ==========  ==========  =====================
+=================  ===  ====  =====  ============  ===============
+Port               Dir  Bits  Edge   Clock         Budget
+=================  ===  ====  =====  ============  ===============
+``cap_valid``      in   1     west   clk_core      input 270 ps
+``cap_data``       in   64    west   clk_core      input 270 ps
+``coef_valid``     out  1     west   clk_core      output 270 ps
+``coef_beat``      out  3     west   clk_core      output 270 ps
+``coef_data``      out  144   west   clk_core      output 270 ps
+``coef_commit``    out  1     west   clk_core      output 270 ps
+``tdd_tx_strobe``  in   1     south  clk_core      input 370 ps
+``tdd_rx_strobe``  in   1     south  clk_core      input 370 ps
+``temp_code``      in   12    south  clk_core      input 370 ps
+``hclk``           in   1     south  clock
+``hresetn``        in   1     south  clk_fabric    input 1.25 ns
+``hsel``           in   1     south  clk_fabric    input 1.25 ns
+``haddr``          in   12    south  clk_fabric    input 1.25 ns
+``htrans``         in   2     south  clk_fabric    input 1.25 ns
+``hwrite``         in   1     south  clk_fabric    input 1.25 ns
+``hsize``          in   3     south  clk_fabric    input 1.25 ns
+``hburst``         in   3     south  clk_fabric    input 1.25 ns
+``hprot``          in   4     south  clk_fabric    input 1.25 ns
+``hwdata``         in   32    south  clk_fabric    input 1.25 ns
+``hready``         in   1     south  clk_fabric    input 1.25 ns
+``hreadyout``      out  1     south  clk_fabric    output 1.25 ns
+``hresp``          out  1     south  clk_fabric    output 1.25 ns
+``hrdata``         out  32    south  clk_fabric    output 1.25 ns
+``irq``            out  1     south  clk_fabric    output 1.25 ns
+``clk_core``       in   1     south  clock
+``rst_core_n``     in   1     south  asynchronous
+``scan_en``        in   1     south  both          shift mode only
+``scan_mode``      in   1     south  both          shift mode only
+``scan_in``        in   24    south  both          shift mode only
+``scan_out``       out  24    south  both          shift mode only
+=================  ===  ====  =====  ============  ===============
 
 Every ``clk_core`` input and output passes exactly one register between the
 port and the logic, so the port budgets bind only that register. The west pin

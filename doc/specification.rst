@@ -2,9 +2,9 @@
 .. specification.rst: DPD adapter specification and implementation plan
 .. ===========================================================================
 
-=================================
+===============================
 DPD Adapter Block Specification
-=================================
+===============================
 
 1 Design
 ========
@@ -30,7 +30,7 @@ observation samples x, which the neighbor delivers already scaled to the
 reference level, and the desired response is the reference sample d. Update n
 computes the following.
 
-1. The basis vector phi(n) of 32 terms 2^(b_k) x(n-m) |x(n-m)|^(k-1), for the
+1. The basis vector phi(n) of 32 terms 2^(b_k) x(n-m) abs(x(n-m))^(k-1), for the
    orders k = 1, 3, 5, 7 and the taps m = 0 to 7. The shifts b_3, b_5 and b_7
    are register fields from 0 to 7, and b_1 = 0.
 2. Pass one: the product vector g = Q phi and the quadratic form
@@ -53,12 +53,12 @@ normal backoff. The predistorter applies the same shifts.
 The block has two clocks, asynchronous to each other, listed in the following
 table.
 
-=============  ==========  ===========  ============  ============  =========
-Clock          Port        Period       Setup unc.    Hold unc.     Domain
-=============  ==========  ===========  ============  ============  =========
-``clk_core``   clk_core    678.168 ps   20 ps         8 ps          engine
-``clk_fabric`` hclk        2.5 ns       75 ps         8 ps          bus slave
-=============  ==========  ===========  ============  ============  =========
+==============  ==========  ===========  ============  ============  =========
+Clock           Port        Period       Setup unc.    Hold unc.     Domain
+==============  ==========  ===========  ============  ============  =========
+``clk_core``    clk_core    678.168 ps   20 ps         8 ps          engine
+``clk_fabric``  hclk        2.5 ns       75 ps         8 ps          bus slave
+==============  ==========  ===========  ============  ============  =========
 
 ``rst_core_n`` is asserted asynchronously and passes a two-stage reset
 synchronizer (``dpd_reset_sync``) in both directions. Every register behind it
@@ -519,28 +519,30 @@ involves them is an estimate.
 ===========
 
 The die is a rectangle of 1.4 to 1 with the west edge long, sized for 64%
-utilization of cells and macros. The first outline is 134 um wide and 188 um
-tall. It is resized once from the measured area before RTL freeze and then
-fixed. Every region edge is derived by query from the macros' LEF sizes plus a
-halo of 1 um. The data flow runs from the west edge through the capture column
-to a central spine, out to two lane columns, and back through the north band
-to the west edge. The regions are listed in the following table for the first
-outline, with x from the west edge and y from the south edge.
-
-=======================  =========  ==========  ===============================================
-Region                   x (um)     y (um)      Contents
-=======================  =========  ==========  ===============================================
-West port column         0 to 4     0 to 188    cap and coef port registers in pin order
-Capture channel          4 to 11    0 to 188    capture packing and bank port logic
-Capture column           11 to 28   8 to 180    four capture banks, R0, pins west
-Bank column A            29 to 38   25 to 163   covariance banks 0 to 3, MY, pins east
-Lanes 0 and 1            38 to 74   25 to 163   each lane facing its two banks
-Spine                    74 to 88   25 to 163   basis, gain unit, sequencer
-Lanes 2 and 3            88 to 124  25 to 163   each lane facing its two banks
-Bank column B            124 to 134 25 to 163   covariance banks 4 to 7, R0, pins west
-North band               29 to 134  163 to 188  coefficient store, slope table
-South band               29 to 134  0 to 25     register bus slave, registers, south ports
-=======================  =========  ==========  ===============================================
+utilization of cells and macros. The outline was sized once from the measured
+area of the four-lane netlist, 13,019 um2 of cells counted at scan-flop size
+with 10% for tree, hold and repair buffers, and 5,124 um2 of macros, and then
+frozen at 149.148 by 208.710 um (765 rows of 2,722 sites inside a margin of
+1.08 um). Every region edge is derived by query from the macros' LEF sizes
+plus a halo of 1 um. The data flow runs from the west edge through the capture
+column to a central spine, out to two lane columns, and back through the north
+band to the west edge. The regions of the frozen outline are listed in the
+following table, with x from the west edge and y from the south edge, rounded
+to 0.1 um.
+================  ==============  ==============  ==========================================
+Region            x (um)          y (um)          Contents
+================  ==============  ==============  ==========================================
+West port column  1.1 to 5        1.1 to 207.6    cap and coef port registers in pin order
+Capture channel   5 to 11         1.1 to 207.6    capture packing and bank port logic
+Capture column    12.0 to 28.8    18.4 to 189.5   four capture banks, R0, pins west
+Bank column A     30.8 to 39.1    34.2 to 174.6   covariance banks 0 to 3, MY, pins east
+Lanes 0 and 1     40.1 to 82.4    34.2 to 174.6   each lane facing its two banks
+Spine             82.4 to 96.4    34.2 to 174.6   basis, gain unit, sequencer
+Lanes 2 and 3     96.4 to 138.7   34.2 to 174.6   each lane facing its two banks
+Bank column B     139.7 to 148.1  34.2 to 174.6   covariance banks 4 to 7, R0, pins west
+North band        30.8 to 148.1   174.6 to 207.6  coefficient store, slope table
+South band        30.8 to 148.1   1.1 to 34.2     register bus slave, registers, south ports
+================  ==============  ==============  ==========================================
 
 Each lane's bank-port, pipeline and accumulator registers are placed by script
 as bit-ordered columns facing its banks' data pins, a lane spanning its two

@@ -1,0 +1,35 @@
+.. ===========================================================================
+.. runs.rst: table of the layout runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Every run that decided something is listed in the following table, with the
+commit it was made from. Setup and hold are the flow's own figures on
+extracted wires at the stage reached, unless the row says sign-off; WNS and
+TNS are for setup. Figures that involve the SRAM macros rest on their
+typical-only views and are estimates. Each run has a record beside this file.
+
+=====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
+Run    Commit    Stage reached           WNS (ps)    TNS (ns)  Hold (ps)   Overflow  DRC   Cells   Area (um2)
+=====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
+R01    3ddcada   synthesis, L = 8        -222.7 (1)  -88.4     n/a         n/a       n/a   128549  23570 (2)
+R02    7299f74   finish, L = 4           -33.6       -5.9      +7.2        43        0     81101   19676
+R03    7299f74   sign-off timing of R02  -26.5       -3.1      -162 (3)    n/a       n/a   n/a     n/a
+R04    7299f74   clock tree (4)          -41.8       -11.9     +1.3        n/a       n/a   79074   19364
+R05    7299f74   detailed route (5)      +10.9 (6)   0.0 (6)   +8.9 (6)    132       1267  79074   19342
+R06    7299f74   finish (7)              +7.1        0.0       +9.4        29        0     79074   19402
+R07    f2c63f0   finish                  +14.6       0.0       +9.4        42        0     79074   19461
+=====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
+
+Notes on the table:
+
+1. Synthesis estimate with ideal clocks, before any repair.
+2. Including 5,124 um2 of macros.
+3. Scan shift at the SS corner; functional hold passed.
+4. R02 with synthesis at high effort.
+5. R04 with SLVT open to repair.
+6. At global route after repair; detailed routing did not close.
+7. R05 with the outline pinned at 765 rows by 2,722 sites.
