@@ -90,3 +90,8 @@ reason = "the tester drives rst_core_n in step with both clocks while scan_mode 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot"]
+reason = "a word slave with single transfers and no protection levels reads neither attribute, as the interface description states"
