@@ -13,8 +13,10 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram_32x46} {
 read_def $::env(PICTURE_DEF)
 
 set show_power   [expr {[info exists ::env(PICTURE_POWER)] && $::env(PICTURE_POWER)}]
+set show_wires   [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 set resolution   [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
-set options      [list "Nets/Power" $show_power "Nets/Ground" $show_power "Instances/Physical/Fill cell" false]
+set options      [list "Nets/Power" $show_power "Nets/Ground" $show_power "Nets/Signal" $show_wires \
+                      "Nets/Clock" $show_wires "Instances/Physical/Fill cell" false]
 set arguments {}
 foreach {name value} $options {
   lappend arguments -display_option [list $name $value]
