@@ -1353,6 +1353,55 @@ module dpd_adapter_tb;
               "COEF_Q[9] after COEF_I[5] returns the latched Q of w_5");
   endtask
 
+  // Two halves of the same data, each after a restart with the engine idle,
+  // must give the same set when the first is processed at an s outside 4 to
+  // 12 and the second at the value that it is clamped to.
+  task automatic clamp_half(input logic [31:0] config_value, input int seed, input string what,
+                            output int set_index, output bit ok);
+    int base;
+    base = u_monitor.sets_received;
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_CONFIG, config_value);
+    reg_write(ADDR_CMD, CMD_RESTART);
+    wait_sets(base + 1, SET_LIMIT, ok);
+    if (!ok) begin
+      return;
+    end
+    check_set_identity(base, {what, ": set after RESTART"});
+    reg_write(ADDR_CMD, CMD_ARM);
+    u_capture.request_half(12'h155, SOURCE_PATTERN, seed);
+    u_capture.wait_idle();
+    reg_write(ADDR_CTRL, CTRL_ENABLE);
+    wait_sets(base + 2, SET_LIMIT, ok);
+    if (!ok) begin
+      return;
+    end
+    reg_poll(ADDR_STATUS, 32'h0, STATUS_BUSY | STATUS_HALF0_FULL | STATUS_HALF1_FULL, {what, ": engine idle"}, ok);
+    set_index = base + 1;
+  endtask
+
+  task automatic check_s_clamp(input logic [3:0] s_outside, input logic [3:0] s_clamped, input int seed);
+    bit ok;
+    int outside_set;
+    int clamped_set;
+    clamp_half(32'h0001_6420 | 32'(s_outside), seed, $sformatf("half at s %0d", s_outside), outside_set, ok);
+    if (!ok) begin
+      return;
+    end
+    clamp_half(32'h0001_6420 | 32'(s_clamped), seed, $sformatf("half at s %0d", s_clamped), clamped_set, ok);
+    if (!ok) begin
+      return;
+    end
+    for (int term = 0; term < 32; term++) begin
+      if (u_monitor.coefficient(outside_set, term) !== u_monitor.coefficient(clamped_set, term)) begin
+        fail($sformatf("term %0d after a half at s %0d is 0x%09h, at s %0d 0x%09h", term, s_outside,
+                       u_monitor.coefficient(outside_set, term), s_clamped,
+                       u_monitor.coefficient(clamped_set, term)));
+      end
+    end
+    reg_write(ADDR_CTRL, 32'h0);
+  endtask
+
   task automatic test_registers();
     check_reset_values("after reset");
     check_unmapped();
@@ -1362,6 +1411,8 @@ module dpd_adapter_tb;
     check_capture_and_overrun(random_seed(), random_seed());
     check_engine_counts();
     check_drift();
+    check_s_clamp(4'd15, 4'd12, random_seed());
+    check_s_clamp(4'd1, 4'd4, random_seed());
   endtask
 
   // ==========================================================================
@@ -1701,6 +1752,7 @@ module dpd_adapter_tb;
     config_value = {7'h0, 9'd2, 1'b0, 3'($urandom), 1'b0, 3'($urandom), 1'b0, 3'($urandom),
                     4'($urandom_range(4, 12))};
     reg_write(ADDR_CONFIG, config_value);
+    reg_write(ADDR_CAP_INDEX, 32'($urandom_range(0, 1023)));
     reg_write(ADDR_CTRL, CTRL_ENABLE | CTRL_AUTO_ARM);
     reg_write(ADDR_CMD, CMD_RESTART | CMD_ARM);
   endtask
@@ -1728,6 +1780,7 @@ module dpd_adapter_tb;
   // asynchronous assertion, and 10 sampled fabric edges.
   task automatic sweep_point(input int kind, input int offset);
     bit          write;
+    int          transfer;
     logic [11:0] addr;
     logic [31:0] wdata;
     logic [31:0] data;
@@ -1736,14 +1789,19 @@ module dpd_adapter_tb;
     real         address_ns;
     string       what;
 
-    write = (offset % 2 == 0);
-    addr  = write ? ADDR_P0 : ADDR_ID;
-    wdata = {16'h0, 16'($urandom)};
+    // Writes of P0 and reads of ID are checked; the capture window waits for
+    // the writer's port and is checked only for its response.
+    transfer = offset % 4;
+    write    = (transfer == 0 || transfer == 3);
+    addr     = (transfer == 0) ? ADDR_P0 : (transfer == 1) ? ADDR_ID
+             : (transfer == 2) ? ADDR_CAP_DATA_LO : ADDR_CAP_DATA_HI;
+    wdata    = {16'h0, 16'($urandom)};
     if (wdata == P0_RESET) begin
       wdata = 32'h0000_0001;
     end
     what = $sformatf("%s reset at %0d of a %s", (kind == 0) ? "fabric" : (kind == 1) ? "core" : "joint",
-                     offset, write ? "P0 write" : "ID read");
+                     offset, (transfer == 0) ? "P0 write" : (transfer == 1) ? "ID read"
+                     : (transfer == 2) ? "capture read" : "capture write");
     reg_read(ADDR_P0, p0_before);
     fabric_cycles(int'($urandom_range(0, 3)));
 
@@ -1784,7 +1842,7 @@ module dpd_adapter_tb;
     if (kind == 1 && inside_core_reset(address_ns) && status != ERROR) begin
       fail($sformatf("%s: transfer inside the reset got %s", what, status_name(status)));
     end
-    if (status == OKAY && !write && data !== ID_VALUE) begin
+    if (status == OKAY && transfer == 1 && data !== ID_VALUE) begin
       fail($sformatf("%s: read of ID returned 0x%08h", what, data));
     end
     if (status == NOT_TAKEN) begin
@@ -1813,10 +1871,10 @@ module dpd_adapter_tb;
     // State after the reset
     if (kind == 0) begin
       reg_read(ADDR_P0, data);
-      if (write && data !== p0_before && data !== wdata) begin
+      if (transfer == 0 && data !== p0_before && data !== wdata) begin
         fail($sformatf("%s: P0 reads 0x%08h, expected 0x%08h or 0x%08h", what, data, p0_before, wdata));
       end
-      if (!write && data !== p0_before) begin
+      if (transfer != 0 && data !== p0_before) begin
         fail($sformatf("%s: P0 reads 0x%08h, expected 0x%08h", what, data, p0_before));
       end
       reg_write(ADDR_P0, wdata ^ 32'h0000_5A5A);
