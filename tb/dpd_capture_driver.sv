@@ -71,13 +71,21 @@ module dpd_capture_driver (
 
   // Pattern beats
   // A fixed mix of the seed and the beat number, so that the expected bank
-  // contents can be formed again from the same two numbers.
+  // contents can be formed again from the same two numbers. Beats 3 and 5
+  // carry the observation value -1.0 in I and in Q, which the basis must
+  // saturate, inside the first update's taps.
   function automatic logic [63:0] pattern_beat(input int seed, input int index);
     logic [63:0] mix;
     mix = {32'(seed), 32'(index)} * 64'h9E37_79B9_7F4A_7C15;
     mix = mix ^ (mix >> 29);
     mix = mix * 64'hBF58_476D_1CE4_E5B9;
     mix = mix ^ (mix >> 32);
+    if (index == 3) begin
+      mix[47:32] = 16'h8000;
+    end
+    if (index == 5) begin
+      mix[63:48] = 16'h8000;
+    end
     return mix;
   endfunction
 
