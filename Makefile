@@ -105,13 +105,13 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 # the chains.
 #
 # A stage reruns when the content of its input checkpoint, its script, the
-# shared scripts under flow/ (every file there that is no stage script), the
-# constraints or the kit settings change. A stage fails unless its script
-# exits 0 and writes STAGE_OUTPUT.
+# shared scripts under flow/ (every file there but the stage scripts and the
+# picture script), the constraints or the kit settings change. A stage fails
+# unless its script exits 0 and writes STAGE_OUTPUT.
 
 LAYOUT_STAGES  := floorplan place cts route eco finish views
 STAGE_SCRIPTS  := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl)
-FLOW_SHARED    := $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*))
+FLOW_SHARED    := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(wildcard flow/*))
 SETTINGS_layout = $(LAYOUT_SETTINGS)
 
 layout_inputs = $(call stamp,$(1) flow/$(2).tcl $(FLOW_SHARED) $(RESULTS)/1_synth.sdc $(SHIFT_SDC)) \
