@@ -261,7 +261,7 @@ early: $(RESULTS)/3_place.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_SIGNOFF_CHECKS := lock,design,bench
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/ci
