@@ -22,6 +22,7 @@ R04    7299f74   clock tree (4)          -41.8       -11.9     +1.3        n/a  
 R05    7299f74   detailed route (5)      +10.9 (6)   0.0 (6)   +8.9 (6)    132       1267  79074   19342
 R06    7299f74   finish (7)              +7.1        0.0       +9.4        29        0     79074   19402
 R07    f2c63f0   finish                  +14.6       0.0       +9.4        42        0     79074   19461
+R08    f2c63f0   sign-off of R07         +16.6       0.0       +9.3        n/a       0     94214   19337 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 Notes on the table:
@@ -33,3 +34,4 @@ Notes on the table:
 5. R04 with SLVT open to repair.
 6. At global route after repair; detailed routing did not close.
 7. R05 with the outline pinned at 765 rows by 2,722 sites.
+8. Placed cells and standard-cell area without fill, tap and decap cells (14,213 um2) plus macros.
