@@ -102,7 +102,8 @@ Otherwise                              ``hreadyout`` low until the core
 =====================================  ======================================
 
 An ERROR response is one cycle with ``hresp`` high and ``hreadyout`` low,
-followed by one cycle with both high. ``hburst`` and ``hprot`` are not used.
+followed by one cycle with both high. Every cycle without a transfer in its
+data phase, ``hsel`` low included, answers with a zero-wait OKAY. ``hburst`` and ``hprot`` are not used.
 A transfer that the slave passes to the core crosses in a four-phase request
 and acknowledge handshake, so it takes about 10 fabric cycles. The address,
 data and direction holding registers are loaded only while the handshake is
@@ -110,6 +111,12 @@ idle. If the core enters reset while a transfer waits, the slave ends that
 transfer with an ERROR. The slave's address-phase and response registers take
 ``hresetn`` as a synchronous reset, so a transfer in the first cycle after
 ``hresetn`` is released is taken.
+
+The core's reset state reaches the slave through two synchronizer stages, so
+a transfer may still get ERROR for up to 16 fabric cycles (40 ns) after
+``rst_core_n`` is released. When ``rst_core_n`` falls, ``coef_valid`` and
+``coef_commit`` are low from the third core clock edge on, after the two
+stages of the reset synchronizer and the port register.
 
 ``irq`` is a level on ``clk_fabric``. It is high while a sticky STATUS flag is
 set whose enable in CTRL is set.
@@ -197,24 +204,27 @@ SLOPE_Q[j]       31:0     Q slope of term j, sign-extended from 23 bits
 ===============  =======  ===================================================
 
 CMD reads back RESTART_PENDING, ARMED and DRIFT_PENDING in bits 0, 1 and 2.
+CONFIG reads back as written; s and UPDATES are clamped only where they are
+used. A ``tdd_tx_strobe`` while no capture is armed does nothing and counts no
+overrun.
 A high-word read without a low-word read before it returns the last latched
 value (0 after reset). Pairs of words are
 accessed low word first, as listed in the following table.
 
-==============  ===========================================================
-Access          Effect
-==============  ===========================================================
-Read COEF_I     Returns I of w_j and latches Q of the same w_j
-Read COEF_Q     Returns the latched Q
-Read CAP_LO     Reads the bank word, returns bits 31:0, latches bits 63:32
-Read CAP_HI     Returns the latched bits 63:32
-Write CAP_LO    Holds bits 31:0
-Write CAP_HI    Writes the held low half and this high half to the word
-Read SLOPE_I    Reads entry j, returns I, latches Q
-Read SLOPE_Q    Returns the latched Q
-Write SLOPE_I   Holds I
-Write SLOPE_Q   Writes the held I and this Q to entry j
-==============  ===========================================================
+=============  ==========================================================
+Access         Effect
+=============  ==========================================================
+Read COEF_I    Returns I of w_j and latches Q of the same w_j
+Read COEF_Q    Returns the latched Q
+Read CAP_LO    Reads the bank word, returns bits 31:0, latches bits 63:32
+Read CAP_HI    Returns the latched bits 63:32
+Write CAP_LO   Holds bits 31:0
+Write CAP_HI   Writes the held low half and this high half to the word
+Read SLOPE_I   Reads entry j, returns I, latches Q
+Read SLOPE_Q   Returns the latched Q
+Write SLOPE_I  Holds I
+Write SLOPE_Q  Writes the held I and this Q to the entry of this address
+=============  ==========================================================
 
 4 Requests That Meet
 ====================
