@@ -569,8 +569,44 @@ latch. Each clock gate is an ICG cell with its test enable on ``scan_en``. The
 scan ports exist in the RTL with the outputs tied low, so the RTL and the
 netlist have the same ports.
 
-9 Budgets
-=========
+9 Verification
+==============
+
+The reference model (``model/dpd_model.py``) is bit-exact to sections 3 and 4.
+It checks Q[r][c] = conj(Q[c][r]) after every update, and
+``model/check_model.py`` compares its fit with a floating-point RLS of the
+same data. ``model/gen_cases.py`` writes the test vectors under
+``tests/cases/``. The testbench ``dpd_adapter_tb`` is written from this
+specification and the interface description. It checks every coefficient set
+and register read against those vectors, and its own runs cover the resets
+alone and together at their minimum length, accesses in the first cycle after
+each reset, and the bus protocol. The bench runs are listed in the following
+table.
+
+================  ==============================================================
+Run               Content
+================  ==============================================================
+``basic``         Restart, one half of eight updates
+``alternate_s``   Four halves of one update, s alternating between 4 and 12
+``saturation``    s = 4 and low drive until entries saturate, then s = 12
+``drift``         Slope table, receive-gap strobe in mid-capture, drift command
+``restart_mid``   Restart in mid-half, one expected branch per updates done
+``workload``      Back-to-back updates; prints the update interval, L and the
+                  turnaround
+``registers``     Register fields, windows, latches and sticky flags
+``core_reset``    Core reset alone in mid-traffic and the first access after it
+``fabric_reset``  Fabric reset alone in mid-transfer
+``reset_sweep``   Resets at minimum length in each cycle of a transfer
+================  ==============================================================
+
+The project's own checks under ``checks/`` cover the targets that sign-off
+does not measure: the scan shift through every chain on the final netlist, a
+four-state run in which no control output is unknown after reset, the
+floorplan and scan targets, the slice sites, the SLVT share, the clock tree
+report and the routed layout in CI.
+
+10 Budgets
+==========
 
 The main budgets are listed in the following table.
 
