@@ -93,5 +93,5 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 
 [[allow]]
 what   = "unread_input"
-names  = ["hburst", "hprot"]
-reason = "a word slave with single transfers and no protection levels reads neither attribute, as the interface description states"
+names  = ["hburst", "hprot", "htrans[0]"]
+reason = "a word slave with single transfers and no protection levels reads neither attribute, as the interface description states; htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, which both get a zero-wait OKAY"
