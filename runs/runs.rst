@@ -7,7 +7,8 @@ Runs
 ====
 
 Every run that decided something is listed in the following table, with the
-commit it was made from. Setup and hold are the flow's own figures on
+commit it was made from. ``signoff.csv`` beside this file holds the figures
+of R10, written by the sign-off command's ``--record``. Setup and hold are the flow's own figures on
 extracted wires at the stage reached, unless the row says sign-off; WNS and
 TNS are for setup. Figures that involve the SRAM macros rest on their
 typical-only views and are estimates. Each run has a record beside this file.
@@ -23,6 +24,8 @@ R05    7299f74   detailed route (5)      +10.9 (6)   0.0 (6)   +8.9 (6)    132  
 R06    7299f74   finish (7)              +7.1        0.0       +9.4        29        0     79074   19402
 R07    f2c63f0   finish                  +14.6       0.0       +9.4        42        0     79074   19461
 R08    f2c63f0   sign-off of R07         +16.6       0.0       +9.3        n/a       0     94214   19337 (8)
+R09    7152885   CI from a clean clone   n/a         n/a       n/a         n/a       0     79061   n/a
+R10    9d2c2d9   sign-off, whole run     +16.6       0.0       +9.3        n/a       0     94214   19337 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 Notes on the table:
