@@ -66,9 +66,9 @@ running, because every register takes its reset synchronously.
 
 In scan shift both clock ports are driven at 10 ns from one tester source,
 with ``scan_en`` and ``scan_mode`` at 1. The 24 chains run from ``scan_in[i]``
-to ``scan_out[i]`` and hold 675 or 676 flops each. The kit's scan flops give
-their output inverted, so each chain passes the pattern true or inverted as a
-whole. In run R07 chains 0 to 3 pass it true and chains 4 to 23 inverted;
-``checks/scan_shift.py`` reports both figures for every layout. A chain that
+to ``scan_out[i]`` and hold 674 or 675 flops each in run R07. The kit's scan
+flops give their output inverted, so each chain passes the pattern true or
+inverted as a whole; ``checks/scan_shift.py`` reports the length and the
+polarity of every chain of a layout. A chain that
 passes from one clock domain to the other does so once, through a lockup
 latch.
