@@ -424,6 +424,10 @@ module dpd_adapter_tb;
     return value;
   endfunction
 
+  function automatic longint rs(input longint value, input int shift, input int width);
+    return sat(rnd(value, shift), width);
+  endfunction
+
   function automatic longint coef_i(input logic [35:0] term);
     return longint'(signed'(term[17:0]));
   endfunction
@@ -1402,6 +1406,175 @@ module dpd_adapter_tb;
     reg_write(ADDR_CTRL, 32'h0);
   endtask
 
+  // First update after a restart, formed here from the equations of the
+  // specification. The half holds zeros but for sample 7, so only tap 0 of
+  // the update is nonzero, Q is P0 I and w the identity set. P0 = 0xFFFF
+  // and s = 4 or 8 make g large against the step of k, so that one LSB of
+  // the reciprocal y reaches the set.
+  localparam logic [15:0] FIRST_UPDATE_P0 = 16'hFFFF;
+
+  task automatic first_update_set(input logic [31:0] sample, input logic [31:0] reference,
+                                  input int s, input int shifts [3], output logic [35:0] expected [32]);
+    longint x_i;
+    longint x_q;
+    longint d_i;
+    longint d_q;
+    longint powers [3];
+    longint phi_i [4];
+    longint phi_q [4];
+    longint g_i [4];
+    longint g_q [4];
+    longint q_diagonal;
+    longint total;
+    longint alpha;
+    longint e_i;
+    longint e_q;
+    longint denominator;
+    longint mantissa;
+    longint y;
+    longint t;
+    longint e2;
+    longint k_i;
+    longint k_q;
+    longint c_i;
+    longint c_q;
+    longint wa_i;
+    longint wa_q;
+    int     position;
+    int     vshift;
+
+    // Basis of sample 7
+    x_i       = longint'(signed'(sample[15:0]));
+    x_q       = longint'(signed'(sample[31:16]));
+    d_i       = longint'(signed'(reference[15:0]));
+    d_q       = longint'(signed'(reference[31:16]));
+    powers[0] = rs(x_i * x_i + x_q * x_q, 13, 18);
+    powers[1] = rs(powers[0] * powers[0], 17, 18);
+    powers[2] = rs(powers[1] * powers[0], 17, 18);
+    phi_i[0]  = sat(4 * x_i, 18);
+    phi_q[0]  = sat(4 * x_q, 18);
+    for (int order = 1; order < 4; order++) begin
+      phi_i[order] = rs(4 * x_i * powers[order - 1], 17 - shifts[order - 1], 18);
+      phi_q[order] = rs(4 * x_q * powers[order - 1], 17 - shifts[order - 1], 18);
+    end
+
+    // g, alpha and e
+    q_diagonal = rs(longint'(FIRST_UPDATE_P0) <<< 12, 14, 18);
+    total      = 0;
+    for (int order = 0; order < 4; order++) begin
+      g_i[order] = rs(q_diagonal * phi_i[order], 15, 18);
+      g_q[order] = rs(q_diagonal * phi_q[order], 15, 18);
+      total      = total + phi_i[order] * g_i[order] + phi_q[order] * g_q[order];
+    end
+    alpha = rs(total, 17, 26);
+    if (alpha < 0) begin
+      alpha = 0;
+    end
+    e_i = rs((d_i <<< 17) - (longint'(1) <<< 15) * phi_i[0], 17, 18);
+    e_q = rs((d_q <<< 17) - (longint'(1) <<< 15) * phi_q[0], 17, 18);
+
+    // Reciprocal
+    denominator = (((longint'(1) <<< s) - 1) <<< 8) + alpha;
+    position    = 0;
+    for (int bit_index = 0; bit_index < 40; bit_index++) begin
+      if (denominator[bit_index]) begin
+        position = bit_index;
+      end
+    end
+    if (position <= 17) begin
+      mantissa = denominator <<< (17 - position);
+    end else begin
+      mantissa = rnd(denominator, position - 17);
+    end
+    if (mantissa > (longint'(1) <<< 18) - 1) begin
+      mantissa = (longint'(1) <<< 18) - 1;
+    end
+    y = (((longint'(1) <<< 25) / (129 + 2 * ((mantissa >>> 11) & 63))) + 1) >>> 1;
+    repeat (2) begin
+      t  = rnd(mantissa * y, 17);
+      e2 = (longint'(1) <<< 18) - t;
+      y  = rnd(y * e2, 17);
+      if (y > (longint'(1) <<< 18) - 1) begin
+        y = (longint'(1) <<< 18) - 1;
+      end
+    end
+    vshift = position - 8;
+
+    // Coefficient update of terms 0, 8, 16 and 24
+    for (int term = 0; term < 32; term++) begin
+      expected[term] = identity_term(term);
+    end
+    for (int order = 0; order < 4; order++) begin
+      k_i  = rs(g_i[order] * y, 9 + vshift, 18);
+      k_q  = rs(g_q[order] * y, 9 + vshift, 18);
+      c_i  = k_i * e_i + k_q * e_q;
+      c_q  = k_q * e_i - k_i * e_q;
+      wa_i = sat(((order == 0) ? (longint'(1) <<< 23) : 0) + rnd(c_i, 8), 26);
+      wa_q = sat(rnd(c_q, 8), 26);
+      expected[8 * order] = {18'(rs(wa_q, 8, 18)), 18'(rs(wa_i, 8, 18))};
+    end
+  endtask
+
+  task automatic check_first_update(input logic [31:0] sample, input logic [31:0] reference,
+                                    input int s, input int shifts [3]);
+    bit          ok;
+    int          base;
+    int          mismatches;
+    string       what;
+    logic [35:0] expected [32];
+    logic [35:0] seen;
+
+    what = $sformatf("first update of sample 0x%08h, reference 0x%08h, s %0d, b %0d %0d %0d",
+                     sample, reference, s, shifts[0], shifts[1], shifts[2]);
+    base = u_monitor.sets_received;
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_CONFIG, {7'h0, 9'd1, 1'b0, 3'(shifts[2]), 1'b0, 3'(shifts[1]), 1'b0, 3'(shifts[0]), 4'(s)});
+    reg_write(ADDR_P0, {16'h0, FIRST_UPDATE_P0});
+    reg_write(ADDR_CMD, CMD_RESTART);
+    wait_sets(base + 1, SET_LIMIT, ok);
+    if (!ok) begin
+      return;
+    end
+    check_set_identity(base, {what, ": set after RESTART"});
+
+    for (int beat = 0; beat < 512; beat++) begin
+      u_capture.store_beat(beat, (beat == 7) ? {sample, reference} : 64'h0);
+    end
+    reg_write(ADDR_CMD, CMD_ARM);
+    u_capture.request_half(12'h2A5, SOURCE_FILE, 0);
+    u_capture.wait_idle();
+    reg_write(ADDR_CTRL, CTRL_ENABLE);
+    wait_sets(base + 2, SET_LIMIT, ok);
+    if (!ok) begin
+      return;
+    end
+
+    first_update_set(sample, reference, s, shifts, expected);
+    mismatches = 0;
+    for (int term = 0; term < 32; term++) begin
+      seen = u_monitor.coefficient(base + 1, term);
+      if (seen !== expected[term]) begin
+        mismatches = mismatches + 1;
+        if (mismatches <= 4) begin
+          fail($sformatf("%s: term %0d is I %0d Q %0d, expected I %0d Q %0d", what, term,
+                         coef_i(seen), coef_q(seen), coef_i(expected[term]), coef_q(expected[term])));
+        end
+      end
+    end
+    reg_poll(ADDR_STATUS, 32'h0, STATUS_BUSY | STATUS_HALF0_FULL | STATUS_HALF1_FULL, {what, ": engine idle"}, ok);
+    reg_write(ADDR_CTRL, 32'h0);
+  endtask
+
+  task automatic check_first_updates();
+    check_first_update({16'h0000, 16'h4000}, {16'h0000, 16'h8001}, 4, '{2, 4, 6});
+    check_first_update({16'h1000, 16'h6000}, {16'h8001, 16'h7FFF}, 4, '{2, 4, 6});
+    check_first_update({16'h0000, 16'h6000}, {16'h0000, 16'h8001}, 8, '{2, 4, 6});
+    check_first_update({16'h1000, 16'hDCD8}, {16'h8001, 16'h7FFF}, 4, '{2, 4, 6});
+    check_first_update({16'h1B58, 16'h4E20}, {16'h0000, 16'h8001}, 4, '{0, 0, 0});
+    reg_write(ADDR_P0, P0_RESET);
+    reg_write(ADDR_CONFIG, CONFIG_RESET);
+  endtask
+
   task automatic test_registers();
     check_reset_values("after reset");
     check_unmapped();
@@ -1413,6 +1586,7 @@ module dpd_adapter_tb;
     check_drift();
     check_s_clamp(4'd15, 4'd12, random_seed());
     check_s_clamp(4'd1, 4'd4, random_seed());
+    check_first_updates();
   endtask
 
   // ==========================================================================

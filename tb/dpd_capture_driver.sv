@@ -103,6 +103,10 @@ module dpd_capture_driver (
     $readmemh(file_name, beats);
   endtask
 
+  task automatic store_beat(input int index, input logic [63:0] value);
+    beats[index] = value;
+  endtask
+
   // Requests from the scenario
   task automatic request_half(input logic [11:0] temp, input int source, input int base);
     if (request_tail - request_head >= QUEUE_DEPTH) begin
