@@ -45,3 +45,8 @@ Static IR drop     1.63%        1.63%
 Power              158.9 mW     158.9 mW
 Update interval    540 cycles   540 cycles
 =================  ===========  ===========
+
+After the bench gained a check of the first update after a restart (commit
+4a9b987), run R11 repeated the lock, design, bench, coverage, gatesim and
+goals checks on the same layout; all passed, with the same figures (540
+cycles an update, a turnaround of 28, four lanes).
