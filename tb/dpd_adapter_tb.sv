@@ -1406,25 +1406,61 @@ module dpd_adapter_tb;
     reg_write(ADDR_CTRL, 32'h0);
   endtask
 
-  // First update after a restart, formed here from the equations of the
-  // specification. The half holds zeros but for sample 7, so only tap 0 of
-  // the update is nonzero, Q is P0 I and w the identity set. P0 = 0xFFFF
-  // and s = 4 or 8 make g large against the step of k, so that one LSB of
-  // the reciprocal y reaches the set.
-  localparam logic [15:0] FIRST_UPDATE_P0 = 16'hFFFF;
+  // Exact halves: one or two updates after a restart, formed here from the
+  // equations of the specification. The observation and reference samples
+  // of the half are 0 but for samples 7 and 8, so Q, w and the taps can be
+  // followed in full.
+  longint spec_cov_i [32][32];
+  longint spec_cov_q [32][32];
+  longint spec_wa_i  [32];
+  longint spec_wa_q  [32];
+  longint spec_phi_i [32];
+  longint spec_phi_q [32];
 
-  task automatic first_update_set(input logic [31:0] sample, input logic [31:0] reference,
-                                  input int s, input int shifts [3], output logic [35:0] expected [32]);
+  // Loop bound of the model, set at run time, so that the simulator keeps
+  // the loops instead of unrolling 32 by 32 iterations into its build.
+  int     spec_terms;
+
+  // Term u of order 2 order + 1 of an observation sample, I or Q
+  function automatic longint spec_term(input logic [31:0] sample, input int order, input bit quadrature,
+                                       input int shifts [3]);
     longint x_i;
     longint x_q;
-    longint d_i;
-    longint d_q;
+    longint x;
     longint powers [3];
-    longint phi_i [4];
-    longint phi_q [4];
-    longint g_i [4];
-    longint g_q [4];
-    longint q_diagonal;
+    x_i       = longint'(signed'(sample[15:0]));
+    x_q       = longint'(signed'(sample[31:16]));
+    x         = quadrature ? x_q : x_i;
+    powers[0] = rs(x_i * x_i + x_q * x_q, 13, 18);
+    powers[1] = rs(powers[0] * powers[0], 17, 18);
+    powers[2] = rs(powers[1] * powers[0], 17, 18);
+    if (order == 0) begin
+      return sat(4 * x, 18);
+    end
+    return rs(4 * x * powers[order - 1], 17 - shifts[order - 1], 18);
+  endfunction
+
+  task automatic spec_restart(input longint p0);
+    for (int row = 0; row < spec_terms; row++) begin
+      for (int column = 0; column < spec_terms; column++) begin
+        spec_cov_i[row][column] = (row == column) ? (p0 <<< 12) : 0;
+        spec_cov_q[row][column] = 0;
+      end
+      spec_wa_i[row] = (row == 0) ? (longint'(1) <<< 23) : 0;
+      spec_wa_q[row] = 0;
+    end
+  endtask
+
+  // Steps 1 to 12 on spec_cov and spec_wa with spec_phi, at k = 0
+  task automatic spec_update(input logic [31:0] reference, input int s);
+    longint g_i [32];
+    longint g_q [32];
+    longint sum_i;
+    longint sum_q;
+    longint q_i;
+    longint q_q;
+    longint w_i;
+    longint w_q;
     longint total;
     longint alpha;
     longint e_i;
@@ -1434,52 +1470,58 @@ module dpd_adapter_tb;
     longint y;
     longint t;
     longint e2;
+    longint largest;
+    longint h_i;
+    longint h_q;
+    longint u;
+    longint difference;
     longint k_i;
     longint k_q;
     longint c_i;
     longint c_q;
-    longint wa_i;
-    longint wa_q;
     int     position;
     int     vshift;
+    int     length;
+    int     hshift;
+    int     shift_t;
 
-    // Basis of sample 7
-    x_i       = longint'(signed'(sample[15:0]));
-    x_q       = longint'(signed'(sample[31:16]));
-    d_i       = longint'(signed'(reference[15:0]));
-    d_q       = longint'(signed'(reference[31:16]));
-    powers[0] = rs(x_i * x_i + x_q * x_q, 13, 18);
-    powers[1] = rs(powers[0] * powers[0], 17, 18);
-    powers[2] = rs(powers[1] * powers[0], 17, 18);
-    phi_i[0]  = sat(4 * x_i, 18);
-    phi_q[0]  = sat(4 * x_q, 18);
-    for (int order = 1; order < 4; order++) begin
-      phi_i[order] = rs(4 * x_i * powers[order - 1], 17 - shifts[order - 1], 18);
-      phi_q[order] = rs(4 * x_q * powers[order - 1], 17 - shifts[order - 1], 18);
-    end
-
-    // g, alpha and e
-    q_diagonal = rs(longint'(FIRST_UPDATE_P0) <<< 12, 14, 18);
-    total      = 0;
-    for (int order = 0; order < 4; order++) begin
-      g_i[order] = rs(q_diagonal * phi_i[order], 15, 18);
-      g_q[order] = rs(q_diagonal * phi_q[order], 15, 18);
-      total      = total + phi_i[order] * g_i[order] + phi_q[order] * g_q[order];
+    // g and alpha
+    total = 0;
+    for (int row = 0; row < spec_terms; row++) begin
+      sum_i = 0;
+      sum_q = 0;
+      for (int column = 0; column < spec_terms; column++) begin
+        q_i   = rs(spec_cov_i[row][column], 14, 18);
+        q_q   = rs(spec_cov_q[row][column], 14, 18);
+        sum_i = sum_i + q_i * spec_phi_i[column] - q_q * spec_phi_q[column];
+        sum_q = sum_q + q_i * spec_phi_q[column] + q_q * spec_phi_i[column];
+      end
+      g_i[row] = rs(sum_i, 15, 18);
+      g_q[row] = rs(sum_q, 15, 18);
+      total    = total + spec_phi_i[row] * g_i[row] + spec_phi_q[row] * g_q[row];
     end
     alpha = rs(total, 17, 26);
     if (alpha < 0) begin
       alpha = 0;
     end
-    e_i = rs((d_i <<< 17) - (longint'(1) <<< 15) * phi_i[0], 17, 18);
-    e_q = rs((d_q <<< 17) - (longint'(1) <<< 15) * phi_q[0], 17, 18);
+
+    // A priori error
+    sum_i = 0;
+    sum_q = 0;
+    for (int term = 0; term < spec_terms; term++) begin
+      w_i   = rs(spec_wa_i[term], 8, 18);
+      w_q   = rs(spec_wa_q[term], 8, 18);
+      sum_i = sum_i + w_i * spec_phi_i[term] + w_q * spec_phi_q[term];
+      sum_q = sum_q + w_i * spec_phi_q[term] - w_q * spec_phi_i[term];
+    end
+    e_i = rs((longint'(signed'(reference[15:0])) <<< 17) - sum_i, 17, 18);
+    e_q = rs((longint'(signed'(reference[31:16])) <<< 17) - sum_q, 17, 18);
 
     // Reciprocal
     denominator = (((longint'(1) <<< s) - 1) <<< 8) + alpha;
     position    = 0;
-    for (int bit_index = 0; bit_index < 40; bit_index++) begin
-      if (denominator[bit_index]) begin
-        position = bit_index;
-      end
+    while ((denominator >>> (position + 1)) > 0) begin
+      position = position + 1;
     end
     if (position <= 17) begin
       mantissa = denominator <<< (17 - position);
@@ -1500,36 +1542,61 @@ module dpd_adapter_tb;
     end
     vshift = position - 8;
 
-    // Coefficient update of terms 0, 8, 16 and 24
-    for (int term = 0; term < 32; term++) begin
-      expected[term] = identity_term(term);
+    // Downdate shifts
+    largest = 0;
+    for (int row = 0; row < spec_terms; row++) begin
+      largest = (g_i[row] > largest) ? g_i[row] : (-g_i[row] > largest) ? -g_i[row] : largest;
+      largest = (g_q[row] > largest) ? g_q[row] : (-g_q[row] > largest) ? -g_q[row] : largest;
     end
-    for (int order = 0; order < 4; order++) begin
-      k_i  = rs(g_i[order] * y, 9 + vshift, 18);
-      k_q  = rs(g_q[order] * y, 9 + vshift, 18);
-      c_i  = k_i * e_i + k_q * e_q;
-      c_q  = k_q * e_i - k_i * e_q;
-      wa_i = sat(((order == 0) ? (longint'(1) <<< 23) : 0) + rnd(c_i, 8), 26);
-      wa_q = sat(rnd(c_q, 8), 26);
-      expected[8 * order] = {18'(rs(wa_q, 8, 18)), 18'(rs(wa_i, 8, 18))};
+    length = 0;
+    while ((largest >>> length) > 0) begin
+      length = length + 1;
+    end
+    hshift  = (2 * length > 16) ? 2 * length - 16 : 0;
+    shift_t = (13 + vshift > hshift) ? 13 + vshift - hshift : 0;
+
+    // Downdate
+    for (int row = 0; row < spec_terms; row++) begin
+      for (int column = 0; column < spec_terms; column++) begin
+        h_i        = g_i[row] * g_i[column] + g_q[row] * g_q[column];
+        h_q        = g_q[row] * g_i[column] - g_i[row] * g_q[column];
+        u          = rnd(y * rs(h_i, hshift, 18), shift_t);
+        difference = spec_cov_i[row][column] - u;
+        spec_cov_i[row][column] = sat(difference + rnd(difference, s), 32);
+        u          = rnd(y * rs(h_q, hshift, 18), shift_t);
+        difference = spec_cov_q[row][column] - u;
+        spec_cov_q[row][column] = sat(difference + rnd(difference, s), 32);
+      end
+    end
+
+    // Coefficient update
+    for (int term = 0; term < spec_terms; term++) begin
+      k_i = rs(g_i[term] * y, 9 + vshift, 18);
+      k_q = rs(g_q[term] * y, 9 + vshift, 18);
+      c_i = k_i * e_i + k_q * e_q;
+      c_q = k_q * e_i - k_i * e_q;
+      spec_wa_i[term] = sat(spec_wa_i[term] + rnd(c_i, 8), 26);
+      spec_wa_q[term] = sat(spec_wa_q[term] + rnd(c_q, 8), 26);
     end
   endtask
 
-  task automatic check_first_update(input logic [31:0] sample, input logic [31:0] reference,
-                                    input int s, input int shifts [3]);
+  task automatic check_exact_half(input logic [31:0] samples [2], input logic [31:0] references [2],
+                                  input int updates, input int s, input int shifts [3], input logic [15:0] p0);
     bit          ok;
     int          base;
+    int          beat;
     int          mismatches;
     string       what;
-    logic [35:0] expected [32];
+    logic [31:0] sample;
+    logic [35:0] expected;
     logic [35:0] seen;
 
-    what = $sformatf("first update of sample 0x%08h, reference 0x%08h, s %0d, b %0d %0d %0d",
-                     sample, reference, s, shifts[0], shifts[1], shifts[2]);
+    what = $sformatf("half of %0d updates on samples 0x%08h 0x%08h, s %0d, b %0d %0d %0d, P0 0x%04h",
+                     updates, samples[0], samples[1], s, shifts[0], shifts[1], shifts[2], p0);
     base = u_monitor.sets_received;
     reg_write(ADDR_CTRL, 32'h0);
-    reg_write(ADDR_CONFIG, {7'h0, 9'd1, 1'b0, 3'(shifts[2]), 1'b0, 3'(shifts[1]), 1'b0, 3'(shifts[0]), 4'(s)});
-    reg_write(ADDR_P0, {16'h0, FIRST_UPDATE_P0});
+    reg_write(ADDR_CONFIG, {7'h0, 9'(updates), 1'b0, 3'(shifts[2]), 1'b0, 3'(shifts[1]), 1'b0, 3'(shifts[0]), 4'(s)});
+    reg_write(ADDR_P0, {16'h0, p0});
     reg_write(ADDR_CMD, CMD_RESTART);
     wait_sets(base + 1, SET_LIMIT, ok);
     if (!ok) begin
@@ -1537,8 +1604,12 @@ module dpd_adapter_tb;
     end
     check_set_identity(base, {what, ": set after RESTART"});
 
-    for (int beat = 0; beat < 512; beat++) begin
-      u_capture.store_beat(beat, (beat == 7) ? {sample, reference} : 64'h0);
+    for (int index = 0; index < 512; index++) begin
+      if (index >= 7 && index < 7 + updates) begin
+        u_capture.store_beat(index, {samples[index - 7], references[index - 7]});
+      end else begin
+        u_capture.store_beat(index, 64'h0);
+      end
     end
     reg_write(ADDR_CMD, CMD_ARM);
     u_capture.request_half(12'h2A5, SOURCE_FILE, 0);
@@ -1549,15 +1620,28 @@ module dpd_adapter_tb;
       return;
     end
 
-    first_update_set(sample, reference, s, shifts, expected);
+    // Update i takes samples i + 7 down to i
+    spec_terms = 32;
+    spec_restart(longint'(p0));
+    for (int update = 0; update < updates; update++) begin
+      for (int term = 0; term < spec_terms; term++) begin
+        beat   = 7 + update - term % 8;
+        sample = (beat >= 7) ? samples[beat - 7] : 32'h0;
+        spec_phi_i[term] = spec_term(sample, term / 8, 1'b0, shifts);
+        spec_phi_q[term] = spec_term(sample, term / 8, 1'b1, shifts);
+      end
+      spec_update(references[update], s);
+    end
+
     mismatches = 0;
-    for (int term = 0; term < 32; term++) begin
-      seen = u_monitor.coefficient(base + 1, term);
-      if (seen !== expected[term]) begin
+    for (int term = 0; term < spec_terms; term++) begin
+      expected = {18'(rs(spec_wa_q[term], 8, 18)), 18'(rs(spec_wa_i[term], 8, 18))};
+      seen     = u_monitor.coefficient(base + 1, term);
+      if (seen !== expected) begin
         mismatches = mismatches + 1;
         if (mismatches <= 4) begin
           fail($sformatf("%s: term %0d is I %0d Q %0d, expected I %0d Q %0d", what, term,
-                         coef_i(seen), coef_q(seen), coef_i(expected[term]), coef_q(expected[term])));
+                         coef_i(seen), coef_q(seen), coef_i(expected), coef_q(expected)));
         end
       end
     end
@@ -1565,12 +1649,19 @@ module dpd_adapter_tb;
     reg_write(ADDR_CTRL, 32'h0);
   endtask
 
-  task automatic check_first_updates();
-    check_first_update({16'h0000, 16'h4000}, {16'h0000, 16'h8001}, 4, '{2, 4, 6});
-    check_first_update({16'h1000, 16'h6000}, {16'h8001, 16'h7FFF}, 4, '{2, 4, 6});
-    check_first_update({16'h0000, 16'h6000}, {16'h0000, 16'h8001}, 8, '{2, 4, 6});
-    check_first_update({16'h1000, 16'hDCD8}, {16'h8001, 16'h7FFF}, 4, '{2, 4, 6});
-    check_first_update({16'h1B58, 16'h4E20}, {16'h0000, 16'h8001}, 4, '{0, 0, 0});
+  // One update at P0 = 0xFFFF and s = 4 or 8 makes g large against the step
+  // of k, so that one LSB of the reciprocal reaches the set. The samples and
+  // P0 of the two-update halves were chosen so that one LSB of the first
+  // update's downdate rounding changes a multiplier operand of the second.
+  task automatic check_exact_halves();
+    check_exact_half('{32'h0000_4000, 32'h0}, '{32'h0000_8001, 32'h0}, 1, 4, '{2, 4, 6}, 16'hFFFF);
+    check_exact_half('{32'h1000_6000, 32'h0}, '{32'h8001_7FFF, 32'h0}, 1, 4, '{2, 4, 6}, 16'hFFFF);
+    check_exact_half('{32'h0000_6000, 32'h0}, '{32'h0000_8001, 32'h0}, 1, 8, '{2, 4, 6}, 16'hFFFF);
+    check_exact_half('{32'h1000_DCD8, 32'h0}, '{32'h8001_7FFF, 32'h0}, 1, 4, '{2, 4, 6}, 16'hFFFF);
+    check_exact_half('{32'h1B58_4E20, 32'h0}, '{32'h0000_8001, 32'h0}, 1, 4, '{0, 0, 0}, 16'hFFFF);
+    check_exact_half('{32'h2A84_D709, 32'h58F9_227B}, '{32'h5DF6_2197, 32'hD8AB_8385}, 2, 4, '{2, 4, 6}, 16'h446A);
+    check_exact_half('{32'h1300_42C2, 32'hC562_AA67}, '{32'h82D4_B334, 32'hF34D_A09A}, 2, 4, '{2, 4, 6}, 16'h32D5);
+    check_exact_half('{32'h4E91_AA8F, 32'hB78E_B449}, '{32'h8446_5E3B, 32'h83BB_F3F8}, 2, 4, '{0, 0, 0}, 16'h1C55);
     reg_write(ADDR_P0, P0_RESET);
     reg_write(ADDR_CONFIG, CONFIG_RESET);
   endtask
@@ -1586,7 +1677,7 @@ module dpd_adapter_tb;
     check_drift();
     check_s_clamp(4'd15, 4'd12, random_seed());
     check_s_clamp(4'd1, 4'd4, random_seed());
-    check_first_updates();
+    check_exact_halves();
   endtask
 
   // ==========================================================================
