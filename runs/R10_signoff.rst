@@ -50,3 +50,8 @@ After the bench gained a check of the first update after a restart (commit
 4a9b987), run R11 repeated the lock, design, bench, coverage, gatesim and
 goals checks on the same layout; all passed, with the same figures (540
 cycles an update, a turnaround of 28, four lanes).
+
+After the bench gained full checks of halves of one and two updates (commit
+84f9e91), run R12 repeated the lock, design, bench and coverage checks; all
+passed with the same figures. Gate-level simulation was not repeated on that
+bench. With it, ``checks/bench_mutants.py`` caught all 12 deliberate faults.

@@ -27,6 +27,7 @@ R08    f2c63f0   sign-off of R07         +16.6       0.0       +9.3        n/a  
 R09    7152885   CI from a clean clone   n/a         n/a       n/a         n/a       0     79061   n/a
 R10    9d2c2d9   sign-off, whole run     +16.6       0.0       +9.3        n/a       0     94214   19337 (8)
 R11    4a9b987   sign-off, bench again   n/a         n/a       n/a         n/a       n/a   n/a     n/a
+R12    84f9e91   sign-off, bench again   n/a         n/a       n/a         n/a       n/a   n/a     n/a
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 Notes on the table:
