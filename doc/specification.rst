@@ -38,14 +38,26 @@ computes the following.
 3. The a priori error e = d - w^H phi.
 4. The gain inverse v = 1 / (2^s - 1 + alpha).
 5. Pass two: Q <= (1 + 2^-s) (Q - v g g^H), and the coefficient update
-   w <= w + v g conj(e).
+   w <= w + v g conj(e). The factor 1 + 2^-s is left out of an update that
+   finds a diagonal entry of Q at half of full scale or above.
 
 The stored covariance Q is 2^s P, where P is the inverse correlation matrix of
 the usual form with the forgetting factor lambda = 1 - 2^-s. The steady-state
 size of Q then does not depend on s, so one binary point serves s = 4 to 12,
-and 2^s lambda = 2^s - 1 appears in the denominator. The per-order shift b_k
-keeps the higher-order terms and their coefficients inside their formats at
-normal backoff. The predistorter applies the same shifts.
+and 2^s lambda = 2^s - 1 appears in the denominator. For the same reason Q is
+kept as it is when s changes. The per-order shift b_k keeps the higher-order
+terms and their coefficients inside their formats at normal backoff.
+
+Without signal (a capture in an idle symbol or a receive gap) phi = 0, so each
+update only multiplies Q by 1 + 2^-s. At s = 4 a diagonal entry at 2^-10 of
+full scale would saturate after about 115 updates, and clipped off-diagonal
+entries would leave Q indefinite. The limit on the forgetting step stops that
+growth below full scale.
+
+The fit minimizes d - w^H phi, so the predistorter must apply conj(w). The
+block therefore sends c = conj(w), and the predistorter forms the plain sum of
+c_j times phi[j] with the same order shifts. The coefficient bus, the
+coefficient registers and the slope table all use c.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -129,8 +141,8 @@ Quantity           Bits    Format    Notes
 =================  ======  ========  =======================================
 x, d (samples)     16      Q1.15     I and Q, from the capture beats
 phi (basis term)   18      Q1.17     scaled by 2^(b_k)
-w (coefficient)    18      Q3.15     rs(wa, 8, 18), as used and sent
-wa (accumulator)   26      Q3.23     held per coefficient
+w (coefficient)    18      Q3.15     rs(wa, 12, 18); c = conj(w) is sent
+wa (accumulator)   30      Q3.27     held per coefficient
 Q (covariance)     32      Q12.20    initial value p0 I, p0 = P0 / 256
 q (multiplier)     18      Q12.6     rs(Q, 14, 18)
 g (product)        18      Q10.8     narrowed from the 42-bit sum
@@ -139,7 +151,7 @@ D (denominator)    26      Q18.8     unsigned
 y (v mantissa)     18      UQ1.17    unsigned, 0.5 to 1.0
 e (error)          18      Q3.15
 k (gain)           18      Q2.16     k_j = v g_j
-slope              23      Q-4.27    per temperature code, in units of w
+slope              23      Q-4.27    per temperature code, in units of c
 =================  ======  ========  =======================================
 
 3.3 Basis
@@ -173,7 +185,8 @@ in this order.
 =====  =======================================================================
 Step   Definition
 =====  =======================================================================
-1      ``q[r][c] = rs(Q[r][c], 14, 18)`` for I and Q.
+1      ``q[r][c] = rs(Q[r][c], 14, 18)`` for I and Q. The update is limited
+       when the I part of any diagonal entry Q[j][j] is 2^30 or above.
 2      ``G[r] = sum over c of q[r][c] * phi[c]`` (complex, 42 bits);
        ``g[r] = rs(G[r], 15, 18)`` for I and Q.
 3      ``A = sum over r of (phi_i[r] g_i[r] + phi_q[r] g_q[r])`` (42 bits);
@@ -197,24 +210,26 @@ Step   Definition
 11     For every entry: ``h = g[r] * conj(g[c])`` (37 bits), so
        ``h_i = g_i[r] g_i[c] + g_q[r] g_q[c]`` and
        ``h_q = g_q[r] g_i[c] - g_i[r] g_q[c]``; ``hn = rs(h, hshift, 18)``;
-       ``u = rnd(y * hn, T)``; ``f = (Q - u) + rnd(Q - u, s)``; the rescale
-       ``z = f * 2^k`` for k >= 0, else ``rnd(f, -k)``;
-       ``Q[r][c] = sat(z, 32)``.
+       ``u = rnd(y * hn, T)``; ``f = (Q - u) + rnd(Q - u, s)``, or
+       ``f = Q - u`` in a limited update; ``Q[r][c] = sat(f, 32)``.
 12     ``k_j = rs(g_j * y, 9 + vshift, 18)`` for I and Q;
        ``c_j = k_j * conj(e)`` (37 bits);
-       ``wa_j = sat(wa_j + rnd(c_j, 8), 26)`` and ``w_j = rs(wa_j, 8, 18)``.
+       ``wa_j = sat(wa_j + rnd(c_j, 4), 30)`` and ``w_j = rs(wa_j, 12, 18)``.
 =====  =======================================================================
 
-The rescale k is s - s_q, where s_q is the value of s at which Q is stored.
-A restart sets s_q to the s in force, and every update sets s_q to its own s,
-so only the first update with a new s rescales Q by 2^(s_new - s_old). Where
+A limited update leaves the forgetting step out for every entry, so Q is
+scaled alike and stays Hermitian and positive definite. Without signal the
+diagonal stops below 2^30 (1 + 2^-4), which is under full scale. The limit
+sets the sticky LIMIT flag. Where
 13 + vshift - hshift is negative, which needs a saturated g and s = 4, T is
 taken as 0 and the downdate is smaller than exact. Both halves of a pair are
 treated alike, so Q stays Hermitian.
 
-The coefficients are accumulated with eight fraction bits more than they are
-used with, because at s = 12 most increments of a converged fit are smaller
-than half an LSB of Q3.15 and would be lost.
+The coefficients are accumulated with twelve fraction bits more than they are
+used with. At s = 12 a term of magnitude 0.25 has g = 4 and v = 2^-12 in steady
+state, so a coefficient error of one LSB of Q3.15 gives an increment of
+2^-12 * 4 * 0.25 * 2^-15 = 2^-27, which is one LSB of wa. With fewer bits
+such increments round to zero, and the fit stalls many LSBs from its target.
 
 The reciprocal's relative error after two Newton steps is below 2^-16 over the
 whole seed range. A positive definite Q never gives a negative alpha, so the
@@ -224,15 +239,21 @@ negative-alpha flag marks a covariance that has lost its definiteness.
 ---------------------
 
 A restart writes ``Q[r][c] = P0 * 2^12`` on the diagonal (imaginary part 0)
-and 0 elsewhere, sets w to the identity set (wa_0 = 2^23, every other
-coefficient 0) and sets s_q to the s in force. The s in force is the s of the
-half in hand, or CONFIG.S (clamped) when no half is in hand.
+and 0 elsewhere, and sets w to the identity set (wa_0 = 2^27, every other
+coefficient 0).
 
 A drift step reads the temperature code T_now once, forms
-``dT = T_now - T_ref`` (13 bits), moves every coefficient by
-``wa_j = sat(wa_j + rnd(slope_j * dT, 4), 26)`` for I and Q, and sets
-T_ref to T_now. A drift step needs neither ENABLE nor INITIALIZED. The slope table holds I in bits 22:0 and Q in bits 45:23 of
-entry j.
+``dT = T_now - T_ref`` (13 bits), moves every coefficient by the conjugate of its slope,
+``wa_j = sat(wa_j + conj(slope_j) * dT, 30)``, exactly, and sets T_ref to
+T_now. A drift step needs neither ENABLE nor INITIALIZED. The slope table
+holds I in bits 22:0 and Q in bits 45:23 of entry j.
+
+Every half that is full, or being filled, when a drift step starts holds
+samples of the old temperature. The step discards it: both halves are marked
+free, a running capture stops and its remaining beats are ignored, the next
+capture fills the half that the engine takes next, and ARMED is set again so
+that the discarded capture is repeated at the next ``tdd_tx_strobe``. A
+strobe in the cycle in which the step starts is ignored.
 
 4 Operation
 ===========
@@ -285,9 +306,10 @@ restart is requested during the last update of a half, the half's set is
 sent first and the restart's set after it. INITIALIZED is set when the
 restart's writes are done, before its set is sent.
 
-The first update with a new s forms g, alpha and v from Q at the old scale and
-rescales only its result, so that one update's gain is off by up to
-2^(s_new - s_old). The factor 1 + 2^-s with the denominator 2^s - 1 + alpha
+When s changes between halves, Q is kept as it is, and the first update of
+the new half uses the new s in its denominator and its forgetting step. A
+rescale by 2^(s_new - s_old) would be wrong, because the steady size of Q does
+not depend on s, and from 4 to 12 it would saturate Q. The factor 1 + 2^-s with the denominator 2^s - 1 + alpha
 makes the effective forgetting factor 1 / (1 + 2^-s), which is within 0.4% of
 1 - 2^-s at s = 4.
 
@@ -299,9 +321,11 @@ step always uses the new w.
 -------------------
 
 A coefficient set is eight beats on eight consecutive cycles with
-``coef_valid`` high and ``coef_beat`` counting 0 to 7. Beat b carries
-coefficients 4b to 4b + 3, coefficient 4b + q in bits 36q + 35 to 36q, each
-with the 18-bit I in its low half. ``coef_commit`` is a one-cycle pulse in the
+``coef_valid`` high and ``coef_beat`` counting 0 to 7. Beat b carries the
+predistorter coefficients c_j = conj(w_j) for j = 4b to 4b + 3, coefficient
+4b + q in bits 36q + 35 to 36q, each with the 18-bit I in its low half. Beat b
+therefore holds order 2 (b div 2) + 1 at the taps 4 (b mod 2) to
+4 (b mod 2) + 3. ``coef_commit`` is a one-cycle pulse in the
 cycle after beat 7, and the commit counter counts it.
 
 5 Units and Pipeline
@@ -358,7 +382,7 @@ A sequencer slot in cycle t is read from its bank in cycle t + 1 in pass one.
 In pass two the read is issued in cycle t + 9, so that the entry meets its
 downdate at the subtractor without a 64-bit delay line, and the entry is
 written in cycle t + 14, five cycles after its read, because the subtraction,
-the forgetting step, the rescale and the saturation take two stages between
+the forgetting step and the saturation take two stages between
 the bank's two port registers. No address is read and written in the same
 cycle.
 
@@ -412,7 +436,6 @@ Signal                     Width   Meaning
 ``seq_col``                5       Column c of the slot
 ``seq_last``               1       Last slot of the pass
 ``seq_s``                  4       s of the update that owns the slot
-``seq_rescale``            5       Signed k of that update, -8 to 8
 ``seq_p0``                 16      P0, with restart slots
 ``seq_launch``             1       Pulse with the first pass-one slot of an update
 ``seq_ref``                32      Reference sample d of the update, with seq_launch
@@ -438,6 +461,10 @@ Signal                     Width   Meaning
 ``v_mant``                 18      y
 ``v_tshift``               5       T
 ``v_hshift``               5       hshift
+``v_limit``                1       The update is limited
+``lane_limit[l]``          1       From lane l: a diagonal entry read in this
+                                   pass one is 2^30 or above; cleared by the
+                                   pass's first slot
 =========================  ======  ===============================================
 
 The sequencer, basis and capture unit exchange the signals in the following
@@ -455,6 +482,10 @@ Signal                     Width   Meaning
 ``cap_half_full``          2       Half h holds a capture not yet released
 ``cap_half_temp[h]``       12      Capture temperature of half h
 ``cap_release``            1       Pulse: release half ``cap_release_half``
+``cap_discard``            1       Pulse with ``drift_start``: drop both halves
+                                   and a running capture, fill
+                                   ``cap_discard_half`` next
+``cap_discard_half``       1       The half that the engine takes next
 ``basis_load``             1       Pulse: compute the terms of ``basis_sample``
 ``basis_sample``           32      Observation sample
 ``basis_ready``            1       Terms of the last loaded sample are ready
@@ -485,6 +516,7 @@ Signal                     Width   Meaning
 ``send_set``               1       Pulse: send the current w as a set
 ``send_busy``              1       A set is being sent
 ``alpha_negative``         1       Pulse from the gain unit
+``limit_event``            1       Pulse from the gain unit: an update is limited
 =========================  ======  ===============================================
 
 The sequencer reports to the register file ``update_done`` (a pulse per

@@ -57,7 +57,8 @@ CAPTURING       = 1 << 7
 ALPHA_NEGATIVE  = 1 << 16
 OVERRUN         = 1 << 17
 COMMIT          = 1 << 18
-STICKY_MASK     = ALPHA_NEGATIVE | OVERRUN | COMMIT
+LIMIT           = 1 << 19
+STICKY_MASK     = ALPHA_NEGATIVE | OVERRUN | COMMIT | LIMIT
 
 CONFIG_MASK = 0x01FF777F
 
@@ -242,7 +243,15 @@ def step10_downdate_shifts(g, vshift):
     return hshift, max(0, 13 + vshift - hshift)
 
 
-def step11_downdate(covariance, g, y, hshift, shift_t, s, k):
+LIMIT_LEVEL = 1 << 30
+
+
+def step1_limit(covariance):
+    """True when a diagonal entry has reached half of full scale."""
+    return any(covariance[j][j][0] >= LIMIT_LEVEL for j in range(TERMS))
+
+
+def step11_downdate(covariance, g, y, hshift, shift_t, s, limited):
     """Writes Q in place and returns the entries whose write saturated."""
     saturated = []
     limit = (1 << 31) - 1
@@ -261,13 +270,15 @@ def step11_downdate(covariance, g, y, hshift, shift_t, s, k):
             for value, hn in zip(row[c], (hn_i, hn_q)):
                 u = rnd(y * hn, shift_t)
                 difference = value - u
-                f = difference + rnd(difference, s)
-                z = f * (1 << k) if k >= 0 else rnd(f, -k)
-                if abs(z) > limit:
+                f = difference if limited else difference + rnd(difference, s)
+                if abs(f) > limit:
                     saturated.append((r, c))
-                entry.append(sat(z, 32))
+                entry.append(sat(f, 32))
             row[c] = (entry[0], entry[1])
     return saturated
+
+
+WA_BITS = 30
 
 
 def step12_coefficient_update(accumulators, g, y, vshift, e):
@@ -283,16 +294,21 @@ def step12_coefficient_update(accumulators, g, y, vshift, e):
         require_width(c_i, 37, "c_i")
         require_width(c_q, 37, "c_q")
         wa_i, wa_q = accumulators[j]
-        sum_i = wa_i + rnd(c_i, 8)
-        sum_q = wa_q + rnd(c_q, 8)
-        saturated += saturates(sum_i, 26) + saturates(sum_q, 26)
-        accumulators[j] = (sat(sum_i, 26), sat(sum_q, 26))
+        sum_i = wa_i + rnd(c_i, 4)
+        sum_q = wa_q + rnd(c_q, 4)
+        saturated += saturates(sum_i, WA_BITS) + saturates(sum_q, WA_BITS)
+        accumulators[j] = (sat(sum_i, WA_BITS), sat(sum_q, WA_BITS))
     return saturated
 
 
 def coefficient_values(accumulators):
-    """w = rs(wa, 8, 18), the coefficients as used and sent."""
-    return [(rs(wa_i, 8, 18), rs(wa_q, 8, 18)) for wa_i, wa_q in accumulators]
+    """w = rs(wa, 12, 18), the coefficients as the error uses them."""
+    return [(rs(wa_i, 12, 18), rs(wa_q, 12, 18)) for wa_i, wa_q in accumulators]
+
+
+def predistorter_values(coefficients):
+    """c = conj(w), as the bus and the registers carry them."""
+    return [(w_i, -w_q) for w_i, w_q in coefficients]
 
 
 def check_hermitian(covariance):
@@ -313,12 +329,14 @@ class UpdateResult:
         self.saturated_coefficients = 0
         self.error = None
         self.g = None
+        self.limited = False
 
 
-def update(covariance, accumulators, phi, d, s, k):
+def update(covariance, accumulators, phi, d, s):
     """One update, steps 1 to 12, on Q and wa in place."""
     result = UpdateResult()
 
+    result.limited = step1_limit(covariance)
     operands = step1_multiplier_operands(covariance)
     g = step2_product_vector(operands, phi)
     alpha, result.alpha_negative = step3_quadratic_form(phi, g)
@@ -331,7 +349,8 @@ def update(covariance, accumulators, phi, d, s, k):
     vshift = step9_vshift(position)
     hshift, shift_t = step10_downdate_shifts(g, vshift)
 
-    result.saturated_entries = step11_downdate(covariance, g, y, hshift, shift_t, s, k)
+    result.saturated_entries = step11_downdate(covariance, g, y, hshift, shift_t, s,
+                                               result.limited)
     result.saturated_coefficients = step12_coefficient_update(accumulators, g, y, vshift, e)
     result.error = e
     result.g = g
@@ -354,21 +373,25 @@ def identity_coefficients():
 
 
 def identity_accumulators():
-    return [(1 << 23, 0)] + [(0, 0)] * (TERMS - 1)
+    return [(1 << 27, 0)] + [(0, 0)] * (TERMS - 1)
 
 
 def drift_step(accumulators, slopes, delta):
-    """Moves wa in place by the slopes times dT and returns saturations."""
+    """Moves wa in place by the slopes times dT and returns saturations.
+
+    The slopes are in the predistorter's convention, so w moves by their
+    conjugate.
+    """
     require_width(delta, 13, "dT")
     saturated = 0
     for j in range(TERMS):
         slope_i = signed(slopes[j], 23)
         slope_q = signed(slopes[j] >> 23, 23)
         wa_i, wa_q = accumulators[j]
-        sum_i = wa_i + rnd(slope_i * delta, 4)
-        sum_q = wa_q + rnd(slope_q * delta, 4)
-        saturated += saturates(sum_i, 26) + saturates(sum_q, 26)
-        accumulators[j] = (sat(sum_i, 26), sat(sum_q, 26))
+        sum_i = wa_i + slope_i * delta
+        sum_q = wa_q - slope_q * delta
+        saturated += saturates(sum_i, WA_BITS) + saturates(sum_q, WA_BITS)
+        accumulators[j] = (sat(sum_i, WA_BITS), sat(sum_q, WA_BITS))
     return saturated
 
 
@@ -378,8 +401,8 @@ def drift_step(accumulators, slopes, delta):
 
 def coefficient_word(coefficient):
     """One coefficient as 36 bits, Q over I."""
-    w_i, w_q = coefficient
-    return (unsigned(w_q, 18) << 18) | unsigned(w_i, 18)
+    c_i, c_q = coefficient
+    return (unsigned(c_q, 18) << 18) | unsigned(c_i, 18)
 
 
 def coefficient_beats(coefficients):
@@ -419,6 +442,8 @@ class Statistics:
         self.saturated_coefficients = 0
         self.saturated_basis = 0
         self.overruns = 0
+        self.limited_updates = 0
+        self.discarded_halves = 0
 
 
 class Adapter:
@@ -459,11 +484,11 @@ class Adapter:
         self.half_full = [False, False]
         self.half_temperature = [0, 0]
         self.capture_half = 0
+        self.capturing = None
         self.engine_half = 0
         self.in_hand = None
 
         self.covariance = None
-        self.stored_shift = None
         self.accumulators = [(0, 0)] * TERMS
         self.sets = []
         self.statistics = Statistics()
@@ -471,6 +496,10 @@ class Adapter:
     @property
     def coefficients(self):
         return coefficient_values(self.accumulators)
+
+    @property
+    def bus_coefficients(self):
+        return predistorter_values(self.coefficients)
 
     def snapshot(self):
         return copy.deepcopy(self)
@@ -491,12 +520,6 @@ class Adapter:
             return MAX_UPDATES
         return updates
 
-    # A restart inside a half takes the half's sampled s as the s in force.
-    def shift_in_force(self):
-        if self.in_hand is not None:
-            return self.in_hand.s
-        return self.configured_shift()
-
     # ------------------------------------------------------------------
     # Register bus
     # ------------------------------------------------------------------
@@ -510,6 +533,7 @@ class Adapter:
         value |= ARMED if self.armed else 0
         value |= HALF0_FULL if self.half_full[0] else 0
         value |= HALF1_FULL if self.half_full[1] else 0
+        value |= CAPTURING if self.capturing is not None else 0
         return value
 
     def write(self, address, data):
@@ -586,9 +610,9 @@ class Adapter:
             term = (address - COEF_BASE) >> 3
             if address & 4:
                 return self.coefficient_latch
-            w_i, w_q = self.coefficients[term]
-            self.coefficient_latch = unsigned(w_q, 32)
-            return unsigned(w_i, 32)
+            c_i, c_q = self.bus_coefficients[term]
+            self.coefficient_latch = unsigned(c_q, 32)
+            return unsigned(c_i, 32)
         if SLOPE_BASE <= address < SLOPE_BASE + 8 * TERMS:
             term = (address - SLOPE_BASE) >> 3
             if address & 4:
@@ -606,20 +630,36 @@ class Adapter:
 
     def tx_strobe(self, temperature, beats):
         """A tdd_tx_strobe at temperature code, followed by 512 beats."""
+        if not self.start_capture(temperature):
+            return False
+        self.finish_capture(beats)
+        return True
+
+    def start_capture(self, temperature):
+        """The strobe alone; the half is filled by finish_capture."""
         self.temp_code = temperature & 0xFFF
         half = self.capture_half
-        if not self.armed:
+        if not self.armed or self.capturing is not None:
             return False
         if self.half_full[half]:
             self.overrun_count = min(self.overrun_count + 1, 0xFFFF)
             self.sticky |= OVERRUN
             self.statistics.overruns += 1
             return False
+
+        self.armed = False
+        self.capturing = half
+        self.half_temperature[half] = self.temp_code
+        return True
+
+    def finish_capture(self, beats):
+        """The 512 beats of the running capture, unless a drift step ended it."""
+        half = self.capturing
+        if half is None:
+            return False
         if len(beats) != HALF_LENGTH:
             raise ValueError("a capture takes 512 beats")
 
-        self.armed = False
-        self.half_temperature[half] = self.temp_code
         reference_bank = self.capture_banks[half]
         observation_bank = self.capture_banks[2 + half]
         for word in range(HALF_LENGTH // 2):
@@ -628,6 +668,7 @@ class Adapter:
             reference_bank[word] = ((high & 0xFFFFFFFF) << 32) | (low & 0xFFFFFFFF)
             observation_bank[word] = ((high >> 32) << 32) | (low >> 32)
         self.half_full[half] = True
+        self.capturing = None
         self.capture_half ^= 1
         if self.ctrl & AUTO_ARM:
             self.armed = True
@@ -650,7 +691,7 @@ class Adapter:
     # ------------------------------------------------------------------
 
     def send_set(self):
-        self.sets.append(list(self.coefficients))
+        self.sets.append(list(self.bus_coefficients))
         self.commit_count = (self.commit_count + 1) & 0xFFFF
         self.sticky |= COMMIT
         self.statistics.sets += 1
@@ -659,7 +700,6 @@ class Adapter:
         self.restart_pending = False
         self.covariance = restart_covariance(self.p0)
         self.accumulators = identity_accumulators()
-        self.stored_shift = self.shift_in_force()
         self.initialized = True
         self.statistics.restarts += 1
         self.send_set()
@@ -672,7 +712,19 @@ class Adapter:
             self.accumulators, self.slope_table, delta)
         self.temperature_reference = self.temp_code
         self.statistics.drift_steps += 1
+        self.discard_captures()
         self.send_set()
+
+    # Halves filled before the step hold samples of the old temperature, so
+    # they are dropped and the capture is armed again to refill them.
+    def discard_captures(self):
+        if self.capturing is None and not any(self.half_full):
+            return
+        self.statistics.discarded_halves += sum(self.half_full) + (self.capturing is not None)
+        self.half_full = [False, False]
+        self.capturing = None
+        self.capture_half = self.engine_half
+        self.armed = True
 
     def can_take_half(self):
         return (self.in_hand is None
@@ -703,17 +755,18 @@ class Adapter:
         newest = i + TAP_COUNT - 1
         phi = basis_vector([self.observation_terms(newest - m) for m in range(TAP_COUNT)])
         d = self.sample(half.index, newest)
-        k = half.s - self.stored_shift
 
         self.accumulators = list(self.accumulators)
-        result = update(self.covariance, self.accumulators, phi, d, half.s, k)
-        self.stored_shift = half.s
+        result = update(self.covariance, self.accumulators, phi, d, half.s)
 
         statistics = self.statistics
         statistics.updates += 1
         statistics.saturated_writes += len(result.saturated_entries)
         statistics.saturated_entries.update(result.saturated_entries)
         statistics.saturated_coefficients += result.saturated_coefficients
+        if result.limited:
+            statistics.limited_updates += 1
+            self.sticky |= LIMIT
         if result.alpha_negative:
             statistics.negative_alphas += 1
             self.alpha_negative_count = min(self.alpha_negative_count + 1, 0xFFFF)
