@@ -175,6 +175,7 @@ module dpd_adapter #(
   wire         sts_capturing;
   wire         sts_overrun;
   wire         alpha_negative;
+  wire         limit_event;
   wire [11:0]  tref;
 
   wire         cap_bus_req;
@@ -235,6 +236,7 @@ module dpd_adapter #(
     .capturing        (sts_capturing),
     .overrun          (sts_overrun),
     .alpha_negative   (alpha_negative),
+    .limit            (limit_event),
     .commit           (set_commit),
     .tref             (tref),
     .cap_bus_req      (cap_bus_req),
@@ -267,6 +269,8 @@ module dpd_adapter #(
   wire [23:0]  cap_half_temp;
   wire         cap_release;
   wire         cap_release_half;
+  wire         cap_discard;
+  wire         cap_discard_half;
 
   dpd_capture u_capture (
     .clk              (clk_core),
@@ -286,6 +290,8 @@ module dpd_adapter #(
     .cap_half_temp    (cap_half_temp),
     .cap_release      (cap_release),
     .cap_release_half (cap_release_half),
+    .cap_discard      (cap_discard),
+    .cap_discard_half (cap_discard_half),
     .cap_bus_req      (cap_bus_req),
     .cap_bus_write    (cap_bus_write),
     .cap_bus_addr     (cap_bus_addr),
@@ -341,7 +347,6 @@ module dpd_adapter #(
   wire         seq_last;
   /* verilator lint_on UNUSEDSIGNAL */
   wire [3:0]   seq_s;
-  wire [4:0]   seq_rescale;
   wire [15:0]  seq_p0;
   wire         seq_launch;
   wire [31:0]  seq_ref;
@@ -351,6 +356,7 @@ module dpd_adapter #(
   wire [17:0]  v_mant;
   wire [4:0]   v_tshift;
   wire [4:0]   v_hshift;
+  wire         v_limit;
 
   wire         upd_done;
   wire         drift_done;
@@ -392,6 +398,8 @@ module dpd_adapter #(
     .cap_rd_obs       (cap_rd_obs),
     .cap_release      (cap_release),
     .cap_release_half (cap_release_half),
+    .cap_discard      (cap_discard),
+    .cap_discard_half (cap_discard_half),
     .basis_load       (basis_load),
     .basis_sample     (basis_sample),
     .basis_ready      (basis_ready),
@@ -407,7 +415,6 @@ module dpd_adapter #(
     .seq_col          (seq_col),
     .seq_last         (seq_last),
     .seq_s            (seq_s),
-    .seq_rescale      (seq_rescale),
     .seq_p0           (seq_p0),
     .seq_launch       (seq_launch),
     .seq_ref          (seq_ref),
@@ -430,6 +437,7 @@ module dpd_adapter #(
   wire [35:0]          bcast_q;
   wire [36*LANES-1:0]  lane_g;
   wire [37*LANES-1:0]  lane_alpha;
+  wire [LANES-1:0]     lane_limit;
 
   // Every lane reports its rows alike, so lane 0 stands for all of them
   /* verilator lint_off UNUSEDSIGNAL */
@@ -455,13 +463,14 @@ module dpd_adapter #(
         .seq_group       (seq_group),
         .seq_col         (seq_col),
         .seq_s           (seq_s),
-        .seq_rescale     (seq_rescale),
         .seq_p0          (seq_p0),
         .bcast_q         (bcast_q),
         .v_valid         (v_valid),
         .v_mant          (v_mant),
         .v_tshift        (v_tshift),
         .v_hshift        (v_hshift),
+        .v_limit         (v_limit),
+        .lane_limit      (lane_limit[l]),
         .lane_row_valid  (lane_row_valid[l]),
         .lane_g          (lane_g[36*l +: 36]),
         .lane_alpha      (lane_alpha[37*l +: 37])
@@ -497,10 +506,12 @@ module dpd_adapter #(
     .lane_row_valid (lane_row_valid[0]),
     .lane_g         (lane_g),
     .lane_alpha     (lane_alpha),
+    .lane_limit     (lane_limit),
     .v_valid        (v_valid),
     .v_mant         (v_mant),
     .v_tshift       (v_tshift),
     .v_hshift       (v_hshift),
+    .v_limit        (v_limit),
     .phi_index      (phi_index),
     .phi_data       (phi_data),
     .w_rd_index     (w_rd_index),
@@ -509,7 +520,8 @@ module dpd_adapter #(
     .upd_index      (upd_index),
     .upd_k          (upd_k),
     .upd_e          (upd_e),
-    .alpha_negative (alpha_negative)
+    .alpha_negative (alpha_negative),
+    .limit_event    (limit_event)
   );
 
   // ==========================================================================

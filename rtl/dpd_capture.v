@@ -26,6 +26,8 @@ module dpd_capture (
   output wire [23:0] cap_half_temp,
   input  wire        cap_release,
   input  wire        cap_release_half,
+  input  wire        cap_discard,
+  input  wire        cap_discard_half,
 
   // Register file access to a bank word
   input  wire        cap_bus_req,
@@ -82,7 +84,7 @@ module dpd_capture (
   // Arming and start
   // --------------------------------------------------------------------------
 
-  wire strobe_armed    = tdd_tx_strobe && armed_q && !capturing_q;
+  wire strobe_armed    = tdd_tx_strobe && armed_q && !capturing_q && !cap_discard;
   wire next_half_full  = half_full_q[next_half_q];
   wire start_capture   = strobe_armed && !next_half_full;
   wire missed_capture  = strobe_armed && next_half_full;
@@ -91,6 +93,7 @@ module dpd_capture (
   wire last_beat       = take_beat && (&beat_q);
   wire writer_next     = cap_valid && odd_beat_q;
   wire last_write      = (|write_use_q) && (&write_addr_q);
+  wire discard_any     = cap_discard && (capturing_q || (|half_full_q));
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -102,6 +105,13 @@ module dpd_capture (
       odd_beat_q     <= 1'b0;
       overrun_q      <= 1'b0;
       write_use_q    <= 2'b00;
+    end else if (cap_discard) begin
+      overrun_q      <= 1'b0;
+      write_use_q    <= 2'b00;
+      armed_q        <= armed_q || cmd_arm || discard_any;
+      capturing_q    <= 1'b0;
+      next_half_q    <= cap_discard_half;
+      odd_beat_q     <= 1'b0;
     end else begin
       overrun_q      <= missed_capture;
       write_use_q[0] <= writer_next && !capture_half_q;
@@ -143,8 +153,12 @@ module dpd_capture (
   // Half state
   // --------------------------------------------------------------------------
 
+  // A drift step drops every half captured before it, and the capture it
+  // stops, so that no sample of the old temperature is fitted after it.
   always @(posedge clk) begin
     if (!rst_n) begin
+      half_full_q <= 2'b00;
+    end else if (cap_discard) begin
       half_full_q <= 2'b00;
     end else begin
       if (cap_release) begin

@@ -54,52 +54,59 @@ module dpd_coefficients (
   // Narrowing
   // --------------------------------------------------------------------------
 
-  // rnd(c, 8) of a 37-bit product sum, as the upper bits plus a carry
-  function [31:0] round_update;
+  // rnd(c, 4) of a 37-bit product sum, as the upper bits plus a carry
+  function [36:0] round_update;
     input [36:0] value;
     reg          carry;
     begin
-      carry        = value[7] && (!value[36] || (|value[6:0]));
-      round_update = {{3{value[36]}}, value[36:8]} + {31'd0, carry};
+      carry        = value[3] && (!value[36] || (|value[2:0]));
+      round_update = {{4{value[36]}}, value[36:4]} + {36'd0, carry};
     end
   endfunction
 
-  // rnd(p, 4) of a slope product, whose magnitude is below 2^34
-  function [31:0] round_drift;
-    input [36:0] value;
-    reg          carry;
+  // sat(x, 30) of a 38-bit sum
+  function [29:0] saturate;
+    input [37:0] value;
     begin
-      carry       = value[3] && (!value[36] || (|value[2:0]));
-      round_drift = value[35:4] + {31'd0, carry};
-    end
-  endfunction
-
-  // sat(x, 26) of a 33-bit sum
-  function [25:0] saturate;
-    input [32:0] value;
-    begin
-      if (!value[32] && (value[31:25] != 7'd0)) begin
-        saturate = 26'h1FFFFFF;
-      end else if (value[32] && ((value[31:25] != 7'h7F) || (value[24:0] == 25'd0))) begin
-        saturate = 26'h2000001;
+      if (!value[37] && (value[36:29] != 8'd0)) begin
+        saturate = 30'h1FFFFFFF;
+      end else if (value[37] && ((value[36:29] != 8'hFF) || (value[28:0] == 29'd0))) begin
+        saturate = 30'h20000001;
       end else begin
-        saturate = value[25:0];
+        saturate = value[29:0];
       end
     end
   endfunction
 
-  // rs(wa, 8, 18), the coefficient as used and sent
+  // rs(wa, 12, 18), the coefficient as the error uses it
   function [17:0] narrow;
-    input [25:0] value;
+    input [29:0] value;
     reg          carry;
     begin
-      carry = value[7] && (!value[25] || (|value[6:0]));
-      if (value[25:8] == 18'h1FFFF) begin
+      carry = value[11] && (!value[29] || (|value[10:0]));
+      if (value[29:12] == 18'h1FFFF) begin
         narrow = 18'h1FFFF;
-      end else if (value[25:8] == 18'h20000) begin
+      end else if (value[29:12] == 18'h20000) begin
         narrow = 18'h20001;
       end else begin
-        narrow = value[25:8] + {17'd0, carry};
+        narrow = value[29:12] + {17'd0, carry};
+      end
+    end
+  endfunction
+
+  // -rs(wa, 12, 18) for the Q part of c = conj(w), with -(f + carry) formed
+  // as ~f + !carry in one adder
+  function [17:0] narrow_negated;
+    input [29:0] value;
+    reg          carry;
+    begin
+      carry = value[11] && (!value[29] || (|value[10:0]));
+      if (value[29:12] == 18'h1FFFF) begin
+        narrow_negated = 18'h20001;
+      end else if (value[29:12] == 18'h20000) begin
+        narrow_negated = 18'h1FFFF;
+      end else begin
+        narrow_negated = ~value[29:12] + {17'd0, !carry};
       end
     end
   endfunction
@@ -108,7 +115,7 @@ module dpd_coefficients (
   // Registers
   // --------------------------------------------------------------------------
 
-  wire [51:0] wa [0:31];
+  wire [59:0] wa [0:31];
 
   reg         operand_valid_q;
   reg         operand_second_q;
@@ -139,15 +146,15 @@ module dpd_coefficients (
   reg         modify_valid_q;
   reg         modify_drift_q;
   reg [4:0]   modify_index_q;
-  reg [31:0]  delta_i_q;
-  reg [31:0]  delta_q_q;
-  reg [51:0]  wa_old_q;
+  reg [36:0]  delta_i_q;
+  reg [36:0]  delta_q_q;
+  reg [59:0]  wa_old_q;
   reg [35:0]  w_rd_data_q;
 
   reg         write_valid_q;
   reg         write_drift_q;
   reg [4:0]   write_index_q;
-  reg [51:0]  write_wa_q;
+  reg [59:0]  write_wa_q;
 
   reg [4:0]   update_count_q;
   reg         update_done_q;
@@ -313,10 +320,10 @@ module dpd_coefficients (
   // The update and the drift step take the read port from the gain unit,
   // whose error reads never fall inside either of them
   wire [4:0]  read_index = sum_valid_q ? sum_index_q : w_rd_index;
-  wire [51:0] read_entry = wa[read_index];
+  wire [59:0] read_entry = wa[read_index];
 
   always @(posedge clk) begin
-    w_rd_data_q <= {narrow(read_entry[51:26]), narrow(read_entry[25:0])};
+    w_rd_data_q <= {narrow(read_entry[59:30]), narrow(read_entry[29:0])};
   end
 
   always @(posedge clk) begin
@@ -332,8 +339,8 @@ module dpd_coefficients (
       modify_drift_q <= sum_drift_q;
       modify_index_q <= sum_index_q;
       wa_old_q       <= read_entry;
-      delta_i_q      <= sum_drift_q ? round_drift(sum_i_q) : round_update(sum_i_q);
-      delta_q_q      <= sum_drift_q ? round_drift(sum_q_q) : round_update(sum_q_q);
+      delta_i_q      <= sum_drift_q ? sum_i_q : round_update(sum_i_q);
+      delta_q_q      <= sum_drift_q ? 37'd0 - sum_q_q : round_update(sum_q_q);
     end
   end
 
@@ -341,8 +348,9 @@ module dpd_coefficients (
   // Coefficient accumulators
   // --------------------------------------------------------------------------
 
-  wire [32:0] new_sum_i = {{7{wa_old_q[25]}}, wa_old_q[25:0]}  + {delta_i_q[31], delta_i_q};
-  wire [32:0] new_sum_q = {{7{wa_old_q[51]}}, wa_old_q[51:26]} + {delta_q_q[31], delta_q_q};
+  // The drift step adds the conjugate of the slope product exactly
+  wire [37:0] new_sum_i = {{8{wa_old_q[29]}}, wa_old_q[29:0]}  + {delta_i_q[36], delta_i_q};
+  wire [37:0] new_sum_q = {{8{wa_old_q[59]}}, wa_old_q[59:30]} + {delta_q_q[36], delta_q_q};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -365,15 +373,15 @@ module dpd_coefficients (
   // Each entry sits behind its own clock gate, which opens for a write, a
   // restart and a reset, so the entries need no hold or clear logic
   wire        clear_wa    = !rst_n || coef_restart;
-  wire [51:0] write_value = clear_wa ? 52'd0 : write_wa_q;
-  wire [51:0] first_value = clear_wa ? {28'd0, rst_n, 23'd0} : write_wa_q;
+  wire [59:0] write_value = clear_wa ? 60'd0 : write_wa_q;
+  wire [59:0] first_value = clear_wa ? {32'd0, rst_n, 27'd0} : write_wa_q;
 
   genvar slot;
 
   generate
     for (slot = 0; slot < 32; slot = slot + 1) begin : gen_entry
       wire       entry_clk;
-      reg [51:0] entry_q;
+      reg [59:0] entry_q;
 
       dpd_clock_gate u_gate (
         .clk         (clk),
@@ -485,15 +493,16 @@ module dpd_coefficients (
   // --------------------------------------------------------------------------
 
   wire [2:0]  word_index = send_active_q ? send_count_q : coef_bus_index[4:2];
-  wire [51:0] lane0      = wa[{word_index, 2'd0}];
-  wire [51:0] lane1      = wa[{word_index, 2'd1}];
-  wire [51:0] lane2      = wa[{word_index, 2'd2}];
-  wire [51:0] lane3      = wa[{word_index, 2'd3}];
+  wire [59:0] lane0      = wa[{word_index, 2'd0}];
+  wire [59:0] lane1      = wa[{word_index, 2'd1}];
+  wire [59:0] lane2      = wa[{word_index, 2'd2}];
+  wire [59:0] lane3      = wa[{word_index, 2'd3}];
 
-  wire [143:0] set_word = {narrow(lane3[51:26]), narrow(lane3[25:0]),
-                           narrow(lane2[51:26]), narrow(lane2[25:0]),
-                           narrow(lane1[51:26]), narrow(lane1[25:0]),
-                           narrow(lane0[51:26]), narrow(lane0[25:0])};
+  // The predistorter applies c = conj(w)
+  wire [143:0] set_word = {narrow_negated(lane3[59:30]), narrow(lane3[29:0]),
+                           narrow_negated(lane2[59:30]), narrow(lane2[29:0]),
+                           narrow_negated(lane1[59:30]), narrow(lane1[29:0]),
+                           narrow_negated(lane0[59:30]), narrow(lane0[29:0])};
 
   // --------------------------------------------------------------------------
   // Coefficient set

@@ -23,10 +23,12 @@ module dpd_gain #(
   input  wire         lane_row_valid,
   input  wire [36 * LANES - 1:0] lane_g,
   input  wire [37 * LANES - 1:0] lane_alpha,
+  input  wire [LANES - 1:0]      lane_limit,
   output wire         v_valid,
   output wire [17:0]  v_mant,
   output wire [4:0]   v_tshift,
   output wire [4:0]   v_hshift,
+  output wire         v_limit,
 
   // Basis
   output wire [4:0]   phi_index,
@@ -39,7 +41,8 @@ module dpd_gain #(
   output wire [4:0]   upd_index,
   output wire [35:0]  upd_k,
   output wire [35:0]  upd_e,
-  output wire         alpha_negative
+  output wire         alpha_negative,
+  output wire         limit_event
 );
 
   // Row groups of a pass
@@ -387,6 +390,8 @@ module dpd_gain #(
   reg [1:0]   alpha_last_q;
   reg         recip_start_q;
   reg         alpha_negative_q;
+  reg         limit_q;
+  reg         limit_event_q;
 
   always @(posedge clk) begin
     alpha_in_q <= lane_alpha;
@@ -456,15 +461,25 @@ module dpd_gain #(
       alpha_last_q     <= 2'd0;
       recip_start_q    <= 1'b0;
       alpha_negative_q <= 1'b0;
+      limit_event_q    <= 1'b0;
     end else begin
       alpha_valid_q    <= {alpha_valid_q[0], row_accept};
       alpha_last_q     <= {alpha_last_q[0], row_last};
       recip_start_q    <= alpha_last_q[1];
       alpha_negative_q <= recip_start_q & (x_negative_q | alpha_at_base);
+      limit_event_q    <= recip_start_q & limit_q;
+    end
+  end
+
+  // Every lane has read its diagonal entries by the last row of pass one
+  always @(posedge clk) begin
+    if (row_last) begin
+      limit_q <= |lane_limit;
     end
   end
 
   assign alpha_negative = alpha_negative_q;
+  assign limit_event    = limit_event_q;
 
   // --------------------------------------------------------------------------
   // Reciprocal
@@ -488,6 +503,7 @@ module dpd_gain #(
   reg [17:0] v_mant_q;
   reg [4:0]  v_tshift_q;
   reg [4:0]  v_hshift_q;
+  reg        v_limit_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -502,12 +518,14 @@ module dpd_gain #(
       v_mant_q   <= recip_mantissa;
       v_tshift_q <= tshift_q;
       v_hshift_q <= hshift_q;
+      v_limit_q  <= limit_q;
     end
   end
 
   assign v_valid  = v_valid_q;
   assign v_mant   = v_mant_q;
   assign v_tshift = v_tshift_q;
+  assign v_limit  = v_limit_q;
   assign v_hshift = v_hshift_q;
 
   // --------------------------------------------------------------------------

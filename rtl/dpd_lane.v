@@ -20,13 +20,14 @@ module dpd_lane #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  wire [4:0]  seq_col,
   input  wire [3:0]  seq_s,
-  input  wire [4:0]  seq_rescale,
   input  wire [15:0] seq_p0,
   input  wire [35:0] bcast_q,
   input  wire        v_valid,
   input  wire [17:0] v_mant,
   input  wire [4:0]  v_tshift,
   input  wire [4:0]  v_hshift,
+  input  wire        v_limit,
+  output wire        lane_limit,
   output wire        lane_row_valid,
   output wire [35:0] lane_g,
   output wire [36:0] lane_alpha
@@ -58,22 +59,16 @@ module dpd_lane #(
     end
   endfunction
 
-  // sat(x + up, 32), with the limits found from x alone, beside the
-  // increment, and not behind it
-  function [31:0] saturate_round_32;
-    input [45:0] value;
-    input        up;
-    reg          over;
-    reg          under;
+  // sat(x, 32) of a forgetting-step result
+  function [31:0] saturate_32;
+    input [37:0] value;
     begin
-      over  = ~value[45] & ((|value[44:31]) | (up & (&value[30:0])));
-      under = value[45] & (~(&value[44:31]) | (~up & ~(|value[30:0])));
-      if (over) begin
-        saturate_round_32 = 32'h7FFFFFFF;
-      end else if (under) begin
-        saturate_round_32 = 32'h80000001;
+      if (!value[37] && (|value[36:31])) begin
+        saturate_32 = 32'h7FFFFFFF;
+      end else if (value[37] && (~(&value[36:31]) || ~(|value[30:0]))) begin
+        saturate_32 = 32'h80000001;
       end else begin
-        saturate_round_32 = value[31:0] + {31'd0, up};
+        saturate_32 = value[31:0];
       end
     end
   endfunction
@@ -289,7 +284,6 @@ module dpd_lane #(
   reg [13:1] stage_init_q;
   reg [7:0]  stage_address_q [1:13];
   reg [3:0]  stage_s_q       [1:12];  // 12 - s, from 0 to 8
-  reg [4:0]  stage_rescale_q [1:13];  // k + 8, from 0 to 16
 
   integer stage;
 
@@ -312,10 +306,8 @@ module dpd_lane #(
   always @(posedge gated_clk) begin
     stage_address_q[1] <= {seq_group, seq_col};
     stage_s_q[1]       <= 4'd12 - seq_s;
-    stage_rescale_q[1] <= seq_rescale + 5'd8;
     for (stage = 2; stage <= 13; stage = stage + 1) begin
       stage_address_q[stage] <= stage_address_q[stage - 1];
-      stage_rescale_q[stage] <= stage_rescale_q[stage - 1];
     end
     for (stage = 2; stage <= 12; stage = stage + 1) begin
       stage_s_q[stage] <= stage_s_q[stage - 1];
@@ -323,6 +315,7 @@ module dpd_lane #(
   end
 
   // Column tests
+  wire diagonal_3   = stage_address_q[3][4:0] == row_of(stage_address_q[3][7:5]);
   wire own_column_4 = stage_address_q[4][4:0] == row_of(stage_address_q[4][7:5]);
   wire diagonal_13  = stage_address_q[13][4:0] == row_of(stage_address_q[13][7:5]);
   wire first_column = stage_address_q[5][4:0] == 5'd0;
@@ -340,6 +333,7 @@ module dpd_lane #(
   reg        v_top_q;
   reg [4:0]  v_tshift_q;
   reg [4:0]  v_hshift_q;
+  reg        v_limit_q;
   reg [35:0] v_tshift_below_q;
   reg [36:0] v_hshift_below_q;
   reg [15:0] init_p0_q;
@@ -351,6 +345,7 @@ module dpd_lane #(
       v_top_q          <= v_mant[17];
       v_tshift_q       <= v_tshift;
       v_hshift_q       <= v_hshift;
+      v_limit_q        <= v_limit;
       v_tshift_below_q <= ~({36{1'b1}} << v_tshift);
       v_hshift_below_q <= ~({37{1'b1}} << v_hshift);
     end
@@ -384,6 +379,27 @@ module dpd_lane #(
     bank_rd_data_q <= bank_rd_word;
     bank_wr_addr_q <= address_of(stage_address_q[13]);
   end
+
+  // ==========================================================================
+  // Covariance limit, stage 3
+  // ==========================================================================
+
+  // A diagonal entry at 2^30 or above limits the update; the flag restarts
+  // with the first slot of each pass one.
+  reg limit_q;
+
+  wire first_slot_3 = stage_p1_q[3] & (stage_address_q[3] == 8'd0);
+  wire limit_seen_3 = stage_p1_q[3] & diagonal_3 & (bank_rd_data_q[31:30] == 2'b01);
+
+  always @(posedge gated_clk) begin
+    if (!rst_n) begin
+      limit_q <= 1'b0;
+    end else if (stage_p1_q[3]) begin
+      limit_q <= (limit_q & ~first_slot_3) | limit_seen_3;
+    end
+  end
+
+  assign lane_limit = limit_q;
 
   // ==========================================================================
   // Complex product, stages 2 to 4
@@ -712,15 +728,16 @@ module dpd_lane #(
   // ==========================================================================
 
   // f = floor((D 2^12 + D 2^(12-s) + 2^11 - [D < 0] 2^(12-s)) / 2^12). The
-  // bias fills only the low twelve bits, where it leaves a single carry.
+  // bias fills only the low twelve bits, where it leaves a single carry. A
+  // limited update adds nothing, which the zero shifted term gives.
   wire [3:0]  forget_shift = stage_s_q[12];
   wire [11:0] forget_step  = 12'd1 << forget_shift;
 
   wire [11:0] forget_real_bias = 12'h800 - (pipe_difference_real_q[36] ? forget_step : 12'd0);
   wire [11:0] forget_imag_bias = 12'h800 - (pipe_difference_imag_q[36] ? forget_step : 12'd0);
 
-  wire [49:0] forget_real_shifted = {{13{pipe_difference_real_q[36]}}, pipe_difference_real_q} << forget_shift;
-  wire [49:0] forget_imag_shifted = {{13{pipe_difference_imag_q[36]}}, pipe_difference_imag_q} << forget_shift;
+  wire [49:0] forget_real_shifted = v_limit_q ? 50'd0 : {{13{pipe_difference_real_q[36]}}, pipe_difference_real_q} << forget_shift;
+  wire [49:0] forget_imag_shifted = v_limit_q ? 50'd0 : {{13{pipe_difference_imag_q[36]}}, pipe_difference_imag_q} << forget_shift;
 
   wire        forget_real_carry = ({1'b0, forget_real_shifted[11:0]} + {1'b0, forget_real_bias}) > 13'h0FFF;
   wire        forget_imag_carry = ({1'b0, forget_imag_shifted[11:0]} + {1'b0, forget_imag_bias}) > 13'h0FFF;
@@ -741,18 +758,11 @@ module dpd_lane #(
   end
 
   // ==========================================================================
-  // Pass two: rescale by 2^k and saturate, stage 13
+  // Pass two: saturate, stage 13
   // ==========================================================================
 
-  // One left shift by k + 8 serves both signs of k: the top bits are f 2^k
-  // or floor(f 2^k), the low eight bits hold the rounding bits.
-  wire [53:0] rescale_real_wide = {{16{pipe_forget_real_q[37]}}, pipe_forget_real_q} << stage_rescale_q[13];
-  wire [53:0] rescale_imag_wide = {{16{pipe_forget_imag_q[37]}}, pipe_forget_imag_q} << stage_rescale_q[13];
-  wire        rescale_real_up   = rescale_real_wide[7] & (~pipe_forget_real_q[37] | |rescale_real_wide[6:0]);
-  wire        rescale_imag_up   = rescale_imag_wide[7] & (~pipe_forget_imag_q[37] | |rescale_imag_wide[6:0]);
-
-  wire [31:0] downdate_real = saturate_round_32(rescale_real_wide[53:8], rescale_real_up);
-  wire [31:0] downdate_imag = saturate_round_32(rescale_imag_wide[53:8], rescale_imag_up);
+  wire [31:0] downdate_real = saturate_32(pipe_forget_real_q);
+  wire [31:0] downdate_imag = saturate_32(pipe_forget_imag_q);
 
   // Restart value: P0 2^12 on the diagonal, 0 elsewhere
   wire [31:0] restart_real = diagonal_13 ? {4'd0, init_p0_q, 12'd0} : 32'd0;

@@ -44,6 +44,7 @@ module dpd_registers #(
   input  wire        capturing,
   input  wire        overrun,
   input  wire        alpha_negative,
+  input  wire        limit,
   input  wire        commit,
   input  wire [11:0] tref,
 
@@ -333,16 +334,19 @@ module dpd_registers #(
   reg         flag_alpha_negative_q;
   reg         flag_overrun_q;
   reg         flag_commit_q;
+  reg         flag_limit_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       flag_alpha_negative_q <= 1'b0;
       flag_overrun_q        <= 1'b0;
       flag_commit_q         <= 1'b0;
+      flag_limit_q          <= 1'b0;
     end else begin
       flag_alpha_negative_q <= alpha_negative | (flag_alpha_negative_q & ~(write_status & access_wdata_q[16]));
       flag_overrun_q        <= overrun        | (flag_overrun_q        & ~(write_status & access_wdata_q[17]));
       flag_commit_q         <= commit         | (flag_commit_q         & ~(write_status & access_wdata_q[18]));
+      flag_limit_q          <= limit          | (flag_limit_q          & ~(write_status & access_wdata_q[19]));
     end
   end
 
@@ -431,7 +435,7 @@ module dpd_registers #(
       WORD_CONFIG:          register_data = {7'd0, cfg_updates_q, 1'b0, cfg_b7_q, 1'b0, cfg_b5_q, 1'b0, cfg_b3_q, cfg_s_q};
       WORD_P0:              register_data = {16'd0, cfg_p0_q};
       WORD_CMD:             register_data = {29'd0, drift_pending, armed, restart_pending};
-      WORD_STATUS:          register_data = {13'd0, flag_commit_q, flag_overrun_q, flag_alpha_negative_q,
+      WORD_STATUS:          register_data = {12'd0, flag_limit_q, flag_commit_q, flag_overrun_q, flag_alpha_negative_q,
                                              8'd0, capturing, half_full, armed,
                                              drift_pending, restart_pending, busy, initialized};
       WORD_UPDATE_COUNT:    register_data = update_count_q;

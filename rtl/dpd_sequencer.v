@@ -37,6 +37,8 @@ module dpd_sequencer #(
   input  wire [31:0] cap_rd_obs,
   output wire        cap_release,
   output wire        cap_release_half,
+  output wire        cap_discard,
+  output wire        cap_discard_half,
 
   // Basis
   output wire        basis_load,
@@ -56,7 +58,6 @@ module dpd_sequencer #(
   output wire [4:0]  seq_col,
   output wire        seq_last,
   output wire [3:0]  seq_s,
-  output wire [4:0]  seq_rescale,
   output wire [15:0] seq_p0,
   output wire        seq_launch,
   output wire [31:0] seq_ref,
@@ -176,9 +177,7 @@ module dpd_sequencer #(
   reg [8:0]  launched_q;
   reg [8:0]  finished_q;
   reg [3:0]  s_half_q;
-  reg [3:0]  s_stored_q;
   reg [3:0]  seq_s_q;
-  reg [4:0]  seq_rescale_q;
   reg [15:0] seq_p0_q;
   reg [2:0]  b3_q;
   reg [2:0]  b5_q;
@@ -491,16 +490,13 @@ module dpd_sequencer #(
     end
   end
 
-  // s of each update and its rescale k = s - s_q; a restart stores the s in
-  // force, which is the half's while a half is in hand.
+  // s of each update, and P0 of a restart
   always @(posedge clk) begin
     if (restart_go) begin
-      s_stored_q <= half_active_q ? s_half_q : clamp_s(cfg_s);
-      seq_p0_q   <= cfg_p0;
-    end else if (launch_go) begin
-      seq_s_q       <= s_half_q;
-      seq_rescale_q <= {1'b0, s_half_q} - {1'b0, s_stored_q};
-      s_stored_q    <= s_half_q;
+      seq_p0_q <= cfg_p0;
+    end
+    if (launch_go) begin
+      seq_s_q <= s_half_q;
     end
   end
 
@@ -731,6 +727,8 @@ module dpd_sequencer #(
   assign cap_rd_index     = cap_rd_index_q;
   assign cap_release      = cap_release_q;
   assign cap_release_half = half_q;
+  assign cap_discard      = drift_start_q;
+  assign cap_discard_half = next_half_q;
 
   assign basis_load       = basis_load_q;
   assign basis_sample     = basis_sample_q;
@@ -746,7 +744,6 @@ module dpd_sequencer #(
   assign seq_col          = slot_index_q[4:0];
   assign seq_last         = last_q;
   assign seq_s            = seq_s_q;
-  assign seq_rescale      = seq_rescale_q;
   assign seq_p0           = seq_p0_q;
   assign seq_launch       = launch_q;
   assign seq_ref          = seq_ref_q;
