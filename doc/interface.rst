@@ -75,9 +75,29 @@ back-pressure. A beat is taken only while a capture is running.
 1.2 Coefficient Beat
 --------------------
 
-A set is eight beats on consecutive cycles. Beat b carries coefficients 4b to
-4b + 3, coefficient 4b + q in ``coef_data[36q + 35 : 36q]`` with its I in the
-low 18 bits and its Q in the high 18 bits. ``coef_commit`` is high for one
+A set is eight beats on consecutive cycles. Beat b carries the coefficients
+c_j for j = 4b to 4b + 3, coefficient 4b + q in ``coef_data[36q + 35 : 36q]``
+with its I in the low 18 bits and its Q in the high 18 bits, each in Q3.15.
+Coefficient j = 8 (k - 1) / 2 + m belongs to the basis term of order k at tap
+m, as listed in the following table.
+
+======  ==========  ======  ==============
+Beat    Order k     Taps    Coefficients
+======  ==========  ======  ==============
+0       1           0 to 3  c_0 to c_3
+1       1           4 to 7  c_4 to c_7
+2       3           0 to 3  c_8 to c_11
+3       3           4 to 7  c_12 to c_15
+4       5           0 to 3  c_16 to c_19
+5       5           4 to 7  c_20 to c_23
+6       7           0 to 3  c_24 to c_27
+7       7           4 to 7  c_28 to c_31
+======  ==========  ======  ==============
+
+The predistorter forms the plain sum of c_j times its basis term, with the
+term of order k at tap m equal to 2^(b_k) x(n - m) abs(x(n - m))^(k - 1) and
+b_1 = 0. The fit itself minimizes d - w^H phi, so c = conj(w), and the block
+sends c. ``coef_commit`` is high for one
 cycle right after beat 7, with ``coef_valid`` low, and tells the neighbor to
 swap to the new set. A set is sent after each processed half, each restart and
 each drift step. The predistorter applies the order shifts b_k of the
@@ -185,6 +205,9 @@ STATUS           0        INITIALIZED: a restart has finished since reset
                  16       ALPHA_NEGATIVE (sticky, write 1 to clear)
                  17       OVERRUN (sticky, write 1 to clear)
                  18       COMMIT (sticky, write 1 to clear)
+                 19       LIMIT: an update found a diagonal entry of Q at
+                          2^30 or above and left out the forgetting step
+                          (sticky, write 1 to clear)
 UPDATE_COUNT     31:0     Finished updates, wraps
 OVERRUN_COUNT    15:0     Missed captures, saturates
 TURNAROUND       7:0      Cycles from the last pass-one read to the first
@@ -197,10 +220,10 @@ CAP_INDEX        9:8      Capture bank: 0 reference half 0, 1 reference
                  7:0      Word address
 CAP_DATA_LO      31:0     Low half of the bank word
 CAP_DATA_HI      31:0     High half of the bank word
-COEF_I[j]        31:0     I of w_j, sign-extended from 18 bits
-COEF_Q[j]        31:0     Q of w_j, sign-extended from 18 bits
-SLOPE_I[j]       31:0     I slope of term j, sign-extended from 23 bits
-SLOPE_Q[j]       31:0     Q slope of term j, sign-extended from 23 bits
+COEF_I[j]        31:0     I of c_j, as sent, sign-extended from 18 bits
+COEF_Q[j]        31:0     Q of c_j, as sent, sign-extended from 18 bits
+SLOPE_I[j]       31:0     I of dc_j / dT, sign-extended from 23 bits
+SLOPE_Q[j]       31:0     Q of dc_j / dT, sign-extended from 23 bits
 ===============  =======  ===================================================
 
 CMD reads back RESTART_PENDING, ARMED and DRIFT_PENDING in bits 0, 1 and 2.
@@ -214,7 +237,7 @@ accessed low word first, as listed in the following table.
 =============  ==========================================================
 Access         Effect
 =============  ==========================================================
-Read COEF_I    Returns I of w_j and latches Q of the same w_j
+Read COEF_I    Returns I of c_j and latches Q of the same c_j
 Read COEF_Q    Returns the latched Q
 Read CAP_LO    Reads the bank word, returns bits 31:0, latches bits 63:32
 Read CAP_HI    Returns the latched bits 63:32
@@ -256,4 +279,10 @@ ARM while armed                       No effect.
 TEMP_REF write and a half taken or    The engine's load wins when both fall
 a drift step                          in one cycle.
 Sticky flag set and W1C in one cycle  The flag stays set.
+Drift step and a full half, or a      The step discards the half, or stops
+capture that runs                     the capture, and sets ARMED again. The
+                                      next capture fills the half that the
+                                      engine takes next.
+Drift step start and                  The strobe is ignored; the capture
+``tdd_tx_strobe`` in one cycle        starts at the next strobe.
 ====================================  =========================================
