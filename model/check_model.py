@@ -3,13 +3,17 @@
 # check_model.py: fixed-point fit against floating point
 # ============================================================================
 
+import argparse
+import importlib
 import multiprocessing
+import os
 import sys
 
 import numpy as np
 
 import amplifier
-import dpd_model as model
+
+model = None
 
 HALVES          = 4
 UPDATES         = 505
@@ -22,6 +26,17 @@ Q_RANGE         = 2048.0
 W_RANGE         = 4.0
 SEED            = 5
 THREADS         = 2
+LIMIT_LEVEL     = Q_RANGE / 2
+LIMIT_FLAG      = 1 << 19
+
+
+def load_model(folder):
+    """Imports dpd_model.py from folder, in place of any loaded before."""
+    global model
+    sys.path.insert(0, os.path.abspath(folder))
+    sys.modules.pop("dpd_model", None)
+    model = importlib.import_module("dpd_model")
+    sys.path.pop(0)
 
 
 def config_word(s, shifts, updates):
@@ -82,19 +97,19 @@ class RlsFit:
 class SpecificationFit:
     """The specification's recursion on Q = 2^s P, in floating point."""
 
-    def __init__(self, p0, s):
+    def __init__(self, p0):
         self.q = np.eye(model.TERMS, dtype=complex) * p0
-        self.stored_shift = s
         self.w = identity_vector()
 
     def update(self, phi, d, s):
+        limited = self.q.diagonal().real.max() >= LIMIT_LEVEL
         g = self.q @ phi
         alpha = max(np.vdot(phi, g).real, 0.0)
         error = d - np.vdot(self.w, phi)
         v = 1.0 / (2.0 ** s - 1.0 + alpha)
-        rescale = 2.0 ** (s - self.stored_shift)
-        self.q = (self.q - v * np.outer(g, g.conj())) * (1.0 + 2.0 ** -s) * rescale
-        self.stored_shift = s
+        self.q = self.q - v * np.outer(g, g.conj())
+        if not limited:
+            self.q = self.q * (1.0 + 2.0 ** -s)
         self.w = self.w + v * g * np.conj(error)
 
 
@@ -116,6 +131,15 @@ def started_adapter(p0, config):
     adapter.write(model.CTRL, model.ENABLE | model.AUTO_ARM)
     adapter.write(model.CMD, model.ARM)
     return adapter
+
+
+def run_halves(adapter, beats, temperature=0x400):
+    for _ in fixed_updates(adapter, beats, len(beats) // model.HALF_LENGTH, temperature):
+        pass
+
+
+def smallest_eigenvalue(covariance):
+    return np.linalg.eigvalsh(covariance_as_complex(covariance)).min()
 
 
 def fixed_updates(adapter, beats, halves, temperature=0x400):
@@ -150,7 +174,7 @@ def tracking_case(arguments):
     d = (reference[0][targets] + 1j * reference[1][targets]) / 32768.0
 
     rls = RlsFit(P0_DEFAULT / 256.0, s)
-    specification = SpecificationFit(P0_DEFAULT / 256.0, s)
+    specification = SpecificationFit(P0_DEFAULT / 256.0)
     adapter = started_adapter(P0_DEFAULT, config_word(s, shifts, UPDATES))
     float_peak = 0.0
     first_saturation = None
@@ -268,22 +292,22 @@ def asymmetric_sat(x, n):
 
 
 def saturating_run():
-    """Low drive at s = 4 with the largest p0, then s = 12 to rescale by 2^8."""
-    reference, observation = amplifier.capture_data(2 * model.HALF_LENGTH, -30.0, 21)
-    beats = amplifier.beats(reference, observation)
-    adapter = started_adapter(0xFFFF, config_word(4, (0, 0, 0), 38))
-    runner = fixed_updates(adapter, beats, 1)
-    for _ in runner:
-        pass
-    adapter.write(model.CONFIG, config_word(12, (0, 0, 0), 4))
-    runner = fixed_updates(adapter, beats[model.HALF_LENGTH:], 1)
-    for _ in runner:
-        pass
+    """Off-diagonal pairs near full scale of both signs, grown by one update.
+
+    The limit on the forgetting step keeps a positive definite Q below full
+    scale, so the pairs are written into Q directly.
+    """
+    adapter = started_adapter(P0_DEFAULT, config_word(4, (0, 0, 0), 1))
+    near = (1 << 31) - (1 << 25)
+    for r, c, value in ((0, 1, (near, -near)), (2, 9, (-near, near)), (5, 30, (-near, -near))):
+        adapter.covariance[r][c] = value
+        adapter.covariance[c][r] = (value[0], -value[1])
+    run_halves(adapter, [0] * model.HALF_LENGTH)
     return adapter
 
 
 def check_saturation_symmetry():
-    print("\nSaturation at s = 4 and low drive, then a rescale by 2^8")
+    print("\nSaturation of off-diagonal pairs near full scale at s = 4")
     failures = []
     adapter = saturating_run()
     statistics = adapter.statistics
@@ -357,7 +381,7 @@ def check_alternating_shift(halves=40, p0=0x0100):
     d = (reference[0][targets] + 1j * reference[1][targets]) / 32768.0
 
     adapter = started_adapter(p0, config_word(4, shifts, 1))
-    specification = SpecificationFit(p0 / 256.0, 4)
+    specification = SpecificationFit(p0 / 256.0)
     for half in range(halves):
         s = 4 if half % 2 == 0 else 12
         adapter.write(model.CONFIG, config_word(s, shifts, 1))
@@ -378,17 +402,208 @@ def check_alternating_shift(halves=40, p0=0x0100):
     return [] if passed else ["alternating s"]
 
 
+# ----------------------------------------------------------------------------
+# Silence, change of s, fraction bits, stale halves and the bus convention
+# ----------------------------------------------------------------------------
+
+def check_silence():
+    print("\nSilence at s = 4: 24 updates of signal, 120 of silence, 30 of signal")
+    shifts = SHIFTS[-6.0]
+    reference, observation = amplifier.capture_data(2 * model.HALF_LENGTH, -6.0, SEED + 3)
+    beats = amplifier.beats(reference, observation)
+    adapter = started_adapter(P0_DEFAULT, config_word(4, shifts, 24))
+    run_halves(adapter, beats[:model.HALF_LENGTH])
+    trained = smallest_eigenvalue(adapter.covariance)
+
+    adapter.write(model.CONFIG, config_word(4, shifts, 120))
+    run_halves(adapter, [0] * model.HALF_LENGTH)
+    statistics = adapter.statistics
+    silent = smallest_eigenvalue(adapter.covariance)
+    peak = np.abs(covariance_as_complex(adapter.covariance)).max()
+    flagged = bool(adapter.read(model.STATUS) & LIMIT_FLAG)
+
+    adapter.write(model.CONFIG, config_word(4, shifts, 30))
+    negative_before = statistics.negative_alphas
+    run_halves(adapter, beats[model.HALF_LENGTH:])
+    negative = statistics.negative_alphas - negative_before
+
+    passed = (not statistics.saturated_entries and silent > 0 and negative == 0 and flagged)
+    print(f"smallest eigenvalue of Q {trained:.3g} after the signal, {silent:.3g} after the "
+          f"silence; largest |Q| {peak:.1f} of {Q_RANGE:.0f}; {len(statistics.saturated_entries)} "
+          f"saturated entries; LIMIT {'set' if flagged else 'not set'}; {negative} negative "
+          f"alphas when the signal returns: {'pass' if passed else 'FAIL'}")
+    return [] if passed else ["silence at s = 4"]
+
+
+def check_s_change():
+    print("\ns from 4 to 12 between halves")
+    failures = []
+
+    # Positive definite block with diagonal 2^24 and 2^26 and off-diagonal
+    # parts of 2^24.2, then one update at s = 12 without signal
+    adapter = started_adapter(P0_DEFAULT, config_word(4, (0, 0, 0), 1))
+    off = round(2.0 ** 24.2)
+    adapter.covariance[0][0] = (1 << 24, 0)
+    adapter.covariance[1][1] = (1 << 26, 0)
+    adapter.covariance[0][1] = (off, off)
+    adapter.covariance[1][0] = (off, -off)
+    before = smallest_eigenvalue(adapter.covariance)
+    adapter.write(model.CONFIG, config_word(12, (0, 0, 0), 1))
+    run_halves(adapter, [0] * model.HALF_LENGTH)
+    after = smallest_eigenvalue(adapter.covariance)
+    saturated = len(adapter.statistics.saturated_entries)
+    passed = after > 0 and not saturated
+    print(f"written block: smallest eigenvalue {before:.3g} before, {after:.3g} after, "
+          f"{saturated} saturated entries: {'pass' if passed else 'FAIL'}")
+    if not passed:
+        failures.append("s from 4 to 12 on a written block")
+
+    # A fit at s = 4 that continues at s = 12
+    reference, observation = amplifier.capture_data(2 * model.HALF_LENGTH, -20.0, SEED + 4)
+    beats = amplifier.beats(reference, observation)
+    adapter = started_adapter(P0_DEFAULT, config_word(4, (0, 0, 0), 60))
+    run_halves(adapter, beats[:model.HALF_LENGTH])
+    adapter.write(model.CONFIG, config_word(12, (0, 0, 0), 20))
+    run_halves(adapter, beats[model.HALF_LENGTH:])
+    statistics = adapter.statistics
+    after = smallest_eigenvalue(adapter.covariance)
+    passed = after > 0 and not statistics.saturated_entries and not statistics.negative_alphas
+    print(f"fit of 60 updates at s = 4, then 20 at s = 12: {statistics.saturated_writes} "
+          f"saturated writes, {statistics.negative_alphas} negative alphas, smallest "
+          f"eigenvalue {after:.3g}: {'pass' if passed else 'FAIL'}")
+    if not passed:
+        failures.append("s from 4 to 12 in a fit")
+    return failures
+
+
+def one_term_fit(observation, reference, halves):
+    """The adapter reduced to its order-1 term at tap 0, on constant samples."""
+    saved = (model.TERMS, model.basis_vector)
+    model.TERMS = 1
+    model.basis_vector = lambda tap_terms: [tap_terms[0][0]]
+    try:
+        adapter = started_adapter(P0_DEFAULT, config_word(12, (0, 0, 0), model.MAX_UPDATES))
+        beat = ((observation & 0xFFFF) << 32) | (reference & 0xFFFF)
+        for _ in range(halves):
+            run_halves(adapter, [beat] * model.HALF_LENGTH)
+        return adapter.coefficients[0][0]
+    finally:
+        model.TERMS, model.basis_vector = saved
+
+
+def check_fraction_bits(halves=60):
+    # e rounds to 0 below half an LSB of Q3.15, so at a term of 0.25 the fit
+    # may rest up to 2 LSBs of w from its target.
+    print(f"\nOne term of 0.25 at s = 12, from w = 1.0 to 1.06 in {halves * model.MAX_UPDATES} updates")
+    observation = 1 << 13
+    reference = round(1.06 * observation)
+    target = reference * (1 << 15) // observation
+    w = one_term_fit(observation, reference, halves)
+    passed = abs(w - target) <= 2
+    print(f"w = {w} against {target}, {w - target} LSBs of Q3.15: {'pass' if passed else 'FAIL'}")
+    return [] if passed else ["fraction bits of the coefficient accumulators at s = 12"]
+
+
+def check_stale_half():
+    print("\nHalf B captured at code 1000 while half A is processed, then a drift step at 1040")
+    steps = []
+    drift_step = model.drift_step
+
+    def recorded_drift_step(accumulators, slopes, delta):
+        steps.append(delta)
+        return drift_step(accumulators, slopes, delta)
+
+    reference, observation = amplifier.capture_data(2 * model.HALF_LENGTH, -6.0, SEED + 5)
+    beats = amplifier.beats(reference, observation)
+    model.drift_step = recorded_drift_step
+    try:
+        adapter = started_adapter(P0_DEFAULT, config_word(8, SHIFTS[-6.0], 20))
+        adapter.write(model.CTRL, model.ENABLE)
+        for term in range(model.TERMS):
+            adapter.write(model.SLOPE_BASE + 8 * term, 100)
+            adapter.write(model.SLOPE_BASE + 8 * term + 4, -50)
+        adapter.tx_strobe(1000, beats[:model.HALF_LENGTH])
+        adapter.advance(1)
+        adapter.write(model.CMD, model.ARM)
+        adapter.tx_strobe(1000, beats[model.HALF_LENGTH:])
+        adapter.set_temperature(1040)
+        adapter.write(model.CMD, model.DRIFT)
+        adapter.advance()
+        reference_after_step = adapter.read(model.TEMP_REF)
+        status = adapter.read(model.STATUS)
+        adapter.write(model.CMD, model.DRIFT)
+        adapter.advance()
+    finally:
+        model.drift_step = drift_step
+
+    updates = adapter.read(model.UPDATE_COUNT)
+    passed = (steps == [40, 0] and reference_after_step == 1040 and updates == 20
+              and status & model.ARMED and not status & (model.HALF0_FULL | model.HALF1_FULL))
+    print(f"steps applied {steps}, TEMP_REF {reference_after_step} once the engine is idle, "
+          f"{updates} updates, STATUS 0x{status:08x}: {'pass' if passed else 'FAIL'}")
+    return [] if passed else ["a half captured before a drift step"]
+
+
+def predistorter_output(beats, shifts, observation, targets):
+    """Plain sum of the coefficients on the bus times the predistorter's basis."""
+    x = (observation[0] + 1j * observation[1]) / 32768.0
+    output = np.zeros(len(targets), dtype=complex)
+    for beat, data in enumerate(beats):
+        order = 2 * (beat // 2) + 1
+        scale = 1.0 if order == 1 else 2.0 ** shifts[order // 2 - 1]
+        for position in range(4):
+            word = (data >> (36 * position)) & ((1 << 36) - 1)
+            c = complex(model.signed(word, 18), model.signed(word >> 18, 18)) / 2.0 ** 15
+            tap = 4 * (beat % 2) + position
+            samples = x[[n - tap for n in targets]]
+            output += c * scale * samples * np.abs(samples) ** (order - 1)
+    return output
+
+
+def check_convention(halves=2, limit_db=-20.0):
+    print(f"\nTransmit path rotated by +90 degrees, {halves} halves at s = 8, -6 dBFS")
+    shifts = SHIFTS[-6.0]
+    reference, observation = amplifier.capture_data(halves * model.HALF_LENGTH, -6.0, SEED + 6)
+    observation = (-observation[1], observation[0])
+    adapter = started_adapter(P0_DEFAULT, config_word(8, shifts, model.MAX_UPDATES))
+    run_halves(adapter, amplifier.beats(reference, observation))
+
+    targets = target_samples(halves, model.MAX_UPDATES)[-model.MAX_UPDATES:]
+    d = (reference[0][targets] + 1j * reference[1][targets]) / 32768.0
+    beats = model.coefficient_beats(adapter.sets[-1])
+    output = predistorter_output(beats, shifts, observation, targets)
+    nmse = 10 * np.log10(np.mean(np.abs(d - output) ** 2) / np.mean(np.abs(d) ** 2))
+    c_0 = complex(*adapter.sets[-1][0]) / 2.0 ** 15
+    passed = nmse <= limit_db
+    print(f"c_0 on the bus {c_0:.4f}; plain sum of the bus coefficients against d: NMSE "
+          f"{nmse:.1f} dB, limit {limit_db:.0f} dB: {'pass' if passed else 'FAIL'}")
+    return [] if passed else ["the coefficients on the bus do not reproduce d"]
+
+
 def main():
-    cases = [(drive, s) for drive in SHIFTS for s in FORGETTING]
-    with multiprocessing.Pool(THREADS) as pool:
-        results = pool.map(tracking_case, cases)
+    parser = argparse.ArgumentParser(description="Checks the reference model's fit.")
+    parser.add_argument("--model", default=os.path.dirname(os.path.abspath(__file__)),
+                        help="folder of the dpd_model.py to check")
+    parser.add_argument("--only", help="comma-separated checks: " + ", ".join(CHECKS))
+    arguments = parser.parse_args()
+    names = arguments.only.split(",") if arguments.only else list(CHECKS)
+    unknown = [name for name in names if name not in CHECKS]
+    if unknown:
+        parser.error(f"unknown checks {unknown}")
+    load_model(arguments.model)
+    print(f"model {os.path.join(os.path.abspath(arguments.model), 'dpd_model.py')}")
+
+    results = None
+    if "tracking" in names or "range" in names:
+        cases = [(drive, s) for drive in SHIFTS for s in FORGETTING]
+        with multiprocessing.Pool(THREADS, initializer=load_model,
+                                  initargs=(arguments.model,)) as pool:
+            results = pool.map(tracking_case, cases)
 
     failures = []
-    failures += check_tracking(results)
-    failures += check_coefficient_range(results)
-    failures += check_saturation_symmetry()
-    failures += check_reciprocal()
-    failures += check_alternating_shift()
+    for name in names:
+        check = CHECKS[name]
+        failures += check(results) if name in ("tracking", "range") else check()
 
     print()
     if failures:
@@ -397,6 +612,20 @@ def main():
         return 1
     print("PASS")
     return 0
+
+
+CHECKS = {
+    "tracking":      check_tracking,
+    "range":         check_coefficient_range,
+    "saturation":    check_saturation_symmetry,
+    "reciprocal":    check_reciprocal,
+    "alternate_s":   check_alternating_shift,
+    "silence":       check_silence,
+    "s_change":      check_s_change,
+    "fraction_bits": check_fraction_bits,
+    "stale_half":    check_stale_half,
+    "convention":    check_convention,
+}
 
 
 if __name__ == "__main__":

@@ -104,6 +104,13 @@ class Scenario:
         if not self.model.tx_strobe(temperature, beats):
             raise RuntimeError(f"{self.name}: a capture that the script relies on is not taken")
 
+    def half_started(self, temperature, beats):
+        """A HALF whose capture the script stops; the model sees the strobe only."""
+        self.emit(HALF, temperature, len(self.beats))
+        self.beats += beats
+        if not self.model.start_capture(temperature):
+            raise RuntimeError(f"{self.name}: a capture that the script relies on is not taken")
+
     def temperature(self, code):
         self.emit(TEMP, code)
         self.model.set_temperature(code)
@@ -209,9 +216,8 @@ def saturation():
     beats = capture_beats(2, -30.0, 103)
 
     # At s = 4 the unexcited diagonal grows by 1 + 2^-4 an update from the
-    # largest p0 and reaches full scale after 35 updates. The second half's
-    # s = 12 then rescales Q by 2^8, which saturates off-diagonal entries of
-    # both signs.
+    # largest p0 and reaches the limit of 2^30 after 23 updates, where it
+    # stays. The second half at s = 12 takes Q as it stands.
     scenario.restart(0xFFFF, config_word(4, (0, 0, 0), 38))
     scenario.write(CTRL, model.ENABLE | model.AUTO_ARM)
     scenario.write(CMD, model.ARM)
@@ -271,6 +277,11 @@ def drift():
     scenario.expect_set()
     scenario.expect_set()
 
+    # The step discarded the second half and armed the capture again.
+    scenario.settle()
+    scenario.read(TEMP_REF)
+    scenario.half(0x480, beats[model.HALF_LENGTH:])
+
     # RX strobe while the second half is in hand
     scenario.poll_updates(11)
     scenario.read(TEMP_REF)
@@ -287,6 +298,104 @@ def drift():
     scenario.write(TEMP_REF, 0x123)
     scenario.read(TEMP_REF)
     scenario.finish()
+    return scenario
+
+
+def silence():
+    scenario = Scenario("silence")
+    shifts = (2, 4, 6)
+    beats = capture_beats(2, -6.0, 107)
+    silent_updates = 24
+
+    # Without signal Q grows by 1 + 2^-4 an update until a diagonal entry
+    # reaches 2^30, after 15 updates from this start, and the forgetting
+    # step is left out from then on.
+    scenario.restart(0xFFFF, config_word(4, shifts, 8))
+    scenario.write(CTRL, model.ENABLE | model.AUTO_ARM)
+    scenario.write(CMD, model.ARM)
+    scenario.half(0x3C0, beats[:model.HALF_LENGTH])
+    scenario.expect_set()
+    scenario.write(CONFIG, config_word(4, shifts, silent_updates))
+    scenario.half(0x3C1, [0] * model.HALF_LENGTH)
+    scenario.expect_set()
+    scenario.settle()
+    if not scenario.model.status() & model.LIMIT:
+        raise RuntimeError("silence: the limit was not reached")
+    scenario.read(UPDATE_COUNT)
+    scenario.read(ALPHA_NEG_COUNT)
+    scenario.read_coefficients((0, 31))
+
+    # Signal again
+    scenario.write(CONFIG, config_word(4, shifts, 8))
+    scenario.half(0x3C2, beats[model.HALF_LENGTH:])
+    scenario.expect_set()
+    scenario.settle()
+    scenario.read(UPDATE_COUNT)
+    scenario.read(ALPHA_NEG_COUNT)
+    scenario.read(COMMIT_COUNT)
+    scenario.read_coefficients((0, 1, 9, 17, 25))
+    scenario.finish()
+    if scenario.model.statistics.negative_alphas:
+        raise RuntimeError("silence: negative alpha after the limit")
+    return scenario
+
+
+def drift_stale():
+    scenario = Scenario("drift_stale")
+    shifts = (2, 4, 6)
+    beats = capture_beats(4, -6.0, 108)
+    halves = [beats[index * model.HALF_LENGTH:(index + 1) * model.HALF_LENGTH] for index in range(4)]
+    generator = amplifier.np.random.default_rng(108)
+
+    scenario.restart(0x1000, config_word(8, shifts, 10))
+    for term in range(model.TERMS):
+        slope_i, slope_q = (int(value) for value in generator.integers(-(1 << 14), 1 << 14, size=2))
+        scenario.write(SLOPE_BASE + 8 * term, slope_i)
+        scenario.write(SLOPE_BASE + 8 * term + 4, slope_q)
+
+    # Half B is captured at code 1000 while half A is processed, and the code
+    # rises to 1040 before the drift step that follows A discards B.
+    scenario.write(CTRL, model.ENABLE)
+    scenario.write(CMD, model.ARM)
+    scenario.half(1000, halves[0])
+    scenario.poll_updates(1)
+    scenario.write(CMD, model.ARM)
+    scenario.half(1000, halves[1])
+    scenario.wait(16)
+    scenario.temperature(1040)
+    scenario.write(CMD, model.DRIFT)
+    scenario.expect_set()
+    scenario.expect_set()
+    scenario.settle()
+    scenario.read(TEMP_REF)
+    scenario.read(UPDATE_COUNT)
+
+    # A drift step inside a capture stops it; POLL of CAPTURING places the
+    # request well before the capture's last beat.
+    scenario.half_started(1040, halves[2])
+    scenario.emit(POLL, STATUS, scenario.model.status())
+    scenario.temperature(1060)
+    scenario.write(CMD, model.DRIFT)
+    scenario.expect_set()
+    if scenario.model.finish_capture(halves[2]):
+        raise RuntimeError("drift_stale: the drift step did not stop the capture")
+    scenario.settle()
+    scenario.read(TEMP_REF)
+
+    # The refill goes to the half that the engine takes next.
+    scenario.half(1060, halves[3])
+    scenario.expect_set()
+    scenario.settle()
+    for address in (TEMP_REF, UPDATE_COUNT, COMMIT_COUNT):
+        scenario.read(address)
+    for bank, word in ((1, 0), (3, 255)):
+        scenario.write(CAP_INDEX, (bank << 8) | word)
+        scenario.read(CAP_DATA_LO)
+        scenario.read(CAP_DATA_HI)
+    scenario.read_coefficients((0, 12, 31))
+    scenario.finish()
+    if scenario.model.statistics.discarded_halves != 2:
+        raise RuntimeError("drift_stale: two discarded halves expected")
     return scenario
 
 
@@ -377,14 +486,24 @@ def replay(name, folder=OUTPUT):
     set_line = 0
     sets_taken = 0
     pc = 0
+    capture = []
 
     def fail(message):
         raise RuntimeError(f"{name} word {pc - 1}: {message}")
 
+    # The generator lands each capture at its HALF step; the replay lands it
+    # only when the engine would go idle, the latest order that the script
+    # must allow, so both orders must give the same outcome.
+    def finish_capture():
+        if capture:
+            adapter.finish_capture(capture.pop())
+
     def run_until(condition):
         while not condition():
             if adapter.step() is None:
-                fail("the engine went idle first")
+                if not capture:
+                    fail("the engine went idle first")
+                finish_capture()
 
     while True:
         word = script[pc]
@@ -401,8 +520,10 @@ def replay(name, folder=OUTPUT):
         elif opcode == POLL:
             run_until(lambda: adapter.read(a) == b)
         elif opcode == HALF:
-            if not adapter.tx_strobe(a, beats[b:b + model.HALF_LENGTH]):
+            finish_capture()
+            if not adapter.start_capture(a):
                 fail("capture not taken")
+            capture.append(beats[b:b + model.HALF_LENGTH])
         elif opcode == SET:
             sets_taken += 1
             run_until(lambda: len(adapter.sets) >= sets_taken)
@@ -424,18 +545,20 @@ def replay(name, folder=OUTPUT):
                 fail(f"masked read 0x{a:03x} gives 0x{value:08x}")
         elif opcode not in (WAIT, MSTART, MEND):
             fail(f"unknown opcode 0x{opcode:02x}")
+    finish_capture()
     adapter.advance()
     if len(adapter.sets) != sets_taken:
         fail(f"{len(adapter.sets) - sets_taken} sets that the script does not expect")
 
 
-SCENARIOS = (basic, alternate_s, saturation, drift, restart_mid, workload)
+SCENARIOS = (basic, alternate_s, saturation, drift, restart_mid, workload, silence, drift_stale)
 
 
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
     print(f"{'scenario':<12} {'updates':>7} {'sets':>5} {'sat writes':>10} "
-          f"{'sat entries':>11} {'neg alpha':>9} {'sat w':>6} {'script':>6} {'beats':>6}")
+          f"{'sat entries':>11} {'neg alpha':>9} {'sat w':>6} {'limited':>7} {'dropped':>7} "
+          f"{'script':>6} {'beats':>6}")
     for build in SCENARIOS:
         scenario = build()
         scenario.write_files()
@@ -444,6 +567,7 @@ def main():
         print(f"{scenario.name:<12} {statistics.updates:7d} {len(scenario.sets):5d} "
               f"{statistics.saturated_writes:10d} {len(statistics.saturated_entries):11d} "
               f"{statistics.negative_alphas:9d} {statistics.saturated_coefficients:6d} "
+              f"{statistics.limited_updates:7d} {statistics.discarded_halves:7d} "
               f"{len(scenario.words):6d} {len(scenario.beats):6d}")
     return 0
 
