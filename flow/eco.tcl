@@ -24,6 +24,21 @@ report_stage 6_eco_before
 set setup_margin  0.0
 set hold_margin   2.0
 
+# The nets at the macro pins keep their routes. The route stage repaired
+# them, and a buffer added here moves their pin access against the ends of
+# the banks' M4 supply stripes, where the router cannot close again.
+set kept_nets {}
+foreach inst [macros] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[is_signal $iterm] && $net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend kept_nets $net
+    }
+  }
+}
+puts "eco: [llength $kept_nets] nets at macro pins kept"
+
 global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -33,6 +48,10 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 
 detailed_route -output_drc $reports_dir/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -verbose 1
