@@ -31,7 +31,23 @@ from constraints without the port driving cells, so the clock-to-output of
 the fast view is the fast corner's own. The SRAM macros have typical views
 only, so every timing figure that involves them is an estimate.
 
-2 Placement on the Chip
+2 Predistorter Coefficients
+===========================
+
+The coefficient bus carries c = conj(w), where w is the fit's own
+coefficient vector, so the neighbor's predistorter must form the plain sum of
+c_j times basis term j, with the order shifts b_3, b_5 and b_7 of CONFIG
+applied to its basis as the block applies them. The order and tap of every
+beat position are listed in the interface description. A predistorter that
+applied w instead would mirror every phase correction. The coefficient
+registers and the slope table use c too, so slopes measured on the
+predistorter's coefficients are written as they are.
+
+Software that requests a drift step should expect a capture to be repeated.
+The step discards every half that was captured, or was being captured, at the
+old temperature, and arms the capture again.
+
+3 Placement on the Chip
 =======================
 
 The chip carries eight copies, one per transmit chain. Each copy abuts its
@@ -46,7 +62,7 @@ grid, which feeds the block through its M7 supply straps. The block's own
 static drop counts toward the chip's budget, because the drops of the levels
 add.
 
-3 Clocks and Resets
+4 Clocks and Resets
 ===================
 
 ``clk_core`` must come from the radio unit's sample clock at three times the
@@ -61,7 +77,7 @@ long as the neighbor's registers are balanced to the same mean.
 for at least 24 ns (36 core cycles, 10 fabric cycles), with both clocks
 running, because every register takes its reset synchronously.
 
-4 Test
+5 Test
 ======
 
 In scan shift both clock ports are driven at 10 ns from one tester source,
