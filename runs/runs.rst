@@ -28,6 +28,8 @@ R09    7152885   CI from a clean clone   n/a         n/a       n/a         n/a  
 R10    9d2c2d9   sign-off, whole run     +16.6       0.0       +9.3        n/a       0     94214   19337 (8)
 R11    4a9b987   sign-off, bench again   n/a         n/a       n/a         n/a       n/a   n/a     n/a
 R12    84f9e91   sign-off, bench again   n/a         n/a       n/a         n/a       n/a   n/a     n/a
+R13    5f6d70d   model probes (9)        n/a         n/a       n/a         n/a       n/a   n/a     n/a
+R14    0be29ce   sign-off, layout (10)   +15.3       0.0       +8.9        36        0     91015   18997 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 Notes on the table:
@@ -40,3 +42,6 @@ Notes on the table:
 6. At global route after repair; detailed routing did not close.
 7. R05 with the outline pinned at 765 rows by 2,722 sites.
 8. Placed cells and standard-cell area without fill, tap and decap cells (14,213 um2) plus macros.
+   For R14 the cell area is 13,873 um2.
+9. The second review's cases on the reference model before and after its fix.
+10. The layout, logic and timing checks only; bench-side checks waited for the new vectors.
