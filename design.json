@@ -65,6 +65,8 @@
       "+test=drift",
       "+test=restart_mid",
       "+test=workload",
+      "+test=silence",
+      "+test=drift_stale",
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",

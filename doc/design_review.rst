@@ -83,3 +83,51 @@ was taken into the specification as a rule, and each has a test.
   budget. The budgets count from the mean clock arrival, so only the port
   registers' spread about that mean binds, and the sign-off clock check
   reports it.
+
+3 Second Review
+===============
+
+A second review worked five more cases through the specification by hand.
+Each fix went into the specification and the model, and each case was then
+run on the model before and after its fix (run record R13). The cases are
+listed in the following table.
+
+====  ========  ==========================================  ====================================  ======================================
+No.   Severity  Failing case                                Fix                                   Covered by
+====  ========  ==========================================  ====================================  ======================================
+1     High      A capture of silence at s = 4 only          An update that reads a diagonal       ``check_model.py`` (silence: limit
+                multiplies Q by 1 + 2^-4 each update, so a  entry of 2^30 or above leaves out     reached, Q positive definite, no
+                diagonal entry at 2^-10 of full scale       the factor 1 + 2^-s for every         negative alpha); bench ``silence``;
+                saturates after about 115 updates, Q        entry; sticky STATUS bit 19 LIMIT     ``registers`` (a half with limited
+                turns indefinite and alpha goes negative    records it.                           updates checked in full, LIMIT
+                when the signal returns.                                                          sticky and write-1-to-clear)
+2     High      The rescale of Q by 2^(s_new - s_old) on    The rescale is removed, and Q is      ``check_model.py`` (s_change: written
+                a change of s from 4 to 12 clips a          kept when s changes.                  block and a fit); bench
+                positive definite block with diagonal                                             ``alternate_s``, ``saturation``
+                2^24 and 2^26 and off-diagonal parts of
+                2^24.2 at 2^31, which leaves it
+                indefinite.
+3     Medium    At s = 12 and one term of 0.25 the          wa is 30 bits (Q3.27), takes          ``check_model.py`` (fraction_bits:
+                correction of a coefficient error of 0.06   rnd(c, 4) and gives w as              within 2 LSBs after 30,300 updates);
+                is 1.46e-5, under half an LSB of Q3.15.     rs(wa, 12, 18); a drift step adds     every set of the bench, bit for bit
+                Without extra fraction bits the fit stays   exactly.
+                1,968 LSBs off, and with the eight of the
+                first format it stalls 5 LSBs off.
+4     Medium    Half B, captured at code 1000 while half    A drift step discards every half      ``check_model.py`` (stale_half);
+                A is processed, is taken after the drift    that is full or being filled,         bench ``drift_stale`` and ``drift``
+                step at 1040, loads T_ref = 1000 and so     stops a running capture, points the
+                makes the next drift apply +40 again.       writer at the engine's next half and
+                                                            arms the capture again.
+5     High      The fit minimizes d - w^H phi, so a         The bus, COEF_I and COEF_Q and the    ``check_model.py`` (convention: the
+                predistorter that sums w_j phi[j] is        slope table carry c = conj(w), and    plain sum of the bus coefficients
+                inverted on a transmit path rotated by      a drift step moves w by               reproduces d on a path rotated by
+                90 degrees, which needs w = +j.             conj(slope) dT.                       90 degrees); every set of the bench
+====  ========  ==========================================  ====================================  ======================================
+
+Case 2 withdraws the rescale that finding 6 of section 1 added. The limit of
+case 1 keeps a positive definite Q below full scale, so the saturation of Q
+in finding 5 is no longer reached in operation. Its symmetric saturation is
+now checked in the model alone, on entries written near full scale, and the
+bench run ``saturation`` drives the diagonal to the limit instead. The rule
+that a strobe in the first cycle of a drift step is ignored has no bench
+check.

@@ -607,7 +607,11 @@ netlist have the same ports.
 The reference model (``model/dpd_model.py``) is bit-exact to sections 3 and 4.
 It checks Q[r][c] = conj(Q[c][r]) after every update, and
 ``model/check_model.py`` compares its fit with a floating-point RLS of the
-same data. ``model/gen_cases.py`` writes the test vectors under
+same data. It also works each case of the second design review through the
+model: silence at s = 4, a change of s from 4 to 12, a one-term fit at
+s = 12, a half captured before a drift step, and a transmit path rotated by
+90 degrees, whose coefficients on the bus must reproduce the reference as a
+plain sum. ``model/gen_cases.py`` writes the test vectors under
 ``tests/cases/``. The testbench ``dpd_adapter_tb`` is written from this
 specification and the interface description. It checks every coefficient set
 and register read against those vectors, and its own runs cover the resets
@@ -620,12 +624,20 @@ Run               Content
 ================  ==============================================================
 ``basic``         Restart, one half of eight updates
 ``alternate_s``   Four halves of one update, s alternating between 4 and 12
-``saturation``    s = 4 and low drive until entries saturate, then s = 12
-``drift``         Slope table, receive-gap strobe in mid-capture, drift command
+``saturation``    s = 4 and low drive from the largest P0 until the diagonal
+                  reaches the limit, then s = 12
+``drift``         Slope table, drift command and receive-gap strobe, each
+                  waiting for the half in hand, a half discarded and captured
+                  again
 ``restart_mid``   Restart in mid-half, one expected branch per updates done
 ``workload``      Back-to-back updates; prints the update interval, L and the
                   turnaround
-``registers``     Register fields, windows, latches and sticky flags
+``silence``       s = 4, zero samples until the limit holds, LIMIT in STATUS,
+                  then signal again without a negative alpha
+``drift_stale``   Drift step with a full half, then inside a capture, and the
+                  refill processed at the new temperature
+``registers``     Register fields, windows, latches, sticky flags with LIMIT,
+                  and short halves checked in full, one of them limited
 ``core_reset``    Core reset alone in mid-traffic and the first access after it
 ``fabric_reset``  Fabric reset alone in mid-transfer
 ``reset_sweep``   Resets at minimum length in each cycle of a transfer

@@ -52,6 +52,7 @@ module dpd_adapter_tb;
   localparam logic [31:0] STATUS_ALPHA_NEG   = 32'h0001_0000;
   localparam logic [31:0] STATUS_OVERRUN     = 32'h0002_0000;
   localparam logic [31:0] STATUS_COMMIT      = 32'h0004_0000;
+  localparam logic [31:0] STATUS_LIMIT       = 32'h0008_0000;
 
   // The engine runs on random capture data in the runs written here, so the
   // negative-alpha flag is left out of their exact STATUS checks.
@@ -450,24 +451,26 @@ module dpd_adapter_tb;
 
   task automatic accumulators_identity();
     for (int term = 0; term < 32; term++) begin
-      accumulator_i[term] = (term == 0) ? (longint'(1) <<< 23) : 0;
+      accumulator_i[term] = (term == 0) ? (longint'(1) <<< 27) : 0;
       accumulator_q[term] = 0;
     end
   endtask
 
+  // The slopes are in units of c = conj(w), so w moves by their conjugate.
   task automatic accumulators_drift(input longint delta);
     for (int term = 0; term < 32; term++) begin
-      accumulator_i[term] = sat(accumulator_i[term] + rnd(slope_value(term, 1'b0) * delta, 4), 26);
-      accumulator_q[term] = sat(accumulator_q[term] + rnd(slope_value(term, 1'b1) * delta, 4), 26);
+      accumulator_i[term] = sat(accumulator_i[term] + slope_value(term, 1'b0) * delta, 30);
+      accumulator_q[term] = sat(accumulator_q[term] - slope_value(term, 1'b1) * delta, 30);
     end
   endtask
 
+  // Predistorter coefficient c = conj(w) as the bus carries it
+  function automatic logic [35:0] bus_term(input longint wa_i, input longint wa_q);
+    return {18'(-rs(wa_q, 12, 18)), 18'(rs(wa_i, 12, 18))};
+  endfunction
+
   function automatic logic [35:0] accumulator_term(input int term);
-    longint used_i;
-    longint used_q;
-    used_i = sat(rnd(accumulator_i[term], 8), 18);
-    used_q = sat(rnd(accumulator_q[term], 8), 18);
-    return {18'(used_q), 18'(used_i)};
+    return bus_term(accumulator_i[term], accumulator_q[term]);
   endfunction
 
   function automatic logic [35:0] identity_term(input int term);
@@ -1206,8 +1209,8 @@ module dpd_adapter_tb;
   endtask
 
   // Slope of each term for the drift checks: extremes, ties and a spread
-  // A slope of 1 or -1 at dT = 2048 gives wa = 128 or -128, which is a tie
-  // of the rounding to Q3.15.
+  // A slope of 1 or -1 at dT = 2048 gives wa = 2048 or -2048, which is a
+  // tie of the rounding to Q3.15.
   function automatic longint slope_value(input int term, input bit quadrature);
     logic [63:0] mix;
     case (term)
@@ -1354,7 +1357,7 @@ module dpd_adapter_tb;
     term5 = u_monitor.coefficient(base + 4, 5);
     reg_check(coef_i_addr(5), sign_extend_18(term5[17:0]), 32'hFFFF_FFFF, "COEF_I[5]");
     reg_check(coef_q_addr(9), sign_extend_18(term5[35:18]), 32'hFFFF_FFFF,
-              "COEF_Q[9] after COEF_I[5] returns the latched Q of w_5");
+              "COEF_Q[9] after COEF_I[5] returns the latched Q of c_5");
   endtask
 
   // Two halves of the same data, each after a restart with the engine idle,
@@ -1406,9 +1409,9 @@ module dpd_adapter_tb;
     reg_write(ADDR_CTRL, 32'h0);
   endtask
 
-  // Exact halves: one or two updates after a restart, formed here from the
+  // Exact halves: short halves after a restart, formed here from the
   // equations of the specification. The observation and reference samples
-  // of the half are 0 but for samples 7 and 8, so Q, w and the taps can be
+  // of the half are 0 but for two samples, so Q, w and the taps can be
   // followed in full.
   longint spec_cov_i [32][32];
   longint spec_cov_q [32][32];
@@ -1446,13 +1449,13 @@ module dpd_adapter_tb;
         spec_cov_i[row][column] = (row == column) ? (p0 <<< 12) : 0;
         spec_cov_q[row][column] = 0;
       end
-      spec_wa_i[row] = (row == 0) ? (longint'(1) <<< 23) : 0;
+      spec_wa_i[row] = (row == 0) ? (longint'(1) <<< 27) : 0;
       spec_wa_q[row] = 0;
     end
   endtask
 
-  // Steps 1 to 12 on spec_cov and spec_wa with spec_phi, at k = 0
-  task automatic spec_update(input logic [31:0] reference, input int s);
+  // Steps 1 to 12 on spec_cov and spec_wa with spec_phi
+  task automatic spec_update(input logic [31:0] reference, input int s, output bit limited);
     longint g_i [32];
     longint g_q [32];
     longint sum_i;
@@ -1485,6 +1488,14 @@ module dpd_adapter_tb;
     int     hshift;
     int     shift_t;
 
+    // Limit on the forgetting step
+    limited = 1'b0;
+    for (int row = 0; row < spec_terms; row++) begin
+      if (spec_cov_i[row][row] >= (longint'(1) <<< 30)) begin
+        limited = 1'b1;
+      end
+    end
+
     // g and alpha
     total = 0;
     for (int row = 0; row < spec_terms; row++) begin
@@ -1509,8 +1520,8 @@ module dpd_adapter_tb;
     sum_i = 0;
     sum_q = 0;
     for (int term = 0; term < spec_terms; term++) begin
-      w_i   = rs(spec_wa_i[term], 8, 18);
-      w_q   = rs(spec_wa_q[term], 8, 18);
+      w_i   = rs(spec_wa_i[term], 12, 18);
+      w_q   = rs(spec_wa_q[term], 12, 18);
       sum_i = sum_i + w_i * spec_phi_i[term] + w_q * spec_phi_q[term];
       sum_q = sum_q + w_i * spec_phi_q[term] - w_q * spec_phi_i[term];
     end
@@ -1562,10 +1573,10 @@ module dpd_adapter_tb;
         h_q        = g_q[row] * g_i[column] - g_i[row] * g_q[column];
         u          = rnd(y * rs(h_i, hshift, 18), shift_t);
         difference = spec_cov_i[row][column] - u;
-        spec_cov_i[row][column] = sat(difference + rnd(difference, s), 32);
+        spec_cov_i[row][column] = sat(limited ? difference : difference + rnd(difference, s), 32);
         u          = rnd(y * rs(h_q, hshift, 18), shift_t);
         difference = spec_cov_q[row][column] - u;
-        spec_cov_q[row][column] = sat(difference + rnd(difference, s), 32);
+        spec_cov_q[row][column] = sat(limited ? difference : difference + rnd(difference, s), 32);
       end
     end
 
@@ -1575,28 +1586,36 @@ module dpd_adapter_tb;
       k_q = rs(g_q[term] * y, 9 + vshift, 18);
       c_i = k_i * e_i + k_q * e_q;
       c_q = k_q * e_i - k_i * e_q;
-      spec_wa_i[term] = sat(spec_wa_i[term] + rnd(c_i, 8), 26);
-      spec_wa_q[term] = sat(spec_wa_q[term] + rnd(c_q, 8), 26);
+      spec_wa_i[term] = sat(spec_wa_i[term] + rnd(c_i, 4), 30);
+      spec_wa_q[term] = sat(spec_wa_q[term] + rnd(c_q, 4), 30);
     end
   endtask
 
+  // The half holds `silent` updates without signal, then `updates` updates on
+  // the samples, and STATUS.LIMIT must show whether any update was limited.
   task automatic check_exact_half(input logic [31:0] samples [2], input logic [31:0] references [2],
-                                  input int updates, input int s, input int shifts [3], input logic [15:0] p0);
+                                  input int updates, input int silent, input int s, input int shifts [3],
+                                  input logic [15:0] p0);
     bit          ok;
+    bit          limited;
+    bit          limited_any;
     int          base;
     int          beat;
     int          mismatches;
     string       what;
     logic [31:0] sample;
+    logic [31:0] reference;
     logic [35:0] expected;
     logic [35:0] seen;
 
-    what = $sformatf("half of %0d updates on samples 0x%08h 0x%08h, s %0d, b %0d %0d %0d, P0 0x%04h",
-                     updates, samples[0], samples[1], s, shifts[0], shifts[1], shifts[2], p0);
+    what = $sformatf("half of %0d silent and %0d updates on samples 0x%08h 0x%08h, s %0d, b %0d %0d %0d, P0 0x%04h",
+                     silent, updates, samples[0], samples[1], s, shifts[0], shifts[1], shifts[2], p0);
     base = u_monitor.sets_received;
     reg_write(ADDR_CTRL, 32'h0);
-    reg_write(ADDR_CONFIG, {7'h0, 9'(updates), 1'b0, 3'(shifts[2]), 1'b0, 3'(shifts[1]), 1'b0, 3'(shifts[0]), 4'(s)});
+    reg_write(ADDR_CONFIG, {7'h0, 9'(silent + updates), 1'b0, 3'(shifts[2]), 1'b0, 3'(shifts[1]), 1'b0,
+                            3'(shifts[0]), 4'(s)});
     reg_write(ADDR_P0, {16'h0, p0});
+    reg_write(ADDR_STATUS, STATUS_LIMIT);
     reg_write(ADDR_CMD, CMD_RESTART);
     wait_sets(base + 1, SET_LIMIT, ok);
     if (!ok) begin
@@ -1605,8 +1624,8 @@ module dpd_adapter_tb;
     check_set_identity(base, {what, ": set after RESTART"});
 
     for (int index = 0; index < 512; index++) begin
-      if (index >= 7 && index < 7 + updates) begin
-        u_capture.store_beat(index, {samples[index - 7], references[index - 7]});
+      if (index >= 7 + silent && index < 7 + silent + updates) begin
+        u_capture.store_beat(index, {samples[index - 7 - silent], references[index - 7 - silent]});
       end else begin
         u_capture.store_beat(index, 64'h0);
       end
@@ -1621,21 +1640,24 @@ module dpd_adapter_tb;
     end
 
     // Update i takes samples i + 7 down to i
-    spec_terms = 32;
+    spec_terms  = 32;
+    limited_any = 1'b0;
     spec_restart(longint'(p0));
-    for (int update = 0; update < updates; update++) begin
+    for (int update = 0; update < silent + updates; update++) begin
       for (int term = 0; term < spec_terms; term++) begin
         beat   = 7 + update - term % 8;
-        sample = (beat >= 7) ? samples[beat - 7] : 32'h0;
+        sample = (beat >= 7 + silent) ? samples[beat - 7 - silent] : 32'h0;
         spec_phi_i[term] = spec_term(sample, term / 8, 1'b0, shifts);
         spec_phi_q[term] = spec_term(sample, term / 8, 1'b1, shifts);
       end
-      spec_update(references[update], s);
+      reference = (update >= silent) ? references[update - silent] : 32'h0;
+      spec_update(reference, s, limited);
+      limited_any = limited_any | limited;
     end
 
     mismatches = 0;
     for (int term = 0; term < spec_terms; term++) begin
-      expected = {18'(rs(spec_wa_q[term], 8, 18)), 18'(rs(spec_wa_i[term], 8, 18))};
+      expected = bus_term(spec_wa_i[term], spec_wa_q[term]);
       seen     = u_monitor.coefficient(base + 1, term);
       if (seen !== expected) begin
         mismatches = mismatches + 1;
@@ -1646,6 +1668,7 @@ module dpd_adapter_tb;
       end
     end
     reg_poll(ADDR_STATUS, 32'h0, STATUS_BUSY | STATUS_HALF0_FULL | STATUS_HALF1_FULL, {what, ": engine idle"}, ok);
+    reg_check(ADDR_STATUS, limited_any ? STATUS_LIMIT : 32'h0, STATUS_LIMIT, {what, ": STATUS.LIMIT"});
     reg_write(ADDR_CTRL, 32'h0);
   endtask
 
@@ -1653,17 +1676,41 @@ module dpd_adapter_tb;
   // of k, so that one LSB of the reciprocal reaches the set. The samples and
   // P0 of the two-update halves were chosen so that one LSB of the first
   // update's downdate rounding changes a multiplier operand of the second.
+  // From P0 = 0xFFFF at s = 4 the diagonal reaches 2^30 after 23 updates
+  // without signal, so the last three updates of a half with 24 silent
+  // ones are limited.
   task automatic check_exact_halves();
-    check_exact_half('{32'h0000_4000, 32'h0}, '{32'h0000_8001, 32'h0}, 1, 4, '{2, 4, 6}, 16'hFFFF);
-    check_exact_half('{32'h1000_6000, 32'h0}, '{32'h8001_7FFF, 32'h0}, 1, 4, '{2, 4, 6}, 16'hFFFF);
-    check_exact_half('{32'h0000_6000, 32'h0}, '{32'h0000_8001, 32'h0}, 1, 8, '{2, 4, 6}, 16'hFFFF);
-    check_exact_half('{32'h1000_DCD8, 32'h0}, '{32'h8001_7FFF, 32'h0}, 1, 4, '{2, 4, 6}, 16'hFFFF);
-    check_exact_half('{32'h1B58_4E20, 32'h0}, '{32'h0000_8001, 32'h0}, 1, 4, '{0, 0, 0}, 16'hFFFF);
-    check_exact_half('{32'h2A84_D709, 32'h58F9_227B}, '{32'h5DF6_2197, 32'hD8AB_8385}, 2, 4, '{2, 4, 6}, 16'h446A);
-    check_exact_half('{32'h1300_42C2, 32'hC562_AA67}, '{32'h82D4_B334, 32'hF34D_A09A}, 2, 4, '{2, 4, 6}, 16'h32D5);
-    check_exact_half('{32'h4E91_AA8F, 32'hB78E_B449}, '{32'h8446_5E3B, 32'h83BB_F3F8}, 2, 4, '{0, 0, 0}, 16'h1C55);
+    check_exact_half('{32'h0000_4000, 32'h0}, '{32'h0000_8001, 32'h0}, 1, 0, 4, '{2, 4, 6}, 16'hFFFF);
+    check_exact_half('{32'h1000_6000, 32'h0}, '{32'h8001_7FFF, 32'h0}, 1, 0, 4, '{2, 4, 6}, 16'hFFFF);
+    check_exact_half('{32'h0000_6000, 32'h0}, '{32'h0000_8001, 32'h0}, 1, 0, 8, '{2, 4, 6}, 16'hFFFF);
+    check_exact_half('{32'h1000_DCD8, 32'h0}, '{32'h8001_7FFF, 32'h0}, 1, 0, 4, '{2, 4, 6}, 16'hFFFF);
+    check_exact_half('{32'h1B58_4E20, 32'h0}, '{32'h0000_8001, 32'h0}, 1, 0, 4, '{0, 0, 0}, 16'hFFFF);
+    check_exact_half('{32'h2A84_D709, 32'h58F9_227B}, '{32'h5DF6_2197, 32'hD8AB_8385}, 2, 0, 4, '{2, 4, 6}, 16'h446A);
+    check_exact_half('{32'h1300_42C2, 32'hC562_AA67}, '{32'h82D4_B334, 32'hF34D_A09A}, 2, 0, 4, '{2, 4, 6}, 16'h32D5);
+    check_exact_half('{32'h4E91_AA8F, 32'hB78E_B449}, '{32'h8446_5E3B, 32'h83BB_F3F8}, 2, 0, 4, '{0, 0, 0}, 16'h1C55);
+    check_exact_half('{32'h2A84_D709, 32'h58F9_227B}, '{32'h5DF6_2197, 32'hD8AB_8385}, 2, 24, 4, '{2, 4, 6}, 16'hFFFF);
+    check_limit_flag();
     reg_write(ADDR_P0, P0_RESET);
     reg_write(ADDR_CONFIG, CONFIG_RESET);
+  endtask
+
+  // LIMIT is sticky, cleared only by a 1 in its own bit, and drives no irq.
+  task automatic check_limit_flag();
+    logic [31:0] others;
+    others = STATUS_ALPHA_NEG | STATUS_OVERRUN | STATUS_COMMIT;
+    reg_check(ADDR_STATUS, STATUS_LIMIT, STATUS_LIMIT, "STATUS.LIMIT after the limited half");
+    reg_write(ADDR_STATUS, ~STATUS_LIMIT);
+    reg_check(ADDR_STATUS, STATUS_LIMIT, STATUS_LIMIT | others, "STATUS after writing ones to every bit but LIMIT");
+    reg_write(ADDR_CTRL, CTRL_IRQ_ERROR | CTRL_IRQ_COMMIT);
+    fabric_cycles(16);
+    if (irq !== 1'b0) begin
+      fail("irq high with only LIMIT set and both irq enables set");
+    end
+    reg_write(ADDR_STATUS, STATUS_LIMIT);
+    reg_check(ADDR_STATUS, 32'h0, STATUS_LIMIT | others, "STATUS after clearing LIMIT");
+    core_cycles(100);
+    reg_check(ADDR_STATUS, 32'h0, STATUS_LIMIT, "STATUS.LIMIT with the engine idle after the clear");
+    reg_write(ADDR_CTRL, 32'h0);
   endtask
 
   task automatic test_registers();
@@ -2230,7 +2277,8 @@ module dpd_adapter_tb;
     initial_reset();
 
     case (test_name)
-      "basic", "alternate_s", "saturation", "drift", "restart_mid", "workload": begin
+      "basic", "alternate_s", "saturation", "drift", "restart_mid", "workload", "silence",
+      "drift_stale": begin
         run_scenario(test_name);
       end
       "registers": begin
