@@ -8,7 +8,7 @@ Runs
 
 Every run that decided something is listed in the following table, with the
 commit it was made from. ``signoff.csv`` beside this file holds the figures
-of R10, written by the sign-off command's ``--record``. Setup and hold are the flow's own figures on
+of R15, written by the sign-off command's ``--record``. Setup and hold are the flow's own figures on
 extracted wires at the stage reached, unless the row says sign-off; WNS and
 TNS are for setup. Figures that involve the SRAM macros rest on their
 typical-only views and are estimates. Each run has a record beside this file.
@@ -30,6 +30,7 @@ R11    4a9b987   sign-off, bench again   n/a         n/a       n/a         n/a  
 R12    84f9e91   sign-off, bench again   n/a         n/a       n/a         n/a       n/a   n/a     n/a
 R13    5f6d70d   model probes (9)        n/a         n/a       n/a         n/a       n/a   n/a     n/a
 R14    0be29ce   sign-off, layout (10)   +15.3       0.0       +8.9        36        0     91015   18997 (8)
+R15    b5c9012   sign-off, whole run     +15.3       0.0       +8.9        n/a       0     91015   18997 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 Notes on the table:
