@@ -33,6 +33,10 @@ R14    0be29ce   sign-off, layout (10)   +15.3       0.0       +8.9        36   
 R15    b5c9012   sign-off, whole run     +15.3       0.0       +8.9        n/a       0     91015   18997 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
+The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
+2,722 sites). R14 is the first layout of the RTL as changed after the freeze
+for the second review, on the same outline.
+
 Notes on the table:
 
 1. Synthesis estimate with ideal clocks, before any repair.
