@@ -220,7 +220,11 @@ Step   Definition
 A limited update leaves the forgetting step out for every entry, so Q is
 scaled alike and stays Hermitian and positive definite. Without signal the
 diagonal stops below 2^30 (1 + 2^-4), which is under full scale. The limit
-sets the sticky LIMIT flag. Where
+sets the sticky LIMIT flag. The limit does not cover a saturated basis or
+product vector. With order shifts too large for the drive (b = 3, 5, 7 at a
+full-scale peak), g saturates, the downdate is no longer exact, and Q can
+still lose its definiteness and saturate; the negative-alpha flag marks it,
+and a restart recovers. Where
 13 + vshift - hshift is negative, which needs a saturated g and s = 4, T is
 taken as 0 and the downdate is smaller than exact. Both halves of a pair are
 treated alike, so Q stays Hermitian.
