@@ -33,8 +33,8 @@ No.   Severity  Failing case                                Fix                 
                 83 um apart, so the pass-two loop crosses   banks 2l and 2l + 1.                  synthesis; the model's L = 4 row
                 the die twice.                                                                    order, every bench run, and the
                                                                                                   slice check of the full layout
-5     High      Saturation to -2^31 is not odd-symmetric,   Every narrowing saturates to          Bench ``saturation`` (s = 4, low
-                so a saturated pair Q[r][c], Q[c][r]        plus or minus (2^(n-1) - 1); the      drive) against the model, whose
+5     High      Saturation to -2^31 is not odd-symmetric,   Every narrowing saturates to          Bench ``saturation`` (s = 4,
+                so a saturated pair Q[r][c], Q[c][r]        plus or minus (2^(n-1) - 1); the      overdrive) against the model, whose
                 differs by one LSB and grows by 1 + 2^-s    model checks Hermitian symmetry       symmetry check runs after every
                 each update.                                after every update.                   update; a negative test in
                                                                                                   ``model/check_model.py``
@@ -103,7 +103,7 @@ No.   Severity  Failing case                                Fix                 
                 when the signal returns.                                                          sticky and write-1-to-clear)
 2     High      The rescale of Q by 2^(s_new - s_old) on    The rescale is removed, and Q is      ``check_model.py`` (s_change: written
                 a change of s from 4 to 12 clips a          kept when s changes.                  block and a fit); bench
-                positive definite block with diagonal                                             ``alternate_s``, ``saturation``
+                positive definite block with diagonal                                             ``alternate_s``
                 2^24 and 2^26 and off-diagonal parts of
                 2^24.2 at 2^31, which leaves it
                 indefinite.
@@ -125,9 +125,14 @@ No.   Severity  Failing case                                Fix                 
 ====  ========  ==========================================  ====================================  ======================================
 
 Case 2 withdraws the rescale that finding 6 of section 1 added. The limit of
-case 1 keeps a positive definite Q below full scale, so the saturation of Q
-in finding 5 is no longer reached in operation. Its symmetric saturation is
-now checked in the model alone, on entries written near full scale, and the
-bench run ``saturation`` drives the diagonal to the limit instead. The rule
+case 1 keeps a positive definite Q below full scale, but it does not cover a
+saturated product vector. With order shifts too large for the drive, g
+saturates, the downdate is no longer exact, and Q can still turn indefinite
+and saturate as in finding 5. The bench run ``saturation`` reaches that case
+from the largest P0 at s = 4, with b = 3, 5, 7 and a full-scale peak. A
+limited update finds the first negative alpha at update 67, and in 80
+updates 17,258 covariance writes and 312 coefficient writes saturate, with
+every set compared with the model. The run also checks the negative-alpha
+counter, flag and interrupt, and the recovery after a restart. The rule
 that a strobe in the first cycle of a drift step is ignored has no bench
 check.

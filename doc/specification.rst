@@ -628,8 +628,10 @@ Run               Content
 ================  ==============================================================
 ``basic``         Restart, one half of eight updates
 ``alternate_s``   Four halves of one update, s alternating between 4 and 12
-``saturation``    s = 4 and low drive from the largest P0 until the diagonal
-                  reaches the limit, then s = 12
+``saturation``    Overdrive at s = 4 and b = 3, 5, 7 until a limited update
+                  finds a negative alpha and Q and the coefficients saturate,
+                  with the counter, the flags and irq checked, then a restart
+                  and a half at s = 12 checked in full
 ``drift``         Slope table, drift command and receive-gap strobe, each
                   waiting for the half in hand, a half discarded and captured
                   again

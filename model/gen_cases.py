@@ -30,6 +30,17 @@ MSTART   = 0x0A
 MEND     = 0x0B
 READMASK = 0x0C
 MASK     = 0x0D
+TIMEOUT  = 0x0E
+IRQ      = 0x0F
+
+# CTRL interrupt enables, which the model stores but does not act on
+IRQ_COMMIT = 1 << 3
+IRQ_ERROR  = 1 << 4
+
+# Longest update interval of the specification at L lanes, in core cycles,
+# and the bench's own time-out of a SET step
+UPDATE_INTERVAL = 2048 // model.LANES + 52
+SET_TIMEOUT     = 40000
 
 
 def config_word(s, shifts, updates):
@@ -40,6 +51,13 @@ def config_word(s, shifts, updates):
 def capture_beats(halves, drive, seed):
     reference, observation = amplifier.capture_data(halves * model.HALF_LENGTH, drive, seed)
     return amplifier.beats(reference, observation)
+
+
+def irq_level(adapter):
+    flags = adapter.sticky
+    commit = flags & model.COMMIT and adapter.ctrl & IRQ_COMMIT
+    error = flags & (model.OVERRUN | model.ALPHA_NEGATIVE) and adapter.ctrl & IRQ_ERROR
+    return 1 if commit or error else 0
 
 
 class Scenario:
@@ -121,6 +139,12 @@ class Scenario:
 
     def wait(self, cycles):
         self.emit(WAIT, 0, cycles)
+
+    def set_timeout(self, updates):
+        self.emit(TIMEOUT, 0, SET_TIMEOUT + updates * UPDATE_INTERVAL)
+
+    def expect_irq(self):
+        self.emit(IRQ, irq_level(self.model))
 
     # Common sequences
     def restart(self, p0, config):
@@ -213,27 +237,53 @@ def alternate_s():
 
 def saturation():
     scenario = Scenario("saturation")
-    beats = capture_beats(2, -30.0, 103)
+    overdrive = capture_beats(1, 0.0, 120)
+    beats = capture_beats(1, -6.0, 103)
+    overdrive_updates = 80
 
-    # At s = 4 the unexcited diagonal grows by 1 + 2^-4 an update from the
-    # largest p0 and reaches the limit of 2^30 after 23 updates, where it
-    # stays. The second half at s = 12 takes Q as it stands.
-    scenario.restart(0xFFFF, config_word(4, (0, 0, 0), 38))
-    scenario.write(CTRL, model.ENABLE | model.AUTO_ARM)
+    # Order shifts of 3, 5 and 7 at a full-scale peak saturate g from update
+    # 18 on. The limit holds the diagonal from update 32, but at update 67 a
+    # limited update still finds a negative alpha, and Q saturates after it.
+    scenario.restart(0xFFFF, config_word(4, (3, 5, 7), overdrive_updates))
+    scenario.write(CTRL, model.ENABLE | IRQ_ERROR)
     scenario.write(CMD, model.ARM)
-    scenario.half(0x610, beats[:model.HALF_LENGTH])
-    scenario.poll_updates(1)
-    scenario.write(CONFIG, config_word(12, (0, 0, 0), 2))
-    scenario.half(0x611, beats[model.HALF_LENGTH:])
-    scenario.expect_set()
+    scenario.half(0x610, overdrive)
+    scenario.set_timeout(overdrive_updates)
     scenario.expect_set()
     scenario.settle()
+    statistics = scenario.model.statistics
+    overdriven = (statistics.negative_alphas, statistics.saturated_writes,
+                  statistics.saturated_coefficients, statistics.limited_updates)
+    if not all(overdriven):
+        raise RuntimeError("saturation: the overdrive gave no negative alpha, saturated write, "
+                           "saturated coefficient or limited update")
 
-    scenario.read(UPDATE_COUNT)
     scenario.read(ALPHA_NEG_COUNT)
+    scenario.read(UPDATE_COUNT)
+    scenario.read(STATUS)
+    scenario.expect_irq()
+    scenario.read_coefficients(range(model.TERMS))
+    scenario.write(STATUS, model.ALPHA_NEGATIVE)
+    scenario.read(STATUS)
+    scenario.expect_irq()
+
+    # A restart recovers, and a half at the usual setting follows.
+    scenario.restart(0x1000, config_word(12, (2, 4, 6), 8))
+    scenario.write(CMD, model.ARM)
+    scenario.half(0x611, beats)
+    scenario.expect_set()
+    scenario.settle()
+    scenario.read(ALPHA_NEG_COUNT)
+    scenario.read(UPDATE_COUNT)
     scenario.read(COMMIT_COUNT)
-    scenario.read_coefficients((0, 7, 8, 31))
+    scenario.read_coefficients(range(model.TERMS))
+    scenario.expect_irq()
     scenario.finish()
+
+    recovered = (statistics.negative_alphas, statistics.saturated_writes,
+                 statistics.saturated_coefficients, statistics.limited_updates)
+    if recovered != overdriven:
+        raise RuntimeError("saturation: the half after the restart did not recover")
     return scenario
 
 
@@ -543,7 +593,10 @@ def replay(name, folder=OUTPUT):
             value = adapter.read(a)
             if (value ^ b) & mask:
                 fail(f"masked read 0x{a:03x} gives 0x{value:08x}")
-        elif opcode not in (WAIT, MSTART, MEND):
+        elif opcode == IRQ:
+            if irq_level(adapter) != a:
+                fail(f"irq is {irq_level(adapter)}, not {a}")
+        elif opcode not in (WAIT, MSTART, MEND, TIMEOUT):
             fail(f"unknown opcode 0x{opcode:02x}")
     finish_capture()
     adapter.advance()

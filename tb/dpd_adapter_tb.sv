@@ -73,6 +73,7 @@ module dpd_adapter_tb;
   localparam real WATCHDOG_NS         = 100000.0;
   localparam int  SET_LIMIT           = 40000;
   localparam int  POLL_LIMIT          = 40000;
+  localparam int  IRQ_LIMIT           = 16;
 
   localparam int OKAY      = 0;
   localparam int ERROR     = 1;
@@ -240,10 +241,18 @@ module dpd_adapter_tb;
 
   string test_name;
   int    error_count;
+  real   watchdog_ns = WATCHDOG_NS;
 
   initial begin
     error_count = 0;
   end
+
+  // The watchdog never ends a run while a step waits within its own time-out.
+  task automatic watchdog_after(input real span_ns);
+    if ($realtime + span_ns + WATCHDOG_NS > watchdog_ns) begin
+      watchdog_ns = $realtime + span_ns + WATCHDOG_NS;
+    end
+  endtask
 
   task automatic fail(input string message);
     error_count = error_count + 1;
@@ -720,6 +729,7 @@ module dpd_adapter_tb;
     int          pc;
     int          set_line;
     int          sets_taken;
+    int          set_limit;
     logic [63:0] word;
     logic [7:0]  opcode;
     logic [15:0] field_a;
@@ -767,6 +777,7 @@ module dpd_adapter_tb;
     sets_taken    = u_monitor.sets_received;
     measure_count = 32'h0;
     measure_cycle = 0;
+    set_limit     = SET_LIMIT;
     done          = 1'b0;
 
     while (!done) begin
@@ -814,7 +825,8 @@ module dpd_adapter_tb;
         end
 
         8'h06: begin
-          wait_sets(sets_taken + 1, SET_LIMIT, ok);
+          watchdog_after(real'(set_limit) * core_period_ns);
+          wait_sets(sets_taken + 1, set_limit, ok);
           if (!ok) begin
             return;
           end
@@ -874,6 +886,14 @@ module dpd_adapter_tb;
           mask = script[pc][31:0];
           pc   = pc + 1;
           reg_check(field_a[11:0], field_b, mask, $sformatf("script word %0d READMASK", pc - 2));
+        end
+
+        8'h0E: begin
+          set_limit = int'(field_b);
+        end
+
+        8'h0F: begin
+          wait_irq(field_a[0], IRQ_LIMIT);
         end
 
         default: begin
@@ -2267,7 +2287,9 @@ module dpd_adapter_tb;
 
     fork
       begin
-        #(WATCHDOG_NS);
+        while ($realtime < watchdog_ns) begin
+          #(watchdog_ns - $realtime);
+        end
         $display("CHECK FAILED at %0.3f ns [%s]: watchdog, the run did not finish", $realtime, test_name);
         $display("BENCH FAIL %s: watchdog time-out", test_name);
         $finish(0);
