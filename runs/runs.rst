@@ -32,6 +32,7 @@ R13    5f6d70d   model probes (9)        n/a         n/a       n/a         n/a  
 R14    0be29ce   sign-off, layout (10)   +15.3       0.0       +8.9        36        0     91015   18997 (8)
 R15    b5c9012   sign-off, whole run     +15.3       0.0       +8.9        n/a       0     91015   18997 (8)
 R16    6484ddf   sign-off, bench side    n/a         n/a       n/a         n/a       n/a   n/a     n/a
+R17    11ad244   make signoff, clean     +15.3       0.0       +8.9        n/a       0     91015   18997 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
