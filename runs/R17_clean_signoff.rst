@@ -29,3 +29,10 @@ applicable there; it passed in R15 and R16. The mutant check of the command
 failed as in R15, and the own mutant check caught all 12 faults on the bench
 of this commit. The bench of commit 6484ddf (R16) came later, and its own
 mutant run is reported in the README.
+
+R18 was the CI script, run from a fresh clone of commit 0c9e1ae with an
+empty home folder. It passed all five parts in 7 minutes 6 seconds: the
+sign-off lock, design, bench and coverage checks (mutants open as above), the
+flow through detailed routing, the early sign-off run on the placed layout,
+the equivalence check of the routed netlist against the RTL, and the CI
+checks (floorplan, routed layout, slices).

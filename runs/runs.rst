@@ -33,6 +33,7 @@ R14    0be29ce   sign-off, layout (10)   +15.3       0.0       +8.9        36   
 R15    b5c9012   sign-off, whole run     +15.3       0.0       +8.9        n/a       0     91015   18997 (8)
 R16    6484ddf   sign-off, bench side    n/a         n/a       n/a         n/a       n/a   n/a     n/a
 R17    11ad244   make signoff, clean     +15.3       0.0       +8.9        n/a       0     91015   18997 (8)
+R18    0c9e1ae   CI from a clean clone   n/a         n/a       n/a         n/a       0     76396   n/a
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
