@@ -10,11 +10,10 @@ With synthesis at high effort and SLVT open to repair (commit 7299f74 with
 both changes), timing met at global route, but detailed routing stopped with
 1,267 violations, and extraction in the ECO stage then refused the layout.
 
-.. code-block:: text
-
-   Violations left: 736 Metal Spacing on M4, 312 Short on M4,
-     204 Lef58EolKeepOut on M4, 6 Lef58EolKeepOut on M5, ...
-   [ERROR RCX-0577] 258 faults of the layout; no parasitics are kept.
+Of the violations left, 736 were metal spacing on M4, 312 shorts on M4 and
+204 end-of-line keep-outs on M4; extraction then found 258 faults of the
+layout and kept no parasitics. The router's own lines are kept in
+``tools/log_excerpts.rst``.
 
 Every violation lay within 0.1 um of the west face of the four register files
 in bank column B. The netlist was 2% smaller than in R02, so the outline came

@@ -17,13 +17,11 @@ buffers on input nets of the covariance banks in column A, and the detailed
 route then left violations at the column's east face, all against the ends of
 the banks' M4 supply stripes, with one short that extraction refused.
 
-.. code-block:: text
-
-   [INFO RSZ-0032] Inserted 255 hold buffers.
-   violation type: Lef58EolKeepOut  srcs: net:VSS net:net19063
-     bbox = (39.0920, 83.7120) - (39.1090, 83.7120) on Layer M4
-   [WARNING DRT-9910] 37 violations are left after 12 rounds
-   [ERROR RCX-0577] 1 faults of the layout; no parasitics are kept.
+The ECO inserted 255 hold buffers. The router then left 37 violations after
+12 rounds, end-of-line keep-outs and corner spacing on M4 at x = 39.09 um
+between new bank input nets and VSS or VDD, and extraction found one fault
+and kept no parasitics. The router's own lines are kept in
+``tools/log_excerpts.rst``.
 
 Those nets had been repaired and routed clean at the route stage. The ECO now
 holds the 2,035 nets at macro pins as do-not-touch while it repairs (commit
