@@ -546,18 +546,13 @@ def check_stale_half():
 
 def predistorter_output(beats, shifts, observation, targets):
     """Plain sum of the coefficients on the bus times the predistorter's basis."""
-    x = (observation[0] + 1j * observation[1]) / 32768.0
-    output = np.zeros(len(targets), dtype=complex)
+    coefficients = np.zeros(model.TERMS, dtype=complex)
     for beat, data in enumerate(beats):
-        order = 2 * (beat // 2) + 1
-        scale = 1.0 if order == 1 else 2.0 ** shifts[order // 2 - 1]
         for position in range(4):
             word = (data >> (36 * position)) & ((1 << 36) - 1)
             c = complex(model.signed(word, 18), model.signed(word >> 18, 18)) / 2.0 ** 15
-            tap = 4 * (beat % 2) + position
-            samples = x[[n - tap for n in targets]]
-            output += c * scale * samples * np.abs(samples) ** (order - 1)
-    return output
+            coefficients[4 * beat + position] = c
+    return float_basis(observation, shifts, targets) @ coefficients
 
 
 def check_convention(halves=2, limit_db=-20.0):
