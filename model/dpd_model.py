@@ -38,6 +38,8 @@ P0_RESET     = 0x1000
 ENABLE     = 1 << 0
 AUTO_ARM   = 1 << 1
 DRIFT_AUTO = 1 << 2
+IRQ_COMMIT = 1 << 3
+IRQ_ERROR  = 1 << 4
 CTRL_MASK  = 0x1F
 
 # CMD bits
@@ -535,6 +537,12 @@ class Adapter:
         value |= HALF1_FULL if self.half_full[1] else 0
         value |= CAPTURING if self.capturing is not None else 0
         return value
+
+    def irq(self):
+        """The irq level that the sticky flags and their enables give."""
+        commit = self.sticky & COMMIT and self.ctrl & IRQ_COMMIT
+        error = self.sticky & (OVERRUN | ALPHA_NEGATIVE) and self.ctrl & IRQ_ERROR
+        return 1 if commit or error else 0
 
     def write(self, address, data):
         data &= 0xFFFFFFFF

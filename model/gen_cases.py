@@ -33,10 +33,6 @@ MASK     = 0x0D
 TIMEOUT  = 0x0E
 IRQ      = 0x0F
 
-# CTRL interrupt enables, which the model stores but does not act on
-IRQ_COMMIT = 1 << 3
-IRQ_ERROR  = 1 << 4
-
 # Longest update interval of the specification at L lanes, in core cycles,
 # and the bench's own time-out of a SET step
 UPDATE_INTERVAL = 2048 // model.LANES + 52
@@ -51,13 +47,6 @@ def config_word(s, shifts, updates):
 def capture_beats(halves, drive, seed):
     reference, observation = amplifier.capture_data(halves * model.HALF_LENGTH, drive, seed)
     return amplifier.beats(reference, observation)
-
-
-def irq_level(adapter):
-    flags = adapter.sticky
-    commit = flags & model.COMMIT and adapter.ctrl & IRQ_COMMIT
-    error = flags & (model.OVERRUN | model.ALPHA_NEGATIVE) and adapter.ctrl & IRQ_ERROR
-    return 1 if commit or error else 0
 
 
 class Scenario:
@@ -144,7 +133,7 @@ class Scenario:
         self.emit(TIMEOUT, 0, SET_TIMEOUT + updates * UPDATE_INTERVAL)
 
     def expect_irq(self):
-        self.emit(IRQ, irq_level(self.model))
+        self.emit(IRQ, self.model.irq())
 
     # Common sequences
     def restart(self, p0, config):
@@ -245,7 +234,7 @@ def saturation():
     # 18 on. The limit holds the diagonal from update 32, but at update 67 a
     # limited update still finds a negative alpha, and Q saturates after it.
     scenario.restart(0xFFFF, config_word(4, (3, 5, 7), overdrive_updates))
-    scenario.write(CTRL, model.ENABLE | IRQ_ERROR)
+    scenario.write(CTRL, model.ENABLE | model.IRQ_ERROR)
     scenario.write(CMD, model.ARM)
     scenario.half(0x610, overdrive)
     scenario.set_timeout(overdrive_updates)
@@ -594,8 +583,8 @@ def replay(name, folder=OUTPUT):
             if (value ^ b) & mask:
                 fail(f"masked read 0x{a:03x} gives 0x{value:08x}")
         elif opcode == IRQ:
-            if irq_level(adapter) != a:
-                fail(f"irq is {irq_level(adapter)}, not {a}")
+            if adapter.irq() != a:
+                fail(f"irq is {adapter.irq()}, not {a}")
         elif opcode not in (WAIT, MSTART, MEND, TIMEOUT):
             fail(f"unknown opcode 0x{opcode:02x}")
     finish_capture()
