@@ -104,3 +104,10 @@ max = 2048
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 28
+
+# Outline fixed at RTL freeze: 64% utilization, 1.4:1, west edge long
+# (149.148 by 208.710 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 31129
