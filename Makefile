@@ -26,7 +26,7 @@ design_value = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN
 RTL_FILES := $(call design_value,["files"])
 
 .PHONY: all synth floorplan place cts route eco finish views flow signoff \
-        sim equiv early ci ci-signoff ci-checks checks scan-shift xcheck clean FORCE
+        sim equiv equiv-frozen early ci ci-signoff ci-checks checks scan-shift xcheck clean FORCE
 
 all: flow
 
@@ -250,6 +250,17 @@ $(RESULTS)/5_route.v: $(call stamp,$(RESULTS)/5_route.odb)
 
 equiv: $(EQUIV_NETLIST) $(RESULTS)/1_synth.v
 	$(call run_equivalence,$(EQUIV_NETLIST),$(RTL_FILES),$(RESULTS)/synth_stages,$(EQUIV_DIR))
+
+# An RTL change that must keep the function is proved by the netlist of the
+# current RTL against the RTL of FROZEN_COMMIT.
+FROZEN_COMMIT ?= edd7822
+FROZEN_DIR    := build/frozen_rtl
+
+equiv-frozen: $(RESULTS)/1_synth.v
+	@rm -rf $(FROZEN_DIR)
+	@mkdir -p $(FROZEN_DIR)
+	git archive $(FROZEN_COMMIT) $(RTL_FILES) | tar -x -C $(FROZEN_DIR)
+	$(call run_equivalence,$(RESULTS)/1_synth.v,$(addprefix $(FROZEN_DIR)/,$(RTL_FILES)),$(RESULTS)/synth_stages,build/equiv_frozen)
 
 $(RESULTS)/3_place.def: $(call stamp,$(RESULTS)/3_place.odb)
 	$(call write_def,$(RESULTS)/3_place.odb,$@)

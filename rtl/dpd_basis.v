@@ -32,7 +32,7 @@ module dpd_basis (
 
   localparam [35:0] SIGN_ROWS = sign_constant(9);
 
-  function [35:0] csa_sum;
+  function automatic [35:0] csa_sum;
     input [35:0] first;
     input [35:0] second;
     input [35:0] third;
@@ -41,7 +41,7 @@ module dpd_basis (
     end
   endfunction
 
-  function [35:0] csa_carry;
+  function automatic [35:0] csa_carry;
     input [35:0] first;
     input [35:0] second;
     input [35:0] third;
@@ -52,7 +52,7 @@ module dpd_basis (
 
   // -sum of 2^(18 + 2i) over the Booth rows, which stands for their sign
   // extensions once each row's sign bit is inverted
-  function [35:0] sign_constant;
+  function automatic [35:0] sign_constant;
     input integer rows;
     integer       index;
     begin
@@ -79,7 +79,7 @@ module dpd_basis (
     end
   endfunction
 
-  function [17:0] saturate_18;
+  function automatic [17:0] saturate_18;
     input signed [35:0] value;
     begin
       if (value > 36'sd131071) begin

@@ -55,7 +55,7 @@ module dpd_coefficients (
   // --------------------------------------------------------------------------
 
   // rnd(c, 4) of a 37-bit product sum, as the upper bits plus a carry
-  function [36:0] round_update;
+  function automatic [36:0] round_update;
     input [36:0] value;
     reg          carry;
     begin
@@ -65,7 +65,7 @@ module dpd_coefficients (
   endfunction
 
   // sat(x, 30) of a 38-bit sum
-  function [29:0] saturate;
+  function automatic [29:0] saturate;
     input [37:0] value;
     begin
       if (!value[37] && (value[36:29] != 8'd0)) begin
@@ -79,7 +79,7 @@ module dpd_coefficients (
   endfunction
 
   // rs(wa, 12, 18), the coefficient as the error uses it
-  function [17:0] narrow;
+  function automatic [17:0] narrow;
     input [29:0] value;
     reg          carry;
     begin
@@ -96,7 +96,7 @@ module dpd_coefficients (
 
   // -rs(wa, 12, 18) for the Q part of c = conj(w), with -(f + carry) formed
   // as ~f + !carry in one adder
-  function [17:0] narrow_negated;
+  function automatic [17:0] narrow_negated;
     input [29:0] value;
     reg          carry;
     begin

@@ -58,7 +58,7 @@ module dpd_gain #(
 
   // Row of lane l in row group j: 8 (j div 2) + 2l + (j mod 2) at four lanes,
   // 8j + l at eight
-  function [4:0] row_of;
+  function automatic [4:0] row_of;
     input [2:0] group;
     input [2:0] lane;
     begin
@@ -70,7 +70,7 @@ module dpd_gain #(
     end
   endfunction
 
-  function [42:0] csa_sum_43;
+  function automatic [42:0] csa_sum_43;
     input [42:0] first;
     input [42:0] second;
     input [42:0] third;
@@ -79,7 +79,7 @@ module dpd_gain #(
     end
   endfunction
 
-  function [42:0] csa_carry_43;
+  function automatic [42:0] csa_carry_43;
     input [42:0] first;
     input [42:0] second;
     input [42:0] third;
@@ -88,7 +88,7 @@ module dpd_gain #(
     end
   endfunction
 
-  function [36:0] csa_sum_37;
+  function automatic [36:0] csa_sum_37;
     input [36:0] first;
     input [36:0] second;
     input [36:0] third;
@@ -97,7 +97,7 @@ module dpd_gain #(
     end
   endfunction
 
-  function [36:0] csa_carry_37;
+  function automatic [36:0] csa_carry_37;
     input [36:0] first;
     input [36:0] second;
     input [36:0] third;
@@ -108,7 +108,7 @@ module dpd_gain #(
 
   // -sum of 2^(19 + 2i) over the Booth rows, which stands for their sign
   // extensions once each row's sign bit is inverted
-  function [36:0] sign_constant;
+  function automatic [36:0] sign_constant;
     input integer rows;
     integer       index;
     begin
@@ -135,21 +135,21 @@ module dpd_gain #(
     end
   endfunction
 
-  function [42:0] widen_alpha;
+  function automatic [42:0] widen_alpha;
     input [36:0] term;
     begin
       widen_alpha = {{6{term[36]}}, term};
     end
   endfunction
 
-  function [17:0] magnitude;
+  function automatic [17:0] magnitude;
     input [17:0] value;
     begin
       magnitude = value[17] ? 18'd0 - value : value;
     end
   endfunction
 
-  function [17:0] saturate_18;
+  function automatic [17:0] saturate_18;
     input signed [36:0] value;
     begin
       if (value > 37'sd131071) begin
@@ -164,7 +164,7 @@ module dpd_gain #(
 
   // The accumulator holds d 2^17 - S + 2^16, so rnd(., 17) needs only the
   // step down by one on a negative tie.
-  function [24:0] error_round;
+  function automatic [24:0] error_round;
     input [41:0] accumulator;
     reg          negative;
     reg          tie;

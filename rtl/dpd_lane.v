@@ -46,7 +46,7 @@ module dpd_lane #(
   // Narrowing functions
   // ==========================================================================
 
-  function [17:0] saturate_18;
+  function automatic [17:0] saturate_18;
     input [27:0] value;
     begin
       if ($signed(value) > 28'sd131071) begin
@@ -60,7 +60,7 @@ module dpd_lane #(
   endfunction
 
   // sat(x, 32) of a forgetting-step result
-  function [31:0] saturate_32;
+  function automatic [31:0] saturate_32;
     input [37:0] value;
     begin
       if (!value[37] && (|value[36:31])) begin
@@ -75,7 +75,7 @@ module dpd_lane #(
 
   // rs(x, 14, 18) of a covariance half: floor, then one up where the
   // dropped bits are over half, or exactly half and x is positive
-  function [17:0] narrow_entry;
+  function automatic [17:0] narrow_entry;
     input [31:0] value;
     reg          up;
     begin
@@ -85,7 +85,7 @@ module dpd_lane #(
   endfunction
 
   // rs(x, 15, 18) of a product sum
-  function [17:0] narrow_sum;
+  function automatic [17:0] narrow_sum;
     input [41:0] value;
     reg          up;
     begin
@@ -99,7 +99,7 @@ module dpd_lane #(
   // ==========================================================================
 
   // Radix-4 Booth digits of an 18-bit signed multiplier, {negative, two, one}
-  function [26:0] booth_digits;
+  function automatic [26:0] booth_digits;
     input [17:0] multiplier;
     reg   [18:0] bits;
     integer      digit;
@@ -116,7 +116,7 @@ module dpd_lane #(
 
   // Digit times an 18-bit signed multiplicand as 19 bits with the sign bit
   // inverted; the product's constant takes back the sign extension.
-  function [18:0] booth_row;
+  function automatic [18:0] booth_row;
     input [17:0] multiplicand;
     input [2:0]  digit;
     reg   [18:0] magnitude;
@@ -130,7 +130,7 @@ module dpd_lane #(
   endfunction
 
   // Full adders on three rows; the carries move up one bit
-  function [83:0] add_rows;
+  function automatic [83:0] add_rows;
     input [41:0] first;
     input [41:0] second;
     input [41:0] third;
@@ -143,7 +143,7 @@ module dpd_lane #(
 
   // One level of full adders over the first count rows: each group of three
   // becomes two, and the rows left over move down behind them.
-  function [1007:0] add_level;
+  function automatic [1007:0] add_level;
     input [1007:0] rows;
     input integer  count;
     integer        group;
@@ -172,7 +172,7 @@ module dpd_lane #(
   // A slot is {row group j, column c}. At four lanes the lane's row in group
   // j is 8 (j div 2) + 2l + (j mod 2), in bank 2l + (j mod 2) at address
   // 32 (j div 2) + c; at eight lanes it is 8j + l, at address 32j + c.
-  function [4:0] row_of;
+  function automatic [4:0] row_of;
     input [2:0] group;
     begin
       if (LANES == 4) begin
@@ -183,7 +183,7 @@ module dpd_lane #(
     end
   endfunction
 
-  function [6:0] address_of;
+  function automatic [6:0] address_of;
     input [7:0] slot;
     begin
       if (LANES == 4) begin
@@ -197,7 +197,7 @@ module dpd_lane #(
   // One-hot bank of a slot within the lane: j mod 2 at four lanes
   localparam [BANKS-1:0] FIRST_BANK = 1;
 
-  function [BANKS-1:0] bank_of;
+  function automatic [BANKS-1:0] bank_of;
     input odd_group;
     begin
       bank_of = FIRST_BANK << (odd_group & (LANES == 4));

@@ -17,7 +17,7 @@ module dpd_reciprocal (
   // --------------------------------------------------------------------------
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function [17:0] seed_value;
+  function automatic [17:0] seed_value;
     input integer index;
     integer       quotient;
     begin
@@ -27,7 +27,7 @@ module dpd_reciprocal (
   endfunction
 
   // Window of 19 bits with the leading one at bit 18
-  function [18:0] align_at;
+  function automatic [18:0] align_at;
     input [25:0] value;
     input integer lead_position;
     reg   [43:0] widened;
@@ -40,7 +40,7 @@ module dpd_reciprocal (
 
   // -sum of 2^(19 + 2i) over the Booth rows, which stands for their sign
   // extensions once each row's sign bit is inverted
-  function [34:0] sign_constant;
+  function automatic [34:0] sign_constant;
     input integer rows;
     integer       index;
     begin
@@ -67,7 +67,7 @@ module dpd_reciprocal (
     end
   endfunction
 
-  function [34:0] carry_save_sum;
+  function automatic [34:0] carry_save_sum;
     input [34:0] first;
     input [34:0] second;
     input [34:0] third;
@@ -76,7 +76,7 @@ module dpd_reciprocal (
     end
   endfunction
 
-  function [34:0] carry_save_carry;
+  function automatic [34:0] carry_save_carry;
     input [34:0] first;
     input [34:0] second;
     input [34:0] third;

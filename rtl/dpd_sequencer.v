@@ -131,7 +131,7 @@ module dpd_sequencer #(
   localparam [1:0] DRIFT_RUN     = 2'd1;
   localparam [1:0] DRIFT_SEND    = 2'd2;
 
-  function [3:0] clamp_s;
+  function automatic [3:0] clamp_s;
     input [3:0] value;
     begin
       if (value < 4'd4) begin
