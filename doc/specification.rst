@@ -408,9 +408,12 @@ Cycles     Step
 28         First pass-two read
 =========  =====================================================================
 
-The first pass-two slot is issued 20 cycles after the last pass-one slot, and
-the gain unit's pipeline has a fixed length, so v always reaches the lanes in
-time. At L = 4 a pass is 256 slots, and the next update's first pass-one slot
+The first pass-two slot is issued 20 cycles after the last pass-one slot. The
+gain unit's pipeline has a fixed length, so ``v_valid`` comes 23 cycles after
+the last pass-one slot, two cycles before a lane first uses v in stage 6 of
+pass-two slot 5. The sequencer never waits for v. The assertion
+``v_in_time`` in the sequencer checks that arrival in every simulation of the
+RTL. At L = 4 a pass is 256 slots, and the next update's first pass-one slot
 follows the last pass-two slot after 9 cycles, so the update interval is
 255 + 20 + 255 + 9 = 539 cycles against the limit of 2048 / 4 + 52 = 564,
 counting from the first pass-one slot of one update to that of the next.
@@ -433,8 +436,6 @@ Signal                     Width   Meaning
 ``seq_p1_valid``           1       A pass-one slot (read the lane's entry of row
                                    group j, column c, in cycle t + 1)
 ``seq_p2_valid``           1       A pass-two slot (read in t + 9, write in t + 14)
-``seq_p2_cancel``          1       Pulse: the last six pass-two slots are void,
-                                   because v came late; pass two starts again
 ``seq_init_valid``         1       A restart slot (write the P0 I entry)
 ``seq_group``              3       Row group j of the slot (0 to 32 / L - 1)
 ``seq_col``                5       Column c of the slot
@@ -460,8 +461,8 @@ Signal                     Width   Meaning
 ``lane_g[l]``              36      g of the row of lane l, with lane_row_valid
 ``lane_alpha[l]``          37      Quadratic-form term of that row
 ``v_valid``                1       Pulse: the fields below are those of the
-                                   update in flight until the next pulse; due
-                                   by 25 cycles after the last pass-one slot
+                                   update in flight until the next pulse;
+                                   23 cycles after the last pass-one slot
 ``v_mant``                 18      y
 ``v_tshift``               5       T
 ``v_hshift``               5       hshift

@@ -339,7 +339,6 @@ module dpd_adapter #(
   wire         seq_p1_valid;
   wire         seq_p2_valid;
   wire         seq_init_valid;
-  wire         seq_p2_cancel;
   wire [2:0]   seq_group;
   wire [4:0]   seq_col;
   // No unit takes the last-slot flag of the pass at four or eight lanes
@@ -410,7 +409,6 @@ module dpd_adapter #(
     .seq_p1_valid     (seq_p1_valid),
     .seq_p2_valid     (seq_p2_valid),
     .seq_init_valid   (seq_init_valid),
-    .seq_p2_cancel    (seq_p2_cancel),
     .seq_group        (seq_group),
     .seq_col          (seq_col),
     .seq_last         (seq_last),
@@ -459,7 +457,6 @@ module dpd_adapter #(
         .seq_p1_valid    (seq_p1_valid),
         .seq_p2_valid    (seq_p2_valid),
         .seq_init_valid  (seq_init_valid),
-        .seq_p2_cancel   (seq_p2_cancel),
         .seq_group       (seq_group),
         .seq_col         (seq_col),
         .seq_s           (seq_s),

@@ -13,7 +13,6 @@ module dpd_lane #(
   input  wire        seq_p1_valid,
   input  wire        seq_p2_valid,
   input  wire        seq_init_valid,
-  input  wire        seq_p2_cancel,
   // The top bit of the row group is always 0 at eight lanes
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [2:0]  seq_group,
@@ -295,11 +294,7 @@ module dpd_lane #(
     end else begin
       stage_p1_q   <= {stage_p1_q[8:1], seq_p1_valid};
       stage_init_q <= {stage_init_q[12:1], seq_init_valid};
-      if (seq_p2_cancel) begin
-        stage_p2_q <= 13'd0;
-      end else begin
-        stage_p2_q <= {stage_p2_q[12:1], seq_p2_valid};
-      end
+      stage_p2_q   <= {stage_p2_q[12:1], seq_p2_valid};
     end
   end
 
@@ -328,7 +323,7 @@ module dpd_lane #(
 
   // y is kept as Booth digits of its 18-bit pattern plus a top row for bit 17.
   // hshift is first used in stage 6 of a pass-two slot, so v_valid must come
-  // by stage 5 of the first one; the sequencer cancels the pass otherwise.
+  // by stage 5 of the first one.
   reg [26:0] v_digits_q;
   reg        v_top_q;
   reg [4:0]  v_tshift_q;

@@ -53,7 +53,6 @@ module dpd_sequencer #(
   output wire        seq_p1_valid,
   output wire        seq_p2_valid,
   output wire        seq_init_valid,
-  output wire        seq_p2_cancel,
   output wire [2:0]  seq_group,
   output wire [4:0]  seq_col,
   output wire        seq_last,
@@ -95,9 +94,10 @@ module dpd_sequencer #(
   localparam integer PASS2_READ_DELAY = 9;
   localparam [3:0]   PASS1_GAP        = 4'd9;
 
-  // A lane first uses v (hshift) in stage 6 of a pass-two slot, so v_valid
-  // must have come by the cycle of slot 5 of the pass.
-  localparam [SLOT_BITS-1:0] V_LAST_SLOT = 5;
+  // The gain unit has a fixed length, so v_valid comes 23 cycles after the
+  // last pass-one slot. A lane first uses v (hshift) in stage 6 of a
+  // pass-two slot, so it is needed by slot 5, 25 cycles after that slot.
+  localparam integer V_DELAY = 23;
 
   // Cycles from a lane's last slot until its pipeline is empty
   localparam [4:0] LANE_DEPTH = 5'd16;
@@ -115,7 +115,6 @@ module dpd_sequencer #(
   localparam [2:0] SLOT_TURN  = 3'd3;
   localparam [2:0] SLOT_PASS2 = 3'd4;
   localparam [2:0] SLOT_INIT  = 3'd5;
-  localparam [2:0] SLOT_STALL = 3'd6;
 
   // Sample fetch states
   localparam [1:0] FETCH_IDLE  = 2'd0;
@@ -153,13 +152,11 @@ module dpd_sequencer #(
   reg [1:0]           lead_count_q;
   reg                 lead_init_q;
   reg [4:0]           turn_count_q;
-  reg                 v_seen_q;
   reg [3:0]           holdoff_q;
   reg [4:0]           drain_q;
   reg                 lane_enable_q;
   reg                 p1_valid_q;
   reg                 p2_valid_q;
-  reg                 p2_cancel_q;
   reg                 init_valid_q;
   reg                 last_q;
   reg                 launch_q;
@@ -227,7 +224,6 @@ module dpd_sequencer #(
   // The taps are in use from the launch until the turnaround ends
   wire taps_busy       = (slot_state_q == SLOT_PASS1)
                        | (slot_state_q == SLOT_TURN)
-                       | (slot_state_q == SLOT_STALL)
                        | ((slot_state_q == SLOT_LEAD) & ~lead_init_q);
 
   wire restart_go      = restart_pending_q & ~restart_active & ~drift_active & lanes_drained;
@@ -248,8 +244,6 @@ module dpd_sequencer #(
   wire last_fetch      = fetch_index_q == updates_q + 9'd6;
   wire shift_allowed   = ~taps_busy & ((fetch_index_q < {5'd0, PRIME_SAMPLES}) | ~taps_ahead_q);
 
-  wire v_ready         = v_seen_q | v_valid;
-  wire v_missed        = (slot_state_q == SLOT_PASS2) & (slot_index_q == V_LAST_SLOT) & ~v_ready;
 
   // ==========================================================================
   // Slot generator
@@ -262,24 +256,17 @@ module dpd_sequencer #(
       lead_count_q <= 2'd0;
       lead_init_q  <= 1'b0;
       turn_count_q <= 5'd0;
-      v_seen_q     <= 1'b0;
       holdoff_q    <= 4'd0;
       p1_valid_q   <= 1'b0;
       p2_valid_q   <= 1'b0;
-      p2_cancel_q  <= 1'b0;
       init_valid_q <= 1'b0;
       last_q       <= 1'b0;
       launch_q     <= 1'b0;
     end else begin
-      launch_q    <= 1'b0;
-      p2_cancel_q <= 1'b0;
+      launch_q <= 1'b0;
 
       if (holdoff_q != 4'd0) begin
         holdoff_q <= holdoff_q - 4'd1;
-      end
-
-      if (v_valid) begin
-        v_seen_q <= 1'b1;
       end
 
       case (slot_state_q)
@@ -322,7 +309,6 @@ module dpd_sequencer #(
             p1_valid_q   <= 1'b0;
             last_q       <= 1'b0;
             turn_count_q <= 5'd1;
-            v_seen_q     <= 1'b0;
           end else begin
             slot_index_q <= slot_index_q + 1'b1;
             last_q       <= slot_index_q == BEFORE_LAST_SLOT;
@@ -338,30 +324,15 @@ module dpd_sequencer #(
           end
         end
 
-        // Where v has not come by the time the first slot needs it, the
-        // slots issued so far are cancelled and the pass starts again once
-        // v is there; the turnaround grows by the wait.
         SLOT_PASS2: begin
           holdoff_q <= PASS1_GAP - 4'd2;
-          if (v_missed) begin
-            slot_state_q <= SLOT_STALL;
-            p2_valid_q   <= 1'b0;
-            p2_cancel_q  <= 1'b1;
-          end else if (slot_index_q == LAST_SLOT) begin
+          if (slot_index_q == LAST_SLOT) begin
             slot_state_q <= SLOT_IDLE;
             p2_valid_q   <= 1'b0;
             last_q       <= 1'b0;
           end else begin
             slot_index_q <= slot_index_q + 1'b1;
             last_q       <= slot_index_q == BEFORE_LAST_SLOT;
-          end
-        end
-
-        SLOT_STALL: begin
-          if (v_ready) begin
-            slot_state_q <= SLOT_PASS2;
-            slot_index_q <= FIRST_SLOT;
-            p2_valid_q   <= 1'b1;
           end
         end
 
@@ -383,8 +354,14 @@ module dpd_sequencer #(
     end
   end
 
+  // Pass two never waits for v, so its arrival is asserted: 23 cycles after
+  // the last pass-one slot, two cycles before a lane first uses it.
+  wire p1_last_slot = (slot_state_q == SLOT_PASS1) & (slot_index_q == LAST_SLOT);
+
+  v_in_time: assert property (@(posedge clk) disable iff (!rst_n) $past(p1_last_slot, V_DELAY) |-> v_valid);
+
   // Turnaround: cycles from the last pass-one read to the first pass-two
-  // read, with the lane's read delays, so a cancelled pass is not counted.
+  // read, with the lane's read delays.
   always @(posedge clk) begin
     if (!rst_n) begin
       p1_read_last_q <= 1'b0;
@@ -393,11 +370,7 @@ module dpd_sequencer #(
       turnaround_q   <= 8'd0;
     end else begin
       p1_read_last_q <= p1_valid_q & last_q;
-      if (p2_cancel_q) begin
-        p2_first_q <= {PASS2_READ_DELAY{1'b0}};
-      end else begin
-        p2_first_q <= {p2_first_q[PASS2_READ_DELAY-1:1], p2_valid_q & (slot_index_q == FIRST_SLOT)};
-      end
+      p2_first_q     <= {p2_first_q[PASS2_READ_DELAY-1:1], p2_valid_q & (slot_index_q == FIRST_SLOT)};
       if (p1_read_last_q) begin
         read_gap_q <= 8'd1;
       end else if (read_gap_q != 8'hFF) begin
@@ -740,7 +713,6 @@ module dpd_sequencer #(
   assign seq_p1_valid     = p1_valid_q;
   assign seq_p2_valid     = p2_valid_q;
   assign seq_init_valid   = init_valid_q;
-  assign seq_p2_cancel    = p2_cancel_q;
   assign seq_col          = slot_index_q[4:0];
   assign seq_last         = last_q;
   assign seq_s            = seq_s_q;
