@@ -6,85 +6,504 @@
 DPD Adapter Integration
 =======================
 
+``dpd_adapter`` is the transmit DPD adapter of the 8T8R TDD radio-unit chip.
+It fits a 32-term memory polynomial to the reference and observation samples
+of one transmit chain by exponentially weighted RLS and writes the
+predistorter coefficients back to the DFE neighbor. The chip carries eight
+copies, one per transmit chain. Each copy is a flat ASAP7 hard macro of
+149.148 by 208.710 um with 13 SRAM macros and 91,015 placed cells (R15),
+closed at 1474.56 MHz at the SS corner (0.63 V, 100 C), with hold also
+checked at FF (0.77 V, 0 C).
+
+The function is given in the DPD Adapter Block Specification and the ports
+and registers in the DPD Adapter Interface. This document gives what the
+chip needs to place, clock, reset, power, test and program the block. The
+layout is that of run R14, and the whole sign-off run R15 was made on it.
+The block is not signed off, because the mutant check of the sign-off
+command cannot run (section 9). Figures that involve the SRAM macros rest on
+their typical-only views and are estimates.
+
 1 Hand-off Views
 ================
 
-The block is delivered as a hard macro named ``dpd_adapter``. The views are
-built by ``make views`` and ``make finish`` from a clean checkout and are
-listed in the following table.
+The hand-off views are listed in the following table. Every file lies in
+``build/dpd_adapter/views/``, and ``make views`` builds all of them from a
+clean checkout, running synthesis and every layout stage first.
+``make signoff`` builds them as well.
 
-=========================  ===================================================
-View                       File
-=========================  ===================================================
-Layout                     ``build/dpd_adapter/7_final.gds``
-Abstract                   ``build/dpd_adapter/views/dpd_adapter.lef``
-Timing, SS 0.63 V 100 C    ``build/dpd_adapter/views/dpd_adapter_ss.lib``
-Timing, FF                 ``build/dpd_adapter/views/dpd_adapter_ff.lib``
-Netlist                    ``build/dpd_adapter/7_final.v``
-Parasitics                 ``build/dpd_adapter/7_final.spef``
-Constraints                ``constraints/func.sdc``, ``constraints/shift.sdc``
-Placement script           ``flow/place.tcl`` with ``flow/floorplan.tcl``
-=========================  ===================================================
+=======================  =========================  ==========================================  ==============
+View                     File                       Content                                     Make target
+=======================  =========================  ==========================================  ==============
+Layout                   ``dpd_adapter.gds``        Routed layout, with the standard cells and  ``make views``
+                                                    the SRAM macros merged in
+Abstract                 ``dpd_adapter.lef``        Outline, signal pins on M4 and M5, supply   ``make views``
+                                                    pins on M7, M1 to M7 obstructed
+Netlist                  ``dpd_adapter.v``          Final netlist with scan chains and lockup   ``make views``
+                                                    latches, without tap, fill and decap cells
+Parasitics               ``dpd_adapter.spef``       Extracted from the final layout             ``make views``
+Timing, SS 0.63 V 100 C  ``dpd_adapter_ss.lib``     Liberty model of the block at SS            ``make views``
+Timing, FF 0.77 V 0 C    ``dpd_adapter_ff.lib``     Liberty model of the block at FF            ``make views``
+Constraints, functional  ``dpd_adapter_func.sdc``   Functional mode, standing alone, with       ``make views``
+                                                    every port delay a plain number
+Constraints, scan shift  ``dpd_adapter_shift.sdc``  Scan shift mode, standing alone, with       ``make views``
+                                                    every port delay a plain number
+Placement script         ``dpd_adapter_place.tcl``  Placement of the lanes' slice registers     ``make views``
+                                                    and of the west port registers
+=======================  =========================  ==========================================  ==============
 
-Each Liberty view is written in a session with only its own corner loaded and
-from constraints without the port driving cells, so the clock-to-output of
-the fast view is the fast corner's own. The SRAM macros have typical views
-only, so every timing figure that involves them is an estimate.
+Each Liberty view is written from the final layout in a session with only
+its own corner loaded, with propagated clocks and extracted parasitics, and
+from the functional constraints without the port driving cells. The arcs of
+the FF view are therefore the fast corner's own, and the insertion delay of
+each clock lies inside the arcs. The SRAM macros have typical views only, so
+every arc that passes a macro is an estimate.
 
-2 Predistorter Coefficients
-===========================
+.. LIBERTY-TABLE
 
-The coefficient bus carries c = conj(w), where w is the fit's own
-coefficient vector, so the neighbor's predistorter must form the plain sum of
-c_j times basis term j, with the order shifts b_3, b_5 and b_7 of CONFIG
-applied to its basis as the block applies them. The order and tap of every
-beat position are listed in the interface description. A predistorter that
-applied w instead would mirror every phase correction. The coefficient
-registers and the slope table use c too, so slopes measured on the
-predistorter's coefficients are written as they are.
+The kit gives the SRAM macros as abstracts without drawn layout, so DRC and
+LVS took them as black boxes with their LEF pins (R15). The kit has one set
+of extraction rules, so one SPEF serves both corners. The placement script
+places each lane's bank-port, pipeline and accumulator registers as
+bit-ordered columns facing its banks' data pins, and the west port registers
+in pin order, as the layout of run R14 has them.
 
-Software that requests a drift step should expect a capture to be repeated.
-The step discards every half that was captured, or was being captured, at the
-old temperature, and arms the capture again.
+2 Outline and Orientation
+=========================
 
-3 Placement on the Chip
-=======================
+2.1 Outline
+-----------
 
-The chip carries eight copies, one per transmit chain. Each copy abuts its
-DFE neighbor on its west edge, which carries the capture input and the
-coefficient bus in the neighbor's pin order, so the copy is placed unmirrored
-with its west edge against the neighbor's east edge. The south edge carries
-the register bus, the slot timing and temperature inputs, the test ports, the
-clock and the reset. The north and east edges carry no pins.
+The outline is listed in the following table. It was frozen with the RTL.
+Coordinates in this document run east from the west edge (x) and north from
+the south edge (y).
 
-Signals route on M1 to M7 inside the block. M8 and M9 are left to the chip's
-grid, which feeds the block through its M7 supply straps. The block's own
-static drop counts toward the chip's budget, because the drops of the levels
-add.
+============  ===============================================  ======
+Item          Value                                            Source
+============  ===============================================  ======
+Die           149.148 um wide, 208.710 um tall                 R14
+Die area      31,128.7 um2                                     R15
+Aspect ratio  1.399, west edge long                            R14
+Core          765 rows of 2,722 sites, 146.988 by 206.550 um,  R14
+              inset 1.08 um from every edge
+Core area     30,360.4 um2                                     R15
+Utilization   63.0% of the core, cells and macros              R15
+Origin        South-west corner of the die                     R14
+Orientation   R0, unmirrored                                   R14
+============  ===============================================  ======
 
-4 Clocks and Resets
-===================
+The west edge abuts the east edge of the DFE neighbor. The west pins follow
+the neighbor's order from the north end, so every copy is placed unmirrored.
+A mirror about the x axis would reverse that order, and a mirror about the y
+axis would put the pins on the east edge. The north and east edges carry no
+pins.
 
-``clk_core`` must come from the radio unit's sample clock at three times the
-sample rate, 1474.56 MHz, and ``hclk`` from the fabric at 400 MHz. The two are
-asynchronous, and the block synchronizes every crossing itself. The port
-budgets count from the mean arrival of each clock at the block's registers, so
-the chip's clock tree may have any insertion delay at the block's clock pin as
-long as the neighbor's registers are balanced to the same mean.
+2.2 Pins
+--------
 
-``rst_core_n`` may be asserted at any time and is synchronized inside.
-``hresetn`` must be released synchronously to ``hclk``. Each reset must be held
-for at least 24 ns (36 core cycles, 10 fabric cycles), with both clocks
-running, because every register takes its reset synchronously.
+The signal pins are listed by edge and group in the following table. Every
+pin is 0.024 um wide and reaches 0.084 um into the block from the die edge.
+The positions follow from the floorplan script on the frozen outline (R14).
 
-5 Test
+=====  ==================  =====================================================  =====  ================  ========
+Edge   Group               Pins, in order along the edge                          Layer  Centres (um)      Pitch
+=====  ==================  =====================================================  =====  ================  ========
+West   Neighbor            From the north end: ``coef_commit``,                   M4     y = 201.468 down  0.912 um
+                           ``coef_valid``, ``coef_beat[2]`` to ``coef_beat[0]``,         to 7.212
+                           ``coef_data[143]`` to ``coef_data[0]``,
+                           ``cap_valid``, ``cap_data[63]`` to ``cap_data[0]``
+                           (214 pins)
+South  Slot timing         From the west end: ``tdd_tx_strobe``,                  M5     x = 30.300 to     0.720 um
+                           ``tdd_rx_strobe``, ``temp_code[0]`` to                        39.660
+                           ``temp_code[11]`` (14 pins)
+South  Register bus        ``hclk``, ``hresetn``, ``hsel``, ``haddr[0]`` to       M5     x = 40.380 to     0.720 um
+                           ``haddr[11]``, ``htrans[0:1]``, ``hwrite``,                   108.780
+                           ``hsize[0:2]``, ``hburst[0:2]``, ``hprot[0:3]``,
+                           ``hwdata[0]`` to ``hwdata[31]``, ``hready``,
+                           ``hreadyout``, ``hresp``, ``hrdata[0]`` to
+                           ``hrdata[31]``, ``irq`` (96 pins)
+South  Test, clock, reset  ``clk_core``, ``rst_core_n``, ``scan_en``,             M5     x = 109.500 to    0.720 um
+                           ``scan_mode``, ``scan_in[0]`` to ``scan_in[23]``,             146.220
+                           ``scan_out[0]`` to ``scan_out[23]`` (52 pins)
+=====  ==================  =====================================================  =====  ================  ========
+
+The supply pins are the M7 straps of section 5. No signal pin or wire of the
+block lies on M8 or M9 (R15).
+
+2.3 Keep-outs
+-------------
+
+The keep-outs that the chip must respect are listed in the following table.
+
+=========================  ========================================================
+Area                       Rule
+=========================  ========================================================
+M1 to M7 over the outline  Obstructed in the abstract. Chip wires cross the block
+                           on M8 and M9 only.
+West edge                  Abutted to the DFE neighbor without a gap. The 270 ps
+                           port budgets assume that abutment.
+South edge                 The chip reaches the 162 south pins on M5 from the south
+                           and must leave room for those wires.
+North and east edges       No pins. Chip cells and wires may come up to the edge.
+Around the block           No halo is needed. The block's rows and taps lie inside
+                           the core, which stops 1.08 um inside every edge, and the
+                           1 um keep-outs of its macros lie inside the outline.
+=========================  ========================================================
+
+3 Clocks
+========
+
+The two clocks are listed in the following table. Both pins lie on the south
+edge on M5. The mean is the arrival of the clock at the block's registers on
+port paths, counted from the clock pin, at sign-off (R15).
+
+==============  ============  ==========  ==========================  ============  ==========  =========  ========  ========
+Clock           Port          Pin x (um)  Source                      Frequency     Setup unc.  Hold unc.  Mean, SS  Mean, FF
+==============  ============  ==========  ==========================  ============  ==========  =========  ========  ========
+``clk_core``    ``clk_core``  109.500     Radio unit's sample clock,  1474.56 MHz   20 ps       8 ps       345 ps    193 ps
+                                          three times 491.52 MS/s     (678.168 ps)
+``clk_fabric``  ``hclk``      40.380      Fabric clock of the         400 MHz       75 ps       8 ps       119 ps    61 ps
+                                          register bus                (2.5 ns)
+==============  ============  ==========  ==========================  ============  ==========  =========  ========  ========
+
+The two clocks are asynchronous to each other, and the chip must not relate
+them. Every crossing between them lies inside the block, through two-stage
+synchronizers and a four-phase request and acknowledge handshake, and the
+constraints bound each crossing path to one period of its destination clock.
+
+The port budgets of section 7 count from the mean arrival of the port's
+clock at the block's registers, not from the clock pin. The chip's tree may
+therefore have any insertion delay up to the block's clock pin, as long as
+the registers at the other end of each port path see the clock at the same
+mean arrival. The port registers of ``clk_core`` lie within 15.1 ps of their
+mean at SS, against a limit of 5% of the period (33.9 ps), and those of
+``clk_fabric`` within 2.7 ps (R15). The clock-pin slew inside the block is at
+most 26.1 ps at the typical corner (R15).
+
+In scan shift the tester drives both clock ports at 10 ns (100 MHz) from one
+source. The two clocks keep their names and are timed as synchronous, from
+one edge at the block's pins, so any skew that the chip adds between the two
+pins in shift must be covered by the chip's own shift timing.
+
+4 Resets
+========
+
+The two resets are listed in the following table. Every register behind
+either reset takes it synchronously, because the kit's scan flops have no
+asynchronous clear, so both clocks must run during a reset.
+
+==============  ==============  ==========================================  =======================
+Reset           Domain          Assertion and release                       Minimum length
+==============  ==============  ==========================================  =======================
+``rst_core_n``  ``clk_core``    May change at any time. Both edges pass a   24 ns (36 core cycles,
+                                two-stage synchronizer and act from the     10 fabric cycles), both
+                                third core clock edge.                      clocks running
+``hresetn``     ``clk_fabric``  Released synchronously to ``hclk`` by the   24 ns (36 core cycles,
+                                bus, and timed as an input of the register  10 fabric cycles), both
+                                bus.                                        clocks running
+==============  ==============  ==========================================  =======================
+
+The minimum length covers the two synchronizer stages of the other domain's
+view of the reset state, the four-phase handshake and the longest pipeline
+that must drain. In scan shift (``scan_mode`` at 1) the synchronizer of
+``rst_core_n`` passes the port straight through.
+
+The effect of each reset alone, and the first access after it, are listed
+in the following table. No port accepts a transfer while the logic behind it
+is in reset.
+
+===========  ================================================  ================================================
+Reset alone  Effect                                            First access after release
+===========  ================================================  ================================================
+Core         Stops any update, capture, drift step and         Register transfers may still get ERROR for up to
+             coefficient transfer, clears every core register  16 fabric cycles (40 ns), until the core's state
+             to its reset value and leaves the covariance      has passed two synchronizer stages. The engine
+             undefined. While the core is in reset every       then takes no half until a restart has finished
+             register transfer ends with an ERROR response,    and STATUS shows INITIALIZED. The restart sends
+             ``coef_valid`` and ``coef_commit`` are low from   the identity set (c_0 = 1, every other
+             the third core clock edge, and capture beats are  coefficient 0) to the neighbor. Captures fill
+             ignored.                                          half 0 first.
+Fabric       Clears the register-bus slave and its half of     A transfer in the first ``hclk`` cycle after
+             the crossing. The core carries on with its        release is taken. The core side accepts no new
+             updates, captures and coefficient sets.           request until it has seen the request level low.
+===========  ================================================  ================================================
+
+5 Power
+=======
+
+The block has one supply pair, VDD and VSS, whose pins are vertical M7
+straps over the full height of the core. The straps are listed in the
+following table, as the grid script places them on the frozen outline (R14).
+Within each pair the VSS strap lies west of the VDD strap, 0.160 um apart.
+
+===  =====  ======  ========  =======  ===============  ===================
+Net  Layer  Straps  Width     Pitch    First centre, x  Extent, y
+===  =====  ======  ========  =======  ===============  ===================
+VSS  M7     14      0.544 um  10.8 um  3.080 um         1.071 to 207.639 um
+VDD  M7     14      0.544 um  10.8 um  3.784 um         1.071 to 207.639 um
+===  =====  ======  ========  =======  ===============  ===================
+
+Inside the block the cells take their supply from M1 and M2 rails, which M5
+and M6 straps at a pitch of 5.4 um take up to the M7 straps. The macros'
+supply pins are M4 stripes, reached by M5 straps at 2.16 um over each macro.
+M8 and M9 carry nothing of the block. The chip's horizontal M8 straps cross
+the M7 straps and connect to each strap of their own net with V7 vias, and
+the chip's M9 lies above them.
+
+The power figures are listed in the following table. Power and IR drop were
+computed at the typical corner (0.7 V) in functional mode, on the activity of
+the bench's workload run, which runs without cell delays and so leaves out
+glitch power. The macros' power is what their typical views state plus the
+figure that the specification adds to each instance, so every figure below
+is an estimate.
+
+===========================  =========================  =============
+Figure                       Value                      Source
+===========================  =========================  =============
+Covariance banks, each of 8  1.5 mW, 12.0 mW in all     Specification
+Capture banks, each of 4     1.8 mW, 7.2 mW in all      Specification
+Slope table                  0.5 mW                     Specification
+Block power, workload        156.9 mW (estimate)        R15
+Of which in the macros       104.8 mW (estimate)        R15
+Static IR drop, VDD          1.44%, 10.1 mV (estimate)  R15
+Static IR drop, VSS          1.32%, 9.2 mV (estimate)   R15
+===========================  =========================  =============
+
+The block's drop was computed with every M7 strap held at the ideal supply
+over its whole length. The drop of the chip's grid from its supply down to
+those straps, V7 vias included, comes on top, because the drops of the
+levels add. The limit of 3% per rail is shared between the levels, so the
+chip's grid may drop at most 1.56% (10.9 mV) on VDD and 1.68% (11.8 mV) on
+VSS at the block's straps. The more of the chip's M8 straps cross the block,
+the nearer the block's straps come to the ideal supply of its own figure.
+
+6 Scan
 ======
 
-In scan shift both clock ports are driven at 10 ns from one tester source,
-with ``scan_en`` and ``scan_mode`` at 1. The 24 chains run from ``scan_in[i]``
-to ``scan_out[i]`` and hold 674 or 675 flops each in run R07. The kit's scan
-flops give their output inverted, so each chain passes the pattern true or
-inverted as a whole; ``checks/scan_shift.py`` reports the length and the
-polarity of every chain of a layout. A chain that
-passes from one clock domain to the other does so once, through a lockup
-latch.
+The scan structure is listed in the following table. The chains are
+stitched by place after a first global placement.
+
+==============  =============================================================
+Item            Value
+==============  =============================================================
+Chains          24, from ``scan_in[i]`` to ``scan_out[i]``
+Lengths         675 and 676 flops, within 0.15% of each other (R14)
+Flops           Every flop is the kit's scan flop, which has a QN output only
+Lockup latches  A low-transparent latch on the launching clock in each
+                chain that passes from ``clk_fabric`` registers to
+                ``clk_core`` registers. A chain changes domain once at
+                most.
+Clock gates     Kit ICG cells with their test enable on ``scan_en``, so
+                every gate is open in shift
+Core reset      ``scan_mode`` at 1 passes ``rst_core_n`` straight to the core
+Shift clock     10 ns (100 MHz) on both clock ports from one source
+==============  =============================================================
+
+Each flop passes its QN output to the SI input of the next, so every flop of
+a chain inverts. A chain passes its pattern inverted when it holds an odd
+number of inverting stages, counting its flops and any inverter that repair
+put on the chain, and true otherwise. ``checks/scan_shift.py`` shifts
+patterns through every chain of the final netlist in simulation and prints
+the length and polarity of each. It passed on the layout of R14 and again in
+R17.
+
+The scan ports are ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and
+``scan_out[23:0]``, at the east end of the south edge (section 2.2). The
+shift-mode constraints are listed in the following table. In functional
+mode the chip must hold ``scan_en`` and ``scan_mode`` at 0, and the scan
+ports are then timed on ``clk_core`` at 370 ps.
+
+==================  ====================================================
+Item                Shift mode
+==================  ====================================================
+Case analysis       ``scan_en`` = 1, ``scan_mode`` = 1
+Clocks              Both at 10 ns, timed as synchronous
+Uncertainty         20 ps setup and 8 ps hold on ``clk_core``, 75 ps and
+                    8 ps on ``clk_fabric``
+Inputs and outputs  Every port 3.0 ns at most and 0 ns at least, counted
+                    from the mean clock arrival
+Core reset          ``rst_core_n`` is an input on ``clk_core``
+==================  ====================================================
+
+7 Port Budgets
+==============
+
+The port budgets that the DFE neighbor, the timing unit and the register-bus
+fabric must meet are listed in the following table. They hold at SS in
+functional mode and count from the mean arrival of the port's clock at the
+block's registers (section 3). An input budget is the latest arrival of the
+data at the block's pin. An output budget is the time left to the receiver
+from the block's pin to its own registers, so the block delivers the output
+at its pin by the period less the budget and the setup uncertainty.
+
+==================  =====================================  ====  ==============  ========  ====  ===================  ===============
+Group               Ports                                  Dir   Clock           Max       Min   Block's side         Counterpart
+==================  =====================================  ====  ==============  ========  ====  ===================  ===============
+Capture input       ``cap_valid``, ``cap_data[63:0]``      in    ``clk_core``    270 ps    0 ps  388.2 ps from the    DFE neighbor
+                                                                                                 pin to the register
+Coefficient output  ``coef_valid``, ``coef_beat[2:0]``,    out   ``clk_core``    270 ps    0 ps  At the pin by        DFE neighbor
+                    ``coef_data[143:0]``, ``coef_commit``                                        388.2 ps
+Slot, temperature   ``tdd_tx_strobe``, ``tdd_rx_strobe``,  in    ``clk_core``    370 ps    0 ps  288.2 ps from the    Timing unit
+                    ``temp_code[11:0]``                                                          pin to the register
+Register bus in     ``hresetn``, ``hsel``, ``haddr``,      in    ``clk_fabric``  1.25 ns   0 ps  1175 ps from the     Bus fabric
+                    ``htrans``, ``hwrite``, ``hsize``,                                           pin to the register
+                    ``hburst``, ``hprot``, ``hwdata``,
+                    ``hready``
+Register bus out    ``hreadyout``, ``hresp``, ``hrdata``,  out   ``clk_fabric``  1.25 ns   0 ps  At the pin by        Bus fabric
+                    ``irq``                                                                      1175 ps
+Test                ``scan_en``, ``scan_mode``,            both  ``clk_core``    370 ps    0 ps  Held static in       Test controller
+                    ``scan_in``, ``scan_out``                                                    functional mode
+Core reset          ``rst_core_n``                         in    none            678.2 ps  none  To the synchronizer  Reset source
+                                                                                                 only
+==================  =====================================  ====  ==============  ========  ====  ===================  ===============
+
+The block's side is the period less the budget and the setup uncertainty
+(678.168 - 270 - 20 = 388.2 ps, 678.168 - 370 - 20 = 288.2 ps and
+2500 - 1250 - 75 = 1175 ps). Every ``clk_core`` input and output passes
+exactly one register between the pin and the logic, so the budgets bind only
+that register. Every setup and hold check passed at sign-off in both modes
+at SS and FF (R15).
+
+The minimum delays are 0 ps. An input may change from the mean clock arrival
+on, and the block covers its own hold with 8 ps of uncertainty. An output
+changes no earlier than the mean clock arrival, so the receiver's registers,
+with the clock at the same mean arrival, must have their hold time covered by
+their own wire. ``rst_core_n`` is asynchronous. Its path is bounded to one
+core period from the pin to the first stage of its synchronizer and has no
+hold check.
+
+The budgets hold with the drivers and loads of the following table.
+
+============  =====================================================
+Item          Value
+============  =====================================================
+Input driver  ``BUFx2_ASAP7_75t_R`` on every input, clocks included
+Output load   4 fF on every output
+============  =====================================================
+
+In scan shift every port has 3.0 ns at most and 0 ns at least on its clock
+at 10 ns (section 6).
+
+8 Software Rules
+================
+
+8.1 Start-up
+------------
+
+After both resets the software brings the block up in the following order:
+
+1. Write CONFIG (s, b_3, b_5, b_7 and UPDATES) and P0.
+2. Write the slope table, if drift steps will be used.
+3. Write RESTART in CMD and wait for INITIALIZED in STATUS. The restart sets
+   the covariance to p0 I (p0 = P0 / 256) and the coefficients to the
+   identity set, and sends that set with a commit.
+4. Write CTRL with ENABLE, and with AUTO_ARM, DRIFT_AUTO and the interrupt
+   enables as needed.
+5. Write ARM in CMD. The capture starts at the next ``tdd_tx_strobe``.
+
+8.2 Configuration
+-----------------
+
+The configuration fields are listed in the following table. CONFIG is
+sampled when the engine takes a half, so a write applies to the next half
+taken, and P0 is sampled when a restart starts.
+
+==========  ========  =============  =========================================================
+Field       Range     Reset          Rule
+==========  ========  =============  =========================================================
+S           4 to 12   8              Forgetting factor 1 - 2^-s. Values outside the range are
+                                     clamped where used. Q is kept when s changes, and the
+                                     first update of the next half uses the new s.
+P0          16 bits   0x1000 (16.0)  Initial diagonal of the covariance, unsigned, in units
+                                     of 2^-8.
+B3, B5, B7  0 to 7    2, 4, 6        Scale the basis terms of orders 3, 5 and 7 by 2^b. The
+                                     predistorter must apply the same shifts. Shifts too large
+                                     for the drive saturate the product vector (section 9).
+UPDATES     1 to 505  505            Updates per half. 0 and values above 505 are taken as
+                                     505. A half of U updates takes about U times 540 core
+                                     cycles, 366 ns each (R15), so 505 updates take 185 us.
+==========  ========  =============  =========================================================
+
+.. OPERATING-RANGE
+
+8.3 Flags
+---------
+
+The status flags that the software must act on are listed in the following
+table. Each is sticky and cleared by writing 1.
+
+==============  ===  ============================================================
+Flag            Bit  Meaning and action
+==============  ===  ============================================================
+LIMIT           19   An update found a diagonal entry of Q at 2^30 or above and
+                     left out the forgetting step. This is expected in silence at
+                     small s, and the fit goes on when the signal returns. It
+                     also appears where the inverse correlation of the signal
+                     passes the limit of the stored Q, which costs accuracy
+                     (section 9).
+ALPHA_NEGATIVE  16   An update found a negative alpha, so Q has lost its
+                     definiteness. ALPHA_NEG_COUNT counts these updates. A
+                     restart recovers.
+OVERRUN         17   A ``tdd_tx_strobe`` found the next half still full.
+                     OVERRUN_COUNT counts the missed captures, and the capture
+                     stays armed.
+COMMIT          18   A coefficient set was sent. COMMIT_COUNT counts the sets.
+==============  ===  ============================================================
+
+8.4 Drift Step and Repeated Capture
+-----------------------------------
+
+A drift step is requested by DRIFT in CMD, or by ``tdd_rx_strobe`` with
+DRIFT_AUTO set. It waits until the half in hand is finished, which takes up
+to 505 updates (185 us). It then moves every coefficient by its slope times
+the change of the temperature code from TEMP_REF, which holds the capture
+temperature of the last half taken or the code of the last drift step. It
+sets TEMP_REF to the present code and sends a coefficient set. A drift step
+needs neither ENABLE nor INITIALIZED.
+
+Every half that is full, or being filled, when the step starts holds samples
+of the old temperature, so the step discards it. A running capture stops and
+its remaining beats are ignored, ARMED is set again, and the discarded
+capture is repeated at the next ``tdd_tx_strobe``. Software that requests a
+drift step must therefore expect a capture to be repeated. A
+``tdd_tx_strobe`` in the cycle in which the step starts is ignored.
+
+The slopes are written to SLOPE_I and SLOPE_Q, low word first, in units of
+the coefficient c per step of the temperature code (Q-4.27, 23 bits).
+
+8.5 Coefficients at the Predistorter
+------------------------------------
+
+The coefficient bus carries c = conj(w), where w is the fit's own
+coefficient vector. The neighbor's predistorter must form the plain sum of
+c_j times basis term j, with the order shifts b_3, b_5 and b_7 of CONFIG
+applied to its basis as the block applies them. A predistorter that applied
+w instead would mirror every phase correction. The beat order is given in
+the DPD Adapter Interface, section 1.2. A set is sent after each processed
+half, each restart and each drift step, and ``coef_commit`` in the cycle
+after beat 7 tells the neighbor to swap to it. The coefficient registers and
+the slope table use c too, so slopes measured on the predistorter's
+coefficients are written as they are.
+
+9 Known Limits
+==============
+
+The block has the following known limits:
+
+* It is not signed off. The whole sign-off run R15 gave SIGNOFF OPEN with 27
+  checks passed. The command's mutant check cannot run, because the mutated
+  Verilog that it writes does not build, and the project's own mutant check
+  stands in for it.
+* The fit tracks a floating-point RLS only at s = 12. At s = 4 the window of
+  16 samples is too short for 32 terms, and the floating-point RLS itself
+  diverges. At s = 8 the inverse correlation passes the limit of the stored
+  Q, so the limited updates leave a coefficient error of 2.0e-2 to 2.4e-2
+  against a bar of 1e-2.
+* The limit on Q does not cover a saturated basis or product vector. With
+  order shifts too large for the drive (b = 3, 5, 7 at a full-scale peak), g
+  saturates, and Q can still turn indefinite and saturate. ALPHA_NEGATIVE
+  reports it, and a restart recovers.
+* The kit's SRAM views are typical-only. Every timing, power and IR-drop
+  figure that involves the macros is an estimate, and the constraints derate
+  the macros by 10% in place of 5%.
+* No bench run puts a ``tdd_tx_strobe`` in the first cycle of a drift step,
+  so the rule that such a strobe is ignored is not checked.
