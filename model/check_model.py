@@ -477,18 +477,18 @@ def check_s_change():
 
 
 def one_term_fit(observation, reference, halves):
-    """The adapter reduced to its order-1 term at tap 0, on constant samples."""
-    saved = (model.TERMS, model.basis_vector)
-    model.TERMS = 1
-    model.basis_vector = lambda tap_terms: [tap_terms[0][0]]
-    try:
-        adapter = started_adapter(P0_DEFAULT, config_word(12, (0, 0, 0), model.MAX_UPDATES))
-        beat = ((observation & 0xFFFF) << 32) | (reference & 0xFFFF)
-        for _ in range(halves):
-            run_halves(adapter, [beat] * model.HALF_LENGTH)
-        return adapter.coefficients[0][0]
-    finally:
-        model.TERMS, model.basis_vector = saved
+    """A fit of the order-1 term at tap 0 alone, on constant samples.
+
+    Q keeps only its entry of that term, so g, k and w of every other term
+    stay 0 and the update is that of a one-term fit.
+    """
+    adapter = started_adapter(P0_DEFAULT, config_word(12, (0, 0, 0), model.MAX_UPDATES))
+    for term in range(1, model.TERMS):
+        adapter.covariance[term][term] = (0, 0)
+    beat = ((observation & 0xFFFF) << 32) | (reference & 0xFFFF)
+    for _ in range(halves):
+        run_halves(adapter, [beat] * model.HALF_LENGTH)
+    return adapter.coefficients[0][0]
 
 
 def check_fraction_bits(halves=60):
@@ -504,42 +504,48 @@ def check_fraction_bits(halves=60):
     return [] if passed else ["fraction bits of the coefficient accumulators at s = 12"]
 
 
+def drift_deltas(adapter, term=1, slope=100):
+    """Runs the engine until idle; dT of each drift step from the change of wa.
+
+    A drift step moves wa by exactly slope times dT, so the change of one
+    term's I part gives the dT that the step applied.
+    """
+    deltas = []
+    while True:
+        before = adapter.accumulators[term][0]
+        action = adapter.step()
+        if action is None:
+            return deltas
+        if action == "drift":
+            deltas.append((adapter.accumulators[term][0] - before) / slope)
+
+
 def check_stale_half():
     print("\nHalf B captured at code 1000 while half A is processed, then a drift step at 1040")
-    steps = []
-    drift_step = model.drift_step
-
-    def recorded_drift_step(accumulators, slopes, delta):
-        steps.append(delta)
-        return drift_step(accumulators, slopes, delta)
-
     reference, observation = amplifier.capture_data(2 * model.HALF_LENGTH, -6.0, SEED + 5)
     beats = amplifier.beats(reference, observation)
-    model.drift_step = recorded_drift_step
-    try:
-        adapter = started_adapter(P0_DEFAULT, config_word(8, SHIFTS[-6.0], 20))
-        adapter.write(model.CTRL, model.ENABLE)
-        for term in range(model.TERMS):
-            adapter.write(model.SLOPE_BASE + 8 * term, 100)
-            adapter.write(model.SLOPE_BASE + 8 * term + 4, -50)
-        adapter.tx_strobe(1000, beats[:model.HALF_LENGTH])
-        adapter.advance(1)
-        adapter.write(model.CMD, model.ARM)
-        adapter.tx_strobe(1000, beats[model.HALF_LENGTH:])
-        adapter.set_temperature(1040)
-        adapter.write(model.CMD, model.DRIFT)
-        adapter.advance()
-        reference_after_step = adapter.read(model.TEMP_REF)
-        status = adapter.read(model.STATUS)
-        adapter.write(model.CMD, model.DRIFT)
-        adapter.advance()
-    finally:
-        model.drift_step = drift_step
+    adapter = started_adapter(P0_DEFAULT, config_word(8, SHIFTS[-6.0], 20))
+    adapter.write(model.CTRL, model.ENABLE)
+    for term in range(model.TERMS):
+        adapter.write(model.SLOPE_BASE + 8 * term, 100)
+        adapter.write(model.SLOPE_BASE + 8 * term + 4, -50)
+    adapter.tx_strobe(1000, beats[:model.HALF_LENGTH])
+    adapter.advance(1)
+    adapter.write(model.CMD, model.ARM)
+    adapter.tx_strobe(1000, beats[model.HALF_LENGTH:])
+    adapter.set_temperature(1040)
+    adapter.write(model.CMD, model.DRIFT)
+    steps = drift_deltas(adapter)
+    reference_after_step = adapter.read(model.TEMP_REF)
+    status = adapter.read(model.STATUS)
+    adapter.write(model.CMD, model.DRIFT)
+    steps += drift_deltas(adapter)
 
     updates = adapter.read(model.UPDATE_COUNT)
     passed = (steps == [40, 0] and reference_after_step == 1040 and updates == 20
               and status & model.ARMED and not status & (model.HALF0_FULL | model.HALF1_FULL))
-    print(f"steps applied {steps}, TEMP_REF {reference_after_step} once the engine is idle, "
+    applied = ", ".join(f"{step:g}" for step in steps)
+    print(f"steps applied [{applied}], TEMP_REF {reference_after_step} once the engine is idle, "
           f"{updates} updates, STATUS 0x{status:08x}: {'pass' if passed else 'FAIL'}")
     return [] if passed else ["a half captured before a drift step"]
 
