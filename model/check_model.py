@@ -5,6 +5,7 @@
 
 import argparse
 import importlib
+import math
 import multiprocessing
 import os
 import sys
@@ -278,6 +279,143 @@ def check_coefficient_range(results):
             failures.append(f"coefficients saturated at {result['drive']} dBFS, s = 12")
     print("Basis saturations in the tracking runs: "
           + ", ".join(str(result["saturated_basis"]) for result in results))
+    return failures
+
+
+# ----------------------------------------------------------------------------
+# Operating range of the stored Q
+# ----------------------------------------------------------------------------
+
+RANGE_P0        = 0x1000
+RANGE_DRIVES    = (0.0, -10.0)
+RANGE_LEVEL     = 1 << 29
+SHIFT_MARGIN_DB = 3.0
+EDGE_TOLERANCE  = 1.2
+
+
+def order_shifts(peak_db):
+    """b_3, b_5, b_7 that keep each order's peak term 3 dB below full scale."""
+    octave_db = 20 * math.log10(2)
+    return tuple(min(7, max(0, math.floor((-k * peak_db - SHIFT_MARGIN_DB) / octave_db)))
+                 for k in (3, 5, 7))
+
+
+def growth_updates(s, p0, level):
+    """Updates in which p0 I, grown by 1 + 2^-s each, reaches level."""
+    return math.log(level / (p0 << 12)) / math.log(1 + 2.0 ** -s)
+
+
+def range_case(arguments):
+    drive, s, scale = arguments
+    inside = int(scale * growth_updates(s, RANGE_P0, RANGE_LEVEL))
+    edge = growth_updates(s, RANGE_P0, model.LIMIT_LEVEL)
+    last = max(inside, int(EDGE_TOLERANCE * edge) + 1)
+    halves = -(-last // UPDATES)
+
+    reference, observation = amplifier.capture_data(halves * model.HALF_LENGTH, drive, SEED)
+    x = (observation[0] + 1j * observation[1]) / 32768.0
+    rms_db = 10 * np.log10(np.mean(np.abs(x) ** 2))
+    peak_db = 20 * np.log10(np.abs(x).max())
+    shifts = order_shifts(peak_db)
+    targets = target_samples(halves, UPDATES)
+    phi_rows = float_basis(observation, shifts, targets)
+    d = (reference[0][targets] + 1j * reference[1][targets]) / 32768.0
+
+    adapter = started_adapter(RANGE_P0, config_word(s, shifts, UPDATES))
+    rls = RlsFit(RANGE_P0 / 256.0, s)
+    peak = 0
+    first_limit = None
+    result = {"setting": drive, "drive": rms_db, "peak_db": peak_db, "s": s, "shifts": shifts,
+              "inside": inside, "edge": edge}
+    beats = amplifier.beats(reference, observation)
+    for index, state in enumerate(fixed_updates(adapter, beats, halves)):
+        rls.update(phi_rows[index], d[index])
+        if index < inside:
+            peak = max(peak, max(state.covariance[j][j][0] for j in range(model.TERMS)))
+        if first_limit is None and state.statistics.limited_updates:
+            first_limit = index + 1
+
+        # Figures of the stated range at its last update
+        if index + 1 == inside:
+            window = slice(max(0, inside - UPDATES), inside)
+            fixed = coefficients_as_complex(state.coefficients)
+            statistics = state.statistics
+            result.update({
+                "peak": peak / 2.0 ** 20,
+                "limit_flag": bool(state.read(model.STATUS) & LIMIT_FLAG),
+                "nmse_fixed": nmse_db(fixed, phi_rows[window], d[window]),
+                "nmse_float": nmse_db(rls.w, phi_rows[window], d[window]),
+                "nmse_identity": nmse_db(identity_vector(), phi_rows[window], d[window]),
+                "faults": (statistics.negative_alphas + statistics.saturated_writes
+                           + statistics.saturated_basis + statistics.saturated_coefficients),
+            })
+        if index + 1 >= inside and first_limit is not None:
+            break
+    result["first_limit"] = first_limit
+    return result
+
+
+def basis_eigenvalues(drive, shifts):
+    """Eigenvalues of the basis correlation over the tracking check's capture."""
+    count = HALVES * model.HALF_LENGTH
+    _, observation = amplifier.capture_data(count, drive, SEED)
+    rows = float_basis(observation, shifts, target_samples(HALVES, UPDATES))
+    return np.linalg.eigvalsh(rows.T @ rows.conj() / len(rows))
+
+
+def check_operating_range(scale):
+    p0 = RANGE_P0 / 256.0
+    print(f"\nQ inside its range from a restart with p0 = {p0:.1f}, order shifts with "
+          f"{SHIFT_MARGIN_DB:.0f} dB margin, stated counts scaled by {scale:g}")
+    cases = [(drive, s, scale) for s in reversed(FORGETTING) for drive in RANGE_DRIVES]
+    with multiprocessing.Pool(THREADS, initializer=load_model,
+                              initargs=(os.path.dirname(model.__file__),)) as pool:
+        results = pool.map(range_case, cases)
+    results.sort(key=lambda result: (result["s"], -result["drive"]))
+
+    print(f"{'s':>3} {'RMS':>6} {'peak':>6} {'b_k':>6} {'updates':>7} {'halves':>6} "
+          f"{'Q peak':>7} {'LIMIT':>5} {'faults':>6} {'NMSE fx':>8} {'NMSE fl':>8} "
+          f"{'NMSE id':>8} {'edge':>8} {'1st LIMIT':>9}  result")
+    failures = []
+    for result in results:
+        inside = (result["peak"] < RANGE_LEVEL / 2.0 ** 20
+                  and not result["limit_flag"]
+                  and not result["faults"]
+                  and result["nmse_fixed"] <= result["nmse_float"] + NMSE_MARGIN_DB)
+        bounded = (result["first_limit"] is not None
+                   and result["first_limit"] <= EDGE_TOLERANCE * result["edge"])
+        first = "-" if result["first_limit"] is None else str(result["first_limit"])
+        print(f"{result['s']:3d} {result['drive']:6.1f} {result['peak_db']:6.1f} "
+              f"{','.join(map(str, result['shifts'])):>6} {result['inside']:7d} "
+              f"{-(-result['inside'] // UPDATES):6d} {result['peak']:7.1f} "
+              f"{'set' if result['limit_flag'] else 'clear':>5} {result['faults']:6d} "
+              f"{result['nmse_fixed']:8.1f} {result['nmse_float']:8.1f} "
+              f"{result['nmse_identity']:8.1f} {result['edge']:8.0f} {first:>9}  "
+              f"{'pass' if inside and bounded else 'FAIL'}")
+        if not inside:
+            failures.append(f"Q leaves its range within {result['inside']} updates at "
+                            f"s = {result['s']}, {result['drive']:.1f} dBFS")
+        if not bounded:
+            failures.append(f"no LIMIT by {EDGE_TOLERANCE:g} times the edge at "
+                            f"s = {result['s']}, {result['drive']:.1f} dBFS")
+
+    # The steady Q is the inverse of the basis correlation, so every direction
+    # with less power than 2^20 / RANGE_LEVEL would hold Q above the range.
+    print(f"\nBasis of {HALVES} halves: largest |w| of each order in the least-squares fit, "
+          f"directions below 2^-9 and the steady Q that the weakest gives")
+    print(f"{'RMS':>6} {'b_k':>6} {'order 1':>8} {'order 3':>8} {'order 5':>8} {'order 7':>8} "
+          f"{'weak':>5} {'steady Q':>9}")
+    for drive in RANGE_DRIVES:
+        result = next(result for result in results if result["setting"] == drive)
+        shifts = result["shifts"]
+        peaks = least_squares_peaks(drive, shifts)
+        eigenvalues = basis_eigenvalues(drive, shifts)
+        weak = int(np.sum(eigenvalues < 2.0 ** 20 / RANGE_LEVEL))
+        print(f"{result['drive']:6.1f} {','.join(map(str, shifts)):>6} "
+              + " ".join(f"{value:8.3f}" for value in peaks)
+              + f" {weak:5d} {1.0 / eigenvalues[0]:9.3g}")
+        if max(peaks) >= W_RANGE / 2:
+            failures.append(f"least-squares coefficient {max(peaks):.2f} with b_k {shifts}")
     return failures
 
 
@@ -586,6 +724,9 @@ def main():
     parser.add_argument("--model", default=os.path.dirname(os.path.abspath(__file__)),
                         help="folder of the dpd_model.py to check")
     parser.add_argument("--only", help="comma-separated checks: " + ", ".join(CHECKS))
+    parser.add_argument("--range-scale", type=float, default=1.0,
+                        help="scales the in-range update counts of operating_range "
+                             "(1.5 takes every case past its edge)")
     arguments = parser.parse_args()
     names = arguments.only.split(",") if arguments.only else list(CHECKS)
     unknown = [name for name in names if name not in CHECKS]
@@ -604,7 +745,12 @@ def main():
     failures = []
     for name in names:
         check = CHECKS[name]
-        failures += check(results) if name in ("tracking", "range") else check()
+        if name in ("tracking", "range"):
+            failures += check(results)
+        elif name == "operating_range":
+            failures += check(arguments.range_scale)
+        else:
+            failures += check()
 
     print()
     if failures:
@@ -616,16 +762,17 @@ def main():
 
 
 CHECKS = {
-    "tracking":      check_tracking,
-    "range":         check_coefficient_range,
-    "saturation":    check_saturation_symmetry,
-    "reciprocal":    check_reciprocal,
-    "alternate_s":   check_alternating_shift,
-    "silence":       check_silence,
-    "s_change":      check_s_change,
-    "fraction_bits": check_fraction_bits,
-    "stale_half":    check_stale_half,
-    "convention":    check_convention,
+    "tracking":        check_tracking,
+    "range":           check_coefficient_range,
+    "saturation":      check_saturation_symmetry,
+    "reciprocal":      check_reciprocal,
+    "alternate_s":     check_alternating_shift,
+    "silence":         check_silence,
+    "s_change":        check_s_change,
+    "fraction_bits":   check_fraction_bits,
+    "stale_half":      check_stale_half,
+    "convention":      check_convention,
+    "operating_range": check_operating_range,
 }
 
 
