@@ -34,6 +34,7 @@ R15    b5c9012   sign-off, whole run     +15.3       0.0       +8.9        n/a  
 R16    6484ddf   sign-off, bench side    n/a         n/a       n/a         n/a       n/a   n/a     n/a
 R17    11ad244   make signoff, clean     +15.3       0.0       +8.9        n/a       0     91015   18997 (8)
 R18    0c9e1ae   CI from a clean clone   n/a         n/a       n/a         n/a       0     76396   n/a
+R19    e3fe768   model check (11)        n/a         n/a       n/a         n/a       n/a   n/a     n/a
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
@@ -53,3 +54,4 @@ Notes on the table:
    For R14 the cell area is 13,873 um2.
 9. The second review's cases on the reference model before and after its fix.
 10. The layout, logic and timing checks only; bench-side checks waited for the new vectors.
+11. The operating range of the stored covariance on the reference model.
