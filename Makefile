@@ -100,6 +100,10 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 #                                  then FF), read with VIEW_SDC, which is
 #                                  SDC_FILE without its drivers
 #
+# One more script of the views stage writes from 7_final.odb and 7_final.spef
+# the view constraints, one session for each VIEW_MODE and VIEW_CORNER
+# (flow/view_sdc.tcl, VIEW_SDC_OUTPUT).
+#
 # SDC_FILE holds scan_en and scan_mode at 0. The kit's scan flops keep a hold
 # check on SI that does not depend on SE, so the stages still repair hold on
 # the chains.
@@ -110,7 +114,8 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 # unless its script exits 0 and writes STAGE_OUTPUT.
 
 LAYOUT_STAGES  := floorplan place cts route eco finish views
-STAGE_SCRIPTS  := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl)
+VIEW_SCRIPTS   := flow/view_sdc.tcl
+STAGE_SCRIPTS  := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl) $(VIEW_SCRIPTS)
 FLOW_SHARED    := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(wildcard flow/*))
 SETTINGS_layout = $(LAYOUT_SETTINGS)
 
@@ -151,22 +156,19 @@ $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(FINAL).spef &: \
 VIEWS    := $(RESULTS)/views
 VIEW_SDC := $(VIEWS)/$(DESIGN)_view.sdc
 
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
-       $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+# Constraints for each mode at each corner, since the port delays count from
+# the clock's arrival at the corner
+VIEW_MODES   := func shift
+VIEW_CORNERS := ss ff
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
+
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEW_SDCS)
 
 # Timing views are written without the port drivers, which would otherwise be
 # counted into every arc of the block.
 $(VIEW_SDC): $(call stamp,$(RESULTS)/1_synth.sdc)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(RESULTS)/1_synth.sdc > $@
-
-$(VIEWS)/$(DESIGN)_func.sdc: $(call stamp,$(FUNC_SDC))
-	@mkdir -p $(@D)
-	cp $(FUNC_SDC) $@
-
-$(VIEWS)/$(DESIGN)_shift.sdc: $(call stamp,$(SHIFT_SDC))
-	@mkdir -p $(@D)
-	cp $(SHIFT_SDC) $@
 
 VIEW_INPUTS = $(call layout_inputs,$(FINAL).odb,views) $(call stamp,$(VIEW_SDC))
 
@@ -179,6 +181,22 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib &: $(VIEW_INPUTS)
 $(VIEWS)/$(DESIGN)_ff.lib: $(VIEW_INPUTS)
 	$(call run_layout,views_ff,flow/views.tcl,$(FINAL).odb,$@, \
 	  VIEW_CORNER=FF VIEW_SDC='$(VIEW_SDC)' VIEW_LIB='$@' VIEW_LIB_FILES='$(FAST_LIB_FILES)')
+
+# The script compares every port's slacks from the view with those from the
+# working constraints, and fails on a difference or a warning.
+# $(1) mode, $(2) corner, $(3) libraries of the corner
+define view_constraints
+$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $$(call layout_inputs,$(FINAL).odb,view_sdc) \
+    $$(call stamp,$(FINAL).spef constraints/$(1).sdc)
+	$$(call run_layout,view_sdc_$(1)_$(2),flow/view_sdc.tcl,$(FINAL).odb,$$@, \
+	  VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_WORKING_SDC=constraints/$(1).sdc \
+	  VIEW_SPEF='$(FINAL).spef' VIEW_SDC_OUTPUT='$$@' VIEW_LIB_FILES='$(3)')
+	@grep -h '^view_sdc: $(1) $(2): ' $(LOGS)/view_sdc_$(1)_$(2).log
+endef
+
+$(foreach mode,$(VIEW_MODES), \
+  $(eval $(call view_constraints,$(mode),ss,$(SLOW_LIB_FILES))) \
+  $(eval $(call view_constraints,$(mode),ff,$(FAST_LIB_FILES))))
 
 # ----------------------------------------------------------------------------
 # Flow, sign-off and project checks
