@@ -100,9 +100,11 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 #                                  then FF), read with VIEW_SDC, which is
 #                                  SDC_FILE without its drivers
 #
-# One more script of the views stage writes from 7_final.odb and 7_final.spef
+# Two more scripts of the views stage write from 7_final.odb and 7_final.spef
 # the view constraints, one session for each VIEW_MODE and VIEW_CORNER
-# (flow/view_sdc.tcl, VIEW_SDC_OUTPUT).
+# (flow/view_sdc.tcl, VIEW_SDC_OUTPUT), and the placement script of the
+# slice and west port registers (flow/view_placement.tcl,
+# VIEW_PLACEMENT_OUTPUT).
 #
 # SDC_FILE holds scan_en and scan_mode at 0. The kit's scan flops keep a hold
 # check on SI that does not depend on SE, so the stages still repair hold on
@@ -114,7 +116,7 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 # unless its script exits 0 and writes STAGE_OUTPUT.
 
 LAYOUT_STAGES  := floorplan place cts route eco finish views
-VIEW_SCRIPTS   := flow/view_sdc.tcl
+VIEW_SCRIPTS   := flow/view_sdc.tcl flow/view_placement.tcl
 STAGE_SCRIPTS  := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl) $(VIEW_SCRIPTS)
 FLOW_SHARED    := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(wildcard flow/*))
 SETTINGS_layout = $(LAYOUT_SETTINGS)
@@ -162,7 +164,8 @@ VIEW_MODES   := func shift
 VIEW_CORNERS := ss ff
 VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
 
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEW_SDCS)
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEW_SDCS) \
+       $(VIEWS)/$(DESIGN)_placement.tcl
 
 # Timing views are written without the port drivers, which would otherwise be
 # counted into every arc of the block.
@@ -197,6 +200,10 @@ endef
 $(foreach mode,$(VIEW_MODES), \
   $(eval $(call view_constraints,$(mode),ss,$(SLOW_LIB_FILES))) \
   $(eval $(call view_constraints,$(mode),ff,$(FAST_LIB_FILES))))
+
+$(VIEWS)/$(DESIGN)_placement.tcl: $(call layout_inputs,$(FINAL).odb,view_placement)
+	$(call run_layout,view_placement,flow/view_placement.tcl,$(FINAL).odb,$@,VIEW_PLACEMENT_OUTPUT='$@')
+	@grep -h '^view_placement: ' $(LOGS)/view_placement.log
 
 # ----------------------------------------------------------------------------
 # Flow, sign-off and project checks
