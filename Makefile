@@ -156,7 +156,7 @@ $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(FINAL).spef &: \
 # ----------------------------------------------------------------------------
 
 VIEWS    := $(RESULTS)/views
-VIEW_SDC := $(VIEWS)/$(DESIGN)_view.sdc
+VIEW_SDC := $(RESULTS)/$(DESIGN)_view.sdc
 
 # Constraints for each mode at each corner, since the port delays count from
 # the clock's arrival at the corner
@@ -164,8 +164,25 @@ VIEW_MODES   := func shift
 VIEW_CORNERS := ss ff
 VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
 
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEW_SDCS) \
-       $(VIEWS)/$(DESIGN)_placement.tcl
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+              $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEW_SDCS) $(VIEWS)/$(DESIGN)_placement.tcl
+
+# A view that the list no longer names is removed, so that the folder holds
+# only views of the final layout.
+views: $(VIEW_FILES)
+	@for file in $(VIEWS)/*; do \
+	  case " $(VIEW_FILES) " in \
+	    *" $$file "*) ;; \
+	    *) echo "removing $$file, which is no view"; rm -f $$file ;; \
+	  esac; \
+	done
+
+# Layout, netlist with scan and parasitics, as the final stage wrote them
+VIEW_COPIES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef
+
+$(VIEW_COPIES): $(VIEWS)/$(DESIGN).%: $(call stamp,$(FINAL).%)
+	@mkdir -p $(@D)
+	cp $(FINAL).$* $@
 
 # Timing views are written without the port drivers, which would otherwise be
 # counted into every arc of the block.
