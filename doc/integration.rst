@@ -26,12 +26,6 @@ their typical-only views and are estimates.
 1 Hand-off Views
 ================
 
-The hand-off views are listed in the following table. Every file lies in
-``build/dpd_adapter/views/``, and ``make views`` builds all of them from a
-clean checkout, running synthesis and every layout stage first.
-``make signoff`` builds them as well.
-
-=======================  =========================  ==========================================  ==============
 View                     File                       Content                                     Make target
 =======================  =========================  ==========================================  ==============
 Layout                   ``dpd_adapter.gds``        Routed layout, with the standard cells and  ``make views``
@@ -57,6 +51,49 @@ from the functional constraints without the port driving cells. The arcs of
 the FF view are therefore the fast corner's own, and the insertion delay of
 each clock lies inside the arcs. The SRAM macros have typical views only, so
 every arc that passes a macro is an estimate.
+=======
+The block is delivered as a hard macro named ``dpd_adapter``. The views are
+built by ``make views`` from the final routed database of a clean checkout
+into ``build/dpd_adapter/views/`` and are listed in the following table.
+
+=========================  ========================================================
+View                       File
+=========================  ========================================================
+Layout, macros merged      ``dpd_adapter.gds``
+Abstract                   ``dpd_adapter.lef``
+Timing, SS 0.63 V 100 C    ``dpd_adapter_ss.lib``
+Timing, FF                 ``dpd_adapter_ff.lib``
+Netlist with scan          ``dpd_adapter.v``
+Parasitics                 ``dpd_adapter.spef``
+Constraints, SS            ``dpd_adapter_func_ss.sdc``, ``dpd_adapter_shift_ss.sdc``
+Constraints, FF            ``dpd_adapter_func_ff.sdc``, ``dpd_adapter_shift_ff.sdc``
+Placement script           ``dpd_adapter_placement.tcl``
+=========================  ========================================================
+
+Each Liberty view is written in a session with only its own corner loaded and
+from constraints without the port driving cells, so the clock-to-output of
+the fast view is the fast corner's own. The setup and hold constraints of a
+view already include the 5% derates, and its delays do not, so the chip must
+derate the delays of the block's instance as it derates its own cells, and
+not its timing checks. ``checks/liberty_views.tcl`` holds named port arcs of
+both views to flat timing of the routed block within 2 ps. The SRAM macros
+have typical views only, so every timing figure that involves them is an
+estimate.
+
+The constraints of each mode are written for each corner, because the port
+delays are numbers: each budget plus the clock's arrival at the block's
+registers at that corner, with the reconvergence credit that the working
+constraints give. They read without the sign-off installation that the
+working constraints in ``constraints/`` source, and the views stage fails
+unless every port's setup and hold slack from them equals that from the
+working constraints within 0.01 ps.
+
+The placement script puts each lane's pipeline, accumulator and bank-port
+registers and the west port registers on their final sites with their
+orientation. It uses ``place_inst`` alone, with the status FIRM. Before it is
+sourced in a flat run, ``dpd_adapter_prefix`` must be set to the block's
+instance path with its divider and ``dpd_adapter_origin`` to the lower left
+corner of the block's die in um.
 
 .. LIBERTY-TABLE
 
