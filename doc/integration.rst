@@ -26,32 +26,6 @@ their typical-only views and are estimates.
 1 Hand-off Views
 ================
 
-View                     File                       Content                                     Make target
-=======================  =========================  ==========================================  ==============
-Layout                   ``dpd_adapter.gds``        Routed layout, with the standard cells and  ``make views``
-                                                    the SRAM macros merged in
-Abstract                 ``dpd_adapter.lef``        Outline, signal pins on M4 and M5, supply   ``make views``
-                                                    pins on M7, M1 to M7 obstructed
-Netlist                  ``dpd_adapter.v``          Final netlist with scan chains and lockup   ``make views``
-                                                    latches, without tap, fill and decap cells
-Parasitics               ``dpd_adapter.spef``       Extracted from the final layout             ``make views``
-Timing, SS 0.63 V 100 C  ``dpd_adapter_ss.lib``     Liberty model of the block at SS            ``make views``
-Timing, FF 0.77 V 0 C    ``dpd_adapter_ff.lib``     Liberty model of the block at FF            ``make views``
-Constraints, functional  ``dpd_adapter_func.sdc``   Functional mode, standing alone, with       ``make views``
-                                                    every port delay a plain number
-Constraints, scan shift  ``dpd_adapter_shift.sdc``  Scan shift mode, standing alone, with       ``make views``
-                                                    every port delay a plain number
-Placement script         ``dpd_adapter_place.tcl``  Placement of the lanes' slice registers     ``make views``
-                                                    and of the west port registers
-=======================  =========================  ==========================================  ==============
-
-Each Liberty view is written from the final layout in a session with only
-its own corner loaded, with propagated clocks and extracted parasitics, and
-from the functional constraints without the port driving cells. The arcs of
-the FF view are therefore the fast corner's own, and the insertion delay of
-each clock lies inside the arcs. The SRAM macros have typical views only, so
-every arc that passes a macro is an estimate.
-=======
 The block is delivered as a hard macro named ``dpd_adapter``. The views are
 built by ``make views`` from the final routed database of a clean checkout
 into ``build/dpd_adapter/views/`` and are listed in the following table.
