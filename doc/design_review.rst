@@ -136,3 +136,25 @@ every set compared with the model. The run also checks the negative-alpha
 counter, flag and interrupt, and the recovery after a restart. The rule
 that a strobe in the first cycle of a drift step is ignored has no bench
 check.
+
+4 Changes at Closure
+====================
+
+Two RTL changes followed the second review, listed in the following table.
+Neither changes the outline, the ports or the schedule.
+
+====  ========  ==========================================  ====================================  ======================================
+No.   Severity  Failing case                                Fix                                   Covered by
+====  ========  ==========================================  ====================================  ======================================
+1     Medium    A reader that keeps one copy of a           Every function is declared            Equivalence of the new netlist with
+                function's static variables for the whole   automatic, so each call has its own   the RTL of edd7822 (``make
+                module joins the complex-product and        variables.                            equiv-frozen``); the sign-off mutant
+                scale-product processes of each lane                                              check runs and passes (run R20)
+                through ``booth_row``. The sign-off
+                mutant check read 153 nets with two
+                drivers and built no mutant.
+2     Low       The sequencer's recovery from a late v      The stall state and                   Assertion ``v_in_time`` in every RTL
+                (stall state and ``seq_p2_cancel``) is      ``seq_p2_cancel`` are removed. v      run of the bench; it fails when v
+                reached by no input, because the gain       comes 23 cycles after the last        comes a cycle late
+                unit's pipeline has a fixed length.         pass-one slot and is needed at 25.
+====  ========  ==========================================  ====================================  ======================================

@@ -109,7 +109,7 @@ the stimulus as much as to the block.
 3 Check and Commands
 ====================
 
-The check was run on commit e3fe768 in two worker processes of one thread
+The check was run on commit 9dbbb3c in two worker processes of one thread
 each, 67 s for the stated counts, with the following command and its last
 line.
 
@@ -135,7 +135,7 @@ cases at s = 4 and 8, with the figures of the pending row.
 
 The checks ``fraction_bits`` and ``stale_half`` no longer replace TERMS,
 ``basis_vector`` or ``drift_step`` of the model while they run (commit
-3b54b1c). The one-term fit now runs the full model with Q holding only the
+ba53b80). The one-term fit now runs the full model with Q holding only the
 entry of term 0, and the drift step is measured from the change of the
 coefficient accumulators. Both give the same lines as before (w 1 LSB from
 its target, steps of 40 and 0), and both still fail on the model of commit

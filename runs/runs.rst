@@ -8,7 +8,7 @@ Runs
 
 Every run that decided something is listed in the following table, with the
 commit it was made from. ``signoff.csv`` beside this file holds the figures
-of R15, written by the sign-off command's ``--record``. Setup and hold are the flow's own figures on
+of R21, written by the sign-off command's ``--record``. Setup and hold are the flow's own figures on
 extracted wires at the stage reached, unless the row says sign-off; WNS and
 TNS are for setup. Figures that involve the SRAM macros rest on their
 typical-only views and are estimates. Each run has a record beside this file.
@@ -34,7 +34,9 @@ R15    b5c9012   sign-off, whole run     +15.3       0.0       +8.9        n/a  
 R16    6484ddf   sign-off, bench side    n/a         n/a       n/a         n/a       n/a   n/a     n/a
 R17    11ad244   make signoff, clean     +15.3       0.0       +8.9        n/a       0     91015   18997 (8)
 R18    0c9e1ae   CI from a clean clone   n/a         n/a       n/a         n/a       0     76396   n/a
-R19    e3fe768   model check (11)        n/a         n/a       n/a         n/a       n/a   n/a     n/a
+R19    9dbbb3c   model check (11)        n/a         n/a       n/a         n/a       n/a   n/a     n/a
+R20    4859ce9   mutant check (12)       n/a         n/a       n/a         n/a       n/a   n/a     n/a
+R21    c0b1e13   sign-off, whole run     +19.6       0.0       +7.5        n/a       0     90508   18978 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
@@ -55,3 +57,4 @@ Notes on the table:
 9. The second review's cases on the reference model before and after its fix.
 10. The layout, logic and timing checks only; bench-side checks waited for the new vectors.
 11. The operating range of the stored covariance on the reference model.
+12. The sign-off mutant check after the RTL's functions became automatic.

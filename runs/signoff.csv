@@ -2,17 +2,17 @@ name,figure,value
 dpd_adapter,bench_lanes,4
 dpd_adapter,bench_turnaround_cycles,28
 dpd_adapter,bench_update_cycles,540
-dpd_adapter,cell_area_um2,13872.6
+dpd_adapter,cell_area_um2,13854.3
 dpd_adapter,core_area_um2,30360.4
 dpd_adapter,die_area_um2,31128.7
-dpd_adapter,excepted_endpoints,196
+dpd_adapter,excepted_endpoints,200
 dpd_adapter,exceptions,10
-dpd_adapter,hold_slack_ns,0.008862
+dpd_adapter,hold_slack_ns,0.00754
 dpd_adapter,max_delays_ns,3.17817
 dpd_adapter,period_ns,0.678168
-dpd_adapter,power_mw,156.856
-dpd_adapter,setup_slack_ns,0.015336
-dpd_adapter,synth_cells,76396
-dpd_adapter,timed_endpoints,66325
+dpd_adapter,power_mw,157.072
+dpd_adapter,setup_slack_ns,0.019606
+dpd_adapter,synth_cells,75362
+dpd_adapter,timed_endpoints,66319
 dpd_adapter,update_lane_cycles,1952
-dpd_adapter,wire_length_um,684897
+dpd_adapter,wire_length_um,673445
