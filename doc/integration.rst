@@ -11,16 +11,15 @@ It fits a 32-term memory polynomial to the reference and observation samples
 of one transmit chain by exponentially weighted RLS and writes the
 predistorter coefficients back to the DFE neighbor. The chip carries eight
 copies, one per transmit chain. Each copy is a flat ASAP7 hard macro of
-149.148 by 208.710 um with 13 SRAM macros and 91,015 placed cells (R15),
+149.148 by 208.710 um with 13 SRAM macros and 90,508 placed standard cells (R21),
 closed at 1474.56 MHz at the SS corner (0.63 V, 100 C), with hold also
 checked at FF (0.77 V, 0 C).
 
 The function is given in the DPD Adapter Block Specification and the ports
 and registers in the DPD Adapter Interface. This document gives what the
 chip needs to place, clock, reset, power, test and program the block. The
-layout is that of run R14, and the whole sign-off run R15 was made on it.
-The block is not signed off, because the mutant check of the sign-off
-command cannot run (section 9). Figures that involve the SRAM macros rest on
+layout is that of run R21, on which the whole sign-off run gave SIGNOFF
+PASS. Figures that involve the SRAM macros rest on
 their typical-only views and are estimates.
 
 1 Hand-off Views
@@ -69,14 +68,36 @@ sourced in a flat run, ``dpd_adapter_prefix`` must be set to the block's
 instance path with its divider and ``dpd_adapter_origin`` to the lower left
 corner of the block's die in um.
 
-.. LIBERTY-TABLE
+The Liberty views were compared with flat timing of the routed block by
+``checks/liberty_views.tcl`` on the layout of run R21, each corner in
+sessions of its own, for the port arcs in the following table, in ps, with
+one edge of each arc. The check covers both edges, and no arc differed by
+more than 0.67 ps.
+
+=================  =============================  ============  =========  ============  =========
+Port               Arc                            SS, Liberty   SS, flat   FF, Liberty   FF, flat
+=================  =============================  ============  =========  ============  =========
+``cap_data[5]``    Setup, rise                    -112.09       -112.09    -72.28        -72.28
+``cap_data[5]``    Hold, rise                     192.20        192.20     115.69        115.69
+``tdd_tx_strobe``  Setup, rise                    -123.63       -123.64    -81.12        -81.11
+``tdd_tx_strobe``  Hold, rise                     205.55        205.54     124.02        124.02
+``hwdata[3]``      Setup, rise                    47.59         47.59      15.85         15.85
+``hwdata[3]``      Hold, rise                     19.25         19.25      19.35         19.35
+``coef_data[7]``   Clock to output, late, fall    483.59        482.92     262.59        262.45
+``coef_data[7]``   Clock to output, early, rise   416.98        417.10     226.90        226.97
+``hrdata[3]``      Clock to output, late, fall    403.50        402.88     206.43        206.22
+``hrdata[3]``      Clock to output, early, rise   341.36        341.50     178.40        178.47
+=================  =============================  ============  =========  ============  =========
+
+The clock-to-output arcs differ most, because the view reads them between
+its table points at the 4 fF load and derates them as a whole.
 
 The kit gives the SRAM macros as abstracts without drawn layout, so DRC and
-LVS took them as black boxes with their LEF pins (R15). The kit has one set
+LVS took them as black boxes with their LEF pins (R21). The kit has one set
 of extraction rules, so one SPEF serves both corners. The placement script
 places each lane's bank-port, pipeline and accumulator registers as
 bit-ordered columns facing its banks' data pins, and the west port registers
-in pin order, as the layout of run R14 has them.
+in pin order, as the layout of run R21 has them.
 
 2 Outline and Orientation
 =========================
@@ -91,15 +112,15 @@ the south edge (y).
 ============  ===============================================  ======
 Item          Value                                            Source
 ============  ===============================================  ======
-Die           149.148 um wide, 208.710 um tall                 R14
-Die area      31,128.7 um2                                     R15
-Aspect ratio  1.399, west edge long                            R14
-Core          765 rows of 2,722 sites, 146.988 by 206.550 um,  R14
+Die           149.148 um wide, 208.710 um tall                 R21
+Die area      31,128.7 um2                                     R21
+Aspect ratio  1.399, west edge long                            R21
+Core          765 rows of 2,722 sites, 146.988 by 206.550 um,  R21
               inset 1.08 um from every edge
-Core area     30,360.4 um2                                     R15
-Utilization   63.0% of the core, cells and macros              R15
-Origin        South-west corner of the die                     R14
-Orientation   R0, unmirrored                                   R14
+Core area     30,360.4 um2                                     R21
+Utilization   62.9% of the core, cells and macros              R21
+Origin        South-west corner of the die                     R21
+Orientation   R0, unmirrored                                   R21
 ============  ===============================================  ======
 
 The west edge abuts the east edge of the DFE neighbor. The west pins follow
@@ -113,7 +134,7 @@ pins.
 
 The signal pins are listed by edge and group in the following table. Every
 pin is 0.024 um wide and reaches 0.084 um into the block from the die edge.
-The positions follow from the floorplan script on the frozen outline (R14).
+The positions follow from the floorplan script on the frozen outline (R21).
 
 =====  ==================  =====================================================  =====  ================  ========
 Edge   Group               Pins, in order along the edge                          Layer  Centres (um)      Pitch
@@ -138,7 +159,7 @@ South  Test, clock, reset  ``clk_core``, ``rst_core_n``, ``scan_en``,           
 =====  ==================  =====================================================  =====  ================  ========
 
 The supply pins are the M7 straps of section 5. No signal pin or wire of the
-block lies on M8 or M9 (R15).
+block lies on M8 or M9 (R21).
 
 2.3 Keep-outs
 -------------
@@ -165,14 +186,14 @@ Around the block           No halo is needed. The block's rows and taps lie insi
 
 The two clocks are listed in the following table. Both pins lie on the south
 edge on M5. The mean is the arrival of the clock at the block's registers on
-port paths, counted from the clock pin, at sign-off (R15).
+port paths, counted from the clock pin, at sign-off (R21).
 
 ==============  ============  ==========  ==========================  ============  ==========  =========  ========  ========
 Clock           Port          Pin x (um)  Source                      Frequency     Setup unc.  Hold unc.  Mean, SS  Mean, FF
 ==============  ============  ==========  ==========================  ============  ==========  =========  ========  ========
-``clk_core``    ``clk_core``  109.500     Radio unit's sample clock,  1474.56 MHz   20 ps       8 ps       345 ps    193 ps
+``clk_core``    ``clk_core``  109.500     Radio unit's sample clock,  1474.56 MHz   20 ps       8 ps       356 ps    197 ps
                                           three times 491.52 MS/s     (678.168 ps)
-``clk_fabric``  ``hclk``      40.380      Fabric clock of the         400 MHz       75 ps       8 ps       119 ps    61 ps
+``clk_fabric``  ``hclk``      40.380      Fabric clock of the         400 MHz       75 ps       8 ps       147 ps    81 ps 
                                           register bus                (2.5 ns)
 ==============  ============  ==========  ==========================  ============  ==========  =========  ========  ========
 
@@ -185,10 +206,10 @@ The port budgets of section 7 count from the mean arrival of the port's
 clock at the block's registers, not from the clock pin. The chip's tree may
 therefore have any insertion delay up to the block's clock pin, as long as
 the registers at the other end of each port path see the clock at the same
-mean arrival. The port registers of ``clk_core`` lie within 15.1 ps of their
+mean arrival. The port registers of ``clk_core`` lie within 10.0 ps of their
 mean at SS, against a limit of 5% of the period (33.9 ps), and those of
-``clk_fabric`` within 2.7 ps (R15). The clock-pin slew inside the block is at
-most 26.1 ps at the typical corner (R15).
+``clk_fabric`` within 1.7 ps (R21). The clock-pin slew inside the block is at
+most 27.0 ps at the typical corner (R21).
 
 In scan shift the tester drives both clock ports at 10 ns (100 MHz) from one
 source. The two clocks keep their names and are timed as synchronous, from
@@ -243,7 +264,7 @@ Fabric       Clears the register-bus slave and its half of     A transfer in the
 
 The block has one supply pair, VDD and VSS, whose pins are vertical M7
 straps over the full height of the core. The straps are listed in the
-following table, as the grid script places them on the frozen outline (R14).
+following table, as the grid script places them on the frozen outline (R21).
 Within each pair the VSS strap lies west of the VDD strap, 0.160 um apart.
 
 ===  =====  ======  ========  =======  ===============  ===================
@@ -273,17 +294,17 @@ Figure                       Value                      Source
 Covariance banks, each of 8  1.5 mW, 12.0 mW in all     Specification
 Capture banks, each of 4     1.8 mW, 7.2 mW in all      Specification
 Slope table                  0.5 mW                     Specification
-Block power, workload        156.9 mW (estimate)        R15
-Of which in the macros       104.8 mW (estimate)        R15
-Static IR drop, VDD          1.44%, 10.1 mV (estimate)  R15
-Static IR drop, VSS          1.32%, 9.2 mV (estimate)   R15
+Block power, workload        157.1 mW (estimate)        R21
+Of which in the macros       104.8 mW (estimate)        R21
+Static IR drop, VDD          1.40%, 9.8 mV (estimate)   R21
+Static IR drop, VSS          1.18%, 8.3 mV (estimate)   R21
 ===========================  =========================  =============
 
 The block's drop was computed with every M7 strap held at the ideal supply
 over its whole length. The drop of the chip's grid from its supply down to
 those straps, V7 vias included, comes on top, because the drops of the
 levels add. The limit of 3% per rail is shared between the levels, so the
-chip's grid may drop at most 1.56% (10.9 mV) on VDD and 1.68% (11.8 mV) on
+chip's grid may drop at most 1.60% (11.2 mV) on VDD and 1.82% (12.7 mV) on
 VSS at the block's straps. The more of the chip's M8 straps cross the block,
 the nearer the block's straps come to the ideal supply of its own figure.
 
@@ -297,7 +318,7 @@ stitched by place after a first global placement.
 Item            Value
 ==============  =============================================================
 Chains          24, from ``scan_in[i]`` to ``scan_out[i]``
-Lengths         675 and 676 flops, within 0.15% of each other (R14)
+Lengths         675 and 676 flops, within 0.15% of each other (R21)
 Flops           Every flop is the kit's scan flop, which has a QN output only
 Lockup latches  A low-transparent latch on the launching clock in each
                 chain that passes from ``clk_fabric`` registers to
@@ -314,8 +335,7 @@ a chain inverts. A chain passes its pattern inverted when it holds an odd
 number of inverting stages, counting its flops and any inverter that repair
 put on the chain, and true otherwise. ``checks/scan_shift.py`` shifts
 patterns through every chain of the final netlist in simulation and prints
-the length and polarity of each. It passed on the layout of R14 and again in
-R17.
+the length and polarity of each. It passed on the layout of R21.
 
 The scan ports are ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and
 ``scan_out[23:0]``, at the east end of the south edge (section 2.2). The
@@ -372,7 +392,7 @@ The block's side is the period less the budget and the setup uncertainty
 2500 - 1250 - 75 = 1175 ps). Every ``clk_core`` input and output passes
 exactly one register between the pin and the logic, so the budgets bind only
 that register. Every setup and hold check passed at sign-off in both modes
-at SS and FF (R15).
+at SS and FF (R21).
 
 The minimum delays are 0 ps. An input may change from the mean clock arrival
 on, and the block covers its own hold with 8 ps of uncertainty. An output
@@ -431,12 +451,67 @@ B3, B5, B7  0 to 7    2, 4, 6        Scale the basis terms of orders 3, 5 and 7 
                                      for the drive saturate the product vector (section 9).
 UPDATES     1 to 505  505            Updates per half. 0 and values above 505 are taken as
                                      505. A half of U updates takes about U times 540 core
-                                     cycles, 366 ns each (R15), so 505 updates take 185 us.
+                                     cycles, 366 ns each (R21), so 505 updates take 185 us.
 ==========  ========  =============  =========================================================
 
-.. OPERATING-RANGE
+8.3 Order Shifts and Operating Range
+------------------------------------
 
-8.3 Flags
+The order shifts are set from the peak of the observation, A in dBFS. A is
+the RMS drive level plus the crest factor of the observation, or the largest
+sample of a capture read through ``CAP_DATA_LO`` and ``CAP_DATA_HI``. Each
+shift is the largest value from 0 to 7 that keeps its order's peak term at
+least 3 dB below full scale::
+
+   b_k = min(7, max(0, floor((-k A - 3) / 6.02)))      k = 3, 5, 7
+
+With this rule the least-squares coefficients of the model's synthetic
+amplifier stay within half of the coefficient format from a full-scale peak
+(-7.9 dBFS RMS) down to about -19 dBFS RMS (run R19). Below that, b_7 stays
+at 7 and the order-7 coefficient grows past the format.
+
+After a restart Q is p0 I, with p0 = P0 / 256, and each update can at most
+multiply it by 1 + 2^-s, whatever the signal, apart from rounding. Its
+diagonal therefore stays below 2^29, which is 6 dB under the limit of the
+forgetting step, for N updates, and it cannot reach the limit before E
+updates::
+
+   N = ln(2^17 / P0) / ln(1 + 2^-s)
+   E = ln(2^18 / P0) / ln(1 + 2^-s)
+
+Each halving of P0 adds 2^s ln 2 updates to both counts (computed, not run).
+The counts for the reset value of P0 (0x1000) are listed in the following
+table with the figures of run R19 at two drive levels, an observation RMS of
+-7.9 and -17.9 dBFS. The NMSE is that of the bit-exact model's fit after N
+updates, with a plain floating-point RLS of the same samples in parentheses.
+
+====  =========  ========  ======  ==================  ==============  ==============
+s     N          Captures  E       First limited       NMSE at -7.9    NMSE at -17.9
+                                   update              dBFS (dB)       dBFS (dB)
+====  =========  ========  ======  ==================  ==============  ==============
+4     57         1         69      71 and 70           -41.9 (-42.3)   -36.9 (-37.1)
+8     888        2         1067    1142 and 1069       -45.9 (-45.9)   -37.0 (-37.0)
+12    14,197     29        17037   18687 and 17044     -45.7 (-45.7)   -36.1 (-36.1)
+====  =========  ========  ======  ==================  ==============  ==============
+
+Captures count halves of 505 updates. Within N the model's fit stays within
+0.4 dB of the floating-point RLS, and both are still converging.
+
+No drive level and no order shift holds Q below the limit after E. The
+steady Q is the inverse of the correlation of the 32 basis terms, and 20 of
+its 32 eigenvalues lie below 2^-9 at a full-scale drive (25 at -17.9 dBFS).
+They lie mostly in the order-1 taps of the band-limited observation, which no
+order shift scales. Q therefore reached the limit within 10% of E at both
+drive levels, and the limit then holds it. At s = 4 and 8 that happens in the
+first or second capture after a restart, and at s = 12 after about 34
+captures. The LIMIT flag is then the normal state and needs no action. With
+the limit in force for 2,020 updates at s = 4 and 8, the model's fit reached
+-50 to -56 dB with no negative alpha and no saturated entry of Q. At s = 8
+that is 3.5 to 6.4 dB short of a floating-point RLS, whose inverse
+correlation is not limited. The ALPHA_NEGATIVE flag, not LIMIT, marks a
+covariance that has lost its definiteness, and a restart recovers it.
+
+8.4 Flags
 ---------
 
 The status flags that the software must act on are listed in the following
@@ -460,7 +535,7 @@ OVERRUN         17   A ``tdd_tx_strobe`` found the next half still full.
 COMMIT          18   A coefficient set was sent. COMMIT_COUNT counts the sets.
 ==============  ===  ============================================================
 
-8.4 Drift Step and Repeated Capture
+8.5 Drift Step and Repeated Capture
 -----------------------------------
 
 A drift step is requested by DRIFT in CMD, or by ``tdd_rx_strobe`` with
@@ -481,7 +556,7 @@ drift step must therefore expect a capture to be repeated. A
 The slopes are written to SLOPE_I and SLOPE_Q, low word first, in units of
 the coefficient c per step of the temperature code (Q-4.27, 23 bits).
 
-8.5 Coefficients at the Predistorter
+8.6 Coefficients at the Predistorter
 ------------------------------------
 
 The coefficient bus carries c = conj(w), where w is the fit's own
@@ -500,15 +575,14 @@ coefficients are written as they are.
 
 The block has the following known limits:
 
-* It is not signed off. The whole sign-off run R15 gave SIGNOFF OPEN with 27
-  checks passed. The command's mutant check cannot run, because the mutated
-  Verilog that it writes does not build, and the project's own mutant check
-  stands in for it.
-* The fit tracks a floating-point RLS only at s = 12. At s = 4 the window of
-  16 samples is too short for 32 terms, and the floating-point RLS itself
-  diverges. At s = 8 the inverse correlation passes the limit of the stored
-  Q, so the limited updates leave a coefficient error of 2.0e-2 to 2.4e-2
-  against a bar of 1e-2.
+* Five of the 50 mutants of the sign-off command's mutant check survive the
+  bench (R20, within its bars). The README gives each one and its cause.
+* The fit tracks a floating-point RLS only at s = 12 on the model's tracking
+  check. At s = 4 the window of 16 samples is too short for 32 terms, and the
+  floating-point RLS itself diverges. At s = 8 the inverse correlation passes
+  the limit of the stored Q, so the limited updates leave a coefficient error
+  of 2.0e-2 to 2.4e-2 against a bar of 1e-2. No drive level or order shift
+  keeps Q below its limit for long (section 8.3, run R19).
 * The limit on Q does not cover a saturated basis or product vector. With
   order shifts too large for the drive (b = 3, 5, 7 at a full-scale peak), g
   saturates, and Q can still turn indefinite and saturate. ALPHA_NEGATIVE
