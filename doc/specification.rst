@@ -305,6 +305,28 @@ the next half is taken and sends a coefficient set. When both are pending the
 restart runs first. The longest wait is one update interval for a restart and
 the rest of the half in hand (at most 505 updates) for a drift step.
 
+A drift step starts as soon as it is requested while the engine is idle: no
+half is in hand, no restart or drift step is pending or running, no
+coefficient set is waiting or being sent, and pass two of the last update
+has ended. At L = 4 that pass ends within 150 cycles after the commit of its
+half's set. Both strobes pass one port register, so a drift step that
+``tdd_rx_strobe`` requests in cycle n, counted in the cycles in which the
+ports sample their inputs, starts in cycle n + 2 when the engine is idle. A
+``tdd_tx_strobe`` near that cycle, while a capture is armed and the next half
+is free, has the outcome listed in the following table. The DRIFT command crosses from the fabric
+clock, so the cycle of its step is not fixed.
+
+=================  ==========================================================
+``tdd_tx_strobe``  Outcome
+=================  ==========================================================
+Cycle n + 1        The capture starts. The step stops it in the next cycle,
+                   discards it and sets ARMED again (section 3.5).
+Cycle n + 2        The strobe falls in the first cycle of the step and is
+                   ignored. The capture starts at the next strobe.
+Cycle n + 3        The capture starts after the step and is kept. It fills
+                   the half that the engine takes next.
+=================  ==========================================================
+
 UPDATE_COUNT counts an update when its coefficient update is written. If a
 restart is requested during the last update of a half, the half's set is
 sent first and the restart's set after it. INITIALIZED is set when the
