@@ -896,6 +896,22 @@ module dpd_adapter_tb;
           wait_irq(field_a[0], IRQ_LIMIT);
         end
 
+        8'h10: begin
+          if (pc >= script_lines || script[pc][63:56] != 8'h05 || field_b == 0) begin
+            fail($sformatf("script word %0d RXLEAD needs a lead of 1 or more and a HALF word after it", pc - 1));
+            return;
+          end
+          word = script[pc];
+          pc   = pc + 1;
+          if (int'(word[31:0]) + 512 > beats_lines) begin
+            fail($sformatf("script word %0d HALF starts at beat %0d, past the %0d beats of the file",
+                           pc - 1, word[31:0], beats_lines));
+            return;
+          end
+          u_capture.wait_idle();
+          u_capture.request_half_after_rx(word[43:32], SOURCE_FILE, int'(word[31:0]), int'(field_b));
+        end
+
         default: begin
           fail($sformatf("script word %0d has the unknown opcode 0x%02h", pc - 1, opcode));
           return;

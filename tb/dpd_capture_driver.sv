@@ -37,6 +37,9 @@ module dpd_capture_driver (
   int          beat_index;
   bit          active;
   bit          rx_due;
+  int          lead_cycles;
+  int          lead_countdown;
+  bit          lead_pending;
   bit          tx_due;
   logic [11:0] tx_temp;
   bit          temp_due;
@@ -47,26 +50,29 @@ module dpd_capture_driver (
   int          error_count;
 
   initial begin
-    request_head  = 0;
-    request_tail  = 0;
-    active_source = SOURCE_NONE;
-    active_base   = 0;
-    beat_index    = 0;
-    active        = 1'b0;
-    rx_due        = 1'b0;
-    tx_due        = 1'b0;
-    tx_temp       = 12'h000;
-    temp_due      = 1'b0;
-    temp_next     = 12'h000;
-    junk_beats    = 1'b1;
-    phase         = 0;
-    halves_done   = 0;
-    error_count   = 0;
-    cap_valid     = 1'b0;
-    cap_data      = 64'h0;
-    tdd_tx_strobe = 1'b0;
-    tdd_rx_strobe = 1'b0;
-    temp_code     = 12'h000;
+    request_head   = 0;
+    request_tail   = 0;
+    active_source  = SOURCE_NONE;
+    active_base    = 0;
+    beat_index     = 0;
+    active         = 1'b0;
+    rx_due         = 1'b0;
+    lead_cycles    = 0;
+    lead_countdown = 0;
+    lead_pending   = 1'b0;
+    tx_due         = 1'b0;
+    tx_temp        = 12'h000;
+    temp_due       = 1'b0;
+    temp_next      = 12'h000;
+    junk_beats     = 1'b1;
+    phase          = 0;
+    halves_done    = 0;
+    error_count    = 0;
+    cap_valid      = 1'b0;
+    cap_data       = 64'h0;
+    tdd_tx_strobe  = 1'b0;
+    tdd_rx_strobe  = 1'b0;
+    temp_code      = 12'h000;
   end
 
   // Pattern beats
@@ -124,6 +130,20 @@ module dpd_capture_driver (
     rx_due = 1'b1;
   endtask
 
+  // The next queued half's strobe comes exactly `lead` cycles after a
+  // receive strobe, which is placed for it.
+  task automatic request_half_after_rx(input logic [11:0] temp, input int source, input int base,
+                                       input int lead);
+    if (lead < 1 || lead_cycles != 0 || lead_pending || request_head != request_tail) begin
+      error_count = error_count + 1;
+      $display("CHECK FAILED at %0.3f ns [capture driver]: a half after a receive strobe needs an empty queue and a lead of 1 or more",
+               $realtime);
+      return;
+    end
+    request_half(temp, source, base);
+    lead_cycles = lead;
+  endtask
+
   // A lone strobe between beat slots, outside the half sequence
   task automatic request_tx_strobe(input logic [11:0] temp);
     tx_temp = temp;
@@ -136,7 +156,7 @@ module dpd_capture_driver (
   endtask
 
   function automatic bit idle();
-    return !active && request_head == request_tail;
+    return !active && request_head == request_tail && !lead_pending;
   endfunction
 
   task automatic wait_idle();
@@ -149,7 +169,9 @@ module dpd_capture_driver (
   // A beat slot comes every third cycle. A strobe is placed in the cycle
   // just before a slot, so the half's first beat follows it directly. Slots
   // outside a half carry random beats, which the block must ignore. Every
-  // output changes DRIVE_DELAY after the rising edge.
+  // output changes DRIVE_DELAY after the rising edge. A receive strobe that
+  // leads a half is placed in the phase that puts the half's strobe exactly
+  // its lead later.
   initial begin
     forever begin
       @(posedge clk_core);
@@ -164,6 +186,17 @@ module dpd_capture_driver (
       if (rx_due) begin
         tdd_rx_strobe = 1'b1;
         rx_due        = 1'b0;
+      end
+
+      if (lead_pending) begin
+        lead_countdown = lead_countdown - 1;
+      end
+
+      if (lead_cycles != 0 && !active && phase == (2 - lead_cycles % 3 + 3) % 3) begin
+        tdd_rx_strobe  = 1'b1;
+        lead_pending   = 1'b1;
+        lead_countdown = lead_cycles;
+        lead_cycles    = 0;
       end
 
       if (temp_due) begin
@@ -191,7 +224,14 @@ module dpd_capture_driver (
         end
       end
 
-      if (phase == 2 && !active && request_head != request_tail) begin
+      if (lead_pending && lead_countdown == 0 && (phase != 2 || active)) begin
+        error_count = error_count + 1;
+        $display("CHECK FAILED at %0.3f ns [capture driver]: the strobe after a receive strobe missed its cycle", $realtime);
+      end
+
+      if (phase == 2 && !active && request_head != request_tail && lead_cycles == 0
+          && (!lead_pending || lead_countdown == 0)) begin
+        lead_pending  = 1'b0;
         tdd_tx_strobe = 1'b1;
         temp_code     = request_temp[request_head % QUEUE_DEPTH];
         active_source = request_source[request_head % QUEUE_DEPTH];
