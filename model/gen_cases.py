@@ -32,11 +32,18 @@ READMASK = 0x0C
 MASK     = 0x0D
 TIMEOUT  = 0x0E
 IRQ      = 0x0F
+RXLEAD   = 0x10
 
 # Longest update interval of the specification at L lanes, in core cycles,
 # and the bench's own time-out of a SET step
 UPDATE_INTERVAL = 2048 // model.LANES + 52
 SET_TIMEOUT     = 40000
+
+# With DRIFT_AUTO and the engine idle, a drift step starts STEP_LEAD cycles
+# after its RX strobe as the ports count them. The engine is idle at most
+# ENGINE_IDLE cycles after the commit of a processed half's set.
+STEP_LEAD   = 2
+ENGINE_IDLE = 150
 
 
 def config_word(s, shifts, updates):
@@ -117,6 +124,34 @@ class Scenario:
         self.beats += beats
         if not self.model.start_capture(temperature):
             raise RuntimeError(f"{self.name}: a capture that the script relies on is not taken")
+
+    def half_after_rx(self, lead, temperature, beats):
+        """An RX strobe with DRIFT_AUTO, then a HALF whose strobe comes `lead` cycles later.
+
+        The engine must be idle, so that the drift step starts STEP_LEAD
+        cycles after the RX strobe. A strobe before that cycle starts a
+        capture that the step stops at once, one in it is ignored, and one
+        after it starts a capture that the step leaves alone.
+        """
+        adapter = self.model
+        if not adapter.ctrl & model.DRIFT_AUTO:
+            raise RuntimeError(f"{self.name}: an RX strobe without DRIFT_AUTO requests no drift step")
+        if (adapter.in_hand is not None or adapter.restart_pending
+                or adapter.drift_pending or adapter.can_take_half()):
+            raise RuntimeError(f"{self.name}: the engine is not idle at the RX strobe")
+        if temperature != adapter.temp_code:
+            raise RuntimeError(f"{self.name}: the code must not change at the strobes")
+        self.wait(ENGINE_IDLE)
+        self.emit(RXLEAD, 0, lead)
+        self.emit(HALF, temperature, len(self.beats))
+        self.beats += beats
+        adapter.rx_strobe()
+        if lead < STEP_LEAD and not adapter.start_capture(temperature):
+            raise RuntimeError(f"{self.name}: the strobe before the drift step starts no capture")
+        if adapter.step() != "drift":
+            raise RuntimeError(f"{self.name}: the drift step does not start at once")
+        if lead > STEP_LEAD and not adapter.tx_strobe(temperature, beats):
+            raise RuntimeError(f"{self.name}: the strobe after the drift step is not taken")
 
     def temperature(self, code):
         self.emit(TEMP, code)
@@ -432,9 +467,55 @@ def drift_stale():
         scenario.read(CAP_DATA_LO)
         scenario.read(CAP_DATA_HI)
     scenario.read_coefficients((0, 12, 31))
+
+    # Strobes around the first cycle of a drift step that an RX strobe
+    # requests. ENABLE is clear, so a full half waits for the step, and the
+    # halves that follow take two updates each.
+    extra = capture_beats(5, -6.0, 109)
+    more = [extra[index * model.HALF_LENGTH:(index + 1) * model.HALF_LENGTH] for index in range(5)]
+    scenario.write(CTRL, model.DRIFT_AUTO)
+    scenario.write(CONFIG, config_word(8, shifts, 2))
+    scenario.write(CMD, model.ARM)
+    scenario.half(1060, more[0])
+    scenario.settle()
+
+    # In the first cycle of the step the strobe is ignored and the full half
+    # is discarded. The capture starts at the next strobe.
+    scenario.write(CMD, model.ARM)
+    scenario.temperature(1075)
+    scenario.half_after_rx(STEP_LEAD, 1075, more[1])
+    scenario.expect_set()
+    scenario.settle()
+    scenario.read(TEMP_REF)
+    scenario.half(1075, more[2])
+    scenario.settle()
+    scenario.write(CTRL, model.ENABLE | model.DRIFT_AUTO)
+    scenario.expect_set()
+    scenario.settle()
+    scenario.write(CTRL, model.DRIFT_AUTO)
+
+    # One cycle earlier the capture starts and the step stops it at once.
+    scenario.write(CMD, model.ARM)
+    scenario.temperature(1090)
+    scenario.half_after_rx(STEP_LEAD - 1, 1090, more[3])
+    scenario.expect_set()
+    scenario.settle()
+
+    # One cycle later the strobe is taken, and the capture fills the half
+    # that the engine takes next.
+    scenario.temperature(1100)
+    scenario.half_after_rx(STEP_LEAD + 1, 1100, more[4])
+    scenario.expect_set()
+    scenario.settle()
+    scenario.write(CTRL, model.ENABLE | model.DRIFT_AUTO)
+    scenario.expect_set()
+    scenario.settle()
+    for address in (TEMP_REF, UPDATE_COUNT, COMMIT_COUNT, OVERRUN_COUNT):
+        scenario.read(address)
+    scenario.read_coefficients((0, 9, 31))
     scenario.finish()
-    if scenario.model.statistics.discarded_halves != 2:
-        raise RuntimeError("drift_stale: two discarded halves expected")
+    if scenario.model.statistics.discarded_halves != 4:
+        raise RuntimeError("drift_stale: four discarded halves expected")
     return scenario
 
 
@@ -526,6 +607,7 @@ def replay(name, folder=OUTPUT):
     sets_taken = 0
     pc = 0
     capture = []
+    lead = 0
 
     def fail(message):
         raise RuntimeError(f"{name} word {pc - 1}: {message}")
@@ -558,6 +640,21 @@ def replay(name, folder=OUTPUT):
                 fail(f"read 0x{a:03x} gives 0x{value:08x}, not 0x{b:08x}")
         elif opcode == POLL:
             run_until(lambda: adapter.read(a) == b)
+        elif opcode == RXLEAD:
+            lead = b
+        elif opcode == HALF and lead:
+            # The drift step starts STEP_LEAD cycles after the RX strobe.
+            finish_capture()
+            adapter.rx_strobe()
+            if lead < STEP_LEAD and not adapter.start_capture(a):
+                fail("the strobe before the drift step starts no capture")
+            if adapter.step() != "drift":
+                fail("the drift step does not start at once")
+            if lead > STEP_LEAD:
+                if not adapter.start_capture(a):
+                    fail("the strobe after the drift step is not taken")
+                capture.append(beats[b:b + model.HALF_LENGTH])
+            lead = 0
         elif opcode == HALF:
             finish_capture()
             if not adapter.start_capture(a):
