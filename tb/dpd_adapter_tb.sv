@@ -1712,6 +1712,9 @@ module dpd_adapter_tb;
   // of k, so that one LSB of the reciprocal reaches the set. The samples and
   // P0 of the two-update halves were chosen so that one LSB of the first
   // update's downdate rounding changes a multiplier operand of the second.
+  // The half on 0x2841_42D2 gives its first update the mantissa 256,528,
+  // the only one here whose second e2 takes a carry from bit 11 of its
+  // product.
   // From P0 = 0xFFFF at s = 4 the diagonal reaches 2^30 after 23 updates
   // without signal, so the last three updates of a half with 24 silent
   // ones are limited.
@@ -1724,6 +1727,7 @@ module dpd_adapter_tb;
     check_exact_half('{32'h2A84_D709, 32'h58F9_227B}, '{32'h5DF6_2197, 32'hD8AB_8385}, 2, 0, 4, '{2, 4, 6}, 16'h446A);
     check_exact_half('{32'h1300_42C2, 32'hC562_AA67}, '{32'h82D4_B334, 32'hF34D_A09A}, 2, 0, 4, '{2, 4, 6}, 16'h32D5);
     check_exact_half('{32'h4E91_AA8F, 32'hB78E_B449}, '{32'h8446_5E3B, 32'h83BB_F3F8}, 2, 0, 4, '{0, 0, 0}, 16'h1C55);
+    check_exact_half('{32'h2841_42D2, 32'h22D2_A89F}, '{32'h0D8D_89E3, 32'h5C9F_3347}, 2, 0, 4, '{0, 0, 0}, 16'hFFFF);
     check_exact_half('{32'h2A84_D709, 32'h58F9_227B}, '{32'h5DF6_2197, 32'hD8AB_8385}, 2, 24, 4, '{2, 4, 6}, 16'hFFFF);
     check_limit_flag();
     reg_write(ADDR_P0, P0_RESET);
