@@ -664,7 +664,9 @@ Run               Content
 ``silence``       s = 4, zero samples until the limit holds, LIMIT in STATUS,
                   then signal again without a negative alpha
 ``drift_stale``   Drift step with a full half, then inside a capture, and the
-                  refill processed at the new temperature
+                  refill processed at the new temperature, then a
+                  ``tdd_tx_strobe`` one cycle before, in and after the first
+                  cycle of a drift step that ``tdd_rx_strobe`` requests
 ``registers``     Register fields, windows, latches, sticky flags with LIMIT,
                   and short halves checked in full, one of them limited
 ``core_reset``    Core reset alone in mid-traffic and the first access after it
