@@ -283,6 +283,8 @@ Drift step and a full half, or a      The step discards the half, or stops
 capture that runs                     the capture, and sets ARMED again. The
                                       next capture fills the half that the
                                       engine takes next.
-Drift step start and                  The strobe is ignored; the capture
-``tdd_tx_strobe`` in one cycle        starts at the next strobe.
+Drift step start and                  The strobe is ignored. The capture
+``tdd_tx_strobe`` in one cycle        starts at the next strobe. The
+                                      specification, section 4.2, gives
+                                      the cycle of the step.
 ====================================  =========================================

@@ -313,7 +313,9 @@ half's set. Both strobes pass one port register, so a drift step that
 ``tdd_rx_strobe`` requests in cycle n, counted in the cycles in which the
 ports sample their inputs, starts in cycle n + 2 when the engine is idle. A
 ``tdd_tx_strobe`` near that cycle, while a capture is armed and the next half
-is free, has the outcome listed in the following table. The DRIFT command crosses from the fabric
+is free, has the outcome listed in the following table. The timing unit
+must hold ``temp_code`` steady from cycle n to cycle n + 3, because the step
+takes the code near its start. The DRIFT command crosses from the fabric
 clock, so the cycle of its step is not fixed.
 
 =================  ==========================================================
