@@ -65,5 +65,7 @@ Caught, control logic      n/a                   17 of 20 (bar 14)
 
 Five mutants survived. Each is listed with its cause in the README, and
 each one that an input can reach gets a bench test. The own mutant check,
-``checks/bench_mutants.py``, stays as a project check. The whole sign-off
-of the new RTL's layout is run R21.
+``checks/bench_mutants.py``, had stood in for the command's check. It is
+retired with its patches, since the command's check now runs (the last
+commit that holds them is 602e42d). The whole sign-off of the new RTL's
+layout is run R21.
