@@ -575,8 +575,9 @@ coefficients are written as they are.
 
 The block has the following known limits:
 
-* Five of the 50 mutants of the sign-off command's mutant check survive the
-  bench (R20, within its bars). The README gives each one and its cause.
+* Four of the 50 mutants of the sign-off command's mutant check survive the
+  bench, within its bars, because no input within the specification shows
+  them at the ports. The README gives each one and its cause.
 * The fit tracks a floating-point RLS only at s = 12 on the model's tracking
   check. At s = 4 the window of 16 samples is too short for 32 terms, and the
   floating-point RLS itself diverges. At s = 8 the inverse correlation passes
@@ -590,5 +591,6 @@ The block has the following known limits:
 * The kit's SRAM views are typical-only. Every timing, power and IR-drop
   figure that involves the macros is an estimate, and the constraints derate
   the macros by 10% in place of 5%.
-* No bench run puts a ``tdd_tx_strobe`` in the first cycle of a drift step,
-  so the rule that such a strobe is ignored is not checked.
+* A ``tdd_rx_strobe`` less than about 150 cycles after a half's set delays
+  the drift step that it requests, so the cycle of such a step is bounded,
+  not fixed (DPD Adapter Block Specification, section 4.2).
