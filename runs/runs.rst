@@ -37,6 +37,8 @@ R18    0c9e1ae   CI from a clean clone   n/a         n/a       n/a         n/a  
 R19    9dbbb3c   model check (11)        n/a         n/a       n/a         n/a       n/a   n/a     n/a
 R20    4859ce9   mutant check (12)       n/a         n/a       n/a         n/a       n/a   n/a     n/a
 R21    c0b1e13   sign-off, whole run     +19.6       0.0       +7.5        n/a       0     90508   18978 (8)
+R22    602e42d   bench cases (13)        n/a         n/a       n/a         n/a       n/a   n/a     n/a
+R23    7240846   release, clean clone    +19.6       0.0       +7.5        n/a       0     90508   18978 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
@@ -58,3 +60,4 @@ Notes on the table:
 10. The layout, logic and timing checks only; bench-side checks waited for the new vectors.
 11. The operating range of the stored covariance on the reference model.
 12. The sign-off mutant check after the RTL's functions became automatic.
+13. The drift-step strobe case and the answers to the mutant survivors.
