@@ -39,8 +39,9 @@ on a wrong input.
            Found and reported 153 problems.
    after   Found and reported 0 problems.
 
-   equiv-frozen, edd7822  Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 13
-   equiv-frozen, 7299f74  Verdict: NOT-EQUIVALENT (exit 1)
+The equivalence check ended with exit code 0 against edd7822, comparing the
+13 macros at their pins, and with exit code 1 against 7299f74. Its own lines
+are kept in ``tools/log_excerpts.rst``.
 
 The mutant check then ran. On commit 63886b3 and again on commit 4859ce9,
 which removes the sequencer's late-v recovery, it drew the same mutants and

@@ -50,7 +50,7 @@ empty folder. It passed all five parts of ``make ci`` in 9
 minutes 53 seconds: the sign-off lock, design, bench, coverage and mutant
 checks, the flow through detailed routing, the early sign-off run on the
 placed layout, the equivalence check of the routed netlist against the RTL
-(EQUIVALENT), and the CI checks of the floorplan, the routed layout and the
+(proved equal), and the CI checks of the floorplan, the routed layout and the
 slices.
 
 The project's model check (``model/check_model.py``) is not part of these
