@@ -19,7 +19,8 @@ The function is given in the DPD Adapter Block Specification and the ports
 and registers in the DPD Adapter Interface. This document gives what the
 chip needs to place, clock, reset, power, test and program the block. The
 layout is that of run R21, on which the whole sign-off run gave SIGNOFF
-PASS. Figures that involve the SRAM macros rest on
+PASS. The release run R23 (commit 7240846) rebuilt it from a clean checkout
+with the same figures and gave SIGNOFF PASS again. Figures that involve the SRAM macros rest on
 their typical-only views and are estimates.
 
 1 Hand-off Views
