@@ -57,5 +57,5 @@ Router violations                0                0
 ===============================  ===============  ===============
 
 The IR drop and the power rest on the typical-only SRAM views and are
-estimates. The bench of this run is that of commit 4859ce9; its later
+estimates. The bench of this run is that of commit 4859ce9, and its later
 additions are run in the release run.
