@@ -33,7 +33,7 @@ into ``build/dpd_adapter/views/`` and are listed in the following table.
 =========================  ========================================================
 View                       File
 =========================  ========================================================
-Layout, macros merged      ``dpd_adapter.gds``
+Layout, cells merged       ``dpd_adapter.gds``
 Abstract                   ``dpd_adapter.lef``
 Timing, SS 0.63 V 100 C    ``dpd_adapter_ss.lib``
 Timing, FF                 ``dpd_adapter_ff.lib``
@@ -93,12 +93,15 @@ Port               Arc                            SS, Liberty   SS, flat   FF, L
 The clock-to-output arcs differ most, because the view reads them between
 its table points at the 4 fF load and derates them as a whole.
 
-The kit gives the SRAM macros as abstracts without drawn layout, so DRC and
-LVS took them as black boxes with their LEF pins (R21). The kit has one set
-of extraction rules, so one SPEF serves both corners. The placement script
-places each lane's bank-port, pipeline and accumulator registers as
-bit-ordered columns facing its banks' data pins, and the west port registers
-in pin order, as the layout of run R21 has them.
+The kit's cells are merged into the GDS. The kit gives the SRAM macros as
+abstracts without drawn layout, so each macro stands in the GDS as an empty
+cell of its own name at its placement, and the chip's GDS merge must supply
+the memories' layout. For the same reason DRC and LVS took them as black
+boxes with their LEF pins (R21). The kit has one set of extraction rules, so
+one SPEF serves both corners. The placement script places each lane's
+bank-port, pipeline and accumulator registers as bit-ordered columns facing
+its banks' data pins, and the west port registers in pin order, as the
+layout of run R21 has them.
 
 2 Outline and Orientation
 =========================
