@@ -15,25 +15,8 @@ set pin_channel         14.0
 set chain_count         24
 set chain_spread        0.02
 set top_signal_layer    M7
-set west_order {coef_commit coef_valid coef_beat[2] coef_beat[1] coef_beat[0]}
-for {set bit 143} {$bit >= 0} {incr bit -1} {
-  lappend west_order "coef_data\[$bit\]"
-}
-lappend west_order cap_valid
-for {set bit 63} {$bit >= 0} {incr bit -1} {
-  lappend west_order "cap_data\[$bit\]"
-}
 
-set failures 0
-proc fail {message} {
-  global failures
-  puts "FAIL: $message"
-  incr failures
-}
-
-proc pass {message} {
-  puts "pass: $message"
-}
+source [file join [file dirname [info script]] common common.tcl]
 
 # ------------------------------------------------------------------------------
 # Layout

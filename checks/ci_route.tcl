@@ -6,12 +6,7 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(R
 set drc_report [expr {[info exists ::env(CHECK_DRC)] ? $::env(CHECK_DRC) : "$::env(RESULTS_DIR)/reports/route/5_route_drc.rpt"}]
 set pending_file signoff/pending
 
-set failures 0
-proc fail {message} {
-  global failures
-  puts "FAIL: $message"
-  incr failures
-}
+source [file join [file dirname [info script]] common common.tcl]
 
 foreach file [list $database $drc_report $pending_file] {
   if {![file exists $file]} {

@@ -4,12 +4,7 @@
 
 set reach 1.0
 
-set failures 0
-proc fail {message} {
-  global failures
-  puts "FAIL: $message"
-  incr failures
-}
+source [file join [file dirname [info script]] common common.tcl]
 
 # ------------------------------------------------------------------------------
 # Layouts
