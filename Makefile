@@ -98,27 +98,32 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 #   views      7_final.odb      -> VIEW_LEF and VIEW_LIB, one session for each
 #                                  VIEW_CORNER (SS with VIEW_LIB_FILES slow,
 #                                  then FF), read with VIEW_SDC, which is
-#                                  SDC_FILE without its drivers
+#                                  SDC_FILE without its drivers, and with
+#                                  VIEW_SPEF, the 7_final.spef of finish
 #
 # Two more scripts of the views stage write from 7_final.odb and 7_final.spef
 # the view constraints, one session for each VIEW_MODE and VIEW_CORNER
 # (flow/view_sdc.tcl, VIEW_SDC_OUTPUT), and the placement script of the
 # slice and west port registers (flow/view_placement.tcl,
-# VIEW_PLACEMENT_OUTPUT).
+# VIEW_PLACEMENT_OUTPUT). The three view scripts read the final layout
+# through flow/view_common.tcl.
 #
 # SDC_FILE holds scan_en and scan_mode at 0. The kit's scan flops keep a hold
 # check on SI that does not depend on SE, so the stages still repair hold on
 # the chains.
 #
 # A stage reruns when the content of its input checkpoint, its script, the
-# shared scripts under flow/ (every file there but the stage scripts and the
-# picture script), the constraints or the kit settings change. A stage fails
-# unless its script exits 0 and writes STAGE_OUTPUT.
+# shared scripts under flow/ (every file there but the stage scripts, the
+# picture script and flow/view_common.tcl), the constraints or the kit
+# settings change. flow/view_common.tcl is an input of the views stage only,
+# so that a change there reruns no stage before it. A stage fails unless its
+# script exits 0 and writes STAGE_OUTPUT.
 
 LAYOUT_STAGES  := floorplan place cts route eco finish views
 VIEW_SCRIPTS   := flow/view_sdc.tcl flow/view_placement.tcl
+VIEW_SHARED    := flow/view_common.tcl
 STAGE_SCRIPTS  := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl) $(VIEW_SCRIPTS)
-FLOW_SHARED    := $(filter-out $(STAGE_SCRIPTS) flow/picture.tcl,$(wildcard flow/*))
+FLOW_SHARED    := $(filter-out $(STAGE_SCRIPTS) $(VIEW_SHARED) flow/picture.tcl,$(wildcard flow/*))
 SETTINGS_layout = $(LAYOUT_SETTINGS)
 
 layout_inputs = $(call stamp,$(1) flow/$(2).tcl $(FLOW_SHARED) $(RESULTS)/1_synth.sdc $(SHIFT_SDC)) \
@@ -190,23 +195,27 @@ $(VIEW_SDC): $(call stamp,$(RESULTS)/1_synth.sdc)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(RESULTS)/1_synth.sdc > $@
 
-VIEW_INPUTS = $(call layout_inputs,$(FINAL).odb,views) $(call stamp,$(VIEW_SDC))
+# $(1) script name under flow/
+view_inputs = $(call layout_inputs,$(FINAL).odb,$(1)) $(call stamp,$(VIEW_SHARED))
+
+VIEW_INPUTS = $(call view_inputs,views) $(call stamp,$(VIEW_SDC) $(FINAL).spef)
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib &: $(VIEW_INPUTS)
 	$(call run_layout,views_ss,flow/views.tcl,$(FINAL).odb,$(VIEWS)/$(DESIGN)_ss.lib, \
-	  VIEW_CORNER=SS VIEW_SDC='$(VIEW_SDC)' VIEW_LIB='$(VIEWS)/$(DESIGN)_ss.lib' \
+	  VIEW_CORNER=SS VIEW_SDC='$(VIEW_SDC)' VIEW_SPEF='$(FINAL).spef' VIEW_LIB='$(VIEWS)/$(DESIGN)_ss.lib' \
 	  VIEW_LEF='$(VIEWS)/$(DESIGN).lef' VIEW_LIB_FILES='$(SLOW_LIB_FILES)')
 	@test -s $(VIEWS)/$(DESIGN).lef || { echo "flow/views.tcl wrote no LEF"; exit 1; }
 
 $(VIEWS)/$(DESIGN)_ff.lib: $(VIEW_INPUTS)
 	$(call run_layout,views_ff,flow/views.tcl,$(FINAL).odb,$@, \
-	  VIEW_CORNER=FF VIEW_SDC='$(VIEW_SDC)' VIEW_LIB='$@' VIEW_LIB_FILES='$(FAST_LIB_FILES)')
+	  VIEW_CORNER=FF VIEW_SDC='$(VIEW_SDC)' VIEW_SPEF='$(FINAL).spef' VIEW_LIB='$@' \
+	  VIEW_LIB_FILES='$(FAST_LIB_FILES)')
 
 # The script compares every port's slacks from the view with those from the
 # working constraints, and fails on a difference or a warning.
 # $(1) mode, $(2) corner, $(3) libraries of the corner
 define view_constraints
-$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $$(call layout_inputs,$(FINAL).odb,view_sdc) \
+$(VIEWS)/$(DESIGN)_$(1)_$(2).sdc: $$(call view_inputs,view_sdc) \
     $$(call stamp,$(FINAL).spef constraints/$(1).sdc)
 	$$(call run_layout,view_sdc_$(1)_$(2),flow/view_sdc.tcl,$(FINAL).odb,$$@, \
 	  VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_WORKING_SDC=constraints/$(1).sdc \
@@ -218,7 +227,7 @@ $(foreach mode,$(VIEW_MODES), \
   $(eval $(call view_constraints,$(mode),ss,$(SLOW_LIB_FILES))) \
   $(eval $(call view_constraints,$(mode),ff,$(FAST_LIB_FILES))))
 
-$(VIEWS)/$(DESIGN)_placement.tcl: $(call layout_inputs,$(FINAL).odb,view_placement)
+$(VIEWS)/$(DESIGN)_placement.tcl: $(call view_inputs,view_placement)
 	$(call run_layout,view_placement,flow/view_placement.tcl,$(FINAL).odb,$@,VIEW_PLACEMENT_OUTPUT='$@')
 	@grep -h '^view_placement: ' $(LOGS)/view_placement.log
 

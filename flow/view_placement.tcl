@@ -3,14 +3,11 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] view_common.tcl]
 
 set script [env_needed VIEW_PLACEMENT_OUTPUT]
 
-read_lef [env_needed TECH_LEF]
-foreach file [concat [env_needed SC_LEF] [env_needed MACRO_LEFS]] {
-  read_lef $file
-}
-read_db [env_needed STAGE_INPUT]
+read_final_layout
 
 # ------------------------------------------------------------------------------
 # Scripted registers

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] view_common.tcl]
 
 set mode        [env_needed VIEW_MODE]
 set corner      [string tolower [env_needed VIEW_CORNER]]
@@ -11,14 +12,7 @@ set view_sdc    [env_needed VIEW_SDC_OUTPUT]
 set tolerance   0.01
 
 proc read_layout {} {
-  foreach file [env_needed VIEW_LIB_FILES] {
-    read_liberty $file
-  }
-  read_lef [env_needed TECH_LEF]
-  foreach file [concat [env_needed SC_LEF] [env_needed MACRO_LEFS]] {
-    read_lef $file
-  }
-  read_db [env_needed STAGE_INPUT]
+  read_final_layout [env_needed VIEW_LIB_FILES]
   read_spef [env_needed VIEW_SPEF]
 }
 

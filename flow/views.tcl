@@ -3,26 +3,18 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] view_common.tcl]
 
-# One corner a session, or the fast view takes the slow corner's delays.
-foreach file [env_needed VIEW_LIB_FILES] {
-  read_liberty $file
-}
-read_lef [env_needed TECH_LEF]
-foreach file [concat [env_needed SC_LEF] [env_needed MACRO_LEFS]] {
-  read_lef $file
-}
-read_db [env_needed STAGE_INPUT]
+read_final_layout [env_needed VIEW_LIB_FILES]
 
 # The view's constraints have no port drivers, which the model would count
-# into every arc.
+# into every arc. The parasitics are those that the final stage extracted
+# and that the SPEF view carries.
 set ::clock_tree_built 1
 read_sdc [env_needed VIEW_SDC]
 set_propagated_clock [all_clocks]
 source [env_needed SETRC_FILE]
-extract_parasitics -ext_model_file [env_needed RCX_RULES]
-write_spef $reports_dir/views.spef
-read_spef $reports_dir/views.spef
+read_spef [env_needed VIEW_SPEF]
 
 set corner [string tolower [env_needed VIEW_CORNER]]
 write_timing_model -library_name ${design}_$corner -cell_name $design [env_needed VIEW_LIB]
