@@ -158,3 +158,37 @@ No.   Severity  Failing case                                Fix                 
                 reached by no input, because the gain       comes 23 cycles after the last        comes a cycle late
                 unit's pipeline has a fixed length.         pass-one slot and is needed at 25.
 ====  ========  ==========================================  ====================================  ======================================
+
+5 Review of Release 1.0
+=======================
+
+A reading review of release 1.0 (RTL, specification and interface, without
+simulation) found the fault in the following table. Release 1.1 fixes it by
+an ECO on the released layout (``eco/dpd_adapter_eco1.patch``, record R24).
+
+====  ========  ==========================================  ====================================  ======================================
+No.   Severity  Failing case                                Fix                                   Covered by
+====  ========  ==========================================  ====================================  ======================================
+1     Medium    DRIFT_AUTO set, AUTO_ARM clear, the other   ``discard_any`` in                    Bench ``drift_stale``: RX strobes at
+                half empty and the engine idle: ARM, a      ``dpd_capture`` also counts the last  -3 to +3 cycles from the port cycle
+                capture, and ``tdd_rx_strobe`` one cycle    write in flight, so the discard sets  of the last beat, with AUTO_ARM clear
+                before the port cycle of the 512th beat.    ARMED again. The ID version field     and then set, each followed by the
+                The discard falls in the cycle after the    becomes 0x02, so that software can    drift set, STATUS and a repeated
+                last beat, when CAPTURING is already 0 and  tell the revisions apart.             capture without ARM. On the RTL of
+                HALFn_FULL not yet set, so ARMED stays 0                                          release 1.0 it fails at -1 with
+                and no capture follows until software                                             AUTO_ARM clear, and only there
+                writes ARM.                                                                       (record R24)
+====  ========  ==========================================  ====================================  ======================================
+
+The other users of ``capturing_q``, ``half_full_q`` and ``write_use_q`` were
+read for the same cycle between the last beat and HALFn_FULL, and none is a
+fault by the specification:
+
+* STATUS shows neither CAPTURING nor HALFn_FULL in that cycle. The
+  specification sets HALFn_FULL when the half's last word is written, so a
+  read in between is correct, and the interface now says so.
+* A restart does not touch the halves or the capture.
+* The overrun count judges the next half, which the capture pointed away
+  from at its start, so the half being finished is never the one tested.
+* The sequencer takes a half from its registered copy of HALFn_FULL, one
+  cycle after the bit sets, and never while a drift step is pending or runs.

@@ -151,7 +151,7 @@ ignored, both with OKAY.
 ==============  ===============  ======  ======================================
 Address         Name             Access  Reset
 ==============  ===============  ======  ======================================
-0x000           ID               RO      0xD9DA_0104
+0x000           ID               RO      0xD9DA_0204
 0x004           CTRL             RW      0
 0x008           CONFIG           RW      0x01F9_6428 (s = 8, b = 2, 4, 6, U = 505)
 0x00C           P0               RW      0x1000 (p0 = 16.0)
@@ -178,7 +178,7 @@ The fields are listed in the following table. Unlisted bits read 0.
 Register         Bits     Field
 ===============  =======  ===================================================
 ID               31:16    0xD9DA
-                 15:8     Version, 0x01
+                 15:8     Version, 0x02 (0x01 in release 1.0)
                  7:0      L, the number of lanes (4)
 CTRL             0        ENABLE: the engine may take full halves
                  1        AUTO_ARM: re-arm the capture after each capture
@@ -227,6 +227,9 @@ SLOPE_Q[j]       31:0     Q of dc_j / dT, sign-extended from 23 bits
 ===============  =======  ===================================================
 
 CMD reads back RESTART_PENDING, ARMED and DRIFT_PENDING in bits 0, 1 and 2.
+CAPTURING clears in the cycle after a capture's last beat, and HALFn_FULL
+sets one cycle later, when the half's last word is written, so a STATUS read
+in between shows neither.
 CONFIG reads back as written; s and UPDATES are clamped only where they are
 used. A ``tdd_tx_strobe`` while no capture is armed does nothing and counts no
 overrun.

@@ -668,7 +668,10 @@ Run               Content
 ``drift_stale``   Drift step with a full half, then inside a capture, and the
                   refill processed at the new temperature, then a
                   ``tdd_tx_strobe`` one cycle before, in and after the first
-                  cycle of a drift step that ``tdd_rx_strobe`` requests
+                  cycle of a drift step that ``tdd_rx_strobe`` requests. From
+                  release 1.1 on, also ``tdd_rx_strobe`` at -3 to +3 cycles
+                  from the port cycle of a capture's last beat, with AUTO_ARM
+                  clear and then set, each capture repeated without ARM
 ``registers``     Register fields, windows, latches, sticky flags with LIMIT,
                   and short halves checked in full, one of them limited
 ``core_reset``    Core reset alone in mid-traffic and the first access after it
