@@ -11,24 +11,30 @@ It fits a 32-term memory polynomial to the reference and observation samples
 of one transmit chain by exponentially weighted RLS and writes the
 predistorter coefficients back to the DFE neighbor. The chip carries eight
 copies, one per transmit chain. Each copy is a flat ASAP7 hard macro of
-149.148 by 208.710 um with 13 SRAM macros and 90,508 placed standard cells (R21),
+149.148 by 208.710 um with 13 SRAM macros and 90,523 placed standard cells (R24),
 closed at 1474.56 MHz at the SS corner (0.63 V, 100 C), with hold also
 checked at FF (0.77 V, 0 C).
 
 The function is given in the DPD Adapter Block Specification and the ports
 and registers in the DPD Adapter Interface. This document gives what the
 chip needs to place, clock, reset, power, test and program the block. The
-layout is that of run R21, on which the whole sign-off run gave SIGNOFF
-PASS. The release run R23 (commit 7240846) rebuilt it from a clean checkout
-with the same figures and gave SIGNOFF PASS again. Figures that involve the SRAM macros rest on
-their typical-only views and are estimates.
+views to use are those of release 1.1, the layout of run R24, an ECO that
+adds 15 gates to the layout of release 1.0 (run R21, release run R23) and
+keeps its ports, pins, pin order, outline, placement and clock tree, as the
+sign-off command's frozen check shows. Both layouts gave SIGNOFF PASS. A
+figure marked R21 was measured on release 1.0 and holds for release 1.1 as
+well, and R24 marks one that the ECO changed or that was measured again on
+it. Section 10 lists the revisions. Figures that involve the SRAM macros
+rest on their typical-only views and are estimates.
 
 1 Hand-off Views
 ================
 
-The block is delivered as a hard macro named ``dpd_adapter``. The views are
-built by ``make views`` from the final routed database of a clean checkout
-into ``build/dpd_adapter/views/`` and are listed in the following table.
+The block is delivered as a hard macro named ``dpd_adapter``. The views of
+release 1.1 are built by ``make eco1`` from the ECO's final routed database
+of a clean checkout into ``build/dpd_adapter_eco1/views/``, and those of
+release 1.0 by ``make views`` into ``build/dpd_adapter/views/``. Both sets
+have the files listed in the following table.
 
 =========================  ========================================================
 View                       File
@@ -70,24 +76,24 @@ instance path with its divider and ``dpd_adapter_origin`` to the lower left
 corner of the block's die in um.
 
 The Liberty views were compared with flat timing of the routed block by
-``checks/liberty_views.tcl`` on the layout of run R21, each corner in
-sessions of its own, for the port arcs in the following table, in ps, with
-one edge of each arc. The check covers both edges, and no arc differed by
-more than 0.67 ps.
+``checks/liberty_views.tcl`` on the layout of release 1.1 (R24), each corner
+in sessions of its own, for the port arcs in the following table, in ps,
+with one edge of each arc. The check covers both edges, and no arc differed
+by more than 0.66 ps (0.67 ps on release 1.0, R21).
 
 =================  =============================  ============  =========  ============  =========
 Port               Arc                            SS, Liberty   SS, flat   FF, Liberty   FF, flat
 =================  =============================  ============  =========  ============  =========
 ``cap_data[5]``    Setup, rise                    -112.09       -112.09    -72.28        -72.28
 ``cap_data[5]``    Hold, rise                     192.20        192.20     115.69        115.69
-``tdd_tx_strobe``  Setup, rise                    -123.63       -123.64    -81.12        -81.11
-``tdd_tx_strobe``  Hold, rise                     205.55        205.54     124.02        124.02
+``tdd_tx_strobe``  Setup, rise                    -123.23       -123.23    -80.94        -80.94
+``tdd_tx_strobe``  Hold, rise                     205.16        205.16     123.86        123.86
 ``hwdata[3]``      Setup, rise                    47.59         47.59      15.85         15.85
 ``hwdata[3]``      Hold, rise                     19.25         19.25      19.35         19.35
-``coef_data[7]``   Clock to output, late, fall    483.59        482.92     262.59        262.45
-``coef_data[7]``   Clock to output, early, rise   416.98        417.10     226.90        226.97
-``hrdata[3]``      Clock to output, late, fall    403.50        402.88     206.43        206.22
-``hrdata[3]``      Clock to output, early, rise   341.36        341.50     178.40        178.47
+``coef_data[7]``   Clock to output, late, fall    483.60        482.94     262.60        262.46
+``coef_data[7]``   Clock to output, early, rise   416.99        417.12     226.90        226.97
+``hrdata[3]``      Clock to output, late, fall    403.50        402.89     206.43        206.22
+``hrdata[3]``      Clock to output, early, rise   341.37        341.51     178.40        178.47
 =================  =============================  ============  =========  ============  =========
 
 The clock-to-output arcs differ most, because the view reads them between
@@ -556,6 +562,10 @@ its remaining beats are ignored, ARMED is set again, and the discarded
 capture is repeated at the next ``tdd_tx_strobe``. Software that requests a
 drift step must therefore expect a capture to be repeated. A
 ``tdd_tx_strobe`` in the cycle in which the step starts is ignored.
+Release 1.0 leaves ARMED clear when the step starts in the cycle after a
+capture's last beat with AUTO_ARM clear, and software on that release must
+write ARM again after any drift step that it sees while manually armed
+(section 10).
 
 The slopes are written to SLOPE_I and SLOPE_Q, low word first, in units of
 the coefficient c per step of the temperature code (Q-4.27, 23 bits).
@@ -598,3 +608,30 @@ The block has the following known limits:
 * A ``tdd_rx_strobe`` less than about 150 cycles after a half's set delays
   the drift step that it requests, so the cycle of such a step is bounded,
   not fixed (DPD Adapter Block Specification, section 4.2).
+* Release 1.0 does not repeat a manually armed capture whose drift step
+  starts in the cycle after its last beat. Release 1.1 fixes it.
+
+10 Revisions
+============
+
+The releases of the block are listed in the following table. Software tells
+them apart by the version field of ID.
+
+=======  ===========  ===========================================  ==============================================
+Release  ID           Change for software                          Change for the chip
+=======  ===========  ===========================================  ==============================================
+1.0      0xD9DA_0104  First release (commit 7240846, run R23)      First release
+1.1      0xD9DA_0204  A drift step in the cycle after a capture's  Pins, pin order, outline, placement and clock
+                      last beat sets ARMED again with AUTO_ARM     tree unchanged; 15 cells added and 52 nets
+                      clear, so the capture is repeated at the     rerouted. New GDS, netlist, SPEF and timing
+                      next ``tdd_tx_strobe`` as section 8.5        views. Worst setup +16.2 ps for +19.6 ps, hold
+                      states. ID version 0x02.                     +7.5 ps. The LEF rebuilds byte for byte
+                                                                   (run R24)
+=======  ===========  ===========================================  ==============================================
+
+A chip that was closed on the views of release 1.0 takes release 1.1 by
+swapping the views. Its floorplan, pins and power connections stand, and its
+timing must be checked again on the new Liberty views and SPEF. The ten port
+arcs of the table in section 1 differ from those of release 1.0 by at most
+0.40 ps (``tdd_tx_strobe`` setup at SS). The other arcs were not compared
+between the releases.

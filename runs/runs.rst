@@ -8,7 +8,8 @@ Runs
 
 Every run that decided something is listed in the following table, with the
 commit it was made from. ``signoff.csv`` beside this file holds the figures
-of R21, written by the sign-off command's ``--record``. Setup and hold are the flow's own figures on
+of R21 for release 1.0 and of R24 for release 1.1, written by the sign-off
+command's ``--record``. Setup and hold are the flow's own figures on
 extracted wires at the stage reached, unless the row says sign-off; WNS and
 TNS are for setup. Figures that involve the SRAM macros rest on their
 typical-only views and are estimates. Each run has a record beside this file.
@@ -39,6 +40,7 @@ R20    4859ce9   mutant check (12)       n/a         n/a       n/a         n/a  
 R21    c0b1e13   sign-off, whole run     +19.6       0.0       +7.5        n/a       0     90508   18978 (8)
 R22    602e42d   bench cases (13)        n/a         n/a       n/a         n/a       n/a   n/a     n/a
 R23    7240846   release, clean clone    +19.6       0.0       +7.5        n/a       0     90508   18978 (8)
+R24    5139b05   ECO, sign-off (14)      +16.2       0.0       +7.5        n/a       0     90523   18980 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
@@ -61,3 +63,5 @@ Notes on the table:
 11. The operating range of the stored covariance on the reference model.
 12. The sign-off mutant check after the RTL's functions became automatic.
 13. The drift-step strobe case and the answers to the mutant survivors.
+14. Release 1.1, an ECO of 15 gates on the layout of R21 as R23 rebuilt it,
+    signed off with its own configuration.
