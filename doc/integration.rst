@@ -18,10 +18,11 @@ checked at FF (0.77 V, 0 C).
 The function is given in the DPD Adapter Block Specification and the ports
 and registers in the DPD Adapter Interface. This document gives what the
 chip needs to place, clock, reset, power, test and program the block. The
-views to use are those of release 1.1, the layout of run R24, an ECO that
-adds 15 gates to the layout of release 1.0 (run R21, release run R23) and
-keeps its ports, pins, pin order, outline, placement and clock tree, as the
-sign-off command's frozen check shows. Both layouts gave SIGNOFF PASS. A
+views to use are those of release 1.1 (commit 9945362, release runs R25),
+the layout of run R24, an ECO that adds 15 gates to the layout of release
+1.0 (run R21, release runs R23) and keeps its ports, pins, pin order,
+outline, placement and clock tree, as the sign-off command's frozen check
+shows. Both layouts gave SIGNOFF PASS. A
 figure marked R21 was measured on release 1.0 and holds for release 1.1 as
 well, and R24 marks one that the ECO changed or that was measured again on
 it. Section 10 lists the revisions. Figures that involve the SRAM macros

@@ -41,6 +41,7 @@ R21    c0b1e13   sign-off, whole run     +19.6       0.0       +7.5        n/a  
 R22    602e42d   bench cases (13)        n/a         n/a       n/a         n/a       n/a   n/a     n/a
 R23    7240846   release, clean clone    +19.6       0.0       +7.5        n/a       0     90508   18978 (8)
 R24    5139b05   ECO, sign-off (14)      +16.2       0.0       +7.5        n/a       0     90523   18980 (8)
+R25    9945362   release 1.1, clean      +16.2       0.0       +7.5        n/a       0     90523   18980 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
