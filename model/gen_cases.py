@@ -33,6 +33,7 @@ MASK     = 0x0D
 TIMEOUT  = 0x0E
 IRQ      = 0x0F
 RXLEAD   = 0x10
+RXLAST   = 0x11
 
 # Longest update interval of the specification at L lanes, in core cycles,
 # and the bench's own time-out of a SET step
@@ -44,6 +45,9 @@ SET_TIMEOUT     = 40000
 # ENGINE_IDLE cycles after the commit of a processed half's set.
 STEP_LEAD   = 2
 ENGINE_IDLE = 150
+
+# Offsets of an RX strobe from the last beat of a capture, in core cycles
+TAIL_OFFSETS = range(-3, 4)
 
 
 def config_word(s, shifts, updates):
@@ -112,9 +116,12 @@ class Scenario:
         self.emit(POLL, STATUS, self.model.status())
 
     # Slot timing
-    def half(self, temperature, beats):
-        self.emit(HALF, temperature, len(self.beats))
-        self.beats += beats
+    def half(self, temperature, beats, line=None):
+        """A HALF from new beat lines, or again from `line` on."""
+        if line is None:
+            line = len(self.beats)
+            self.beats += beats
+        self.emit(HALF, temperature, line)
         if not self.model.tx_strobe(temperature, beats):
             raise RuntimeError(f"{self.name}: a capture that the script relies on is not taken")
 
@@ -152,6 +159,43 @@ class Scenario:
             raise RuntimeError(f"{self.name}: the drift step does not start at once")
         if lead > STEP_LEAD and not adapter.tx_strobe(temperature, beats):
             raise RuntimeError(f"{self.name}: the strobe after the drift step is not taken")
+
+    def half_with_rx_at_last(self, offset, temperature, beats):
+        """A HALF whose last beat meets an RX strobe `offset` cycles from it.
+
+        The drift step that the strobe requests stops the capture, meets the
+        bank write of its last word or finds the half full, depending on the
+        pipeline. In each case it discards the half and arms the capture
+        again. ENABLE is clear, so the engine never takes the half, and the
+        strobe comes over 1,500 cycles after the HALF, long after the engine
+        has gone idle. Returns the half's first beat line.
+        """
+        adapter = self.model
+        if not adapter.ctrl & model.DRIFT_AUTO:
+            raise RuntimeError(f"{self.name}: an RX strobe without DRIFT_AUTO requests no drift step")
+        if offset not in TAIL_OFFSETS:
+            raise RuntimeError(f"{self.name}: offset {offset} from the last beat is out of range")
+        if (adapter.in_hand is not None or adapter.restart_pending or adapter.drift_pending
+                or adapter.ctrl & model.ENABLE or any(adapter.half_full)):
+            raise RuntimeError(f"{self.name}: the engine is not idle, ENABLE is set or a half is full")
+        if temperature != adapter.temp_code:
+            raise RuntimeError(f"{self.name}: the code must not change at the strobes")
+        line = len(self.beats)
+        self.emit(RXLAST, 0, offset)
+        self.emit(HALF, temperature, line)
+        self.beats += beats
+        # Before the last beat's port cycle the model stops the capture,
+        # from it on the half lands first; both give the same registers.
+        if offset < 0:
+            landed = adapter.start_capture(temperature)
+        else:
+            landed = adapter.tx_strobe(temperature, beats)
+        if not landed:
+            raise RuntimeError(f"{self.name}: the capture before the RX strobe is not taken")
+        adapter.rx_strobe()
+        if adapter.step() != "drift":
+            raise RuntimeError(f"{self.name}: the drift step does not start at once")
+        return line
 
     def temperature(self, code):
         self.emit(TEMP, code)
@@ -513,9 +557,48 @@ def drift_stale():
     for address in (TEMP_REF, UPDATE_COUNT, COMMIT_COUNT, OVERRUN_COUNT):
         scenario.read(address)
     scenario.read_coefficients((0, 9, 31))
-    scenario.finish()
     if scenario.model.statistics.discarded_halves != 4:
         raise RuntimeError("drift_stale: four discarded halves expected")
+
+    # RX strobes from three cycles before to three after the last beat of a
+    # capture, first with AUTO_ARM clear and then set. The step discards the
+    # capture and arms it again, so the repeat that follows needs no ARM.
+    # The code rises by 10 at each offset, so every step moves the set.
+    offsets = len(TAIL_OFFSETS)
+    sweep = capture_beats(2 * offsets, -6.0, 110)
+    sweep_halves = [sweep[index * model.HALF_LENGTH:(index + 1) * model.HALF_LENGTH]
+                    for index in range(2 * offsets)]
+    swept = model.ARMED | model.CAPTURING | model.HALF0_FULL | model.HALF1_FULL
+    code = 1100
+    for part, auto_arm in enumerate((0, model.AUTO_ARM)):
+        scenario.write(CTRL, model.DRIFT_AUTO | auto_arm)
+        if auto_arm:
+            scenario.write(CMD, model.ARM)
+        for offset, beats in zip(TAIL_OFFSETS, sweep_halves[part * offsets:]):
+            if not auto_arm:
+                scenario.write(CMD, model.ARM)
+            code += 10
+            scenario.temperature(code)
+            line = scenario.half_with_rx_at_last(offset, code, beats)
+            scenario.expect_set()
+            scenario.read(COMMIT_COUNT)
+            scenario.read_masked(STATUS, swept)
+            if scenario.model.status() & swept != model.ARMED:
+                raise RuntimeError(f"drift_stale: offset {offset} leaves the capture unarmed or a half full")
+            scenario.write(CTRL, model.ENABLE | model.DRIFT_AUTO | auto_arm)
+            scenario.half(code, beats, line)
+            scenario.expect_set()
+            scenario.write(CTRL, model.DRIFT_AUTO | auto_arm)
+    scenario.settle()
+    for address in (TEMP_REF, UPDATE_COUNT, COMMIT_COUNT, OVERRUN_COUNT):
+        scenario.read(address)
+    scenario.read_coefficients((0, 9, 31))
+    scenario.finish()
+    statistics = scenario.model.statistics
+    if statistics.discarded_halves != 4 + 2 * offsets:
+        raise RuntimeError(f"drift_stale: {4 + 2 * offsets} discarded halves expected")
+    if statistics.saturated_coefficients:
+        raise RuntimeError("drift_stale: a drift step saturated a coefficient")
     return scenario
 
 
@@ -608,6 +691,7 @@ def replay(name, folder=OUTPUT):
     pc = 0
     capture = []
     lead = 0
+    tail = None
 
     def fail(message):
         raise RuntimeError(f"{name} word {pc - 1}: {message}")
@@ -642,6 +726,19 @@ def replay(name, folder=OUTPUT):
             run_until(lambda: adapter.read(a) == b)
         elif opcode == RXLEAD:
             lead = b
+        elif opcode == RXLAST:
+            tail = model.signed(b, 32)
+        elif opcode == HALF and tail is not None:
+            # The step meets the capture, its last write or the full half.
+            finish_capture()
+            if not adapter.start_capture(a):
+                fail("the capture before the RX strobe is not taken")
+            if tail >= 0:
+                adapter.finish_capture(beats[b:b + model.HALF_LENGTH])
+            adapter.rx_strobe()
+            if adapter.step() != "drift":
+                fail("the drift step does not start at once")
+            tail = None
         elif opcode == HALF and lead:
             # The drift step starts STEP_LEAD cycles after the RX strobe.
             finish_capture()

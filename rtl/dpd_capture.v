@@ -93,7 +93,11 @@ module dpd_capture (
   wire last_beat       = take_beat && (&beat_q);
   wire writer_next     = cap_valid && odd_beat_q;
   wire last_write      = (|write_use_q) && (&write_addr_q);
-  wire discard_any     = cap_discard && (capturing_q || (|half_full_q));
+
+  // In the cycle after the last beat the capture has ended and its half is
+  // not yet full, because the last word is still being written, so that
+  // write counts as a running capture when a drift step discards.
+  wire discard_any     = cap_discard && (capturing_q || last_write || (|half_full_q));
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -93,7 +93,7 @@ module dpd_registers #(
   localparam [3:0] PAGE_COEFFICIENT = 4'h1;
   localparam [3:0] PAGE_SLOPE       = 4'h2;
 
-  localparam [31:0] ID_VALUE = {16'hD9DA, 8'h01, LANES[7:0]};
+  localparam [31:0] ID_VALUE = {16'hD9DA, 8'h02, LANES[7:0]};
 
   // Fabric view
   wire req_sync;

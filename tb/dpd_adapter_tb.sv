@@ -6,6 +6,9 @@
 
 module dpd_adapter_tb;
 
+  // Vectors of the cases, from the repository root, where runs start
+  localparam string CASE_FOLDER = "tests/cases/";
+
   // ==========================================================================
   // Register map and reset values
   // ==========================================================================
@@ -28,7 +31,7 @@ module dpd_adapter_tb;
   localparam logic [11:0] ADDR_COEF_BASE       = 12'h100;
   localparam logic [11:0] ADDR_SLOPE_BASE      = 12'h200;
 
-  localparam logic [31:0] ID_VALUE     = 32'hD9DA_0104;
+  localparam logic [31:0] ID_VALUE     = 32'hD9DA_0204;
   localparam logic [31:0] CONFIG_RESET = 32'h01F9_6428;
   localparam logic [31:0] P0_RESET     = 32'h0000_1000;
 
@@ -742,9 +745,9 @@ module dpd_adapter_tb;
     bit          ok;
     bit          done;
 
-    script_file  = {"tests/cases/", name, "_script.hex"};
-    beats_file   = {"tests/cases/", name, "_beats.hex"};
-    sets_file    = {"tests/cases/", name, "_sets.hex"};
+    script_file  = {CASE_FOLDER, name, "_script.hex"};
+    beats_file   = {CASE_FOLDER, name, "_beats.hex"};
+    sets_file    = {CASE_FOLDER, name, "_sets.hex"};
     script_lines = data_lines(script_file);
     beats_lines  = data_lines(beats_file);
     sets_lines   = data_lines(sets_file);
@@ -910,6 +913,24 @@ module dpd_adapter_tb;
           end
           u_capture.wait_idle();
           u_capture.request_half_after_rx(word[43:32], SOURCE_FILE, int'(word[31:0]), int'(field_b));
+        end
+
+        8'h11: begin
+          if (pc >= script_lines || script[pc][63:56] != 8'h05
+              || signed'(field_b) < -3 || signed'(field_b) > 3) begin
+            fail($sformatf("script word %0d RXLAST needs an offset of -3 to +3 and a HALF word after it", pc - 1));
+            return;
+          end
+          word = script[pc];
+          pc   = pc + 1;
+          if (int'(word[31:0]) + 512 > beats_lines) begin
+            fail($sformatf("script word %0d HALF starts at beat %0d, past the %0d beats of the file",
+                           pc - 1, word[31:0], beats_lines));
+            return;
+          end
+          u_capture.wait_idle();
+          u_capture.request_half_with_rx_at_last(word[43:32], SOURCE_FILE, int'(word[31:0]),
+                                                 int'(signed'(field_b)));
         end
 
         default: begin

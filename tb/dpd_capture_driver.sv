@@ -40,6 +40,10 @@ module dpd_capture_driver (
   int          lead_cycles;
   int          lead_countdown;
   bit          lead_pending;
+  bit          tail_due;
+  int          tail_offset;
+  int          tail_countdown;
+  bit          tail_pending;
   bit          tx_due;
   logic [11:0] tx_temp;
   bit          temp_due;
@@ -60,6 +64,10 @@ module dpd_capture_driver (
     lead_cycles    = 0;
     lead_countdown = 0;
     lead_pending   = 1'b0;
+    tail_due       = 1'b0;
+    tail_offset    = 0;
+    tail_countdown = 0;
+    tail_pending   = 1'b0;
     tx_due         = 1'b0;
     tx_temp        = 12'h000;
     temp_due       = 1'b0;
@@ -144,6 +152,21 @@ module dpd_capture_driver (
     lead_cycles = lead;
   endtask
 
+  // The receive strobe comes `offset` cycles after the last beat of the
+  // next queued half, or before it where the offset is negative.
+  task automatic request_half_with_rx_at_last(input logic [11:0] temp, input int source, input int base,
+                                              input int offset);
+    if (offset < -3 || offset > 3 || tail_due || tail_pending || request_head != request_tail) begin
+      error_count = error_count + 1;
+      $display("CHECK FAILED at %0.3f ns [capture driver]: a receive strobe at the last beat needs an empty queue and an offset of -3 to +3",
+               $realtime);
+      return;
+    end
+    request_half(temp, source, base);
+    tail_offset = offset;
+    tail_due    = 1'b1;
+  endtask
+
   // A lone strobe between beat slots, outside the half sequence
   task automatic request_tx_strobe(input logic [11:0] temp);
     tx_temp = temp;
@@ -156,7 +179,7 @@ module dpd_capture_driver (
   endtask
 
   function automatic bit idle();
-    return !active && request_head == request_tail && !lead_pending;
+    return !active && request_head == request_tail && !lead_pending && !tail_pending;
   endfunction
 
   task automatic wait_idle();
@@ -171,7 +194,8 @@ module dpd_capture_driver (
   // outside a half carry random beats, which the block must ignore. Every
   // output changes DRIVE_DELAY after the rising edge. A receive strobe that
   // leads a half is placed in the phase that puts the half's strobe exactly
-  // its lead later.
+  // its lead later, and one aimed at a half's last beat is counted from the
+  // half's strobe.
   initial begin
     forever begin
       @(posedge clk_core);
@@ -190,6 +214,14 @@ module dpd_capture_driver (
 
       if (lead_pending) begin
         lead_countdown = lead_countdown - 1;
+      end
+
+      if (tail_pending) begin
+        tail_countdown = tail_countdown - 1;
+        if (tail_countdown == 0) begin
+          tdd_rx_strobe = 1'b1;
+          tail_pending  = 1'b0;
+        end
       end
 
       if (lead_cycles != 0 && !active && phase == (2 - lead_cycles % 3 + 3) % 3) begin
@@ -238,6 +270,13 @@ module dpd_capture_driver (
         active_base   = request_base[request_head % QUEUE_DEPTH];
         request_head  = request_head + 1;
         beat_index    = 0;
+
+        // The last beat goes out 3 * 511 + 1 cycles after this strobe.
+        if (tail_due) begin
+          tail_pending   = 1'b1;
+          tail_countdown = 3 * (HALF_BEATS - 1) + 1 + tail_offset;
+          tail_due       = 1'b0;
+        end
         if (active_source == SOURCE_NONE) begin
           halves_done = halves_done + 1;
         end else begin
