@@ -8,6 +8,7 @@
     "rtl/dpd_capture_bank.v",
     "rtl/dpd_slope_table.v",
     "rtl/dpd_ahb_slave.v",
+    "rtl/dpd_revision.v",
     "rtl/dpd_registers.v",
     "rtl/dpd_capture.v",
     "rtl/dpd_basis.v",
@@ -16,6 +17,7 @@
     "rtl/dpd_gain.v",
     "rtl/dpd_coefficients.v",
     "rtl/dpd_sequencer.v",
+    "rtl/dpd_spare_group.v",
     "rtl/dpd_adapter.v"
   ],
   "inc": [],

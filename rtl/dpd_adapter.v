@@ -563,4 +563,25 @@ module dpd_adapter #(
     .tref             (tref)
   );
 
+  // ==========================================================================
+  // Spare cells
+  // ==========================================================================
+
+  // The groups on the south band's row of the grid around the bus slave
+  // come first, and each has one flop on the fabric clock.
+  localparam integer SPARE_GROUPS        = 100;
+  localparam integer SPARE_FABRIC_GROUPS = 5;
+
+  genvar group;
+  generate
+    for (group = 0; group < SPARE_GROUPS; group = group + 1) begin : spare
+      dpd_spare_group #(
+        .FABRIC_FLOP ((group < SPARE_FABRIC_GROUPS) ? 1 : 0)
+      ) u_group (
+        .clk_core   (clk_core),
+        .clk_fabric (hclk)
+      );
+    end
+  endgenerate
+
 endmodule

@@ -93,7 +93,14 @@ module dpd_registers #(
   localparam [3:0] PAGE_COEFFICIENT = 4'h1;
   localparam [3:0] PAGE_SLOPE       = 4'h2;
 
-  localparam [31:0] ID_VALUE = {16'hD9DA, 8'h02, LANES[7:0]};
+  // Version field from the revision cells
+  wire [7:0] version;
+
+  dpd_revision u_revision (
+    .version (version)
+  );
+
+  wire [31:0] id_value = {16'hD9DA, version, LANES[7:0]};
 
   // Fabric view
   wire req_sync;
@@ -430,7 +437,7 @@ module dpd_registers #(
 
   always @(*) begin
     case (access_word)
-      WORD_ID:              register_data = ID_VALUE;
+      WORD_ID:              register_data = id_value;
       WORD_CTRL:            register_data = {27'd0, ctrl_q};
       WORD_CONFIG:          register_data = {7'd0, cfg_updates_q, 1'b0, cfg_b7_q, 1'b0, cfg_b5_q, 1'b0, cfg_b3_q, cfg_s_q};
       WORD_P0:              register_data = {16'd0, cfg_p0_q};

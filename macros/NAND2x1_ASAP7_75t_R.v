@@ -1,0 +1,13 @@
+// ============================================================================
+// NAND2x1_ASAP7_75t_R.v: behavioral model of the kit's two-input NAND for RTL runs
+// ============================================================================
+
+module NAND2x1_ASAP7_75t_R (
+  input  wire A,
+  input  wire B,
+  output wire Y
+);
+
+  assign Y = ~(A & B);
+
+endmodule
