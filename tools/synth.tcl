@@ -55,6 +55,21 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# Spare groups and revision cells drive nothing, and the version nets carry
+# constants, so without dont_touch their cells are removed and the version
+# folds into the read logic.
+set spare_groups [get_cells -quiet spare*.u_group]
+set revision [get_cells -quiet *u_revision]
+set version_nets [get_nets -quiet *u_registers.version*]
+puts "synth.tcl: [llength $spare_groups] spare groups, [llength $revision] revision blocks, [llength $version_nets] version nets"
+if {![llength $spare_groups] || [llength $revision] != 1 || [llength $version_nets] != 8} {
+  puts stderr "synth.tcl: spare groups, the revision block or the version nets not found"
+  exit 1
+}
+set_dont_touch $spare_groups
+set_dont_touch $revision
+set_dont_touch $version_nets
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # ----------------------------------------------------------------------------
