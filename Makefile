@@ -25,7 +25,7 @@ design_value = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN
 
 RTL_FILES := $(call design_value,["files"])
 
-.PHONY: all synth floorplan place cts route eco finish views flow signoff \
+.PHONY: all synth floorplan place cts route eco finish views flow signoff release-1-1 \
         sim equiv equiv-frozen early ci ci-signoff ci-checks checks scan-shift xcheck clean FORCE
 
 all: flow
@@ -118,7 +118,7 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 # so that a change there reruns no stage before it. A stage fails unless its
 # script exits 0 and writes STAGE_OUTPUT.
 
-LAYOUT_STAGES  := floorplan place cts route eco eco1 finish views
+LAYOUT_STAGES  := floorplan place cts route eco finish views
 VIEW_SCRIPTS   := flow/view_sdc.tcl flow/view_placement.tcl
 VIEW_SHARED    := flow/view_common.tcl
 STAGE_SCRIPTS  := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl) $(VIEW_SCRIPTS)
@@ -140,17 +140,7 @@ $(eval $(call layout_stage,floorplan,$(RESULTS)/1_synth.v,$(RESULTS)/2_floorplan
 $(eval $(call layout_stage,place,$(RESULTS)/2_floorplan.odb,$(RESULTS)/3_place.odb))
 $(eval $(call layout_stage,cts,$(RESULTS)/3_place.odb,$(RESULTS)/4_cts.odb))
 $(eval $(call layout_stage,route,$(RESULTS)/4_cts.odb,$(RESULTS)/5_route.odb))
-
-# With LAYOUT_BASE set, the eco stage is the ECO of release 1.1 on the
-# released layout under LAYOUT_BASE, in place of the timing repair.
-ifeq ($(LAYOUT_BASE),)
 $(eval $(call layout_stage,eco,$(RESULTS)/5_route.odb,$(RESULTS)/6_eco.odb))
-else
-eco: $(RESULTS)/6_eco.odb
-
-$(RESULTS)/6_eco.odb: $(call layout_inputs,$(LAYOUT_BASE)/7_final.odb $(LAYOUT_BASE)/7_final.spef,eco1)
-	$(call run_layout,eco1,flow/eco1.tcl,$(LAYOUT_BASE)/7_final.odb,$@,BASE_SPEF='$(LAYOUT_BASE)/7_final.spef')
-endif
 
 FINAL := $(RESULTS)/7_final
 FINAL_ENV := FINAL_DEF='$(FINAL).def' FINAL_GDS='$(FINAL).gds' \
@@ -243,8 +233,7 @@ $(VIEWS)/$(DESIGN)_placement.tcl: $(call view_inputs,view_placement)
 # Flow, sign-off and project checks
 # ----------------------------------------------------------------------------
 
-# The flow of the ECO ends at its own detailed routing.
-flow: $(if $(LAYOUT_BASE),eco,route)
+flow: route
 
 # Every script directly under checks/ is a project check, run from the
 # repository root: Python with python3, shell with bash, Tcl in the layout
@@ -286,12 +275,28 @@ scan-shift:
 xcheck:
 	$(call run_rtl_check,xcheck_tb,tests/xcheck_tb.sv,$(XCHECK_DIR)/simulation.log,)
 
-signoff: finish views
+signoff: finish views $(RELEASE_1_1_DEF)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
+
+# Release 1.1's final layout, rebuilt from its release commit in a folder of
+# its own, is the start of the sign-off's frozen check of ports, pins, pin
+# order and outline.
+RELEASE_1_1_COMMIT := 9945362
+RELEASE_1_1_DIR    := build/release_1_1
+RELEASE_1_1_DEF    := $(RELEASE_1_1_DIR)/7_final.def
+
+release-1-1: $(RELEASE_1_1_DEF)
+
+$(RELEASE_1_1_DEF):
+	rm -rf $(RELEASE_1_1_DIR)
+	mkdir -p $(RELEASE_1_1_DIR)/source
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_DIR)/source
+	$(MAKE) -C $(RELEASE_1_1_DIR)/source --no-print-directory eco1 THREADS=$(THREADS) \
+	  > $(RELEASE_1_1_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_1_1_DIR)/build.log; exit 1; }
+	cp $(RELEASE_1_1_DIR)/source/build/dpd_adapter_eco1/7_final.def $@
 
 # ----------------------------------------------------------------------------
 # Simulation, equivalence and early constraint checks
@@ -304,12 +309,11 @@ sim:
 	$(call run_bench,$(BENCH_TOP),$(SIM_DIR))
 
 # The last netlist of the flow, written from the routed database
-ROUTED        := $(if $(LAYOUT_BASE),6_eco,5_route)
-EQUIV_NETLIST ?= $(RESULTS)/$(ROUTED).v
+EQUIV_NETLIST ?= $(RESULTS)/5_route.v
 EQUIV_DIR     ?= build/equiv
 
-$(RESULTS)/$(ROUTED).v: $(call stamp,$(RESULTS)/$(ROUTED).odb)
-	$(call write_netlist,$(RESULTS)/$(ROUTED).odb,$@)
+$(RESULTS)/5_route.v: $(call stamp,$(RESULTS)/5_route.odb)
+	$(call write_netlist,$(RESULTS)/5_route.odb,$@)
 
 equiv: $(EQUIV_NETLIST) $(RESULTS)/1_synth.v
 	$(call run_equivalence,$(EQUIV_NETLIST),$(RTL_FILES),$(RESULTS)/synth_stages,$(EQUIV_DIR))
@@ -346,7 +350,7 @@ ci-checks: flow
 # Every part runs, and CI fails if any of them fails.
 ci:
 	@passed=0; failed=0; \
-	for goal in ci-signoff flow early equiv ci-checks ci-eco1; do \
+	for goal in ci-signoff flow early equiv ci-checks; do \
 	  if $(MAKE) --no-print-directory $$goal; then \
 	    passed=$$((passed + 1)); \
 	  else \
@@ -356,67 +360,5 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# ----------------------------------------------------------------------------
-# Release 1.1, an ECO on the released layout
-# ----------------------------------------------------------------------------
-#
-# The change of release 1.1 is one patch, eco/dpd_adapter_eco1.patch, which
-# is applied to a copy of rtl/, tb/, model/, tests/ and design.json under
-# build/dpd_adapter_eco1/source. The files of release 1.0 stay as they are,
-# so that every rule above still builds the released layout. The ECO's own
-# build runs those rules again in a second make, with RESULTS at
-# build/dpd_adapter_eco1, the copy's design description, and LAYOUT_BASE at
-# the released build. Its synthesis gives the netlist of the patched RTL, to
-# which sign-off proves the patched layout equal, and its eco stage is
-# flow/eco1.tcl on the released routed database.
-
-ECO_NAME    := $(DESIGN)_eco1
-ECO_PATCH   := eco/$(ECO_NAME).patch
-ECO_RESULTS := build/$(ECO_NAME)
-ECO_SOURCE  := $(ECO_RESULTS)/source
-ECO_JSON    := $(ECO_RESULTS)/design.json
-ECO_COPIED  := rtl tb model tests design.json
-ECO_INPUTS  := $(sort $(shell find $(ECO_COPIED) -type f ! -name '*.pyc')) $(ECO_PATCH) eco/copy_design.py
-
-# The checks that read a routed database take the ECO's, and its router's
-# violations come from the eco stage.
-ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) DESIGN_JSON=$(ECO_JSON) \
-             SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml LAYOUT_BASE=$(RESULTS) \
-             EQUIV_DIR=build/equiv_eco1 SIM_DIR=build/sim_eco1 \
-             SCAN_SHIFT_DIR=build/checks_eco1/scan_shift XCHECK_DIR=build/checks_eco1/xcheck \
-             CHECK_DRC=$(ECO_RESULTS)/reports/eco1/6_eco1_drc.rpt
-
-.PHONY: eco1-source eco1 eco1-signoff ci-eco1
-
-eco1-source: $(ECO_JSON)
-
-$(ECO_JSON): $(call stamp,$(ECO_INPUTS))
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	tar -c --exclude=__pycache__ $(ECO_COPIED) | tar -x -C $(ECO_SOURCE)
-	patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 eco/copy_design.py $(ECO_SOURCE) > $@
-
-# Layout and views of release 1.1
-eco1: finish $(ECO_JSON)
-	$(ECO_MAKE) finish views
-
-# Sign-off of release 1.1 and the project checks on its layout
-eco1-signoff: eco1
-	@status=0; \
-	signoff run signoff/$(ECO_NAME).toml -j $(THREADS) || status=1; \
-	$(ECO_MAKE) checks CHECK_DB=$(ECO_RESULTS)/7_final.odb || status=1; \
-	exit $$status
-
-# In CI the ECO runs through its detailed routing, and its routed netlist is
-# proved equal to the patched RTL.
-ci-eco1: finish $(ECO_JSON)
-	@status=0; \
-	signoff run signoff/$(ECO_NAME).toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
-	  --out build/signoff/ci_eco1 || status=1; \
-	$(ECO_MAKE) equiv || status=1; \
-	$(ECO_MAKE) ci-checks CHECK_DB=$(ECO_RESULTS)/6_eco.odb || status=1; \
-	exit $$status
-
 clean:
-	rm -rf $(RESULTS) $(ECO_RESULTS) $(STAMPS) $(EQUIV_DIR) $(SIM_DIR)
+	rm -rf $(RESULTS) $(STAMPS) $(EQUIV_DIR) $(SIM_DIR)

@@ -11,6 +11,16 @@ def   = "build/dpd_adapter/7_final.def"
 gds   = "build/dpd_adapter/7_final.gds"
 
 # ----------------------------------------------------------------------------
+# Pin compatibility with release 1.1
+# ----------------------------------------------------------------------------
+
+# make rebuilds release 1.1's final DEF from its release commit.
+[frozen]
+start  = "build/release_1_1/7_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is new base layers with spare cells and revision cells, and takes the place of release 1.1 in the chip, so its ports, pin shapes, pin order and outline must equal those of release 1.1"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
