@@ -143,11 +143,23 @@ proc register_name {inst} {
   return $name
 }
 
+# Spare and revision cells, by instance name
+proc is_spare {inst} {
+  return [string match {spare\[*\].u_group.*} [plain_name $inst]]
+}
+
+proc is_revision {inst} {
+  return [string match {u_registers.u_revision.*} [plain_name $inst]]
+}
+
+# The spare flops are no registers of the design: scan and the tree's
+# offsets leave them out.
 proc is_register {inst} {
   set master [$inst getMaster]
   return [expr {[$master isSequential] && [$master getType] eq "CORE"
                 && ![string match ICG* [$master getName]]
-                && ![string match DLL* [$master getName]]}]
+                && ![string match DLL* [$master getName]]
+                && ![is_spare $inst]}]
 }
 
 proc registers {} {

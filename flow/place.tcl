@@ -334,12 +334,185 @@ foreach inst [registers] {
 puts "place: $west_count west port registers"
 
 # ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+
+# One group at the centre of each cell of a 10 by 10 division of the core,
+# as one run of cells in one row, fixed before the logic is placed. Points
+# on a macro or its halo take the nearest free run. The groups with a flop
+# on hclk take the south row's points nearest the bus pins.
+set spare_columns       10
+set spare_rows          10
+set spare_fabric_groups 5
+set spare_cells {u_tielo_0 u_nand2_0 u_nand2_1 u_nor2_0 u_nor2_1 u_inv_0 u_inv_1 u_aoi22
+                 u_dff_0 u_dff_1 u_oai22 u_xor2 u_ao21 u_buf u_tielo_1}
+
+# Nearest free run of the given width to a centre point, within reach
+proc free_run {x y width {reach 25.0}} {
+  global row_segments row_step row_pitch first_row_y
+  set best {}
+  set best_distance [dbu $reach]
+  set first [expr {int(floor(double($y - [dbu $reach] - $first_row_y) / $row_pitch))}]
+  set last [expr {int(ceil(double($y + [dbu $reach] - $first_row_y) / $row_pitch))}]
+  for {set row $first} {$row <= $last} {incr row} {
+    set row_y [expr {$first_row_y + $row * $row_pitch}]
+    if {![dict exists $row_segments $row_y]} {
+      continue
+    }
+    set dy [expr {abs($row_y + $row_pitch / 2 - $y)}]
+    if {$dy >= $best_distance} {
+      continue
+    }
+    foreach segment [dict get $row_segments $row_y] {
+      lassign $segment left right orient
+      set start [expr {$left + round(double($x - $width / 2 - $left) / $row_step) * $row_step}]
+      for {set step 0} {$step * $row_step + $dy < $best_distance} {incr step} {
+        foreach x0 [list [expr {$start - $step * $row_step}] [expr {$start + $step * $row_step}]] {
+          set x1 [expr {$x0 + $width}]
+          if {$x0 >= $left && $x1 <= $right && [is_free $x0 $x1 $row_y]} {
+            set distance [expr {abs($x0 + $width / 2 - $x) + $dy}]
+            if {$distance < $best_distance} {
+              set best_distance $distance
+              set best [list $x0 $row_y $orient]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc place_run {insts x y what} {
+  global row_pitch
+  set width 0
+  foreach inst $insts {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set site [free_run $x $y $width]
+  if {$site eq ""} {
+    error "no free run near [micron $x] [micron $y] for $what"
+  }
+  lassign $site x0 y0 orient
+  foreach inst $insts {
+    $inst setOrient $orient
+    $inst setLocation $x0 $y0
+    $inst setPlacementStatus LOCKED
+    set x0 [expr {$x0 + [[$inst getMaster] getWidth]}]
+  }
+  occupy [lindex $site 0] $x0 $y0
+  return [expr {abs([lindex $site 0] + $width / 2 - $x) + abs($y0 + $row_pitch / 2 - $y)}]
+}
+
+set core [[block] getCoreArea]
+set spare_pitch_x [expr {double([$core dx]) / $spare_columns}]
+set spare_pitch_y [expr {double([$core dy]) / $spare_rows}]
+set die_middle [expr {[[[block] getDieArea] xMax] / 2.0}]
+
+set spare_points {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    lappend spare_points [list [expr {round([$core xMin] + ($column + 0.5) * $spare_pitch_x)}] \
+                               [expr {round([$core yMin] + ($row + 0.5) * $spare_pitch_y)}]]
+  }
+}
+set south_points [lsort -real -index 1 [lmap point [lrange $spare_points 0 [expr {$spare_columns - 1}]] {
+  list $point [expr {abs([lindex $point 0] - $die_middle)}]
+}]]
+set fabric_points [lsort -integer -index 0 [lmap entry [lrange $south_points 0 [expr {$spare_fabric_groups - 1}]] {
+  lindex $entry 0
+}]]
+set other_points {}
+foreach point $spare_points {
+  if {$point ni $fabric_points} {
+    lappend other_points $point
+  }
+}
+set spare_points [concat $fabric_points $other_points]
+
+set spare_groups 0
+while {[[block] findInst "spare\\\[$spare_groups\\\].u_group.u_buf"] ne "NULL"} {
+  incr spare_groups
+}
+if {$spare_groups != [llength $spare_points]} {
+  error "the netlist holds $spare_groups spare groups for [llength $spare_points] grid points"
+}
+
+set largest_move 0
+for {set group 0} {$group < $spare_groups} {incr group} {
+  set insts {}
+  foreach cell $spare_cells {
+    set inst [[block] findInst "spare\\\[$group\\\].u_group.$cell"]
+    if {$inst eq "NULL"} {
+      error "spare group $group has no $cell"
+    }
+    lappend insts $inst
+  }
+  lassign [lindex $spare_points $group] x y
+  set move [place_run $insts $x $y "spare group $group"]
+  set largest_move [expr {max($largest_move, $move)}]
+}
+puts [format "place: %d spare groups on a %d by %d grid of %.2f by %.2f um, largest move %.2f um" \
+        $spare_groups $spare_columns $spare_rows [micron $spare_pitch_x] [micron $spare_pitch_y] \
+        [micron $largest_move]]
+
+# Every later repair leaves the spare gates and ties alone. The flops stay
+# free of dont_touch, which the tree builder refuses at a sink, and keep
+# their cell because nothing times through them.
+foreach inst [[block] getInsts] {
+  if {![is_spare $inst] || [[$inst getMaster] isSequential]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  if {[string match TIELO* [[$inst getMaster] getName]]} {
+    [[$inst findITerm L] getNet] setDoNotTouch 1
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
 set place_density 0.70
 
 global_placement -timing_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Revision cells
+# ------------------------------------------------------------------------------
+
+# Each bit's pair goes beside the gate that reads the bit, once the read
+# logic has its place, and the pair, its bit net and the other cell stay as
+# they are through every later step.
+set revision_moves {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set high [[block] findInst "u_registers.u_revision.u_bit${bit}_hi"]
+  set low [[block] findInst "u_registers.u_revision.u_bit${bit}_lo"]
+  set net [[block] findNet "u_registers.u_revision.version\\\[$bit\\\]"]
+  if {$high eq "NULL" || $low eq "NULL" || $net eq "NULL"} {
+    error "revision bit $bit is incomplete in the netlist"
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$xs eq ""} {
+    error "revision bit $bit reaches no gate"
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lappend revision_moves [format "%d (%.1f, %.1f)" $bit [micron $x] [micron $y]]
+  place_run [list $high $low] $x $y "revision bit $bit"
+  $high setDoNotTouch 1
+  $low setDoNotTouch 1
+  $net setDoNotTouch 1
+}
+puts "place: revision pairs beside their gates at [join $revision_moves {, }]"
 
 # ------------------------------------------------------------------------------
 # Scan chains

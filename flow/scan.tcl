@@ -172,9 +172,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 
-# Tie cells left without loads
+# Tie cells left without loads, but for the revision cells, whose unused
+# half a metal-only change may take
 foreach inst [[block] getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [is_revision $inst] || [is_spare $inst]} {
     continue
   }
   set loaded 0
