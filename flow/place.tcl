@@ -76,6 +76,16 @@ foreach inst [[block] getInsts] {
   occupy [$box xMin] [$box xMax] [$box yMin]
 }
 
+proc release {x0 x1 y} {
+  global occupied
+  if {[dict exists $occupied $y]} {
+    dict set occupied $y [lmap span [dict get $occupied $y] {
+      if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} continue
+      set span
+    }]
+  }
+}
+
 proc is_free {x0 x1 y} {
   global occupied
   if {![dict exists $occupied $y]} {
@@ -114,6 +124,139 @@ proc free_site {x y width direction {reach 4.0}} {
     }
   }
   return {}
+}
+
+# ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+
+# One group at the centre of each cell of a 10 by 10 division of the core,
+# as one run of cells in one row, locked before the logic is placed. Groups
+# whose point is free take it ahead of the slice registers, which then step
+# round them; the others, on a macro or its halo, take the nearest free run
+# once the slice and port registers have their sites. The groups with a
+# flop on hclk take the south row's points nearest the bus pins.
+set spare_columns       10
+set spare_rows          10
+set spare_fabric_groups 5
+set spare_cells {u_tielo_0 u_nand2_0 u_nand2_1 u_nor2_0 u_nor2_1 u_inv_0 u_inv_1 u_aoi22
+                 u_dff_0 u_dff_1 u_oai22 u_xor2 u_ao21 u_buf u_tielo_1}
+
+# Nearest free run of the given width to a centre point, within reach
+proc free_run {x y width {reach 25.0}} {
+  global row_segments row_step row_pitch first_row_y
+  set best {}
+  set best_distance [dbu $reach]
+  set first [expr {int(floor(double($y - [dbu $reach] - $first_row_y) / $row_pitch))}]
+  set last [expr {int(ceil(double($y + [dbu $reach] - $first_row_y) / $row_pitch))}]
+  for {set row $first} {$row <= $last} {incr row} {
+    set row_y [expr {$first_row_y + $row * $row_pitch}]
+    if {![dict exists $row_segments $row_y]} {
+      continue
+    }
+    set dy [expr {abs($row_y + $row_pitch / 2 - $y)}]
+    if {$dy >= $best_distance} {
+      continue
+    }
+    foreach segment [dict get $row_segments $row_y] {
+      lassign $segment left right orient
+      set start [expr {$left + round(double($x - $width / 2 - $left) / $row_step) * $row_step}]
+      for {set step 0} {$step * $row_step + $dy < $best_distance} {incr step} {
+        foreach x0 [list [expr {$start - $step * $row_step}] [expr {$start + $step * $row_step}]] {
+          set x1 [expr {$x0 + $width}]
+          if {$x0 >= $left && $x1 <= $right && [is_free $x0 $x1 $row_y]} {
+            set distance [expr {abs($x0 + $width / 2 - $x) + $dy}]
+            if {$distance < $best_distance} {
+              set best_distance $distance
+              set best [list $x0 $row_y $orient]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc place_run {insts x y what {status LOCKED}} {
+  global row_pitch
+  set width 0
+  foreach inst $insts {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set site [free_run $x $y $width]
+  if {$site eq ""} {
+    error "no free run near [micron $x] [micron $y] for $what"
+  }
+  lassign $site x0 y0 orient
+  foreach inst $insts {
+    $inst setOrient $orient
+    $inst setLocation $x0 $y0
+    $inst setPlacementStatus $status
+    set x0 [expr {$x0 + [[$inst getMaster] getWidth]}]
+  }
+  occupy [lindex $site 0] $x0 $y0
+  return [expr {abs([lindex $site 0] + $width / 2 - $x) + abs($y0 + $row_pitch / 2 - $y)}]
+}
+
+set core [[block] getCoreArea]
+set spare_pitch_x [expr {double([$core dx]) / $spare_columns}]
+set spare_pitch_y [expr {double([$core dy]) / $spare_rows}]
+set die_middle [expr {[[[block] getDieArea] xMax] / 2.0}]
+
+set spare_points {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    lappend spare_points [list [expr {round([$core xMin] + ($column + 0.5) * $spare_pitch_x)}] \
+                               [expr {round([$core yMin] + ($row + 0.5) * $spare_pitch_y)}]]
+  }
+}
+set south_points [lsort -real -index 1 [lmap point [lrange $spare_points 0 [expr {$spare_columns - 1}]] {
+  list $point [expr {abs([lindex $point 0] - $die_middle)}]
+}]]
+set fabric_points [lsort -integer -index 0 [lmap entry [lrange $south_points 0 [expr {$spare_fabric_groups - 1}]] {
+  lindex $entry 0
+}]]
+set other_points {}
+foreach point $spare_points {
+  if {$point ni $fabric_points} {
+    lappend other_points $point
+  }
+}
+set spare_points [concat $fabric_points $other_points]
+
+proc spare_group_cells {group} {
+  global spare_cells
+  set insts {}
+  foreach cell $spare_cells {
+    set inst [[block] findInst "spare\\\[$group\\\].u_group.$cell"]
+    if {$inst eq "NULL"} {
+      error "spare group $group has no $cell"
+    }
+    lappend insts $inst
+  }
+  return $insts
+}
+
+set spare_groups 0
+while {[[block] findInst "spare\\\[$spare_groups\\\].u_group.u_buf"] ne "NULL"} {
+  incr spare_groups
+}
+if {$spare_groups != [llength $spare_points]} {
+  error "the netlist holds $spare_groups spare groups for [llength $spare_points] grid points"
+}
+
+# First pass: groups on their own point
+set spare_left {}
+for {set group 0} {$group < $spare_groups} {incr group} {
+  lassign [lindex $spare_points $group] x y
+  set insts [spare_group_cells $group]
+  set width [tcl::mathop::+ {*}[lmap inst $insts { [$inst getMaster] getWidth }]]
+  if {[free_run $x $y $width 1.0] eq ""} {
+    lappend spare_left $group
+  } else {
+    place_run $insts $x $y "spare group $group"
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -334,127 +477,67 @@ foreach inst [registers] {
 puts "place: $west_count west port registers"
 
 # ------------------------------------------------------------------------------
-# Spare groups
+# Register read data
 # ------------------------------------------------------------------------------
 
-# One group at the centre of each cell of a 10 by 10 division of the core,
-# as one run of cells in one row, fixed before the logic is placed. Points
-# on a macro or its halo take the nearest free run. The groups with a flop
-# on hclk take the south row's points nearest the bus pins.
-set spare_columns       10
-set spare_rows          10
-set spare_fabric_groups 5
-set spare_cells {u_tielo_0 u_nand2_0 u_nand2_1 u_nor2_0 u_nor2_1 u_inv_0 u_inv_1 u_aoi22
-                 u_dff_0 u_dff_1 u_oai22 u_xor2 u_ao21 u_buf u_tielo_1}
-
-# Nearest free run of the given width to a centre point, within reach
-proc free_run {x y width {reach 25.0}} {
-  global row_segments row_step row_pitch first_row_y
-  set best {}
-  set best_distance [dbu $reach]
-  set first [expr {int(floor(double($y - [dbu $reach] - $first_row_y) / $row_pitch))}]
-  set last [expr {int(ceil(double($y + [dbu $reach] - $first_row_y) / $row_pitch))}]
-  for {set row $first} {$row <= $last} {incr row} {
-    set row_y [expr {$first_row_y + $row * $row_pitch}]
-    if {![dict exists $row_segments $row_y]} {
-      continue
-    }
-    set dy [expr {abs($row_y + $row_pitch / 2 - $y)}]
-    if {$dy >= $best_distance} {
-      continue
-    }
-    foreach segment [dict get $row_segments $row_y] {
-      lassign $segment left right orient
-      set start [expr {$left + round(double($x - $width / 2 - $left) / $row_step) * $row_step}]
-      for {set step 0} {$step * $row_step + $dy < $best_distance} {incr step} {
-        foreach x0 [list [expr {$start - $step * $row_step}] [expr {$start + $step * $row_step}]] {
-          set x1 [expr {$x0 + $width}]
-          if {$x0 >= $left && $x1 <= $right && [is_free $x0 $x1 $row_y]} {
-            set distance [expr {abs($x0 + $width / 2 - $x) + $dy}]
-            if {$distance < $best_distance} {
-              set best_distance $distance
-              set best [list $x0 $row_y $orient]
-            }
-          }
-        }
-      }
-    }
+# The core's read data register goes into the south band under the bus
+# pins, in four runs of eight bits, so that the register read logic and the
+# revision cells that the ID reads are placed beside the bus slave.
+set read_data {}
+foreach inst [registers] {
+  lassign [register_bit $inst] bus bit
+  if {$bus eq "u_registers.rdata_q"} {
+    lappend read_data [list $bit $inst]
   }
-  return $best
+}
+if {[llength $read_data] != 32} {
+  error "found [llength $read_data] bits of u_registers.rdata_q, not 32"
+}
+set read_data [lsort -integer -index 0 $read_data]
+set read_y [expr {[$core yMin] + [dbu 6.0]}]
+for {set run 0} {$run < 4} {incr run} {
+  set insts [lmap pair [lrange $read_data [expr {8 * $run}] [expr {8 * $run + 7}]] { lindex $pair 1 }]
+  place_run $insts [expr {round($die_middle)}] [expr {$read_y + 2 * $run * $row_pitch}] "read data" FIRM
 }
 
-proc place_run {insts x y what} {
-  global row_pitch
-  set width 0
-  foreach inst $insts {
-    incr width [[$inst getMaster] getWidth]
-  }
-  set site [free_run $x $y $width]
-  if {$site eq ""} {
-    error "no free run near [micron $x] [micron $y] for $what"
-  }
-  lassign $site x0 y0 orient
-  foreach inst $insts {
-    $inst setOrient $orient
-    $inst setLocation $x0 $y0
-    $inst setPlacementStatus LOCKED
-    set x0 [expr {$x0 + [[$inst getMaster] getWidth]}]
-  }
-  occupy [lindex $site 0] $x0 $y0
-  return [expr {abs([lindex $site 0] + $width / 2 - $x) + abs($y0 + $row_pitch / 2 - $y)}]
-}
-
-set core [[block] getCoreArea]
-set spare_pitch_x [expr {double([$core dx]) / $spare_columns}]
-set spare_pitch_y [expr {double([$core dy]) / $spare_rows}]
-set die_middle [expr {[[[block] getDieArea] xMax] / 2.0}]
-
-set spare_points {}
-for {set row 0} {$row < $spare_rows} {incr row} {
-  for {set column 0} {$column < $spare_columns} {incr column} {
-    lappend spare_points [list [expr {round([$core xMin] + ($column + 0.5) * $spare_pitch_x)}] \
-                               [expr {round([$core yMin] + ($row + 0.5) * $spare_pitch_y)}]]
-  }
-}
-set south_points [lsort -real -index 1 [lmap point [lrange $spare_points 0 [expr {$spare_columns - 1}]] {
-  list $point [expr {abs([lindex $point 0] - $die_middle)}]
-}]]
-set fabric_points [lsort -integer -index 0 [lmap entry [lrange $south_points 0 [expr {$spare_fabric_groups - 1}]] {
-  lindex $entry 0
-}]]
-set other_points {}
-foreach point $spare_points {
-  if {$point ni $fabric_points} {
-    lappend other_points $point
-  }
-}
-set spare_points [concat $fabric_points $other_points]
-
-set spare_groups 0
-while {[[block] findInst "spare\\\[$spare_groups\\\].u_group.u_buf"] ne "NULL"} {
-  incr spare_groups
-}
-if {$spare_groups != [llength $spare_points]} {
-  error "the netlist holds $spare_groups spare groups for [llength $spare_points] grid points"
-}
+# ------------------------------------------------------------------------------
+# Spare groups off the macros
+# ------------------------------------------------------------------------------
 
 set largest_move 0
-for {set group 0} {$group < $spare_groups} {incr group} {
-  set insts {}
-  foreach cell $spare_cells {
-    set inst [[block] findInst "spare\\\[$group\\\].u_group.$cell"]
-    if {$inst eq "NULL"} {
-      error "spare group $group has no $cell"
-    }
-    lappend insts $inst
-  }
+foreach group $spare_left {
   lassign [lindex $spare_points $group] x y
-  set move [place_run $insts $x $y "spare group $group"]
+  set move [place_run [spare_group_cells $group] $x $y "spare group $group"]
   set largest_move [expr {max($largest_move, $move)}]
 }
-puts [format "place: %d spare groups on a %d by %d grid of %.2f by %.2f um, largest move %.2f um" \
+puts [format "place: %d spare groups on a %d by %d grid of %.2f by %.2f um, %d off their point, largest move %.2f um" \
         $spare_groups $spare_columns $spare_rows [micron $spare_pitch_x] [micron $spare_pitch_y] \
-        [micron $largest_move]]
+        [llength $spare_left] [micron $largest_move]]
+
+# ------------------------------------------------------------------------------
+# Revision cells
+# ------------------------------------------------------------------------------
+
+# The eight pairs start as one run beside the read data register, which
+# draws the gates that read them into the south band, and each pair then
+# moves beside its own gate once those have their place.
+set revision_cells {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  foreach half {hi lo} {
+    set inst [[block] findInst "u_registers.u_revision.u_bit${bit}_$half"]
+    if {$inst eq "NULL"} {
+      error "revision bit $bit has no $half cell"
+    }
+    lappend revision_cells $inst
+    $inst setDoNotTouch 1
+  }
+  set net [[block] findNet "u_registers.u_revision.version\\\[$bit\\\]"]
+  if {$net eq "NULL"} {
+    error "no net for revision bit $bit"
+  }
+  $net setDoNotTouch 1
+}
+place_run $revision_cells [expr {round($die_middle - [dbu 12.0])}] $read_y "revision cells"
 
 # Every later repair leaves the spare gates and ties alone. The flops stay
 # free of dont_touch, which the tree builder refuses at a sink, and keep
@@ -478,39 +561,41 @@ set place_density 0.70
 global_placement -timing_driven -density $place_density
 
 # ------------------------------------------------------------------------------
-# Revision cells
+# Revision pairs
 # ------------------------------------------------------------------------------
 
-# Each bit's pair goes beside the gate that reads the bit, once the read
-# logic has its place, and the pair, its bit net and the other cell stay as
-# they are through every later step.
+# Each pair moves beside the gate that reads its bit, inside the south band
+# under the covariance banks. A gate that the placer left north of the band
+# moves down beside its pair. The pair, its bit net and the unused cell then
+# stay as they are through every later step.
+set south_band_top [expr {[tcl::mathfunc::min {*}[lmap bank [covariance_banks] { [$bank getBBox] yMin }]] - [dbu 3.0]}]
 set revision_moves {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set high [[block] findInst "u_registers.u_revision.u_bit${bit}_hi"]
   set low [[block] findInst "u_registers.u_revision.u_bit${bit}_lo"]
   set net [[block] findNet "u_registers.u_revision.version\\\[$bit\\\]"]
-  if {$high eq "NULL" || $low eq "NULL" || $net eq "NULL"} {
-    error "revision bit $bit is incomplete in the netlist"
+  foreach inst [list $high $low] {
+    set box [$inst getBBox]
+    release [$box xMin] [$box xMax] [$box yMin]
+    $inst setPlacementStatus PLACED
   }
-  set xs {}
-  set ys {}
+  set gates {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+      lappend gates [$iterm getInst]
     }
   }
-  if {$xs eq ""} {
-    error "revision bit $bit reaches no gate"
+  if {[llength $gates] != 1} {
+    error "revision bit $bit reaches [llength $gates] gates, not one"
   }
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set gate [lindex $gates 0]
+  lassign [$gate getLocation] x y
+  set y [expr {min($y, $south_band_top)}]
   lappend revision_moves [format "%d (%.1f, %.1f)" $bit [micron $x] [micron $y]]
   place_run [list $high $low] $x $y "revision bit $bit"
-  $high setDoNotTouch 1
-  $low setDoNotTouch 1
-  $net setDoNotTouch 1
+  if {[lindex [$gate getLocation] 1] > $south_band_top} {
+    $gate setLocation [expr {[[$low getBBox] xMax]}] [[$low getBBox] yMin]
+  }
 }
 puts "place: revision pairs beside their gates at [join $revision_moves {, }]"
 
