@@ -1,0 +1,679 @@
+# ==============================================================================
+# ci_spares.tcl: spare groups whole, on their grid and unconnected
+# ==============================================================================
+
+set group_count     100
+set grid_columns    10
+set grid_rows       10
+set run_slack       1.0
+set coverage_limit  15.0
+set raster          0.5
+set halo            1.0
+set fabric_groups   {0 1 2 3 4}
+set fabric_clock    hclk
+set core_clock      clk_core
+set flop_master     DFFHQNx1_ASAP7_75t_R
+
+# Reach of a group from its grid point. Points on the capture banks move
+# west of the banks' halo, about 15.5 um.
+set grid_reach      7.0
+set macro_reach     16.0
+
+set spare_masters {
+  u_nand2_0  NAND2x1_ASAP7_75t_R
+  u_nand2_1  NAND2x1_ASAP7_75t_R
+  u_nor2_0   NOR2x1_ASAP7_75t_R
+  u_nor2_1   NOR2x1_ASAP7_75t_R
+  u_inv_0    INVx1_ASAP7_75t_R
+  u_inv_1    INVx1_ASAP7_75t_R
+  u_aoi22    AOI22x1_ASAP7_75t_R
+  u_oai22    OAI22x1_ASAP7_75t_R
+  u_xor2     XOR2x2_ASAP7_75t_R
+  u_ao21     AO21x1_ASAP7_75t_R
+  u_buf      BUFx2_ASAP7_75t_R
+  u_dff_0    DFFHQNx1_ASAP7_75t_R
+  u_dff_1    DFFHQNx1_ASAP7_75t_R
+  u_tielo_0  TIELOx1_ASAP7_75t_R
+  u_tielo_1  TIELOx1_ASAP7_75t_R
+}
+
+source [file join [file dirname [info script]] common common.tcl]
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The latest stage from detailed placement on
+if {[info exists ::env(CHECK_DB)]} {
+  set database $::env(CHECK_DB)
+} else {
+  set database ""
+  foreach stage {3_place 4_cts 5_route 6_eco 7_final} {
+    if {[file exists $::env(RESULTS_DIR)/$stage.odb]} {
+      set database $::env(RESULTS_DIR)/$stage.odb
+    }
+  }
+}
+if {$database eq "" || ![file exists $database]} {
+  error "no placed layout under $::env(RESULTS_DIR)"
+}
+
+read_lef $::env(TECH_LEF)
+foreach file [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
+  read_lef $file
+}
+read_db $database
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+puts "check: $database"
+
+proc um {value} {
+  global units
+  return [expr {double($value) / $units}]
+}
+
+proc plain {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# One verdict line for a check: the rule with its figures, or the rule and
+# the first few findings under it
+proc verdict {findings rule {figures ""}} {
+  if {$findings eq ""} {
+    pass [expr {$figures eq "" ? $rule : "$rule, $figures"}]
+    return
+  }
+  fail $rule
+  foreach finding [lrange $findings 0 9] {
+    puts "  $finding"
+  }
+  if {[llength $findings] > 10} {
+    puts "  and [expr {[llength $findings] - 10}] more"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# 1. Groups, cells and masters
+# ------------------------------------------------------------------------------
+
+set groups [dict create]
+set findings {}
+foreach inst [$block getInsts] {
+  set name [plain $inst]
+  if {![string match {spare\[*} $name]} {
+    continue
+  }
+  if {[regexp {^spare\[(\d+)\]\.u_group\.(\w+)$} $name -> group cell]
+      && $group < $group_count && [dict exists $spare_masters $cell]} {
+    dict set groups $group $cell $inst
+  } else {
+    lappend findings "$name is no cell of a spare group"
+  }
+}
+
+set complete {}
+for {set group 0} {$group < $group_count} {incr group} {
+  if {![dict exists $groups $group]} {
+    lappend findings "spare\[$group\] is missing"
+    continue
+  }
+  set whole 1
+  dict for {cell master} $spare_masters {
+    set name "spare\[$group\].u_group.$cell"
+    if {![dict exists $groups $group $cell]} {
+      lappend findings "$name is missing"
+      set whole 0
+      continue
+    }
+    set inst [dict get $groups $group $cell]
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend findings "$name is [[$inst getMaster] getName], not $master"
+    }
+    if {![$inst isPlaced]} {
+      lappend findings "$name is not placed"
+      set whole 0
+    } elseif {[$inst getPlacementStatus] ni {FIXED LOCKED FIRM}} {
+      lappend findings "$name is [$inst getPlacementStatus], not fixed"
+    }
+  }
+  if {$whole} {
+    lappend complete $group
+  }
+}
+verdict $findings "$group_count spare groups of [dict size $spare_masters] cells, masters unchanged, placed and fixed"
+
+# ------------------------------------------------------------------------------
+# 2. Each group one run in one row
+# ------------------------------------------------------------------------------
+
+set boxes [dict create]
+set findings {}
+foreach group $complete {
+  set rows {}
+  set width 0
+  set x0 {}
+  set x1 {}
+  set y0 {}
+  set y1 {}
+  foreach inst [dict values [dict get $groups $group]] {
+    set box [$inst getBBox]
+    lappend rows [$box yMin]
+    incr width [$box dx]
+    lappend x0 [$box xMin]
+    lappend x1 [$box xMax]
+    lappend y0 [$box yMin]
+    lappend y1 [$box yMax]
+  }
+  set box [list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::min {*}$y0] \
+             [tcl::mathfunc::max {*}$x1] [tcl::mathfunc::max {*}$y1]]
+  dict set boxes $group $box
+  set rows [lsort -unique $rows]
+  set span [um [expr {[lindex $box 2] - [lindex $box 0]}]]
+  if {[llength $rows] != 1} {
+    lappend findings "spare\[$group\] spreads over [llength $rows] rows"
+  } elseif {$span > [um $width] + $run_slack} {
+    lappend findings [format "spare\[%d\] spans %.3f um for %.3f um of cells" $group $span [um $width]]
+  }
+}
+if {$complete eq ""} {
+  lappend findings "no whole group to measure"
+}
+set widths [lmap box [dict values $boxes] { um [expr {[lindex $box 2] - [lindex $box 0]}] }]
+verdict $findings "every group one run in one row" \
+  [format "%.3f to %.3f um wide" [tcl::mathfunc::min {*}$widths Inf] [tcl::mathfunc::max {*}$widths 0]]
+
+# ------------------------------------------------------------------------------
+# 3. Grid
+# ------------------------------------------------------------------------------
+
+# A point on a macro or its halo has its group at the nearest free run, so
+# it gets the wider reach
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set margin [expr {round($halo * $units)}]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [um [expr {[$box xMin] - $margin}]] [um [expr {[$box yMin] - $margin}]] \
+                           [um [expr {[$box xMax] + $margin}]] [um [expr {[$box yMax] + $margin}]]]
+  }
+}
+set pitch_x [expr {[um [$core dx]] / $grid_columns}]
+set pitch_y [expr {[um [$core dy]] / $grid_rows}]
+set points {}
+for {set row 0} {$row < $grid_rows} {incr row} {
+  for {set column 0} {$column < $grid_columns} {incr column} {
+    set x [expr {[um [$core xMin]] + ($column + 0.5) * $pitch_x}]
+    set y [expr {[um [$core yMin]] + ($row + 0.5) * $pitch_y}]
+    set reach $grid_reach
+    foreach keepout $keepouts {
+      lassign $keepout x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set reach $macro_reach
+      }
+    }
+    lappend points [list $x $y $reach]
+  }
+}
+
+set centres [dict create]
+dict for {group box} $boxes {
+  lassign $box x0 y0 x1 y1
+  dict set centres $group [list [um [expr {($x0 + $x1) / 2.0}]] [um [expr {($y0 + $y1) / 2.0}]]]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Points within reach of each group, with the distance as a share of the reach
+proc candidates {centres points} {
+  set found [dict create]
+  dict for {group centre} $centres {
+    set list {}
+    set index 0
+    foreach point $points {
+      set share [expr {[manhattan $centre $point] / [lindex $point 2]}]
+      if {$share <= 1.0} {
+        lappend list $index $share
+      }
+      incr index
+    }
+    dict set found $group $list
+  }
+  return $found
+}
+
+# Augmenting path from a group to a free point, over shares within the limit
+proc augment {candidatesName group limit visitedName ownerName} {
+  upvar $candidatesName candidates $visitedName visited $ownerName owner
+  foreach {point share} [dict get $candidates $group] {
+    if {$share > $limit || [info exists visited($point)]} {
+      continue
+    }
+    set visited($point) 1
+    if {![info exists owner($point)] || [augment candidates $owner($point) $limit visited owner]} {
+      set owner($point) $group
+      return 1
+    }
+  }
+  return 0
+}
+
+# Groups left over by a one-to-one matching to points within the limit
+proc match_within {candidates limit ownerName} {
+  upvar $ownerName owner
+  array unset owner
+  set unmatched {}
+  foreach group [dict keys $candidates] {
+    array unset visited
+    if {![augment candidates $group $limit visited owner]} {
+      lappend unmatched $group
+    }
+  }
+  return $unmatched
+}
+
+# The matching with the smallest largest share of the reach: that share and
+# the group on each point, or no share, the groups left over at full reach
+# and the group on each point
+proc best_matching {candidates} {
+  set limits {}
+  dict for {group list} $candidates {
+    foreach {point share} $list {
+      lappend limits $share
+    }
+  }
+  set limits [lsort -real -unique $limits]
+  if {$limits eq ""} {
+    return [list {} [dict keys $candidates] {}]
+  }
+  set unmatched [match_within $candidates [lindex $limits end] owner]
+  if {$unmatched ne ""} {
+    return [list {} $unmatched [array get owner]]
+  }
+  set best [list [lindex $limits end] [array get owner]]
+  set low 0
+  set high [expr {[llength $limits] - 2}]
+  while {$low <= $high} {
+    set middle [expr {($low + $high) / 2}]
+    if {[match_within $candidates [lindex $limits $middle] owner] eq ""} {
+      set best [list [lindex $limits $middle] [array get owner]]
+      set high [expr {$middle - 1}]
+    } else {
+      set low [expr {$middle + 1}]
+    }
+  }
+  return $best
+}
+
+lassign [best_matching [candidates $centres $points]] largest owners partial
+set findings {}
+set figures ""
+if {[dict size $centres] != [llength $points]} {
+  lappend findings "[dict size $centres] whole groups for [llength $points] grid points"
+}
+if {$largest eq ""} {
+  foreach group $owners {
+    set centre [dict get $centres $group]
+    set nearest [lindex [lsort -real -index 0 [lmap point $points { list [manhattan $centre $point] {*}$point }]] 0]
+    lappend findings [format "spare\[%s\] at (%.2f, %.2f) is left without a grid point in reach, nearest (%.2f, %.2f) at %.2f um, reach %.1f um" \
+                        $group {*}$centre {*}[lrange $nearest 1 2] [lindex $nearest 0] [lindex $nearest 3]]
+  }
+  for {set point 0} {$point < [llength $points]} {incr point} {
+    if {![dict exists $partial $point]} {
+      lappend findings [format "grid point (%.2f, %.2f) is left without a group" {*}[lrange [lindex $points $point] 0 1]]
+    }
+  }
+} else {
+  set farthest {off {0 -} on {0 -}}
+  foreach {point group} $owners {
+    set side [expr {[lindex $points $point 2] == $macro_reach ? "on" : "off"}]
+    set distance [manhattan [dict get $centres $group] [lindex $points $point]]
+    if {$distance >= [lindex [dict get $farthest $side] 0]} {
+      dict set farthest $side [list $distance $group]
+    }
+  }
+  set figures [format "grid %.3f x %.3f um, largest distance %.2f um (spare\[%s\]) off the macros, %.2f um (spare\[%s\]) on them" \
+                 $pitch_x $pitch_y {*}[dict get $farthest off] {*}[dict get $farthest on]]
+}
+verdict $findings "groups matched one to one to the $grid_columns x $grid_rows grid points, within $grid_reach um, or $macro_reach um where the point is on a macro or its halo" $figures
+
+# ------------------------------------------------------------------------------
+# 4. Connections
+# ------------------------------------------------------------------------------
+
+# Instance pins on a net other than the given one
+proc other_pins {net iterm} {
+  set pins {}
+  foreach other [$net getITerms] {
+    if {$other ne $iterm} {
+      lappend pins $other
+    }
+  }
+  return $pins
+}
+
+set findings {}
+foreach group [dict keys $groups] {
+  set ties {}
+  dict for {cell inst} [dict get $groups $group] {
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm L] getNet]
+      if {$net ne "NULL"} {
+        lappend ties $net
+      }
+    }
+  }
+  dict for {cell inst} [dict get $groups $group] {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {[$iterm isOutputSignal] && $pin eq "L"} {
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach load [other_pins $net $iterm] {
+          if {[lsearch -exact [dict values [dict get $groups $group]] [$load getInst]] < 0} {
+            lappend findings "spare\[$group\].u_group.$cell/L drives [plain [$load getInst]]/[[$load getMTerm] getName]"
+          }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          lappend findings "spare\[$group\].u_group.$cell/L drives a port"
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && ([llength [other_pins $net $iterm]] > 0 || [llength [$net getBTerms]] > 0)} {
+          lappend findings "spare\[$group\].u_group.$cell/$pin is loaded (net [$net getName])"
+        }
+      } elseif {$net eq "NULL" || $net ni $ties} {
+        lappend findings "spare\[$group\].u_group.$cell/$pin is not on a tie of its own group"
+      }
+    }
+  }
+}
+if {[dict size $groups] == 0} {
+  lappend findings "no spare cells"
+}
+verdict $findings "every spare output unloaded, every spare input on a tie of its own group"
+
+# ------------------------------------------------------------------------------
+# 5. Flops: cell, scan, clocks and the fabric groups
+# ------------------------------------------------------------------------------
+
+# A cell of one input and one output: a buffer or an inverter
+proc is_repeater {master} {
+  if {[$master isSequential] || [$master isBlock]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# Clock port behind a clock pin, through clock gates, buffers and inverters,
+# with a ~ for an odd count of inverters
+proc clock_port {inst} {
+  set iterm [$inst findITerm CLK]
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  set inverted 0
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return "[[lindex [$net getBTerms] 0] getName][expr {$inverted ? {~} : {}}]"
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [$driver getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_repeater $master]} {
+      if {[string match *INV* [$master getName]]} {
+        set inverted [expr {!$inverted}]
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    } else {
+      break
+    }
+  }
+  return "no port"
+}
+
+set findings {}
+set clocks [dict create]
+foreach group [dict keys $groups] {
+  foreach cell {u_dff_0 u_dff_1} {
+    if {![dict exists $groups $group $cell]} {
+      continue
+    }
+    set inst [dict get $groups $group $cell]
+    set name "spare\[$group\].u_group.$cell"
+    if {[[$inst getMaster] getName] ne $flop_master} {
+      lappend findings "$name is [[$inst getMaster] getName], not $flop_master"
+    }
+    foreach pin {SI SE} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        lappend findings "$name has a scan pin $pin"
+      }
+    }
+    set output [$inst findITerm QN]
+    if {$output eq "NULL"} {
+      lappend findings "$name has no QN"
+    } elseif {[$output getNet] ne "NULL" && [llength [other_pins [$output getNet] $output]] > 0} {
+      lappend findings "$name/QN is loaded, so it may be on a chain"
+    }
+    set wanted [expr {$cell eq "u_dff_1" && $group in $fabric_groups ? $fabric_clock : $core_clock}]
+    set port [clock_port $inst]
+    dict incr clocks $port
+    if {$port ne $wanted} {
+      lappend findings "$name is clocked from $port, not $wanted"
+    }
+  }
+}
+
+# South band: from the core's south edge to the halo of the lowest covariance bank
+set band_top {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend band_top [expr {[[$inst getBBox] yMin] - round($halo * $units)}]
+  }
+}
+if {$band_top eq ""} {
+  lappend findings "no covariance bank bounds the south band"
+} else {
+  set band_top [tcl::mathfunc::min {*}$band_top]
+  foreach group $fabric_groups {
+    if {[dict exists $boxes $group]} {
+      lassign [dict get $boxes $group] x0 y0 x1 y1
+      if {$y0 < [$core yMin] || $y1 > $band_top} {
+        lappend findings [format "spare\[%d\] at y %.2f to %.2f um is outside the south band (%.2f to %.2f um)" \
+                            $group [um $y0] [um $y1] [um [$core yMin]] [um $band_top]]
+      }
+    }
+  }
+}
+
+# The south row's points nearest the middle of the south edge. A tie for the
+# last place admits either point, but every point nearer than the tie must
+# hold a fabric group.
+set middle [um [expr {([$die xMin] + [$die xMax]) / 2.0}]]
+set south {}
+for {set index 0} {$index < $grid_columns} {incr index} {
+  lappend south [list $index [expr {abs([lindex $points $index 0] - $middle)}]]
+}
+set south [lsort -real -index 1 $south]
+set last_distance [lindex $south [expr {[llength $fabric_groups] - 1}] 1]
+set fabric_points {}
+set nearer_points {}
+foreach entry $south {
+  lassign $entry index distance
+  if {$distance <= $last_distance + 0.001} {
+    if {$distance < $last_distance - 0.001} {
+      lappend nearer_points [llength $fabric_points]
+    }
+    lappend fabric_points [lindex $points $index]
+  }
+}
+set fabric_centres [dict create]
+foreach group $fabric_groups {
+  if {[dict exists $centres $group]} {
+    dict set fabric_centres $group [dict get $centres $group]
+  } else {
+    lappend findings "spare\[$group\] is not whole, so its place is not checked"
+  }
+}
+if {[dict size $fabric_centres] > 0} {
+  lassign [best_matching [candidates $fabric_centres $fabric_points]] fabric_largest fabric_owners
+  if {$fabric_largest eq ""} {
+    foreach group $fabric_owners {
+      lappend findings [format "spare\[%s\] at (%.2f, %.2f) is on none of the south-row points nearest the middle" \
+                          $group {*}[dict get $centres $group]]
+    }
+  } else {
+    foreach index $nearer_points {
+      if {![dict exists $fabric_owners $index]} {
+        lappend findings [format "no fabric group on the south-row point (%.2f, %.2f)" {*}[lindex $fabric_points $index]]
+      }
+    }
+  }
+}
+if {[dict size $clocks] == 0} {
+  lappend findings "no spare flops"
+}
+verdict $findings "spare flops unchanged, unloaded and on their clocks, fabric groups on the south row nearest the middle" \
+  "[join [lmap {port count} $clocks { list $count on $port }] {, }]"
+
+# ------------------------------------------------------------------------------
+# 6. Reach over the standard-cell area
+# ------------------------------------------------------------------------------
+
+# Manhattan distance transform on a raster of row pitch by at most the raster
+# step, seeded at the groups' boxes. The pass across rows measures from the
+# near edge of a group's row, half a pitch short of its centre.
+set rows [$block getRows]
+if {$rows eq "" || [dict size $boxes] == 0} {
+  fail "no rows or no whole group to measure the reach from"
+} else {
+  set row_pitch [[[lindex $rows 0] getSite] getHeight]
+  set row_count [expr {int(round(double([$core dy]) / $row_pitch))}]
+  set column_count [expr {int(ceil([um [$core dx]] / $raster))}]
+  set step [expr {[um [$core dx]] / $column_count}]
+  set pitch [um $row_pitch]
+  set left [um [$core xMin]]
+  set far 1e9
+
+  set seeds [dict create]
+  dict for {group box} $boxes {
+    lassign $box x0 y0 x1 y1
+    dict lappend seeds [expr {($y0 - [$core yMin]) / $row_pitch}] [list [um $x0] [um $x1]]
+  }
+  set empty [lrepeat $column_count $far]
+  set grid {}
+  for {set row 0} {$row < $row_count} {incr row} {
+    if {![dict exists $seeds $row]} {
+      lappend grid $empty
+      continue
+    }
+    set line $empty
+    foreach span [dict get $seeds $row] {
+      lassign $span x0 x1
+      set first [expr {max(0, int(floor(($x0 - $left) / $step - 0.5)))}]
+      set last [expr {min($column_count - 1, int(ceil(($x1 - $left) / $step - 0.5)))}]
+      for {set column $first} {$column <= $last} {incr column} {
+        set x [expr {$left + ($column + 0.5) * $step}]
+        set distance [expr {max(0.0, $x0 - $x, $x - $x1)}]
+        if {$distance < [lindex $line $column]} {
+          lset line $column $distance
+        }
+      }
+    }
+    for {set column 1} {$column < $column_count} {incr column} {
+      set carried [expr {[lindex $line [expr {$column - 1}]] + $step}]
+      if {$carried < [lindex $line $column]} {
+        lset line $column $carried
+      }
+    }
+    for {set column [expr {$column_count - 2}]} {$column >= 0} {incr column -1} {
+      set carried [expr {[lindex $line [expr {$column + 1}]] + $step}]
+      if {$carried < [lindex $line $column]} {
+        lset line $column $carried
+      }
+    }
+    lappend grid $line
+  }
+
+  set reach [lrepeat $row_count $empty]
+  for {set column 0} {$column < $column_count} {incr column} {
+    set edge $far
+    for {set row 0} {$row < $row_count} {incr row} {
+      set own [lindex $grid $row $column]
+      lset reach $row $column [expr {min($own, $edge + $pitch)}]
+      set edge [expr {min($own - $pitch / 2, $edge + $pitch)}]
+    }
+    set edge $far
+    for {set row [expr {$row_count - 1}]} {$row >= 0} {incr row -1} {
+      set own [lindex $grid $row $column]
+      if {$edge + $pitch < [lindex $reach $row $column]} {
+        lset reach $row $column [expr {$edge + $pitch}]
+      }
+      set edge [expr {min($own - $pitch / 2, $edge + $pitch)}]
+    }
+  }
+
+  # Largest figure over the raster points inside the rows
+  set worst -1.0
+  set worst_at {}
+  foreach placement_row $rows {
+    set box [$placement_row getBBox]
+    set row [expr {([$box yMin] - [$core yMin]) / $row_pitch}]
+    set first [expr {max(0, int(ceil(([um [$box xMin]] - $left) / $step - 0.5)))}]
+    set last [expr {min($column_count - 1, int(floor(([um [$box xMax]] - $left) / $step - 0.5)))}]
+    for {set column $first} {$column <= $last} {incr column} {
+      set distance [lindex $reach $row $column]
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_at [list [expr {$left + ($column + 0.5) * $step}] [um [expr {[$core yMin] + ($row + 0.5) * $row_pitch}]]]
+      }
+    }
+  }
+  set figure [format "farthest point of the standard-cell area, at (%.2f, %.2f), lies %.2f um from a group, limit %.1f um, raster %.3f x %.3f um" \
+                {*}$worst_at $worst $coverage_limit $step $pitch]
+  if {$worst > $coverage_limit} {
+    fail $figure
+  } else {
+    pass $figure
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {$failures > 0} {
+  puts "ci_spares: $failures failures"
+  exit 1
+}
+puts "ci_spares: every spare group whole, on its grid point and unconnected"
