@@ -98,7 +98,8 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 #   views      7_final.odb      -> VIEW_LEF and VIEW_LIB, one session for each
 #                                  VIEW_CORNER (SS with VIEW_LIB_FILES slow,
 #                                  then FF), read with VIEW_SDC, which is
-#                                  SDC_FILE without its drivers
+#                                  SDC_FILE without its drivers, and with
+#                                  VIEW_SPEF, the 7_final.spef of finish
 #
 # Two more scripts of the views stage write from 7_final.odb and 7_final.spef
 # the view constraints, one session for each VIEW_MODE and VIEW_CORNER
@@ -207,17 +208,18 @@ $(VIEW_SDC): $(call stamp,$(RESULTS)/1_synth.sdc)
 # $(1) script name under flow/
 view_inputs = $(call layout_inputs,$(FINAL).odb,$(1)) $(call stamp,$(VIEW_SHARED))
 
-VIEW_INPUTS = $(call view_inputs,views) $(call stamp,$(VIEW_SDC))
+VIEW_INPUTS = $(call view_inputs,views) $(call stamp,$(VIEW_SDC) $(FINAL).spef)
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib &: $(VIEW_INPUTS)
 	$(call run_layout,views_ss,flow/views.tcl,$(FINAL).odb,$(VIEWS)/$(DESIGN)_ss.lib, \
-	  VIEW_CORNER=SS VIEW_SDC='$(VIEW_SDC)' VIEW_LIB='$(VIEWS)/$(DESIGN)_ss.lib' \
+	  VIEW_CORNER=SS VIEW_SDC='$(VIEW_SDC)' VIEW_SPEF='$(FINAL).spef' VIEW_LIB='$(VIEWS)/$(DESIGN)_ss.lib' \
 	  VIEW_LEF='$(VIEWS)/$(DESIGN).lef' VIEW_LIB_FILES='$(SLOW_LIB_FILES)')
 	@test -s $(VIEWS)/$(DESIGN).lef || { echo "flow/views.tcl wrote no LEF"; exit 1; }
 
 $(VIEWS)/$(DESIGN)_ff.lib: $(VIEW_INPUTS)
 	$(call run_layout,views_ff,flow/views.tcl,$(FINAL).odb,$@, \
-	  VIEW_CORNER=FF VIEW_SDC='$(VIEW_SDC)' VIEW_LIB='$@' VIEW_LIB_FILES='$(FAST_LIB_FILES)')
+	  VIEW_CORNER=FF VIEW_SDC='$(VIEW_SDC)' VIEW_SPEF='$(FINAL).spef' VIEW_LIB='$@' \
+	  VIEW_LIB_FILES='$(FAST_LIB_FILES)')
 
 # The script compares every port's slacks from the view with those from the
 # working constraints, and fails on a difference or a warning.

@@ -13,13 +13,7 @@ set ::clock_tree_built 1
 read_sdc [env_needed VIEW_SDC]
 set_propagated_clock [all_clocks]
 source [env_needed SETRC_FILE]
-
-# Extracted again rather than read from the SPEF of the final stage, because
-# the released timing views were written so, and the read SPEF changes them
-# by up to 0.14 ps.
-extract_parasitics -ext_model_file [env_needed RCX_RULES]
-write_spef $reports_dir/views.spef
-read_spef $reports_dir/views.spef
+read_spef [env_needed VIEW_SPEF]
 
 set corner [string tolower [env_needed VIEW_CORNER]]
 write_timing_model -library_name ${design}_$corner -cell_name $design [env_needed VIEW_LIB]
