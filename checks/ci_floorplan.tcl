@@ -16,6 +16,7 @@ set chain_count         24
 set chain_spread        0.02
 set top_signal_layer    M7
 
+source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] common common.tcl]
 
 # ------------------------------------------------------------------------------
@@ -26,10 +27,7 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(R
 if {![file exists $database]} {
   error "no layout at $database"
 }
-read_lef $::env(TECH_LEF)
-foreach file [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
-  read_lef $file
-}
+read_lefs
 read_db $database
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -4,6 +4,7 @@
 
 set reach 1.0
 
+source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] common common.tcl]
 
 # ------------------------------------------------------------------------------
@@ -26,10 +27,7 @@ if {$databases eq ""} {
   error "no placed layout under $::env(RESULTS_DIR)"
 }
 
-read_lef $::env(TECH_LEF)
-foreach file [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
-  read_lef $file
-}
+read_lefs
 
 proc plain {inst} {
   return [string map {\\ {}} [$inst getName]]

@@ -16,6 +16,8 @@ set sdc [expr {[info exists ::env(FUNC_SDC_FILE)] ? $::env(FUNC_SDC_FILE) : "con
 set port_registers {cap_valid_q cap_data_q coef_valid_q coef_beat_q coef_data_q coef_commit_q
                     tdd_tx_strobe_q tdd_rx_strobe_q temp_code_q}
 
+source [file join [file dirname [info script]] .. flow common.tcl]
+
 # ------------------------------------------------------------------------------
 # One corner
 # ------------------------------------------------------------------------------
@@ -73,10 +75,7 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
   foreach file $::env([dict get $corners $corner]) {
     read_liberty $file
   }
-  read_lef $::env(TECH_LEF)
-  foreach file [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
-    read_lef $file
-  }
+  read_lefs
   read_db $database
   set ::clock_tree_built 1
   read_sdc $sdc

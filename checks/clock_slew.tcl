@@ -12,6 +12,8 @@ set modes   [dict create func [mode_sdc FUNC_SDC_FILE constraints/func.sdc] \
                          shift [mode_sdc SHIFT_SDC_FILE constraints/shift.sdc]]
 set corners [dict create slow LIB_FILES fast FAST_LIB_FILES]
 
+source [file join [file dirname [info script]] .. flow common.tcl]
+
 # ------------------------------------------------------------------------------
 # One mode and corner
 # ------------------------------------------------------------------------------
@@ -29,10 +31,7 @@ if {[info exists ::env(CLOCK_SLEW_MODE)]} {
   foreach file $::env([dict get $corners $corner]) {
     read_liberty $file
   }
-  read_lef $::env(TECH_LEF)
-  foreach file [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
-    read_lef $file
-  }
+  read_lefs
   read_db $database
   set ::clock_tree_built 1
   read_sdc [dict get $modes $mode]

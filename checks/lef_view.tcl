@@ -5,6 +5,7 @@
 set obstructed_layers {M1 M2 M3 M4 M5 M6 M7}
 set top_layer         M7
 
+source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] common common.tcl]
 
 # ------------------------------------------------------------------------------
@@ -15,7 +16,7 @@ set lef [expr {[info exists ::env(CHECK_LEF)] ? $::env(CHECK_LEF) : "$::env(RESU
 if {![file exists $lef]} {
   error "no LEF view at $lef"
 }
-read_lef $::env(TECH_LEF)
+read_lefs
 read_lef $lef
 set master [[ord::get_db] findMaster dpd_adapter]
 if {$master eq "NULL"} {

@@ -29,6 +29,8 @@ set arcs {
 }
 set arc_names {setup "setup" hold "hold" late "clock to output, late" early "clock to output, early"}
 
+source [file join [file dirname [info script]] .. flow common.tcl]
+
 proc ps {seconds} {
   return [sta::time_sta_ui $seconds]
 }
@@ -99,10 +101,7 @@ if {[info exists ::env(LIBERTY_VIEWS_SESSION)] && $::env(LIBERTY_VIEWS_SESSION) 
   foreach file $::env($::env(LIBERTY_VIEWS_LIBS)) {
     read_liberty $file
   }
-  read_lef $::env(TECH_LEF)
-  foreach file [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
-    read_lef $file
-  }
+  read_lefs
   read_db $::env(LIBERTY_VIEWS_DB)
   set ::clock_tree_built 1
   read_sdc $::env(LIBERTY_VIEWS_SDC)

@@ -5,6 +5,8 @@
 set slvt_limit 25.0
 set flavours   {LVT L RVT R SLVT SL}
 
+source [file join [file dirname [info script]] .. flow common.tcl]
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
@@ -13,10 +15,7 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(R
 if {![file exists $database]} {
   error "no layout at $database"
 }
-read_lef $::env(TECH_LEF)
-foreach file [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
-  read_lef $file
-}
+read_lefs
 read_db $database
 set block [ord::get_db_block]
 puts "check: $database"

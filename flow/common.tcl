@@ -52,6 +52,14 @@ foreach flavour {R L SL} {
 # checks/slvt_share.tcl holds it to the 25% budget.
 set repair_dont_use {}
 
+# Technology, cell and macro LEFs
+proc read_lefs {} {
+  read_lef [env_needed TECH_LEF]
+  foreach file [concat [env_needed SC_LEF] [env_needed MACRO_LEFS]] {
+    read_lef $file
+  }
+}
+
 proc read_views {} {
   define_corners slow fast
   foreach file [env_needed LIB_FILES] {
@@ -60,10 +68,7 @@ proc read_views {} {
   foreach file [env_needed FAST_LIB_FILES] {
     read_liberty -corner fast $file
   }
-  read_lef [env_needed TECH_LEF]
-  foreach file [concat [env_needed SC_LEF] [env_needed MACRO_LEFS]] {
-    read_lef $file
-  }
+  read_lefs
 }
 
 # ------------------------------------------------------------------------------

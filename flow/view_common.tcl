@@ -10,9 +10,6 @@ proc read_final_layout {{libraries {}}} {
   foreach file $libraries {
     read_liberty $file
   }
-  read_lef [env_needed TECH_LEF]
-  foreach file [concat [env_needed SC_LEF] [env_needed MACRO_LEFS]] {
-    read_lef $file
-  }
+  read_lefs
   read_db [env_needed STAGE_INPUT]
 }
