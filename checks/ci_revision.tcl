@@ -9,6 +9,7 @@ set high_master TIEHIx1_ASAP7_75t_R
 set low_master  TIELOx1_ASAP7_75t_R
 set prefix      u_registers.u_revision
 
+source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] common common.tcl]
 
 # ------------------------------------------------------------------------------
@@ -30,10 +31,7 @@ if {$database eq "" || ![file exists $database]} {
   error "no placed layout under $::env(RESULTS_DIR)"
 }
 
-read_lef $::env(TECH_LEF)
-foreach file [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
-  read_lef $file
-}
+read_lefs
 read_db $database
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

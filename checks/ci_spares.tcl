@@ -37,6 +37,7 @@ set spare_masters {
   u_tielo_1  TIELOx1_ASAP7_75t_R
 }
 
+source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] common common.tcl]
 
 # ------------------------------------------------------------------------------
@@ -58,10 +59,7 @@ if {$database eq "" || ![file exists $database]} {
   error "no placed layout under $::env(RESULTS_DIR)"
 }
 
-read_lef $::env(TECH_LEF)
-foreach file [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
-  read_lef $file
-}
+read_lefs
 read_db $database
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
