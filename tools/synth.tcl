@@ -60,7 +60,7 @@ if {[llength $clock_gates]} {
 # folds into the read logic.
 set spare_groups [get_cells -quiet spare*.u_group]
 set revision [get_cells -quiet *u_revision]
-set version_nets [get_nets -quiet *u_registers.version*]
+set version_nets [get_nets -quiet *u_registers.u_revision.version*]
 puts "synth.tcl: [llength $spare_groups] spare groups, [llength $revision] revision blocks, [llength $version_nets] version nets"
 if {![llength $spare_groups] || [llength $revision] != 1 || [llength $version_nets] != 8} {
   puts stderr "synth.tcl: spare groups, the revision block or the version nets not found"
