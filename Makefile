@@ -25,7 +25,7 @@ design_value = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN
 
 RTL_FILES := $(call design_value,["files"])
 
-.PHONY: all synth floorplan place cts route eco finish views flow signoff release-1-1 \
+.PHONY: all synth floorplan place cts route eco finish views flow signoff release-1-1 picture \
         sim equiv equiv-frozen early ci ci-signoff ci-checks checks scan-shift xcheck clean FORCE
 
 all: flow
@@ -114,7 +114,7 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 #
 # A stage reruns when the content of its input checkpoint, its script, the
 # shared scripts under flow/ (every file there but the stage scripts, the
-# picture script and flow/view_common.tcl), the constraints or the kit
+# picture scripts and flow/view_common.tcl), the constraints or the kit
 # settings change. flow/view_common.tcl is an input of the views stage only,
 # so that a change there reruns no stage before it. A stage fails unless its
 # script exits 0 and writes STAGE_OUTPUT.
@@ -123,7 +123,7 @@ LAYOUT_STAGES  := floorplan place cts route eco finish views
 VIEW_SCRIPTS   := flow/view_sdc.tcl flow/view_placement.tcl
 VIEW_SHARED    := flow/view_common.tcl
 STAGE_SCRIPTS  := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl) $(VIEW_SCRIPTS)
-FLOW_SHARED    := $(filter-out $(STAGE_SCRIPTS) $(VIEW_SHARED) flow/picture.tcl,$(wildcard flow/*))
+FLOW_SHARED    := $(filter-out $(STAGE_SCRIPTS) $(VIEW_SHARED) flow/picture.tcl flow/spare_map.py,$(wildcard flow/*))
 SETTINGS_layout = $(LAYOUT_SETTINGS)
 
 layout_inputs = $(call stamp,$(1) flow/$(2).tcl $(FLOW_SHARED) $(RESULTS)/1_synth.sdc $(SHIFT_SDC)) \
@@ -230,6 +230,16 @@ $(foreach mode,$(VIEW_MODES), \
 $(VIEWS)/$(DESIGN)_placement.tcl: $(call view_inputs,view_placement)
 	$(call run_layout,view_placement,flow/view_placement.tcl,$(FINAL).odb,$@,VIEW_PLACEMENT_OUTPUT='$@')
 	@grep -h '^view_placement: ' $(LOGS)/view_placement.log
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The layout picture of the README and the map of the spare groups and
+# revision cells in the integration notes, both from the final DEF
+picture: $(FINAL).def
+	$(call draw_layout,$(FINAL).def,doc/images/layout.png)
+	python3 flow/spare_map.py --def $(FINAL).def --lef $(SC_LEF) $(MACRO_LEFS) --out doc/images/spares.svg
 
 # ----------------------------------------------------------------------------
 # Flow, sign-off and project checks
