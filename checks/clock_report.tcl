@@ -86,6 +86,7 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
   set block [ord::get_db_block]
   set flops {}
   set macros {}
+  set spares [dict create clk_core {} hclk {}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -101,7 +102,14 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
       continue
     }
     set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [clock_root $clock_pin] ne "clk_core"} {
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set root [clock_root $clock_pin]
+    if {[string match {spare\[*} [plain $inst]] && [dict exists $spares $root]} {
+      dict lappend spares $root [arrival $inst CLK]
+    }
+    if {$root ne "clk_core"} {
       continue
     }
     lappend flops [list [plain $inst] [register_name $inst] [arrival $inst CLK]]
@@ -143,6 +151,15 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
     puts $report [format "%-60s %10.2f %10.2f" $pin $time [expr {$mean - $time}]]
   }
   close $report
+  foreach root {clk_core hclk} {
+    set times [dict get $spares $root]
+    if {$times eq ""} {
+      puts "result spares $corner $root 0 0 0"
+    } else {
+      puts [format "result spares %s %s %d %.2f %.2f" $corner $root [llength $times] \
+              [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+  }
   if {$offsets eq ""} {
     error "no macro clock pins on clk_core in $database"
   }
@@ -161,6 +178,7 @@ set report_dir $::env(RESULTS_DIR)/reports/clock_report
 file mkdir $report_dir
 puts "check: $database"
 
+set spare_flops 200
 set failures 0
 dict for {corner libraries} $corners {
   set report $report_dir/$corner.txt
@@ -178,6 +196,26 @@ dict for {corner libraries} $corners {
   puts [format "%s: %d port registers from %+.1f to %+.1f ps about the mean (%s, %s)" \
           $corner $ports $early $late $early_pin $late_pin]
 
+  # Spare flops hang on the trees of their own clock.
+  set spare_count 0
+  foreach root {clk_core hclk} {
+    if {![regexp -line "^result spares \\S+ $root (\\d+) (\\S+) (\\S+)\$" $result -> count_root low_root high_root]} {
+      error "no spare flop figures for $root at $corner"
+    }
+    set line [format "%s: %d spare flops on the %s tree, arrival %.1f to %.1f ps" $corner $count_root $root $low_root $high_root]
+    if {$count_root == 0} {
+      puts "FAIL: $line"
+      incr failures
+    } else {
+      puts "pass: $line"
+    }
+    incr spare_count $count_root
+  }
+  if {$spare_count != $spare_flops} {
+    puts "FAIL: $corner: $spare_count spare flops on the clock trees, $spare_flops in the design"
+    incr failures
+  }
+
   set line [format "%s: macro clock %.1f ps ahead of the flop mean at %d pins (%.1f to %.1f ps), designed %.0f ps" \
               $corner $offset $macros $least $most $macro_offset]
   if {$least <= 0.0} {
@@ -189,7 +227,7 @@ dict for {corner libraries} $corners {
 }
 
 if {$failures > 0} {
-  puts "clock_report: $failures corners with a macro clocked late"
+  puts "clock_report: $failures failures"
   exit 1
 }
-puts "clock_report: every macro clock leads the flops' mean arrival at every corner"
+puts "clock_report: every macro clock leads the flops' mean arrival and every spare flop is on a tree, at every corner"
