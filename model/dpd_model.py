@@ -655,7 +655,7 @@ class Adapter:
             self.statistics.overruns += 1
             return False
 
-        self.armed = False
+        self.armed = bool(self.ctrl & AUTO_ARM)
         self.capturing = half
         self.half_temperature[half] = self.temp_code
         return True
