@@ -132,6 +132,15 @@ class Scenario:
         if not self.model.start_capture(temperature):
             raise RuntimeError(f"{self.name}: a capture that the script relies on is not taken")
 
+    def half_polled(self, temperature, beats):
+        """A HALF with a POLL of STATUS while its capture runs."""
+        self.half_started(temperature, beats)
+        status = self.model.status()
+        if not status & model.CAPTURING or status & model.BUSY:
+            raise RuntimeError(f"{self.name}: the poll needs a running capture and an idle engine")
+        self.emit(POLL, STATUS, status)
+        self.model.finish_capture(beats)
+
     def half_after_rx(self, lead, temperature, beats):
         """An RX strobe with DRIFT_AUTO, then a HALF whose strobe comes `lead` cycles later.
 
@@ -291,7 +300,7 @@ def alternate_s():
     scenario.write(CMD, model.ARM)
     for half, s in enumerate((4, 12, 4, 12)):
         scenario.write(CONFIG, config_word(s, shifts, 1))
-        scenario.half(0x300 + half, beats[half * model.HALF_LENGTH:(half + 1) * model.HALF_LENGTH])
+        scenario.half_polled(0x300 + half, beats[half * model.HALF_LENGTH:(half + 1) * model.HALF_LENGTH])
         scenario.expect_set()
     scenario.settle()
 
