@@ -652,7 +652,9 @@ table.
 Run               Content
 ================  ==============================================================
 ``basic``         Restart, one half of eight updates
-``alternate_s``   Four halves of one update, s alternating between 4 and 12
+``alternate_s``   Four halves of one update, s alternating between 4 and 12,
+                  captured with AUTO_ARM set and STATUS polled while each
+                  capture runs, which must show ARMED with CAPTURING
 ``saturation``    Overdrive at s = 4 and b = 3, 5, 7 until a limited update
                   finds a negative alpha and Q and the coefficients saturate,
                   with the counter, the flags and irq checked, then a restart
