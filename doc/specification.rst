@@ -379,6 +379,8 @@ Module                   Function
 ``dpd_sequencer``        Update schedule, bank addressing, restart and drift control
 ``dpd_registers``        Register file and core half of the crossing
 ``dpd_ahb_slave``        AHB-Lite slave and fabric half of the crossing
+``dpd_revision``         Version field of the ID from eight tie pairs
+``dpd_spare_group``      Spare cells for metal-only fixes (100 copies)
 Wrappers                 ``dpd_covariance_bank``, ``dpd_capture_bank``,
                          ``dpd_slope_table``, ``dpd_clock_gate``, ``dpd_sync``,
                          ``dpd_reset_sync``
@@ -590,6 +592,7 @@ column to a central spine, out to two lane columns, and back through the north
 band to the west edge. The regions of the frozen outline are listed in the
 following table, with x from the west edge and y from the south edge, rounded
 to 0.1 um.
+
 ================  ==============  ==============  ==========================================
 Region            x (um)          y (um)          Contents
 ================  ==============  ==============  ==========================================
@@ -602,7 +605,8 @@ Spine             82.4 to 96.4    34.2 to 174.6   basis, gain unit, sequencer
 Lanes 2 and 3     96.4 to 138.7   34.2 to 174.6   each lane facing its two banks
 Bank column B     139.7 to 148.1  34.2 to 174.6   covariance banks 4 to 7, R0, pins west
 North band        30.8 to 148.1   174.6 to 207.6  coefficient store, slope table
-South band        30.8 to 148.1   1.1 to 34.2     register bus slave, registers, south ports
+South band        30.8 to 148.1   1.1 to 34.2     register bus slave, registers, south ports,
+                                                  revision cells
 ================  ==============  ==============  ==========================================
 
 Each lane's bank-port, pipeline and accumulator registers are placed by script
@@ -623,15 +627,179 @@ from it early by a designed offset, which serves the 218 ps macro read and the
 8 Test
 ======
 
-Every flop is swapped for its scan twin after the floorplan, and 24 chains are
-stitched by location after a first global placement, with lengths within 2% of
-each other. A chain that changes clock domain does so once, through a lockup
+Every flop of the design is swapped for its scan twin after the floorplan,
+and 24 chains are stitched by location after a first global placement, with
+lengths within 2% of each other. The spare flops of section 9 are in no
+chain. A chain that changes clock domain does so once, through a lockup
 latch. Each clock gate is an ICG cell with its test enable on ``scan_en``. The
 scan ports exist in the RTL with the outputs tied low, so the RTL and the
 netlist have the same ports.
 
-9 Verification
-==============
+9 Spare Cells and Revision Field
+================================
+
+Release 2.0 is a new set of base layers with the function, outline, ports,
+pins and pin order of release 1.1, which it replaces in the chip. It adds 100
+groups of spare cells and takes the version field of the ID from eight pairs
+of tie cells, so that a later fix can be made in the metal layers alone.
+
+9.1 Spare Groups
+----------------
+
+A spare group (``dpd_spare_group``) contains the RVT kit cells listed in the
+following table.
+
+============================  ========================  =====  ==========
+Instances                     Kit cell                  Count  Width (um)
+============================  ========================  =====  ==========
+``u_nand2_0``, ``u_nand2_1``  ``NAND2x1_ASAP7_75t_R``   2      0.324
+``u_nor2_0``, ``u_nor2_1``    ``NOR2x1_ASAP7_75t_R``    2      0.324
+``u_inv_0``, ``u_inv_1``      ``INVx1_ASAP7_75t_R``     2      0.162
+``u_aoi22``                   ``AOI22x1_ASAP7_75t_R``   1      0.540
+``u_oai22``                   ``OAI22x1_ASAP7_75t_R``   1      0.540
+``u_xor2``                    ``XOR2x2_ASAP7_75t_R``    1      0.594
+``u_ao21``                    ``AO21x1_ASAP7_75t_R``    1      0.324
+``u_buf``                     ``BUFx2_ASAP7_75t_R``     1      0.270
+``u_dff_0``, ``u_dff_1``      ``DFFHQNx1_ASAP7_75t_R``  2      1.080
+``u_tielo_0``, ``u_tielo_1``  ``TIELOx1_ASAP7_75t_R``   2      0.162
+============================  ========================  =====  ==========
+
+The 15 cells are placed as one run in one row, 6.372 um wide and 0.27 um
+tall, which is 1.72 um2. Every gate and flop input is tied to one of the
+group's two TIELO cells, 13 inputs on each, well under the flow's fanout
+limit of 24. Every output is left open. ``u_dff_0`` is clocked by
+``clk_core``. ``u_dff_1`` is clocked by ``clk_fabric`` (port ``hclk``) in
+groups 0 to 4 and by ``clk_core`` in the others, so that a fix to the
+register bus slave finds flops of its own clock nearby.
+
+The top level holds the groups as ``spare[G].u_group`` for G = 0 to 99, which
+is 1,500 cells and 172 um2, about 1.2% of the cell area. They raise the
+utilization from 62.9% to about 63.5% (estimate, until the layout figure of
+run R26). Synthesis keeps every spare instance under dont_touch, because a
+cell whose outputs nothing reads is otherwise removed.
+
+9.2 Grid
+--------
+
+Every point of the standard-cell area must lie within 15 um of a spare group,
+measured as Manhattan distance to the group's outline. The core (146.988 by
+206.550 um) is divided into C columns and R rows, and one group is centred in
+each cell of that division. On such a lattice of pitch px by py, with a group
+w = 6.372 um wide and h = 0.27 um tall, the farthest point of open area lies
+(px - w) / 2 + (py - h) / 2 from a group. No lattice of fewer than 96 points
+gives less than 15 um. A point that falls on a macro or its 1 um halo has its
+group moved to the nearest free run, which widens the figure, so the lattice
+needs some margin under the limit. The candidates are listed in the
+following table, as C by R.
+
+=======  ======  =============  ===========  ==========================================
+Grid     Groups  Pitch (um)     Figure (um)  Outcome
+=======  ======  =============  ===========  ==========================================
+8 x 12   96      18.37 x 17.21  14.47        0.53 um margin, and the fabric groups lie
+                                             up to 46 um from the middle of the south
+                                             edge
+7 x 14   98      21.00 x 14.75  14.55        0.45 um margin
+9 x 11   99      16.33 x 18.78  14.23        The groups moved off the macros leave
+                                             points near the slope table about 15.6 um
+                                             from a group (estimate)
+11 x 9   99      13.36 x 22.95  14.84        0.16 um margin
+10 x 10  100     14.70 x 20.66  14.36        Chosen, 0.64 um margin
+=======  ======  =============  ===========  ==========================================
+
+The 10 by 10 grid keeps the largest margin of the candidates that stay within
+the limit, for four groups (7 um2) more than the smallest. Twenty of its
+points fall on a macro or its halo (eight on the capture banks and six on each
+covariance bank column), and their groups move by up to 15.6 um. On the
+layout the spare check (``checks/ci_spares.tcl``) finds the farthest point of
+the standard-cell area 14.30 um from a group.
+
+Groups 0 to 4, which carry the ``clk_fabric`` flops, take the five points of
+the southernmost row nearest the middle of the south edge, where the register
+bus pins are. The fifth point is one of two at 36.75 um from the middle.
+
+9.3 Placement
+-------------
+
+The groups are placed before global placement and locked. A group whose point
+is free is placed there before the slice registers, which then step round it.
+The 20 groups whose points lie on a macro or its halo take the nearest free
+run once the slice and port registers have their sites. The spare check
+matches groups to points one to one, with each group within 7 um of its
+point, or within 16 um where the point lies on a macro or its halo.
+
+The spare gates, the ties and the tie nets are marked dont_touch in the
+layout, so no later step buffers, resizes or moves them. The spare flops are
+not marked, because the clock tree builder refuses a dont_touch sink. They
+keep their cell because no timing path passes through them. The scan swap and
+the chain stitching skip the spare flops by instance name, and the removal of
+unloaded tie cells after scan insertion skips the spare and revision cells by
+instance name.
+
+9.4 Revision Field
+------------------
+
+The version field of the ID (bits 15:8) comes from eight pairs of tie cells
+in ``dpd_revision`` (instance ``u_registers.u_revision``). Bit K has the
+TIEHI cell ``u_bitK_hi`` (``TIEHIx1_ASAP7_75t_R``) and the TIELO cell
+``u_bitK_lo`` (``TIELOx1_ASAP7_75t_R``), and its net
+``u_registers.u_revision.version[K]`` is driven by one of them. Release 2.0
+drives bits 0 and 1 from their TIEHI cells and bits 2 to 7 from their TIELO
+cells, which gives version 0x03. Releases 1.0 and 1.1 read 0x01 and 0x02 from
+constants in the register read logic. The interface description (section 3.1)
+lists the ID of each release.
+
+Synthesis keeps the 16 cells and the eight version nets under dont_touch.
+Without it the cells are removed and the version folds into the read logic.
+Each version net then runs from its tie cell into one gate of the ID read
+logic.
+
+The core's read data register (``u_registers.rdata_q``) is placed as four
+runs of eight bits under the bus pins in the south band, and the eight pairs
+start as one run beside it, which draws the ID read gates into the south band
+during global placement. Each pair is then locked beside the gate that reads
+its bit, inside the south band and 3 um clear of the covariance banks. The
+pairs and the version nets are marked dont_touch before global placement.
+The revision check (``checks/ci_revision.tcl``) requires the two cells of a
+pair within 2 um of each other and each pair within 10 um of a load of its
+bit, and compares the version that the layout's connections give with the ID
+that the testbench expects.
+
+9.5 Constant and Unloaded Pins
+------------------------------
+
+The spare and revision cells hold the constant and unloaded pins listed in the
+following table. The sign-off structure check reports none of them, so the
+sign-off configuration names none of them, and their reasons are given here.
+
+====================  ===============  ==========================================
+Pins                  State            Reason
+====================  ===============  ==========================================
+Spare gate inputs     Tied low         A defined level, so that the gate draws no
+                                       crowbar current and no pin is undriven
+Spare flop D          Tied low         As for the gate inputs
+Spare gate outputs    Open             A spare loads nothing until a fix takes it
+Spare flop QN         Open             As for the gate outputs
+Spare flop CLK        On a clock tree  A fix needs no new clock wire, and the
+                                       tree keeps its balance
+Unused revision cell  Open             A later version change needs no new cell
+Version bit nets      Constant from a  The constant stays a net that a metal
+                      tie cell         change can move to the other cell
+====================  ===============  ==========================================
+
+9.6 Metal-Only Changes
+----------------------
+
+A later fix in metal alone changes only wiring and vias on M1 to M7. It may
+connect spare cells, taking their inputs off the tie nets and loading their
+outputs, and it may move a version net from one cell of its pair to the
+other. It adds, removes, moves and resizes no cell, and it keeps the ports,
+pins, pin order, outline, placement and clock tree of release 2.0, which its
+sign-off holds as frozen. A spare flop therefore keeps the clock that it is
+on. Each metal-only release sets a new version, so that software can tell the
+revisions apart.
+
+10 Verification
+===============
 
 The reference model (``model/dpd_model.py``) is bit-exact to sections 3 and 4.
 It checks Q[r][c] = conj(Q[c][r]) after every update, and
@@ -683,9 +851,10 @@ The project's own checks under ``checks/`` cover the targets that sign-off
 does not measure: the scan shift through every chain on the final netlist, a
 four-state run in which no control output is unknown after reset, the
 floorplan and scan targets, the slice sites, the SLVT share, the clock tree
-report and the routed layout in CI.
+report, the spare groups and revision cells of section 9, and the routed
+layout in CI.
 
-10 Budgets
+11 Budgets
 ==========
 
 The main budgets are listed in the following table.
