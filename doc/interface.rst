@@ -151,7 +151,7 @@ ignored, both with OKAY.
 ==============  ===============  ======  ======================================
 Address         Name             Access  Reset
 ==============  ===============  ======  ======================================
-0x000           ID               RO      0xD9DA_0204
+0x000           ID               RO      0xD9DA_0304
 0x004           CTRL             RW      0
 0x008           CONFIG           RW      0x01F9_6428 (s = 8, b = 2, 4, 6, U = 505)
 0x00C           P0               RW      0x1000 (p0 = 16.0)
@@ -178,7 +178,7 @@ The fields are listed in the following table. Unlisted bits read 0.
 Register         Bits     Field
 ===============  =======  ===================================================
 ID               31:16    0xD9DA
-                 15:8     Version, 0x02 (0x01 in release 1.0)
+                 15:8     Version, 0x03 (section 3.1)
                  7:0      L, the number of lanes (4)
 CTRL             0        ENABLE: the engine may take full halves
                  1        AUTO_ARM: re-arm the capture after each capture
@@ -251,6 +251,32 @@ Read SLOPE_Q   Returns the latched Q
 Write SLOPE_I  Holds I
 Write SLOPE_Q  Writes the held I and this Q to the entry of this address
 =============  ==========================================================
+
+3.1 Version
+-----------
+
+The version field of ID (bits 15:8) is set by wiring, not by a register. Bit
+K is driven by one cell of a pair of tie cells, the TIEHI cell
+``u_registers.u_revision.u_bitK_hi`` or the TIELO cell
+``u_registers.u_revision.u_bitK_lo``, through the net
+``u_registers.u_revision.version[K]``. The version of each release is listed
+in the following table, with the ID at four lanes.
+
+=======  =======  =============
+Release  Version  ID
+=======  =======  =============
+1.0      0x01     0xD9DA_0104
+1.1      0x02     0xD9DA_0204
+2.0      0x03     0xD9DA_0304
+=======  =======  =============
+
+Release 2.0 drives bits 0 and 1 from their ``_hi`` cells and bits 2 to 7 from
+their ``_lo`` cells. A metal-only change sets a new version by moving the net
+of each bit that changes to the other cell of its pair, in wiring and vias
+on M1 to M7 alone. A change from 0x03 to 0x04, for example, moves
+``version[0]`` and ``version[1]`` from ``u_bit0_hi`` and ``u_bit1_hi`` to
+``u_bit0_lo`` and ``u_bit1_lo``, and ``version[2]`` from ``u_bit2_lo`` to
+``u_bit2_hi``.
 
 4 Requests That Meet
 ====================
