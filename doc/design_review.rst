@@ -192,3 +192,85 @@ fault by the specification:
   from at its start, so the half being finished is never the one tested.
 * The sequencer takes a half from its registered copy of HALFn_FULL, one
   cycle after the bit sets, and never while a drift step is pending or runs.
+
+6 Review of Release 1.1 and Plan of Release 2.0
+===============================================
+
+Release 1.1 was read as a hand-off, from its run records R24 and R25, its ECO
+stage, its sign-off configuration and the README. It holds one fault for a
+production block, finding 1 below. The plan of release 2.0 (specification,
+section 9) was then read by one reviewer for faults in ordinary operation, at
+limits and mode changes, and against the budgets, from the flow scripts, the
+synthesis manual and the sign-off command's help. The reviewer ran no flow.
+Every budget held, with about 1.7 um2 a group, utilization from 62.9% to
+about 63.5%, chains still within 2%, about 1.2% more clock sinks and about
+0.3 mW more power (an estimate). Six faults were found in the plan, and the
+plan was changed as each fix says. The findings are listed in the following
+table with the test or run that covers each. The spare check is
+``checks/ci_spares.tcl`` and the revision check ``checks/ci_revision.tcl``.
+
+====  ========  ==========================================  ====================================  ======================================
+No.   Severity  Failing case                                Fix                                   Covered by
+====  ========  ==========================================  ====================================  ======================================
+1     Medium    Releases 1.0 and 1.1 carry no spare cells,  Release 2.0 carries 100 spare groups  Spare and revision checks on the
+                and the ID version is a constant folded     on a grid and takes the version from  layout of release 2.0 (run R26). The
+                into the register read logic, so any fix    tie pairs that a metal change can     rehearsal of a metal-only fix as
+                after tape-out needs new base layers, as    move (specification, section 9).      release 2.1 has not been done.
+                the 15 gates that release 1.1 added did.
+2     High      Synthesis removes a cell whose outputs      Synthesis keeps every spare and       Synthesis log, whose netlist holds the
+                nothing reads unless the instance is kept,  revision instance and the eight       100 groups and the 16 revision cells,
+                and the synthesis script kept only the      version nets under dont_touch.        with each version net running from its
+                clock gates, so no spare group or tie cell                                        tie cell into one gate. Revision
+                would reach the netlist. Keeping the                                              check.
+                revision module alone still folds the
+                version into the read multiplexer.
+3     High      The scan swap takes every sequential cell   The swap and the stitching skip the   Spare check (flops unchanged and
+                but clock gates and latches for a           spare flops by instance name.         unloaded, no scan pins). Scan report
+                register, replaces it with a scan flop and                                        of release 2.0 (24 chains of 675 to
+                stitches it, so all 200 spare flops would                                         676 registers, no spare flop in any).
+                lose their place and join the chains with
+                loaded outputs.
+4     High      After scan insertion the flow removes       That removal skips the revision and   Revision check (both cells of every
+                every tie cell without a load, so the       spare cells by name.                  pair present) on the final layout (run
+                unused cell of each revision pair is gone                                         R26).
+                after placement, and a later version
+                change would have to add a cell to the
+                base layers.
+5     Medium    The sign-off structure check reports only   No allow entry names them. The        Structure check of the sign-off run of
+                latches, loops, constant output ports,      specification (section 9.5) gives     release 2.0 (run R26).
+                unread input ports, undriven pins and       the reason for each constant or
+                contended nets, and fails an allow entry    unloaded pin.
+                that matches no finding, so allow entries
+                for the spare or revision cells would fail
+                it.
+6     Medium    With every spare flop on clk_core, a fix    The second flop of each of the five   Spare check (clock of every spare
+                to the register bus slave that needs a      groups nearest the bus pins is on     flop, fabric groups on the south row
+                state bit on clk_fabric finds none, and     clk_fabric.                           nearest the middle).
+                moving a flop's clock pin to the other
+                tree changes the frozen clock tree.
+7     Medium    CI and the full sign-off run still applied  The ECO stage, the patch and the      CI on the first landing of release
+                the patch of release 1.1 to a copy of the   sign-off configuration of release     2.0.
+                RTL. Its hunk expects version 0x01 and      1.1 are removed, and releases 1.0
+                fails on the RTL of release 2.0, which      and 1.1 are rebuilt from their
+                already holds the change, so CI fails at    release commits.
+                the first landing.
+====  ========  ==========================================  ====================================  ======================================
+
+The reviewer also named the following cases without a worked failure. What
+is known of each is given with it.
+
+* The D pin of a spare flop, tied low, could show as an unconstrained
+  endpoint if the timer disables the setup check at a constant pin. Nothing
+  shows it yet. The sign-off check that nothing is unconstrained, in run R26,
+  settles it.
+* Repair could buffer a tie cell that drives more inputs than the fanout
+  limit. Each spare tie drives 13 inputs against the limit of 24, and each
+  version net one gate. The spare ties, their nets and the version nets are
+  dont_touch from placement on. A buffer on a spare tie net fails the spare
+  check, which requires every spare input on a tie of its own group, and a
+  buffer on a version net fails the revision check.
+* The equivalence proof of a later metal-only fix may not pair a reused spare
+  flop with the register of its new RTL name. In release 2.0 the RTL
+  instantiates every spare flop, so each has the same name in the RTL and the
+  netlist. A fix that reuses one is tested only by the rehearsal of release
+  2.1, which has not been done.
