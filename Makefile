@@ -250,8 +250,9 @@ flow: route
 # Every script directly under checks/ is a project check, run from the
 # repository root: Python with python3, shell with bash, Tcl in the layout
 # tool. One that exits other than 0 fails. Those named checks/ci_* need only
-# the flow through routing and run in CI as well. The Tcl checks source the
-# west pin order and their verdicts from checks/common/, which holds no check.
+# the flow through routing and run in CI as well. The Tcl checks read the
+# LEFs through flow/common.tcl, and source the west pin order and their
+# verdicts from checks/common/, which holds no check.
 CHECK_SCRIPTS    = $(sort $(wildcard checks/*.py checks/*.sh checks/*.tcl))
 CI_CHECK_SCRIPTS = $(filter checks/ci_%,$(CHECK_SCRIPTS))
 
