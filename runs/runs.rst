@@ -8,11 +8,11 @@ Runs
 
 Every run that decided something is listed in the following table, with the
 commit it was made from. ``signoff.csv`` beside this file holds the figures
-of R21 for release 1.0 and of R24 for release 1.1, written by the sign-off
-command's ``--record``. Setup and hold are the flow's own figures on
-extracted wires at the stage reached, unless the row says sign-off; WNS and
-TNS are for setup. Figures that involve the SRAM macros rest on their
-typical-only views and are estimates. Each run has a record beside this file.
+of R26 for release 2.0, written by the sign-off command's ``--record``.
+Setup and hold are the flow's own figures on extracted wires at the stage
+reached, unless the row says sign-off; WNS and TNS are for setup. Figures
+that involve the SRAM macros rest on their typical-only views and are
+estimates. Each run has a record beside this file.
 
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 Run    Commit    Stage reached           WNS (ps)    TNS (ns)  Hold (ps)   Overflow  DRC   Cells   Area (um2)
@@ -42,6 +42,7 @@ R22    602e42d   bench cases (13)        n/a         n/a       n/a         n/a  
 R23    7240846   release, clean clone    +19.6       0.0       +7.5        n/a       0     90508   18978 (8)
 R24    5139b05   ECO, sign-off (14)      +16.2       0.0       +7.5        n/a       0     90523   18980 (8)
 R25    9945362   release 1.1, clean      +16.2       0.0       +7.5        n/a       0     90523   18980 (8)
+R26    0cacf12   2.0, sign-off (15)      +19.9       0.0       +8.2        n/a       0     92161   19163 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
@@ -66,3 +67,5 @@ Notes on the table:
 13. The drift-step strobe case and the answers to the mutant survivors.
 14. Release 1.1, an ECO of 15 gates on the layout of R21 as R23 rebuilt it,
     signed off with its own configuration.
+15. Release 2.0, new base layers with 100 spare groups and the revision
+    cells, with pins and outline compared with release 1.1's final layout.
