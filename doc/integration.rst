@@ -11,31 +11,33 @@ It fits a 32-term memory polynomial to the reference and observation samples
 of one transmit chain by exponentially weighted RLS and writes the
 predistorter coefficients back to the DFE neighbor. The chip carries eight
 copies, one per transmit chain. Each copy is a flat ASAP7 hard macro of
-149.148 by 208.710 um with 13 SRAM macros and 90,523 placed standard cells (R24),
+149.148 by 208.710 um with 13 SRAM macros and 92,161 placed standard cells (R26),
 closed at 1474.56 MHz at the SS corner (0.63 V, 100 C), with hold also
 checked at FF (0.77 V, 0 C).
 
 The function is given in the DPD Adapter Block Specification and the ports
 and registers in the DPD Adapter Interface. This document gives what the
 chip needs to place, clock, reset, power, test and program the block. The
-views to use are those of release 1.1 (commit 9945362, release runs R25),
-the layout of run R24, an ECO that adds 15 gates to the layout of release
-1.0 (run R21, release runs R23) and keeps its ports, pins, pin order,
-outline, placement and clock tree, as the sign-off command's frozen check
-shows. Both layouts gave SIGNOFF PASS. A
-figure marked R21 was measured on release 1.0 and holds for release 1.1 as
-well, and R24 marks one that the ECO changed or that was measured again on
-it. Section 10 lists the revisions. Figures that involve the SRAM macros
-rest on their typical-only views and are estimates.
+views to use are those of release 2.0 (the release commit RELEASE_COMMIT,
+release runs R27), built from the layout of run R26. Release 2.0 is a new set
+of base layers with the function of release 1.1, 100 groups of spare cells
+and eight pairs of revision cells, so that a later fix can be made in metal
+alone (section 9). Its ports, pins, pin order and outline equal those of
+release 1.1, as the sign-off command's frozen check against the final layout
+of release 1.1 shows, so it takes the place of release 1.1 in the chip. The
+layout of R26 gave SIGNOFF PASS. A figure marked R21 was measured on release
+1.0 and still holds for release 2.0, and R26 marks one that was measured on
+the layout of release 2.0. Section 11 lists the revisions. Figures that
+involve the SRAM macros rest on their typical-only views and are estimates.
 
 1 Hand-off Views
 ================
 
 The block is delivered as a hard macro named ``dpd_adapter``. The views of
-release 1.1 are built by ``make eco1`` from the ECO's final routed database
-of a clean checkout into ``build/dpd_adapter_eco1/views/``, and those of
-release 1.0 by ``make views`` into ``build/dpd_adapter/views/``. Both sets
-have the files listed in the following table.
+release 2.0 are built by ``make views`` from the final routed database of a
+clean checkout into ``build/dpd_adapter/views/``, with the files listed in
+the following table. The views of releases 1.0 and 1.1 are built from their
+own release commits (section 11).
 
 =========================  ========================================================
 View                       File
@@ -52,14 +54,15 @@ Placement script           ``dpd_adapter_placement.tcl``
 =========================  ========================================================
 
 Each Liberty view is written in a session with only its own corner loaded and
-from constraints without the port driving cells, so the clock-to-output of
-the fast view is the fast corner's own. The setup and hold constraints of a
-view already include the 5% derates, and its delays do not, so the chip must
-derate the delays of the block's instance as it derates its own cells, and
-not its timing checks. ``checks/liberty_views.tcl`` holds named port arcs of
-both views to flat timing of the routed block within 2 ps. The SRAM macros
-have typical views only, so every timing figure that involves them is an
-estimate.
+from constraints without the port driving cells, so the clock-to-output of the
+fast view is the fast corner's own. Both Liberty views are timed on the
+parasitics of the SPEF view, with no extraction of their own. The setup and
+hold constraints of a view already include the 5% derates, and its delays do
+not, so the chip must derate the delays of the block's instance as it derates
+its own cells, and not its timing checks. ``checks/liberty_views.tcl`` holds
+named port arcs of both views to flat timing of the routed block within 2 ps.
+The SRAM macros have typical views only, so every timing figure that involves
+them is an estimate.
 
 The constraints of each mode are written for each corner, because the port
 delays are numbers: each budget plus the clock's arrival at the block's
@@ -77,24 +80,24 @@ instance path with its divider and ``dpd_adapter_origin`` to the lower left
 corner of the block's die in um.
 
 The Liberty views were compared with flat timing of the routed block by
-``checks/liberty_views.tcl`` on the layout of release 1.1 (R24), each corner
+``checks/liberty_views.tcl`` on the layout of release 2.0 (R26), each corner
 in sessions of its own, for the port arcs in the following table, in ps,
 with one edge of each arc. The check covers both edges, and no arc differed
-by more than 0.66 ps (0.67 ps on release 1.0, R21).
+by more than 0.86 ps (``coef_data[7]``, late clock to output, fall, at SS).
 
 =================  =============================  ============  =========  ============  =========
 Port               Arc                            SS, Liberty   SS, flat   FF, Liberty   FF, flat
 =================  =============================  ============  =========  ============  =========
-``cap_data[5]``    Setup, rise                    -112.09       -112.09    -72.28        -72.28
-``cap_data[5]``    Hold, rise                     192.20        192.20     115.69        115.69
-``tdd_tx_strobe``  Setup, rise                    -123.23       -123.23    -80.94        -80.94
-``tdd_tx_strobe``  Hold, rise                     205.16        205.16     123.86        123.86
-``hwdata[3]``      Setup, rise                    47.59         47.59      15.85         15.85
-``hwdata[3]``      Hold, rise                     19.25         19.25      19.35         19.35
-``coef_data[7]``   Clock to output, late, fall    483.60        482.94     262.60        262.46
-``coef_data[7]``   Clock to output, early, rise   416.99        417.12     226.90        226.97
-``hrdata[3]``      Clock to output, late, fall    403.50        402.89     206.43        206.22
-``hrdata[3]``      Clock to output, early, rise   341.37        341.51     178.40        178.47
+``cap_data[5]``    Setup, rise                    -133.48       -133.48    -81.67        -81.67
+``cap_data[5]``    Hold, rise                     211.96        211.96     122.88        122.88
+``tdd_tx_strobe``  Setup, rise                    -114.29       -114.29    -73.10        -73.10
+``tdd_tx_strobe``  Hold, rise                     194.77        194.78     115.84        115.84
+``hwdata[3]``      Setup, rise                    47.75         47.75      21.86         21.86
+``hwdata[3]``      Hold, rise                     -5.16         -5.16      0.13          0.13
+``coef_data[7]``   Clock to output, late, fall    467.95        467.10     254.64        254.49
+``coef_data[7]``   Clock to output, early, rise   402.27        402.42     219.84        219.91
+``hrdata[3]``      Clock to output, late, fall    223.63        223.45     115.91        115.83
+``hrdata[3]``      Clock to output, early, rise   195.89        195.90     99.02         99.03
 =================  =============================  ============  =========  ============  =========
 
 The clock-to-output arcs differ most, because the view reads them between
@@ -104,11 +107,11 @@ The kit's cells are merged into the GDS. The kit gives the SRAM macros as
 abstracts without drawn layout, so each macro stands in the GDS as an empty
 cell of its own name at its placement, and the chip's GDS merge must supply
 the memories' layout. For the same reason DRC and LVS took them as black
-boxes with their LEF pins (R21). The kit has one set of extraction rules, so
+boxes with their LEF pins (R26). The kit has one set of extraction rules, so
 one SPEF serves both corners. The placement script places each lane's
 bank-port, pipeline and accumulator registers as bit-ordered columns facing
 its banks' data pins, and the west port registers in pin order, as the
-layout of run R21 has them.
+layout of run R26 has them.
 
 2 Outline and Orientation
 =========================
@@ -116,9 +119,9 @@ layout of run R21 has them.
 2.1 Outline
 -----------
 
-The outline is listed in the following table. It was frozen with the RTL.
-Coordinates in this document run east from the west edge (x) and north from
-the south edge (y).
+The outline is listed in the following table. It was frozen with the RTL, and
+release 2.0 keeps it. Coordinates in this document run east from the west
+edge (x) and north from the south edge (y).
 
 ============  ===============================================  ======
 Item          Value                                            Source
@@ -129,7 +132,7 @@ Aspect ratio  1.399, west edge long                            R21
 Core          765 rows of 2,722 sites, 146.988 by 206.550 um,  R21
               inset 1.08 um from every edge
 Core area     30,360.4 um2                                     R21
-Utilization   62.9% of the core, cells and macros              R21
+Utilization   63.5% of the core, cells and macros              R26
 Origin        South-west corner of the die                     R21
 Orientation   R0, unmirrored                                   R21
 ============  ===============================================  ======
@@ -145,7 +148,9 @@ pins.
 
 The signal pins are listed by edge and group in the following table. Every
 pin is 0.024 um wide and reaches 0.084 um into the block from the die edge.
-The positions follow from the floorplan script on the frozen outline (R21).
+The positions follow from the floorplan script on the frozen outline (R21),
+and the frozen check of R26 found every pin of release 2.0 equal to that of
+release 1.1 in layer, shape, position and order.
 
 =====  ==================  =====================================================  =====  ================  ========
 Edge   Group               Pins, in order along the edge                          Layer  Centres (um)      Pitch
@@ -170,7 +175,7 @@ South  Test, clock, reset  ``clk_core``, ``rst_core_n``, ``scan_en``,           
 =====  ==================  =====================================================  =====  ================  ========
 
 The supply pins are the M7 straps of section 5. No signal pin or wire of the
-block lies on M8 or M9 (R21).
+block lies on M8 or M9 (R26).
 
 2.3 Keep-outs
 -------------
@@ -197,14 +202,14 @@ Around the block           No halo is needed. The block's rows and taps lie insi
 
 The two clocks are listed in the following table. Both pins lie on the south
 edge on M5. The mean is the arrival of the clock at the block's registers on
-port paths, counted from the clock pin, at sign-off (R21).
+port paths, counted from the clock pin, at sign-off (R26).
 
 ==============  ============  ==========  ==========================  ============  ==========  =========  ========  ========
 Clock           Port          Pin x (um)  Source                      Frequency     Setup unc.  Hold unc.  Mean, SS  Mean, FF
 ==============  ============  ==========  ==========================  ============  ==========  =========  ========  ========
-``clk_core``    ``clk_core``  109.500     Radio unit's sample clock,  1474.56 MHz   20 ps       8 ps       356 ps    197 ps
+``clk_core``    ``clk_core``  109.500     Radio unit's sample clock,  1474.56 MHz   20 ps       8 ps       351 ps    192 ps
                                           three times 491.52 MS/s     (678.168 ps)
-``clk_fabric``  ``hclk``      40.380      Fabric clock of the         400 MHz       75 ps       8 ps       147 ps    81 ps 
+``clk_fabric``  ``hclk``      40.380      Fabric clock of the         400 MHz       75 ps       8 ps       91 ps     48 ps
                                           register bus                (2.5 ns)
 ==============  ============  ==========  ==========================  ============  ==========  =========  ========  ========
 
@@ -217,10 +222,10 @@ The port budgets of section 7 count from the mean arrival of the port's
 clock at the block's registers, not from the clock pin. The chip's tree may
 therefore have any insertion delay up to the block's clock pin, as long as
 the registers at the other end of each port path see the clock at the same
-mean arrival. The port registers of ``clk_core`` lie within 10.0 ps of their
+mean arrival. The port registers of ``clk_core`` lie within 13.7 ps of their
 mean at SS, against a limit of 5% of the period (33.9 ps), and those of
-``clk_fabric`` within 1.7 ps (R21). The clock-pin slew inside the block is at
-most 27.0 ps at the typical corner (R21).
+``clk_fabric`` within 1.7 ps (R26). The clock-pin slew inside the block is at
+most 24.0 ps at the typical corner (R26).
 
 In scan shift the tester drives both clock ports at 10 ns (100 MHz) from one
 source. The two clocks keep their names and are timed as synchronous, from
@@ -305,17 +310,17 @@ Figure                       Value                      Source
 Covariance banks, each of 8  1.5 mW, 12.0 mW in all     Specification
 Capture banks, each of 4     1.8 mW, 7.2 mW in all      Specification
 Slope table                  0.5 mW                     Specification
-Block power, workload        157.1 mW (estimate)        R21
-Of which in the macros       104.8 mW (estimate)        R21
-Static IR drop, VDD          1.40%, 9.8 mV (estimate)   R21
-Static IR drop, VSS          1.18%, 8.3 mV (estimate)   R21
+Block power, workload        158.3 mW (estimate)        R26
+Of which in the macros       104.8 mW (estimate)        R26
+Static IR drop, VDD          1.26%, 8.8 mV (estimate)   R26
+Static IR drop, VSS          1.44%, 10.1 mV (estimate)  R26
 ===========================  =========================  =============
 
 The block's drop was computed with every M7 strap held at the ideal supply
 over its whole length. The drop of the chip's grid from its supply down to
 those straps, V7 vias included, comes on top, because the drops of the
 levels add. The limit of 3% per rail is shared between the levels, so the
-chip's grid may drop at most 1.60% (11.2 mV) on VDD and 1.82% (12.7 mV) on
+chip's grid may drop at most 1.74% (12.2 mV) on VDD and 1.56% (10.9 mV) on
 VSS at the block's straps. The more of the chip's M8 straps cross the block,
 the nearer the block's straps come to the ideal supply of its own figure.
 
@@ -329,8 +334,10 @@ stitched by place after a first global placement.
 Item            Value
 ==============  =============================================================
 Chains          24, from ``scan_in[i]`` to ``scan_out[i]``
-Lengths         675 and 676 flops, within 0.15% of each other (R21)
-Flops           Every flop is the kit's scan flop, which has a QN output only
+Lengths         675 and 676 flops, within 0.15% of each other (R26)
+Flops           Every flop of the chains is the kit's scan flop, which has
+                a QN output only
+Spare flops     The 200 spare flops of section 9 are in no chain
 Lockup latches  A low-transparent latch on the launching clock in each
                 chain that passes from ``clk_fabric`` registers to
                 ``clk_core`` registers. A chain changes domain once at
@@ -346,7 +353,7 @@ a chain inverts. A chain passes its pattern inverted when it holds an odd
 number of inverting stages, counting its flops and any inverter that repair
 put on the chain, and true otherwise. ``checks/scan_shift.py`` shifts
 patterns through every chain of the final netlist in simulation and prints
-the length and polarity of each. It passed on the layout of R21.
+the length and polarity of each. It passed on the layout of R26.
 
 The scan ports are ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and
 ``scan_out[23:0]``, at the east end of the south edge (section 2.2). The
@@ -403,7 +410,7 @@ The block's side is the period less the budget and the setup uncertainty
 2500 - 1250 - 75 = 1175 ps). Every ``clk_core`` input and output passes
 exactly one register between the pin and the logic, so the budgets bind only
 that register. Every setup and hold check passed at sign-off in both modes
-at SS and FF (R21).
+at SS and FF (R26).
 
 The minimum delays are 0 ps. An input may change from the mean clock arrival
 on, and the block covers its own hold with 8 ps of uncertainty. An output
@@ -459,7 +466,7 @@ P0          16 bits   0x1000 (16.0)  Initial diagonal of the covariance, unsigne
                                      of 2^-8.
 B3, B5, B7  0 to 7    2, 4, 6        Scale the basis terms of orders 3, 5 and 7 by 2^b. The
                                      predistorter must apply the same shifts. Shifts too large
-                                     for the drive saturate the product vector (section 9).
+                                     for the drive saturate the product vector (section 10).
 UPDATES     1 to 505  505            Updates per half. 0 and values above 505 are taken as
                                      505. A half of U updates takes about U times 540 core
                                      cycles, 366 ns each (R21), so 505 updates take 185 us.
@@ -536,7 +543,7 @@ LIMIT           19   An update found a diagonal entry of Q at 2^30 or above and
                      small s, and the fit goes on when the signal returns. It
                      also appears where the inverse correlation of the signal
                      passes the limit of the stored Q, which costs accuracy
-                     (section 9).
+                     (section 10).
 ALPHA_NEGATIVE  16   An update found a negative alpha, so Q has lost its
                      definiteness. ALPHA_NEG_COUNT counts these updates. A
                      restart recovers.
@@ -566,7 +573,7 @@ drift step must therefore expect a capture to be repeated. A
 Release 1.0 leaves ARMED clear when the step starts in the cycle after a
 capture's last beat with AUTO_ARM clear, and software on that release must
 write ARM again after any drift step that it sees while manually armed
-(section 10).
+(section 11).
 
 The slopes are written to SLOPE_I and SLOPE_Q, low word first, in units of
 the coefficient c per step of the temperature code (Q-4.27, 23 bits).
@@ -585,8 +592,119 @@ after beat 7 tells the neighbor to swap to it. The coefficient registers and
 the slope table use c too, so slopes measured on the predistorter's
 coefficients are written as they are.
 
-9 Known Limits
-==============
+9 Spare Cells and Revision Field
+================================
+
+Release 2.0 carries 100 groups of spare cells and takes the version field of
+ID from eight pairs of tie cells, so that a later fix of the function can be
+made in the metal layers alone. The DPD Adapter Block Specification, section
+9, gives the cells, the grid and the placement rules in full.
+
+9.1 Spare Groups
+----------------
+
+Each group (``spare[G].u_group``, G = 0 to 99) is one run of 15 RVT kit cells
+in one row, 6.372 um wide. Its cells are listed in the following table.
+
+================================  =======  ============================================
+Cells                             Count    Connections in release 2.0
+================================  =======  ============================================
+NAND2, NOR2, inverter             2 each   Inputs tied low, outputs open
+AOI22, OAI22, AO21, XOR2, buffer  1 each   Inputs tied low, outputs open
+D flip-flop                       2        D tied low, QN open, clock pin on a clock
+                                           tree
+TIELO                             2        Each holds 13 inputs of its group low
+================================  =======  ============================================
+
+The gates are x1 cells except the XOR2 and the buffer, which are x2. The
+flops (``DFFHQNx1_ASAP7_75t_R``) have no reset and no scan input.
+``u_dff_0`` is clocked by ``clk_core`` in every group, and ``u_dff_1`` by
+``clk_fabric`` (port ``hclk``) in groups 0 to 4 and by ``clk_core`` in the
+others, so 195 spare flops are on ``clk_core`` and 5 on ``clk_fabric``. At SS
+the spare flops see ``clk_core`` 330.0 to 358.0 ps after its pin, inside the
+329.3 to 363.8 ps of all flops on that clock, and ``hclk`` 91.1 to 93.1 ps
+after its pin (R26).
+
+The groups lie on a grid of 10 columns and 10 rows over the core, at a pitch
+of 14.70 um east and 20.66 um north, so that every point of the standard-cell
+area lies within 15 um (Manhattan distance) of a whole group. The spare check
+(``checks/ci_spares.tcl``) found the farthest point at x = 74.32 um,
+y = 104.36 um, 14.30 um from a group (R26). The 20 groups whose grid points
+fall on a macro or its 1 um halo sit on the nearest free run, up to 15.47 um
+from their points. Groups 0 to 4 take the five points of the southernmost
+row nearest the middle of the south edge. They lie in the row at
+y = 11.34 um, between x = 34.7 and 99.8 um, near the register bus pins.
+
+The map in the following figure is drawn by ``make picture`` from the final
+DEF of R26. The SRAM macros are grey, the spare groups blue, the five groups
+with a flop on ``hclk`` orange and the revision cells red, and each cross
+marks a point of the grid.
+
+.. figure:: images/spares.svg
+   :width: 360px
+
+   Spare groups and revision cells of release 2.0 (R26)
+
+9.2 Revision Field
+------------------
+
+The version field of ID (bits 15:8) is driven by eight pairs of tie cells in
+``u_registers.u_revision``. Bit K has the TIEHI cell ``u_bitK_hi`` and the
+TIELO cell ``u_bitK_lo``. Its net ``version[K]`` is connected to one of them,
+and the output of the other is open. Release 2.0 reads version 0x03 (ID
+0xD9DA_0304). The DPD Adapter Interface, section 3.1, lists the version of
+each release and how a bit is moved.
+
+The pairs lie in the south band beside the ID read gates, at x = 44.8 to
+48.2 um and y = 21.2 to 30.4 um. The two cells of each pair are 0.16 um
+apart, and each pair lies within 0.81 um of the gate that reads its bit
+(R26). The pairs are listed in the following table with the position that
+the revision check (``checks/ci_revision.tcl``) reports.
+
+===  ======  ======  ======================
+Bit  x (um)  y (um)  Cell driving the net
+===  ======  ======  ======================
+0    48.01   21.46   ``u_bit0_hi``
+1    48.01   21.20   ``u_bit1_hi``
+2    48.22   30.11   ``u_bit2_lo``
+3    46.49   21.46   ``u_bit3_lo``
+4    44.77   24.70   ``u_bit4_lo``
+5    46.17   21.46   ``u_bit5_lo``
+6    47.20   21.46   ``u_bit6_lo``
+7    48.11   30.38   ``u_bit7_lo``
+===  ======  ======  ======================
+
+9.3 Metal-Only Fix
+------------------
+
+A later fix is made on the final layout of release 2.0, in wiring and vias on
+M1 to M7 alone. It may change the following connections:
+
+* an input of a spare gate or flop, taken off its tie net and connected to
+  the logic,
+* an output of a spare gate or flop, connected to the logic,
+* a version net, moved from one cell of its pair to the other.
+
+It adds, removes, moves and resizes no cell. It leaves the clock pin of every
+spare flop as it is, so a spare flop keeps its clock, and a fix that needs a
+flop on ``clk_fabric`` must take one of the five in groups 0 to 4. Every fix
+sets a new version, so that software can tell it from release 2.0.
+
+A fix is signed off by a configuration of its own with the limits of release
+2.0. Its ``[frozen]`` table starts from the final DEF of release 2.0, rebuilt
+from the release commit, and keeps ``base_layers``, ``ports``, ``pins``,
+``pin_order``, ``outline``, ``placement`` and ``clock_tree``, so the sign-off
+command shows that only the metal changed. The equivalence check proves the
+fixed layout equal to the changed RTL. The project's spare and revision
+checks then run on the fixed layout, and the revision check compares the
+version that the layout's connections give with the ID that the testbench
+expects. A chip takes the fix by swapping the views, and the base layers of
+release 2.0 stand.
+
+The rehearsal of this procedure as release 2.1 has not been done yet.
+
+10 Known Limits
+===============
 
 The block has the following known limits:
 
@@ -609,10 +727,24 @@ The block has the following known limits:
 * A ``tdd_rx_strobe`` less than about 150 cycles after a half's set delays
   the drift step that it requests, so the cycle of such a step is bounded,
   not fixed (DPD Adapter Block Specification, section 4.2).
-* Release 1.0 does not repeat a manually armed capture whose drift step
-  starts in the cycle after its last beat. Release 1.1 fixes it.
+* The spare cells are RVT, at drive x1 except the XOR2 and the buffer, so
+  they are slower than the LVT and SLVT cells that make up 59% of the block
+  (R26). A fix on a ``clk_core`` path with little slack may not meet timing
+  through them, and the worst setup slack is +19.9 ps (R26).
+* A whole group lies within 15 um of every point of the standard-cell area,
+  and each group holds 13 gates and 2 flops. A fix that needs more cells
+  than the groups near its logic must take them from farther away.
+* Only five spare flops are on ``clk_fabric``, all in the south row (groups
+  0 to 4, x = 34.7 to 99.8 um). A fix of the register bus slave that needs
+  more flops on that clock cannot be made in metal.
+* The spare flops have no reset and are in no scan chain. A reused flop that
+  needs a reset must take it through a spare gate on its D input, and scan
+  does not test it.
+* No metal-only fix has been made. The procedure of section 9.3, the checks
+  on a fixed layout and the equivalence of a fix that reuses a spare flop are
+  untested until the rehearsal as release 2.1.
 
-10 Revisions
+11 Revisions
 ============
 
 The releases of the block are listed in the following table. Software tells
@@ -626,13 +758,27 @@ Release  ID           Change for software                          Change for th
                       last beat sets ARMED again with AUTO_ARM     tree unchanged; 15 cells added and 52 nets
                       clear, so the capture is repeated at the     rerouted. New GDS, netlist, SPEF and timing
                       next ``tdd_tx_strobe`` as section 8.5        views. Worst setup +16.2 ps for +19.6 ps, hold
-                      states. ID version 0x02.                     +7.5 ps. The LEF rebuilds byte for byte
-                                                                   (run R24)
+                      states. ID version 0x02 (commit 9945362,     +7.5 ps. The LEF rebuilds byte for byte
+                      run R25).                                    (run R24)
+2.0      0xD9DA_0304  Same function as release 1.1. ID version     New base layers with 100 spare groups and
+                      0x03 (the release commit RELEASE_COMMIT,     eight revision pairs. Ports, pins, pin order
+                      release runs R27).                           and outline equal to those of 1.1 (frozen
+                                                                   check). New GDS, netlist, SPEF, timing views
+                                                                   and placement script, in which 40 of the
+                                                                   5,798 registers sit on other sites than in
+                                                                   1.1. The LEF equals that of 1.1 byte for
+                                                                   byte. Worst setup +19.9 ps, hold +8.2 ps
+                                                                   (run R26)
 =======  ===========  ===========================================  ==============================================
 
-A chip that was closed on the views of release 1.0 takes release 1.1 by
-swapping the views. Its floorplan, pins and power connections stand, and its
-timing must be checked again on the new Liberty views and SPEF. The ten port
-arcs of the table in section 1 differ from those of release 1.0 by at most
-0.40 ps (``tdd_tx_strobe`` setup at SS). The other arcs were not compared
-between the releases.
+A chip that was closed on the views of release 1.1 takes release 2.0 by
+swapping all of its views. Its floorplan, pins and power connections stand,
+and its timing must be checked again on the new Liberty views and SPEF. Of
+the ten port arcs of the table in section 1, the clock to output of
+``hrdata[3]`` changed most, and its late fall edge at SS comes 179.9 ps
+earlier than on release 1.1 (223.63 ps, against 403.50 ps on R24). The
+register ``u_ahb_slave.hrdata_q[3]`` now stands 2.2 um from the south edge,
+against 90.7 um in release 1.1, and ``hclk`` reaches the port registers at
+91 ps at SS, against 147 ps. Of the other eight arcs, the hold of ``hwdata[3]``
+at SS changed most, by 24.4 ps (-5.16 ps, against 19.25 ps). The other arcs
+were not compared between the releases.
