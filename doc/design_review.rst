@@ -260,9 +260,9 @@ The reviewer also named the following cases without a worked failure. What
 is known of each is given with it.
 
 * The D pin of a spare flop, tied low, could show as an unconstrained
-  endpoint if the timer disables the setup check at a constant pin. Nothing
-  shows it yet. The sign-off check that nothing is unconstrained, in run R26,
-  settles it.
+  endpoint if the timer disables the setup check at a constant pin. The
+  sign-off check that nothing is unconstrained passed in run R26, so the
+  tied D pins leave no such endpoint.
 * Repair could buffer a tie cell that drives more inputs than the fanout
   limit. Each spare tie drives 13 inputs against the limit of 24, and each
   version net one gate. The spare ties, their nets and the version nets are
