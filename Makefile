@@ -288,15 +288,10 @@ scan-shift:
 xcheck:
 	$(call run_rtl_check,xcheck_tb,tests/xcheck_tb.sv,$(XCHECK_DIR)/simulation.log,)
 
-signoff: finish views $(RELEASE_1_1_DEF)
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	exit $$status
-
 # Release 1.1's final layout, rebuilt from its release commit in a folder of
 # its own, is the start of the sign-off's frozen check of ports, pins, pin
-# order and outline.
+# order and outline. The variables stand ahead of the sign-off rule, whose
+# prerequisites make expands as it reads them.
 RELEASE_1_1_COMMIT := 9945362
 RELEASE_1_1_DIR    := build/release_1_1
 RELEASE_1_1_DEF    := $(RELEASE_1_1_DIR)/7_final.def
@@ -310,6 +305,12 @@ $(RELEASE_1_1_DEF):
 	$(MAKE) -C $(RELEASE_1_1_DIR)/source --no-print-directory eco1 THREADS=$(THREADS) \
 	  > $(RELEASE_1_1_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_1_1_DIR)/build.log; exit 1; }
 	cp $(RELEASE_1_1_DIR)/source/build/dpd_adapter_eco1/7_final.def $@
+
+signoff: finish views $(RELEASE_1_1_DEF)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Simulation, equivalence and early constraint checks
