@@ -18,7 +18,7 @@ checked at FF (0.77 V, 0 C).
 The function is given in the DPD Adapter Block Specification and the ports
 and registers in the DPD Adapter Interface. This document gives what the
 chip needs to place, clock, reset, power, test and program the block. The
-views to use are those of release 2.0 (the release commit 904bc3b,
+views to use are those of release 2.0 (the release commit 5dcfe97,
 release runs R27), built from the layout of run R26. Release 2.0 is a new set
 of base layers with the function of release 1.1, 100 groups of spare cells
 and eight pairs of revision cells, so that a later fix can be made in metal
@@ -761,7 +761,7 @@ Release  ID           Change for software                          Change for th
                       states. ID version 0x02 (commit 9945362,     +7.5 ps. The LEF rebuilds byte for byte
                       run R25).                                    (run R24)
 2.0      0xD9DA_0304  Same function as release 1.1. ID version     New base layers with 100 spare groups and
-                      0x03 (the release commit 904bc3b,     eight revision pairs. Ports, pins, pin order
+                      0x03 (the release commit 5dcfe97,            eight revision pairs. Ports, pins, pin order
                       release runs R27).                           and outline equal to those of 1.1 (frozen
                                                                    check). New GDS, netlist, SPEF, timing views
                                                                    and placement script, in which 40 of the

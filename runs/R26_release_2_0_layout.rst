@@ -62,6 +62,28 @@ testbench ID 0xD9DA0304 (version 0x03)``). The clock report now also gives
 the spare flops on each tree, and fails on release 1.1's layout for want of
 them.
 
+The reference model cleared ARMED when a capture started even with
+AUTO_ARM set, unlike section 4.1 of the specification, while the RTL keeps
+it set. The model now sets ARMED to AUTO_ARM at a capture's start, which
+changed no vector, since no run read STATUS during a capture with AUTO_ARM
+set. The run ``alternate_s``, which has AUTO_ARM set, now polls STATUS after
+each of its four HALF steps while the capture runs. With vectors generated
+from the old model, that poll fails on the RTL, in the simulator and in
+Verilator alike:
+
+.. code-block:: text
+
+   CHECK FAILED at 27551.860 ns [alternate_s]: script word 10 POLL: 0x014
+     still reads 0x00040011 after 40000 core cycles, expected 0x00040081
+     under mask 0xffffffff
+   BENCH FAIL alternate_s: 1 failed checks
+
+The poll prints its last read, taken after the capture and its update had
+ended. With the fixed model's vectors the run passes, and in the sign-off
+run above every bench run passed on the RTL and on both netlists, with
+99.6% of lines and 99.5% of branches covered and 29 of 30 and 17 of 20
+mutants caught. The four survivors are those that the README explains.
+
 2 Cost of the Spares
 ====================
 
@@ -137,16 +159,16 @@ The five worst hold paths at FF are scan links from a flop's output to the
 SI pin of the next flop of its chain, which the kit's scan flop checks in
 every mode. They are listed in the following table.
 
-=====  =======================================  =======================================  ==========================================
-Slack  Start                                    End                                      Next step
-=====  =======================================  =======================================  ==========================================
-+8.2   ``lane[1].u_lane.stage_address_q[2][6]`` ``lane[1].u_lane.stage_p1_q[3]``         Capture leaf 33 ps after launch. Stitch
-                                                                                         the chain along leaf clusters.
-+9.0   ``lane[2].u_lane.v_digits_q[2]``         ``lane[2].u_lane.stage_p1_q[1]``         As above, 32 ps of skew.
-+9.1   ``u_basis.tap_q[23][14]``                ``u_basis.tap_q[25][5]``                 As above, 31 ps of skew.
-+9.2   ``u_coefficients.write_wa_q[15]``        ``u_coefficients.write_wa_q[21]``        As above, 32 ps of skew.
-+9.2   ``lane[2].u_lane.pipe_row_g_q[1][7]``    ``lane[2].u_lane.pipe_row_g_q[2][7]``    As above, 31 ps of skew.
-=====  =======================================  =======================================  ==========================================
+=====  ==========================================  =======================================  ==========================================
+Slack  Start                                       End                                      Next step
+=====  ==========================================  =======================================  ==========================================
++8.2   ``lane[1].u_lane.stage_address_q[2][6]``    ``lane[1].u_lane.stage_p1_q[3]``         Capture leaf 33 ps after launch. Stitch
+                                                                                            the chain along leaf clusters.
++9.0   ``lane[2].u_lane.v_digits_q[2]``            ``lane[2].u_lane.stage_p1_q[1]``         As above, 32 ps of skew.
++9.1   ``u_basis.tap_q[23][14]``                   ``u_basis.tap_q[25][5]``                 As above, 31 ps of skew.
++9.2   ``u_coefficients.write_wa_q[15]``           ``u_coefficients.write_wa_q[21]``        As above, 32 ps of skew.
++9.2   ``lane[2].u_lane.pipe_row_g_q[1][7]``       ``lane[2].u_lane.pipe_row_g_q[2][7]``    As above, 31 ps of skew.
+=====  ==========================================  =======================================  ==========================================
 
 The same five hold paths read the same slack in mode shift. The register
 bus paths under a maximum delay had 93.8 ps or more to spare at SS.
