@@ -384,26 +384,6 @@ proc is_scan_flop {inst} {
   return [expr {[[$inst getMaster] isSequential] && [$inst findITerm SI] ne "NULL"}]
 }
 
-# A cell of one input and one output: a buffer or an inverter
-proc is_repeater {master} {
-  if {[$master isSequential] || [$master isBlock]} {
-    return 0
-  }
-  set inputs 0
-  set outputs 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$mterm getIoType] eq "INPUT"} {
-      incr inputs
-    } elseif {[$mterm getIoType] eq "OUTPUT"} {
-      incr outputs
-    }
-  }
-  return [expr {$inputs == 1 && $outputs == 1}]
-}
-
 # Where the chain goes on from a net: scan inputs, lockup latches and scan
 # output ports, also behind buffers and inverters that repair put in
 proc chain_steps {net {depth 0}} {
@@ -419,7 +399,7 @@ proc chain_steps {net {depth 0}} {
       lappend steps [list flop $inst]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend steps [list latch $inst]
-    } elseif {[is_repeater [$inst getMaster]] && $depth < 12} {
+    } elseif {[is_buffer_or_inverter [$inst getMaster]] && $depth < 12} {
       set output [output_net $inst]
       if {$output ne "NULL"} {
         lappend steps {*}[chain_steps $output [expr {$depth + 1}]]

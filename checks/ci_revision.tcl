@@ -16,86 +16,15 @@ source [file join [file dirname [info script]] common common.tcl]
 # Layout
 # ------------------------------------------------------------------------------
 
-# The latest stage from detailed placement on
-if {[info exists ::env(CHECK_DB)]} {
-  set database $::env(CHECK_DB)
-} else {
-  set database ""
-  foreach stage {3_place 4_cts 5_route 6_eco 7_final} {
-    if {[file exists $::env(RESULTS_DIR)/$stage.odb]} {
-      set database $::env(RESULTS_DIR)/$stage.odb
-    }
-  }
-}
-if {$database eq "" || ![file exists $database]} {
-  error "no placed layout under $::env(RESULTS_DIR)"
-}
-
+set database [latest_layout]
 read_lefs
 read_db $database
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 puts "check: $database"
-
-proc um {value} {
-  global units
-  return [expr {double($value) / $units}]
-}
-
-proc plain {object} {
-  return [string map {\\ {}} [$object getName]]
-}
 
 proc centre {inst} {
   set box [$inst getBBox]
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
-}
-
-proc manhattan {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-# One verdict line for a check, with the findings under it
-proc verdict {findings rule {figures ""}} {
-  if {$findings eq ""} {
-    pass [expr {$figures eq "" ? $rule : "$rule, $figures"}]
-    return
-  }
-  fail $rule
-  foreach finding $findings {
-    puts "  $finding"
-  }
-}
-
-# A cell of one input and one output: a buffer or an inverter
-proc is_repeater {master} {
-  if {[$master isSequential] || [$master isBlock]} {
-    return 0
-  }
-  set inputs 0
-  set outputs 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$mterm getIoType] eq "INPUT"} {
-      incr inputs
-    } elseif {[$mterm getIoType] eq "OUTPUT"} {
-      incr outputs
-    }
-  }
-  return [expr {$inputs == 1 && $outputs == 1}]
-}
-
-# Instance pins on a net other than the given one
-proc other_pins {net iterm} {
-  set pins {}
-  foreach other [$net getITerms] {
-    if {$other ne $iterm} {
-      lappend pins $other
-    }
-  }
-  return $pins
+  return [list [micron [expr {([$box xMin] + [$box xMax]) / 2.0}]] [micron [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
 }
 
 # ------------------------------------------------------------------------------
@@ -105,12 +34,12 @@ proc other_pins {net iterm} {
 set cells [dict create]
 set nets [dict create]
 foreach inst [$block getInsts] {
-  if {[string match $prefix.* [plain $inst]]} {
-    dict set cells [plain $inst] $inst
+  if {[string match $prefix.* [plain_name $inst]]} {
+    dict set cells [plain_name $inst] $inst
   }
 }
 foreach net [$block getNets] {
-  if {[regexp {^u_registers\.u_revision\.version\[(\d+)\]$} [plain $net] -> bit]} {
+  if {[regexp {^u_registers\.u_revision\.version\[(\d+)\]$} [plain_name $net] -> bit]} {
     dict set nets $bit $net
   }
 }
@@ -157,7 +86,7 @@ for {set bit 0} {$bit < $bits} {incr bit} {
       lappend findings "version\[$bit\] has [llength $sources] drivers"
     } else {
       set source [lindex $sources 0]
-      set driver [plain [$source getInst]]
+      set driver [plain_name [$source getInst]]
       set pin [[$source getMTerm] getName]
       if {"$driver/$pin" eq "$prefix.u_bit${bit}_hi/H"} {
         set value 1
@@ -171,8 +100,8 @@ for {set bit 0} {$bit < $bits} {incr bit} {
       lappend findings "version\[$bit\] has no load"
     }
     foreach load $loads {
-      if {[is_repeater [[$load getInst] getMaster]]} {
-        lappend findings "version\[$bit\] goes through the [[[$load getInst] getMaster] getName] [plain [$load getInst]]"
+      if {[is_buffer_or_inverter [[$load getInst] getMaster]]} {
+        lappend findings "version\[$bit\] goes through the [[[$load getInst] getMaster] getName] [plain_name [$load getInst]]"
       }
     }
     if {[llength [$net getBTerms]] > 0} {
@@ -189,7 +118,7 @@ for {set bit 0} {$bit < $bits} {incr bit} {
       set iterm [[dict get $cells $other] findITerm $pin]
       set net [$iterm getNet]
       if {$net ne "NULL" && ([llength [other_pins $net $iterm]] > 0 || [llength [$net getBTerms]] > 0)} {
-        lappend findings "$other/$pin is loaded (net [plain $net])"
+        lappend findings "$other/$pin is loaded (net [plain_name $net])"
         set value ""
       }
     }

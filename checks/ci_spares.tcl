@@ -44,51 +44,12 @@ source [file join [file dirname [info script]] common common.tcl]
 # Layout
 # ------------------------------------------------------------------------------
 
-# The latest stage from detailed placement on
-if {[info exists ::env(CHECK_DB)]} {
-  set database $::env(CHECK_DB)
-} else {
-  set database ""
-  foreach stage {3_place 4_cts 5_route 6_eco 7_final} {
-    if {[file exists $::env(RESULTS_DIR)/$stage.odb]} {
-      set database $::env(RESULTS_DIR)/$stage.odb
-    }
-  }
-}
-if {$database eq "" || ![file exists $database]} {
-  error "no placed layout under $::env(RESULTS_DIR)"
-}
-
+set database [latest_layout]
 read_lefs
 read_db $database
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 puts "check: $database"
-
-proc um {value} {
-  global units
-  return [expr {double($value) / $units}]
-}
-
-proc plain {inst} {
-  return [string map {\\ {}} [$inst getName]]
-}
-
-# One verdict line for a check: the rule with its figures, or the rule and
-# the first few findings under it
-proc verdict {findings rule {figures ""}} {
-  if {$findings eq ""} {
-    pass [expr {$figures eq "" ? $rule : "$rule, $figures"}]
-    return
-  }
-  fail $rule
-  foreach finding [lrange $findings 0 9] {
-    puts "  $finding"
-  }
-  if {[llength $findings] > 10} {
-    puts "  and [expr {[llength $findings] - 10}] more"
-  }
-}
 
 # ------------------------------------------------------------------------------
 # 1. Groups, cells and masters
@@ -97,7 +58,7 @@ proc verdict {findings rule {figures ""}} {
 set groups [dict create]
 set findings {}
 foreach inst [$block getInsts] {
-  set name [plain $inst]
+  set name [plain_name $inst]
   if {![string match {spare\[*} $name]} {
     continue
   }
@@ -166,17 +127,17 @@ foreach group $complete {
              [tcl::mathfunc::max {*}$x1] [tcl::mathfunc::max {*}$y1]]
   dict set boxes $group $box
   set rows [lsort -unique $rows]
-  set span [um [expr {[lindex $box 2] - [lindex $box 0]}]]
+  set span [micron [expr {[lindex $box 2] - [lindex $box 0]}]]
   if {[llength $rows] != 1} {
     lappend findings "spare\[$group\] spreads over [llength $rows] rows"
-  } elseif {$span > [um $width] + $run_slack} {
-    lappend findings [format "spare\[%d\] spans %.3f um for %.3f um of cells" $group $span [um $width]]
+  } elseif {$span > [micron $width] + $run_slack} {
+    lappend findings [format "spare\[%d\] spans %.3f um for %.3f um of cells" $group $span [micron $width]]
   }
 }
 if {$complete eq ""} {
   lappend findings "no whole group to measure"
 }
-set widths [lmap box [dict values $boxes] { um [expr {[lindex $box 2] - [lindex $box 0]}] }]
+set widths [lmap box [dict values $boxes] { micron [expr {[lindex $box 2] - [lindex $box 0]}] }]
 verdict $findings "every group one run in one row" \
   [format "%.3f to %.3f um wide" [tcl::mathfunc::min {*}$widths Inf] [tcl::mathfunc::max {*}$widths 0]]
 
@@ -193,17 +154,17 @@ set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend keepouts [list [um [expr {[$box xMin] - $margin}]] [um [expr {[$box yMin] - $margin}]] \
-                           [um [expr {[$box xMax] + $margin}]] [um [expr {[$box yMax] + $margin}]]]
+    lappend keepouts [list [micron [expr {[$box xMin] - $margin}]] [micron [expr {[$box yMin] - $margin}]] \
+                           [micron [expr {[$box xMax] + $margin}]] [micron [expr {[$box yMax] + $margin}]]]
   }
 }
-set pitch_x [expr {[um [$core dx]] / $grid_columns}]
-set pitch_y [expr {[um [$core dy]] / $grid_rows}]
+set pitch_x [expr {[micron [$core dx]] / $grid_columns}]
+set pitch_y [expr {[micron [$core dy]] / $grid_rows}]
 set points {}
 for {set row 0} {$row < $grid_rows} {incr row} {
   for {set column 0} {$column < $grid_columns} {incr column} {
-    set x [expr {[um [$core xMin]] + ($column + 0.5) * $pitch_x}]
-    set y [expr {[um [$core yMin]] + ($row + 0.5) * $pitch_y}]
+    set x [expr {[micron [$core xMin]] + ($column + 0.5) * $pitch_x}]
+    set y [expr {[micron [$core yMin]] + ($row + 0.5) * $pitch_y}]
     set reach $grid_reach
     foreach keepout $keepouts {
       lassign $keepout x0 y0 x1 y1
@@ -218,11 +179,7 @@ for {set row 0} {$row < $grid_rows} {incr row} {
 set centres [dict create]
 dict for {group box} $boxes {
   lassign $box x0 y0 x1 y1
-  dict set centres $group [list [um [expr {($x0 + $x1) / 2.0}]] [um [expr {($y0 + $y1) / 2.0}]]]
-}
-
-proc manhattan {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  dict set centres $group [list [micron [expr {($x0 + $x1) / 2.0}]] [micron [expr {($y0 + $y1) / 2.0}]]]
 }
 
 # Points within reach of each group, with the distance as a share of the reach
@@ -342,17 +299,6 @@ verdict $findings "groups matched one to one to the $grid_columns x $grid_rows g
 # 4. Connections
 # ------------------------------------------------------------------------------
 
-# Instance pins on a net other than the given one
-proc other_pins {net iterm} {
-  set pins {}
-  foreach other [$net getITerms] {
-    if {$other ne $iterm} {
-      lappend pins $other
-    }
-  }
-  return $pins
-}
-
 set findings {}
 foreach group [dict keys $groups] {
   set ties {}
@@ -377,7 +323,7 @@ foreach group [dict keys $groups] {
         }
         foreach load [other_pins $net $iterm] {
           if {[lsearch -exact [dict values [dict get $groups $group]] [$load getInst]] < 0} {
-            lappend findings "spare\[$group\].u_group.$cell/L drives [plain [$load getInst]]/[[$load getMTerm] getName]"
+            lappend findings "spare\[$group\].u_group.$cell/L drives [plain_name [$load getInst]]/[[$load getMTerm] getName]"
           }
         }
         if {[llength [$net getBTerms]] > 0} {
@@ -402,62 +348,13 @@ verdict $findings "every spare output unloaded, every spare input on a tie of it
 # 5. Flops: cell, scan, clocks and the fabric groups
 # ------------------------------------------------------------------------------
 
-# A cell of one input and one output: a buffer or an inverter
-proc is_repeater {master} {
-  if {[$master isSequential] || [$master isBlock]} {
-    return 0
-  }
-  set inputs 0
-  set outputs 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$mterm getIoType] eq "INPUT"} {
-      incr inputs
-    } elseif {[$mterm getIoType] eq "OUTPUT"} {
-      incr outputs
-    }
-  }
-  return [expr {$inputs == 1 && $outputs == 1}]
-}
-
-# Clock port behind a clock pin, through clock gates, buffers and inverters,
-# with a ~ for an odd count of inverters
+# Clock port behind a flop's clock pin, with a ~ for an odd count of
+# inverters, or "no port"
 proc clock_port {inst} {
-  set iterm [$inst findITerm CLK]
-  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-  set inverted 0
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return "[[lindex [$net getBTerms] 0] getName][expr {$inverted ? {~} : {}}]"
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    set master [$driver getMaster]
-    if {[string match ICG* [$master getName]]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[is_repeater $master]} {
-      if {[string match *INV* [$master getName]]} {
-        set inverted [expr {!$inverted}]
-      }
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-          set net [$iterm getNet]
-        }
-      }
-    } else {
-      break
-    }
+  if {[catch {clock_source $inst} port]} {
+    return "no port"
   }
-  return "no port"
+  return $port
 }
 
 set findings {}
@@ -508,7 +405,7 @@ if {$band_top eq ""} {
       lassign [dict get $boxes $group] x0 y0 x1 y1
       if {$y0 < [$core yMin] || $y1 > $band_top} {
         lappend findings [format "spare\[%d\] at y %.2f to %.2f um is outside the south band (%.2f to %.2f um)" \
-                            $group [um $y0] [um $y1] [um [$core yMin]] [um $band_top]]
+                            $group [micron $y0] [micron $y1] [micron [$core yMin]] [micron $band_top]]
       }
     }
   }
@@ -517,7 +414,7 @@ if {$band_top eq ""} {
 # The south row's points nearest the middle of the south edge. A tie for the
 # last place admits either point, but every point nearer than the tie must
 # hold a fabric group.
-set middle [um [expr {([$die xMin] + [$die xMax]) / 2.0}]]
+set middle [micron [expr {([$die xMin] + [$die xMax]) / 2.0}]]
 set south {}
 for {set index 0} {$index < $grid_columns} {incr index} {
   lappend south [list $index [expr {abs([lindex $points $index 0] - $middle)}]]
@@ -577,16 +474,16 @@ if {$rows eq "" || [dict size $boxes] == 0} {
 } else {
   set row_pitch [[[lindex $rows 0] getSite] getHeight]
   set row_count [expr {int(round(double([$core dy]) / $row_pitch))}]
-  set column_count [expr {int(ceil([um [$core dx]] / $raster))}]
-  set step [expr {[um [$core dx]] / $column_count}]
-  set pitch [um $row_pitch]
-  set left [um [$core xMin]]
+  set column_count [expr {int(ceil([micron [$core dx]] / $raster))}]
+  set step [expr {[micron [$core dx]] / $column_count}]
+  set pitch [micron $row_pitch]
+  set left [micron [$core xMin]]
   set far 1e9
 
   set seeds [dict create]
   dict for {group box} $boxes {
     lassign $box x0 y0 x1 y1
-    dict lappend seeds [expr {($y0 - [$core yMin]) / $row_pitch}] [list [um $x0] [um $x1]]
+    dict lappend seeds [expr {($y0 - [$core yMin]) / $row_pitch}] [list [micron $x0] [micron $x1]]
   }
   set empty [lrepeat $column_count $far]
   set grid {}
@@ -647,13 +544,13 @@ if {$rows eq "" || [dict size $boxes] == 0} {
   foreach placement_row $rows {
     set box [$placement_row getBBox]
     set row [expr {([$box yMin] - [$core yMin]) / $row_pitch}]
-    set first [expr {max(0, int(ceil(([um [$box xMin]] - $left) / $step - 0.5)))}]
-    set last [expr {min($column_count - 1, int(floor(([um [$box xMax]] - $left) / $step - 0.5)))}]
+    set first [expr {max(0, int(ceil(([micron [$box xMin]] - $left) / $step - 0.5)))}]
+    set last [expr {min($column_count - 1, int(floor(([micron [$box xMax]] - $left) / $step - 0.5)))}]
     for {set column $first} {$column <= $last} {incr column} {
       set distance [lindex $reach $row $column]
       if {$distance > $worst} {
         set worst $distance
-        set worst_at [list [expr {$left + ($column + 0.5) * $step}] [um [expr {[$core yMin] + ($row + 0.5) * $row_pitch}]]]
+        set worst_at [list [expr {$left + ($column + 0.5) * $step}] [micron [expr {[$core yMin] + ($row + 0.5) * $row_pitch}]]]
       }
     }
   }
