@@ -43,7 +43,7 @@ R23    7240846   release, clean clone    +19.6       0.0       +7.5        n/a  
 R24    5139b05   ECO, sign-off (14)      +16.2       0.0       +7.5        n/a       0     90523   18980 (8)
 R25    9945362   release 1.1, clean      +16.2       0.0       +7.5        n/a       0     90523   18980 (8)
 R26    0cacf12   2.0, sign-off (15)      +19.9       0.0       +8.2        n/a       0     92161   19163 (8)
-R27    5dcfe97   release 2.0, clean      +19.9       0.0       +8.2        n/a       0     92161   19163 (8)
+R27    5dcfe97   release 2.0 (16)        +19.9       0.0       +8.2        n/a       0     92161   19163 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
@@ -70,3 +70,5 @@ Notes on the table:
     signed off with its own configuration.
 15. Release 2.0, new base layers with 100 spare groups and the revision
     cells, with pins and outline compared with release 1.1's final layout.
+16. Release runs from clean clones. A first attempt at commit 904bc3b failed
+    the frozen check, because make signoff did not build release 1.1's DEF.
