@@ -15,6 +15,11 @@ REPORTS := $(RESULTS)/reports
 LOGS    := $(RESULTS)/logs
 STAMPS  := build/stamps
 
+# Release 2.1's fix and the list of spare cells that it takes, which the eco
+# stage of its build reads ahead of the rules below
+ECO_NAME   := $(DESIGN)_eco2
+ECO_SPARES := eco/$(ECO_NAME).spares
+
 DESIGN_JSON    := design.json
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FUNC_SDC       := constraints/func.sdc
@@ -92,7 +97,8 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 #   place      2_floorplan.odb  -> 3_place.odb
 #   cts        3_place.odb      -> 4_cts.odb
 #   route      4_cts.odb        -> 5_route.odb (global and detailed routing)
-#   eco        5_route.odb      -> 6_eco.odb
+#   eco        5_route.odb      -> 6_eco.odb; in the build of release 2.1
+#              (LAYOUT_BASE set) flow/eco2.tcl on LAYOUT_BASE/7_final.odb
 #   finish     6_eco.odb        -> 7_final.odb, and FINAL_DEF, FINAL_GDS,
 #                                  FINAL_NETLIST, FINAL_SPEF (7_final.*)
 #   views      7_final.odb      -> VIEW_LEF and VIEW_LIB, one session for each
@@ -119,7 +125,7 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 # so that a change there reruns no stage before it. A stage fails unless its
 # script exits 0 and writes STAGE_OUTPUT.
 
-LAYOUT_STAGES  := floorplan place cts route eco finish views
+LAYOUT_STAGES  := floorplan place cts route eco eco2 finish views
 VIEW_SCRIPTS   := flow/view_sdc.tcl flow/view_placement.tcl
 VIEW_SHARED    := flow/view_common.tcl
 STAGE_SCRIPTS  := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl) $(VIEW_SCRIPTS)
@@ -141,7 +147,18 @@ $(eval $(call layout_stage,floorplan,$(RESULTS)/1_synth.v,$(RESULTS)/2_floorplan
 $(eval $(call layout_stage,place,$(RESULTS)/2_floorplan.odb,$(RESULTS)/3_place.odb))
 $(eval $(call layout_stage,cts,$(RESULTS)/3_place.odb,$(RESULTS)/4_cts.odb))
 $(eval $(call layout_stage,route,$(RESULTS)/4_cts.odb,$(RESULTS)/5_route.odb))
+# With LAYOUT_BASE set, the eco stage is the metal-only fix of release 2.1 on
+# the routed and filled layout of release 2.0 under LAYOUT_BASE, in place of
+# the timing repair.
+ifeq ($(LAYOUT_BASE),)
 $(eval $(call layout_stage,eco,$(RESULTS)/5_route.odb,$(RESULTS)/6_eco.odb))
+else
+eco: $(RESULTS)/6_eco.odb
+
+$(RESULTS)/6_eco.odb: $(call layout_inputs,$(LAYOUT_BASE)/7_final.odb $(LAYOUT_BASE)/7_final.spef $(ECO_SPARES),eco2)
+	$(call run_layout,eco2,flow/eco2.tcl,$(LAYOUT_BASE)/7_final.odb,$@, \
+	  BASE_SPEF='$(LAYOUT_BASE)/7_final.spef' ECO_SPARES='$(ECO_SPARES)')
+endif
 
 FINAL := $(RESULTS)/7_final
 FINAL_ENV := FINAL_DEF='$(FINAL).def' FINAL_GDS='$(FINAL).gds' \
@@ -245,7 +262,8 @@ picture: $(FINAL).def
 # Flow, sign-off and project checks
 # ----------------------------------------------------------------------------
 
-flow: route
+# The flow of release 2.1 ends at its own detailed routing.
+flow: $(if $(LAYOUT_BASE),eco,route)
 
 # Every script directly under checks/ is a project check, run from the
 # repository root: Python with python3, shell with bash, Tcl in the layout
@@ -310,6 +328,7 @@ signoff: finish views $(RELEASE_1_1_DEF)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -323,11 +342,12 @@ sim:
 	$(call run_bench,$(BENCH_TOP),$(SIM_DIR))
 
 # The last netlist of the flow, written from the routed database
-EQUIV_NETLIST ?= $(RESULTS)/5_route.v
+ROUTED        := $(if $(LAYOUT_BASE),6_eco,5_route)
+EQUIV_NETLIST ?= $(RESULTS)/$(ROUTED).v
 EQUIV_DIR     ?= build/equiv
 
-$(RESULTS)/5_route.v: $(call stamp,$(RESULTS)/5_route.odb)
-	$(call write_netlist,$(RESULTS)/5_route.odb,$@)
+$(RESULTS)/$(ROUTED).v: $(call stamp,$(RESULTS)/$(ROUTED).odb)
+	$(call write_netlist,$(RESULTS)/$(ROUTED).odb,$@)
 
 equiv: $(EQUIV_NETLIST) $(RESULTS)/1_synth.v
 	$(call run_equivalence,$(EQUIV_NETLIST),$(RTL_FILES),$(RESULTS)/synth_stages,$(EQUIV_DIR))
@@ -364,7 +384,7 @@ ci-checks: flow
 # Every part runs, and CI fails if any of them fails.
 ci:
 	@passed=0; failed=0; \
-	for goal in ci-signoff flow early equiv ci-checks; do \
+	for goal in ci-signoff flow early equiv ci-checks ci-eco2; do \
 	  if $(MAKE) --no-print-directory $$goal; then \
 	    passed=$$((passed + 1)); \
 	  else \
@@ -374,5 +394,66 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# ----------------------------------------------------------------------------
+# Release 2.1, a metal-only fix on the base layers of release 2.0
+# ----------------------------------------------------------------------------
+#
+# The change of release 2.1 is one patch, eco/dpd_adapter_eco2.patch, which
+# is applied to a copy of rtl/, tb/, model/, tests/ and design.json under
+# build/dpd_adapter_eco2/source. The files of release 2.0 stay as they are,
+# so that every rule above still builds its layout. The fix's own build runs
+# those rules again in a second make, with RESULTS at build/dpd_adapter_eco2,
+# the copy's design description, and LAYOUT_BASE at the build of release
+# 2.0. Its synthesis gives the netlist of the patched RTL, to which sign-off
+# proves the fixed layout equal, and its eco stage is flow/eco2.tcl, which
+# connects the spare cells listed in eco/dpd_adapter_eco2.spares.
+
+ECO_PATCH   := eco/$(ECO_NAME).patch
+ECO_RESULTS := build/$(ECO_NAME)
+ECO_SOURCE  := $(ECO_RESULTS)/source
+ECO_JSON    := $(ECO_RESULTS)/design.json
+ECO_COPIED  := rtl tb model tests design.json
+ECO_INPUTS   = $(sort $(shell find $(ECO_COPIED) -type f ! -name '*.pyc')) $(ECO_PATCH) eco/copy_design.py
+
+# The checks that read a routed database take the fix's, and its router's
+# violations come from the eco stage.
+ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) DESIGN_JSON=$(ECO_JSON) \
+             SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml LAYOUT_BASE=$(RESULTS) \
+             EQUIV_DIR=build/equiv_eco2 SIM_DIR=build/sim_eco2 \
+             SCAN_SHIFT_DIR=build/checks_eco2/scan_shift XCHECK_DIR=build/checks_eco2/xcheck \
+             CHECK_DRC=$(ECO_RESULTS)/reports/eco2/6_eco2_drc.rpt
+
+.PHONY: eco2-source eco2 eco2-signoff ci-eco2
+
+eco2-source: $(ECO_JSON)
+
+$(ECO_JSON): $(call stamp,$(ECO_INPUTS))
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	tar -c --exclude=__pycache__ $(ECO_COPIED) | tar -x -C $(ECO_SOURCE)
+	patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 eco/copy_design.py $(ECO_SOURCE) > $@
+
+# Layout and views of release 2.1
+eco2: finish $(ECO_JSON)
+	$(ECO_MAKE) finish views
+
+# Sign-off of release 2.1 and the project checks on its layout
+eco2-signoff: eco2
+	@status=0; \
+	signoff run signoff/$(ECO_NAME).toml -j $(THREADS) || status=1; \
+	$(ECO_MAKE) checks CHECK_DB=$(ECO_RESULTS)/7_final.odb || status=1; \
+	exit $$status
+
+# In CI the fix runs through its detailed routing, and its routed netlist is
+# proved equal to the patched RTL.
+ci-eco2: finish $(ECO_JSON)
+	@status=0; \
+	signoff run signoff/$(ECO_NAME).toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
+	  --out build/signoff/ci_eco2 || status=1; \
+	$(ECO_MAKE) equiv || status=1; \
+	$(ECO_MAKE) ci-checks CHECK_DB=$(ECO_RESULTS)/6_eco.odb || status=1; \
+	exit $$status
+
 clean:
-	rm -rf $(RESULTS) $(STAMPS) $(EQUIV_DIR) $(SIM_DIR)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(STAMPS) $(EQUIV_DIR) $(SIM_DIR)
