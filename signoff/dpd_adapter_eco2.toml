@@ -41,6 +41,17 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The fix touches 18 nets: the inputs and outputs of the 4 spare cells taken,
+# the nets that they tap (tref_load_q's and tref_write_q's QN, the core
+# reset, drift_go), drift_go's start branch, drift_last and drift_begin_q,
+# and the three version nets with the open nets of their pairs. Three of
+# them are the pairs' open nets, which carry a single pin and no wire, so
+# 15 nets are rerouted. The trial of the fix (run R29) moved no neighbouring
+# net, and the bound leaves none.
+[[goal]]
+figure = "nets_rerouted"
+max    = 15
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
