@@ -421,7 +421,8 @@ ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) DESIGN_JSON=$(ECO
              SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml LAYOUT_BASE=$(RESULTS) \
              EQUIV_DIR=build/equiv_eco2 SIM_DIR=build/sim_eco2 \
              SCAN_SHIFT_DIR=build/checks_eco2/scan_shift XCHECK_DIR=build/checks_eco2/xcheck \
-             CHECK_DRC=$(ECO_RESULTS)/reports/eco2/6_eco2_drc.rpt
+             CHECK_DRC=$(ECO_RESULTS)/reports/eco2/6_eco2_drc.rpt \
+             CHECK_SPARES=$(ECO_SPARES)
 
 .PHONY: eco2-source eco2 eco2-signoff ci-eco2
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# ci_spares.tcl: spare groups whole, on their grid and unconnected
+# ci_spares.tcl: spare groups whole, on their grid, taken only as listed
 # ==============================================================================
 
 set group_count     100
@@ -50,6 +50,59 @@ read_db $database
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 puts "check: $database"
+
+# ------------------------------------------------------------------------------
+# Spare pins taken by a metal-only fix
+# ------------------------------------------------------------------------------
+
+# The build of a fix names its list in CHECK_SPARES. A build without one, as
+# release 2.0's, takes no spare, so every spare must keep its ties.
+set list_kinds {register 1 reset 0 clock 1 tie 0 spare 2 signal 1}
+set taken [dict create]
+set taken_groups {}
+set findings {}
+set spares_list [env_or CHECK_SPARES ""]
+if {$spares_list eq ""} {
+  if {[env_or LAYOUT_BASE ""] ne ""} {
+    lappend findings "this build of a fix on LAYOUT_BASE names no list of taken spares in CHECK_SPARES"
+  }
+} elseif {![file readable $spares_list]} {
+  lappend findings "no list of taken spares at $spares_list"
+} else {
+  set handle [open $spares_list]
+  set number 0
+  foreach line [split [read $handle] "\n"] {
+    incr number
+    regsub {#.*$} $line {} line
+    set words [regexp -all -inline {\S+} $line]
+    if {$words eq ""} {
+      continue
+    }
+    lassign $words name pin kind
+    if {![dict exists $list_kinds $kind] || [llength $words] != 3 + [dict get $list_kinds $kind]
+        || ![regexp {^spare\[(\d+)\]\.u_group\.\w+$} $name -> group]} {
+      lappend findings "$spares_list:$number is no spare pin row: [string trim $line]"
+    } elseif {[dict exists $taken $name/$pin]} {
+      lappend findings "$spares_list:$number lists $name/$pin again"
+    } else {
+      dict set taken $name/$pin [lrange $words 2 end]
+      if {$group ni $taken_groups} {
+        lappend taken_groups $group
+      }
+    }
+  }
+  close $handle
+  if {[dict size $taken] == 0 && $findings eq ""} {
+    lappend findings "$spares_list lists no spare pin"
+  }
+}
+set taken_groups [lsort -integer $taken_groups]
+if {$spares_list eq ""} {
+  verdict $findings "no list of taken spares in this build, so every spare keeps its ties"
+} else {
+  verdict $findings "$spares_list read" \
+    "[dict size $taken] pins in [join [lmap group $taken_groups { string cat spare\[$group\] }] {, }]"
+}
 
 # ------------------------------------------------------------------------------
 # 1. Groups, cells and masters
@@ -299,7 +352,163 @@ verdict $findings "groups matched one to one to the $grid_columns x $grid_rows g
 # 4. Connections
 # ------------------------------------------------------------------------------
 
+set reset_source u_core_reset.u_bypass/Y
+
+proc pin_name {iterm} {
+  return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+proc net_drivers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc port_driven {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Pin at the root of a net, back through the design's buffers and inverters,
+# and whether an odd count of inverters lies between
+proc net_root {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set sources [net_drivers $net]
+    if {[port_driven $net]} {
+      return [list "port [[lindex [$net getBTerms] 0] getName]" $inverted]
+    }
+    if {[llength $sources] != 1} {
+      return [list "" $inverted]
+    }
+    set driver [[lindex $sources 0] getInst]
+    if {[is_spare $driver] || ![is_buffer_or_inverter [$driver getMaster]]} {
+      return [list [pin_name [lindex $sources 0]] $inverted]
+    }
+    if {[string match *INV* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      return [list "" $inverted]
+    }
+  }
+  return [list "" $inverted]
+}
+
+# Findings on one pin that the list takes, against its row
+proc taken_findings {iterm row group} {
+  global groups taken reset_source
+  set name [pin_name $iterm]
+  set net [$iterm getNet]
+  set kind [lindex $row 0]
+  set listed "listed as [join $row]"
+  set output [$iterm isOutputSignal]
+  if {$net eq "NULL"} {
+    return [list "$name is unconnected, $listed"]
+  }
+  if {$output && $kind ni {spare signal}} {
+    return [list "$name is an output, $listed"]
+  }
+  set sources [net_drivers $net]
+  set single [expr {[llength $sources] == 1 && ![port_driven $net]}]
+  set source [lindex $sources 0]
+  set found {}
+  switch $kind {
+    register {
+      if {!$single} {
+        lappend found "$name is on [$net getName] with [llength $sources] drivers, $listed"
+      } elseif {![is_register [$source getInst]] || [register_name [$source getInst]] ne [lindex $row 1]
+                || [[$source getMTerm] getName] ne "QN"} {
+        lappend found "$name is driven by [pin_name $source], $listed"
+      }
+    }
+    reset {
+      lassign [net_root $net] root inverted
+      if {$root ne $reset_source || $inverted} {
+        lappend found [format "%s comes from %s through %s count of inverters, not from %s in true polarity, %s" \
+                         $name [expr {$root eq "" ? "no single driver" : $root}] \
+                         [expr {$inverted ? "an odd" : "an even"}] $reset_source $listed]
+      }
+    }
+    clock {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        lappend found "$name is no clock pin, $listed"
+      } elseif {[catch {clock_source [$iterm getInst]} port] || $port ne [lindex $row 1]} {
+        lappend found "$name is clocked from $port, $listed"
+      }
+    }
+    tie {
+      set ties {}
+      dict for {cell inst} [dict get $groups $group] {
+        if {[string match TIELO* [[$inst getMaster] getName]]} {
+          lappend ties [$inst findITerm L]
+        }
+      }
+      if {!$single || $source ni $ties} {
+        lappend found "$name is not on a tie of its own group, $listed"
+      }
+    }
+    spare {
+      set other [join [lrange $row 1 2] /]
+      if {![dict exists $taken $other]} {
+        lappend found "$name names $other, which is not listed"
+      } elseif {![regexp {^spare\[(\d+)\]\.u_group\.(\w+)/(\w+)$} $other -> other_group other_cell other_pin]
+                || ![dict exists $groups $other_group $other_cell]
+                || [[dict get $groups $other_group $other_cell] findITerm $other_pin] eq "NULL"} {
+        lappend found "$name names $other, which is no spare pin"
+      } elseif {[[[dict get $groups $other_group $other_cell] findITerm $other_pin] getNet] ne $net} {
+        lappend found "$name is not on the net of $other, $listed"
+      }
+      foreach pin [$net getITerms] {
+        if {![is_spare [$pin getInst]] || ![dict exists $taken [pin_name $pin]]} {
+          lappend found "$name shares [$net getName] with [pin_name $pin], which is not listed"
+        }
+      }
+      if {!$single || [llength [$net getBTerms]] > 0} {
+        lappend found "$name is on [$net getName] with [llength $sources] drivers and [llength [$net getBTerms]] ports"
+      }
+    }
+    signal {
+      if {$output} {
+        set loads [other_pins $net $iterm]
+        if {!$single || [llength [$net getBTerms]] > 0} {
+          lappend found "$name shares [$net getName] with another driver or a port, $listed"
+        }
+        if {$loads eq ""} {
+          lappend found "$name loads nothing, $listed"
+        }
+        foreach load $loads {
+          if {[is_spare [$load getInst]]} {
+            lappend found "$name loads the spare pin [pin_name $load], $listed"
+          }
+        }
+      } elseif {!$single} {
+        lappend found "$name is on [$net getName] with [llength $sources] drivers, $listed"
+      } elseif {[is_spare [$source getInst]] || [string match TIE* [[[$source getInst] getMaster] getName]]} {
+        lappend found "$name is driven by [pin_name $source], $listed"
+      }
+    }
+  }
+  return $found
+}
+
 set findings {}
+set seen {}
+set untaken [expr {$spares_list eq "" ? "" : ", and the list does not take it"}]
 foreach group [dict keys $groups] {
   set ties {}
   dict for {cell inst} [dict get $groups $group] {
@@ -314,7 +523,17 @@ foreach group [dict keys $groups] {
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND}} {
+        continue
+      }
+      set key "spare\[$group\].u_group.$cell/$pin"
+      if {[dict exists $taken $key]} {
+        lappend seen $key
+        lappend findings {*}[taken_findings $iterm [dict get $taken $key] $group]
+        continue
+      }
+      if {$type eq "CLOCK"} {
         continue
       }
       if {[$iterm isOutputSignal] && $pin eq "L"} {
@@ -323,26 +542,35 @@ foreach group [dict keys $groups] {
         }
         foreach load [other_pins $net $iterm] {
           if {[lsearch -exact [dict values [dict get $groups $group]] [$load getInst]] < 0} {
-            lappend findings "spare\[$group\].u_group.$cell/L drives [plain_name [$load getInst]]/[[$load getMTerm] getName]"
+            lappend findings "$key drives [pin_name $load]"
           }
         }
         if {[llength [$net getBTerms]] > 0} {
-          lappend findings "spare\[$group\].u_group.$cell/L drives a port"
+          lappend findings "$key drives a port"
         }
       } elseif {[$iterm isOutputSignal]} {
         if {$net ne "NULL" && ([llength [other_pins $net $iterm]] > 0 || [llength [$net getBTerms]] > 0)} {
-          lappend findings "spare\[$group\].u_group.$cell/$pin is loaded (net [$net getName])"
+          lappend findings "$key is loaded (net [$net getName])$untaken"
         }
       } elseif {$net eq "NULL" || $net ni $ties} {
-        lappend findings "spare\[$group\].u_group.$cell/$pin is not on a tie of its own group"
+        lappend findings "$key is not on a tie of its own group$untaken"
       }
     }
+  }
+}
+dict for {key row} $taken {
+  if {$key ni $seen} {
+    lappend findings "$key, listed as [join $row], is no pin of a spare cell"
   }
 }
 if {[dict size $groups] == 0} {
   lappend findings "no spare cells"
 }
-verdict $findings "every spare output unloaded, every spare input on a tie of its own group"
+if {$spares_list eq ""} {
+  verdict $findings "every spare output unloaded, every spare input on a tie of its own group"
+} else {
+  verdict $findings "every listed spare pin connected as listed, every other spare output unloaded and input on a tie of its own group"
+}
 
 # ------------------------------------------------------------------------------
 # 5. Flops: cell, scan, clocks and the fabric groups
@@ -377,8 +605,15 @@ foreach group [dict keys $groups] {
     set output [$inst findITerm QN]
     if {$output eq "NULL"} {
       lappend findings "$name has no QN"
-    } elseif {[$output getNet] ne "NULL" && [llength [other_pins [$output getNet] $output]] > 0} {
+    } elseif {![dict exists $taken $name/QN] && [$output getNet] ne "NULL"
+              && [llength [other_pins [$output getNet] $output]] > 0} {
       lappend findings "$name/QN is loaded, so it may be on a chain"
+    } elseif {[$output getNet] ne "NULL"} {
+      foreach load [other_pins [$output getNet] $output] {
+        if {[[$load getMTerm] getName] eq "SI"} {
+          lappend findings "$name/QN drives the scan input [pin_name $load]"
+        }
+      }
     }
     set wanted [expr {$cell eq "u_dff_1" && $group in $fabric_groups ? $fabric_clock : $core_clock}]
     set port [clock_port $inst]
@@ -458,28 +693,19 @@ if {[dict size $fabric_centres] > 0} {
 if {[dict size $clocks] == 0} {
   lappend findings "no spare flops"
 }
-verdict $findings "spare flops unchanged, unloaded and on their clocks, fabric groups on the south row nearest the middle" \
+verdict $findings "spare flops unchanged, off the chains and on their clocks, fabric groups on the south row nearest the middle" \
   "[join [lmap {port count} $clocks { list $count on $port }] {, }]"
 
 # ------------------------------------------------------------------------------
 # 6. Reach over the standard-cell area
 # ------------------------------------------------------------------------------
 
+# Farthest raster point from the given groups, as its distance, x and y. A
 # Manhattan distance transform on a raster of row pitch by at most the raster
-# step, seeded at the groups' boxes. The pass across rows measures from the
+# step is seeded at the groups' boxes. The pass across rows measures from the
 # near edge of a group's row, half a pitch short of its centre.
-set rows [$block getRows]
-if {$rows eq "" || [dict size $boxes] == 0} {
-  fail "no rows or no whole group to measure the reach from"
-} else {
-  set row_pitch [[[lindex $rows 0] getSite] getHeight]
-  set row_count [expr {int(round(double([$core dy]) / $row_pitch))}]
-  set column_count [expr {int(ceil([micron [$core dx]] / $raster))}]
-  set step [expr {[micron [$core dx]] / $column_count}]
-  set pitch [micron $row_pitch]
-  set left [micron [$core xMin]]
-  set far 1e9
-
+proc farthest_point {boxes} {
+  global core rows row_pitch row_count column_count step pitch left far
   set seeds [dict create]
   dict for {group box} $boxes {
     lassign $box x0 y0 x1 y1
@@ -554,8 +780,33 @@ if {$rows eq "" || [dict size $boxes] == 0} {
       }
     }
   }
+  return [list $worst {*}$worst_at]
+}
+
+set rows [$block getRows]
+if {$rows eq "" || [dict size $boxes] == 0} {
+  fail "no rows or no whole group to measure the reach from"
+} else {
+  set row_pitch [[[lindex $rows 0] getSite] getHeight]
+  set row_count [expr {int(round(double([$core dy]) / $row_pitch))}]
+  set column_count [expr {int(ceil([micron [$core dx]] / $raster))}]
+  set step [expr {[micron [$core dx]] / $column_count}]
+  set pitch [micron $row_pitch]
+  set left [micron [$core xMin]]
+  set far 1e9
+
+  # A taken group still counts for the limit, because the limit holds the
+  # base layers' grid and placement, which a metal fix keeps. The figure
+  # without the taken groups is the reach left for the next fix, which may
+  # lie beyond the limit, so it is printed for information only.
+  lassign [farthest_point $boxes] worst x y
   set figure [format "farthest point of the standard-cell area, at (%.2f, %.2f), lies %.2f um from a group, limit %.1f um, raster %.3f x %.3f um" \
-                {*}$worst_at $worst $coverage_limit $step $pitch]
+                $x $y $worst $coverage_limit $step $pitch]
+  set untaken_boxes [dict remove $boxes {*}$taken_groups]
+  if {$taken_groups ne "" && [dict size $untaken_boxes] > 0} {
+    lassign [farthest_point $untaken_boxes] worst_left x y
+    append figure [format ", and %.2f um at (%.2f, %.2f) from a group that the fix leaves untaken" $worst_left $x $y]
+  }
   if {$worst > $coverage_limit} {
     fail $figure
   } else {
@@ -571,4 +822,8 @@ if {$failures > 0} {
   puts "ci_spares: $failures failures"
   exit 1
 }
-puts "ci_spares: every spare group whole, on its grid point and unconnected"
+if {$spares_list eq ""} {
+  puts "ci_spares: every spare group whole, on its grid point and unconnected"
+} else {
+  puts "ci_spares: every spare group whole and on its grid point, the listed pins connected and every other spare unconnected"
+}
