@@ -131,28 +131,48 @@ verdict $findings "every version bit driven directly by one cell of its pair, th
 # 3. Version against the testbench's ID
 # ------------------------------------------------------------------------------
 
-set bench [file join [file dirname [info script]] .. tb dpd_adapter_tb.sv]
+# The testbench is the one that the build's design description names, which
+# in the build of a fix is the patched copy.
+set root [file normalize [file join [file dirname [info script]] ..]]
+set design_json [env_or DESIGN_JSON design.json]
 set id ""
-if {[file exists $bench]} {
-  set handle [open $bench]
+set bench ""
+set bench_files {}
+if {[catch {exec python3 -c {import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))} \
+              [file join $root $design_json]} listed]} {
+  fail "no testbench files read from $design_json: $listed"
+} else {
+  set bench_files [split $listed "\n"]
+}
+set found {}
+foreach file $bench_files {
+  if {[catch {open [file join $root $file]} handle]} {
+    fail "testbench file $file of $design_json: $handle"
+    continue
+  }
   set text [read $handle]
   close $handle
-  if {[regexp {localparam\s+logic\s+\[31:0\]\s+ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;} $text -> digits]} {
-    set id [expr {"0x[string map {_ {}} $digits]"}]
+  foreach {match digits} [regexp -all -inline {localparam\s+logic\s+\[31:0\]\s+ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;} $text] {
+    lappend found $file [expr {"0x[string map {_ {}} $digits]"}]
   }
 }
+if {[llength $found] == 2} {
+  lassign $found bench id
+} else {
+  fail "[expr {[llength $found] / 2}] ID_VALUE parameters in the testbench files of $design_json, not one"
+}
 if {$id eq ""} {
-  fail "no ID_VALUE parsed from $bench"
+  puts "  version not compared"
 } elseif {"" in $version} {
-  fail [format "version not set by the layout (bits 7 to 0: %s), testbench ID 0x%08X" \
-          [join [lmap value [lreverse $version] { expr {$value eq "" ? "?" : $value} }] ""] $id]
+  fail [format "version not set by the layout (bits 7 to 0: %s), testbench ID 0x%08X in %s" \
+          [join [lmap value [lreverse $version] { expr {$value eq "" ? "?" : $value} }] ""] $id $bench]
 } else {
   set layout_version 0
   for {set bit 0} {$bit < $bits} {incr bit} {
     incr layout_version [expr {[lindex $version $bit] << $bit}]
   }
   set bench_version [expr {($id >> 8) & 0xFF}]
-  set report [format "layout version 0x%02X, testbench ID 0x%08X (version 0x%02X)" $layout_version $id $bench_version]
+  set report [format "layout version 0x%02X, testbench ID 0x%08X (version 0x%02X) in %s" $layout_version $id $bench_version $bench]
   if {$layout_version != $bench_version} {
     fail $report
   } else {
