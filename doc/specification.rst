@@ -798,6 +798,24 @@ sign-off holds as frozen. A spare flop therefore keeps the clock that it is
 on. Each metal-only release sets a new version, so that software can tell the
 revisions apart.
 
+The spare and revision checks also run on the layout of a fix. Its build
+passes the fix's list of taken spare pins in ``CHECK_SPARES`` (for release
+2.1, ``eco/dpd_adapter_eco2.spares``), and the spare check then holds every
+listed pin to its row and every other spare pin to the rules of release 2.0.
+A register row needs the QN pin of that register, a reset row the output of
+``u_core_reset.u_bypass`` through buffers and an even count of inverters, a
+clock row the tree of that clock port, a tie row a TIELO cell of the same
+group, and a spare row the net of the named pin, which no unlisted pin may
+share. A signal input must be driven by one cell that is neither a spare nor
+a tie cell, and a signal output must load at least one cell and no spare. A
+build without a list takes no spare, and a build on ``LAYOUT_BASE`` without
+one fails. A taken group still counts for the 15 um reach, because the grid
+and placement belong to the base layers, and the check also prints the reach
+from the untaken groups, without a limit, as the figure left for the next
+fix. The revision check reads the ID from the testbench that the build's
+design description names, which for release 2.1 is the patched copy that
+expects version 0x04.
+
 10 Verification
 ===============
 
