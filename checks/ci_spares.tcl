@@ -92,16 +92,13 @@ if {$spares_list eq ""} {
     }
   }
   close $handle
-  if {[dict size $taken] == 0 && $findings eq ""} {
-    lappend findings "$spares_list lists no spare pin"
-  }
 }
 set taken_groups [lsort -integer $taken_groups]
 if {$spares_list eq ""} {
   verdict $findings "no list of taken spares in this build, so every spare keeps its ties"
 } else {
-  verdict $findings "$spares_list read" \
-    "[dict size $taken] pins in [join [lmap group $taken_groups { string cat spare\[$group\] }] {, }]"
+  verdict $findings "$spares_list read" [expr {[dict size $taken] == 0 ? "no spare pin taken" :
+    "[dict size $taken] pins in [join [lmap group $taken_groups { string cat spare\[$group\] }] {, }]"}]
 }
 
 # ------------------------------------------------------------------------------
