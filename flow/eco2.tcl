@@ -331,8 +331,9 @@ puts "eco2: drift_last is [$drift_last getName], [llength $tref_select_pins] pin
 set rows {}
 set list_file [open [env_needed ECO_SPARES]]
 while {[gets $list_file line] >= 0} {
+  regsub {#.*$} $line {} line
   set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
+  if {$line eq ""} {
     continue
   }
   lappend rows $line
