@@ -253,10 +253,16 @@ $(VIEWS)/$(DESIGN)_placement.tcl: $(call view_inputs,view_placement)
 # ----------------------------------------------------------------------------
 
 # The layout picture of the README and the map of the spare groups and
-# revision cells in the integration notes, both from the final DEF
+# revision cells in the integration notes, both from the final DEF. The
+# build of release 2.1 draws its own map, with the groups whose cells the
+# fix takes marked.
+SPARE_MAP   ?= doc/images/spares.svg
+SPARE_TAKEN ?=
+
 picture: $(FINAL).def
 	$(call draw_layout,$(FINAL).def,doc/images/layout.png)
-	python3 flow/spare_map.py --def $(FINAL).def --lef $(SC_LEF) $(MACRO_LEFS) --out doc/images/spares.svg
+	python3 flow/spare_map.py --def $(FINAL).def --lef $(SC_LEF) $(MACRO_LEFS) --out $(SPARE_MAP) \
+	  $(if $(SPARE_TAKEN),--taken $(SPARE_TAKEN))
 
 # ----------------------------------------------------------------------------
 # Flow, sign-off and project checks
@@ -424,7 +430,7 @@ ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) DESIGN_JSON=$(ECO
              CHECK_DRC=$(ECO_RESULTS)/reports/eco2/6_eco2_drc.rpt \
              CHECK_SPARES=$(ECO_SPARES)
 
-.PHONY: eco2-source eco2 eco2-signoff ci-eco2
+.PHONY: eco2-source eco2 eco2-picture eco2-signoff ci-eco2
 
 eco2-source: $(ECO_JSON)
 
@@ -438,6 +444,10 @@ $(ECO_JSON): $(call stamp,$(ECO_INPUTS))
 # Layout and views of release 2.1
 eco2: finish $(ECO_JSON)
 	$(ECO_MAKE) finish views
+
+# The README's picture and the spare map of release 2.1
+eco2-picture: eco2
+	$(ECO_MAKE) picture SPARE_MAP=doc/images/spares_2_1.svg SPARE_TAKEN=$(ECO_SPARES)
 
 # Sign-off of release 2.1 and the project checks on its layout
 eco2-signoff: eco2

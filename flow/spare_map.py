@@ -13,6 +13,7 @@ parser.add_argument("--columns", type=int, default=10)
 parser.add_argument("--rows", type=int, default=10)
 parser.add_argument("--fabric-groups", type=int, default=5)
 parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
+parser.add_argument("--taken", help="list of the spare cells that a metal fix takes")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -81,6 +82,23 @@ for name, master, x, y, orient in components:
     elif master.startswith("fake"):
         macros.append((name, box(master, x, y, orient)))
 
+# Spare cells that a fix takes, by the first column of its list
+taken = set()
+if arguments.taken:
+    with open(arguments.taken) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if words:
+                taken.add(words[0])
+    if not taken:
+        sys.exit("spare_map.py: no spare cell in " + arguments.taken)
+taken_groups = set()
+for cell in taken:
+    match = group_name.match(cell)
+    if not match:
+        sys.exit("spare_map.py: %s is no spare cell" % cell)
+    taken_groups.add(int(match.group(1)))
+
 if len(groups) == 0 or len(revision) != 16:
     sys.exit("spare_map.py: found %d spare groups and %d revision cells" % (len(groups), len(revision)))
 
@@ -125,7 +143,12 @@ for group, outlines in sorted(groups.items()):
     x1 = max(outline[2] for outline in outlines)
     y1 = max(outline[3] for outline in outlines)
     colour = "#e07000" if group < arguments.fabric_groups else "#1f5fbf"
+    if group in taken_groups:
+        colour = "#00a040"
     lines.append(rect((x0, y0 - 0.6, x1, y1 + 0.6), 'fill="%s" stroke="none"' % colour))
+    if group in taken_groups:
+        lines.append('<text x="%.1f" y="%.1f" font-family="sans-serif" font-size="11" fill="#00a040">%d</text>' % (
+            x1 * scale + 3, (height - y1) * scale + 4, group))
 x0 = min(outline[0] for outline in revision)
 y0 = min(outline[1] for outline in revision)
 x1 = max(outline[2] for outline in revision)
@@ -136,6 +159,8 @@ lines.append(rect((x0 - 1.0, y0 - 1.0, x1 + 1.0, y1 + 1.0), 'fill="#d00000" stro
 key_x = width * scale + 10
 entries = [("#c8c8c8", "SRAM macro"), ("#1f5fbf", "spare group"), ("#e07000", "spare group, flop on hclk"),
            ("#d00000", "revision cells"), ("#555555", "grid point")]
+if taken:
+    entries.insert(3, ("#00a040", "group with cells taken"))
 for index, (colour, text) in enumerate(entries):
     y = 20 + index * 22
     lines.append('<rect x="%.1f" y="%d" width="12" height="12" fill="%s"/>' % (key_x, y, colour))
@@ -144,4 +169,5 @@ lines.append("</svg>")
 
 with open(arguments.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
-print("spare_map.py: %d groups, %d revision cells, %d grid points" % (len(groups), len(revision), len(points)))
+print("spare_map.py: %d groups, %d revision cells, %d grid points, %d cells taken in groups %s" % (
+    len(groups), len(revision), len(points), len(taken), sorted(taken_groups)))
