@@ -272,5 +272,8 @@ is known of each is given with it.
 * The equivalence proof of a later metal-only fix may not pair a reused spare
   flop with the register of its new RTL name. In release 2.0 the RTL
   instantiates every spare flop, so each has the same name in the RTL and the
-  netlist. A fix that reuses one is tested only by the rehearsal of release
-  2.1, which has not been done.
+  netlist. Release 2.1 reuses one under its own name, and the sign-off
+  command's rtl and equiv checks proved the patched netlist and the fixed
+  layout (run R29). A scratch patch that wrote the state as a new register
+  under another name also passed the rtl check, which paired the renamed
+  and inverted register by its function.
