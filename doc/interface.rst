@@ -151,7 +151,7 @@ ignored, both with OKAY.
 ==============  ===============  ======  ======================================
 Address         Name             Access  Reset
 ==============  ===============  ======  ======================================
-0x000           ID               RO      0xD9DA_0304
+0x000           ID               RO      0xD9DA_0304 in release 2.0, 0xD9DA_0404 in 2.1
 0x004           CTRL             RW      0
 0x008           CONFIG           RW      0x01F9_6428 (s = 8, b = 2, 4, 6, U = 505)
 0x00C           P0               RW      0x1000 (p0 = 16.0)
@@ -178,7 +178,8 @@ The fields are listed in the following table. Unlisted bits read 0.
 Register         Bits     Field
 ===============  =======  ===================================================
 ID               31:16    0xD9DA
-                 15:8     Version, 0x03 (section 3.1)
+                 15:8     Version, 0x03 in release 2.0, 0x04 in 2.1
+                          (section 3.1)
                  7:0      L, the number of lanes (4)
 CTRL             0        ENABLE: the engine may take full halves
                  1        AUTO_ARM: re-arm the capture after each capture
@@ -197,7 +198,10 @@ CMD              0        RESTART (write 1 to request)
 STATUS           0        INITIALIZED: a restart has finished since reset
                  1        BUSY: a half is in hand, or a restart or drift step runs
                  2        RESTART_PENDING
-                 3        DRIFT_PENDING
+                 3        DRIFT_PENDING: a drift request waits. It
+                          clears when the step starts, and in release
+                          2.1 also when the request is dropped for want
+                          of a valid reference
                  4        ARMED
                  5        HALF0_FULL
                  6        HALF1_FULL
@@ -214,7 +218,9 @@ TURNAROUND       7:0      Cycles from the last pass-one read to the first
                           pass-two read of the last update
 ALPHA_NEG_COUNT  15:0     Updates with negative alpha, saturates
 COMMIT_COUNT     15:0     Coefficient sets sent, wraps
-TEMP_REF         11:0     T_ref, the temperature code of the fitted data
+TEMP_REF         11:0     T_ref, the temperature code of the fitted data.
+                          In release 2.1 a write also makes the reference
+                          valid (section 4)
 CAP_INDEX        9:8      Capture bank: 0 reference half 0, 1 reference
                           half 1, 2 observation half 0, 3 observation half 1
                  7:0      Word address
@@ -268,12 +274,13 @@ Release  Version  ID
 1.0      0x01     0xD9DA_0104
 1.1      0x02     0xD9DA_0204
 2.0      0x03     0xD9DA_0304
+2.1      0x04     0xD9DA_0404
 =======  =======  =============
 
 Release 2.0 drives bits 0 and 1 from their ``_hi`` cells and bits 2 to 7 from
 their ``_lo`` cells. A metal-only change sets a new version by moving the net
 of each bit that changes to the other cell of its pair, in wiring and vias
-on M1 to M7 alone. A change from 0x03 to 0x04, for example, moves
+on M1 to M7 alone. Release 2.1 changes 0x03 to 0x04 in this way. It moves
 ``version[0]`` and ``version[1]`` from ``u_bit0_hi`` and ``u_bit1_hi`` to
 ``u_bit0_lo`` and ``u_bit1_lo``, and ``version[2]`` from ``u_bit2_lo`` to
 ``u_bit2_hi``.
@@ -302,11 +309,38 @@ update                                Q in one cycle, so a pair is never
                                       may come from different updates; the
                                       commit counter shows a new set.
 RESTART and DRIFT both pending        The restart runs first.
+RESTART and a drift request           A restart leaves T_ref, and in release
+                                      2.1 the reference-valid state, as they
+                                      are. A step pending across a restart in
+                                      mid-half runs after the half with that
+                                      half's T_ref.
 RESTART while a restart is pending    One restart.
 DRIFT while a drift is pending        One drift step.
 ARM while armed                       No effect.
-TEMP_REF write and a half taken or    The engine's load wins when both fall
-a drift step                          in one cycle.
+TEMP_REF write and a half taken       The engine's load wins when both fall
+                                      in one cycle.
+TEMP_REF write and a drift step,      The step forms dT two cycles after its
+release 2.1                           start and loads T_ref with T_now in
+                                      that cycle. A write that lands before
+                                      that cycle is the step's T_ref, one
+                                      that lands in it is lost, and one that
+                                      lands after it stands.
+TEMP_REF write and a drift step,      The step forms dT two cycles after its
+release 2.0                           start and loads T_ref at its last
+                                      coefficient write, 69 cycles later. A
+                                      write that lands from the cycle after
+                                      dT is formed to that last write reads
+                                      back and is then lost, and the step
+                                      used the old T_ref. Release 2.1 fixes
+                                      this fault.
+Drift request without a valid         The request is dropped when its step
+reference and a TEMP_REF write,       would start. A write gives that step
+release 2.1                           its reference only if it lands before
+                                      the start cycle, which is cycle n + 2
+                                      for a ``tdd_rx_strobe`` in cycle n. A
+                                      write that lands in the start cycle or
+                                      later reads back and serves the next
+                                      request.
 Sticky flag set and W1C in one cycle  The flag stays set.
 Drift step and a full half, or a      The step discards the half, or stops
 capture that runs                     the capture, and sets ARMED again. The
@@ -317,3 +351,17 @@ Drift step start and                  The strobe is ignored. The capture
                                       specification, section 4.2, gives
                                       the cycle of the step.
 ====================================  =========================================
+
+A bus write lands in the core cycle at whose end the core loads the register.
+A TEMP_REF write lands in the cycle that ends at the fifth rising edge of
+``clk_core`` after the rising ``hclk`` edge at which the slave takes
+``hwdata``, which is the edge that ends the first cycle of the data phase. At
+the specified clocks that load falls in the third cycle of the data phase,
+while ``hreadyout`` is still low, and OKAY follows about five fabric cycles
+later, once the acknowledge has crossed back. The count holds for a
+synchronizer that resolves at once, and in silicon the first stage of the
+request's synchronizer can add one core cycle. A DRIFT command crosses in
+the same way after the write before it, so a TEMP_REF write followed by a
+DRIFT write always gives that step its reference. Against a
+``tdd_rx_strobe`` the order is free while the write is in its data phase,
+and a write whose OKAY has been seen before the strobe's cycle is in time.

@@ -91,8 +91,10 @@ A reset of one domain alone has the effects listed in the following table.
 Reset           Effect
 ==============  =============================================================
 Core alone      Stops any update, capture, drift step and coefficient
-                transfer, clears every core register to its reset value and
-                leaves the covariance undefined until a restart command.
+                transfer, clears every core register to its reset value
+                (T_ref to 0 and, from release 2.1, the reference-valid state
+                of section 3.6) and leaves the covariance undefined until a
+                restart command.
                 While the core is in reset the register bus completes every
                 transfer with an ERROR response, ``coef_valid`` and
                 ``coef_commit`` stay low, and capture beats are ignored.
@@ -259,6 +261,55 @@ capture fills the half that the engine takes next, and ARMED is set again so
 that the discarded capture is repeated at the next ``tdd_tx_strobe``. A
 strobe in the cycle in which the step starts is ignored.
 
+3.6 Temperature Reference
+-------------------------
+
+T_ref is the temperature code at which the coefficients hold. It is loaded
+with the capture temperature of each half that the engine takes, with T_now
+by each drift step, and with the value of each TEMP_REF write. A core reset
+clears it to 0. A restart leaves it as it is, because a restart can come
+while a half is in hand, and that half then goes on to fit w at T_ref.
+
+Release 2.0 lets every drift step run, and loads T_ref with T_now at the
+step's last coefficient write, 69 cycles after the step forms dT. This has
+two faults. After a core reset T_ref is 0, so a step before the first half
+is taken moves every coefficient by its slope times T_now and sends that set
+with a commit. Software cannot read the temperature code, so it cannot
+preload a true T_ref. A TEMP_REF write that lands between the forming of dT
+and the last write reads back and is then overwritten with T_now, while the
+step has used the old value.
+
+Release 2.1 keeps a reference-valid state beside T_ref. It is set when a
+half is taken and when TEMP_REF is written, and it is cleared by a core reset
+only. A drift request that reaches the cycle in which its step would start
+(section 4.2) without a valid reference is dropped: DRIFT_PENDING clears, no
+step runs, no half is discarded, no set is sent and no commit is made. The
+state is read when the step would start, not when it is requested, so that a
+pending request never holds off the taking of a half. A drift step of release
+2.1 loads T_ref with T_now in the cycle in which it forms dT, which is two
+cycles after its start.
+
+The effect of each event on T_ref and on the reference-valid state is listed
+in the following table.
+
+============================  =======================  ======================
+Event                         T_ref                    Reference valid (2.1)
+============================  =======================  ======================
+Core reset                    0                        Cleared
+Restart                       Kept                     Kept
+Half taken                    Capture temperature      Set
+TEMP_REF write                Written value            Set
+Drift step                    T_now                    Kept
+Drift request without a       Kept                     Kept, the request is
+valid reference (2.1)                                  dropped
+============================  =======================  ======================
+
+The interface description (section 4) gives the outcome of a TEMP_REF write
+that meets a drift step and the cycle by which a write gives a step its
+reference. Software that needs drift steps before the first half after a
+core reset writes TEMP_REF first. Release 2.1 needs no other change to the
+bring-up sequence.
+
 4 Operation
 ===========
 
@@ -308,8 +359,9 @@ the rest of the half in hand (at most 505 updates) for a drift step.
 A drift step starts as soon as it is requested while the engine is idle: no
 half is in hand, no restart or drift step is pending or running, no
 coefficient set is waiting or being sent, and pass two of the last update
-has ended. At L = 4 that pass ends within 150 cycles after the commit of its
-half's set. Both strobes pass one port register, so a drift step that
+has ended. In release 2.1 a request that finds no valid reference in that
+cycle is dropped instead (section 3.6). At L = 4 that pass ends within 150
+cycles after the commit of its half's set. Both strobes pass one port register, so a drift step that
 ``tdd_rx_strobe`` requests in cycle n, counted in the cycles in which the
 ports sample their inputs, starts in cycle n + 2 when the engine is idle. A
 ``tdd_tx_strobe`` near that cycle, while a capture is armed and the next half
@@ -541,7 +593,9 @@ Signal                     Width   Meaning
 ``upd_done``               1       Pulse: the update's 32 coefficients are written
 ``coef_restart``           1       Pulse: w to the identity set
 ``drift_start``            1       Pulse: run a drift step
-``drift_done``             1       Pulse: drift step finished, T_ref advanced
+``drift_done``             1       Pulse: drift step finished
+``ref_valid``              1       Release 2.1: T_ref is valid, from the
+                                   reused spare flop (section 9.6)
 ``tref_load``              1       Pulse: T_ref from ``tref_value``
 ``tref_value``             12
 ``send_set``               1       Pulse: send the current w as a set
@@ -798,6 +852,19 @@ sign-off holds as frozen. A spare flop therefore keeps the clock that it is
 on. Each metal-only release sets a new version, so that software can tell the
 revisions apart.
 
+Release 2.1 is the first such fix. It takes four cells of spare group 12,
+listed with their connections in ``eco/dpd_adapter_eco2.spares``. The first
+flop (``spare[12].u_group.u_dff_0``, on ``clk_core``) holds the
+reference-valid state of section 3.6. The kit's flop has no reset pin and
+only an inverted output, so it holds the state inverted, and its D input is
+``~(rst_n & (ref_valid | tref_load | tref_write))``, formed by the group's
+OAI22 and NAND2 from the synchronized core reset and the inverted outputs of
+the two pulse registers. The group's AO21 lets ``drift_go`` start a step only
+with a valid reference, while ``drift_go`` still clears DRIFT_PENDING. The
+drift input of T_ref's load select moves from the last-write decode to the
+register that marks the forming of dT, and the version moves from 0x03 to
+0x04 by three moves of version nets.
+
 10 Verification
 ===============
 
@@ -848,6 +915,34 @@ Run               Content
 ``fabric_reset``  Fabric reset alone in mid-transfer
 ``reset_sweep``   Resets at minimum length in each cycle of a transfer
 ================  ==============================================================
+
+The testbench, model and vectors of release 2.1 are part of its patch. Its
+model keeps the reference-valid state of section 3.6 and drops a drift
+request without it, and its testbench expects ID 0xD9DA_0404 and reads the
+vectors of the patched copy. A run may name several tests, which run in turn
+with both resets between them, because the sign-off command takes at most
+twelve runs. The 2.1 bench therefore runs ``core_reset`` and
+``fabric_reset`` as one run and adds one run of the three tests listed in the
+following table. A TEMP_REF write is placed against a ``tdd_rx_strobe`` by
+the rule of the interface description (section 4), in the cycle S + k of the
+drift step that starts in cycle S.
+
+=================  =============================================================
+Test               Content
+=================  =============================================================
+``no_reference``   After RESTART, with a full half that the engine may not
+                   take, a ``tdd_rx_strobe`` with DRIFT_AUTO set and a DRIFT
+                   command, each with no set, commit or discard; a TEMP_REF
+                   write in cycle S, which is too late for its step and serves
+                   the next request; a core reset that clears the reference;
+                   a write in cycle S - 1, which gives the step its reference
+``tref_order``     TEMP_REF writes in every cycle from S - 4 to three cycles
+                   past the step's commit, each after a restart, with the
+                   step's set, the read-back and the next step's set checked
+``restart_drift``  RESTART in mid-half with a drift step pending, which runs
+                   after the half with the half's T_ref, then RESTART and
+                   DRIFT in one write after a TEMP_REF write
+=================  =============================================================
 
 The project's own checks under ``checks/`` cover the targets that sign-off
 does not measure: the scan shift through every chain on the final netlist, a
