@@ -277,3 +277,61 @@ is known of each is given with it.
   layout (run R29). A scratch patch that wrote the state as a new register
   under another name also passed the rtl check, which paired the renamed
   and inverted register by its function.
+
+7 Review of Release 2.0 and Plan of Release 2.1
+===============================================
+
+Release 2.0 was read by one reviewer for functional faults at the block's
+edges and control: the bus slave, the register file, the crossing, the
+coefficient bus and commit, the strobes and temperature, and the resets of
+each domain. The lane, gain, basis and reciprocal datapaths, the testbench
+and the model were not read in depth. No High fault was found, and two faults
+of the temperature reference T_ref were shown (findings 1 and 2 below). The
+plan of release 2.1, a fix of both in metal alone on the base layers of
+release 2.0 (specification, sections 3.6 and 9.6), was then read by one more
+reviewer against the RTL, the documents, the flow, the project checks and
+the sign-off command's help. It found four faults in the plan (findings 3 to
+6), and the plan was changed as each fix says. Neither reviewer ran a flow.
+The findings are listed in the following table with the test or run that
+covers each. The bench runs are those of the patched testbench of release
+2.1 (record R28).
+
+====  ========  ==========================================  ====================================  ======================================
+No.   Severity  Failing case                                Fix                                   Covered by
+====  ========  ==========================================  ====================================  ======================================
+1     Medium    After a core reset T_ref is 0. With         A reference-valid state, set by a     Bench ``no_reference``: a restart, a
+                DRIFT_AUTO set, a ``tdd_rx_strobe`` before  half taken or a TEMP_REF write and    captured half that the engine may not
+                the first half is taken starts a drift      cleared by a core reset, held in a    take, a strobe and a DRIFT command
+                step whose dT is T_now - 0, so every        reused spare flop. A step that would  give no set, commit or discard. It
+                coefficient moves by its slope times T_now  start without it is dropped, and      fails on the 2.0 RTL (a set and a
+                and the set is sent with a commit.          DRIFT_PENDING clears.                 commit sent, record R28).
+2     Low       A TEMP_REF write that lands between a       The step loads T_ref with T_now in    Bench ``tref_order``: a write landing
+                drift step's forming of dT and its last     the cycle in which it forms dT, by    in each cycle from S - 4 to S + 88 of
+                coefficient write, about 68 cycles later,   moving two select pins of T_ref's     a step, with the read-back and the
+                is read back and then overwritten with      load onto the register of that        next step's set checked. On the 2.0
+                T_now, and the step used the old T_ref.     cycle.                                RTL the writes landing in S + 3 to
+                                                                                                  S + 71 are lost.
+3     Medium    Plan: clearing the reference on a restart   A restart neither clears the state    Bench ``restart_drift``: a restart in
+                drops a correct drift step after a restart  nor changes T_ref.                    mid-half with a step pending, which
+                in mid-half, because ``restart_go`` does                                          must run after the half. It passes on
+                not wait for the half, and the half in                                            2.0 and 2.1, and fails on a scratch
+                hand then fits w at T_ref with no new take                                        copy of the patched RTL whose restart
+                to set the state again.                                                           clears the state.
+4     Medium    Plan: the patched RTL would hold the new    The patch writes the register as the  The sign-off rtl and equiv checks on
+                register and still every spare flop with D  spare instance, keeping its name,     the patched copy's netlist before the
+                tied low, while the layout holds one spare  with its D from the new logic and     eco stage was written, and on the
+                flop with the new next state under its old  its inverted output written out.      fixed layout (run R29). A scratch
+                name, so the equivalence check, which                                             patch with the register under a new
+                pairs registers by name, fails on both.                                           name also passed the rtl check, which
+                The flop has only an inverted output.                                             paired it by its function.
+5     Low       Plan: with no reference, a TEMP_REF write   The interface's order table states    Bench ``no_reference``: a write
+                completing in the cycle in which the step   the cycle by which a write gives a    landing in S is too late and serves
+                would start, or the next, comes too late    reference, and the cycle in which a   the next request, one landing in
+                for that step, which is dropped while       bus write lands.                      S - 1 gives the step its reference.
+                TEMP_REF reads back the new value.
+6     Low       Plan: a goal of exactly the nets that the   The goal comes from a trial frozen    Frozen check and goals of the sign-off
+                fix touches misses, because the router      check, and its reason names what the  runs of release 2.1: 15 nets
+                also moves neighbouring nets (release 1.1:  router moved.                         rerouted, each one whose connections
+                52 rerouted against 46 in the patch).                                             changed, and no neighbour (runs R29
+                                                                                                  and R30).
+====  ========  ==========================================  ====================================  ======================================

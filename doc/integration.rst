@@ -18,26 +18,30 @@ checked at FF (0.77 V, 0 C).
 The function is given in the DPD Adapter Block Specification and the ports
 and registers in the DPD Adapter Interface. This document gives what the
 chip needs to place, clock, reset, power, test and program the block. The
-views to use are those of release 2.0 (the release commit 5dcfe97,
-release runs R27), built from the layout of run R26. Release 2.0 is a new set
-of base layers with the function of release 1.1, 100 groups of spare cells
-and eight pairs of revision cells, so that a later fix can be made in metal
-alone (section 9). Its ports, pins, pin order and outline equal those of
-release 1.1, as the sign-off command's frozen check against the final layout
-of release 1.1 shows, so it takes the place of release 1.1 in the chip. The
-layout of R26 gave SIGNOFF PASS. A figure marked R21 was measured on release
-1.0 and still holds for release 2.0, and R26 marks one that was measured on
-the layout of release 2.0. Section 11 lists the revisions. Figures that
+views to use are those of release 2.1 (release runs R30), a fix of the drift
+predictor's temperature reference made in the metal layers alone on the base
+layers of release 2.0 (run R29). Release 2.0 (the release commit 5dcfe97,
+release runs R27, layout of run R26) is a new set of base layers with the
+function of release 1.1, 100 groups of spare cells and eight pairs of
+revision cells, so that a later fix can be made in metal alone (section 9).
+Its ports, pins, pin order and outline equal those of release 1.1, and
+release 2.1 keeps every cell, the clock tree and the pins of release 2.0, as
+the sign-off command's frozen checks show, so each takes the place of the
+one before it in the chip. Both layouts gave SIGNOFF PASS. A figure marked
+R21 was measured on release 1.0 and still holds, R26 marks one measured on
+the layout of release 2.0, which release 2.1 keeps, and R29 one measured on
+the layout of release 2.1. Section 11 lists the revisions. Figures that
 involve the SRAM macros rest on their typical-only views and are estimates.
 
 1 Hand-off Views
 ================
 
 The block is delivered as a hard macro named ``dpd_adapter``. The views of
-release 2.0 are built by ``make views`` from the final routed database of a
-clean checkout into ``build/dpd_adapter/views/``, with the files listed in
-the following table. The views of releases 1.0 and 1.1 are built from their
-own release commits (section 11).
+release 2.1 are built by ``make eco2`` from a clean checkout into
+``build/dpd_adapter_eco2/views/``, with the files listed in the following
+table. The same make first builds release 2.0, whose views ``make views``
+writes into ``build/dpd_adapter/views/``. The views of releases 1.0 and 1.1
+are built from their own release commits (section 11).
 
 =========================  ========================================================
 View                       File
@@ -677,12 +681,13 @@ Bit  x (um)  y (um)  Cell driving the net
 9.3 Metal-Only Fix
 ------------------
 
-A later fix is made on the final layout of release 2.0, in wiring and vias on
-M1 to M7 alone. It may change the following connections:
+A fix is made on the final layout of release 2.0, in wiring and vias on M1
+to M7 alone. It may change the following connections:
 
 * an input of a spare gate or flop, taken off its tie net and connected to
   the logic,
 * an output of a spare gate or flop, connected to the logic,
+* an input of a logic gate, moved to another net,
 * a version net, moved from one cell of its pair to the other.
 
 It adds, removes, moves and resizes no cell. It leaves the clock pin of every
@@ -690,18 +695,72 @@ spare flop as it is, so a spare flop keeps its clock, and a fix that needs a
 flop on ``clk_fabric`` must take one of the five in groups 0 to 4. Every fix
 sets a new version, so that software can tell it from release 2.0.
 
-A fix is signed off by a configuration of its own with the limits of release
-2.0. Its ``[frozen]`` table starts from the final DEF of release 2.0, rebuilt
-from the release commit, and keeps ``base_layers``, ``ports``, ``pins``,
-``pin_order``, ``outline``, ``placement`` and ``clock_tree``, so the sign-off
-command shows that only the metal changed. The equivalence check proves the
-fixed layout equal to the changed RTL. The project's spare and revision
-checks then run on the fixed layout, and the revision check compares the
-version that the layout's connections give with the ID that the testbench
-expects. A chip takes the fix by swapping the views, and the base layers of
-release 2.0 stand.
+Release 2.1 was made by the following procedure, which a later fix follows.
 
-The rehearsal of this procedure as release 2.1 has not been done yet.
+1. The RTL, testbench, model and vector change is one patch under ``eco/``,
+   which make applies to a copy of ``rtl/``, ``tb/``, ``model/``, ``tests/``
+   and ``design.json``. The repository's own files stay those of release
+   2.0, so make still builds its layout. A reused spare flop is written in
+   the patch as the spare instance itself, with its D taken from the new
+   logic and its inverted output written out.
+2. The patched copy is synthesized, and the sign-off command's rtl and equiv
+   checks prove its netlist equal to the patched RTL before the layout is
+   touched.
+3. The routed netlist of release 2.0 is read for the pins that the change
+   moves, since synthesis merges decodes into other gates, and for the spare
+   groups within reach. The spare cells taken, and the net of each of their
+   pins, are one list (``eco/dpd_adapter_eco2.spares``).
+4. The eco stage (``flow/eco2.tcl``) reads release 2.0's final database, as
+   the head's flow rebuilds it, finds the moved pins by structure, connects
+   the listed spare pins, moves the version nets, removes the wires of the
+   touched nets alone and routes them again, and stops if any cell was
+   added, moved or resized. The finish and views stages then write every
+   hand-off view.
+5. The sign-off configuration of the fix (``signoff/dpd_adapter_eco2.toml``)
+   holds the limits of the block unchanged. Its ``[frozen]`` table starts
+   from release 2.0's final DEF and keeps ``base_layers``, ``ports``,
+   ``pins``, ``pin_order``, ``outline``, ``placement`` and ``clock_tree``,
+   and its goals allow no cell added, removed, resized or moved and bound
+   the rerouted nets by the count of a trial run.
+6. The spare check holds the listed pins to the list and every other spare
+   to its release 2.0 connections, and the revision check compares the
+   layout's version with the patched testbench's ID. ``make signoff`` signs
+   off releases 2.0 and 2.1 in one run.
+
+A chip takes the fix by swapping the views, and the base layers of release
+2.0 stand.
+
+9.4 Spares Taken by Release 2.1
+-------------------------------
+
+Release 2.1 takes four cells of group 12, which lies 3 um from the drift
+step's control logic at x = 34.7 to 40.9 um, y = 31.9 um. They are listed
+in the following table. The other 11 cells of group 12 and the 99 other
+groups stay as release 2.0 left them, so every point of the standard-cell
+area still lies within 14.38 um of a whole group (R29).
+
+==================================  ==========================================
+Cell                                Use in release 2.1
+==================================  ==========================================
+``spare[12].u_group.u_nand2_0``     Half taken or TEMP_REF written
+``spare[12].u_group.u_oai22``       Next reference-valid state, cleared by the
+                                    core reset
+``spare[12].u_group.u_dff_0``       Reference-valid state, on ``clk_core``
+``spare[12].u_group.u_ao21``        A drift step starts only with a valid
+                                    reference
+==================================  ==========================================
+
+The fix also moves two inputs of the T_ref load logic from the decode of a
+drift step's last write to the register of its first cycle, which needs no
+spare cell, and moves version bits 0 and 1 to their TIELO cells and bit 2 to
+its TIEHI cell. The map in the following figure is drawn by
+``make eco2-picture`` from the final DEF of release 2.1, with group 12 in
+green.
+
+.. figure:: images/spares_2_1.svg
+   :width: 360px
+
+   Spare groups of release 2.1, group 12 taken (R29)
 
 10 Known Limits
 ===============
@@ -740,9 +799,12 @@ The block has the following known limits:
 * The spare flops have no reset and are in no scan chain. A reused flop that
   needs a reset must take it through a spare gate on its D input, and scan
   does not test it.
-* No metal-only fix has been made. The procedure of section 9.3, the checks
-  on a fixed layout and the equivalence of a fix that reuses a spare flop are
-  untested until the rehearsal as release 2.1.
+* The reference-valid flop of release 2.1 and its gates are in no scan
+  chain, so scan does not test them.
+* The eco stage finds the pins that it moves by the structure of release
+  2.0's routed netlist. It stops if that structure is not found, so a
+  change of synthesis or of the layout of release 2.0 needs the pins read
+  again.
 
 11 Revisions
 ============
@@ -769,6 +831,15 @@ Release  ID           Change for software                          Change for th
                                                                    1.1. The LEF equals that of 1.1 byte for
                                                                    byte. Worst setup +19.9 ps, hold +8.2 ps
                                                                    (run R26)
+2.1      0xD9DA_0404  After a core reset, a drift step waits for   Metal only on the base layers of 2.0: every
+                      a valid T_ref (a half taken or a TEMP_REF    cell, fill cell and clock tree cell, the pins
+                      write) and is dropped without one, with      and the LEF unchanged (frozen check). Four
+                      DRIFT_PENDING cleared and no set. A drift    spare cells of group 12 taken, 15 nets
+                      step loads T_ref when it forms dT, so a      rerouted. New GDS, netlist, SPEF, Liberty
+                      TEMP_REF write during a step stands. The     and view constraints; the placement script
+                      DPD Adapter Interface, section 4, gives the  equals that of 2.0. Worst setup +18.8 ps,
+                      order of a TEMP_REF write against a step.    hold +8.2 ps (run R29)
+                      ID version 0x04 (runs R29 and R30).
 =======  ===========  ===========================================  ==============================================
 
 A chip that was closed on the views of release 1.1 takes release 2.0 by
@@ -782,3 +853,12 @@ against 90.7 um in release 1.1, and ``hclk`` reaches the port registers at
 91 ps at SS, against 147 ps. Of the other eight arcs, the hold of ``hwdata[3]``
 at SS changed most, by 24.4 ps (-5.16 ps, against 19.25 ps). The other arcs
 were not compared between the releases.
+
+A chip that was closed on the views of release 2.0 takes release 2.1 by
+swapping its GDS, netlist, SPEF, Liberty and constraint views. The LEF and
+the placement script are the same files, and the port delays of the view
+constraints moved by at most 0.04 ps, since only 15 short nets near the
+drift logic and the ID read changed (R29). Software that relied on a drift
+step before the first half after a core reset, or on a TEMP_REF write being
+overwritten by a step, must be changed, and a TEMP_REF write before the
+first DRIFT command after a core reset gives that step its reference.

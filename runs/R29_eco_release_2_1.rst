@@ -156,7 +156,33 @@ also passed the rtl check against the fixed layout: the check paired the
 renamed and inverted register by its function. The patch keeps the flop's
 name all the same, so both sides hold the same flops. The equivalence run of
 ``make equiv`` in the build of release 2.1 proved the routed netlist equal
-to the patched RTL in 28 s.
+to the patched RTL in 28 s. As a wrong input, the same recipe on release
+2.0's final netlist against the patched RTL failed after 12 minutes with no
+proof (exit 2), as release 1.1's did.
+
+With the testbench part of the patch in place, every project check under
+``checks/`` passed on the layout of release 2.1 in the fix's own make (40 s),
+among them the following lines.
+
+.. code-block:: text
+
+   pass: eco/dpd_adapter_eco2.spares read, 15 pins in spare[12]
+   pass: every listed spare pin connected as listed, every other spare output
+         unloaded and input on a tie of its own group
+   pass: farthest point of the standard-cell area, at (74.32, 104.36), lies
+         14.30 um from a group, limit 15.0 um, ... and 14.38 um at
+         (44.83, 22.27) from a group that the fix leaves untaken
+   pass: layout version 0x04, testbench ID 0xD9DA0404 (version 0x04) in
+         build/dpd_adapter_eco2/source/tb/dpd_adapter_tb.sv
+   slow: clk_core insertion at 16316 flops: mean 346.3 ps, min 329.3 ps,
+         max 363.8 ps, skew 34.6 ps
+
+The spare check failed on the fixed layout with the list emptied, on a
+scratch copy of the fixed database with ``u_ao21/A1`` moved back to its tie
+(``spare[12].u_group.u_ao21/A1 is driven by spare[12].u_group.u_tielo_1/L,
+listed as signal drift_go``), and the revision check on the 2.1 layout
+against the 2.0 testbench (``FAIL: layout version 0x04, testbench ID
+0xD9DA0304``).
 
 5 The FF XOR and XNOR Timing Groups
 ===================================
@@ -201,8 +227,8 @@ studied.
 =========
 
 * The testbench part of the patch, and with it the bench, coverage, mutant
-  and gate-simulation checks of release 2.1, came after this trial (R28 and
-  R30).
+  and gate-simulation checks of release 2.1, came after this trial (R28).
+  The sign-off of the whole patch is R30.
 * Scan does not test the reused flop, which is in no chain, nor the gates
   around it.
 * The stage's structural search was tried on this layout only. On another

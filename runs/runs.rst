@@ -8,7 +8,8 @@ Runs
 
 Every run that decided something is listed in the following table, with the
 commit it was made from. ``signoff.csv`` beside this file holds the figures
-of R26 for release 2.0, written by the sign-off command's ``--record``.
+of R26 for release 2.0 and of R30 for release 2.1, written by the sign-off
+command's ``--record``.
 Setup and hold are the flow's own figures on extracted wires at the stage
 reached, unless the row says sign-off; WNS and TNS are for setup. Figures
 that involve the SRAM macros rest on their typical-only views and are
@@ -44,6 +45,8 @@ R24    5139b05   ECO, sign-off (14)      +16.2       0.0       +7.5        n/a  
 R25    9945362   release 1.1, clean      +16.2       0.0       +7.5        n/a       0     90523   18980 (8)
 R26    0cacf12   2.0, sign-off (15)      +19.9       0.0       +8.2        n/a       0     92161   19163 (8)
 R27    5dcfe97   release 2.0 (16)        +19.9       0.0       +8.2        n/a       0     92161   19163 (8)
+R28    d495027   bench of 2.1 (17)       n/a         n/a       n/a         n/a       n/a   n/a     n/a
+R29    b97e9d8   2.1, sign-off (18)      +18.8       0.0       +8.2        n/a       0     92161   19163 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
@@ -72,3 +75,8 @@ Notes on the table:
     cells, with pins and outline compared with release 1.1's final layout.
 16. Release runs from clean clones. A first attempt at commit 904bc3b failed
     the frozen check, because make signoff did not build release 1.1's DEF.
+17. The 2.1 bench runs on the RTL of release 2.0 and on the patched RTL, and
+    the sign-off bench, coverage and mutant checks of the patched copy.
+18. Release 2.1, a metal-only fix on the layout of R26: 4 spare cells taken,
+    16 pins moved, 15 nets rerouted, no cell changed. Sign-off figures of
+    the trial run, whose bench still expected version 0x03.
