@@ -47,6 +47,7 @@ R26    0cacf12   2.0, sign-off (15)      +19.9       0.0       +8.2        n/a  
 R27    5dcfe97   release 2.0 (16)        +19.9       0.0       +8.2        n/a       0     92161   19163 (8)
 R28    d495027   bench of 2.1 (17)       n/a         n/a       n/a         n/a       n/a   n/a     n/a
 R29    b97e9d8   2.1, sign-off (18)      +18.8       0.0       +8.2        n/a       0     92161   19163 (8)
+R30    448ebe9   2.1, sign-off (19)      +18.8       0.0       +8.2        n/a       0     92161   19163 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
@@ -80,3 +81,5 @@ Notes on the table:
 18. Release 2.1, a metal-only fix on the layout of R26: 4 spare cells taken,
     16 pins moved, 15 nets rerouted, no cell changed. Sign-off figures of
     the trial run, whose bench still expected version 0x03.
+19. The whole sign-off of release 2.1 with the patched testbench and
+    ``--record``, and every project check on its layout.
