@@ -214,9 +214,9 @@ No.   Severity  Failing case                                Fix                 
 ====  ========  ==========================================  ====================================  ======================================
 1     Medium    Releases 1.0 and 1.1 carry no spare cells,  Release 2.0 carries 100 spare groups  Spare and revision checks on the
                 and the ID version is a constant folded     on a grid and takes the version from  layout of release 2.0 (run R26). The
-                into the register read logic, so any fix    tie pairs that a metal change can     rehearsal of a metal-only fix as
-                after tape-out needs new base layers, as    move (specification, section 9).      release 2.1 has not been done.
-                the 15 gates that release 1.1 added did.
+                into the register read logic, so any fix    tie pairs that a metal change can     first metal-only fix, release 2.1,
+                after tape-out needs new base layers, as    move (specification, section 9).      took four spare cells and moved three
+                the 15 gates that release 1.1 added did.                                          version nets (runs R29 and R30).
 2     High      Synthesis removes a cell whose outputs      Synthesis keeps every spare and       Synthesis log, whose netlist holds the
                 nothing reads unless the instance is kept,  revision instance and the eight       100 groups and the 16 revision cells,
                 and the synthesis script kept only the      version nets under dont_touch.        with each version net running from its

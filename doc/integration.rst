@@ -656,14 +656,17 @@ The version field of ID (bits 15:8) is driven by eight pairs of tie cells in
 ``u_registers.u_revision``. Bit K has the TIEHI cell ``u_bitK_hi`` and the
 TIELO cell ``u_bitK_lo``. Its net ``version[K]`` is connected to one of them,
 and the output of the other is open. Release 2.0 reads version 0x03 (ID
-0xD9DA_0304). The DPD Adapter Interface, section 3.1, lists the version of
-each release and how a bit is moved.
+0xD9DA_0304), and release 2.1 version 0x04 (ID 0xD9DA_0404). The DPD
+Adapter Interface, section 3.1, lists the version of each release and how a
+bit is moved.
 
 The pairs lie in the south band beside the ID read gates, at x = 44.8 to
 48.2 um and y = 21.2 to 30.4 um. The two cells of each pair are 0.16 um
 apart, and each pair lies within 0.81 um of the gate that reads its bit
 (R26). The pairs are listed in the following table with the position that
-the revision check (``checks/ci_revision.tcl``) reports.
+the revision check (``checks/ci_revision.tcl``) reports and the cell that
+drives each bit in release 2.0. Release 2.1 moves bits 0 and 1 to their
+``_lo`` cells and bit 2 to its ``_hi`` cell.
 
 ===  ======  ======  ======================
 Bit  x (um)  y (um)  Cell driving the net
