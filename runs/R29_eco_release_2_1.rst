@@ -187,15 +187,16 @@ against the 2.0 testbench (``FAIL: layout version 0x04, testbench ID
 5 The FF XOR and XNOR Timing Groups
 ===================================
 
-The layout tool warns (STA-1122) that it passes by a timing group of the
-kit's FF RVT XOR2 and XNOR2 x1 and x2 cells. Only the FF RVT simple-cell
+The layout tool warns that it passes by a timing group of the kit's FF RVT
+XOR2 and XNOR2 x1 and x2 cells (``tools/log_excerpts.rst``, section 6). Only the FF RVT simple-cell
 view carries it: it is a newer characterization of the kit than every other
 view, and each input of XOR2 and XNOR2 (xp5, x1, x2) and HAxp5 has a third,
 non-unate group with no condition besides the positive- and negative-unate
 groups, each conditional on the other input. The SS and TT RVT views and the
 LVT and SLVT views at every corner hold only the two conditional groups. The
 warning comes only when FF is read as the second corner after SS, as the
-flow and sign-off read them, and it names input A alone.
+flow reads them, and it names input A alone. How the sign-off command, which
+times one corner at a time, reads the group was not examined.
 
 The tables were read from the kit's Liberty files by a scratch script. Every
 table of the third group equals one of the two kept ones exactly, and at
