@@ -48,6 +48,7 @@ R27    5dcfe97   release 2.0 (16)        +19.9       0.0       +8.2        n/a  
 R28    d495027   bench of 2.1 (17)       n/a         n/a       n/a         n/a       n/a   n/a     n/a
 R29    b97e9d8   2.1, sign-off (18)      +18.8       0.0       +8.2        n/a       0     92161   19163 (8)
 R30    448ebe9   2.1, sign-off (19)      +18.8       0.0       +8.2        n/a       0     92161   19163 (8)
+R31    c4b1d01   release 2.1 (20)        +18.8       0.0       +8.2        n/a       0     92161   19163 (8)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
@@ -83,3 +84,5 @@ Notes on the table:
     the trial run, whose bench still expected version 0x03.
 19. The whole sign-off of release 2.1 with the patched testbench and
     ``--record``, and every project check on its layout.
+20. Release runs from clean clones: make signoff of releases 2.0 and 2.1,
+    the release bars of 2.1 and CI.
