@@ -351,20 +351,6 @@ verdict $findings "groups matched one to one to the $grid_columns x $grid_rows g
 
 set reset_source u_core_reset.u_bypass/Y
 
-proc pin_name {iterm} {
-  return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
-}
-
-proc net_drivers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
 proc port_driven {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] in {INPUT INOUT}} {

@@ -141,6 +141,10 @@ proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
 
+proc pin_name {iterm} {
+  return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
 # Register name without the suffix that synthesis gives a flop
 proc register_name {inst} {
   regsub {\$_[A-Za-z0-9_]+$} [plain_name $inst] {} name
@@ -232,6 +236,17 @@ proc lane_prefix {bank} {
 
 proc is_signal {iterm} {
   return [expr {[$iterm getSigType] ni {POWER GROUND}}]
+}
+
+# Output pins on a net
+proc net_drivers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
 }
 
 # A cell of one input and one output, which in the kit is a buffer or an

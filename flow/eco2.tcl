@@ -63,22 +63,9 @@ proc pin_of {inst pin} {
 proc net_of {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    fail "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] is on no net"
+    fail "[pin_name $iterm] is on no net"
   }
   return $net
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc pin_name {iterm} {
-  return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
 }
 
 # ------------------------------------------------------------------------------
@@ -164,7 +151,7 @@ proc reset_near {inst} {
   set best ""
   set best_distance 0
   dict for {net inverted} $reset_nets {
-    set driver [driver_of $net]
+    set driver [lindex [net_drivers $net] 0]
     if {$inverted || $driver eq ""} {
       continue
     }
@@ -189,7 +176,7 @@ proc cone_gates {inst depth} {
   for {set level 0} {$level < $depth} {incr level} {
     set next {}
     foreach net $frontier {
-      set driver [driver_of $net]
+      set driver [lindex [net_drivers $net] 0]
       if {$driver eq "" || [is_reset_net $net]} {
         continue
       }
@@ -221,6 +208,34 @@ proc cone_nets {inst depth} {
   return $nets
 }
 
+# Loads of a net whose gates lie in the cones that the fix moves, apart from
+# those in the cones that keep the net. A gate in both stops the stage, and
+# so does a gate in neither when the net must have no other load.
+proc moved_loads {net moved_gates kept_gates name {others_allowed 0}} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set gate [$iterm getInst]
+    set moves [dict exists $moved_gates $gate]
+    set stays [dict exists $kept_gates $gate]
+    if {$moves && $stays} {
+      fail "[pin_name $iterm] on $name serves both branches"
+    }
+    if {!$moves && !$stays && !$others_allowed} {
+      fail "[pin_name $iterm] on $name belongs to neither branch"
+    }
+    if {$moves} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] == 0} {
+    fail "no pin of $name moves"
+  }
+  return $pins
+}
+
 # drift_go is the one net that the start flop, the drift phase and the
 # pending request all decode within two gates. Its loads in the start flop's
 # and the phase's cones are the branch that starts a step; the load in the
@@ -246,34 +261,13 @@ set start_gates [cone_gates $start_flop 2]
 foreach flop $phase_flops {
   set start_gates [dict merge $start_gates [cone_gates $flop 2]]
 }
-set pending_gates [cone_gates $pending_flop 2]
-set drift_go_start_pins {}
-foreach iterm [$drift_go getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  set gate [$iterm getInst]
-  set starts [dict exists $start_gates $gate]
-  set clears [dict exists $pending_gates $gate]
-  if {$starts && $clears} {
-    fail "[pin_name $iterm] serves both branches of drift_go"
-  }
-  if {!$starts && !$clears} {
-    fail "[pin_name $iterm] on drift_go belongs to neither branch"
-  }
-  if {$starts} {
-    lappend drift_go_start_pins $iterm
-  }
-}
-if {[llength $drift_go_start_pins] == 0} {
-  fail "no pin of drift_go starts a step"
-}
+set drift_go_start_pins [moved_loads $drift_go $start_gates [cone_gates $pending_flop 2] drift_go]
 puts "eco2: drift_go is [$drift_go getName], [llength $drift_go_start_pins] pins start a step"
 
 # drift_last is the decode that drift_done_q registers. Its loads in T_ref's
 # cones form the drift select of T_ref's load, which moves to drift_begin_q.
 set done_flop [register u_coefficients.drift_done_q]
-set done_driver [driver_of [net_of [pin_of $done_flop D]]]
+set done_driver [lindex [net_drivers [net_of [pin_of $done_flop D]]] 0]
 set drift_last ""
 foreach iterm [[$done_driver getInst] getITerms] {
   if {[$iterm isInputSignal] && ![is_reset_net [$iterm getNet]]} {
@@ -291,23 +285,7 @@ set tref_gates [dict create]
 for {set bit 0} {$bit < 12} {incr bit} {
   set tref_gates [dict merge $tref_gates [cone_gates [register u_coefficients.tref_q\[$bit\]] 6]]
 }
-set done_gates [cone_gates $done_flop 6]
-set tref_select_pins {}
-foreach iterm [$drift_last getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  set gate [$iterm getInst]
-  if {[dict exists $tref_gates $gate]} {
-    if {[dict exists $done_gates $gate]} {
-      fail "[pin_name $iterm] serves both T_ref and drift_done_q"
-    }
-    lappend tref_select_pins $iterm
-  }
-}
-if {[llength $tref_select_pins] == 0} {
-  fail "no pin of drift_last selects T_ref"
-}
+set tref_select_pins [moved_loads $drift_last $tref_gates [cone_gates $done_flop 6] drift_last 1]
 
 # drift_begin_q in its true sense, behind an inverter on its QN
 set drift_begin ""
