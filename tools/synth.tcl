@@ -4,7 +4,7 @@
 
 # The make include passes every input and output by environment variable.
 foreach name {SYNTH_TOP SYNTH_RTL SYNTH_SDC SYNTH_LIBS SYNTH_LEFS SYNTH_DONT_USE
-              SYNTH_THREADS SYNTH_NETLIST SYNTH_REPORTS SYNTH_STAGES} {
+              SYNTH_THREADS SYNTH_NETLIST SYNTH_REPORTS SYNTH_STAGES SYNTH_LEVEL} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "synth.tcl: $name is not set"
     exit 1
@@ -62,7 +62,11 @@ set spare_groups [get_cells -quiet spare*.u_group]
 set revision [get_cells -quiet *u_revision]
 set version_nets [get_nets -quiet *u_registers.u_revision.version*]
 puts "synth.tcl: [llength $spare_groups] spare groups, [llength $revision] revision blocks, [llength $version_nets] version nets"
-if {![llength $spare_groups] || [llength $revision] != 1 || [llength $version_nets] != 8} {
+
+# The revision cells stand at the top level only.
+set revision_blocks [expr {$::env(SYNTH_LEVEL) eq "top" ? 1 : 0}]
+if {![llength $spare_groups] || [llength $revision] != $revision_blocks
+    || [llength $version_nets] != 8 * $revision_blocks} {
   puts stderr "synth.tcl: spare groups, the revision block or the version nets not found"
   exit 1
 }

@@ -38,9 +38,11 @@ MACRO_NAMES := fakeregfile_128x64 fakeram_256x64 fakeram_32x46
 MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(LEF_DIR)/$(macro).lef)
 
-SLOW_LIB_FILES    := $(strip $(call kit_libs,SS) $(MACRO_LIBS))
-TYPICAL_LIB_FILES := $(strip $(call kit_libs,TT) $(MACRO_LIBS))
-FAST_LIB_FILES    := $(strip $(call kit_libs,FF) $(MACRO_LIBS))
+# At the top the tile's own views join them, one for each corner.
+SLOW_LIB_FILES    := $(strip $(call kit_libs,SS) $(MACRO_LIBS) $(BLOCK_LIB_SS))
+TYPICAL_LIB_FILES := $(strip $(call kit_libs,TT) $(MACRO_LIBS) $(BLOCK_LIB_TT))
+FAST_LIB_FILES    := $(strip $(call kit_libs,FF) $(MACRO_LIBS) $(BLOCK_LIB_FF))
+MACRO_LEFS        += $(BLOCK_LEFS)
 
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 SC_LEF   := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(VT_SUFFIX_$(vt))_1x_220121a.lef)
@@ -82,7 +84,7 @@ define run_synthesis
 	SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' \
 	SYNTH_LIBS='$(SLOW_LIB_FILES)' SYNTH_LEFS='$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)' \
 	SYNTH_DONT_USE='$(DONT_USE_CELLS)' SYNTH_THREADS='$(THREADS)' \
-	SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' \
+	SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' SYNTH_LEVEL='$(LEVEL)' \
 	SYNTH_NETLIST='$(4)' SYNTH_REPORTS='$(5)' SYNTH_STAGES='$(6)' \
 	$(SYNTH) tools/synth.tcl > $(7) 2>&1 || { tail -n 30 $(7); exit 1; }
 	@cat $(5)/results.txt $(5)/threshold.txt
@@ -95,7 +97,7 @@ endef
 LAYOUT_SETTINGS = $(PNR) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE_CELLS)
 
 # Kit and design variables that every layout script reads
-LAYOUT_ENV = DESIGN_NAME='$(DESIGN)' RESULTS_DIR='$(RESULTS)' \
+LAYOUT_ENV = LEVEL='$(LEVEL)' DESIGN_NAME='$(DESIGN)' RESULTS_DIR='$(RESULTS)' BLOCK_GDS='$(BLOCK_GDS)' \
   PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' \
   MACRO_LEFS='$(MACRO_LEFS)' SC_GDS='$(SC_GDS)' \
   LIB_FILES='$(SLOW_LIB_FILES)' TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
@@ -203,6 +205,9 @@ endef
 # Equivalence
 # ----------------------------------------------------------------------------
 
+# Clocks of each level
+EQUIV_CLOCKS := $(if $(filter tile,$(LEVEL)),clk_core,clk_core hclk)
+
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with every input copied one folder below.
 #
@@ -218,8 +223,26 @@ define run_equivalence
 	cp -r $(3) $(4)/inputs/stages
 	python3 tools/equivalence_job.py --top $(DESIGN) \
 	  --libs '$(SLOW_LIB_FILES)' \
-	  --clocks 'clk_core hclk' --threads $(THREADS) > $(4)/job.yaml
+	  --clocks '$(EQUIV_CLOCKS)' --threads $(THREADS) > $(4)/job.yaml
 	cd $$(realpath $(4)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -n 3 run.log; \
 	  test $$status -eq 0 || { echo "equivalence: exit $$status, which is no proof"; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# Both levels' final netlists and parasitics in one session of the layout
+# tool, the tile's once for each instance.
+# $(1) tile's final files without suffix, $(2) top's, $(3) report folder
+define run_flat_timing
+	@mkdir -p $(3)
+	$(LAYOUT_ENV) FLAT_TILE='$(1)' FLAT_TOP='$(2)' FLAT_REPORTS='$(3)' \
+	  FLAT_TILE_LEF='$(TILE_VIEWS)/$(TILE).lef' \
+	  FLAT_LIB_SS='$(call kit_libs,SS) $(MACRO_LIBS)' FLAT_LIB_FF='$(call kit_libs,FF) $(MACRO_LIBS)' \
+	  FLAT_FUNC_SDC='constraints/func.sdc' FLAT_SHIFT_SDC='constraints/shift.sdc' \
+	  $(PNR) -exit -no_splash -threads $(THREADS) checks/flat/flat_timing.tcl > $(3)/flat_timing.log 2>&1; \
+	  status=$$?; grep '^flat_timing' $(3)/flat_timing.log; \
+	  test $$status -eq 0 || { tail -n 20 $(3)/flat_timing.log; echo "flat timing failed, see $(3)/flat_timing.log"; exit 1; }
 endef
