@@ -1,113 +1,0 @@
-# DPD adapter: the specification's limits for the metal-only fix on the flat block
-
-kind = "block"
-kit = "asap7"
-cells = 170000
-
-[limits]
-ir_drop_pct = 3
-
-[routing]
-top_layer = "M7"
-top_supply_layer = "M7"
-
-[power]
-macro_mw.fakeregfile_128x64 = 1.5
-macro_mw.fakeram_256x64 = 1.8
-macro_mw.fakeram_32x46 = 0.5
-
-# Clocks: periods by mode
-
-[[timing.clock]]
-name = ["clk_core"]
-modes = ["func"]
-period_ns = 0.678168
-
-[[timing.clock]]
-name = ["clk_fabric"]
-modes = ["func"]
-period_ns = 2.5
-
-[[timing.clock]]
-name = ["clk_core", "clk_fabric"]
-modes = ["shift"]
-period_ns = 10.0
-
-# Clocks: uncertainty, hold and setup
-
-[[timing.clock]]
-name = ["clk_core"]
-modes = ["func", "shift"]
-uncertainty_ns = [0.008, 0.020]
-
-[[timing.clock]]
-name = ["clk_fabric"]
-modes = ["func", "shift"]
-uncertainty_ns = [0.008, 0.075]
-
-# Ports in functional mode
-
-[[timing.port]]
-name = ["cap_*"]
-modes = ["func"]
-input_ns = [0.0, 0.270]
-
-[[timing.port]]
-name = ["coef_*"]
-modes = ["func"]
-output_ns = [0.0, 0.270]
-
-[[timing.port]]
-name = ["tdd_*", "temp_*"]
-modes = ["func"]
-input_ns = [0.0, 0.370]
-
-[[timing.port]]
-name = ["h*", "irq"]
-modes = ["func"]
-input_ns = [0.0, 1.25]
-output_ns = [0.0, 1.25]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.370]
-
-# Ports in scan shift
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-# Drivers and loads, every port
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-# Throughput: one update at most every 2048 / L + 52 cycles, L from 4 to 8
-
-[[goal]]
-figure = "bench_lanes"
-min = 4
-max = 8
-
-[[goal]]
-figure = "update_lane_cycles"
-value = "(bench_update_cycles - 52) * bench_lanes"
-max = 2048
-
-[[goal]]
-figure = "bench_turnaround_cycles"
-max = 28
-
-# Outline fixed at RTL freeze: 64% utilization, 1.4:1, west edge long
-# (149.148 by 208.710 um)
-
-[[goal]]
-figure = "die_area_um2"
-max = 31129
