@@ -17,10 +17,24 @@ neighbor over a 144-bit bus. In receive gaps the coefficients are moved by
 stored per-term slopes scaled by the change of the temperature code. The chip
 carries eight copies, one per transmit chain.
 
-The block is hardened flat as one level named ``dpd_adapter`` with 13 SRAM
-macros. It is closed at 1474.56 MHz (678.168 ps) at the SS corner (0.63 V,
-100 C), with hold also checked at FF. The ports, the registers and what is
-seen at them are specified in the interface description (``interface.rst``).
+Release 3.0 is the block at its planned eight multiply lanes. One level at
+eight lanes is too large for the sign-off machine. The first synthesis at
+L = 8 gave about 128,500 cells (run R01), and the machine fits about 110,000
+synthesized cells in one level on ASAP7. Release 3.0 is therefore hardened
+in two levels. The lane with its covariance bank is the lane tile
+(``dpd_lane_tile``), which is hardened once and placed eight times, and the
+top level (``dpd_adapter``) holds the rest of the block around the eight
+tiles. The 13 SRAM macros are the eight covariance banks, one in each tile,
+and the four capture banks and the slope table at the top. The block is
+closed at 1474.56 MHz (678.168 ps) at the SS corner (0.63 V, 100 C), with
+hold also checked at FF. It keeps the function, the ports, the pin order and
+the pin sides of release 2.1 and reads ID 0xD9DA_0508.
+
+Releases 1.0 to 2.1 have four lanes and are hardened flat as one level with
+the same 13 macros. Release 2.1 stays the signed-off four-lane product, and
+the parts of this specification marked for releases 2.0 and 2.1 describe
+it. The ports, the registers and what is seen at them are specified in the
+interface description (``interface.rst``).
 
 1.1 Algorithm
 -------------
@@ -59,6 +73,60 @@ block therefore sends c = conj(w), and the predistorter forms the plain sum of
 c_j times phi[j] with the same order shifts. The coefficient bus, the
 coefficient registers and the slope table all use c.
 
+1.2 Levels
+----------
+
+Release 3.0 has the two levels listed in the following table. Each level has
+its own sign-off configuration, which includes the locked limits file of the
+same name. The cell figures are estimates until each level's first
+synthesis, and the cap of each level is twice its estimate.
+
+=====  ====================  ===============================  ======  ==================  ======
+Level  Top module            Configuration                    Copies  Synthesized cells   Cap
+                                                                      (estimate)
+=====  ====================  ===============================  ======  ==================  ======
+Tile   ``dpd_lane_tile``,    ``signoff/dpd_lane_tile.toml``   8       13,000              26,000
+       no parameters
+Top    ``dpd_adapter``,      ``signoff/dpd_adapter_l8.toml``  1       32,000, tiles       64,000
+       LANES = 8                                                      excluded
+=====  ====================  ===============================  ======  ==================  ======
+
+The top instantiates the tile eight times in the generate block ``lane`` as
+``u_tile``, with no parameter override, so one layout serves every copy and
+lane l's tile is ``lane[l].u_tile``. The tile holds one ``dpd_lane`` with its
+covariance bank, one reset register, 16 spare groups and three scan chain
+segments. Its ports are given in section 5.4. The lane number, which was the
+parameter LANE of ``dpd_lane``, is the tile's input ``lane_index``, tied to
+a constant by the top for each copy. LANES stays the sizing parameter of the
+top, the gain unit and the sequencer. Release 3.0 accepts only LANES = 8,
+and the RTL's four-lane branches are removed.
+
+The clocks and modes keep their names at both levels. The tile has
+``clk_core`` alone, the top has ``clk_core`` and ``clk_fabric``, and both
+levels have the modes ``func`` and ``shift``.
+
+1.3 Releases
+------------
+
+Releases 2.0, 2.1 and 3.0 are listed in the following table. The interface
+description (section 3.1) lists the ID of every release.
+
+=======  =====  ========================================  ===========  =================
+Release  Lanes  Implementation                            ID           State
+=======  =====  ========================================  ===========  =================
+2.0      4      Flat, base layers with spare cells        0xD9DA_0304  Signed off
+2.1      4      Flat, metal-only fix of release 2.0       0xD9DA_0404  Signed off, the
+                                                                       four-lane product
+3.0      8      Lane tile and top, new base layers        0xD9DA_0508  Planned
+=======  =====  ========================================  ===========  =================
+
+Release 3.0 behaves as release 2.1. The fix of release 2.1 is a patch that
+make applies to a copy of the RTL, testbench, model and vectors of release
+2.0. Release 3.0 folds it into them as ordinary logic, so release 3.0
+builds without a patch, and its reference-valid state (section 3.6) is an
+ordinary register with its reset. Release 3.0 is built from the head, and
+releases 1.0 to 2.1 from their release commits.
+
 2 Clocks, Resets and Modes
 ==========================
 
@@ -84,6 +152,14 @@ Each reset must be held for at least 24 ns, which is 36 core cycles and 10
 fabric cycles. That covers the two synchronizer stages of the other domain's
 view of the reset state, the four-phase handshake and the longest pipeline
 that must drain.
+
+In release 3.0 the synchronized core reset enters each lane tile at its
+``rst_n`` pin and passes one register of the tile before it reaches the
+lane, so a tile enters and leaves reset one core cycle after the top. That
+cycle lies inside the minimum length of 36 core cycles. No slot reaches a
+lane in the cycle after the top leaves reset, because the first slots after
+a core reset belong to a restart, and the restart command must first cross
+from the register bus.
 
 A reset of one domain alone has the effects listed in the following table.
 
@@ -289,11 +365,17 @@ pending request never holds off the taking of a half. A drift step of release
 2.1 loads T_ref with T_now in the cycle in which it forms dT, which is two
 cycles after its start.
 
+Release 3.0 behaves as release 2.1. Its reference-valid state is an ordinary
+register of the sequencer, cleared by the synchronized core reset, in place
+of the spare flop that release 2.1 reuses (section 9.6), and its drift step
+loads T_ref in the cycle in which it forms dT.
+
 The effect of each event on T_ref and on the reference-valid state is listed
 in the following table.
 
 ============================  =======================  ======================
-Event                         T_ref                    Reference valid (2.1)
+Event                         T_ref                    Reference valid (2.1
+                                                       and 3.0)
 ============================  =======================  ======================
 Core reset                    0                        Cleared
 Restart                       Kept                     Kept
@@ -301,14 +383,14 @@ Half taken                    Capture temperature      Set
 TEMP_REF write                Written value            Set
 Drift step                    T_now                    Kept
 Drift request without a       Kept                     Kept, the request is
-valid reference (2.1)                                  dropped
+valid reference (2.1, 3.0)                             dropped
 ============================  =======================  ======================
 
 The interface description (section 4) gives the outcome of a TEMP_REF write
 that meets a drift step and the cycle by which a write gives a step its
 reference. Software that needs drift steps before the first half after a
-core reset writes TEMP_REF first. Release 2.1 needs no other change to the
-bring-up sequence.
+core reset writes TEMP_REF first. Releases 2.1 and 3.0 need no other change
+to the bring-up sequence.
 
 4 Operation
 ===========
@@ -359,9 +441,11 @@ the rest of the half in hand (at most 505 updates) for a drift step.
 A drift step starts as soon as it is requested while the engine is idle: no
 half is in hand, no restart or drift step is pending or running, no
 coefficient set is waiting or being sent, and pass two of the last update
-has ended. In release 2.1 a request that finds no valid reference in that
-cycle is dropped instead (section 3.6). At L = 4 that pass ends within 150
-cycles after the commit of its half's set. Both strobes pass one port register, so a drift step that
+has ended. From release 2.1 on, a request that finds no valid reference in
+that cycle is dropped instead (section 3.6). At L = 4 that pass ends within
+150 cycles after the commit of its half's set. At L = 8 pass two is 128
+cycles shorter, and its bound is taken from the bench. Both strobes pass one
+port register, so a drift step that
 ``tdd_rx_strobe`` requests in cycle n, counted in the cycles in which the
 ports sample their inputs, starts in cycle n + 2 when the engine is idle. A
 ``tdd_tx_strobe`` near that cycle, while a capture is armed and the next half
@@ -419,7 +503,10 @@ The RTL has one module per file. The units are listed in the following table.
 =======================  =========================================================
 Module                   Function
 =======================  =========================================================
-``dpd_adapter``          Top level, port registers, reset synchronizers
+``dpd_adapter``          Top level, port registers, reset synchronizers, and in
+                         release 3.0 the eight lane tiles
+``dpd_lane_tile``        Release 3.0: one lane with its bank, the reset register,
+                         16 spare groups and three scan segments (8 copies)
 ``dpd_capture``          Capture writer, ping-pong control, bank reads and bus access
 ``dpd_basis``            Powers of the new observation sample, eight-tap line
 ``dpd_lane``             Bank port, complex multiply-accumulate, quadratic-form term,
@@ -432,7 +519,8 @@ Module                   Function
 ``dpd_registers``        Register file and core half of the crossing
 ``dpd_ahb_slave``        AHB-Lite slave and fabric half of the crossing
 ``dpd_revision``         Version field of the ID from eight tie pairs
-``dpd_spare_group``      Spare cells for metal-only fixes (100 copies)
+``dpd_spare_group``      Spare cells for metal-only fixes (100 copies in releases
+                         2.0 and 2.1, 176 in release 3.0)
 Wrappers                 ``dpd_covariance_bank``, ``dpd_capture_bank``,
                          ``dpd_slope_table``, ``dpd_clock_gate``, ``dpd_sync``,
                          ``dpd_reset_sync``
@@ -441,18 +529,21 @@ Wrappers                 ``dpd_covariance_bank``, ``dpd_capture_bank``,
 5.2 Covariance Mapping and Passes
 ---------------------------------
 
-The number of lanes L is the sizing parameter ``LANES``, 4 or 8, and the
-design is built with L = 4. The first synthesis at L = 8 gave 128,500 cells
-and 18,400 um2 of standard cells, against the 85,000 placed cells of the
-budget and the 110,000 synthesized cells that the sign-off machine fits. Each
-lane came to 12,300 cells, so four lanes take about a third off the block and
-double the pass time, which the update interval still allows.
+The number of lanes L is the sizing parameter ``LANES``. Release 3.0 is
+built with L = 8, and releases 1.0 to 2.1 with L = 4. The first synthesis at
+L = 8 gave 128,500 cells and 18,400 um2 of standard cells (run R01), against
+the 85,000 placed cells of the budget and the 110,000 synthesized cells that
+the sign-off machine fits in one level. Each lane came to 12,300 cells. The
+four-lane releases took about a third off the block and doubled the pass
+time, which the update interval still allows, and release 3.0 keeps eight
+lanes by hardening the lane as a tile of its own (section 5.4).
 
 Entry Q[r][c] lives in bank r mod 8 at address 32 (r div 8) + c, with I in
-bits 31:0 and Q in bits 63:32. At L = 4 lane l serves the adjacent banks 2l
-and 2l + 1, which sit in one column, and takes row 8 (j div 2) + 2l + (j mod 2)
-in row group j, at address 32 (j div 2) + c. At L = 8 lane l serves bank l and
-takes row 8j + l at address 32j + c. A pass walks the 32 / L row groups, each
+bits 31:0 and Q in bits 63:32. At L = 8 lane l serves bank l and takes row
+8j + l in row group j, at address 32j + c. At L = 4 lane l serves the
+adjacent banks 2l and 2l + 1, which sit in one column, and takes row
+8 (j div 2) + 2l + (j mod 2) in row group j, at address 32 (j div 2) + c.
+A pass walks the 32 / L row groups, each
 over the columns c = 0 to 31, so every lane reads one entry a cycle, and one
 36-bit broadcast operand feeds all lanes in the same cycle: phi[c] in pass one
 and conj(g[c]) in pass two. A lane takes phi[r] for its own rows off the
@@ -469,7 +560,8 @@ the bank's two port registers. No address is read and written in the same
 cycle.
 
 The turnaround from the last pass-one read (cycle 0) to the first pass-two
-read is planned in the following table, against the limit of 28 cycles.
+read is planned in the following table, against the limit of 28 cycles. It
+is the same at both lane counts.
 
 =========  =====================================================================
 Cycles     Step
@@ -478,7 +570,8 @@ Cycles     Step
 3 to 8     Complex product in two stages, accumulate, g narrowed,
            quadratic-form term in two stages
 9          Lane terms registered at the gain unit
-10 to 12   Alpha sum of the lanes and the earlier groups, D formed
+10 to 12   Alpha sum of the lanes and the earlier groups, D formed (at
+           L = 8 with one adder level more than at L = 4)
 13 to 14   Normalize, seed lookup
 15 to 22   Two Newton steps, each two multiplies of two stages
 23 to 24   vshift, hshift and T formed, y registered in every lane
@@ -491,13 +584,31 @@ gain unit's pipeline has a fixed length, so ``v_valid`` comes 23 cycles after
 the last pass-one slot, two cycles before a lane first uses v in stage 6 of
 pass-two slot 5. The sequencer never waits for v. The assertion
 ``v_in_time`` in the sequencer checks that arrival in every simulation of the
-RTL. At L = 4 a pass is 256 slots, and the next update's first pass-one slot
-follows the last pass-two slot after 9 cycles, so the update interval is
-255 + 20 + 255 + 9 = 539 cycles against the limit of 2048 / 4 + 52 = 564,
-counting from the first pass-one slot of one update to that of the next.
-Each entry is rewritten about 245 cycles before pass one reads it again. The
-coefficient update runs in the gain unit and the coefficient store during
-pass two, and the next a priori error during the next pass one.
+RTL. The eight-lane sum of the lane terms is planned inside cycles 10 to 12,
+and the tile boundary of release 3.0 adds no register on the turnaround path
+(section 5.4). The turnaround therefore stays at 28 cycles at L = 8, and the
+sequencer's fixed offsets stay as they are.
+
+A pass is 1024 / L slots, and the next update's first pass-one slot follows
+the last pass-two slot after 9 cycles. Counted from the first pass-one slot
+of one update to that of the next, the update interval is
+(1024 / L - 1) + 20 + (1024 / L - 1) + 9 cycles. The interval at each lane
+count is listed in the following table, with the time by which a pass-two
+write comes before the next pass-one read of the same entry.
+
+=====  ===========  ========================  ===================  ===================
+L      Slots a      Update interval (cycles)  Limit 2048 / L + 52  Entry rewritten
+       pass                                                        before its read
+=====  ===========  ========================  ===================  ===================
+8      128          127 + 20 + 127 + 9 = 283  308                  about 117 cycles
+4      256          255 + 20 + 255 + 9 = 539  564                  about 245 cycles
+=====  ===========  ========================  ===================  ===================
+
+The interval of 283 cycles at L = 8 is planned, and the workload run of the
+bench will measure it on the RTL of release 3.0 (run R32). At L = 4 the bench
+read 540 cycles against the 539 computed here (run R30). The coefficient
+update runs in the gain unit and the coefficient store during pass two, and
+the next a priori error during the next pass one.
 
 5.3 Unit Interfaces
 -------------------
@@ -515,7 +626,8 @@ Signal                     Width   Meaning
                                    group j, column c, in cycle t + 1)
 ``seq_p2_valid``           1       A pass-two slot (read in t + 9, write in t + 14)
 ``seq_init_valid``         1       A restart slot (write the P0 I entry)
-``seq_group``              3       Row group j of the slot (0 to 32 / L - 1)
+``seq_group``              3       Row group j of the slot (0 to 32 / L - 1),
+                                   two bits at a tile's pins
 ``seq_col``                5       Column c of the slot
 ``seq_last``               1       Last slot of the pass
 ``seq_s``                  4       s of the update that owns the slot
@@ -525,7 +637,9 @@ Signal                     Width   Meaning
 ``seq_lane_enable``        1       Clock enable of the lanes (any slot within 8 cycles)
 =========================  ======  ===============================================
 
-The lanes and the gain unit exchange the signals in the following table.
+The lanes and the gain unit exchange the signals in the following table. In
+release 3.0 these signals and the sequencer's signals to the lanes pass the
+tile's pins (section 5.4).
 
 =========================  ======  ===============================================
 Signal                     Width   Meaning
@@ -594,8 +708,10 @@ Signal                     Width   Meaning
 ``coef_restart``           1       Pulse: w to the identity set
 ``drift_start``            1       Pulse: run a drift step
 ``drift_done``             1       Pulse: drift step finished
-``ref_valid``              1       Release 2.1: T_ref is valid, from the
-                                   reused spare flop (section 9.6)
+``ref_valid``              1       Release 2.1 only: T_ref is valid, from
+                                   the reused spare flop (section 9.6). In
+                                   release 3.0 the state is a register of
+                                   the sequencer.
 ``tref_load``              1       Pulse: T_ref from ``tref_value``
 ``tref_value``             12
 ``send_set``               1       Pulse: send the current w as a set
@@ -609,21 +725,139 @@ finished update), ``turnaround`` (8 bits, of the last update), ``busy``,
 ``initialized``, ``restart_pending`` and ``drift_pending``, and takes the
 configuration fields and the command pulses from it.
 
+5.4 Lane Tile
+-------------
+
+The lane tile ``dpd_lane_tile`` of release 3.0 holds one lane (``u_lane``)
+with its covariance bank (``u_lane.u_bank``), the register that takes the
+core reset, 16 spare groups (section 9.7) and three scan chain segments
+(section 8). Its 184 pins are listed in the following table. Every port is
+on ``clk_core`` except the clock itself, the static ``lane_index`` and the
+scan ports, which serve the shift mode. The signals keep the meanings of
+section 5.3, for lane l alone.
+
+=====================  ===  ====  ==========================================
+Port                   Dir  Bits  Meaning
+=====================  ===  ====  ==========================================
+``clk_core``           in   1     Core clock. The tile builds its own tree
+                                  from this pin.
+``rst_n``              in   1     Synchronized core reset from the top,
+                                  active low, taken at one register
+``scan_en``            in   1     Scan shift enable, also the test enable
+                                  of the lane's clock gate
+``lane_index``         in   3     Lane number l, a constant that the top
+                                  ties for each copy
+``seq_lane_enable``    in   1     Clock enable of the lane
+``seq_p1_valid``       in   1     Pass-one slot
+``seq_p2_valid``       in   1     Pass-two slot
+``seq_init_valid``     in   1     Restart slot
+``seq_group``          in   2     Row group j (0 to 3). The sequencer's top
+                                  bit is 0 at eight lanes and is not passed.
+``seq_col``            in   5     Column c
+``seq_s``              in   4     s of the update that owns the slot
+``seq_p0``             in   16    P0, with restart slots
+``bcast_q``            in   36    Broadcast operand
+``v_valid``            in   1     The v fields below belong to the update
+                                  in flight
+``v_mant``             in   18    y
+``v_tshift``           in   5     T
+``v_hshift``           in   5     hshift
+``v_limit``            in   1     The update is limited
+``lane_limit``         out  1     A diagonal entry read in this pass one is
+                                  2^30 or above
+``lane_row_valid``     out  1     A row of the lane is complete. The gain
+                                  unit uses that of tile 0.
+``lane_g``             out  36    g of the lane's row
+``lane_alpha``         out  37    Quadratic-form term of that row
+``scan_in``            in   3     Inputs of the three segments, unread in
+                                  the RTL and read by the stitched chains
+``scan_out``           out  3     Outputs of the three segments, tied low in
+                                  the RTL and driven by the stitched chains
+=====================  ===  ====  ==========================================
+
+``lane_index`` gives the lane its row number 8j + l, which marks the
+diagonal entries for the restart's P0 and for ``lane_limit``. The top ties it
+to l in copy l, so one layout serves every copy and no path of the whole
+block starts at it.
+
+The tile's boundary keeps two rules, so that every path between the levels
+is one register-to-register hop whose wire lies on the top's side:
+
+* Every input except ``clk_core``, ``scan_en``, the scan inputs and
+  ``lane_index`` reaches a register of the tile before any other use. These
+  are the lane's own input registers (the slot stages, the bank port
+  registers, the v registers, ``pipe_bcast_q`` and ``init_p0_q``) and the
+  enable of its clock gate, placed at the tile's pins. Only a few gates may
+  stand in front of them: the bank port's slot select, the Booth coding of v
+  and the reset term.
+* Every output comes straight from a register.
+
+No register is added on ``lane_g``, ``lane_alpha``, ``lane_row_valid`` or v,
+because the scan of M and hshift over the eight lanes' terms (section 3.4,
+step 10) already ends with no cycle to spare in the gain unit's fixed
+pipeline (section 5.2), and the turnaround of 28 cycles rests on it. The
+registers at the pins are placed there by script, apart from the lane's
+bit-ordered columns, so that no input register lies deep inside the tile
+(section 7.3).
+
+5.5 Timing Between the Levels
+-----------------------------
+
+Every path between the levels runs in one cycle, from a register of the top
+to an input register of a tile or from an output register of a tile to a
+register of the top. The top's clock tree balances the flops of both levels
+(section 7.4). The wire of these paths lies on the top's side, so the tile's
+own configuration gives its ports the budgets in the following table, which
+leave the top most of the period. They are the tile's own budgets, not locked
+limits.
+
+=================  ===================================  ===================================
+Item               Tile input                           Tile output
+=================  ===================================  ===================================
+Clock period       678.168 ps                           678.168 ps
+Setup uncertainty  20 ps                                20 ps
+Top's share        400 ps, the tile's input delay.      400 ps, the tile's output delay.
+                   Clock to output of the top's         Wire with its repeaters, the gain
+                   register and up to about 100 um of   unit's enable and OR terms, and the
+                   repeated wire                        setup of the top's register
+Tile's share       258 ps for the input gates and the   258 ps for the clock to output of
+                   setup of the tile's register         the tile's register and its output
+                                                        buffer
+Minimum delay      0 ps                                 0 ps
+=================  ===================================  ===================================
+
+The tile's share is the period less the top's share and the setup
+uncertainty, 678.168 - 400 - 20 = 258.2 ps. The hold uncertainty is 8 ps.
+The budgets count from the mean clock arrival at the tile's registers, so the
+tile's insertion delay is not in them. In shift mode every tile port has
+3.0 ns at most and 0 ns at least, as the top's ports have. Every tile port
+has the driver ``BUFx2_ASAP7_75t_R`` and a load of 4 fF.
+
+The broadcast operand and v leave the spine from one register each and reach
+the input registers of the eight tiles in one cycle, over at most about
+100 um, with repeaters on the top's side. The project's flat timing script
+(section 10) times every path between the levels on the final netlists and
+parasitics of both levels, and so shows whether the split holds.
+
 6 Memories
 ==========
 
 The 13 macros are listed in the following table. Each sits behind its
-wrapper, and the project writes its own behavioral model of each.
+wrapper, and the project writes its own behavioral model of each. In release
+3.0 each tile holds one covariance bank (``lane[l].u_tile.u_lane.u_bank``),
+eight in all, and the top holds the four capture banks and the slope table.
+In releases 1.0 to 2.1 all 13 sit in the one level.
 
-==================  ========================  ===================================
-Instances           Macro                     Use
-==================  ========================  ===================================
-8 covariance banks  ``fakeregfile_128x64``    128 entries of 32-bit I and Q;
-                    (1R1W)                    read and write every cycle in pass two
-4 capture banks     ``fakeram_256x64``        Reference half 0, reference half 1,
-                    (single port)             observation half 0, observation half 1
-1 slope table       ``fakeram_32x46``         One 23-bit I and Q slope per term
-==================  ========================  ===================================
+==================  ========================  =======================  =====================================
+Instances           Macro                     Level in release 3.0     Use
+==================  ========================  =======================  =====================================
+8 covariance banks  ``fakeregfile_128x64``    Tile, one in each copy   128 entries of 32-bit I and Q, read
+                    (1R1W)                                             and written every cycle in pass two
+4 capture banks     ``fakeram_256x64``        Top                      Reference half 0, reference half 1,
+                    (single port)                                      observation half 0, observation half 1
+1 slope table       ``fakeram_32x46``         Top                      One 23-bit I and Q slope per term
+                    (single port)
+==================  ========================  =======================  =====================================
 
 The capture writer fills one half while the engine reads the other, so a bank
 never sees both in one cycle. A register-bus access of a capture bank or of
@@ -635,17 +869,161 @@ involves them is an estimate.
 7 Floorplan
 ===========
 
-The die is a rectangle of 1.4 to 1 with the west edge long, sized for 64%
-utilization of cells and macros. The outline was sized once from the measured
-area of the four-lane netlist, 13,019 um2 of cells counted at scan-flop size
-with 10% for tree, hold and repair buffers, and 5,124 um2 of macros, and then
-frozen at 149.148 by 208.710 um (765 rows of 2,722 sites inside a margin of
-1.08 um). Every region edge is derived by query from the macros' LEF sizes
-plus a halo of 1 um. The data flow runs from the west edge through the capture
-column to a central spine, out to two lane columns, and back through the north
-band to the west edge. The regions of the frozen outline are listed in the
-following table, with x from the west edge and y from the south edge, rounded
-to 0.1 um.
+Release 3.0 is floorplanned at two levels. As in release 2.1, the data flow
+runs from the west edge through the capture column to a central spine, out
+to two columns of lanes, and back through the north band to the west edge.
+Every region edge is derived by query from the LEF sizes of the macros and of
+the tile, each with a halo of 1 um.
+
+7.1 Outline
+-----------
+
+The die is a rectangle of 1.4 to 1 with the west edge long. It is sized for
+64% overall utilization, which counts the cell area of both levels (the top's
+cells and eight times the tile's) and the 5,124 um2 of the 13 macros against
+the die area. From the area of run R01, the first estimate of the die is
+about 175 by 246 um (about 43,050 um2), which leaves about 22,400 um2 for the
+standard cells of both levels. The outline is set from the first layouts of
+both levels and fixed at the RTL freeze of release 3.0, when it joins the
+top's limits.
+
+The die's width is shared out from west to east as listed in the following
+table. The two tile columns take what the other regions leave,
+175 - 44.8 = 130.2 um.
+
+=================================  ==========
+Region                             Width (um)
+=================================  ==========
+West port column                   3.9
+Capture banks with their halos     18.7
+Capture logic                      6.0
+Tile column A with its halos       65.1
+Spine                              14.0
+Tile column B with its halos       65.1
+Core margins, west and east        2.2
+Die                                175.0
+=================================  ==========
+
+A tile with its 1 um halos is then at most 63.1 um wide. The first estimate
+of the tile is 62 by 52 um, its height following from its area at about 70%
+utilization. A tile 68 um wide would need a die 184.8 um wide, and a die of
+185 by 259 um is at 57.5% utilization against 64% (design review, section 8).
+Four tiles with their halos take 4 x (52 + 2) = 216 um of the core's
+243.8 um height, and the north and south bands share the remaining about
+28 um with any channel between two tiles. The tile's outline is set with the
+die's from the first layouts, with room for the supply tracks of section 7.5.
+
+7.2 Top Regions
+---------------
+
+The regions of the top are listed in the following table, from west to east
+and then the two bands.
+
+================  ================================================================
+Region            Contents
+================  ================================================================
+West port column  cap and coef port registers in pin order, over the whole edge
+Capture column    Four capture banks in one column, pins east, with the capture
+                  logic
+Tile column A     Tiles 0 to 3, R0, bank at the tile's west edge, signal pins on
+                  its east edge
+Spine             Basis generator, gain unit, sequencer
+Tile column B     Tiles 4 to 7, MY, bank at the die's east side, signal pins
+                  facing the spine
+North band        Coefficient store, drift predictor, slope table
+South band        Register bus slave, registers, revision cells, south port
+                  registers
+================  ================================================================
+
+The top places the west port registers in pin order before global placement,
+and the slice check holds them within 1 um of their sites. The broadcast
+operand and v reach the eight tiles from the spine as section 5.5 states.
+
+The top routes signals on M1 to M7 and crosses a tile only on M7, which runs
+north to south, so no net of the top crosses a tile column from west to east.
+The about 105 nets between the capture unit and the spine (the capture read
+requests, the reference and observation samples and the half status of
+section 5.3) therefore run through a channel left between two tiles of column
+A or through the north or south band. Such a route is about 270 um long,
+against about 80 um straight across. Each of these nets is driven from a
+register, and its route with its repeaters is counted in the period of its
+path together with any logic in front of the receiving register. That is the
+678.168 ps period less the 20 ps setup uncertainty, the clock to output of
+the launching register and the setup of the receiving one. The first placed
+layout of the top chooses between the channel and a band and shows the slack
+of these paths.
+
+7.3 Tile Floorplan
+------------------
+
+The tile is hardened in the orientation R0, with its covariance bank at its
+west edge and its pins on its east edge, which faces the spine in column A.
+Tiles 4 to 7 are placed mirrored about the y axis (MY), so that their banks
+lie at the die's east side and their pins face the spine as well. The pins
+are in bit order along the edge, next to the input and output registers that
+section 5.4 places at the pins. The lane's bank-port, pipeline and accumulator
+registers are placed by script as bit-ordered columns facing the bank's data
+pins before global placement, and the logic is placed around them. The slice
+check holds every such register within 1 um of its site, at both levels.
+
+The tile routes its signals on M1 to M6. Its grid has M1 and M2 rails and M5
+and M6 straps, and its supply pins are its M6 straps. M7 is left to the top.
+
+7.4 Clock Tree
+--------------
+
+The tile builds its own ``clk_core`` tree from its clock pin. The top's tree
+drives the eight tile clock pins and the top's own sinks, and treats each
+tile clock pin as a sink with the tile's measured insertion delay, so that
+the flops of the tiles and of the top are balanced. The project's own
+scripts measure the skew and the insertion delay between the levels on the
+flat view (section 10).
+
+7.5 Power Grid and IR Drop
+--------------------------
+
+Over its own area the top has M1 and M2 rails and M5 and M6 straps, and the
+supply pins of its macros are M4 stripes reached by the M5 straps. M7 straps
+run over the whole die, connect to the tiles' M6 supply pins and to the top's
+own M6 straps, and are the block's supply pins. M8 and M9 stay the chip's.
+
+The static IR-drop limit of 3% per rail is shared out between the levels,
+because their drops add. A cell in a tile sees the top's drop from the
+block's M7 pins to that tile's M6 pins, and on top of it the tile's own drop
+from those pins to the cell. Each level's sign-off measures its own share
+with its supply pins held at the ideal supply, against the limits in the
+following table.
+
+=====  ===========================  ===============================  =========
+Level  From                         To                               Limit
+=====  ===========================  ===============================  =========
+Tile   Its M6 supply pins           Its cells and its bank           1.5%
+Top    The block's M7 supply pins   Its cells, its macros and the    1.5%
+                                    tiles' M6 supply pins
+Block  The block's M7 supply pins   Every cell and macro             3%
+=====  ===========================  ===============================  =========
+
+The grid of releases 2.0 and 2.1 reads 1.26% on VDD and 1.44% on VSS with
+ideal M7 straps (run R26, estimates), and most of that drop lies between M6
+and the rails, which is the part that the tile's grid carries. The tile is at
+least as dense as the lanes of release 2.1. The tile's grid is therefore made
+stiffer where its first placed layout reads over about 1.2%, before its
+outline is fixed, and the outline allows for the tracks that this takes. The
+tile's limits carry the 1.5 mW of its bank, and the top's those of the
+capture banks and the slope table.
+
+7.6 Floorplan of Releases 1.0 to 2.1
+------------------------------------
+
+Releases 1.0 to 2.1 are one flat level. Their die is a rectangle of 1.4 to 1
+with the west edge long, sized for 64% utilization of cells and macros. The
+outline was sized once from the measured area of the four-lane netlist,
+13,019 um2 of cells counted at scan-flop size with 10% for tree, hold and
+repair buffers, and 5,124 um2 of macros, and then frozen at 149.148 by
+208.710 um (765 rows of 2,722 sites inside a margin of 1.08 um). Every region
+edge is derived by query from the macros' LEF sizes plus a halo of 1 um. The
+regions of the frozen outline are listed in the following table, with x from
+the west edge and y from the south edge, rounded to 0.1 um.
 
 ================  ==============  ==============  ==========================================
 Region            x (um)          y (um)          Contents
@@ -665,8 +1043,7 @@ South band        30.8 to 148.1   1.1 to 34.2     register bus slave, registers,
 
 Each lane's bank-port, pipeline and accumulator registers are placed by script
 as bit-ordered columns facing its banks' data pins, a lane spanning its two
-banks, and the west port
-registers in pin order, before global placement. A check holds each of them
+banks, and the west port registers in pin order, before global placement. A check holds each of them
 within 1 um of its site after detailed placement and repair. The broadcast
 operand and v leave the spine from one register each and reach every lane in
 one cycle over at most 50 um.
@@ -689,6 +1066,17 @@ latch. Each clock gate is an ICG cell with its test enable on ``scan_en``. The
 scan ports exist in the RTL with the outputs tied low, so the RTL and the
 netlist have the same ports.
 
+Release 3.0 keeps the 24 chains and stitches them in two levels. Each tile
+carries three segments of equal length from its ``scan_in[i]`` to its
+``scan_out[i]``, stitched by the tile's own flow. Chain k of the block
+(k = 0 to 23) runs from ``scan_in[k]`` through segment k mod 3 of tile
+k div 3 (``lane[k div 3].u_tile``), then through one segment of the top's own
+flops to ``scan_out[k]``. The top balances its segments so that the whole
+chains stay within 2% of each other. A chain that changes clock domain does
+so once, through a lockup latch at the top. The spare flops of both levels
+are in no chain, and the scan shift simulation runs through every whole
+chain of the flat netlist.
+
 9 Spare Cells and Revision Field
 ================================
 
@@ -696,6 +1084,8 @@ Release 2.0 is a new set of base layers with the function, outline, ports,
 pins and pin order of release 1.1, which it replaces in the chip. It adds 100
 groups of spare cells and takes the version field of the ID from eight pairs
 of tie cells, so that a later fix can be made in the metal layers alone.
+Release 3.0 is a new set of base layers in two levels and carries the same
+kinds of cells at both levels (section 9.7).
 
 9.1 Spare Groups
 ----------------
@@ -799,8 +1189,10 @@ TIEHI cell ``u_bitK_hi`` (``TIEHIx1_ASAP7_75t_R``) and the TIELO cell
 ``u_registers.u_revision.version[K]`` is driven by one of them. Release 2.0
 drives bits 0 and 1 from their TIEHI cells and bits 2 to 7 from their TIELO
 cells, which gives version 0x03. Releases 1.0 and 1.1 read 0x01 and 0x02 from
-constants in the register read logic. The interface description (section 3.1)
-lists the ID of each release.
+constants in the register read logic. Release 3.0 drives bits 0 and 2 from
+their TIEHI cells and the other six from their TIELO cells, which gives
+version 0x05, with the revision cells at the top. The interface description
+(section 3.1) lists the ID of each release.
 
 Synthesis keeps the 16 cells and the eight version nets under dont_touch.
 Without it the cells are removed and the version folds into the read logic.
@@ -883,6 +1275,32 @@ fix. The revision check reads the ID from the testbench that the build's
 design description names, which for release 2.1 is the patched copy that
 expects version 0x04.
 
+9.7 Spare and Revision Cells of Release 3.0
+-------------------------------------------
+
+Release 3.0 carries spare groups of section 9.1 at both levels, listed in
+the following table. Each level places its groups on its own grid by the
+rules of sections 9.2 and 9.3, so that every point of that level's
+standard-cell area lies within 15 um of a whole group.
+
+=====  ==============================  ==========  =================================
+Level  Instances                       Groups      Flops
+=====  ==============================  ==========  =================================
+Tile   ``spare[G].u_group``,           16 a copy,  Both on ``clk_core`` in every
+       G = 0 to 15                     128 in all  group
+Top    ``spare[G].u_group``,           48          ``u_dff_1`` on ``clk_fabric`` in
+       G = 0 to 47                                 groups 0 to 4, which lie nearest
+                                                   the register bus pins, every
+                                                   other flop on ``clk_core``
+=====  ==============================  ==========  =================================
+
+The block then holds 176 groups. The tile's grid covers the tile's cell area
+and the top's grid the top's own cell area, outside the tiles and their
+halos. One layout serves all eight tiles, so a metal-only fix inside the tile
+changes every copy. The eight revision pairs stay in the top's south band
+beside the ID read gates. The spare check runs on each level, and the
+revision check on the top, which holds the revision cells.
+
 10 Verification
 ===============
 
@@ -962,28 +1380,57 @@ Test               Content
                    DRIFT in one write after a TEMP_REF write
 =================  =============================================================
 
+In release 3.0 the testbench, model and vectors of release 2.1 are folded
+into ``tb/``, ``model/`` and ``tests/``. The bench keeps every run of release
+2.1 and expects ID 0xD9DA_0508. Its workload run reads eight lanes from the
+ID and measures the update interval and the turnaround, against 308 and 28
+cycles. The tile is tested where it stands, by the top's bench, which reaches
+lane l's tile as ``dut.lane[l].u_tile``.
+
 The project's own checks under ``checks/`` cover the targets that sign-off
 does not measure: the scan shift through every chain on the final netlist, a
 four-state run in which no control output is unknown after reset, the
 floorplan and scan targets, the slice sites, the SLVT share, the clock tree
 report, the spare groups and revision cells of section 9, and the routed
-layout in CI.
+layout in CI. In release 3.0 they run on each level, and the scan shift on
+the whole chains of the flat netlist.
+
+Release 3.0 is signed off level by level. The tile is run whole first. The
+top is then run with the tile as a macro, given by the tile's LEF, GDS and
+Liberty views at SS, TT and FF, since the sign-off command times the top at
+all three corners. Each Liberty view is written from the tile's final layout
+in a session with only its own corner loaded, from constraints without the
+clock port's driving cell. The sign-off command times the top with the
+tile's Liberty views and not flat. The project's flat timing script
+therefore reads each level's final netlist and parasitics, the tile's once
+per instance, and times the whole block at SS and FF in both modes with 5%
+OCV and the uncertainties of section 2. It fails on negative slack, an
+unconstrained endpoint or a missing file, and it reports the skew and the
+insertion delay at the port registers and between the levels.
 
 11 Budgets
 ==========
 
-The main budgets are listed in the following table.
+The main budgets of release 3.0 are listed in the following table, with those
+of releases 2.0 and 2.1 where they differ.
 
-=======================  ==========================================================
-Item                     Budget
-=======================  ==========================================================
-Cells                    85,000 placed at L = 4, about 11,500 um2 (estimate)
-Utilization              64% of the core, cells and macros
-SLVT share               at most 25% of cells
-Clock period             678.168 ps, 20 ps setup uncertainty, 5% OCV
-Macro power              1.5 mW per covariance bank, 1.8 mW per capture bank,
-                         0.5 mW for the slope table
-Static IR drop           under 3% per rail
-Update interval          2048 / 4 + 52 = 564 cycles at most
-Turnaround               28 cycles at most
-=======================  ==========================================================
+=====================  ===========================================  ==========================
+Item                   Release 3.0                                  Releases 2.0 and 2.1
+=====================  ===========================================  ==========================
+Cells                  Tile 13,000 and top 32,000 synthesized       85,000 placed, about
+                       (estimates), capped at 26,000 and 64,000     11,500 um2 (estimate)
+Utilization            64% overall, cells of both levels and        64% of the core, cells
+                       macros                                       and macros
+Outline                About 175 by 246 um, tile 62 by 52 um        149.148 by 208.710 um
+                       (first estimates, fixed at RTL freeze)
+SLVT share             at most 25% of cells
+Clock period           678.168 ps, 20 ps setup uncertainty, 5% OCV
+Tile port budgets      400 ps for the top, 258 ps for the tile
+Macro power            1.5 mW per covariance bank, 1.8 mW per
+                       capture bank, 0.5 mW for the slope table
+Static IR drop         1.5% in the tile and 1.5% at the top,        under 3% per rail
+                       under 3% per rail in all
+Update interval        2048 / 8 + 52 = 308 cycles at most, 283      2048 / 4 + 52 = 564 cycles
+                       planned                                      at most
+Turnaround             28 cycles at most
+=====================  ===========================================  ==========================
