@@ -9,8 +9,9 @@ DPD Adapter Interface
 1 Ports
 =======
 
-The ports are listed in the following table. The prefixes are fixed, because
-the port budgets match on them.
+The ports are listed in the following table. They are the same in every
+release, and release 3.0 keeps the pin order and pin sides of release 2.1.
+The prefixes are fixed, because the port budgets match on them.
 
 =================  ===  ====  =====  ============  ===============
 Port               Dir  Bits  Edge   Clock         Budget
@@ -151,7 +152,7 @@ ignored, both with OKAY.
 ==============  ===============  ======  ======================================
 Address         Name             Access  Reset
 ==============  ===============  ======  ======================================
-0x000           ID               RO      0xD9DA_0304 in release 2.0, 0xD9DA_0404 in 2.1
+0x000           ID               RO      0xD9DA_0508 in release 3.0, 0xD9DA_0404 in 2.1
 0x004           CTRL             RW      0
 0x008           CONFIG           RW      0x01F9_6428 (s = 8, b = 2, 4, 6, U = 505)
 0x00C           P0               RW      0x1000 (p0 = 16.0)
@@ -178,9 +179,10 @@ The fields are listed in the following table. Unlisted bits read 0.
 Register         Bits     Field
 ===============  =======  ===================================================
 ID               31:16    0xD9DA
-                 15:8     Version, 0x03 in release 2.0, 0x04 in 2.1
+                 15:8     Version, 0x05 in release 3.0, 0x04 in 2.1
                           (section 3.1)
-                 7:0      L, the number of lanes (4)
+                 7:0      L, the number of lanes (8 in release 3.0, 4 in
+                          releases 1.0 to 2.1)
 CTRL             0        ENABLE: the engine may take full halves
                  1        AUTO_ARM: re-arm the capture after each capture
                  2        DRIFT_AUTO: ``tdd_rx_strobe`` requests a drift step
@@ -199,9 +201,9 @@ STATUS           0        INITIALIZED: a restart has finished since reset
                  1        BUSY: a half is in hand, or a restart or drift step runs
                  2        RESTART_PENDING
                  3        DRIFT_PENDING: a drift request waits. It
-                          clears when the step starts, and in release
-                          2.1 also when the request is dropped for want
-                          of a valid reference
+                          clears when the step starts, and from release
+                          2.1 on also when the request is dropped for
+                          want of a valid reference
                  4        ARMED
                  5        HALF0_FULL
                  6        HALF1_FULL
@@ -219,8 +221,8 @@ TURNAROUND       7:0      Cycles from the last pass-one read to the first
 ALPHA_NEG_COUNT  15:0     Updates with negative alpha, saturates
 COMMIT_COUNT     15:0     Coefficient sets sent, wraps
 TEMP_REF         11:0     T_ref, the temperature code of the fitted data.
-                          In release 2.1 a write also makes the reference
-                          valid (section 4)
+                          From release 2.1 on a write also makes the
+                          reference valid (section 4)
 CAP_INDEX        9:8      Capture bank: 0 reference half 0, 1 reference
                           half 1, 2 observation half 0, 3 observation half 1
                  7:0      Word address
@@ -265,17 +267,19 @@ The version field of ID (bits 15:8) is set by wiring, not by a register. Bit
 K is driven by one cell of a pair of tie cells, the TIEHI cell
 ``u_registers.u_revision.u_bitK_hi`` or the TIELO cell
 ``u_registers.u_revision.u_bitK_lo``, through the net
-``u_registers.u_revision.version[K]``. The version of each release is listed
-in the following table, with the ID at four lanes.
+``u_registers.u_revision.version[K]``. In release 3.0 these cells are in the
+top level. The version and the lane count of each release are listed in the
+following table, with the ID that they give.
 
-=======  =======  =============
-Release  Version  ID
-=======  =======  =============
-1.0      0x01     0xD9DA_0104
-1.1      0x02     0xD9DA_0204
-2.0      0x03     0xD9DA_0304
-2.1      0x04     0xD9DA_0404
-=======  =======  =============
+=======  =======  =====  =============
+Release  Version  Lanes  ID
+=======  =======  =====  =============
+1.0      0x01     4      0xD9DA_0104
+1.1      0x02     4      0xD9DA_0204
+2.0      0x03     4      0xD9DA_0304
+2.1      0x04     4      0xD9DA_0404
+3.0      0x05     8      0xD9DA_0508
+=======  =======  =====  =============
 
 Release 2.0 drives bits 0 and 1 from their ``_hi`` cells and bits 2 to 7 from
 their ``_lo`` cells. A metal-only change sets a new version by moving the net
@@ -283,7 +287,9 @@ of each bit that changes to the other cell of its pair, in wiring and vias
 on M1 to M7 alone. Release 2.1 changes 0x03 to 0x04 in this way. It moves
 ``version[0]`` and ``version[1]`` from ``u_bit0_hi`` and ``u_bit1_hi`` to
 ``u_bit0_lo`` and ``u_bit1_lo``, and ``version[2]`` from ``u_bit2_lo`` to
-``u_bit2_hi``.
+``u_bit2_hi``. Release 3.0 is a new set of base layers and drives bits 0 and
+2 from their ``_hi`` cells and the other six from their ``_lo`` cells, which
+gives 0x05.
 
 4 Requests That Meet
 ====================
@@ -309,9 +315,9 @@ update                                Q in one cycle, so a pair is never
                                       may come from different updates; the
                                       commit counter shows a new set.
 RESTART and DRIFT both pending        The restart runs first.
-RESTART and a drift request           A restart leaves T_ref, and in release
-                                      2.1 the reference-valid state, as they
-                                      are. A step pending across a restart in
+RESTART and a drift request           A restart leaves T_ref, and from
+                                      release 2.1 on the reference-valid
+                                      state, as they are. A step pending across a restart in
                                       mid-half runs after the half with that
                                       half's T_ref.
 RESTART while a restart is pending    One restart.
@@ -320,7 +326,7 @@ ARM while armed                       No effect.
 TEMP_REF write and a half taken       The engine's load wins when both fall
                                       in one cycle.
 TEMP_REF write and a drift step,      The step forms dT two cycles after its
-release 2.1                           start and loads T_ref with T_now in
+releases 2.1 and 3.0                  start and loads T_ref with T_now in
                                       that cycle. A write that lands before
                                       that cycle is the step's T_ref, one
                                       that lands in it is lost, and one that
@@ -335,7 +341,7 @@ release 2.0                           start and loads T_ref at its last
                                       this fault.
 Drift request without a valid         The request is dropped when its step
 reference and a TEMP_REF write,       would start. A write gives that step
-release 2.1                           its reference only if it lands before
+releases 2.1 and 3.0                  its reference only if it lands before
                                       the start cycle, which is cycle n + 2
                                       for a ``tdd_rx_strobe`` in cycle n. A
                                       write that lands in the start cycle or
