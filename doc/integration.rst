@@ -10,15 +10,21 @@ DPD Adapter Integration
 It fits a 32-term memory polynomial to the reference and observation samples
 of one transmit chain by exponentially weighted RLS and writes the
 predistorter coefficients back to the DFE neighbor. The chip carries eight
-copies, one per transmit chain. Each copy is a flat ASAP7 hard macro of
-149.148 by 208.710 um with 13 SRAM macros and 92,161 placed standard cells (R26),
-closed at 1474.56 MHz at the SS corner (0.63 V, 100 C), with hold also
-checked at FF (0.77 V, 0 C).
+copies, one per transmit chain. Release 3.0 is the block at its planned eight
+multiply lanes, hardened in two levels, with a lane tile placed eight times
+inside the top level, and the top is the block that the chip takes (section
+1.1). Releases 1.0 to 2.1 have four lanes and are flat. Each copy of release
+2.1 is a flat ASAP7 hard macro of 149.148 by 208.710 um with 13 SRAM macros
+and 92,161 placed standard cells (R26). Every release is closed at
+1474.56 MHz at the SS corner (0.63 V, 100 C), with hold also checked at FF
+(0.77 V, 0 C).
 
 The function is given in the DPD Adapter Block Specification and the ports
 and registers in the DPD Adapter Interface. This document gives what the
-chip needs to place, clock, reset, power, test and program the block. The
-views to use are those of release 2.1 (release runs R30), a fix of the drift
+chip needs to place, clock, reset, power, test and program the block.
+Release 3.0 is planned, and its figures here are planned figures or first
+estimates until its layouts exist. Until it is signed off, the views to use
+are those of release 2.1 (release runs R30), a fix of the drift
 predictor's temperature reference made in the metal layers alone on the base
 layers of release 2.0 (run R29). Release 2.0 (the release commit 5dcfe97,
 release runs R27, layout of run R26) is a new set of base layers with the
@@ -36,10 +42,56 @@ involve the SRAM macros rest on their typical-only views and are estimates.
 1 Hand-off Views
 ================
 
-The block is delivered as a hard macro named ``dpd_adapter``. The views of
-release 2.1 are built by ``make eco2`` from a clean checkout into
-``build/dpd_adapter_eco2/views/``, with the files listed in the following
-table. The same make first builds release 2.0, whose views ``make views``
+1.1 Release 3.0
+---------------
+
+Release 3.0 is delivered as one hard macro named ``dpd_adapter``, the top
+level, with the eight lane tiles inside it. The chip places, powers and
+times the top, and the tile is part of the top's views. The top's views are
+of the same kinds as those of release 2.1 (section 1.2): the GDS with the
+kit's cells and the tiles merged, the LEF, Liberty at SS and FF, the netlist
+with scan, the SPEF, the constraints of each mode and corner, and the
+placement script. Its netlist holds the tile as ``lane[l].u_tile``
+(``dpd_lane_tile``), for l = 0 to 7.
+
+The tile's views are listed in the following table. The top's layout and
+sign-off read them, and a chip that times the block flat needs the tile's
+netlist and SPEF as well.
+
+========================  ==============================================================
+Tile view                 Use
+========================  ==============================================================
+LEF                       Abstract of the tile in the top's layout
+GDS                       Merged into the top's GDS
+Netlist with scan         Flat timing of the whole block, one copy for each instance
+SPEF                      Flat timing of the whole block, read once per instance
+Liberty at SS, TT and FF  Timing of the top at its sign-off, which times all three
+                          corners. Each view is written from the tile's final layout in
+                          a session with only its own corner loaded, from constraints
+                          without the clock port's driving cell
+========================  ==============================================================
+
+The sign-off command times the top with the tile's Liberty views and not
+flat. The project's flat timing script reads each level's final netlist and
+SPEF, the tile's once per instance, and times the whole block at SS and FF in
+both modes with 5% OCV. It fails on negative slack, an unconstrained
+endpoint or a missing file, and it reports the skew and the insertion delay
+at the port registers and between the levels. A chip that times the block
+flat reads the same files in the same way.
+
+The block's ports, pin order and pin sides are those of release 2.1 (sections
+2.2 and 7), and so are its port budgets. The outline changes (section 2.1).
+Its first estimate is about 175 by 246 um, and it is fixed at the RTL freeze
+of release 3.0, so release 3.0 does not take the place of release 2.1 in the
+chip's floorplan without a change there. The static IR drop is shared
+between the levels, and section 5 gives the share that the chip sees.
+
+1.2 Release 2.1
+---------------
+
+The views of release 2.1 are built by ``make eco2`` from a clean checkout of
+its release commit c4b1d01 into ``build/dpd_adapter_eco2/views/``, with the
+files listed in the following table. The same make first builds release 2.0, whose views ``make views``
 writes into ``build/dpd_adapter/views/``. The views of releases 1.0 and 1.1
 are built from their own release commits (section 11).
 
@@ -123,9 +175,9 @@ layout of run R26 has them.
 2.1 Outline
 -----------
 
-The outline is listed in the following table. It was frozen with the RTL, and
-release 2.0 keeps it. Coordinates in this document run east from the west
-edge (x) and north from the south edge (y).
+The outline of releases 1.0 to 2.1 is listed in the following table. It was
+frozen with the RTL, and releases 2.0 and 2.1 keep it. Coordinates in this
+document run east from the west edge (x) and north from the south edge (y).
 
 ============  ===============================================  ======
 Item          Value                                            Source
@@ -146,6 +198,21 @@ the neighbor's order from the north end, so every copy is placed unmirrored.
 A mirror about the x axis would reverse that order, and a mirror about the y
 axis would put the pins on the east edge. The north and east edges carry no
 pins.
+
+Release 3.0 has a larger outline, listed in the following table as first
+estimates. The outline is set from the first layouts of both levels and
+fixed at the RTL freeze of release 3.0, and this table then takes the fixed
+figures. The orientation and the rules above stay as they are.
+
+============  ===================================================  ==============
+Item          Value                                                Source
+============  ===================================================  ==============
+Die           About 175 um wide, 246 um tall                       First estimate
+Aspect ratio  1.4, west edge long                                  Specification
+Utilization   64% overall, cells of both levels and macros         Specification
+Tiles         Eight of about 62 by 52 um, in two columns of four   First estimate
+Orientation   R0, unmirrored                                       Specification
+============  ===================================================  ==============
 
 2.2 Pins
 --------
@@ -180,6 +247,10 @@ South  Test, clock, reset  ``clk_core``, ``rst_core_n``, ``scan_en``,           
 
 The supply pins are the M7 straps of section 5. No signal pin or wire of the
 block lies on M8 or M9 (R26).
+
+Release 3.0 keeps the edge, group, layer and order of every pin. Its pin
+positions follow from the floorplan script on its own outline, and they are
+given here once that outline is fixed.
 
 2.3 Keep-outs
 -------------
@@ -231,6 +302,12 @@ mean at SS, against a limit of 5% of the period (33.9 ps), and those of
 ``clk_fabric`` within 1.7 ps (R26). The clock-pin slew inside the block is at
 most 24.0 ps at the typical corner (R26).
 
+In release 3.0 each tile builds its own tree from its clock pin, and the
+top's tree drives the eight tile clock pins with the top's own sinks,
+balancing the flops of both levels. The port budgets count from the same mean
+arrival as in release 2.1, and the flat timing script reports the spread of
+the port registers and the skew between the levels.
+
 In scan shift the tester drives both clock ports at 10 ns (100 MHz) from one
 source. The two clocks keep their names and are timed as synchronous, from
 one edge at the block's pins, so any skew that the chip adds between the two
@@ -256,7 +333,9 @@ Reset           Domain          Assertion and release                       Mini
 
 The minimum length covers the two synchronizer stages of the other domain's
 view of the reset state, the four-phase handshake and the longest pipeline
-that must drain. In scan shift (``scan_mode`` at 1) the synchronizer of
+that must drain. In release 3.0 each tile takes the synchronized core reset
+at one register of its own, so the tiles leave reset one core cycle after the
+top, inside the same minimum length. In scan shift (``scan_mode`` at 1) the synchronizer of
 ``rst_core_n`` passes the port straight through.
 
 The effect of each reset alone, and the first access after it, are listed
@@ -328,11 +407,23 @@ chip's grid may drop at most 1.74% (12.2 mV) on VDD and 1.56% (10.9 mV) on
 VSS at the block's straps. The more of the chip's M8 straps cross the block,
 the nearer the block's straps come to the ideal supply of its own figure.
 
+In release 3.0 the block's supply pins are again vertical M7 straps over the
+whole die, and they also feed the tiles through the tiles' M6 supply pins.
+The block's own drop is then the sum of two levels, and the limit of 3% per
+rail is shared between them, with 1.5% in the tile, from its M6 supply pins
+to its cells, and 1.5% at the top, from the M7 straps to the top's cells and
+the tiles' pins (DPD Adapter Block Specification, section 7.5). Each level's
+figure is computed with its supply pins held at the ideal supply. By these
+limits a cell in a tile may see up to 3% per rail below the block's M7
+straps, and the drop of the chip's grid down to the straps comes on top of
+it. The figures measured at both levels, and what they leave of 3% to the
+chip's grid, are given here from the first sign-off runs of release 3.0.
+
 6 Scan
 ======
 
-The scan structure is listed in the following table. The chains are
-stitched by place after a first global placement.
+The scan structure of release 2.1 is listed in the following table. The
+chains are stitched by place after a first global placement.
 
 ==============  =============================================================
 Item            Value
@@ -358,6 +449,13 @@ number of inverting stages, counting its flops and any inverter that repair
 put on the chain, and true otherwise. ``checks/scan_shift.py`` shifts
 patterns through every chain of the final netlist in simulation and prints
 the length and polarity of each. It passed on the layout of R26.
+
+Release 3.0 keeps the 24 chains, the scan ports and the shift mode. Chain k
+runs from ``scan_in[k]`` through one of the three segments of tile k div 3
+and then through a segment of the top's own flops to ``scan_out[k]``. The
+whole chains are held within 2% of each other, and a chain that changes
+clock domain does so once, through a lockup latch at the top. Their lengths
+and polarities are given here from the first layouts.
 
 The scan ports are ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and
 ``scan_out[23:0]``, at the east end of the south edge (section 2.2). The
@@ -414,7 +512,8 @@ The block's side is the period less the budget and the setup uncertainty
 2500 - 1250 - 75 = 1175 ps). Every ``clk_core`` input and output passes
 exactly one register between the pin and the logic, so the budgets bind only
 that register. Every setup and hold check passed at sign-off in both modes
-at SS and FF (R26).
+at SS and FF (R26). Release 3.0 keeps these budgets, drivers and loads at
+its ports, and its port registers stay in the top.
 
 The minimum delays are 0 ps. An input may change from the mean clock arrival
 on, and the block covers its own hold with 8 ps of uncertainty. An output
@@ -474,6 +573,8 @@ B3, B5, B7  0 to 7    2, 4, 6        Scale the basis terms of orders 3, 5 and 7 
 UPDATES     1 to 505  505            Updates per half. 0 and values above 505 are taken as
                                      505. A half of U updates takes about U times 540 core
                                      cycles, 366 ns each (R21), so 505 updates take 185 us.
+                                     In release 3.0 an update is planned at 283 cycles
+                                     (192 ns), so 505 updates take about 97 us.
 ==========  ========  =============  =========================================================
 
 8.3 Order Shifts and Operating Range
@@ -562,7 +663,7 @@ COMMIT          18   A coefficient set was sent. COMMIT_COUNT counts the sets.
 
 A drift step is requested by DRIFT in CMD, or by ``tdd_rx_strobe`` with
 DRIFT_AUTO set. It waits until the half in hand is finished, which takes up
-to 505 updates (185 us). It then moves every coefficient by its slope times
+to 505 updates (185 us in release 2.1, about 97 us planned in release 3.0). It then moves every coefficient by its slope times
 the change of the temperature code from TEMP_REF, which holds the capture
 temperature of the last half taken or the code of the last drift step. It
 sets TEMP_REF to the present code and sends a coefficient set. A drift step
@@ -602,7 +703,12 @@ coefficients are written as they are.
 Release 2.0 carries 100 groups of spare cells and takes the version field of
 ID from eight pairs of tie cells, so that a later fix of the function can be
 made in the metal layers alone. The DPD Adapter Block Specification, section
-9, gives the cells, the grid and the placement rules in full.
+9, gives the cells, the grid and the placement rules in full. Release 3.0
+carries the same kinds of groups at both levels, 16 in each tile on the
+tile's own grid and 48 at the top, 176 in all, and keeps the eight revision
+pairs in the top's south band (specification, section 9.7). Its version is
+0x05 (ID 0xD9DA_0508). One layout serves all eight tiles, so a metal-only
+fix inside the tile changes every copy.
 
 9.1 Spare Groups
 ----------------
@@ -786,8 +892,8 @@ The block has the following known limits:
 * The kit's SRAM views are typical-only. Every timing, power and IR-drop
   figure that involves the macros is an estimate, and the constraints derate
   the macros by 10% in place of 5%.
-* A ``tdd_rx_strobe`` less than about 150 cycles after a half's set delays
-  the drift step that it requests, so the cycle of such a step is bounded,
+* At four lanes a ``tdd_rx_strobe`` less than about 150 cycles after a
+  half's set delays the drift step that it requests, so the cycle of such a step is bounded,
   not fixed (DPD Adapter Block Specification, section 4.2).
 * The spare cells are RVT, at drive x1 except the XOR2 and the buffer, so
   they are slower than the LVT and SLVT cells that make up 59% of the block
@@ -843,12 +949,20 @@ Release  ID           Change for software                          Change for th
                       DPD Adapter Interface, section 4, gives the  equals that of 2.0. Worst setup +18.8 ps,
                       order of a TEMP_REF write against a step.    hold +8.2 ps (run R29)
                       ID version 0x04 (runs R29 and R30).
+3.0      0xD9DA_0508  Planned. Same function as release 2.1, with  New base layers in two levels, with the lane
+                      eight lanes. ID version 0x05, and the lane   tile placed eight times inside the top.
+                      field reads 8. An update is planned at 283   Ports, pin order, pin sides and port budgets
+                      core cycles in place of 540, so a half of    of 2.1, new outline (about 175 by 246 um as a
+                      505 updates takes about 97 us.               first estimate, fixed at RTL freeze). Every
+                                                                   view new, with the tile's views added. Static
+                                                                   IR drop shared as 1.5% in the tile and 1.5%
+                                                                   at the top
 =======  ===========  ===========================================  ==============================================
 
 A chip that was closed on the views of release 1.1 takes release 2.0 by
 swapping all of its views. Its floorplan, pins and power connections stand,
 and its timing must be checked again on the new Liberty views and SPEF. Of
-the ten port arcs of the table in section 1, the clock to output of
+the ten port arcs of the table in section 1.2, the clock to output of
 ``hrdata[3]`` changed most, and its late fall edge at SS comes 179.9 ps
 earlier than on release 1.1 (223.63 ps, against 403.50 ps on R24). The
 register ``u_ahb_slave.hrdata_q[3]`` now stands 2.2 um from the south edge,
@@ -865,3 +979,9 @@ drift logic and the ID read changed (R29). Software that relied on a drift
 step before the first half after a core reset, or on a TEMP_REF write being
 overwritten by a step, must be changed, and a TEMP_REF write before the
 first DRIFT command after a core reset gives that step its reference.
+
+Release 3.0 does not take the place of release 2.1 by a swap of views,
+because its outline is larger. A chip that takes it keeps the pins' edges,
+order and budgets and the programming of release 2.1, makes room for the new
+outline, and checks its timing and its supply grid again on the new views.
+Software reads eight lanes in ID and sees updates about twice as often.
