@@ -335,3 +335,68 @@ No.   Severity  Failing case                                Fix                 
                 52 rerouted against 46 in the patch).                                             changed, and no neighbour (runs R29
                                                                                                   and R30).
 ====  ========  ==========================================  ====================================  ======================================
+
+8 Review of the Plan of Release 3.0
+===================================
+
+Release 2.1 was read as a hand-off, from its run records R28 to R31, its eco
+stage, its sign-off configuration, its section of this review and the
+README. No fault was found in it. The plan of release 3.0, the eight-lane
+block with a hardened lane tile (specification, sections 1.2, 5.4, 5.5 and
+7), and the two locked limits files of its levels were then read for faults
+in the budgets and the interfaces between the levels. The reading used the
+specification, the RTL, the power grid script, the run records and the
+sign-off command's help. Nothing was run, and the interface description, the
+constraints, the testbench and the model were not read. The turnaround
+(v at cycle 23 against its first use at 25), the update interval (283
+against 308 cycles), the tile's pin count (185 on a 52 um edge as the plan
+then stood, 184 since the row group is two bits wide), the chain balance and
+the cell caps were worked through and held. Three faults were shown, and the
+plan and the limits were changed as each fix says. The findings are listed in
+the following table with the test or run that covers each.
+
+====  ========  ==========================================  ====================================  ======================================
+No.   Severity  Failing case                                Fix                                   Covered by
+====  ========  ==========================================  ====================================  ======================================
+1     High      Plan: tiles 68 um wide do not fit a 175 um  The tile's width is derived from the  The floorplan check at both levels
+                die. The port column (3.9 um), the capture  die's width, with a first estimate    on the first placed layouts, and the
+                banks with their halos (18.7), the capture  of 62 by 52 um. Four tiles take       utilization across the levels
+                logic (6), two tile columns with their      about 216 um of the core's height     measured at the RTL freeze of
+                halos (140), the spine (14) and the core    (specification, section 7.1).         release 3.0
+                margins (2.2) give 184.8 um, and a die
+                grown to 185 by 259 um is at 57.5%
+                utilization against 64%.
+2     High      Limits: a tile share of 1.0% of the static  The share is 1.5% in the tile and     The IR-drop check of the tile's first
+                IR drop is below what the grid of releases  1.5% at the top. The tile's grid is   sign-off run, and that of the top
+                2.0 and 2.1 reads between M6 and the rails  made stiffer where its first placed
+                (1.26% and 1.44% with ideal M7 straps, run  layout reads over about 1.2%, before
+                R26), and the tile is at least as dense as  its outline is fixed (specification,
+                the lanes of release 2.1.                   section 7.5).
+3     Medium    Plan: with no corners listed, the sign-off  The tile's Liberty is written at SS,  The top's timing checks in its first
+                command times the top at SS, TT and FF. A   TT and FF, one corner per session,    sign-off run
+                tile view at SS and FF alone leaves the TT  and all three are given to the top
+                sessions of both modes without a model of   (specification, section 10).
+                the tiles, so the top's slack and
+                constrained checks fail.
+====  ========  ==========================================  ====================================  ======================================
+
+Three cases were also named without a worked failure. Each was taken into
+the specification as a rule, and the first layouts make the check given
+with it.
+
+* The top crosses a tile only on M7, which runs north to south, so the
+  about 105 nets between the capture column and the spine must run through
+  a channel between two tiles or through a band, about 270 um in place of
+  80. The specification asks for a channel or a band and counts the route in
+  the period of those paths (section 7.2). The first placed layout of the
+  top shows which of the two the nets take and the slack of their paths.
+* The tile's input registers could end up about 55 um inside the tile if
+  the slice script placed them with the lane's bit-ordered columns. The
+  specification places them at the tile's pins (section 5.4). The first
+  placed tile shows the distance of each input register from its pin.
+* A register added on ``lane_g``, ``lane_alpha``, ``lane_row_valid`` or v
+  would break the turnaround, since the scan of M and hshift over the eight
+  lanes ends with no cycle to spare. The specification forbids it (section
+  5.4). The first tile netlist shows each of these paths with the lane's
+  own register alone at the tile's pin, and the bench's turnaround of 28
+  cycles and the assertion ``v_in_time`` confirm it.
