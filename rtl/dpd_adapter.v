@@ -381,6 +381,7 @@ module dpd_adapter #(
     .cfg_p0           (cfg_p0),
     .cmd_restart      (cmd_restart),
     .cmd_drift        (cmd_drift),
+    .tref_write       (tref_write),
     .tdd_rx_strobe    (tdd_rx_strobe_q),
     .update_done      (update_done),
     .turnaround       (turnaround),

@@ -481,7 +481,7 @@ module dpd_coefficients (
       tref_q <= 12'd0;
     end else if (tref_load) begin
       tref_q <= tref_value;
-    end else if (drift_last) begin
+    end else if (drift_begin_q) begin
       tref_q <= temp_now_q;
     end else if (tref_write) begin
       tref_q <= tref_write_value;

@@ -8,7 +8,7 @@ module dpd_revision (
 
   // Each bit has a TIEHI and a TIELO cell. A metal-only change moves the
   // bit's net to the other cell of its pair, so both cells stay in the
-  // layout whichever one drives the bit. Version 0x03.
+  // layout whichever one drives the bit. Version 0x05.
 
   /* verilator lint_off PINCONNECTEMPTY */
 
@@ -17,12 +17,12 @@ module dpd_revision (
   TIELOx1_ASAP7_75t_R u_bit0_lo (.L ());
 
   // Bit 1
-  TIEHIx1_ASAP7_75t_R u_bit1_hi (.H (version[1]));
-  TIELOx1_ASAP7_75t_R u_bit1_lo (.L ());
+  TIEHIx1_ASAP7_75t_R u_bit1_hi (.H ());
+  TIELOx1_ASAP7_75t_R u_bit1_lo (.L (version[1]));
 
   // Bit 2
-  TIEHIx1_ASAP7_75t_R u_bit2_hi (.H ());
-  TIELOx1_ASAP7_75t_R u_bit2_lo (.L (version[2]));
+  TIEHIx1_ASAP7_75t_R u_bit2_hi (.H (version[2]));
+  TIELOx1_ASAP7_75t_R u_bit2_lo (.L ());
 
   // Bit 3
   TIEHIx1_ASAP7_75t_R u_bit3_hi (.H ());

@@ -19,6 +19,7 @@ module dpd_sequencer #(
   input  wire [15:0] cfg_p0,
   input  wire        cmd_restart,
   input  wire        cmd_drift,
+  input  wire        tref_write,
   input  wire        tdd_rx_strobe,
   output wire        update_done,
   output wire [7:0]  turnaround,
@@ -195,6 +196,7 @@ module dpd_sequencer #(
   reg        initialized_q;
   reg        restart_pending_q;
   reg        drift_pending_q;
+  reg        ref_valid_q;
   reg [1:0]  restart_phase_q;
   reg [1:0]  drift_phase_q;
   reg [1:0]  phase_wait_q;
@@ -619,9 +621,11 @@ module dpd_sequencer #(
         end
       endcase
 
+      // Without a valid T_ref the request is dropped, and DRIFT_PENDING
+      // clears as for a step.
       case (drift_phase_q)
         DRIFT_IDLE: begin
-          if (drift_go) begin
+          if (drift_go & ref_valid_q) begin
             drift_phase_q <= DRIFT_RUN;
             drift_start_q <= 1'b1;
           end
@@ -639,6 +643,16 @@ module dpd_sequencer #(
           end
         end
       endcase
+    end
+  end
+
+  // T_ref is valid once a half is taken or TEMP_REF is written. A restart
+  // leaves it, since the half in hand still fits w at T_ref.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ref_valid_q <= 1'b0;
+    end else if (tref_load_q | tref_write) begin
+      ref_valid_q <= 1'b1;
     end
   end
 
