@@ -447,18 +447,16 @@ module dpd_adapter #(
 
   generate
     for (l = 0; l < LANES; l = l + 1) begin : lane
-      dpd_lane #(
-        .LANES (LANES),
-        .LANE  (l)
-      ) u_lane (
+      dpd_lane u_lane (
         .clk             (clk_core),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
+        .lane_index      (l[2:0]),
         .seq_lane_enable (seq_lane_enable),
         .seq_p1_valid    (seq_p1_valid),
         .seq_p2_valid    (seq_p2_valid),
         .seq_init_valid  (seq_init_valid),
-        .seq_group       (seq_group),
+        .seq_group       (seq_group[1:0]),
         .seq_col         (seq_col),
         .seq_s           (seq_s),
         .seq_p0          (seq_p0),

@@ -2,21 +2,16 @@
 // dpd_lane.v: covariance lane, product sums and downdate
 // ============================================================================
 
-module dpd_lane #(
-  parameter integer LANES = 4,
-  parameter integer LANE  = 0
-) (
+module dpd_lane (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
+  input  wire [2:0]  lane_index,
   input  wire        seq_lane_enable,
   input  wire        seq_p1_valid,
   input  wire        seq_p2_valid,
   input  wire        seq_init_valid,
-  // The top bit of the row group is always 0 at eight lanes
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [2:0]  seq_group,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  wire [1:0]  seq_group,
   input  wire [4:0]  seq_col,
   input  wire [3:0]  seq_s,
   input  wire [15:0] seq_p0,
@@ -31,11 +26,6 @@ module dpd_lane #(
   output wire [35:0] lane_g,
   output wire [36:0] lane_alpha
 );
-
-  localparam [2:0]   LANE_INDEX = LANE[2:0];
-  localparam integer BANKS      = (LANES == 4) ? 2 : 1;
-  localparam integer GROUPS     = 32 / LANES;
-  localparam integer GROUP_BITS = (LANES == 4) ? 3 : 2;
 
   // Sign corrections of the Booth rows, modulo 2^42
   localparam [41:0] TWO_PRODUCT_CONSTANT = 42'h3F555580000;
@@ -168,43 +158,17 @@ module dpd_lane #(
   // Row mapping
   // ==========================================================================
 
-  // A slot is {row group j, column c}. At four lanes the lane's row in group
-  // j is 8 (j div 2) + 2l + (j mod 2), in bank 2l + (j mod 2) at address
-  // 32 (j div 2) + c; at eight lanes it is 8j + l, at address 32j + c.
+  // A slot is {row group j, column c}, which is also its bank address. The
+  // lane's row in group j is 8j + l.
   function automatic [4:0] row_of;
-    input [2:0] group;
+    input [1:0] group;
     begin
-      if (LANES == 4) begin
-        row_of = {group[2:1], LANE_INDEX[1:0], group[0]};
-      end else begin
-        row_of = {group[1:0], LANE_INDEX};
-      end
-    end
-  endfunction
-
-  function automatic [6:0] address_of;
-    input [7:0] slot;
-    begin
-      if (LANES == 4) begin
-        address_of = {slot[7:6], slot[4:0]};
-      end else begin
-        address_of = slot[6:0];
-      end
-    end
-  endfunction
-
-  // One-hot bank of a slot within the lane: j mod 2 at four lanes
-  localparam [BANKS-1:0] FIRST_BANK = 1;
-
-  function automatic [BANKS-1:0] bank_of;
-    input odd_group;
-    begin
-      bank_of = FIRST_BANK << (odd_group & (LANES == 4));
+      row_of = {group, lane_index};
     end
   endfunction
 
   // ==========================================================================
-  // Clock gate and banks
+  // Clock gate and bank
   // ==========================================================================
 
   wire gated_clk;
@@ -216,61 +180,23 @@ module dpd_lane #(
     .gated_clk   (gated_clk)
   );
 
-  // One enable per bank; the addresses and the write data are shared, and
-  // the read data is selected in front of its register.
-  reg  [BANKS-1:0] bank_rd_en_q;
-  reg  [6:0]       bank_rd_addr_q;
-  reg  [63:0]      bank_rd_data_q;
-  reg  [BANKS-1:0] bank_wr_en_q;
-  reg  [6:0]       bank_wr_addr_q;
-  reg  [63:0]      bank_wr_data_q;
-  wire [63:0]      bank_rd_word;
+  reg         bank_rd_en_q;
+  reg  [6:0]  bank_rd_addr_q;
+  reg  [63:0] bank_rd_data_q;
+  reg         bank_wr_en_q;
+  reg  [6:0]  bank_wr_addr_q;
+  reg  [63:0] bank_wr_data_q;
+  wire [63:0] bank_rd_word;
 
-  generate
-    if (LANES == 4) begin : banks
-      wire [63:0] bank0_rd_data;
-      wire [63:0] bank1_rd_data;
-      reg         bank_rd_select_q;
-
-      dpd_covariance_bank u_bank0 (
-        .clk     (clk),
-        .rd_en   (bank_rd_en_q[0]),
-        .rd_addr (bank_rd_addr_q),
-        .rd_data (bank0_rd_data),
-        .wr_en   (bank_wr_en_q[0]),
-        .wr_addr (bank_wr_addr_q),
-        .wr_data (bank_wr_data_q)
-      );
-
-      dpd_covariance_bank u_bank1 (
-        .clk     (clk),
-        .rd_en   (bank_rd_en_q[1]),
-        .rd_addr (bank_rd_addr_q),
-        .rd_data (bank1_rd_data),
-        .wr_en   (bank_wr_en_q[1]),
-        .wr_addr (bank_wr_addr_q),
-        .wr_data (bank_wr_data_q)
-      );
-
-      always @(posedge gated_clk) begin
-        bank_rd_select_q <= bank_rd_en_q[1];
-      end
-
-      assign bank_rd_word = bank_rd_select_q ? bank1_rd_data : bank0_rd_data;
-    end else if (LANES == 8) begin : banks
-      dpd_covariance_bank u_bank0 (
-        .clk     (clk),
-        .rd_en   (bank_rd_en_q[0]),
-        .rd_addr (bank_rd_addr_q),
-        .rd_data (bank_rd_word),
-        .wr_en   (bank_wr_en_q[0]),
-        .wr_addr (bank_wr_addr_q),
-        .wr_data (bank_wr_data_q)
-      );
-    end else begin : banks
-      $error("dpd_lane: LANES must be 4 or 8");
-    end
-  endgenerate
+  dpd_covariance_bank u_bank (
+    .clk     (clk),
+    .rd_en   (bank_rd_en_q),
+    .rd_addr (bank_rd_addr_q),
+    .rd_data (bank_rd_word),
+    .wr_en   (bank_wr_en_q),
+    .wr_addr (bank_wr_addr_q),
+    .wr_data (bank_wr_data_q)
+  );
 
   // ==========================================================================
   // Slot stages
@@ -281,7 +207,7 @@ module dpd_lane #(
   reg [9:1]  stage_p1_q;
   reg [13:1] stage_p2_q;
   reg [13:1] stage_init_q;
-  reg [7:0]  stage_address_q [1:13];
+  reg [6:0]  stage_address_q [1:13];
   reg [3:0]  stage_s_q       [1:12];  // 12 - s, from 0 to 8
 
   integer stage;
@@ -310,9 +236,9 @@ module dpd_lane #(
   end
 
   // Column tests
-  wire diagonal_3   = stage_address_q[3][4:0] == row_of(stage_address_q[3][7:5]);
-  wire own_column_4 = stage_address_q[4][4:0] == row_of(stage_address_q[4][7:5]);
-  wire diagonal_13  = stage_address_q[13][4:0] == row_of(stage_address_q[13][7:5]);
+  wire diagonal_3   = stage_address_q[3][4:0] == row_of(stage_address_q[3][6:5]);
+  wire own_column_4 = stage_address_q[4][4:0] == row_of(stage_address_q[4][6:5]);
+  wire diagonal_13  = stage_address_q[13][4:0] == row_of(stage_address_q[13][6:5]);
   wire first_column = stage_address_q[5][4:0] == 5'd0;
   wire row_end_6    = stage_p1_q[6] & (stage_address_q[6][4:0] == 5'd31);
   wire row_end_9    = stage_p1_q[9] & (stage_address_q[9][4:0] == 5'd31);
@@ -355,24 +281,24 @@ module dpd_lane #(
 
   // A pass-one slot reads in the next cycle, a pass-two slot eight cycles
   // later, so that its entry reaches the subtractor with its product.
-  wire [7:0] read_slot   = seq_p1_valid ? {seq_group, seq_col} : stage_address_q[8];
+  wire [6:0] read_slot   = seq_p1_valid ? {seq_group, seq_col} : stage_address_q[8];
   wire       read_valid  = seq_p1_valid | stage_p2_q[8];
   wire       write_valid = stage_p2_q[13] | stage_init_q[13];
 
   always @(posedge gated_clk) begin
     if (!rst_n) begin
-      bank_rd_en_q <= {BANKS{1'b0}};
-      bank_wr_en_q <= {BANKS{1'b0}};
+      bank_rd_en_q <= 1'b0;
+      bank_wr_en_q <= 1'b0;
     end else begin
-      bank_rd_en_q <= {BANKS{read_valid}} & bank_of(read_slot[5]);
-      bank_wr_en_q <= {BANKS{write_valid}} & bank_of(stage_address_q[13][5]);
+      bank_rd_en_q <= read_valid;
+      bank_wr_en_q <= write_valid;
     end
   end
 
   always @(posedge gated_clk) begin
-    bank_rd_addr_q <= address_of(read_slot);
+    bank_rd_addr_q <= read_slot;
     bank_rd_data_q <= bank_rd_word;
-    bank_wr_addr_q <= address_of(stage_address_q[13]);
+    bank_wr_addr_q <= stage_address_q[13];
   end
 
   // ==========================================================================
@@ -383,7 +309,7 @@ module dpd_lane #(
   // with the first slot of each pass one.
   reg limit_q;
 
-  wire first_slot_3 = stage_p1_q[3] & (stage_address_q[3] == 8'd0);
+  wire first_slot_3 = stage_p1_q[3] & (stage_address_q[3] == 7'd0);
   wire limit_seen_3 = stage_p1_q[3] & diagonal_3 & (bank_rd_data_q[31:30] == 2'b01);
 
   always @(posedge gated_clk) begin
@@ -406,7 +332,7 @@ module dpd_lane #(
   reg  [53:0] pipe_operand_q;
   reg  [35:0] pipe_entry_q;
   reg  [53:0] pipe_phi_row_q;
-  reg  [35:0] pipe_row_g_q [0:GROUPS-1];
+  reg  [35:0] pipe_row_g_q [0:3];
 
   wire [17:0] entry_real   = narrow_entry(bank_rd_data_q[31:0]);
   wire [17:0] entry_imag   = narrow_entry(bank_rd_data_q[63:32]);
@@ -418,13 +344,11 @@ module dpd_lane #(
     if (stage_p1_q[3]) begin
       pipe_entry_q <= {entry_imag, entry_real};
     end else begin
-      pipe_entry_q <= pipe_row_g_q[stage_address_q[3][5 +: GROUP_BITS]];
+      pipe_entry_q <= pipe_row_g_q[stage_address_q[3][6:5]];
     end
   end
 
-  // phi[r] is taken from the coded operand in stage 4. At four lanes lane 0
-  // meets its row of group 1 in column 1, so a stage-3 load would replace
-  // phi[0] one cycle before the row end of group 0 uses it.
+  // phi[r] from the coded operand
   always @(posedge gated_clk) begin
     if (stage_p1_q[4] & own_column_4) begin
       pipe_phi_row_q <= pipe_operand_q;
@@ -518,7 +442,7 @@ module dpd_lane #(
 
   always @(posedge gated_clk) begin
     if (row_end_6) begin
-      pipe_row_g_q[stage_address_q[6][5 +: GROUP_BITS]] <= {g_imag, g_real};
+      pipe_row_g_q[stage_address_q[6][6:5]] <= {g_imag, g_real};
     end
   end
 
