@@ -13,6 +13,7 @@
     "rtl/dpd_capture.v",
     "rtl/dpd_basis.v",
     "rtl/dpd_lane.v",
+    "rtl/dpd_lane_tile.v",
     "rtl/dpd_reciprocal.v",
     "rtl/dpd_gain.v",
     "rtl/dpd_coefficients.v",

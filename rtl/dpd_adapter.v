@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dpd_adapter #(
-  parameter integer LANES = 4
+  parameter integer LANES = 8
 ) (
   input  wire         cap_valid,
   input  wire [63:0]  cap_data,
@@ -35,11 +35,15 @@ module dpd_adapter #(
   input  wire         rst_core_n,
   input  wire         scan_en,
   input  wire         scan_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [23:0]  scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output wire [23:0]  scan_out
 );
+
+  generate
+    if (LANES != 8) begin : lanes_check
+      $error("dpd_adapter: LANES must be 8");
+    end
+  endgenerate
 
   // ==========================================================================
   // Core reset
@@ -341,7 +345,7 @@ module dpd_adapter #(
   wire         seq_init_valid;
   wire [2:0]   seq_group;
   wire [4:0]   seq_col;
-  // No unit takes the last-slot flag of the pass at four or eight lanes
+  // No unit takes the last-slot flag of the pass
   /* verilator lint_off UNUSEDSIGNAL */
   wire         seq_last;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -430,7 +434,7 @@ module dpd_adapter #(
   );
 
   // ==========================================================================
-  // Lanes
+  // Lane tiles
   // ==========================================================================
 
   wire [35:0]          bcast_q;
@@ -443,12 +447,17 @@ module dpd_adapter #(
   wire [LANES-1:0] lane_row_valid;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The flow stitches each tile's three segments into the top's chains
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [3*LANES-1:0] tile_scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   genvar l;
 
   generate
     for (l = 0; l < LANES; l = l + 1) begin : lane
-      dpd_lane u_lane (
-        .clk             (clk_core),
+      dpd_lane_tile u_tile (
+        .clk_core        (clk_core),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .lane_index      (l[2:0]),
@@ -469,7 +478,9 @@ module dpd_adapter #(
         .lane_limit      (lane_limit[l]),
         .lane_row_valid  (lane_row_valid[l]),
         .lane_g          (lane_g[36*l +: 36]),
-        .lane_alpha      (lane_alpha[37*l +: 37])
+        .lane_alpha      (lane_alpha[37*l +: 37]),
+        .scan_in         (scan_in[3*l +: 3]),
+        .scan_out        (tile_scan_out[3*l +: 3])
       );
     end
   endgenerate
@@ -568,7 +579,7 @@ module dpd_adapter #(
 
   // The groups on the south band's row of the grid around the bus slave
   // come first, and each has one flop on the fabric clock.
-  localparam integer SPARE_GROUPS        = 100;
+  localparam integer SPARE_GROUPS        = 48;
   localparam integer SPARE_FABRIC_GROUPS = 5;
 
   genvar group;

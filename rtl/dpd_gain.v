@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dpd_gain #(
-  parameter integer LANES = 4
+  parameter integer LANES = 8
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -52,21 +52,25 @@ module dpd_gain #(
   localparam [2:0]   LAST_GROUP   = GROUP_LIMIT[2:0];
   localparam [2:0]   LAST_LANE    = LANE_LIMIT[2:0];
 
+  generate
+    if (LANES != 8) begin : lanes_check
+      $error("dpd_gain: LANES must be 8");
+    end
+  endgenerate
+
   // --------------------------------------------------------------------------
   // Functions
   // --------------------------------------------------------------------------
 
-  // Row of lane l in row group j: 8 (j div 2) + 2l + (j mod 2) at four lanes,
-  // 8j + l at eight
+  // Row of lane l in row group j. The group counters keep a third bit,
+  // which is always 0 at eight lanes.
   function automatic [4:0] row_of;
+    /* verilator lint_off UNUSEDSIGNAL */
     input [2:0] group;
+    /* verilator lint_on UNUSEDSIGNAL */
     input [2:0] lane;
     begin
-      if (LANES == 4) begin
-        row_of = {group[2:1], lane[1:0], group[0]};
-      end else begin
-        row_of = {group[1:0], lane};
-      end
+      row_of = {group[1:0], lane};
     end
   endfunction
 
@@ -397,16 +401,12 @@ module dpd_gain #(
     alpha_in_q <= lane_alpha;
   end
 
-  // The lane terms and the sum of the earlier row groups, up to 9 to 2
-  wire [42:0] term [0:7];
+  // The lane terms and the sum of the earlier row groups, 9 to 2
+  wire [42:0] term [0:LANES-1];
 
   generate
-    for (lane = 0; lane < 8; lane = lane + 1) begin : alpha_term
-      if (lane < LANES) begin : used
-        assign term[lane] = widen_alpha(alpha_in_q[37 * lane +: 37]);
-      end else begin : unused
-        assign term[lane] = 43'd0;
-      end
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : alpha_term
+      assign term[lane] = widen_alpha(alpha_in_q[37 * lane +: 37]);
     end
   endgenerate
 

@@ -79,9 +79,9 @@ module dpd_lane_tile (
   // Every group of the tile is on the core clock
   localparam integer SPARE_GROUPS = 16;
 
-  genvar group;
+  genvar g;
   generate
-    for (group = 0; group < SPARE_GROUPS; group = group + 1) begin : spare
+    for (g = 0; g < SPARE_GROUPS; g = g + 1) begin : spare
       dpd_spare_group #(
         .FABRIC_FLOP (0)
       ) u_group (

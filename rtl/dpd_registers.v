@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dpd_registers #(
-  parameter integer LANES = 4
+  parameter integer LANES = 8
 ) (
   input  wire        clk,
   input  wire        rst_n,

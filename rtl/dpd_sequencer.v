@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dpd_sequencer #(
-  parameter integer LANES = 4
+  parameter integer LANES = 8
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -77,7 +77,7 @@ module dpd_sequencer #(
 
   // Slots of a pass, one per entry of a lane's rows
   localparam integer SLOTS     = 1024 / LANES;
-  localparam integer SLOT_BITS = (LANES == 4) ? 8 : 7;
+  localparam integer SLOT_BITS = $clog2(SLOTS);
 
   localparam integer SLOT_LIMIT = SLOTS - 1;
   localparam integer SLOT_AHEAD = SLOTS - 2;
@@ -692,16 +692,12 @@ module dpd_sequencer #(
   // ==========================================================================
 
   generate
-    if (LANES == 4) begin : group_select
-      assign seq_group = slot_index_q[7:5];
-    end else if (LANES == 8) begin : group_select
-      assign seq_group = {1'b0, slot_index_q[6:5]};
-    end else begin : group_select
-      $error("dpd_sequencer: LANES must be 4 or 8");
+    if (LANES != 8) begin : lanes_check
+      $error("dpd_sequencer: LANES must be 8");
     end
   endgenerate
 
-
+  assign seq_group        = {1'b0, slot_index_q[6:5]};
   assign update_done      = update_done_q;
   assign turnaround       = turnaround_q;
   assign busy             = half_active_q | restart_active | drift_active;
