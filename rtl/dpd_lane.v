@@ -208,7 +208,8 @@ module dpd_lane (
   reg [13:1] stage_p2_q;
   reg [13:1] stage_init_q;
   reg [6:0]  stage_address_q [1:13];
-  reg [3:0]  stage_s_q       [1:12];  // 12 - s, from 0 to 8
+  reg [3:0]  slot_s_q;
+  reg [3:0]  stage_s_q       [2:12];  // 12 - s, from 0 to 8
 
   integer stage;
 
@@ -226,11 +227,12 @@ module dpd_lane (
 
   always @(posedge gated_clk) begin
     stage_address_q[1] <= {seq_group, seq_col};
-    stage_s_q[1]       <= 4'd12 - seq_s;
+    slot_s_q           <= seq_s;
+    stage_s_q[2]       <= 4'd12 - slot_s_q;
     for (stage = 2; stage <= 13; stage = stage + 1) begin
       stage_address_q[stage] <= stage_address_q[stage - 1];
     end
-    for (stage = 2; stage <= 12; stage = stage + 1) begin
+    for (stage = 3; stage <= 12; stage = stage + 1) begin
       stage_s_q[stage] <= stage_s_q[stage - 1];
     end
   end
@@ -255,20 +257,15 @@ module dpd_lane (
   reg [4:0]  v_tshift_q;
   reg [4:0]  v_hshift_q;
   reg        v_limit_q;
-  reg [35:0] v_tshift_below_q;
-  reg [36:0] v_hshift_below_q;
   reg [15:0] init_p0_q;
 
-  // Masks of the bits that each shift drops
   always @(posedge gated_clk) begin
     if (v_valid) begin
-      v_digits_q       <= booth_digits(v_mant);
-      v_top_q          <= v_mant[17];
-      v_tshift_q       <= v_tshift;
-      v_hshift_q       <= v_hshift;
-      v_limit_q        <= v_limit;
-      v_tshift_below_q <= ~({36{1'b1}} << v_tshift);
-      v_hshift_below_q <= ~({37{1'b1}} << v_hshift);
+      v_digits_q <= booth_digits(v_mant);
+      v_top_q    <= v_mant[17];
+      v_tshift_q <= v_tshift;
+      v_hshift_q <= v_hshift;
+      v_limit_q  <= v_limit;
     end
     if (seq_init_valid) begin
       init_p0_q <= seq_p0;
@@ -455,7 +452,7 @@ module dpd_lane (
 
   // Masks of the bits under the shift, and of the bits that must match the
   // sign for h / 2^hshift to fit 20 bits
-  wire [36:0] hshift_below = v_hshift_below_q;
+  wire [36:0] hshift_below = ~({37{1'b1}} << v_hshift_q);
   wire [36:0] hshift_half  = hshift_below & ~(hshift_below >> 1);
   wire [36:0] hshift_high  = {~hshift_below[17:0], 19'd0};
 
@@ -600,7 +597,7 @@ module dpd_lane (
   // Pass two: u = rnd(y hn, T), stage 10
   // ==========================================================================
 
-  wire [35:0] tshift_below = v_tshift_below_q;
+  wire [35:0] tshift_below = ~({36{1'b1}} << v_tshift_q);
   wire [35:0] tshift_half  = tshift_below & ~(tshift_below >> 1);
 
   wire [35:0] u_real_floor  = $signed(pipe_scaled_real_q) >>> v_tshift_q;
