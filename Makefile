@@ -410,7 +410,13 @@ early: $(RESULTS)/3_place.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# The top's bench, coverage and mutants run on the whole RTL, the tiles'
+# included, so the tile's own CI run checks its lock and design files.
+ifeq ($(LEVEL),tile)
+CI_SIGNOFF_CHECKS := lock,design
+else
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+endif
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/ci_$(LEVEL)
