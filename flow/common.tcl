@@ -72,6 +72,15 @@ proc read_views {} {
 }
 
 # ------------------------------------------------------------------------------
+# Level
+# ------------------------------------------------------------------------------
+
+# What differs between the lane tile and the top, as settings and procs of
+# the same names in flow/level_tile.tcl and flow/level_top.tcl
+set level [env_needed LEVEL]
+source $flow_dir/level_$level.tcl
+
+# ------------------------------------------------------------------------------
 # Timing setup
 # ------------------------------------------------------------------------------
 
@@ -109,11 +118,10 @@ proc load_stage {{tree_built 0}} {
   }
 }
 
-# Signals stay on M2 to M7, because M1 holds the cells' pins and rails and
-# M8 and M9 belong to the chip's grid.
 proc set_layers {} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
+  global signal_layers clock_layers
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 }
 
 proc save_stage {} {

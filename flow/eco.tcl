@@ -53,8 +53,8 @@ foreach net $kept_nets {
   $net setDoNotTouch 0
 }
 
-detailed_route -output_drc $reports_dir/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -verbose 1
+detailed_route -output_drc $reports_dir/6_eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers end] -verbose 1
 
 read_extraction after
 report_stage 6_eco_after

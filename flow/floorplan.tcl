@@ -32,10 +32,7 @@ set core_top    [micron [$core yMax]]
 # Macro placement
 # ------------------------------------------------------------------------------
 
-# West strip: the port register column and the capture channel
-set halo            1.0
-set capture_gap     1.0
-set west_strip      11.0
+set halo 1.0
 
 proc master_size {inst} {
   set master [$inst getMaster]
@@ -88,62 +85,7 @@ proc place_macro {inst x y orient {x_mode nearest} {y_mode nearest}} {
   place_inst -name [$inst getName] -location [list $x $y] -orientation $orient -status FIXED
 }
 
-set capture_banks     [macros_of fakeram_256x64]
-set covariance_banks  [covariance_banks]
-set slope_tables      [macros_of fakeram_32x46]
-if {[llength $capture_banks] != 4 || [llength $covariance_banks] != 8 || [llength $slope_tables] != 1} {
-  error "floorplan expects 4 capture banks, 8 covariance banks and 1 slope table"
-}
-
-# Capture column, pins west. Where four banks do not fit the core's height,
-# they form two columns of two that face each other across a pin channel.
-lassign [master_size [lindex $capture_banks 0]] capture_width capture_height
-set capture_x      [expr {$west_strip + $halo}]
-set capture_stack  [expr {4 * $capture_height + 3 * $capture_gap}]
-set pin_channel    14.0
-if {$capture_stack + 2.0 * $halo <= $core_top - $core_bottom} {
-  set capture_columns [list [list $capture_x R0 $capture_banks]]
-} else {
-  set capture_stack  [expr {2 * $capture_height + $capture_gap}]
-  set east_x         [expr {$capture_x + $capture_width + $pin_channel}]
-  set capture_columns [list [list $capture_x MY [lrange $capture_banks 0 1]] \
-                            [list $east_x R0 [lrange $capture_banks 2 3]]]
-}
-foreach column $capture_columns {
-  lassign $column x orient banks
-  set y [expr {($core_bottom + $core_top - $capture_stack) / 2.0}]
-  set x_mode [expr {$orient eq "MY" ? "nearest" : "up"}]
-  set y_mode nearest
-  foreach inst $banks {
-    place_macro $inst $x $y $orient $x_mode $y_mode
-    set y [expr {[micron [[$inst getBBox] yMax]] + $capture_gap}]
-    set y_mode up
-  }
-}
-set capture_east [micron [[[lindex $capture_banks end] getBBox] xMax]]
-
-# Banks 0 to 3 in column A, mirrored so that their pins face east to their
-# lanes, and banks 4 to 7 in column B, flush with the east edge, pins west.
-# At four lanes each lane's two banks are neighbours in one column.
-lassign [master_size [lindex $covariance_banks 0]] bank_width bank_height
-set column_a_x     [expr {$capture_east + 2.0 * $halo}]
-set column_b_x     [expr {$core_right - $bank_width}]
-set bank_stack     [expr {4 * $bank_height + 3 * 2.0 * $halo}]
-set bank_y         [expr {($core_bottom + $core_top - $bank_stack) / 2.0}]
-set snap_mode nearest
-for {set row 0} {$row < 4} {incr row} {
-  set bank_a [lindex $covariance_banks $row]
-  place_macro $bank_a $column_a_x $bank_y MY up $snap_mode
-  place_macro [lindex $covariance_banks [expr {$row + 4}]] $column_b_x $bank_y R0 down $snap_mode
-  set bank_y [expr {[micron [[$bank_a getBBox] yMax]] + 2.0 * $halo}]
-  set snap_mode up
-}
-
-# Slope table flush with the north edge, over the spine, pins west
-lassign [master_size [lindex $slope_tables 0]] slope_width slope_height
-set spine_centre   [expr {($column_a_x + $bank_width + $column_b_x) / 2.0}]
-place_macro [lindex $slope_tables 0] [expr {$spine_centre - $slope_width / 2.0}] \
-  [expr {$core_top - $slope_height}] R0 nearest down
+place_macros
 
 # Keep-out around each macro
 foreach inst [macros] {
@@ -274,40 +216,14 @@ proc place_row_of_pins {names layer edge start pitch} {
   }
 }
 
-set placed_pins   {}
-set pin_keepout   2.0
-set die           [[block] getDieArea]
-set die_width     [micron [$die xMax]]
-set die_height    [micron [$die yMax]]
-
-# West edge, south to north, which reads as the neighbour's order from the north
-set west_pins [ports_matching {cap_data* cap_valid coef_data* coef_beat* coef_valid coef_commit}]
-lassign [track_grid M4 y] track_origin track_step
-set west_pitch [snap [expr {($die_height - 2.0 * $pin_keepout) / [llength $west_pins]}] 0 $track_step down]
-set west_start [expr {($die_height - ([llength $west_pins] - 1) * $west_pitch) / 2.0}]
-place_row_of_pins $west_pins M4 west [snap $west_start $track_origin $track_step nearest] $west_pitch
-
-# South edge: slot timing, register bus in the middle, then test, clock and reset
-set slot_pins [ports_matching {tdd_tx_strobe tdd_rx_strobe temp_code*}]
-set bus_pins  [ports_matching {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata*
-                               hready hreadyout hresp hrdata* irq}]
-set test_pins [ports_matching {clk_core rst_core_n scan_en scan_mode scan_in* scan_out*}]
-lassign [track_grid M5 x] track_origin track_step
-set half_bus     [expr {([llength $bus_pins] - 1) / 2.0}]
-set east_room    [expr {($die_width - $pin_keepout - $die_width / 2.0) / ($half_bus + [llength $test_pins])}]
-set west_room    [expr {($die_width / 2.0 - $pin_keepout) / ($half_bus + [llength $slot_pins])}]
-set south_pitch  [snap [expr {min($east_room, $west_room)}] 0 $track_step down]
-set bus_start    [snap [expr {$die_width / 2.0 - $half_bus * $south_pitch}] $track_origin $track_step nearest]
-place_row_of_pins $slot_pins M5 south [expr {$bus_start - [llength $slot_pins] * $south_pitch}] $south_pitch
-place_row_of_pins $bus_pins M5 south $bus_start $south_pitch
-place_row_of_pins $test_pins M5 south [expr {$bus_start + [llength $bus_pins] * $south_pitch}] $south_pitch
+set placed_pins {}
+place_pins
 
 foreach bterm [[block] getBTerms] {
   if {[lsearch -exact $placed_pins [$bterm getName]] < 0} {
     error "port [$bterm getName] has no place on the floorplan"
   }
 }
-puts [format "floorplan: west pin pitch %.3f um, south pin pitch %.3f um" $west_pitch $south_pitch]
 
 # ------------------------------------------------------------------------------
 # Power grid

@@ -2,14 +2,7 @@
 # outline.tcl: die outline sized from the netlist's cell area
 # ==============================================================================
 
-# Pinned outline in rows and sites, set at RTL freeze from the four-lane
-# netlist's measured area (13,019 um2 of cells at scan-flop size, 5,124 um2 of
-# macros): a die of 149.148 by 208.710 um.
-set pinned_outline {765 2722}
-
-set target_utilization  0.64
 set repair_allowance    1.10
-set aspect_ratio        1.4
 set core_margin         1.08
 
 # ------------------------------------------------------------------------------

@@ -130,15 +130,11 @@ proc free_site {x y width direction {reach 4.0}} {
 # Spare groups
 # ------------------------------------------------------------------------------
 
-# One group at the centre of each cell of a 10 by 10 division of the core,
-# as one run of cells in one row, locked before the logic is placed. Groups
-# whose point is free take it ahead of the slice registers, which then step
-# round them; the others, on a macro or its halo, take the nearest free run
-# once the slice and port registers have their sites. The groups with a
-# flop on hclk take the south row's points nearest the bus pins.
-set spare_columns       10
-set spare_rows          10
-set spare_fabric_groups 5
+# One group at the centre of each cell of the level's spare grid, as one
+# run of cells in one row, locked before the logic is placed. Groups whose
+# point is free take it ahead of the slice registers, which then step round
+# them; the others, on a macro or its halo, take the nearest free run once
+# the slice and port registers have their sites.
 set spare_cells {u_tielo_0 u_nand2_0 u_nand2_1 u_nor2_0 u_nor2_1 u_inv_0 u_inv_1 u_aoi22
                  u_dff_0 u_dff_1 u_oai22 u_xor2 u_ao21 u_buf u_tielo_1}
 
@@ -199,31 +195,18 @@ proc place_run {insts x y what {status LOCKED}} {
   return [expr {abs([lindex $site 0] + $width / 2 - $x) + abs($y0 + $row_pitch / 2 - $y)}]
 }
 
-set core [[block] getCoreArea]
-set spare_pitch_x [expr {double([$core dx]) / $spare_columns}]
-set spare_pitch_y [expr {double([$core dy]) / $spare_rows}]
-set die_middle [expr {[[[block] getDieArea] xMax] / 2.0}]
+lassign [spare_region] region_left region_bottom region_right region_top
+set spare_pitch_x [expr {double($region_right - $region_left) / $spare_columns}]
+set spare_pitch_y [expr {double($region_top - $region_bottom) / $spare_rows}]
 
 set spare_points {}
 for {set row 0} {$row < $spare_rows} {incr row} {
   for {set column 0} {$column < $spare_columns} {incr column} {
-    lappend spare_points [list [expr {round([$core xMin] + ($column + 0.5) * $spare_pitch_x)}] \
-                               [expr {round([$core yMin] + ($row + 0.5) * $spare_pitch_y)}]]
+    lappend spare_points [list [expr {round($region_left + ($column + 0.5) * $spare_pitch_x)}] \
+                               [expr {round($region_bottom + ($row + 0.5) * $spare_pitch_y)}]]
   }
 }
-set south_points [lsort -real -index 1 [lmap point [lrange $spare_points 0 [expr {$spare_columns - 1}]] {
-  list $point [expr {abs([lindex $point 0] - $die_middle)}]
-}]]
-set fabric_points [lsort -integer -index 0 [lmap entry [lrange $south_points 0 [expr {$spare_fabric_groups - 1}]] {
-  lindex $entry 0
-}]]
-set other_points {}
-foreach point $spare_points {
-  if {$point ni $fabric_points} {
-    lappend other_points $point
-  }
-}
-set spare_points [concat $fabric_points $other_points]
+set spare_points [order_spare_points $spare_points]
 
 proc spare_group_cells {group} {
   global spare_cells
@@ -328,29 +311,24 @@ proc linked_macro_pins {inst banks} {
   return $found
 }
 
-# The spine lies midway between the two bank columns' pin faces.
-set halo          1.0
-set spine_width   14.0
-set banks         [covariance_banks]
-set spine_centre  [expr {([[[lindex $banks 0] getBBox] xMax] + [[[lindex $banks 4] getBBox] xMin]) / 2}]
+set halo 1.0
 
 proc place_lane {banks} {
-  global halo spine_width spine_centre row_pitch
+  global halo row_pitch
   set lane_prefix [lane_prefix [lindex $banks 0]]
   set bottom [tcl::mathfunc::min {*}[lmap bank $banks { [$bank getBBox] yMin }]]
   set top [tcl::mathfunc::max {*}[lmap bank $banks { [$bank getBBox] yMax }]]
   set box [[lindex $banks 0] getBBox]
 
-  # Facing side of the banks: their pins, then the lane towards the spine
+  # Facing side of the banks: their pins, then the lane towards its end
   if {[[lindex $banks 0] getOrient] eq "MY"} {
     set direction 1
     set pin_edge [$box xMax]
-    set lane_end [expr {$spine_centre - [dbu [expr {$spine_width / 2.0}]]}]
   } else {
     set direction -1
     set pin_edge [$box xMin]
-    set lane_end [expr {$spine_centre + [dbu [expr {$spine_width / 2.0}]]}]
   }
+  set lane_end [lane_end $direction]
 
   set port_bits {}
   set column_buses [dict create]
@@ -391,7 +369,7 @@ proc place_lane {banks} {
   }
 
   # Pipeline and accumulator buses, bit-ordered, one column at a time from
-  # the banks towards the spine; pipeline buses ahead of accumulators, and a
+  # the banks towards the lane's end; pipeline buses ahead of accumulators, and a
   # bus longer than the lane continues in the next column
   set rows_per_column [expr {($top - $bottom) / $row_pitch}]
   set columns {}
@@ -445,60 +423,13 @@ proc place_lane {banks} {
   return $placed
 }
 
-set lanes [dict create]
-foreach bank $banks {
-  dict lappend lanes [lane_of $bank] $bank
-}
-dict for {lane lane_banks} $lanes {
-  set count [place_lane $lane_banks]
-  puts "place: lane $lane, [llength $lane_banks] banks, $count slice registers"
-}
-
-# West port registers in pin order at the west edge
-set core_left [[[block] getCoreArea] xMin]
-set west_count 0
-foreach inst [registers] {
-  lassign [register_bit $inst] bus bit
-  if {![regexp {^(cap_valid|cap_data|coef_valid|coef_beat|coef_data|coef_commit)_q$} $bus -> port]} {
-    continue
-  }
-  if {[regexp {_(data|beat)$} $port]} {
-    set port "$port\[$bit\]"
-  }
-  set bterm [[block] findBTerm $port]
-  if {$bterm eq "NULL"} {
-    error "no port $port for [plain_name $inst]"
-  }
-  set pin_box [$bterm getBBox]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $row_pitch / 2}]
-  place_register $inst $core_left $pin_y 1
-  incr west_count
-}
-puts "place: $west_count west port registers"
+place_slice_registers
 
 # ------------------------------------------------------------------------------
-# Register read data
+# Band registers
 # ------------------------------------------------------------------------------
 
-# The core's read data register goes into the south band under the bus
-# pins, in four runs of eight bits, so that the register read logic and the
-# revision cells that the ID reads are placed beside the bus slave.
-set read_data {}
-foreach inst [registers] {
-  lassign [register_bit $inst] bus bit
-  if {$bus eq "u_registers.rdata_q"} {
-    lappend read_data [list $bit $inst]
-  }
-}
-if {[llength $read_data] != 32} {
-  error "found [llength $read_data] bits of u_registers.rdata_q, not 32"
-}
-set read_data [lsort -integer -index 0 $read_data]
-set read_y [expr {[$core yMin] + [dbu 6.0]}]
-for {set run 0} {$run < 4} {incr run} {
-  set insts [lmap pair [lrange $read_data [expr {8 * $run}] [expr {8 * $run + 7}]] { lindex $pair 1 }]
-  place_run $insts [expr {round($die_middle)}] [expr {$read_y + 2 * $run * $row_pitch}] "read data" FIRM
-}
+place_band_registers
 
 # ------------------------------------------------------------------------------
 # Spare groups off the macros
@@ -518,26 +449,7 @@ puts [format "place: %d spare groups on a %d by %d grid of %.2f by %.2f um, %d o
 # Revision cells
 # ------------------------------------------------------------------------------
 
-# The eight pairs start as one run beside the read data register, which
-# draws the gates that read them into the south band, and each pair then
-# moves beside its own gate once those have their place.
-set revision_cells {}
-for {set bit 0} {$bit < 8} {incr bit} {
-  foreach half {hi lo} {
-    set inst [[block] findInst "u_registers.u_revision.u_bit${bit}_$half"]
-    if {$inst eq "NULL"} {
-      error "revision bit $bit has no $half cell"
-    }
-    lappend revision_cells $inst
-    $inst setDoNotTouch 1
-  }
-  set net [[block] findNet "u_registers.u_revision.version\\\[$bit\\\]"]
-  if {$net eq "NULL"} {
-    error "no net for revision bit $bit"
-  }
-  $net setDoNotTouch 1
-}
-place_run $revision_cells [expr {round($die_middle - [dbu 12.0])}] $read_y "revision cells"
+place_revision_cells
 
 # Every later repair leaves the spare gates and ties alone. The flops stay
 # free of dont_touch, which the tree builder refuses at a sink, and keep
@@ -564,40 +476,7 @@ global_placement -timing_driven -density $place_density
 # Revision pairs
 # ------------------------------------------------------------------------------
 
-# Each pair moves beside the gate that reads its bit, inside the south band
-# under the covariance banks. A gate that the placer left north of the band
-# moves down beside its pair. The pair, its bit net and the unused cell then
-# stay as they are through every later step.
-set south_band_top [expr {[tcl::mathfunc::min {*}[lmap bank [covariance_banks] { [$bank getBBox] yMin }]] - [dbu 3.0]}]
-set revision_moves {}
-for {set bit 0} {$bit < 8} {incr bit} {
-  set high [[block] findInst "u_registers.u_revision.u_bit${bit}_hi"]
-  set low [[block] findInst "u_registers.u_revision.u_bit${bit}_lo"]
-  set net [[block] findNet "u_registers.u_revision.version\\\[$bit\\\]"]
-  foreach inst [list $high $low] {
-    set box [$inst getBBox]
-    release [$box xMin] [$box xMax] [$box yMin]
-    $inst setPlacementStatus PLACED
-  }
-  set gates {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend gates [$iterm getInst]
-    }
-  }
-  if {[llength $gates] != 1} {
-    error "revision bit $bit reaches [llength $gates] gates, not one"
-  }
-  set gate [lindex $gates 0]
-  lassign [$gate getLocation] x y
-  set y [expr {min($y, $south_band_top)}]
-  lappend revision_moves [format "%d (%.1f, %.1f)" $bit [micron $x] [micron $y]]
-  place_run [list $high $low] $x $y "revision bit $bit"
-  if {[lindex [$gate getLocation] 1] > $south_band_top} {
-    $gate setLocation [expr {[[$low getBBox] xMax]}] [[$low getBBox] yMin]
-  }
-}
-puts "place: revision pairs beside their gates at [join $revision_moves {, }]"
+place_revision_pairs
 
 # ------------------------------------------------------------------------------
 # Scan chains

@@ -36,7 +36,8 @@ report_stage 5_global_route_repaired
 # Detailed route
 # ------------------------------------------------------------------------------
 
-set route_arguments [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
+set route_arguments [list -bottom_routing_layer [lindex $signal_layers 0] \
+                           -top_routing_layer [lindex $signal_layers end] -verbose 1]
 detailed_route -output_drc $reports_dir/5_route_drc_covered.rpt {*}$route_arguments
 
 # The M4 covers over the register files' edges guided the router to their

@@ -2,8 +2,6 @@
 # scan.tcl: scan chains stitched by location
 # ==============================================================================
 
-set chain_count   24
-
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -22,60 +20,25 @@ proc is_sync_first_stage {inst} {
 # Chains by place
 # ------------------------------------------------------------------------------
 
-# Each chain takes a vertical strip of equal register count, climbs its west
-# half and comes back down its east half, so that both ends lie at the south
-# edge with the scan pins. Within a strip the smaller clock domains come
-# first, so a chain changes domain once at most.
+# Within a chain the smaller clock domains come first, so a chain changes
+# domain once at most.
 set domain_of [dict create]
 set domain_size [dict create]
-set by_x {}
 foreach inst [registers] {
   set domain [clock_source $inst]
   dict set domain_of $inst $domain
   dict incr domain_size $domain
-  lappend by_x [list [lindex [$inst getLocation] 0] $inst]
 }
 dict for {domain size} $domain_size {
   puts "scan: domain $domain, $size registers"
 }
-set by_x [lsort -integer -index 0 $by_x]
 
-proc strip_order {members} {
-  set xs [lsort -integer [lmap inst $members { lindex [$inst getLocation] 0 }]]
-  set middle [lindex $xs [expr {[llength $xs] / 2}]]
-  set up {}
-  set down {}
-  foreach inst $members {
-    lassign [$inst getLocation] x y
-    if {$x < $middle} {
-      lappend up [list $y $inst]
-    } else {
-      lappend down [list $y $inst]
-    }
-  }
-  set order {}
-  foreach pair [lsort -integer -index 0 $up] {
-    lappend order [lindex $pair 1]
-  }
-  foreach pair [lsort -integer -decreasing -index 0 $down] {
-    lappend order [lindex $pair 1]
-  }
-  return $order
-}
-
-set total   [llength $by_x]
-set base    [expr {$total / $chain_count}]
-set extra   [expr {$total % $chain_count}]
-set chains  {}
-set start   0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+set chains {}
+foreach strip [chain_strips] {
   set groups [dict create]
-  foreach pair [lrange $by_x $start [expr {$start + $length - 1}]] {
-    set inst [lindex $pair 1]
+  foreach inst $strip {
     dict lappend groups [dict get $domain_of $inst] $inst
   }
-  incr start $length
   set members {}
   foreach domain [lsort -command {apply {{a b} {
       expr {[dict get $::domain_size $a] - [dict get $::domain_size $b]}
@@ -97,6 +60,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend chains $members
 }
+set chain_count [llength $chains]
 
 # ------------------------------------------------------------------------------
 # Stitch
@@ -190,4 +154,5 @@ foreach inst [[block] getInsts] {
   }
 }
 
-puts "scan: $chain_count chains of $base to [expr {$base + ($extra > 0)}] registers, $lockups lockup latches"
+set lengths [lmap chain $chains { llength $chain }]
+puts "scan: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] registers, $lockups lockup latches"

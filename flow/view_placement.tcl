@@ -25,12 +25,7 @@ foreach inst [[block] getInsts] {
     error "[plain_name $inst] is not placed"
   }
   dict set sites [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
-  if {[regexp {^lane\[(\d+)\]\.} [plain_name $inst] -> lane]} {
-    set group "Lane $lane"
-  } else {
-    set group "West port registers"
-  }
-  dict lappend groups $group $inst
+  dict lappend groups [scripted_group $inst] $inst
 }
 if {[dict size $groups] == 0} {
   error "no register of [env_needed STAGE_INPUT] has a recorded site"
