@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dpd_sequencer #(
-  parameter integer LANES = 4
+  parameter integer LANES = 8
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -19,6 +19,7 @@ module dpd_sequencer #(
   input  wire [15:0] cfg_p0,
   input  wire        cmd_restart,
   input  wire        cmd_drift,
+  input  wire        tref_write,
   input  wire        tdd_rx_strobe,
   output wire        update_done,
   output wire [7:0]  turnaround,
@@ -76,7 +77,7 @@ module dpd_sequencer #(
 
   // Slots of a pass, one per entry of a lane's rows
   localparam integer SLOTS     = 1024 / LANES;
-  localparam integer SLOT_BITS = (LANES == 4) ? 8 : 7;
+  localparam integer SLOT_BITS = $clog2(SLOTS);
 
   localparam integer SLOT_LIMIT = SLOTS - 1;
   localparam integer SLOT_AHEAD = SLOTS - 2;
@@ -195,6 +196,7 @@ module dpd_sequencer #(
   reg        initialized_q;
   reg        restart_pending_q;
   reg        drift_pending_q;
+  reg        ref_valid_q;
   reg [1:0]  restart_phase_q;
   reg [1:0]  drift_phase_q;
   reg [1:0]  phase_wait_q;
@@ -619,9 +621,11 @@ module dpd_sequencer #(
         end
       endcase
 
+      // Without a valid T_ref the request is dropped, and DRIFT_PENDING
+      // clears as for a step.
       case (drift_phase_q)
         DRIFT_IDLE: begin
-          if (drift_go) begin
+          if (drift_go & ref_valid_q) begin
             drift_phase_q <= DRIFT_RUN;
             drift_start_q <= 1'b1;
           end
@@ -639,6 +643,16 @@ module dpd_sequencer #(
           end
         end
       endcase
+    end
+  end
+
+  // T_ref is valid once a half is taken or TEMP_REF is written. A restart
+  // leaves it, since the half in hand still fits w at T_ref.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ref_valid_q <= 1'b0;
+    end else if (tref_load_q | tref_write) begin
+      ref_valid_q <= 1'b1;
     end
   end
 
@@ -678,16 +692,12 @@ module dpd_sequencer #(
   // ==========================================================================
 
   generate
-    if (LANES == 4) begin : group_select
-      assign seq_group = slot_index_q[7:5];
-    end else if (LANES == 8) begin : group_select
-      assign seq_group = {1'b0, slot_index_q[6:5]};
-    end else begin : group_select
-      $error("dpd_sequencer: LANES must be 4 or 8");
+    if (LANES != 8) begin : lanes_check
+      $error("dpd_sequencer: LANES must be 8");
     end
   endgenerate
 
-
+  assign seq_group        = {1'b0, slot_index_q[6:5]};
   assign update_done      = update_done_q;
   assign turnaround       = turnaround_q;
   assign busy             = half_active_q | restart_active | drift_active;
