@@ -15,12 +15,15 @@ set_wire_rc -clock -layer M5
 # Macro clock pins off the tree
 # ------------------------------------------------------------------------------
 
-# The tree is built for the flops alone; the macros are hung on it afterwards
+# The tree is built for the flops alone; the SRAMs are hung on it afterwards
 # at a designed offset, or the builder would balance them with the flops.
+# Hardened levels stay on the tree: their models give the insertion delay
+# of their own trees, which the builder balances against the flops.
 set core_clock_net [[[block] findBTerm clk_core] getNet]
 set macro_clock_pins {}
 foreach iterm [$core_clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] && [$master getName] ni $block_masters} {
     lappend macro_clock_pins $iterm
   }
 }

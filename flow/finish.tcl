@@ -48,9 +48,10 @@ report_stage 7_final
 # GDS
 # ------------------------------------------------------------------------------
 
-# The macros are abstracts without a GDS of their own.
+# The SRAMs are abstracts without a GDS of their own; a hardened level
+# brings its own GDS.
 exec [env_needed PYTHON_EXE] $flow_dir/gds.py --top $design --def [env_needed FINAL_DEF] \
   --tech $platform_dir/KLayout/asap7.lyt \
   --lef [env_needed TECH_LEF] {*}[env_needed SC_LEF] {*}[env_needed MACRO_LEFS] \
-  --gds {*}[env_needed SC_GDS] --allow-empty {fake.*} \
+  --gds {*}[env_needed SC_GDS] {*}[env_or BLOCK_GDS {}] --allow-empty {fake.*} \
   --out [env_needed FINAL_GDS] >@ stdout 2>@ stderr

@@ -6,13 +6,52 @@
 # Outline
 # ------------------------------------------------------------------------------
 
-# Pinned outline in rows and sites, set at RTL freeze from the four-lane
-# netlist's measured area (13,019 um2 of cells at scan-flop size, 5,124 um2 of
-# macros): a die of 149.148 by 208.710 um.
-set pinned_outline {765 2722}
-
+# The die follows from the tile's width: the west port column, the capture
+# column and its logic, two tile columns and the spine between them, each
+# with its keep-out, make the core's width, and the height is 1.4 times the
+# die's width. The outline is fixed at RTL freeze from the first layouts.
+set pinned_outline      {}
 set target_utilization  0.64
 set aspect_ratio        1.4
+
+set halo            1.0
+set port_column     3.9
+set capture_logic   6.0
+set spine_width     14.0
+set capture_channel 6.0
+set band_minimum    8.0
+
+# Hardened levels placed here as macros, with grids and trees of their own
+set block_masters {dpd_lane_tile}
+
+proc tile_master {} {
+  set master [[ord::get_db] findMaster dpd_lane_tile]
+  if {$master eq "NULL"} {
+    error "no LEF of dpd_lane_tile"
+  }
+  return $master
+}
+
+proc capture_master {} {
+  set master [[ord::get_db] findMaster fakeram_256x64]
+  if {$master eq "NULL"} {
+    error "no LEF of fakeram_256x64"
+  }
+  return $master
+}
+
+# Rows and sites of the core
+proc level_outline {site_width row_height core_margin} {
+  global halo port_column capture_logic spine_width aspect_ratio
+  set tile_width    [micron [[tile_master] getWidth]]
+  set capture_width [micron [[capture_master] getWidth]]
+  set core_width [expr {$port_column + $capture_width + $capture_logic + 2.0 * $tile_width
+                        + $spine_width + 6.0 * $halo}]
+  set core_sites [expr {int(ceil($core_width / $site_width))}]
+  set die_width  [expr {$core_sites * $site_width + 2.0 * $core_margin}]
+  set core_rows  [expr {int(round(($aspect_ratio * $die_width - 2.0 * $core_margin) / $row_height))}]
+  return [list $core_rows $core_sites]
+}
 
 # ------------------------------------------------------------------------------
 # Routing layers
@@ -27,67 +66,74 @@ set clock_layers  {M4 M7}
 # Macros
 # ------------------------------------------------------------------------------
 
+# Tiles in bank order: lane 0 to 7
+proc tiles {} {
+  set found {}
+  foreach inst [macros_of dpd_lane_tile] {
+    lappend found [list [lane_of $inst] $inst]
+  }
+  if {[llength $found] != 8} {
+    error "floorplan expects 8 tiles, found [llength $found]"
+  }
+  return [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
+}
+
+# West to east: port column, capture column with its pins east, capture
+# logic, tile column A (tiles 0 to 3, R0, pins east), spine, tile column B
+# (tiles 4 to 7, mirrored, pins west). Both columns leave a channel between
+# their second and third tiles, where the capture column's nets to the
+# spine pass under M7.
 proc place_macros {} {
-  global halo core_bottom core_top core_right
+  global halo core_left core_bottom core_top core_right port_column capture_logic spine_width
+  global capture_channel band_minimum
 
-  # West strip: the port register column and the capture channel
-  set capture_gap     1.0
-  set west_strip      11.0
-
-  set capture_banks     [macros_of fakeram_256x64]
-  set covariance_banks  [covariance_banks]
-  set slope_tables      [macros_of fakeram_32x46]
-  if {[llength $capture_banks] != 4 || [llength $covariance_banks] != 8 || [llength $slope_tables] != 1} {
-    error "floorplan expects 4 capture banks, 8 covariance banks and 1 slope table"
+  set capture_banks [macros_of fakeram_256x64]
+  set slope_tables  [macros_of fakeram_32x46]
+  set tiles         [tiles]
+  if {[llength $capture_banks] != 4 || [llength $slope_tables] != 1} {
+    error "floorplan expects 4 capture banks and 1 slope table"
   }
 
-  # Capture column, pins west. Where four banks do not fit the core's height,
-  # they form two columns of two that face each other across a pin channel.
+  # Capture column
+  set capture_gap 1.0
   lassign [master_size [lindex $capture_banks 0]] capture_width capture_height
-  set capture_x      [expr {$west_strip + $halo}]
-  set capture_stack  [expr {4 * $capture_height + 3 * $capture_gap}]
-  set pin_channel    14.0
-  if {$capture_stack + 2.0 * $halo <= $core_top - $core_bottom} {
-    set capture_columns [list [list $capture_x R0 $capture_banks]]
-  } else {
-    set capture_stack  [expr {2 * $capture_height + $capture_gap}]
-    set east_x         [expr {$capture_x + $capture_width + $pin_channel}]
-    set capture_columns [list [list $capture_x MY [lrange $capture_banks 0 1]] \
-                              [list $east_x R0 [lrange $capture_banks 2 3]]]
-  }
-  foreach column $capture_columns {
-    lassign $column x orient banks
-    set y [expr {($core_bottom + $core_top - $capture_stack) / 2.0}]
-    set x_mode [expr {$orient eq "MY" ? "nearest" : "up"}]
-    set y_mode nearest
-    foreach inst $banks {
-      place_macro $inst $x $y $orient $x_mode $y_mode
-      set y [expr {[micron [[$inst getBBox] yMax]] + $capture_gap}]
-      set y_mode up
-    }
+  set capture_x     [expr {$core_left + $port_column + $halo}]
+  set capture_stack [expr {4 * $capture_height + 3 * $capture_gap}]
+  set y [expr {($core_bottom + $core_top - $capture_stack) / 2.0}]
+  set y_mode nearest
+  foreach inst $capture_banks {
+    place_macro $inst $capture_x $y MY up $y_mode
+    set y [expr {[micron [[$inst getBBox] yMax]] + $capture_gap}]
+    set y_mode up
   }
   set capture_east [micron [[[lindex $capture_banks end] getBBox] xMax]]
 
-  # Banks 0 to 3 in column A, mirrored so that their pins face east to their
-  # lanes, and banks 4 to 7 in column B, flush with the east edge, pins west.
-  # At four lanes each lane's two banks are neighbours in one column.
-  lassign [master_size [lindex $covariance_banks 0]] bank_width bank_height
-  set column_a_x     [expr {$capture_east + 2.0 * $halo}]
-  set column_b_x     [expr {$core_right - $bank_width}]
-  set bank_stack     [expr {4 * $bank_height + 3 * 2.0 * $halo}]
-  set bank_y         [expr {($core_bottom + $core_top - $bank_stack) / 2.0}]
-  set snap_mode nearest
-  for {set row 0} {$row < 4} {incr row} {
-    set bank_a [lindex $covariance_banks $row]
-    place_macro $bank_a $column_a_x $bank_y MY up $snap_mode
-    place_macro [lindex $covariance_banks [expr {$row + 4}]] $column_b_x $bank_y R0 down $snap_mode
-    set bank_y [expr {[micron [[$bank_a getBBox] yMax]] + 2.0 * $halo}]
-    set snap_mode up
+  # Tile columns
+  lassign [master_size [lindex $tiles 0]] tile_width tile_height
+  set column_a_x [expr {$capture_east + $halo + $capture_logic + $halo}]
+  set column_b_x [expr {$core_right - $halo - $tile_width}]
+  set tile_stack [expr {4 * $tile_height + 6.0 * $halo + $capture_channel}]
+  set band       [expr {($core_top - $core_bottom - $tile_stack) / 2.0}]
+  if {$band < $band_minimum} {
+    error [format "the north and south bands are %.1f um high, under %.1f um" $band $band_minimum]
   }
+  set y [expr {$core_bottom + $band}]
+  set y_mode nearest
+  for {set row 0} {$row < 4} {incr row} {
+    set tile_a [lindex $tiles $row]
+    place_macro $tile_a $column_a_x $y R0 up $y_mode
+    place_macro [lindex $tiles [expr {$row + 4}]] $column_b_x [micron [lindex [$tile_a getLocation] 1]] MY down nearest
+    set y [expr {[micron [[$tile_a getBBox] yMax]] + 2.0 * $halo + ($row == 1 ? $capture_channel : 0.0)}]
+    set y_mode up
+  }
+  set spine_left  [expr {$column_a_x + $tile_width + $halo}]
+  set spine_right [expr {$column_b_x - $halo}]
+  puts [format "floorplan: capture column east edge %.3f um, spine %.3f to %.3f um, bands %.1f um" \
+          $capture_east $spine_left $spine_right $band]
 
   # Slope table flush with the north edge, over the spine, pins west
   lassign [master_size [lindex $slope_tables 0]] slope_width slope_height
-  set spine_centre   [expr {($column_a_x + $bank_width + $column_b_x) / 2.0}]
+  set spine_centre [expr {($spine_left + $spine_right) / 2.0}]
   place_macro [lindex $slope_tables 0] [expr {$spine_centre - $slope_width / 2.0}] \
     [expr {$core_top - $slope_height}] R0 nearest down
 }
@@ -145,7 +191,7 @@ proc add_core_straps {} {
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 }
 
-# The macros' supply pins are M4 stripes across their width; M5 straps take
+# The SRAMs' supply pins are M4 stripes across their width; M5 straps take
 # them up to the M6 and M7 straps of the core.
 proc add_macro_straps {} {
   global v6_cut_pitch
@@ -156,16 +202,27 @@ proc add_macro_straps {} {
   add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $v6_cut_pitch
 }
 
+# The tiles' supply pins are M6 straps across their width. The core's M7
+# straps run on over the tiles and join each M6 pin that they cross.
+proc add_block_straps {} {
+  global v6_cut_pitch
+  add_pdn_stripe  -grid blocks -layer M7 -width 0.544 -spacing 0.160 -pitch 10.8 -offset 2.000
+  add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch $v6_cut_pitch
+}
+
 # ------------------------------------------------------------------------------
 # Spare grid
 # ------------------------------------------------------------------------------
 
-# One group at the centre of each cell of a 10 by 10 division of the core.
-# The groups with a flop on hclk take the south row's points nearest the bus
-# pins.
-set spare_columns       10
-set spare_rows          10
+# The top's own cell area is the port column, the capture logic, the spine,
+# the two channels and the north and south bands. Each region is divided
+# into cells whose half-width and half-height add up to the reach at most,
+# and one group goes to the centre of each cell. The groups with a flop on
+# hclk take the south band's points nearest the bus pins.
+set spare_columns       1
+set spare_rows          1
 set spare_fabric_groups 5
+set spare_reach         14.5
 
 proc spare_region {} {
   set core [[block] getCoreArea]
@@ -176,21 +233,85 @@ proc die_middle {} {
   return [expr {[[[block] getDieArea] xMax] / 2.0}]
 }
 
+# Regions in microns, {left bottom right top}, south band first
+proc top_regions {} {
+  global halo core_left core_bottom core_right core_top
+  set tiles [tiles]
+  set capture_banks [macros_of fakeram_256x64]
+  set box_of {inst {
+    set box [$inst getBBox]
+    return [list [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
+  }}
+  set core [[block] getCoreArea]
+  set left   [micron [$core xMin]]
+  set bottom [micron [$core yMin]]
+  set right  [micron [$core xMax]]
+  set top    [micron [$core yMax]]
+  lassign [apply $box_of [lindex $tiles 0]] a0_left a0_bottom a0_right a0_top
+  lassign [apply $box_of [lindex $tiles 1]] a1_left a1_bottom a1_right a1_top
+  lassign [apply $box_of [lindex $tiles 2]] a2_left a2_bottom a2_right a2_top
+  lassign [apply $box_of [lindex $tiles 3]] a3_left a3_bottom a3_right a3_top
+  lassign [apply $box_of [lindex $tiles 4]] b0_left b0_bottom b0_right b0_top
+  lassign [apply $box_of [lindex $capture_banks 0]] capture_left capture_bottom capture_right capture_top
+  set south_top    [expr {$a0_bottom - $halo}]
+  set north_bottom [expr {$a3_top + $halo}]
+  return [list \
+    [list $left $bottom $right $south_top] \
+    [list $left $north_bottom $right $top] \
+    [list $left $south_top [expr {$capture_left - $halo}] $north_bottom] \
+    [list [expr {$capture_right + $halo}] $south_top [expr {$a0_left - $halo}] $north_bottom] \
+    [list [expr {$a0_right + $halo}] $south_top [expr {$b0_left - $halo}] $north_bottom] \
+    [list $a1_left [expr {$a1_top + $halo}] $a1_right [expr {$a2_bottom - $halo}]] \
+    [list $b0_left [expr {$a1_top + $halo}] $b0_right [expr {$a2_bottom - $halo}]]]
+}
+
+proc region_points {region} {
+  global spare_reach
+  lassign $region left bottom right top
+  set width  [expr {$right - $left}]
+  set height [expr {$top - $bottom}]
+  if {$width <= 0 || $height <= 0} {
+    return {}
+  }
+  if {$width >= $height} {
+    set rows    [expr {int(ceil($height / $spare_reach))}]
+    set columns [expr {int(ceil($width / (2.0 * $spare_reach - $height / $rows)))}]
+  } else {
+    set columns [expr {int(ceil($width / $spare_reach))}]
+    set rows    [expr {int(ceil($height / (2.0 * $spare_reach - $width / $columns)))}]
+  }
+  set points {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend points [list [dbu [expr {$left + ($column + 0.5) * $width / $columns}]] \
+                           [dbu [expr {$bottom + ($row + 0.5) * $height / $rows}]]]
+    }
+  }
+  return $points
+}
+
+# The grid points that place.tcl offers are not used: the regions give them.
 proc order_spare_points {spare_points} {
-  global spare_columns spare_fabric_groups
+  global spare_fabric_groups
+  set regions [top_regions]
+  set south_points [region_points [lindex $regions 0]]
   set die_middle [die_middle]
-  set south_points [lsort -real -index 1 [lmap point [lrange $spare_points 0 [expr {$spare_columns - 1}]] {
+  set by_distance [lsort -real -index 1 [lmap point $south_points {
     list $point [expr {abs([lindex $point 0] - $die_middle)}]
   }]]
-  set fabric_points [lsort -integer -index 0 [lmap entry [lrange $south_points 0 [expr {$spare_fabric_groups - 1}]] {
+  set fabric_points [lsort -integer -index 0 [lmap entry [lrange $by_distance 0 [expr {$spare_fabric_groups - 1}]] {
     lindex $entry 0
   }]]
   set other_points {}
-  foreach point $spare_points {
+  foreach point $south_points {
     if {$point ni $fabric_points} {
       lappend other_points $point
     }
   }
+  foreach region [lrange $regions 1 end] {
+    lappend other_points {*}[region_points $region]
+  }
+  puts "place: [llength $fabric_points] fabric and [llength $other_points] core spare points over the top's regions"
   return [concat $fabric_points $other_points]
 }
 
@@ -198,28 +319,14 @@ proc order_spare_points {spare_points} {
 # Scripted registers
 # ------------------------------------------------------------------------------
 
-# The spine lies midway between the two bank columns' pin faces.
-set spine_width 14.0
-
+# The lanes' slices are placed in the tile; the top places its west port
+# registers in pin order.
 proc lane_end {direction} {
-  global spine_width
-  set banks [covariance_banks]
-  set spine_centre [expr {([[[lindex $banks 0] getBBox] xMax] + [[[lindex $banks 4] getBBox] xMin]) / 2}]
-  return [expr {$spine_centre - $direction * [dbu [expr {$spine_width / 2.0}]]}]
+  error "the top holds no lane"
 }
 
 proc place_slice_registers {} {
   global row_pitch
-  set lanes [dict create]
-  foreach bank [covariance_banks] {
-    dict lappend lanes [lane_of $bank] $bank
-  }
-  dict for {lane lane_banks} $lanes {
-    set count [place_lane $lane_banks]
-    puts "place: lane $lane, [llength $lane_banks] banks, $count slice registers"
-  }
-
-  # West port registers in pin order at the west edge
   set core_left [[[block] getCoreArea] xMin]
   set west_count 0
   foreach inst [registers] {
@@ -290,11 +397,11 @@ proc place_revision_cells {} {
 }
 
 # Each pair moves beside the gate that reads its bit, inside the south band
-# under the covariance banks. A gate that the placer left north of the band
+# under the tiles. A gate that the placer left north of the band
 # moves down beside its pair. The pair, its bit net and the unused cell then
 # stay as they are through every later step.
 proc place_revision_pairs {} {
-  set south_band_top [expr {[tcl::mathfunc::min {*}[lmap bank [covariance_banks] { [$bank getBBox] yMin }]] - [dbu 3.0]}]
+  set south_band_top [expr {[tcl::mathfunc::min {*}[lmap tile [tiles] { [$tile getBBox] yMin }]] - [dbu 3.0]}]
   set revision_moves {}
   for {set bit 0} {$bit < 8} {incr bit} {
     set high [[block] findInst "u_registers.u_revision.u_bit${bit}_hi"]
@@ -358,6 +465,25 @@ proc chain_strips {} {
     lappend strips $strip
   }
   return $strips
+}
+
+# Chain k begins in tile k / 3, whose segment k mod 3 the scan input feeds
+# through the tile, and goes on at the tile's scan output on clk_core.
+proc chain_input {chain} {
+  set tile [[block] findInst "lane\\\[[expr {$chain / 3}]\\\].u_tile"]
+  if {$tile eq "NULL"} {
+    error "no tile for scan chain $chain"
+  }
+  set iterm [$tile findITerm "scan_out\[[expr {$chain % 3}]\]"]
+  if {$iterm eq "NULL"} {
+    error "tile [plain_name $tile] has no scan_out\[[expr {$chain % 3}]\]"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] "scan_tile_[expr {$chain / 3}]_out_[expr {$chain % 3}]"]
+    $iterm connect $net
+  }
+  return [list $net clk_core]
 }
 
 proc strip_order {members} {

@@ -62,6 +62,11 @@ if {[llength $pinned_outline] == 2} {
   lassign $pinned_outline core_rows core_sites
 }
 
+# A level whose outline follows from its macros gives it itself.
+if {[info procs level_outline] ne ""} {
+  lassign [level_outline $site_width $row_height $m] core_rows core_sites
+}
+
 puts [format "outline: cells %.1f um2 (scan area), macros %.1f um2" $cell_area $macro_area]
 puts [format "outline: core %d rows x %d sites, die %.3f x %.3f um" $core_rows $core_sites \
         [expr {$core_sites * $site_width + 2.0 * $m}] [expr {$core_rows * $row_height + 2.0 * $m}]]

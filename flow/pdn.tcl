@@ -26,14 +26,29 @@ add_core_straps
 # ------------------------------------------------------------------------------
 
 set macro_cells {}
+set block_cells {}
 foreach inst [macros] {
-  lappend macro_cells [[$inst getMaster] getName]
+  set name [[$inst getMaster] getName]
+  if {$name in $block_masters} {
+    lappend block_cells $name
+  } else {
+    lappend macro_cells $name
+  }
 }
 
 # The grid's halo stops at the macros' north and south faces, so that the
 # core straps reach the rails of the rows next to them.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_cells] \
-  -halo {1.0 0.0 1.0 0.0}
-add_macro_straps
+if {$macro_cells ne ""} {
+  define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_cells] \
+    -halo {1.0 0.0 1.0 0.0}
+  add_macro_straps
+}
+
+# Hardened levels bring their own grid up to their supply pins.
+if {$block_cells ne ""} {
+  define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [lsort -unique $block_cells] \
+    -halo {1.0 0.0 1.0 0.0}
+  add_block_straps
+}
 
 pdngen

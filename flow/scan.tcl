@@ -33,16 +33,28 @@ dict for {domain size} $domain_size {
   puts "scan: domain $domain, $size registers"
 }
 
+# The level gives each chain's input net and its clock domain, which is
+# empty for a port. A chain that enters from a register takes that domain
+# first.
 set chains {}
+set chain 0
 foreach strip [chain_strips] {
+  set entry_domain [lindex [chain_input $chain] 1]
   set groups [dict create]
   foreach inst $strip {
     dict lappend groups [dict get $domain_of $inst] $inst
   }
-  set members {}
-  foreach domain [lsort -command {apply {{a b} {
+  set domains [lsort -command {apply {{a b} {
       expr {[dict get $::domain_size $a] - [dict get $::domain_size $b]}
-    }}} [dict keys $groups]] {
+    }}} [dict keys $groups]]
+  if {$entry_domain ne ""} {
+    if {$entry_domain ni $domains} {
+      error "scan chain $chain enters on $entry_domain, which its strip lacks"
+    }
+    set domains [concat [list $entry_domain] [lsearch -all -inline -not -exact $domains $entry_domain]]
+  }
+  set members {}
+  foreach domain $domains {
     lappend members {*}[strip_order [dict get $groups $domain]]
   }
 
@@ -59,6 +71,7 @@ foreach strip [chain_strips] {
     lset members $swap $tail
   }
   lappend chains $members
+  incr chain
 }
 set chain_count [llength $chains]
 
@@ -74,15 +87,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set changes 0
 
   # Chain input
-  set scan_in [[block] findBTerm "scan_in\[$chain\]"]
-  if {$scan_in eq "NULL"} {
-    error "no port scan_in\[$chain\]"
-  }
-  set in_net [$scan_in getNet]
-  if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create [block] "scan_in\[$chain\]"]
-    $scan_in connect $in_net
-  }
+  set in_net [lindex [chain_input $chain] 0]
   [[lindex $members 0] findITerm SI] connect $in_net
 
   # Links, with a lockup latch on the launching clock where the domain changes
