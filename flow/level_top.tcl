@@ -19,7 +19,7 @@ set port_column     3.9
 set capture_logic   6.0
 set spine_width     14.0
 set capture_channel 6.0
-set band_minimum    8.0
+set band_minimum    3.0
 
 # Hardened levels placed here as macros, with grids and trees of their own
 set block_masters {dpd_lane_tile}
@@ -182,10 +182,10 @@ set grid_pin_layer M7
 set v6_cut_pitch {0.08 0.08}
 
 proc add_core_straps {} {
-  global v6_cut_pitch
+  global v6_cut_pitch m7_pitch m7_offset
   add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
   add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-  add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.8 -offset 2.000
+  add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch $m7_pitch -offset $m7_offset
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
@@ -203,10 +203,14 @@ proc add_macro_straps {} {
 }
 
 # The tiles' supply pins are M6 straps across their width. The core's M7
-# straps run on over the tiles and join each M6 pin that they cross.
-proc add_block_straps {} {
+# straps run on over the tiles, and the tiles' grid only joins each M6 pin
+# to the straps that cross it.
+set m7_pitch  10.8
+set m7_offset 2.0
+
+proc add_block_grids {} {
   global v6_cut_pitch
-  add_pdn_stripe  -grid blocks -layer M7 -width 0.544 -spacing 0.160 -pitch 10.8 -offset 2.000
+  define_pdn_grid -name blocks -voltage_domains CORE -macro -cells dpd_lane_tile -halo {1.0 0.0 1.0 0.0}
   add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch $v6_cut_pitch
 }
 

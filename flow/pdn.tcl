@@ -46,9 +46,7 @@ if {$macro_cells ne ""} {
 
 # Hardened levels bring their own grid up to their supply pins.
 if {$block_cells ne ""} {
-  define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [lsort -unique $block_cells] \
-    -halo {1.0 0.0 1.0 0.0}
-  add_block_straps
+  add_block_grids
 }
 
 pdngen
