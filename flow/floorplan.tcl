@@ -208,6 +208,9 @@ proc place_row_of_pins {names layer edge start pitch} {
   foreach name $names {
     if {$edge eq "west"} {
       place_pin -pin_name $name -layer $layer -location [list 0 $position] -force_to_die_boundary
+    } elseif {$edge eq "east"} {
+      set east [micron [[[block] getDieArea] xMax]]
+      place_pin -pin_name $name -layer $layer -location [list $east $position] -force_to_die_boundary
     } else {
       place_pin -pin_name $name -layer $layer -location [list $position 0] -force_to_die_boundary
     }

@@ -13,6 +13,40 @@ set pinned_outline {765 2722}
 
 set target_utilization  0.64
 set aspect_ratio        1.4
+set outline_width       {}
+
+# ------------------------------------------------------------------------------
+# Lanes
+# ------------------------------------------------------------------------------
+
+# Covariance banks in bank order: by the lane's generate index, then by name
+# within the lane, which holds one bank at eight lanes and two at four
+proc covariance_banks {} {
+  set found {}
+  foreach inst [macros_of fakeregfile_128x64] {
+    lappend found [list [lane_of $inst] [plain_name $inst] $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -dictionary -index 1 $found]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc lane_of {inst} {
+  if {![regexp {^lane\[(\d+)\]\.} [plain_name $inst] -> lane]} {
+    error "[plain_name $inst] lies outside the lanes"
+  }
+  return $lane
+}
+
+# Instance path of a lane, from one of its banks
+proc lane_prefix {bank} {
+  if {![regexp {^(lane\[\d+\]\.[^.]+\.)} [plain_name $bank] -> prefix]} {
+    error "no lane instance above [plain_name $bank]"
+  }
+  return $prefix
+}
 
 # ------------------------------------------------------------------------------
 # Routing layers

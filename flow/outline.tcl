@@ -38,8 +38,6 @@ foreach inst [[block] getInsts] {
 # Core and die
 # ------------------------------------------------------------------------------
 
-# Core area at the target, then the die width W from
-# (W - 2m) (a W - 2m) = core area, with a the aspect ratio and m the margin.
 foreach library [[ord::get_db] getLibs] {
   set site [$library findSite $site_name]
   if {$site ne "NULL"} {
@@ -50,13 +48,22 @@ set site_width  [micron [$site getWidth]]
 set row_height  [micron [$site getHeight]]
 
 set core_area   [expr {($cell_area * $repair_allowance + $macro_area) / $target_utilization}]
-set a           $aspect_ratio
 set m           $core_margin
-set b           [expr {2.0 * $m * (1.0 + $a)}]
-set c           [expr {4.0 * $m * $m - $core_area}]
-set die_width   [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_sites  [expr {round(($die_width - 2.0 * $m) / $site_width)}]
-set core_rows   [expr {round(($a * $die_width - 2.0 * $m) / $row_height)}]
+
+# Core area at the target. With the die's width given, the rows follow from
+# the area; otherwise the die width W comes from (W - 2m) (a W - 2m) = core
+# area, with a the aspect ratio and m the margin.
+if {$outline_width ne ""} {
+  set core_sites  [expr {round(($outline_width - 2.0 * $m) / $site_width)}]
+  set core_rows   [expr {int(ceil($core_area / ($core_sites * $site_width) / $row_height))}]
+} else {
+  set a           $aspect_ratio
+  set b           [expr {2.0 * $m * (1.0 + $a)}]
+  set c           [expr {4.0 * $m * $m - $core_area}]
+  set die_width   [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+  set core_sites  [expr {round(($die_width - 2.0 * $m) / $site_width)}]
+  set core_rows   [expr {round(($a * $die_width - 2.0 * $m) / $row_height)}]
+}
 
 if {[llength $pinned_outline] == 2} {
   lassign $pinned_outline core_rows core_sites

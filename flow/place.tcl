@@ -334,7 +334,7 @@ proc place_lane {banks} {
   set column_buses [dict create]
   foreach inst [registers] {
     set name [plain_name $inst]
-    if {[string first $lane_prefix $name] != 0} {
+    if {[string first $lane_prefix $name] != 0 || [$inst isPlaced]} {
       continue
     }
     lassign [register_bit $inst] bus bit

@@ -1,5 +1,5 @@
 # ==============================================================================
-# view_placement.tcl: placement script of the slice and west port registers
+# view_placement.tcl: placement script of the scripted registers
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -37,29 +37,32 @@ if {[dict size $groups] == 0} {
 
 set rule [string repeat = 78]
 set section [string repeat - 78]
+set prefix_name ${design}_prefix
+set origin_name ${design}_origin
+set place_name  ${design}_place
 set lines [list \
   "# $rule" \
-  "# [file tail $script]: slice and west port register sites" \
+  "# [file tail $script]: sites of the registers placed by script" \
   "# $rule" \
   "" \
   "# Written by flow/view_placement.tcl from the final layout; do not edit." \
   "# Places every register that the block's own flow places by script on its" \
-  "# final site, for a flat run that holds the block unmirrored with its west" \
-  "# edge against the neighbor. Sites are in um from the lower left corner of" \
-  "# the die. In a flat run, set dpd_adapter_prefix to the block's instance" \
-  "# path with its divider and dpd_adapter_origin to the die's corner first." \
+  "# final site, for a flat run that holds the block unmirrored. Sites are in" \
+  "# um from the lower left corner of the die. In a flat run, set" \
+  "# $prefix_name to the block's instance path with its divider and" \
+  "# $origin_name to the die's corner first." \
   "" \
-  "if {!\[info exists dpd_adapter_prefix\]} {" \
-  "  set dpd_adapter_prefix \"\"" \
+  "if {!\[info exists $prefix_name\]} {" \
+  "  set $prefix_name \"\"" \
   "}" \
-  "if {!\[info exists dpd_adapter_origin\]} {" \
-  "  set dpd_adapter_origin {0 0}" \
+  "if {!\[info exists $origin_name\]} {" \
+  "  set $origin_name {0 0}" \
   "}" \
   "" \
-  "proc dpd_adapter_place {name x y orientation} {" \
-  "  global dpd_adapter_prefix dpd_adapter_origin" \
-  "  lassign \$dpd_adapter_origin origin_x origin_y" \
-  "  place_inst -name \$dpd_adapter_prefix\$name \\" \
+  "proc $place_name {name x y orientation} {" \
+  "  global $prefix_name $origin_name" \
+  "  lassign \$$origin_name origin_x origin_y" \
+  "  place_inst -name \$$prefix_name\$name \\" \
   "    -location \[list \[expr {\$origin_x + \$x}\] \[expr {\$origin_y + \$y}\]\] \\" \
   "    -orientation \$orientation -status FIRM" \
   "}"]
@@ -77,7 +80,7 @@ foreach group [lsort -dictionary [dict keys $groups]] {
       error "instance name $name cannot stand in braces"
     }
     lassign [$inst getLocation] x y
-    lappend lines [format "dpd_adapter_place {%s} %s %s %s" $name \
+    lappend lines [format "%s {%s} %s %s %s" $place_name $name \
                      [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient]]
   }
 }
