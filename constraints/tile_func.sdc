@@ -50,10 +50,16 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 
 # Sequencer, broadcast operand and v from the spine
-set spine_inputs [get_ports {seq_lane_enable seq_p1_valid seq_p2_valid seq_init_valid seq_group[*] seq_col[*]
+set spine_inputs [get_ports {seq_p1_valid seq_p2_valid seq_init_valid seq_group[*] seq_col[*]
                              seq_s[*] seq_p0[*] bcast_q[*] v_valid v_mant[*] v_tshift[*] v_hshift[*] v_limit}]
 set_input_delay  {*}$core_clock -max 400 $spine_inputs
 set_input_delay  {*}$core_clock -min 0   $spine_inputs
+
+# The lane's clock gate stands at the root of the tile's tree, about 180 ps
+# ahead of the registers' mean arrival, so its enable gets 250 ps at the top
+# in place of 400.
+set_input_delay  {*}$core_clock -max 250 [get_ports seq_lane_enable]
+set_input_delay  {*}$core_clock -min 0   [get_ports seq_lane_enable]
 
 # Lane terms to the gain unit
 set lane_outputs [get_ports {lane_limit lane_row_valid lane_g[*] lane_alpha[*]}]

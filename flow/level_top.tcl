@@ -19,20 +19,6 @@ set outline_width       {}
 # Lanes
 # ------------------------------------------------------------------------------
 
-# Covariance banks in bank order: by the lane's generate index, then by name
-# within the lane, which holds one bank at eight lanes and two at four
-proc covariance_banks {} {
-  set found {}
-  foreach inst [macros_of fakeregfile_128x64] {
-    lappend found [list [lane_of $inst] [plain_name $inst] $inst]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -dictionary -index 1 $found]] {
-    lappend ordered [lindex $entry 2]
-  }
-  return $ordered
-}
-
 proc lane_of {inst} {
   if {![regexp {^lane\[(\d+)\]\.} [plain_name $inst] -> lane]} {
     error "[plain_name $inst] lies outside the lanes"
@@ -40,20 +26,12 @@ proc lane_of {inst} {
   return $lane
 }
 
-# Instance path of a lane, from one of its banks
-proc lane_prefix {bank} {
-  if {![regexp {^(lane\[\d+\]\.[^.]+\.)} [plain_name $bank] -> prefix]} {
-    error "no lane instance above [plain_name $bank]"
-  }
-  return $prefix
-}
-
 set halo            1.0
 set port_column     3.9
 set capture_logic   6.0
 set spine_width     14.0
 set capture_channel 6.0
-set band_minimum    3.0
+set band_minimum    10.0
 
 # Hardened levels placed here as macros, with grids and trees of their own
 set block_masters {dpd_lane_tile}

@@ -579,7 +579,7 @@ module dpd_adapter #(
 
   // The groups on the south band's row of the grid around the bus slave
   // come first, and each has one flop on the fabric clock.
-  localparam integer SPARE_GROUPS        = 48;
+  localparam integer SPARE_GROUPS        = 62;
   localparam integer SPARE_FABRIC_GROUPS = 5;
 
   genvar group;
