@@ -20,7 +20,40 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "dpd_adapter_tb",
+    "files": [
+      "rtl/dpd_sync.v",
+      "rtl/dpd_reset_sync.v",
+      "rtl/dpd_capture_bank.v",
+      "rtl/dpd_slope_table.v",
+      "rtl/dpd_ahb_slave.v",
+      "rtl/dpd_revision.v",
+      "rtl/dpd_registers.v",
+      "rtl/dpd_capture.v",
+      "rtl/dpd_basis.v",
+      "rtl/dpd_reciprocal.v",
+      "rtl/dpd_gain.v",
+      "rtl/dpd_coefficients.v",
+      "rtl/dpd_sequencer.v",
+      "rtl/dpd_adapter.v",
+      "tb/dpd_ahb_master.sv",
+      "tb/dpd_ahb_checker.sv",
+      "tb/dpd_capture_driver.sv",
+      "tb/dpd_coef_monitor.sv",
+      "tb/dpd_adapter_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.lane[0].u_tile",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
   "macros": [

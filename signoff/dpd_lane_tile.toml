@@ -1,0 +1,73 @@
+# ============================================================================
+# dpd_lane_tile.toml: sign-off configuration of the lane tile
+# ============================================================================
+
+include = "signoff/dpd_lane_tile.limits.toml"
+design  = "designs/dpd_lane_tile.json"
+
+[files]
+synth = "build/dpd_lane_tile/1_synth.v"
+def   = "build/dpd_lane_tile/7_final.def"
+gds   = "build/dpd_lane_tile/7_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tile_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the tile
+# ----------------------------------------------------------------------------
+
+# The split of the period between the levels: the top's register and wire
+# take 400 ps of each hop, the tile's gates and setup the rest.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# The top's memories, which the tile's bench simulates around it
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["macros/fakeram_32x46.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the three chains are inserted after the floorplan, and the RTL ties the scan outputs low"
