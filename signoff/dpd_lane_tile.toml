@@ -31,8 +31,16 @@ sdc  = ["constraints/tile_shift.sdc"]
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.400]
+input_ns  = [0.0, 0.250]
 output_ns = [0.0, 0.400]
+
+# Every input but the lane enable leaves the top 400 ps. The lane's clock
+# gate stands at the root of the tile's tree, so the enable gets 250 ps.
+[[timing.port]]
+name     = ["seq_p1_valid", "seq_p2_valid", "seq_init_valid", "seq_group*", "seq_col*", "seq_s*", "seq_p0*",
+            "bcast_q*", "v_*", "rst_n", "lane_index*", "scan_en", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name      = ["*"]
