@@ -7,7 +7,7 @@
 # ------------------------------------------------------------------------------
 
 # The width follows from the die, as half of what its width leaves after the
-# port column, the capture column, the spine and the halos (46.6 um); the
+# port column, the capture column, the spine and the halos (48.6 um); the
 # rows follow from the tile's own netlist at 70%. At 62 um the tile came out
 # 55.1 um high, and four of them left bands of 3.7 um in a die of 1.4 to 1;
 # at 64.8 um they leave about 12 um for each band.
@@ -294,18 +294,9 @@ proc chain_strips {} {
   return $strips
 }
 
-# Each chain enters at its scan input port.
-proc chain_input {chain} {
-  set port [[block] findBTerm "scan_in\[$chain\]"]
-  if {$port eq "NULL"} {
-    error "no port scan_in\[$chain\]"
-  }
-  set net [$port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [block] "scan_in\[$chain\]"]
-    $port connect $net
-  }
-  return [list $net ""]
+# No chain passes through a hardened block.
+proc chain_segment {chain} {
+  return {}
 }
 
 proc strip_order {members} {

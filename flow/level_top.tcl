@@ -28,7 +28,8 @@ proc lane_of {inst} {
 
 set halo            1.0
 set port_column     3.9
-set capture_logic   6.0
+# The capture logic's strip takes one spare group's run of cells (6.4 um).
+set capture_logic   8.0
 set spine_width     14.0
 set capture_channel 6.0
 set band_minimum    10.0
@@ -231,7 +232,9 @@ proc add_block_grids {} {
 # ------------------------------------------------------------------------------
 
 # The top's own cell area is the port column, the capture logic, the spine,
-# the two channels and the north and south bands. Each region is divided
+# the two channels and the north and south bands. The port column, 3.9 um
+# wide, holds the west port registers and is narrower than a group's run of
+# cells, so it has no group of its own. Each region is divided
 # into cells whose half-width and half-height add up to the reach at most,
 # and one group goes to the centre of each cell. The groups with a flop on
 # hclk take the south band's points nearest the bus pins.
@@ -274,7 +277,6 @@ proc top_regions {} {
   return [list \
     [list $left $bottom $right $south_top] \
     [list $left $north_bottom $right $top] \
-    [list $left $south_top [expr {$capture_left - $halo}] $north_bottom] \
     [list [expr {$capture_right + $halo}] $south_top [expr {$a0_left - $halo}] $north_bottom] \
     [list [expr {$a0_right + $halo}] $south_top [expr {$b0_left - $halo}] $north_bottom] \
     [list $a1_left [expr {$a1_top + $halo}] $a1_right [expr {$a2_bottom - $halo}]] \
@@ -483,23 +485,14 @@ proc chain_strips {} {
   return $strips
 }
 
-# Chain k begins in tile k / 3, whose segment k mod 3 the scan input feeds
-# through the tile, and goes on at the tile's scan output on clk_core.
-proc chain_input {chain} {
+# Chain k passes through segment k mod 3 of tile k / 3.
+proc chain_segment {chain} {
   set tile [[block] findInst "lane\\\[[expr {$chain / 3}]\\\].u_tile"]
   if {$tile eq "NULL"} {
     error "no tile for scan chain $chain"
   }
-  set iterm [$tile findITerm "scan_out\[[expr {$chain % 3}]\]"]
-  if {$iterm eq "NULL"} {
-    error "tile [plain_name $tile] has no scan_out\[[expr {$chain % 3}]\]"
-  }
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [block] "scan_tile_[expr {$chain / 3}]_out_[expr {$chain % 3}]"]
-    $iterm connect $net
-  }
-  return [list $net clk_core]
+  set bit [expr {$chain % 3}]
+  return [list $tile "scan_in\[$bit\]" "scan_out\[$bit\]" clk_core]
 }
 
 proc strip_order {members} {

@@ -33,28 +33,16 @@ dict for {domain size} $domain_size {
   puts "scan: domain $domain, $size registers"
 }
 
-# The level gives each chain's input net and its clock domain, which is
-# empty for a port. A chain that enters from a register takes that domain
-# first.
 set chains {}
-set chain 0
 foreach strip [chain_strips] {
-  set entry_domain [lindex [chain_input $chain] 1]
   set groups [dict create]
   foreach inst $strip {
     dict lappend groups [dict get $domain_of $inst] $inst
   }
-  set domains [lsort -command {apply {{a b} {
-      expr {[dict get $::domain_size $a] - [dict get $::domain_size $b]}
-    }}} [dict keys $groups]]
-  if {$entry_domain ne ""} {
-    if {$entry_domain ni $domains} {
-      error "scan chain $chain enters on $entry_domain, which its strip lacks"
-    }
-    set domains [concat [list $entry_domain] [lsearch -all -inline -not -exact $domains $entry_domain]]
-  }
   set members {}
-  foreach domain $domains {
+  foreach domain [lsort -command {apply {{a b} {
+      expr {[dict get $::domain_size $a] - [dict get $::domain_size $b]}
+    }}} [dict keys $groups]] {
     lappend members {*}[strip_order [dict get $groups $domain]]
   }
 
@@ -71,9 +59,51 @@ foreach strip [chain_strips] {
     lset members $swap $tail
   }
   lappend chains $members
-  incr chain
 }
 set chain_count [llength $chains]
+
+# ------------------------------------------------------------------------------
+# Segments of a hardened level
+# ------------------------------------------------------------------------------
+
+# A level may give a chain a segment inside a hardened block, as a list of
+# the instance, its scan input and output pins and their clock domain. The
+# segment goes between the two neighbours in the chain that are nearest its
+# pins, both in its domain, so that the chain's ends stay at the scan ports.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {inst point} {
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+}
+
+proc segment_place {members segment} {
+  global domain_of
+  lassign $segment inst in_pin out_pin domain
+  set in_point [pin_centre [$inst findITerm $in_pin]]
+  set out_point [pin_centre [$inst findITerm $out_pin]]
+  set best ""
+  set best_cost ""
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    set previous [lindex $members [expr {$index - 1}]]
+    set current [lindex $members $index]
+    if {[dict get $domain_of $previous] ne $domain || [dict get $domain_of $current] ne $domain} {
+      continue
+    }
+    set cost [expr {[distance $previous $in_point] + [distance $current $out_point]}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $index
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "no place for the segment of [plain_name $inst] between two registers on $domain"
+  }
+  return $best
+}
 
 # ------------------------------------------------------------------------------
 # Stitch
@@ -87,15 +117,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set changes 0
 
   # Chain input
-  set in_net [lindex [chain_input $chain] 0]
+  set scan_in [[block] findBTerm "scan_in\[$chain\]"]
+  if {$scan_in eq "NULL"} {
+    error "no port scan_in\[$chain\]"
+  }
+  set in_net [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create [block] "scan_in\[$chain\]"]
+    $scan_in connect $in_net
+  }
   [[lindex $members 0] findITerm SI] connect $in_net
+
+  # The block's segment, whose input the netlist ties low until now
+  set segment [chain_segment $chain]
+  set segment_index ""
+  if {$segment ne ""} {
+    set segment_index [segment_place $members $segment]
+  }
 
   # Links, with a lockup latch on the launching clock where the domain changes
   for {set index 1} {$index < [llength $members]} {incr index} {
     set previous [lindex $members [expr {$index - 1}]]
     set current [lindex $members $index]
     set net [output_net $previous QN]
-    if {[dict get $domain_of $previous] ne [dict get $domain_of $current]} {
+    if {$index eq $segment_index} {
+      lassign $segment inst in_pin out_pin
+      set block_in [$inst findITerm $in_pin]
+      $block_in disconnect
+      $block_in connect $net
+      set net [output_net $inst $out_pin]
+    } elseif {[dict get $domain_of $previous] ne [dict get $domain_of $current]} {
       incr changes
       set latch [odb::dbInst_create [block] $lockup "scan_lockup_$chain"]
       [$latch findITerm D] connect $net
@@ -136,8 +187,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_out connect $out_net
   }
 
-  puts $report [format "chain %2d  length %4d  domain changes %d  first %s  last %s" $chain \
-                  [llength $members] $changes [plain_name [lindex $members 0]] [plain_name [lindex $members end]]]
+  puts $report [format "chain %2d  length %4d  domain changes %d  first %s  last %s  segment %s" $chain \
+                  [llength $members] $changes [plain_name [lindex $members 0]] [plain_name [lindex $members end]] \
+                  [expr {$segment eq "" ? "none" : "[plain_name [lindex $segment 0]] after [expr {$segment_index}]"}]]
 }
 close $report
 

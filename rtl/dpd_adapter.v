@@ -35,7 +35,9 @@ module dpd_adapter #(
   input  wire         rst_core_n,
   input  wire         scan_en,
   input  wire         scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [23:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output wire [23:0]  scan_out
 );
 
@@ -447,7 +449,9 @@ module dpd_adapter #(
   wire [LANES-1:0] lane_row_valid;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // The flow stitches each tile's three segments into the top's chains
+  // The flow stitches each tile's three segments into the middle of the
+  // top's chains, whose ends stay beside the scan pins, so the tiles' scan
+  // inputs are tied low until then.
   /* verilator lint_off UNUSEDSIGNAL */
   wire [3*LANES-1:0] tile_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -479,7 +483,7 @@ module dpd_adapter #(
         .lane_row_valid  (lane_row_valid[l]),
         .lane_g          (lane_g[36*l +: 36]),
         .lane_alpha      (lane_alpha[37*l +: 37]),
-        .scan_in         (scan_in[3*l +: 3]),
+        .scan_in         (3'b000),
         .scan_out        (tile_scan_out[3*l +: 3])
       );
     end
@@ -579,7 +583,7 @@ module dpd_adapter #(
 
   // The groups on the south band's row of the grid around the bus slave
   // come first, and each has one flop on the fabric clock.
-  localparam integer SPARE_GROUPS        = 62;
+  localparam integer SPARE_GROUPS        = 55;
   localparam integer SPARE_FABRIC_GROUPS = 5;
 
   genvar group;
