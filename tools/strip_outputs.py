@@ -2,10 +2,13 @@
 # ============================================================================
 # strip_outputs.py: turn named outputs of a netlist into wires
 # ============================================================================
-"""Usage: strip_outputs.py NETLIST OUT TOP PORT...
+"""Usage: strip_outputs.py NETLIST OUT TOP PORT... [--tie CELL.PIN=VALUE]...
 
 The equivalence check compares the netlist with a reference that lacks the
-scan outputs, so the copy keeps their drivers on plain wires.
+scan outputs, so the copy keeps their drivers on plain wires. A hardened
+block's scan input, which the RTL ties low and the flow stitches into a
+chain, gets its tie back in the copy (--tie), since the check compares a
+block's inputs.
 """
 
 import re
@@ -36,14 +39,51 @@ def strip(text, top, ports):
     return header + body + text[end.start():]
 
 
+def tie(text, cell, pin, value):
+    instance = re.compile(rf"^\s*{re.escape(cell)}\s+\S+\s*\(", re.M)
+    connection = re.compile(rf"\.{re.escape(pin)}\s*\(")
+    pieces = []
+    position = 0
+    count = 0
+    for match in instance.finditer(text):
+        end = text.index(");", match.end())
+        found = connection.search(text, match.end(), end)
+        if not found:
+            raise SystemExit(f"strip_outputs.py: an instance of {cell} has no pin {pin}")
+        depth = 1
+        close = found.end()
+        while depth:
+            depth += {"(": 1, ")": -1}.get(text[close], 0)
+            close += 1
+        pieces.append(text[position:found.end()] + value + ")")
+        position = close
+        count += 1
+    if count == 0:
+        raise SystemExit(f"strip_outputs.py: no instance of {cell}")
+    pieces.append(text[position:])
+    return "".join(pieces), count
+
+
 def main():
-    if len(sys.argv) < 5:
+    arguments = sys.argv[1:]
+    ties = []
+    while "--tie" in arguments:
+        index = arguments.index("--tie")
+        ties.append(arguments[index + 1])
+        del arguments[index:index + 2]
+    if len(arguments) < 4:
         raise SystemExit(__doc__)
-    source, target, top, ports = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+    source, target, top, ports = arguments[0], arguments[1], arguments[2], arguments[3:]
     with open(source) as handle:
         text = handle.read()
+    text = strip(text, top, ports)
+    for entry in ties:
+        target_pin, value = entry.split("=", 1)
+        cell, pin = target_pin.split(".", 1)
+        text, count = tie(text, cell, pin, value)
+        print(f"strip_outputs.py: {cell}.{pin} tied to {value} in {count} instances")
     with open(target, "w") as handle:
-        handle.write(strip(text, top, ports))
+        handle.write(text)
 
 
 if __name__ == "__main__":

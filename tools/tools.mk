@@ -219,7 +219,8 @@ define run_equivalence
 	  --remove-port scan_out --findings $(4)/inputs/reference.found \
 	  -o $(4)/inputs/reference.v $(2) > $(4)/reference.log 2>&1 \
 	  || { tail -n 20 $(4)/reference.log; exit 1; }
-	python3 tools/strip_outputs.py $(1) $(4)/inputs/netlist.v $(DESIGN) scan_out
+	python3 tools/strip_outputs.py $(1) $(4)/inputs/netlist.v $(DESIGN) scan_out \
+	  $(if $(filter top,$(LEVEL)),--tie "$(TILE).scan_in=3'b000")
 	cp -r $(3) $(4)/inputs/stages
 	python3 tools/equivalence_job.py --top $(DESIGN) \
 	  --libs '$(SLOW_LIB_FILES)' \
