@@ -63,10 +63,10 @@ model = ["macros/fakeram_32x46.v"]
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "dpd_lane_tile/scan_in[0]" = 0, "dpd_lane_tile/scan_in[1]" = 0, "dpd_lane_tile/scan_in[2]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are inserted after the floorplan, and the RTL ties the scan outputs low"
+reason = "scan flops and chains are inserted after the floorplan, the RTL ties the scan outputs and the tiles' scan inputs low, and each chain passes through a tile segment between top registers"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
