@@ -223,7 +223,7 @@ define run_equivalence
 	  $(if $(filter top,$(LEVEL)),--tie "$(TILE).scan_in=3'b000")
 	cp -r $(3) $(4)/inputs/stages
 	python3 tools/equivalence_job.py --top $(DESIGN) \
-	  --libs '$(SLOW_LIB_FILES)' \
+	  --libs '$(realpath $(SLOW_LIB_FILES))' \
 	  --clocks '$(EQUIV_CLOCKS)' --threads $(THREADS) > $(4)/job.yaml
 	cd $$(realpath $(4)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -n 3 run.log; \
