@@ -147,27 +147,34 @@ proc place_macros {} {
   # Slope table flush with the north edge, over the spine, pins west. Where
   # its grid's halo ends on an M7 strap, the core's M6 straps stop there and
   # get two via arrays that break the V6 spacing, so the table moves east
-  # until the halo ends between two straps.
+  # until both ends of its halo lie between straps.
   lassign [master_size [lindex $slope_tables 0]] slope_width slope_height
   set spine_centre [expr {($spine_left + $spine_right) / 2.0}]
-  set slope_x [clear_of_straps [expr {$spine_centre - $slope_width / 2.0 - $halo}]]
+  set slope_x [clear_of_straps [expr {$spine_centre - $slope_width / 2.0 - $halo}] [expr {$slope_width + 2.0 * $halo}]]
   place_macro [lindex $slope_tables 0] [expr {$slope_x + $halo}] \
-    [expr {$core_top - $slope_height}] R0 nearest down
+    [expr {$core_top - $slope_height}] R0 up down
 }
 
-# First x from the given one whose distance to every M7 strap is at least
-# the clearance; the straps come in pairs at the grid's pitch.
-proc clear_of_straps {x {clearance 1.0}} {
+# First x from the given one at which a span of the given width has both
+# ends clear of every M7 strap; the straps come in pairs at the grid's pitch.
+proc clear_of_straps {x width {clearance 0.3}} {
   global core_left m7_pitch m7_offset
   set strap_width 0.544
   set pair_width [expr {2.0 * $strap_width + 0.160}]
-  while {1} {
-    set phase [expr {fmod($x - $core_left - $m7_offset + $strap_width / 2.0 + 100.0 * $m7_pitch, $m7_pitch)}]
-    if {$phase > $pair_width + $clearance && $phase < $m7_pitch - $clearance} {
+  for {set step 0} {$step < 200} {incr step} {
+    set clear 1
+    foreach end [list $x [expr {$x + $width}]] {
+      set phase [expr {fmod($end - $core_left - $m7_offset + $strap_width / 2.0 + 100.0 * $m7_pitch, $m7_pitch)}]
+      if {$phase < $pair_width + $clearance || $phase > $m7_pitch - $clearance} {
+        set clear 0
+      }
+    }
+    if {$clear} {
       return $x
     }
-    set x [expr {$x + 0.108}]
+    set x [expr {$x + 0.054}]
   }
+  error "no place clear of the M7 straps for a span of $width um"
 }
 
 # ------------------------------------------------------------------------------
