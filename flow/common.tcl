@@ -72,6 +72,15 @@ proc read_views {} {
 }
 
 # ------------------------------------------------------------------------------
+# Level
+# ------------------------------------------------------------------------------
+
+# What differs between the lane tile and the top, as settings and procs of
+# the same names in flow/level_tile.tcl and flow/level_top.tcl
+set level [env_needed LEVEL]
+source $flow_dir/level_$level.tcl
+
+# ------------------------------------------------------------------------------
 # Timing setup
 # ------------------------------------------------------------------------------
 
@@ -109,11 +118,10 @@ proc load_stage {{tree_built 0}} {
   }
 }
 
-# Signals stay on M2 to M7, because M1 holds the cells' pins and rails and
-# M8 and M9 belong to the chip's grid.
 proc set_layers {} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
+  global signal_layers clock_layers
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 }
 
 proc save_stage {} {
@@ -203,35 +211,6 @@ proc macros_of {master} {
     lappend sorted [lindex $pair 1]
   }
   return $sorted
-}
-
-# Covariance banks in bank order: by the lane's generate index, then by name
-# within the lane, which holds one bank at eight lanes and two at four
-proc covariance_banks {} {
-  set found {}
-  foreach inst [macros_of fakeregfile_128x64] {
-    lappend found [list [lane_of $inst] [plain_name $inst] $inst]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -dictionary -index 1 $found]] {
-    lappend ordered [lindex $entry 2]
-  }
-  return $ordered
-}
-
-proc lane_of {inst} {
-  if {![regexp {^lane\[(\d+)\]\.} [plain_name $inst] -> lane]} {
-    error "[plain_name $inst] lies outside the lanes"
-  }
-  return $lane
-}
-
-# Instance path of a lane, from one of its banks
-proc lane_prefix {bank} {
-  if {![regexp {^(lane\[\d+\]\.[^.]+\.)} [plain_name $bank] -> prefix]} {
-    error "no lane instance above [plain_name $bank]"
-  }
-  return $prefix
 }
 
 proc is_signal {iterm} {

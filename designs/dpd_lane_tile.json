@@ -1,0 +1,72 @@
+{
+  "top": "dpd_lane_tile",
+  "files": [
+    "rtl/dpd_clock_gate.v",
+    "rtl/dpd_covariance_bank.v",
+    "rtl/dpd_lane.v",
+    "rtl/dpd_spare_group.v",
+    "rtl/dpd_lane_tile.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.678168,
+      "target_ns": 0.678168
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dpd_adapter_tb",
+    "files": [
+      "rtl/dpd_sync.v",
+      "rtl/dpd_reset_sync.v",
+      "rtl/dpd_capture_bank.v",
+      "rtl/dpd_slope_table.v",
+      "rtl/dpd_ahb_slave.v",
+      "rtl/dpd_revision.v",
+      "rtl/dpd_registers.v",
+      "rtl/dpd_capture.v",
+      "rtl/dpd_basis.v",
+      "rtl/dpd_reciprocal.v",
+      "rtl/dpd_gain.v",
+      "rtl/dpd_coefficients.v",
+      "rtl/dpd_sequencer.v",
+      "rtl/dpd_adapter.v",
+      "tb/dpd_ahb_master.sv",
+      "tb/dpd_ahb_checker.sv",
+      "tb/dpd_capture_driver.sv",
+      "tb/dpd_coef_monitor.sv",
+      "tb/dpd_adapter_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.lane[0].u_tile",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": []
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
