@@ -9,8 +9,9 @@ set high_master TIEHIx1_ASAP7_75t_R
 set low_master  TIELOx1_ASAP7_75t_R
 set prefix      u_registers.u_revision
 
-source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] common common.tcl]
+serve_levels ci_revision top
+source [file join [file dirname [info script]] .. flow common.tcl]
 
 # ------------------------------------------------------------------------------
 # Layout

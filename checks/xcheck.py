@@ -11,7 +11,8 @@ import sys
 OUTPUTS    = ["coef_valid", "coef_commit", "coef_beat", "hreadyout", "hresp", "irq", "scan_out"]
 TIME_LIMIT = 1200
 
-WORK = os.environ.get("XCHECK_DIR", "build/checks/xcheck")
+LEVEL = os.environ.get("LEVEL") or "top"
+WORK  = os.environ.get("XCHECK_DIR", f"build/checks/{LEVEL}/xcheck")
 
 failures = []
 
@@ -54,6 +55,12 @@ def simulate():
 # ------------------------------------------------------------------------------
 
 def main():
+    if LEVEL not in ("tile", "top"):
+        stop(f"LEVEL is {LEVEL}, which is neither tile nor top")
+    # The top's RTL holds the tiles, so the run at the top covers them.
+    if LEVEL != "top":
+        print(f"xcheck: N/A at the {LEVEL} level")
+        return
     log, lines = simulate()
     outputs = {}
     reads = []

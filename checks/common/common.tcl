@@ -1,8 +1,81 @@
 # ==============================================================================
-# common.tcl: neighbor's west pin order and check verdicts
+# common.tcl: levels, west pin order and check verdicts
 # ==============================================================================
 
-# West pins from the north end, in the neighbor's order
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+
+# The level that make names, the top where it names none
+proc check_level {} {
+  set level [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "top"}]
+  if {$level ni {tile top}} {
+    error "LEVEL is $level, which is neither tile nor top"
+  }
+  return $level
+}
+
+# A check that concerns other levels says so and passes.
+proc serve_levels {check levels} {
+  set level [check_level]
+  if {$level ni $levels} {
+    puts "$check: N/A at the $level level"
+    exit 0
+  }
+  return $level
+}
+
+# Constraints of a mode at the level, unless FUNC_SDC_FILE or SHIFT_SDC_FILE
+# names others
+proc level_sdc {mode} {
+  set variable [string toupper $mode]_SDC_FILE
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    return $::env($variable)
+  }
+  set prefix [expr {[check_level] eq "tile" ? "tile_" : ""}]
+  return constraints/$prefix$mode.sdc
+}
+
+# Number of copies of the tile at the top
+set tile_copies 8
+
+# The tile's view as the top reads it: its LEF among the macros, and the
+# netlist, parasitics and Liberty written beside it
+proc tile_view {suffix} {
+  foreach lef [split $::env(MACRO_LEFS)] {
+    if {[file tail $lef] eq "dpd_lane_tile.lef"} {
+      set file [file rootname $lef]$suffix
+      if {![file isfile $file]} {
+        error "no tile view $file"
+      }
+      return $file
+    }
+  }
+  error "no tile LEF among the macros' LEFs"
+}
+
+# Standard cells of the tile's final netlist by master, physical cells left out
+proc tile_cells {} {
+  set handle [open [tile_view .v]]
+  set text [read $handle]
+  close $handle
+  set counts [dict create]
+  foreach {- master} [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_[A-Z]+)\s} $text] {
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      dict incr counts $master
+    }
+  }
+  if {[dict size $counts] == 0} {
+    error "no standard cells in [tile_view .v]"
+  }
+  return $counts
+}
+
+# ------------------------------------------------------------------------------
+# West pins
+# ------------------------------------------------------------------------------
+
+# From the north end, in the neighbor's order
 set west_order {coef_commit coef_valid coef_beat[2] coef_beat[1] coef_beat[0]}
 for {set bit 143} {$bit >= 0} {incr bit -1} {
   lappend west_order "coef_data\[$bit\]"
