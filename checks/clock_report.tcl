@@ -10,13 +10,21 @@
 set macro_offset      60.0
 set time_limit        1800
 set corners [dict create slow LIB_FILES fast FAST_LIB_FILES]
-set sdc [expr {[info exists ::env(FUNC_SDC_FILE)] ? $::env(FUNC_SDC_FILE) : "constraints/func.sdc"}]
 
-# Port registers of the top, by their RTL names
+source [file join [file dirname [info script]] common common.tcl]
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set level [check_level]
+set sdc   [level_sdc func]
+
+# Port registers of the top, by their RTL names. In the tile they are the
+# registers that its data inputs reach and those that drive its outputs.
 set port_registers {cap_valid_q cap_data_q coef_valid_q coef_beat_q coef_data_q coef_commit_q
                     tdd_tx_strobe_q tdd_rx_strobe_q temp_code_q}
+set static_ports   {clk_core scan_en scan_in* scan_out* lane_index*}
 
-source [file join [file dirname [info script]] .. flow common.tcl]
+# Spare flops on each clock tree
+set spare_flops [dict get {tile {clk_core 32} top {clk_core 91 hclk 5}} $level]
 
 # ------------------------------------------------------------------------------
 # One corner
@@ -63,6 +71,32 @@ proc arrival {inst pin} {
   return [expr {([get_property $timer_pin arrival_min_rise] + [get_property $timer_pin arrival_max_rise]) / 2.0}]
 }
 
+# Instance names of the registers on the tile's port paths
+proc tile_port_registers {} {
+  global static_ports
+  set data_ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set static 0
+    foreach pattern $static_ports {
+      if {[string match $pattern [get_full_name $port]]} {
+        set static 1
+      }
+    }
+    if {!$static} {
+      lappend data_ports $port
+    }
+  }
+  set found [dict create]
+  set cells [concat [get_fanout -from $data_ports -endpoints_only -only_cells] \
+                    [get_fanin -to $data_ports -startpoints_only -only_cells]]
+  foreach cell $cells {
+    if {[get_full_name $cell] ne "" && [get_property $cell is_sequential] && ![get_property $cell is_macro]} {
+      dict set found [get_full_name $cell] 1
+    }
+  }
+  return $found
+}
+
 if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
   set corner $::env(CLOCK_REPORT_CORNER)
   set database $::env(CLOCK_REPORT_DB)
@@ -82,13 +116,20 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
   set_propagated_clock [all_clocks]
   read_spef $spef
 
-  # Flops on clk_core, then the port registers and the macro clock pins
+  # Flops on clk_core, then the port registers, the macro clock pins and,
+  # at the top, the tiles' clock pins
   set block [ord::get_db_block]
+  set tile_ports [expr {$level eq "tile" ? [tile_port_registers] : {}}]
   set flops {}
   set macros {}
+  set tiles {}
   set spares [dict create clk_core {} hclk {}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] eq "dpd_lane_tile"} {
+      lappend tiles [list [plain $inst] [arrival $inst clk_core]]
+      continue
+    }
     if {[$master isBlock]} {
       foreach iterm [$inst getITerms] {
         if {[regexp {^(clk|rclk|wclk)$} [[$iterm getMTerm] getName]] && [clock_root $iterm] eq "clk_core"} {
@@ -112,7 +153,8 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
     if {$root ne "clk_core"} {
       continue
     }
-    lappend flops [list [plain $inst] [register_name $inst] [arrival $inst CLK]]
+    set port [expr {$level eq "tile" ? [dict exists $tile_ports [plain $inst]] : [register_name $inst] in $port_registers}]
+    lappend flops [list [plain $inst] [register_name $inst] [arrival $inst CLK] $port]
   }
   if {$flops eq ""} {
     error "no flops on clk_core in $database"
@@ -128,16 +170,20 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
   puts $report [format "%-60s %10s %10s" "port register" "arrival" "from mean"]
   set ports {}
   foreach flop $sorted {
-    lassign $flop name base time
-    if {$base in $::port_registers} {
+    lassign $flop name base time port
+    if {$port} {
       lappend ports [list $name $base [expr {$time - $mean}]]
       puts $report [format "%-60s %10.2f %10.2f" $name $time [expr {$time - $mean}]]
     }
   }
-  foreach base $::port_registers {
-    if {[lsearch -exact -index 1 $ports $base] < 0} {
-      error "no port register $base on clk_core in $database"
+  if {$level eq "top"} {
+    foreach base $::port_registers {
+      if {[lsearch -exact -index 1 $ports $base] < 0} {
+        error "no port register $base on clk_core in $database"
+      }
     }
+  } elseif {$ports eq ""} {
+    error "no register on a port path of the tile in $database"
   }
   set ports [lsort -real -index 2 $ports]
   puts [format "result ports %s %d %.2f %.2f %s %s" $corner [llength $ports] \
@@ -150,7 +196,17 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
     lappend offsets [expr {$mean - $time}]
     puts $report [format "%-60s %10.2f %10.2f" $pin $time [expr {$mean - $time}]]
   }
+  puts $report [format "\n%-60s %10s %10s" "tile clock pin" "arrival" "from mean"]
+  foreach tile [lsort -index 0 $tiles] {
+    lassign $tile name time
+    puts $report [format "%-60s %10.2f %10.2f" $name/clk_core $time [expr {$time - $mean}]]
+  }
   close $report
+  if {$tiles ne ""} {
+    set times [lmap tile $tiles { lindex $tile 1 }]
+    puts [format "result tiles %s %d %.2f %.2f" $corner [llength $times] \
+            [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+  }
   foreach root {clk_core hclk} {
     set times [dict get $spares $root]
     if {$times eq ""} {
@@ -176,9 +232,8 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(RESULTS_DIR)/7_final.odb"}]
 set report_dir $::env(RESULTS_DIR)/reports/clock_report
 file mkdir $report_dir
-puts "check: $database"
+puts "check: $database at the $level level"
 
-set spare_flops 200
 set failures 0
 dict for {corner libraries} $corners {
   set report $report_dir/$corner.txt
@@ -196,24 +251,24 @@ dict for {corner libraries} $corners {
   puts [format "%s: %d port registers from %+.1f to %+.1f ps about the mean (%s, %s)" \
           $corner $ports $early $late $early_pin $late_pin]
 
+  if {[regexp -line {^result tiles \S+ (\d+) (\S+) (\S+)$} $result -> tile_count tile_early tile_late]} {
+    puts [format "%s: %d tile clock pins from %+.1f to %+.1f ps about the mean, before the tiles' own insertion" \
+            $corner $tile_count $tile_early $tile_late]
+  }
+
   # Spare flops hang on the trees of their own clock.
-  set spare_count 0
-  foreach root {clk_core hclk} {
+  dict for {root wanted} $spare_flops {
     if {![regexp -line "^result spares \\S+ $root (\\d+) (\\S+) (\\S+)\$" $result -> count_root low_root high_root]} {
       error "no spare flop figures for $root at $corner"
     }
-    set line [format "%s: %d spare flops on the %s tree, arrival %.1f to %.1f ps" $corner $count_root $root $low_root $high_root]
-    if {$count_root == 0} {
+    set line [format "%s: %d spare flops on the %s tree, arrival %.1f to %.1f ps, %d in the design" \
+                $corner $count_root $root $low_root $high_root $wanted]
+    if {$count_root != $wanted} {
       puts "FAIL: $line"
       incr failures
     } else {
       puts "pass: $line"
     }
-    incr spare_count $count_root
-  }
-  if {$spare_count != $spare_flops} {
-    puts "FAIL: $corner: $spare_count spare flops on the clock trees, $spare_flops in the design"
-    incr failures
   }
 
   set line [format "%s: macro clock %.1f ps ahead of the flop mean at %d pins (%.1f to %.1f ps), designed %.0f ps" \

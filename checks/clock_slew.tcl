@@ -5,14 +5,12 @@
 # Run as given, the script times each mode and corner of the final layout in
 # a session of its own, so that no corner's slews mix with another's.
 
-proc mode_sdc {variable default} {
-  return [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
-}
-set modes   [dict create func [mode_sdc FUNC_SDC_FILE constraints/func.sdc] \
-                         shift [mode_sdc SHIFT_SDC_FILE constraints/shift.sdc]]
-set corners [dict create slow LIB_FILES fast FAST_LIB_FILES]
-
+source [file join [file dirname [info script]] common common.tcl]
 source [file join [file dirname [info script]] .. flow common.tcl]
+
+set level   [check_level]
+set modes   [dict create func [level_sdc func] shift [level_sdc shift]]
+set corners [dict create slow LIB_FILES fast FAST_LIB_FILES]
 
 # ------------------------------------------------------------------------------
 # One mode and corner
@@ -105,6 +103,7 @@ if {[info exists ::env(CLOCK_SLEW_MODE)]} {
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(RESULTS_DIR)/7_final.odb"}]
 set report_dir $::env(RESULTS_DIR)/reports/clock_slew
 file mkdir $report_dir
+puts "check: $database at the $level level"
 
 # The limit is the constraints' own, set_max_transition -clock_path, in ps
 set limits [dict create]
