@@ -1,5 +1,5 @@
 # ==============================================================================
-# liberty_views.tcl: SS and FF Liberty views against flat timing
+# liberty_views.tcl: Liberty views of each corner against flat timing
 # ==============================================================================
 
 # Run as given, the script measures named port arcs at each corner twice, in
@@ -10,26 +10,50 @@
 # The output arcs are read from the view at the constraints' 4 fF load
 # between its table points, and derated as a whole where flat timing derates
 # each cell and net, which is worth up to about 1 ps. The tolerance is a
-# quarter of the 8 ps hold uncertainty. The other corner's view misses most
+# quarter of the 8 ps hold uncertainty. Another corner's view misses most
 # of these arcs by 14 ps or more.
 set tolerance 2.0
 
-# Port, kind and related clock of each arc
-set arcs {
-  cap_data[5]    setup  clk_core
-  cap_data[5]    hold   clk_core
-  tdd_tx_strobe  setup  clk_core
-  tdd_tx_strobe  hold   clk_core
-  hwdata[3]      setup  clk_fabric
-  hwdata[3]      hold   clk_fabric
-  coef_data[7]   late   clk_core
-  coef_data[7]   early  clk_core
-  hrdata[3]      late   clk_fabric
-  hrdata[3]      early  clk_fabric
-}
-set arc_names {setup "setup" hold "hold" late "clock to output, late" early "clock to output, early"}
-
+source [file join [file dirname [info script]] common common.tcl]
 source [file join [file dirname [info script]] .. flow common.tcl]
+
+set level  [check_level]
+set design $::env(DESIGN_NAME)
+
+# Port, kind and related clock of each arc, and the clock ports, at each level
+set level_arcs {
+  tile {
+    bcast_q[5]      setup  clk_core
+    bcast_q[5]      hold   clk_core
+    seq_p1_valid    setup  clk_core
+    seq_p1_valid    hold   clk_core
+    v_mant[3]       setup  clk_core
+    v_mant[3]       hold   clk_core
+    lane_g[7]       late   clk_core
+    lane_g[7]       early  clk_core
+    lane_alpha[3]   late   clk_core
+    lane_alpha[3]   early  clk_core
+  }
+  top {
+    cap_data[5]     setup  clk_core
+    cap_data[5]     hold   clk_core
+    tdd_tx_strobe   setup  clk_core
+    tdd_tx_strobe   hold   clk_core
+    hwdata[3]       setup  clk_fabric
+    hwdata[3]       hold   clk_fabric
+    coef_data[7]    late   clk_core
+    coef_data[7]    early  clk_core
+    hrdata[3]       late   clk_fabric
+    hrdata[3]       early  clk_fabric
+  }
+}
+set level_clocks {
+  tile {clk_core clk_core}
+  top  {clk_core clk_core clk_fabric hclk}
+}
+set arcs       [dict get $level_arcs $level]
+set clocks     [dict get $level_clocks $level]
+set arc_names  {setup "setup" hold "hold" late "clock to output, late" early "clock to output, early"}
 
 proc ps {seconds} {
   return [sta::time_sta_ui $seconds]
@@ -125,7 +149,10 @@ if {[info exists ::env(LIBERTY_VIEWS_SESSION)] && $::env(LIBERTY_VIEWS_SESSION) 
     dict set ranges $name "\[$from:$to\]"
   }
 
-  set directions [dict create clk_core input hclk input]
+  set directions [dict create]
+  foreach {clock port} $clocks {
+    dict set directions $port input
+  }
   foreach {port kind clock} $arcs {
     regsub {\[\d+\]$} $port {} base
     dict set directions $base [expr {$kind in {setup hold} ? "input" : "output"}]
@@ -141,18 +168,20 @@ if {[info exists ::env(LIBERTY_VIEWS_SESSION)] && $::env(LIBERTY_VIEWS_SESSION) 
   }
   set top $::env(LIBERTY_VIEWS_TOP)
   set handle [open $top w]
-  puts $handle "module dpd_adapter_view_top ([join $ports {, }]);"
+  puts $handle "module ${design}_view_top ([join $ports {, }]);"
   puts $handle [join $declarations \n]
-  puts $handle "  dpd_adapter u_block (\n[join $connections ",\n"]\n  );"
+  puts $handle "  $design u_block (\n[join $connections ",\n"]\n  );"
   puts $handle "endmodule"
   close $handle
   read_verilog $top
-  link_design dpd_adapter_view_top
+  link_design ${design}_view_top
 
   # Clocks at the ports, propagated so that the view's own insertion delay
   # stays in its arcs, and the views' own output load
-  create_clock -name clk_core   -period 678.168 [get_ports clk_core]
-  create_clock -name clk_fabric -period 2500    [get_ports hclk]
+  set periods {clk_core 678.168 clk_fabric 2500}
+  foreach {clock port} $clocks {
+    create_clock -name $clock -period [dict get $periods $clock] [get_ports $port]
+  }
   set_propagated_clock [all_clocks]
 
   # The view's setup and hold constraints already carry the derates of the
@@ -181,13 +210,18 @@ set results_dir $::env(RESULTS_DIR)
 set views_dir [file join $results_dir views]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results_dir/7_final.odb"}]
 set spef [file rootname $database].spef
-set view_sdc [expr {[info exists ::env(CHECK_VIEW_SDC)] ? $::env(CHECK_VIEW_SDC) : "$results_dir/dpd_adapter_view.sdc"}]
+set view_sdc [expr {[info exists ::env(CHECK_VIEW_SDC)] ? $::env(CHECK_VIEW_SDC) : "$results_dir/${design}_view.sdc"}]
 set report_dir $results_dir/reports/liberty_views
 file mkdir $report_dir
+puts "check: $database and the views of $design at the $level level"
 
-set corners [dict create \
-  ss [list LIB_FILES [expr {[info exists ::env(CHECK_LIB_SS)] ? $::env(CHECK_LIB_SS) : "$views_dir/dpd_adapter_ss.lib"}]] \
-  ff [list FAST_LIB_FILES [expr {[info exists ::env(CHECK_LIB_FF)] ? $::env(CHECK_LIB_FF) : "$views_dir/dpd_adapter_ff.lib"}]]]
+# The views of every corner that the levels hand on
+set corners [dict create]
+foreach {corner libraries} {ss LIB_FILES tt TYPICAL_LIB_FILES ff FAST_LIB_FILES} {
+  set variable CHECK_LIB_[string toupper $corner]
+  set liberty [expr {[info exists ::env($variable)] ? $::env($variable) : "$views_dir/${design}_$corner.lib"}]
+  dict set corners $corner [list $libraries $liberty]
+}
 foreach file [list $database $spef $view_sdc {*}[lmap {corner pair} $corners { lindex $pair 1 }]] {
   if {![file exists $file]} {
     error "no $file"
@@ -262,4 +296,4 @@ if {$failures > 0} {
   puts "liberty_views: $failures arcs differ from flat timing by more than $tolerance ps"
   exit 1
 }
-puts "liberty_views: [llength $rows] arcs within $tolerance ps of flat timing at SS and FF"
+puts "liberty_views: [llength $rows] arcs within $tolerance ps of flat timing at SS, TT and FF"
