@@ -2,10 +2,13 @@
 # ci_slices.tcl: slice registers on their sites after placement and repair
 # ==============================================================================
 
-set reach 1.0
+set reach        1.0
+set west_count   214
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] common common.tcl]
+
+set level [check_level]
 
 # ------------------------------------------------------------------------------
 # Layouts
@@ -33,19 +36,28 @@ proc plain {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
 
-# The slice registers, by name: each lane's bank-port, pipeline and
-# accumulator registers, and the west port registers
+# The slice registers, by name: in the tile the lane's bank-port, pipeline
+# and accumulator registers, at the top the west port registers. A register
+# of another name that the placement script gave a site is held to it too.
 proc is_slice_register {inst} {
+  global level
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
     return 0
   }
   regsub {\$_[A-Za-z0-9_]+$} [plain $inst] {} name
   regsub {\[\d+\]$} $name {} bus
-  if {[regexp {^lane\[\d+\]\.[^.]+\.(.*)$} $bus -> inner]} {
-    return [regexp {(^|\.)(bank|pipe|acc)_\w*_q$} $inner]
+  if {$level eq "tile"} {
+    return [regexp {^u_lane\.(.*\.)?(bank|pipe|acc)_\w*_q$} $bus]
   }
   return [regexp {^(cap_valid|cap_data|coef_valid|coef_beat|coef_data|coef_commit)_q$} $bus]
+}
+
+# West port that a west port register takes
+proc west_port {inst} {
+  regsub {\$_[A-Za-z0-9_]+$} [plain $inst] {} name
+  regexp {^(\w+)_q(\[\d+\])?$} $name -> port bit
+  return $port$bit
 }
 
 # ------------------------------------------------------------------------------
@@ -62,13 +74,18 @@ foreach database $databases {
   set count 0
   set worst 0.0
   set misses 0
+  set west {}
   foreach inst [$block getInsts] {
-    if {![is_slice_register $inst]} {
+    set site_x [odb::dbDoubleProperty_find $inst slice_site_x]
+    set site_y [odb::dbDoubleProperty_find $inst slice_site_y]
+    set named [is_slice_register $inst]
+    if {!$named && ($site_x eq "NULL" || $site_y eq "NULL")} {
       continue
     }
     incr count
-    set site_x [odb::dbDoubleProperty_find $inst slice_site_x]
-    set site_y [odb::dbDoubleProperty_find $inst slice_site_y]
+    if {$named && $level eq "top"} {
+      lappend west [list [west_port $inst] [lindex [$inst getLocation] 1]]
+    }
     if {$site_x eq "NULL" || $site_y eq "NULL"} {
       if {[incr misses] <= 10} {
         fail "$database: [plain $inst] has no recorded site"
@@ -84,6 +101,23 @@ foreach database $databases {
       }
     }
   }
+  # West port registers of the top in the neighbor's order from the north
+  if {$level eq "top"} {
+    set order [lmap entry [lsort -integer -decreasing -index 1 $west] { lindex $entry 0 }]
+    if {[llength $west] != $west_count} {
+      fail "$database: [llength $west] west port registers, not $west_count"
+    } elseif {$order ne $west_order} {
+      set index 0
+      while {[lindex $order $index] eq [lindex $west_order $index]} {
+        incr index
+      }
+      fail "$database: west port registers out of pin order from position $index from the north:\
+            [lindex $order $index] where [lindex $west_order $index] belongs"
+    } else {
+      puts "pass: $database: $west_count west port registers in pin order"
+    }
+  }
+
   if {$count == 0} {
     fail "$database: no slice registers found"
   } elseif {$misses == 0} {

@@ -2,20 +2,16 @@
 # ci_spares.tcl: spare groups whole, on their grid, taken only as listed
 # ==============================================================================
 
-set group_count     100
-set grid_columns    10
-set grid_rows       10
 set run_slack       1.0
 set coverage_limit  15.0
 set raster          0.5
 set halo            1.0
-set fabric_groups   {0 1 2 3 4}
 set fabric_clock    hclk
 set core_clock      clk_core
 set flop_master     DFFHQNx1_ASAP7_75t_R
 
-# Reach of a group from its grid point. Points on the capture banks move
-# west of the banks' halo, about 15.5 um.
+# Reach of a group from its grid point. A point on a macro or its halo has
+# its group at the nearest free run beside it, about 15.5 um away.
 set grid_reach      7.0
 set macro_reach     16.0
 
@@ -40,6 +36,14 @@ set spare_masters {
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] common common.tcl]
 
+# Groups of each level, the first few at the top with a flop on the fabric
+# clock. The grid is the flow's, from its level settings.
+set level [check_level]
+set group_count   [dict get {tile 16 top 48} $level]
+set fabric_groups [dict get {tile {} top {0 1 2 3 4}} $level]
+set grid_columns  $spare_columns
+set grid_rows     $spare_rows
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
@@ -49,7 +53,7 @@ read_lefs
 read_db $database
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-puts "check: $database"
+puts "check: $database at the $level level"
 
 # ------------------------------------------------------------------------------
 # Spare pins taken by a metal-only fix
@@ -208,13 +212,14 @@ foreach inst [$block getInsts] {
                            [micron [expr {[$box xMax] + $margin}]] [micron [expr {[$box yMax] + $margin}]]]
   }
 }
-set pitch_x [expr {[micron [$core dx]] / $grid_columns}]
-set pitch_y [expr {[micron [$core dy]] / $grid_rows}]
+lassign [lmap value [spare_region] { micron $value }] region_left region_bottom region_right region_top
+set pitch_x [expr {($region_right - $region_left) / $grid_columns}]
+set pitch_y [expr {($region_top - $region_bottom) / $grid_rows}]
 set points {}
 for {set row 0} {$row < $grid_rows} {incr row} {
   for {set column 0} {$column < $grid_columns} {incr column} {
-    set x [expr {[micron [$core xMin]] + ($column + 0.5) * $pitch_x}]
-    set y [expr {[micron [$core yMin]] + ($row + 0.5) * $pitch_y}]
+    set x [expr {$region_left + ($column + 0.5) * $pitch_x}]
+    set y [expr {$region_bottom + ($row + 0.5) * $pitch_y}]
     set reach $grid_reach
     foreach keepout $keepouts {
       lassign $keepout x0 y0 x1 y1
@@ -349,7 +354,21 @@ verdict $findings "groups matched one to one to the $grid_columns x $grid_rows g
 # 4. Connections
 # ------------------------------------------------------------------------------
 
-set reset_source u_core_reset.u_bypass/Y
+# Root of the core reset: the top's synchronizer behind its scan bypass, and
+# in the tile the register that takes the top's reset at the pin, whose QN
+# gives the reset inverted
+if {$level eq "top"} {
+  set reset_source u_core_reset.u_bypass/Y
+  set reset_inverted 0
+} else {
+  set reset_source ""
+  set reset_inverted 1
+  foreach inst [$block getInsts] {
+    if {[is_register $inst] && [register_name $inst] eq "rst_n_q"} {
+      set reset_source [plain_name $inst]/QN
+    }
+  }
+}
 
 proc port_driven {net} {
   foreach bterm [$net getBTerms] {
@@ -394,7 +413,7 @@ proc net_root {net} {
 
 # Findings on one pin that the list takes, against its row
 proc taken_findings {iterm row group} {
-  global groups taken reset_source
+  global groups taken reset_source reset_inverted
   set name [pin_name $iterm]
   set net [$iterm getNet]
   set kind [lindex $row 0]
@@ -421,10 +440,12 @@ proc taken_findings {iterm row group} {
     }
     reset {
       lassign [net_root $net] root inverted
-      if {$root ne $reset_source || $inverted} {
-        lappend found [format "%s comes from %s through %s count of inverters, not from %s in true polarity, %s" \
+      if {$reset_source eq "" || $root ne $reset_source || $inverted != $reset_inverted} {
+        lappend found [format "%s comes from %s through %s count of inverters, not from %s through %s, %s" \
                          $name [expr {$root eq "" ? "no single driver" : $root}] \
-                         [expr {$inverted ? "an odd" : "an even"}] $reset_source $listed]
+                         [expr {$inverted ? "an odd" : "an even"}] \
+                         [expr {$reset_source eq "" ? "the reset register" : $reset_source}] \
+                         [expr {$reset_inverted ? "an odd count" : "an even count"}] $listed]
       }
     }
     clock {
@@ -607,15 +628,17 @@ foreach group [dict keys $groups] {
   }
 }
 
-# South band: from the core's south edge to the halo of the lowest covariance bank
+# South band of the top: from the core's south edge to the halo of the
+# lowest tile. The tile has no fabric groups.
 set band_top {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+  if {[[$inst getMaster] getName] eq "dpd_lane_tile"} {
     lappend band_top [expr {[[$inst getBBox] yMin] - round($halo * $units)}]
   }
 }
-if {$band_top eq ""} {
-  lappend findings "no covariance bank bounds the south band"
+if {$fabric_groups eq ""} {
+} elseif {$band_top eq ""} {
+  lappend findings "no tile bounds the south band"
 } else {
   set band_top [tcl::mathfunc::min {*}$band_top]
   foreach group $fabric_groups {
@@ -638,10 +661,10 @@ for {set index 0} {$index < $grid_columns} {incr index} {
   lappend south [list $index [expr {abs([lindex $points $index 0] - $middle)}]]
 }
 set south [lsort -real -index 1 $south]
-set last_distance [lindex $south [expr {[llength $fabric_groups] - 1}] 1]
+set last_distance [lindex $south [expr {max(0, [llength $fabric_groups] - 1)}] 1]
 set fabric_points {}
 set nearer_points {}
-foreach entry $south {
+foreach entry [expr {$fabric_groups eq "" ? {} : $south}] {
   lassign $entry index distance
   if {$distance <= $last_distance + 0.001} {
     if {$distance < $last_distance - 0.001} {
@@ -676,7 +699,8 @@ if {[dict size $fabric_centres] > 0} {
 if {[dict size $clocks] == 0} {
   lappend findings "no spare flops"
 }
-verdict $findings "spare flops unchanged, off the chains and on their clocks, fabric groups on the south row nearest the middle" \
+verdict $findings [expr {$fabric_groups eq "" ? "spare flops unchanged, off the chains and on their clock" :
+  "spare flops unchanged, off the chains and on their clocks, fabric groups on the south row nearest the middle"}] \
   "[join [lmap {port count} $clocks { list $count on $port }] {, }]"
 
 # ------------------------------------------------------------------------------
@@ -688,7 +712,7 @@ verdict $findings "spare flops unchanged, off the chains and on their clocks, fa
 # step is seeded at the groups' boxes. The pass across rows measures from the
 # near edge of a group's row, half a pitch short of its centre.
 proc farthest_point {boxes} {
-  global core rows row_pitch row_count column_count step pitch left far
+  global core rows row_pitch row_count column_count step pitch left far keepouts
   set seeds [dict create]
   dict for {group box} $boxes {
     lassign $box x0 y0 x1 y1
@@ -747,15 +771,29 @@ proc farthest_point {boxes} {
     }
   }
 
-  # Largest figure over the raster points inside the rows
+  # Largest figure over the raster points inside the rows, off the macros
+  # and their halos
   set worst -1.0
   set worst_at {}
   foreach placement_row $rows {
     set box [$placement_row getBBox]
     set row [expr {([$box yMin] - [$core yMin]) / $row_pitch}]
+    set row_y [micron [expr {[$core yMin] + ($row + 0.5) * $row_pitch}]]
     set first [expr {max(0, int(ceil(([micron [$box xMin]] - $left) / $step - 0.5)))}]
     set last [expr {min($column_count - 1, int(floor(([micron [$box xMax]] - $left) / $step - 0.5)))}]
     for {set column $first} {$column <= $last} {incr column} {
+      set x [expr {$left + ($column + 0.5) * $step}]
+      set covered 0
+      foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $row_y > $y0 && $row_y < $y1} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} {
+        continue
+      }
       set distance [lindex $reach $row $column]
       if {$distance > $worst} {
         set worst $distance
