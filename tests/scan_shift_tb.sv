@@ -17,38 +17,13 @@ module scan_shift_tb;
   integer            cycles;
   integer            cycle;
 
-  // Shift mode: scan enable and reset bypass on, every functional input idle
-  dpd_adapter u_dut (
-    .cap_valid     (1'b0),
-    .cap_data      (64'd0),
-    .coef_valid    (),
-    .coef_beat     (),
-    .coef_data     (),
-    .coef_commit   (),
-    .tdd_tx_strobe (1'b0),
-    .tdd_rx_strobe (1'b0),
-    .temp_code     (12'd0),
-    .hclk          (clock),
-    .hresetn       (1'b1),
-    .hsel          (1'b0),
-    .haddr         (12'd0),
-    .htrans        (2'd0),
-    .hwrite        (1'b0),
-    .hsize         (3'd2),
-    .hburst        (3'd0),
-    .hprot         (4'd0),
-    .hwdata        (32'd0),
-    .hready        (1'b1),
-    .hreadyout     (),
-    .hresp         (),
-    .hrdata        (),
-    .irq           (),
-    .clk_core      (clock),
-    .rst_core_n    (1'b1),
-    .scan_en       (1'b1),
-    .scan_mode     (1'b1),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
+  // The level's netlist in shift mode, in a wrapper that the check writes.
+  // The tile drives the low three bits of scan_out and the wrapper ties the
+  // rest low.
+  scan_shift_dut u_dut (
+    .clock    (clock),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
   );
 
   // Both clock ports from one source at 10 ns
