@@ -8,13 +8,17 @@ set pending_file signoff/pending
 
 source [file join [file dirname [info script]] common common.tcl]
 
+set level [check_level]
+puts "check: $database at the $level level"
+
 foreach file [list $database $drc_report $pending_file] {
   if {![file exists $file]} {
     error "ci_route: no $file"
   }
 }
 
-# Misses that the pending list names under the project's own keys
+# Misses that the pending list names under the project's own keys, which
+# name the level, as route-tile-setup
 set pending {}
 set handle [open $pending_file]
 foreach line [split [read $handle] "\n"] {
@@ -42,7 +46,7 @@ set violations [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 puts "router violations: $violations"
 if {$violations > 0} {
-  miss route-drc "$violations router violations in $drc_report"
+  miss route-$level-drc "$violations router violations in $drc_report"
 }
 
 # ------------------------------------------------------------------------------
@@ -79,7 +83,8 @@ if {$unrouted > 0} {
 # ------------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file [env_needed RCX_RULES]
-set spef [file join [file dirname $database] ci_route.spef]
+file mkdir $::env(RESULTS_DIR)/reports/ci_route
+set spef $::env(RESULTS_DIR)/reports/ci_route/ci_route.spef
 write_spef $spef
 read_spef $spef
 
@@ -87,10 +92,10 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 if {$setup < 0} {
-  miss route-setup [format "setup slack %.1f ps" $setup]
+  miss route-$level-setup [format "setup slack %.1f ps" $setup]
 }
 if {$hold < 0} {
-  miss route-hold [format "hold slack %.1f ps" $hold]
+  miss route-$level-hold [format "hold slack %.1f ps" $hold]
 }
 
 if {$failures} {
