@@ -95,9 +95,13 @@ if {[info exists ::env(FLAT_TIMING_MODE)]} {
     if {$pin eq ""} {
       error "unparsed line of the parasitic annotation report: $line"
     }
-    with_output_to_variable net_text { report_net [get_nets -of_objects $pin] }
-    if {![regexp -line {^\s*Number of loads: (\d+)$} $net_text -> loads]} {
-      error "no load count for the net of $line"
+    set net [get_nets -quiet -of_objects $pin]
+    set loads 0
+    if {$net ne ""} {
+      with_output_to_variable net_text { report_net $net }
+      if {![regexp -line {^\s*Number of loads: (\d+)$} $net_text -> loads]} {
+        error "no load count for the net of $line"
+      }
     }
     if {$loads == 0} {
       incr unloaded
@@ -138,13 +142,13 @@ if {[info exists ::env(FLAT_TIMING_MODE)]} {
   report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded >> $report_file
 
   # Clock arrival at the rising-edge flops of the core clock, by level; the
-  # macros and the clock gates are no flops of the tree
+  # SRAMs and the clock gates are no flops of the tree
   set top_times {}
   set tile_times [dict create]
   set port_times {}
   foreach pin [all_registers -clock_pins -rise_clock $arrival_clock -edge_triggered] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} {
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
       continue
     }
     set clock_output 0
