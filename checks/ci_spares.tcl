@@ -36,13 +36,10 @@ set spare_masters {
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] common common.tcl]
 
-# Groups of each level, the first few at the top with a flop on the fabric
-# clock. The grid is the flow's, from its level settings.
+# The first groups of the top have a flop on the fabric clock. The points of
+# the groups are the flow's, from the level's own settings.
 set level [check_level]
-set group_count   [dict get {tile 16 top 48} $level]
 set fabric_groups [dict get {tile {} top {0 1 2 3 4}} $level]
-set grid_columns  $spare_columns
-set grid_rows     $spare_rows
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -54,6 +51,52 @@ read_db $database
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 puts "check: $database at the $level level"
+
+# ------------------------------------------------------------------------------
+# Points of the groups
+# ------------------------------------------------------------------------------
+
+# A point on a macro or its halo has its group at the nearest free run, so
+# it gets the wider reach
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set margin [expr {round($halo * $units)}]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [micron [expr {[$box xMin] - $margin}]] [micron [expr {[$box yMin] - $margin}]] \
+                           [micron [expr {[$box xMax] + $margin}]] [micron [expr {[$box yMax] + $margin}]]]
+  }
+}
+
+# The grid over the level's spare region, in the order and with the
+# changes that the level gives it: the tile keeps its grid, the top takes
+# points over its own regions in place of it.
+lassign [spare_region] region_left region_bottom region_right region_top
+set pitch_x [expr {double($region_right - $region_left) / $spare_columns}]
+set pitch_y [expr {double($region_top - $region_bottom) / $spare_rows}]
+set grid_points {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    lappend grid_points [list [expr {round($region_left + ($column + 0.5) * $pitch_x)}] \
+                              [expr {round($region_bottom + ($row + 0.5) * $pitch_y)}]]
+  }
+}
+set points {}
+foreach point [order_spare_points $grid_points] {
+  set x [micron [lindex $point 0]]
+  set y [micron [lindex $point 1]]
+  set reach $grid_reach
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set reach $macro_reach
+    }
+  }
+  lappend points [list $x $y $reach]
+}
+set group_count [llength $points]
 
 # ------------------------------------------------------------------------------
 # Spare pins taken by a metal-only fix
@@ -199,38 +242,6 @@ verdict $findings "every group one run in one row" \
 # 3. Grid
 # ------------------------------------------------------------------------------
 
-# A point on a macro or its halo has its group at the nearest free run, so
-# it gets the wider reach
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set margin [expr {round($halo * $units)}]
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend keepouts [list [micron [expr {[$box xMin] - $margin}]] [micron [expr {[$box yMin] - $margin}]] \
-                           [micron [expr {[$box xMax] + $margin}]] [micron [expr {[$box yMax] + $margin}]]]
-  }
-}
-lassign [lmap value [spare_region] { micron $value }] region_left region_bottom region_right region_top
-set pitch_x [expr {($region_right - $region_left) / $grid_columns}]
-set pitch_y [expr {($region_top - $region_bottom) / $grid_rows}]
-set points {}
-for {set row 0} {$row < $grid_rows} {incr row} {
-  for {set column 0} {$column < $grid_columns} {incr column} {
-    set x [expr {$region_left + ($column + 0.5) * $pitch_x}]
-    set y [expr {$region_bottom + ($row + 0.5) * $pitch_y}]
-    set reach $grid_reach
-    foreach keepout $keepouts {
-      lassign $keepout x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set reach $macro_reach
-      }
-    }
-    lappend points [list $x $y $reach]
-  }
-}
-
 set centres [dict create]
 dict for {group box} $boxes {
   lassign $box x0 y0 x1 y1
@@ -345,10 +356,10 @@ if {$largest eq ""} {
       dict set farthest $side [list $distance $group]
     }
   }
-  set figures [format "grid %.3f x %.3f um, largest distance %.2f um (spare\[%s\]) off the macros, %.2f um (spare\[%s\]) on them" \
-                 $pitch_x $pitch_y {*}[dict get $farthest off] {*}[dict get $farthest on]]
+  set figures [format "largest distance %.2f um (spare\[%s\]) off the macros, %.2f um (spare\[%s\]) on them" \
+                 {*}[dict get $farthest off] {*}[dict get $farthest on]]
 }
-verdict $findings "groups matched one to one to the $grid_columns x $grid_rows grid points, within $grid_reach um, or $macro_reach um where the point is on a macro or its halo" $figures
+verdict $findings "groups matched one to one to the level's [llength $points] points, within $grid_reach um, or $macro_reach um where the point is on a macro or its halo" $figures
 
 # ------------------------------------------------------------------------------
 # 4. Connections
@@ -652,16 +663,23 @@ if {$fabric_groups eq ""} {
   }
 }
 
-# The south row's points nearest the middle of the south edge. A tie for the
-# last place admits either point, but every point nearer than the tie must
-# hold a fabric group.
+# The south band's points nearest the middle of the south edge. A tie for
+# the last place admits either point, but every point nearer than the tie
+# must hold a fabric group.
 set middle [micron [expr {([$die xMin] + [$die xMax]) / 2.0}]]
 set south {}
-for {set index 0} {$index < $grid_columns} {incr index} {
-  lappend south [list $index [expr {abs([lindex $points $index 0] - $middle)}]]
+set index 0
+foreach point $points {
+  if {$band_top ne "" && [lindex $point 1] < [micron $band_top]} {
+    lappend south [list $index [expr {abs([lindex $point 0] - $middle)}]]
+  }
+  incr index
+}
+if {[llength $south] < [llength $fabric_groups]} {
+  lappend findings "[llength $south] points in the south band for [llength $fabric_groups] fabric groups"
 }
 set south [lsort -real -index 1 $south]
-set last_distance [lindex $south [expr {max(0, [llength $fabric_groups] - 1)}] 1]
+set last_distance [expr {$south eq "" ? 0.0 : [lindex $south [expr {min([llength $south], [llength $fabric_groups]) - 1}] 1]}]
 set fabric_points {}
 set nearer_points {}
 foreach entry [expr {$fabric_groups eq "" ? {} : $south}] {
@@ -685,13 +703,13 @@ if {[dict size $fabric_centres] > 0} {
   lassign [best_matching [candidates $fabric_centres $fabric_points]] fabric_largest fabric_owners
   if {$fabric_largest eq ""} {
     foreach group $fabric_owners {
-      lappend findings [format "spare\[%s\] at (%.2f, %.2f) is on none of the south-row points nearest the middle" \
+      lappend findings [format "spare\[%s\] at (%.2f, %.2f) is on none of the south band's points nearest the middle" \
                           $group {*}[dict get $centres $group]]
     }
   } else {
     foreach index $nearer_points {
       if {![dict exists $fabric_owners $index]} {
-        lappend findings [format "no fabric group on the south-row point (%.2f, %.2f)" {*}[lindex $fabric_points $index]]
+        lappend findings [format "no fabric group on the south band's point (%.2f, %.2f)" {*}[lindex $fabric_points $index]]
       }
     }
   }
@@ -700,7 +718,7 @@ if {[dict size $clocks] == 0} {
   lappend findings "no spare flops"
 }
 verdict $findings [expr {$fabric_groups eq "" ? "spare flops unchanged, off the chains and on their clock" :
-  "spare flops unchanged, off the chains and on their clocks, fabric groups on the south row nearest the middle"}] \
+  "spare flops unchanged, off the chains and on their clocks, fabric groups on the south band's points nearest the middle"}] \
   "[join [lmap {port count} $clocks { list $count on $port }] {, }]"
 
 # ------------------------------------------------------------------------------
