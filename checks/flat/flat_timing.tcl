@@ -111,9 +111,12 @@ if {[info exists ::env(FLAT_TIMING_MODE)]} {
   }
   puts "result unannotated [llength $unannotated] $unloaded [lrange $unannotated 0 9]"
 
-  # Endpoints without a check
+  # Endpoints without a check. The timer lists an input port that reads
+  # nothing (hburst, hprot and htrans[0] of the register bus) as one, but no
+  # path starts there, so such ports are counted apart.
   with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
   set unconstrained {}
+  set unread 0
   set count 0
   foreach line [split $text \n] {
     set line [string trim $line]
@@ -123,12 +126,18 @@ if {[info exists ::env(FLAT_TIMING_MODE)]} {
     if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} {
       continue
     }
-    lappend unconstrained $line
+    set port [get_ports -quiet $line]
+    if {$port ne "" && [get_property $port direction] eq "input"
+        && [llength [get_fanout -from $port -levels 1]] == 1} {
+      incr unread
+    } else {
+      lappend unconstrained $line
+    }
   }
-  if {[llength $unconstrained] != $count} {
-    error "check_setup listed [llength $unconstrained] endpoints and counted $count"
+  if {[llength $unconstrained] + $unread != $count} {
+    error "check_setup listed [expr {[llength $unconstrained] + $unread}] endpoints and counted $count"
   }
-  puts "result unconstrained $count [lrange $unconstrained 0 9]"
+  puts "result unconstrained [llength $unconstrained] $unread [lrange $unconstrained 0 9]"
 
   # Slack
   set setup      [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -251,7 +260,7 @@ dict for {mode sdc} $modes {
     set parsed [expr {
       [regexp -line {^result setup (\S+) (\S+)$} $text -> setup setup_tns] &&
       [regexp -line {^result hold (\S+) (\S+)$} $text -> hold hold_tns] &&
-      [regexp -line {^result unconstrained (\d+) ?(.*)$} $text -> unconstrained unconstrained_list] &&
+      [regexp -line {^result unconstrained (\d+) (\d+) ?(.*)$} $text -> unconstrained unread unconstrained_list] &&
       [regexp -line {^result unannotated (\d+) (\d+) ?(.*)$} $text -> unannotated unloaded unannotated_list] &&
       [regexp -line {^result clock top (\d+) (\S+) (\S+) (\S+)$} $text -> top_count top_mean top_low top_high] &&
       [regexp -line {^result clock tiles (\d+) (\S+) (\S+) (\S+)$} $text -> tile_count tile_mean tile_low tile_high] &&
@@ -277,7 +286,8 @@ dict for {mode sdc} $modes {
     if {$unannotated > 0} {
       fail "$label: $unannotated loaded drivers without parasitics, such as $unannotated_list"
     }
-    puts "flat_timing: $label: $unconstrained unconstrained endpoints, $unannotated loaded drivers without parasitics ($unloaded unloaded)"
+    puts "flat_timing: $label: $unconstrained unconstrained endpoints ($unread unread inputs),\
+          $unannotated loaded drivers without parasitics ($unloaded unloaded)"
 
     # Clock between the levels and at the port registers
     set tile_means [dict create]
