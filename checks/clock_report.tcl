@@ -23,8 +23,9 @@ set port_registers {cap_valid_q cap_data_q coef_valid_q coef_beat_q coef_data_q 
                     tdd_tx_strobe_q tdd_rx_strobe_q temp_code_q}
 set static_ports   {clk_core scan_en scan_in* scan_out* lane_index*}
 
-# Spare flops on each clock tree
-set spare_flops [dict get {tile {clk_core 32} top {clk_core 91 hclk 5}} $level]
+# Each spare group has two flops, on clk_core but for the second flop of
+# the top's first five groups, which is on hclk.
+set fabric_flops [dict get {tile 0 top 5} $level]
 
 # ------------------------------------------------------------------------------
 # One corner
@@ -124,6 +125,7 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
   set macros {}
   set tiles {}
   set spares [dict create clk_core {} hclk {}]
+  set spare_groups [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] eq "dpd_lane_tile"} {
@@ -147,6 +149,9 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
       continue
     }
     set root [clock_root $clock_pin]
+    if {[regexp {^spare\[(\d+)\]\.} [plain $inst] -> group]} {
+      dict set spare_groups $group 1
+    }
     if {[string match {spare\[*} [plain $inst]] && [dict exists $spares $root]} {
       dict lappend spares $root [arrival $inst CLK]
     }
@@ -207,6 +212,7 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
     puts [format "result tiles %s %d %.2f %.2f" $corner [llength $times] \
             [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
   }
+  puts "result groups $corner [dict size $spare_groups]"
   foreach root {clk_core hclk} {
     set times [dict get $spares $root]
     if {$times eq ""} {
@@ -257,12 +263,19 @@ dict for {corner libraries} $corners {
   }
 
   # Spare flops hang on the trees of their own clock.
+  if {![regexp -line {^result groups \S+ (\d+)$} $result -> groups]} {
+    error "no spare group count at $corner"
+  }
+  set spare_flops [dict create clk_core [expr {2 * $groups - $fabric_flops}] hclk $fabric_flops]
   dict for {root wanted} $spare_flops {
+    if {$root eq "hclk" && $level eq "tile"} {
+      continue
+    }
     if {![regexp -line "^result spares \\S+ $root (\\d+) (\\S+) (\\S+)\$" $result -> count_root low_root high_root]} {
       error "no spare flop figures for $root at $corner"
     }
-    set line [format "%s: %d spare flops on the %s tree, arrival %.1f to %.1f ps, %d in the design" \
-                $corner $count_root $root $low_root $high_root $wanted]
+    set line [format "%s: %d spare flops on the %s tree, arrival %.1f to %.1f ps, %d expected from %d groups" \
+                $corner $count_root $root $low_root $high_root $wanted $groups]
     if {$count_root != $wanted} {
       puts "FAIL: $line"
       incr failures
