@@ -28,7 +28,8 @@ proc lane_of {inst} {
 
 set halo            1.0
 set port_column     3.9
-set capture_logic   6.0
+# The capture logic's strip takes one spare group's run of cells (6.4 um).
+set capture_logic   8.0
 set spine_width     14.0
 set capture_channel 6.0
 set band_minimum    10.0
@@ -143,11 +144,30 @@ proc place_macros {} {
   puts [format "floorplan: capture column east edge %.3f um, spine %.3f to %.3f um, bands %.1f um" \
           $capture_east $spine_left $spine_right $band]
 
-  # Slope table flush with the north edge, over the spine, pins west
+  # Slope table flush with the north edge, over the spine, pins west. Where
+  # its grid's halo ends on an M7 strap, the core's M6 straps stop there and
+  # get two via arrays that break the V6 spacing, so the table moves east
+  # until the halo ends between two straps.
   lassign [master_size [lindex $slope_tables 0]] slope_width slope_height
   set spine_centre [expr {($spine_left + $spine_right) / 2.0}]
-  place_macro [lindex $slope_tables 0] [expr {$spine_centre - $slope_width / 2.0}] \
+  set slope_x [clear_of_straps [expr {$spine_centre - $slope_width / 2.0 - $halo}]]
+  place_macro [lindex $slope_tables 0] [expr {$slope_x + $halo}] \
     [expr {$core_top - $slope_height}] R0 nearest down
+}
+
+# First x from the given one whose distance to every M7 strap is at least
+# the clearance; the straps come in pairs at the grid's pitch.
+proc clear_of_straps {x {clearance 1.0}} {
+  global core_left m7_pitch m7_offset
+  set strap_width 0.544
+  set pair_width [expr {2.0 * $strap_width + 0.160}]
+  while {1} {
+    set phase [expr {fmod($x - $core_left - $m7_offset + $strap_width / 2.0 + 100.0 * $m7_pitch, $m7_pitch)}]
+    if {$phase > $pair_width + $clearance && $phase < $m7_pitch - $clearance} {
+      return $x
+    }
+    set x [expr {$x + 0.108}]
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -231,7 +251,9 @@ proc add_block_grids {} {
 # ------------------------------------------------------------------------------
 
 # The top's own cell area is the port column, the capture logic, the spine,
-# the two channels and the north and south bands. Each region is divided
+# the two channels and the north and south bands. The port column, 3.9 um
+# wide, holds the west port registers and is narrower than a group's run of
+# cells, so it has no group of its own. Each region is divided
 # into cells whose half-width and half-height add up to the reach at most,
 # and one group goes to the centre of each cell. The groups with a flop on
 # hclk take the south band's points nearest the bus pins.
@@ -274,7 +296,6 @@ proc top_regions {} {
   return [list \
     [list $left $bottom $right $south_top] \
     [list $left $north_bottom $right $top] \
-    [list $left $south_top [expr {$capture_left - $halo}] $north_bottom] \
     [list [expr {$capture_right + $halo}] $south_top [expr {$a0_left - $halo}] $north_bottom] \
     [list [expr {$a0_right + $halo}] $south_top [expr {$b0_left - $halo}] $north_bottom] \
     [list $a1_left [expr {$a1_top + $halo}] $a1_right [expr {$a2_bottom - $halo}]] \
@@ -483,23 +504,14 @@ proc chain_strips {} {
   return $strips
 }
 
-# Chain k begins in tile k / 3, whose segment k mod 3 the scan input feeds
-# through the tile, and goes on at the tile's scan output on clk_core.
-proc chain_input {chain} {
+# Chain k passes through segment k mod 3 of tile k / 3.
+proc chain_segment {chain} {
   set tile [[block] findInst "lane\\\[[expr {$chain / 3}]\\\].u_tile"]
   if {$tile eq "NULL"} {
     error "no tile for scan chain $chain"
   }
-  set iterm [$tile findITerm "scan_out\[[expr {$chain % 3}]\]"]
-  if {$iterm eq "NULL"} {
-    error "tile [plain_name $tile] has no scan_out\[[expr {$chain % 3}]\]"
-  }
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [block] "scan_tile_[expr {$chain / 3}]_out_[expr {$chain % 3}]"]
-    $iterm connect $net
-  }
-  return [list $net clk_core]
+  set bit [expr {$chain % 3}]
+  return [list $tile "scan_in\[$bit\]" "scan_out\[$bit\]" clk_core]
 }
 
 proc strip_order {members} {
