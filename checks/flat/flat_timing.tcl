@@ -58,6 +58,8 @@ if {[info exists ::env(FLAT_TIMING_MODE)]} {
   set corner $::env(FLAT_TIMING_CORNER)
   set report_file [file join [env_file FLAT_REPORTS] ${mode}_$corner.rpt]
 
+  # No LEF is read, so the design links from Liberty alone and each tile
+  # is its own netlist, where the tile's LEF would make it a macro.
   foreach file [env_file [dict get $corners $corner]] {
     read_liberty $file
   }
