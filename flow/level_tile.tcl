@@ -91,11 +91,11 @@ proc add_core_straps {} {
   add_pdn_connect -grid core -layers {M5 M6}
 }
 
-# The bank's supply pins are M4 stripes across its width; M5 straps take
-# them up to the M6 straps of the core.
+# The bank's supply pins are M4 stripes across its width. The tile has no
+# M7 to join a grid of the bank's own, so the bank's M5 straps rise to the
+# core's M6 straps, which run on over the bank.
 proc add_macro_straps {} {
   add_pdn_stripe  -grid macros -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.600
-  add_pdn_stripe  -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
   add_pdn_connect -grid macros -layers {M4 M5}
   add_pdn_connect -grid macros -layers {M5 M6}
 }

@@ -50,3 +50,53 @@ if {$block_cells ne ""} {
 }
 
 pdngen
+
+# Where a macro's halo cuts a core M6 strap, the strap ends on an M7 strap
+# and the generator adds two one-row via arrays at its edges inside the full
+# array that is already there. They break the V6 spacing, so every via
+# array that lies wholly inside another of the same via layer goes.
+proc remove_nested_vias {} {
+  set removed 0
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach wire [$net getSWires] {
+      set vias {}
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          lappend vias $box
+        }
+      }
+      set nested {}
+      foreach inner $vias {
+        foreach outer $vias {
+          if {$inner eq $outer || [via_layer $inner] ne [via_layer $outer]} {
+            continue
+          }
+          if {[$inner xMin] >= [$outer xMin] && [$inner xMax] <= [$outer xMax]
+              && [$inner yMin] >= [$outer yMin] && [$inner yMax] <= [$outer yMax]
+              && ([$inner getDX] < [$outer getDX] || [$inner getDY] < [$outer getDY])} {
+            lappend nested $inner
+            break
+          }
+        }
+      }
+      foreach box $nested {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  puts "pdn: $removed via arrays inside others removed"
+}
+
+proc via_layer {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [[$via getBottomLayer] getName]
+}
+
+remove_nested_vias
