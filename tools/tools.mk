@@ -240,7 +240,6 @@ endef
 define run_flat_timing
 	@mkdir -p $(3)
 	$(LAYOUT_ENV) FLAT_TILE='$(1)' FLAT_TOP='$(2)' FLAT_REPORTS='$(3)' \
-	  FLAT_TILE_LEF='$(TILE_VIEWS)/$(TILE).lef' \
 	  FLAT_LIB_SS='$(call kit_libs,SS) $(MACRO_LIBS)' FLAT_LIB_FF='$(call kit_libs,FF) $(MACRO_LIBS)' \
 	  FLAT_FUNC_SDC='constraints/func.sdc' FLAT_SHIFT_SDC='constraints/shift.sdc' \
 	  $(PNR) -exit -no_splash -threads $(THREADS) checks/flat/flat_timing.tcl > $(3)/flat_timing.log 2>&1; \
