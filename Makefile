@@ -327,7 +327,7 @@ define run_checks
 	@status=0; \
 	for script in $(1); do \
 	  case $$script in \
-	    *.py)  command="python3 $$script" ;; \
+	    *.py)  command="$(LAYOUT_ENV) python3 $$script" ;; \
 	    *.sh)  command="bash $$script" ;; \
 	    *.tcl) command="$(LAYOUT_SCRIPT) $$script" ;; \
 	  esac; \
