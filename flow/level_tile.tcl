@@ -87,10 +87,10 @@ proc add_core_straps {} {
 }
 
 # The bank's supply pins are M4 stripes across its width; M5 straps take
-# them up to the M6 straps of the core.
+# them up to the core's M6 straps, which run on over the bank. M6 stripes of
+# its own would stand apart from the core's, with no M7 to join them.
 proc add_macro_straps {} {
   add_pdn_stripe  -grid macros -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 0.600
-  add_pdn_stripe  -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
   add_pdn_connect -grid macros -layers {M4 M5}
   add_pdn_connect -grid macros -layers {M5 M6}
 }
