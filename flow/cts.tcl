@@ -180,6 +180,38 @@ for {set attempt 0} {$attempt < 16 && $best_miss > $tap_tolerance && [llength $n
 }
 [$root findITerm A] disconnect
 [$root findITerm A] connect $best_tap
+
+# The root's load slows the other sinks behind its tap, which in a small
+# tree can be a port register (the tile's reset register came 39 ps late).
+# The tap's driver therefore takes the clock buffer at which the flops'
+# arrivals spread least.
+proc flop_spread {} {
+  global core_clock_pins
+  set arrivals [lmap pin $core_clock_pins { rise_arrival $pin }]
+  set centre [mean $arrivals]
+  return [tcl::mathfunc::max {*}[lmap arrival $arrivals { expr {abs($arrival - $centre)} }]]
+}
+
+set tap_drivers [net_drivers $best_tap]
+if {[llength $tap_drivers] == 1 && [[[lindex $tap_drivers 0] getInst] getMaster] in [lmap name $clock_buffers {
+      [ord::get_db] findMaster $name }]} {
+  set tap_driver [[lindex $tap_drivers 0] getInst]
+  set best_master [$tap_driver getMaster]
+  set best_spread [flop_spread]
+  foreach name $clock_buffers {
+    $tap_driver swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set spread [flop_spread]
+    if {$spread < $best_spread - 1.0} {
+      set best_spread $spread
+      set best_master [$tap_driver getMaster]
+    }
+  }
+  $tap_driver swapMaster $best_master
+  estimate_parasitics -placement
+  puts [format "cts: tap driver %s is %s, flops within %.1f ps of their mean" [$tap_driver getName] \
+          [$best_master getName] $best_spread]
+}
 detailed_placement
 estimate_parasitics -placement
 set mean_arrival [flop_mean_arrival]
