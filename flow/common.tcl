@@ -38,7 +38,6 @@ set_thread_count [env_or THREADS 4]
 set site_name       asap7sc7p5t
 set tap_master      TAPCELL_ASAP7_75t_R
 set lockup_master   DLLx1_ASAP7_75t_R
-set clock_buffers   {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 # Each threshold flavour needs fill of its own implant.
 set fill_cells      {}
 foreach flavour {R L SL} {

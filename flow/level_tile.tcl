@@ -26,6 +26,16 @@ proc lane_prefix {bank} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# SLVT buffers, because the lane's clock gate sits ahead of the whole tree
+# and its enable, a port with the usual budget, must meet the gate's setup
+# that much before the flops' mean arrival. With RVT buffers the enable
+# missed by 39 ps; SLVT ones shorten the gated tree by about 65 ps.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
 
