@@ -193,9 +193,8 @@ proc flop_spread {} {
 }
 
 set tap_drivers [net_drivers $best_tap]
-if {[llength $tap_drivers] == 1 && [[[lindex $tap_drivers 0] getInst] getMaster] in [lmap name $clock_buffers {
-      [ord::get_db] findMaster $name }]} {
-  set tap_driver [[lindex $tap_drivers 0] getInst]
+set tap_driver [expr {[llength $tap_drivers] == 1 ? [[lindex $tap_drivers 0] getInst] : ""}]
+if {$tap_driver ne "" && [[$tap_driver getMaster] getName] in $clock_buffers} {
   set best_master [$tap_driver getMaster]
   set best_spread [flop_spread]
   foreach name $clock_buffers {
