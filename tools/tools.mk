@@ -96,6 +96,11 @@ endef
 
 LAYOUT_SETTINGS = $(PNR) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE_CELLS)
 
+# The timer's warnings on a hardened block's model that the view constraint
+# check notes and does not count: pins that one net drives (STA-3792) and
+# pins that ties hold (STA-3793), which the model cannot tell apart
+VIEW_NOTED_WARNINGS := STA-3792 STA-3793
+
 # Kit and design variables that every layout script reads
 LAYOUT_ENV = LEVEL='$(LEVEL)' DESIGN_NAME='$(DESIGN)' RESULTS_DIR='$(RESULTS)' BLOCK_GDS='$(BLOCK_GDS)' \
   PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' \
@@ -104,7 +109,7 @@ LAYOUT_ENV = LEVEL='$(LEVEL)' DESIGN_NAME='$(DESIGN)' RESULTS_DIR='$(RESULTS)' B
   FAST_LIB_FILES='$(FAST_LIB_FILES)' SETRC_FILE='$(SETRC_FILE)' \
   RCX_RULES='$(RCX_RULES)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   NETLIST='$(RESULTS)/1_synth.v' SDC_FILE='$(RESULTS)/1_synth.sdc' \
-  SHIFT_SDC_FILE='$(SHIFT_SDC)' THREADS='$(THREADS)'
+  SHIFT_SDC_FILE='$(SHIFT_SDC)' THREADS='$(THREADS)' VIEW_NOTED_WARNINGS='$(VIEW_NOTED_WARNINGS)'
 
 # A Tcl script of the project's checks in the layout tool
 LAYOUT_SCRIPT = $(LAYOUT_ENV) $(PNR) -exit -no_splash
