@@ -246,11 +246,27 @@ set handle [open $reports_dir/view_session.log w]
 puts $handle $session
 close $handle
 
+# The timer warns where a hardened block's Liberty model cannot tell pins
+# that one net drives, or that ties hold, from independent ones. That is a
+# limit of the block's model, which flat timing covers, and not of the
+# view's constraints, so the warnings that VIEW_NOTED_WARNINGS names are
+# only noted.
+set noted_warnings [env_or VIEW_NOTED_WARNINGS {}]
 set failures 0
 if {![regexp {view_sdc: reading [^\n]*\n(.*)view_sdc: read } $session -> reading]} {
   error "the check session did not read $view_sdc, see $reports_dir/view_session.log"
 }
 foreach line [split $reading \n] {
+  set noted 0
+  foreach code $noted_warnings {
+    if {[string match "*WARNING $code\]*" $line]} {
+      set noted 1
+    }
+  }
+  if {$noted} {
+    puts "view_sdc: note: reading the view: $line"
+    continue
+  }
   if {[regexp {WARNING|ERROR|[Ww]arning|[Ee]rror} $line]} {
     puts "view_sdc: FAIL: reading the view: $line"
     incr failures
