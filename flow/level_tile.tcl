@@ -8,11 +8,12 @@
 
 # The width follows from the die, as half of what its width leaves after the
 # port column, the capture column, the spine and the halos (48.6 um); the
-# rows follow from the tile's own netlist at 70%. At 62 um the tile came out
-# 55.1 um high, and four of them left bands of 3.7 um in a die of 1.4 to 1;
-# at 64.8 um they leave about 12 um for each band.
+# rows follow from the tile's own netlist. At 62 um and 70% the tile came out
+# 55.1 um high, and four of them left bands of 3.7 um in a die of 1.4 to 1.
+# At 64.8 um and 70% the bands were 13 um, and the top's coefficient store
+# overflowed the north band's horizontal tracks; at 75% they are about 20 um.
 set pinned_outline      {}
-set target_utilization  0.70
+set target_utilization  0.75
 set aspect_ratio        {}
 set outline_width       64.8
 
