@@ -70,9 +70,9 @@
       "+test=silence",
       "+test=drift_stale",
       "+test=registers",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=reset_sweep"
+      "+test=core_reset,fabric_reset",
+      "+test=reset_sweep",
+      "+test=no_reference,tref_order,restart_drift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,7 @@
 import copy
 
 TERMS       = 32
-LANES       = 4
+LANES       = 8
 HALF_LENGTH = 512
 TAP_COUNT   = 8
 MAX_UPDATES = HALF_LENGTH - TAP_COUNT + 1
@@ -30,7 +30,7 @@ COEF_BASE       = 0x100
 SLOPE_BASE      = 0x200
 
 # Reset values
-ID_VALUE     = 0xD9DA0300 | LANES
+ID_VALUE     = 0xD9DA0500 | LANES
 CONFIG_RESET = 0x01F96428
 P0_RESET     = 0x1000
 
@@ -438,6 +438,7 @@ class Statistics:
         self.sets = 0
         self.restarts = 0
         self.drift_steps = 0
+        self.dropped_drifts = 0
         self.negative_alphas = 0
         self.saturated_writes = 0
         self.saturated_entries = set()
@@ -472,6 +473,7 @@ class Adapter:
         self.alpha_negative_count = 0
         self.commit_count = 0
         self.temperature_reference = 0
+        self.reference_valid = False
         self.capture_index = 0
         self.capture_low_hold = 0
         self.capture_high_latch = 0
@@ -563,6 +565,7 @@ class Adapter:
             self.sticky &= ~(data & STICKY_MASK)
         elif address == TEMP_REF:
             self.temperature_reference = data & 0xFFF
+            self.reference_valid = True
         elif address == CAP_INDEX:
             self.capture_index = data & 0x3FF
         elif address == CAP_DATA_LO:
@@ -712,8 +715,13 @@ class Adapter:
         self.statistics.restarts += 1
         self.send_set()
 
+    # From release 2.1 a step without a valid T_ref is dropped at its start:
+    # the request clears and nothing else changes.
     def run_drift(self):
         self.drift_pending = False
+        if not self.reference_valid:
+            self.statistics.dropped_drifts += 1
+            return False
         delta = self.temp_code - self.temperature_reference
         self.accumulators = list(self.accumulators)
         self.statistics.saturated_coefficients += drift_step(
@@ -722,6 +730,7 @@ class Adapter:
         self.statistics.drift_steps += 1
         self.discard_captures()
         self.send_set()
+        return True
 
     # Halves filled before the step hold samples of the old temperature, so
     # they are dropped and the capture is armed again to refill them.
@@ -748,6 +757,7 @@ class Adapter:
                                   self.configured_order_shifts(),
                                   self.configured_updates())
         self.temperature_reference = self.half_temperature[half]
+        self.reference_valid = True
 
     def observation_terms(self, index):
         half = self.in_hand
@@ -798,8 +808,7 @@ class Adapter:
             self.run_update()
             return "update"
         if self.drift_pending:
-            self.run_drift()
-            return "drift"
+            return "drift" if self.run_drift() else "dropped"
         if self.can_take_half():
             self.take_half()
             return "take"

@@ -31,7 +31,7 @@ module dpd_adapter_tb;
   localparam logic [11:0] ADDR_COEF_BASE       = 12'h100;
   localparam logic [11:0] ADDR_SLOPE_BASE      = 12'h200;
 
-  localparam logic [31:0] ID_VALUE     = 32'hD9DA_0304;
+  localparam logic [31:0] ID_VALUE     = 32'hD9DA_0508;
   localparam logic [31:0] CONFIG_RESET = 32'h01F9_6428;
   localparam logic [31:0] P0_RESET     = 32'h0000_1000;
 
@@ -230,12 +230,30 @@ module dpd_adapter_tb;
     end
   end
 
+  // Edge times in ps and the last cycle with coef_commit high, for placing
+  // a bus write against a strobe
+  longint core_edge_ps;
+  longint core_period_ps;
+  longint commit_cycle;
+
   initial begin
-    core_cycle = 0;
+    core_cycle     = 0;
+    core_edge_ps   = 0;
+    core_period_ps = 0;
+    commit_cycle   = 0;
   end
 
+  // The time goes through a real variable, because the simulator takes
+  // $realtime as whole units when it is multiplied by a constant.
   always @(posedge clk_core) begin
-    core_cycle = core_cycle + 1;
+    real now_ns;
+    now_ns = $realtime;
+    if (coef_commit === 1'b1) begin
+      commit_cycle = core_cycle;
+    end
+    core_cycle     = core_cycle + 1;
+    core_period_ps = longint'(now_ns * 1000.0) - core_edge_ps;
+    core_edge_ps   = longint'(now_ns * 1000.0);
   end
 
   // ==========================================================================
@@ -2306,43 +2324,340 @@ module dpd_adapter_tb;
   endtask
 
   // ==========================================================================
-  // Run selection
+  // Temperature reference runs
   // ==========================================================================
 
-  initial begin
-    int seed;
+  // A step that runs sends its set well within this many cycles
+  localparam int DROP_WAIT   = 600;
+  localparam int ENGINE_IDLE = 200;
 
-    rst_core_n      = 1'b0;
-    hresetn         = 1'b0;
-    checks_enabled  = 1'b0;
-    core_assert_ns  = 0.0;
-    core_release_ns = 1.0e12;
-    sweep_set_base  = 0;
+  // Start cycle of the step that the last placed strobe requests
+  longint step_start_cycle;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "none";
+  // A TEMP_REF write and a tdd_rx_strobe, placed so that the write lands in
+  // cycle S + offset, where S is the start cycle of the drift step that the
+  // strobe requests. A write lands in the core cycle that ends at the fifth
+  // core edge after the hclk edge ending its first data-phase cycle, and a
+  // strobe in cycle n starts the step in cycle n + 2 with the engine idle.
+  // Both rules are the interface description's.
+  task automatic temp_ref_write_at_step(input logic [11:0] value, input int offset, input string what);
+    real         now_ns;
+    longint      start_ps;
+    longint      start_cycle;
+    longint      fabric_ps;
+    longint      data_edge_ps;
+    longint      first_edge;
+    longint      land_cycle;
+    longint      strobe_cycle;
+    int          lead;
+    int          status;
+    logic [31:0] data;
+
+    @(posedge hclk);
+    now_ns      = $realtime;
+    start_ps    = longint'(now_ns * 1000.0);
+    start_cycle = core_cycle;
+    fabric_ps   = longint'(FABRIC_PERIOD_NS * 1000.0);
+
+    // Fabric cycles before the address phase, enough for a strobe ahead of it
+    lead = -1;
+    do begin
+      lead         = lead + 1;
+      data_edge_ps = start_ps + longint'(lead + 2) * fabric_ps;
+      first_edge   = (data_edge_ps - core_edge_ps) / core_period_ps + 1;
+      land_cycle   = start_cycle + first_edge + 3;
+      strobe_cycle = land_cycle - 2 - longint'(offset);
+    end while (strobe_cycle <= start_cycle);
+    if ((data_edge_ps - core_edge_ps) % core_period_ps == 0) begin
+      fail($sformatf("%s: a core edge falls on the hclk edge of the write, so its cycle is not defined", what));
     end
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end
+    step_start_cycle = strobe_cycle + 2;
 
     fork
       begin
-        while ($realtime < watchdog_ns) begin
-          #(watchdog_ns - $realtime);
+        repeat (lead) @(posedge hclk);
+        u_master.access(1'b1, ADDR_TEMP_REF, {20'h0, value}, 3'd2, 1'b1, data, status);
+        if (status != OKAY) begin
+          fail($sformatf("%s: TEMP_REF write got %s", what, status_name(status)));
         end
-        $display("CHECK FAILED at %0.3f ns [%s]: watchdog, the run did not finish", $realtime, test_name);
-        $display("BENCH FAIL %s: watchdog time-out", test_name);
-        $finish(0);
       end
-    join_none
+      begin
+        repeat (int'(strobe_cycle - start_cycle)) @(posedge clk_core);
+        u_capture.request_rx_strobe();
+      end
+    join
+  endtask
 
-    initial_reset();
+  // A request that finds no valid reference leaves no trace but TEMP_REF
+  task automatic check_no_step(input int sets_before, input logic [31:0] commits, input logic [31:0] status,
+                               input logic [11:0] reference, input string what);
+    core_cycles(DROP_WAIT);
+    if (u_monitor.sets_received != sets_before) begin
+      fail($sformatf("%s: a drift step without a valid reference sent %0d set(s)", what,
+                     u_monitor.sets_received - sets_before));
+    end
+    reg_check(ADDR_COMMIT_COUNT, commits, 32'hFFFF_FFFF, {what, ": COMMIT_COUNT"});
+    reg_check(ADDR_STATUS, status, STATUS_NO_ALPHA, {what, ": STATUS"});
+    reg_check(ADDR_CMD, 32'h0, 32'hFFFF_FFFF, {what, ": CMD"});
+    reg_check(ADDR_TEMP_REF, {20'h0, reference}, 32'hFFFF_FFFF, {what, ": TEMP_REF"});
+  endtask
 
-    case (test_name)
+  task automatic restart_identity(input string what, output int base, output bit ok);
+    base = u_monitor.sets_received;
+    reg_write(ADDR_CMD, CMD_RESTART);
+    wait_sets(base + 1, SET_LIMIT, ok);
+    if (!ok) begin
+      return;
+    end
+    check_set_identity(base, {what, ": set after RESTART"});
+    accumulators_identity();
+    base = base + 1;
+  endtask
+
+  task automatic core_reset_between(input string what);
+    core_reset_assert();
+    core_cycles(CORE_RESET_CYCLES + 4);
+    @(posedge hclk);
+    core_reset_release();
+    access_after_core_release(ADDR_TEMP_REF, 32'h0, 1'b1, what);
+  endtask
+
+  // Drift requests after a core reset, before and after a TEMP_REF write
+  task automatic test_no_reference();
+    bit          ok;
+    int          base;
+    logic [31:0] idle_status;
+
+    // Restart, and a full half that the engine may not take
+    write_slopes();
+    reg_write(ADDR_CMD, CMD_ARM);
+    restart_identity("after reset", base, ok);
+    if (!ok) begin
+      return;
+    end
+    u_capture.request_half(12'h2C0, SOURCE_PATTERN, random_seed());
+    u_capture.wait_idle();
+    core_cycles(12);
+    reg_write(ADDR_STATUS, STATUS_COMMIT);
+    reg_write(ADDR_CTRL, CTRL_DRIFT_AUTO);
+    idle_status = STATUS_INITIALIZED | STATUS_HALF0_FULL;
+    reg_check(ADDR_STATUS, idle_status, 32'hFFFF_FFFF, "STATUS with a full half and no reference");
+
+    // Both kinds of request before the first half is taken
+    u_capture.set_temp(12'h800);
+    core_cycles(4);
+    u_capture.request_rx_strobe();
+    check_no_step(base, 32'h1, idle_status, 12'h000, "receive strobe before the first half");
+    reg_write(ADDR_CMD, CMD_DRIFT);
+    check_no_step(base, 32'h1, idle_status, 12'h000, "DRIFT command before the first half");
+
+    // A write landing in the step's start cycle is too late for that step
+    temp_ref_write_at_step(12'h7C0, 0, "write landing in the start cycle");
+    check_no_step(base, 32'h1, idle_status, 12'h7C0, "write landing in the start cycle");
+
+    // and gives the next request its reference
+    reg_write(ADDR_CMD, CMD_DRIFT);
+    wait_sets(base + 1, SET_LIMIT, ok);
+    if (!ok) begin
+      return;
+    end
+    check_drift_set(base, 64, "step after the late write");
+    reg_check(ADDR_TEMP_REF, 32'h800, 32'hFFFF_FFFF, "TEMP_REF after the step");
+    reg_check(ADDR_STATUS, STATUS_INITIALIZED | STATUS_ARMED | STATUS_COMMIT, STATUS_NO_ALPHA,
+              "STATUS after the step discarded the half");
+
+    // A core reset clears the reference, and a restart does not give one
+    core_reset_between("core reset with a valid reference");
+    restart_identity("after the core reset", base, ok);
+    if (!ok) begin
+      return;
+    end
+    reg_write(ADDR_STATUS, STATUS_COMMIT);
+    reg_write(ADDR_CTRL, CTRL_DRIFT_AUTO);
+    u_capture.request_rx_strobe();
+    check_no_step(base, 32'h1, STATUS_INITIALIZED, 12'h000, "receive strobe after the core reset");
+
+    // A write landing one cycle before the step's start gives it its reference
+    temp_ref_write_at_step(12'h7D0, -1, "write landing one cycle before the start");
+    wait_sets(base + 1, SET_LIMIT, ok);
+    if (!ok) begin
+      return;
+    end
+    check_drift_set(base, 48, "write landing one cycle before the start");
+    reg_check(ADDR_TEMP_REF, 32'h800, 32'hFFFF_FFFF, "TEMP_REF after the step");
+    reg_check(ADDR_COMMIT_COUNT, 32'h2, 32'hFFFF_FFFF, "COMMIT_COUNT after the step");
+  endtask
+
+  // TEMP_REF writes landing from four cycles before a drift step's start to
+  // past its commit, each followed by a second step that shows the T_ref
+  // left. Every point starts from a restart, so that a miss stays its own.
+  task automatic test_tref_order();
+    localparam logic [11:0] REFERENCE = 12'h400;
+    localparam logic [11:0] WRITTEN   = 12'h40B;
+    localparam logic [11:0] FIRST     = 12'h415;
+    localparam logic [11:0] SECOND    = 12'h3F9;
+
+    bit          ok;
+    int          base;
+    int          offset;
+    int          errors_before;
+    int          missed;
+    int          first_missed;
+    int          last_missed;
+    longint      commit_offset;
+    longint      delta;
+    logic [11:0] left;
+    string       what;
+
+    write_slopes();
+    reg_write(ADDR_CTRL, CTRL_DRIFT_AUTO);
+    commit_offset = 0;
+    missed        = 0;
+    first_missed  = 0;
+    last_missed   = 0;
+
+    for (offset = -4; offset <= commit_offset + 3; offset++) begin
+      watchdog_after(0.0);
+      errors_before = total_errors();
+      what = $sformatf("write landing in cycle S%0s%0d of the step", (offset < 0) ? "" : "+", offset);
+      restart_identity(what, base, ok);
+      if (!ok) begin
+        return;
+      end
+      reg_write(ADDR_TEMP_REF, {20'h0, REFERENCE});
+      u_capture.set_temp(FIRST);
+      core_cycles(ENGINE_IDLE);
+
+      // Used by the step, lost to its load of T_ref, or standing after it
+      if (offset <= 1) begin
+        delta = longint'(FIRST) - longint'(WRITTEN);
+        left  = FIRST;
+      end else if (offset == 2) begin
+        delta = longint'(FIRST) - longint'(REFERENCE);
+        left  = FIRST;
+      end else begin
+        delta = longint'(FIRST) - longint'(REFERENCE);
+        left  = WRITTEN;
+      end
+
+      temp_ref_write_at_step(WRITTEN, offset, what);
+      wait_sets(base + 1, SET_LIMIT, ok);
+      if (!ok) begin
+        return;
+      end
+      commit_offset = commit_cycle - step_start_cycle;
+      check_drift_set(base, delta, what);
+      reg_check(ADDR_TEMP_REF, {20'h0, left}, 32'hFFFF_FFFF, {what, ": TEMP_REF after the step"});
+
+      u_capture.set_temp(SECOND);
+      core_cycles(4);
+      reg_write(ADDR_CMD, CMD_DRIFT);
+      wait_sets(base + 2, SET_LIMIT, ok);
+      if (!ok) begin
+        return;
+      end
+      check_drift_set(base + 1, longint'(SECOND) - longint'(left), {what, ": next step"});
+
+      if (total_errors() != errors_before) begin
+        last_missed  = offset;
+        first_missed = (missed == 0) ? offset : first_missed;
+        missed       = missed + 1;
+      end
+    end
+    $display("writes landed in cycles S-4 to S+%0d, the step's commit in cycle S+%0d", offset - 1, commit_offset);
+    if (missed != 0) begin
+      what = $sformatf("%0d write offsets failed, from S%0s%0d to S%0s%0d", missed,
+                       (first_missed < 0) ? "" : "+", first_missed, (last_missed < 0) ? "" : "+", last_missed);
+      $display("%s", what);
+      fail(what);
+    end
+  endtask
+
+  // RESTART in mid-half with a drift step pending, then a restart between a
+  // TEMP_REF write and a step
+  task automatic test_restart_drift();
+    bit ok;
+    int base;
+
+    write_slopes();
+    reg_write(ADDR_CONFIG, 32'h0008_6428);
+    reg_write(ADDR_CTRL, CTRL_ENABLE);
+    reg_write(ADDR_CMD, CMD_ARM);
+    restart_identity("before the half", base, ok);
+    if (!ok) begin
+      return;
+    end
+
+    // The step runs after the half at the capture temperature, so dT is 0
+    // and its set must equal the half's own.
+    u_capture.request_half(12'h2C0, SOURCE_PATTERN, random_seed());
+    reg_poll_at_least(ADDR_UPDATE_COUNT, 1, "first update of the half", ok);
+    if (!ok) begin
+      return;
+    end
+    reg_write(ADDR_CMD, CMD_DRIFT);
+    reg_check(ADDR_STATUS, STATUS_INITIALIZED | STATUS_BUSY | STATUS_DRIFT_PEND | STATUS_HALF0_FULL | STATUS_COMMIT,
+              STATUS_NO_ALPHA, "STATUS with a half in hand and a drift step pending");
+    reg_write(ADDR_CMD, CMD_RESTART);
+    wait_sets(base + 1, SET_LIMIT, ok);
+    if (!ok) begin
+      return;
+    end
+    check_set_identity(base, "set of the restart in mid-half");
+    wait_sets(base + 2, SET_LIMIT, ok);
+    if (!ok) begin
+      return;
+    end
+    wait_sets(base + 3, DROP_WAIT, ok);
+    if (!ok) begin
+      fail("the drift step requested before the restart did not run after the half");
+      return;
+    end
+    for (int term = 0; term < 32; term++) begin
+      if (u_monitor.coefficient(base + 2, term) !== u_monitor.coefficient(base + 1, term)) begin
+        fail($sformatf("drift step after the half changed term %0d from 0x%09h to 0x%09h", term,
+                       u_monitor.coefficient(base + 1, term), u_monitor.coefficient(base + 2, term)));
+      end
+    end
+    core_cycles(DROP_WAIT);
+    if (u_monitor.sets_received != base + 3) begin
+      fail($sformatf("%0d sets after the half's drift step", u_monitor.sets_received - base - 3));
+    end
+    reg_poll(ADDR_STATUS, 32'h0, STATUS_BUSY, "engine idle after the half and the drift step", ok);
+    reg_check(ADDR_UPDATE_COUNT, 32'h8, 32'hFFFF_FFFF, "UPDATE_COUNT after the half");
+    reg_check(ADDR_COMMIT_COUNT, 32'h4, 32'hFFFF_FFFF, "COMMIT_COUNT after two restarts, the half and the step");
+    reg_check(ADDR_STATUS, STATUS_INITIALIZED | STATUS_COMMIT, STATUS_NO_ALPHA, "STATUS after the drift step");
+    reg_check(ADDR_TEMP_REF, 32'h2C0, 32'hFFFF_FFFF, "TEMP_REF after the half and the drift step");
+
+    // RESTART and DRIFT in one write after a TEMP_REF write: the restart runs
+    // first and the step keeps the written reference.
+    core_reset_between("core reset after the half");
+    reg_write(ADDR_TEMP_REF, 32'h250);
+    u_capture.set_temp(12'h260);
+    core_cycles(4);
+    base = u_monitor.sets_received;
+    reg_write(ADDR_CMD, CMD_RESTART | CMD_DRIFT);
+    wait_sets(base + 2, SET_LIMIT, ok);
+    if (!ok) begin
+      return;
+    end
+    check_set_identity(base, "set of the restart before the step");
+    accumulators_identity();
+    check_drift_set(base + 1, 16, "step after the restart");
+    reg_check(ADDR_TEMP_REF, 32'h260, 32'hFFFF_FFFF, "TEMP_REF after the step");
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  task automatic run_test(input string name);
+    test_name = name;
+    watchdog_after(0.0);
+    case (name)
       "basic", "alternate_s", "saturation", "drift", "restart_mid", "workload", "silence",
       "drift_stale": begin
-        run_scenario(test_name);
+        run_scenario(name);
       end
       "registers": begin
         test_registers();
@@ -2356,11 +2671,89 @@ module dpd_adapter_tb;
       "reset_sweep": begin
         test_reset_sweep();
       end
+      "no_reference": begin
+        test_no_reference();
+      end
+      "tref_order": begin
+        test_tref_order();
+      end
+      "restart_drift": begin
+        test_restart_drift();
+      end
       default: begin
-        fail($sformatf("unknown run '%s' (+test=NAME)", test_name));
+        fail($sformatf("unknown run '%s' (+test=NAME[,NAME])", name));
       end
     endcase
+  endtask
 
+  // Both resets again, each longer than its minimum, so that the next test
+  // of a list starts as after the first reset
+  task automatic reset_between_tests();
+    background_halves = 1'b0;
+    u_capture.wait_idle();
+    @(posedge hclk);
+    #(FABRIC_DRIVE_NS);
+    hresetn         = 1'b0;
+    rst_core_n      = 1'b0;
+    core_assert_ns  = $realtime;
+    core_release_ns = 1.0e12;
+    core_cycles(CORE_RESET_CYCLES + 4);
+    fabric_cycles(FABRIC_RESET_CYCLES);
+    @(posedge hclk);
+    #(FABRIC_DRIVE_NS);
+    hresetn = 1'b1;
+    #(FABRIC_PERIOD_NS / 3.0);
+    core_reset_release();
+    fabric_cycles(8);
+  endtask
+
+  // A run is one test or a comma-separated list of tests, which keeps the
+  // sign-off's limit of twelve runs.
+  initial begin
+    int    seed;
+    int    first;
+    string run_list;
+
+    rst_core_n      = 1'b0;
+    hresetn         = 1'b0;
+    checks_enabled  = 1'b0;
+    core_assert_ns  = 0.0;
+    core_release_ns = 1.0e12;
+    sweep_set_base  = 0;
+
+    if (!$value$plusargs("test=%s", run_list)) begin
+      run_list = "none";
+    end
+    test_name = run_list;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+
+    fork
+      begin
+        while ($realtime < watchdog_ns) begin
+          #(watchdog_ns - $realtime);
+        end
+        $display("CHECK FAILED at %0.3f ns [%s]: watchdog, the run did not finish", $realtime, test_name);
+        $display("BENCH FAIL %s: watchdog time-out", run_list);
+        $finish(0);
+      end
+    join_none
+
+    initial_reset();
+
+    first = 0;
+    for (int index = 0; index <= run_list.len(); index++) begin
+      if (index == run_list.len() || run_list[index] == ",") begin
+        if (first > 0) begin
+          reset_between_tests();
+        end
+        run_test(run_list.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+
+    test_name = run_list;
     finish_run();
   end
 
