@@ -51,7 +51,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.lane[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=basic",
+      "+test=alternate_s",
+      "+test=saturation",
+      "+test=drift",
+      "+test=restart_mid",
+      "+test=workload",
+      "+test=silence",
+      "+test=drift_stale",
+      "+test=registers",
+      "+test=core_reset,fabric_reset",
+      "+test=reset_sweep",
+      "+test=no_reference,tref_order,restart_drift"
     ]
   },
   "spec": "doc/specification.rst",
