@@ -12,10 +12,12 @@ set level [check_level]
 # ------------------------------------------------------------------------------
 
 # The tile's utilization counts its cells and bank against its core, the
-# top's the cells of every level and every SRAM against the die.
+# top's the cells of every level and every SRAM against the die. The tile
+# is held at 75%, above the plan's 70%, so that the top's bands keep room
+# for the coefficient store.
 set level_targets {
   tile {
-    utilization       70.0
+    utilization       75.0
     aspect            {}
     top_signal_layer  M6
     supply_layer      M6
