@@ -100,9 +100,13 @@ for {set bit 0} {$bit < $bits} {incr bit} {
     if {$loads eq ""} {
       lappend findings "version\[$bit\] has no load"
     }
+    # An inverter that reads the bit is logic of the ID read like any gate,
+    # and a metal change of the pair flips it too; a buffer would be a
+    # repair's cell on the bit's net.
     foreach load $loads {
-      if {[is_buffer_or_inverter [[$load getInst] getMaster]]} {
-        lappend findings "version\[$bit\] goes through the [[[$load getInst] getMaster] getName] [plain_name [$load getInst]]"
+      set master [[$load getInst] getMaster]
+      if {[is_buffer_or_inverter $master] && ![string match INV* [$master getName]]} {
+        lappend findings "version\[$bit\] goes through the [$master getName] [plain_name [$load getInst]]"
       }
     }
     if {[llength [$net getBTerms]] > 0} {

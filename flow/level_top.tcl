@@ -264,9 +264,7 @@ proc add_block_grids {} {
 # ------------------------------------------------------------------------------
 
 # The top's own cell area is the port column, the capture logic, the spine,
-# the two channels and the north and south bands. The port column, 3.9 um
-# wide, holds the west port registers and is narrower than a group's run of
-# cells, so it has no group of its own. Each region is divided
+# the two channels and the north and south bands. Each region is divided
 # into cells whose half-width and half-height add up to the reach at most,
 # and one group goes to the centre of each cell. The groups with a flop on
 # hclk take the south band's points nearest the bus pins.
@@ -309,6 +307,7 @@ proc top_regions {} {
   return [list \
     [list $left $bottom $right $south_top] \
     [list $left $north_bottom $right $top] \
+    [list $left $south_top [expr {$capture_left - $halo}] $north_bottom] \
     [list [expr {$capture_right + $halo}] $south_top [expr {$a0_left - $halo}] $north_bottom] \
     [list [expr {$a0_right + $halo}] $south_top [expr {$b0_left - $halo}] $north_bottom] \
     [list $a1_left [expr {$a1_top + $halo}] $a1_right [expr {$a2_bottom - $halo}]] \
@@ -479,6 +478,8 @@ proc place_revision_pairs {} {
     if {[lindex [$gate getLocation] 1] > $south_band_top} {
       $gate setLocation [expr {[[$low getBBox] xMax]}] [[$low getBBox] yMin]
     }
+    # The gate stays beside its pair through the later repairs.
+    $gate setPlacementStatus LOCKED
   }
   puts "place: revision pairs beside their gates at [join $revision_moves {, }]"
 }

@@ -174,13 +174,13 @@ proc free_run {x y width {reach 25.0}} {
   return $best
 }
 
-proc place_run {insts x y what {status LOCKED}} {
+proc place_run {insts x y what {status LOCKED} {reach 25.0}} {
   global row_pitch
   set width 0
   foreach inst $insts {
     incr width [[$inst getMaster] getWidth]
   }
-  set site [free_run $x $y $width]
+  set site [free_run $x $y $width $reach]
   if {$site eq ""} {
     error "no free run near [micron $x] [micron $y] for $what"
   }
@@ -435,15 +435,33 @@ place_band_registers
 # Spare groups off the macros
 # ------------------------------------------------------------------------------
 
+# A group that no row near its point takes whole, such as one in the top's
+# port column, which is narrower than a group, goes in two halves in
+# neighbouring rows; failing that, it takes the nearest whole run.
 set largest_move 0
+set split_groups 0
 foreach group $spare_left {
   lassign [lindex $spare_points $group] x y
-  set move [place_run [spare_group_cells $group] $x $y "spare group $group"]
+  set insts [spare_group_cells $group]
+  set widths [lmap inst $insts { [$inst getMaster] getWidth }]
+  set width [tcl::mathop::+ {*}$widths]
+  set half 0
+  set half_width 0
+  while {2 * ($half_width + [lindex $widths $half]) <= $width + [lindex $widths $half]} {
+    incr half_width [lindex $widths $half]
+    incr half
+  }
+  if {[free_run $x $y $width 2.0] eq "" && [free_run $x $y [expr {max($half_width, $width - $half_width)}] 2.0] ne ""} {
+    set move [place_run [lrange $insts 0 [expr {$half - 1}]] $x $y "spare group $group" LOCKED 2.0]
+    set move [expr {max($move, [place_run [lrange $insts $half end] $x [expr {$y + $row_pitch}] "spare group $group" LOCKED 4.0])}]
+    incr split_groups
+  } else {
+    set move [place_run $insts $x $y "spare group $group"]
+  }
   set largest_move [expr {max($largest_move, $move)}]
 }
-puts [format "place: %d spare groups on a %d by %d grid of %.2f by %.2f um, %d off their point, largest move %.2f um" \
-        $spare_groups $spare_columns $spare_rows [micron $spare_pitch_x] [micron $spare_pitch_y] \
-        [llength $spare_left] [micron $largest_move]]
+puts [format "place: %d spare groups, %d off their point, %d of them in two rows, largest move %.2f um" \
+        $spare_groups [llength $spare_left] $split_groups [micron $largest_move]]
 
 # ------------------------------------------------------------------------------
 # Revision cells
