@@ -479,7 +479,7 @@ proc place_revision_pairs {} {
       $gate setLocation [expr {[[$low getBBox] xMax]}] [[$low getBBox] yMin]
     }
     # The gate stays beside its pair through the later repairs.
-    $gate setPlacementStatus LOCKED
+    lappend ::kept_in_place $gate
   }
   puts "place: revision pairs beside their gates at [join $revision_moves {, }]"
 }

@@ -519,5 +519,12 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Cells that the level keeps where they are from here on, once legal
+if {[info exists kept_in_place]} {
+  foreach inst $kept_in_place {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 report_stage 3_place
 save_stage
