@@ -55,5 +55,8 @@ for cell in result.each_cell():
 
 if errors:
     sys.exit(1)
-result.write(arguments.out)
+# No time stamps, so that the same layout always gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(arguments.out, save_options)
 print(f"gds: wrote {arguments.out}")
