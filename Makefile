@@ -303,7 +303,8 @@ SPARE_MAP ?= doc/images/spares_$(LEVEL).svg
 
 picture: $(FINAL).def
 	$(call draw_layout,$(FINAL).def,$(PICTURE))
-	python3 flow/spare_map.py --def $(FINAL).def --lef $(SC_LEF) $(MACRO_LEFS) --out $(SPARE_MAP)
+	python3 flow/spare_map.py --def $(FINAL).def --lef $(SC_LEF) $(MACRO_LEFS) --out $(SPARE_MAP) \
+	  --fabric-groups $(if $(filter tile,$(LEVEL)),0,5)
 
 # ----------------------------------------------------------------------------
 # Flow and project checks

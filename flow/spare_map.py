@@ -9,8 +9,6 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
-parser.add_argument("--columns", type=int, default=10)
-parser.add_argument("--rows", type=int, default=10)
 parser.add_argument("--fabric-groups", type=int, default=5)
 parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
 parser.add_argument("--taken", help="list of the spare cells that a metal fix takes")
@@ -99,20 +97,17 @@ for cell in taken:
         sys.exit("spare_map.py: %s is no spare cell" % cell)
     taken_groups.add(int(match.group(1)))
 
-if len(groups) == 0 or len(revision) != 16:
+# The top carries the eight pairs of revision cells, the tile none.
+if len(groups) == 0 or len(revision) not in (0, 16):
     sys.exit("spare_map.py: found %d spare groups and %d revision cells" % (len(groups), len(revision)))
 
-# Grid points on the core that the rows span
+# Core that the rows span
 row_ys = sorted(set(row[1] for row in rows))
 row_height = (row_ys[1] - row_ys[0]) / units
 core_left = min(row[0] for row in rows) / units
 core_bottom = min(row[1] for row in rows) / units
 core_right = max(row[0] + row[2] * row[3] for row in rows) / units
 core_top = row_ys[-1] / units + row_height
-pitch_x = (core_right - core_left) / arguments.columns
-pitch_y = (core_top - core_bottom) / arguments.rows
-points = [(core_left + (column + 0.5) * pitch_x, core_bottom + (row + 0.5) * pitch_y)
-          for row in range(arguments.rows) for column in range(arguments.columns)]
 
 # Drawing, y up
 scale = arguments.scale
@@ -134,9 +129,6 @@ lines = [
 ]
 for name, outline in macros:
     lines.append(rect(outline, 'fill="#c8c8c8" stroke="#666666"'))
-for x, y in points:
-    cx, cy = x * scale, (height - y) * scale
-    lines.append('<path d="M%.1f %.1f h6 M%.1f %.1f v6" stroke="#555555" stroke-width="1"/>' % (cx - 3, cy, cx, cy - 3))
 for group, outlines in sorted(groups.items()):
     x0 = min(outline[0] for outline in outlines)
     y0 = min(outline[1] for outline in outlines)
@@ -149,16 +141,20 @@ for group, outlines in sorted(groups.items()):
     if group in taken_groups:
         lines.append('<text x="%.1f" y="%.1f" font-family="sans-serif" font-size="11" fill="#00a040">%d</text>' % (
             x1 * scale + 3, (height - y1) * scale + 4, group))
-x0 = min(outline[0] for outline in revision)
-y0 = min(outline[1] for outline in revision)
-x1 = max(outline[2] for outline in revision)
-y1 = max(outline[3] for outline in revision)
-lines.append(rect((x0 - 1.0, y0 - 1.0, x1 + 1.0, y1 + 1.0), 'fill="#d00000" stroke="none"'))
+if revision:
+    x0 = min(outline[0] for outline in revision)
+    y0 = min(outline[1] for outline in revision)
+    x1 = max(outline[2] for outline in revision)
+    y1 = max(outline[3] for outline in revision)
+    lines.append(rect((x0 - 1.0, y0 - 1.0, x1 + 1.0, y1 + 1.0), 'fill="#d00000" stroke="none"'))
 
 # Key
 key_x = width * scale + 10
-entries = [("#c8c8c8", "SRAM macro"), ("#1f5fbf", "spare group"), ("#e07000", "spare group, flop on hclk"),
-           ("#d00000", "revision cells"), ("#555555", "grid point")]
+entries = [("#c8c8c8", "macro"), ("#1f5fbf", "spare group")]
+if arguments.fabric_groups:
+    entries.append(("#e07000", "spare group, flop on hclk"))
+if revision:
+    entries.append(("#d00000", "revision cells"))
 if taken:
     entries.insert(3, ("#00a040", "group with cells taken"))
 for index, (colour, text) in enumerate(entries):
@@ -169,5 +165,5 @@ lines.append("</svg>")
 
 with open(arguments.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
-print("spare_map.py: %d groups, %d revision cells, %d grid points, %d cells taken in groups %s" % (
-    len(groups), len(revision), len(points), len(taken), sorted(taken_groups)))
+print("spare_map.py: %d groups, %d revision cells, %d cells taken in groups %s" % (
+    len(groups), len(revision), len(taken), sorted(taken_groups)))
