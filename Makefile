@@ -166,8 +166,8 @@ $(RESULTS)/1_synth.v $(RESULTS)/1_synth.sdc &: \
 #
 # A stage reruns when the content of its input checkpoint, its script, the
 # shared scripts under flow/ (every file there but the stage scripts, the
-# picture scripts and flow/view_common.tcl), the constraints or the kit
-# settings change. flow/view_common.tcl is an input of the views stage only,
+# picture scripts, flow/view_common.tcl and the other level's file), the
+# constraints or the kit settings change. flow/view_common.tcl is an input of the views stage only,
 # so that a change there reruns no stage before it. A stage fails unless its
 # script exits 0 and writes STAGE_OUTPUT.
 
@@ -175,7 +175,8 @@ LAYOUT_STAGES  := floorplan place cts route eco finish views
 VIEW_SCRIPTS   := flow/view_sdc.tcl flow/view_placement.tcl
 VIEW_SHARED    := flow/view_common.tcl
 STAGE_SCRIPTS  := $(foreach stage,$(LAYOUT_STAGES),flow/$(stage).tcl) $(VIEW_SCRIPTS)
-FLOW_SHARED    := $(filter-out $(STAGE_SCRIPTS) $(VIEW_SHARED) flow/picture.tcl flow/spare_map.py,$(wildcard flow/*))
+FLOW_SHARED    := $(filter-out $(STAGE_SCRIPTS) $(VIEW_SHARED) flow/picture.tcl flow/spare_map.py flow/level_%.tcl,$(wildcard flow/*)) \
+                  flow/level_$(LEVEL).tcl
 SETTINGS_layout = $(LAYOUT_SETTINGS)
 
 layout_inputs = $(call stamp,$(1) flow/$(2).tcl $(FLOW_SHARED) $(RESULTS)/1_synth.sdc $(SHIFT_SDC) $(BLOCK_VIEWS)) \

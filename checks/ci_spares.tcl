@@ -199,22 +199,22 @@ for {set group 0} {$group < $group_count} {incr group} {
 verdict $findings "$group_count spare groups of [dict size $spare_masters] cells, masters unchanged, placed and fixed"
 
 # ------------------------------------------------------------------------------
-# 2. Each group one run in one row
+# 2. Each group one run, in one row or in two neighbouring rows
 # ------------------------------------------------------------------------------
 
+# The flow splits a group into two runs in neighbouring rows only where its
+# point lies in a strip narrower than the group, the top's port column.
 set boxes [dict create]
 set findings {}
 foreach group $complete {
-  set rows {}
-  set width 0
+  set by_row [dict create]
   set x0 {}
   set x1 {}
   set y0 {}
   set y1 {}
   foreach inst [dict values [dict get $groups $group]] {
     set box [$inst getBBox]
-    lappend rows [$box yMin]
-    incr width [$box dx]
+    dict lappend by_row [$box yMin] $box
     lappend x0 [$box xMin]
     lappend x1 [$box xMax]
     lappend y0 [$box yMin]
@@ -223,19 +223,34 @@ foreach group $complete {
   set box [list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::min {*}$y0] \
              [tcl::mathfunc::max {*}$x1] [tcl::mathfunc::max {*}$y1]]
   dict set boxes $group $box
-  set rows [lsort -unique $rows]
-  set span [micron [expr {[lindex $box 2] - [lindex $box 0]}]]
-  if {[llength $rows] != 1} {
+  set rows [lsort -integer [dict keys $by_row]]
+  if {[llength $rows] > 2} {
     lappend findings "spare\[$group\] spreads over [llength $rows] rows"
-  } elseif {$span > [micron $width] + $run_slack} {
-    lappend findings [format "spare\[%d\] spans %.3f um for %.3f um of cells" $group $span [micron $width]]
+    continue
+  }
+  if {[llength $rows] == 2} {
+    set row_height [[lindex [dict get $by_row [lindex $rows 0]] 0] dy]
+    if {[lindex $rows 1] - [lindex $rows 0] != $row_height} {
+      lappend findings "spare\[$group\] lies in two rows that are not neighbours"
+      continue
+    }
+  }
+  foreach row $rows {
+    set cells [dict get $by_row $row]
+    set width [tcl::mathop::+ {*}[lmap cell $cells { $cell dx }]]
+    set left [tcl::mathfunc::min {*}[lmap cell $cells { $cell xMin }]]
+    set right [tcl::mathfunc::max {*}[lmap cell $cells { $cell xMax }]]
+    set span [micron [expr {$right - $left}]]
+    if {$span > [micron $width] + $run_slack} {
+      lappend findings [format "spare\[%d\] spans %.3f um for %.3f um of cells in one row" $group $span [micron $width]]
+    }
   }
 }
 if {$complete eq ""} {
   lappend findings "no whole group to measure"
 }
 set widths [lmap box [dict values $boxes] { micron [expr {[lindex $box 2] - [lindex $box 0]}] }]
-verdict $findings "every group one run in one row" \
+verdict $findings "every group one run in one row or two neighbouring rows" \
   [format "%.3f to %.3f um wide" [tcl::mathfunc::min {*}$widths Inf] [tcl::mathfunc::max {*}$widths 0]]
 
 # ------------------------------------------------------------------------------

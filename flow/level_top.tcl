@@ -263,8 +263,9 @@ proc add_block_grids {} {
 # Spare grid
 # ------------------------------------------------------------------------------
 
-# The top's own cell area is the port column, the capture logic, the spine,
-# the two channels and the north and south bands. Each region is divided
+# The top's own cell area is the port column, the rows above and below the
+# capture column, the capture logic, the spine, the two channels and the
+# north and south bands. Each region is divided
 # into cells whose half-width and half-height add up to the reach at most,
 # and one group goes to the centre of each cell. The groups with a flop on
 # hclk take the south band's points nearest the bus pins.
@@ -301,13 +302,16 @@ proc top_regions {} {
   lassign [apply $box_of [lindex $tiles 2]] a2_left a2_bottom a2_right a2_top
   lassign [apply $box_of [lindex $tiles 3]] a3_left a3_bottom a3_right a3_top
   lassign [apply $box_of [lindex $tiles 4]] b0_left b0_bottom b0_right b0_top
-  lassign [apply $box_of [lindex $capture_banks 0]] capture_left capture_bottom capture_right capture_top
+  lassign [apply $box_of [lindex $capture_banks 0]] capture_left capture_bottom capture_right
+  set capture_top [micron [[[lindex $capture_banks end] getBBox] yMax]]
   set south_top    [expr {$a0_bottom - $halo}]
   set north_bottom [expr {$a3_top + $halo}]
   return [list \
     [list $left $bottom $right $south_top] \
     [list $left $north_bottom $right $top] \
     [list $left $south_top [expr {$capture_left - $halo}] $north_bottom] \
+    [list [expr {$capture_left - $halo}] $south_top [expr {$capture_right + $halo}] [expr {$capture_bottom - $halo}]] \
+    [list [expr {$capture_left - $halo}] [expr {$capture_top + $halo}] [expr {$capture_right + $halo}] $north_bottom] \
     [list [expr {$capture_right + $halo}] $south_top [expr {$a0_left - $halo}] $north_bottom] \
     [list [expr {$a0_right + $halo}] $south_top [expr {$b0_left - $halo}] $north_bottom] \
     [list $a1_left [expr {$a1_top + $halo}] $a1_right [expr {$a2_bottom - $halo}]] \

@@ -583,7 +583,7 @@ module dpd_adapter #(
 
   // The groups on the south band's row of the grid around the bus slave
   // come first, and each has one flop on the fabric clock.
-  localparam integer SPARE_GROUPS        = 81;
+  localparam integer SPARE_GROUPS        = 85;
   localparam integer SPARE_FABRIC_GROUPS = 5;
 
   genvar group;
