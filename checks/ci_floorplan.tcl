@@ -350,7 +350,7 @@ if {$level eq "tile"} {
                 $measured $cell_area $tile_copies $tile_cell_area $sram_area $area]
 }
 if {abs($measured - $utilization) > $utilization_margin} {
-  fail "$report, target $utilization +- $utilization_margin"
+  miss floorplan-$level-utilization "$report, target $utilization +- $utilization_margin"
 } else {
   pass $report
 }

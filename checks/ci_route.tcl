@@ -4,36 +4,15 @@
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(RESULTS_DIR)/5_route.odb"}]
 set drc_report [expr {[info exists ::env(CHECK_DRC)] ? $::env(CHECK_DRC) : "$::env(RESULTS_DIR)/reports/route/5_route_drc.rpt"}]
-set pending_file signoff/pending
 
 source [file join [file dirname [info script]] common common.tcl]
 
 set level [check_level]
 puts "check: $database at the $level level"
 
-foreach file [list $database $drc_report $pending_file] {
+foreach file [list $database $drc_report] {
   if {![file exists $file]} {
     error "ci_route: no $file"
-  }
-}
-
-# Misses that the pending list names under the project's own keys, which
-# name the level, as route-tile-setup
-set pending {}
-set handle [open $pending_file]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^(route-\S+)\s} $line -> key]} {
-    lappend pending $key
-  }
-}
-close $handle
-
-proc miss {key message} {
-  global pending
-  if {[lsearch -exact $pending $key] >= 0} {
-    puts "pending ($key): $message"
-  } else {
-    fail $message
   }
 }
 

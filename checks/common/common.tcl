@@ -100,6 +100,33 @@ proc pass {message} {
   puts "pass: $message"
 }
 
+# A miss that signoff/pending lists under the project's own key, a word
+# without a colon that names the check and the level (route-top-setup), is
+# printed and does not fail. A missing pending file fails.
+proc pending_keys {} {
+  set file signoff/pending
+  if {![file exists $file]} {
+    error "no $file"
+  }
+  set keys {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^([a-z]+-(tile|top)-[a-z_]+)\s} $line -> key]} {
+      lappend keys $key
+    }
+  }
+  close $handle
+  return $keys
+}
+
+proc miss {key message} {
+  if {[lsearch -exact [pending_keys] $key] >= 0} {
+    puts "pending ($key): $message"
+  } else {
+    fail $message
+  }
+}
+
 # One verdict line for a check: the rule with its figures, or the rule and
 # the first few findings under it
 proc verdict {findings rule {figures ""}} {
