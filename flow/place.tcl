@@ -453,7 +453,19 @@ foreach group $spare_left {
   }
   if {[free_run $x $y $width 2.0] eq "" && [free_run $x $y [expr {max($half_width, $width - $half_width)}] 2.0] ne ""} {
     set move [place_run [lrange $insts 0 [expr {$half - 1}]] $x $y "spare group $group" LOCKED 2.0]
-    set move [expr {max($move, [place_run [lrange $insts $half end] $x [expr {$y + $row_pitch}] "spare group $group" LOCKED 4.0])}]
+    set first_row [[lindex $insts 0] getLocation]
+    set second ""
+    foreach row_y [list [expr {[lindex $first_row 1] + $row_pitch}] [expr {[lindex $first_row 1] - $row_pitch}]] {
+      set site [free_run $x [expr {$row_y + $row_pitch / 2}] [expr {$width - $half_width}] 4.0]
+      if {$site ne "" && [lindex $site 1] == $row_y} {
+        set second $row_y
+        break
+      }
+    }
+    if {$second eq ""} {
+      error "no room in the rows beside the first half of spare group $group"
+    }
+    set move [expr {max($move, [place_run [lrange $insts $half end] $x [expr {$second + $row_pitch / 2}] "spare group $group" LOCKED 4.0])}]
     incr split_groups
   } else {
     set move [place_run $insts $x $y "spare group $group"]
