@@ -30,6 +30,11 @@ closed at 1474.56 MHz (678.168 ps) at the SS corner (0.63 V, 100 C), with
 hold also checked at FF. It keeps the function, the ports, the pin order and
 the pin sides of release 2.1 and reads ID 0xD9DA_0508.
 
+The first layouts of release 3.0 changed several figures of its plan (runs
+R34 and R35). This specification gives release 3.0 as built. A figure of
+release 3.0 that was measured names its run, and a figure without a run is
+planned.
+
 Releases 1.0 to 2.1 have four lanes and are hardened flat as one level with
 the same 13 macros. Release 2.1 stays the signed-off four-lane product, and
 the parts of this specification marked for releases 2.0 and 2.1 describe
@@ -78,18 +83,20 @@ coefficient registers and the slope table all use c.
 
 Release 3.0 has the two levels listed in the following table. Each level has
 its own sign-off configuration, which includes the locked limits file of the
-same name. The cell figures are estimates until each level's first
-synthesis, and the cap of each level is twice its estimate.
+same name. The cap of each level is twice the estimate made before its
+first synthesis, which was 13,000 cells for the tile and 32,000 for the top
+without the tiles. The measured counts are those of each level's first
+synthesis (run R34) and of the tile's signed-off layout (run R35).
 
-=====  ====================  ===============================  ======  ==================  ======
-Level  Top module            Configuration                    Copies  Synthesized cells   Cap
-                                                                      (estimate)
-=====  ====================  ===============================  ======  ==================  ======
-Tile   ``dpd_lane_tile``,    ``signoff/dpd_lane_tile.toml``   8       13,000              26,000
-       no parameters
-Top    ``dpd_adapter``,      ``signoff/dpd_adapter_l8.toml``  1       32,000, tiles       64,000
-       LANES = 8                                                      excluded
-=====  ====================  ===============================  ======  ==================  ======
+=====  ====================  ===============================  ======  ===============  ==========  ======
+Level  Top module            Configuration                    Copies  Synthesized      Placed      Cap
+                                                                      cells (R34)      cells
+=====  ====================  ===============================  ======  ===============  ==========  ======
+Tile   ``dpd_lane_tile``,    ``signoff/dpd_lane_tile.toml``   8       11,291           12,960      26,000
+       no parameters                                                                   (R35)
+Top    ``dpd_adapter``,      ``signoff/dpd_adapter_l8.toml``  1       29,114, tiles    Not yet     64,000
+       LANES = 8                                                      excluded         recorded
+=====  ====================  ===============================  ======  ===============  ==========  ======
 
 The top instantiates the tile eight times in the generate block ``lane`` as
 ``u_tile``, with no parameter override, so one layout serves every copy and
@@ -111,14 +118,16 @@ levels have the modes ``func`` and ``shift``.
 Releases 2.0, 2.1 and 3.0 are listed in the following table. The interface
 description (section 3.1) lists the ID of every release.
 
-=======  =====  ========================================  ===========  =================
+=======  =====  ========================================  ===========  ======================
 Release  Lanes  Implementation                            ID           State
-=======  =====  ========================================  ===========  =================
+=======  =====  ========================================  ===========  ======================
 2.0      4      Flat, base layers with spare cells        0xD9DA_0304  Signed off
 2.1      4      Flat, metal-only fix of release 2.0       0xD9DA_0404  Signed off, the
                                                                        four-lane product
-3.0      8      Lane tile and top, new base layers        0xD9DA_0508  Planned
-=======  =====  ========================================  ===========  =================
+3.0      8      Lane tile and top, new base layers        0xD9DA_0508  Tile signed off (run
+                                                                       R35), top routed and
+                                                                       not signed off
+=======  =====  ========================================  ===========  ======================
 
 Release 3.0 behaves as release 2.1. The fix of release 2.1 is a patch that
 make applies to a copy of the RTL, testbench, model and vectors of release
@@ -520,7 +529,7 @@ Module                   Function
 ``dpd_ahb_slave``        AHB-Lite slave and fabric half of the crossing
 ``dpd_revision``         Version field of the ID from eight tie pairs
 ``dpd_spare_group``      Spare cells for metal-only fixes (100 copies in releases
-                         2.0 and 2.1, 176 in release 3.0)
+                         2.0 and 2.1, 213 in release 3.0)
 Wrappers                 ``dpd_covariance_bank``, ``dpd_capture_bank``,
                          ``dpd_slope_table``, ``dpd_clock_gate``, ``dpd_sync``,
                          ``dpd_reset_sync``
@@ -584,31 +593,32 @@ gain unit's pipeline has a fixed length, so ``v_valid`` comes 23 cycles after
 the last pass-one slot, two cycles before a lane first uses v in stage 6 of
 pass-two slot 5. The sequencer never waits for v. The assertion
 ``v_in_time`` in the sequencer checks that arrival in every simulation of the
-RTL. The eight-lane sum of the lane terms is planned inside cycles 10 to 12,
-and the tile boundary of release 3.0 adds no register on the turnaround path
-(section 5.4). The turnaround therefore stays at 28 cycles at L = 8, and the
-sequencer's fixed offsets stay as they are.
+RTL. The eight-lane sum of the lane terms lies inside cycles 10 to 12, and
+the tile boundary of release 3.0 adds no register on the turnaround path
+(section 5.4). The turnaround therefore stays at 28 cycles at L = 8, which
+the bench measured in the tile's sign-off run (run R35), and the sequencer's
+fixed offsets stay as they are.
 
 A pass is 1024 / L slots, and the next update's first pass-one slot follows
 the last pass-two slot after 9 cycles. Counted from the first pass-one slot
 of one update to that of the next, the update interval is
 (1024 / L - 1) + 20 + (1024 / L - 1) + 9 cycles. The interval at each lane
-count is listed in the following table, with the time by which a pass-two
+count is listed in the following table, as planned by this count and as
+measured by the bench's workload run, with the time by which a pass-two
 write comes before the next pass-one read of the same entry.
 
-=====  ===========  ========================  ===================  ===================
-L      Slots a      Update interval (cycles)  Limit 2048 / L + 52  Entry rewritten
-       pass                                                        before its read
-=====  ===========  ========================  ===================  ===================
-8      128          127 + 20 + 127 + 9 = 283  308                  about 117 cycles
-4      256          255 + 20 + 255 + 9 = 539  564                  about 245 cycles
-=====  ===========  ========================  ===================  ===================
+=====  ========  ========================  ==========  ===========  ================
+L      Slots a   Planned interval          Measured    Limit        Entry rewritten
+       pass      (cycles)                  (cycles)    2048/L + 52  before its read
+=====  ========  ========================  ==========  ===========  ================
+8      128       127 + 20 + 127 + 9 = 283  289 (R35)   308          about 117 cycles
+4      256       255 + 20 + 255 + 9 = 539  540 (R30)   564          about 245 cycles
+=====  ========  ========================  ==========  ===========  ================
 
-The interval of 283 cycles at L = 8 is planned, and the workload run of the
-bench will measure it on the RTL of release 3.0 (run R32). At L = 4 the bench
-read 540 cycles against the 539 computed here (run R30). The coefficient
-update runs in the gain unit and the coefficient store during pass two, and
-the next a priori error during the next pass one.
+The measured figure at L = 8 comes from the tile's sign-off run, and the one
+at L = 4 from the sign-off run of release 2.1. The coefficient update runs
+in the gain unit and the coefficient store during pass two, and the next a
+priori error during the next pass one.
 
 5.3 Unit Interfaces
 -------------------
@@ -798,7 +808,8 @@ step 10) already ends with no cycle to spare in the gain unit's fixed
 pipeline (section 5.2), and the turnaround of 28 cycles rests on it. The
 registers at the pins are placed there by script, apart from the lane's
 bit-ordered columns, so that no input register lies deep inside the tile
-(section 7.3).
+(section 7.3). On the tile's layout these are 182 registers at the east
+edge's pins (run R35).
 
 5.5 Timing Between the Levels
 -----------------------------
@@ -819,10 +830,11 @@ Setup uncertainty  20 ps                                20 ps
 Top's share        400 ps, the tile's input delay.      400 ps, the tile's output delay.
                    Clock to output of the top's         Wire with its repeaters, the gain
                    register and up to about 100 um of   unit's enable and OR terms, and the
-                   repeated wire                        setup of the top's register
+                   repeated wire. 250 ps for            setup of the top's register
+                   ``seq_lane_enable``
 Tile's share       258 ps for the input gates and the   258 ps for the clock to output of
-                   setup of the tile's register         the tile's register and its output
-                                                        buffer
+                   setup of the tile's register.        the tile's register and its output
+                   408 ps for ``seq_lane_enable``       buffer
 Minimum delay      0 ps                                 0 ps
 =================  ===================================  ===================================
 
@@ -833,11 +845,21 @@ tile's insertion delay is not in them. In shift mode every tile port has
 3.0 ns at most and 0 ns at least, as the top's ports have. Every tile port
 has the driver ``BUFx2_ASAP7_75t_R`` and a load of 4 fF.
 
+The lane enable ``seq_lane_enable`` drives the enable of the lane's clock
+gate, which stands at the root of the tile's clock tree, about 180 to 210 ps
+ahead of the registers' mean arrival, and needs 59 ps of setup at SS. With
+the 400 ps budget and a tree of RVT buffers the enable missed by 35 to 41 ps
+on the first tile (run R34). The tile's tree is therefore built of SLVT
+buffers, which bring the gate nearer to the registers' mean arrival, and the
+top's share of the enable's path is 250 ps.
+
 The broadcast operand and v leave the spine from one register each and reach
 the input registers of the eight tiles in one cycle, over at most about
 100 um, with repeaters on the top's side. The project's flat timing script
 (section 10) times every path between the levels on the final netlists and
-parasitics of both levels, and so shows whether the split holds.
+parasitics of both levels, the tile's once per copy. On the final layouts
+of run R35 it found every endpoint constrained, a worst setup slack of
++1.8 ps at SS and a worst hold slack of +8.0 ps at FF, so the split holds.
 
 6 Memories
 ==========
@@ -878,93 +900,136 @@ the tile, each with a halo of 1 um.
 7.1 Outline
 -----------
 
-The die is a rectangle of 1.4 to 1 with the west edge long. It is sized for
-64% overall utilization, which counts the cell area of both levels (the top's
+The die is a rectangle of 1.4 to 1 with the west edge long. Its target is 64%
+overall utilization, which counts the cell area of both levels (the top's
 cells and eight times the tile's) and the 5,124 um2 of the 13 macros against
-the die area. From the area of run R01, the first estimate of the die is
-about 175 by 246 um (about 43,050 um2), which leaves about 22,400 um2 for the
-standard cells of both levels. The outline is set from the first layouts of
-both levels and fixed at the RTL freeze of release 3.0, when it joins the
+the die area. The plan estimated the die from the area of run R01 at about
+175 by 246 um, with tiles of 62 by 52 um at about 70% utilization of their
+own. The first layouts gave the tile a larger outline (run R34), and the die
+now follows from the tile's width. The outline of run R35 is listed in the
+following table against the plan.
+
+=====================  ============================  ==================================
+Item                   Planned                       As built (R35)
+=====================  ============================  ==================================
+Die                    About 175 by 246 um           180.414 by 252.450 um
+Core                   About 173 by 244 um           927 rows of 3,301 sites, 178.254
+                                                     by 250.290 um, inset 1.08 um from
+                                                     every edge
+Overall utilization    64%                           60.4%
+Tile                   62 by 52 um                   64.8 by 49.41 um, 175 rows of
+                                                     1,160 sites
+Tile utilization       About 70%                     75% target of the flow, 73.7% at
+                                                     the tile's sign-off
+North and south bands  About 28 um together, with    20.3 um each
+                       any channel
+=====================  ============================  ==================================
+
+The die's width is the sum of the regions listed in the following table,
+from west to east, rounded up to whole sites, and its height is 1.4 times
+its width. The capture banks are 16.72 um wide and the tiles 64.8 um.
+
+================================  ============  =============
+Region                            Planned (um)  As built (um)
+================================  ============  =============
+West port column                  3.9           3.9
+Capture banks with their halos    18.7          18.72
+Capture logic                     6.0           8.0
+Tile column A with its halos      65.1          66.8
+Spine                             14.0          14.0
+Tile column B with its halos      65.1          66.8
+Core margins, rounding to sites   2.2           2.194
+Die                               175.0         180.414
+================================  ============  =============
+
+The capture logic's strip grew to 8 um because it must hold the run of
+cells of one spare group (6.4 um). The tile grew for the height of the
+bands (run R34). At 62 um and 70% the tile came out 55.1 um high, and four
+tiles in a column left bands of 3.7 um in a die of 1.4 to 1. At 64.8 um and
+70% the bands were 13.3 um, and the coefficient store overflowed the north
+band's horizontal tracks, with an overflow of 14,914 after repair at global
+route. At 75% the tile is 49.41 um high.
+
+The core's height is shared out from south to north as listed in the
+following table, alike in both tile columns.
+
+=========================================  ===========
+Region                                     Height (um)
+=========================================  ===========
+South band, with the tiles' halo           20.325
+Tiles 0 and 1 (4 and 5), 2 um apart        100.820
+Channel with the halos beside it           8.000
+Tiles 2 and 3 (6 and 7), 2 um apart        100.820
+North band, with the tiles' halo           20.325
+Core                                       250.290
+=========================================  ===========
+
+On this outline the overall utilization is 60.4% (run R35) against the
+target of 64%. The miss is open and is listed in ``signoff/pending`` as
+``floorplan-top-utilization``. The target would need tiles of about 62 um,
+and four such tiles at 75% would leave bands of about 12 um, less than the
+13.3 um in which the coefficient store overflowed. The outline is fixed at
+the RTL freeze of release 3.0 with this figure open, and it then joins the
 top's limits.
-
-The die's width is shared out from west to east as listed in the following
-table. The two tile columns take what the other regions leave,
-175 - 44.8 = 130.2 um.
-
-=================================  ==========
-Region                             Width (um)
-=================================  ==========
-West port column                   3.9
-Capture banks with their halos     18.7
-Capture logic                      6.0
-Tile column A with its halos       65.1
-Spine                              14.0
-Tile column B with its halos       65.1
-Core margins, west and east        2.2
-Die                                175.0
-=================================  ==========
-
-A tile with its 1 um halos is then at most 63.1 um wide. The first estimate
-of the tile is 62 by 52 um, its height following from its area at about 70%
-utilization. A tile 68 um wide would need a die 184.8 um wide, and a die of
-185 by 259 um is at 57.5% utilization against 64% (design review, section 8).
-Four tiles with their halos take 4 x (52 + 2) = 216 um of the core's
-243.8 um height, and the north and south bands share the remaining about
-28 um with any channel between two tiles. The tile's outline is set with the
-die's from the first layouts, with room for the supply tracks of section 7.5.
 
 7.2 Top Regions
 ---------------
 
 The regions of the top are listed in the following table, from west to east
-and then the two bands.
+and then the channels and the bands.
 
 ================  ================================================================
 Region            Contents
 ================  ================================================================
 West port column  cap and coef port registers in pin order, over the whole edge
-Capture column    Four capture banks in one column, pins east, with the capture
-                  logic
+Capture column    Four capture banks in one column, mirrored (MY) so that their
+                  pins face east, with the capture logic in a strip of 8 um east
+                  of them
 Tile column A     Tiles 0 to 3, R0, bank at the tile's west edge, signal pins on
                   its east edge
 Spine             Basis generator, gain unit, sequencer
 Tile column B     Tiles 4 to 7, MY, bank at the die's east side, signal pins
                   facing the spine
+Channels          6 um between the second and third tile of each column, which
+                  is between tiles 1 and 2 and between tiles 5 and 6
 North band        Coefficient store, drift predictor, slope table
 South band        Register bus slave, registers, revision cells, south port
                   registers
 ================  ================================================================
 
-The top places the west port registers in pin order before global placement,
-and the slice check holds them within 1 um of their sites. The broadcast
-operand and v reach the eight tiles from the spine as section 5.5 states.
+The slope table lies at the north edge over the spine, east of the spine's
+centre (section 7.5). The top places the west port registers in pin order
+before global placement, and the slice check holds them within 1 um of their
+sites. The broadcast operand and v reach the eight tiles from the spine as
+section 5.5 states.
 
 The top routes signals on M1 to M7 and crosses a tile only on M7, which runs
 north to south, so no net of the top crosses a tile column from west to east.
 The about 105 nets between the capture unit and the spine (the capture read
 requests, the reference and observation samples and the half status of
-section 5.3) therefore run through a channel left between two tiles of column
-A or through the north or south band. Such a route is about 270 um long,
-against about 80 um straight across. Each of these nets is driven from a
-register, and its route with its repeaters is counted in the period of its
-path together with any logic in front of the receiving register. That is the
-678.168 ps period less the 20 ps setup uncertainty, the clock to output of
-the launching register and the setup of the receiving one. The first placed
-layout of the top chooses between the channel and a band and shows the slack
-of these paths.
+section 5.3) therefore run through the channel between tiles 1 and 2 of
+column A or through the north or south band. The lengths of these routes
+were not measured. The plan put such a route at about 270 um, against about
+80 um straight across. Each of these nets is driven from a register, and its
+route with its repeaters is counted in the period of its path together with
+any logic in front of the receiving register. The top's final layout and
+the flat timing of run R35 meet setup on every path, these included
+(section 5.5).
 
 7.3 Tile Floorplan
 ------------------
 
-The tile is hardened in the orientation R0, with its covariance bank at its
-west edge and its pins on its east edge, which faces the spine in column A.
-Tiles 4 to 7 are placed mirrored about the y axis (MY), so that their banks
-lie at the die's east side and their pins face the spine as well. The pins
-are in bit order along the edge, next to the input and output registers that
-section 5.4 places at the pins. The lane's bank-port, pipeline and accumulator
-registers are placed by script as bit-ordered columns facing the bank's data
-pins before global placement, and the logic is placed around them. The slice
-check holds every such register within 1 um of its site, at both levels.
+The tile is hardened in the orientation R0 on the outline of section 7.1.
+Its covariance bank stands at its west edge, mirrored so that the bank's
+pins face east into the tile, and its signal pins are on its east edge,
+which faces the spine in column A. Tiles 4 to 7 are placed mirrored about the
+y axis (MY), so that their banks lie at the die's east side and their pins
+face the spine as well. The pins are in bit order along the edge, next to
+the input and output registers that section 5.4 places at the pins. The
+lane's bank-port, pipeline and accumulator registers are placed by script as
+bit-ordered columns facing the bank's data pins before global placement,
+and the logic is placed around them. The slice check holds every such
+register within 1 um of its site, at both levels.
 
 The tile routes its signals on M1 to M6. Its grid has M1 and M2 rails and M5
 and M6 straps, and its supply pins are its M6 straps. M7 is left to the top.
@@ -972,20 +1037,36 @@ and M6 straps, and its supply pins are its M6 straps. M7 is left to the top.
 7.4 Clock Tree
 --------------
 
-The tile builds its own ``clk_core`` tree from its clock pin. The top's tree
-drives the eight tile clock pins and the top's own sinks, and treats each
-tile clock pin as a sink with the tile's measured insertion delay, so that
-the flops of the tiles and of the top are balanced. The project's own
-scripts measure the skew and the insertion delay between the levels on the
-flat view (section 10).
+The tile builds its own ``clk_core`` tree from its clock pin, of SLVT
+buffers (section 5.5). The top's tree, of RVT buffers, drives the eight tile
+clock pins and the top's own sinks, and treats each tile clock pin as a sink
+with the tile's measured insertion delay, so that the flops of the tiles and
+of the top are balanced. The project's own scripts measure the skew and the
+insertion delay between the levels on the flat view (section 10). In the
+flat timing of run R35 the tiles' flops see the clock 2.0 ps before the
+top's flops at SS and 4.2 ps after them at FF, and the top's port registers
+lie within -13.6 to +11.3 ps of the mean arrival at SS, against 5% of the
+period (33.9 ps).
 
 7.5 Power Grid and IR Drop
 --------------------------
 
+The tile's grid is given in section 7.3. The bank's supply pins are M4
+stripes, and the bank's M5 straps take them up to the core's M6 straps,
+which run on over the bank. On the first tile the bank had M6 straps of its
+own, which found no M7 to join inside the tile, so its supply pins were cut
+off (run R34).
+
 Over its own area the top has M1 and M2 rails and M5 and M6 straps, and the
-supply pins of its macros are M4 stripes reached by the M5 straps. M7 straps
-run over the whole die, connect to the tiles' M6 supply pins and to the top's
-own M6 straps, and are the block's supply pins. M8 and M9 stay the chip's.
+supply pins of its macros are M4 stripes reached by M5 straps. The top's M7
+straps run over the whole die, on over the tiles, and are the block's supply
+pins. The grid of the tiles only joins their M6 supply pins to those straps,
+because a grid of the tiles' own cut the M7 straps over them on the first
+top (run R34). A via array that lies inside another one is removed, because
+two nested arrays broke the V6 spacing 56 times where the slope table's halo
+cut the top's M6 straps (run R34). The slope table stands east of the
+spine's centre, so that its halo ends between two M7 straps. M8 and M9 stay
+the chip's.
 
 The static IR-drop limit of 3% per rail is shared out between the levels,
 because their drops add. A cell in a tile sees the top's drop from the
@@ -1005,10 +1086,13 @@ Block  The block's M7 supply pins   Every cell and macro             3%
 
 The grid of releases 2.0 and 2.1 reads 1.26% on VDD and 1.44% on VSS with
 ideal M7 straps (run R26, estimates), and most of that drop lies between M6
-and the rails, which is the part that the tile's grid carries. The tile is at
-least as dense as the lanes of release 2.1. The tile's grid is therefore made
-stiffer where its first placed layout reads over about 1.2%, before its
-outline is fixed, and the outline allows for the tracks that this takes. The
+and the rails, which is the part that the tile's grid carries. The plan was
+therefore to make the tile's grid stiffer where its first layout read over
+about 1.2%. The first routed tile read 0.71% on VDD and 0.54% on VSS, and
+1.07% and 0.67% with the SLVT clock tree (run R34), so the grid was left as
+it was. The tile reads 0.42% in its sign-off run (run R35). No figure of the
+top's drop is recorded yet, so the top's share stays a planned limit. These
+figures rest on the typical-only views of the macros and are estimates. The
 tile's limits carry the 1.5 mW of its bank, and the top's those of the
 capture banks and the slope table.
 
@@ -1067,15 +1151,28 @@ scan ports exist in the RTL with the outputs tied low, so the RTL and the
 netlist have the same ports.
 
 Release 3.0 keeps the 24 chains and stitches them in two levels. Each tile
-carries three segments of equal length from its ``scan_in[i]`` to its
-``scan_out[i]``, stitched by the tile's own flow. Chain k of the block
-(k = 0 to 23) runs from ``scan_in[k]`` through segment k mod 3 of tile
-k div 3 (``lane[k div 3].u_tile``), then through one segment of the top's own
-flops to ``scan_out[k]``. The top balances its segments so that the whole
-chains stay within 2% of each other. A chain that changes clock domain does
-so once, through a lockup latch at the top. The spare flops of both levels
-are in no chain, and the scan shift simulation runs through every whole
-chain of the flat netlist.
+carries three segments of 602 flops each (1,806 in the tile) from its
+``scan_in[i]`` to its ``scan_out[i]``, stitched by the tile's own flow.
+Chain k of the block (k = 0 to 23) starts at ``scan_in[k]`` and ends at
+``scan_out[k]`` on the south edge. In its middle it takes segment k mod 3 of
+tile k div 3 (``lane[k div 3].u_tile``), between the two flops of the top
+that lie nearest the tile's scan pins. The top balances its part of each
+chain, and the whole chains hold 944 and 945 flops (run R35), within 2% of
+each other. A chain that changes clock domain does so once, through a
+lockup latch at the top. The spare flops of both levels are in no chain, and
+the scan shift simulation runs through every whole chain of the flat
+netlist.
+
+The plan started each chain inside its tile, fed straight from the scan pin.
+In functional mode the scan ports keep their budget of 370 ps, and over the
+200 um of wire from the south edge those paths missed it by 215 ps (run
+R34). Each chain therefore reaches its tile segment through the top's flops
+nearest the tile's scan pins.
+
+The RTL ties the tiles' scan inputs low, and the flow stitches them. When
+the top's netlist is compared with the RTL, the sign-off configuration holds
+the tiles' scan inputs low, and the project's own equivalence check does the
+same.
 
 9 Spare Cells and Revision Field
 ================================
@@ -1279,27 +1376,34 @@ expects version 0x04.
 -------------------------------------------
 
 Release 3.0 carries spare groups of section 9.1 at both levels, listed in
-the following table. Each level places its groups on its own grid by the
-rules of sections 9.2 and 9.3, so that every point of that level's
-standard-cell area lies within 15 um of a whole group.
+the following table. Each level places its groups by the rules of sections
+9.2 and 9.3, so that every point of that level's standard-cell area lies
+within 15 um of a whole group.
 
 =====  ==============================  ==========  =================================
 Level  Instances                       Groups      Flops
 =====  ==============================  ==========  =================================
 Tile   ``spare[G].u_group``,           16 a copy,  Both on ``clk_core`` in every
        G = 0 to 15                     128 in all  group
-Top    ``spare[G].u_group``,           48          ``u_dff_1`` on ``clk_fabric`` in
-       G = 0 to 47                                 groups 0 to 4, which lie nearest
-                                                   the register bus pins, every
-                                                   other flop on ``clk_core``
+Top    ``spare[G].u_group``,           85          ``u_dff_1`` on ``clk_fabric`` in
+       G = 0 to 84                                 groups 0 to 4, which lie in the
+                                                   south band nearest the register
+                                                   bus pins, every other flop on
+                                                   ``clk_core``
 =====  ==============================  ==========  =================================
 
-The block then holds 176 groups. The tile's grid covers the tile's cell area
-and the top's grid the top's own cell area, outside the tiles and their
-halos. One layout serves all eight tiles, so a metal-only fix inside the tile
-changes every copy. The eight revision pairs stay in the top's south band
-beside the ID read gates. The spare check runs on each level, and the
-revision check on the top, which holds the revision cells.
+The block then holds 8 x 16 + 85 = 213 groups, against the 176 of the plan,
+which had 48 at the top. The tile's groups lie on a grid of 4 by 4 over its
+cell area, and the farthest point of that area lies 11.8 um from a group
+(run R35). The top's groups cover the top's own regions, outside the tiles
+and their halos: the port column, the rows above and below the capture
+column, the capture logic, the spine, both channels and both bands. The port
+column is 3.9 um wide, narrower than a group's run of 6.372 um, so each
+group there is split into two runs in neighbouring rows. One layout serves
+all eight tiles, so a metal-only fix inside the tile changes every copy. The
+eight revision pairs stay in the top's south band beside the ID read gates.
+The spare check runs on each level, and the revision check on the top, which
+holds the revision cells.
 
 10 Verification
 ===============
@@ -1384,8 +1488,9 @@ In release 3.0 the testbench, model and vectors of release 2.1 are folded
 into ``tb/``, ``model/`` and ``tests/``. The bench keeps every run of release
 2.1 and expects ID 0xD9DA_0508. Its workload run reads eight lanes from the
 ID and measures the update interval and the turnaround, against 308 and 28
-cycles. The tile is tested where it stands, by the top's bench, which reaches
-lane l's tile as ``dut.lane[l].u_tile``.
+cycles (section 5.2 gives the figures of run R35). The tile is tested where
+it stands, by the top's bench, which reaches lane l's tile as
+``dut.lane[l].u_tile``.
 
 The project's own checks under ``checks/`` cover the targets that sign-off
 does not measure: the scan shift through every chain on the final netlist, a
@@ -1406,31 +1511,54 @@ therefore reads each level's final netlist and parasitics, the tile's once
 per instance, and times the whole block at SS and FF in both modes with 5%
 OCV and the uncertainties of section 2. It fails on negative slack, an
 unconstrained endpoint or a missing file, and it reports the skew and the
-insertion delay at the port registers and between the levels.
+insertion delay at the port registers and between the levels. Its figures
+of run R35 are given in sections 5.5 and 7.4.
+
+The tile's sign-off run of release 3.0 (run R35) gave SIGNOFF PASS with 27
+checks and the figures in the following table. The power rests on the
+bank's typical-only view and is an estimate.
+
+=====================================  ======================
+Item                                   Tile, run R35
+=====================================  ======================
+Worst setup slack, SS                  +20.4 ps
+Worst hold slack                       +9.4 ps
+Placed cells                           12,960
+Power at TT, workload                  17.2 mW (estimate)
+=====================================  ======================
+
+No sign-off run of the top is recorded yet. On the outline of run R35 the
+top's final layout meets setup by 1.8 ps and hold by 9.0 ps with no routing
+violation. Its routed stage before the eco stage reads -4.5 ps of setup,
+which ``signoff/pending`` lists with the overall utilization of section 7.1.
 
 11 Budgets
 ==========
 
 The main budgets of release 3.0 are listed in the following table, with those
-of releases 2.0 and 2.1 where they differ.
+of releases 2.0 and 2.1 where they differ. The figures of release 3.0 that
+the first layouts changed are given as built, and the sections named give
+the plan and the measurements.
 
 =====================  ===========================================  ==========================
 Item                   Release 3.0                                  Releases 2.0 and 2.1
 =====================  ===========================================  ==========================
-Cells                  Tile 13,000 and top 32,000 synthesized       85,000 placed, about
-                       (estimates), capped at 26,000 and 64,000     11,500 um2 (estimate)
+Cells                  Capped at 26,000 synthesized in the tile     85,000 placed, about
+                       and 64,000 at the top (section 1.2)          11,500 um2 (estimate)
 Utilization            64% overall, cells of both levels and        64% of the core, cells
-                       macros                                       and macros
-Outline                About 175 by 246 um, tile 62 by 52 um        149.148 by 208.710 um
-                       (first estimates, fixed at RTL freeze)
+                       macros, open at 60.4% (section 7.1)          and macros
+Outline                180.414 by 252.450 um, tile 64.8 by          149.148 by 208.710 um
+                       49.41 um (section 7.1)
 SLVT share             at most 25% of cells
 Clock period           678.168 ps, 20 ps setup uncertainty, 5% OCV
-Tile port budgets      400 ps for the top, 258 ps for the tile
+Tile port budgets      400 ps for the top and 258 ps for the tile,
+                       250 ps and 408 ps for ``seq_lane_enable``
+                       (section 5.5)
 Macro power            1.5 mW per covariance bank, 1.8 mW per
                        capture bank, 0.5 mW for the slope table
 Static IR drop         1.5% in the tile and 1.5% at the top,        under 3% per rail
                        under 3% per rail in all
-Update interval        2048 / 8 + 52 = 308 cycles at most, 283      2048 / 4 + 52 = 564 cycles
-                       planned                                      at most
+Update interval        2048 / 8 + 52 = 308 cycles at most           2048 / 4 + 52 = 564 cycles
+                       (section 5.2)                                at most
 Turnaround             28 cycles at most
 =====================  ===========================================  ==========================
