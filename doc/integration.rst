@@ -19,25 +19,26 @@ and 92,161 placed standard cells (R26). Every release is closed at
 1474.56 MHz at the SS corner (0.63 V, 100 C), with hold also checked at FF
 (0.77 V, 0 C).
 
-The function is given in the DPD Adapter Block Specification and the ports
-and registers in the DPD Adapter Interface. This document gives what the
-chip needs to place, clock, reset, power, test and program the block.
-Release 3.0 is planned, and its figures here are planned figures or first
-estimates until its layouts exist. Until it is signed off, the views to use
-are those of release 2.1 (release runs R30), a fix of the drift
+The function is given in the DPD Adapter Block Specification and the ports and
+registers in the DPD Adapter Interface. This document gives what the chip
+needs to place, clock, reset, power, test and program the block. Release 3.0
+is in layout. Its tile was signed off in run R35, and its top is routed and
+not signed off. A figure of release 3.0 here that was measured names its run,
+and a figure without a run is planned. Until release 3.0 is signed off, the
+views to use are those of release 2.1 (release runs R30), a fix of the drift
 predictor's temperature reference made in the metal layers alone on the base
 layers of release 2.0 (run R29). Release 2.0 (the release commit 5dcfe97,
 release runs R27, layout of run R26) is a new set of base layers with the
-function of release 1.1, 100 groups of spare cells and eight pairs of
-revision cells, so that a later fix can be made in metal alone (section 9).
-Its ports, pins, pin order and outline equal those of release 1.1, and
-release 2.1 keeps every cell, the clock tree and the pins of release 2.0, as
-the sign-off command's frozen checks show, so each takes the place of the
-one before it in the chip. Both layouts gave SIGNOFF PASS. A figure marked
-R21 was measured on release 1.0 and still holds, R26 marks one measured on
-the layout of release 2.0, which release 2.1 keeps, and R29 one measured on
-the layout of release 2.1. Section 11 lists the revisions. Figures that
-involve the SRAM macros rest on their typical-only views and are estimates.
+function of release 1.1, 100 groups of spare cells and eight pairs of revision
+cells, so that a later fix can be made in metal alone (section 9). Its ports,
+pins, pin order and outline equal those of release 1.1, and release 2.1 keeps
+every cell, the clock tree and the pins of release 2.0, as the sign-off
+command's frozen checks show, so each takes the place of the one before it in
+the chip. Both layouts gave SIGNOFF PASS. A figure marked R21 was measured on
+release 1.0 and still holds, R26 marks one measured on the layout of release
+2.0, which release 2.1 keeps, and R29 one measured on the layout of release
+2.1. Section 11 lists the revisions. Figures that involve the SRAM macros rest
+on their typical-only views and are estimates.
 
 1 Hand-off Views
 ================
@@ -80,10 +81,10 @@ at the port registers and between the levels. A chip that times the block
 flat reads the same files in the same way.
 
 The block's ports, pin order and pin sides are those of release 2.1 (sections
-2.2 and 7), and so are its port budgets. The outline changes (section 2.1).
-Its first estimate is about 175 by 246 um, and it is fixed at the RTL freeze
-of release 3.0, so release 3.0 does not take the place of release 2.1 in the
-chip's floorplan without a change there. The static IR drop is shared
+2.2 and 7), and so are its port budgets. The outline grows to 180.414 by
+252.450 um (section 2.1), and it is fixed at the RTL freeze of release 3.0,
+so release 3.0 does not take the place of release 2.1 in the chip's
+floorplan without a change there. The static IR drop is shared
 between the levels, and section 5 gives the share that the chip sees.
 
 1.2 Release 2.1
@@ -199,20 +200,26 @@ A mirror about the x axis would reverse that order, and a mirror about the y
 axis would put the pins on the east edge. The north and east edges carry no
 pins.
 
-Release 3.0 has a larger outline, listed in the following table as first
-estimates. The outline is set from the first layouts of both levels and
-fixed at the RTL freeze of release 3.0, and this table then takes the fixed
-figures. The orientation and the rules above stay as they are.
+Release 3.0 has a larger outline, listed in the following table as the
+layout of run R35 has it. The first estimate of the plan was about 175 by
+246 um with tiles of 62 by 52 um, and the first layouts set the tiles wider
+and the die with them (DPD Adapter Block Specification, section 7.1). The
+outline is fixed at the RTL freeze of release 3.0. The orientation and the
+rules above stay as they are.
 
-============  ===================================================  ==============
+============  ===================================================  =============
 Item          Value                                                Source
-============  ===================================================  ==============
-Die           About 175 um wide, 246 um tall                       First estimate
-Aspect ratio  1.4, west edge long                                  Specification
-Utilization   64% overall, cells of both levels and macros         Specification
-Tiles         Eight of about 62 by 52 um, in two columns of four   First estimate
+============  ===================================================  =============
+Die           180.414 um wide, 252.450 um tall                     R35
+Die area      45,545.5 um2                                         R35
+Aspect ratio  1.399, west edge long                                R35
+Core          927 rows of 3,301 sites, 178.254 by 250.290 um,      R35
+              inset 1.08 um from every edge
+Utilization   60.4% overall, cells of both levels and macros,      R35
+              against 64%, open
+Tiles         Eight of 64.8 by 49.41 um, in two columns of four    R35
 Orientation   R0, unmirrored                                       Specification
-============  ===================================================  ==============
+============  ===================================================  =============
 
 2.2 Pins
 --------
@@ -249,8 +256,8 @@ The supply pins are the M7 straps of section 5. No signal pin or wire of the
 block lies on M8 or M9 (R26).
 
 Release 3.0 keeps the edge, group, layer and order of every pin. Its pin
-positions follow from the floorplan script on its own outline, and they are
-given here once that outline is fixed.
+positions follow from the floorplan script on the outline of section 2.1,
+and they are given here once that outline is fixed at the RTL freeze.
 
 2.3 Keep-outs
 -------------
@@ -302,11 +309,13 @@ mean at SS, against a limit of 5% of the period (33.9 ps), and those of
 ``clk_fabric`` within 1.7 ps (R26). The clock-pin slew inside the block is at
 most 24.0 ps at the typical corner (R26).
 
-In release 3.0 each tile builds its own tree from its clock pin, and the
-top's tree drives the eight tile clock pins with the top's own sinks,
-balancing the flops of both levels. The port budgets count from the same mean
-arrival as in release 2.1, and the flat timing script reports the spread of
-the port registers and the skew between the levels.
+In release 3.0 each tile builds its own tree of SLVT buffers from its clock
+pin, and the top's tree drives the eight tile clock pins with the top's own
+sinks, balancing the flops of both levels. The port budgets count from the
+same mean arrival as in release 2.1. In the flat timing of run R35 the port
+registers of ``clk_core`` lie within -13.6 to +11.3 ps of their mean at SS,
+and the tiles' flops see the clock 2.0 ps before the top's flops at SS and
+4.2 ps after them at FF.
 
 In scan shift the tester drives both clock ports at 10 ns (100 MHz) from one
 source. The two clocks keep their names and are timed as synchronous, from
@@ -416,8 +425,11 @@ the tiles' pins (DPD Adapter Block Specification, section 7.5). Each level's
 figure is computed with its supply pins held at the ideal supply. By these
 limits a cell in a tile may see up to 3% per rail below the block's M7
 straps, and the drop of the chip's grid down to the straps comes on top of
-it. The figures measured at both levels, and what they leave of 3% to the
-chip's grid, are given here from the first sign-off runs of release 3.0.
+it. The tile reads 0.42% in its sign-off run, and it draws 17.2 mW at TT on
+the bench's workload (run R35, both estimates). No figure of the top's drop
+is recorded yet, so what the two levels leave of 3% to the chip's grid is
+not yet known. The positions of the M7 straps on the outline of release 3.0
+are not yet listed here.
 
 6 Scan
 ======
@@ -451,11 +463,12 @@ patterns through every chain of the final netlist in simulation and prints
 the length and polarity of each. It passed on the layout of R26.
 
 Release 3.0 keeps the 24 chains, the scan ports and the shift mode. Chain k
-runs from ``scan_in[k]`` through one of the three segments of tile k div 3
-and then through a segment of the top's own flops to ``scan_out[k]``. The
-whole chains are held within 2% of each other, and a chain that changes
-clock domain does so once, through a lockup latch at the top. Their lengths
-and polarities are given here from the first layouts.
+starts at ``scan_in[k]`` and ends at ``scan_out[k]``, and in its middle it
+takes one of the three segments of tile k div 3, between the two flops of
+the top nearest the tile's scan pins. Each tile segment holds 602 flops,
+and the whole chains hold 944 and 945 flops (run R35), within 2% of each
+other. A chain that changes clock domain does so once, through a lockup
+latch at the top. The polarity of each chain is not yet listed here.
 
 The scan ports are ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and
 ``scan_out[23:0]``, at the east end of the south edge (section 2.2). The
@@ -573,8 +586,8 @@ B3, B5, B7  0 to 7    2, 4, 6        Scale the basis terms of orders 3, 5 and 7 
 UPDATES     1 to 505  505            Updates per half. 0 and values above 505 are taken as
                                      505. A half of U updates takes about U times 540 core
                                      cycles, 366 ns each (R21), so 505 updates take 185 us.
-                                     In release 3.0 an update is planned at 283 cycles
-                                     (192 ns), so 505 updates take about 97 us.
+                                     In release 3.0 an update takes 289 cycles (196 ns, R35)
+                                     against 283 planned, so 505 updates take about 99 us.
 ==========  ========  =============  =========================================================
 
 8.3 Order Shifts and Operating Range
@@ -662,12 +675,12 @@ COMMIT          18   A coefficient set was sent. COMMIT_COUNT counts the sets.
 -----------------------------------
 
 A drift step is requested by DRIFT in CMD, or by ``tdd_rx_strobe`` with
-DRIFT_AUTO set. It waits until the half in hand is finished, which takes up
-to 505 updates (185 us in release 2.1, about 97 us planned in release 3.0). It then moves every coefficient by its slope times
-the change of the temperature code from TEMP_REF, which holds the capture
-temperature of the last half taken or the code of the last drift step. It
-sets TEMP_REF to the present code and sends a coefficient set. A drift step
-needs neither ENABLE nor INITIALIZED.
+DRIFT_AUTO set. It waits until the half in hand is finished, which takes up to
+505 updates (185 us in release 2.1, about 99 us in release 3.0). It then moves
+every coefficient by its slope times the change of the temperature code from
+TEMP_REF, which holds the capture temperature of the last half taken or the
+code of the last drift step. It sets TEMP_REF to the present code and sends a
+coefficient set. A drift step needs neither ENABLE nor INITIALIZED.
 
 Every half that is full, or being filled, when the step starts holds samples
 of the old temperature, so the step discards it. A running capture stops and
@@ -704,11 +717,12 @@ Release 2.0 carries 100 groups of spare cells and takes the version field of
 ID from eight pairs of tie cells, so that a later fix of the function can be
 made in the metal layers alone. The DPD Adapter Block Specification, section
 9, gives the cells, the grid and the placement rules in full. Release 3.0
-carries the same kinds of groups at both levels, 16 in each tile on the
-tile's own grid and 48 at the top, 176 in all, and keeps the eight revision
-pairs in the top's south band (specification, section 9.7). Its version is
-0x05 (ID 0xD9DA_0508). One layout serves all eight tiles, so a metal-only
-fix inside the tile changes every copy.
+carries the same kinds of groups at both levels, 16 in each tile on a grid
+of 4 by 4 and 85 over the top's own regions, 213 in all, and keeps the eight
+revision pairs in the top's south band (specification, section 9.7). The
+five groups with a flop on ``clk_fabric`` lie in the top's south band. The
+version of release 3.0 is 0x05 (ID 0xD9DA_0508). One layout serves all
+eight tiles, so a metal-only fix inside the tile changes every copy.
 
 9.1 Spare Groups
 ----------------
@@ -914,6 +928,11 @@ The block has the following known limits:
   2.0's routed netlist. It stops if that structure is not found, so a
   change of synthesis or of the layout of release 2.0 needs the pins read
   again.
+* Release 3.0 stands at 60.4% overall utilization against the
+  specification's 64% (run R35), so its die is larger than the target
+  gives. Tiles narrow enough for 64% leave the top's north and south bands
+  too low for the coefficient store's routes (DPD Adapter Block
+  Specification, section 7.1). The miss is open.
 
 11 Revisions
 ============
@@ -949,14 +968,14 @@ Release  ID           Change for software                          Change for th
                       DPD Adapter Interface, section 4, gives the  equals that of 2.0. Worst setup +18.8 ps,
                       order of a TEMP_REF write against a step.    hold +8.2 ps (run R29)
                       ID version 0x04 (runs R29 and R30).
-3.0      0xD9DA_0508  Planned. Same function as release 2.1, with  New base layers in two levels, with the lane
-                      eight lanes. ID version 0x05, and the lane   tile placed eight times inside the top.
-                      field reads 8. An update is planned at 283   Ports, pin order, pin sides and port budgets
-                      core cycles in place of 540, so a half of    of 2.1, new outline (about 175 by 246 um as a
-                      505 updates takes about 97 us.               first estimate, fixed at RTL freeze). Every
-                                                                   view new, with the tile's views added. Static
-                                                                   IR drop shared as 1.5% in the tile and 1.5%
-                                                                   at the top
+3.0      0xD9DA_0508  In layout, with the tile signed off (run     New base layers in two levels, with the lane
+                      R35). Same function as release 2.1, with     tile placed eight times inside the top.
+                      eight lanes. ID version 0x05, and the lane   Ports, pin order, pin sides and port budgets
+                      field reads 8. An update takes 289 core      of 2.1, new outline of 180.414 by 252.450 um
+                      cycles in place of 540 (run R35), so a half  (run R35, fixed at RTL freeze). Every view
+                      of 505 updates takes about 99 us.            new, with the tile's views added. Static IR
+                                                                   drop shared as 1.5% in the tile and 1.5% at
+                                                                   the top
 =======  ===========  ===========================================  ==============================================
 
 A chip that was closed on the views of release 1.1 takes release 2.0 by
@@ -984,4 +1003,4 @@ Release 3.0 does not take the place of release 2.1 by a swap of views,
 because its outline is larger. A chip that takes it keeps the pins' edges,
 order and budgets and the programming of release 2.1, makes room for the new
 outline, and checks its timing and its supply grid again on the new views.
-Software reads eight lanes in ID and sees updates about twice as often.
+Software reads eight lanes in ID and sees updates nearly twice as often.
