@@ -358,20 +358,21 @@ the following table with the test or run that covers each.
 ====  ========  ==========================================  ====================================  ======================================
 No.   Severity  Failing case                                Fix                                   Covered by
 ====  ========  ==========================================  ====================================  ======================================
-1     High      Plan: tiles 68 um wide do not fit a 175 um  The tile's width is derived from the  The floorplan check at both levels
-                die. The port column (3.9 um), the capture  die's width, with a first estimate    on the first placed layouts, and the
-                banks with their halos (18.7), the capture  of 62 by 52 um. Four tiles take       utilization across the levels
-                logic (6), two tile columns with their      about 216 um of the core's height     measured at the RTL freeze of
-                halos (140), the spine (14) and the core    (specification, section 7.1).         release 3.0
-                margins (2.2) give 184.8 um, and a die
-                grown to 185 by 259 um is at 57.5%
-                utilization against 64%.
-2     High      Limits: a tile share of 1.0% of the static  The share is 1.5% in the tile and     The IR-drop check of the tile's first
-                IR drop is below what the grid of releases  1.5% at the top. The tile's grid is   sign-off run, and that of the top
-                2.0 and 2.1 reads between M6 and the rails  made stiffer where its first placed
-                (1.26% and 1.44% with ideal M7 straps, run  layout reads over about 1.2%, before
-                R26), and the tile is at least as dense as  its outline is fixed (specification,
-                the lanes of release 2.1.                   section 7.5).
+1     High      Plan: tiles 68 um wide do not fit a 175 um  The tile's width is derived from the  The floorplan check at both levels.
+                die. The port column (3.9 um), the capture  die's width, with a first estimate    The first layouts set the tile at
+                banks with their halos (18.7), the capture  of 62 by 52 um. Four tiles take       64.8 by 49.41 um and the die at
+                logic (6), two tile columns with their      about 216 um of the core's height     180.414 by 252.450 um, for bands
+                halos (140), the spine (14) and the core    (specification, section 7.1).         high enough for the coefficient
+                margins (2.2) give 184.8 um, and a die                                            store (runs R34 and R35). The
+                grown to 185 by 259 um is at 57.5%                                                overall utilization of 60.4%
+                utilization against 64%.                                                          against 64% is open in
+                                                                                                  ``signoff/pending``.
+2     High      Limits: a tile share of 1.0% of the static  The share is 1.5% in the tile and     The IR-drop check of the tile's
+                IR drop is below what the grid of releases  1.5% at the top. The tile's grid is   sign-off run, which read 0.42% (run
+                2.0 and 2.1 reads between M6 and the rails  made stiffer where its first placed   R35). The first routed tile read
+                (1.26% and 1.44% with ideal M7 straps, run  layout reads over about 1.2%, before  1.07% at most (run R34), so the grid
+                R26), and the tile is at least as dense as  its outline is fixed (specification,  was not made stiffer. The top's
+                the lanes of release 2.1.                   section 7.5).                         figure is not yet recorded.
 3     Medium    Plan: with no corners listed, the sign-off  The tile's Liberty is written at SS,  The top's timing checks in its first
                 command times the top at SS, TT and FF. A   TT and FF, one corner per session,    sign-off run
                 tile view at SS and FF alone leaves the TT  and all three are given to the top
@@ -381,22 +382,46 @@ No.   Severity  Failing case                                Fix                 
 ====  ========  ==========================================  ====================================  ======================================
 
 Three cases were also named without a worked failure. Each was taken into
-the specification as a rule, and the first layouts make the check given
+the specification as a rule, and what the first layouts showed is given
 with it.
 
 * The top crosses a tile only on M7, which runs north to south, so the
   about 105 nets between the capture column and the spine must run through
   a channel between two tiles or through a band, about 270 um in place of
   80. The specification asks for a channel or a band and counts the route in
-  the period of those paths (section 7.2). The first placed layout of the
-  top shows which of the two the nets take and the slack of their paths.
+  the period of those paths (section 7.2). On the layout of run R35 these
+  nets run through the channel between tiles 1 and 2 of column A or through
+  the bands. The lengths of their routes were not measured. The top's final
+  layout and the flat timing meet setup on every path, these included.
 * The tile's input registers could end up about 55 um inside the tile if
   the slice script placed them with the lane's bit-ordered columns. The
-  specification places them at the tile's pins (section 5.4). The first
-  placed tile shows the distance of each input register from its pin.
+  specification places them at the tile's pins (section 5.4). On the tile's
+  layout the script places the 182 boundary registers at the east edge's
+  pins, and the slice check holds them to their sites (run R35).
 * A register added on ``lane_g``, ``lane_alpha``, ``lane_row_valid`` or v
   would break the turnaround, since the scan of M and hshift over the eight
   lanes ends with no cycle to spare. The specification forbids it (section
-  5.4). The first tile netlist shows each of these paths with the lane's
-  own register alone at the tile's pin, and the bench's turnaround of 28
-  cycles and the assertion ``v_in_time`` confirm it.
+  5.4). No register was added on these paths, and the bench measures the
+  turnaround at 28 cycles (run R35).
+
+The first layouts then changed the plan in the places listed in the
+following table (runs R34 and R35). The specification gives each change as
+built.
+
+===============================  ===============================================  =============
+Item                             Change                                           Specification
+===============================  ===============================================  =============
+Tile outline                     64.8 by 49.41 um at 75% in place of 62 by 52 um  Section 7.1
+                                 at 70%, and the die 180.414 by 252.450 um
+Lane enable budget               250 ps at the top for ``seq_lane_enable`` in     Section 5.5
+                                 place of 400 ps, with the tile's tree in SLVT
+                                 buffers
+Scan chains                      Each chain reaches its tile segment through the  Section 8
+                                 top's flops, in place of starting inside the
+                                 tile
+Spare groups                     85 at the top in place of 48                     Section 9.7
+Power grid                       The bank's grid stops at M5 straps under the     Section 7.5
+                                 tile's M6 straps, and the grid of the tiles at
+                                 the top only joins their M6 pins to its M7
+                                 straps
+===============================  ===============================================  =============
