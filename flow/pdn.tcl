@@ -62,23 +62,41 @@ proc remove_nested_vias {} {
       continue
     }
     foreach wire [$net getSWires] {
-      set vias {}
+      # Vias by layer and by their centre's 1 um square, so that each is
+      # compared with those around it only
+      set buckets [dict create]
+      set square [expr {2 * [dbu 1.0]}]
       foreach box [$wire getWires] {
-        if {[$box isVia]} {
-          lappend vias $box
+        if {![$box isVia]} {
+          continue
         }
+        set column [expr {([$box xMin] + [$box xMax]) / $square}]
+        set row [expr {([$box yMin] + [$box yMax]) / $square}]
+        dict lappend buckets [list [via_layer $box] $column $row] $box
       }
       set nested {}
-      foreach inner $vias {
-        foreach outer $vias {
-          if {$inner eq $outer || [via_layer $inner] ne [via_layer $outer]} {
-            continue
+      dict for {key boxes} $buckets {
+        lassign $key layer column row
+        set around {}
+        foreach dx {-1 0 1} {
+          foreach dy {-1 0 1} {
+            set near [list $layer [expr {$column + $dx}] [expr {$row + $dy}]]
+            if {[dict exists $buckets $near]} {
+              lappend around {*}[dict get $buckets $near]
+            }
           }
-          if {[$inner xMin] >= [$outer xMin] && [$inner xMax] <= [$outer xMax]
-              && [$inner yMin] >= [$outer yMin] && [$inner yMax] <= [$outer yMax]
-              && ([$inner getDX] < [$outer getDX] || [$inner getDY] < [$outer getDY])} {
-            lappend nested $inner
-            break
+        }
+        foreach inner $boxes {
+          foreach outer $around {
+            if {$inner eq $outer} {
+              continue
+            }
+            if {[$inner xMin] >= [$outer xMin] && [$inner xMax] <= [$outer xMax]
+                && [$inner yMin] >= [$outer yMin] && [$inner yMax] <= [$outer yMax]
+                && ([$inner getDX] < [$outer getDX] || [$inner getDY] < [$outer getDY])} {
+              lappend nested $inner
+              break
+            }
           }
         }
       }
