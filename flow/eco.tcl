@@ -15,6 +15,19 @@ set_wire_rc -clock -layer M5
 read_extraction before
 report_stage 6_eco_before
 
+# A routed layout that meets setup and hold on its extracted wires keeps
+# them. The repairs here are judged on global routes, and at the top a
+# round on a layout that met timing (+8.2 ps) left it at -14.0 ps once
+# routed again.
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+  puts "eco: setup and hold met on the routed wires, no repair"
+  report_stage 6_eco_after
+  save_stage
+  exit
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
