@@ -49,6 +49,7 @@ R28    d495027   bench of 2.1 (17)       n/a         n/a       n/a         n/a  
 R29    b97e9d8   2.1, sign-off (18)      +18.8       0.0       +8.2        n/a       0     92161   19163 (8)
 R30    448ebe9   2.1, sign-off (19)      +18.8       0.0       +8.2        n/a       0     92161   19163 (8)
 R31    c4b1d01   release 2.1 (20)        +18.8       0.0       +8.2        n/a       0     92161   19163 (8)
+R32    c2e997c   bench, L = 8 (21)       n/a         n/a       n/a         n/a       n/a   n/a     n/a
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
@@ -86,3 +87,6 @@ Notes on the table:
     ``--record``, and every project check on its layout.
 20. Release runs from clean clones: make signoff of releases 2.0 and 2.1,
     the release bars of 2.1 and CI.
+21. Release 3.0's testbench, model and vectors with the 2.1 fold, every
+    bench run on the eight-lane RTL, each lane's part in the workload run and
+    the model check.
