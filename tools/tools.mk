@@ -151,7 +151,8 @@ VIEWER := openroad
 
 # $(1) DEF, $(2) PNG
 define draw_layout
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(1)' PICTURE_PNG='$(2)' \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(1)' PICTURE_PNG='$(2)' PICTURE_LEFS='$(BLOCK_LEFS)' \
+	PICTURE_RESOLUTION='$(PICTURE_RESOLUTION)' \
 	$(VIEWER) -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/picture.log; exit 1; }
 	@test -s $(2) || { echo "flow/picture.tcl wrote no $(2)"; exit 1; }
