@@ -300,6 +300,8 @@ $(VIEWS)/$(DESIGN)_placement.tcl: $(call view_inputs,view_placement)
 # The layout picture of each level, and the map of the spare groups and
 # revision cells in the integration notes, from the final DEF
 PICTURE   ?= doc/images/layout_$(LEVEL).png
+# Microns a pixel, so that either picture stays small
+PICTURE_RESOLUTION ?= $(if $(filter tile,$(LEVEL)),0.1,0.25)
 SPARE_MAP ?= doc/images/spares_$(LEVEL).svg
 
 picture: $(FINAL).def

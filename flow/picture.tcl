@@ -10,6 +10,10 @@ foreach vt {R L SL} {
 foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram_32x46} {
   read_lef $platform_dir/lef/$macro.lef
 }
+# The tile's abstract, at the top
+foreach lef [expr {[info exists ::env(PICTURE_LEFS)] ? $::env(PICTURE_LEFS) : {}}] {
+  read_lef $lef
+}
 read_def $::env(PICTURE_DEF)
 
 set show_power   [expr {[info exists ::env(PICTURE_POWER)] && $::env(PICTURE_POWER)}]
