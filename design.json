@@ -81,7 +81,8 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeram_256x64",
-    "fakeram_32x46"
+    "fakeram_32x46",
+    "dpd_lane_tile"
   ],
   "platform": "asap7",
   "flow": {
