@@ -3,6 +3,7 @@
 # ==============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -18,11 +19,17 @@ parser.add_argument("--allow-empty", default="", help="cells that may stay empty
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
-# LEF paths are given whole, so the vias do not depend on the DEF's folder.
+# LEF paths are given whole, since the reader takes a relative one from the
+# DEF's folder and passes by a LEF that it does not find there: the tile's
+# abstract then had no size, and the mirrored tiles landed a tile's width
+# west of their places.
+for lef in arguments.lef:
+    if not os.path.exists(lef):
+        sys.exit("gds: no LEF " + lef)
 technology = db.Technology()
 technology.load(arguments.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = arguments.lef
+options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in arguments.lef]
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
