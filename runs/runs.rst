@@ -50,10 +50,17 @@ R29    b97e9d8   2.1, sign-off (18)      +18.8       0.0       +8.2        n/a  
 R30    448ebe9   2.1, sign-off (19)      +18.8       0.0       +8.2        n/a       0     92161   19163 (8)
 R31    c4b1d01   release 2.1 (20)        +18.8       0.0       +8.2        n/a       0     92161   19163 (8)
 R32    c2e997c   bench, L = 8 (21)       n/a         n/a       n/a         n/a       n/a   n/a     n/a
+R33    d24886b   release 2.1 rebuilt     n/a         n/a       n/a         n/a       n/a   n/a     n/a
+R34    1e51f58   3.0 first layouts (22)  +1.8        0.0       +9.0        n/a       0     n/a     n/a
+R35    c2e997c   3.0 tile, sign-off      +20.4       0.0       +9.4        n/a       0     12960   2166 (23)
+R35    8067460   3.0 top, sign-off (24)  +15.0       0.0       +8.8        n/a       0 (24)  46754   6883 (25)
+R35    08f90e7   3.0 flat timing (26)    +10.3       0.0       +9.2        n/a       n/a   n/a     n/a
+R36    58b609f   3.0 RTL freeze          n/a         n/a       n/a         n/a       n/a   n/a     n/a
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
-The RTL was frozen at commit 7299f74 with the outline of R06 (765 rows of
-2,722 sites). R14 is the first layout of the RTL as changed after the freeze
+The four-lane RTL was frozen at commit 7299f74 with the outline of R06 (765
+rows of 2,722 sites). The RTL of release 3.0 was frozen with the outline of
+R35 (record R36). R14 is the first layout of the RTL as changed after the freeze
 for the second review, on the same outline.
 
 Notes on the table:
@@ -90,3 +97,14 @@ Notes on the table:
 21. Release 3.0's testbench, model and vectors with the 2.1 fold, every
     bench run on the eight-lane RTL, each lane's part in the workload run and
     the model check.
+22. The first layouts of release 3.0 at each level. The figures are the
+    top's flow at its final stage on the outline that R35 uses, with 81
+    spare groups; the record gives the earlier outlines and their faults.
+23. The tile's cell area (1,885 um2) and its bank (281 um2).
+24. The top's first whole run: setup and hold passed at every corner, and
+    the router left no violation; the design, drc, lvs, power and ir checks
+    failed (record R35, section 2).
+25. The top's own cell area as the sign-off command counts it, without the
+    tiles and SRAMs.
+26. ``checks/flat/flat_timing.tcl`` on both levels' final netlists and
+    parasitics, the tile's read for each of its eight copies; hold at FF.
