@@ -265,10 +265,11 @@ proc add_block_grids {} {
 
 # The top's own cell area is the port column, the rows above and below the
 # capture column, the capture logic, the spine, the two channels and the
-# north and south bands. Each region is divided
-# into cells whose half-width and half-height add up to the reach at most,
-# and one group goes to the centre of each cell. The groups with a flop on
-# hclk take the south band's points nearest the bus pins.
+# north and south bands. Each region is divided into cells whose half-width
+# and half-height add up to the reach at most, and one group goes to the
+# centre of each cell. The groups with a flop on hclk take the south band's
+# points nearest the bus pins. The shared grid of the place stage is one
+# cell, whose point the regions replace.
 set spare_columns       1
 set spare_rows          1
 set spare_fabric_groups 5
