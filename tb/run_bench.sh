@@ -20,6 +20,7 @@ mkdir -p "$build_dir"
 python3 - "$build_dir" <<'EOF'
 import glob
 import json
+import os
 import sys
 
 folder = sys.argv[1]
@@ -27,7 +28,10 @@ with open("design.json") as handle:
     design = json.load(handle)
 bench = design["bench"]
 
-sources = design["files"] + [f"macros/{name}.v" for name in design["macros"]]
+# A hardened level among the macros is simulated as its RTL, which the
+# files already hold, so only macros with a model of their own are added.
+sources = design["files"] + [f"macros/{name}.v" for name in design["macros"]
+                             if os.path.exists(f"macros/{name}.v")]
 sources += sorted(glob.glob("macros/*_ASAP7_75t_R.v")) + bench["files"]
 with open(f"{folder}/sources.f", "w") as handle:
     handle.write("\n".join(sources) + "\n")
@@ -38,8 +42,12 @@ with open(f"{folder}/period.txt", "w") as handle:
 EOF
 
 # Build
+# At eight lanes the bench's main file is about 47 MB of C++, which the
+# compiler did not finish in 30 minutes with optimization, so it builds
+# without.
 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
   --build-jobs "$jobs" --top-module dpd_adapter_tb \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   -Mdir "$build_dir/obj" -o dpd_adapter_tb \
   -f "$build_dir/sources.f" > "$build_dir/build.log" 2>&1 \
   || { tail -n 20 "$build_dir/build.log"; exit 1; }
