@@ -120,12 +120,31 @@ once for each of the eight copies, with the top's constraints:
 The flat setup equals the top's own final figure, so the worst path lies in
 the top, and hold at FF is 0.4 ps above the top's sign-off figure.
 
-4 Make Signoff from a Clean Clone
+4 A Probe of the Top's Static Drop
+==================================
+
+Since the sign-off command's ir check stops at the top, a scratch script
+(not committed) ran the layout tool's grid analysis on the top's final
+layout, fed over every M7 strap, with each tile at the power of its own run
+(17.17 mW), the SRAMs at the specification's power and the top's cells at
+the timer's default activity at TT (275 mW in all). It read 79.1 mV on VDD
+and 79.3 mV on VSS, 11.3% of 0.70 V. The drop lies in the west: the capture
+logic's strip and the port column read 8 to 11%, the tiles 0.2%. The same
+script on the tile read 1.83% at 39.1 mW, where the sign-off command reads
+0.42% at 17.2 mW on the workload, so the probe reads high by about two times
+after scaling by power, and its default activity adds more. Even so the
+top's west strips are the weak part of its grid: the keep-outs of the
+capture banks and the tiles cut the core's M5 and M6 straps there, and the
+cells in the 8 um strip and the 3.9 um column hang on one M5 strap and short
+M6 pieces. The probe is no check and no figure of the table; the top's drop
+stays open with the ir check.
+
+5 Make Signoff from a Clean Clone
 =================================
 
 @CLEAN@
 
-5 Not Run
+6 Not Run
 =========
 
 The top's static IR drop (stopped by the locked limits), a chip-level trial
