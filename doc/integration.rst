@@ -22,8 +22,9 @@ and 92,161 placed standard cells (R26). Every release is closed at
 The function is given in the DPD Adapter Block Specification and the ports and
 registers in the DPD Adapter Interface. This document gives what the chip
 needs to place, clock, reset, power, test and program the block. Release 3.0
-is in layout. Its tile was signed off in run R35, and its top is routed and
-not signed off. A figure of release 3.0 here that was measured names its run,
+is in layout. Its tile was signed off in run R35, and its top's run in R35
+passed every check but power and IR drop, which its locked limits stop, so
+the top is not signed off. A figure of release 3.0 here that was measured names its run,
 and a figure without a run is planned. Until release 3.0 is signed off, the
 views to use are those of release 2.1 (release runs R30), a fix of the drift
 predictor's temperature reference made in the metal layers alone on the base

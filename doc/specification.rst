@@ -125,8 +125,8 @@ Release  Lanes  Implementation                            ID           State
 2.1      4      Flat, metal-only fix of release 2.0       0xD9DA_0404  Signed off, the
                                                                        four-lane product
 3.0      8      Lane tile and top, new base layers        0xD9DA_0508  Tile signed off (run
-                                                                       R35), top routed and
-                                                                       not signed off
+                                                                       R35), top open on
+                                                                       power and IR drop
 =======  =====  ========================================  ===========  ======================
 
 Release 3.0 behaves as release 2.1. The fix of release 2.1 is a patch that
@@ -1527,10 +1527,15 @@ Placed cells                           12,960
 Power at TT, workload                  17.2 mW (estimate)
 =====================================  ======================
 
-No sign-off run of the top is recorded yet. On the outline of run R35 the
-top's final layout meets setup by 1.8 ps and hold by 9.0 ps with no routing
-violation. Its routed stage before the eco stage reads -4.5 ps of setup,
-which ``signoff/pending`` lists with the overall utilization of section 7.1.
+The top's sign-off run (run R35, from a clean clone) passed 28 checks,
+setup by 15.0 ps and hold by 8.8 ps, DRC and LVS with the tiles' GDS, the
+frozen ports and pin order of release 2.1, and the check that the tile's own
+run passed on the same GDS and RTL. Its power and IR-drop checks did not
+run: the top's locked limits give a power to the covariance bank, which lies
+inside the tile, so the command finds no such macro at the top. Both stand
+open in ``signoff/pending``, and the run's verdict is SIGNOFF OPEN. The
+top's routed stage before the eco stage reads -0.8 ps of setup, which the
+pending list holds with the overall utilization of section 7.1.
 
 11 Budgets
 ==========
