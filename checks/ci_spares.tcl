@@ -102,8 +102,8 @@ set group_count [llength $points]
 # Spare pins taken by a metal-only fix
 # ------------------------------------------------------------------------------
 
-# The build of a fix names its list in CHECK_SPARES. A build without one, as
-# release 2.0's, takes no spare, so every spare must keep its ties.
+# A metal-only fix names the spares that it takes in CHECK_SPARES. A build
+# without one, as the head's, takes no spare, so every spare keeps its ties.
 set list_kinds {register 1 reset 0 clock 1 tie 0 spare 2 signal 1}
 set taken [dict create]
 set taken_groups {}
