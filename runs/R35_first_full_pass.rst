@@ -142,7 +142,36 @@ stays open with the ir check.
 5 Make Signoff from a Clean Clone
 =================================
 
-@CLEAN@
+``make signoff THREADS=8`` ran from a clean clone of commit fe74e98 with an
+empty build folder, which holds both fixes of section 2 and the pending rows.
+It built the tile and signed it off, built release 2.1's final DEF and the
+top and signed it off, ran the project checks at both levels and the flat
+timing, in 44 min 49 s. The clone lay outside the folder of the locked
+limits, so the lock check had nothing to compare there (not applicable); in
+the working checkout ``signoff run --only lock`` passed at both levels.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd_lane_tile: 27 passed; not applicable: lock, frozen,
+         antenna, rebuilt, levels, goals, faults
+   PASS  lvs          7 of 7 items passed, 309 s
+   PASS  drc          3 of 3 items passed, 1290 s
+   OPEN  power        0 of 1 items passed, 660 s
+   OPEN  ir           0 of 1 items passed, 660 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN dpd_adapter_l8 (not signed off): 28 passed; open: power, ir;
+         not applicable: lock, antenna, rebuilt, faults
+   PASS  (24 project checks, 12 at each level)
+   flat_timing: both levels meet setup and hold at SS and FF in both modes,
+     every endpoint constrained
+
+The top's figures equal those of its first run: setup +15.0 ps, hold
++8.8 ps, 46,754 placed cells, 29,537 synthesized, no router or DRC
+violation, mutants 28 of 30 and 18 of 20, lines and branches 99.6% and
+99.5%. The final DEFs of both levels and the top's GDS of this clone equal
+byte for byte those that the working checkout rebuilt at commit ccb326b, the
+last change to a flow file, which changed a comment.
 
 6 Not Run
 =========
