@@ -57,13 +57,13 @@ left as it was. The final tile reads 0.42% in the sign-off run of R35.
 The tile's width then followed from the top (section 3), and its height from
 its netlist. The following table gives the outlines.
 
-=================  ===========  ======  ============  =============  ==========
-Outline (um)       Utilization  Bands   Placed setup  Final setup    Final hold
-=================  ===========  ======  ============  =============  ==========
-61.99 x 55.08      70%          3.7 um  -78.6 ps      +15.5 ps       +10.5 ps
-64.80 x 52.92      70%          13.3 um -67.4 ps      +17.0 ps       +10.2 ps
-64.80 x 49.41      75%          20.3 um -88.5 ps      +17.0 ps       +10.2 ps
-=================  ===========  ======  ============  =============  ==========
+=================  ===========  =======  ============  =============  ==========
+Outline (um)       Utilization  Bands    Placed setup  Final setup    Final hold
+=================  ===========  =======  ============  =============  ==========
+61.99 x 55.08      70%          3.7 um   -78.6 ps      +15.5 ps       +10.5 ps
+64.80 x 52.92      70%          13.3 um  -67.4 ps      +17.0 ps       +10.2 ps
+64.80 x 49.41      75%          20.3 um  -88.5 ps      +17.0 ps       +10.2 ps
+=================  ===========  =======  ============  =============  ==========
 
 Bands are the height that each of the top's north and south bands keeps with
 four tiles in a column. The last outline is the one of R35.

@@ -53,7 +53,7 @@ R32    c2e997c   bench, L = 8 (21)       n/a         n/a       n/a         n/a  
 R33    d24886b   release 2.1 rebuilt     n/a         n/a       n/a         n/a       n/a   n/a     n/a
 R34    1e51f58   3.0 first layouts (22)  +1.8        0.0       +9.0        n/a       0     n/a     n/a
 R35    c2e997c   3.0 tile, sign-off      +20.4       0.0       +9.4        n/a       0     12960   2166 (23)
-R35    8067460   3.0 top, sign-off (24)  +15.0       0.0       +8.8        n/a       0 (24)  46754   6883 (25)
+R35    8067460   3.0 top, sign-off (24)  +15.0       0.0       +8.8        n/a       0     46754   6883 (25)
 R35    08f90e7   3.0 flat timing (26)    +10.3       0.0       +9.2        n/a       n/a   n/a     n/a
 R35    fe74e98   3.0 make signoff (27)   +15.0       0.0       +8.8        n/a       0     46754   6883 (25)
 R36    58b609f   3.0 RTL freeze          n/a         n/a       n/a         n/a       n/a   n/a     n/a
