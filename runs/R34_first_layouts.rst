@@ -97,16 +97,16 @@ The following faults were found on the trial layouts and mended:
 
 The following table gives the top's stages on the outline of R35.
 
-========================  ==========  =========  ===========
-Stage                     Setup       Hold       Violations
-========================  ==========  =========  ===========
-Placed (no timing repair) -385.4 ps   -14.9 ps   n/a
-Clock tree and repair     +0.9 ps     +10.0 ps   n/a
-Global route, repaired    +3.3 ps     +6.0 ps    n/a
-Detailed route            -4.5 ps     +3.6 ps    0
-ECO stage                 +2.0 ps     +9.0 ps    0
-Final                     +1.8 ps     +9.0 ps    0
-========================  ==========  =========  ===========
+==========================  ==========  =========  ===========
+Stage                       Setup       Hold       Violations
+==========================  ==========  =========  ===========
+Placed (no timing repair)   -385.4 ps   -14.9 ps   n/a
+Clock tree and repair       +0.9 ps     +10.0 ps   n/a
+Global route, repaired      +3.3 ps     +6.0 ps    n/a
+Detailed route              -4.5 ps     +3.6 ps    0
+ECO stage                   +2.0 ps     +9.0 ps    0
+Final                       +1.8 ps     +9.0 ps    0
+==========================  ==========  =========  ===========
 
 4 Trial Against the Plan
 ========================
