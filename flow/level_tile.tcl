@@ -278,59 +278,13 @@ proc place_revision_pairs {} {
 # Each chain takes a horizontal strip of equal register count, runs west
 # along its south half and comes back east along its north half, so that
 # both ends lie at the east edge with the scan pins.
-set chain_count 3
-
-proc chain_strips {} {
-  global chain_count
-  set by_y {}
-  foreach inst [registers] {
-    lappend by_y [list [lindex [$inst getLocation] 1] $inst]
-  }
-  set by_y [lsort -integer -index 0 $by_y]
-
-  set total   [llength $by_y]
-  set base    [expr {$total / $chain_count}]
-  set extra   [expr {$total % $chain_count}]
-  set strips  {}
-  set start   0
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-    set strip {}
-    foreach pair [lrange $by_y $start [expr {$start + $length - 1}]] {
-      lappend strip [lindex $pair 1]
-    }
-    incr start $length
-    lappend strips $strip
-  }
-  return $strips
-}
+set chain_count     3
+set chain_axis      y
+set chain_first_run decreasing
 
 # No chain passes through a hardened block.
 proc chain_segment {chain} {
   return {}
-}
-
-proc strip_order {members} {
-  set ys [lsort -integer [lmap inst $members { lindex [$inst getLocation] 1 }]]
-  set middle [lindex $ys [expr {[llength $ys] / 2}]]
-  set west {}
-  set east {}
-  foreach inst $members {
-    lassign [$inst getLocation] x y
-    if {$y < $middle} {
-      lappend west [list $x $inst]
-    } else {
-      lappend east [list $x $inst]
-    }
-  }
-  set order {}
-  foreach pair [lsort -integer -decreasing -index 0 $west] {
-    lappend order [lindex $pair 1]
-  }
-  foreach pair [lsort -integer -index 0 $east] {
-    lappend order [lindex $pair 1]
-  }
-  return $order
 }
 
 # ------------------------------------------------------------------------------

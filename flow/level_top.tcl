@@ -496,32 +496,9 @@ proc place_revision_pairs {} {
 # Each chain takes a vertical strip of equal register count, climbs its west
 # half and comes back down its east half, so that both ends lie at the south
 # edge with the scan pins.
-set chain_count 24
-
-proc chain_strips {} {
-  global chain_count
-  set by_x {}
-  foreach inst [registers] {
-    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
-  }
-  set by_x [lsort -integer -index 0 $by_x]
-
-  set total   [llength $by_x]
-  set base    [expr {$total / $chain_count}]
-  set extra   [expr {$total % $chain_count}]
-  set strips  {}
-  set start   0
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-    set strip {}
-    foreach pair [lrange $by_x $start [expr {$start + $length - 1}]] {
-      lappend strip [lindex $pair 1]
-    }
-    incr start $length
-    lappend strips $strip
-  }
-  return $strips
-}
+set chain_count     24
+set chain_axis      x
+set chain_first_run increasing
 
 # Chain k passes through segment k mod 3 of tile k / 3.
 proc chain_segment {chain} {
@@ -531,29 +508,6 @@ proc chain_segment {chain} {
   }
   set bit [expr {$chain % 3}]
   return [list $tile "scan_in\[$bit\]" "scan_out\[$bit\]" clk_core]
-}
-
-proc strip_order {members} {
-  set xs [lsort -integer [lmap inst $members { lindex [$inst getLocation] 0 }]]
-  set middle [lindex $xs [expr {[llength $xs] / 2}]]
-  set up {}
-  set down {}
-  foreach inst $members {
-    lassign [$inst getLocation] x y
-    if {$x < $middle} {
-      lappend up [list $y $inst]
-    } else {
-      lappend down [list $y $inst]
-    }
-  }
-  set order {}
-  foreach pair [lsort -integer -index 0 $up] {
-    lappend order [lindex $pair 1]
-  }
-  foreach pair [lsort -integer -decreasing -index 0 $down] {
-    lappend order [lindex $pair 1]
-  }
-  return $order
 }
 
 # ------------------------------------------------------------------------------

@@ -20,6 +20,62 @@ proc is_sync_first_stage {inst} {
 # Chains by place
 # ------------------------------------------------------------------------------
 
+# The level gives the chain count, the axis along which the registers are cut
+# into strips of equal count, and the direction of each chain's first run.
+# A chain runs along one half of its strip and comes back along the other.
+proc chain_strips {} {
+  global chain_count chain_axis
+  set index [expr {$chain_axis eq "x" ? 0 : 1}]
+  set by_place {}
+  foreach inst [registers] {
+    lappend by_place [list [lindex [$inst getLocation] $index] $inst]
+  }
+  set by_place [lsort -integer -index 0 $by_place]
+
+  set total   [llength $by_place]
+  set base    [expr {$total / $chain_count}]
+  set extra   [expr {$total % $chain_count}]
+  set strips  {}
+  set start   0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+    set strip {}
+    foreach pair [lrange $by_place $start [expr {$start + $length - 1}]] {
+      lappend strip [lindex $pair 1]
+    }
+    incr start $length
+    lappend strips $strip
+  }
+  return $strips
+}
+
+proc strip_order {members} {
+  global chain_axis chain_first_run
+  set across [expr {$chain_axis eq "x" ? 0 : 1}]
+  set along [expr {1 - $across}]
+  set places [lsort -integer [lmap inst $members { lindex [$inst getLocation] $across }]]
+  set middle [lindex $places [expr {[llength $places] / 2}]]
+  set first {}
+  set second {}
+  foreach inst $members {
+    set location [$inst getLocation]
+    if {[lindex $location $across] < $middle} {
+      lappend first [list [lindex $location $along] $inst]
+    } else {
+      lappend second [list [lindex $location $along] $inst]
+    }
+  }
+  set back [expr {$chain_first_run eq "increasing" ? "decreasing" : "increasing"}]
+  set order {}
+  foreach pair [lsort -integer -$chain_first_run -index 0 $first] {
+    lappend order [lindex $pair 1]
+  }
+  foreach pair [lsort -integer -$back -index 0 $second] {
+    lappend order [lindex $pair 1]
+  }
+  return $order
+}
+
 # Within a chain the smaller clock domains come first, so a chain changes
 # domain once at most.
 set domain_of [dict create]
