@@ -101,28 +101,6 @@ proc chain_steps {net {depth 0}} {
   return $steps
 }
 
-# Clock port behind a clock pin, through clock gates, buffers and inverters
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set net [[$driver findITerm $input] getNet]
-  }
-  return "unknown"
-}
-
 # Each chain from its scan input to its scan output: the flops of this
 # level, the tile segments that it passes and its clock domains in order.
 # The tile segments' lengths come from the tile's own layout.

@@ -41,31 +41,6 @@ proc register_name {inst} {
   return $name
 }
 
-# Clock port behind a clock pin, through clock gates, buffers and inverters
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    if {[$driver findITerm $input] eq "NULL"} {
-      break
-    }
-    set net [[$driver findITerm $input] getNet]
-  }
-  return "unknown"
-}
-
 # Midway between the early and the late arrival of the rising edge, in ps
 proc arrival {inst pin} {
   set timer_pin [get_pins [$inst getName]/$pin]

@@ -147,6 +147,32 @@ proc verdict {findings rule {figures ""}} {
 # Layouts and geometry
 # ------------------------------------------------------------------------------
 
+# Clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    if {[$driver findITerm $input] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm $input] getNet]
+  }
+  return "unknown"
+}
+
+
 # CHECK_DB, or else the latest stage from detailed placement on
 proc latest_layout {} {
   if {[info exists ::env(CHECK_DB)]} {
