@@ -12,8 +12,9 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M7"
 
+# The eight covariance banks (1.5 mW each) lie inside the tiles: the tile's
+# own limits give their power, and each tile counts here with its own run's.
 [power]
-macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram_256x64 = 1.8
 macro_mw.fakeram_32x46 = 0.5
 
@@ -105,3 +106,12 @@ max = 2048
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 28
+
+# Outline fixed at RTL freeze: 64% utilization over both levels, 1.4:1, west
+# edge long. Cell area at freeze 27,397 um2 (both levels, the tile's eight
+# times, and every SRAM), so at most 27,397 / 0.64 = 42,808 um2, about
+# 174.9 by 244.8 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 42808
