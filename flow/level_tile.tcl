@@ -6,16 +6,19 @@
 # Outline
 # ------------------------------------------------------------------------------
 
-# The width follows from the die, as half of what its width leaves after the
-# port column, the capture column, the spine and the halos (48.6 um); the
-# rows follow from the tile's own netlist. At 62 um and 70% the tile came out
-# 55.1 um high, and four of them left bands of 3.7 um in a die of 1.4 to 1.
-# At 64.8 um and 70% the bands were 13 um, and the top's coefficient store
-# overflowed the north band's horizontal tracks; at 75% they are about 20 um.
+# The width follows from the die at 64% overall utilization (3,197 sites
+# by 898 rows): half of what its width leaves after the port column, the
+# capture column and its logic, the spine and the east margin, which is at
+# most 1,108 sites within the margins (61.992 um). The rows follow from the
+# tile's own netlist at 80%, which leaves the top's north band over the
+# coefficient store its 20.3 um; the rest of the top's height comes from the
+# top's channel and south band, not from the tile. At 62 um and 70% the
+# tile came out 55.1 um high and the bands were 3.7 um; at 64.8 um and 75%
+# the die was 60.1% utilized.
 set pinned_outline      {}
-set target_utilization  0.75
+set target_utilization  0.80
 set aspect_ratio        {}
-set outline_width       64.8
+set outline_width       61.992
 
 # ------------------------------------------------------------------------------
 # Lane
