@@ -9,7 +9,9 @@
 # The die follows from the tile's width: the west port column, the capture
 # column and its logic, two tile columns and the spine between them, each
 # with its keep-out, make the core's width, and the height is 1.4 times the
-# die's width. The outline is fixed at RTL freeze from the first layouts.
+# die's width. With tiles of 61.992 um this is 3,197 sites by 898 rows, a die
+# of 174.798 by 244.620 um and 64% overall utilization, as fixed at RTL
+# freeze.
 set pinned_outline      {}
 set target_utilization  0.64
 set aspect_ratio        1.4
@@ -31,6 +33,13 @@ set port_column     3.9
 # The capture logic's strip takes one spare group's run of cells (6.4 um).
 set capture_logic   8.0
 set spine_width     14.0
+# Column A, from the north: the band over the coefficient store (its
+# height from the core's edge to the tile's, keep-out included; 13.3 um
+# overflowed and 20.3 um routed), tiles 3 and 2, the channel of the
+# capture-to-spine nets, tiles 1 and 0, and the south band, which takes
+# the rest. Column B has no channel: its tiles stand from the same north
+# edge, and its south band is the higher one.
+set north_band      20.3
 set capture_channel 6.0
 set band_minimum    10.0
 
@@ -99,12 +108,12 @@ proc tiles {} {
 
 # West to east: port column, capture column with its pins east, capture
 # logic, tile column A (tiles 0 to 3, R0, pins east), spine, tile column B
-# (tiles 4 to 7, mirrored, pins west). Both columns leave a channel between
-# their second and third tiles, where the capture column's nets to the
-# spine pass under M7.
+# (tiles 4 to 7, mirrored, pins west). Column A leaves a channel between its
+# second and third tiles, where the capture column's nets to the spine pass
+# under M7; no net crosses column B.
 proc place_macros {} {
   global halo core_left core_bottom core_top core_right port_column capture_logic spine_width
-  global capture_channel band_minimum
+  global capture_channel band_minimum north_band
 
   set capture_banks [macros_of fakeram_256x64]
   set slope_tables  [macros_of fakeram_32x46]
@@ -131,34 +140,53 @@ proc place_macros {} {
   lassign [master_size [lindex $tiles 0]] tile_width tile_height
   set column_a_x [expr {$capture_east + $halo + $capture_logic + $halo}]
   set column_b_x [expr {$core_right - $halo - $tile_width}]
-  set tile_stack [expr {4 * $tile_height + 6.0 * $halo + $capture_channel}]
-  set band       [expr {($core_top - $core_bottom - $tile_stack) / 2.0}]
-  if {$band < $band_minimum} {
-    error [format "the north and south bands are %.1f um high, under %.1f um" $band $band_minimum]
-  }
-  set y [expr {$core_bottom + $band}]
-  set y_mode nearest
-  for {set row 0} {$row < 4} {incr row} {
+  set y_a [expr {$core_top - $north_band - $tile_height}]
+  set y_b $y_a
+  for {set row 3} {$row >= 0} {incr row -1} {
     set tile_a [lindex $tiles $row]
-    place_macro $tile_a $column_a_x $y R0 up $y_mode
-    place_macro [lindex $tiles [expr {$row + 4}]] $column_b_x [micron [lindex [$tile_a getLocation] 1]] MY down nearest
-    set y [expr {[micron [[$tile_a getBBox] yMax]] + 2.0 * $halo + ($row == 1 ? $capture_channel : 0.0)}]
-    set y_mode up
+    set tile_b [lindex $tiles [expr {$row + 4}]]
+    place_macro $tile_a $column_a_x $y_a R0 up down
+    place_macro $tile_b $column_b_x $y_b MY down down
+    set gap [expr {2.0 * $halo + ($row == 2 ? $capture_channel : 0.0)}]
+    set y_a [expr {[micron [lindex [$tile_a getLocation] 1]] - $gap - $tile_height}]
+    set y_b [expr {[micron [lindex [$tile_b getLocation] 1]] - 2.0 * $halo - $tile_height}]
+  }
+  set north [expr {$core_top - [micron [[[lindex $tiles 3] getBBox] yMax]]}]
+  set channel [expr {[micron [[[lindex $tiles 2] getBBox] yMin]] - [micron [[[lindex $tiles 1] getBBox] yMax]] - 2.0 * $halo}]
+  set south_a [expr {[micron [[[lindex $tiles 0] getBBox] yMin]] - $core_bottom}]
+  set south_b [expr {[micron [[[lindex $tiles 4] getBBox] yMin]] - $core_bottom}]
+  if {$north < $north_band - 0.01 || $south_a < $band_minimum} {
+    error [format "the north band is %.1f um (at least %.1f) and column A's south band %.1f um (at least %.1f)" \
+             $north $north_band $south_a $band_minimum]
   }
   set spine_left  [expr {$column_a_x + $tile_width + $halo}]
   set spine_right [expr {$column_b_x - $halo}]
-  puts [format "floorplan: capture column east edge %.3f um, spine %.3f to %.3f um, bands %.1f um" \
-          $capture_east $spine_left $spine_right $band]
+  puts [format "floorplan: capture column east edge %.3f um, spine %.3f to %.3f um" $capture_east $spine_left $spine_right]
+  puts [format "floorplan: north band %.2f um, channel %.2f um, south bands %.2f um (column A) and %.2f um (column B)" \
+          $north $channel $south_a $south_b]
 
-  # Slope table flush with the north edge, over the spine, pins west. Where
-  # its grid's halo ends on an M7 strap, the core's M6 straps stop there and
-  # get two via arrays that break the V6 spacing, so the table moves east
-  # until both ends of its halo lie between straps.
+  # Slope table flush with the north edge, over the spine, pins west, and
+  # centred on the M7 pair nearest the spine's middle, so that its grid's
+  # M6 straps join M7 over the table. Between two pairs (run R35) it was fed
+  # only along its M6 straps from the pairs beside it, and its supply
+  # dropped 41.6 mV (5.9%) at 0.5 mW. Where its grid's halo ends on an M7
+  # strap, the core's M6 straps stop there and get two via arrays that break
+  # the V6 spacing, so both ends of the halo must lie between pairs.
+  global m7_pitch m7_offset
   lassign [master_size [lindex $slope_tables 0]] slope_width slope_height
   set spine_centre [expr {($spine_left + $spine_right) / 2.0}]
-  set slope_x [clear_of_straps [expr {$spine_centre - $slope_width / 2.0 - $halo}] [expr {$slope_width + 2.0 * $halo}]]
+  set pair_centre_offset [expr {$core_left + $m7_offset + (0.544 + 0.160) / 2.0}]
+  set pair_centre [expr {$pair_centre_offset + round(($spine_centre - $pair_centre_offset) / $m7_pitch) * $m7_pitch}]
+  set slope_x [expr {$pair_centre - $slope_width / 2.0 - $halo}]
+  if {[clear_of_straps $slope_x [expr {$slope_width + 2.0 * $halo}]] != $slope_x} {
+    error [format "the slope table centred on the M7 pair at %.3f um has a halo end on a strap" $pair_centre]
+  }
+  if {$slope_x < $spine_left || $slope_x + $slope_width + 2.0 * $halo > $spine_right} {
+    error [format "the slope table centred on the M7 pair at %.3f um leaves the spine" $pair_centre]
+  }
   place_macro [lindex $slope_tables 0] [expr {$slope_x + $halo}] \
-    [expr {$core_top - $slope_height}] R0 up down
+    [expr {$core_top - $slope_height}] R0 nearest down
+  puts [format "floorplan: slope table centred on the M7 pair at %.3f um" $pair_centre]
 }
 
 # First x from the given one at which a span of the given width has both
@@ -226,14 +254,64 @@ set grid_pin_layer M7
 # The deck wants 45 nm between V6 cuts, where the generated arrays leave 34.
 set v6_cut_pitch {0.08 0.08}
 
+set m5_pitch      5.4
+set m5_offset     0.300
+set strip_pitch   2.16
+
 proc add_core_straps {} {
-  global v6_cut_pitch m7_pitch m7_offset
-  add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+  global v6_cut_pitch m7_pitch m7_offset m5_pitch m5_offset
+  add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+  foreach offset [strip_strap_offsets] {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $offset \
+      -number_of_straps 1
+  }
   add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
   add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch $m7_pitch -offset $m7_offset
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+}
+
+# The port column and the capture logic's strip run north to south between
+# the die's edge, the capture banks and column A, like the M7 straps, so no
+# M7 strap crosses them; each holds one M7 pair and one pair of the core's
+# M5 straps, and their rails were fed from up to 4.7 um away (the rails'
+# drop grows with the square of that). Both get M5 pairs at the macro
+# grid's 2.16 um pitch about the core pair, with vias to the rails in every
+# row and through the M6 straps to the strip's M7 pair. Offsets from the
+# core's west edge.
+proc strip_strap_offsets {} {
+  global core_left halo capture_logic m5_pitch m5_offset strip_pitch
+  set pair_width 0.312
+  set clearance  0.2
+  set capture_banks [macros_of fakeram_256x64]
+  set capture_west [micron [[[lindex $capture_banks 0] getBBox] xMin]]
+  set capture_east [micron [[[lindex $capture_banks 0] getBBox] xMax]]
+  set strips [list [list 0.0 [expr {$capture_west - $halo - $core_left}]] \
+                   [list [expr {$capture_east + $halo - $core_left}] [expr {$capture_east + $halo - $core_left + $capture_logic}]]]
+  set offsets {}
+  foreach strip $strips {
+    lassign $strip west east
+    # The core pair in the strip anchors the extra pairs.
+    set anchor [expr {$m5_offset + ceil(($west - $m5_offset) / $m5_pitch) * $m5_pitch}]
+    if {$anchor + $pair_width > $east} {
+      error [format "no core M5 pair in the strip from %.2f to %.2f um" $west $east]
+    }
+    set added 0
+    foreach direction {-1 1} {
+      for {set step 1} {$step < 10} {incr step} {
+        set offset [expr {$anchor + $direction * $step * $strip_pitch}]
+        if {$offset < $west + $clearance || $offset + $pair_width > $east - $clearance} {
+          break
+        }
+        lappend offsets [format %.3f $offset]
+        incr added
+      }
+    }
+    puts [format "pdn: strip %.2f to %.2f um, core M5 pair at %.2f um and %d more at %.2f um pitch" \
+            $west $east $anchor $added $strip_pitch]
+  }
+  return $offsets
 }
 
 # The SRAMs' supply pins are M4 stripes across their width; M5 straps take
@@ -264,16 +342,21 @@ proc add_block_grids {} {
 # ------------------------------------------------------------------------------
 
 # The top's own cell area is the port column, the rows above and below the
-# capture column, the capture logic, the spine, the two channels and the
-# north and south bands. Each region is divided into cells whose half-width
+# capture column, the capture logic, the spine, column A's channel, the
+# north and south bands, and the part of column B's south band above
+# column A's. Each region is divided into cells whose half-width
 # and half-height add up to the reach at most, and one group goes to the
-# centre of each cell. The groups with a flop on hclk take the south band's
-# points nearest the bus pins. The shared grid of the place stage is one
-# cell, whose point the regions replace.
+# centre of each cell. The reach is the largest, in steps of 0.1 um from
+# 14.5 um down, at which the regions take exactly the netlist's groups
+# (14.5 um gave 79 points for 85 groups on this floorplan). The groups with
+# a flop on hclk take the south band's points nearest the bus pins. The
+# shared grid of the place stage is one cell, whose point the regions
+# replace.
 set spare_columns       1
 set spare_rows          1
 set spare_fabric_groups 5
 set spare_reach         14.5
+set spare_reach_least   10.0
 
 proc spare_region {} {
   set core [[block] getCoreArea]
@@ -303,24 +386,27 @@ proc top_regions {} {
   lassign [apply $box_of [lindex $tiles 2]] a2_left a2_bottom a2_right a2_top
   lassign [apply $box_of [lindex $tiles 3]] a3_left a3_bottom a3_right a3_top
   lassign [apply $box_of [lindex $tiles 4]] b0_left b0_bottom b0_right b0_top
+  lassign [apply $box_of [lindex $tiles 7]] b3_left b3_bottom b3_right b3_top
   lassign [apply $box_of [lindex $capture_banks 0]] capture_left capture_bottom capture_right
   set capture_top [micron [[[lindex $capture_banks end] getBBox] yMax]]
   set south_top    [expr {$a0_bottom - $halo}]
   set north_bottom [expr {$a3_top + $halo}]
+  if {abs($b3_top - $a3_top) > 0.001 || $b0_bottom < $a0_bottom} {
+    error "column B does not stand from column A's north edge with the higher south band"
+  }
   return [list \
     [list $left $bottom $right $south_top] \
     [list $left $north_bottom $right $top] \
+    [list [expr {$b0_left - $halo}] $south_top $right [expr {$b0_bottom - $halo}]] \
     [list $left $south_top [expr {$capture_left - $halo}] $north_bottom] \
     [list [expr {$capture_left - $halo}] $south_top [expr {$capture_right + $halo}] [expr {$capture_bottom - $halo}]] \
     [list [expr {$capture_left - $halo}] [expr {$capture_top + $halo}] [expr {$capture_right + $halo}] $north_bottom] \
     [list [expr {$capture_right + $halo}] $south_top [expr {$a0_left - $halo}] $north_bottom] \
     [list [expr {$a0_right + $halo}] $south_top [expr {$b0_left - $halo}] $north_bottom] \
-    [list $a1_left [expr {$a1_top + $halo}] $a1_right [expr {$a2_bottom - $halo}]] \
-    [list $b0_left [expr {$a1_top + $halo}] $b0_right [expr {$a2_bottom - $halo}]]]
+    [list $a1_left [expr {$a1_top + $halo}] $a1_right [expr {$a2_bottom - $halo}]]]
 }
 
-proc region_points {region} {
-  global spare_reach
+proc region_points {region reach} {
   lassign $region left bottom right top
   set width  [expr {$right - $left}]
   set height [expr {$top - $bottom}]
@@ -328,11 +414,11 @@ proc region_points {region} {
     return {}
   }
   if {$width >= $height} {
-    set rows    [expr {int(ceil($height / $spare_reach))}]
-    set columns [expr {int(ceil($width / (2.0 * $spare_reach - $height / $rows)))}]
+    set rows    [expr {int(ceil($height / $reach))}]
+    set columns [expr {int(ceil($width / (2.0 * $reach - $height / $rows)))}]
   } else {
-    set columns [expr {int(ceil($width / $spare_reach))}]
-    set rows    [expr {int(ceil($height / (2.0 * $spare_reach - $width / $columns)))}]
+    set columns [expr {int(ceil($width / $reach))}]
+    set rows    [expr {int(ceil($height / (2.0 * $reach - $width / $columns)))}]
   }
   set points {}
   for {set row 0} {$row < $rows} {incr row} {
@@ -346,9 +432,25 @@ proc region_points {region} {
 
 # The grid points that place.tcl offers are not used: the regions give them.
 proc order_spare_points {spare_points} {
-  global spare_fabric_groups
+  global spare_fabric_groups spare_reach spare_reach_least
   set regions [top_regions]
-  set south_points [region_points [lindex $regions 0]]
+  set groups 0
+  while {[[block] findInst "spare\\\[$groups\\\].u_group.u_buf"] ne "NULL"} {
+    incr groups
+  }
+  set reach ""
+  for {set step 0} {$spare_reach - 0.1 * $step >= $spare_reach_least - 1e-9} {incr step} {
+    set trial [expr {$spare_reach - 0.1 * $step}]
+    set count [tcl::mathop::+ {*}[lmap region $regions { llength [region_points $region $trial] }]]
+    if {$count == $groups} {
+      set reach $trial
+      break
+    }
+  }
+  if {$reach eq ""} {
+    error "no reach from $spare_reach down to $spare_reach_least um gives the regions $groups spare points"
+  }
+  set south_points [region_points [lindex $regions 0] $reach]
   set die_middle [die_middle]
   set by_distance [lsort -real -index 1 [lmap point $south_points {
     list $point [expr {abs([lindex $point 0] - $die_middle)}]
@@ -363,9 +465,10 @@ proc order_spare_points {spare_points} {
     }
   }
   foreach region [lrange $regions 1 end] {
-    lappend other_points {*}[region_points $region]
+    lappend other_points {*}[region_points $region $reach]
   }
-  puts "place: [llength $fabric_points] fabric and [llength $other_points] core spare points over the top's regions"
+  puts [format "place: %d fabric and %d core spare points over the top's regions, each cell within %.1f um of its point" \
+          [llength $fabric_points] [llength $other_points] $reach]
   return [concat $fabric_points $other_points]
 }
 
@@ -403,11 +506,28 @@ proc place_slice_registers {} {
   puts "place: $west_count west port registers"
 }
 
-# The core's read data register goes into the south band under the bus
-# pins, in four runs of eight bits, so that the register read logic and the
-# revision cells that the ID reads are placed beside the bus slave.
+# Middle of the read data pins, in database units
+proc read_data_middle {} {
+  set xs {}
+  foreach bterm [[block] getBTerms] {
+    if {[string match {hrdata*} [$bterm getName]]} {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  if {[llength $xs] != 32} {
+    error "found [llength $xs] read data pins, not 32"
+  }
+  return [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+}
+
+# The core's read data register goes into the south band over its pins,
+# which lie east of the die's middle, under the spine and column B, in four
+# runs of eight bits, so that the register read logic and the revision cells
+# that the ID reads are placed beside the bus slave there and not under
+# column A, whose south band is the lower one.
 proc place_band_registers {} {
-  global row_pitch read_y
+  global row_pitch read_y read_x
   set read_data {}
   foreach inst [registers] {
     lassign [register_bit $inst] bus bit
@@ -420,9 +540,10 @@ proc place_band_registers {} {
   }
   set read_data [lsort -integer -index 0 $read_data]
   set read_y [expr {[[[block] getCoreArea] yMin] + [dbu 6.0]}]
+  set read_x [read_data_middle]
   for {set run 0} {$run < 4} {incr run} {
     set insts [lmap pair [lrange $read_data [expr {8 * $run}] [expr {8 * $run + 7}]] { lindex $pair 1 }]
-    place_run $insts [expr {round([die_middle])}] [expr {$read_y + 2 * $run * $row_pitch}] "read data" FIRM
+    place_run $insts $read_x [expr {$read_y + 2 * $run * $row_pitch}] "read data" FIRM
   }
 }
 
@@ -430,7 +551,7 @@ proc place_band_registers {} {
 # draws the gates that read them into the south band, and each pair then
 # moves beside its own gate once those have their place.
 proc place_revision_cells {} {
-  global read_y
+  global read_y read_x
   set revision_cells {}
   for {set bit 0} {$bit < 8} {incr bit} {
     foreach half {hi lo} {
@@ -447,7 +568,7 @@ proc place_revision_cells {} {
     }
     $net setDoNotTouch 1
   }
-  place_run $revision_cells [expr {round([die_middle] - [dbu 12.0])}] $read_y "revision cells"
+  place_run $revision_cells [expr {$read_x - [dbu 12.0]}] $read_y "revision cells"
 }
 
 # Each pair moves beside the gate that reads its bit, inside the south band
