@@ -297,6 +297,36 @@ proc read_extraction {name} {
   read_spef $reports_dir/$name.spef
 }
 
+# Repair timed on the extracted wires of a routed layout, then routed again
+# and extracted. Repairs timed on global routes missed by up to 10 ps once
+# routed (the clock wires alone arrived 9 to 75 ps earlier when extracted,
+# so skew moved by up to 66 ps). Here the untouched nets keep their
+# extracted values and only the new and changed nets are estimated.
+# Returns 1 if the layout was changed.
+proc repair_routed {name setup_margin hold_margin} {
+  global signal_layers reports_dir
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$setup >= 0.0 && $hold >= 0.0} {
+    puts [format "%s: setup %.1f ps and hold %.1f ps met on the extracted wires, no repair" $name $setup $hold]
+    return 0
+  }
+  global_route -start_incremental
+  if {$hold < 0.0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  if {$setup < 0.0 || [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $reports_dir/${name}_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -verbose 1
+  read_extraction $name
+  return 1
+}
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
