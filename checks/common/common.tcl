@@ -101,8 +101,9 @@ proc pass {message} {
 }
 
 # A miss that signoff/pending lists under the project's own key, a word
-# without a colon that names the check and the level (route-top-setup), is
-# printed and does not fail. A missing pending file fails.
+# without a colon that names the check and the level (route-top-setup,
+# capture-routes-top-length), is printed and does not fail. A missing
+# pending file fails.
 proc pending_keys {} {
   set file signoff/pending
   if {![file exists $file]} {
@@ -111,7 +112,7 @@ proc pending_keys {} {
   set keys {}
   set handle [open $file]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^([a-z]+-(tile|top)-[a-z_]+)\s} $line -> key]} {
+    if {[regexp {^([a-z]+(?:-[a-z]+)*-(?:tile|top)-[a-z_]+)\s} $line -> key]} {
       lappend keys $key
     }
   }
