@@ -30,8 +30,9 @@ closed at 1474.56 MHz (678.168 ps) at the SS corner (0.63 V, 100 C), with
 hold also checked at FF. It keeps the function, the ports, the pin order and
 the pin sides of release 2.1 and reads ID 0xD9DA_0508.
 
-The first layouts of release 3.0 changed several figures of its plan (runs
-R34 and R35). This specification gives release 3.0 as built. A figure of
+The first layouts of release 3.0 (runs R34 and R35) and its closure at 64%
+overall utilization (runs R37 to R40) changed several figures of its plan.
+This specification gives release 3.0 as built at the closure. A figure of
 release 3.0 that was measured names its run, and a figure without a run is
 planned.
 
@@ -124,9 +125,9 @@ Release  Lanes  Implementation                            ID           State
 2.0      4      Flat, base layers with spare cells        0xD9DA_0304  Signed off
 2.1      4      Flat, metal-only fix of release 2.0       0xD9DA_0404  Signed off, the
                                                                        four-lane product
-3.0      8      Lane tile and top, new base layers        0xD9DA_0508  Tile signed off (run
-                                                                       R35), top open on
-                                                                       power and IR drop
+3.0      8      Lane tile and top, new base layers        0xD9DA_0508  Closure at 64% (runs
+                                                                       R37 to R40),
+                                                                       @@R40_STATUS@@
 =======  =====  ========================================  ===========  ======================
 
 Release 3.0 behaves as release 2.1. The fix of release 2.1 is a patch that
@@ -858,8 +859,9 @@ the input registers of the eight tiles in one cycle, over at most about
 100 um, with repeaters on the top's side. The project's flat timing script
 (section 10) times every path between the levels on the final netlists and
 parasitics of both levels, the tile's once per copy. On the final layouts
-of run R35 it found every endpoint constrained, a worst setup slack of
-+1.8 ps at SS and a worst hold slack of +8.0 ps at FF, so the split holds.
+of run R39 it found every endpoint constrained, a worst setup slack of
+@@R39_FLAT_SETUP_SS@@ ps at SS and a worst hold slack of
+@@R39_FLAT_HOLD_FF@@ ps at FF.
 
 6 Memories
 ==========
@@ -903,80 +905,102 @@ the tile, each with a halo of 1 um.
 The die is a rectangle of 1.4 to 1 with the west edge long. Its target is 64%
 overall utilization, which counts the cell area of both levels (the top's
 cells and eight times the tile's) and the 5,124 um2 of the 13 macros against
-the die area. The plan estimated the die from the area of run R01 at about
-175 by 246 um, with tiles of 62 by 52 um at about 70% utilization of their
-own. The first layouts gave the tile a larger outline (run R34), and the die
-now follows from the tile's width. The outline of run R35 is listed in the
-following table against the plan.
+the die area. The outline was fixed at the RTL freeze of release 3.0 from
+the area then measured, 27,397 um2 with the macros (run R36), so the die may
+be at most 27,397 / 0.64 = 42,808 um2. The top's limits hold this bound as a
+goal on the die area.
 
-=====================  ============================  ==================================
-Item                   Planned                       As built (R35)
-=====================  ============================  ==================================
-Die                    About 175 by 246 um           180.414 by 252.450 um
-Core                   About 173 by 244 um           927 rows of 3,301 sites, 178.254
-                                                     by 250.290 um, inset 1.08 um from
-                                                     every edge
-Overall utilization    64%                           60.4%
-Tile                   62 by 52 um                   64.8 by 49.41 um, 175 rows of
-                                                     1,160 sites
-Tile utilization       About 70%                     75% target of the flow, 73.7% at
-                                                     the tile's sign-off
-North and south bands  About 28 um together, with    20.3 um each
-                       any channel
-=====================  ============================  ==================================
+On the flow's grid of 0.054 um sites and 0.27 um rows, with core margins of
+1.08 um, the largest outline of 1.4 to 1 within the bound is 3,197 sites by
+898 rows, a die of 42,759 um2. One site more would need tiles of 62.046 um
+and give 42,833 um2, which misses the bound, so the tile is at most
+61.992 um wide. The outline is listed in the following table against the
+plan.
+
+=====================  ============================  ====================================
+Item                   Planned                       As built (R38)
+=====================  ============================  ====================================
+Die                    About 175 by 246 um           174.798 by 244.620 um, 42,759 um2
+Core                   About 173 by 244 um           898 rows of 3,197 sites, 172.638 by
+                                                     242.460 um, inset 1.08 um from every
+                                                     edge
+Overall utilization    64%                           64.4%
+Tile                   62 by 52 um                   61.992 by 48.600 um, 172 rows of
+                                                     1,108 sites
+Tile utilization       About 70%                     80% target of the flow, 78.0%
+                                                     measured
+Bands and channel      About 28 um together          North band 20.32 um, south band
+                                                     15.62 um in column A and 21.62 um in
+                                                     column B, channel 6.04 um in column
+                                                     A only
+=====================  ============================  ====================================
+
+The overall utilization counts 7,303 um2 of cells at the top, 8 x 1,886 um2
+in the tiles and 5,124 um2 of macros against the die, and the floorplan
+check holds it to 64% within 2% (run R38, trial T2). The tile's 78.0% counts
+its cells and its bank (281 um2) against its core of 2,779 um2.
 
 The die's width is the sum of the regions listed in the following table,
 from west to east, rounded up to whole sites, and its height is 1.4 times
-its width. The capture banks are 16.72 um wide and the tiles 64.8 um.
+its width, rounded to whole rows. The capture banks are 16.72 um wide and
+the tiles 61.992 um, each with a halo of 1 um on both sides.
 
-================================  ============  =============
+================================  ============  ==============
 Region                            Planned (um)  As built (um)
-================================  ============  =============
+================================  ============  ==============
 West port column                  3.9           3.9
 Capture banks with their halos    18.7          18.72
 Capture logic                     6.0           8.0
-Tile column A with its halos      65.1          66.8
-Spine                             14.0          14.0
-Tile column B with its halos      65.1          66.8
-Core margins, rounding to sites   2.2           2.194
-Die                               175.0         180.414
-================================  ============  =============
+Tile column A with its halos      65.1          63.992
+Spine                             14.0          14.02
+Tile column B with its halos      65.1          63.992
+Core margins, rounding to sites   2.2           2.174
+Die                               175.0         174.798
+================================  ============  ==============
 
-The capture logic's strip grew to 8 um because it must hold the run of
-cells of one spare group (6.4 um). The tile grew for the height of the
-bands (run R34). At 62 um and 70% the tile came out 55.1 um high, and four
-tiles in a column left bands of 3.7 um in a die of 1.4 to 1. At 64.8 um and
-70% the bands were 13.3 um, and the coefficient store overflowed the north
-band's horizontal tracks, with an overflow of 14,914 after repair at global
-route. At 75% the tile is 49.41 um high.
+The capture logic's strip is 8 um wide because it must hold the run of cells
+of one spare group (6.4 um). Column B stands against the core's east edge,
+so the spine takes what the rounding to sites leaves and runs from 95.706 to
+109.726 um from the west edge. The capture column's east edge lies at
+22.714 um.
+
+The plan's tile of 62 um at 70% came out 55.1 um high and left bands of
+3.7 um (run R34). At 64.8 um and 70% the bands were 13.3 um, and the
+coefficient store overflowed the north band's horizontal tracks (run R34).
+At 64.8 um and 75% (run R35) the die was 180.414 by 252.450 um and 60.1%
+utilized.
 
 The core's height is shared out from south to north as listed in the
-following table, alike in both tile columns.
+following table. Both tile columns stand from the same north edge. Column A
+leaves a channel between tiles 1 and 2 for the nets between the capture unit
+and the spine (section 7.2). No net crosses column B, so it has no channel,
+and its south band is the higher one.
 
-=========================================  ===========
-Region                                     Height (um)
-=========================================  ===========
-South band, with the tiles' halo           20.325
-Tiles 0 and 1 (4 and 5), 2 um apart        100.820
-Channel with the halos beside it           8.000
-Tiles 2 and 3 (6 and 7), 2 um apart        100.820
-North band, with the tiles' halo           20.325
-Core                                       250.290
-=========================================  ===========
+==================================================  =============  =============
+Region, from south to north                         Column A (um)  Column B (um)
+==================================================  =============  =============
+South band, with the tiles' halo                    15.62          21.62
+Tiles 0 and 1 (4 and 5), 2.04 um apart              99.24          99.24
+Channel and its halos (gap of 2.04 um in column B)  8.04           2.04
+Tiles 2 and 3 (6 and 7), 2.04 um apart              99.24          99.24
+North band, with the tiles' halo                    20.32          20.32
+Core                                                242.46         242.46
+==================================================  =============  =============
 
-On this outline the overall utilization is 60.4% (run R35) against the
-target of 64%. The miss is open and is listed in ``signoff/pending`` as
-``floorplan-top-utilization``. The target would need tiles of about 62 um,
-and four such tiles at 75% would leave bands of about 12 um, less than the
-13.3 um in which the coefficient store overflowed. The outline is fixed at
-the RTL freeze of release 3.0 with this figure open, and it then joins the
-top's limits.
+The north band over column A holds the coefficient store and keeps the
+20.3 um that routed in run R35, since 13.3 um overflowed in run R34. Four
+tiles at 80% and their gaps leave bands of about 18 um each, so column A
+takes the rest of the north band's height from a lower south band. That
+band can be lower because the register file's read data register and the
+revision cells lie over the read data pins, east of the die's middle
+(section 7.2). The tile is not taken below 80% to gain height, because a
+tile at 75% leaves a north band of about 12 um.
 
 7.2 Top Regions
 ---------------
 
 The regions of the top are listed in the following table, from west to east
-and then the channels and the bands.
+and then the channel and the bands.
 
 ================  ================================================================
 Region            Contents
@@ -989,32 +1013,65 @@ Tile column A     Tiles 0 to 3, R0, bank at the tile's west edge, signal pins on
                   its east edge
 Spine             Basis generator, gain unit, sequencer
 Tile column B     Tiles 4 to 7, MY, bank at the die's east side, signal pins
-                  facing the spine
-Channels          6 um between the second and third tile of each column, which
-                  is between tiles 1 and 2 and between tiles 5 and 6
+                  facing the spine, with no channel
+Channel           6.04 um between tiles 1 and 2 of column A
 North band        Coefficient store, drift predictor, slope table
-South band        Register bus slave, registers, revision cells, south port
-                  registers
+South band        Register bus slave, registers, south port registers. The read
+                  data register (four runs of eight bits) and the revision cells
+                  lie over the read data pins, east of the die's middle, under
+                  the spine and column B.
 ================  ================================================================
 
-The slope table lies at the north edge over the spine, east of the spine's
-centre (section 7.5). The top places the west port registers in pin order
-before global placement, and the slice check holds them within 1 um of their
+The slope table lies at the north edge over the spine, centred on an M7 pair
+(section 7.5). The top places the west port registers in pin order before
+global placement, and the slice check holds them within 1 um of their
 sites. The broadcast operand and v reach the eight tiles from the spine as
 section 5.5 states.
 
+Each trial of the floorplan was judged at global route first, by its
+overflow, its congestion map and its layout picture. On trials T1 and T2
+(run R38) the router's passes left 87 tracks over on 85 gcell edges. The
+tightest edge is at 108% at (31.9, 225.7) um, in the north band at column
+A's west end, and 0.2% of the die lies above 100%. After repair 151 tracks
+were over on 146 edges, and the detailed route ended with no violation. The
+flow's timer reads +10.2 ps of setup and +10.2 ps of hold on the final
+layout of trial T2.
+
 The top routes signals on M1 to M7 and crosses a tile only on M7, which runs
 north to south, so no net of the top crosses a tile column from west to east.
-The about 105 nets between the capture unit and the spine (the capture read
-requests, the reference and observation samples and the half status of
-section 5.3) therefore run through the channel between tiles 1 and 2 of
-column A or through the north or south band. The lengths of these routes
-were not measured. The plan put such a route at about 270 um, against about
-80 um straight across. Each of these nets is driven from a register, and its
-route with its repeaters is counted in the period of its path together with
-any logic in front of the receiving register. The top's final layout and
-the flat timing of run R35 meet setup on every path, these included
-(section 5.5).
+The capture unit and the spine's sequencer are joined by 259 connections. Of
+these, 90 run from the capture unit to the spine (the samples, the half
+status and the capture temperatures of section 5.3), and 169 carry the
+sequencer's requests to the capture registers and bank ports. They can pass
+column A only through its channel or a band. Each is driven from a
+register, and its route with its repeaters is counted in the period of its
+path together with any logic in front of the receiving register, within a
+budget of 270 um of route. The project's check ``checks/capture_routes.tcl``
+finds these connections in the netlist and reads the length of each route,
+the part of column A that it passes and its setup slack at SS. It fails a
+route over 270 um and a negative slack. Its figures are listed in the
+following table.
+
+==============================  ===================  ============================  ======
+Item                            Trial T1 (R38)       Closure (R39)                 Limit
+==============================  ===================  ============================  ======
+Connections                     259                  @@R39_CAPTURE_CONNECTIONS@@
+Longest route, driver to pin    213.8 um             @@R39_CAPTURE_LONGEST_UM@@    270 um
+Median route                    41.0 um              @@R39_CAPTURE_MEDIAN_UM@@
+Worst setup slack at SS         +31.9 ps (estimate)  @@R39_CAPTURE_SLACK_SS@@      0 ps
+==============================  ===================  ============================  ======
+
+Counted over whole nets, the longest route of trial T1 is 268.9 um. Its
+worst slack lies on the path from ``u_sequencer.cap_rd_en_q`` to the write
+enable of the capture bank ``u_bank_ref0``, which ends at an SRAM and is
+therefore an estimate. No route uses column A's channel or its north band,
+and 31 enter the south band. The placer puts 203 of the sequencer's 277
+registers west of column A beside the capture unit, 46 in the bands and 28
+in the spine. The long way round therefore lies on the sequencer's own paths
+into the gain unit, the basis generator and the tiles, which this check does
+not measure and the setup checks of the sign-off run and of the flat timing
+cover. The plan's count of about 105 nets took in only part of these
+connections.
 
 7.3 Tile Floorplan
 ------------------
@@ -1024,15 +1081,19 @@ Its covariance bank stands at its west edge, mirrored so that the bank's
 pins face east into the tile, and its signal pins are on its east edge,
 which faces the spine in column A. Tiles 4 to 7 are placed mirrored about the
 y axis (MY), so that their banks lie at the die's east side and their pins
-face the spine as well. The pins are in bit order along the edge, next to
-the input and output registers that section 5.4 places at the pins. The
-lane's bank-port, pipeline and accumulator registers are placed by script as
-bit-ordered columns facing the bank's data pins before global placement,
-and the logic is placed around them. The slice check holds every such
-register within 1 um of its site, at both levels.
+face the spine as well. The 184 pins are in bit order along the edge at a
+pitch of 0.240 um, next to the input and output registers that section 5.4
+places at the pins. The lane's bank-port, pipeline and accumulator registers
+are placed by script as bit-ordered columns facing the bank's data pins
+before global placement, and the logic is placed around them. The slice
+check holds every such register within 1 um of its site, at both levels.
 
 The tile routes its signals on M1 to M6. Its grid has M1 and M2 rails and M5
 and M6 straps, and its supply pins are its M6 straps. M7 is left to the top.
+It carries 16 spare groups on a grid of 4 by 4 and three scan segments of
+602 flops (sections 8 and 9.7). On its final layout of run R38 the tile
+routes with no violation, and the flow's timer reads +19.1 ps of setup and
++8.8 ps of hold on the extracted wires.
 
 7.4 Clock Tree
 --------------
@@ -1043,10 +1104,41 @@ clock pins and the top's own sinks, and treats each tile clock pin as a sink
 with the tile's measured insertion delay, so that the flops of the tiles and
 of the top are balanced. The project's own scripts measure the skew and the
 insertion delay between the levels on the flat view (section 10). In the
-flat timing of run R35 the tiles' flops see the clock 2.0 ps before the
-top's flops at SS and 4.2 ps after them at FF, and the top's port registers
-lie within -13.6 to +11.3 ps of the mean arrival at SS, against 5% of the
+flat timing of run R39 the mean clock arrival at the tiles' flops less that
+at the top's flops is @@R39_FLAT_TILE_SKEW_SS@@ ps at SS and
+@@R39_FLAT_TILE_SKEW_FF@@ ps at FF, and the top's port registers lie within
+@@R39_PORT_SPREAD_SS@@ ps of the mean arrival at SS, against 5% of the
 period (33.9 ps).
+
+The clock pins of the top's five macros, the four capture banks and the
+slope table, are fed by a branch of their own, a balanced tree from one root
+buffer. The branch was designed to lead the flops' mean arrival by 60 ps,
+which covers the macros' input hold of 50 ps and the hold uncertainty of
+8 ps without delay cells and gives the bank read the same time. The cts
+stage hangs the branch's root on the earliest tap of the top's tree within
+80 um of the centre of the five clock pins. These pins lie far apart, four
+in the west column and the slope table at the north edge over the spine, so
+the branch's own insertion delay is long, and an earlier tap lies farther
+away. The best tap leaves the macros 21 ps later than the 60 ps target. The
+lead on the final layout of trial T2 (run R38) is listed in the following
+table.
+
+======  =========  ====================  ========
+Corner  Mean lead  Over the five pins    Designed
+======  =========  ====================  ========
+SS      39.5 ps    36.1 to 41.6 ps       60 ps
+FF      13.2 ps    11.3 to 15.0 ps       60 ps
+======  =========  ====================  ========
+
+The specification takes the measured lead in place of 60 ps, because the
+paths of the macros meet with it. On the same layout the flow's timer reads at least 56.6 ps of
+setup into the SRAMs, at least 33.7 ps of hold at their inputs, where hold
+buffers take what the lead no longer covers, and at least 40.2 ps of setup
+on the reads out of them, the least at the slope table. These figures rest
+on the macros' typical-only views and are estimates. The clock report
+(``checks/clock_report.tcl``) requires the branch to lead the flops' mean
+arrival at every corner. Inside the tile the bank's branch leads by 65.9 to
+66.7 ps against the same designed 60 ps (run R38).
 
 7.5 Power Grid and IR Drop
 --------------------------
@@ -1057,16 +1149,49 @@ which run on over the bank. On the first tile the bank had M6 straps of its
 own, which found no M7 to join inside the tile, so its supply pins were cut
 off (run R34).
 
-Over its own area the top has M1 and M2 rails and M5 and M6 straps, and the
-supply pins of its macros are M4 stripes reached by M5 straps. The top's M7
-straps run over the whole die, on over the tiles, and are the block's supply
-pins. The grid of the tiles only joins their M6 supply pins to those straps,
-because a grid of the tiles' own cut the M7 straps over them on the first
-top (run R34). A via array that lies inside another one is removed, because
-two nested arrays broke the V6 spacing 56 times where the slope table's halo
-cut the top's M6 straps (run R34). The slope table stands east of the
-spine's centre, so that its halo ends between two M7 straps. M8 and M9 stay
-the chip's.
+Over its own area the top has M1 and M2 rails and M5 and M6 straps at a
+pitch of 5.4 um, and the supply pins of its macros are M4 stripes reached by
+M5 straps at 2.16 um. The top's M7 straps come in pairs at a pitch of
+10.8 um, run over the whole die, on over the tiles, and are the block's
+supply pins. The grid of the tiles only joins their M6 supply pins to those
+straps, because a grid of the tiles' own cut the M7 straps over them on the
+first top (run R34). A via array that lies inside another one is removed,
+because two nested arrays broke the V6 spacing 56 times where the slope
+table's halo cut the top's M6 straps (run R34). For the same reason both
+ends of the slope table's halo lie between two M7 pairs. M8 and M9 stay the
+chip's.
+
+The top's drop was first measured on the layout of run R35, once the
+covariance bank had left the top's limits, by the sign-off command's power
+and ir checks (run R37, at TT on the workload's activity). The power check
+read 45.35 mW, in which each tile counts only with the power that its
+Liberty view states and each SRAM of the top with the power of the limits
+(an estimate). The worst drop was 5.94% (41.6 mV)
+on VDD and 6.76% (47.3 mV) on VSS, both at the slope table
+(``u_coefficients.u_slope.u_macro``) at the north edge over the spine,
+against the top's share of 1.5%. The table's halo lay between two M7 pairs,
+so no M7 strap crossed it, and its grid was fed only along its M6 straps from
+the pairs beside it. Next came the capture logic's strip beside the banks,
+with 10.8 mV (1.55%) on VDD at x = 24.4 um, the spine with 5.9 mV on VSS and
+the port column with 4.2 mV.
+
+The closure's grid (run R38) makes two changes. The slope table is centred
+on the M7 pair nearest the spine's middle, at x = 100.632 um, with both ends
+of its halo still between pairs. The port column and the capture logic's
+strip run north to south between the keep-outs of the capture banks and the
+tiles, so no M7 strap crosses them and the keep-outs cut their M6 straps.
+Both strips therefore get M5 pairs at the macro grid's pitch of 2.16 um
+about their core M5 pair, with vias to the rails in every row (M2 to M5) and
+to the M6 straps, which join the strip's M7 pair. The M5 pairs of the two
+strips are listed in the following table, with x from the die's west edge.
+
+==============  ==========  ==========  =====================
+Strip           Width (um)  Core pair   Added pairs
+                            x (um)      x (um)
+==============  ==========  ==========  =====================
+Port column     3.9         1.38        3.54
+Capture logic   8.0         28.38       24.06, 26.22, 30.54
+==============  ==========  ==========  =====================
 
 The static IR-drop limit of 3% per rail is shared out between the levels,
 because their drops add. A cell in a tile sees the top's drop from the
@@ -1084,17 +1209,26 @@ Top    The block's M7 supply pins   Its cells, its macros and the    1.5%
 Block  The block's M7 supply pins   Every cell and macro             3%
 =====  ===========================  ===============================  =========
 
+The figures of each level's sign-off are listed in the following table. They
+rest on the typical-only views of the macros and are estimates.
+
+=====  =====  ==================================  ===================================
+Level  Limit  Before the closure                  Closure (R39)
+=====  =====  ==================================  ===================================
+Tile   1.5%   0.42% (R35)                         @@R39_TILE_IR@@
+Top    1.5%   5.94% on VDD, 6.76% on VSS (R37,    @@R39_TOP_IR_VDD@@ on VDD,
+              layout of R35)                      @@R39_TOP_IR_VSS@@ on VSS
+=====  =====  ==================================  ===================================
+
 The grid of releases 2.0 and 2.1 reads 1.26% on VDD and 1.44% on VSS with
 ideal M7 straps (run R26, estimates), and most of that drop lies between M6
 and the rails, which is the part that the tile's grid carries. The plan was
 therefore to make the tile's grid stiffer where its first layout read over
-about 1.2%. The first routed tile read 0.71% on VDD and 0.54% on VSS, and
-1.07% and 0.67% with the SLVT clock tree (run R34), so the grid was left as
-it was. The tile reads 0.42% in its sign-off run (run R35). No figure of the
-top's drop is recorded yet, so the top's share stays a planned limit. These
-figures rest on the typical-only views of the macros and are estimates. The
-tile's limits carry the 1.5 mW of its bank, and the top's those of the
-capture banks and the slope table.
+about 1.2%. The first routed tile read 1.07% at most with the SLVT clock
+tree (run R34), so the grid was left as it was. The tile's limits carry the
+1.5 mW of its bank, and the top's those of the capture banks and the slope
+table. Each tile counts at the top with its own run's power, 17.17 mW with
+its bank at run R35 (an estimate).
 
 7.6 Floorplan of Releases 1.0 to 2.1
 ------------------------------------
@@ -1394,14 +1528,21 @@ Top    ``spare[G].u_group``,           85          ``u_dff_1`` on ``clk_fabric``
 
 The block then holds 8 x 16 + 85 = 213 groups, against the 176 of the plan,
 which had 48 at the top. The tile's groups lie on a grid of 4 by 4 over its
-cell area, and the farthest point of that area lies 11.8 um from a group
-(run R35). The top's groups cover the top's own regions, outside the tiles
-and their halos: the port column, the rows above and below the capture
-column, the capture logic, the spine, both channels and both bands. The port
+cell area, and every point of that area lies within 15 um of a group (run
+R38). The top's groups cover the top's own regions, outside the tiles and
+their halos: the port column, the rows above and below the capture column,
+the capture logic, the spine, column A's channel, both bands and the part of
+column B's south band that lies above column A's. Each region is divided
+into cells whose half-width and half-height add up to a reach at most, with
+one group at the centre of each cell. The reach is the largest, in steps of
+0.1 um from 14.5 um down, at which the regions take exactly the 85 groups of
+the netlist, which is 14.4 um on the outline of section 7.1 (14.5 um gives 79
+points). The port
 column is 3.9 um wide, narrower than a group's run of 6.372 um, so each
 group there is split into two runs in neighbouring rows. One layout serves
 all eight tiles, so a metal-only fix inside the tile changes every copy. The
-eight revision pairs stay in the top's south band beside the ID read gates.
+eight revision pairs stay in the top's south band beside the ID read gates,
+which lie with the read data register over the read data pins (section 7.2).
 The spare check runs on each level, and the revision check on the top, which
 holds the revision cells.
 
@@ -1512,7 +1653,7 @@ per instance, and times the whole block at SS and FF in both modes with 5%
 OCV and the uncertainties of section 2. It fails on negative slack, an
 unconstrained endpoint or a missing file, and it reports the skew and the
 insertion delay at the port registers and between the levels. Its figures
-of run R35 are given in sections 5.5 and 7.4.
+of run R39 are given in sections 5.5 and 7.4.
 
 The tile's sign-off run of release 3.0 (run R35) gave SIGNOFF PASS with 27
 checks and the figures in the following table. The power rests on the
@@ -1532,10 +1673,25 @@ setup by 15.0 ps and hold by 8.8 ps, DRC and LVS with the tiles' GDS, the
 frozen ports and pin order of release 2.1, and the check that the tile's own
 run passed on the same GDS and RTL. Its power and IR-drop checks did not
 run: the top's locked limits give a power to the covariance bank, which lies
-inside the tile, so the command finds no such macro at the top. Both stand
-open in ``signoff/pending``, and the run's verdict is SIGNOFF OPEN. The
-top's routed stage before the eco stage reads -0.8 ps of setup, which the
-pending list holds with the overall utilization of section 7.1.
+inside the tile, so the command finds no such macro at the top, and the
+run's verdict was SIGNOFF OPEN. The entry has since left the top's limits,
+and the two checks ran on the same layout in run R37 (section 7.5).
+
+The top's routed stage read between -4.5 and +8.2 ps over runs, -0.8 ps in
+run R35, because its repairs were timed on global-route estimates. On the
+extracted layout the clock arrived 9 to 75 ps earlier than estimated (mean
+55 ps over 8,436 register clock pins), which moved skew by up to 66 ps and
+hold slack by up to 47 ps. After the detailed route the route stage
+therefore extracts the layout and, where setup or hold misses, repairs on
+the extracted wires with a hold margin of 3 ps, routes again incrementally
+and extracts again. The eco stage uses the same repair. On trial T2 of run
+R38 this added 183 hold buffers and took the routed stage from -0.9 ps of
+hold to +10.2 ps of setup and hold with no violation, and two runs on
+unchanged inputs gave the same slack.
+
+The closure's sign-off of both levels on the outline of section 7.1 is run
+R39, and the release run from a clean checkout is R40, with the verdict
+@@R40_STATUS@@.
 
 11 Budgets
 ==========
@@ -1551,9 +1707,9 @@ Item                   Release 3.0                                  Releases 2.0
 Cells                  Capped at 26,000 synthesized in the tile     85,000 placed, about
                        and 64,000 at the top (section 1.2)          11,500 um2 (estimate)
 Utilization            64% overall, cells of both levels and        64% of the core, cells
-                       macros, open at 60.4% (section 7.1)          and macros
-Outline                180.414 by 252.450 um, tile 64.8 by          149.148 by 208.710 um
-                       49.41 um (section 7.1)
+                       macros, 64.4% (run R38, section 7.1)         and macros
+Outline                174.798 by 244.620 um, at most 42,808 um2,   149.148 by 208.710 um
+                       tile 61.992 by 48.600 um (section 7.1)
 SLVT share             at most 25% of cells
 Clock period           678.168 ps, 20 ps setup uncertainty, 5% OCV
 Tile port budgets      400 ps for the top and 258 ps for the tile,
