@@ -364,15 +364,16 @@ No.   Severity  Failing case                                Fix                 
                 logic (6), two tile columns with their      about 216 um of the core's height     180.414 by 252.450 um, for bands
                 halos (140), the spine (14) and the core    (specification, section 7.1).         high enough for the coefficient
                 margins (2.2) give 184.8 um, and a die                                            store (runs R34 and R35). The
-                grown to 185 by 259 um is at 57.5%                                                overall utilization of 60.4%
-                utilization against 64%.                                                          against 64% is open in
-                                                                                                  ``signoff/pending``.
+                grown to 185 by 259 um is at 57.5%                                                overall utilization of 60.1%
+                utilization against 64%.                                                          against 64% is closed by
+                                                                                                  finding 2 of section 9.
 2     High      Limits: a tile share of 1.0% of the static  The share is 1.5% in the tile and     The IR-drop check of the tile's
                 IR drop is below what the grid of releases  1.5% at the top. The tile's grid is   sign-off run, which read 0.42% (run
                 2.0 and 2.1 reads between M6 and the rails  made stiffer where its first placed   R35). The first routed tile read
                 (1.26% and 1.44% with ideal M7 straps, run  layout reads over about 1.2%, before  1.07% at most (run R34), so the grid
                 R26), and the tile is at least as dense as  its outline is fixed (specification,  was not made stiffer. The top's
-                the lanes of release 2.1.                   section 7.5).                         figure is not yet recorded.
+                the lanes of release 2.1.                   section 7.5).                         figures are in finding 3 of
+                                                                                                  section 9.
 3     Medium    Plan: with no corners listed, the sign-off  The tile's Liberty is written at SS,  The top's timing checks in its first
                 command times the top at SS, TT and FF. A   TT and FF, one corner per session,    sign-off run
                 tile view at SS and FF alone leaves the TT  and all three are given to the top
@@ -391,8 +392,8 @@ with it.
   80. The specification asks for a channel or a band and counts the route in
   the period of those paths (section 7.2). On the layout of run R35 these
   nets run through the channel between tiles 1 and 2 of column A or through
-  the bands. The lengths of their routes were not measured. The top's final
-  layout and the flat timing meet setup on every path, these included.
+  the bands. The lengths of their routes were not measured then, and
+  finding 5 of section 9 measures them.
 * The tile's input registers could end up about 55 um inside the tile if
   the slice script placed them with the lane's bit-ordered columns. The
   specification places them at the tile's pins (section 5.4). On the tile's
@@ -425,3 +426,106 @@ Power grid                       The bank's grid stops at M5 straps under the   
                                  the top only joins their M6 pins to its M7
                                  straps
 ===============================  ===============================================  =============
+
+9 Review of the First Full Pass of Release 3.0 and Plan of its Closure
+======================================================================
+
+The first full pass of release 3.0 was read as a hand-off, from its run
+records R34 to R36, the pending list, the README's status table, the top's
+sign-off configuration, the tile's constraints and both layout pictures.
+Nothing was run. The tile had passed its sign-off, and the flat timing of
+run R35 met setup by 10.3 ps and hold by 9.2 ps. Six faults were shown
+(findings 1 to 6 below). The plan of the closure that followed from them
+was then read by one more reviewer against runs R34 to R36, the flow's
+outline, grid and floorplan scripts, the floorplan check, the layout picture
+and the sign-off command's help, again without running anything. The width
+budget (172.6 um of core), the bound of 42,808 um2, the tile's contents at
+62 by 48.4 um (its bank, 184 pins at a pitch of 0.240 um and a spare grid
+within reach of every point), the bank counted once through each tile's own
+run's power, and the lock of the testbench and its vectors were worked
+through and held. Four faults were shown in the plan (findings 7 to 10), and
+the plan was changed as each fix says. The findings are listed in the
+following table with the test or run that covers each. Runs R37 and R38 are
+the closure's measurements and trials, and run R39 its sign-off of both
+levels on the new outline.
+
+====  ========  ==========================================  ====================================  ======================================
+No.   Severity  Failing case                                Fix                                   Covered by
+====  ========  ==========================================  ====================================  ======================================
+1     High      The top's locked limits gave the            The entry leaves the top's limits,    The top's power and ir checks, which
+                covariance bank 1.5 mW under the top's      and the tile's limits keep it. Each   ran on the layout of R35 in run R37
+                power, but the eight banks lie inside the   tile counts at the top with its own   (45.35 mW, drop in finding 3) and on
+                tiles, so the sign-off command stopped the  run's power (17.17 mW at R35, bank    the closure's layout in run R39.
+                top's power and ir checks, and the top's    included).
+                static drop was never measured (run R35).
+2     High      The outline was frozen at 180.414 by        A goal of 42,808 um2 on the die area  Trials T1 and T2 of run R38, whose
+                252.450 um, 60.1% overall utilization       joins the top's limits. Both levels   floorplan check reads 64.4% against
+                against the 64% that fixes it. At the       are floorplanned again, with the      64% within 2% on a die of 174.798 by
+                frozen area of 27,397 um2, 64% is a die of  tile at 80% and 61.992 um wide,       244.620 um (42,759 um2). The die-area
+                42,808 um2. The picture of R35 shows the    column B without a channel and the    goal of the top's sign-off in run R39.
+                east halves of both bands, the east end of  read data register and revision
+                each channel and the north end of the       cells moved east (specification,
+                spine nearly empty.                         section 7.1).
+3     High      A probe of the top's grid read 11.3%        The ir check on the layout of R35     The top's ir check at 1.5% on the
+                (default activity) against a share of       (run R37) put the worst drop at the   closure's routed layout, run R39
+                1.5%, in the 8 um capture logic strip and   slope table, 5.94% on VDD and 6.76%   (@@R39_TOP_IR_VDD@@ on VDD,
+                the 3.9 um port column, where keep-outs     on VSS, whose halo lay between two    @@R39_TOP_IR_VSS@@ on VSS).
+                cut the core's M5 and M6 straps and the     M7 pairs so that no M7 strap crossed
+                cells hang on one M5 strap. The probe       it, and then at the strip (1.55%).
+                reads high, but the weak spot is real.      The slope table is centred on the M7
+                                                            pair nearest the spine's middle
+                                                            (100.632 um), and both strips get M5
+                                                            pairs (finding 8).
+4     Medium    The top's slack at its routed stage moved   Repairs were timed on global-route    CI's routed stage of the top
+                between -4.5 and +8.2 ps over runs, and CI  estimates, and the extracted clock    (``checks/ci_route.tcl``) with no
+                listed -0.8 ps there as pending. One        arrives 9 to 75 ps earlier (mean 55   pending row. On trial T2 of run R38,
+                repair round took a met layout from +8.2    ps), which moves hold slack by up to  183 hold buffers took it from -0.9 ps
+                to -14.0 ps.                                47 ps. After the detailed route the   of hold to +10.2 ps of setup and hold
+                                                            route stage extracts the layout,      with no violation, and two runs on
+                                                            repairs a miss on the extracted       unchanged inputs gave the same slack.
+                                                            wires (hold margin 3 ps), routes
+                                                            again incrementally and extracts
+                                                            again. The eco stage uses the same
+                                                            repair.
+5     Medium    The capture-to-spine nets, which can pass   A project check finds these           ``checks/capture_routes.tcl``: on
+                column A only through its channel or a      connections in the netlist in both    trial T1 of run R38 the longest route
+                band, were never measured against the       directions, 259 and not about 105,    is 213.8 um and the worst slack +31.9
+                route budget of the specification, and the  and reads the length, the part of     ps at SS (an estimate, at an SRAM). On
+                new floorplan moves them.                   column A passed and the setup slack   the closure's layout, run R39.
+                                                            at SS of each route against 270 um
+                                                            and 0 ps. The figures stand in the
+                                                            specification (section 7.2).
+6     Low       The specification designs the SRAM clock    The specification takes the measured  The clock report
+                branch to lead by 60 ps, and the layout     lead with its reason. The branch      (``checks/clock_report.tcl``), which
+                leads by 32 ps.                             hangs on the earliest tap within 80   requires a lead at every corner: 39.5
+                                                            um of its five far-apart clock pins,  ps at SS and 13.2 ps at FF on trial T2
+                                                            which leaves the macros 21 ps later   of run R38, with at least 56.6 ps of
+                                                            than 60 ps, and the macros' paths     setup into the SRAMs, 33.7 ps of hold
+                                                            meet with the smaller lead (section   at them and 40.2 ps on their reads
+                                                            7.4).                                 (estimates).
+7     High      Plan: on the flow's grid an 80% tile is     The north band keeps 20.32 um in      Global route of trials T1 and T2 in
+                48.3 to 48.6 um high, and four of them      both columns. Column A takes the      run R38: 87 tracks over on 85 gcell
+                leave bands of 18.0 to 18.6 um, not 20.3.   height from its 6.04 um channel and   edges after the router's passes, the
+                The fallback toward 75% leaves 12.1 um,     a south band of 15.62 um, since the   tightest at 108% in the north band at
+                below the 13.3 um whose north band          read data register and revision       column A's west end, 151 on 146 edges
+                overflowed by 14,914 beside the             cells move east. Column B has no      after repair, and a detailed route
+                coefficient store in R34.                   channel and a south band of 21.62     without violations. CI's routed stage
+                                                            um. No fallback takes the tile below  of the top.
+                                                            80%.
+8     Medium    Plan: M7 runs north to south like the two   M5 pairs at the macro grid's 2.16 um  The ir check on the layout of R35 read
+                west strips, so no M7 strap crosses them.   pitch about each strip's core pair,   the strip at 1.55% before the change
+                Each already holds one M7 pair and one M5   one more in the port column (3.54     (run R37). The top's ir check on the
+                pair, so straps joined to every M7 strap    um) and three more in the capture     closure's routed layout, run R39.
+                that crosses leave the grid that the probe  logic strip (24.06, 26.22 and 30.54
+                read unchanged. Scaled, the strips still    um), with vias to the rails in every
+                read about 1.8% to 2.5% against 1.5%.       row and to the M6 straps, which join
+                                                            the strip's M7 pair (run R38).
+9     Low       Goal: 3,197 sites by 898 rows give 42,759   The specification states the top as   The die-area goal of the top's
+                um2, 49 um2 under the bound, and one site   3,197 sites by 898 rows and the tile  sign-off run, run R39, on the die of
+                more (tiles of 62.046 um) gives 42,833 um2  at most 61.992 um wide (section       42,759 um2 of run R38.
+                and misses it.                              7.1).
+10    Low       The floorplan check held the tile at 75%    The check's target moves with the     CI's floorplan check of the tile
+                within 2% and required the tile flow's      tile flow's target, now 80%, with     (``checks/ci_floorplan.tcl``), which
+                target to equal it, so an 80% tile would    the north band's height as the        reads 78.0% against 80% (run R38).
+                fail CI at its first landing.               reason.
+====  ========  ==========================================  ====================================  ======================================
