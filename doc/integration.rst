@@ -21,14 +21,15 @@ and 92,161 placed standard cells (R26). Every release is closed at
 
 The function is given in the DPD Adapter Block Specification and the ports and
 registers in the DPD Adapter Interface. This document gives what the chip
-needs to place, clock, reset, power, test and program the block. Release 3.0
-is in layout. Its tile was signed off in run R35, and its top's run in R35
-passed every check but power and IR drop, which its locked limits stop, so
-the top is not signed off. A figure of release 3.0 here that was measured names its run,
-and a figure without a run is planned. Until release 3.0 is signed off, the
-views to use are those of release 2.1 (release runs R30), a fix of the drift
-predictor's temperature reference made in the metal layers alone on the base
-layers of release 2.0 (run R29). Release 2.0 (the release commit 5dcfe97,
+needs to place, clock, reset, power, test and program the block. The
+outline of release 3.0 was closed at 64% overall utilization in runs R37 and
+R38, run R39 is the sign-off of both levels on that outline, and run R40 is
+the release run from a clean checkout, with the verdict @@R40_STATUS@@. A
+figure of release 3.0 here that was measured names its run, and a figure
+without a run is planned. Release 2.1 (release runs R30) stays the signed-off
+four-lane block, a fix of the drift predictor's temperature reference made
+in the metal layers alone on the base layers of release 2.0 (run R29).
+Release 2.0 (the release commit 5dcfe97,
 release runs R27, layout of run R26) is a new set of base layers with the
 function of release 1.1, 100 groups of spare cells and eight pairs of revision
 cells, so that a later fix can be made in metal alone (section 9). Its ports,
@@ -49,29 +50,41 @@ on their typical-only views and are estimates.
 
 Release 3.0 is delivered as one hard macro named ``dpd_adapter``, the top
 level, with the eight lane tiles inside it. The chip places, powers and
-times the top, and the tile is part of the top's views. The top's views are
-of the same kinds as those of release 2.1 (section 1.2): the GDS with the
-kit's cells and the tiles merged, the LEF, Liberty at SS and FF, the netlist
-with scan, the SPEF, the constraints of each mode and corner, and the
-placement script. Its netlist holds the tile as ``lane[l].u_tile``
-(``dpd_lane_tile``), for l = 0 to 7.
+times the top. The top's netlist holds the tiles as the eight instances
+``lane[0].u_tile`` to ``lane[7].u_tile`` of the module ``dpd_lane_tile``, in
+the generate block ``lane``. Tiles 0 to 3 form column A, west of the spine,
+in the orientation R0, and tiles 4 to 7 form column B, east of it, mirrored
+about the y axis (MY). One tile layout serves all eight instances.
 
-The tile's views are listed in the following table. The top's layout and
-sign-off read them, and a chip that times the block flat needs the tile's
-netlist and SPEF as well.
+The views of both levels are built by ``make signoff`` from a clean
+checkout, the top's into ``build/dpd_adapter/views/`` and the tile's into
+``build/dpd_lane_tile/views/``, and they are listed in the following table.
+The views of release 3.0 come from the release run R40.
 
-========================  ==============================================================
-Tile view                 Use
-========================  ==============================================================
-LEF                       Abstract of the tile in the top's layout
-GDS                       Merged into the top's GDS
-Netlist with scan         Flat timing of the whole block, one copy for each instance
-SPEF                      Flat timing of the whole block, read once per instance
-Liberty at SS, TT and FF  Timing of the top at its sign-off, which times all three
-                          corners. Each view is written from the tile's final layout in
-                          a session with only its own corner loaded, from constraints
-                          without the clock port's driving cell
-========================  ==============================================================
+=========================  ==============================================  ==============================================
+View                       Top                                             Tile
+=========================  ==============================================  ==============================================
+Layout, cells merged       ``dpd_adapter.gds``, the tiles merged           ``dpd_lane_tile.gds``
+Abstract                   ``dpd_adapter.lef``                             ``dpd_lane_tile.lef``
+Timing, SS, TT and FF      ``dpd_adapter_ss.lib``,                         ``dpd_lane_tile_ss.lib``,
+                           ``dpd_adapter_tt.lib``,                         ``dpd_lane_tile_tt.lib``,
+                           ``dpd_adapter_ff.lib``                          ``dpd_lane_tile_ff.lib``
+Netlist with scan          ``dpd_adapter.v``, the tiles as instances       ``dpd_lane_tile.v``
+Parasitics                 ``dpd_adapter.spef``, the top's own wires       ``dpd_lane_tile.spef``
+Constraints, SS and FF     ``dpd_adapter_func_ss.sdc``,                    ``dpd_lane_tile_func_ss.sdc``,
+                           ``dpd_adapter_func_ff.sdc``,                    ``dpd_lane_tile_func_ff.sdc``,
+                           ``dpd_adapter_shift_ss.sdc``,                   ``dpd_lane_tile_shift_ss.sdc``,
+                           ``dpd_adapter_shift_ff.sdc``                    ``dpd_lane_tile_shift_ff.sdc``
+Placement script           ``dpd_adapter_placement.tcl``                   ``dpd_lane_tile_placement.tcl``
+=========================  ==============================================  ==============================================
+
+The top's netlist and SPEF stop at the tiles' pins. A chip that reads the
+block's netlist and parasitics therefore needs the tile's netlist and SPEF
+as well, read once for each of the eight instances. The top's layout and
+sign-off read the tile's LEF, GDS and Liberty views, and the top is timed at
+SS, TT and FF, so the tile's Liberty is written at all three corners, each
+from the tile's final layout in a session with only its own corner loaded
+and from constraints without the clock port's driving cell.
 
 The sign-off command times the top with the tile's Liberty views and not
 flat. The project's flat timing script reads each level's final netlist and
@@ -82,11 +95,11 @@ at the port registers and between the levels. A chip that times the block
 flat reads the same files in the same way.
 
 The block's ports, pin order and pin sides are those of release 2.1 (sections
-2.2 and 7), and so are its port budgets. The outline grows to 180.414 by
-252.450 um (section 2.1), and it is fixed at the RTL freeze of release 3.0,
-so release 3.0 does not take the place of release 2.1 in the chip's
-floorplan without a change there. The static IR drop is shared
-between the levels, and section 5 gives the share that the chip sees.
+2.2 and 7), and so are its port budgets. The outline is 174.798 by
+244.620 um (section 2.1), larger than that of release 2.1, so release 3.0
+does not take the place of release 2.1 in the chip's floorplan without a
+change there. The static IR drop is shared between the levels, and section
+5 gives the share that the chip sees.
 
 1.2 Release 2.1
 ---------------
@@ -201,24 +214,23 @@ A mirror about the x axis would reverse that order, and a mirror about the y
 axis would put the pins on the east edge. The north and east edges carry no
 pins.
 
-Release 3.0 has a larger outline, listed in the following table as the
-layout of run R35 has it. The first estimate of the plan was about 175 by
-246 um with tiles of 62 by 52 um, and the first layouts set the tiles wider
-and the die with them (DPD Adapter Block Specification, section 7.1). The
-outline is fixed at the RTL freeze of release 3.0. The orientation and the
-rules above stay as they are.
+Release 3.0 has a larger outline, listed in the following table. It is set
+for 64% overall utilization at the area of the RTL freeze, so the die is at
+most 42,808 um2, and the tile is at most 61.992 um wide (DPD Adapter Block
+Specification, section 7.1). The orientation and the rules above stay as
+they are.
 
 ============  ===================================================  =============
 Item          Value                                                Source
 ============  ===================================================  =============
-Die           180.414 um wide, 252.450 um tall                     R35
-Die area      45,545.5 um2                                         R35
-Aspect ratio  1.399, west edge long                                R35
-Core          927 rows of 3,301 sites, 178.254 by 250.290 um,      R35
+Die           174.798 um wide, 244.620 um tall                     R38
+Die area      42,759.1 um2, against a bound of 42,808 um2          R38
+Aspect ratio  1.399, west edge long                                R38
+Core          898 rows of 3,197 sites, 172.638 by 242.460 um,      R38
               inset 1.08 um from every edge
-Utilization   60.4% overall, cells of both levels and macros,      R35
-              against 64%, open
-Tiles         Eight of 64.8 by 49.41 um, in two columns of four    R35
+Utilization   64.4% overall, cells of both levels and macros       R38
+Tiles         Eight of 61.992 by 48.600 um, in two columns of      R38
+              four, column A R0 and column B MY
 Orientation   R0, unmirrored                                       Specification
 ============  ===================================================  =============
 
@@ -256,9 +268,23 @@ South  Test, clock, reset  ``clk_core``, ``rst_core_n``, ``scan_en``,           
 The supply pins are the M7 straps of section 5. No signal pin or wire of the
 block lies on M8 or M9 (R26).
 
-Release 3.0 keeps the edge, group, layer and order of every pin. Its pin
-positions follow from the floorplan script on the outline of section 2.1,
-and they are given here once that outline is fixed at the RTL freeze.
+Release 3.0 keeps the edge, group, layer, shape and order of every pin, and
+its positions move with the smaller die. They are listed in the following
+table as the final layout of trial T1 of run R38 has them. The pin placement
+of the final layout of release 3.0 is the same script on the same outline.
+
+=====  ==================  =========  =====  =================================  ========
+Edge   Group               Pins       Layer  Centres (um)                       Pitch
+=====  ==================  =========  =====  =================================  ========
+West   Neighbor            214        M4     y = 239.868 (``coef_commit``)      1.104 um
+                                             down to 4.716 (``cap_data[0]``)
+South  Slot timing         14         M5     x = 37.212 to 47.820               0.816 um
+South  Register bus        96         M5     x = 48.636 to 126.156              0.816 um
+South  Test, clock, reset  52         M5     x = 126.972 to 168.588             0.816 um
+=====  ==================  =========  =====  =================================  ========
+
+The south pins form one row from ``tdd_tx_strobe`` to ``scan_out[23]``, in
+the order of release 2.1.
 
 2.3 Keep-outs
 -------------
@@ -310,13 +336,16 @@ mean at SS, against a limit of 5% of the period (33.9 ps), and those of
 ``clk_fabric`` within 1.7 ps (R26). The clock-pin slew inside the block is at
 most 24.0 ps at the typical corner (R26).
 
-In release 3.0 each tile builds its own tree of SLVT buffers from its clock
-pin, and the top's tree drives the eight tile clock pins with the top's own
-sinks, balancing the flops of both levels. The port budgets count from the
-same mean arrival as in release 2.1. In the flat timing of run R35 the port
-registers of ``clk_core`` lie within -13.6 to +11.3 ps of their mean at SS,
-and the tiles' flops see the clock 2.0 ps before the top's flops at SS and
-4.2 ps after them at FF.
+In release 3.0 the pin ``clk_core`` lies at x = 126.972 um and ``hclk`` at
+x = 48.636 um (section 2.2). Each tile builds its own tree of SLVT buffers
+from its clock pin, and the top's tree drives the eight tile clock pins with
+the top's own sinks, balancing the flops of both levels. The port budgets
+count from the same mean arrival as in release 2.1. In the flat timing of
+run R39, which reads the final netlist and parasitics of both levels, the
+mean arrival at the tiles' flops less that at the top's flops is
+@@R39_FLAT_TILE_SKEW_SS@@ ps at SS and @@R39_FLAT_TILE_SKEW_FF@@ ps at FF,
+and the port registers of ``clk_core`` lie within @@R39_PORT_SPREAD_SS@@ ps
+of their mean at SS, against a limit of 33.9 ps.
 
 In scan shift the tester drives both clock ports at 10 ns (100 MHz) from one
 source. The two clocks keep their names and are timed as synchronous, from
@@ -418,19 +447,50 @@ VSS at the block's straps. The more of the chip's M8 straps cross the block,
 the nearer the block's straps come to the ideal supply of its own figure.
 
 In release 3.0 the block's supply pins are again vertical M7 straps over the
-whole die, and they also feed the tiles through the tiles' M6 supply pins.
-The block's own drop is then the sum of two levels, and the limit of 3% per
-rail is shared between them, with 1.5% in the tile, from its M6 supply pins
-to its cells, and 1.5% at the top, from the M7 straps to the top's cells and
-the tiles' pins (DPD Adapter Block Specification, section 7.5). Each level's
-figure is computed with its supply pins held at the ideal supply. By these
-limits a cell in a tile may see up to 3% per rail below the block's M7
-straps, and the drop of the chip's grid down to the straps comes on top of
-it. The tile reads 0.42% in its sign-off run, and it draws 17.2 mW at TT on
-the bench's workload (run R35, both estimates). No figure of the top's drop
-is recorded yet, so what the two levels leave of 3% to the chip's grid is
-not yet known. The positions of the M7 straps on the outline of release 3.0
-are not yet listed here.
+whole core height, 0.544 um wide and in pairs at a pitch of 10.8 um, and
+they also feed the tiles through the tiles' M6 supply pins. The block uses
+no M8 or M9, so the chip's M8 and M9 grid must join the M7 straps by vias,
+as for release 2.1. The straps are listed in the following table as the
+final layout of trial T1 of run R38 has them. The final layout of release
+3.0 places them by the same grid script on the same outline. Within each
+pair the VSS strap lies west of the VDD strap, 0.160 um apart.
+
+===  =====  ======  ========  =======  ===============  ===================
+Net  Layer  Straps  Width     Pitch    First centre, x  Extent, y
+===  =====  ======  ========  =======  ===============  ===================
+VSS  M7     16      0.544 um  10.8 um  3.080 um         1.071 to 243.549 um
+VDD  M7     16      0.544 um  10.8 um  3.784 um         1.071 to 243.549 um
+===  =====  ======  ========  =======  ===============  ===================
+
+The block's own drop is the sum of two levels, and the limit of 3% per rail
+is shared between them as listed in the following table (DPD Adapter Block
+Specification, section 7.5). Each level's figure is computed with its supply
+pins held at the ideal supply, at TT on the bench's workload, and rests on
+the SRAMs' typical-only views, so it is an estimate.
+
+=====  ==========================  ==============================  =====  ======================================
+Level  From                        To                              Limit  Run R39
+=====  ==========================  ==============================  =====  ======================================
+Tile   Its M6 supply pins          Its cells and its bank          1.5%   @@R39_TILE_IR@@
+Top    The block's M7 straps       Its cells, its macros and the   1.5%   @@R39_TOP_IR_VDD@@ on VDD,
+                                   tiles' M6 supply pins                  @@R39_TOP_IR_VSS@@ on VSS
+Block  The block's M7 straps       Every cell and macro            3%     The sum of the two levels
+=====  ==========================  ==============================  =====  ======================================
+
+By these limits a cell in a tile may see up to 3% per rail below the
+block's M7 straps, and the drop of the chip's grid down to the straps, V7
+vias included, comes on top of it. Before the closure, on the layout of run
+R35, the top read 5.94% on VDD and 6.76% on VSS at the slope table (run
+R37), and the closure's grid centres the slope table on an M7 pair and adds
+M5 pairs in the two west strips for that reason.
+
+Each tile draws its own run's power, 17.17 mW at TT on the bench's workload
+in run R35 and @@R39_TILE_POWER_MW@@ mW in run R39. The top's power check
+read 45.35 mW on the layout of run R35 (run R37) and @@R39_TOP_POWER_MW@@ mW
+in run R39. It counts each tile only with the power that the tile's Liberty
+view states, and each SRAM of the top with the figure that the specification
+gives it (1.8 mW a capture bank, 0.5 mW the slope table). All these figures
+are estimates.
 
 6 Scan
 ======
@@ -720,7 +780,8 @@ made in the metal layers alone. The DPD Adapter Block Specification, section
 9, gives the cells, the grid and the placement rules in full. Release 3.0
 carries the same kinds of groups at both levels, 16 in each tile on a grid
 of 4 by 4 and 85 over the top's own regions, 213 in all, and keeps the eight
-revision pairs in the top's south band (specification, section 9.7). The
+revision pairs in the top's south band, beside the read data register over
+the read data pins east of the die's middle (specification, section 9.7). The
 five groups with a flop on ``clk_fabric`` lie in the top's south band. The
 version of release 3.0 is 0x05 (ID 0xD9DA_0508). One layout serves all
 eight tiles, so a metal-only fix inside the tile changes every copy.
@@ -929,11 +990,6 @@ The block has the following known limits:
   2.0's routed netlist. It stops if that structure is not found, so a
   change of synthesis or of the layout of release 2.0 needs the pins read
   again.
-* Release 3.0 stands at 60.4% overall utilization against the
-  specification's 64% (run R35), so its die is larger than the target
-  gives. Tiles narrow enough for 64% leave the top's north and south bands
-  too low for the coefficient store's routes (DPD Adapter Block
-  Specification, section 7.1). The miss is open.
 
 11 Revisions
 ============
@@ -969,14 +1025,13 @@ Release  ID           Change for software                          Change for th
                       DPD Adapter Interface, section 4, gives the  equals that of 2.0. Worst setup +18.8 ps,
                       order of a TEMP_REF write against a step.    hold +8.2 ps (run R29)
                       ID version 0x04 (runs R29 and R30).
-3.0      0xD9DA_0508  In layout, with the tile signed off (run     New base layers in two levels, with the lane
-                      R35). Same function as release 2.1, with     tile placed eight times inside the top.
-                      eight lanes. ID version 0x05, and the lane   Ports, pin order, pin sides and port budgets
-                      field reads 8. An update takes 289 core      of 2.1, new outline of 180.414 by 252.450 um
-                      cycles in place of 540 (run R35), so a half  (run R35, fixed at RTL freeze). Every view
-                      of 505 updates takes about 99 us.            new, with the tile's views added. Static IR
-                                                                   drop shared as 1.5% in the tile and 1.5% at
-                                                                   the top
+3.0      0xD9DA_0508  Release run R40. Same function as release    New base layers in two levels, with the lane
+                      2.1, with eight lanes. ID version 0x05, and  tile placed eight times inside the top.
+                      the lane field reads 8. An update takes 289  Ports, pin order, pin sides and port budgets
+                      core cycles in place of 540 (run R35), so a  of 2.1, new outline of 174.798 by 244.620 um
+                      half of 505 updates takes about 99 us.       (run R38). Every view new, with the tile's
+                                                                   views added. Static IR drop shared as 1.5%
+                                                                   in the tile and 1.5% at the top
 =======  ===========  ===========================================  ==============================================
 
 A chip that was closed on the views of release 1.1 takes release 2.0 by
