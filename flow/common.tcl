@@ -307,7 +307,7 @@ proc repair_routed {name setup_margin hold_margin} {
   global signal_layers reports_dir
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$setup >= 0.0 && $hold >= 0.0} {
+  if {$setup >= $setup_margin && $hold >= 0.0} {
     puts [format "%s: setup %.1f ps and hold %.1f ps met on the extracted wires, no repair" $name $setup $hold]
     return 0
   }
@@ -315,7 +315,7 @@ proc repair_routed {name setup_margin hold_margin} {
   if {$hold < 0.0} {
     repair_timing -hold -hold_margin $hold_margin
   }
-  if {$setup < 0.0 || [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
   detailed_placement

@@ -48,6 +48,8 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # Routing layers
 # ------------------------------------------------------------------------------
 
+set routed_setup_margin 0.0
+
 # The top crosses the tile on M7, so the tile keeps to M6.
 set signal_layers {M2 M6}
 set clock_layers  {M4 M6}

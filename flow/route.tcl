@@ -55,7 +55,7 @@ detailed_route -output_drc $reports_dir/5_route_drc.rpt {*}$route_arguments
 
 read_extraction 5_route_extracted
 report_stage 5_route_extracted
-if {[repair_routed 5_route_repaired 0.0 3.0]} {
+if {[repair_routed 5_route_repaired $routed_setup_margin 3.0]} {
   file copy -force $reports_dir/5_route_repaired_drc.rpt $reports_dir/5_route_drc.rpt
 }
 report_stage 5_route
