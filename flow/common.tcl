@@ -307,12 +307,12 @@ proc repair_routed {name setup_margin hold_margin} {
   global signal_layers reports_dir
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  if {$setup >= $setup_margin && $hold >= 0.0} {
+  if {$setup >= $setup_margin && $hold >= $hold_margin} {
     puts [format "%s: setup %.1f ps and hold %.1f ps met on the extracted wires, no repair" $name $setup $hold]
     return 0
   }
   global_route -start_incremental
-  if {$hold < 0.0} {
+  if {$hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
   }
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {

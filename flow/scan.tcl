@@ -126,6 +126,9 @@ set chain_count [llength $chains]
 # the instance, its scan input and output pins and their clock domain. The
 # segment goes between the two neighbours in the chain that are nearest its
 # pins, both in its domain, so that the chain's ends stay at the scan ports.
+# A synchronizer's first stage must feed only flops of its own clock, so the
+# segment never follows one (the core reset's first stage once stood
+# nearest a tile's scan input).
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -146,7 +149,8 @@ proc segment_place {members segment} {
   for {set index 1} {$index < [llength $members]} {incr index} {
     set previous [lindex $members [expr {$index - 1}]]
     set current [lindex $members $index]
-    if {[dict get $domain_of $previous] ne $domain || [dict get $domain_of $current] ne $domain} {
+    if {[dict get $domain_of $previous] ne $domain || [dict get $domain_of $current] ne $domain
+        || [is_sync_first_stage $previous]} {
       continue
     }
     set cost [expr {[distance $previous $in_point] + [distance $current $out_point]}]
