@@ -295,6 +295,24 @@ proc read_extraction {name} {
   write_spef $reports_dir/$name.spef
   # One set of extraction rules serves every corner and both modes' scenes
   read_spef $reports_dir/$name.spef
+  read_port_budgets
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before any wires, the
+# pick fell on a register 12.6 ps (and on another layout 30 ps) later at SS
+# than the one that sign-off and flat timing pick with the wires, so output
+# setup looked that much better and input hold too, and hold repair padded
+# the outputs. Both modes are read again once the wires are known.
+proc read_port_budgets {} {
+  global sdc_file
+  set_mode func
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  read_sdc -mode shift [env_needed SHIFT_SDC_FILE]
+  set_propagated_clock [all_clocks]
+  set_mode func
 }
 
 # Repair timed on the extracted wires of a routed layout, then routed again

@@ -42,6 +42,7 @@ write_verilog -remove_cells $physical_cells [env_needed FINAL_NETLIST]
 extract_parasitics -ext_model_file [env_needed RCX_RULES]
 write_spef [env_needed FINAL_SPEF]
 read_spef [env_needed FINAL_SPEF]
+read_port_budgets
 report_stage 7_final
 
 # ------------------------------------------------------------------------------

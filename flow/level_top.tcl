@@ -90,12 +90,12 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set signal_layers {M2 M7}
 set clock_layers  {M4 M7}
 
-# The port budgets count from the register nearest the mean clock arrival
-# at every corner. Flat timing picks it among the tiles' flops as well,
-# whose SLVT trees scale less from SS to FF than the top's, and its pick
-# came 12.5 ps earlier at SS than the top's own, so a port path that met
-# by 10.2 ps at the top missed by 2.4 ps flat. The routed top therefore
-# keeps that much setup in hand.
+# The port budgets count from the register nearest the mean clock arrival.
+# With both corners loaded the flow picks one register for both, while flat
+# timing and sign-off, one corner at a time, pick one for each; at SS the
+# two picks lay 13 ps apart on the closure's layout (a port path at +15.1 ps
+# in the flow read +1.9 ps flat). The routed top therefore keeps that much
+# setup in hand.
 set routed_setup_margin 15.0
 
 # ------------------------------------------------------------------------------

@@ -14,6 +14,7 @@ set_wire_rc -clock -layer M5
 
 global_route -congestion_report_file $reports_dir/5_route_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
+read_port_budgets
 report_stage 5_global_route
 
 # ------------------------------------------------------------------------------
