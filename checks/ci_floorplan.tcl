@@ -13,12 +13,12 @@ set level [check_level]
 
 # The tile's utilization counts its cells and bank against its core, the
 # top's the cells of every level and every SRAM against the die. The tile's
-# target is its flow's, 80%: the die is fixed at 64% overall, which makes
-# the tile at most 61.992 um wide, and at 80% its height leaves the top's
-# north band over the coefficient store its 20.3 um.
+# target is its flow's, 80.5%: the die is fixed at 64% overall, which makes
+# the tile at most 61.992 um wide, and at about 80% its height leaves the
+# top's north band over the coefficient store its 20.3 um.
 set level_targets {
   tile {
-    utilization       80.0
+    utilization       80.5
     aspect            {}
     top_signal_layer  M6
     supply_layer      M6

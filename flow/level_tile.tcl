@@ -12,11 +12,13 @@
 # most 1,108 sites within the margins (61.992 um). The rows follow from the
 # tile's own netlist at 80%, which leaves the top's north band over the
 # coefficient store its 20.3 um; the rest of the top's height comes from the
-# top's channel and south band, not from the tile. At 62 um and 70% the
-# tile came out 55.1 um high and the bands were 3.7 um; at 64.8 um and 75%
-# the die was 60.1% utilized.
+# top's channel and south band, not from the tile. The estimate's repair
+# allowance is more than repair adds, so at 172 rows the routed tile held
+# 78.0%, and the target is half a point higher for 171 rows. At 62 um and
+# 70% the tile came out 55.1 um high and the bands were 3.7 um; at 64.8 um
+# and 75% the die was 60.1% utilized.
 set pinned_outline      {}
-set target_utilization  0.80
+set target_utilization  0.805
 set aspect_ratio        {}
 set outline_width       61.992
 
