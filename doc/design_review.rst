@@ -529,3 +529,17 @@ No.   Severity  Failing case                                Fix                 
                 target to equal it, so an 80% tile would    the north band's height as the        reads 78.0% against 80% (run R38).
                 fail CI at its first landing.               reason.
 ====  ========  ==========================================  ====================================  ======================================
+
+Two more faults showed during the closure's trials (run R38). The top's
+sign-off crossings check failed on trial T2, because the core reset
+synchronizer's first stage stood nearest tile 4's scan input and its chain
+then fed the tile's segment. A tile's segment now never follows a
+synchronizer's first stage, and the crossings check of run R39 covers it.
+Flat timing of T2 and T5 missed by 2.4 ps and 15.0 ps of setup and 6.1 ps
+of hold on port paths that met at the top, because the flow read the
+constraints before any wires and their reference register for the port
+budgets then lay 12.6 ps and 30 ps from the one that flat timing and
+sign-off pick. The flow now reads both modes' constraints again once the
+wires are known, and the top keeps 15 ps of setup in hand for the remaining
+13 ps between a pick for both corners and a pick for each. Flat timing
+(``checks/flat/flat_timing.tcl``) in runs R38 and R39 covers it.

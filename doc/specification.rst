@@ -1137,8 +1137,8 @@ buffers take what the lead no longer covers, and at least 40.2 ps of setup
 on the reads out of them, the least at the slope table. These figures rest
 on the macros' typical-only views and are estimates. The clock report
 (``checks/clock_report.tcl``) requires the branch to lead the flops' mean
-arrival at every corner. Inside the tile the bank's branch leads by 65.9 to
-66.7 ps against the same designed 60 ps (run R38).
+arrival at every corner. Inside the tile the bank's branch leads by 65.1 ps
+at SS and 33.9 ps at FF against the same designed 60 ps (run R38).
 
 7.5 Power Grid and IR Drop
 --------------------------
