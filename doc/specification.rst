@@ -859,9 +859,8 @@ the input registers of the eight tiles in one cycle, over at most about
 100 um, with repeaters on the top's side. The project's flat timing script
 (section 10) times every path between the levels on the final netlists and
 parasitics of both levels, the tile's once per copy. On the final layouts
-of run R39 it found every endpoint constrained, a worst setup slack of
-@@R39_FLAT_SETUP_SS@@ ps at SS and a worst hold slack of
-@@R39_FLAT_HOLD_FF@@ ps at FF.
+of run R39 it found every endpoint constrained in both modes, a worst setup
+slack of +15.1 ps at SS and a worst hold slack of +7.9 ps at FF.
 
 6 Memories
 ==========
@@ -918,27 +917,34 @@ and give 42,833 um2, which misses the bound, so the tile is at most
 plan.
 
 =====================  ============================  ====================================
-Item                   Planned                       As built (R38)
+Item                   Planned                       As built (R39)
 =====================  ============================  ====================================
 Die                    About 175 by 246 um           174.798 by 244.620 um, 42,759 um2
 Core                   About 173 by 244 um           898 rows of 3,197 sites, 172.638 by
                                                      242.460 um, inset 1.08 um from every
                                                      edge
-Overall utilization    64%                           64.4%
-Tile                   62 by 52 um                   61.992 by 48.600 um, 172 rows of
+Overall utilization    64%                           64.2%
+Tile                   62 by 52 um                   61.992 by 48.330 um, 171 rows of
                                                      1,108 sites
-Tile utilization       About 70%                     80% target of the flow, 78.0%
+Tile utilization       About 70%                     80.5% target of the flow, 78.6%
                                                      measured
-Bands and channel      About 28 um together          North band 20.32 um, south band
-                                                     15.62 um in column A and 21.62 um in
-                                                     column B, channel 6.04 um in column
+Bands and channel      About 28 um together          North band 20.35 um, south band
+                                                     16.73 um in column A and 22.73 um in
+                                                     column B, channel 6.02 um in column
                                                      A only
 =====================  ============================  ====================================
 
-The overall utilization counts 7,303 um2 of cells at the top, 8 x 1,886 um2
+The overall utilization counts 7,199 um2 of cells at the top, 8 x 1,891 um2
 in the tiles and 5,124 um2 of macros against the die, and the floorplan
-check holds it to 64% within 2% (run R38, trial T2). The tile's 78.0% counts
-its cells and its bank (281 um2) against its core of 2,779 um2.
+check holds it to 64% within 2% (run R39). The tile's 78.6% counts its cells
+(1,891 um2) and its bank (281 um2) against its core of 2,762 um2.
+
+The tile's flow sizes its rows for 80.5%, half a point above 80%, because
+the estimate's allowance of 10% for repair is more than repair adds. At
+172 rows (48.600 um, run R38) the routed tile held 78.0%, at the lower edge
+of the floorplan check's 80% within 2%. At 171 rows it holds 78.6%, and the
+row given up in each tile went to the top's south bands, which gained
+1.1 um. The floorplan check's target for the tile follows the flow's.
 
 The die's width is the sum of the regions listed in the following table,
 from west to east, rounded up to whole sites, and its height is 1.4 times
@@ -976,25 +982,26 @@ leaves a channel between tiles 1 and 2 for the nets between the capture unit
 and the spine (section 7.2). No net crosses column B, so it has no channel,
 and its south band is the higher one.
 
-==================================================  =============  =============
-Region, from south to north                         Column A (um)  Column B (um)
-==================================================  =============  =============
-South band, with the tiles' halo                    15.62          21.62
-Tiles 0 and 1 (4 and 5), 2.04 um apart              99.24          99.24
-Channel and its halos (gap of 2.04 um in column B)  8.04           2.04
-Tiles 2 and 3 (6 and 7), 2.04 um apart              99.24          99.24
-North band, with the tiles' halo                    20.32          20.32
-Core                                                242.46         242.46
-==================================================  =============  =============
+=====================================================  =============  =============
+Region, from south to north                            Column A (um)  Column B (um)
+=====================================================  =============  =============
+South band, with the tiles' halo                       16.73          22.73
+Tiles 0 and 1 (4 and 5), about 2 um apart              98.68          98.68
+Channel and its halos (gap of about 2 um in column B)  8.02           2.02
+Tiles 2 and 3 (6 and 7), about 2 um apart              98.68          98.68
+North band, with the tiles' halo                       20.35          20.35
+Core                                                   242.46         242.46
+=====================================================  =============  =============
 
-The north band over column A holds the coefficient store and keeps the
-20.3 um that routed in run R35, since 13.3 um overflowed in run R34. Four
-tiles at 80% and their gaps leave bands of about 18 um each, so column A
-takes the rest of the north band's height from a lower south band. That
-band can be lower because the register file's read data register and the
-revision cells lie over the read data pins, east of the die's middle
-(section 7.2). The tile is not taken below 80% to gain height, because a
-tile at 75% leaves a north band of about 12 um.
+The heights are those of the final layout of run R39. The north band over
+column A holds the coefficient store and keeps the 20.3 um that routed in run
+R35, since 13.3 um overflowed in run R34. Four tiles, their gaps and the
+channel leave column A bands of about 18.5 um each, so column A takes the rest
+of the north band's height from a lower south band. That band can be lower
+because the register file's read data register and the revision cells lie over
+the read data pins, east of the die's middle (section 7.2). The tile is not
+taken below 80% to gain height, because a tile at 75% leaves a north band of
+about 12 um.
 
 7.2 Top Regions
 ---------------
@@ -1014,7 +1021,7 @@ Tile column A     Tiles 0 to 3, R0, bank at the tile's west edge, signal pins on
 Spine             Basis generator, gain unit, sequencer
 Tile column B     Tiles 4 to 7, MY, bank at the die's east side, signal pins
                   facing the spine, with no channel
-Channel           6.04 um between tiles 1 and 2 of column A
+Channel           6.02 um between tiles 1 and 2 of column A
 North band        Coefficient store, drift predictor, slope table
 South band        Register bus slave, registers, south port registers. The read
                   data register (four runs of eight bits) and the revision cells
@@ -1033,9 +1040,23 @@ overflow, its congestion map and its layout picture. On trials T1 and T2
 (run R38) the router's passes left 87 tracks over on 85 gcell edges. The
 tightest edge is at 108% at (31.9, 225.7) um, in the north band at column
 A's west end, and 0.2% of the die lies above 100%. After repair 151 tracks
-were over on 146 edges, and the detailed route ended with no violation. The
-flow's timer reads +10.2 ps of setup and +10.2 ps of hold on the final
-layout of trial T2.
+were over on 146 edges, and the detailed route ended with no violation.
+The figures of the flow's timer on the closure's layout (run R39) are
+listed in the following table.
+
+=========================================  =========  =========
+Stage, run R39                             Setup      Hold
+=========================================  =========  =========
+Global route, before repair                -17.5 ps
+Global route, after repair                 +3.9 ps
+Detailed route, extracted                  +10.7 ps   +7.9 ps
+Routed stage, after repair on extracted    +15.1 ps   +7.9 ps
+wires
+Final layout                               +15.1 ps   +7.9 ps
+=========================================  =========  =========
+
+The detailed route of run R39 ended with no violation. The repair on the
+extracted wires works to a setup margin of 15 ps (section 10).
 
 The top routes signals on M1 to M7 and crosses a tile only on M7, which runs
 north to south, so no net of the top crosses a tile column from west to east.
@@ -1055,23 +1076,25 @@ following table.
 ==============================  ===================  ============================  ======
 Item                            Trial T1 (R38)       Closure (R39)                 Limit
 ==============================  ===================  ============================  ======
-Connections                     259                  @@R39_CAPTURE_CONNECTIONS@@
-Longest route, driver to pin    213.8 um             @@R39_CAPTURE_LONGEST_UM@@    270 um
-Median route                    41.0 um              @@R39_CAPTURE_MEDIAN_UM@@
-Worst setup slack at SS         +31.9 ps (estimate)  @@R39_CAPTURE_SLACK_SS@@      0 ps
+Connections                     259                  259
+Longest route, driver to pin    213.8 um             186.2 um                      270 um
+Median route                    41.0 um              29.2 um
+Worst setup slack at SS         +31.9 ps (estimate)  +101.1 ps (estimate)          0 ps
 ==============================  ===================  ============================  ======
 
-Counted over whole nets, the longest route of trial T1 is 268.9 um. Its
-worst slack lies on the path from ``u_sequencer.cap_rd_en_q`` to the write
-enable of the capture bank ``u_bank_ref0``, which ends at an SRAM and is
-therefore an estimate. No route uses column A's channel or its north band,
-and 31 enter the south band. The placer puts 203 of the sequencer's 277
-registers west of column A beside the capture unit, 46 in the bands and 28
-in the spine. The long way round therefore lies on the sequencer's own paths
-into the gain unit, the basis generator and the tiles, which this check does
-not measure and the setup checks of the sign-off run and of the flat timing
-cover. The plan's count of about 105 nets took in only part of these
-connections.
+Counted over whole nets, the longest route of run R39 is 203.9 um (268.9 um
+on trial T1). Its worst slack lies on the path from
+``u_sequencer.cap_rd_en_q`` to an address pin of the capture bank
+``u_bank_ref0``, and that of trial T1 on the same register's path to the
+bank's write enable. Both end at an SRAM and are therefore estimates. Ten
+routes of run R39 pass column A through its channel and six through its
+south band, and the other 243 do not cross column A. On trial T1 the placer
+put 203 of the sequencer's 277 registers west of column A beside the
+capture unit, 46 in the bands and 28 in the spine. The long way round
+therefore lies on the sequencer's own paths into the gain unit, the basis
+generator and the tiles, which this check does not measure and the setup
+checks of the sign-off run and of the flat timing cover. The plan's count
+of about 105 nets took in only part of these connections.
 
 7.3 Tile Floorplan
 ------------------
@@ -1091,9 +1114,10 @@ check holds every such register within 1 um of its site, at both levels.
 The tile routes its signals on M1 to M6. Its grid has M1 and M2 rails and M5
 and M6 straps, and its supply pins are its M6 straps. M7 is left to the top.
 It carries 16 spare groups on a grid of 4 by 4 and three scan segments of
-602 flops (sections 8 and 9.7). On its final layout of run R38 the tile
-routes with no violation, and the flow's timer reads +19.1 ps of setup and
-+8.8 ps of hold on the extracted wires.
+602 flops (sections 8 and 9.7). On its final layout of run R39 the tile
+routes with no violation, and the flow's timer reads +14.2 ps of setup and
++10.5 ps of hold on the extracted wires (+13.2 ps and +10.5 ps at its routed
+stage).
 
 7.4 Clock Tree
 --------------
@@ -1105,40 +1129,48 @@ with the tile's measured insertion delay, so that the flops of the tiles and
 of the top are balanced. The project's own scripts measure the skew and the
 insertion delay between the levels on the flat view (section 10). In the
 flat timing of run R39 the mean clock arrival at the tiles' flops less that
-at the top's flops is @@R39_FLAT_TILE_SKEW_SS@@ ps at SS and
-@@R39_FLAT_TILE_SKEW_FF@@ ps at FF, and the top's port registers lie within
-@@R39_PORT_SPREAD_SS@@ ps of the mean arrival at SS, against 5% of the
-period (33.9 ps).
+at the top's flops is +2.2 ps at SS and +7.8 ps at FF. The means are
+373.4 ps at the top and 375.6 ps in the tiles at SS, and 209.1 ps and
+217.0 ps at FF. The top's port registers of ``clk_core`` lie between
+-17.0 and +12.6 ps about the mean arrival at SS (-16.1 to +6.8 ps at FF),
+against 5% of the period (33.9 ps).
 
 The clock pins of the top's five macros, the four capture banks and the
 slope table, are fed by a branch of their own, a balanced tree from one root
-buffer. The branch was designed to lead the flops' mean arrival by 60 ps,
-which covers the macros' input hold of 50 ps and the hold uncertainty of
+buffer. The branch is designed to lead the flops' mean arrival by 60 ps at
+SS, which covers the macros' input hold of 50 ps and the hold uncertainty of
 8 ps without delay cells and gives the bank read the same time. The cts
-stage hangs the branch's root on the earliest tap of the top's tree within
-80 um of the centre of the five clock pins. These pins lie far apart, four
-in the west column and the slope table at the north edge over the spine, so
-the branch's own insertion delay is long, and an earlier tap lies farther
-away. The best tap leaves the macros 21 ps later than the 60 ps target. The
-lead on the final layout of trial T2 (run R38) is listed in the following
-table.
+stage places the branch's root buffer at the centre of the five clock pins
+and hangs it on the tap of the top's tree, within 80 um of that centre,
+that brings the macros nearest 60 ps ahead at SS, and it stops at a tap
+within 8 ps of that lead. The lead at FF is about half of that at SS,
+because it scales with the delay of the tree. The lead is listed in the
+following table for the final layout of the closure (run R39) and for trial
+T2 of run R38.
 
-======  =========  ====================  ========
-Corner  Mean lead  Over the five pins    Designed
-======  =========  ====================  ========
-SS      39.5 ps    36.1 to 41.6 ps       60 ps
-FF      13.2 ps    11.3 to 15.0 ps       60 ps
-======  =========  ====================  ========
+======  ========  =========================  =========================
+Corner  Designed  Closure (R39), mean and    Trial T2 (R38), mean and
+                  range over the five pins   range over the five pins
+======  ========  =========================  =========================
+SS      60 ps     66.4 ps, 62.8 to 68.9 ps   39.5 ps, 36.1 to 41.6 ps
+FF                33.6 ps, 31.3 to 35.3 ps   13.2 ps, 11.3 to 15.0 ps
+======  ========  =========================  =========================
 
-The specification takes the measured lead in place of 60 ps, because the
-paths of the macros meet with it. On the same layout the flow's timer reads at least 56.6 ps of
-setup into the SRAMs, at least 33.7 ps of hold at their inputs, where hold
-buffers take what the lead no longer covers, and at least 40.2 ps of setup
-on the reads out of them, the least at the slope table. These figures rest
-on the macros' typical-only views and are estimates. The clock report
-(``checks/clock_report.tcl``) requires the branch to lead the flops' mean
-arrival at every corner. Inside the tile the bank's branch leads by 65.1 ps
-at SS and 33.9 ps at FF against the same designed 60 ps (run R38).
+The lead of 60 ps at SS is met on the final layout. On the same layout the
+flow's timer reads at least 101.1 ps of setup into the SRAMs, at least
+12.6 ps of hold at their inputs and at least 95.3 ps of setup on the reads
+out of them. These figures rest on the macros' typical-only views and are
+estimates. The five pins lie far apart, four in the west column and the
+slope table at the north edge over the spine, so the branch's own insertion
+delay is long and an earlier tap lies farther away. On trial T2 no tap
+within 80 um came nearer than a lead of 39.5 ps, and the macros' paths
+still met, with at least 56.6 ps of setup into the SRAMs, 33.7 ps of hold at
+their inputs, where hold buffers took what the lead no longer covered, and
+40.2 ps on the reads (estimates). The clock report
+(``checks/clock_report.tcl``) therefore requires only that the branch lead
+the flops' mean arrival at every corner. Inside the tile the bank's branch
+leads by 61.2 ps at SS and 32.1 ps at FF against the same designed 60 ps
+(run R39).
 
 7.5 Power Grid and IR Drop
 --------------------------
@@ -1529,22 +1561,22 @@ Top    ``spare[G].u_group``,           85          ``u_dff_1`` on ``clk_fabric``
 The block then holds 8 x 16 + 85 = 213 groups, against the 176 of the plan,
 which had 48 at the top. The tile's groups lie on a grid of 4 by 4 over its
 cell area, and every point of that area lies within 15 um of a group (run
-R38). The top's groups cover the top's own regions, outside the tiles and
-their halos: the port column, the rows above and below the capture column,
+R39). Each group whose grid point lies off the bank stands within 0.20 um of
+that point. The top's groups cover the top's own regions, outside the tiles
+and their halos: the port column, the rows above and below the capture column,
 the capture logic, the spine, column A's channel, both bands and the part of
-column B's south band that lies above column A's. Each region is divided
-into cells whose half-width and half-height add up to a reach at most, with
-one group at the centre of each cell. The reach is the largest, in steps of
-0.1 um from 14.5 um down, at which the regions take exactly the 85 groups of
-the netlist, which is 14.4 um on the outline of section 7.1 (14.5 um gives 79
-points). The port
-column is 3.9 um wide, narrower than a group's run of 6.372 um, so each
-group there is split into two runs in neighbouring rows. One layout serves
-all eight tiles, so a metal-only fix inside the tile changes every copy. The
-eight revision pairs stay in the top's south band beside the ID read gates,
-which lie with the read data register over the read data pins (section 7.2).
-The spare check runs on each level, and the revision check on the top, which
-holds the revision cells.
+column B's south band that lies above column A's. Each region is divided into
+cells whose half-width and half-height add up to a reach at most, with one
+group at the centre of each cell. The reach is the largest, in steps of 0.1 um
+from 14.5 um down, at which the regions take exactly the 85 groups of the
+netlist. That is 14.1 um on the final layout of run R39, and it was 14.4 um on
+trial T1 of run R38, where 14.5 um gave 79 points. The port column is 3.9 um
+wide, narrower than a group's run of 6.372 um, so each group there is split
+into two runs in neighbouring rows. One layout serves all eight tiles, so a
+metal-only fix inside the tile changes every copy. The eight revision pairs
+stay in the top's south band beside the ID read gates, which lie with the read
+data register over the read data pins (section 7.2). The spare check runs on
+each level, and the revision check on the top, which holds the revision cells.
 
 10 Verification
 ===============
@@ -1687,7 +1719,16 @@ the extracted wires with a hold margin of 3 ps, routes again incrementally
 and extracts again. The eco stage uses the same repair. On trial T2 of run
 R38 this added 183 hold buffers and took the routed stage from -0.9 ps of
 hold to +10.2 ps of setup and hold with no violation, and two runs on
-unchanged inputs gave the same slack.
+unchanged inputs gave the same slack. Section 7.2 gives the stages of the
+closure's layout (run R39).
+
+The port budgets count from the register nearest the mean clock arrival,
+which the constraints pick when they are read. The flow therefore reads
+both modes' constraints again once the wires are known, after the global
+route's estimate, after every extraction and at the final report. With
+both corners loaded it still picks one register for both corners, which lay
+13 ps at SS from the register that flat timing picks one corner at a time,
+so the top's routed stage keeps 15 ps of setup in hand (record R38).
 
 The closure's sign-off of both levels on the outline of section 7.1 is run
 R39, and the release run from a clean checkout is R40, with the verdict
@@ -1707,9 +1748,9 @@ Item                   Release 3.0                                  Releases 2.0
 Cells                  Capped at 26,000 synthesized in the tile     85,000 placed, about
                        and 64,000 at the top (section 1.2)          11,500 um2 (estimate)
 Utilization            64% overall, cells of both levels and        64% of the core, cells
-                       macros, 64.4% (run R38, section 7.1)         and macros
+                       macros, 64.2% (run R39, section 7.1)         and macros
 Outline                174.798 by 244.620 um, at most 42,808 um2,   149.148 by 208.710 um
-                       tile 61.992 by 48.600 um (section 7.1)
+                       tile 61.992 by 48.330 um (section 7.1)
 SLVT share             at most 25% of cells
 Clock period           678.168 ps, 20 ps setup uncertainty, 5% OCV
 Tile port budgets      400 ps for the top and 258 ps for the tile,
