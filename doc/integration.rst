@@ -223,13 +223,13 @@ they are.
 ============  ===================================================  =============
 Item          Value                                                Source
 ============  ===================================================  =============
-Die           174.798 um wide, 244.620 um tall                     R38
-Die area      42,759.1 um2, against a bound of 42,808 um2          R38
-Aspect ratio  1.399, west edge long                                R38
-Core          898 rows of 3,197 sites, 172.638 by 242.460 um,      R38
+Die           174.798 um wide, 244.620 um tall                     R39
+Die area      42,759.1 um2, against a bound of 42,808 um2          R39
+Aspect ratio  1.399, west edge long                                R39
+Core          898 rows of 3,197 sites, 172.638 by 242.460 um,      R39
               inset 1.08 um from every edge
-Utilization   64.4% overall, cells of both levels and macros       R38
-Tiles         Eight of 61.992 by 48.600 um, in two columns of      R38
+Utilization   64.2% overall, cells of both levels and macros       R39
+Tiles         Eight of 61.992 by 48.330 um, in two columns of      R39
               four, column A R0 and column B MY
 Orientation   R0, unmirrored                                       Specification
 ============  ===================================================  =============
@@ -269,9 +269,10 @@ The supply pins are the M7 straps of section 5. No signal pin or wire of the
 block lies on M8 or M9 (R26).
 
 Release 3.0 keeps the edge, group, layer, shape and order of every pin, and
-its positions move with the smaller die. They are listed in the following
-table as the final layout of trial T1 of run R38 has them. The pin placement
-of the final layout of release 3.0 is the same script on the same outline.
+its positions move with the larger die. They are listed in the following
+table as the final layout of run R39 has them, which is the closure's pin
+placement. They were first read from trial T1 of run R38, and the pin
+placement has not changed since.
 
 =====  ==================  =========  =====  =================================  ========
 Edge   Group               Pins       Layer  Centres (um)                       Pitch
@@ -343,9 +344,9 @@ the top's own sinks, balancing the flops of both levels. The port budgets
 count from the same mean arrival as in release 2.1. In the flat timing of
 run R39, which reads the final netlist and parasitics of both levels, the
 mean arrival at the tiles' flops less that at the top's flops is
-@@R39_FLAT_TILE_SKEW_SS@@ ps at SS and @@R39_FLAT_TILE_SKEW_FF@@ ps at FF,
-and the port registers of ``clk_core`` lie within @@R39_PORT_SPREAD_SS@@ ps
-of their mean at SS, against a limit of 33.9 ps.
++2.2 ps at SS and +7.8 ps at FF. The port registers of ``clk_core`` lie
+between -17.0 and +12.6 ps about their mean at SS and between -16.1 and
++6.8 ps at FF, against a limit of 33.9 ps.
 
 In scan shift the tester drives both clock ports at 10 ns (100 MHz) from one
 source. The two clocks keep their names and are timed as synchronous, from
@@ -451,9 +452,8 @@ whole core height, 0.544 um wide and in pairs at a pitch of 10.8 um, and
 they also feed the tiles through the tiles' M6 supply pins. The block uses
 no M8 or M9, so the chip's M8 and M9 grid must join the M7 straps by vias,
 as for release 2.1. The straps are listed in the following table as the
-final layout of trial T1 of run R38 has them. The final layout of release
-3.0 places them by the same grid script on the same outline. Within each
-pair the VSS strap lies west of the VDD strap, 0.160 um apart.
+final layout of run R39 has them, the same as on trial T1 of run R38.
+Within each pair the VSS strap lies west of the VDD strap, 0.160 um apart.
 
 ===  =====  ======  ========  =======  ===============  ===================
 Net  Layer  Straps  Width     Pitch    First centre, x  Extent, y
@@ -1029,7 +1029,7 @@ Release  ID           Change for software                          Change for th
                       2.1, with eight lanes. ID version 0x05, and  tile placed eight times inside the top.
                       the lane field reads 8. An update takes 289  Ports, pin order, pin sides and port budgets
                       core cycles in place of 540 (run R35), so a  of 2.1, new outline of 174.798 by 244.620 um
-                      half of 505 updates takes about 99 us.       (run R38). Every view new, with the tile's
+                      half of 505 updates takes about 99 us.       (run R39). Every view new, with the tile's
                                                                    views added. Static IR drop shared as 1.5%
                                                                    in the tile and 1.5% at the top
 =======  ===========  ===========================================  ==============================================
