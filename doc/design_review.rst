@@ -461,11 +461,11 @@ No.   Severity  Failing case                                Fix                 
 2     High      The outline was frozen at 180.414 by        A goal of 42,808 um2 on the die area  Trials T1 and T2 of run R38, whose
                 252.450 um, 60.1% overall utilization       joins the top's limits. Both levels   floorplan check reads 64.4% against
                 against the 64% that fixes it. At the       are floorplanned again, with the      64% within 2% on a die of 174.798 by
-                frozen area of 27,397 um2, 64% is a die of  tile at 80% and 61.992 um wide,       244.620 um (42,759 um2). The die-area
-                42,808 um2. The picture of R35 shows the    column B without a channel and the    goal of the top's sign-off in run R39.
-                east halves of both bands, the east end of  read data register and revision
-                each channel and the north end of the       cells moved east (specification,
-                spine nearly empty.                         section 7.1).
+                frozen area of 27,397 um2, 64% is a die of  tile at about 80% (flow target        244.620 um (42,759 um2), and the
+                42,808 um2. The picture of R35 shows the    80.5%) and 61.992 um wide, column B   closure's layout on the same die,
+                east halves of both bands, the east end of  without a channel and the read data   which reads 64.2% (run R39). The
+                each channel and the north end of the       register and revision cells moved     die-area goal of the top's sign-off in
+                spine nearly empty.                         east (specification, section 7.1).    run R39.
 3     High      A probe of the top's grid read 11.3%        The ir check on the layout of R35     The top's ir check at 1.5% on the
                 (default activity) against a share of       (run R37) put the worst drop at the   closure's routed layout, run R39
                 1.5%, in the 8 um capture logic strip and   slope table, 5.94% on VDD and 6.76%   (@@R39_TOP_IR_VDD@@ on VDD,
@@ -483,35 +483,39 @@ No.   Severity  Failing case                                Fix                 
                 to -14.0 ps.                                47 ps. After the detailed route the   of hold to +10.2 ps of setup and hold
                                                             route stage extracts the layout,      with no violation, and two runs on
                                                             repairs a miss on the extracted       unchanged inputs gave the same slack.
-                                                            wires (hold margin 3 ps), routes
-                                                            again incrementally and extracts
-                                                            again. The eco stage uses the same
-                                                            repair.
+                                                            wires (hold margin 3 ps), routes      On run R39 the repair took the
+                                                            again incrementally and extracts      extracted layout from +10.7 to +15.1
+                                                            again. The eco stage uses the same    ps of setup, with +7.9 ps of hold and
+                                                            repair.                               no violation.
 5     Medium    The capture-to-spine nets, which can pass   A project check finds these           ``checks/capture_routes.tcl``: on
                 column A only through its channel or a      connections in the netlist in both    trial T1 of run R38 the longest route
                 band, were never measured against the       directions, 259 and not about 105,    is 213.8 um and the worst slack +31.9
-                route budget of the specification, and the  and reads the length, the part of     ps at SS (an estimate, at an SRAM). On
-                new floorplan moves them.                   column A passed and the setup slack   the closure's layout, run R39.
-                                                            at SS of each route against 270 um
-                                                            and 0 ps. The figures stand in the
-                                                            specification (section 7.2).
-6     Low       The specification designs the SRAM clock    The specification takes the measured  The clock report
-                branch to lead by 60 ps, and the layout     lead with its reason. The branch      (``checks/clock_report.tcl``), which
-                leads by 32 ps.                             hangs on the earliest tap within 80   requires a lead at every corner: 39.5
-                                                            um of its five far-apart clock pins,  ps at SS and 13.2 ps at FF on trial T2
-                                                            which leaves the macros 21 ps later   of run R38, with at least 56.6 ps of
-                                                            than 60 ps, and the macros' paths     setup into the SRAMs, 33.7 ps of hold
-                                                            meet with the smaller lead (section   at them and 40.2 ps on their reads
-                                                            7.4).                                 (estimates).
-7     High      Plan: on the flow's grid an 80% tile is     The north band keeps 20.32 um in      Global route of trials T1 and T2 in
+                route budget of the specification, and the  and reads the length, the part of     ps at SS. On the closure's layout (run
+                new floorplan moves them.                   column A passed and the setup slack   R39) the longest is 186.2 um and the
+                                                            at SS of each route against 270 um    worst slack +101.1 ps at SS. Both
+                                                            and 0 ps. The figures stand in the    slacks end at an SRAM and are
+                                                            specification (section 7.2).          estimates.
+6     Low       The specification designs the SRAM clock    The specification keeps the lead of   The clock report
+                branch to lead by 60 ps, and the layout     60 ps at SS, which the closure's      (``checks/clock_report.tcl``), which
+                leads by 32 ps.                             layout meets. The cts stage hangs     requires only a lead at every corner:
+                                                            the branch on the tap within 80 um    66.4 ps at SS and 33.6 ps at FF on the
+                                                            of its five far-apart clock pins      closure's layout (run R39), with at
+                                                            that brings the macros nearest 60 ps  least 101.1 ps of setup into the
+                                                            ahead at SS, within 8 ps. The lead    SRAMs, 12.6 ps of hold at them and
+                                                            at FF scales with the tree's delay.   95.3 ps on their reads (estimates). On
+                                                            Where no tap comes near, as on trial  trial T2 of run R38 no tap within 80
+                                                            T2, the macros' paths still meet      um came nearer than 39.5 ps at SS
+                                                            with the smaller lead (section 7.4).  (13.2 ps at FF), and its macros' paths
+                                                                                                  met as well.
+7     High      Plan: on the flow's grid an 80% tile is     The north band keeps 20.35 um in      Global route of trials T1 and T2 in
                 48.3 to 48.6 um high, and four of them      both columns. Column A takes the      run R38: 87 tracks over on 85 gcell
-                leave bands of 18.0 to 18.6 um, not 20.3.   height from its 6.04 um channel and   edges after the router's passes, the
-                The fallback toward 75% leaves 12.1 um,     a south band of 15.62 um, since the   tightest at 108% in the north band at
+                leave bands of 18.0 to 18.6 um, not 20.3.   height from its 6.02 um channel and   edges after the router's passes, the
+                The fallback toward 75% leaves 12.1 um,     a south band of 16.73 um, since the   tightest at 108% in the north band at
                 below the 13.3 um whose north band          read data register and revision       column A's west end, 151 on 146 edges
                 overflowed by 14,914 beside the             cells move east. Column B has no      after repair, and a detailed route
-                coefficient store in R34.                   channel and a south band of 21.62     without violations. CI's routed stage
-                                                            um. No fallback takes the tile below  of the top.
-                                                            80%.
+                coefficient store in R34.                   channel and a south band of 22.73 um  without violations. Run R39 routes
+                                                            (run R39). No fallback takes the      without violations as well. CI's
+                                                            tile below 80%.                       routed stage of the top.
 8     Medium    Plan: M7 runs north to south like the two   M5 pairs at the macro grid's 2.16 um  The ir check on the layout of R35 read
                 west strips, so no M7 strap crosses them.   pitch about each strip's core pair,   the strip at 1.55% before the change
                 Each already holds one M7 pair and one M5   one more in the port column (3.54     (run R37). The top's ir check on the
@@ -522,12 +526,14 @@ No.   Severity  Failing case                                Fix                 
                                                             the strip's M7 pair (run R38).
 9     Low       Goal: 3,197 sites by 898 rows give 42,759   The specification states the top as   The die-area goal of the top's
                 um2, 49 um2 under the bound, and one site   3,197 sites by 898 rows and the tile  sign-off run, run R39, on the die of
-                more (tiles of 62.046 um) gives 42,833 um2  at most 61.992 um wide (section       42,759 um2 of run R38.
+                more (tiles of 62.046 um) gives 42,833 um2  at most 61.992 um wide (section       42,759 um2 of runs R38 and R39.
                 and misses it.                              7.1).
 10    Low       The floorplan check held the tile at 75%    The check's target moves with the     CI's floorplan check of the tile
-                within 2% and required the tile flow's      tile flow's target, now 80%, with     (``checks/ci_floorplan.tcl``), which
-                target to equal it, so an 80% tile would    the north band's height as the        reads 78.0% against 80% (run R38).
-                fail CI at its first landing.               reason.
+                within 2% and required the tile flow's      tile flow's target, which is about    (``checks/ci_floorplan.tcl``), which
+                target to equal it, so an 80% tile would    80% for the north band's height. The  read 78.0% against 80% at 172 rows
+                fail CI at its first landing.               flow's target is 80.5%, because       (run R38) and reads 78.6% against
+                                                            repair adds less than the estimate    80.5% at 171 rows (run R39).
+                                                            allows for it.
 ====  ========  ==========================================  ====================================  ======================================
 
 Two more faults showed during the closure's trials (run R38). The top's
@@ -542,4 +548,5 @@ budgets then lay 12.6 ps and 30 ps from the one that flat timing and
 sign-off pick. The flow now reads both modes' constraints again once the
 wires are known, and the top keeps 15 ps of setup in hand for the remaining
 13 ps between a pick for both corners and a pick for each. Flat timing
-(``checks/flat/flat_timing.tcl``) in runs R38 and R39 covers it.
+(``checks/flat/flat_timing.tcl``) in runs R38 and R39 covers it. On run
+R39 it reads +15.1 ps of setup at SS and +7.9 ps of hold at FF.
