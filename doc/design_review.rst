@@ -454,9 +454,9 @@ No.   Severity  Failing case                                Fix                 
 ====  ========  ==========================================  ====================================  ======================================
 1     High      The top's locked limits gave the            The entry leaves the top's limits,    The top's power and ir checks, which
                 covariance bank 1.5 mW under the top's      and the tile's limits keep it. Each   ran on the layout of R35 in run R37
-                power, but the eight banks lie inside the   tile counts at the top with its own   (45.35 mW, drop in finding 3) and on
-                tiles, so the sign-off command stopped the  run's power (17.17 mW at R35, bank    the closure's layout in run R39.
-                top's power and ir checks, and the top's    included).
+                power, but the eight banks lie inside the   tile counts at the top with its own   (45.35 mW without the tiles, drop in
+                tiles, so the sign-off command stopped the  run's power (17.15 mW at R39, bank    finding 3) and on the closure's
+                top's power and ir checks, and the top's    included).                            layout in run R39 (182.9 mW, 1.45%).
                 static drop was never measured (run R35).
 2     High      The outline was frozen at 180.414 by        A goal of 42,808 um2 on the die area  Trials T1 and T2 of run R38, whose
                 252.450 um, 60.1% overall utilization       joins the top's limits. Both levels   floorplan check reads 64.4% against
@@ -468,8 +468,8 @@ No.   Severity  Failing case                                Fix                 
                 spine nearly empty.                         east (specification, section 7.1).    run R39.
 3     High      A probe of the top's grid read 11.3%        The ir check on the layout of R35     The top's ir check at 1.5% on the
                 (default activity) against a share of       (run R37) put the worst drop at the   closure's routed layout, run R39
-                1.5%, in the 8 um capture logic strip and   slope table, 5.94% on VDD and 6.76%   (@@R39_TOP_IR_VDD@@ on VDD,
-                the 3.9 um port column, where keep-outs     on VSS, whose halo lay between two    @@R39_TOP_IR_VSS@@ on VSS).
+                1.5%, in the 8 um capture logic strip and   slope table, 5.94% on VDD and 6.76%   (1.45% (10.1 mV) on VDD,
+                the 3.9 um port column, where keep-outs     on VSS, whose halo lay between two    1.39% (9.7 mV) on VSS).
                 cut the core's M5 and M6 straps and the     M7 pairs so that no M7 strap crossed
                 cells hang on one M5 strap. The probe       it, and then at the strip (1.55%).
                 reads high, but the weak spot is real.      The slope table is centred on the M7

@@ -471,9 +471,9 @@ the SRAMs' typical-only views, so it is an estimate.
 =====  ==========================  ==============================  =====  ======================================
 Level  From                        To                              Limit  Run R39
 =====  ==========================  ==============================  =====  ======================================
-Tile   Its M6 supply pins          Its cells and its bank          1.5%   @@R39_TILE_IR@@
-Top    The block's M7 straps       Its cells, its macros and the   1.5%   @@R39_TOP_IR_VDD@@ on VDD,
-                                   tiles' M6 supply pins                  @@R39_TOP_IR_VSS@@ on VSS
+Tile   Its M6 supply pins          Its cells and its bank          1.5%   0.65% (4.5 mV)
+Top    The block's M7 straps       Its cells, its macros and the   1.5%   1.45% (10.1 mV) on VDD,
+                                   tiles' M6 supply pins                  1.39% (9.7 mV) on VSS
 Block  The block's M7 straps       Every cell and macro            3%     The sum of the two levels
 =====  ==========================  ==============================  =====  ======================================
 
@@ -485,12 +485,13 @@ R37), and the closure's grid centres the slope table on an M7 pair and adds
 M5 pairs in the two west strips for that reason.
 
 Each tile draws its own run's power, 17.17 mW at TT on the bench's workload
-in run R35 and @@R39_TILE_POWER_MW@@ mW in run R39. The top's power check
-read 45.35 mW on the layout of run R35 (run R37) and @@R39_TOP_POWER_MW@@ mW
-in run R39. It counts each tile only with the power that the tile's Liberty
-view states, and each SRAM of the top with the figure that the specification
-gives it (1.8 mW a capture bank, 0.5 mW the slope table). All these figures
-are estimates.
+in run R35 and 17.15 mW in run R39. The top's power check
+read 182.9 mW in run R39, with each tile counted at the power of its own
+run and each SRAM of the top by its Liberty view and the specification's
+figure (1.8 mW a capture bank, 0.5 mW the slope table). On the layout of
+run R35 it read 45.35 mW (run R37), because the tiles were then counted by
+their Liberty view alone, which states no power. All these figures are
+estimates.
 
 6 Scan
 ======

@@ -958,16 +958,17 @@ West port column                  3.9           3.9
 Capture banks with their halos    18.7          18.72
 Capture logic                     6.0           8.0
 Tile column A with its halos      65.1          63.992
-Spine                             14.0          14.02
+Spine                             14.0          13.984
 Tile column B with its halos      65.1          63.992
-Core margins, rounding to sites   2.2           2.174
+Core margins, rounding to sites   2.2           2.210
 Die                               175.0         174.798
 ================================  ============  ==============
 
 The capture logic's strip is 8 um wide because it must hold the run of cells
-of one spare group (6.4 um). Column B stands against the core's east edge,
-so the spine takes what the rounding to sites leaves and runs from 95.706 to
-109.726 um from the west edge. The capture column's east edge lies at
+of one spare group (6.4 um). Column B stands 0.026 um short of the core's
+east edge, where its site snapping puts it, so the spine takes what the
+rounding to sites leaves and runs from 95.716 to 109.700 um from the west
+edge (final DEF of run R39). The capture column's east edge lies at
 22.714 um.
 
 The plan's tile of 62 um at 70% came out 55.1 um high and left bands of
@@ -1247,9 +1248,9 @@ rest on the typical-only views of the macros and are estimates.
 =====  =====  ==================================  ===================================
 Level  Limit  Before the closure                  Closure (R39)
 =====  =====  ==================================  ===================================
-Tile   1.5%   0.42% (R35)                         @@R39_TILE_IR@@
-Top    1.5%   5.94% on VDD, 6.76% on VSS (R37,    @@R39_TOP_IR_VDD@@ on VDD,
-              layout of R35)                      @@R39_TOP_IR_VSS@@ on VSS
+Tile   1.5%   0.42% (R35)                         0.65% (4.5 mV)
+Top    1.5%   5.94% on VDD, 6.76% on VSS (R37,    1.45% (10.1 mV) on VDD,
+              layout of R35)                      1.39% (9.7 mV) on VSS
 =====  =====  ==================================  ===================================
 
 The grid of releases 2.0 and 2.1 reads 1.26% on VDD and 1.44% on VSS with
@@ -1259,8 +1260,11 @@ therefore to make the tile's grid stiffer where its first layout read over
 about 1.2%. The first routed tile read 1.07% at most with the SLVT clock
 tree (run R34), so the grid was left as it was. The tile's limits carry the
 1.5 mW of its bank, and the top's those of the capture banks and the slope
-table. Each tile counts at the top with its own run's power, 17.17 mW with
-its bank at run R35 (an estimate).
+table. Each tile counts at the top with its own run's power, 17.15 mW with
+its bank at run R39, and the top reads 182.9 mW in all (estimates). The
+worst drop of the top lies at the tiles of column A, where each tile's
+current enters its M6 pins from the M7 straps, and the slope table now
+reads 8.1 mV and the west strips 1.5 mV at most (run R39).
 
 7.6 Floorplan of Releases 1.0 to 2.1
 ------------------------------------

@@ -14,15 +14,17 @@ eight threads at commit 52f824e, on the final layout that the flow of fe74e98 bu
 1 Result
 ========
 
-The power check reads the workload's activity at TT. Each tile counts with
-the power of its own sign-off run (17.17 mW, bank included), and the capture
-banks and the slope table with the specification's figures. All figures
-rest on the typical-only views of the SRAMs and are estimates.
+The power check reads the workload's activity at TT. The tiles drew no
+current in this run: the command counted each tile by its Liberty view,
+which states no power, so the drop below leaves out the tiles' 17 mW each.
+The capture banks and the slope table count with their Liberty views and
+the specification's figures. All figures rest on the typical-only views of
+the SRAMs and are estimates.
 
 ====================  ===========  =========================================
 Item                  Value        Note
 ====================  ===========  =========================================
-Total power           45.35 mW     macros and tiles 28.19 mW
+Total power           45.35 mW     SRAMs 28.19 mW, tiles not counted
 Drop, VDD             5.94%        41.6 mV, at the slope table
 Drop, VSS             6.76%        47.3 mV, at the slope table
 Share of the top      1.5%         per rail, from the M7 supply pins

@@ -57,6 +57,12 @@ R35    8067460   3.0 top, sign-off (24)  +15.0       0.0       +8.8        n/a  
 R35    08f90e7   3.0 flat timing (26)    +10.3       0.0       +9.2        n/a       n/a   n/a     n/a
 R35    fe74e98   3.0 make signoff (27)   +15.0       0.0       +8.8        n/a       0     46754   6883 (25)
 R36    58b609f   3.0 RTL freeze          n/a         n/a       n/a         n/a       n/a   n/a     n/a
+R37    52f824e   3.0 top power, ir (28)  n/a         n/a       n/a         n/a       n/a   n/a     n/a
+R38    f92bd75   3.0 top at 64%, T2      +10.2       0.0       +10.2       87        0     n/a     n/a
+R38    c2b0ff9   3.0 top at 64%, T6      +15.1       0.0       +9.8        n/a       0     n/a     n/a
+R39    cb3a105   3.0 tile, sign-off      +19.8       0.0       +10.2       n/a       0     12880   2157 (29)
+R39    cb3a105   3.0 top, sign-off       +19.3       0.0       +8.4        n/a       0     48165   7048 (25)
+R39    cb3a105   3.0 flat timing         +15.1       0.0       +7.9        n/a       n/a   n/a     n/a
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The four-lane RTL was frozen at commit 7299f74 with the outline of R06 (765
@@ -112,3 +118,6 @@ Notes on the table:
 27. ``make signoff`` from a clean clone: the tile's whole run (SIGNOFF
     PASS), the top's (SIGNOFF OPEN, power and IR drop open), the project
     checks at both levels and the flat timing; the top's figures.
+28. The sign-off command's power and ir checks on the final layout of R35,
+    once the top's limits no longer gave the covariance bank a power.
+29. The tile's cell area (1,876 um2) and its bank (281 um2).
