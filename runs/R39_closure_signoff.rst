@@ -87,7 +87,31 @@ The SRAM paths of the top read at least +101.1 ps of setup into the
 macros, +12.6 ps of hold at their inputs and +95.3 ps on their reads (the
 flow's timer on the final layout and its SPEF).
 
-4 Not Run
+4 Excerpts
+==========
+
+The top's sign-off log, with the times left out::
+
+   PASS  lock         3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  frozen       2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dpd_adapter_l8: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The tile's last line::
+
+   SIGNOFF PASS dpd_lane_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+5 Not Run
 =========
 
 The release bars (``--release``) and the clean-checkout run are R40. The
