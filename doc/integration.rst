@@ -24,9 +24,9 @@ registers in the DPD Adapter Interface. This document gives what the chip
 needs to place, clock, reset, power, test and program the block. The
 outline of release 3.0 was closed at 64% overall utilization in runs R37 and
 R38, run R39 is the sign-off of both levels on that outline, and run R40 is
-the release run from a clean checkout, with the verdict @@R40_STATUS@@. A
-figure of release 3.0 here that was measured names its run, and a figure
-without a run is planned. Release 2.1 (release runs R30) stays the signed-off
+the release run from a clean checkout, in which both levels gave SIGNOFF
+PASS (release commit 2d6d8b5). A figure of release 3.0 here that was
+measured names its run, and a figure without a run is planned. Release 2.1 (release runs R30) stays the signed-off
 four-lane block, a fix of the drift predictor's temperature reference made
 in the metal layers alone on the base layers of release 2.0 (run R29).
 Release 2.0 (the release commit 5dcfe97,

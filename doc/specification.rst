@@ -125,9 +125,9 @@ Release  Lanes  Implementation                            ID           State
 2.0      4      Flat, base layers with spare cells        0xD9DA_0304  Signed off
 2.1      4      Flat, metal-only fix of release 2.0       0xD9DA_0404  Signed off, the
                                                                        four-lane product
-3.0      8      Lane tile and top, new base layers        0xD9DA_0508  Closure at 64% (runs
-                                                                       R37 to R40),
-                                                                       @@R40_STATUS@@
+3.0      8      Lane tile and top, new base layers        0xD9DA_0508  Signed off at 64%
+                                                                       (runs R37 to R40),
+                                                                       commit 2d6d8b5
 =======  =====  ========================================  ===========  ======================
 
 Release 3.0 behaves as release 2.1. The fix of release 2.1 is a patch that
@@ -1735,8 +1735,8 @@ both corners loaded it still picks one register for both corners, which lay
 so the top's routed stage keeps 15 ps of setup in hand (record R38).
 
 The closure's sign-off of both levels on the outline of section 7.1 is run
-R39, and the release run from a clean checkout is R40, with the verdict
-@@R40_STATUS@@.
+R39, and the release run from a clean checkout is R40, in which both levels
+gave SIGNOFF PASS, as did the release bars at both levels (commit 2d6d8b5).
 
 11 Budgets
 ==========

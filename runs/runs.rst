@@ -63,6 +63,8 @@ R38    c2b0ff9   3.0 top at 64%, T6      +15.1       0.0       +9.8        n/a  
 R39    cb3a105   3.0 tile, sign-off      +19.8       0.0       +10.2       n/a       0     12880   2157 (29)
 R39    cb3a105   3.0 top, sign-off       +19.3       0.0       +8.4        n/a       0     48165   7048 (25)
 R39    cb3a105   3.0 flat timing         +15.1       0.0       +7.9        n/a       n/a   n/a     n/a
+R40    2d6d8b5   3.0 make signoff (30)   +19.3       0.0       +8.4        n/a       0     48165   7048 (25)
+R40    2d6d8b5   3.0 release bars (31)   +19.3       0.0       +8.4        n/a       0     48165   7048 (25)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The four-lane RTL was frozen at commit 7299f74 with the outline of R06 (765
@@ -121,3 +123,8 @@ Notes on the table:
 28. The sign-off command's power and ir checks on the final layout of R35,
     once the top's limits no longer gave the covariance bank a power.
 29. The tile's cell area (1,876 um2) and its bank (281 um2).
+30. ``make signoff`` from a clean clone of the release commit: both levels
+    SIGNOFF PASS with their records compared, every project check and flat
+    timing passing; the top's figures, equal to R39's.
+31. ``signoff run ... --release`` at both levels in the working checkout,
+    lock check included: SIGNOFF PASS at both.
