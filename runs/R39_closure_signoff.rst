@@ -33,7 +33,7 @@ Utilization (check)         78.6%               64.2% over both levels
 Placed cells                12,880              48,165
 Power (TT, workload)        17.15 mW            182.9 mW, tiles included
 Static drop                 0.65% (4.5 mV)      1.45% VDD, 1.39% VSS
-Mutants, all / control      29/30, 9/10         28/30, 18/20
+Mutants, all / control      29/30, 18/20        28/30, 18/20
 Lines, branches             100%, 100%          99.6%, 99.5%
 Update interval, turnaround 289, 28 cycles      289, 28 cycles
 ==========================  ==================  ==================
