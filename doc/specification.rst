@@ -943,9 +943,8 @@ The tile's flow sizes its rows for 80.5%, half a point above 80%, because
 the estimate's allowance of 10% for repair is more than repair adds. At
 172 rows (48.600 um, run R38) the routed tile held 78.0%, and on one
 rebuild 77.99%, a hundredth of a point outside the floorplan check's 80%
-within 2%. At 171 rows it holds 78.6%, and the
-row given up in each tile went to the top's south bands, which gained
-1.1 um. The floorplan check's target for the tile follows the flow's.
+within 2%. At 171 rows it holds 78.6%, and the row given up in each tile
+went to the top's south bands, which gained 1.1 um. The floorplan check's target for the tile follows the flow's.
 
 The die's width is the sum of the regions listed in the following table,
 from west to east, rounded up to whole sites, and its height is 1.4 times
