@@ -143,7 +143,8 @@ report, congestion and slack after it had also been routed, not before.
 The new outline's grid was not probed before routing: the sign-off
 command's ir check ran on the first routed layout of T2 instead, and read
 1.45% on VDD and 1.39% on VSS at the tiles of column A (R39 repeats it on
-the final layout). A third floorplan was not needed, since the first met the outline. The
-capture-to-spine routes were measured on T1 and again at sign-off (R39).
-The top was not tried with its margin at 0 ps after the constraints were
-read again, and no trial set the flow's references corner by corner.
+the final layout). A second and third floorplan were not needed, since the
+first met the outline. The capture-to-spine routes were measured on T1 and
+again at sign-off (R39). The top was not tried with its margin at 0 ps
+after the constraints were read again, and no trial set the flow's
+references corner by corner.
