@@ -37,15 +37,7 @@ foreach file [list $database $spef $sdc] {
 }
 puts "check: $database with $spef at the top level"
 
-foreach file [env_needed LIB_FILES] {
-  read_liberty $file
-}
-read_lefs
-read_db $database
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
+read_timed_layout [env_needed LIB_FILES] $database $sdc $spef
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 

@@ -82,15 +82,7 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
       error "no $file"
     }
   }
-  foreach file $::env([dict get $corners $corner]) {
-    read_liberty $file
-  }
-  read_lefs
-  read_db $database
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  read_spef $spef
+  read_timed_layout $::env([dict get $corners $corner]) $database $sdc $spef
 
   # Flops on clk_core, then the port registers, the macro clock pins and,
   # at the top, the tiles' clock pins

@@ -26,15 +26,7 @@ if {[info exists ::env(CLOCK_SLEW_MODE)]} {
       error "no $file"
     }
   }
-  foreach file $::env([dict get $corners $corner]) {
-    read_liberty $file
-  }
-  read_lefs
-  read_db $database
-  set ::clock_tree_built 1
-  read_sdc [dict get $modes $mode]
-  set_propagated_clock [all_clocks]
-  read_spef $spef
+  read_timed_layout $::env([dict get $corners $corner]) $database [dict get $modes $mode] $spef
 
   # Every pin of the clock networks: from each clock port through buffers,
   # inverters, gates and muxes, down to the clock pins of flops and macros

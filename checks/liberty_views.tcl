@@ -122,15 +122,8 @@ proc file_text {file} {
 # ------------------------------------------------------------------------------
 
 if {[info exists ::env(LIBERTY_VIEWS_SESSION)] && $::env(LIBERTY_VIEWS_SESSION) eq "flat"} {
-  foreach file $::env($::env(LIBERTY_VIEWS_LIBS)) {
-    read_liberty $file
-  }
-  read_lefs
-  read_db $::env(LIBERTY_VIEWS_DB)
-  set ::clock_tree_built 1
-  read_sdc $::env(LIBERTY_VIEWS_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(LIBERTY_VIEWS_SPEF)
+  read_timed_layout $::env($::env(LIBERTY_VIEWS_LIBS)) $::env(LIBERTY_VIEWS_DB) $::env(LIBERTY_VIEWS_SDC) \
+    $::env(LIBERTY_VIEWS_SPEF)
   measure_all
   exit 0
 }

@@ -148,6 +148,20 @@ proc verdict {findings rule {figures ""}} {
 # Layouts and geometry
 # ------------------------------------------------------------------------------
 
+# Routed layout for timing: one corner's libraries, the layout, one mode's
+# constraints with the tree built, and the extracted parasitics
+proc read_timed_layout {libraries database sdc spef} {
+  foreach file $libraries {
+    read_liberty $file
+  }
+  read_lefs
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+}
+
 # Clock port behind a clock pin, through clock gates, buffers and inverters
 proc clock_root {iterm} {
   set net [$iterm getNet]
