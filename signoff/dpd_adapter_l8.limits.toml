@@ -12,9 +12,11 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# The eight covariance banks (1.5 mW each) lie inside the tiles: the tile's
-# own limits give their power, and each tile counts here with its own run's.
+# Power is read on the bench's sustained workload run. The eight covariance
+# banks (1.5 mW each) lie inside the tiles: the tile's own limits give their
+# power, and each tile counts here with its own run's.
 [power]
+workload = "test=workload"
 macro_mw.fakeram_256x64 = 1.8
 macro_mw.fakeram_32x46 = 0.5
 
@@ -115,3 +117,10 @@ max = 28
 [[goal]]
 figure = "die_area_um2"
 max = 42808
+
+# Power recovery of release 3.1: 26% below release 3.0's 182.9 mW, with
+# each tile counted at its own run's power
+
+[[goal]]
+figure = "power_mw"
+max = 135

@@ -12,7 +12,9 @@ ir_drop_pct = 1.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# Power is read on the bench's sustained workload run.
 [power]
+workload = "test=workload"
 macro_mw.fakeregfile_128x64 = 1.5
 
 # Clocks: periods by mode
@@ -33,3 +35,11 @@ period_ns = 10.0
 name = ["clk_core"]
 modes = ["func", "shift"]
 uncertainty_ns = [0.008, 0.020]
+
+# Power recovery of release 3.1: 21% below release 3.0's 17.15 mW, from
+# clock gates on the bank's clock pins and on registers that load under an
+# enable
+
+[[goal]]
+figure = "power_mw"
+max = 13.5
