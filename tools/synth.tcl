@@ -77,12 +77,41 @@ set_dont_touch $version_nets
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # ----------------------------------------------------------------------------
+# Register clock gating
+# ----------------------------------------------------------------------------
+
+# Registers that load under one enable, eight bits or more, are gated by the
+# kit's clock gate in place of their hold multiplexers. The port registers,
+# whose clock arrival sets the port budgets, stay ungated, and so do the
+# synchronizers, the registers on both sides of the register bus crossing and
+# the bus slave, whose structure the crossing check reads. The spare flops
+# are under dont_touch.
+set register_gate ICGx4_ASAP7_75t_R
+unset_dont_use $register_gate
+
+set ungated_registers [dict get {
+  tile {rst_n_q u_lane.bank_rd_addr_q u_lane.bank_rd_en_q u_lane.init_p0_q
+        u_lane.lane_alpha_q u_lane.lane_row_valid_q u_lane.limit_q u_lane.pipe_bcast_q
+        u_lane.pipe_scale_left_q u_lane.slot_s_q u_lane.stage_address_q u_lane.stage_init_q
+        u_lane.stage_p1_q u_lane.stage_p2_q u_lane.v_digits_q u_lane.v_hshift_q u_lane.v_limit_q
+        u_lane.v_top_q u_lane.v_tshift_q}
+  top  {cap_valid_q cap_data_q coef_valid_q coef_beat_q coef_data_q coef_commit_q
+        tdd_tx_strobe_q tdd_rx_strobe_q temp_code_q *stage1_q *stage2_q
+        u_ahb_slave.* u_registers.access_* u_registers.rdata_q}
+} $::env(SYNTH_LEVEL)]
+
+set_clock_gating -cells $register_gate -min_bits 8 -max_bits 24 -except $ungated_registers
+
+# ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
 
 synthesize -effort high -stages $::env(SYNTH_STAGES)
 
 write_netlist $::env(SYNTH_NETLIST)
+
+# The equivalence check pairs each gated register through these hints.
+write_hints $::env(SYNTH_STAGES)
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -230,7 +230,7 @@ define run_equivalence
 	cp -r $(3) $(4)/inputs/stages
 	python3 tools/equivalence_job.py --top $(DESIGN) \
 	  --libs '$(realpath $(SLOW_LIB_FILES))' \
-	  --clocks '$(EQUIV_CLOCKS)' --threads $(THREADS) > $(4)/job.yaml
+	  --clocks '$(EQUIV_CLOCKS)' --threads $(THREADS) --hints $(4)/inputs/stages/hints.lec > $(4)/job.yaml
 	cd $$(realpath $(4)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -n 3 run.log; \
 	  test $$status -eq 0 || { echo "equivalence: exit $$status, which is no proof"; exit 1; }
