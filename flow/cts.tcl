@@ -19,18 +19,48 @@ set_wire_rc -clock -layer M5
 # at a designed offset, or the builder would balance them with the flops.
 # Hardened levels stay on the tree: their models give the insertion delay
 # of their own trees, which the builder balances against the flops.
+# Each SRAM clock pin is driven by a clock gate of its own, so the gate's
+# clock pin takes the SRAM pin's place on the branch, and the offset is
+# measured at the SRAM pin, with the gate's delay in it.
 set core_clock_net [[[block] findBTerm clk_core] getNet]
+
+proc is_memory {inst} {
+  global block_masters
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] && [$master getName] ni $block_masters}]
+}
+
 set macro_clock_pins {}
+set macro_pins {}
 foreach iterm [$core_clock_net getITerms] {
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock] && [$master getName] ni $block_masters} {
+  set inst [$iterm getInst]
+  if {[is_memory $inst]} {
     lappend macro_clock_pins $iterm
+    lappend macro_pins $iterm
+    continue
+  }
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set gated_memory_pins {}
+  foreach load [$gated_net getITerms] {
+    if {[is_memory [$load getInst]]} {
+      lappend gated_memory_pins $load
+    }
+  }
+  if {$gated_memory_pins ne ""} {
+    lappend macro_clock_pins $iterm
+    lappend macro_pins {*}$gated_memory_pins
   }
 }
 foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk_core"
+puts "cts: [llength $macro_clock_pins] macro clock sinks taken off clk_core, [llength $macro_pins] macro clock pins behind them"
 
 # ------------------------------------------------------------------------------
 # Trees
@@ -77,9 +107,9 @@ proc flop_mean_arrival {} {
 }
 
 proc macro_mean_arrival {} {
-  global macro_clock_pins
+  global macro_pins
   set arrivals {}
-  foreach iterm $macro_clock_pins {
+  foreach iterm $macro_pins {
     lappend arrivals [rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
   }
   return [mean $arrivals]
@@ -221,7 +251,7 @@ set mean_arrival [flop_mean_arrival]
 set report [open $reports_dir/macro_clock.rpt w]
 puts $report [format "flop mean arrival %.1f ps, macro target %.1f ps" $mean_arrival \
                 [expr {$mean_arrival - $macro_offset}]]
-foreach iterm $macro_clock_pins {
+foreach iterm $macro_pins {
   set macro [$iterm getInst]
   set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
   puts $report [format "%-40s %8.1f ps  offset %6.1f ps" [plain_name $macro]/[[$iterm getMTerm] getName] \

@@ -47,8 +47,37 @@ foreach inst [registers] {
   [$inst findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# Synthesis ties the test enable of each clock gate that it adds low. In
+# shift every gate must pass the clock, so those test enables join scan_en.
+set gate_enables 0
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  set tied 1
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 0
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      set tied 0
+    }
+  }
+  if {$tied} {
+    if {$net ne "NULL"} {
+      $test_enable disconnect
+    }
+    $test_enable connect $scan_enable
+    incr gate_enables
+  }
+}
 global_connect
-puts "place: $swapped flops swapped for scan flops"
+puts "place: $swapped flops swapped for scan flops, $gate_enables clock gate test enables joined to scan_en"
 
 # ------------------------------------------------------------------------------
 # Free sites
