@@ -4,6 +4,7 @@
     "rtl/dpd_sync.v",
     "rtl/dpd_reset_sync.v",
     "rtl/dpd_clock_gate.v",
+    "rtl/dpd_memory_clock_gate.v",
     "rtl/dpd_covariance_bank.v",
     "rtl/dpd_capture_bank.v",
     "rtl/dpd_slope_table.v",

@@ -2,6 +2,7 @@
   "top": "dpd_lane_tile",
   "files": [
     "rtl/dpd_clock_gate.v",
+    "rtl/dpd_memory_clock_gate.v",
     "rtl/dpd_covariance_bank.v",
     "rtl/dpd_lane.v",
     "rtl/dpd_spare_group.v",
