@@ -188,14 +188,19 @@ module dpd_lane (
   reg  [63:0] bank_wr_data_q;
   wire [63:0] bank_rd_word;
 
+  // The bank's port clocks lead the lane's, so their gates take the enable
+  // registers themselves and no logic after them.
   dpd_covariance_bank u_bank (
-    .clk     (clk),
-    .rd_en   (bank_rd_en_q),
-    .rd_addr (bank_rd_addr_q),
-    .rd_data (bank_rd_word),
-    .wr_en   (bank_wr_en_q),
-    .wr_addr (bank_wr_addr_q),
-    .wr_data (bank_wr_data_q)
+    .clk             (clk),
+    .test_enable     (scan_en),
+    .rd_clock_enable (bank_rd_en_q),
+    .rd_en           (bank_rd_en_q),
+    .rd_addr         (bank_rd_addr_q),
+    .rd_data         (bank_rd_word),
+    .wr_clock_enable (bank_wr_en_q),
+    .wr_en           (bank_wr_en_q),
+    .wr_addr         (bank_wr_addr_q),
+    .wr_data         (bank_wr_data_q)
   );
 
   // ==========================================================================
