@@ -269,6 +269,8 @@ module dpd_adapter #(
 
   wire         cap_rd_en;
   wire         cap_rd_half;
+  wire         cap_rd_en_next;
+  wire         cap_rd_half_next;
   wire [8:0]   cap_rd_index;
   wire [31:0]  cap_rd_ref;
   wire [31:0]  cap_rd_obs;
@@ -281,6 +283,7 @@ module dpd_adapter #(
   dpd_capture u_capture (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .cap_valid        (cap_valid_q),
     .cap_data         (cap_data_q),
     .tdd_tx_strobe    (tdd_tx_strobe_q),
@@ -289,6 +292,8 @@ module dpd_adapter #(
     .ctrl_auto_arm    (ctrl_auto_arm),
     .cap_rd_en        (cap_rd_en),
     .cap_rd_half      (cap_rd_half),
+    .cap_rd_en_next   (cap_rd_en_next),
+    .cap_rd_half_next (cap_rd_half_next),
     .cap_rd_index     (cap_rd_index),
     .cap_rd_ref       (cap_rd_ref),
     .cap_rd_obs       (cap_rd_obs),
@@ -399,6 +404,8 @@ module dpd_adapter #(
     .cap_half_temp    (cap_half_temp),
     .cap_rd_en        (cap_rd_en),
     .cap_rd_half      (cap_rd_half),
+    .cap_rd_en_next   (cap_rd_en_next),
+    .cap_rd_half_next (cap_rd_half_next),
     .cap_rd_index     (cap_rd_index),
     .cap_rd_ref       (cap_rd_ref),
     .cap_rd_obs       (cap_rd_obs),

@@ -5,6 +5,7 @@
 module dpd_capture (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   // Capture beats and slot timing
   input  wire        cap_valid,
@@ -19,6 +20,8 @@ module dpd_capture (
   // Engine side
   input  wire        cap_rd_en,
   input  wire        cap_rd_half,
+  input  wire        cap_rd_en_next,
+  input  wire        cap_rd_half_next,
   input  wire [8:0]  cap_rd_index,
   output wire [31:0] cap_rd_ref,
   output wire [31:0] cap_rd_obs,
@@ -70,6 +73,8 @@ module dpd_capture (
   reg [31:0] read_ref_q;
   reg [31:0] read_obs_q;
 
+  reg [3:0]  bank_gate_q;
+
   reg        bus_pending_q;
   reg        bus_slot_q;
   reg        bus_issued_q;
@@ -93,6 +98,11 @@ module dpd_capture (
   wire last_beat       = take_beat && (&beat_q);
   wire writer_next     = cap_valid && odd_beat_q;
   wire last_write      = (|write_use_q) && (&write_addr_q);
+
+  wire [1:0] write_use_next;
+
+  assign write_use_next[0] = !cap_discard && writer_next && !capture_half_q;
+  assign write_use_next[1] = !cap_discard && writer_next &&  capture_half_q;
 
   // In the cycle after the last beat the capture has ended and its half is
   // not yet full, because the last word is still being written, so that
@@ -118,8 +128,7 @@ module dpd_capture (
       odd_beat_q     <= 1'b0;
     end else begin
       overrun_q      <= missed_capture;
-      write_use_q[0] <= writer_next && !capture_half_q;
-      write_use_q[1] <= writer_next &&  capture_half_q;
+      write_use_q    <= write_use_next;
 
       if (start_capture) begin
         armed_q <= ctrl_auto_arm;
@@ -231,39 +240,47 @@ module dpd_capture (
   wire [63:0] obs1_rd_data;
 
   dpd_capture_bank u_bank_ref0 (
-    .clk     (clk),
-    .en      (writer_use[0] || engine_use[0] || bus_use[0]),
-    .wr      (writer_use[0] || (bus_use[0] && bus_write_q)),
-    .addr    (half0_addr),
-    .wr_data (write_ref_q),
-    .rd_data (ref0_rd_data)
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (bank_gate_q[0]),
+    .en           (writer_use[0] || engine_use[0] || bus_use[0]),
+    .wr           (writer_use[0] || (bus_use[0] && bus_write_q)),
+    .addr         (half0_addr),
+    .wr_data      (write_ref_q),
+    .rd_data      (ref0_rd_data)
   );
 
   dpd_capture_bank u_bank_ref1 (
-    .clk     (clk),
-    .en      (writer_use[1] || engine_use[1] || bus_use[1]),
-    .wr      (writer_use[1] || (bus_use[1] && bus_write_q)),
-    .addr    (half1_addr),
-    .wr_data (write_ref_q),
-    .rd_data (ref1_rd_data)
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (bank_gate_q[1]),
+    .en           (writer_use[1] || engine_use[1] || bus_use[1]),
+    .wr           (writer_use[1] || (bus_use[1] && bus_write_q)),
+    .addr         (half1_addr),
+    .wr_data      (write_ref_q),
+    .rd_data      (ref1_rd_data)
   );
 
   dpd_capture_bank u_bank_obs0 (
-    .clk     (clk),
-    .en      (writer_use[0] || engine_use[0] || bus_use[2]),
-    .wr      (writer_use[0] || (bus_use[2] && bus_write_q)),
-    .addr    (half0_addr),
-    .wr_data (write_obs_q),
-    .rd_data (obs0_rd_data)
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (bank_gate_q[2]),
+    .en           (writer_use[0] || engine_use[0] || bus_use[2]),
+    .wr           (writer_use[0] || (bus_use[2] && bus_write_q)),
+    .addr         (half0_addr),
+    .wr_data      (write_obs_q),
+    .rd_data      (obs0_rd_data)
   );
 
   dpd_capture_bank u_bank_obs1 (
-    .clk     (clk),
-    .en      (writer_use[1] || engine_use[1] || bus_use[3]),
-    .wr      (writer_use[1] || (bus_use[3] && bus_write_q)),
-    .addr    (half1_addr),
-    .wr_data (write_obs_q),
-    .rd_data (obs1_rd_data)
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (bank_gate_q[3]),
+    .en           (writer_use[1] || engine_use[1] || bus_use[3]),
+    .wr           (writer_use[1] || (bus_use[3] && bus_write_q)),
+    .addr         (half1_addr),
+    .wr_data      (write_obs_q),
+    .rd_data      (obs1_rd_data)
   );
 
   // --------------------------------------------------------------------------
@@ -296,8 +313,9 @@ module dpd_capture (
   // Register bus handshake
   // --------------------------------------------------------------------------
 
-  wire bus_idle   = !bus_pending_q && !bus_issued_q && !bus_wait_low_q;
-  wire bus_accept = cap_bus_req && bus_idle;
+  wire bus_idle         = !bus_pending_q && !bus_issued_q && !bus_wait_low_q;
+  wire bus_accept       = cap_bus_req && bus_idle;
+  wire bus_pending_next = bus_accept || (bus_pending_q && !bus_issue);
 
   // A request is taken again only after cap_bus_req has been seen low
   always @(posedge clk) begin
@@ -312,11 +330,7 @@ module dpd_capture (
       bus_issued_q <= bus_issue;
       bus_ack_q    <= bus_issued_q;
 
-      if (bus_accept) begin
-        bus_pending_q <= 1'b1;
-      end else if (bus_issue) begin
-        bus_pending_q <= 1'b0;
-      end
+      bus_pending_q <= bus_pending_next;
 
       if (bus_issued_q) begin
         bus_wait_low_q <= 1'b1;
@@ -345,6 +359,38 @@ module dpd_capture (
   always @(posedge clk) begin
     if (bus_issued_q && !bus_write_q) begin
       bus_rdata_q <= bus_word;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank clock gates
+  // --------------------------------------------------------------------------
+
+  // A bank's clock leads the registers' clocks, so its gate must be enabled
+  // straight from a register. bank_gate_q loads each bank's en a cycle early,
+  // formed from the inputs of the registers behind en.
+  wire [1:0] bus_bank_next = bus_accept ? cap_bus_addr[9:8] : bus_bank_q;
+  wire [1:0] engine_use_next;
+  wire [3:0] bus_use_next;
+
+  assign engine_use_next[0] = cap_rd_en_next && !cap_rd_half_next;
+  assign engine_use_next[1] = cap_rd_en_next &&  cap_rd_half_next;
+
+  wire bus_issue_next = bus_pending_next && bus_slot_next && !engine_use_next[bus_bank_next[0]];
+
+  assign bus_use_next[0] = bus_issue_next && (bus_bank_next == 2'd0);
+  assign bus_use_next[1] = bus_issue_next && (bus_bank_next == 2'd1);
+  assign bus_use_next[2] = bus_issue_next && (bus_bank_next == 2'd2);
+  assign bus_use_next[3] = bus_issue_next && (bus_bank_next == 2'd3);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bank_gate_q <= 4'b0000;
+    end else begin
+      bank_gate_q[0] <= write_use_next[0] || engine_use_next[0] || bus_use_next[0];
+      bank_gate_q[1] <= write_use_next[1] || engine_use_next[1] || bus_use_next[1];
+      bank_gate_q[2] <= write_use_next[0] || engine_use_next[0] || bus_use_next[2];
+      bank_gate_q[3] <= write_use_next[1] || engine_use_next[1] || bus_use_next[3];
     end
   end
 

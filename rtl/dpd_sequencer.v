@@ -33,6 +33,8 @@ module dpd_sequencer #(
   input  wire [23:0] cap_half_temp,
   output wire        cap_rd_en,
   output wire        cap_rd_half,
+  output wire        cap_rd_en_next,
+  output wire        cap_rd_half_next,
   output wire [8:0]  cap_rd_index,
   input  wire [31:0] cap_rd_ref,
   input  wire [31:0] cap_rd_obs,
@@ -479,6 +481,13 @@ module dpd_sequencer #(
   // Samples to the basis
   // ==========================================================================
 
+  wire fetch_shift = (fetch_state_q == FETCH_TERMS) & (fetch_wait_q == 2'd0) & basis_ready & shift_allowed;
+
+  // The capture banks' clock gates are enabled a cycle early, so the read
+  // enable and read half of the next cycle go to the capture unit as well.
+  wire read_en_next   = ((fetch_state_q == FETCH_IDLE) & take_go) | (fetch_shift & ~last_fetch);
+  wire read_half_next = take_go ? next_half_q : half_q;
+
   // Samples 0 to 6 prime the tap line, and sample i + 7 is shifted in for
   // update i once the taps of update i - 1 are no longer in use.
   always @(posedge clk) begin
@@ -491,7 +500,7 @@ module dpd_sequencer #(
       basis_load_q  <= 1'b0;
       basis_shift_q <= 1'b0;
     end else begin
-      cap_rd_en_q   <= 1'b0;
+      cap_rd_en_q   <= read_en_next;
       basis_load_q  <= 1'b0;
       basis_shift_q <= 1'b0;
 
@@ -505,7 +514,6 @@ module dpd_sequencer #(
             fetch_state_q  <= FETCH_DATA;
             fetch_index_q  <= 9'd0;
             fetch_wait_q   <= 2'd2;
-            cap_rd_en_q    <= 1'b1;
           end
         end
 
@@ -536,7 +544,6 @@ module dpd_sequencer #(
               fetch_state_q <= FETCH_DATA;
               fetch_index_q <= fetch_index_q + 9'd1;
               fetch_wait_q  <= 2'd2;
-              cap_rd_en_q   <= 1'b1;
             end
           end
         end
@@ -551,7 +558,7 @@ module dpd_sequencer #(
   always @(posedge clk) begin
     if (take_go) begin
       cap_rd_index_q <= 9'd0;
-    end else if (fetch_state_q == FETCH_TERMS & fetch_wait_q == 2'd0 & basis_ready & shift_allowed) begin
+    end else if (fetch_shift) begin
       cap_rd_index_q <= fetch_index_q + 9'd1;
     end
     if (fetch_state_q == FETCH_DATA & fetch_wait_q == 2'd0) begin
@@ -707,6 +714,8 @@ module dpd_sequencer #(
 
   assign cap_rd_en        = cap_rd_en_q;
   assign cap_rd_half      = half_q;
+  assign cap_rd_en_next   = read_en_next;
+  assign cap_rd_half_next = read_half_next;
   assign cap_rd_index     = cap_rd_index_q;
   assign cap_release      = cap_release_q;
   assign cap_release_half = half_q;
