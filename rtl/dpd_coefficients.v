@@ -185,6 +185,7 @@ module dpd_coefficients (
   reg         coef_ack_q;
   reg [35:0]  coef_rdata_q;
 
+  reg         slope_gate_q;
   reg         slope_pending_q;
   reg         slope_issued_q;
   reg         slope_wait_low_q;
@@ -427,8 +428,10 @@ module dpd_coefficients (
   // Drift step control
   // --------------------------------------------------------------------------
 
-  wire drift_accept = drift_start && !drift_busy_q;
-  wire drift_read   = drift_reading_q && !drift_phase_q;
+  wire drift_accept       = drift_start && !drift_busy_q;
+  wire drift_read         = drift_reading_q && !drift_phase_q;
+  wire drift_reading_next = drift_accept || (drift_reading_q && !(drift_phase_q && (&drift_read_index_q)));
+  wire drift_phase_next   = !drift_accept && (drift_reading_q ? !drift_phase_q : drift_phase_q);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -439,8 +442,10 @@ module dpd_coefficients (
       drift_read_index_q <= 5'd0;
       slope_valid_q      <= 1'b0;
     end else begin
-      drift_begin_q <= drift_accept;
-      slope_valid_q <= drift_read;
+      drift_begin_q   <= drift_accept;
+      slope_valid_q   <= drift_read;
+      drift_reading_q <= drift_reading_next;
+      drift_phase_q   <= drift_phase_next;
 
       if (drift_accept) begin
         drift_busy_q <= 1'b1;
@@ -449,15 +454,9 @@ module dpd_coefficients (
       end
 
       if (drift_accept) begin
-        drift_reading_q    <= 1'b1;
-        drift_phase_q      <= 1'b0;
         drift_read_index_q <= 5'd0;
-      end else if (drift_reading_q) begin
-        drift_phase_q <= !drift_phase_q;
-        if (drift_phase_q) begin
-          drift_reading_q    <= !(&drift_read_index_q);
-          drift_read_index_q <= drift_read_index_q + 5'd1;
-        end
+      end else if (drift_reading_q && drift_phase_q) begin
+        drift_read_index_q <= drift_read_index_q + 5'd1;
       end
     end
   end
@@ -595,16 +594,33 @@ module dpd_coefficients (
   // --------------------------------------------------------------------------
 
   // The drift step holds the port from its first read to its last
-  wire slope_accept = slope_bus_req && !slope_pending_q && !slope_issued_q && !slope_wait_low_q;
-  wire slope_issue  = slope_pending_q && !drift_reading_q;
+  wire slope_accept       = slope_bus_req && !slope_pending_q && !slope_issued_q && !slope_wait_low_q;
+  wire slope_issue        = slope_pending_q && !drift_reading_q;
+  wire slope_pending_next = slope_accept || (slope_pending_q && !slope_issue);
+
+  // The table's clock leads the registers' clocks, so its gate must be
+  // enabled straight from a register. slope_gate_q loads the table's en a
+  // cycle early, formed from the inputs of the registers behind en.
+  wire slope_gate_next = (drift_reading_next && !drift_phase_next)
+                      || (slope_pending_next && !drift_reading_next);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slope_gate_q <= 1'b0;
+    end else begin
+      slope_gate_q <= slope_gate_next;
+    end
+  end
 
   dpd_slope_table u_slope (
-    .clk     (clk),
-    .en      (drift_read || slope_issue),
-    .wr      (slope_issue && slope_write_q),
-    .addr    (drift_reading_q ? drift_read_index_q : slope_bus_index_q),
-    .wr_data (slope_wdata_q),
-    .rd_data (slope_rd_data)
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .clock_enable (slope_gate_q),
+    .en           (drift_read || slope_issue),
+    .wr           (slope_issue && slope_write_q),
+    .addr         (drift_reading_q ? drift_read_index_q : slope_bus_index_q),
+    .wr_data      (slope_wdata_q),
+    .rd_data      (slope_rd_data)
   );
 
   always @(posedge clk) begin
@@ -617,11 +633,7 @@ module dpd_coefficients (
       slope_issued_q <= slope_issue;
       slope_ack_q    <= slope_issued_q;
 
-      if (slope_accept) begin
-        slope_pending_q <= 1'b1;
-      end else if (slope_issue) begin
-        slope_pending_q <= 1'b0;
-      end
+      slope_pending_q <= slope_pending_next;
 
       if (slope_issued_q) begin
         slope_wait_low_q <= 1'b1;

@@ -4,6 +4,8 @@
 
 module dpd_slope_table (
   input  wire        clk,
+  input  wire        test_enable,
+  input  wire        clock_enable,
   input  wire        en,
   input  wire        wr,
   input  wire [4:0]  addr,
@@ -11,8 +13,17 @@ module dpd_slope_table (
   output wire [45:0] rd_data
 );
 
+  wire table_clk;
+
+  dpd_memory_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
   fakeram_32x46 u_macro (
-    .clk     (clk),
+    .clk     (table_clk),
     .ce_in   (en),
     .we_in   (wr),
     .addr_in (addr),
