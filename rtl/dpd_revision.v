@@ -8,17 +8,17 @@ module dpd_revision (
 
   // Each bit has a TIEHI and a TIELO cell. A metal-only change moves the
   // bit's net to the other cell of its pair, so both cells stay in the
-  // layout whichever one drives the bit. Version 0x05.
+  // layout whichever one drives the bit. Version 0x06.
 
   /* verilator lint_off PINCONNECTEMPTY */
 
   // Bit 0
-  TIEHIx1_ASAP7_75t_R u_bit0_hi (.H (version[0]));
-  TIELOx1_ASAP7_75t_R u_bit0_lo (.L ());
+  TIEHIx1_ASAP7_75t_R u_bit0_hi (.H ());
+  TIELOx1_ASAP7_75t_R u_bit0_lo (.L (version[0]));
 
   // Bit 1
-  TIEHIx1_ASAP7_75t_R u_bit1_hi (.H ());
-  TIELOx1_ASAP7_75t_R u_bit1_lo (.L (version[1]));
+  TIEHIx1_ASAP7_75t_R u_bit1_hi (.H (version[1]));
+  TIELOx1_ASAP7_75t_R u_bit1_lo (.L ());
 
   // Bit 2
   TIEHIx1_ASAP7_75t_R u_bit2_hi (.H (version[2]));

@@ -31,7 +31,7 @@ module dpd_adapter_tb;
   localparam logic [11:0] ADDR_COEF_BASE       = 12'h100;
   localparam logic [11:0] ADDR_SLOPE_BASE      = 12'h200;
 
-  localparam logic [31:0] ID_VALUE     = 32'hD9DA_0508;
+  localparam logic [31:0] ID_VALUE     = 32'hD9DA_0608;
   localparam logic [31:0] CONFIG_RESET = 32'h01F9_6428;
   localparam logic [31:0] P0_RESET     = 32'h0000_1000;
 
