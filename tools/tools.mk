@@ -183,6 +183,23 @@ define run_bench
 	exit $$status
 endef
 
+# Lockstep runs, one for each line of runs.txt in the run folder, with the
+# seed of its line number as in run_bench. LOCKSTEP_JOBS runs go side by
+# side on one thread each, and each is ended after LOCKSTEP_SECONDS. A run
+# leaves runN.log and its exit code in runN.status, which the caller judges.
+LOCKSTEP_JOBS    ?= 4
+LOCKSTEP_SECONDS ?= 900
+
+# $(1) top, $(2) run folder
+define run_lockstep
+	@rm -f $(2)/run*.log $(2)/run*.status
+	@count=$$(wc -l < $(2)/runs.txt); \
+	test $$count -gt 0 || { echo "$(2)/runs.txt lists no run"; exit 1; }; \
+	seq 1 $$count | xargs -P $(LOCKSTEP_JOBS) -I {} sh -c \
+	  'timeout $(LOCKSTEP_SECONDS) $(SIM) sim $$(sed -n {}p $(2)/runs.txt) --top $(1) --seed {} \
+	     --threads 1 --build-threads 1 > $(2)/run{}.log 2>&1; echo $$? > $(2)/run{}.status'
+endef
+
 # Runs of the project checks, four-state from X, each ended after
 # CHECK_SIM_SECONDS. The macros run on the project's own models, and RTL runs
 # also take the project's models of the kit cells that the RTL instantiates.
