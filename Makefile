@@ -65,7 +65,7 @@ SYNTH_RTL_FILES := $(RTL_FILES)
 endif
 
 .PHONY: all synth floorplan place cts route eco finish views flow signoff picture tile-views \
-        sim equiv early ci ci-signoff ci-checks checks scan-shift xcheck flat-timing clean FORCE
+        sim lockstep equiv early ci ci-signoff ci-checks checks scan-shift xcheck flat-timing clean FORCE
 
 all: flow
 
@@ -394,6 +394,32 @@ SIM_DIR   ?= build/sim
 sim:
 	$(call run_bench,$(BENCH_TOP),$(SIM_DIR))
 
+# Lockstep of release 3.0: every bench run with release 3.0's RTL beside the
+# current RTL, bound into the adapter by checks/lockstep/dpd_lockstep.sv and
+# compared at the ports. The release's RTL is taken from its commit into the
+# build folder, with each module renamed by the prefix r30_.
+LOCKSTEP_RELEASE := 2d6d8b5
+LOCKSTEP_DIR     ?= build/lockstep
+LOCKSTEP_RTL     ?= rtl
+
+# $(1) folder of the RTL under test, $(2) run folder
+define lockstep_runs
+	@git rev-parse -q --verify '$(LOCKSTEP_RELEASE)^{commit}' > /dev/null 2>&1 \
+	  || { echo "lockstep: release 3.0 ($(LOCKSTEP_RELEASE)) is not in this checkout's history"; exit 1; }
+	@rm -rf $(2)/release_3_0
+	@mkdir -p $(2)/release_3_0/source
+	git archive $(LOCKSTEP_RELEASE) rtl design.json | tar -x -C $(2)/release_3_0/source
+	python3 checks/lockstep/prefix_modules.py --source $(2)/release_3_0/source --prefix r30_ \
+	  --out $(2)/release_3_0 > $(2)/release_3_0/files.txt
+	python3 checks/lockstep/lockstep_runs.py design.json --rtl $(1) --release $(2)/release_3_0/files.txt \
+	  --harness checks/lockstep/dpd_lockstep.sv > $(2)/runs.txt
+	$(call run_lockstep,$(BENCH_TOP),$(2))
+endef
+
+lockstep:
+	$(call lockstep_runs,$(LOCKSTEP_RTL),$(LOCKSTEP_DIR)/current)
+	python3 checks/lockstep/lockstep_verdict.py $(LOCKSTEP_DIR)/current
+
 # The last netlist of the flow, written from the routed database
 EQUIV_NETLIST ?= $(RESULTS)/5_route.v
 EQUIV_DIR     ?= build/equiv/$(LEVEL)
@@ -485,4 +511,4 @@ $(eval $(call release_rules,2-0,5dcfe97,finish,build/dpd_adapter/7_final.def))
 $(eval $(call release_rules,2-1,c4b1d01,eco2,build/dpd_adapter_eco2/7_final.def))
 
 clean:
-	rm -rf build/$(TILE) build/dpd_adapter build/stamps build/equiv build/sim build/flat_timing
+	rm -rf build/$(TILE) build/dpd_adapter build/stamps build/equiv build/sim build/lockstep build/flat_timing
