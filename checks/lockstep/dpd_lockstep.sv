@@ -33,8 +33,7 @@ module dpd_lockstep (
   input logic         rst_core_n,
   input logic         scan_en,
   input logic         scan_mode,
-  input logic [23:0]  scan_in,
-  input logic [23:0]  scan_out
+  input logic [23:0]  scan_in
 );
 
   localparam logic [11:0] ADDR_ID       = 12'h000;
@@ -60,7 +59,6 @@ module dpd_lockstep (
 
   port_values_t current_ports;
   port_values_t release_ports;
-  logic [23:0]  release_scan_out;
 
   r30_dpd_adapter u_release (
     .cap_valid     (cap_valid),
@@ -92,10 +90,68 @@ module dpd_lockstep (
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in),
-    .scan_out      (release_scan_out)
+    .scan_out      ()
   );
 
   assign current_ports = '{coef_valid, coef_beat, coef_data, coef_commit, hreadyout, hresp, hrdata, irq};
+
+  // ==========================================================================
+  // Memory clock gates
+  // ==========================================================================
+
+  // Each gate's enable against the enable pin of the SRAM behind it, named
+  // upward from the adapter. A name that the RTL lacks fails elaboration.
+  localparam int LANE_GATES   = 16;
+  localparam int MEMORY_GATES = LANE_GATES + 5;
+
+  logic [MEMORY_GATES-1:0] gate_enables;
+  logic [MEMORY_GATES-1:0] memory_enables;
+  string                   gate_names [MEMORY_GATES];
+
+  for (genvar lane_number = 0; lane_number < 8; lane_number++) begin : lane_gates
+    assign gate_enables[2 * lane_number]       = lane[lane_number].u_tile.u_lane.u_bank.u_rd_gate.enable;
+    assign memory_enables[2 * lane_number]     = lane[lane_number].u_tile.u_lane.u_bank.u_macro.ren_in;
+    assign gate_enables[2 * lane_number + 1]   = lane[lane_number].u_tile.u_lane.u_bank.u_wr_gate.enable;
+    assign memory_enables[2 * lane_number + 1] = lane[lane_number].u_tile.u_lane.u_bank.u_macro.wen_in;
+
+    initial begin
+      gate_names[2 * lane_number]     = $sformatf("lane[%0d].u_tile.u_lane.u_bank.u_rd_gate (ren_in)", lane_number);
+      gate_names[2 * lane_number + 1] = $sformatf("lane[%0d].u_tile.u_lane.u_bank.u_wr_gate (wen_in)", lane_number);
+    end
+  end
+
+  assign gate_enables[LANE_GATES]       = u_capture.u_bank_ref0.u_gate.enable;
+  assign memory_enables[LANE_GATES]     = u_capture.u_bank_ref0.u_macro.ce_in;
+  assign gate_enables[LANE_GATES + 1]   = u_capture.u_bank_ref1.u_gate.enable;
+  assign memory_enables[LANE_GATES + 1] = u_capture.u_bank_ref1.u_macro.ce_in;
+  assign gate_enables[LANE_GATES + 2]   = u_capture.u_bank_obs0.u_gate.enable;
+  assign memory_enables[LANE_GATES + 2] = u_capture.u_bank_obs0.u_macro.ce_in;
+  assign gate_enables[LANE_GATES + 3]   = u_capture.u_bank_obs1.u_gate.enable;
+  assign memory_enables[LANE_GATES + 3] = u_capture.u_bank_obs1.u_macro.ce_in;
+  assign gate_enables[LANE_GATES + 4]   = u_coefficients.u_slope.u_gate.enable;
+  assign memory_enables[LANE_GATES + 4] = u_coefficients.u_slope.u_macro.ce_in;
+
+  initial begin
+    gate_names[LANE_GATES]     = "u_capture.u_bank_ref0.u_gate (ce_in)";
+    gate_names[LANE_GATES + 1] = "u_capture.u_bank_ref1.u_gate (ce_in)";
+    gate_names[LANE_GATES + 2] = "u_capture.u_bank_obs0.u_gate (ce_in)";
+    gate_names[LANE_GATES + 3] = "u_capture.u_bank_obs1.u_gate (ce_in)";
+    gate_names[LANE_GATES + 4] = "u_coefficients.u_slope.u_gate (ce_in)";
+  end
+
+  longint gate_faults = 0;
+
+  task automatic check_gates(input logic [MEMORY_GATES-1:0] gate_value, input logic [MEMORY_GATES-1:0] memory_value);
+    for (int gate = 0; gate < MEMORY_GATES; gate++) begin
+      if (gate_value[gate] !== memory_value[gate]) begin
+        gate_faults = gate_faults + 1;
+        if (gate_faults <= REPORT_LIMIT) begin
+          $error("lockstep gate fault at %0.3f ns: %s enable is %b, the SRAM's pin %b",
+                 $realtime, gate_names[gate], gate_value[gate], memory_value[gate]);
+        end
+      end
+    end
+  endtask
 
   // ==========================================================================
   // Sampling
@@ -103,6 +159,7 @@ module dpd_lockstep (
 
   clocking core_edge @(posedge clk_core);
     input current_ports, release_ports, rst_core_n, hresetn;
+    input gate_enables, memory_enables;
   endclocking
 
   clocking fabric_edge @(posedge hclk);
@@ -202,6 +259,7 @@ module dpd_lockstep (
     if (armed) begin
       core_compares = core_compares + 1;
       compare_ports("clk_core", core_edge.current_ports, core_edge.release_ports);
+      check_gates(core_edge.gate_enables, core_edge.memory_enables);
     end
   end
 
@@ -213,14 +271,6 @@ module dpd_lockstep (
       compare_ports("hclk", fabric_edge.current_ports, fabric_edge.release_ports);
     end
   end
-
-  // ==========================================================================
-  // Memory clock gates
-  // ==========================================================================
-
-  localparam int MEMORY_GATES = 0;
-
-  longint gate_faults = 0;
 
   // ==========================================================================
   // Result
@@ -236,6 +286,9 @@ module dpd_lockstep (
       $error("lockstep: %0d mismatches with release 3.0", mismatches);
     end
     $display("lockstep: %0d memory clock gates held to their enables, %0d faults", MEMORY_GATES, gate_faults);
+    if (gate_faults > 0) begin
+      $error("lockstep: %0d cycles in which a memory clock gate's enable differed from its SRAM's", gate_faults);
+    end
   end
 
 endmodule

@@ -3,10 +3,12 @@
 # lockstep_verdict.py: result of every lockstep run in a folder
 # ============================================================================
 """Reads runN.log and runN.status for each line of runs.txt. A run passes
-when the simulator exited 0, the bench printed BENCH PASS and no BENCH FAIL,
-and the harness compared cycles of both clocks with no mismatch. With
---expect-mismatch the folder passes only when every run reached the
-harness's result and at least one of them reported a mismatch."""
+when the simulator exited 0, the testbench reached its verdict, and the
+harness compared cycles of both clocks with no mismatch and no memory gate
+fault. A BENCH FAIL of the testbench's own checks is shown, since make sim
+counts it, and a watchdog time-out fails the run. With --expect-mismatch
+the folder passes only when every run reached the harness's result and at
+least one of them reported a mismatch."""
 
 import argparse
 import os
@@ -39,6 +41,7 @@ def main():
 
     failed = 0
     caught = 0
+    bench_failures = []
     for index, name in enumerate(plusargs, start=1):
         log = read(os.path.join(args.folder, f"run{index}.log"))
         status = read(os.path.join(args.folder, f"run{index}.status"))
@@ -50,10 +53,13 @@ def main():
             problems.append("no log or exit status")
         elif status.strip() != "0":
             problems.append(f"simulator exit {status.strip()}")
-        if log is not None and not re.search(r"^BENCH PASS", log, re.MULTILINE):
-            problems.append("no BENCH PASS")
-        if log is not None and "BENCH FAIL" in log:
-            problems.append("BENCH FAIL")
+        bench_failed = log is not None and re.search(r"^BENCH FAIL", log, re.MULTILINE) is not None
+        if log is not None and not bench_failed and not re.search(r"^BENCH PASS", log, re.MULTILINE):
+            problems.append("no testbench verdict")
+        if log is not None and "watchdog time-out" in log:
+            problems.append("watchdog time-out")
+        elif bench_failed:
+            bench_failures.append(index)
         if not result:
             problems.append("no lockstep result")
         elif int(result.group(2)) == 0 or int(result.group(3)) == 0:
@@ -68,7 +74,8 @@ def main():
         summary = result.group(0) if result else "lockstep: no result"
         if gates:
             summary += f"; {gates.group(1)} gates, {gates.group(2)} faults"
-        print(f"run {index:2d} {name:45s} {summary}" + (f" [{', '.join(problems)}]" if problems else ""))
+        notes = problems + (["BENCH FAIL"] if index in bench_failures else [])
+        print(f"run {index:2d} {name:45s} {summary}" + (f" [{', '.join(notes)}]" if notes else ""))
 
         if result and int(result.group(4)) > 0:
             caught += 1
@@ -89,6 +96,9 @@ def main():
         return
 
     print(f"lockstep: {len(plusargs) - failed} of {len(plusargs)} runs passed")
+    if bench_failures:
+        print("lockstep: the testbench's own checks failed in run " + ", ".join(map(str, bench_failures))
+              + ", which is judged apart from the lockstep")
     if failed:
         sys.exit(1)
 
