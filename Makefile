@@ -65,7 +65,7 @@ SYNTH_RTL_FILES := $(RTL_FILES)
 endif
 
 .PHONY: all synth floorplan place cts route eco finish views flow signoff picture tile-views \
-        sim lockstep equiv early ci ci-signoff ci-checks checks scan-shift xcheck flat-timing clean FORCE
+        sim lockstep lockstep-bad equiv early ci ci-signoff ci-checks checks scan-shift xcheck flat-timing clean FORCE
 
 all: flow
 
@@ -397,10 +397,13 @@ sim:
 # Lockstep of release 3.0: every bench run with release 3.0's RTL beside the
 # current RTL, bound into the adapter by checks/lockstep/dpd_lockstep.sv and
 # compared at the ports. The release's RTL is taken from its commit into the
-# build folder, with each module renamed by the prefix r30_.
+# build folder, with each module renamed by the prefix r30_. lockstep-bad
+# runs it on a copy of the RTL with the covariance bank's read gate enabled
+# a cycle late and passes only if the lockstep finds it.
 LOCKSTEP_RELEASE := 2d6d8b5
 LOCKSTEP_DIR     ?= build/lockstep
 LOCKSTEP_RTL     ?= rtl
+LOCKSTEP_PATCH   := checks/lockstep/late_read_gate.patch
 
 # $(1) folder of the RTL under test, $(2) run folder
 define lockstep_runs
@@ -419,6 +422,14 @@ endef
 lockstep:
 	$(call lockstep_runs,$(LOCKSTEP_RTL),$(LOCKSTEP_DIR)/current)
 	python3 checks/lockstep/lockstep_verdict.py $(LOCKSTEP_DIR)/current
+
+lockstep-bad:
+	@rm -rf $(LOCKSTEP_DIR)/late_gate
+	@mkdir -p $(LOCKSTEP_DIR)/late_gate/source
+	cp -r rtl $(LOCKSTEP_DIR)/late_gate/source/rtl
+	patch -p1 --batch --forward -d $(LOCKSTEP_DIR)/late_gate/source < $(LOCKSTEP_PATCH)
+	$(call lockstep_runs,$(LOCKSTEP_DIR)/late_gate/source/rtl,$(LOCKSTEP_DIR)/late_gate)
+	python3 checks/lockstep/lockstep_verdict.py $(LOCKSTEP_DIR)/late_gate --expect-mismatch
 
 # The last netlist of the flow, written from the routed database
 EQUIV_NETLIST ?= $(RESULTS)/5_route.v
