@@ -550,3 +550,96 @@ wires are known, and the top keeps 15 ps of setup in hand for the remaining
 13 ps between a pick for both corners and a pick for each. Flat timing
 (``checks/flat/flat_timing.tcl``) in runs R38 and R39 covers it. On run
 R39 it reads +15.1 ps of setup at SS and +7.9 ps of hold at FF.
+
+10 Review of Release 3.0 and Plan of Release 3.1
+================================================
+
+Release 3.0 was read as a hand-off, from the records of its closure, runs
+R37 to R40, the README's status table and weaknesses, the pending list, the
+top's sign-off configuration and constraints, and both layout pictures.
+``make signoff`` was run once from a clean clone of commit b93df54, which adds
+only documents and a refactor of four project checks to the release commit
+2d6d8b5. Both levels gave SIGNOFF PASS, all 13 project checks passed at each
+level, flat timing read +15.1 ps of setup at SS and +7.9 ps of hold at FF,
+and every figure equalled the README's. One fault was found in the release
+(finding 40). The plan of release 3.1 (specification, section 12) was then
+read by one more reviewer against the RTL, the flow, the constraints, this
+specification and the per-instance power and activity of that clean run,
+without running anything. The power arithmetic (3.97 mW a clock pin, the
+duties of each memory, savings of 3.77 mW a tile and 19.4 mW at the top, the
+enable flop counts and the estimates of 12.9 mW a tile and 127 mW for the
+top) was worked through and held. Four faults were shown in the plan
+(findings 41 to 44), and the plan was changed as each fix says. The findings
+are listed in the following table with the test or run that covers each.
+
+====  ========  ==========================================  ====================================  ======================================
+No.   Severity  Failing case                                Fix                                   Covered by
+====  ========  ==========================================  ====================================  ======================================
+40    Low       The top's equivalence check of release      The README lists it among the         The top's equivalence check of
+                3.0 is not a full proof. 84 of its 26,040   weaknesses with its compare points,   release 3.1, with its note
+                compare points (``u_coefficients.p1_q``)    and the proof is tried again on
+                rest on 20,000 random cycles. The           release 3.1 with more time or hints.
+                sign-off command accepts this, but the
+                README does not list it among the
+                weaknesses.
+41    High      Plan: the gate at an SRAM clock pin was     Each SRAM clock pin has a gate of     The clock slew check and the clock
+                the clock gate wrapper's ICGx1, which       its own, the kit's ICGx8DC, whose     report at both levels, the clock
+                drives the 25 fF pin with about 233 ps of   enable is a register reset closed     gating checks of the sign-off slack
+                slew at TT against the 60 ps limit and      and equal to the memory's enable in   check, and setup and hold of the
+                about 190 ps of delay at SS. The bank's     every cycle. The enables of the       SRAM paths at SS and FF
+                clock then lags the lane's flops by at      capture banks and the slope table
+                least 34 ps instead of leading by 60, and   are registered a cycle earlier from
+                the capture banks' ``ce_in``, with 134 ps   the next-state logic. The cts stage
+                of slack at the pin, misses the gate's      hangs each gate on the SRAM branch
+                setup by about 56 ps. The cts stage finds   and counts the lead at the SRAM pin.
+                macro clock pins only on ``clk_core``, so   The lead stays 60 ps at SS where the
+                behind a gate it finds none and builds no   tree can tap the gate early enough,
+                lead at all.                                and otherwise follows from the read
+                                                            paths' slack (specification,
+                                                            sections 7.4 and 12.2).
+42    Medium    Plan: the tile's outline is derived from    The tile's outline is pinned at 171   The tile's frozen check and its
+                its area at 80.5%, and its 171 rows hold    rows of 1,108 sites, a frozen check   floorplan check
+                only within 11.8 um2 of cell area.          of the tile holds its outline and     (``checks/ci_floorplan.tcl``)
+                Register gating removes about 34 um2 of     pins against release 3.0's tile
+                hold multiplexers, so the tile would lose   layout, and the tile's floorplan
+                about two rows and its pins would move,     check takes its target from the
+                which no check sees, since only the top     pinned outline (specification,
+                has a frozen check.                         section 12.2).
+43    Medium    Plan: keeping ID 0xD9DA_0508 breaks the     Version 0x06 (ID 0xD9DA_0608), with   The testbench's register runs and
+                rule that every release sets a new          the testbench's expected ID as its    the revision check
+                version (specification, section 9.6).       one change, and the testbench locked  (``checks/ci_revision.tcl``) of
+                Release 2.0 moved from 0x02 to 0x03 with    again after it.                       release 3.1
+                the function of 1.1. Software could not
+                tell 3.0 from 3.1, and a later metal fix
+                of either would read 0x06.
+44    Low       Plan: a lockstep of releases 3.0 and 3.1    The lockstep compares, in functional  The lockstep run on every bench run,
+                cannot compare every output in every        mode, every output that the           which must be seen failing once on a
+                cycle. ``u_coefficients.set_data_q`` has    interface defines in each cycle,      memory gate enabled a cycle late
+                no reset and ``coef_data_q`` loads from it  from the end of reset and in four
+                every cycle, so two copies from different   states, with the version field of ID
+                random starts differ on ``coef_data``       masked.
+                until the first set is sent, and chains
+                stitched anew differ in shift.
+====  ========  ==========================================  ====================================  ======================================
+
+Three more cases were named without a worked failure. They are listed in the
+following table with the check that settles each.
+
+============  =================================================  ==============================================
+Case          Suspected failure                                  Check
+============  =================================================  ==============================================
+Port window   The tree builder balances gated branches           Flat timing (``checks/flat/flat_timing.tcl``),
+              coarsely. With about 29% of the top's flops        which reports the port registers' spread about
+              behind new gates, an imbalance of 60 ps moves the  the mean arrival against its window of 5% of
+              mean arrival by about 17 ps, which could push the  the period
+              ``cap_data`` port registers (-15.6 ps from the
+              mean in release 3.0) out of their window.
+SRAM lead     At the top a memory gate needs a tap about 50 ps   The clock report (``checks/clock_report.tcl``),
+              earlier than the SRAM branch's tap in release      which gives the lead at the SRAM pins, and the
+              3.0, and hold into the SRAMs at FF is only +12.6   hold into the SRAMs at FF
+              ps.
+Mutants       The mutant check's proof leaves out macro          The mutant check's list of survivors, on which
+              instances, so a mutant that holds a memory's gate  a mutant holding a memory's gate closed must
+              closed could be settled by the proof rather than   be caught or be listed
+              caught by the testbench.
+============  =================================================  ==============================================
