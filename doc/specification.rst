@@ -30,11 +30,18 @@ closed at 1474.56 MHz (678.168 ps) at the SS corner (0.63 V, 100 C), with
 hold also checked at FF. It keeps the function, the ports, the pin order and
 the pin sides of release 2.1 and reads ID 0xD9DA_0508.
 
+Release 3.1 is release 3.0 at less power, on new base layers. It keeps the
+clock, the modes, the function, the register map, the ports, the pin order,
+the pin positions and the outlines of both levels. Every SRAM clock pin is
+driven by a clock gate of its own, and synthesis gates the clocks of
+registers that load under one enable (section 12). Release 3.1 reads ID
+0xD9DA_0608.
+
 The first layouts of release 3.0 (runs R34 and R35) and its closure at 64%
 overall utilization (runs R37 to R40) changed several figures of its plan.
-This specification gives release 3.0 as built at the closure. A figure of
-release 3.0 that was measured names its run, and a figure without a run is
-planned.
+This specification gives release 3.0 as built at the closure and the
+changes of release 3.1 as planned. A figure of release 3.0 or 3.1 that was
+measured names its run, and a figure without a run is planned.
 
 Releases 1.0 to 2.1 have four lanes and are hardened flat as one level with
 the same 13 macros. Release 2.1 stays the signed-off four-lane product, and
@@ -116,7 +123,7 @@ levels have the modes ``func`` and ``shift``.
 1.3 Releases
 ------------
 
-Releases 2.0, 2.1 and 3.0 are listed in the following table. The interface
+Releases 2.0 to 3.1 are listed in the following table. The interface
 description (section 3.1) lists the ID of every release.
 
 =======  =====  ========================================  ===========  ======================
@@ -128,14 +135,18 @@ Release  Lanes  Implementation                            ID           State
 3.0      8      Lane tile and top, new base layers        0xD9DA_0508  Signed off at 64%
                                                                        (runs R37 to R40),
                                                                        commit 2d6d8b5
+3.1      8      Lane tile and top, new base layers,       0xD9DA_0608  RTL freeze, first full
+                power recovery (section 12)                            pass
 =======  =====  ========================================  ===========  ======================
 
 Release 3.0 behaves as release 2.1. The fix of release 2.1 is a patch that
 make applies to a copy of the RTL, testbench, model and vectors of release
 2.0. Release 3.0 folds it into them as ordinary logic, so release 3.0
 builds without a patch, and its reference-valid state (section 3.6) is an
-ordinary register with its reset. Release 3.0 is built from the head, and
-releases 1.0 to 2.1 from their release commits.
+ordinary register with its reset. Release 3.1 behaves as release 3.0 in
+every cycle at every port, and only the version field of ID differs.
+Release 3.1 is built from the head, and releases 1.0 to 3.0 from their
+release commits.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -1173,6 +1184,21 @@ the flops' mean arrival at every corner. Inside the tile the bank's branch
 leads by 61.2 ps at SS and 32.1 ps at FF against the same designed 60 ps
 (run R39).
 
+In release 3.1 every SRAM clock pin sits behind a clock gate of its own
+(section 12.2). These are the bank's ``rclk`` and ``wclk`` in each tile, and
+at the top the ``clk`` pins of the four capture banks and the slope table.
+The cts stage finds each SRAM pin behind its gate, hangs the gate on the
+SRAM branch and counts the branch's lead at the SRAM pin, with the gate's
+delay in it. The lead stays 60 ps at SS wherever the tree can tap the gate
+early enough. Where it cannot, the lead follows from the slack of the read
+paths at SS, and the lead of each level will be stated here after the first
+full pass of release 3.1. The gate's clock pin then comes up to about 110 ps
+before the registers' clock, which is why its enable comes straight from a
+register. The gates that synthesis infers for registers are ordinary sinks
+of the tree, and the tree builder balances the gated branches against the
+ungated flops. The clock report measures the lead at the SRAM pins, and the
+clock slew check reads every gate's pins.
+
 7.5 Power Grid and IR Drop
 --------------------------
 
@@ -1344,6 +1370,17 @@ the top's netlist is compared with the RTL, the sign-off configuration holds
 the tiles' scan inputs low, and the project's own equivalence check does the
 same.
 
+In release 3.1 every clock gate has ``scan_en`` on its test enable, so every
+gate is open in shift mode. The RTL connects it for the memory gates. The
+gates that synthesis infers for registers come out of synthesis with the test
+enable tied low, and the scan stage connects each of them to ``scan_en``. The
+chains are stitched again on the new placement, so their order may differ
+from that of release 3.0. The scan shift simulation
+(``checks/scan_shift.py``) runs through every whole chain with the gates in
+place. On the tile's netlist with the test enable of one inferred gate held
+low it fails on one chain ("no shift of the input reaches scan_out[1]", run
+R41).
+
 9 Spare Cells and Revision Field
 ================================
 
@@ -1458,8 +1495,15 @@ drives bits 0 and 1 from their TIEHI cells and bits 2 to 7 from their TIELO
 cells, which gives version 0x03. Releases 1.0 and 1.1 read 0x01 and 0x02 from
 constants in the register read logic. Release 3.0 drives bits 0 and 2 from
 their TIEHI cells and the other six from their TIELO cells, which gives
-version 0x05, with the revision cells at the top. The interface description
-(section 3.1) lists the ID of each release.
+version 0x05, with the revision cells at the top. Release 3.1 drives bits 1
+and 2 from their TIEHI cells and the other six from their TIELO cells, which
+gives version 0x06. Against release 3.0, bit 0 moves to its TIELO cell, bit
+1 to its TIEHI cell, and bit 2 stays on its TIEHI cell. Release 3.1 has the
+function and the registers of release 3.0 and differs from it only in power,
+but it is a new release and sets a new version (section 9.6), so that
+software can tell the two apart. Keeping 0x05 would also leave a later
+metal-only fix of release 3.0 and one of release 3.1 both reading 0x06. The
+interface description (section 3.1) lists the ID of each release.
 
 Synthesis keeps the 16 cells and the eight version nets under dont_touch.
 Without it the cells are removed and the version folds into the read logic.
@@ -1508,8 +1552,8 @@ outputs, and it may move a version net from one cell of its pair to the
 other. It adds, removes, moves and resizes no cell, and it keeps the ports,
 pins, pin order, outline, placement and clock tree of release 2.0, which its
 sign-off holds as frozen. A spare flop therefore keeps the clock that it is
-on. Each metal-only release sets a new version, so that software can tell the
-revisions apart.
+on. Every release sets a new version, a metal-only one as well as one on new
+base layers, so that software can tell the revisions apart.
 
 Release 2.1 is the first such fix. It takes four cells of spare group 12,
 listed with their connections in ``eco/dpd_adapter_eco2.spares``. The first
@@ -1581,6 +1625,12 @@ metal-only fix inside the tile changes every copy. The eight revision pairs
 stay in the top's south band beside the ID read gates, which lie with the read
 data register over the read data pins (section 7.2). The spare check runs on
 each level, and the revision check on the top, which holds the revision cells.
+
+Release 3.1 carries the same groups and revision pairs at both levels, placed
+by the same rules on its new base layers, and its pairs give version 0x06
+(section 9.4). The revision check compares the layout's version with the ID
+that the testbench of release 3.1 expects, 0xD9DA_0608, which is the
+testbench's one change from release 3.0.
 
 10 Verification
 ===============
@@ -1768,3 +1818,157 @@ Update interval        2048 / 8 + 52 = 308 cycles at most           2048 / 4 + 5
                        (section 5.2)                                at most
 Turnaround             28 cycles at most
 =====================  ===========================================  ==========================
+
+12 Power
+========
+
+Release 3.1 is release 3.0 at less power. Power is read by the sign-off
+command's power check at the TT corner, on the activity of the testbench's
+workload run at the signed-off period of 678.168 ps, and the limits of both
+levels fix that run as the check's activity. At the top each tile counts
+with the power of its own run.
+
+12.1 Power of Release 3.0
+-------------------------
+
+The power of release 3.0 is listed by part in the following table, from the
+per-instance report of the power check in the release run (run R40). The
+SRAM views are typical-only, so every figure is an estimate.
+
+=====================================  ==============================  ==============================
+Part                                   Tile, each (mW)                 Top, tiles excluded (mW)
+=====================================  ==============================  ==============================
+SRAM clock pins                        7.93, the two pins of the bank  19.84, five pins
+SRAM power of the limits and leakage   1.63                            8.34
+Flip-flops and latches                 3.50, 1,838 flops, 466 of them  8.09, 8,399 flops and latches,
+                                       loading under an enable         2,463 loading under an enable
+Clock tree buffers                     1.29                            4.74
+Other logic                            2.79                            4.71
+Total                                  17.15                           45.7
+=====================================  ==============================  ==============================
+
+The kit's SRAM views charge 1.345 pJ on each edge of each clock pin, whether
+the memory is enabled or not, and in release 3.0 every SRAM clock pin is on
+the ungated core clock. Each pin therefore draws 3.97 mW at 1474.56 MHz, and
+the clock pins take 46% of a tile's power and 43% of the top's own. In the
+workload run the covariance bank reads in 69% of cycles and writes in 36%,
+the capture banks are enabled in 2.7% of cycles and the slope table in none.
+Leakage is 2.07 mW of the block's 182.9 mW, and all but 0.39 mW of it lies
+in the SRAMs, so a swap of threshold voltages would gain nothing. The SLVT
+share is only held within its 25%.
+
+12.2 Changes and Their Estimates
+--------------------------------
+
+Release 3.1 gates the clocks of the memories and of the registers that load
+under one enable. The clock trees of both levels are built again for the new
+gates and sinks, to the targets of release 3.0 and with the buffers sized
+for the slew limit. The tile's Liberty views carry its new insertion delay,
+and the top balances by it as before (section 7.4).
+
+Every SRAM clock pin is driven by a clock gate of its own, listed in the
+following table. Each gate is the kit's ICGx8DC, sized for the 25 fF clock
+pin, because an ICGx1 would drive the pin with about 230 ps of slew at TT
+against the limit of 60 ps. Each gate's enable is a register that is reset to
+the closed state and equals the memory's own enable pin in every cycle, and
+``scan_en`` drives its test enable.
+
+=====  ====================  =========  =======================================  ==========
+Level  Memory                Clock pin  Enable of the gate                       Duty in
+                                                                                 workload
+=====  ====================  =========  =======================================  ==========
+Tile   Covariance bank       ``rclk``   The register that drives ``ren_in``      69%
+Tile   Covariance bank       ``wclk``   The register that drives ``wen_in``      36%
+Top    Each capture bank     ``clk``    A register loaded one cycle early from   2.7%
+                                        the next state of ``ce_in``
+Top    Slope table           ``clk``    A register loaded one cycle early from   0%
+                                        the next state of ``ce_in``
+=====  ====================  =========  =======================================  ==========
+
+A cycle without an access is one in which the memory does nothing and its
+read data holds, so the gate changes no output in any cycle. The covariance
+bank's enables already come from registers. The enables of the capture banks
+and the slope table are formed by logic in their own cycle, and the capture
+banks' ``ce_in`` had only 134 ps of slack at the pin in release 3.0, less
+than the gate's earlier clock leaves (section 7.4). Their gate enables are
+therefore registered one cycle earlier, from the next-state logic. A gated
+pin draws its clock power only in the cycles in which its memory is enabled.
+The bank's read clock then saves 31% and its write clock 64% of 3.97 mW,
+3.8 mW a tile. The capture banks save 97.3% and the slope table all of it,
+19.4 mW at the top, and the block saves 49.5 mW.
+
+Synthesis infers a clock gate, the kit's ICGx4, for registers that load under
+one enable, in groups of 8 to 24 bits a gate, in place of their hold
+multiplexers. The port registers, whose clock arrivals set the port budgets,
+the synchronizers, the registers of the register bus crossing and the bus
+slave stay ungated. The scan stage connects each inferred gate's test enable
+to ``scan_en`` (section 8), and the equivalence check takes synthesis's list
+of gated registers as hints. The first synthesis of release 3.0's RTL with
+register gating is listed in the following table (run R41). The estimate is
+0.4 mW a tile and 3 mW at the top.
+
+=====  =====  =====  ====================================
+Level  Gates  Bits   Synthesized area, ungated to gated
+=====  =====  =====  ====================================
+Tile   18     337    1,900.7 to 1,867.6 um2
+Top    94     1,852  24,759.5 to 24,402.8 um2
+=====  =====  =====  ====================================
+
+The estimate and the goals of release 3.1 are derived in the following table
+from the power of release 3.0.
+
+========================  ==========  ========================
+Item                      Tile (mW)   Top with its eight
+                                      tiles (mW)
+========================  ==========  ========================
+Release 3.0 (run R40)     17.15       182.9
+Memory clock gating       -3.8        -49.5
+Register clock gating     -0.4        -6.2
+Estimate of release 3.1   12.9        127
+Goal of release 3.1       13.5        135
+========================  ==========  ========================
+
+The goals lie about 5% over the estimate, to leave room for the gates' own
+power and the rebuilt clock trees, and they are 21% and 26% below release
+3.0. Both stand as goals in the limits of their level.
+
+Register gating removes more hold multiplexers than it adds gates (289 of the
+tile's 466 enable flops take their D from an AO32x1), so the cell area falls.
+An outline derived from the area (section 7.1) would then lose about two of
+the tile's 171 rows, and its pins would move. The tile's flow therefore pins
+the outline of release 3.0, 171 rows of 1,108 sites (61.992 by 48.330 um),
+a frozen check holds the tile's outline and pins against release 3.0's tile
+layout, and the tile's floorplan check takes its target from the pinned
+outline. The top keeps its outline of 174.798 by 244.620 um and its pins,
+held by its own frozen check against release 3.0's final layout. Its
+overall utilization falls to about 63%, inside the tolerance of 2 points
+about 64%.
+
+Neither change alters what is seen at the ports. A lockstep simulation runs
+the RTL of release 3.0 beside that of release 3.1 on every bench run, in
+functional mode, and compares every output that the interface defines in
+each cycle, from the end of reset and in four states, with the version field
+of ID masked. It must fail on a memory gate enabled one cycle late. A mutant
+that holds a memory's gate closed must be caught by the testbench.
+
+12.3 Measured Power
+-------------------
+
+The power of releases 3.0 and 3.1 is listed by class in the following table,
+in mW. Clock holds the clock tree's buffers and every clock gate, Sequential
+the flops and latches, and Macro the SRAMs with the power of the limits and,
+at the top, the eight tiles at their own runs' power. Leakage is part of each
+class and is also given on its own. The figures of release 3.0 come from the
+per-instance report of run R40. The SRAM views are typical-only, so every
+figure is an estimate.
+
+=====  =======  ========  ==========  =============  ========  ========  ========
+Level  Release  Clock     Sequential  Combinational  Macro     Leakage   Total
+=====  =======  ========  ==========  =============  ========  ========  ========
+Tile   3.0      1.29      3.50        2.79           9.57      0.16      17.15
+Tile   3.1      To be     To be       To be          To be     To be     To be
+                measured  measured    measured       measured  measured  measured
+Top    3.0      4.76      8.09        4.71           165.37    2.07      182.9
+Top    3.1      To be     To be       To be          To be     To be     To be
+                measured  measured    measured       measured  measured  measured
+=====  =======  ========  ==========  =============  ========  ========  ========
