@@ -10,7 +10,8 @@ DPD Adapter Interface
 =======
 
 The ports are listed in the following table. They are the same in every
-release, and release 3.0 keeps the pin order and pin sides of release 2.1.
+release, release 3.0 keeps the pin order and pin sides of release 2.1, and
+release 3.1 keeps the pins of release 3.0.
 The prefixes are fixed, because the port budgets match on them.
 
 =================  ===  ====  =====  ============  ===============
@@ -152,7 +153,8 @@ ignored, both with OKAY.
 ==============  ===============  ======  ======================================
 Address         Name             Access  Reset
 ==============  ===============  ======  ======================================
-0x000           ID               RO      0xD9DA_0508 in release 3.0, 0xD9DA_0404 in 2.1
+0x000           ID               RO      0xD9DA_0608 in release 3.1,
+                                         0xD9DA_0508 in 3.0, 0xD9DA_0404 in 2.1
 0x004           CTRL             RW      0
 0x008           CONFIG           RW      0x01F9_6428 (s = 8, b = 2, 4, 6, U = 505)
 0x00C           P0               RW      0x1000 (p0 = 16.0)
@@ -179,10 +181,10 @@ The fields are listed in the following table. Unlisted bits read 0.
 Register         Bits     Field
 ===============  =======  ===================================================
 ID               31:16    0xD9DA
-                 15:8     Version, 0x05 in release 3.0, 0x04 in 2.1
-                          (section 3.1)
-                 7:0      L, the number of lanes (8 in release 3.0, 4 in
-                          releases 1.0 to 2.1)
+                 15:8     Version, 0x06 in release 3.1, 0x05 in 3.0, 0x04
+                          in 2.1 (section 3.1)
+                 7:0      L, the number of lanes (8 in releases 3.0 and
+                          3.1, 4 in releases 1.0 to 2.1)
 CTRL             0        ENABLE: the engine may take full halves
                  1        AUTO_ARM: re-arm the capture after each capture
                  2        DRIFT_AUTO: ``tdd_rx_strobe`` requests a drift step
@@ -263,13 +265,13 @@ Write SLOPE_Q  Writes the held I and this Q to the entry of this address
 3.1 Version
 -----------
 
-The version field of ID (bits 15:8) is set by wiring, not by a register. Bit
-K is driven by one cell of a pair of tie cells, the TIEHI cell
+The version field of ID (bits 15:8) is set by wiring, not by a register. Bit K
+is driven by one cell of a pair of tie cells, the TIEHI cell
 ``u_registers.u_revision.u_bitK_hi`` or the TIELO cell
 ``u_registers.u_revision.u_bitK_lo``, through the net
-``u_registers.u_revision.version[K]``. In release 3.0 these cells are in the
-top level. The version and the lane count of each release are listed in the
-following table, with the ID that they give.
+``u_registers.u_revision.version[K]``. In releases 3.0 and 3.1 these cells are
+in the top level. The version and the lane count of each release are listed in
+the following table, with the ID that they give.
 
 =======  =======  =====  =============
 Release  Version  Lanes  ID
@@ -279,6 +281,7 @@ Release  Version  Lanes  ID
 2.0      0x03     4      0xD9DA_0304
 2.1      0x04     4      0xD9DA_0404
 3.0      0x05     8      0xD9DA_0508
+3.1      0x06     8      0xD9DA_0608
 =======  =======  =====  =============
 
 Release 2.0 drives bits 0 and 1 from their ``_hi`` cells and bits 2 to 7 from
@@ -290,6 +293,13 @@ on M1 to M7 alone. Release 2.1 changes 0x03 to 0x04 in this way. It moves
 ``u_bit2_hi``. Release 3.0 is a new set of base layers and drives bits 0 and
 2 from their ``_hi`` cells and the other six from their ``_lo`` cells, which
 gives 0x05.
+
+Release 3.1 is again a new set of base layers. It drives bits 1 and 2 from
+their ``_hi`` cells and the other six from their ``_lo`` cells, which gives
+0x06. Against release 3.0, bit 0 moves to its ``_lo`` cell, bit 1 to its
+``_hi`` cell, and bit 2 stays. Its function and registers are those of release
+3.0, and it draws less power. Every release sets a new version, so that
+software can tell release 3.1 from release 3.0 by ID alone.
 
 4 Requests That Meet
 ====================
@@ -326,7 +336,7 @@ ARM while armed                       No effect.
 TEMP_REF write and a half taken       The engine's load wins when both fall
                                       in one cycle.
 TEMP_REF write and a drift step,      The step forms dT two cycles after its
-releases 2.1 and 3.0                  start and loads T_ref with T_now in
+releases 2.1 to 3.1                   start and loads T_ref with T_now in
                                       that cycle. A write that lands before
                                       that cycle is the step's T_ref, one
                                       that lands in it is lost, and one that
@@ -341,7 +351,7 @@ release 2.0                           start and loads T_ref at its last
                                       this fault.
 Drift request without a valid         The request is dropped when its step
 reference and a TEMP_REF write,       would start. A write gives that step
-releases 2.1 and 3.0                  its reference only if it lands before
+releases 2.1 to 3.1                   its reference only if it lands before
                                       the start cycle, which is cycle n + 2
                                       for a ``tdd_rx_strobe`` in cycle n. A
                                       write that lands in the start cycle or
