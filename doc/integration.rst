@@ -25,8 +25,10 @@ needs to place, clock, reset, power, test and program the block. The
 outline of release 3.0 was closed at 64% overall utilization in runs R37 and
 R38, run R39 is the sign-off of both levels on that outline, and run R40 is
 the release run from a clean checkout, in which both levels gave SIGNOFF
-PASS (release commit 2d6d8b5). A figure of release 3.0 here that was
-measured names its run, and a figure without a run is planned. Release 2.1 (release runs R30) stays the signed-off
+PASS (release commit 2d6d8b5). Release 3.1 is release 3.0 at less power,
+on new base layers, and takes its place in the chip (section 11). A figure
+of release 3.0 or 3.1 here that was measured names its run, and a figure
+without a run is planned. Release 2.1 (release runs R30) stays the signed-off
 four-lane block, a fix of the drift predictor's temperature reference made
 in the metal layers alone on the base layers of release 2.0 (run R29).
 Release 2.0 (the release commit 5dcfe97,
@@ -491,7 +493,7 @@ run and each SRAM of the top by its Liberty view and the specification's
 figure (1.8 mW a capture bank, 0.5 mW the slope table). On the layout of
 run R35 it read 45.35 mW (run R37), because the tiles were then counted by
 their Liberty view alone, which states no power. All these figures are
-estimates.
+estimates. Release 3.1 lowers them, and section 11 gives its goals.
 
 6 Scan
 ======
@@ -779,13 +781,14 @@ Release 2.0 carries 100 groups of spare cells and takes the version field of
 ID from eight pairs of tie cells, so that a later fix of the function can be
 made in the metal layers alone. The DPD Adapter Block Specification, section
 9, gives the cells, the grid and the placement rules in full. Release 3.0
-carries the same kinds of groups at both levels, 16 in each tile on a grid
-of 4 by 4 and 85 over the top's own regions, 213 in all, and keeps the eight
-revision pairs in the top's south band, beside the read data register over
-the read data pins east of the die's middle (specification, section 9.7). The
-five groups with a flop on ``clk_fabric`` lie in the top's south band. The
-version of release 3.0 is 0x05 (ID 0xD9DA_0508). One layout serves all
-eight tiles, so a metal-only fix inside the tile changes every copy.
+carries the same kinds of groups at both levels, 16 in each tile on a grid of
+4 by 4 and 85 over the top's own regions, 213 in all, and keeps the eight
+revision pairs in the top's south band, beside the read data register over the
+read data pins east of the die's middle (specification, section 9.7). The five
+groups with a flop on ``clk_fabric`` lie in the top's south band. The version
+of release 3.0 is 0x05 (ID 0xD9DA_0508), and that of release 3.1 is 0x06 (ID
+0xD9DA_0608). One layout serves all eight tiles, so a metal-only fix inside
+the tile changes every copy.
 
 9.1 Spare Groups
 ----------------
@@ -1033,6 +1036,13 @@ Release  ID           Change for software                          Change for th
                       half of 505 updates takes about 99 us.       (run R39). Every view new, with the tile's
                                                                    views added. Static IR drop shared as 1.5%
                                                                    in the tile and 1.5% at the top
+3.1      0xD9DA_0608  Same function and registers as release 3.0,  New base layers in two levels, with clock
+                      and the same events at the ports in every    gates on every SRAM clock pin and on
+                      cycle. ID version 0x06, so that software     registers that load under one enable. Ports,
+                      can tell it from release 3.0.                pin order, pin positions and outline of both
+                                                                   levels equal to those of 3.0 (frozen
+                                                                   checks). Every view new. Power goals of
+                                                                   13.5 mW a tile and 135 mW in all
 =======  ===========  ===========================================  ==============================================
 
 A chip that was closed on the views of release 1.1 takes release 2.0 by
@@ -1061,3 +1071,15 @@ because its outline is larger. A chip that takes it keeps the pins' edges,
 order and budgets and the programming of release 2.1, makes room for the new
 outline, and checks its timing and its supply grid again on the new views.
 Software reads eight lanes in ID and sees updates nearly twice as often.
+
+Release 3.1 takes the place of release 3.0 by a swap of views. Its ports,
+pin order, pin positions and outline are those of release 3.0 at both
+levels, so the chip's floorplan, pins and supply connections stand. Its
+timing must be checked again on the new Liberty views and SPEF, because the
+clock trees of both levels are built again around the new clock gates.
+Power falls. The block's goal is at most 135 mW at TT on the bench's
+workload, against 182.9 mW for release 3.0 (run R39), and each tile's is at
+most 13.5 mW, against 17.15 mW. The measured figures will follow the sign-off
+of release 3.1. Software sees no change but the version field of ID, which
+reads 0x06, since every release sets a new version and the two releases
+differ in power.
