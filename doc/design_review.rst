@@ -612,10 +612,10 @@ No.   Severity  Failing case                                Fix                 
                 the function of 1.1. Software could not
                 tell 3.0 from 3.1, and a later metal fix
                 of either would read 0x06.
-44    Low       Plan: a lockstep of releases 3.0 and 3.1    The lockstep compares, in functional  The lockstep run on every bench run,
-                cannot compare every output in every        mode, every output that the           which must be seen failing once on a
-                cycle. ``u_coefficients.set_data_q`` has    interface defines in each cycle,      memory gate enabled a cycle late
-                no reset and ``coef_data_q`` loads from it  from the end of reset and in four
+44    Low       Plan: a lockstep of releases 3.0 and 3.1    The lockstep compares, in functional  The lockstep run (``make lockstep``)
+                cannot compare every output in every        mode, every output that the           on every bench run, seen failing on
+                cycle. ``u_coefficients.set_data_q`` has    interface defines in each cycle,      a covariance bank read gate enabled
+                no reset and ``coef_data_q`` loads from it  from the end of reset and in four     a cycle late (``make lockstep-bad``)
                 every cycle, so two copies from different   states, with the version field of ID
                 random starts differ on ``coef_data``       masked.
                 until the first set is sent, and chains

@@ -1867,23 +1867,27 @@ for the slew limit. The tile's Liberty views carry its new insertion delay,
 and the top balances by it as before (section 7.4).
 
 Every SRAM clock pin is driven by a clock gate of its own, listed in the
-following table. Each gate is the kit's ICGx8DC, sized for the 25 fF clock
-pin, because an ICGx1 would drive the pin with about 230 ps of slew at TT
+following table. Each gate is the wrapper ``dpd_memory_clock_gate`` around
+the kit's ICGx8DC, sized for the 25 fF clock pin, because an ICGx1 would drive the pin with about 230 ps of slew at TT
 against the limit of 60 ps. Each gate's enable is a register that is reset to
 the closed state and equals the memory's own enable pin in every cycle, and
 ``scan_en`` drives its test enable.
 
-=====  ====================  =========  =======================================  ==========
-Level  Memory                Clock pin  Enable of the gate                       Duty in
-                                                                                 workload
-=====  ====================  =========  =======================================  ==========
-Tile   Covariance bank       ``rclk``   The register that drives ``ren_in``      69%
-Tile   Covariance bank       ``wclk``   The register that drives ``wen_in``      36%
-Top    Each capture bank     ``clk``    A register loaded one cycle early from   2.7%
-                                        the next state of ``ce_in``
-Top    Slope table           ``clk``    A register loaded one cycle early from   0%
-                                        the next state of ``ce_in``
-=====  ====================  =========  =======================================  ==========
+=====  ====================  =========  ==========================================  ==========
+Level  Memory                Clock pin  Enable of the gate                          Duty in
+                                                                                    workload
+=====  ====================  =========  ==========================================  ==========
+Tile   Covariance bank       ``rclk``   ``u_lane.bank_rd_en_q``, which drives       69%
+                                        ``ren_in``
+Tile   Covariance bank       ``wclk``   ``u_lane.bank_wr_en_q``, which drives       36%
+                                        ``wen_in``
+Top    Each capture bank     ``clk``    ``u_capture.bank_gate_q[b]``, loaded one    2.7%
+                                        cycle early from the next state of
+                                        ``ce_in``
+Top    Slope table           ``clk``    ``u_coefficients.slope_gate_q``, loaded     0%
+                                        one cycle early from the next state of
+                                        ``ce_in``
+=====  ====================  =========  ==========================================  ==========
 
 A cycle without an access is one in which the memory does nothing and its
 read data holds, so the gate changes no output in any cycle. The covariance
@@ -1944,12 +1948,15 @@ held by its own frozen check against release 3.0's final layout. Its
 overall utilization falls to about 63%, inside the tolerance of 2 points
 about 64%.
 
-Neither change alters what is seen at the ports. A lockstep simulation runs
-the RTL of release 3.0 beside that of release 3.1 on every bench run, in
-functional mode, and compares every output that the interface defines in
-each cycle, from the end of reset and in four states, with the version field
-of ID masked. It must fail on a memory gate enabled one cycle late. A mutant
-that holds a memory's gate closed must be caught by the testbench.
+Neither change alters what is seen at the ports. A lockstep simulation
+(``make lockstep``) runs the RTL of release 3.0 beside that of release 3.1 on
+every bench run, in functional mode, and compares every output that the
+interface defines in each cycle, from the end of reset and in four states,
+with the version field of ID masked, and it checks in every cycle that each
+memory gate's enable equals its SRAM's enable pin. It must fail on a copy of the
+RTL whose covariance bank read gate is enabled a cycle late (``make
+lockstep-bad``). A mutant that holds a memory's gate closed must be caught by
+the testbench.
 
 12.3 Measured Power
 -------------------
