@@ -449,17 +449,22 @@ ci:
 # Earlier releases
 # ----------------------------------------------------------------------------
 #
-# Releases 1.0 to 2.1 are four-lane flat blocks. Each rebuilds from its own
-# commit, in a folder of its own under build/, by the goal that built its final
-# layout then; its sign-off target runs that commit's own make signoff there.
+# Releases 1.0 to 2.1 are four-lane flat blocks, and release 3.0 is the
+# eight-lane block in two levels. Each rebuilds from its own commit, in a
+# folder of its own under build/, by the goals that built its final layout
+# then. Its sign-off target runs that commit's own make signoff there.
 #
-#   release-1-0   7240846   finish        build/dpd_adapter/7_final.def
-#   release-1-1   9945362   eco1          build/dpd_adapter_eco1/7_final.def
-#   release-2-0   5dcfe97   finish        build/dpd_adapter/7_final.def
-#   release-2-1   c4b1d01   eco2          build/dpd_adapter_eco2/7_final.def
+#   release-1-0   7240846   finish              build/dpd_adapter/7_final.def
+#   release-1-1   9945362   eco1                build/dpd_adapter_eco1/7_final.def
+#   release-2-0   5dcfe97   finish              build/dpd_adapter/7_final.def
+#   release-2-1   c4b1d01   eco2                build/dpd_adapter_eco2/7_final.def
+#   release-3-0   2d6d8b5   tile finish views,  build/dpd_lane_tile/7_final.def
+#                           then top finish     build/dpd_adapter/7_final.def
 #
 # Release 2.1's build makes release 2.0's layout first, on which its eco stage
-# runs. Each target copies the final DEF to build/release_N_M/7_final.def.
+# runs. Each flat release copies its final DEF to build/release_N_M/7_final.def.
+# Release 3.0 builds the tile first, since the top reads its views, and copies
+# both final DEFs to build/release_3_0/ under the names of their designs.
 
 # $(1) name, $(2) commit, $(3) goal, $(4) final DEF under the release's build
 define release_rules
@@ -483,6 +488,28 @@ $(eval $(call release_rules,1-0,7240846,finish,build/dpd_adapter/7_final.def))
 $(eval $(call release_rules,1-1,9945362,eco1,build/dpd_adapter_eco1/7_final.def))
 $(eval $(call release_rules,2-0,5dcfe97,finish,build/dpd_adapter/7_final.def))
 $(eval $(call release_rules,2-1,c4b1d01,eco2,build/dpd_adapter_eco2/7_final.def))
+
+# Release 3.0
+RELEASE_3_0        := build/release_3_0
+RELEASE_3_0_DEFS   := $(RELEASE_3_0)/$(TILE).def $(RELEASE_3_0)/dpd_adapter.def
+RELEASE_3_0_COMMIT := 2d6d8b5
+
+.PHONY: release-3-0 release-3-0-signoff
+
+release-3-0: $(RELEASE_3_0_DEFS)
+
+$(RELEASE_3_0_DEFS) &:
+	rm -rf $(RELEASE_3_0)
+	mkdir -p $(RELEASE_3_0)/source
+	git archive $(RELEASE_3_0_COMMIT) | tar -x -C $(RELEASE_3_0)/source
+	{ $(MAKE) -C $(RELEASE_3_0)/source --no-print-directory LEVEL=tile finish views THREADS=$(THREADS) && \
+	  $(MAKE) -C $(RELEASE_3_0)/source --no-print-directory LEVEL=top finish THREADS=$(THREADS); } \
+	  > $(RELEASE_3_0)/build.log 2>&1 || { tail -n 30 $(RELEASE_3_0)/build.log; exit 1; }
+	cp $(RELEASE_3_0)/source/build/$(TILE)/7_final.def $(RELEASE_3_0)/$(TILE).def
+	cp $(RELEASE_3_0)/source/build/dpd_adapter/7_final.def $(RELEASE_3_0)/dpd_adapter.def
+
+release-3-0-signoff: $(RELEASE_3_0_DEFS)
+	$(MAKE) -C $(RELEASE_3_0)/source --no-print-directory signoff THREADS=$(THREADS)
 
 clean:
 	rm -rf build/$(TILE) build/dpd_adapter build/stamps build/equiv build/sim build/flat_timing
