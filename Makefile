@@ -363,12 +363,12 @@ xcheck:
 
 # The tile is signed off whole first, then the top with the tile as a macro,
 # then the project checks at both levels and the flat timing of the whole.
-# The top's frozen check starts from release 2.1's final DEF.
+# The frozen checks of both levels start from release 3.0's final DEFs.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory LEVEL=tile finish views || status=1; \
+	$(MAKE) --no-print-directory LEVEL=tile finish views release-3-0 || status=1; \
 	signoff run signoff/$(TILE).toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory LEVEL=top finish views release-2-1 || status=1; \
+	$(MAKE) --no-print-directory LEVEL=top finish views || status=1; \
 	signoff run signoff/dpd_adapter_l8.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=tile checks || status=1; \
 	$(MAKE) --no-print-directory LEVEL=top checks || status=1; \

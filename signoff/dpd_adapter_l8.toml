@@ -11,14 +11,14 @@ def   = "build/dpd_adapter/7_final.def"
 gds   = "build/dpd_adapter/7_final.gds"
 
 # ----------------------------------------------------------------------------
-# Pin compatibility with release 2.1
+# Pins and outline of release 3.0
 # ----------------------------------------------------------------------------
 
-# make rebuilds release 2.1's final DEF from its release commit.
+# make rebuilds release 3.0's final DEFs from its release commit.
 [frozen]
-start  = "build/release_2_1/7_final.def"
-keep   = ["ports", "pin_order"]
-reason = "the eight-lane derivative takes the place of release 2.1 in the chip with the same ports and the same pin order on each edge; its outline is larger, so pin shapes and positions move with the edges"
+start  = "build/release_3_0/dpd_adapter.def"
+keep   = ["ports", "pin_order", "pins", "outline"]
+reason = "release 3.1 takes the place of release 3.0 in the chip on new base layers only, so it keeps 3.0's ports, pin order, pin positions and die"
 
 # ----------------------------------------------------------------------------
 # Modes

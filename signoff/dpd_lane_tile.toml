@@ -11,6 +11,16 @@ def   = "build/dpd_lane_tile/7_final.def"
 gds   = "build/dpd_lane_tile/7_final.gds"
 
 # ----------------------------------------------------------------------------
+# Pins and outline of release 3.0
+# ----------------------------------------------------------------------------
+
+# make rebuilds release 3.0's final DEFs from its release commit.
+[frozen]
+start  = "build/release_3_0/dpd_lane_tile.def"
+keep   = ["ports", "pin_order", "pins", "outline"]
+reason = "the top of release 3.1 keeps the floorplan of release 3.0, which places eight copies of the tile and routes to their pins, so the tile keeps 3.0's ports, pin order, pin positions and outline although register gating shrinks its cell area"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
