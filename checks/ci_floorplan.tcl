@@ -13,12 +13,12 @@ set level [check_level]
 
 # The tile's utilization counts its cells and bank against its core, the
 # top's the cells of every level and every SRAM against the die. The tile's
-# target is its flow's, 80.5%: the die is fixed at 64% overall, which makes
-# the tile at most 61.992 um wide, and at about 80% its height leaves the
-# top's north band over the coefficient store its 20.3 um.
+# outline is release 3.0's, 171 rows by 1,108 sites, and its utilization has
+# no target of its own.
 set level_targets {
   tile {
-    utilization       80.5
+    utilization       {}
+    pinned_core       {171 1108}
     aspect            {}
     top_signal_layer  M6
     supply_layer      M6
@@ -27,6 +27,7 @@ set level_targets {
   }
   top {
     utilization       64.0
+    pinned_core       {}
     aspect            1.4
     top_signal_layer  M7
     supply_layer      M7
@@ -270,7 +271,10 @@ if {$level eq "top"} {
 # Flow settings
 # ------------------------------------------------------------------------------
 
-if {abs(100.0 * $target_utilization - $utilization) > 1e-6} {
+if {$pinned_core ne "" && $pinned_outline ne $pinned_core} {
+  fail "outline pinned at {$pinned_outline} rows and sites, not {$pinned_core}"
+}
+if {$utilization ne "" && abs(100.0 * $target_utilization - $utilization) > 1e-6} {
   fail "outline sized for [expr {100.0 * $target_utilization}]% utilization, not $utilization%"
 }
 if {$aspect ne "" && ($aspect_ratio eq "" || abs($aspect_ratio - $aspect) > 1e-6)} {
@@ -303,20 +307,45 @@ if {$aspect ne ""} {
     pass [format "%s, aspect %.4f, west edge long" $outline $measured]
   }
 } else {
-  set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
-  if {abs($die_width - $outline_width) > $site_width} {
-    fail [format "%s, not %.3f um wide as the flow sets" $outline $outline_width]
+  set site [[lindex [$block getRows] 0] getSite]
+  lassign $pinned_core pinned_rows pinned_sites
+  set core_rows [expr {double([$core dy]) / [$site getHeight]}]
+  set core_sites [expr {double([$core dx]) / [$site getWidth]}]
+  if {$core_rows != $pinned_rows || $core_sites != $pinned_sites} {
+    fail [format "%s, core of %g rows x %g sites, not the pinned %d x %d" $outline $core_rows $core_sites \
+            $pinned_rows $pinned_sites]
   } else {
-    pass "$outline, [format %.3f $outline_width] um wide as the flow sets"
+    pass [format "%s, core of %d rows x %d sites as pinned" $outline $pinned_rows $pinned_sites]
   }
 }
 
+# A pinned outline makes the tile's utilization an outcome of its netlist,
+# so it is held within the margin of the figure that the floorplan stage
+# gave for that outline: the synthesized cells at their scan twins' area,
+# grown by the repair allowance, and the bank. A netlist or a repair that
+# outgrows the allowance, or falls well short of it, then shows here.
 lassign [layout_areas] cell_area macro_area
 if {$level eq "tile"} {
   set area [expr {[um [$core dx]] * [um [$core dy]]}]
   set measured [expr {100.0 * ($cell_area + $macro_area) / $area}]
+  set floorplan_log [file join $::env(RESULTS_DIR) logs floorplan.log]
+  if {![file exists $floorplan_log]} {
+    error "no floorplan log at $floorplan_log"
+  }
+  set handle [open $floorplan_log]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^outline: cells ([0-9.]+) um2 \(scan area\), macros ([0-9.]+) um2$} $text -> planned_cells planned_macros]
+      || ![regexp -line {^outline: core (\d+) rows x (\d+) sites,} $text -> planned_rows planned_sites]} {
+    error "no outline figures in $floorplan_log"
+  }
+  if {$planned_rows != $core_rows || $planned_sites != $core_sites} {
+    fail "$floorplan_log is of a core of $planned_rows rows x $planned_sites sites, not of this layout"
+  }
+  set utilization [expr {100.0 * ($planned_cells * $repair_allowance + $planned_macros) / $area}]
   set report [format "utilization %.1f%% (cells %.0f um2, bank %.0f um2, core %.0f um2)" \
                 $measured $cell_area $macro_area $area]
+  set target [format "the floorplan's %.1f%%" $utilization]
 } else {
   set area [expr {$die_width * $die_height}]
   set tile_area [expr {[um [[[$block findInst "lane\[0\].u_tile"] getMaster] getWidth]] \
@@ -327,11 +356,12 @@ if {$level eq "tile"} {
   set report [format "utilization %.1f%% over both levels (cells %.0f um2 at the top and %d x %.0f um2 in the tiles,\
                       SRAMs %.0f um2, die %.0f um2)" \
                 $measured $cell_area $tile_copies $tile_cell_area $sram_area $area]
+  set target [format "%.1f%%" $utilization]
 }
 if {abs($measured - $utilization) > $utilization_margin} {
-  miss floorplan-$level-utilization "$report, target $utilization +- $utilization_margin"
+  miss floorplan-$level-utilization "$report, not within $utilization_margin points of $target"
 } else {
-  pass $report
+  pass "$report, within $utilization_margin points of $target"
 }
 
 # ------------------------------------------------------------------------------

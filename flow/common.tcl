@@ -71,6 +71,14 @@ proc read_views {} {
 }
 
 # ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Growth of the synthesized cells through repair that an outline allows for,
+# and against which the floorplan check reads a pinned outline's utilization
+set repair_allowance 1.10
+
+# ------------------------------------------------------------------------------
 # Level
 # ------------------------------------------------------------------------------
 

@@ -6,21 +6,14 @@
 # Outline
 # ------------------------------------------------------------------------------
 
-# The width follows from the die at 64% overall utilization (3,197 sites
-# by 898 rows): half of what its width leaves after the port column, the
-# capture column and its logic, the spine and the east margin, which is at
-# most 1,108 sites within the margins (61.992 um). The rows follow from the
-# tile's own netlist at 80%, which leaves the top's north band over the
-# coefficient store its 20.3 um; the rest of the top's height comes from the
-# top's channel and south band, not from the tile. The estimate's repair
-# allowance is more than repair adds, so at 172 rows the routed tile held
-# 78.0%, and the target is half a point higher for 171 rows. At 62 um and
-# 70% the tile came out 55.1 um high and the bands were 3.7 um; at 64.8 um
-# and 75% the die was 60.1% utilized.
-set pinned_outline      {}
-set target_utilization  0.805
-set aspect_ratio        {}
-set outline_width       61.992
+# The outline is release 3.0's, 171 rows by 1,108 sites (61.992 by 48.330
+# um), pinned rather than derived from the cell area, because the top places
+# the tile at 3.0's sites and routes to its pins. The width is half of what the die at 64%
+# overall leaves after the port column, the capture column and its logic,
+# the spine and the east margin. The height leaves the top's north band over
+# the coefficient store its 20.3 um, and 3.0's cells held 78.6% of it after
+# routing.
+set pinned_outline {171 1108}
 
 # ------------------------------------------------------------------------------
 # Lane
