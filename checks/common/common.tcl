@@ -148,18 +148,20 @@ proc verdict {findings rule {figures ""}} {
 # Layouts and geometry
 # ------------------------------------------------------------------------------
 
-# Routed layout for timing: one corner's libraries, the layout, one mode's
-# constraints with the tree built, and the extracted parasitics
+# Routed layout for timing: one corner's libraries, the layout, the
+# extracted parasitics and one mode's constraints with the tree built. The
+# parasitics come first because the constraints count the port budgets from
+# the mean clock arrival, which must include the wires.
 proc read_timed_layout {libraries database sdc spef} {
   foreach file $libraries {
     read_liberty $file
   }
   read_lefs
   read_db $database
+  read_spef $spef
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  read_spef $spef
 }
 
 # Clock port behind a clock pin, through clock gates, buffers and inverters
