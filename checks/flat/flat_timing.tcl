@@ -15,6 +15,7 @@ set tile_names     {lane[0].u_tile lane[1].u_tile lane[2].u_tile lane[3].u_tile
                     lane[4].u_tile lane[5].u_tile lane[6].u_tile lane[7].u_tile}
 set arrival_clock  clk_core
 set time_limit     1800
+set port_window    0.05
 
 set modes   [dict create func FLAT_FUNC_SDC shift FLAT_SHIFT_SDC]
 set corners [dict create ss FLAT_LIB_SS ff FLAT_LIB_FF]
@@ -188,8 +189,14 @@ if {[info exists ::env(FLAT_TIMING_MODE)]} {
     error "no $arrival_clock flops at the top or in some tile"
   }
 
+  # The mean is the plain average over every rising-edge flop of the clock
+  # in the flat view, the top's and those of each of the eight tile copies,
+  # so the tiles' 14,700 flops weigh against the top's 8,300. Each arrival is
+  # midway between early and late. The port budgets of the constraints count
+  # from the one register nearest the mean instead.
   set every [concat $top_times {*}[dict values $tile_times]]
   lassign [spread $every] - mean
+  puts [format "result period %.3f" [get_property [get_clocks $arrival_clock] period]]
   puts [format "result clock every %d %.3f %.3f %.3f" {*}[spread $every]]
   puts [format "result clock top %d %.3f %.3f %.3f" {*}[spread $top_times]]
   puts [format "result clock tiles %d %.3f %.3f %.3f" {*}[spread [concat {*}[dict values $tile_times]]]]
@@ -242,6 +249,8 @@ if {$missing ne ""} {
 puts "flat_timing: tile [env_file FLAT_TILE], top [env_file FLAT_TOP], reports in $report_dir"
 
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set port_spreads [dict create]
+set periods {}
 dict for {mode sdc} $modes {
   dict for {corner libraries} $corners {
     set label "$mode [string toupper $corner]"
@@ -267,6 +276,7 @@ dict for {mode sdc} $modes {
       [regexp -line {^result clock top (\d+) (\S+) (\S+) (\S+)$} $text -> top_count top_mean top_low top_high] &&
       [regexp -line {^result clock tiles (\d+) (\S+) (\S+) (\S+)$} $text -> tile_count tile_mean tile_low tile_high] &&
       [regexp -line {^result clock every \d+ (\S+)} $text -> mean] &&
+      [regexp -line {^result period (\S+)$} $text -> period] &&
       [regexp -line {^result ports (\d+) (\S+) (\S+) (\S+) (\S+)$} $text -> ports early late early_pin late_pin]}]
     if {!$parsed} {
       fail "$label: the session gave no figures, see $log"
@@ -313,6 +323,25 @@ dict for {mode sdc} $modes {
     }
     puts [format "flat_timing: %s: %d port registers from %+.1f to %+.1f ps about the mean (%s, %s)" \
             $label $ports $early $late $early_pin $late_pin]
+    dict set port_spreads $label [list $early $late $early_pin $late_pin]
+    lappend periods $period
+  }
+}
+
+# Port registers about the mean of every flop, within 5% of the shortest
+# period of the clock (the functional one). Shift runs the same tree, so
+# its arrivals are the functional ones and are held to the same window.
+if {$periods ne ""} {
+  set window [expr {$port_window * [tcl::mathfunc::min {*}$periods]}]
+  puts [format "flat_timing: port registers judged against +-%.1f ps about the mean" $window]
+  dict for {label entry} $port_spreads {
+    lassign $entry early late early_pin late_pin
+    if {-$early > $window} {
+      fail [format "%s: port register %s %+.1f ps from the mean, over the %.1f ps window" $label $early_pin $early $window]
+    }
+    if {$late > $window} {
+      fail [format "%s: port register %s %+.1f ps from the mean, over the %.1f ps window" $label $late_pin $late $window]
+    }
   }
 }
 
@@ -320,4 +349,5 @@ if {$failures > 0} {
   puts "flat_timing: $failures failures"
   exit 1
 }
-puts "flat_timing: both levels meet setup and hold at SS and FF in both modes, every endpoint constrained"
+puts "flat_timing: both levels meet setup and hold at SS and FF in both modes, every endpoint constrained,\
+      port registers within [format %.1f $window] ps of the mean"
