@@ -946,6 +946,15 @@ rebuild 77.99%, a hundredth of a point outside the floorplan check's 80%
 within 2%. At 171 rows it holds 78.6%, and the row given up in each tile
 went to the top's south bands, which gained 1.1 um. The floorplan check's target for the tile follows the flow's.
 
+From release 3.1 the tile's flow pins its outline at release 3.0's 171 rows
+of 1,108 sites rather than sizing it from the cell area, so that the
+tile's pins stay where the top routes to them. The floorplan check then
+holds the tile's core to exactly those rows and sites, and its routed
+utilization within 2 points of the figure that the floorplan stage gives
+for the outline (cells at their scan area with the 10% repair allowance,
+and the bank). For release 3.0's netlist that figure is 80.2%, against
+78.6% measured.
+
 The die's width is the sum of the regions listed in the following table,
 from west to east, rounded up to whole sites, and its height is 1.4 times
 its width, rounded to whole rows. The capture banks are 16.72 um wide and
@@ -1687,8 +1696,10 @@ tile's Liberty views and not flat. The project's flat timing script
 therefore reads each level's final netlist and parasitics, the tile's once
 per instance, and times the whole block at SS and FF in both modes with 5%
 OCV and the uncertainties of section 2. It fails on negative slack, an
-unconstrained endpoint or a missing file, and it reports the skew and the
-insertion delay at the port registers and between the levels. Its figures
+unconstrained endpoint or a missing file, and on a port register of the top
+whose clock arrival lies more than 5% of the functional period (33.9 ps)
+from the mean arrival over every flop of both levels. It reports the skew
+and the insertion delay at the port registers and between the levels. Its figures
 of run R39 are given in sections 5.5 and 7.4.
 
 The tile's sign-off run of release 3.0 (run R35) gave SIGNOFF PASS with 27
