@@ -465,7 +465,8 @@ ci-signoff:
 ci-checks: flow
 	$(call run_checks,$(CI_CHECK_SCRIPTS))
 
-# Every part runs at both levels, the tile first, and CI fails if any fails.
+# Every part runs at both levels, the tile first, then the lockstep of both
+# releases and its run on a late gate, and CI fails if any fails.
 CI_GOALS := ci-signoff flow early equiv ci-checks
 
 ci:
@@ -478,6 +479,13 @@ ci:
 	      echo "ci: $$goal at the $$level level failed"; failed=$$((failed + 1)); \
 	    fi; \
 	  done; \
+	done; \
+	for goal in lockstep lockstep-bad; do \
+	  if $(MAKE) --no-print-directory $$goal; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: $$goal failed"; failed=$$((failed + 1)); \
+	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
