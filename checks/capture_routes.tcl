@@ -7,12 +7,15 @@
 # sequencer's read requests, release and discard coming back to the capture
 # registers and the capture banks' ports. Both directions are counted. The
 # register file, which the capture unit's status and bus data also reach,
-# lies in the south band and is left out.
+# lies in the south band and is left out. Release 3.1 registers each capture
+# bank's clock gate enable a cycle early from the sequencer's next read
+# enable, whose logic reaches those registers from about 140 more sequencer
+# registers (259 connections in release 3.0, 403 in 3.1).
 set capture_unit  u_capture
 set spine_units   {u_basis u_gain u_sequencer}
 set length_budget 270.0
 set fewest        50
-set most          400
+set most          500
 set shown         10
 
 # Scan data and scan enable of the kit's flops and clock gates, which serve
