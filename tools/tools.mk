@@ -94,7 +94,11 @@ endef
 # Layout
 # ----------------------------------------------------------------------------
 
-LAYOUT_SETTINGS = $(PNR) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE_CELLS)
+# Settings of the layout tool that OpenROAD's commands do not reach, which
+# every stage sources; its content is part of the settings stamp.
+LAYOUT_HOOK := tools/layout_hook.tcl
+
+LAYOUT_SETTINGS = $(PNR) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(file <$(LAYOUT_HOOK))
 
 # The timer's warnings on a hardened block's model that the view constraint
 # check notes and does not count: pins that one net drives (STA-3792) and
@@ -109,7 +113,8 @@ LAYOUT_ENV = LEVEL='$(LEVEL)' DESIGN_NAME='$(DESIGN)' RESULTS_DIR='$(RESULTS)' B
   FAST_LIB_FILES='$(FAST_LIB_FILES)' SETRC_FILE='$(SETRC_FILE)' \
   RCX_RULES='$(RCX_RULES)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   NETLIST='$(RESULTS)/1_synth.v' SDC_FILE='$(RESULTS)/1_synth.sdc' \
-  SHIFT_SDC_FILE='$(SHIFT_SDC)' THREADS='$(THREADS)' VIEW_NOTED_WARNINGS='$(VIEW_NOTED_WARNINGS)'
+  SHIFT_SDC_FILE='$(SHIFT_SDC)' THREADS='$(THREADS)' VIEW_NOTED_WARNINGS='$(VIEW_NOTED_WARNINGS)' \
+  LAYOUT_HOOK='$(LAYOUT_HOOK)'
 
 # A Tcl script of the project's checks in the layout tool
 LAYOUT_SCRIPT = $(LAYOUT_ENV) $(PNR) -exit -no_splash
