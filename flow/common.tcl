@@ -123,6 +123,11 @@ proc load_stage {{tree_built 0}} {
     set_propagated_clock [all_clocks]
     add_shift_mode
   }
+
+  # Settings of the layout tool beyond OpenROAD's commands
+  if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    source $::env(LAYOUT_HOOK)
+  }
 }
 
 proc set_layers {} {
