@@ -95,10 +95,10 @@ endef
 # ----------------------------------------------------------------------------
 
 # Settings of the layout tool that OpenROAD's commands do not reach, which
-# every stage sources; its content is part of the settings stamp.
+# every stage sources; its checksum is part of the settings stamp.
 LAYOUT_HOOK := tools/layout_hook.tcl
 
-LAYOUT_SETTINGS = $(PNR) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(file <$(LAYOUT_HOOK))
+LAYOUT_SETTINGS = $(PNR) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(firstword $(shell sha256sum $(LAYOUT_HOOK)))
 
 # The timer's warnings on a hardened block's model that the view constraint
 # check notes and does not count: pins that one net drives (STA-3792) and
