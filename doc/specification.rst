@@ -1639,7 +1639,10 @@ Release 3.1 carries the same groups and revision pairs at both levels, placed
 by the same rules on its new base layers, and its pairs give version 0x06
 (section 9.4). The revision check compares the layout's version with the ID
 that the testbench of release 3.1 expects, 0xD9DA_0608, which is the
-testbench's one change from release 3.0.
+testbench's one change from release 3.0. The locked vectors of the basic run
+still read the ID at their first script word against release 3.0's
+0xD9DA_0508, so that run fails that one check on release 3.1 and stands in
+the pending list (run R41).
 
 10 Verification
 ===============
