@@ -643,3 +643,36 @@ Mutants       The mutant check's proof leaves out macro          The mutant chec
               closed could be settled by the proof rather than   be caught or be listed
               caught by the testbench.
 ============  =================================================  ==============================================
+
+The findings and cases were run on release 3.1 (runs R41 and R42), with the
+following results.
+
+=======  =====================================================================
+Item     Result
+=======  =====================================================================
+40       Not closed. The top's rtl check leaves 87 of 26,060 compare points
+         (``u_coefficients.p1_q``) on random cycles, and the tile's 70 of 5,641
+         (``u_lane.acc_imag_q``). Synthesis's most provable setting left 67 in
+         the tile. The project's equivalence check proves both routed netlists
+         in full. The README lists it among the weaknesses.
+41       Clock slew at most 26.2 ps at TT. Leads at SS of 70.9 ps in the tile
+         and 76.9 to 102.4 ps at the top, gates included. The gating checks
+         pass in sign-off's slack, and hold into the SRAMs is at least 23.4 ps
+         at FF.
+42       The tile's frozen check passes against release 3.0's tile, and its
+         floorplan check reads 171 rows of 1,108 sites and 77.5% against the
+         floorplan's 78.9%.
+43       The revision check reads 0x06 and ID 0xD9DA_0608. The register runs
+         pass. The basic run fails its first script word, because its locked
+         vector holds release 3.0's ID, and stands in the pending list.
+44       The lockstep compares all twelve runs with 0 mismatches, and finds the
+         late gate in all twelve.
+Port     The top's port registers lie from -30.9 to +8.0 ps about the mean in
+window   flat timing at SS, inside the 33.9 ps window.
+SRAM     As finding 41. At the clock tree stage of R41 the top's leads were
+lead     37.6 to 46.3 ps, and the read paths have 113.7 ps of setup slack or
+         more at SS.
+Mutants  The sign-off mutant check gives no figure, since the basic run fails.
+         In a probe without that run no draw held a memory's gate closed, and
+         each kind of memory gate held closed by hand failed the bench.
+=======  =====================================================================

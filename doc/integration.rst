@@ -493,7 +493,8 @@ run and each SRAM of the top by its Liberty view and the specification's
 figure (1.8 mW a capture bank, 0.5 mW the slope table). On the layout of
 run R35 it read 45.35 mW (run R37), because the tiles were then counted by
 their Liberty view alone, which states no power. All these figures are
-estimates. Release 3.1 lowers them, and section 11 gives its goals.
+estimates. Release 3.1 lowers them to 13.03 mW a tile and 126.9 mW for the
+top (run R42), against goals of 13.5 and 135 mW (section 11).
 
 6 Scan
 ======
@@ -1041,8 +1042,9 @@ Release  ID           Change for software                          Change for th
                       cycle. ID version 0x06, so that software     registers that load under one enable. Ports,
                       can tell it from release 3.0.                pin order, pin positions and outline of both
                                                                    levels equal to those of 3.0 (frozen
-                                                                   checks). Every view new. Power goals of
-                                                                   13.5 mW a tile and 135 mW in all
+                                                                   checks). Every view new. Power 13.03 mW a
+                                                                   tile and 126.9 mW in all (run R42), goals
+                                                                   of 13.5 and 135 mW
 =======  ===========  ===========================================  ==============================================
 
 A chip that was closed on the views of release 1.1 takes release 2.0 by
@@ -1079,7 +1081,9 @@ timing must be checked again on the new Liberty views and SPEF, because the
 clock trees of both levels are built again around the new clock gates.
 Power falls. The block's goal is at most 135 mW at TT on the bench's
 workload, against 182.9 mW for release 3.0 (run R39), and each tile's is at
-most 13.5 mW, against 17.15 mW. The measured figures will follow the sign-off
-of release 3.1. Software sees no change but the version field of ID, which
+most 13.5 mW, against 17.15 mW. The sign-off power check of run R42 reads
+126.9 mW for the block with its tiles and 13.03 mW for each tile
+(estimates, on the SRAMs' typical-only views), and the block's static drop
+is 1.10% against its 1.5% share. Software sees no change but the version field of ID, which
 reads 0x06, since every release sets a new version and the two releases
 differ in power.

@@ -135,8 +135,9 @@ Release  Lanes  Implementation                            ID           State
 3.0      8      Lane tile and top, new base layers        0xD9DA_0508  Signed off at 64%
                                                                        (runs R37 to R40),
                                                                        commit 2d6d8b5
-3.1      8      Lane tile and top, new base layers,       0xD9DA_0608  RTL freeze, first full
-                power recovery (section 12)                            pass
+3.1      8      Lane tile and top, new base layers,       0xD9DA_0608  RTL freeze at 66155b3,
+                power recovery (section 12)                            first full pass (R41 to
+                                                                       R43), SIGNOFF OPEN
 =======  =====  ========================================  ===========  ======================
 
 Release 3.0 behaves as release 2.1. The fix of release 2.1 is a patch that
@@ -1200,8 +1201,13 @@ The cts stage finds each SRAM pin behind its gate, hangs the gate on the
 SRAM branch and counts the branch's lead at the SRAM pin, with the gate's
 delay in it. The lead stays 60 ps at SS wherever the tree can tap the gate
 early enough. Where it cannot, the lead follows from the slack of the read
-paths at SS, and the lead of each level will be stated here after the first
-full pass of release 3.1. The gate's clock pin then comes up to about 110 ps
+paths at SS. On the final layouts of run R42 the tree tapped early enough at
+both levels: the tile's bank pins lead by 70.9 ps at SS and 42.3 ps at FF,
+and the top's five pins by 76.9 to 102.4 ps at SS and 33.8 to 43.7 ps at FF.
+At the top's clock tree stage of run R41 the leads were only 37.6 to 46.3 ps,
+and the read paths carry that: on R42 the top's SRAM reads have 113.7 to
+203.8 ps of setup slack at SS, the paths into the SRAMs 50.2 to 130.9 ps,
+and hold into them is at least 23.4 ps at FF. The gate's clock pin then comes up to about 110 ps
 before the registers' clock, which is why its enable comes straight from a
 register. The gates that synthesis infers for registers are ordinary sinks
 of the tree, and the tree builder balances the gated branches against the
@@ -1976,20 +1982,25 @@ the testbench.
 -------------------
 
 The power of releases 3.0 and 3.1 is listed by class in the following table,
-in mW. Clock holds the clock tree's buffers and every clock gate, Sequential
-the flops and latches, and Macro the SRAMs with the power of the limits and,
-at the top, the eight tiles at their own runs' power. Leakage is part of each
-class and is also given on its own. The figures of release 3.0 come from the
-per-instance report of run R40. The SRAM views are typical-only, so every
-figure is an estimate.
+in mW, as the sign-off command's power check gives it at TT on the workload
+run (runs R40 and R42). Clock holds the clock tree's buffers and every clock
+gate, Sequential the flops and latches, and Macro the SRAMs with the power of
+the limits and, at the top, the eight tiles at their own runs' power.
+Leakage is part of each class and is also given on its own. The SRAM views
+are typical-only, so every figure is an estimate.
 
 =====  =======  ========  ==========  =============  ========  ========  ========
 Level  Release  Clock     Sequential  Combinational  Macro     Leakage   Total
 =====  =======  ========  ==========  =============  ========  ========  ========
-Tile   3.0      1.29      3.50        2.79           9.57      0.16      17.15
-Tile   3.1      To be     To be       To be          To be     To be     To be
-                measured  measured    measured       measured  measured  measured
-Top    3.0      4.76      8.09        4.71           165.37    2.07      182.9
-Top    3.1      To be     To be       To be          To be     To be     To be
-                measured  measured    measured       measured  measured  measured
+Tile   3.0      1.31      3.50        2.77           9.57      0.16      17.15
+Tile   3.1      1.33      3.15        2.76           5.80      0.16      13.03
+Top    3.0      4.77      8.09        4.70           165.37    0.79      182.92
+Top    3.1      3.69      5.23        4.94           113.04    0.83      126.89
 =====  =======  ========  ==========  =============  ========  ========  ========
+
+Both goals are met, by 0.47 mW in the tile and 8.1 mW at the top. The tile's
+macro power fell by 3.77 mW, as estimated, and its flops by 0.35 mW. The
+top's own part, without its tiles, fell from 45.7 to 22.6 mW: 19.4 mW at its
+SRAMs and 2.9 mW at its flops. The clock class of the tile rose by 0.02 mW,
+since the gates themselves sit on the tree. The static drop fell with the
+current, to 0.56% in the tile and 1.10% at the top.

@@ -8,8 +8,8 @@ Runs
 
 Every run that decided something is listed in the following table, with the
 commit it was made from. ``signoff.csv`` beside this file holds the figures
-of R26 for release 2.0 and of R30 for release 2.1, written by the sign-off
-command's ``--record``.
+of release 3.1's run R42 at both levels, written by the sign-off command's
+``--record`` (earlier releases wrote theirs in R26, R30 and R39).
 Setup and hold are the flow's own figures on extracted wires at the stage
 reached, unless the row says sign-off; WNS and TNS are for setup. Figures
 that involve the SRAM macros rest on their typical-only views and are
@@ -65,6 +65,13 @@ R39    cb3a105   3.0 top, sign-off       +19.3       0.0       +8.4        n/a  
 R39    cb3a105   3.0 flat timing         +15.1       0.0       +7.9        n/a       n/a   n/a     n/a
 R40    2d6d8b5   3.0 make signoff (30)   +19.3       0.0       +8.4        n/a       0     48165   7048 (25)
 R40    2d6d8b5   3.0 release bars (31)   +19.3       0.0       +8.4        n/a       0     48165   7048 (25)
+R41    c41cffb   3.1 gating trial (32)   +11.0       0.0       +9.9        n/a       0     n/a     n/a
+R41    c2d8199   3.1 tile, make signoff  +7.8        0.0       +9.4        n/a       0     12420   2127 (29)
+R41    c2d8199   3.1 top, make signoff   +3.5        0.0       +7.8        n/a       0     48725   7055 (25)
+R41    c2d8199   3.1 flat timing (33)    -2.4        -0.011    +6.4        n/a       n/a   n/a     n/a
+R42    4ce2d91   3.1 tile, sign-off      +7.8        0.0       +9.4        n/a       0     12420   2127 (29)
+R42    4ce2d91   3.1 top, sign-off (34)  +19.5       0.0       +6.7        n/a       0     47538   7032 (25)
+R42    4ce2d91   3.1 flat timing         +13.2       0.0       +6.7        n/a       n/a   n/a     n/a
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The four-lane RTL was frozen at commit 7299f74 with the outline of R06 (765
@@ -128,3 +135,11 @@ Notes on the table:
     timing passing; the top's figures, equal to R39's.
 31. ``signoff run ... --release`` at both levels in the working checkout,
     lock check included: SIGNOFF PASS at both.
+
+32. Register clock gating alone, on release 3.0's RTL: the tile's routed
+    stage in the flow.
+33. Flat timing of R41 failed setup at SS on the coefficient read
+    (``sum_valid_q`` to ``w_rd_data_q``).
+34. With the top's repair price of 20 area for 1 period; sign-off with
+    ``--record``, the frozen checks run apart once release 3.0's layouts
+    were built.
