@@ -965,7 +965,8 @@ holds the tile's core to exactly those rows and sites, and its routed
 utilization within 2 points of the figure that the floorplan stage gives
 for the outline (cells at their scan area with the 10% repair allowance,
 and the bank). For release 3.0's netlist that figure is 80.2%, against
-78.6% measured.
+78.6% measured, and for release 3.1's it is 78.9%, against 77.5% measured
+(run R42). Over both levels release 3.1 holds 63.6%.
 
 The die's width is the sum of the regions listed in the following table,
 from west to east, rounded up to whole sites, and its height is 1.4 times

@@ -164,6 +164,16 @@ than they gain, with 4,946 um2 free. The top's repairs now take a price of
 20 area for 1 period in place of the default 2.7 (the layout tool hook in
 ``tools/``).
 
+The project checks that load a routed layout for timing now read the
+parasitics before the constraints, as flat timing does, so that the port
+budgets count from the register nearest the mean arrival with the wires.
+On R39's layouts the reference register moved (in the tile from
+``u_lane.pipe_operand_q[22]`` to ``u_lane.pipe_difference_imag_q[29]``, at
+the top from ``tdd_rx_strobe_q`` to ``u_basis.tap_q[19][29]``), and the
+four checks (capture routes, clock report, clock slew, Liberty views) gave
+the same result lines and reports in either order, since none of their
+figures rests on a port budget.
+
 The sign-off command's rtl check still rests part of each level's proof on
 random cycles, as in release 3.0: 88 of 26,060 compare points at the top
 (``u_coefficients.p1_q``) and 70 of 5,641 in the tile
