@@ -653,7 +653,7 @@ Item     Result
 40       Not closed. The top's rtl check leaves 87 of 26,060 compare points
          (``u_coefficients.p1_q``) on random cycles, and the tile's 70 of 5,641
          (``u_lane.acc_imag_q``). Synthesis's most provable setting left 67 in
-         the tile. The project's equivalence check proves both routed netlists
+         the tile, and four times the command's time-outs left 70. The project's equivalence check proves both routed netlists
          in full. The README lists it among the weaknesses.
 41       Clock slew at most 26.2 ps at TT. Leads at SS of 70.9 ps in the tile
          and 76.9 to 102.4 ps at the top, gates included. The gating checks

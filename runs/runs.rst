@@ -72,6 +72,7 @@ R41    c2d8199   3.1 flat timing (33)    -2.4        -0.011    +6.4        n/a  
 R42    4ce2d91   3.1 tile, sign-off      +7.8        0.0       +9.4        n/a       0     12420   2127 (29)
 R42    4ce2d91   3.1 top, sign-off (34)  +19.5       0.0       +6.7        n/a       0     47538   7032 (25)
 R42    4ce2d91   3.1 flat timing         +13.2       0.0       +6.7        n/a       n/a   n/a     n/a
+R43    66155b3   3.1 make signoff (35)   +19.5       0.0       +6.7        n/a       0     47538   7032 (25)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The four-lane RTL was frozen at commit 7299f74 with the outline of R06 (765
@@ -143,3 +144,6 @@ Notes on the table:
 34. With the top's repair price of 20 area for 1 period; sign-off with
     ``--record``, the frozen checks run apart once release 3.0's layouts
     were built.
+35. ``make signoff`` from a clean clone: both levels SIGNOFF OPEN on the
+    basic run's locked ID word alone, records compared, every project check
+    and flat timing passing; the top's figures, equal to R42's.
