@@ -2,9 +2,9 @@
 .. R43_clean_signoff_3_1.rst: make signoff of release 3.1 from a clean clone
 .. ===========================================================================
 
-==================================================
+===================================================
 R43: make signoff of Release 3.1 from a Clean Clone
-==================================================
+===================================================
 
 ``make signoff THREADS=8`` ran from a clean clone of commit 66155b3, which
 holds the run record of R42, with the locked limits beside it, in 38.7
