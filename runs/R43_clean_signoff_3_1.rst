@@ -32,3 +32,7 @@ The sign-off command's rtl check rests 70 of the tile's 5,641 compare points
 with four times the command's time-outs (``patience = 4`` in a copy of the
 tile's configuration, not committed) left the same 70, so the proof's
 method, not its time, leaves them open.
+
+``.ci/run`` from a clean clone of commit 8b434f7, with an empty home folder
+and the locked limits beside it, passed all twelve parts in 12.1 minutes,
+the lock, both levels' equivalence proofs and both lockstep runs included.
