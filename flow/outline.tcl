@@ -50,15 +50,16 @@ set row_height  [micron [$site getHeight]]
 # the area; otherwise the die width W comes from (W - 2m) (a W - 2m) = core
 # area, with a the aspect ratio and m the margin. A pinned outline gives the
 # rows and sites itself.
-set m $core_margin
+set m            $core_margin
+set planned_area [expr {$cell_area * $repair_allowance + $macro_area}]
 if {[llength $pinned_outline] == 2} {
   lassign $pinned_outline core_rows core_sites
 } elseif {$outline_width ne ""} {
-  set core_area   [expr {($cell_area * $repair_allowance + $macro_area) / $target_utilization}]
+  set core_area   [expr {$planned_area / $target_utilization}]
   set core_sites  [expr {round(($outline_width - 2.0 * $m) / $site_width)}]
   set core_rows   [expr {int(ceil($core_area / ($core_sites * $site_width) / $row_height))}]
 } else {
-  set core_area   [expr {($cell_area * $repair_allowance + $macro_area) / $target_utilization}]
+  set core_area   [expr {$planned_area / $target_utilization}]
   set a           $aspect_ratio
   set b           [expr {2.0 * $m * (1.0 + $a)}]
   set c           [expr {4.0 * $m * $m - $core_area}]
@@ -77,5 +78,5 @@ puts [format "outline: core %d rows x %d sites, die %.3f x %.3f um" $core_rows $
         [expr {$core_sites * $site_width + 2.0 * $m}] [expr {$core_rows * $row_height + 2.0 * $m}]]
 if {[llength $pinned_outline] == 2} {
   puts [format "outline: pinned, %.1f%% utilization with the repair allowance" \
-          [expr {100.0 * ($cell_area * $repair_allowance + $macro_area) / ($core_rows * $row_height * $core_sites * $site_width)}]]
+          [expr {100.0 * $planned_area / ($core_rows * $row_height * $core_sites * $site_width)}]]
 }

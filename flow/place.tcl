@@ -59,13 +59,13 @@ foreach inst [[block] getInsts] {
   set net [$test_enable getNet]
   set tied 1
   if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        set tied 0
-      }
-    }
     if {[llength [$net getBTerms]] > 0} {
       set tied 0
+    }
+    foreach driver [net_drivers $net] {
+      if {![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        set tied 0
+      }
     }
   }
   if {$tied} {
