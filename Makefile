@@ -400,7 +400,7 @@ sim:
 # build folder, with each module renamed by the prefix r30_. lockstep-bad
 # runs it on a copy of the RTL with the covariance bank's read gate enabled
 # a cycle late and passes only if the lockstep finds it.
-LOCKSTEP_RELEASE := 2d6d8b5
+LOCKSTEP_RELEASE  = $(RELEASE_3_0_COMMIT)
 LOCKSTEP_DIR     ?= build/lockstep
 LOCKSTEP_RTL     ?= rtl
 LOCKSTEP_PATCH   := checks/lockstep/late_read_gate.patch
