@@ -36,3 +36,9 @@ method, not its time, leaves them open.
 ``.ci/run`` from a clean clone of commit 8b434f7, with an empty home folder
 and the locked limits beside it, passed all twelve parts in 12.1 minutes,
 the lock, both levels' equivalence proofs and both lockstep runs included.
+
+Commits 0d51593 and 974a1f0 then shortened two layout scripts and the
+Makefile without changing what they do: in the working checkout both levels
+rebuilt to final DEFs byte for byte equal to R42's, the tile's floorplan
+check read the same 77.5% against 78.9%, and ``make lockstep`` passed 12 of
+12 runs.
