@@ -244,6 +244,67 @@ if {$tap_driver ne "" && [[$tap_driver getMaster] getName] in $clock_buffers} {
   puts [format "cts: tap driver %s is %s, flops within %.1f ps of their mean" [$tap_driver getName] \
           [$best_master getName] $best_spread]
 }
+
+# ------------------------------------------------------------------------------
+# Port registers at the mean arrival
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the flops' mean arrival. The register gates
+# put about a third of the flops behind a gate's delay, which draws the mean
+# late, while the ungated port registers near the root stay early (31 ps
+# at SS on the first routed 3.1 top). Where a leaf net's port registers lie
+# more than port_tolerance from the mean, its buffer takes the size that
+# brings them nearest; the other flops of the leaf move with them.
+set port_tolerance 6.0
+
+proc port_register_base {inst} {
+  regsub {\[\d+\]$} [register_name $inst] {} base
+  return $base
+}
+
+set port_leaves [dict create]
+foreach inst [registers] {
+  if {[port_register_base $inst] in $port_register_names} {
+    dict lappend port_leaves [[$inst findITerm CLK] getNet] $inst
+  }
+}
+
+proc port_mean_arrival {insts} {
+  return [mean [lmap inst $insts { rise_arrival [get_pins [$inst getName]/CLK] }]]
+}
+
+set port_target [flop_mean_arrival]
+set port_report {}
+dict for {net insts} $port_leaves {
+  set before [port_mean_arrival $insts]
+  set driver [[lindex [net_drivers $net] 0] getInst]
+  set original [$driver getMaster]
+  set line [format "%-28s %2d of %2d sinks  %-20s %6.1f ps" [$net getName] [llength $insts] \
+              [llength [$net getITerms]] [$original getName] [expr {$before - $port_target}]]
+  if {abs($before - $port_target) <= $port_tolerance} {
+    lappend port_report $line
+    continue
+  }
+  if {![string match BUF* [$original getName]]} {
+    error "port registers on [$net getName] are driven by [$driver getName], no buffer"
+  }
+  set best_master $original
+  set best_miss [expr {abs($before - $port_target)}]
+  foreach master_name $port_clock_buffers {
+    $driver swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+    set miss [expr {abs([port_mean_arrival $insts] - $port_target)}]
+    if {$miss < $best_miss} {
+      set best_miss $miss
+      set best_master [$driver getMaster]
+    }
+  }
+  $driver swapMaster $best_master
+  estimate_parasitics -placement
+  lappend port_report [format "%s  -> %-20s %6.1f ps" $line [$best_master getName] \
+                         [expr {[port_mean_arrival $insts] - $port_target}]]
+}
+
 detailed_placement
 estimate_parasitics -placement
 set mean_arrival [flop_mean_arrival]
@@ -257,6 +318,12 @@ foreach iterm $macro_pins {
   puts $report [format "%-40s %8.1f ps  offset %6.1f ps" [plain_name $macro]/[[$iterm getMTerm] getName] \
                   [rise_arrival $pin] [expr {$mean_arrival - [rise_arrival $pin]}]]
 }
+close $report
+
+set report [open $reports_dir/port_clock.rpt w]
+puts $report [format "flop mean arrival %.1f ps before the port leaves were sized, %.1f ps after" $port_target $mean_arrival]
+puts $report "leaf net                     port registers  leaf buffer          from the mean"
+puts $report [join $port_report \n]
 close $report
 
 # ------------------------------------------------------------------------------

@@ -39,6 +39,11 @@ set block_masters {}
 # missed by 39 ps; SLVT ones shorten the gated tree by about 65 ps.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
+# The tile's port registers are judged by sign-off alone and keep the tree's
+# arrivals.
+set port_register_names {}
+set port_clock_buffers  {}
+
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------

@@ -81,6 +81,13 @@ proc level_outline {site_width row_height core_margin} {
 
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
+# Port registers, by their RTL names, and the sizes that their leaf buffers
+# may take to bring them to the flops' mean arrival
+set port_register_names {cap_valid_q cap_data_q coef_valid_q coef_beat_q coef_data_q coef_commit_q
+                         tdd_tx_strobe_q tdd_rx_strobe_q temp_code_q}
+set port_clock_buffers  {BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+                         BUFx12f_ASAP7_75t_R BUFx4_ASAP7_75t_L}
+
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
