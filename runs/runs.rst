@@ -8,7 +8,7 @@ Runs
 
 Every run that decided something is listed in the following table, with the
 commit it was made from. ``signoff.csv`` beside this file holds the figures
-of release 3.1's run R42 at both levels, written by the sign-off command's
+of release 3.1's run R44 at both levels, written by the sign-off command's
 ``--record`` (earlier releases wrote theirs in R26, R30 and R39).
 Setup and hold are the flow's own figures on extracted wires at the stage
 reached, unless the row says sign-off; WNS and TNS are for setup. Figures
@@ -73,6 +73,9 @@ R42    4ce2d91   3.1 tile, sign-off      +7.8        0.0       +9.4        n/a  
 R42    4ce2d91   3.1 top, sign-off (34)  +19.5       0.0       +6.7        n/a       0     47538   7032 (25)
 R42    4ce2d91   3.1 flat timing         +13.2       0.0       +6.7        n/a       n/a   n/a     n/a
 R43    66155b3   3.1 make signoff (35)   +19.5       0.0       +6.7        n/a       0     47538   7032 (25)
+R44    8bbea0e   3.1 tile sign-off (36)  +7.8        0.0       +9.4        n/a       0     12420   2127 (29)
+R44    8bbea0e   3.1 top sign-off (36)   +16.3       0.0       +7.9        n/a       0     46886   6964 (25)
+R44    8bbea0e   3.1 flat timing         +13.2       0.0       +8.1        n/a       n/a   n/a     n/a
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The four-lane RTL was frozen at commit 7299f74 with the outline of R06 (765
@@ -147,3 +150,7 @@ Notes on the table:
 35. ``make signoff`` from a clean clone: both levels SIGNOFF OPEN on the
     basic run's locked ID word alone, records compared, every project check
     and flat timing passing; the top's figures, equal to R42's.
+36. The basic vector at release 3.1's ID and the top's port register leaves
+    resized at the clock tree stage; the steps of ``make signoff`` in the
+    working checkout with ``--record``: both levels SIGNOFF PASS, every
+    project check and flat timing passing.

@@ -2,20 +2,20 @@ name,figure,value
 dpd_adapter_l8,bench_lanes,8
 dpd_adapter_l8,bench_turnaround_cycles,28
 dpd_adapter_l8,bench_update_cycles,289
-dpd_adapter_l8,cell_area_um2,7032.42
+dpd_adapter_l8,cell_area_um2,6964.46
 dpd_adapter_l8,core_area_um2,41857.8
 dpd_adapter_l8,die_area_um2,42759.1
 dpd_adapter_l8,excepted_endpoints,212
 dpd_adapter_l8,exceptions,10
-dpd_adapter_l8,hold_slack_ns,0.006746
+dpd_adapter_l8,hold_slack_ns,0.007937
 dpd_adapter_l8,max_delays_ns,3.17817
 dpd_adapter_l8,period_ns,0.678168
-dpd_adapter_l8,power_mw,126.894
-dpd_adapter_l8,setup_slack_ns,0.019482
+dpd_adapter_l8,power_mw,126.801
+dpd_adapter_l8,setup_slack_ns,0.016263
 dpd_adapter_l8,synth_cells,27408
 dpd_adapter_l8,timed_endpoints,35835
 dpd_adapter_l8,update_lane_cycles,1896
-dpd_adapter_l8,wire_length_um,383183
+dpd_adapter_l8,wire_length_um,382372
 dpd_lane_tile,bench_lanes,8
 dpd_lane_tile,bench_turnaround_cycles,28
 dpd_lane_tile,bench_update_cycles,289
