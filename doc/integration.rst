@@ -13,7 +13,8 @@ predistorter coefficients back to the DFE neighbor. The chip carries eight
 copies, one per transmit chain. Release 3.0 is the block at its planned eight
 multiply lanes, hardened in two levels, with a lane tile placed eight times
 inside the top level, and the top is the block that the chip takes (section
-1.1). Releases 1.0 to 2.1 have four lanes and are flat. Each copy of release
+1.2). Release 3.1 keeps that form and takes release 3.0's place by a swap of
+views (section 1.1). Releases 1.0 to 2.1 have four lanes and are flat. Each copy of release
 2.1 is a flat ASAP7 hard macro of 149.148 by 208.710 um with 13 SRAM macros
 and 92,161 placed standard cells (R26). Every release is closed at
 1474.56 MHz at the SS corner (0.63 V, 100 C), with hold also checked at FF
@@ -47,7 +48,70 @@ on their typical-only views and are estimates.
 1 Hand-off Views
 ================
 
-1.1 Release 3.0
+1.1 Release 3.1
+---------------
+
+Release 3.1 is delivered as release 3.0 is (section 1.2): one hard macro
+named ``dpd_adapter``, the top level, with the eight lane tiles inside it,
+and the tile's views beside the top's. It reads ID 0xD9DA_0608 (version
+0x06). It takes the place of release 3.0 by a swap of views: the ports, the
+pin order, the pin positions and the outlines of both levels equal release
+3.0's, as the sign-off command's frozen checks of both levels show (0
+changes in ports, pin order, pins and outline, run R44), so the chip's
+floorplan, pins and supply connections stand. Its timing must be checked
+again on the new Liberty views and SPEF, since both levels' clock trees were
+built again around the new clock gates.
+
+Release 3.1 gates the clocks of every SRAM pin and of the registers that
+load under one enable, for power. The goals and the sign-off power check's
+figures at TT on the bench's workload are listed in the following table.
+They rest on the SRAMs' typical-only views and are estimates.
+
+=====================  ===========  ===================  ===================
+Level                  Goal         Release 3.1 (R44)    Release 3.0 (R39)
+=====================  ===========  ===================  ===================
+Tile, each             13.5 mW      13.03 mW             17.15 mW
+Top with its tiles     135 mW       126.80 mW            182.9 mW
+=====================  ===========  ===================  ===================
+
+``make signoff`` builds the views of both levels from the final layouts,
+the top's into ``build/dpd_adapter/views/`` and the tile's into
+``build/dpd_lane_tile/views/``, and they are listed in the following table.
+The views named here were built in run R44 at commit 8bbea0e.
+
+=========================  ==============================================  ==============================================
+View                       Top                                             Tile
+=========================  ==============================================  ==============================================
+Layout, cells merged       ``dpd_adapter.gds``, the tiles merged           ``dpd_lane_tile.gds``
+Abstract                   ``dpd_adapter.lef``                             ``dpd_lane_tile.lef``
+Timing, SS, TT and FF      ``dpd_adapter_ss.lib``,                         ``dpd_lane_tile_ss.lib``,
+                           ``dpd_adapter_tt.lib``,                         ``dpd_lane_tile_tt.lib``,
+                           ``dpd_adapter_ff.lib``                          ``dpd_lane_tile_ff.lib``
+Netlist with scan          ``dpd_adapter.v``, the tiles as instances       ``dpd_lane_tile.v``
+Parasitics                 ``dpd_adapter.spef``, the top's own wires       ``dpd_lane_tile.spef``
+Constraints, SS and FF     ``dpd_adapter_func_ss.sdc``,                    ``dpd_lane_tile_func_ss.sdc``,
+                           ``dpd_adapter_func_ff.sdc``,                    ``dpd_lane_tile_func_ff.sdc``,
+                           ``dpd_adapter_shift_ss.sdc``,                   ``dpd_lane_tile_shift_ss.sdc``,
+                           ``dpd_adapter_shift_ff.sdc``                    ``dpd_lane_tile_shift_ff.sdc``
+Placement script           ``dpd_adapter_placement.tcl``                   ``dpd_lane_tile_placement.tcl``
+=========================  ==============================================  ==============================================
+
+Each Liberty view is written in a session with only its own corner loaded,
+from constraints without the clock port's driving cell. The liberty views
+check (``checks/liberty_views.tcl``) holds 60 port arcs of each level's
+views at SS, TT and FF against flat timing of the routed level within
+2 ps; in run R44 no arc differed by more than 0.55 ps in the tile
+(``lane_g[7]``, late clock to output, fall, SS) and 0.66 ps at the top
+(``coef_data[7]``, the same arc). The GDS holds each SRAM macro as an empty
+cell of its own name, since the kit gives them as abstracts only, so the
+chip's GDS merge must supply their layout. The netlist holds no fill, tap or
+decap cells. The LEF view is checked by ``checks/lef_view.tcl`` for pin
+sides, west pin order and obstructed layers (M1 to M7 at the top, M1 to M6
+in the tile). The top's netlist and SPEF stop at the tiles' pins, so a chip
+that reads them needs the tile's netlist and SPEF read once for each of the
+eight instances, as flat timing does.
+
+1.2 Release 3.0
 ---------------
 
 Release 3.0 is delivered as one hard macro named ``dpd_adapter``, the top
@@ -103,7 +167,7 @@ does not take the place of release 2.1 in the chip's floorplan without a
 change there. The static IR drop is shared between the levels, and section
 5 gives the share that the chip sees.
 
-1.2 Release 2.1
+1.3 Release 2.1
 ---------------
 
 The views of release 2.1 are built by ``make eco2`` from a clean checkout of
@@ -493,8 +557,8 @@ run and each SRAM of the top by its Liberty view and the specification's
 figure (1.8 mW a capture bank, 0.5 mW the slope table). On the layout of
 run R35 it read 45.35 mW (run R37), because the tiles were then counted by
 their Liberty view alone, which states no power. All these figures are
-estimates. Release 3.1 lowers them to 13.03 mW a tile and 126.9 mW for the
-top (run R42), against goals of 13.5 and 135 mW (section 11).
+estimates. Release 3.1 lowers them to 13.03 mW a tile and 126.8 mW for the
+top (run R44), against goals of 13.5 and 135 mW (section 11).
 
 6 Scan
 ======
@@ -1043,14 +1107,14 @@ Release  ID           Change for software                          Change for th
                       can tell it from release 3.0.                pin order, pin positions and outline of both
                                                                    levels equal to those of 3.0 (frozen
                                                                    checks). Every view new. Power 13.03 mW a
-                                                                   tile and 126.9 mW in all (run R42), goals
+                                                                   tile and 126.8 mW in all (run R44), goals
                                                                    of 13.5 and 135 mW
 =======  ===========  ===========================================  ==============================================
 
 A chip that was closed on the views of release 1.1 takes release 2.0 by
 swapping all of its views. Its floorplan, pins and power connections stand,
 and its timing must be checked again on the new Liberty views and SPEF. Of
-the ten port arcs of the table in section 1.2, the clock to output of
+the ten port arcs of the table in section 1.3, the clock to output of
 ``hrdata[3]`` changed most, and its late fall edge at SS comes 179.9 ps
 earlier than on release 1.1 (223.63 ps, against 403.50 ps on R24). The
 register ``u_ahb_slave.hrdata_q[3]`` now stands 2.2 um from the south edge,
@@ -1081,8 +1145,8 @@ timing must be checked again on the new Liberty views and SPEF, because the
 clock trees of both levels are built again around the new clock gates.
 Power falls. The block's goal is at most 135 mW at TT on the bench's
 workload, against 182.9 mW for release 3.0 (run R39), and each tile's is at
-most 13.5 mW, against 17.15 mW. The sign-off power check of run R42 reads
-126.9 mW for the block with its tiles and 13.03 mW for each tile
+most 13.5 mW, against 17.15 mW. The sign-off power check of run R44 reads
+126.8 mW for the block with its tiles and 13.03 mW for each tile
 (estimates, on the SRAMs' typical-only views), and the block's static drop
 is 1.10% against its 1.5% share. Software sees no change but the version field of ID, which
 reads 0x06, since every release sets a new version and the two releases

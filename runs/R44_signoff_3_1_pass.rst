@@ -185,3 +185,15 @@ R39's files; their MD5 sums are 70ebd1eccc9f8ab395e680f3f38b2591 (tile) and
 compares its own build. ``make release-2-1 THREADS=4`` built release 2.1's
 final DEF with the MD5 sum bd43baec3f090d69be74789cdb61af7e, equal to that
 of the release run R31 (record R33).
+
+5 Equivalence and Lockstep
+==========================
+
+After the sign-off steps, in the same checkout, ``make equiv`` at both
+levels proved the routed netlists (``5_route.v``) equivalent to the RTL in
+functional mode, with the scan inputs held low; the verdict lines are in
+``tools/log_excerpts.rst``.
+
+``make lockstep`` passed 12 of 12 runs with 0 mismatches against release
+3.0's RTL, and ``make lockstep-bad`` found a mismatch in 12 of 12 runs with
+the bank read gate enabled a cycle late.
