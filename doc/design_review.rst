@@ -730,7 +730,9 @@ Finding  Result
          levels gave SIGNOFF PASS with bench 12 of 12, gate simulation 24 of
          24, coverage (tile 100% of lines and branches, top 99.6% and 99.5%)
          and mutants (tile 28 of 30 and 18 of 20, top 27 of 30 and 17 of
-         20), and the ten rows left ``signoff/pending``.
+         20), and the ten rows left ``signoff/pending``. The clean-clone
+         ``make signoff`` of the release commit 73cedb1 (R45) gave the
+         same at both levels.
 46       The README is under 12,000 characters, and ``doc/releases.rst``
          holds releases 1.0 to 3.0 with their status tables, histories and
          rebuild targets.

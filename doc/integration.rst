@@ -77,7 +77,9 @@ Top with its tiles     135 mW       126.80 mW            182.9 mW
 ``make signoff`` builds the views of both levels from the final layouts,
 the top's into ``build/dpd_adapter/views/`` and the tile's into
 ``build/dpd_lane_tile/views/``, and they are listed in the following table.
-The views named here were built in run R44 at commit 8bbea0e.
+The views named here were built in run R44 at commit 8bbea0e, and the
+release run R45 built them again from a clean clone of the release commit
+73cedb1, on final DEFs equal byte for byte to R44's.
 
 =========================  ==============================================  ==============================================
 View                       Top                                             Tile
@@ -1104,8 +1106,8 @@ Release  ID           Change for software                          Change for th
 3.1      0xD9DA_0608  Same function and registers as release 3.0,  New base layers in two levels, with clock
                       and the same events at the ports in every    gates on every SRAM clock pin and on
                       cycle. ID version 0x06, so that software     registers that load under one enable. Ports,
-                      can tell it from release 3.0.                pin order, pin positions and outline of both
-                                                                   levels equal to those of 3.0 (frozen
+                      can tell it from release 3.0. Release        pin order, pin positions and outline of both
+                      commit 73cedb1, release runs R45.            levels equal to those of 3.0 (frozen
                                                                    checks). Every view new. Power 13.03 mW a
                                                                    tile and 126.8 mW in all (run R44), goals
                                                                    of 13.5 and 135 mW

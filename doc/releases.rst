@@ -12,11 +12,12 @@ flat level at eight lanes is about 128,500 synthesized cells, past what the
 sign-off machine fits, so the lane with its covariance bank is hardened once
 as the tile ``dpd_lane_tile`` and placed eight times under the top
 ``dpd_adapter``, which keeps release 2.1's ports, pin order and pin sides.
-Release 3.1, signed off at both levels in run R44, replaces release 3.0
-(commit 2d6d8b5) by a swap of views, and release 2.1 (commit c4b1d01) stays
-the signed-off four-lane product. Release 3.1's status against the targets
-is given in the README. Records of the runs named here are under ``runs/``. Figures that
-involve the SRAM macros rest on their typical-only views and are estimates.
+Release 3.1 (release commit 73cedb1, signed off at both levels in runs R44
+and R45) replaces release 3.0 (commit 2d6d8b5) by a swap of views, and
+release 2.1 (commit c4b1d01) stays the signed-off four-lane product. Release
+3.1's status against the targets is given in the README. Records of the runs
+named here are under ``runs/``. Figures that involve the SRAM macros rest on
+their typical-only views and are estimates.
 
 1 Release 3.1
 =============
@@ -418,11 +419,12 @@ every SRAM). The outline was then fixed at 64% overall utilization, at most
 7 Rebuilding a Release
 ======================
 
-Releases 1.0 to 2.1 are four-lane flat blocks, and release 3.0 is the
-eight-lane block in two levels. Each rebuilds from its own commit by a make
-target, in a folder of its own under ``build/``, and its sign-off target
-runs that commit's own ``make signoff`` there. The targets are listed in
-the following table.
+Releases 1.0 to 2.1 are four-lane flat blocks, and releases 3.0 and 3.1
+are the eight-lane block in two levels. Each earlier release rebuilds from
+its own commit by a make target, in a folder of its own under ``build/``,
+and its sign-off target runs that commit's own ``make signoff`` there.
+Release 3.1 is built and signed off by ``make signoff`` in a checkout of
+its release commit (R45). The targets are listed in the following table.
 
 ==========  =======  ====================  ==========================================
 Release     Commit   Target                Final DEF
@@ -433,6 +435,8 @@ Release     Commit   Target                Final DEF
 2.1         c4b1d01  ``release-2-1``       ``build/release_2_1/7_final.def``
 3.0         2d6d8b5  ``release-3-0``       ``build/release_3_0/dpd_lane_tile.def``,
                                            ``build/release_3_0/dpd_adapter.def``
+3.1         73cedb1  ``signoff``           ``build/dpd_lane_tile/7_final.def``,
+                                           ``build/dpd_adapter/7_final.def``
 ==========  =======  ====================  ==========================================
 
 ``make release-3-0`` builds the tile's layout and views first and then the

@@ -37,7 +37,7 @@ Figure                       Tile, R42       Tile, R44       Top, R42        Top
 Setup at SS                  +7.8 ps         +7.8 ps         +19.5 ps        +16.3 ps
 Hold at FF                   +9.4 ps         +9.4 ps         +6.7 ps         +7.9 ps
 Power at TT, workload        13.03 mW        13.03 mW        126.89 mW       126.80 mW
-Static drop VDD, VSS         0.56%           0.56%           1.10%, 1.06%    1.10%, 1.06%
+Static drop VDD, VSS         0.56%, 0.35%    0.56%, 0.35%    1.10%, 1.06%    1.10%, 1.06%
 Clock slew at TT             24.5 ps         24.5 ps         26.2 ps         42.4 ps
 Placed cells                 12,420          12,420          47,538          46,886
 Cell area                    1,846 um2       1,846 um2       7,032 um2       6,964 um2

@@ -76,6 +76,8 @@ R43    66155b3   3.1 make signoff (35)   +19.5       0.0       +6.7        n/a  
 R44    8bbea0e   3.1 tile sign-off (36)  +7.8        0.0       +9.4        n/a       0     12420   2127 (29)
 R44    8bbea0e   3.1 top sign-off (36)   +16.3       0.0       +7.9        n/a       0     46886   6964 (25)
 R44    8bbea0e   3.1 flat timing         +13.2       0.0       +8.1        n/a       n/a   n/a     n/a
+R45    73cedb1   3.1 make signoff (37)   +16.3       0.0       +7.9        n/a       0     46886   6964 (25)
+R45    73cedb1   3.1 release bars (38)   +16.3       0.0       +7.9        n/a       0     46886   6964 (25)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The four-lane RTL was frozen at commit 7299f74 with the outline of R06 (765
@@ -154,3 +156,9 @@ Notes on the table:
     resized at the clock tree stage; the steps of ``make signoff`` in the
     working checkout with ``--record``: both levels SIGNOFF PASS, every
     project check and flat timing passing.
+37. ``make signoff`` from a clean clone of release 3.1's release commit:
+    both levels SIGNOFF PASS with their records compared, every project
+    check and flat timing passing, final DEFs equal byte for byte to R44's;
+    the top's figures.
+38. ``signoff run ... --release`` at both levels in the clone of R45, each
+    with its own ``--out``.
