@@ -136,8 +136,9 @@ Release  Lanes  Implementation                            ID           State
                                                                        (runs R37 to R40),
                                                                        commit 2d6d8b5
 3.1      8      Lane tile and top, new base layers,       0xD9DA_0608  RTL freeze at 66155b3,
-                power recovery (section 12)                            first full pass (R41 to
-                                                                       R43), SIGNOFF OPEN
+                power recovery (section 12)                            signed off (runs R44
+                                                                       and R45), commit
+                                                                       73cedb1
 =======  =====  ========================================  ===========  ======================
 
 Release 3.0 behaves as release 2.1. The fix of release 2.1 is a patch that
@@ -966,7 +967,7 @@ utilization within 2 points of the figure that the floorplan stage gives
 for the outline (cells at their scan area with the 10% repair allowance,
 and the bank). For release 3.0's netlist that figure is 80.2%, against
 78.6% measured, and for release 3.1's it is 78.9%, against 77.5% measured
-(run R42). Over both levels release 3.1 holds 63.6%.
+(runs R42 and R44). Over both levels release 3.1 holds 63.4% (run R44).
 
 The die's width is the sum of the regions listed in the following table,
 from west to east, rounded up to whole sites, and its height is 1.4 times
@@ -1158,6 +1159,17 @@ at the top's flops is +2.2 ps at SS and +7.8 ps at FF. The means are
 -17.0 and +12.6 ps about the mean arrival at SS (-16.1 to +6.8 ps at FF),
 against 5% of the period (33.9 ps).
 
+In release 3.1 the register gates put about a third of the flops behind a
+gate's delay, and the tree builder balances the gated branches coarsely, so
+the leaves that hold port registers came out from -20.7 to +14.0 ps about
+the top flops' mean at the cts stage. The cts stage therefore resizes the
+buffer of each such leaf, among the RVT BUFx3, BUFx4, BUFx6f, BUFx8 and
+BUFx12f and the LVT BUFx4, to the size that brings its port registers' mean arrival nearest the top flops'
+mean, where it lies more than 6 ps off. In the flat timing of run R44 the
+means are 418.6 ps at the top and 428.2 ps in the tiles at SS (+9.6 ps), and
+221.2 ps and 236.3 ps at FF (+15.0 ps), and the port registers lie between
+-18.6 and -1.7 ps about the mean arrival at SS (-18.9 to -3.8 ps at FF).
+
 The clock pins of the top's five macros, the four capture banks and the
 slope table, are fed by a branch of their own, a balanced tree from one root
 buffer. The branch is designed to lead the flops' mean arrival by 60 ps at
@@ -1205,6 +1217,9 @@ early enough. Where it cannot, the lead follows from the slack of the read
 paths at SS. On the final layouts of run R42 the tree tapped early enough at
 both levels: the tile's bank pins lead by 70.9 ps at SS and 42.3 ps at FF,
 and the top's five pins by 76.9 to 102.4 ps at SS and 33.8 to 43.7 ps at FF.
+On run R44, whose clock tree stage also resizes the port registers' leaf
+buffers (design review, finding 47), the top's pins lead by 74.3 to 98.9 ps at SS and
+31.6 to 40.9 ps at FF, and the tile's as on R42.
 At the top's clock tree stage of run R41 the leads were only 37.6 to 46.3 ps,
 and the read paths carry that: on R42 the top's SRAM reads have 113.7 to
 203.8 ps of setup slack at SS, the paths into the SRAMs 50.2 to 130.9 ps,
@@ -1984,7 +1999,7 @@ the testbench.
 
 The power of releases 3.0 and 3.1 is listed by class in the following table,
 in mW, as the sign-off command's power check gives it at TT on the workload
-run (runs R40 and R42). Clock holds the clock tree's buffers and every clock
+run (runs R40 and R44). Clock holds the clock tree's buffers and every clock
 gate, Sequential the flops and latches, and Macro the SRAMs with the power of
 the limits and, at the top, the eight tiles at their own runs' power.
 Leakage is part of each class and is also given on its own. The SRAM views
@@ -1996,12 +2011,12 @@ Level  Release  Clock     Sequential  Combinational  Macro     Leakage   Total
 Tile   3.0      1.31      3.50        2.77           9.57      0.16      17.15
 Tile   3.1      1.33      3.15        2.76           5.80      0.16      13.03
 Top    3.0      4.77      8.09        4.70           165.37    0.79      182.92
-Top    3.1      3.69      5.23        4.94           113.04    0.83      126.89
+Top    3.1      3.68      5.23        4.85           113.04    0.82      126.80
 =====  =======  ========  ==========  =============  ========  ========  ========
 
-Both goals are met, by 0.47 mW in the tile and 8.1 mW at the top. The tile's
+Both goals are met, by 0.47 mW in the tile and 8.2 mW at the top. The tile's
 macro power fell by 3.77 mW, as estimated, and its flops by 0.35 mW. The
-top's own part, without its tiles, fell from 45.7 to 22.6 mW: 19.4 mW at its
+top's own part, without its tiles, fell from 45.7 to 22.5 mW: 19.4 mW at its
 SRAMs and 2.9 mW at its flops. The clock class of the tile rose by 0.02 mW,
 since the gates themselves sit on the tree. The static drop fell with the
 current, to 0.56% in the tile and 1.10% at the top.
