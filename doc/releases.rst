@@ -89,7 +89,7 @@ for run R39. The release commit 2d6d8b5 changes only documents and records
 against cb3a105, and its clean-clone run R40 rebuilt both levels byte for
 byte and gave the same figures. The tile's and the top's figures come from
 their whole sign-off runs, which both gave SIGNOFF PASS and wrote
-``runs/signoff.csv`` (since rewritten by release 3.1's R42), and from the
+``runs/signoff.csv`` (since rewritten by release 3.1's R42 and R44), and from the
 project checks. The flat figures come from ``checks/flat/flat_timing.tcl``.
 Figures that involve the SRAM macros rest on their typical-only views and
 are estimates.
