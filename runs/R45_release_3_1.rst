@@ -96,3 +96,8 @@ routing with the CI checks (the top's routed stage at +15.4 ps of setup and
 +7.8 ps of hold, the tile's at +7.4 and +9.5 ps), both levels' equivalence
 proofs (EQUIVALENT) and both lockstep targets: 12 of 12 runs passed against
 release 3.0's RTL, and the late gate showed a mismatch in 12 of 12.
+
+At commit 47e5f2d, which changes only documents against 73cedb1, CI from a
+clean clone passed all twelve parts again in 22.7 minutes with nothing else
+on the machine. This machine runs CI about twice as long as the one of R43
+(12.1 minutes), so about 7 minutes remain to CI's limit of 30.
