@@ -225,22 +225,30 @@ proc flop_spread {} {
   return [tcl::mathfunc::max {*}[lmap arrival $arrivals { expr {abs($arrival - $centre)} }]]
 }
 
+# Gives driver, of the masters named, the one at which the command cost
+# returns least, keeping the present master unless another is at least
+# margin better, and returns that master and its cost.
+proc size_for_least {driver master_names margin cost} {
+  set best_master [$driver getMaster]
+  set best_cost [{*}$cost]
+  foreach name $master_names {
+    $driver swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set value [{*}$cost]
+    if {$value < $best_cost - $margin} {
+      set best_cost $value
+      set best_master [$driver getMaster]
+    }
+  }
+  $driver swapMaster $best_master
+  estimate_parasitics -placement
+  return [list $best_master $best_cost]
+}
+
 set tap_drivers [net_drivers $best_tap]
 set tap_driver [expr {[llength $tap_drivers] == 1 ? [[lindex $tap_drivers 0] getInst] : ""}]
 if {$tap_driver ne "" && [[$tap_driver getMaster] getName] in $clock_buffers} {
-  set best_master [$tap_driver getMaster]
-  set best_spread [flop_spread]
-  foreach name $clock_buffers {
-    $tap_driver swapMaster [[ord::get_db] findMaster $name]
-    estimate_parasitics -placement
-    set spread [flop_spread]
-    if {$spread < $best_spread - 1.0} {
-      set best_spread $spread
-      set best_master [$tap_driver getMaster]
-    }
-  }
-  $tap_driver swapMaster $best_master
-  estimate_parasitics -placement
+  lassign [size_for_least $tap_driver $clock_buffers 1.0 flop_spread] best_master best_spread
   puts [format "cts: tap driver %s is %s, flops within %.1f ps of their mean" [$tap_driver getName] \
           [$best_master getName] $best_spread]
 }
@@ -288,19 +296,9 @@ dict for {net insts} $port_leaves {
   if {![string match BUF* [$original getName]]} {
     error "port registers on [$net getName] are driven by [$driver getName], no buffer"
   }
-  set best_master $original
-  set best_miss [expr {abs($before - $port_target)}]
-  foreach master_name $port_clock_buffers {
-    $driver swapMaster [[ord::get_db] findMaster $master_name]
-    estimate_parasitics -placement
-    set miss [expr {abs([port_mean_arrival $insts] - $port_target)}]
-    if {$miss < $best_miss} {
-      set best_miss $miss
-      set best_master [$driver getMaster]
-    }
-  }
-  $driver swapMaster $best_master
-  estimate_parasitics -placement
+  set miss [list apply {{insts target} { expr {abs([port_mean_arrival $insts] - $target)} }} \
+              $insts $port_target]
+  set best_master [lindex [size_for_least $driver $port_clock_buffers 0.0 $miss] 0]
   lappend port_report [format "%s  -> %-20s %6.1f ps" $line [$best_master getName] \
                          [expr {[port_mean_arrival $insts] - $port_target}]]
 }
