@@ -101,3 +101,10 @@ At commit 47e5f2d, which changes only documents against 73cedb1, CI from a
 clean clone passed all twelve parts again in 22.7 minutes with nothing else
 on the machine. This machine runs CI about twice as long as the one of R43
 (12.1 minutes), so about 7 minutes remain to CI's limit of 30.
+
+Commit 05feb03 then made the clock tree stage's two buffer-sizing loops one
+procedure without changing what they do. In the working checkout both
+levels' clock tree databases rebuilt unchanged, so no later stage reran and
+the final DEFs kept R44's MD5 sums, and all 13 project checks passed at each
+level. CI from a clean clone of 05feb03 passed all twelve parts in 24.1
+minutes, alone on the machine.
