@@ -506,6 +506,15 @@ ci:
 #   release-3-0   2d6d8b5   tile finish views,  build/dpd_lane_tile/7_final.def
 #                           then top finish     build/dpd_adapter/7_final.def
 #
+# A release's own make signoff rebuilds the release before it with git archive
+# (releases 2.0 to 3.0), and releases 1.0 to 2.1 extract their frozen RTL the
+# same way. Run from the release's folder, which lies inside this checkout's
+# work tree, git archive would take only that folder's path in the commit and
+# write an empty archive. The sign-off targets therefore give the release's make
+# this checkout's git folder as GIT_DIR, so that each git archive there reads
+# whole commits from this repository's history.
+RELEASE_GIT_DIR = $(shell git rev-parse --absolute-git-dir)
+
 # Release 2.1's build makes release 2.0's layout first, on which its eco stage
 # runs. Each flat release copies its final DEF to build/release_N_M/7_final.def.
 # Release 3.0 builds the tile first, since the top reads its views, and copies
@@ -526,7 +535,7 @@ build/release_$(subst -,_,$(1))/7_final.def:
 	cp $$(@D)/source/$(4) $$@
 
 release-$(1)-signoff: build/release_$(subst -,_,$(1))/7_final.def
-	$$(MAKE) -C build/release_$(subst -,_,$(1))/source --no-print-directory signoff THREADS=$$(THREADS)
+	GIT_DIR='$$(RELEASE_GIT_DIR)' $$(MAKE) -C build/release_$(subst -,_,$(1))/source --no-print-directory signoff THREADS=$$(THREADS)
 endef
 
 $(eval $(call release_rules,1-0,7240846,finish,build/dpd_adapter/7_final.def))
@@ -554,7 +563,7 @@ $(RELEASE_3_0_DEFS) &:
 	cp $(RELEASE_3_0)/source/build/dpd_adapter/7_final.def $(RELEASE_3_0)/dpd_adapter.def
 
 release-3-0-signoff: $(RELEASE_3_0_DEFS)
-	$(MAKE) -C $(RELEASE_3_0)/source --no-print-directory signoff THREADS=$(THREADS)
+	GIT_DIR='$(RELEASE_GIT_DIR)' $(MAKE) -C $(RELEASE_3_0)/source --no-print-directory signoff THREADS=$(THREADS)
 
 clean:
 	rm -rf build/$(TILE) build/dpd_adapter build/stamps build/equiv build/sim build/lockstep build/flat_timing
