@@ -450,5 +450,16 @@ the release run R31 (record R33), and release 3.0's frozen check of the top
 compared ports and pin order with it. ``make release-1-0``, ``release-1-1``
 and ``release-2-0`` each built from a clean clone of commit 52f824e with
 four threads, in 4, 6 and 4 minutes, and release 2.0's final DEF equals byte
-for byte the one that ``make release-2-1`` builds on the way. Their sign-off
-targets were not run.
+for byte the one that ``make release-2-1`` builds on the way.
+
+A release's own ``make signoff`` rebuilds the release before it, for its
+frozen check, with ``git archive``, which the release's folder inside this
+checkout's work tree cannot serve alone; the sign-off targets therefore give
+it this checkout's git folder. In run R46 ``make release-3-0-signoff`` gave
+SIGNOFF PASS at both of release 3.0's levels, with every project check and
+flat timing passing and figures equal to those that release 3.0 recorded,
+and ``make release-2-0-signoff`` gave SIGNOFF PASS for release 2.0. Release
+2.1's eco2 configuration failed its routing check in R46 only because the
+router ran out of memory beside release 2.0's run; alone, release 2.1's
+``make eco2-signoff`` then gave SIGNOFF PASS (record R46). The sign-off targets of releases 1.0 and 1.1 were not
+run.

@@ -78,6 +78,10 @@ R44    8bbea0e   3.1 top sign-off (36)   +16.3       0.0       +7.9        n/a  
 R44    8bbea0e   3.1 flat timing         +13.2       0.0       +8.1        n/a       n/a   n/a     n/a
 R45    73cedb1   3.1 make signoff (37)   +16.3       0.0       +7.9        n/a       0     46886   6964 (25)
 R45    73cedb1   3.1 release bars (38)   +16.3       0.0       +7.9        n/a       0     46886   6964 (25)
+R46    cb652fb   3.0 tile, target (39)   +19.8       0.0       +10.2       n/a       0     12880   2157 (29)
+R46    cb652fb   3.0 top, target (39)    +19.3       0.0       +8.4        n/a       0     48165   7048 (25)
+R46    cb652fb   2.0, target (40)        +19.9       0.0       +8.2        n/a       0     92161   14039 (41)
+R46    cb652fb   2.1 eco2, target (40)   +18.8       0.0       +8.2        n/a       0     92161   14039 (41)
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The four-lane RTL was frozen at commit 7299f74 with the outline of R06 (765
@@ -162,3 +166,13 @@ Notes on the table:
     the top's figures.
 38. ``signoff run ... --release`` at both levels in the clone of R45, each
     with its own ``--out``.
+39. ``make release-3-0-signoff`` in the clone of R45 with the git folder
+    given to release 3.0's make: both levels SIGNOFF PASS with their
+    records compared against release 3.0's, every project check and flat
+    timing passing; the figures equal R39's.
+40. ``make release-2-0-signoff`` and ``release-2-1-signoff`` side by side in
+    the working checkout: release 2.0 SIGNOFF PASS; release 2.1's eco2
+    configuration failed its routing check when the router ran out of
+    memory, and passed it in a run of its own and then in a whole run of
+    the configuration alone.
+41. The sign-off command's cell area, without the SRAM macros.
