@@ -506,13 +506,13 @@ ci:
 #   release-3-0   2d6d8b5   tile finish views,  build/dpd_lane_tile/7_final.def
 #                           then top finish     build/dpd_adapter/7_final.def
 #
-# A release's own make signoff rebuilds the release before it with git archive
-# (releases 2.0 to 3.0), and releases 1.0 to 2.1 extract their frozen RTL the
-# same way. Run from the release's folder, which lies inside this checkout's
-# work tree, git archive would take only that folder's path in the commit and
-# write an empty archive. The sign-off targets therefore give the release's make
-# this checkout's git folder as GIT_DIR, so that each git archive there reads
-# whole commits from this repository's history.
+# The own make signoff of releases 2.0, 2.1 and 3.0 rebuilds the release
+# before it with git archive (releases 1.0 to 2.1 use it too, in their
+# equiv-frozen target). Run from the release's folder, which lies inside this
+# checkout's work tree, git archive would take only that folder's path in the
+# commit and write an empty archive. The sign-off targets therefore give the
+# release's make this checkout's git folder as GIT_DIR, so that each git
+# archive there reads whole commits from this repository's history.
 RELEASE_GIT_DIR = $(shell git rev-parse --absolute-git-dir)
 
 # Release 2.1's build makes release 2.0's layout first, on which its eco stage

@@ -461,5 +461,5 @@ flat timing passing and figures equal to those that release 3.0 recorded,
 and ``make release-2-0-signoff`` gave SIGNOFF PASS for release 2.0. Release
 2.1's eco2 configuration failed its routing check in R46 only because the
 router ran out of memory beside release 2.0's run; alone, release 2.1's
-``make eco2-signoff`` then gave SIGNOFF PASS (record R46). The sign-off targets of releases 1.0 and 1.1 were not
-run.
+``make eco2-signoff`` then gave SIGNOFF PASS (record R46). The sign-off
+targets of releases 1.0 and 1.1 were not run.

@@ -32,9 +32,10 @@ Release 3.0's ``make signoff`` rebuilds release 2.1 for that check by
 inside this checkout's work tree and is no repository of its own, so git
 took the folder's path in commit c4b1d01, which does not exist, and wrote
 an empty archive; the make that followed stopped with "No rule to make
-target 'eco2'". Releases 2.0 and 2.1 rebuild release 1.1 the same way, and
-releases 1.0 to 2.1 extract their frozen RTL the same way, so each of their
-sign-off targets would have failed alike.
+target 'eco2'". Releases 2.0 and 2.1 rebuild release 1.1 the same way in
+their ``make signoff``, so their sign-off targets would have failed alike.
+Releases 1.0 and 1.1 call ``git archive`` only in their ``equiv-frozen``
+target, which their ``make signoff`` does not run.
 
 Commit cb652fb gives the release's make this checkout's git folder as
 ``GIT_DIR``. Git then takes the release's folder as the top of a work tree
@@ -47,8 +48,9 @@ and whole with it.
 
 Each target ran with the fix. Release 3.0's ran alone at eight threads in
 the clone of R45, with cb652fb's ``Makefile`` copied in (66 minutes).
-Releases 2.1 (six threads) and 2.0 (eight threads) ran in the working checkout at cb652fb, side by side, each with its
-earlier release rebuilt inside it by ``git archive``. The frozen checks of
+Releases 2.1 (six threads) and 2.0 (eight threads) ran in the working
+checkout at cb652fb, side by side, each with its earlier release rebuilt
+inside it by ``git archive``. The frozen checks of
 releases 3.0, 2.1 and 2.0 therefore read layouts that ``git archive`` had
 extracted and built, and all passed.
 
@@ -69,8 +71,8 @@ Release  Configuration  Verdict                                                 
 Release 2.1's one failure is the machine's and not the layout's. The
 router of its routing check exited on signal 9: the kernel's log shows it
 killed out of memory with 9.2 GB resident, while release 2.0's sign-off ran
-its own routing check on the same 47 GB. Two flat four-lane
-sign-off runs should not share this machine. The routing check was then run
+its own routing check on the same 47 GB. Two flat four-lane sign-off runs
+should not share this machine. The routing check was then run
 alone on the same layout, ``signoff run signoff/dpd_adapter_eco2.toml
 --only routing -j 8`` with its own ``--out``, which is no sign-off run,
 and then release 2.1's ``make eco2-signoff`` in the same folder, with the
@@ -105,8 +107,8 @@ Release  Configuration   Setup        Hold         Power     Wire (um)   Cell ar
 Release 3.0's flat timing read +15.1 ps of setup at SS and +7.9 ps of hold
 at FF, and its port registers from -17.0 to +12.6 ps about the mean at SS
 in both modes, as the release recorded (R39, R40). Equal figures and
-passing record checks at both levels indicate that ``make release-3-0`` rebuilds
-release 3.0's layouts as they were released; its final DEFs in this run
+passing record checks at both levels indicate that ``make release-3-0``
+rebuilds release 3.0's layouts as they were released; its final DEFs in this run
 have the MD5 sums of R44 and R45 (70ebd1ec... and 4bb284dd...).
 
 3 Not Run
