@@ -82,6 +82,7 @@ R46    cb652fb   3.0 tile, target (39)   +19.8       0.0       +10.2       n/a  
 R46    cb652fb   3.0 top, target (39)    +19.3       0.0       +8.4        n/a       0     48165   7048 (25)
 R46    cb652fb   2.0, target (40)        +19.9       0.0       +8.2        n/a       0     92161   14039 (41)
 R46    cb652fb   2.1 eco2, target (40)   +18.8       0.0       +8.2        n/a       0     92161   14039 (41)
+R47    7e26b32   3.1 checks, probe (42)  n/a         n/a       n/a         n/a       n/a   n/a     n/a
 =====  ========  ======================  ==========  ========  ==========  ========  ====  ======  ============
 
 The four-lane RTL was frozen at commit 7299f74 with the outline of R06 (765
@@ -176,3 +177,7 @@ Notes on the table:
     memory, and passed it in a run of its own and then in a whole run of
     the configuration alone.
 41. The sign-off command's cell area, without the SRAM macros.
+42. Both levels rebuilt with final DEFs equal to R44's, the project checks
+    at both levels and the sign-off sdc check at the top read for the
+    documents' figures, and bench runs with a probe for the update
+    interval, the drift step's start and other clock ratios.
