@@ -431,12 +431,14 @@ asynchronous clear, so both clocks must run during a reset.
 ==============  ==============  ==========================================  =======================
 Reset           Domain          Assertion and release                       Minimum length
 ==============  ==============  ==========================================  =======================
-``rst_core_n``  ``clk_core``    May change at any time. Both edges pass a   24 ns (36 core cycles,
-                                two-stage synchronizer and act from the     10 fabric cycles), both
-                                third core clock edge.                      clocks running
-``hresetn``     ``clk_fabric``  Released synchronously to ``hclk`` by the   24 ns (36 core cycles,
-                                bus, and timed as an input of the register  10 fabric cycles), both
-                                bus.                                        clocks running
+``rst_core_n``  ``clk_core``    May change at any time. Both edges pass a   36 core cycles and 10
+                                two-stage synchronizer and act from the     fabric cycles (25 ns at
+                                third core clock edge.                      the rated clocks), both
+                                                                            clocks running
+``hresetn``     ``clk_fabric``  Released synchronously to ``hclk`` by the   36 core cycles and 10
+                                bus, and timed as an input of the register  fabric cycles (25 ns at
+                                bus.                                        the rated clocks), both
+                                                                            clocks running
 ==============  ==============  ==========================================  =======================
 
 The minimum length covers the two synchronizer stages of the other domain's
@@ -717,8 +719,8 @@ B3, B5, B7  0 to 7    2, 4, 6        Scale the basis terms of orders 3, 5 and 7 
 UPDATES     1 to 505  505            Updates per half. 0 and values above 505 are taken as
                                      505. A half of U updates takes about U times 540 core
                                      cycles, 366 ns each (R21), so 505 updates take 185 us.
-                                     In release 3.0 an update takes 289 cycles (196 ns, R35)
-                                     against 283 planned, so 505 updates take about 99 us.
+                                     From release 3.0 on, the updates of one half launch every
+                                     283 cycles (192 ns, R47), so 505 updates take about 97 us.
 ==========  ========  =============  =========================================================
 
 8.3 Order Shifts and Operating Range
@@ -1040,8 +1042,10 @@ The block has the following known limits:
   figure that involves the macros is an estimate, and the constraints derate
   the macros by 10% in place of 5%.
 * At four lanes a ``tdd_rx_strobe`` less than about 150 cycles after a
-  half's set delays the drift step that it requests, so the cycle of such a step is bounded,
-  not fixed (DPD Adapter Block Specification, section 4.2).
+  half's set delays the drift step that it requests, so the cycle of such a
+  step is bounded, not fixed (DPD Adapter Block Specification, section 4.2).
+  At eight lanes a drift step starts no earlier than 22 cycles after
+  ``coef_commit`` of its half's set.
 * The spare cells are RVT, at drive x1 except the XOR2 and the buffer, so
   they are slower than the LVT and SLVT cells that make up 59% of the block
   (R26). A fix on a ``clk_core`` path with little slack may not meet timing
@@ -1098,10 +1102,10 @@ Release  ID           Change for software                          Change for th
                       ID version 0x04 (runs R29 and R30).
 3.0      0xD9DA_0508  Release run R40. Same function as release    New base layers in two levels, with the lane
                       2.1, with eight lanes. ID version 0x05, and  tile placed eight times inside the top.
-                      the lane field reads 8. An update takes 289  Ports, pin order, pin sides and port budgets
-                      core cycles in place of 540 (run R35), so a  of 2.1, new outline of 174.798 by 244.620 um
-                      half of 505 updates takes about 99 us.       (run R39). Every view new, with the tile's
-                                                                   views added. Static IR drop shared as 1.5%
+                      the lane field reads 8. The updates of one   Ports, pin order, pin sides and port budgets
+                      half launch every 283 core cycles in place   of 2.1, new outline of 174.798 by 244.620 um
+                      of 539 (run R47), so a half of 505 updates   (run R39). Every view new, with the tile's
+                      takes about 97 us.                           views added. Static IR drop shared as 1.5%
                                                                    in the tile and 1.5% at the top
 3.1      0xD9DA_0608  Same function and registers as release 3.0,  New base layers in two levels, with clock
                       and the same events at the ports in every    gates on every SRAM clock pin and on

@@ -50,10 +50,12 @@ Port               Dir  Bits  Edge   Clock         Budget
 =================  ===  ====  =====  ============  ===============
 
 Every ``clk_core`` input and output passes exactly one register between the
-port and the logic, so the port budgets bind only that register. The west pin
-order, from the north end, is ``coef_commit``, ``coef_valid``, ``coef_beat[2]``
-to ``coef_beat[0]``, ``coef_data[143]`` to ``coef_data[0]``, ``cap_valid`` and
-``cap_data[63]`` to ``cap_data[0]``, at a uniform pitch. The south edge carries
+port and the logic, so the port budgets bind only that register. Both slot
+strobes are one-cycle pulses, and each cycle in which one is high counts as a
+strobe. The west pin order, from the north end, is ``coef_commit``,
+``coef_valid``, ``coef_beat[2]`` to ``coef_beat[0]``, ``coef_data[143]`` to
+``coef_data[0]``, ``cap_valid`` and ``cap_data[63]`` to ``cap_data[0]``, at a
+uniform pitch. The south edge carries
 the register bus in the middle, slot timing to the west of it, and the test,
 clock and reset pins to the east.
 
@@ -71,8 +73,9 @@ Bits       Field
 63:48      Observation Q
 =========  ==============================
 
-``cap_valid`` is high in one cycle of three at 491.52 MS/s. The port has no
-back-pressure. A beat is taken only while a capture is running.
+``cap_valid`` is high in one cycle of three at 491.52 MS/s, and may stay low
+in a cycle of its cadence. A capture takes the next 512 beats. The port has
+no back-pressure. A beat is taken only while a capture is running.
 
 1.2 Coefficient Beat
 --------------------
@@ -141,7 +144,8 @@ a transfer may still get ERROR for up to 16 fabric cycles (40 ns) after
 stages of the reset synchronizer and the port register.
 
 ``irq`` is a level on ``clk_fabric``. It is high while a sticky STATUS flag is
-set whose enable in CTRL is set.
+set whose enable in CTRL is set. ``irq`` is low while ``hresetn`` is low, and
+follows the flags again two ``hclk`` cycles after its release.
 
 3 Registers
 ===========
@@ -230,8 +234,11 @@ CAP_INDEX        9:8      Capture bank: 0 reference half 0, 1 reference
                  7:0      Word address
 CAP_DATA_LO      31:0     Low half of the bank word
 CAP_DATA_HI      31:0     High half of the bank word
-COEF_I[j]        31:0     I of c_j, as sent, sign-extended from 18 bits
-COEF_Q[j]        31:0     Q of c_j, as sent, sign-extended from 18 bits
+COEF_I[j]        31:0     I of c_j in the bus's convention, sign-extended
+                          from 18 bits, read from the coefficient store,
+                          so it follows every update and not only the
+                          sets sent
+COEF_Q[j]        31:0     Q of c_j, as COEF_I[j]
 SLOPE_I[j]       31:0     I of dc_j / dT, sign-extended from 23 bits
 SLOPE_Q[j]       31:0     Q of dc_j / dT, sign-extended from 23 bits
 ===============  =======  ===================================================
@@ -243,9 +250,8 @@ in between shows neither.
 CONFIG reads back as written; s and UPDATES are clamped only where they are
 used. A ``tdd_tx_strobe`` while no capture is armed does nothing and counts no
 overrun.
-A high-word read without a low-word read before it returns the last latched
-value (0 after reset). Pairs of words are
-accessed low word first, as listed in the following table.
+Pairs of words are accessed low word first, as listed in the following
+table.
 
 =============  ==========================================================
 Access         Effect
@@ -261,6 +267,12 @@ Read SLOPE_Q   Returns the latched Q
 Write SLOPE_I  Holds I
 Write SLOPE_Q  Writes the held I and this Q to the entry of this address
 =============  ==========================================================
+
+COEF, CAP_DATA and SLOPE each have one latch for high-word reads, shared by
+every j, and CAP_DATA and SLOPE each have one held low word for writes. A
+high-word read returns the value last latched for its pair, and a held low
+word serves every high write until the next low write. Both are 0 after a
+core reset. CAP_INDEX does not advance after a CAP_DATA access.
 
 3.1 Version
 -----------
@@ -311,7 +323,7 @@ listed in the following table.
 Requests                              Outcome
 ====================================  =========================================
 CONFIG write and the engine taking    CONFIG is sampled when a half is taken;
-a half                                a write that completes before that cycle
+a half                                a write that lands before that cycle
                                       applies to the half, a later one to the
                                       next half. The order is otherwise free.
 P0 write and a restart                P0 is sampled when the restart starts.
@@ -331,8 +343,20 @@ RESTART and a drift request           A restart leaves T_ref, and from
                                       mid-half runs after the half with that
                                       half's T_ref.
 RESTART while a restart is pending    One restart.
-DRIFT while a drift is pending        One drift step.
+DRIFT while a drift is pending        One drift step. A DRIFT write landing
+                                      in the pending step's start cycle, a
+                                      ``tdd_rx_strobe`` in the cycle before
+                                      it, or any later request asks for a
+                                      step of its own.
+Drift request and the engine taking   The order is free. The step either
+a full half                           discards the half or runs after it.
 ARM while armed                       No effect.
+ARM write and ``tdd_tx_strobe``       A strobe in the cycle in which the ARM
+                                      write lands, or later, starts the
+                                      capture.
+``tdd_tx_strobe`` and the release of  The order is free. A strobe from the
+the half that it needs                first beat of the half's set on starts
+                                      the capture.
 TEMP_REF write and a half taken       The engine's load wins when both fall
                                       in one cycle.
 TEMP_REF write and a drift step,      The step forms dT two cycles after its
@@ -371,12 +395,14 @@ Drift step start and                  The strobe is ignored. The capture
 A bus write lands in the core cycle at whose end the core loads the register.
 A TEMP_REF write lands in the cycle that ends at the fifth rising edge of
 ``clk_core`` after the rising ``hclk`` edge at which the slave takes
-``hwdata``, which is the edge that ends the first cycle of the data phase. At
-the specified clocks that load falls in the third cycle of the data phase,
-while ``hreadyout`` is still low, and OKAY follows about five fabric cycles
-later, once the acknowledge has crossed back. The count holds for a
-synchronizer that resolves at once, and in silicon the first stage of the
-request's synchronizer can add one core cycle. A DRIFT command crosses in
+``hwdata``, which is the edge that ends the first cycle of the data phase. A
+CMD write takes effect in the same cycle. Writes to CTRL, CONFIG, P0, STATUS
+and CAP_INDEX land one cycle earlier, in the cycle that ends at the fourth
+edge. At the specified clocks the TEMP_REF load falls in the third cycle of
+the data phase, while ``hreadyout`` is still low, and OKAY follows about five
+fabric cycles later, once the acknowledge has crossed back. The count holds
+for a synchronizer that resolves at once, and in silicon the first stage of
+the request's synchronizer can add one core cycle. A DRIFT command crosses in
 the same way after the write before it, so a TEMP_REF write followed by a
 DRIFT write always gives that step its reference. Against a
 ``tdd_rx_strobe`` the order is free while the write is in its data phase,

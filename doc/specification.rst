@@ -163,6 +163,9 @@ Clock           Port        Period       Setup unc.    Hold unc.     Domain
 ``clk_fabric``  hclk        2.5 ns       75 ps         8 ps          bus slave
 ==============  ==========  ===========  ============  ============  =========
 
+The clocks may have any ratio, each at or below its rated frequency. A count
+of one clock's cycles given for the other holds at the rated clocks.
+
 ``rst_core_n`` is asserted asynchronously and passes a two-stage reset
 synchronizer (``dpd_reset_sync``) in both directions. Every register behind it
 takes the synchronized reset synchronously, because the kit's scan flops have
@@ -171,10 +174,10 @@ released synchronously to ``hclk`` by the bus and is used directly as a
 synchronous reset by the register-bus slave. Pipeline data registers carry no
 reset, and their valid bits do.
 
-Each reset must be held for at least 24 ns, which is 36 core cycles and 10
-fabric cycles. That covers the two synchronizer stages of the other domain's
-view of the reset state, the four-phase handshake and the longest pipeline
-that must drain.
+Each reset must be held for at least 36 core cycles and 10 fabric cycles,
+which is 25 ns at the rated clocks. That covers the two synchronizer stages
+of the other domain's view of the reset state, the four-phase handshake and
+the longest pipeline that must drain.
 
 In release 3.0 the synchronized core reset enters each lane tile at its
 ``rst_n`` pin and passes one register of the tile before it reaches the
@@ -467,10 +470,12 @@ coefficient set is waiting or being sent, and pass two of the last update
 has ended. From release 2.1 on, a request that finds no valid reference in
 that cycle is dropped instead (section 3.6). At L = 4 that pass ends within
 150 cycles after the commit of its half's set. At L = 8 pass two is 128
-cycles shorter, and its bound is taken from the bench. Both strobes pass one
-port register, so a drift step that
-``tdd_rx_strobe`` requests in cycle n, counted in the cycles in which the
-ports sample their inputs, starts in cycle n + 2 when the engine is idle. A
+cycles shorter, and the engine is idle from the 22nd cycle after the cycle in
+which ``coef_commit`` of the half's set is high (run R47), so a drift step
+starts no earlier than that cycle. Both strobes pass one port register, so a
+drift step that ``tdd_rx_strobe`` requests in cycle n, counted in the cycles
+in which the ports sample their inputs, starts in cycle n + 2 when the engine
+is idle. A
 ``tdd_tx_strobe`` near that cycle, while a capture is armed and the next half
 is free, has the outcome listed in the following table. The timing unit
 must hold ``temp_code`` steady from cycle n to cycle n + 3, because the step
@@ -616,23 +621,27 @@ fixed offsets stay as they are.
 A pass is 1024 / L slots, and the next update's first pass-one slot follows
 the last pass-two slot after 9 cycles. Counted from the first pass-one slot
 of one update to that of the next, the update interval is
-(1024 / L - 1) + 20 + (1024 / L - 1) + 9 cycles. The interval at each lane
-count is listed in the following table, as planned by this count and as
-measured by the bench's workload run, with the time by which a pass-two
-write comes before the next pass-one read of the same entry.
+(1024 / L - 1) + 20 + (1024 / L - 1) + 9 cycles, and updates of one half
+launch exactly that far apart. The engine takes the next half only after the
+last update of the half in hand, so the change of half adds a gap (170 cycles
+at L = 8, run R47). The bench's workload run reports the average interval
+over its window, which at L = 8 holds about 25 updates across one change of
+half. Both figures are listed in the following table, with the time by which
+a pass-two write comes before the next pass-one read of the same entry.
 
 =====  ========  ========================  ==========  ===========  ================
-L      Slots a   Planned interval          Measured    Limit        Entry rewritten
-       pass      (cycles)                  (cycles)    2048/L + 52  before its read
+L      Slots a   Interval in one half      Workload    Limit        Entry rewritten
+       pass      (cycles)                  average     2048/L + 52  before its read
 =====  ========  ========================  ==========  ===========  ================
 8      128       127 + 20 + 127 + 9 = 283  289 (R35)   308          about 117 cycles
 4      256       255 + 20 + 255 + 9 = 539  540 (R30)   564          about 245 cycles
 =====  ========  ========================  ==========  ===========  ================
 
-The measured figure at L = 8 comes from the tile's sign-off run, and the one
-at L = 4 from the sign-off run of release 2.1. The coefficient update runs
-in the gain unit and the coefficient store during pass two, and the next a
-priori error during the next pass one.
+The interval of 283 cycles at L = 8 was measured between every two launches
+of one half in run R47. The workload average at L = 8 comes from the tile's
+sign-off run, and the one at L = 4 from the sign-off run of release 2.1. The
+coefficient update runs in the gain unit and the coefficient store during
+pass two, and the next a priori error during the next pass one.
 
 5.3 Unit Interfaces
 -------------------
