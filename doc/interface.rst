@@ -55,9 +55,8 @@ strobes are one-cycle pulses, and each cycle in which one is high counts as a
 strobe. The west pin order, from the north end, is ``coef_commit``,
 ``coef_valid``, ``coef_beat[2]`` to ``coef_beat[0]``, ``coef_data[143]`` to
 ``coef_data[0]``, ``cap_valid`` and ``cap_data[63]`` to ``cap_data[0]``, at a
-uniform pitch. The south edge carries
-the register bus in the middle, slot timing to the west of it, and the test,
-clock and reset pins to the east.
+uniform pitch. The south edge carries the register bus in the middle, slot
+timing to the west of it, and the test, clock and reset pins to the east.
 
 1.1 Capture Beat
 ----------------
@@ -250,8 +249,7 @@ in between shows neither.
 CONFIG reads back as written; s and UPDATES are clamped only where they are
 used. A ``tdd_tx_strobe`` while no capture is armed does nothing and counts no
 overrun.
-Pairs of words are accessed low word first, as listed in the following
-table.
+Pairs of words are accessed low word first, as listed in the following table.
 
 =============  ==========================================================
 Access         Effect

@@ -466,21 +466,20 @@ the rest of the half in hand (at most 505 updates) for a drift step.
 
 A drift step starts as soon as it is requested while the engine is idle: no
 half is in hand, no restart or drift step is pending or running, no
-coefficient set is waiting or being sent, and pass two of the last update
-has ended. From release 2.1 on, a request that finds no valid reference in
-that cycle is dropped instead (section 3.6). At L = 4 that pass ends within
-150 cycles after the commit of its half's set. At L = 8 pass two is 128
-cycles shorter, and the engine is idle from the 22nd cycle after the cycle in
-which ``coef_commit`` of the half's set is high (run R47), so a drift step
-starts no earlier than that cycle. Both strobes pass one port register, so a
-drift step that ``tdd_rx_strobe`` requests in cycle n, counted in the cycles
-in which the ports sample their inputs, starts in cycle n + 2 when the engine
-is idle. A
+coefficient set is waiting or being sent, and pass two of the last update has
+ended. From release 2.1 on, a request that finds no valid reference in that
+cycle is dropped instead (section 3.6). At L = 4 that pass ends within 150
+cycles after the commit of its half's set. At L = 8 pass two is 128 cycles
+shorter, and the engine is idle from the 22nd cycle after the cycle in which
+``coef_commit`` of the half's set is high (run R47), so a drift step starts no
+earlier than that cycle. Both strobes pass one port register, so a drift step
+that ``tdd_rx_strobe`` requests in cycle n, counted in the cycles in which the
+ports sample their inputs, starts in cycle n + 2 when the engine is idle. A
 ``tdd_tx_strobe`` near that cycle, while a capture is armed and the next half
-is free, has the outcome listed in the following table. The timing unit
-must hold ``temp_code`` steady from cycle n to cycle n + 3, because the step
-takes the code near its start. The DRIFT command crosses from the fabric
-clock, so the cycle of its step is not fixed.
+is free, has the outcome listed in the following table. The timing unit must
+hold ``temp_code`` steady from cycle n to cycle n + 3, because the step takes
+the code near its start. The DRIFT command crosses from the fabric clock, so
+the cycle of its step is not fixed.
 
 =================  ==========================================================
 ``tdd_tx_strobe``  Outcome
@@ -619,15 +618,17 @@ the bench measured in the tile's sign-off run (run R35), and the sequencer's
 fixed offsets stay as they are.
 
 A pass is 1024 / L slots, and the next update's first pass-one slot follows
-the last pass-two slot after 9 cycles. Counted from the first pass-one slot
-of one update to that of the next, the update interval is
+the last pass-two slot after 9 cycles. Counted from the first pass-one slot of
+one update to that of the next, the update interval is
 (1024 / L - 1) + 20 + (1024 / L - 1) + 9 cycles, and updates of one half
 launch exactly that far apart. The engine takes the next half only after the
-last update of the half in hand, so the change of half adds a gap (170 cycles
-at L = 8, run R47). The bench's workload run reports the average interval
-over its window, which at L = 8 holds about 25 updates across one change of
-half. Both figures are listed in the following table, with the time by which
-a pass-two write comes before the next pass-one read of the same entry.
+last update of the half in hand, so the change of half adds a gap. Run R47
+measured 283 cycles between every two launches of one half at L = 8, and a gap
+of 170 cycles more at the change of half. The bench's workload run reports the
+average interval over its window, which at L = 8 holds about 25 updates across
+one change of half. Both figures are listed in the following table, with the
+time by which a pass-two write comes before the next pass-one read of the same
+entry.
 
 =====  ========  ========================  ==========  ===========  ================
 L      Slots a   Interval in one half      Workload    Limit        Entry rewritten
@@ -637,11 +638,10 @@ L      Slots a   Interval in one half      Workload    Limit        Entry rewrit
 4      256       255 + 20 + 255 + 9 = 539  540 (R30)   564          about 245 cycles
 =====  ========  ========================  ==========  ===========  ================
 
-The interval of 283 cycles at L = 8 was measured between every two launches
-of one half in run R47. The workload average at L = 8 comes from the tile's
-sign-off run, and the one at L = 4 from the sign-off run of release 2.1. The
-coefficient update runs in the gain unit and the coefficient store during
-pass two, and the next a priori error during the next pass one.
+The workload average at L = 8 comes from the tile's sign-off run, and the one
+at L = 4 from the sign-off run of release 2.1. The coefficient update runs in
+the gain unit and the coefficient store during pass two, and the next a priori
+error during the next pass one.
 
 5.3 Unit Interfaces
 -------------------

@@ -175,13 +175,13 @@ and the capture routes are at most 205.5 um with 66.4 ps of slack or more.
 The sign-off rtl check left 88 of the top's 26,060 compare points
 (``u_coefficients.p1_q``) and 70 of the tile's 5,641 on random cycles.
 
-Four figures of these checks were not written into this record at the
-time. The same checks on layouts rebuilt with final DEFs equal to this
-run's (run R47) read an SLVT share of 21.39% of
-146,246 cells over both levels (21.44% of the tile's 12,420, 21.28% at the
-top), every slice register 0.000 um from its site on every stage (1,503 in
-the tile, 214 at the top), a die of 174.798 by 244.620 um at 1.3994:1 with
-the west edge long, and signal wiring on M7 and below (M6 in the tile).
+Four figures of these checks were not written into this record at the time.
+The same checks on layouts rebuilt with final DEFs equal to this run's (run
+R47) read an SLVT share of 21.39% of 146,246 cells over both levels (21.44% of
+the tile's 12,420, 21.28% at the top), every slice register 0.000 um from its
+site on every stage (1,503 in the tile, 214 at the top), a die of 174.798 by
+244.620 um at 1.3994:1 with the west edge long, and signal wiring on M7 and
+below (M6 in the tile).
 
 4 Earlier Releases
 ==================

@@ -59,7 +59,8 @@ A probe module, bound into ``dpd_adapter`` for these simulations only and
 kept in the build folder, printed the launches of updates, the commits of
 coefficient sets, the first cycle after each commit in which the
 sequencer's idle terms of a drift step hold, and the cycles in which a
-pending drift step starts. Its body is the following.
+pending drift step starts. Its main lines are the following, with the
+print statements left out.
 
 .. code-block:: systemverilog
 
